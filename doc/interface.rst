@@ -1,0 +1,460 @@
+.. ===========================================================================
+.. interface.rst : ports, packets and observable behaviour of Biscuit-MCR
+.. ===========================================================================
+
+=====================================
+Biscuit-MCR interface specification
+=====================================
+
+1 Overview
+==========
+
+Biscuit-MCR reconstructs H.263-family pictures one macroblock at a time. The
+bitstream decoder sends configuration and macroblock packets on the command
+port, the inverse-transform block sends residuals on the residual port, the
+block reads reference pixels over an AXI4 read master and writes finished,
+deblocked pictures over an AXI4 write master. This document gives everything
+that is visible at the ports, to the level needed to verify the block from
+outside. The internal organisation is in the design plan.
+
+Every port except the clocks and resets is registered at the block boundary.
+All signals are active high unless the name ends in ``_n``.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are the following.
+
+============== ===== ======= ===========================================================
+Port           Dir   Width   Function
+============== ===== ======= ===========================================================
+clk_core       in    1       Core clock, 133 MHz (7.518 ns)
+rst_core_n     in    1       Core-domain reset, asynchronous assertion, active low
+clk_mem        in    1       Memory clock, 100 MHz, asynchronous to ``clk_core``
+rst_mem_n      in    1       Memory-domain reset, asynchronous assertion, active low
+scan_en        in    1       Scan shift enable
+test_mode      in    1       Test mode: reset ports drive the flops directly
+scan_in        in    8       Scan chain inputs
+scan_out       out   8       Scan chain outputs, low in functional operation
+============== ===== ======= ===========================================================
+
+2.2 Command port (``clk_core``)
+-------------------------------
+
+The command port is a valid/ready stream of 64-bit packets.
+
+============== ===== ======= ===========================================================
+Port           Dir   Width   Function
+============== ===== ======= ===========================================================
+cmd_valid      in    1       Packet valid
+cmd_ready      out   1       Packet accepted when both are high at a rising edge
+cmd_data       in    64      Packet
+============== ===== ======= ===========================================================
+
+2.3 Residual port (``clk_core``)
+--------------------------------
+
+The residual port is a valid/ready stream of 32-bit words with a credit return.
+
+============== ===== ======= ===========================================================
+Port           Dir   Width   Function
+============== ===== ======= ===========================================================
+res_valid      in    1       Residual word valid
+res_ready      out   1       Word accepted when both are high at a rising edge
+res_data       in    32      Three signed 10-bit residuals in bits 29:0, bits 31:30 ignored
+res_credit     out   1       One-cycle pulse: one residual half has been released
+============== ===== ======= ===========================================================
+
+2.4 Status port (``clk_core``)
+------------------------------
+
+The status outputs are registered in the core domain.
+
+================= ===== ======= ========================================================
+Port              Dir   Width   Function
+================= ===== ======= ========================================================
+sts_busy          out   1       A picture is in progress (first macroblock to completion)
+sts_pic_done      out   1       One-cycle pulse: a picture is complete in memory
+sts_pic_id        out   8       Picture id of the last picture started, held
+sts_pic_damaged   out   1       Valid with ``sts_pic_done``: writes of the picture were lost
+sts_err_valid     out   1       One-cycle pulse: an error was detected
+sts_err_code      out   4       Code of the last error, held until the next one
+sts_lost_bursts   out   16      Write bursts lost to memory-domain resets, saturating
+================= ===== ======= ========================================================
+
+2.5 AXI4 read master (``clk_mem``)
+----------------------------------
+
+The read master fetches reference tile rows. ID, lock, cache, protection,
+QoS and region signals are not present, so the interconnect supplies fixed
+values and every transaction has the same ID.
+
+============== ===== ======= ===========================================================
+Port           Dir   Width   Function
+============== ===== ======= ===========================================================
+axi_arvalid    out   1       Read address valid
+axi_arready    in    1       Read address ready
+axi_araddr     out   32      Byte address, 32-byte aligned
+axi_arlen      out   8       Beats minus one, always 3
+axi_arsize     out   3       Always 3 (8 bytes)
+axi_arburst    out   2       Always 1 (INCR)
+axi_rvalid     in    1       Read data valid
+axi_rready     out   1       Read data ready
+axi_rdata      in    64      Read data
+axi_rresp      in    2       Read response
+axi_rlast      in    1       Last beat of a burst
+============== ===== ======= ===========================================================
+
+2.6 AXI4 write master (``clk_mem``)
+-----------------------------------
+
+The write master stores finished picture rows. The same omissions as on the
+read master apply.
+
+============== ===== ======= ===========================================================
+Port           Dir   Width   Function
+============== ===== ======= ===========================================================
+axi_awvalid    out   1       Write address valid
+axi_awready    in    1       Write address ready
+axi_awaddr     out   32      Byte address, 8-byte aligned
+axi_awlen      out   8       Beats minus one, 1 for luma rows and 0 for chroma rows
+axi_awsize     out   3       Always 3 (8 bytes)
+axi_awburst    out   2       Always 1 (INCR)
+axi_wvalid     out   1       Write data valid
+axi_wready     in    1       Write data ready
+axi_wdata      out   64      Write data
+axi_wstrb      out   8       Byte strobes, all ones (all zeros only in a drain, Section 7.2)
+axi_wlast      out   1       Last beat of a burst
+axi_bvalid     in    1       Write response valid
+axi_bready     out   1       Write response ready
+axi_bresp      in    2       Write response
+============== ===== ======= ===========================================================
+
+3 Pictures in memory
+====================
+
+A picture is 4:2:0 with 8-bit samples in three planes, Y, Cb and Cr. A
+picture of ``width_mb`` by ``height_mb`` macroblocks has a luma plane of
+``W = 16·width_mb`` by ``H = 16·height_mb`` samples and chroma planes of
+``W/2`` by ``H/2``. Sample (x, y) of a plane is the byte at
+``base + y·stride + x``. The luma planes of all three pictures (forward
+reference, backward reference, output) share the luma stride, and the six
+chroma planes share the chroma stride. Every base and stride is a multiple of
+64 bytes, so no burst crosses a 4 KiB boundary (Section 6).
+
+4 Command packets
+=================
+
+4.1 Packet types
+----------------
+
+Each packet is one 64-bit word. Bits 63:60 give its opcode, as listed below.
+A packet with any other opcode is dropped with error 1.
+
+====== ========= ===========================================================
+Opcode Name      Content
+====== ========= ===========================================================
+0x1    PICTURE   Sizes, strides, rounding, filter modes and picture id
+0x2    BASE      One plane base address of one picture
+0x3    WARP0     Resampling origin
+0x4    WARP1     Resampling matrix, first three terms
+0x5    WARP2     Resampling matrix, fourth term
+0x8    MB        One macroblock
+====== ========= ===========================================================
+
+4.2 Configuration packets
+-------------------------
+
+The PICTURE packet has the fields below. A packet with ``width_mb`` or
+``height_mb`` outside 1 to 32 is dropped with error 2. A packet whose luma
+stride is less than ``W`` bytes or whose chroma stride is less than ``W/2``
+bytes is dropped with error 3. The reserved fields read as zero are ignored.
+
+========= ================== =================================================
+Bits      Field              Meaning
+========= ================== =================================================
+5:0       width_mb           Picture width in macroblocks, 1 to 32
+11:6      height_mb          Picture height in macroblocks, 1 to 32
+12        rounding           Rounding type ``rnd`` of the interpolation (0 or 1)
+13        deblock            Block-edge filter on
+14        strong             Strong intra filter on (final revision; the base ignores it)
+23:16     luma_stride        Luma stride in units of 64 bytes
+31:24     chroma_stride      Chroma stride in units of 64 bytes
+39:32     picture_id         Reported on ``sts_pic_id``
+59:40     reserved
+========= ================== =================================================
+
+The BASE packet sets one plane base. Bits 57:56 select the picture (0 output,
+1 forward reference, 2 backward reference; 3 is ignored), bits 55:54 the
+plane (0 Y, 1 Cb, 2 Cr; 3 is ignored) and bits 31:0 the byte address. A base
+whose bits 5:0 are not zero is dropped with error 4.
+
+The WARP packets set the resampling transform of Section 5.3. All terms are
+signed two's-complement values in units of 1/4096 pel (1/16 pel with eight
+more fraction bits).
+
+====== ========= ========= =====================================================
+Packet Bits      Field     Range
+====== ========= ========= =====================================================
+WARP0  23:0      wx0       Any
+WARP0  47:24     wy0       Any
+WARP1  15:0      wxx       -8192 to 8192 (a reduction of at most 2:1)
+WARP1  31:16     wxy       -1024 to 1024
+WARP1  47:32     wyx       -1024 to 1024
+WARP2  15:0      wyy       -8192 to 8192
+====== ========= ========= =====================================================
+
+A WARP packet with a term out of range is dropped whole with error 5. After
+reset the configuration is a 1 by 1 macroblock picture, strides of 64 bytes,
+bases of zero, rounding 0, both filters off, picture id 0 and the identity
+transform (``wxx = wyy = 4096``, other terms 0).
+
+4.3 Macroblock packets
+----------------------
+
+The MB packet has the fields below. Macroblocks arrive in raster order, and
+the block counts them to find each one's position, so a picture is exactly
+``width_mb·height_mb`` MB packets.
+
+========= ======== ================================================================
+Bits      Field    Meaning
+========= ======== ================================================================
+59:58     type     0 intra, 1 predicted, 2 bidirectional, 3 resampled
+57        coded    Residuals present (taken as 1 for intra)
+56:52     quant    Quantizer 1 to 31 (0 is reported as error 9 and used as 1)
+51:40     mvf_x    Forward vector, signed, 1/16 luma pel
+39:28     mvf_y
+27:16     mvb_x    Backward vector, signed, 1/16 luma pel (bidirectional only)
+15:4      mvb_y
+3:0       reserved
+========= ======== ================================================================
+
+4.4 Picture boundaries
+----------------------
+
+A picture starts with its first MB packet and ends when its last row is in
+memory with every write response returned (``sts_pic_done``). Configuration
+packets are applied in order with the macroblocks: a configuration packet
+that arrives while a picture is in progress waits (``cmd_ready`` low) until
+that picture has ended, and an MB packet that would start a new picture
+waits likewise. The decoder must therefore send whole pictures, and the
+values in force at a picture's first MB hold for the whole picture. The
+reference tags are invalidated at each picture start. Because a picture
+starts only after the previous one is complete, a picture written by the
+block can be used as a reference by the next picture without further
+ordering.
+
+5 Reconstruction
+================
+
+5.1 Sample values
+-----------------
+
+For every sample of the macroblock in every plane, with ``r`` its residual
+(0 when the macroblock is not coded) and ``clip`` limiting to 0 to 255:
+
+=============== ================================================================
+Type            Reconstructed value
+=============== ================================================================
+intra           ``clip(r)``
+predicted       ``clip(Pf + r)``
+resampled       ``clip(Pw + r)``
+bidirectional   ``clip(((Pf + Pb + 1) >> 1) + r)``
+=============== ================================================================
+
+``Pf`` and ``Pb`` are the bilinear predictions of Section 5.2 from the
+forward and backward references, and ``Pw`` the prediction from the forward
+reference at the resampled coordinate of Section 5.3. Note that the two
+predictions of a bidirectional macroblock are averaged before the residual is
+added.
+
+5.2 Bilinear prediction
+-----------------------
+
+The reference coordinate of a sample is ``(X16, Y16)`` in 1/16 pel of the
+plane. For a predicted macroblock and a luma sample at (x, y),
+``X16 = 16·x + mv_x`` and ``Y16 = 16·y + mv_y``. For a chroma sample the
+vector is halved with an arithmetic shift, ``X16 = 16·x + (mv_x >>> 1)`` and
+likewise for y. The integer and fractional parts are ``xi = X16 >>> 4``,
+``fx = X16 & 15``, ``yi = Y16 >>> 4`` and ``fy = Y16 & 15``. The four taps
+are A = (xi, yi), B = (xi+1, yi), C = (xi, yi+1) and D = (xi+1, yi+1), and
+each tap's coordinates are clamped to the plane (0 to width-1, 0 to
+height-1) before it is read, so vectors may point outside the picture. The
+prediction is::
+
+    top = (16 - fx)·A + fx·B
+    bot = (16 - fx)·C + fx·D
+    P   = ((16 - fy)·top + fy·bot + 128 - rnd) >> 8
+
+At half-pel positions this equals the H.263 averages with rounding control.
+
+5.3 Resampled coordinates
+-------------------------
+
+For a resampled macroblock the luma coordinate of sample (x, y) is::
+
+    X16 = (wx0 + x·wxx + y·wxy) >>> 8
+    Y16 = (wy0 + x·wyx + y·wyy) >>> 8
+
+with x and y the sample's picture coordinates. Chroma uses the same terms
+with the origin halved, ``(wx0 >>> 1)`` and ``(wy0 >>> 1)``, in chroma
+coordinates. Taps and interpolation are as in Section 5.2.
+
+5.4 Residual order
+------------------
+
+A coded macroblock has 384 residuals in 128 words: the luma samples in raster
+order, then Cb, then Cr, each in raster order. Word k carries residuals
+3k, 3k+1 and 3k+2 in bits 9:0, 19:10 and 29:20. Residuals are signed 10-bit
+values. Macroblocks that are not coded take no words.
+
+6 Deblocking and output
+=======================
+
+6.1 Filter
+----------
+
+When ``deblock`` is set, the picture is filtered across every 8x8 block edge
+of every plane, apart from the picture borders. All vertical edges are
+filtered first, on the unfiltered picture. All horizontal edges are then
+filtered, on the result of the first step. Each line across an edge has the
+samples A, B on the left (upper) side and C, D on the right (lower) side, B
+and C next to the edge, and is filtered as::
+
+    d   = (A - 4·B + 4·C - D) >>> 3
+    d1  = sign(d) · max(0, |d| - max(0, 2·(|d| - S)))
+    B'  = clip(B + d1)
+    C'  = clip(C - d1)
+    lim = |d1| >> 1
+    d2  = min(lim, max(-lim, (A - D) >>> 2))
+    A'  = A - d2
+    D'  = D + d2
+
+The strength S is looked up from the quantizer of the macroblock that holds
+sample C, with the table below (quantizer 1 to 31).
+
+=============== ==================================================================
+Quantizer       1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16
+S               1  1  2  2  3  3  4  4  4  5  5  6  6  7  7  7
+Quantizer      17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+S               8  8  8  9  9  9 10 10 10 11 11 11 12 12 12
+=============== ==================================================================
+
+6.2 Writes
+----------
+
+The output picture is written as row segments: 16 luma samples (two beats)
+or 8 chroma samples (one beat) of one macroblock column, each as one burst
+with all strobes set. Every segment of the picture is written exactly once.
+Segments are not written in raster order, because the filter delays the last
+rows of each macroblock until the macroblock below is known, and the order
+of bursts within a picture is free. A segment is at most 16 bytes at a
+16-byte aligned address, so no burst crosses a 4 KiB boundary.
+
+7 Resets
+========
+
+7.1 Minimum length and start-up
+-------------------------------
+
+Each reset must be held low for at least 8 cycles of ``clk_mem`` and 8
+cycles of ``clk_core`` (80 ns at the nominal clocks). Assertion is
+asynchronous, and release is synchronized inside the block. While a domain
+is in reset its ports accept nothing: ``cmd_ready`` and ``res_ready`` are low
+during a core reset, and every AXI4 valid and ready output is low during a
+memory reset. A transfer may be offered in the first cycle after a reset
+ends and is accepted when the ready output rises.
+
+7.2 Core-domain reset alone
+---------------------------
+
+A core reset clears the command queue, configuration, cache tags, residual
+buffer, macroblock buffer state and status. The memory side completes every
+AXI4 transfer that it has started: the remaining beats of a started write
+burst are sent with ``axi_wstrb`` zero, and every outstanding read beat and
+write response is taken and dropped. It then idles. The core leaves reset
+only when the memory side reports that drain as complete, so ``cmd_ready``
+and ``res_ready`` stay low until then. The drain takes at most the fabric's
+longest response time for the transfers outstanding, plus 8 cycles of each
+clock. The inverse-transform block shares ``rst_core_n``, so after it both
+sides start again with two residual credits.
+
+7.3 Memory-domain reset alone
+-----------------------------
+
+A memory reset clears the AXI4 masters and both sides of every FIFO between
+the domains. The fabric is reset with the block, so transfers in flight are
+lost. The core side sees the reset through a synchronizer and then:
+
+* takes every fill in flight as lost, and requests those tiles again once the
+  memory domain is out of reset;
+* counts every write burst not yet answered as lost on ``sts_lost_bursts``,
+  reports error 8 and marks the picture in progress as damaged;
+* keeps accepting commands and residuals while its queues have room, and
+  continues the picture, so the next picture starts normally.
+
+The damaged picture ends with ``sts_pic_done`` and ``sts_pic_damaged``, once
+its remaining writes have been answered. Its content in memory is undefined
+for the lost bursts.
+
+8 Status and errors
+===================
+
+The error codes are the following. An error pulses ``sts_err_valid`` and
+sets ``sts_err_code``.
+
+==== ==================================================================
+Code Cause
+==== ==================================================================
+1    Unknown opcode, packet dropped
+2    PICTURE size out of range, packet dropped
+3    PICTURE stride smaller than the width, packet dropped
+4    BASE not a multiple of 64 bytes, packet dropped
+5    WARP term out of range, packet dropped
+6    AXI4 read response not OKAY (data still used)
+7    AXI4 write response not OKAY
+8    Memory-domain reset while writes were outstanding
+9    MB quantizer 0, used as 1
+==== ==================================================================
+
+9 Residual credits
+==================
+
+The residual buffer has two halves of 128 words. After a core reset the
+inverse-transform block holds two credits and may send one coded
+macroblock's 128 words for each credit. A half is released when its last
+word has been read out of the buffer into the lanes' residual queue, and
+``res_credit`` pulses for one cycle in the next cycle. The residual
+words of coded macroblocks are used in order, whatever the types of the
+uncoded macroblocks between them. ``res_ready`` is high whenever the core is
+out of reset and a half is free.
+
+10 Requests that meet on one resource
+=====================================
+
+The cases below are the places where two requests can meet on one address
+or resource, with the outcome that the block guarantees.
+
+============================================ ================================================
+Case                                         Outcome
+============================================ ================================================
+A fill beat and a lane read on one cache     The fill is written, and the lane read waits one
+bank in one cycle                            cycle. No data is lost and the result is
+                                             unchanged.
+Lanes that need two or more words of one     The group is read in one beat for each word,
+bank in one group                            and the result is unchanged.
+A fill into a slot and a read of that slot   Cannot occur: a slot is read only while valid
+                                             and pinned, and only invalid slots are filled.
+A picture's writes and its use as a          The next picture starts only after every write
+reference                                    response of the previous one (Section 4.4).
+Reuse of a residual half                     The half is refilled only after its credit has
+                                             been returned.
+The two macroblock-buffer halves             A macroblock is started only when its half has
+                                             been emptied by the filter of the macroblock
+                                             two before it.
+A memory reset with fills or writes in       Fills are requested again, writes are counted
+flight                                       as lost (Section 7.3).
+============================================ ================================================
