@@ -1,0 +1,564 @@
+# =============================================================================
+# mcr_model.py : bit-exact reference model of Biscuit-MCR
+# =============================================================================
+
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+# =============================================================================
+# Codes and tables
+# =============================================================================
+
+OP_PICTURE = 0x1
+OP_BASE    = 0x2
+OP_WARP0   = 0x3
+OP_WARP1   = 0x4
+OP_WARP2   = 0x5
+OP_MB      = 0x8
+
+INTRA         = 0
+PREDICTED     = 1
+BIDIRECTIONAL = 2
+RESAMPLED     = 3
+
+OUTPUT   = 0
+FORWARD  = 1
+BACKWARD = 2
+
+Y  = 0
+CB = 1
+CR = 2
+
+ERR_OPCODE = 1
+ERR_SIZE   = 2
+ERR_STRIDE = 3
+ERR_BASE   = 4
+ERR_WARP   = 5
+ERR_QUANT  = 9
+
+# Index 0 is never looked up, because quantizer 0 is replaced by 1 on arrival
+STRENGTH = (0,
+            1, 1, 2, 2, 3, 3, 4, 4, 4, 5, 5, 6, 6, 7, 7, 7,
+            8, 8, 8, 9, 9, 9, 10, 10, 10, 11, 11, 11, 12, 12, 12)
+
+WARP_LIMIT = {"wxx": 8192, "wxy": 1024, "wyx": 1024, "wyy": 8192}
+
+RESIDUALS_PER_MB = 384
+WORDS_PER_MB     = 128
+
+
+# =============================================================================
+# Bit fields
+# =============================================================================
+
+def bits(word, high, low):
+    return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    if value >> (width - 1):
+        return value - (1 << width)
+    return value
+
+
+def clip(value):
+    return min(255, max(0, value))
+
+
+# =============================================================================
+# Packet encoding
+# =============================================================================
+
+def picture_packet(width_mb, height_mb, luma_stride, chroma_stride,
+                   rounding=0, deblock=0, strong=0, picture_id=0):
+    assert luma_stride % 64 == 0 and chroma_stride % 64 == 0
+    return (OP_PICTURE << 60
+            | (picture_id & 0xFF) << 32
+            | (chroma_stride // 64 & 0xFF) << 24
+            | (luma_stride // 64 & 0xFF) << 16
+            | (strong & 1) << 14
+            | (deblock & 1) << 13
+            | (rounding & 1) << 12
+            | (height_mb & 0x3F) << 6
+            | (width_mb & 0x3F))
+
+
+def base_packet(picture, plane, address):
+    return (OP_BASE << 60
+            | (picture & 3) << 56
+            | (plane & 3) << 54
+            | (address & 0xFFFFFFFF))
+
+
+def warp_packets(wx0, wy0, wxx, wxy, wyx, wyy):
+    return [OP_WARP0 << 60 | (wy0 & 0xFFFFFF) << 24 | (wx0 & 0xFFFFFF),
+            OP_WARP1 << 60 | (wyx & 0xFFFF) << 32 | (wxy & 0xFFFF) << 16 | (wxx & 0xFFFF),
+            OP_WARP2 << 60 | (wyy & 0xFFFF)]
+
+
+def mb_packet(mb_type, coded, quant, mvf=(0, 0), mvb=(0, 0)):
+    return (OP_MB << 60
+            | (mb_type & 3) << 58
+            | (coded & 1) << 57
+            | (quant & 0x1F) << 52
+            | (mvf[0] & 0xFFF) << 40
+            | (mvf[1] & 0xFFF) << 28
+            | (mvb[0] & 0xFFF) << 16
+            | (mvb[1] & 0xFFF) << 4)
+
+
+def residual_words(values, spare=None):
+    """Pack 384 residuals into 128 words, with spare in bits 31:30."""
+    assert len(values) == RESIDUALS_PER_MB
+    words = []
+    for index in range(WORDS_PER_MB):
+        first, second, third = values[3 * index:3 * index + 3]
+        word = (third & 0x3FF) << 20 | (second & 0x3FF) << 10 | (first & 0x3FF)
+        if spare is not None:
+            word |= (spare[index] & 3) << 30
+        words.append(word)
+    return words
+
+
+def unpack_residuals(words):
+    values = []
+    for word in words:
+        values.append(signed(bits(word, 9, 0), 10))
+        values.append(signed(bits(word, 19, 10), 10))
+        values.append(signed(bits(word, 29, 20), 10))
+    return values
+
+
+# =============================================================================
+# Configuration
+# =============================================================================
+
+@dataclass
+class Config:
+    width_mb: int = 1
+    height_mb: int = 1
+    rounding: int = 0
+    deblock: int = 0
+    strong: int = 0
+    luma_stride: int = 64
+    chroma_stride: int = 64
+    picture_id: int = 0
+    bases: list = field(default_factory=lambda: [[0, 0, 0] for _ in range(3)])
+    wx0: int = 0
+    wy0: int = 0
+    wxx: int = 4096
+    wxy: int = 0
+    wyx: int = 0
+    wyy: int = 4096
+
+    def copy(self):
+        duplicate = Config(**vars(self))
+        duplicate.bases = [list(row) for row in self.bases]
+        return duplicate
+
+    def plane_size(self, plane):
+        if plane == Y:
+            return 16 * self.width_mb, 16 * self.height_mb
+        return 8 * self.width_mb, 8 * self.height_mb
+
+    def stride(self, plane):
+        return self.luma_stride if plane == Y else self.chroma_stride
+
+
+@dataclass
+class Macroblock:
+    mb_type: int
+    coded: int
+    quant: int
+    mvf_x: int
+    mvf_y: int
+    mvb_x: int
+    mvb_y: int
+
+
+def decode_mb(word):
+    return Macroblock(mb_type=bits(word, 59, 58),
+                      coded=bits(word, 57, 57),
+                      quant=bits(word, 56, 52),
+                      mvf_x=signed(bits(word, 51, 40), 12),
+                      mvf_y=signed(bits(word, 39, 28), 12),
+                      mvb_x=signed(bits(word, 27, 16), 12),
+                      mvb_y=signed(bits(word, 15, 4), 12))
+
+
+# =============================================================================
+# Prediction
+# =============================================================================
+
+class Plane:
+    def __init__(self, memory, base, stride, width, height):
+        self.memory = memory
+        self.base = base
+        self.stride = stride
+        self.width = width
+        self.height = height
+        self.used = False
+
+    def tap(self, x, y):
+        self.used = True
+        x = min(max(x, 0), self.width - 1)
+        y = min(max(y, 0), self.height - 1)
+        return self.memory[self.base + y * self.stride + x]
+
+    def extent(self):
+        return self.base, self.base + self.height * self.stride
+
+
+def interpolate(plane, x16, y16, rnd):
+    xi, fx = x16 >> 4, x16 & 15
+    yi, fy = y16 >> 4, y16 & 15
+    top = (16 - fx) * plane.tap(xi, yi) + fx * plane.tap(xi + 1, yi)
+    bottom = (16 - fx) * plane.tap(xi, yi + 1) + fx * plane.tap(xi + 1, yi + 1)
+    return ((16 - fy) * top + fy * bottom + 128 - rnd) >> 8
+
+
+# =============================================================================
+# Deblocking
+# =============================================================================
+
+def filter_line(a, b, c, d, strength):
+    delta = (a - 4 * b + 4 * c - d) >> 3
+    size = abs(delta)
+    d1 = max(0, size - max(0, 2 * (size - strength)))
+    if delta < 0:
+        d1 = -d1
+    b_new = clip(b + d1)
+    c_new = clip(c - d1)
+    limit = abs(d1) >> 1
+    d2 = min(limit, max(-limit, (a - d) >> 2))
+    return a - d2, b_new, c_new, d + d2
+
+
+def deblock_plane(samples, width, height, mb_size, quant):
+    """quant[mby][mbx] gives the quantizer of each macroblock."""
+    # Edges are 8 apart and a line touches only 2 samples on each side, so
+    # filtering in place within one direction matches the two-step definition.
+
+    # vertical edges
+    for x in range(8, width, 8):
+        for y in range(height):
+            strength = STRENGTH[quant[y // mb_size][x // mb_size]]
+            row = y * width
+            samples[row + x - 2:row + x + 2] = bytes(filter_line(
+                samples[row + x - 2], samples[row + x - 1],
+                samples[row + x], samples[row + x + 1], strength))
+
+    # horizontal edges
+    for y in range(8, height, 8):
+        quant_row = quant[y // mb_size]
+        for x in range(width):
+            strength = STRENGTH[quant_row[x // mb_size]]
+            a, b, c, d = (samples[(y + offset) * width + x] for offset in (-2, -1, 0, 1))
+            for offset, value in zip((-2, -1, 0, 1), filter_line(a, b, c, d, strength)):
+                samples[(y + offset) * width + x] = value
+
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+class Picture:
+    def __init__(self, config, memory):
+        self.config = config
+        self.count = 0
+        self.total = config.width_mb * config.height_mb
+        self.samples = []
+        self.references = {FORWARD: [], BACKWARD: []}
+        for plane in (Y, CB, CR):
+            width, height = config.plane_size(plane)
+            self.samples.append(bytearray(width * height))
+            for picture in (FORWARD, BACKWARD):
+                self.references[picture].append(
+                    Plane(memory, config.bases[picture][plane],
+                          config.stride(plane), width, height))
+        self.quant = [[1] * config.width_mb for _ in range(config.height_mb)]
+
+    @property
+    def complete(self):
+        return self.count == self.total
+
+    def motion(self, picture, plane, x, y, mv_x, mv_y):
+        if plane != Y:
+            mv_x >>= 1
+            mv_y >>= 1
+        return interpolate(self.references[picture][plane],
+                           16 * x + mv_x, 16 * y + mv_y, self.config.rounding)
+
+    def warp(self, plane, x, y):
+        config = self.config
+        wx0, wy0 = config.wx0, config.wy0
+        if plane != Y:
+            wx0 >>= 1
+            wy0 >>= 1
+        x16 = (wx0 + x * config.wxx + y * config.wxy) >> 8
+        y16 = (wy0 + x * config.wyx + y * config.wyy) >> 8
+        return interpolate(self.references[FORWARD][plane], x16, y16, config.rounding)
+
+    def predict(self, mb, plane, x, y):
+        if mb.mb_type == PREDICTED:
+            return self.motion(FORWARD, plane, x, y, mb.mvf_x, mb.mvf_y)
+        if mb.mb_type == BIDIRECTIONAL:
+            forward = self.motion(FORWARD, plane, x, y, mb.mvf_x, mb.mvf_y)
+            backward = self.motion(BACKWARD, plane, x, y, mb.mvb_x, mb.mvb_y)
+            return (forward + backward + 1) >> 1
+        if mb.mb_type == RESAMPLED:
+            return self.warp(plane, x, y)
+        return 0
+
+    def add(self, mb, residuals):
+        mbx = self.count % self.config.width_mb
+        mby = self.count // self.config.width_mb
+        self.quant[mby][mbx] = mb.quant
+        index = 0
+        for plane in (Y, CB, CR):
+            size = 16 if plane == Y else 8
+            width = self.config.plane_size(plane)[0]
+            samples = self.samples[plane]
+            for row in range(size):
+                y = mby * size + row
+                for column in range(size):
+                    x = mbx * size + column
+                    samples[y * width + x] = clip(self.predict(mb, plane, x, y) + residuals[index])
+                    index += 1
+        self.count += 1
+
+    def finish(self, memory):
+        """Filter and store the picture, returning the byte ranges written."""
+        written = []
+        for plane in (Y, CB, CR):
+            width, height = self.config.plane_size(plane)
+            samples = self.samples[plane]
+            if self.config.deblock:
+                deblock_plane(samples, width, height, 16 if plane == Y else 8, self.quant)
+            base = self.config.bases[OUTPUT][plane]
+            stride = self.config.stride(plane)
+            if base + (height - 1) * stride + width > len(memory):
+                raise StreamError("output plane %d lies beyond the memory image" % plane)
+            for y in range(height):
+                memory[base + y * stride:base + y * stride + width] = samples[y * width:(y + 1) * width]
+            written.append((base, base + (height - 1) * stride + width))
+        return written
+
+    def read_extents(self):
+        return [plane.extent()
+                for picture in (FORWARD, BACKWARD)
+                for plane in self.references[picture] if plane.used]
+
+
+# =============================================================================
+# Block
+# =============================================================================
+
+class StreamError(Exception):
+    """The stream is one that the block cannot complete as sent."""
+
+
+class Block:
+    def __init__(self, memory, residuals=()):
+        self.memory = bytearray(memory)
+        self.residuals = list(residuals)
+        self.residual_index = 0
+        self.config = Config()
+        self.picture = None
+        self.errors = []
+        self.images = []
+        self.picture_ids = []
+        self.written = []
+        self.extents = []
+
+    def command(self, word):
+        opcode = bits(word, 63, 60)
+        if self.picture is not None and opcode != OP_MB:
+            raise StreamError("packet 0x%016x inside a picture stalls the command port" % word)
+        handlers = {OP_PICTURE: self.set_picture,
+                    OP_BASE: self.set_base,
+                    OP_WARP0: self.set_warp0,
+                    OP_WARP1: self.set_warp1,
+                    OP_WARP2: self.set_warp2,
+                    OP_MB: self.macroblock}
+        if opcode not in handlers:
+            self.errors.append(ERR_OPCODE)
+            return
+        handlers[opcode](word)
+
+    # configuration packets
+    def set_picture(self, word):
+        width_mb = bits(word, 5, 0)
+        height_mb = bits(word, 11, 6)
+        luma_stride = 64 * bits(word, 23, 16)
+        chroma_stride = 64 * bits(word, 31, 24)
+        if not (1 <= width_mb <= 32 and 1 <= height_mb <= 32):
+            self.errors.append(ERR_SIZE)
+            return
+        if luma_stride < 16 * width_mb or chroma_stride < 8 * width_mb:
+            self.errors.append(ERR_STRIDE)
+            return
+        config = self.config
+        config.width_mb = width_mb
+        config.height_mb = height_mb
+        config.rounding = bits(word, 12, 12)
+        config.deblock = bits(word, 13, 13)
+        config.strong = bits(word, 14, 14)
+        config.luma_stride = luma_stride
+        config.chroma_stride = chroma_stride
+        config.picture_id = bits(word, 39, 32)
+
+    def set_base(self, word):
+        address = bits(word, 31, 0)
+        if address & 63:
+            self.errors.append(ERR_BASE)
+            return
+        picture = bits(word, 57, 56)
+        plane = bits(word, 55, 54)
+        if picture != 3 and plane != 3:
+            self.config.bases[picture][plane] = address
+
+    def set_warp0(self, word):
+        self.config.wx0 = signed(bits(word, 23, 0), 24)
+        self.config.wy0 = signed(bits(word, 47, 24), 24)
+
+    def set_warp_terms(self, terms):
+        if any(abs(value) > WARP_LIMIT[name] for name, value in terms.items()):
+            self.errors.append(ERR_WARP)
+            return
+        for name, value in terms.items():
+            setattr(self.config, name, value)
+
+    def set_warp1(self, word):
+        self.set_warp_terms({"wxx": signed(bits(word, 15, 0), 16),
+                             "wxy": signed(bits(word, 31, 16), 16),
+                             "wyx": signed(bits(word, 47, 32), 16)})
+
+    def set_warp2(self, word):
+        self.set_warp_terms({"wyy": signed(bits(word, 15, 0), 16)})
+
+    # macroblocks
+    def take_residuals(self):
+        start = self.residual_index
+        if start + WORDS_PER_MB > len(self.residuals):
+            raise StreamError("residual stream ends inside macroblock %d" % self.picture.count)
+        self.residual_index += WORDS_PER_MB
+        return unpack_residuals(self.residuals[start:start + WORDS_PER_MB])
+
+    def macroblock(self, word):
+        if self.picture is None:
+            self.picture = Picture(self.config.copy(), self.memory)
+            self.picture_ids.append(self.config.picture_id)
+        mb = decode_mb(word)
+        if mb.quant == 0:
+            self.errors.append(ERR_QUANT)
+            mb.quant = 1
+        if mb.mb_type == INTRA:
+            mb.coded = 1
+        if mb.coded:
+            residuals = self.take_residuals()
+        else:
+            residuals = [0] * RESIDUALS_PER_MB
+        self.picture.add(mb, residuals)
+        if self.picture.complete:
+            self.extents.extend(self.picture.read_extents())
+            self.written.append(self.picture.finish(self.memory))
+            self.images.append(bytes(self.memory))
+            self.picture = None
+
+    def finish(self):
+        if self.picture is not None:
+            raise StreamError("stream ends inside a picture after %d macroblocks" % self.picture.count)
+
+    @property
+    def pictures(self):
+        return len(self.images)
+
+
+def run(commands, residuals, memory):
+    block = Block(memory, residuals)
+    for word in commands:
+        block.command(word)
+    block.finish()
+    return block
+
+
+# =============================================================================
+# Case files
+# =============================================================================
+
+def read_hex(path):
+    """Return (address, value) pairs of a $readmemh file."""
+    entries = []
+    address = 0
+    for line in Path(path).read_text().splitlines():
+        line = line.split("//")[0].strip()
+        for token in line.split():
+            if token.startswith("@"):
+                address = int(token[1:], 16)
+            else:
+                entries.append((address, int(token, 16)))
+                address += 1
+    return entries
+
+
+def load_memory(path, words):
+    memory = bytearray(8 * words)
+    for address, value in read_hex(path):
+        memory[8 * address:8 * address + 8] = value.to_bytes(8, "little")
+    return memory
+
+
+def check_case(folder):
+    """Run the model on a case folder and compare with its expected files."""
+    folder = Path(folder)
+    info = [value for _, value in read_hex(folder / "info.hex")]
+    commands = [value for _, value in read_hex(folder / "cmd.hex")]
+    residuals = [value for _, value in read_hex(folder / "res.hex")]
+    memory = load_memory(folder / "mem.hex", info[6])
+    expected_errors = [value for _, value in read_hex(folder / "errors.hex")]
+    expected = read_hex(folder / "expect.hex")
+
+    problems = []
+    if len(commands) != info[0] or len(residuals) != info[1]:
+        problems.append("word counts differ from info.hex")
+    block = run(commands, residuals, memory)
+    if block.residual_index != len(residuals):
+        problems.append("%d residual words unused" % (len(residuals) - block.residual_index))
+    if block.pictures != info[2]:
+        problems.append("pictures %d, info.hex %d" % (block.pictures, info[2]))
+    if block.errors != expected_errors or len(expected_errors) != info[3]:
+        problems.append("error codes differ")
+    region = range(info[4], info[5] + 1)
+    if [address for address, _ in expected] != list(region):
+        problems.append("expect.hex does not cover the writable region")
+    mismatches = sum(1 for address, value in expected
+                     if int.from_bytes(block.memory[8 * address:8 * address + 8], "little") != value)
+    if mismatches:
+        problems.append("%d words differ from expect.hex" % mismatches)
+    for start, end in (span for picture in block.written for span in picture):
+        if start < 8 * info[4] or end > 8 * (info[5] + 1):
+            problems.append("a write falls outside the writable region")
+
+    summary = ("%-10s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %s"
+               % (folder.name, len(commands), len(residuals), block.pictures, len(block.errors),
+                  len(region), info[6], "; ".join(problems) or "ok"))
+    return not problems, summary
+
+
+def main(folders):
+    passed = True
+    for folder in folders:
+        try:
+            ok, summary = check_case(folder)
+        except (OSError, ValueError, IndexError, StreamError) as error:
+            ok, summary = False, "%-10s failed: %s" % (Path(folder).name, error)
+        print(summary)
+        passed &= ok
+    return 0 if passed and folders else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,265 @@
+# =============================================================================
+# test_model.py : hand-worked checks of the reference model
+# =============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import mcr_model as model
+from mcr_model import BIDIRECTIONAL, INTRA, PREDICTED, RESAMPLED, OUTPUT, FORWARD, BACKWARD, Y, CB, CR
+
+STRIDE = 64
+SPACING = 0x2000
+
+
+# =============================================================================
+# Helpers
+# =============================================================================
+
+def base_of(picture, plane):
+    return SPACING * (3 * picture + plane)
+
+
+def run_picture(mb_words, residual_words=(), width_mb=1, height_mb=1, rounding=0, deblock=0,
+                forward=None, backward=None, warp=None):
+    """Run one small picture with 64-byte strides and return the block and a sample reader."""
+    memory = bytearray(9 * SPACING)
+    for picture, painter in ((FORWARD, forward), (BACKWARD, backward)):
+        if painter is None:
+            continue
+        for plane in (Y, CB, CR):
+            for y in range(SPACING // STRIDE):
+                for x in range(STRIDE):
+                    memory[base_of(picture, plane) + y * STRIDE + x] = painter(plane, x, y)
+
+    commands = [model.picture_packet(width_mb, height_mb, STRIDE, STRIDE, rounding, deblock)]
+    commands += [model.base_packet(picture, plane, base_of(picture, plane))
+                 for picture in (OUTPUT, FORWARD, BACKWARD) for plane in (Y, CB, CR)]
+    if warp is not None:
+        commands += model.warp_packets(*warp)
+    commands += mb_words
+    block = model.run(commands, residual_words, memory)
+
+    def sample(plane, x, y):
+        return block.memory[base_of(OUTPUT, plane) + y * STRIDE + x]
+
+    return block, sample
+
+
+def flat(value):
+    return lambda plane, x, y: value
+
+
+def small_plane(values, width, height):
+    return model.Plane(bytearray(values), 0, width, width, height)
+
+
+# =============================================================================
+# Reconstruction
+# =============================================================================
+
+def test_average_before_residual():
+    words = model.residual_words([60] * 384)
+    _, sample = run_picture([model.mb_packet(BIDIRECTIONAL, 1, 4)], words,
+                            forward=flat(100), backward=flat(200))
+    assert {sample(plane, x, y) for plane in (Y, CB, CR) for x in range(8) for y in range(8)} == {210}
+
+
+def test_bidirectional_clips_after_average():
+    # Clipping each prediction plus residual first would give 143
+    words = model.residual_words([20] * 384)
+    _, sample = run_picture([model.mb_packet(BIDIRECTIONAL, 1, 4)], words,
+                            forward=flat(250), backward=flat(10))
+    assert sample(Y, 3, 3) == 150
+
+
+def test_bidirectional_average_rounds_up():
+    _, sample = run_picture([model.mb_packet(BIDIRECTIONAL, 0, 4)], forward=flat(100), backward=flat(201))
+    assert sample(Y, 0, 0) == 151
+
+
+def test_residual_clip_limits():
+    values = [-512, -1, 0, 255, 256, 511] * 64
+    _, sample = run_picture([model.mb_packet(INTRA, 1, 4)], model.residual_words(values))
+    assert [sample(Y, x, 0) for x in range(6)] == [0, 0, 0, 255, 255, 255]
+
+
+def test_residual_word_layout():
+    word = 3 << 30 | 0x1FF << 20 | 0x200 << 10 | 0x3FF
+    assert model.unpack_residuals([word]) == [-1, -512, 511]
+
+
+def test_residual_order_luma_then_chroma():
+    values = [0] * 384
+    values[255] = 11
+    values[256] = 22
+    values[320] = 33
+    _, sample = run_picture([model.mb_packet(INTRA, 1, 4)], model.residual_words(values))
+    assert (sample(Y, 15, 15), sample(CB, 0, 0), sample(CR, 0, 0)) == (11, 22, 33)
+
+
+def test_uncoded_macroblock_takes_no_residuals():
+    words = model.residual_words([7] * 384)
+    block, sample = run_picture([model.mb_packet(PREDICTED, 0, 4), model.mb_packet(INTRA, 0, 4)],
+                                words, width_mb=2, forward=flat(90))
+    assert (sample(Y, 0, 0), sample(Y, 16, 0), block.residual_index) == (90, 7, 128)
+
+
+# =============================================================================
+# Interpolation
+# =============================================================================
+
+@pytest.mark.parametrize("rnd", [0, 1])
+def test_half_pel_matches_h263_rounding(rnd):
+    generator = random.Random(rnd)
+    for _ in range(2000):
+        a, b, c, d = (generator.randrange(256) for _ in range(4))
+        plane = small_plane([a, b, c, d], 2, 2)
+        assert model.interpolate(plane, 8, 0, rnd) == (a + b + 1 - rnd) >> 1
+        assert model.interpolate(plane, 0, 8, rnd) == (a + c + 1 - rnd) >> 1
+        assert model.interpolate(plane, 8, 8, rnd) == (a + b + c + d + 2 - rnd) >> 2
+
+
+def test_sixteenth_pel_weights():
+    plane = small_plane([0, 160, 32, 192], 2, 2)
+    assert model.interpolate(plane, 4, 0, 0) == 40
+    assert model.interpolate(plane, 0, 0, 1) == 0
+    assert model.interpolate(plane, 4, 12, 0) == 64
+
+
+def test_taps_clamped_to_plane():
+    plane = small_plane(range(16), 4, 4)
+    assert model.interpolate(plane, -2032, -2032, 0) == 0
+    assert model.interpolate(plane, 2032, -2032, 0) == 3
+    assert model.interpolate(plane, -2032, 2032, 0) == 12
+    assert model.interpolate(plane, 16 * 3 + 8, 16 * 3 + 8, 0) == 15
+
+
+def test_chroma_vector_halved_toward_minus_infinity():
+    # A vector of -1/16 pel stays -1/16 in chroma rather than rounding to 0
+    _, sample = run_picture([model.mb_packet(PREDICTED, 0, 4, mvf=(-1, 0))],
+                            forward=lambda plane, x, y: 16 * x & 255)
+    assert sample(CB, 1, 0) == 15
+    assert sample(Y, 1, 0) == 15
+    assert sample(CB, 0, 0) == 0
+
+
+def test_identity_warp_matches_vector():
+    # An origin of 3.5 pel equals a forward vector of 56/16 in both planes
+    texture = lambda plane, x, y: (37 * x + 91 * y + 50 * plane) & 255
+    warp = (3 * 4096 + 2048, -(4096 + 1024), 4096, 0, 0, 4096)
+    _, warped = run_picture([model.mb_packet(RESAMPLED, 0, 4)], forward=texture, warp=warp)
+    _, moved = run_picture([model.mb_packet(PREDICTED, 0, 4, mvf=(56, -20))], forward=texture)
+    for plane in (Y, CB, CR):
+        for y in range(8):
+            for x in range(8):
+                assert warped(plane, x, y) == moved(plane, x, y)
+
+
+# =============================================================================
+# Deblocking
+# =============================================================================
+
+@pytest.mark.parametrize("line, strength, result", [
+    ((100, 100, 110, 110), 4, (101, 103, 107, 109)),
+    ((100, 100, 116, 116), 4, (101, 102, 114, 115)),
+    ((116, 116, 100, 100), 4, (115, 114, 102, 101)),
+    ((50, 50, 150, 150), 4, (50, 50, 150, 150)),
+    ((128, 255, 255, 0), 12, (124, 255, 247, 4)),
+    ((0, 0, 0, 1), 1, (0, 0, 1, 1)),
+])
+def test_filter_line(line, strength, result):
+    assert model.filter_line(*line, strength) == result
+
+
+def test_strength_table():
+    assert [model.STRENGTH[quant] for quant in (1, 3, 9, 10, 16, 17, 20, 31)] == [1, 2, 4, 5, 7, 8, 9, 12]
+    assert len(model.STRENGTH) == 32
+
+
+@pytest.mark.parametrize("quant, result", [
+    ([[1, 31]], [101, 103, 107, 109]),
+    ([[31, 1]], [100, 100, 110, 110]),
+])
+def test_strength_from_macroblock_holding_c(quant, result):
+    samples = bytearray(100 if x < 16 else 110 for y in range(16) for x in range(32))
+    model.deblock_plane(samples, 32, 16, 16, quant)
+    assert list(samples[14:18]) == result
+
+
+def test_vertical_edges_before_horizontal():
+    quadrants = {(0, 0): 100, (1, 0): 110, (0, 1): 120, (1, 1): 120}
+    samples = bytearray(quadrants[(x // 8, y // 8)] for y in range(16) for x in range(16))
+    model.deblock_plane(samples, 16, 16, 16, [[8]])
+    expected = {(6, 7): 102, (7, 6): 104, (7, 9): 119, (8, 6): 109, (8, 7): 111, (8, 9): 118,
+                (0, 7): 101, (0, 8): 119, (0, 0): 100}
+    assert {point: samples[point[1] * 16 + point[0]] for point in expected} == expected
+
+
+def test_quant_zero_reported_and_used_as_one():
+    values = [(x * 40) % 256 for x in range(384)]
+    zero, zero_sample = run_picture([model.mb_packet(INTRA, 1, 0)], model.residual_words(values), deblock=1)
+    one, one_sample = run_picture([model.mb_packet(INTRA, 1, 1)], model.residual_words(values), deblock=1)
+    assert zero.errors == [model.ERR_QUANT] and one.errors == []
+    assert all(zero_sample(Y, x, y) == one_sample(Y, x, y) for x in range(16) for y in range(16))
+
+
+# =============================================================================
+# Configuration
+# =============================================================================
+
+def test_reset_configuration():
+    config = model.Block(bytes(64)).config
+    assert (config.width_mb, config.height_mb, config.luma_stride, config.chroma_stride) == (1, 1, 64, 64)
+    assert (config.wxx, config.wyy, config.wxy, config.wyx, config.wx0, config.wy0) == (4096, 4096, 0, 0, 0, 0)
+    assert config.bases == [[0, 0, 0]] * 3
+
+
+def test_configuration_errors_drop_packets():
+    block = model.Block(bytes(64))
+    packets = [
+        (0x0123456789ABCDEF, model.ERR_OPCODE),
+        (model.picture_packet(0, 9, 192, 128, rounding=1), model.ERR_SIZE),
+        (model.picture_packet(11, 33, 192, 128, rounding=1), model.ERR_SIZE),
+        (model.picture_packet(11, 9, 128, 128, rounding=1), model.ERR_STRIDE),
+        (model.picture_packet(11, 9, 192, 64, rounding=1), model.ERR_STRIDE),
+        (model.base_packet(OUTPUT, Y, 0x1020), model.ERR_BASE),
+        (model.warp_packets(0, 0, 5000, 0, 1025, 4096)[1], model.ERR_WARP),
+        (model.warp_packets(0, 0, 4096, 0, 0, -8193)[2], model.ERR_WARP),
+    ]
+    for word, code in packets:
+        block.command(word)
+    assert block.errors == [code for _, code in packets]
+    assert block.config == model.Config()
+
+
+def test_ignored_base_selections():
+    block = model.Block(bytes(64))
+    block.command(model.base_packet(3, Y, 0x1000))
+    block.command(model.base_packet(FORWARD, 3, 0x1000))
+    block.command(model.base_packet(BACKWARD, CR, 0x2040))
+    assert block.errors == []
+    assert block.config.bases == [[0, 0, 0], [0, 0, 0], [0, 0, 0x2040]]
+
+
+def test_warp_limits_accepted():
+    block = model.Block(bytes(64))
+    for word in model.warp_packets(-(1 << 23), (1 << 23) - 1, -8192, 1024, -1024, 8192):
+        block.command(word)
+    config = block.config
+    assert block.errors == []
+    assert (config.wx0, config.wy0, config.wxx, config.wxy, config.wyx, config.wyy) == \
+        (-(1 << 23), (1 << 23) - 1, -8192, 1024, -1024, 8192)
+
+
+def test_configuration_inside_picture_is_refused():
+    block = model.Block(bytes(4096))
+    block.command(model.picture_packet(2, 1, 64, 64))
+    block.command(model.mb_packet(PREDICTED, 0, 4))
+    with pytest.raises(model.StreamError):
+        block.command(model.picture_packet(1, 1, 64, 64))
