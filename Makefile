@@ -1,0 +1,78 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of Biscuit-MCR
+# ============================================================================
+
+SHELL   := /bin/bash
+TOP     := mcr
+BUILD   := build
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/mcr.toml
+
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all test ci lint model-test bench bench-full early check-floorplan signoff model clean
+
+all: place
+
+# ============================================================================
+# Checks run on every landing
+# ============================================================================
+
+test: ci
+
+ci: lint model-test bench place equivalence early check-floorplan
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module $(TOP) $(RTL) -Irtl $(BUILD_CELL_MODELS)
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+
+early: $(BUILD)/$(TOP)/4_place.def
+	$(SIGNOFF) run $(CONFIG) --early $< --out $(BUILD)/signoff/ci-early
+
+check-floorplan: $(BUILD)/$(TOP)/4_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+
+# ============================================================================
+# Sign-off, outside CI
+# ============================================================================
+
+signoff: route
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+clean:
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+# ============================================================================
+# Own simulation of the bench on the RTL
+# ============================================================================
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS  := tb/models/sg13g2_slgcp_1.sv \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS  := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: sim
+sim:
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module mcr_tb -Mdir $(BUILD)/sim/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) > $(BUILD)/sim/build.log 2>&1
+	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
+	  $(BUILD)/sim/obj/Vmcr_tb +test=$$run +period_ns=7.518 > $(BUILD)/sim/$$run.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BUILD)/sim/$$run.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$$run.log; then \
+	    pass=$$((pass+1)); echo "PASS $$run"; else fail=$$((fail+1)); echo "FAIL $$run"; fi; \
+	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
