@@ -68,16 +68,26 @@ module mcr_cmd_front
   logic        head_pop;
   logic        head_next;
 
+  logic        tail_hold;
+  logic        tail_next;
+  logic        last_mb_go;
+
   assign cmd_accept = cmd_valid & cmd_ready;
   assign head_next  = (head_valid & ~head_pop) | cmd_accept;
+
+  // After a picture's last MB the port stays closed until the picture is complete,
+  // so the next picture's packets wait outside the block
+  assign tail_next = (tail_hold | last_mb_go) & ~pic_complete;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       cmd_ready  <= 1'b0;
+      tail_hold  <= 1'b0;
     end else begin
       head_valid <= head_next;
-      cmd_ready  <= ~head_next;
+      cmd_ready  <= ~head_next & ~tail_next;
+      tail_hold  <= tail_next;
     end
   end
 
@@ -288,6 +298,7 @@ module mcr_cmd_front
   assign in_first  = (in_x == 5'd0) & (in_y == 5'd0);
   assign in_last_x = ({1'b0, in_x} == cfg_width_mb - 6'd1);
   assign in_last_y = ({1'b0, in_y} == cfg_height_mb - 6'd1);
+  assign last_mb_go = mb_go & in_last_x & in_last_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
