@@ -155,8 +155,10 @@ hold.
 
 * For a coded unit, the residual queue holds more complete groups than the
   coded groups already between F and T.
-* For a second-pass unit, no group completed in the previous cycle, so the
-  first-pass read at V never meets a write at W on port A.
+* For a second-pass unit, no group completed three cycles earlier. The
+  first-pass word is read on port A with the address of stage H, and the write
+  of the group three stages ahead takes port A in that cycle, so the rule keeps
+  the two apart and the second pass runs at half rate.
 
 3.4 Residual queue and credits
 ------------------------------
@@ -278,3 +280,440 @@ Memory reset        mem to core  ``mem_down`` level, reset synchronizer
 Drain done          mem to core  Level, two-flop synchronizer
 Core reset          core to mem  Reset synchronizer
 =================== ============ =========================================================
+
+7 Throughput
+============
+
+7.1 Hit-path rate
+-----------------
+
+A macroblock has 384 samples in 96 groups of four, and with ``LANES`` = 4 the
+F stage completes one group a cycle when every read hits. The floor is
+therefore 384/L + 24 cycles, 120 at L = 4, with 24 cycles of fixed overhead
+for each macroblock. Two narrower paths set the real rate of most
+macroblocks.
+
+* A residual word carries three residuals and the residual buffer gives one
+  word a cycle, so a coded macroblock needs at least 128 + 24 = 152 cycles
+  whatever L is.
+* The second pass of a bidirectional macroblock reads its first-pass word and
+  writes its result on port A of the macroblock buffer. Issue rule 2 of
+  Section 3.3 then allows one group every second cycle, so the second pass
+  takes 192 + 24 = 216 cycles and a whole bidirectional macroblock about 312.
+
+The hit-only time of each macroblock type follows from these bounds, as below
+(coded macroblocks, L = 4).
+
+============== =========== =============================================
+Type           Cycles      Bound
+============== =========== =============================================
+Intra          152         Residual words
+Predicted      152         Residual words
+Resampled      152         Residual words, plus one beat per extra word
+Bidirectional  312         First pass 96, second pass at half rate 192
+============== =========== =============================================
+
+With the workload mix of 60% predicted, 20% bidirectional, 10% intra and 10%
+resampled macroblocks, the hit-only average is about 184 cycles.
+
+7.2 Fill bandwidth
+------------------
+
+A tile row is one INCR burst of four 64-bit beats. At 16 ``clk_mem`` cycles
+of read latency a burst occupies its slot for 20 cycles, so five bursts in
+flight keep the read data channel busy and the limit of eight outstanding
+never throttles it. The channel then moves one beat per ``clk_mem`` cycle,
+and a whole tile (8 rows, 32 beats) takes 320 ns or 42.6 ``clk_core``
+cycles.
+
+In raster order a luma unit window is 17 samples wide and 9 rows high, so the
+two luma units of a macroblock touch three tile rows. Successive macroblocks
+move 16 samples, half a tile, so about 1.5 new luma tiles are needed for each
+macroblock and reference. Each chroma plane moves 8 samples, a quarter of a
+tile, over two tile rows, which adds 0.5 tiles a plane. A predicted
+macroblock therefore fetches about 2.5 tiles (107 ``clk_core`` cycles of
+read channel) and a bidirectional one about 5 tiles (213 cycles). A resampled
+macroblock at a 2:1 reduction covers twice the width and also fetches about
+5 tiles. A CIF luma
+tile row is 11 tiles wide, so 32 slots cannot hold a macroblock row of three
+tile rows and vertical reuse is not counted.
+
+7.3 Sustained workload
+----------------------
+
+Twenty-four CIF channels at 30 pictures a second are 285,120 macroblocks a
+second, which leaves 466 ``clk_core`` cycles for each. The goal of 400
+cycles a macroblock keeps 14% in hand. Weighted by the workload mix, the read
+channel is busy for about 128 cycles a macroblock, and the first fill of each
+unit waits about 21 cycles of read latency, 93 cycles a macroblock on
+average. With no overlap at all, 184 + 128 + 93 gives about 405 cycles, just
+over the goal. Windows are resolved one unit ahead, so the fills of a unit
+overlap the unit before it, and this overlap is what brings the average under
+400. These figures are derived here and are not measured. The workload run
+gives the measured figure ``bench_cycles_per_mb``.
+
+8 Memories
+==========
+
+The block contains eight macros, which are listed below. Every write is a
+whole word, so the bit-mask inputs are tied high, the BIST inputs are tied
+inactive and ``A_DLY`` and ``B_DLY`` are tied high.
+
+============ ===== ================================ ===================================
+Role         Count Macro                            Use
+============ ===== ================================ ===================================
+Cache banks  4     RM_IHPSG13_1P_256x64_c2_bm_bist  CB0 to CB3, 32 slots of 8 words each
+Line buffer  2     RM_IHPSG13_1P_256x64_c2_bm_bist  LB0 luma, LB1 chroma, 4 rows for
+                                                    32 macroblock columns
+Residuals    1     RM_IHPSG13_2P_256x32_c2_bm_bist  RES, two halves of 128 words
+Macroblocks  1     RM_IHPSG13_2P_256x32_c2_bm_bist  MBB, two halves of 96 words used
+                                                    of 128
+============ ===== ================================ ===================================
+
+A tile is 256 bytes, so each bank holds 8 words of each of the 32 slots and
+is full. LB0 holds 4 rows of 16 luma bytes for each of 32 columns (2 KiB) and
+LB1 4 rows of 8 bytes for each chroma plane and column (2 KiB), so both are
+full at the largest picture width of 512. The base filter reads two rows on
+each side of an edge. The other two rows are kept for the strong filter of the
+final revision.
+
+The single-port macro is 784.48 x 118.78 um (93,181 um2) and the two-port
+macro 702.83 x 136.97 um (96,267 um2), so the eight macros take 751,616 um2.
+At the slow corner the clock-to-output time of these macros is 5.15 to 5.4 ns
+and their input hold time 0.85 to 1.05 ns. These values come from the
+macros' timing models (Section 11).
+
+9 Resets
+========
+
+9.1 Minimum length
+------------------
+
+A reset port must be low for at least 8 cycles of ``clk_mem`` and 8 cycles of
+``clk_core`` (80 ns at the nominal clocks), with both clocks running. The
+longest chain that a reset must complete before the core can sample it is
+the drain handshake of Section 9.3. ``rst_core_n`` reaches the memory domain
+through an asynchronously asserted reset synchronizer, the drain flag is set
+at the next ``clk_mem`` edge, and its inverse reaches the core through two
+``clk_core`` flops. The core reset synchronizer only releases two
+``clk_core`` edges after the port rises. The port must therefore stay low for
+about one ``clk_mem`` and one ``clk_core`` cycle, or two of each with
+metastability allowed for (about 35 ns). The rule of eight cycles of each
+clock covers this more than twice and also covers the FIFO reset
+synchronizers, which assert asynchronously.
+
+9.2 Memory-domain reset alone
+-----------------------------
+
+The memory domain and the fabric are reset together, so every transfer in
+flight is lost. Both sides of every FIFO between the domains are cleared at
+the same instant, and the write-response count is cleared on both sides like
+a FIFO pointer. The core sees ``mem_down`` at once and then does the
+following.
+
+* Every pending slot becomes invalid, the row requests not yet sent are
+  dropped, and the unit in the window table is resolved again from its first
+  tile. Resolution and fill requests wait while ``mem_down`` is high.
+* Every write burst not yet answered is counted on ``sts_lost_bursts``, error
+  8 is reported and the picture is marked damaged. Its responses are retired,
+  so the picture can still end.
+* The command and residual ports keep accepting while their queues have room.
+
+``mem_down`` falls two ``clk_core`` edges after the port rises, and the lost
+tiles are then requested again. The running unit is not affected because
+its slots are valid.
+
+9.3 Core-domain reset alone
+---------------------------
+
+A core reset clears the core domain at once. The memory side drains every
+transfer that it has started. It sends the remaining beats of a started write
+burst with ``axi_wstrb`` zero, and takes and drops every outstanding read
+beat and write response without counting it. Draining is held in a flag of
+each memory-side unit (``mcr_fill`` and ``mcr_writer``). The flag is set when
+the memory side sees the core reset, and it is cleared only when the memory
+side has seen the core reset end and nothing is outstanding. ``drained_m`` is
+the inverse of this flag, and it is high while the memory domain is itself in
+reset, because the fabric then holds nothing. The core leaves reset when its
+synchronized ``rst_core_n`` and the synchronized AND of both ``drained_m``
+are high.
+
+The drain must outlast the reset pulse, because a minimum-length pulse is
+shorter than one read round trip. A flag that followed the synchronized reset
+level alone would end the drain while reads are still outstanding. Their
+beats would then reach the restarted core for slots that are not pending.
+Section 12 gives the counterexample.
+
+The drain takes at most the fabric's longest response time for the transfers
+outstanding, plus 8 cycles of each clock for the synchronizers. With eight
+reads outstanding at 16 cycles of latency this is 16 + 32 = 48 ``clk_mem``
+cycles, about 540 ns with the synchronizers. ``cmd_ready`` and ``res_ready``
+stay low throughout. The inverse-transform block shares ``rst_core_n``, so
+both sides restart with two residual credits.
+
+9.4 Both resets
+---------------
+
+When both ports are low the memory side reports drained while it is in
+reset, because the fabric is reset with it. The core can then leave reset as
+soon as its own port rises, whichever port rises first. A core reset that is
+asserted during a memory reset and released before it is never seen by the
+memory side, which is safe because nothing is outstanding.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is derived from the cell estimate and the utilization target, as
+follows.
+
+========================================== ====================
+Item                                       Value
+========================================== ====================
+Macros (6 single-port, 2 two-port)         751,616 um2
+Scan flops, about 5,000 at 63.5 um2        317,500 um2
+Other cells, about 25,000 at 11 um2        275,000 um2
+Standard cells at 51% utilization          1,161,765 um2
+Core area                                  1.91 mm2
+Core at 1.4:1                              1,637 x 1,169 um
+Core after the trial run (3 to 5% more)    1,660 x 1,185 um
+========================================== ====================
+
+Utilization is the standard-cell area of the routed layout (clock tree and
+repair buffers in, fill, taps and decap out) over the core area less the
+macro area. Clock buffers, hold delay cells on the SRAM inputs and tie cells
+add 3 to 5% after synthesis, so the outline is taken from a trial run through
+clock tree and hold repair and frozen at RTL freeze for both revisions. The
+final revision lands near 55% in it.
+
+10.2 Tiers
+----------
+
+Every SRAM pin lies on one long edge of its macro on Metal2, and the macros
+are 703 to 784 um wide. They are therefore placed in horizontal tiers with
+their pin edges facing the logic that uses them, in R0 (pins south) or MX
+(pins north) only, since the macro supply rails run upright on Metal4. The
+tiers are listed below from north to south.
+
+============= ============================================================ ==========
+Tier          Content                                                      Pins face
+============= ============================================================ ==========
+North edge    CB0, CB1                                                     South
+Channel A     Command front end (west), warp generators, tags, bank        
+              output registers, crossbar, lanes X2 to V, F-stage issue
+              logic, fill write path (east)
+Tier 2        CB2 at the west edge, CB3 at the east edge                   North
+Middle band   Residual control (west), lane stage T and macroblock-buffer  
+              control (centre), output FIFO and write master (east)
+Tier 3        RES (west), MBB (east)                                       North
+Channel B     Deblocking filter, line-buffer control, strong filter        
+South edge    LB0, LB1                                                     North
+============= ============================================================ ==========
+
+Two single-port macros abreast need 1,569 um, so a 1,660 um core leaves about
+91 um between CB2 and CB3. This opening is reserved by name and must stay at
+least 40 um wide. It carries only narrow buses from channel A to the middle
+band (the lane predictions of 8 bits a lane with their valid and pass bits,
+and the macroblock parameters for stage T), about 90 nets. The four tiers of
+macros are 493 um high together, which leaves about 690 um for the three
+channels and the macro halos. Channel B is kept near 35% density in the base
+so that the strong filter (about 2,500 cells) fits beside the line buffers.
+If the first synthesis gives a core narrower than about 1,650 um, the
+floorplan is redesigned rather than squeezed.
+
+10.3 Pins and layers
+--------------------
+
+``cmd_*`` sit on the west edge beside the command front end, ``res_*`` and
+``sts_*`` on the west edge facing the middle band, and the test ports on the
+west edge facing channel B. ``axi_ar*`` and ``axi_r*`` sit on the east edge
+facing channel A, and the write channels with ``clk_mem`` and ``rst_mem_n``
+on the east edge facing the middle band. ``clk_core`` and ``rst_core_n`` sit
+at the centre of the north edge between CB0 and CB1, which keeps every sink
+within about 2.0 mm of wire of the clock pin. Signals route on Metal2 to
+Metal5. TopMetal1 carries the power grid and, where needed, the clock trunk.
+TopMetal2 is left to the chip grid.
+
+11 Budgets
+==========
+
+11.1 Clock tree
+---------------
+
+Each clock must reach every flop and SRAM clock pin within 2.7 ns of its
+block pin, with at most 0.6 ns of skew in each domain. ``clk_core`` runs as
+a trunk from the north pin down the gap between CB0 and CB1 to the centre of
+channel A in at most 1.0 ns, then as leaf trees of at most 1.2 ns including
+the clock gate, with a fanout of at most 8. That gives 2.2 ns and leaves
+0.5 ns below the cap. ``clk_mem`` has about 1,500 sinks within 500 um of the
+east edge.
+
+11.2 SRAM paths
+---------------
+
+The read path from an SRAM clock pin to the bank output register is the
+tightest path of the block. With the slowest clock-to-output time of 5.4 ns
+derated by 5% (5.67 ns) and 225 ps of uncertainty, 1.62 ns of the 7.518 ns
+period remain, about 1.5 ns after the capture flop's setup. The bank output
+register therefore sits at the DOUT pins with no logic in between.
+
+Hold into the SRAM inputs needs 0.85 to 1.05 ns at the slow corner. The SRAM
+clock pins are tapped up to 0.4 ns ahead of the register leaves, within the
+skew budget, which helps both the read path and this hold check. The
+remaining 0.45 to 0.65 ns, plus 50 ps of hold uncertainty, is met by one
+delay cell on each SRAM input.
+
+11.3 Ports and margins
+----------------------
+
+The port budgets are counted from the mean clock arrival at the port
+registers, as given below.
+
+=============================== ========== ========== ===========================
+Ports                           External   Internal   Reference
+=============================== ========== ========== ===========================
+``cmd_*``, ``res_*``, ``sts_*`` 3.0 ns     4.29 ns    ``clk_core``, 7.518 ns
+Test ports                      3.0 ns     4.29 ns    ``clk_core``, 7.518 ns
+``axi_*``                       5.0 ns     4.70 ns    ``clk_mem``, 10.0 ns
+=============================== ========== ========== ===========================
+
+The internal figure is the period less the external delay and the setup
+uncertainty. Every such port has a register at the boundary, so only the pin
+buffer and the wire from the edge use it. Timing is signed off with 5% OCV at
+the slow corner (1.08 V, 125 C), and hold also at the fast corner. Placed
+timing at the slow corner, with scan flops, clock gates, OCV and uncertainty
+in, must be within 5% of the period before routing starts (0.376 ns on
+``clk_core`` and 0.5 ns on ``clk_mem``). Long paths found then are fixed in
+the RTL.
+
+12 Protocol model
+=================
+
+12.1 Models
+-----------
+
+The tag and fill protocol is checked with two Murphi models before its RTL is
+written. ``make model`` runs them with rumur outside CI, each with a limit of
+five minutes. Both models use the smallest sizes at which requests collide:
+4 slots, 3 tiles, windows of 2 tiles, tiles of 2 rows of 2 beats and 2 reads
+outstanding. At these sizes two pinned windows leave exactly one free slot
+when the last tile of a window misses. The models are the following.
+
+====================== ================= ============ ==========================
+Model                  Level             States       Time with 2 threads
+====================== ================= ============ ==========================
+mcr_fill_messages.m    Messages          5,984,120    100 to 120 s
+mcr_tag_pipeline.m     Cycle by cycle    168,100      about 26 s
+====================== ================= ============ ==========================
+
+The message model contains the tag states, fill requests and in-order fill
+beats over channels, eviction against fills in flight, the pins of the
+running and next windows, picture-start invalidation, one write burst a
+picture with its response, the memory reset and the core reset with its
+drain. A message that the receiving state does not expect is an error. The
+victim is chosen freely among the allowed slots, which covers round-robin
+order.
+
+The pipeline model steps the tag table, both pin tables, the window table,
+the victim pointer, the miss queue with its row counter, the read queue, the
+bank write register and the F stage once a cycle. It has only the stalls and
+bypasses of this plan. The F stage is held by a fill write to the same bank,
+one lookup is made a cycle, and the lanes may read any word of the running
+window in any cycle.
+
+12.2 Properties
+---------------
+
+Both models check the properties below. Idle fields are undefined, so a read
+of a word that was never written is itself an error.
+
+=========== ====================================================================
+Property    Check
+=========== ====================================================================
+Data        Every word that the lanes read is in a valid slot that holds the
+            tile its window names, and in the message model it belongs to the
+            reference picture of the current picture
+Ownership   Every pending slot is pinned by the window being resolved, and
+            every request, read and beat in flight targets a pending slot that
+            holds its tile
+Order       Beats arrive in request order, across slots and within a tile
+Progress    From every state, once resets stop, every unit is taken and
+            finished and the picture ends (liveness, and no deadlock)
+=========== ====================================================================
+
+12.3 Findings and decisions
+---------------------------
+
+The models found one fault in the reset handshake and fixed several rules
+that the RTL must keep. Each counterexample is a bench case in the design
+review.
+
+* The drain flag of the memory side must outlast the reset pulse
+  (Section 9.3). With a flag that follows the synchronized reset, a read
+  still outstanding when the memory side sees the reset end delivers beats to
+  a slot that is not pending. The core can also wait for ever for a drained
+  level that has already fallen, for example when the core reset falls inside
+  a memory reset.
+* Write responses taken during a drain are not counted, and the response
+  count is reset on both sides by either reset. Otherwise a response arrives
+  at a core that has no write outstanding.
+* A slot is pinned in the cycle that its tile is looked up, hit or miss.
+  Pins written only when the window is complete let a later miss of the same
+  window evict an earlier hit, and the lanes then read another tile.
+* The cache must have at least two largest windows of slots. With 3 slots
+  and windows of 2 tiles a miss finds no victim. With windows of at most 12
+  tiles, 32 slots leave at least 9 free.
+* A tile may be marked valid when beat 3 of its row 7 is accepted, before
+  the bank write of that beat, only because the bank writes within one cycle
+  and the fill write holds a lane read of the same bank. With a write two
+  cycles late, or without that hold, the F stage reads the last word before
+  it is written in the cycle that it takes the unit.
+* After a memory reset the window is resolved again from its first tile, with
+  its pins cleared. A window that keeps its slots names invalid slots and is
+  never taken.
+* A picture starts only after every write response of the previous picture.
+  Without this, fills read the reference before its writes land. Tags are
+  invalidated at picture start, and no fill can be in flight then because
+  every unit of the previous picture has been taken.
+
+12.4 Limits of the models
+-------------------------
+
+The models leave out the following, which the testbench covers instead.
+
+* Real sizes. Windows of up to 12 tiles, 32 slots, 8 rows of 4 beats and 8
+  reads outstanding are covered only by the bench runs.
+* Timing. The minimum reset length is assumed in the message model as a
+  guard (the core port rises only after the memory side has seen the reset),
+  and synchronizer delays are not counted.
+* Pictures in the pipeline model. It has tile numbers only, and no writes,
+  responses or core reset.
+* The hit path below F, bank conflicts between taps, residuals, credits and
+  the macroblock buffer. Both references and all planes are folded into tile
+  numbers.
+* Picture content. The message model labels data by the parity of the
+  picture that wrote it, with one write burst a picture.
+
+13 Departures from the architecture plan
+========================================
+
+This plan departs from the Biscuit-MCR architecture plan (Sections 3.1, 3.2
+and 4) in the points below. Each was reviewed like the plan itself (see the
+design review).
+
+* The hit path below F never stalls. Every stage carries a valid bit, and a
+  group that needs several words of one bank takes one beat for each word,
+  with earlier beats passing down as bubbles. There are no skid registers,
+  and the stall reaches only the group sequencer, the warp generators and the
+  footprint registers.
+* Fills are single tile rows of four beats. The 8-beat bursts across two
+  tiles are dropped because they cross 4 KiB on odd tile columns.
+* A work unit is an eight-row band of one plane, not a whole macroblock, and
+  windows are resolved one unit ahead.
+* Resampling is limited to a 2:1 reduction and a shear of 0.25. A luma unit
+  of 16 x 8 samples then spans at most 15 x 2 + 7 x 0.25 + 1 = 32.75 samples
+  across, which can touch 3 tile columns, and 7 x 2 + 15 x 0.25 + 1 = 18.75
+  rows down, which can touch 4 tile rows. A window is therefore at most 3 x 4
+  tiles. Larger reductions are refused with error 5.

@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. design_review.rst : design review findings of Biscuit-MCR
+.. ===========================================================================
+
+=============================
+Biscuit-MCR design review
+=============================
+
+1 Method
+========
+
+The design plan was reviewed against the requirements before design work, by
+reviewers who had no part in it. They worked concrete cases through the plan
+and recomputed its budgets, and they report only faults shown by a failing
+case. Later changes to the architecture get the same review, and each
+counterexample of the protocol models becomes a bench case. The bench runs
+named below belong to the self-checking top-level testbench. AXI4 protocol
+assertions and the check that every macroblock writes 96 distinct words are
+active in every run.
+
+2 First review
+==============
+
+The first review found the faults below in the architecture plan. Severity
+is high where a picture is wrong or the block hangs, and medium where a
+target is missed.
+
+===== ======== ============================================ ============================================ ===========================
+No.   Severity Failing case                                 Fix                                          Cover
+===== ======== ============================================ ============================================ ===========================
+DR-1  High     A coded bidirectional macroblock added the   The first pass writes the bare forward       bidir (residuals of +-255,
+               residual before averaging. Forward 100,      prediction. The second pass averages, adds   clipping at both ends)
+               backward 200 and residual +60 gave 178       the residual and clips in stage T.
+               instead of 210.
+DR-2  High     16 slots of 32 x 16, 4-beat bursts and four  32 slots of 32 x 8, single tile-row bursts,  workload, make model
+               reads outstanding needed 334 to 412 cycles   eight reads outstanding, windows resolved
+               of read bus a macroblock on the workload     one unit ahead, and a whole CIF picture as
+               mix, and the planned two-row bench hid it.   the workload.
+DR-3  High     A bank conflict froze the lanes but not the  Superseded by the hit path without stalls    warp
+               pipelines beside them, so a warped group     (HP rows below). Every stage carries a
+               was lost or doubled and the residuals        valid bit and a group takes one beat a
+               slipped by four samples.                     word.
+DR-4  High     Clamping both tap rows at the bottom edge    Each tap is clamped before its bank is       edges
+               put them in one row parity, and the bottom   chosen, and every tap can take its byte
+               taps read stale bank words (QCIF bottom      from any bank word.
+               row, vector (0, +0.5)), likewise at every
+               edge and corner.
+DR-5  High     Each reset also reset the other domain. A    Neither reset resets the other domain. The   reset_mem, reset_core,
+               core reset dropped AXI valid signals         core recovers from a memory reset, and a     reset_both, reset_sweep
+               mid-handshake and let stale beats mark       core reset waits for the memory side to
+               tiles valid. A memory reset lost a residual  drain.
+               credit and hung the residual port.
+DR-6  Medium   A tile-row burst on 176-byte rows (CIF       Bases and strides are multiples of 64        errors (bad base and
+               chroma, QCIF luma) crossed 4 KiB, 2 to 5     bytes, and other values are refused with     stride), AXI assertion in
+               times in every such plane.                   errors 3 and 4.                              every run
+DR-7  Medium   With seven chains on ``clk_core`` and one    Chains are shared between the clocks in      CI floorplan and scan
+               on ``clk_mem``, the memory-clock chain was   proportion to their flops and balanced       check, scan shift
+               three times longer than the others.          within 10% in each clock.                    simulation
+DR-8  Medium   The tier-2 opening of 51 to 68 um carried    Command front end in channel A, stage T and  Congestion map of the first
+               about 195 nets, 69 to 92% of its vertical    both buffers in the middle band, one named   placed run under runs/
+               tracks, and vanished at L = 3.               opening of at least 40 um for about 90
+                                                            nets.
+DR-9  Medium   The outline was sized from synthesized       Utilization is counted on the routed layout  Utilization script on the
+               area. Clock, hold and tie cells add 3.4 to   and the outline is set from a trial run      routed base (51%) and final
+               5.4%, so the base landed at 53 to 54%.       through clock tree and hold repair.          revision (about 55%)
+===== ======== ============================================ ============================================ ===========================
+
+3 Hit path without stalls
+=========================
+
+The hit path was changed so that only F and the units before it stop. The
+failing cases constructed against the change are listed below, with the rule
+that answers each.
+
+===== ======== ============================================ ============================================ ===========================
+No.   Severity Failing case                                 Fix or reason for none                       Cover
+===== ======== ============================================ ============================================ ===========================
+HP-1  High     A warped group needs three words of one      None needed. Each beat carries a capture     warp
+               bank. If X2 kept only the last beat's bytes, mask, X2 keeps every tap whose bit is set,
+               taps served by earlier beats would be lost.  and only the last beat makes a valid group.
+HP-2  High     A fill beat takes a bank in the cycle of a   None needed. The fill has priority, the      workload, warp, make model
+               group's last read, or in the cycle that F    group takes one more beat, and a tile is
+               takes a unit whose last tile has just been   valid only when the bank write is at most
+               accepted.                                    one cycle away.
+HP-3  High     F issues a coded group while the residual    F completes a coded group only when the      backpressure
+               queue holds no group for it, and T pops an   queue holds more groups than are in flight
+               empty queue, since T cannot wait.            between F and T.
+HP-4  High     In a second pass the first-pass read at V    F completes no second-pass group in the      bidir
+               meets the write at W on port A.              cycle after another.
+HP-5  Medium   The fixed eight-cycle latency must hold      None needed. No stage below F stalls, so the backpressure
+               for the credit return under write            latency is always eight cycles, and a
+               back-pressure.                               macroblock starts only when its buffer half
+                                                            is free.
+===== ======== ============================================ ============================================ ===========================
+
+4 Second review
+===============
+
+A second review of the plan found the cases below.
+
+===== ======== ============================================ ============================================ ===========================
+No.   Severity Failing case                                 Fix or reason for none                       Cover
+===== ======== ============================================ ============================================ ===========================
+SR-1  High     An 8-beat fill across two tiles at an odd    Fixed. Fills are single tile rows of four    AXI assertion in every run
+               tile column crossed a 4 KiB boundary.        beats at 32-byte aligned addresses.
+SR-2  High     In a tilted warp the merge of a group        Fixed. One beat is issued for each word,     warp
+               served in several beats lost pixels.         for any number of words.
+SR-3  Medium   A reduced macroblock needed more tiles than  Bounded. Units of eight rows and the 2:1     warp, errors (reduction
+               the cache has slots.                         limit give at most 12 tiles a window, and    beyond 2:1)
+                                                            larger reductions are refused with error 5.
+                                                            Ratios beyond 2:1 remain open.
+SR-4  High     After a reset of one domain, the other side  Fixed. Both sides of every FIFO are reset    reset_mem, reset_core,
+               of a FIFO read stale entries.                by either reset at the same instant.         reset_sweep
+SR-5  Medium   A configuration packet took effect in the    Fixed. Configuration waits until the         pictures
+               middle of a picture.                         picture has ended.
+SR-6  High     After a memory reset the lost write          Fixed. Unanswered bursts are counted lost    reset_mem
+               responses never arrived and the picture      and retired.
+               never ended.
+===== ======== ============================================ ============================================ ===========================
+
+5 Protocol model counterexamples
+================================
+
+The models of the tag and fill protocol gave the counterexamples below,
+each from a variant of a rule that the design plan now fixes. Each is a
+bench case.
+
+===== ======== ============================================ ============================================ ===========================
+No.   Severity Failing case                                 Fix                                          Bench case
+===== ======== ============================================ ============================================ ===========================
+PM-1  High     A core reset of minimum length while a fill  The drain flag is held until the memory      reset_core: minimum-length
+               read is outstanding. The drain stops when    side has seen the reset end and nothing is   reset with eight reads
+               the memory side sees the reset end, and a    outstanding.                                 outstanding at 16 cycles of
+               beat reaches the restarted core for a slot                                                latency
+               that is not pending.
+PM-2  High     A core reset asserted during a memory reset  ``drained_m`` is high while the memory       reset_both: core reset
+               and released first is never seen by the      domain is in reset.                          inside a memory reset,
+               memory side, and a drained level that needs                                               released first
+               it never rises, so the core stays in reset.
+PM-3  High     A write response returns during a core       Responses taken in a drain are not counted,  reset_core: reset with a
+               reset and is counted after it, with no       and the count is reset on both sides by      write response owed,
+               write outstanding.                           either reset.                                reset_sweep
+PM-4  High     A window's first tile hits in the slot at    Each slot is pinned in the cycle that its    workload, warp (assertion
+               the victim pointer and its second tile       tile is looked up.                           that no pinned slot is
+               misses. With pins written at the end, the                                                 taken as a victim)
+               miss evicts the hit and the lanes read
+               another tile.
+PM-5  High     Three slots for windows of two tiles. The    At least two largest windows of slots (32    warp: back-to-back units
+               second miss of a window finds no victim.     for windows of at most 12).                  with 3 x 4 windows
+PM-6  High     The last beat of a tile is accepted and F    The bank writes within one cycle, and a      workload: cold cache, unit
+               takes the unit the next cycle. With the      fill write holds a lane read of its bank.    taken in the cycle after
+               bank write two cycles late, or no hold, the                                               its last beat
+               lane reads the word before it is written.
+PM-7  High     A memory reset while a window is resolving.  Pending slots become invalid and the window  reset_mem: reset with fills
+               A window that keeps its slots names invalid  is resolved again from its first tile.       in flight and a unit
+               slots and is never taken.                                                                 waiting
+PM-8  High     A picture starts before the previous         A picture starts only after every write      pictures: back-to-back
+               picture's write response, and a fill reads   response of the previous one.                pictures with slow write
+               the reference before its write lands.                                                     responses
+PM-9  High     Tags kept across a picture start. A hit      Tags are invalidated at picture start.       pictures: same vectors in
+               returns the tile of the picture before.                                                   successive pictures
+===== ======== ============================================ ============================================ ===========================

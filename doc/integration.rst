@@ -1,0 +1,153 @@
+.. ===========================================================================
+.. integration.rst : chip integration notes for Biscuit-MCR
+.. ===========================================================================
+
+===================================
+Biscuit-MCR integration notes
+===================================
+
+1 Block
+=======
+
+Biscuit-MCR is delivered as one hard block, top module ``mcr``, in IHP
+SG13G2. The outline is a rectangle of 1.4:1, about 1,660 x 1,185 um of core.
+The final figure is taken from the trial run and frozen at RTL freeze, and
+the base and final revisions share the outline and every pin position. The
+block routes on Metal1 to Metal5 and uses TopMetal1 for its power grid.
+TopMetal2 is free over the whole block for the chip grid and top-level
+routing. The ports and their behaviour are given in the interface
+specification, and the internal organisation in the design specification.
+
+2 Pins
+======
+
+Pins are placed by the floorplan script and delivered in the pin file and
+the LEF. The pin groups and their edges are the following.
+
+========================================= ====== ===== =====================================
+Pins                                      Edge   Count Faces
+========================================= ====== ===== =====================================
+``clk_core``, ``rst_core_n``              North  2     Centre, between CB0 and CB1
+``cmd_*``                                 West   66    Channel A
+``res_*``                                 West   35    Middle band
+``sts_*``                                 West   32    Middle band
+``scan_en``, ``test_mode``, ``scan_in``,  West   18    Channel B
+``scan_out``
+``axi_ar*``, ``axi_r*``                   East   116   Channel A
+``axi_aw*``, ``axi_w*``, ``axi_b*``       East   126   Middle band
+``clk_mem``, ``rst_mem_n``                East   2     Middle band
+========================================= ====== ===== =====================================
+
+Every port except the clocks and resets is registered at the block boundary.
+The scan outputs are low in functional operation.
+
+3 Clocks
+========
+
+The block has two clock pins, given below with their targets.
+
+========== ============ =========== ==========================================
+Clock      Functional   Scan shift  Notes
+========== ============ =========== ==========================================
+clk_core   133 MHz      25 MHz      Shared with the decoder and the
+           (7.518 ns)   (40 ns)     inverse-transform block
+clk_mem    100 MHz      25 MHz      Asynchronous to ``clk_core``
+           (10.0 ns)    (40 ns)
+========== ============ =========== ==========================================
+
+The insertion delay from each clock pin to every flop and SRAM clock pin is
+at most 2.7 ns, with at most 0.6 ns of skew in each domain. The top balances
+the block against its neighbours with the insertion delay of the timing
+views. The two clocks must be declared asynchronous at the top. Every
+crossing between them lies inside the block, through its own synchronizers
+and FIFOs, so the top needs no exception for them.
+
+4 Resets
+========
+
+Each domain has its own reset port with asynchronous assertion, and release
+is synchronized inside the block. The rules that the top must keep are the
+following.
+
+* Each reset is held low for at least 8 cycles of ``clk_mem`` and 8 cycles
+  of ``clk_core`` (80 ns at the nominal clocks), with both clocks running.
+* ``rst_mem_n`` also resets the memory fabric, so that no transfer of the
+  block survives a memory reset.
+* ``rst_core_n`` is shared with the decoder and the inverse-transform block,
+  so that the residual credits restart on both sides together.
+* After a core reset ``cmd_ready`` and ``res_ready`` stay low until the memory
+  side has drained every transfer that it started. This takes at most the
+  fabric's longest response time for those transfers plus 8 cycles of each
+  clock, about 540 ns at 16 cycles of read latency.
+* In test mode (``test_mode`` high) the reset ports drive the flops directly,
+  so the top must hold them at a controlled level during scan.
+
+5 Memory fabric
+===============
+
+The block is a single-ID AXI4 master for reads and for writes. The
+interconnect supplies fixed values for ID, lock, cache, protection, QoS and
+region. The block relies on the points below.
+
+* Read data returns in request order, as AXI4 requires for one ID.
+* Every write burst gets exactly one response. Write responses are counted,
+  and a picture ends only when all of them have returned.
+* Read bursts are 4 beats at 32-byte aligned addresses and write bursts 1 or
+  2 beats at 8-byte aligned addresses. No burst crosses 4 KiB, provided that
+  every base and stride is a multiple of 64 bytes, which the block checks.
+* A picture written by the block may be used as a reference by the next
+  picture with no further ordering, because a picture starts only after
+  every write response of the one before.
+
+6 Power
+=======
+
+The power pins are the ``VDD`` and ``VSS`` straps on TopMetal1, which the
+chip's TopMetal2 straps cross. The feed points lie where the two cross.
+``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block. The block
+holds its static IR drop to 3% of each rail, measured from these feed points.
+The drops of the levels add, so the chip grid must hold its own drop to the
+chip's budget less the block's 3%.
+
+7 Timing views and hand-off
+===========================
+
+The block is handed off with the views below, for the base and for the
+final revision.
+
+============== ===============================================================
+View           Content
+============== ===============================================================
+GDS            Merged layout
+LEF            Outline, pins, blockages on Metal1 to TopMetal1
+Liberty        Block timing at the slow (1.08 V, 125 C) and fast corners
+Netlist        Routed Verilog netlist with scan chains
+SPEF           Extracted parasitics for each corner
+SDC            Constraints for the functional and scan-shift modes
+Pin file       Pin positions, identical for both revisions
+============== ===============================================================
+
+The port budgets below are assumed in the block constraints. They are counted
+from the mean clock arrival at the port registers, and the top must keep
+its side of them.
+
+=================================== ============== ============= ============ =========
+Ports                               Clock          Input delay   Output delay Load
+=================================== ============== ============= ============ =========
+``cmd_*``, ``res_*``, ``sts_*``     ``clk_core``   3.0 ns        3.0 ns       10 fF
+Test ports                          ``clk_core``   3.0 ns        3.0 ns       10 fF
+``axi_*``                           ``clk_mem``    5.0 ns        5.0 ns       20 fF
+=================================== ============== ============= ============ =========
+
+Inputs are assumed to be driven by ``sg13g2_buf_4``. Timing is signed off
+with 5% OCV and setup uncertainties of 225 ps on ``clk_core`` and 300 ps on
+``clk_mem``, and 50 ps for hold.
+
+8 Scan
+======
+
+The block has eight scan chains. They never mix clocks and are shared
+between the clocks in proportion to their flops, about six on ``clk_core``
+and two on ``clk_mem``. The exact split is fixed at the first synthesis,
+before the pin file is written. Both clocks shift at 25 MHz with ``scan_en``
+high. Clock gates take ``scan_en`` as their test enable.
