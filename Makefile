@@ -24,8 +24,7 @@ test: ci
 ci: lint model-test bench place equivalence early check-floorplan
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module $(TOP) $(RTL) -Irtl $(BUILD_CELL_MODELS)
+	verilator --lint-only -Wall -DFUNCTIONAL --top-module $(TOP) tb/models/lint.vlt $(RTL) $(SIM_MODELS)
 
 model-test:
 	$(PYTHON) -m pytest -q tests

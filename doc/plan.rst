@@ -257,12 +257,21 @@ reset is also held until the memory side reports its drain as complete
 6.2 FIFO resets
 ---------------
 
-Each asynchronous FIFO is reset on both sides by either reset: each side has
-its own reset synchronizer fed by the AND of the two reset ports, so both
-pointers are cleared at the same instant and neither side reads stale
-entries. The core side learns of a memory reset through ``mem_down``, a
-synchronized copy of the memory domain's reset, and recovers as the interface
-specification describes.
+Each side of an asynchronous FIFO is reset only by the reset of its own
+domain. A side learns of the other domain's reset through a two-flop
+synchronizer of that reset's level (``mem_down`` in the core domain,
+``core_in_reset_m`` in the memory domain). While this input is high, the side
+clears and holds its pointers and the last two stages of its pointer
+synchronizer, and shows neither ready nor valid. Storage has no reset, because
+the other side may still be taking an entry when a reset arrives.
+
+The other side's pointer passes four flops, two more than the reset
+indication. A pointer cleared by the other reset therefore reaches the compare
+only after the side is closed, so no stale entry is ever taken. The indication
+asserts within three receiving cycles, and the side is clear one cycle later.
+This is well inside the 8-cycle minimum reset (interface specification,
+Section 7.1), so a domain never leaves reset before its peer side is clear.
+Nothing in one domain is reset asynchronously by the other domain's reset.
 
 6.3 Crossings
 -------------
@@ -276,7 +285,7 @@ Fill requests       core to mem  Tile-row address, slot and row
 Fill data           mem to core  64-bit beats with slot, row and beat
 Output data         core to mem  Burst descriptors and 64-bit beats
 Write responses     mem to core  Gray-coded count of completed bursts
-Memory reset        mem to core  ``mem_down`` level, reset synchronizer
+Memory reset        mem to core  ``mem_down`` level, two-flop synchronizer
 Drain done          mem to core  Level, two-flop synchronizer
 Core reset          core to mem  Reset synchronizer
 =================== ============ =========================================================

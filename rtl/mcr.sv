@@ -81,14 +81,12 @@ module mcr
   logic fill_drained_m;
   logic writer_drained_m;
   logic mem_rst_n;
-  logic core_held_m_n;
+  logic core_up_mem;
   logic core_in_reset_m;
-  logic fifo_rst_in_n;
-  logic fifo_core_rst_n;
-  logic fifo_mem_rst_n;
-  logic mem_up_core_n;
+  logic mem_up_core;
   logic mem_down;
 
+  // Core domain
   mcr_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
@@ -114,6 +112,7 @@ module mcr
 
   assign core_rst_n = test_mode ? rst_core_n : core_release;
 
+  // Memory domain
   mcr_reset_sync u_mem_reset_sync (
     .clk       (clk_mem),
     .rst_in_n  (rst_mem_n),
@@ -121,43 +120,29 @@ module mcr
     .rst_out_n (mem_rst_n)
   );
 
-  // Core reset as the memory side sees it, held until the core is released
-  mcr_reset_sync u_core_held_sync (
-    .clk       (clk_mem),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_held_m_n)
+  assign drained_m = fill_drained_m & writer_drained_m;
+
+  // Each domain sees the other's reset only as a synchronized level. Both
+  // copies reset to "peer down" so that the FIFO sides stay clear until the
+  // peer has been seen, and the memory level runs on the core's port reset so
+  // that it has settled before the drain releases the core.
+  mcr_sync #(.WIDTH(1)) u_mem_up_sync (
+    .clk   (clk_core),
+    .rst_n (core_port_rst_n),
+    .d     (rst_mem_n),
+    .q     (mem_up_core)
   );
 
-  assign core_in_reset_m = ~core_held_m_n;
-  assign drained_m       = fill_drained_m & writer_drained_m;
+  assign mem_down = ~mem_up_core;
 
-  // Either reset clears both sides of every FIFO between the clocks at once
-  assign fifo_rst_in_n = core_rst_n & rst_mem_n;
-
-  mcr_reset_sync u_fifo_core_reset_sync (
-    .clk       (clk_core),
-    .rst_in_n  (fifo_rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_core_rst_n)
+  mcr_sync #(.WIDTH(1)) u_core_up_sync (
+    .clk   (clk_mem),
+    .rst_n (mem_rst_n),
+    .d     (core_rst_n),
+    .q     (core_up_mem)
   );
 
-  mcr_reset_sync u_fifo_mem_reset_sync (
-    .clk       (clk_mem),
-    .rst_in_n  (fifo_rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_mem_rst_n)
-  );
-
-  // Memory reset as the core sees it
-  mcr_reset_sync u_mem_down_sync (
-    .clk       (clk_core),
-    .rst_in_n  (rst_mem_n),
-    .test_mode (test_mode),
-    .rst_out_n (mem_up_core_n)
-  );
-
-  assign mem_down = ~mem_up_core_n;
+  assign core_in_reset_m = ~core_up_mem;
 
   // Scan outputs stay low until the chains are stitched in the layout
   assign scan_out = '0;
@@ -691,8 +676,6 @@ module mcr
     .seg_last          (seg_last),
     .pic_flushed       (pic_flushed)
   );
-  // Paste into rtl/mcr.sv. Needs: logic fill_drained_m, writer_drained_m;
-  // drained_m = fill_drained_m & writer_drained_m (see the report on its meaning).
 
   // ==========================================================================
   // Fill path
@@ -701,7 +684,6 @@ module mcr
   mcr_fill u_fill (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .fifo_core_rst_n (fifo_core_rst_n),
     .mem_down        (mem_down),
     .freq_valid      (freq_valid),
     .freq_ready      (freq_ready),
@@ -717,7 +699,6 @@ module mcr
     .err_read_resp   (err_read_resp),
     .clk_mem         (clk_mem),
     .mem_rst_n       (mem_rst_n),
-    .fifo_mem_rst_n  (fifo_mem_rst_n),
     .core_in_reset_m (core_in_reset_m),
     .drained_m       (fill_drained_m),
     .axi_arvalid     (axi_arvalid),
@@ -740,7 +721,6 @@ module mcr
   mcr_writer u_writer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .fifo_core_rst_n   (fifo_core_rst_n),
     .mem_down          (mem_down),
     .cfg_out_base      (cfg_base[0]),
     .cfg_luma_stride   (cfg_luma_stride),
@@ -761,7 +741,6 @@ module mcr
     .lost_add_valid    (lost_add_valid),
     .clk_mem           (clk_mem),
     .mem_rst_n         (mem_rst_n),
-    .fifo_mem_rst_n    (fifo_mem_rst_n),
     .core_in_reset_m   (core_in_reset_m),
     .drained_m         (writer_drained_m),
     .axi_awvalid       (axi_awvalid),

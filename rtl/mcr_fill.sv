@@ -5,7 +5,6 @@
 module mcr_fill (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        fifo_core_rst_n,
   input  logic        mem_down,
 
   input  logic        freq_valid,
@@ -24,7 +23,6 @@ module mcr_fill (
 
   input  logic        clk_mem,
   input  logic        mem_rst_n,
-  input  logic        fifo_mem_rst_n,
   input  logic        core_in_reset_m,
   output logic        drained_m,
 
@@ -43,7 +41,6 @@ module mcr_fill (
 
   localparam int MAX_OUTSTANDING = 8;
 
-  logic        request_wr_ready;
   logic        request_valid;
   logic        request_pop;
   logic [34:0] request;
@@ -51,8 +48,6 @@ module mcr_fill (
   logic        beat_wr_valid;
   logic        beat_wr_ready;
   logic [74:0] beat_wr_data;
-  logic        beat_rd_valid;
-  logic        beat_rd_ready;
   logic [74:0] beat_rd_data;
   logic        beat_error;
 
@@ -75,11 +70,6 @@ module mcr_fill (
   // Core side
   // ==========================================================================
 
-  // Nothing crosses while the memory domain is down, whatever the FIFO resets do
-  assign freq_ready    = request_wr_ready & ~mem_down;
-  assign fill_valid    = beat_rd_valid & ~mem_down;
-  assign beat_rd_ready = fill_ready & ~mem_down;
-
   assign {beat_error, fill_slot, fill_row, fill_beat, fill_data} = beat_rd_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,32 +88,36 @@ module mcr_fill (
     .WIDTH (35),
     .DEPTH (4)
   ) u_request_fifo (
-    .wr_clk   (clk),
-    .wr_rst_n (fifo_core_rst_n),
-    .wr_valid (freq_valid & ~mem_down),
-    .wr_ready (request_wr_ready),
-    .wr_data  ({freq_addr, freq_slot, freq_row}),
-    .rd_clk   (clk_mem),
-    .rd_rst_n (fifo_mem_rst_n),
-    .rd_valid (request_valid),
-    .rd_ready (request_pop),
-    .rd_data  (request)
+    .wr_clk       (clk),
+    .wr_rst_n     (rst_n),
+    .wr_peer_down (mem_down),
+    .wr_valid     (freq_valid),
+    .wr_ready     (freq_ready),
+    .wr_data      ({freq_addr, freq_slot, freq_row}),
+    .rd_clk       (clk_mem),
+    .rd_rst_n     (mem_rst_n),
+    .rd_peer_down (core_in_reset_m),
+    .rd_valid     (request_valid),
+    .rd_ready     (request_pop),
+    .rd_data      (request)
   );
 
   mcr_async_fifo #(
     .WIDTH (75),
     .DEPTH (8)
   ) u_beat_fifo (
-    .wr_clk   (clk_mem),
-    .wr_rst_n (fifo_mem_rst_n),
-    .wr_valid (beat_wr_valid),
-    .wr_ready (beat_wr_ready),
-    .wr_data  (beat_wr_data),
-    .rd_clk   (clk),
-    .rd_rst_n (fifo_core_rst_n),
-    .rd_valid (beat_rd_valid),
-    .rd_ready (beat_rd_ready),
-    .rd_data  (beat_rd_data)
+    .wr_clk       (clk_mem),
+    .wr_rst_n     (mem_rst_n),
+    .wr_peer_down (core_in_reset_m),
+    .wr_valid     (beat_wr_valid),
+    .wr_ready     (beat_wr_ready),
+    .wr_data      (beat_wr_data),
+    .rd_clk       (clk),
+    .rd_rst_n     (rst_n),
+    .rd_peer_down (mem_down),
+    .rd_valid     (fill_valid),
+    .rd_ready     (fill_ready),
+    .rd_data      (beat_rd_data)
   );
 
   // ==========================================================================

@@ -27,7 +27,6 @@ package mcr_pkg;
   parameter logic [1:0] MB_INTRA     = 2'd0;
   parameter logic [1:0] MB_PREDICTED = 2'd1;
   parameter logic [1:0] MB_BIDIR     = 2'd2;
-  parameter logic [1:0] MB_RESAMPLED = 2'd3;
 
   // Error codes on sts_err_code
   parameter logic [3:0] ERR_OPCODE    = 4'd1;

@@ -5,7 +5,6 @@
 module mcr_writer (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             fifo_core_rst_n,
   input  logic             mem_down,
 
   input  logic [2:0][25:0] cfg_out_base,
@@ -30,7 +29,6 @@ module mcr_writer (
 
   input  logic             clk_mem,
   input  logic             mem_rst_n,
-  input  logic             fifo_mem_rst_n,
   input  logic             core_in_reset_m,
   output logic             drained_m,
 
@@ -77,26 +75,35 @@ module mcr_writer (
   logic        finish;
 
   logic        out_wr_ready;
-  logic [64:0] out_wr_data;
+  logic [63:0] out_wr_data;
   logic        out_rd_valid;
   logic        out_rd_ready;
-  logic [64:0] out_rd_data;
+  logic [63:0] out_rd_data;
   logic        token_valid;
   logic        token_error;
 
-  logic        drain_active;
-  logic        idle;
-  logic [3:0]  outstanding;
-  logic [28:0] write_addr;
-  logic        write_luma;
-  logic [1:0]  beats_left;
-  logic        head_desc;
-  logic        pop_desc;
-  logic        pop_data;
-  logic        pad_beat;
-  logic        beat_valid;
-  logic        beat_ready;
-  logic        write_strobe;
+  typedef enum logic [1:0] {
+    BURST_IDLE,
+    BURST_FETCH,
+    BURST_SEND
+  } burst_phase_t;
+
+  logic         drain_active;
+  logic         idle;
+  logic [3:0]   outstanding;
+  burst_phase_t burst_phase;
+  logic [28:0]  write_addr;
+  logic         write_luma;
+  logic [63:0]  held_data [2];
+  logic [1:0]   beats_left;
+  logic         pop_desc;
+  logic         pop_data;
+  logic         fetch_last;
+  logic         raise;
+  logic [1:0]   raise_age;
+  logic         keep_strobes;
+  logic         send_beat;
+  logic         write_strobe;
 
   logic        response_valid;
   logic        response_ready;
@@ -141,10 +148,10 @@ module mcr_writer (
   assign seg_ready  = mem_down | (phase == SEG_SKIP) | ((phase == SEG_DATA) & out_wr_ready);
   assign drop       = seg_valid & (mem_down | (phase == SEG_SKIP));
   assign lost_burst = drop & ((phase == SEG_IDLE) | (phase == SEG_DESC));
-  assign push_desc  = (phase == SEG_DESC) & ~mem_down & out_wr_ready;
-  assign push_data  = (phase == SEG_DATA) & ~mem_down & seg_valid & out_wr_ready;
+  assign push_desc  = (phase == SEG_DESC) & out_wr_ready;
+  assign push_data  = (phase == SEG_DATA) & seg_valid & out_wr_ready;
 
-  assign out_wr_data = push_desc ? {1'b1, 34'd0, luma, burst_addr} : {1'b0, seg_data};
+  assign out_wr_data = push_desc ? {34'd0, luma, burst_addr} : seg_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,35 +211,39 @@ module mcr_writer (
   // ==========================================================================
 
   mcr_async_fifo #(
-    .WIDTH (65),
+    .WIDTH (64),
     .DEPTH (8)
   ) u_output_fifo (
-    .wr_clk   (clk),
-    .wr_rst_n (fifo_core_rst_n),
-    .wr_valid (push_desc | push_data),
-    .wr_ready (out_wr_ready),
-    .wr_data  (out_wr_data),
-    .rd_clk   (clk_mem),
-    .rd_rst_n (fifo_mem_rst_n),
-    .rd_valid (out_rd_valid),
-    .rd_ready (out_rd_ready),
-    .rd_data  (out_rd_data)
+    .wr_clk       (clk),
+    .wr_rst_n     (rst_n),
+    .wr_peer_down (mem_down),
+    .wr_valid     (push_desc | push_data),
+    .wr_ready     (out_wr_ready),
+    .wr_data      (out_wr_data),
+    .rd_clk       (clk_mem),
+    .rd_rst_n     (mem_rst_n),
+    .rd_peer_down (core_in_reset_m),
+    .rd_valid     (out_rd_valid),
+    .rd_ready     (out_rd_ready),
+    .rd_data      (out_rd_data)
   );
 
   mcr_async_fifo #(
     .WIDTH (1),
     .DEPTH (4)
   ) u_token_fifo (
-    .wr_clk   (clk_mem),
-    .wr_rst_n (fifo_mem_rst_n),
-    .wr_valid (response_valid & ~drain_active),
-    .wr_ready (token_wr_ready),
-    .wr_data  (response_error),
-    .rd_clk   (clk),
-    .rd_rst_n (fifo_core_rst_n),
-    .rd_valid (token_valid),
-    .rd_ready (1'b1),
-    .rd_data  (token_error)
+    .wr_clk       (clk_mem),
+    .wr_rst_n     (mem_rst_n),
+    .wr_peer_down (core_in_reset_m),
+    .wr_valid     (response_valid & ~drain_active),
+    .wr_ready     (token_wr_ready),
+    .wr_data      (response_error),
+    .rd_clk       (clk),
+    .rd_rst_n     (rst_n),
+    .rd_peer_down (mem_down),
+    .rd_valid     (token_valid),
+    .rd_ready     (1'b1),
+    .rd_data      (token_error)
   );
 
   // ==========================================================================
@@ -256,29 +267,65 @@ module mcr_writer (
   end
 
   // ==========================================================================
-  // Write address channel
+  // Burst assembly
   // ==========================================================================
 
-  assign head_desc = out_rd_data[64];
-
-  // A new burst needs an empty address register, so awready meets only the
-  // valid flop. Chroma bursts still issue back to back.
-  assign pop_desc = out_rd_valid & head_desc & ~drain_active & ~axi_awvalid
-                  & (outstanding != 4'(MAX_OUTSTANDING));
+  // A burst goes on the bus only once its descriptor and all its beats have
+  // left the output FIFO. The FIFO side is cleared when a core reset is seen,
+  // and a burst that is still being fetched then is dropped unseen.
+  assign pop_desc     = (burst_phase == BURST_IDLE) & out_rd_valid & ~drain_active
+                      & (outstanding != 4'(MAX_OUTSTANDING));
+  assign pop_data     = (burst_phase == BURST_FETCH) & out_rd_valid;
+  assign fetch_last   = beats_left[0] == write_luma;
+  assign raise        = pop_data & fetch_last;
+  assign out_rd_ready = pop_desc | pop_data;
 
   always_ff @(posedge clk_mem or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
-      axi_awvalid <= 1'b0;
+      burst_phase <= BURST_IDLE;
       write_addr  <= '0;
       write_luma  <= 1'b0;
+      beats_left  <= '0;
+      axi_awvalid <= 1'b0;
     end else begin
-      if (pop_desc) begin
-        axi_awvalid <= 1'b1;
-        write_addr  <= out_rd_data[28:0];
-        write_luma  <= out_rd_data[29];
-      end else if (axi_awready) begin
-        axi_awvalid <= 1'b0;
-      end
+      case (burst_phase)
+        BURST_IDLE: begin
+          if (pop_desc) begin
+            burst_phase <= BURST_FETCH;
+            write_addr  <= out_rd_data[28:0];
+            write_luma  <= out_rd_data[29];
+            beats_left  <= '0;
+          end
+        end
+        BURST_FETCH: begin
+          if (core_in_reset_m) begin
+            burst_phase <= BURST_IDLE;
+          end else if (pop_data) begin
+            beats_left <= beats_left + 2'd1;
+            if (fetch_last) begin
+              burst_phase <= BURST_SEND;
+              axi_awvalid <= 1'b1;
+            end
+          end
+        end
+        default: begin
+          if (axi_awready) begin
+            axi_awvalid <= 1'b0;
+          end
+          if (send_beat) begin
+            beats_left <= beats_left - 2'd1;
+          end
+          if ((beats_left == '0) & ~axi_awvalid) begin
+            burst_phase <= BURST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (pop_data) begin
+      held_data[beats_left[0]] <= out_rd_data;
     end
   end
 
@@ -291,37 +338,44 @@ module mcr_writer (
   // Write data channel
   // ==========================================================================
 
-  // A core reset clears the output FIFO under a started burst, so its
-  // remaining beats are made up here with the strobes off.
-  assign pop_data     = out_rd_valid & ~head_desc & ~drain_active & beat_ready & (beats_left != '0);
-  assign pad_beat     = drain_active & beat_ready & (beats_left != '0);
-  assign beat_valid   = pop_data | pad_beat;
-  assign out_rd_ready = pop_desc | pop_data;
-
+  // The memory side learns of a core reset two or three cycles late. A burst
+  // raised in the last three cycles before that may have started after the
+  // reset, so its beats keep their strobes. Older bursts send their remaining
+  // beats with the strobes off.
   always_ff @(posedge clk_mem or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
-      beats_left <= '0;
+      raise_age    <= 2'd3;
+      keep_strobes <= 1'b0;
     end else begin
-      if (pop_desc) begin
-        beats_left <= out_rd_data[29] ? 2'd2 : 2'd1;
-      end else if (beat_valid) begin
-        beats_left <= beats_left - 2'd1;
+      if (raise) begin
+        raise_age <= '0;
+      end else if (raise_age != 2'd3) begin
+        raise_age <= raise_age + 2'd1;
+      end
+      if (~drain_active) begin
+        keep_strobes <= raise_age != 2'd3;
       end
     end
   end
 
-  mcr_reg_slice #(
-    .WIDTH (66)
-  ) u_write_slice (
-    .clk       (clk_mem),
-    .rst_n     (mem_rst_n),
-    .in_valid  (beat_valid),
-    .in_ready  (beat_ready),
-    .in_data   ({beats_left == 2'd1, ~drain_active, out_rd_data[63:0]}),
-    .out_valid (axi_wvalid),
-    .out_ready (axi_wready),
-    .out_data  ({axi_wlast, write_strobe, axi_wdata})
-  );
+  assign send_beat = (burst_phase == BURST_SEND) & (beats_left != '0) & (~axi_wvalid | axi_wready);
+
+  // A beat keeps its strobes while it is shown
+  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      axi_wvalid   <= 1'b0;
+      axi_wlast    <= 1'b0;
+      axi_wdata    <= '0;
+      write_strobe <= 1'b0;
+    end else if (~axi_wvalid | axi_wready) begin
+      axi_wvalid <= send_beat;
+      if (send_beat) begin
+        axi_wlast    <= beats_left == 2'd1;
+        axi_wdata    <= held_data[write_luma & (beats_left == 2'd1)];
+        write_strobe <= ~drain_active | keep_strobes;
+      end
+    end
+  end
 
   assign axi_wstrb = {8{write_strobe}};
 
@@ -350,7 +404,7 @@ module mcr_writer (
     if (!mem_rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 4'(pop_desc) - 4'(response_done);
+      outstanding <= outstanding + 4'(raise) - 4'(response_done);
     end
   end
 
