@@ -33,7 +33,7 @@ Module              Clock    Function
 =================== ======== =============================================================
 mcr_cmd_front       core     Command port, packet decode, configuration registers,
                              macroblock queue, picture sequencing, unit sequencer
-mcr_ref_tags        core     Tile tags in flops, window resolution one unit ahead,
+mcr_ref_tags        core     Tile tags in flops, window resolution up to four units ahead,
                              slot pinning, fill requests
 mcr_warp_gen        core     Group sequencing inside a unit, per-lane reference
                              coordinates, tap footprint
@@ -189,13 +189,24 @@ position, and for a warp unit from the coordinates of the unit's four corner
 samples, which bound an affine map. The integer window is widened by one for
 the second tap, clamped to the plane and turned into tiles. With the warp
 limits of the interface specification a window is at most 3 by 4 tiles.
-Each tile is then looked up in order. A hit records its slot. A miss takes a
-victim slot in round-robin order among the slots that are neither pending nor
-pinned, writes its tag as pending, and queues eight row fills. A unit holds
-its window's slots pinned from resolution until the F stage takes the next
-unit, so at most two windows (24 slots) are pinned at once and a victim always
-exists. A tile becomes valid when beat 3 of its row 7 has been written, since
-fills return in order.
+Resolved units wait in a queue of four entries behind the running unit. Each
+entry holds its descriptor, its slot table and its own pin mask. Units are
+resolved in queue order, one lookup a cycle. A hit records its slot. A miss
+takes a victim slot in round-robin order among the slots that are neither
+pending nor pinned, writes its tag as pending, and queues eight row fills at
+once. A slot is pinned by its entry in the cycle that its tile is looked up.
+When the F stage takes the head unit, its mask becomes the running unit's pins
+and the previous running unit's pins are released. The head is presented to
+the hit path when its lookups are done and every slot that it pins is valid. A
+tile becomes valid when beat 3 of its row 7 has been written, since fills
+return in order.
+
+The head unit starts its lookups at once. Any other unit starts only when at
+least 12 slots are neither pinned nor pending, counted in a cycle without a
+lookup, so that each of its misses finds a victim. The head needs at most 12
+slots beside the 12 of the running unit and therefore always completes. On a
+memory reset every queued unit is resolved again from its first tile with its
+pins cleared.
 
 4.3 Fill path
 -------------
@@ -284,10 +295,10 @@ Crossing            Direction    Content
 Fill requests       core to mem  Tile-row address, slot and row
 Fill data           mem to core  64-bit beats with slot, row and beat
 Output data         core to mem  Burst descriptors and 64-bit beats
-Write responses     mem to core  Gray-coded count of completed bursts
+Write responses     mem to core  One token per burst, with its error flag
 Memory reset        mem to core  ``mem_down`` level, two-flop synchronizer
 Drain done          mem to core  Level, two-flop synchronizer
-Core reset          core to mem  Reset synchronizer
+Core reset          core to mem  Level, two-flop synchronizer
 =================== ============ =========================================================
 
 7 Throughput
@@ -356,9 +367,9 @@ cycles a macroblock keeps 14% in hand. Weighted by the workload mix, the read
 channel is busy for about 128 cycles a macroblock, and the first fill of each
 unit waits about 21 cycles of read latency, 93 cycles a macroblock on
 average. With no overlap at all, 184 + 128 + 93 gives about 405 cycles, just
-over the goal. Windows are resolved one unit ahead, so the fills of a unit
-overlap the unit before it, and this overlap is what brings the average under
-400. These figures are derived here and are not measured. The workload run
+over the goal. Windows are resolved up to four units ahead, so the fills of a
+unit overlap the units before it, and this overlap is what brings the average
+under 400. These figures are derived here and are not measured. The workload run
 gives the measured figure ``bench_cycles_per_mb``.
 
 8 Memories
@@ -614,7 +625,7 @@ when the last tile of a window misses. The models are the following.
 Model                  Level             States       Time with 2 threads
 ====================== ================= ============ ==========================
 mcr_fill_messages.m    Messages          5,984,120    100 to 120 s
-mcr_tag_pipeline.m     Cycle by cycle    168,100      about 26 s
+mcr_tag_pipeline.m     Cycle by cycle    173,138      about 73 s
 ====================== ================= ============ ==========================
 
 The message model contains the tag states, fill requests and in-order fill
@@ -625,9 +636,14 @@ drain. A message that the receiving state does not expect is an error. The
 victim is chosen freely among the allowed slots, which covers round-robin
 order.
 
-The pipeline model steps the tag table, both pin tables, the window table,
-the victim pointer, the miss queue with its row counter, the read queue, the
-bank write register and the F stage once a cycle. It has only the stalls and
+The pipeline model steps the tag table, the queue of resolved units (two
+entries beyond the running unit, each with its pin mask and window table), the
+running pins, the victim pointer, the miss queue with its row counter, the
+read queue, the bank write register and the F stage once a cycle, at 4 slots
+and 3 tiles. It includes the admission rule of Section 4.2. With the rule
+removed and 5 tiles, a unit behind the head finds no victim. With the rule and
+5 tiles the run did not finish within five minutes, so that size is not
+proved. It has only the stalls and
 bypasses of this plan. The F stage is held by a fill write to the same bank,
 one lookup is made a cycle, and the lanes may read any word of the running
 window in any cycle.
@@ -720,7 +736,7 @@ design review).
 * Fills are single tile rows of four beats. The 8-beat bursts across two
   tiles are dropped because they cross 4 KiB on odd tile columns.
 * A work unit is an eight-row band of one plane, not a whole macroblock, and
-  windows are resolved one unit ahead.
+  windows are resolved up to four units ahead (Section 4.2).
 * Resampling is limited to a 2:1 reduction and a shear of 0.25. A luma unit
   of 16 x 8 samples then spans at most 15 x 2 + 7 x 0.25 + 1 = 32.75 samples
   across, which can touch 3 tile columns, and 7 x 2 + 15 x 0.25 + 1 = 18.75

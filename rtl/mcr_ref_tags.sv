@@ -125,7 +125,6 @@ module mcr_ref_tags
   logic signed [12:0] x_high;
   logic signed [12:0] y_low;
   logic signed [12:0] y_high;
-  logic               b_full;
 
   // An affine map takes its extremes at the corners chosen by the signs of its terms
   logic [8:0]  x_min_at_x;
@@ -184,8 +183,6 @@ module mcr_ref_tags
   assign corner_x_high = 13'((origin_x + 25'(x_max_sum) + 25'sd4096) >>> 12);
   assign corner_y_low  = 13'((origin_y + 25'(y_min_sum)) >>> 12);
   assign corner_y_high = 13'((origin_y + 25'(y_max_sum) + 25'sd4096) >>> 12);
-
-  assign u_ready = (window_state == WINDOW_READY) & ~b_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,6 +275,110 @@ module mcr_ref_tags
   assign window_rows = 3'(tile_y_high - tile_y_low + 6'd1);
 
   // --------------------------------------------------------------------------
+  // Unit queue
+  // --------------------------------------------------------------------------
+
+  // Pointers carry a wrap bit and need a power-of-two depth
+  localparam int QUEUE_DEPTH = 4;
+  localparam int INDEX_BITS  = $clog2(QUEUE_DEPTH);
+
+  logic [1:0]             queue_kind     [QUEUE_DEPTH];
+  logic [1:0]             queue_mode     [QUEUE_DEPTH];
+  logic                   queue_ref      [QUEUE_DEPTH];
+  logic [1:0]             queue_plane    [QUEUE_DEPTH];
+  logic                   queue_band     [QUEUE_DEPTH];
+  logic [5:0]             queue_mb_x     [QUEUE_DEPTH];
+  logic [5:0]             queue_mb_y     [QUEUE_DEPTH];
+  logic [11:0]            queue_mv_x     [QUEUE_DEPTH];
+  logic [11:0]            queue_mv_y     [QUEUE_DEPTH];
+  logic                   queue_coded    [QUEUE_DEPTH];
+  logic                   queue_half     [QUEUE_DEPTH];
+  logic                   queue_first    [QUEUE_DEPTH];
+  logic                   queue_last     [QUEUE_DEPTH];
+  logic [4:0]             queue_quant    [QUEUE_DEPTH];
+  logic                   queue_pic_last [QUEUE_DEPTH];
+  logic [3:0]             queue_tile_x0  [QUEUE_DEPTH];
+  logic [5:0]             queue_tile_y0  [QUEUE_DEPTH];
+  logic [1:0]             queue_cols     [QUEUE_DEPTH];
+  logic [2:0]             queue_rows     [QUEUE_DEPTH];
+  logic [4:0]             queue_slots    [QUEUE_DEPTH][WINDOW_TILES];
+  logic [SLOTS-1:0]       queue_pins     [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_done;
+
+  // Entries from head to tail are queued, those from head to resolve resolved
+  logic [INDEX_BITS:0]    head;
+  logic [INDEX_BITS:0]    tail;
+  logic [INDEX_BITS:0]    resolve;
+  logic [INDEX_BITS:0]    head_next;
+  logic [INDEX_BITS-1:0]  head_index;
+  logic [INDEX_BITS-1:0]  head_next_index;
+  logic [INDEX_BITS-1:0]  tail_index;
+  logic [INDEX_BITS-1:0]  resolve_index;
+  logic                   queue_full;
+  logic                   unit_load;
+
+  assign head_next       = head + 1'b1;
+  assign head_index      = head[INDEX_BITS-1:0];
+  assign head_next_index = head_next[INDEX_BITS-1:0];
+  assign tail_index      = tail[INDEX_BITS-1:0];
+  assign resolve_index   = resolve[INDEX_BITS-1:0];
+  assign queue_full      = (tail == {~head[INDEX_BITS], head_index});
+
+  assign u_ready   = (window_state == WINDOW_READY) & ~queue_full;
+  assign unit_load = u_valid & u_ready;
+
+  always_ff @(posedge clk) begin
+    if (unit_load) begin
+      queue_kind[tail_index]     <= u_kind;
+      queue_mode[tail_index]     <= u_mode;
+      queue_ref[tail_index]      <= u_ref;
+      queue_plane[tail_index]    <= u_plane;
+      queue_band[tail_index]     <= u_band;
+      queue_mb_x[tail_index]     <= u_mb_x;
+      queue_mb_y[tail_index]     <= u_mb_y;
+      queue_mv_x[tail_index]     <= u_mv_x;
+      queue_mv_y[tail_index]     <= u_mv_y;
+      queue_coded[tail_index]    <= u_coded;
+      queue_half[tail_index]     <= u_half;
+      queue_first[tail_index]    <= u_first;
+      queue_last[tail_index]     <= u_last;
+      queue_quant[tail_index]    <= u_quant;
+      queue_pic_last[tail_index] <= u_pic_last;
+      queue_tile_x0[tail_index]  <= tile_x_low;
+      queue_tile_y0[tail_index]  <= tile_y_low;
+      queue_cols[tail_index]     <= window_cols;
+      queue_rows[tail_index]     <= window_rows;
+    end
+  end
+
+  // Head entry to the hit path
+  assign unit_kind     = queue_kind[head_index];
+  assign unit_mode     = queue_mode[head_index];
+  assign unit_ref      = queue_ref[head_index];
+  assign unit_plane    = queue_plane[head_index];
+  assign unit_band     = queue_band[head_index];
+  assign unit_mb_x     = queue_mb_x[head_index];
+  assign unit_mb_y     = queue_mb_y[head_index];
+  assign unit_mv_x     = queue_mv_x[head_index];
+  assign unit_mv_y     = queue_mv_y[head_index];
+  assign unit_coded    = queue_coded[head_index];
+  assign unit_half     = queue_half[head_index];
+  assign unit_first    = queue_first[head_index];
+  assign unit_last     = queue_last[head_index];
+  assign unit_quant    = queue_quant[head_index];
+  assign unit_pic_last = queue_pic_last[head_index];
+  assign unit_tile_x0  = {1'b0, queue_tile_x0[head_index]};
+  assign unit_tile_y0  = queue_tile_y0[head_index];
+  assign unit_cols     = queue_cols[head_index];
+  assign unit_rows     = queue_rows[head_index];
+
+  always_comb begin
+    for (int entry = 0; entry < WINDOW_TILES; entry++) begin
+      unit_slots[5*entry +: 5] = queue_slots[head_index][entry];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Tile tags
   // --------------------------------------------------------------------------
 
@@ -287,17 +388,21 @@ module mcr_ref_tags
   logic [SLOTS-1:0]    tag_valid;
   logic [SLOTS-1:0]    tag_pending;
   logic [SLOTS-1:0]    pin_run;
-  logic [SLOTS-1:0]    pin_next;
+  logic [SLOTS-1:0]    pin_queued;
   logic [4:0]          victim_pointer;
 
-  // Lookup state of the unit held for the hit path
-  logic                b_done;
+  // Lookup state of the entry at the resolve pointer
+  logic                look_active;
+  logic                look_ref;
+  logic [1:0]          look_plane;
+  logic [3:0]          look_x0;
+  logic [1:0]          look_cols;
+  logic [2:0]          look_rows;
   logic [1:0]          look_col;
   logic [2:0]          look_row;
   logic [3:0]          look_index;
   logic [3:0]          look_x;
   logic [5:0]          look_y;
-  logic [4:0]          slot_table [WINDOW_TILES];
 
   logic [KEY_BITS-1:0] look_key;
   logic [SLOTS-1:0]    match;
@@ -306,15 +411,16 @@ module mcr_ref_tags
   logic [SLOTS-1:0]    eligible_upper;
   logic [SLOTS-1:0]    victim_pool;
   logic [SLOTS-1:0]    victim_onehot;
+  logic [SLOTS-1:0]    look_onehot;
   logic [4:0]          victim_slot;
   logic [4:0]          look_slot;
   logic                tile_queue_full;
   logic                look_go;
+  logic                look_finish;
   logic                allocate;
   logic                look_col_last;
   logic                look_row_last;
   logic                fill_done;
-  logic                all_valid;
 
   function automatic logic [4:0] encode_slot(input logic [SLOTS-1:0] onehot);
     logic [4:0] index;
@@ -327,7 +433,7 @@ module mcr_ref_tags
     return index;
   endfunction
 
-  assign look_key = {unit_ref, unit_plane, look_x, look_y};
+  assign look_key = {look_ref, look_plane, look_x, look_y};
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -337,22 +443,30 @@ module mcr_ref_tags
 
   assign hit = |match;
 
+  always_comb begin
+    pin_queued = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      pin_queued = pin_queued | queue_pins[entry];
+    end
+  end
+
   // Round-robin victim among slots neither pending nor pinned
-  assign eligible       = ~tag_pending & ~pin_run & ~pin_next;
+  assign eligible       = ~tag_pending & ~pin_run & ~pin_queued;
   assign eligible_upper = eligible & ({SLOTS{1'b1}} << victim_pointer);
   assign victim_pool    = (|eligible_upper) ? eligible_upper : eligible;
   assign victim_onehot  = victim_pool & (~victim_pool + 32'd1);
   assign victim_slot    = encode_slot(victim_onehot);
   assign look_slot      = hit ? encode_slot(match) : victim_slot;
+  assign look_onehot    = hit ? match : victim_onehot;
 
-  assign look_go       = b_full & ~b_done & ~mem_down & (hit | ~tile_queue_full);
+  assign look_go       = look_active & ~mem_down & (hit | ~tile_queue_full);
   assign allocate      = look_go & ~hit;
-  assign look_col_last = (look_col == unit_cols - 2'd1);
-  assign look_row_last = (look_row == unit_rows - 3'd1);
+  assign look_col_last = (look_col == look_cols - 2'd1);
+  assign look_row_last = (look_row == look_rows - 3'd1);
+  assign look_finish   = look_go & look_col_last & look_row_last;
 
   // A tile is complete when beat 3 of its row 7 is accepted
   assign fill_done = fill_valid & fill_ready & (fill_row == 3'd7) & (fill_beat == 2'd3);
-  assign all_valid = ~|(pin_next & ~tag_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,114 +500,167 @@ module mcr_ref_tags
         tag_key[slot] <= look_key;
       end
     end
-    if (look_go) begin
-      slot_table[look_index] <= look_slot;
-    end
   end
 
-  // Pins of the held unit pass to the running unit when the hit path takes it
+  // --------------------------------------------------------------------------
+  // Admission of deeper units
+  // --------------------------------------------------------------------------
+
+  // Free slots, counted in a tree of pairs
+  logic [1:0]  free_pairs  [16];
+  logic [2:0]  free_quads  [8];
+  logic [3:0]  free_octets [4];
+  logic [4:0]  free_halves [2];
+  logic [5:0]  free_count;
+  logic        admit;
+
+  always_comb begin
+    for (int pair = 0; pair < 16; pair++) begin
+      free_pairs[pair] = {1'b0, eligible[2*pair]} + {1'b0, eligible[2*pair+1]};
+    end
+    for (int quad = 0; quad < 8; quad++) begin
+      free_quads[quad] = {1'b0, free_pairs[2*quad]} + {1'b0, free_pairs[2*quad+1]};
+    end
+    for (int octet = 0; octet < 4; octet++) begin
+      free_octets[octet] = {1'b0, free_quads[2*octet]} + {1'b0, free_quads[2*octet+1]};
+    end
+    for (int half = 0; half < 2; half++) begin
+      free_halves[half] = {1'b0, free_octets[2*half]} + {1'b0, free_octets[2*half+1]};
+    end
+    free_count = {1'b0, free_halves[0]} + {1'b0, free_halves[1]};
+  end
+
+  // A unit behind the head starts its lookups only while a whole window of
+  // slots is free, which guarantees a victim for each of its misses. The
+  // count comes from a cycle without a lookup, because a lookup in that cycle
+  // may claim one of the slots counted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_run  <= '0;
-      pin_next <= '0;
+      admit <= 1'b0;
     end else begin
-      if (pic_start) begin
-        pin_run  <= '0;
-        pin_next <= '0;
-      end else if (unit_take) begin
-        pin_run  <= pin_next;
-        pin_next <= '0;
-      end else if (mem_down) begin
-        pin_next <= '0;
-      end else if (look_go) begin
-        pin_next <= pin_next | (hit ? match : victim_onehot);
-      end
+      admit <= ~look_go & (free_count >= 6'(WINDOW_TILES));
     end
   end
 
   // --------------------------------------------------------------------------
-  // Held unit
+  // Window lookup
   // --------------------------------------------------------------------------
 
-  logic        unit_load;
+  logic        resolve_waiting;
+  logic        resolve_intra;
+  logic        look_start;
 
-  assign unit_load = u_valid & u_ready;
+  assign resolve_waiting = (resolve != tail) & ~look_active;
+  assign resolve_intra   = (queue_kind[resolve_index] == 2'd0);
+  assign look_start      = resolve_waiting & ~mem_down & ((resolve == head) | admit | resolve_intra);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_full     <= 1'b0;
-      b_done     <= 1'b0;
-      unit_valid <= 1'b0;
-      look_col   <= 2'd0;
-      look_row   <= 3'd0;
-      look_index <= 4'd0;
-    end else begin
-      if (unit_load) begin
-        b_full     <= 1'b1;
-        b_done     <= (u_kind == 2'd0);
-        look_col   <= 2'd0;
-        look_row   <= 3'd0;
-        look_index <= 4'd0;
-      end else if (unit_take) begin
-        b_full <= 1'b0;
-      end else if (mem_down) begin
-        b_done     <= (unit_kind == 2'd0);
-        look_col   <= 2'd0;
-        look_row   <= 3'd0;
-        look_index <= 4'd0;
-      end else if (look_go) begin
-        look_index <= look_index + 4'd1;
-        if (look_col_last) begin
-          look_col <= 2'd0;
-          look_row <= look_row + 3'd1;
-          b_done   <= look_row_last;
-        end else begin
-          look_col <= look_col + 2'd1;
-        end
+      look_active <= 1'b0;
+      look_col    <= 2'd0;
+      look_row    <= 3'd0;
+      look_index  <= 4'd0;
+    end else if (mem_down) begin
+      look_active <= 1'b0;
+    end else if (look_start) begin
+      look_active <= ~resolve_intra;
+      look_col    <= 2'd0;
+      look_row    <= 3'd0;
+      look_index  <= 4'd0;
+    end else if (look_go) begin
+      look_index <= look_index + 4'd1;
+      if (look_col_last) begin
+        look_col    <= 2'd0;
+        look_row    <= look_row + 3'd1;
+        look_active <= ~look_row_last;
+      end else begin
+        look_col <= look_col + 2'd1;
       end
-      unit_valid <= b_full & b_done & all_valid & ~unit_take & ~mem_down;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (unit_load) begin
-      unit_kind     <= u_kind;
-      unit_mode     <= u_mode;
-      unit_ref      <= u_ref;
-      unit_plane    <= u_plane;
-      unit_band     <= u_band;
-      unit_mb_x     <= u_mb_x;
-      unit_mb_y     <= u_mb_y;
-      unit_mv_x     <= u_mv_x;
-      unit_mv_y     <= u_mv_y;
-      unit_coded    <= u_coded;
-      unit_half     <= u_half;
-      unit_first    <= u_first;
-      unit_last     <= u_last;
-      unit_quant    <= u_quant;
-      unit_pic_last <= u_pic_last;
-      unit_tile_x0  <= {1'b0, tile_x_low};
-      unit_tile_y0  <= tile_y_low;
-      unit_cols     <= window_cols;
-      unit_rows     <= window_rows;
-      look_x        <= tile_x_low;
-      look_y        <= tile_y_low;
-    end else if (mem_down) begin
-      look_x <= unit_tile_x0[3:0];
-      look_y <= unit_tile_y0;
+    if (look_start) begin
+      look_ref   <= queue_ref[resolve_index];
+      look_plane <= queue_plane[resolve_index];
+      look_x0    <= queue_tile_x0[resolve_index];
+      look_cols  <= queue_cols[resolve_index];
+      look_rows  <= queue_rows[resolve_index];
+      look_x     <= queue_tile_x0[resolve_index];
+      look_y     <= queue_tile_y0[resolve_index];
     end else if (look_go) begin
       if (look_col_last) begin
-        look_x <= unit_tile_x0[3:0];
+        look_x <= look_x0;
         look_y <= look_y + 6'd1;
       end else begin
         look_x <= look_x + 4'd1;
       end
     end
+    if (look_go) begin
+      queue_slots[resolve_index][look_index] <= look_slot;
+    end
   end
 
+  // --------------------------------------------------------------------------
+  // Queue pointers, pins and completion
+  // --------------------------------------------------------------------------
+
+  logic [QUEUE_DEPTH-1:0] entry_ready;
+
   always_comb begin
-    for (int entry = 0; entry < WINDOW_TILES; entry++) begin
-      unit_slots[5*entry +: 5] = slot_table[entry];
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      entry_ready[entry] = queue_done[entry] & ~|(queue_pins[entry] & ~tag_valid);
+    end
+  end
+
+  // On a memory reset every queued unit is resolved again from its first tile
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head       <= '0;
+      tail       <= '0;
+      resolve    <= '0;
+      queue_done <= '0;
+      unit_valid <= 1'b0;
+      pin_run    <= '0;
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        queue_pins[entry] <= '0;
+      end
+    end else begin
+      if (unit_load) begin
+        tail <= tail + 1'b1;
+      end
+      if (unit_take) begin
+        head <= head_next;
+      end
+
+      if (mem_down) begin
+        resolve <= unit_take ? head_next : head;
+      end else if (look_finish || (look_start && resolve_intra)) begin
+        resolve <= resolve + 1'b1;
+      end
+
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (mem_down || (unit_take && head_index == INDEX_BITS'(entry))) begin
+          queue_done[entry] <= 1'b0;
+          queue_pins[entry] <= '0;
+        end else if (resolve_index == INDEX_BITS'(entry)) begin
+          if (look_finish || (look_start && resolve_intra)) begin
+            queue_done[entry] <= 1'b1;
+          end
+          if (look_go) begin
+            queue_pins[entry] <= queue_pins[entry] | look_onehot;
+          end
+        end
+      end
+
+      // Pins of the running unit are released when the next unit is taken
+      if (pic_start) begin
+        pin_run <= '0;
+      end else if (unit_take) begin
+        pin_run <= queue_pins[head_index];
+      end
+
+      unit_valid <= ~mem_down & (unit_take ? entry_ready[head_next_index] : entry_ready[head_index]);
     end
   end
 
@@ -540,8 +707,8 @@ module mcr_ref_tags
   always_ff @(posedge clk) begin
     if (allocate) begin
       tile_queue_slot[tile_queue_write]  <= victim_slot;
-      tile_queue_ref[tile_queue_write]   <= unit_ref;
-      tile_queue_plane[tile_queue_write] <= unit_plane;
+      tile_queue_ref[tile_queue_write]   <= look_ref;
+      tile_queue_plane[tile_queue_write] <= look_plane;
       tile_queue_x[tile_queue_write]     <= look_x;
       tile_queue_y[tile_queue_write]     <= look_y;
     end

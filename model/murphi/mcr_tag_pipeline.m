@@ -1,5 +1,5 @@
 -- ===========================================================================
--- mcr_tag_pipeline.m : tag pipeline and F stage, cycle by cycle
+-- mcr_tag_pipeline.m : tag pipeline, unit queue and F stage, cycle by cycle
 -- ===========================================================================
 
 -- ---------------------------------------------------------------------------
@@ -10,19 +10,30 @@ const
   SLOTS       : 4;
   TILES       : 3;
   WINDOW      : 2;
+  QUEUE       : 2;
+  MISS_DEPTH  : 2;
   ROWS        : 2;
   BEATS       : 2;
   OUTSTANDING : 2;
   WORDS       : WINDOW * ROWS * BEATS;
-  GROUPS      : 4;
+  GROUPS      : 2;
 
   -- Cycles from fill-beat acceptance to the bank write, 1 or 2. The banks
   -- promise 1.
   WRITE_DELAY : 1;
 
+  -- Set to false to let every queued unit start its lookups at once. With
+  -- 5 tiles a unit behind the head then finds no victim.
+  ADMISSION   : true;
+
+  -- Inputs of a cycle
+  IDLE        : 0;
+  ARRIVAL     : 1;
+  PICTURE     : 2;
+
 type
   slot_t      : 0..SLOTS-1;
-  tile_t      : 0..TILES-1;
+  tile_t      : scalarset(TILES);
   row_t       : 0..ROWS-1;
   beat_t      : 0..BEATS-1;
   window_t    : 0..WINDOW-1;
@@ -30,18 +41,25 @@ type
   lane_word_t : 0..WORDS-1;
   word_t      : 0..ROWS*BEATS-1;
   bank_t      : 0..3;
-  miss_n_t    : 0..WINDOW;
+  entry_t     : 0..QUEUE-1;
+  queue_n_t   : 0..QUEUE;
+  miss_n_t    : 0..MISS_DEPTH;
   read_n_t    : 0..OUTSTANDING;
-
-  -- 0 idle, 1 to 6 a window of two tiles, 7 picture start
-  input_t     : 0..7;
+  free_n_t    : 0..SLOTS;
+  input_t     : IDLE..PICTURE;
 
   tag_state_t : enum { INVALID, PENDING, VALID };
-  next_t      : enum { NO_UNIT, RESOLVING, RESOLVED };
 
   tag_t : record
     state : tag_state_t;
     tile  : tile_t;
+  end;
+
+  unit_t : record
+    tiles : array [window_t] of tile_t;
+    slots : array [window_t] of slot_t;
+    pins  : array [slot_t] of boolean;
+    done  : boolean;
   end;
 
   read_t : record
@@ -62,17 +80,19 @@ type
 -- ---------------------------------------------------------------------------
 
 var
-  -- tag table, pins and victim pointer
+  -- tag table, pins of the running unit and victim pointer
   tag           : array [slot_t] of tag_t;
   pin_run       : array [slot_t] of boolean;
-  pin_next      : array [slot_t] of boolean;
   victim_ptr    : slot_t;
 
-  -- window table of the unit being resolved
-  next_state    : next_t;
-  next_tiles    : array [window_t] of tile_t;
-  next_slots    : array [window_t] of slot_t;
-  next_index    : window_t;
+  -- unit queue, head first, and the lookup of the entry at resolve
+  queue         : array [entry_t] of unit_t;
+  queue_n       : queue_n_t;
+  resolve       : queue_n_t;
+  look_active   : boolean;
+  look_index    : window_t;
+  admit         : boolean;
+  unit_valid    : boolean;
 
   -- F stage
   run_active    : boolean;
@@ -81,7 +101,7 @@ var
   run_group     : group_t;
 
   -- miss queue and its row counter
-  misses        : array [window_t] of slot_t;
+  misses        : array [0..MISS_DEPTH-1] of slot_t;
   misses_n      : miss_n_t;
   request_row   : row_t;
 
@@ -109,19 +129,15 @@ begin
   return (r % 2) * 2 + (b % 2);
 end;
 
-function first_tile(input : input_t) : tile_t;
+function pinned(s : slot_t) : boolean;
 begin
-  return (input - 1) / 2;
+  return pin_run[s] | exists k : entry_t do k < queue_n & queue[k].pins[s] endexists;
 end;
 
-function second_tile(input : input_t) : tile_t;
-var t : tile_t;
+function ready(k : entry_t) : boolean;
 begin
-  t := (input - 1) % 2;
-  if t >= first_tile(input) then
-    return t + 1;
-  end;
-  return t;
+  return k < queue_n & queue[k].done &
+         forall s : slot_t do !queue[k].pins[s] | tag[s].state = VALID endforall;
 end;
 
 procedure clear_slot(s : slot_t);
@@ -132,9 +148,30 @@ begin
   undefine fill_progress[s];
 end;
 
+procedure clear_entry(k : entry_t);
+begin
+  undefine queue[k].tiles;
+  undefine queue[k].slots;
+  for s : slot_t do
+    queue[k].pins[s] := false;
+  end;
+  queue[k].done := false;
+end;
+
+procedure pop_unit();
+begin
+  for k := 1 to QUEUE-1 do
+    if k < queue_n then
+      queue[k-1] := queue[k];
+    end;
+  end;
+  clear_entry(queue_n-1);
+  queue_n := queue_n - 1;
+end;
+
 procedure pop_miss();
 begin
-  for i := 1 to WINDOW-1 do
+  for i := 1 to MISS_DEPTH-1 do
     if i < misses_n then
       misses[i-1] := misses[i];
     end;
@@ -163,13 +200,17 @@ begin
   for s : slot_t do
     clear_slot(s);
     pin_run[s] := false;
-    pin_next[s] := false;
   end;
   victim_ptr := 0;
-  next_state := NO_UNIT;
-  undefine next_tiles;
-  undefine next_slots;
-  undefine next_index;
+  for k : entry_t do
+    clear_entry(k);
+  end;
+  queue_n := 0;
+  resolve := 0;
+  look_active := false;
+  undefine look_index;
+  admit := false;
+  unit_valid := false;
   run_active := false;
   undefine run_tiles;
   undefine run_slots;
@@ -199,22 +240,29 @@ end;
 -- One clock cycle
 -- ---------------------------------------------------------------------------
 
--- The lanes may ask for any word of the window in any cycle, which covers
--- every footprint order.
-ruleset input : input_t; beat_offered : boolean; down_next : boolean;
-        lane_word : lane_word_t do
+-- A unit's window is two distinct tiles, and tiles are symmetric. Every word
+-- of the running window that is not in the bank being written is checked in
+-- every cycle, which covers every footprint order, and a fill write may hold
+-- the group. The F stage may decline a unit that it could take, which covers
+-- every stall of the hit path.
+ruleset input : input_t; first : tile_t; second : tile_t; beat_offered : boolean;
+        down_next : boolean; group_held : boolean; take_offered : boolean do
   rule "cycle"
+    ((input = ARRIVAL) = (first != second)) &
     !(quiet & down_next) &
-    !(input = 7 & (next_state != NO_UNIT | run_active)) &
+    !(input = PICTURE & (queue_n != 0 | run_active)) &
+    !(input = ARRIVAL & queue_n = QUEUE) &
     !(beat_offered & (reads_n = 0 | memory_down)) &
-    !(lane_word != 0 & !run_active & next_state != RESOLVED) &
-    !(input >= 1 & input <= 6 & next_state != NO_UNIT &
-      !(next_state = RESOLVED & !run_active))
+    !(group_held & (!bank_write_on[WRITE_DELAY] | (!run_active & !take_offered))) &
+    !(take_offered & (!unit_valid | run_active))
   ==>
   var
     busy_bank   : bank_t;
     busy        : boolean;
     take        : boolean;
+    next_valid  : boolean;
+    looked      : boolean;
+    free        : free_n_t;
     i           : window_t;
     r           : row_t;
     b           : beat_t;
@@ -226,14 +274,30 @@ ruleset input : input_t; beat_offered : boolean; down_next : boolean;
     word        : word_t;
     landing     : bank_write_t;
     landing_on  : boolean;
-    arriving    : boolean;
     accepted    : bank_write_t;
     accepted_on : boolean;
     old_pending : array [slot_t] of boolean;
+    old_pinned  : array [slot_t] of boolean;
   begin
     for s : slot_t do
       old_pending[s] := tag[s].state = PENDING;
+      old_pinned[s] := pinned(s);
     end;
+
+    -- admission count and the next unit_valid, from this cycle's registers
+    free := 0;
+    for s : slot_t do
+      if !old_pending[s] & !old_pinned[s] then
+        free := free + 1;
+      end;
+    end;
+    take := take_offered;
+    if take then
+      next_valid := QUEUE > 1 & ready(1);
+    else
+      next_valid := ready(0);
+    end;
+    looked := false;
 
     -- bank write of a beat accepted WRITE_DELAY cycles ago
     landing_on := bank_write_on[WRITE_DELAY];
@@ -244,51 +308,57 @@ ruleset input : input_t; beat_offered : boolean; down_next : boolean;
       undefine landing;
       undefine busy_bank;
     end;
-    busy := false;
     accepted_on := false;
     undefine accepted;
 
-    -- unit take: the F stage starts the resolved unit once every tile is valid
-    take := !run_active & next_state = RESOLVED &
-            forall k : window_t do tag[next_slots[k]].state = VALID endforall;
-    arriving := input >= 1 & input <= 6 & (next_state = NO_UNIT | take);
+    -- unit take: the running unit's pins are released
     if take then
+      if !queue[0].done then
+        error "take of a unit that is not resolved";
+      end;
+      for k : window_t do
+        if tag[queue[0].slots[k]].state != VALID then
+          error "take of a unit whose tiles are not all valid";
+        end;
+      end;
       run_active := true;
-      run_tiles := next_tiles;
-      run_slots := next_slots;
+      run_tiles := queue[0].tiles;
+      run_slots := queue[0].slots;
       run_group := 0;
       for s : slot_t do
-        pin_run[s] := pin_next[s];
-        pin_next[s] := false;
+        pin_run[s] := queue[0].pins[s];
       end;
-      next_state := NO_UNIT;
-      undefine next_tiles;
-      undefine next_slots;
-      undefine next_index;
+      pop_unit();
+      resolve := resolve - 1;
     end;
 
-    -- F stage read, held for one cycle by a fill write to the same bank
+    -- F stage reads
     if run_active then
-      i := lane_word / (ROWS * BEATS);
-      r := (lane_word / BEATS) % ROWS;
-      b := lane_word % BEATS;
-      slot := run_slots[i];
-      if landing_on then
-        busy := busy_bank = bank(r, b);
+      for w : lane_word_t do
+        i := w / (ROWS * BEATS);
+        r := (w / BEATS) % ROWS;
+        b := w % BEATS;
+        slot := run_slots[i];
+        busy := false;
+        if landing_on then
+          busy := busy_bank = bank(r, b);
+        end;
+        if !busy then
+          if tag[slot].state != VALID then
+            error "lane read of a slot that is not valid";
+          end;
+          if tag[slot].tile != run_tiles[i] then
+            error "lane read of a slot that holds another tile";
+          end;
+          if isundefined(data[slot][r][b]) then
+            error "lane read of a word not yet written";
+          end;
+          if data[slot][r][b] != run_tiles[i] then
+            error "lane read of a stale word";
+          end;
+        end;
       end;
-      if !busy then
-        if tag[slot].state != VALID then
-          error "lane read of a slot that is not valid";
-        end;
-        if tag[slot].tile != run_tiles[i] then
-          error "lane read of a slot that holds another tile";
-        end;
-        if isundefined(data[slot][r][b]) then
-          error "lane read of a word not yet written";
-        end;
-        if data[slot][r][b] != run_tiles[i] then
-          error "lane read of a stale word";
-        end;
+      if !group_held then
         if run_group = GROUPS-1 then
           run_active := false;
           undefine run_tiles;
@@ -306,7 +376,8 @@ ruleset input : input_t; beat_offered : boolean; down_next : boolean;
 
     if memory_down then
 
-      -- memory reset: pending tiles are dropped and the window resolved again
+      -- memory reset: pending tiles are dropped and every queued unit is
+      -- resolved again from its first tile
       for s : slot_t do
         if old_pending[s] then
           clear_slot(s);
@@ -318,14 +389,18 @@ ruleset input : input_t; beat_offered : boolean; down_next : boolean;
       reads_n := 0;
       undefine reads;
       read_beat := 0;
-      if next_state != NO_UNIT then
-        next_state := RESOLVING;
-        undefine next_slots;
-        next_index := 0;
-        for s : slot_t do
-          pin_next[s] := false;
+      for k : entry_t do
+        if k < queue_n then
+          undefine queue[k].slots;
+          for s : slot_t do
+            queue[k].pins[s] := false;
+          end;
+          queue[k].done := false;
         end;
       end;
+      resolve := 0;
+      look_active := false;
+      undefine look_index;
 
     else
 
@@ -377,44 +452,55 @@ ruleset input : input_t; beat_offered : boolean; down_next : boolean;
         end;
       end;
 
-      -- one window lookup a cycle, pinning each slot as it is resolved
-      if next_state = RESOLVING then
+      -- one lookup a cycle, pinning each slot as it is resolved; a miss
+      -- waits while the miss queue is full
+      if look_active then
         hit := false;
         for s : slot_t do
-          if tag[s].state != INVALID & tag[s].tile = next_tiles[next_index] then
+          if tag[s].state != INVALID & tag[s].tile = queue[resolve].tiles[look_index] then
             hit := true;
             slot := s;
           end;
         end;
-        if !hit then
-          found := false;
-          for k : slot_t do
-            candidate := (victim_ptr + k) % SLOTS;
-            if !found & !old_pending[candidate] & !pin_run[candidate] & !pin_next[candidate] then
-              found := true;
-              victim := candidate;
+        if hit | misses_n < MISS_DEPTH then
+          looked := true;
+          if !hit then
+            found := false;
+            for k : slot_t do
+              candidate := (victim_ptr + k) % SLOTS;
+              if !found & !old_pending[candidate] & !old_pinned[candidate] then
+                found := true;
+                victim := candidate;
+              end;
             end;
+            if !found then
+              error "miss with no slot free to evict";
+            end;
+            slot := victim;
+            clear_slot(victim);
+            tag[victim].state := PENDING;
+            tag[victim].tile := queue[resolve].tiles[look_index];
+            fill_progress[victim] := 0;
+            misses[misses_n] := victim;
+            misses_n := misses_n + 1;
+            victim_ptr := (victim + 1) % SLOTS;
           end;
-          if !found then
-            error "miss with no slot free to evict";
+          queue[resolve].slots[look_index] := slot;
+          queue[resolve].pins[slot] := true;
+          if look_index = WINDOW-1 then
+            queue[resolve].done := true;
+            resolve := resolve + 1;
+            look_active := false;
+            undefine look_index;
+          else
+            look_index := look_index + 1;
           end;
-          slot := victim;
-          clear_slot(victim);
-          tag[victim].state := PENDING;
-          tag[victim].tile := next_tiles[next_index];
-          fill_progress[victim] := 0;
-          misses[misses_n] := victim;
-          misses_n := misses_n + 1;
-          victim_ptr := (victim + 1) % SLOTS;
         end;
-        next_slots[next_index] := slot;
-        pin_next[slot] := true;
-        if next_index = WINDOW-1 then
-          next_state := RESOLVED;
-          undefine next_index;
-        else
-          next_index := next_index + 1;
-        end;
+
+      -- a unit behind the head starts only while a whole window is free
+      elsif resolve < queue_n & (resolve = 0 | admit | !ADMISSION) then
+        look_active := true;
+        look_index := 0;
       end;
 
     end;
@@ -434,24 +520,26 @@ ruleset input : input_t; beat_offered : boolean; down_next : boolean;
       undefine bank_write[1];
     end;
 
-    -- a new unit enters the window table
-    if arriving then
-      next_state := RESOLVING;
-      next_tiles[0] := first_tile(input);
-      next_tiles[1] := second_tile(input);
-      next_index := 0;
+    -- a new unit enters the queue tail
+    if input = ARRIVAL then
+      queue[queue_n].tiles[0] := first;
+      queue[queue_n].tiles[1] := second;
+      queue_n := queue_n + 1;
     end;
 
     -- picture start invalidates every tag
-    if input = 7 then
+    if input = PICTURE then
       for s : slot_t do
         if old_pending[s] then
           error "picture start with a fill in flight";
         end;
         clear_slot(s);
+        pin_run[s] := false;
       end;
     end;
 
+    admit := !looked & free >= WINDOW;
+    unit_valid := !memory_down & next_valid;
     memory_down := down_next;
   end;
 end;
@@ -460,13 +548,14 @@ end;
 -- Properties
 -- ---------------------------------------------------------------------------
 
-invariant "ownership: every pending slot is pinned by the window being resolved"
+invariant "ownership: every pending slot is pinned by a queued window"
   forall s : slot_t do
-    tag[s].state != PENDING | (pin_next[s] & !pin_run[s])
+    tag[s].state != PENDING |
+    (!pin_run[s] & exists k : entry_t do k < queue_n & queue[k].pins[s] endexists)
   endforall;
 
 invariant "ownership: misses and reads in flight target their pending slot"
-  (forall k : window_t do
+  (forall k : 0..MISS_DEPTH-1 do
      k >= misses_n | tag[misses[k]].state = PENDING
    endforall) &
   (forall k : 0..OUTSTANDING-1 do
@@ -474,9 +563,25 @@ invariant "ownership: misses and reads in flight target their pending slot"
      (tag[reads[k].slot].state = PENDING & tag[reads[k].slot].tile = reads[k].tile)
    endforall);
 
+invariant "data: a resolved window keeps its slots pinned and tagged"
+  forall k : entry_t do
+    k >= queue_n | !queue[k].done |
+    forall w : window_t do
+      queue[k].pins[queue[k].slots[w]] &
+      tag[queue[k].slots[w]].state != INVALID &
+      tag[queue[k].slots[w]].tile = queue[k].tiles[w]
+    endforall
+  endforall;
+
 invariant "data: the running window is pinned"
   !run_active |
   forall k : window_t do pin_run[run_slots[k]] endforall;
 
+invariant "order: units are resolved in queue order"
+  resolve <= queue_n &
+  forall k : entry_t do
+    k >= queue_n | queue[k].done = (k < resolve)
+  endforall;
+
 liveness "progress: every unit is taken and finished"
-  next_state = NO_UNIT & !run_active;
+  queue_n = 0 & !run_active;
