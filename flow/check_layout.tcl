@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+read_libraries slow
 read_db $::env(CHECK_ODB)
 
 set block    [ord::get_db_block]

@@ -9,19 +9,61 @@ set stdcell $kit/libs.ref/sg13g2_stdcell
 set sram    $kit/libs.ref/sg13g2_sram
 set build   $::env(FLOW_BUILD)
 
-# Slow corner
-read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/${cache_macro}_slow_1p08V_125C.lib
-read_liberty $sram/lib/${buffer_macro}_slow_1p08V_125C.lib
+# ============================================================================
+# Libraries
+# ============================================================================
 
-# Stage scripts read the SDC once the design is linked. The scan pins are
-# freed so that shift paths are timed and repaired alongside the functional ones.
+# Placement times the slow corner alone. From the clock tree on, the fast
+# corner is loaded beside it for hold.
+proc read_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        lassign [dict get $::corner_libraries $corner] cell_suffix sram_suffix
+        read_liberty {*}$options $::stdcell/lib/sg13g2_stdcell_${cell_suffix}.lib
+        read_liberty {*}$options $::sram/lib/${::cache_macro}_${sram_suffix}.lib
+        read_liberty {*}$options $::sram/lib/${::buffer_macro}_${sram_suffix}.lib
+    }
+}
+
+proc read_layout_lefs {} {
+    read_lef $::stdcell/lef/sg13g2_tech.lef
+    read_lef $::stdcell/lef/sg13g2_stdcell.lef
+    read_lef $::sram/lef/$::cache_macro.lef
+    read_lef $::sram/lef/$::buffer_macro.lef
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Stage scripts read the SDC once the design is linked. scan_en is freed so
+# that shift paths are timed and repaired alongside the functional ones.
+# test_mode stays low, because its reset bypass is live only in shift mode,
+# whose own SDC bounds it.
 proc read_flow_constraints {} {
     read_sdc $::func_sdc
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports scan_en]
 
-    # Both pins are static in every mode, so their own wires are not timed
-    set_false_path -from [get_ports {scan_en test_mode}]
+    # scan_en is static in every mode, so its own wires are not timed
+    set_false_path -from [get_ports scan_en]
+}
+
+# SRAM inputs need more hold than the registers, so the SRAM clock pins carry
+# an extra hold uncertainty that only the repairs of the flow see.
+proc set_sram_hold_uncertainty {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name {A_CLK B_CLK} {
+            if {[$inst findITerm $name] ne "NULL"} {
+                lappend pins [get_pins "[$inst getName]/$name"]
+            }
+        }
+    }
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}] $pins
 }
 
 # Layer RC fitted in the PDK's own LibreLane set-up
@@ -39,4 +81,98 @@ proc set_kit_rc {} {
     }
     set_wire_rc -signal -layer Metal3
     set_wire_rc -clock  -layer Metal4
+}
+
+# ============================================================================
+# Hooks
+# ============================================================================
+
+# A tool may add its own settings to a stage. The folder is named by the
+# make include of the tools, and a stage without a hook runs as written.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} return
+    set path $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $path]} {
+        uplevel #0 [list source $path]
+    }
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Worst and total negative setup slack of one path group
+proc group_slacks {group} {
+    set worst 1e30
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -sort_by_slack -slack_max 1e30 -path_group [list $group]] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr count
+        }
+    }
+    list $worst $total $count
+}
+
+# One line a path group into the report file and the log. Groups that the
+# constraints make for exceptions are listed after the clocks.
+proc report_group_slacks {path} {
+    set channel [open $path w]
+    foreach group {clk_core clk_mem asynchronous {path delay}} {
+        lassign [group_slacks $group] worst total count
+        if {$worst > 1e29} continue
+        set line [format "%-13s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" $group $worst $total $count]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+}
+
+# Logic levels of a path: cell outputs between its start and end, without
+# the buffers and inverters that repair put in
+proc path_levels {path} {
+    set levels 0
+    foreach point [lrange [get_property $path points] 1 end-1] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_property [get_property $pin instance] ref_name]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+            incr levels
+        }
+    }
+    return $levels
+}
+
+# The deepest of the worst paths of each clock, start, end, levels and slack
+proc report_deep_paths {path {count 20}} {
+    set channel [open $path w]
+    foreach clock {clk_core clk_mem} {
+        set found {}
+        foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                         -sort_by_slack -path_group $clock] {
+            lappend found [list [path_levels $end] [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+        puts $channel [format "%-8s %6s %9s  %s" $clock levels "slack ns" "start -> end"]
+        foreach entry [lrange [lsort -integer -decreasing -index 0 $found] 0 [expr {$count - 1}]] {
+            lassign $entry levels slack start end
+            puts $channel [format "%-8s %6d %9.3f  %s -> %s" "" $levels $slack $start $end]
+        }
+    }
+    close $channel
+}
+
+proc cell_area_um2 {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]
+            || [string match sg13g2_decap* [$master getName]]} continue
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
 }

@@ -3,11 +3,8 @@
 # ============================================================================
 
 source flow/common.tcl
-
-read_lef $stdcell/lef/sg13g2_tech.lef
-read_lef $stdcell/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/$cache_macro.lef
-read_lef $sram/lef/$buffer_macro.lef
+read_libraries slow
+read_layout_lefs
 
 read_verilog $build/1_synth.v
 link_design $top_module
@@ -98,6 +95,7 @@ set middle_y    [row_above [expr {$tier3_y + $tp_height}]]
 set tier2_y     [expr {$middle_y + $middle_band_um}]
 set channel_a_y [row_above [expr {$tier2_y + $sp_height}]]
 set north_y     [expr {$core_height - $sp_height}]
+set channel_a_um [expr {$north_y - $channel_a_y}]
 
 set east_sp_x [expr {floor(($core_width - $sp_width) / $site_width) * $site_width}]
 set east_tp_x [expr {floor(($core_width - $tp_width) / $site_width) * $site_width}]
@@ -106,8 +104,8 @@ set tier2_opening [expr {$east_sp_x - $sp_width}]
 if {$tier2_opening < $tier2_opening_min_um} {
     error "tier-2 opening is [format %.2f $tier2_opening] um, below $tier2_opening_min_um um"
 }
-if {$north_y - $channel_a_y < 100.0} {
-    error "channel A is only [format %.2f [expr {$north_y - $channel_a_y}]] um high"
+if {$channel_a_um < $channel_a_min_um} {
+    error "channel A is only [format %.2f $channel_a_um] um high"
 }
 
 # Name, x, y (core coordinates) and orientation; MX turns the pins north
@@ -150,8 +148,10 @@ foreach {name x y orientation} $macro_places {
     create_blockage -region [list $left $bottom $right $top] -max_density $pin_strip_density
 }
 
-# Openings between macros of one tier stay free of cells. The one in tier 2
-# carries the lane results down to stage T, and the north one the clock trunk.
+# The openings of the north, tier-2 and south tiers stay free of cells. The
+# one in tier 2 carries channel A's buses down to the middle band, and the
+# north one the clock trunk. Tier 3 keeps its cells, since the middle band and
+# channel B meet there.
 proc block_gap {west east} {
     set west_box [[$::block findInst $west] getBBox]
     set east_box [[$::block findInst $east] getBBox]
@@ -226,7 +226,7 @@ puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height 
 puts [format "macros %.0f um2, cells %.0f um2, utilization %.1f%%" $macro_area $cell_area \
     [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 puts [format "tier-2 opening %.2f um, channel A %.2f um, middle band %.2f um, channel B %.2f um" \
-    $tier2_opening [expr {$north_y - $channel_a_y}] $middle_band_um $channel_b_um]
+    $tier2_opening $channel_a_um $middle_band_um $channel_b_um]
 
 write_db  $build/2_floorplan.odb
 write_def $build/2_floorplan.def

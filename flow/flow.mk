@@ -1,22 +1,27 @@
 # ============================================================================
-# flow.mk : synthesis and layout stages up to detailed placement
+# flow.mk : synthesis and layout stages up to the GDS
 # ============================================================================
 
 MCR_BUILD    ?= $(BUILD)/$(TOP)
 FLOW_THREADS ?= 4
 STAMP        := $(PYTHON) flow/stamp.py
 PICTURE_RUN  ?= openroad -exit -no_init -no_splash
+GDS_RUN      ?= klayout -b -zz
 
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl constraints/mcr_func.sdc
-LAYOUT_ENV   := env FLOW_BUILD=$(MCR_BUILD)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl constraints/mcr_func.sdc \
+                $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+LAYOUT_ENV   := env FLOW_BUILD=$(MCR_BUILD) $(if $(LAYOUT_HOOKS),FLOW_HOOKS=$(LAYOUT_HOOKS))
 
-.PHONY: synth floorplan scan-swap global-place place layout-check picture FORCE
+.PHONY: synth floorplan scan-swap global-place place cts route gds layout-check clock-check picture FORCE
 
 synth:        $(MCR_BUILD)/1_synth.v
 floorplan:    $(MCR_BUILD)/2_floorplan.odb
 scan-swap:    $(MCR_BUILD)/3_scan.odb
 global-place: $(MCR_BUILD)/4_1_gpl.odb
 place:        $(MCR_BUILD)/4_place.def
+cts:          $(MCR_BUILD)/5_cts.odb clock-check
+route:        $(MCR_BUILD)/6_final.def
+gds:          $(MCR_BUILD)/6_final.gds
 
 # ============================================================================
 # Stages
@@ -50,13 +55,50 @@ $(MCR_BUILD)/4_1_gpl.odb: $(MCR_BUILD)/3_scan.odb FORCE
 
 $(MCR_BUILD)/4_place.def: $(MCR_BUILD)/4_1_gpl.odb FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/4_place.stamp --log $(MCR_BUILD)/logs/4_place.log \
-	  --inputs $< flow/detail_place.tcl $(FLOW_COMMON) \
+	  --inputs $< flow/detail_place.tcl flow/scan_tree.tcl flow/opening.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/4_place.odb -- \
 	  $(LAYOUT_ENV) $(LAYOUT) flow/detail_place.tcl
+
+$(MCR_BUILD)/5_cts.odb: $(MCR_BUILD)/4_place.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/5_cts.stamp --log $(MCR_BUILD)/logs/5_cts.log \
+	  --inputs $(MCR_BUILD)/4_place.odb flow/cts.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/5_cts.def -- \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl
+
+$(MCR_BUILD)/6_1_grt.odb: $(MCR_BUILD)/5_cts.odb FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_1_grt.stamp --log $(MCR_BUILD)/logs/6_1_grt.log \
+	  --inputs $< flow/global_route.tcl flow/opening.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/6_1_grt.def -- \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl
+
+$(MCR_BUILD)/6_2_route.odb: $(MCR_BUILD)/6_1_grt.odb FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_2_route.stamp --log $(MCR_BUILD)/logs/6_2_route.log \
+	  --inputs $< flow/detail_route.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/6_2_route.def -- \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl
+
+$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/6_2_route.odb FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
+	  --inputs $< flow/fill.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/fill.tcl
+	$(LAYOUT_ENV) CLOCK_ODB=$(MCR_BUILD)/6_final.odb CLOCK_SPEF=$(MCR_BUILD)/6_final.spef \
+	  $(LAYOUT) flow/clock_report.tcl
+
+# KLayout streams the filled layout through the kit's layer map and merges
+# the cell and SRAM layouts
+$(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \
+	  --inputs $< flow/stream_gds.py flow/settings.tcl --outputs $@ -- \
+	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
 
 # ============================================================================
 # Checks
 # ============================================================================
+
+# Insertion delay, skew, SRAM lead and the scan_en tree at the slow corner
+clock-check: $(MCR_BUILD)/5_cts.odb
+	$(LAYOUT_ENV) CLOCK_ODB=$< $(LAYOUT) flow/clock_report.tcl
 
 # Constraints, macros and supplies on the globally placed design, once for
 # each sign-off mode

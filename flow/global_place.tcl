@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+read_libraries slow
 read_db $build/3_scan.odb
 read_flow_constraints
 set_kit_rc

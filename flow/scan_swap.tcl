@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+read_libraries slow
 read_db $build/2_floorplan.odb
 read_flow_constraints
 

@@ -11,27 +11,42 @@ set func_sdc            constraints/mcr_func.sdc
 set cache_macro         RM_IHPSG13_1P_256x64_c2_bm_bist
 set buffer_macro        RM_IHPSG13_2P_256x32_c2_bm_bist
 
+# Liberty suffixes of the standard cells and the SRAMs at each corner
+set corner_libraries [dict create \
+    slow {slow_1p08V_125C slow_1p08V_125C} \
+    fast {fast_1p32V_m40C fast_1p32V_m55C}]
+
 # ============================================================================
 # Floorplan
 # ============================================================================
 
-# Core outline at 1.4:1, snapped down to whole sites (0.48 um) and rows (3.78 um)
-set core_width_um       1660.0
-set core_height_um      1185.0
-set core_margin_x_um    10.08
-set core_margin_y_um    11.34
+# Standard-cell area after the clock tree and hold repair of the trial run,
+# and the macros. The core holds them at the target utilization, at 1.4:1,
+# snapped down to whole sites (0.48 um) and rows (3.78 um).
+set trial_cell_area_um2 863794
+set macro_area_um2      751616
 set target_util_pct     51
 set util_tolerance_pct  4
+set core_width_um       1850.3
+set core_height_um      1321.6
+set core_margin_x_um    10.08
+set core_margin_y_um    11.34
 
-# Band heights between the macro tiers, from south to north
-set channel_b_um        181.44
-set middle_band_um      170.10
+# Band heights between the macro tiers, from south to north. Channel A takes
+# what is left.
+set channel_b_um        173.88
+set middle_band_um      143.64
+set channel_a_min_um    300.0
 
 # Macro keep-outs: rows cut all round, and a lighter strip along each pin edge
 set macro_halo_um       6.0
 set pin_strip_um        24.0
 set pin_strip_density   50
-set channel_b_density   40
+set channel_b_density   65
+
+# Channel B density that the placed layout is held to
+set channel_b_target_pct    35
+set channel_b_tolerance_pct 6
 
 # Smallest opening through tier 2 between CB2 and CB3
 set tier2_opening_min_um 40.0
@@ -68,10 +83,59 @@ set ir_drop_target_pct  3
 set scan_chains_core    6
 set scan_chains_mem     2
 set scan_balance_pct    10
+set scan_tree_fanout    8
+set scan_tree_buffers   {sg13g2_buf_4 sg13g2_buf_8}
 
 # ============================================================================
 # Placement
 # ============================================================================
 
-set place_density       0.62
+set place_density       0.70
 set place_seed          1
+set place_setup_margin  0.0
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+set clock_max_fanout        8
+set clock_root_buffer       sg13g2_buf_16
+set clock_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter  60
+
+# SRAM clock taps: lead over the register leaves, and how a tap is chosen
+set sram_clock_lead         0.25
+set sram_tap_delay          0.15
+set sram_tap_wire_ns_per_um 0.0005
+set sram_tap_buffer         sg13g2_buf_4
+set sram_tap_offset_um      12.0
+
+set cts_setup_margin        0.0
+set grt_setup_margin        0.3
+set grt_slew_margin_pct     20
+set grt_cap_margin_pct      20
+set hold_uncertainty        0.05
+set hold_margin             0.03
+set sram_hold_margin        0.10
+
+# Limits of the clock report at the slow corner
+set clock_insertion_max_ns  2.7
+set clock_skew_max_ns       0.6
+set sram_clock_lead_max     0.4
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+set antenna_diode           sg13g2_antennanp
+set antenna_ratio_margin    30
+set fill_cells              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+set gds_layer_map           libs.tech/klayout/tech/sg13g2.map
+set gds_cell_files          {libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+                             libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+                             libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds}

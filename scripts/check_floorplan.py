@@ -206,6 +206,14 @@ class Checker:
         target, tolerance = self.settings["target_util_pct"], self.settings.get("util_tolerance_pct", 6.0)
         if abs(utilization - target) > tolerance:
             self.fail(f"utilization {utilization:.1f}% is not within {tolerance:g} points of {target:g}%")
+
+        # The outline must hold the trial run's cells at the target utilization
+        if "trial_cell_area_um2" in self.settings and target > 0:
+            wanted = self.settings["trial_cell_area_um2"] / (target / 100.0) + self.settings["macro_area_um2"]
+            core_area = core_width * core_height
+            self.figures["core_for_trial_pct"] = round(100.0 * core_area / wanted, 1)
+            if abs(core_area / wanted - 1.0) > 0.02:
+                self.fail(f"core of {core_area:.0f} um2 is not within 2% of the {wanted:.0f} um2 that the trial run needs")
         unplaced = [name for name, c in self.layout["components"].items() if c["status"] == "UNPLACED"]
         if unplaced:
             self.fail(f"{len(unplaced)} instances are unplaced, such as {unplaced[0]}")
@@ -282,6 +290,26 @@ class Checker:
         for label, names in intruders.items():
             self.fail(f"{len(names)} cells lie in the {label}, such as {names[0]}")
 
+    # Channel B is kept light for the cells of the final revision
+    def check_channel_b(self):
+        low, high = self.bands["channel_b"]
+        die = self.layout["die"]
+        core_width = die[2] - die[0] - 2 * round(self.settings["core_margin_x_um"] * self.dbu)
+        area = 0.0
+        for name, component in self.layout["components"].items():
+            if name in self.macros or component["master"] not in self.cells:
+                continue
+            if component["master"].startswith(FILL_PREFIXES):
+                continue
+            box = box_of(component, self.cells, self.dbu)
+            if low <= (box[1] + box[3]) / 2 < high:
+                area += (box[2] - box[0]) * (box[3] - box[1])
+        density = 100.0 * area / (core_width * (high - low))
+        self.figures["channel_b_density_pct"] = round(density, 1)
+        target, tolerance = self.settings["channel_b_target_pct"], self.settings["channel_b_tolerance_pct"]
+        if abs(density - target) > tolerance:
+            self.fail(f"channel B is {density:.1f}% full, not within {tolerance:g} points of {target:g}%")
+
     # Pin edges and layers
     def check_pins(self):
         die = self.layout["die"]
@@ -332,27 +360,31 @@ class Checker:
                 break
 
     # Scan chains
-    def through_buffers(self, net, seen=None):
-        """Loads of a net, looking through buffers that repair inserted."""
+    def through_buffers(self, net, inverted=False):
+        """Loads of a net, looking through the buffers and inverter pairs that repair inserted."""
         found = []
         for owner, pin in self.loads.get(net, []):
             master = self.layout["components"][owner]["master"]
             if master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
                 output = self.pin_net.get((owner, "X"))
                 if output:
-                    found += self.through_buffers(output)
+                    found += self.through_buffers(output, inverted)
+            elif master.startswith("sg13g2_inv"):
+                output = self.pin_net.get((owner, "Y"))
+                if output:
+                    found += self.through_buffers(output, not inverted)
             else:
-                found.append((owner, pin))
-        found += [("PIN", port) for port, pin in self.layout["pins"].items()
+                found.append((owner, pin, inverted))
+        found += [("PIN", port, inverted) for port, pin in self.layout["pins"].items()
                   if pin["net"] == net and port.startswith("scan_out")]
         return found
 
     def source_of(self, net):
-        """Driver of a net, looking back through buffers."""
+        """Driver of a net, looking back through buffers and inverters."""
         while net in self.drivers:
             owner, pin = self.drivers[net]
             master = self.layout["components"][owner]["master"]
-            if master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            if master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
                 net = self.pin_net.get((owner, "A"))
                 continue
             return owner
@@ -392,7 +424,10 @@ class Checker:
                 if len(loads) != 1:
                     self.fail(f"chain {index} forks or stops after {len(chain)} flops")
                     break
-                owner, pin = loads[0]
+                owner, pin, inverted = loads[0]
+                if inverted:
+                    self.fail(f"chain {index} is inverted before {owner}")
+                    break
                 if owner == "PIN":
                     if pin != f"scan_out[{index}]":
                         self.fail(f"chain {index} ends on {pin}, not scan_out[{index}]")
@@ -461,6 +496,7 @@ def main():
     checker.check_utilization()
     if checker.check_macros():
         checker.check_keepouts()
+        checker.check_channel_b()
         checker.check_pins()
     checker.check_layers()
     checker.check_scan()

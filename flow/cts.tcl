@@ -1,0 +1,145 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock taps and repair at two corners
+# ============================================================================
+
+source flow/common.tcl
+read_libraries {slow fast}
+read_db $build/4_place.odb
+read_flow_constraints
+set_kit_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The SRAM clock pins leave the tree while it is built, and are tapped
+# afterwards from a higher level, so that they run ahead of the registers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+set_max_fanout $clock_max_fanout [current_design]
+set cts_tool_options {}
+run_hook cts
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_max_fanout -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}$cts_tool_options
+
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
+# Output pins of the tree's buffers on one clock, with their late arrival.
+# The walk from the clock port passes buffers only, so that no SRAM is
+# tapped behind a clock gate.
+proc tap_candidates {clock} {
+    set found {}
+    set front [list [$::block findNet $clock]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+                set output [$inst findITerm X]
+                lassign [$output getAvgXY] - x y
+                set pin [get_pins "[$inst getName]/X"]
+                lappend found [list $output $x $y [get_property $pin arrival_max_rise]]
+                lappend next [$output getNet]
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# Mean late arrival at the register clock pins of one clock
+proc leaf_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[string match RM_IHPSG13* [get_property [get_property $pin instance] ref_name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+# Each SRAM clock pin gets its own buffer on the tree net whose arrival,
+# plus that buffer, lands nearest the wanted lead ahead of the leaves.
+set candidates [dict create]
+set tap_index 0
+foreach entry $sram_clock_pins {
+    lassign $entry iterm clock
+    if {![dict exists $candidates $clock]} {
+        dict set candidates $clock [tap_candidates $clock]
+        dict set leaves $clock [leaf_arrival $clock]
+    }
+    set target [expr {[dict get $leaves $clock] - $sram_clock_lead - $sram_tap_delay}]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+
+    set best [$block findNet $clock]
+    set best_cost 1e30
+    foreach candidate [dict get $candidates $clock] {
+        lassign $candidate driver x y arrival
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set cost [expr {abs($arrival - $target) + $distance * $sram_tap_wire_ns_per_um}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [$driver getNet]
+        }
+    }
+    $iterm connect $best
+    set macro_box [[$iterm getInst] getBBox]
+    set side [expr {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -1 : 1}]
+    set tap_y [expr {[ord::dbu_to_microns $pin_y] + $side * $sram_tap_offset_um}]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins $pin_name] \
+        -location [list [ord::dbu_to_microns $pin_x] $tap_y] \
+        -buffer_name sram_clock_tap$tap_index -net_name sram_clock_tap$tap_index
+    incr tap_index
+}
+
+# ============================================================================
+# Repair at both corners
+# ============================================================================
+
+set_sram_hold_uncertainty
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db  $build/5_cts.odb
+write_def $build/5_cts.def
+
+# ============================================================================
+# Timing after the tree
+# ============================================================================
+
+estimate_parasitics -placement
+report_group_slacks $reports/5_cts_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout} > $reports/5_cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {fanout} > $reports/5_cts_hold.txt
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt
+puts [format "standard cells %.0f um2" [cell_area_um2]]

@@ -1,0 +1,47 @@
+.. ===========================================================================
+.. runs.rst : layout runs of Biscuit-MCR and what each decided
+.. ===========================================================================
+
+=================
+Biscuit-MCR runs
+=================
+
+1 Runs
+======
+
+Each run that decided something about the layout has a record of its own in
+this folder. The table below gives the stage that each reached and its main
+figures. WNS and TNS are those of clk_core at the slow corner, after
+extraction where the run was routed, and the area is that of the standard
+cells without fill.
+
+=========================== ============ ========= ========= ========= ================ ====== ==========
+Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow         DRC    Area (um2)
+=========================== ============ ========= ========= ========= ================ ====== ==========
+01 Baseline (1,660 um)      Placement    -0.807    -18.8     not run   7% of die, 241   none   801,325
+                                                                       in the opening
+02 Repair, old outline      Clock tree   +0.174    0         +0.04     243 in the       none   823,362
+                                                                       opening
+03 Outline 1,820 um         Fill         +0.046    0         +0.08     0                0      897,941
+04a Channel B 177.66 um     Fill         -0.261    -1.759    +0.07     0                0      893,962
+04e Channel B cap 55%       Placement    +0.845    0         not run   28 in the        none   not run
+                                                                       opening
+05 Clock gating             Clock tree   +0.672    0         +0.04     not run          none   863,794
+06 Final (1,850 um)         GDS          +0.348    0         +0.04     0                0      870,636
+=========================== ============ ========= ========= ========= ================ ====== ==========
+
+2 Records
+=========
+
+The records are the following.
+
+=========================== ===================================================
+File                        Subject
+=========================== ===================================================
+``01_baseline.rst``         First placement of the real RTL
+``02_placement_repair.rst`` Repair after global placement, first trial area
+``03_outline.rst``          Outline from the trial run
+``04_channels.rst``         Tier channels and channel B density
+``05_clock_gating.rst``     Clock gates in synthesis, equivalence, final outline
+``06_final.rst``            Final run through clock tree, routing and GDS
+=========================== ===================================================
