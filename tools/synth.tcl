@@ -47,6 +47,12 @@ set_design_rules -same_polarity -keep_macros
 link_design [dict get $options top]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# The bound on the reset ports reaches every enable behind a reset
+# synchronizer, and gatesyn gates no enable under an exception (SEQ-011).
+# Synthesis times the reset ports to their clocks instead. The bound stays
+# in the SDC for layout and sign-off.
+unset_path_exceptions -setup -from [get_ports [dict get $options resets]]
+
 # ============================================================================
 # Mapping
 # ============================================================================
@@ -56,6 +62,7 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 if {[dict exists $options stages]} {
     synthesize -stages [dict get $options stages]
+    write_hints [dict get $options stages]
 } else {
     synthesize
 }

@@ -8,6 +8,7 @@ KIT_LIBS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH         = gatesyn $(SYNTH_SCRIPT)
 LAYOUT        = laypnr -exit -no_init -threads $(FLOW_THREADS)
+LAYOUT_HOOKS := tools/hooks
 
 # ============================================================================
 # Equivalence of the synthesized netlist with the RTL
