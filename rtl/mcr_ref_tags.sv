@@ -126,24 +126,26 @@ module mcr_ref_tags
   logic signed [12:0] y_low;
   logic signed [12:0] y_high;
 
-  // An affine map takes its extremes at the corners chosen by the signs of its terms
-  logic [8:0]  x_min_at_x;
-  logic [8:0]  x_min_at_y;
-  logic [8:0]  x_max_at_x;
-  logic [8:0]  x_max_at_y;
-  logic [8:0]  y_min_at_x;
-  logic [8:0]  y_min_at_y;
-  logic [8:0]  y_max_at_x;
-  logic [8:0]  y_max_at_y;
+  // An affine map takes its extremes at the corners chosen by the signs of its terms.
+  // The corner words are padded to 16 bits so that every value of the 4-bit step
+  // index reads a defined bit.
+  logic [15:0] x_min_at_x;
+  logic [15:0] x_min_at_y;
+  logic [15:0] x_max_at_x;
+  logic [15:0] x_max_at_y;
+  logic [15:0] y_min_at_x;
+  logic [15:0] y_min_at_y;
+  logic [15:0] y_max_at_x;
+  logic [15:0] y_max_at_y;
 
-  assign x_min_at_x = cfg_wxx[15] ? unit_x1 : unit_x0;
-  assign x_min_at_y = cfg_wxy[15] ? unit_y1 : unit_y0;
-  assign x_max_at_x = cfg_wxx[15] ? unit_x0 : unit_x1;
-  assign x_max_at_y = cfg_wxy[15] ? unit_y0 : unit_y1;
-  assign y_min_at_x = cfg_wyx[15] ? unit_x1 : unit_x0;
-  assign y_min_at_y = cfg_wyy[15] ? unit_y1 : unit_y0;
-  assign y_max_at_x = cfg_wyx[15] ? unit_x0 : unit_x1;
-  assign y_max_at_y = cfg_wyy[15] ? unit_y0 : unit_y1;
+  assign x_min_at_x = 16'(cfg_wxx[15] ? unit_x1 : unit_x0);
+  assign x_min_at_y = 16'(cfg_wxy[15] ? unit_y1 : unit_y0);
+  assign x_max_at_x = 16'(cfg_wxx[15] ? unit_x0 : unit_x1);
+  assign x_max_at_y = 16'(cfg_wxy[15] ? unit_y0 : unit_y1);
+  assign y_min_at_x = 16'(cfg_wyx[15] ? unit_x1 : unit_x0);
+  assign y_min_at_y = 16'(cfg_wyy[15] ? unit_y1 : unit_y0);
+  assign y_max_at_x = 16'(cfg_wyx[15] ? unit_x0 : unit_x1);
+  assign y_max_at_y = 16'(cfg_wyy[15] ? unit_y0 : unit_y1);
 
   // One bit of x and y a step, most significant first
   function automatic logic signed [23:0] horner_step(
