@@ -49,7 +49,9 @@ clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff
 
 include tools/tools.mk
+include tools/xprop.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 # ============================================================================
