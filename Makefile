@@ -21,7 +21,7 @@ all: place
 
 test: ci
 
-ci: lint model-test bench place equivalence early check-floorplan
+ci: lint model-test bench place layout-check equivalence early check-floorplan
 
 lint:
 	verilator --lint-only -Wall -DFUNCTIONAL --top-module $(TOP) tb/models/lint.vlt $(RTL) $(SIM_MODELS)
@@ -30,7 +30,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 early: $(BUILD)/$(TOP)/4_place.def
 	$(SIGNOFF) run $(CONFIG) --early $< --out $(BUILD)/signoff/ci-early
