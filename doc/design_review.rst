@@ -14,9 +14,9 @@ reviewers who had no part in it. They worked concrete cases through the plan
 and recomputed its budgets, and they report only faults shown by a failing
 case. Later changes to the architecture get the same review, and each
 counterexample of the protocol models becomes a bench case. The bench runs
-named below belong to the self-checking top-level testbench. AXI4 protocol
-assertions and the check that every macroblock writes 96 distinct words are
-active in every run.
+named below belong to the self-checking top-level testbench. Its AXI4
+protocol checks, and the check that every row segment of a picture is written
+exactly once, are active in every run.
 
 2 First review
 ==============
@@ -85,8 +85,8 @@ HP-2  High     A fill beat takes a bank in the cycle of a   None needed. The fil
 HP-3  High     F issues a coded group while the residual    F completes a coded group only when the      backpressure
                queue holds no group for it, and T pops an   queue holds more groups than are in flight
                empty queue, since T cannot wait.            between F and T.
-HP-4  High     In a second pass the first-pass read at V    F completes no second-pass group in the      bidir
-               meets the write at W on port A.              cycle after another.
+HP-4  High     In a second pass the first-pass read at V    F completes no second-pass group three       bidir
+               meets the write at W on port A.              cycles after another.
 HP-5  Medium   The fixed eight-cycle latency must hold      None needed. No stage below F stalls, so the backpressure
                for the credit return under write            latency is always eight cycles, and a
                back-pressure.                               macroblock starts only when its buffer half
@@ -109,8 +109,9 @@ SR-3  Medium   A reduced macroblock needed more tiles than  Bounded. Units of ei
                the cache has slots.                         limit give at most 12 tiles a window, and    beyond 2:1)
                                                             larger reductions are refused with error 5.
                                                             Ratios beyond 2:1 remain open.
-SR-4  High     After a reset of one domain, the other side  Fixed. Both sides of every FIFO are reset    reset_mem, reset_core,
-               of a FIFO read stale entries.                by either reset at the same instant.         reset_sweep
+SR-4  High     After a reset of one domain, the other side  Fixed. Each FIFO side closes on a            reset_mem, reset_core,
+               of a FIFO read stale entries.                synchronized indication of the other reset,  reset_sweep
+                                                            and the pointer passes two more flops.
 SR-5  Medium   A configuration packet took effect in the    Fixed. Configuration waits until the         pictures
                middle of a picture.                         picture has ended.
 SR-6  High     After a memory reset the lost write          Fixed. Unanswered bursts are counted lost    reset_mem
@@ -119,14 +120,40 @@ SR-6  High     After a memory reset the lost write          Fixed. Unanswered bu
 ===== ======== ============================================ ============================================ ===========================
 
 5 Protocol model counterexamples
-================================
-
-The models of the tag and fill protocol gave the counterexamples below,
-each from a variant of a rule that the design plan now fixes. Each is a
-bench case.
-
 ===== ======== ============================================ ============================================ ===========================
-No.   Severity Failing case                                 Fix                                          Bench case
+No.   Severity Failing case                                 Fix                                          Run
+===== ======== ============================================ ============================================ ===========================
+PM-1  High     A core reset of minimum length while a fill  The drain flag is held until the memory side reset_core, reset_sweep
+               read is outstanding. The drain stops when    has seen the reset end and nothing is
+               the memory side sees the reset end, and a    outstanding.
+               beat reaches the restarted core for a slot
+               that is not pending.
+PM-2  High     A core reset asserted during a memory reset  The drained level is high while the memory   reset_both (the release
+               and released first is never seen by the      domain is in reset.                          order is not forced)
+               memory side, and a drained level that needs
+               it never rises, so the core stays in reset.
+PM-3  High     A write response returns during a core reset Responses taken in a drain are not counted,  reset_core, reset_sweep
+               and is counted after it, with no write       and the count is reset on both sides.
+               outstanding.
+PM-4  High     A window's first tile hits in the slot at    Each slot is pinned in the cycle that its    workload, warp (seen only
+               the victim pointer and its second tile       tile is looked up.                           in the output)
+               misses. With pins written at the end, the
+               miss evicts the hit and the lanes read
+               another tile.
+PM-5  High     Three slots for windows of two tiles. The    At least two largest windows of slots (32    warp
+               second miss of a window finds no victim.     for windows of at most 12).
+PM-6  High     The last beat of a tile is accepted and F    The bank writes within one cycle, and a fill workload (the timing of the
+               takes the unit the next cycle. With the bank write holds a lane read of its bank.         take is not forced)
+               write two cycles late, or no hold, the lane
+               reads the word before it is written.
+PM-7  High     A memory reset while a window is resolving.  Pending slots become invalid and the window  reset_mem, reset_sweep
+               A window that keeps its slots names invalid  is resolved again from its first tile.
+               slots and is never taken.
+PM-8  High     A picture starts before the previous         A picture starts only after every write      pictures
+               picture's write response, and a fill reads   response of the previous one.
+               the reference before its write lands.
+PM-9  High     Tags kept across a picture start. A hit      Tags are invalidated at picture start.       pictures
+               returns the tile of the picture before.
 ===== ======== ============================================ ============================================ ===========================
 PM-1  High     A core reset of minimum length while a fill  The drain flag is held until the memory      reset_core: minimum-length
                read is outstanding. The drain stops when    side has seen the reset end and nothing is   reset with eight reads
