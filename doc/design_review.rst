@@ -120,6 +120,12 @@ SR-6  High     After a memory reset the lost write          Fixed. Unanswered bu
 ===== ======== ============================================ ============================================ ===========================
 
 5 Protocol model counterexamples
+================================
+
+The models of the tag and fill protocol gave the counterexamples below,
+each from a variant of a rule that the design plan now fixes. The last
+column names the bench runs that exercise the situation.
+
 ===== ======== ============================================ ============================================ ===========================
 No.   Severity Failing case                                 Fix                                          Run
 ===== ======== ============================================ ============================================ ===========================
@@ -154,36 +160,4 @@ PM-8  High     A picture starts before the previous         A picture starts onl
                the reference before its write lands.
 PM-9  High     Tags kept across a picture start. A hit      Tags are invalidated at picture start.       pictures
                returns the tile of the picture before.
-===== ======== ============================================ ============================================ ===========================
-PM-1  High     A core reset of minimum length while a fill  The drain flag is held until the memory      reset_core: minimum-length
-               read is outstanding. The drain stops when    side has seen the reset end and nothing is   reset with eight reads
-               the memory side sees the reset end, and a    outstanding.                                 outstanding at 16 cycles of
-               beat reaches the restarted core for a slot                                                latency
-               that is not pending.
-PM-2  High     A core reset asserted during a memory reset  ``drained_m`` is high while the memory       reset_both: core reset
-               and released first is never seen by the      domain is in reset.                          inside a memory reset,
-               memory side, and a drained level that needs                                               released first
-               it never rises, so the core stays in reset.
-PM-3  High     A write response returns during a core       Responses taken in a drain are not counted,  reset_core: reset with a
-               reset and is counted after it, with no       and the count is reset on both sides by      write response owed,
-               write outstanding.                           either reset.                                reset_sweep
-PM-4  High     A window's first tile hits in the slot at    Each slot is pinned in the cycle that its    workload, warp (assertion
-               the victim pointer and its second tile       tile is looked up.                           that no pinned slot is
-               misses. With pins written at the end, the                                                 taken as a victim)
-               miss evicts the hit and the lanes read
-               another tile.
-PM-5  High     Three slots for windows of two tiles. The    At least two largest windows of slots (32    warp: back-to-back units
-               second miss of a window finds no victim.     for windows of at most 12).                  with 3 x 4 windows
-PM-6  High     The last beat of a tile is accepted and F    The bank writes within one cycle, and a      workload: cold cache, unit
-               takes the unit the next cycle. With the      fill write holds a lane read of its bank.    taken in the cycle after
-               bank write two cycles late, or no hold, the                                               its last beat
-               lane reads the word before it is written.
-PM-7  High     A memory reset while a window is resolving.  Pending slots become invalid and the window  reset_mem: reset with fills
-               A window that keeps its slots names invalid  is resolved again from its first tile.       in flight and a unit
-               slots and is never taken.                                                                 waiting
-PM-8  High     A picture starts before the previous         A picture starts only after every write      pictures: back-to-back
-               picture's write response, and a fill reads   response of the previous one.                pictures with slow write
-               the reference before its write lands.                                                     responses
-PM-9  High     Tags kept across a picture start. A hit      Tags are invalidated at picture start.       pictures: same vectors in
-               returns the tile of the picture before.                                                   successive pictures
 ===== ======== ============================================ ============================================ ===========================

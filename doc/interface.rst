@@ -339,8 +339,8 @@ sample C, with the table below (quantizer 1 to 31).
 =============== ==================================================================
 Quantizer       1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16
 S               1  1  2  2  3  3  4  4  4  5  5  6  6  7  7  7
-Quantizer      17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
-S               8  8  8  9  9  9 10 10 10 11 11 11 12 12 12
+Quantizer       17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+S                8  8  8  9  9  9 10 10 10 11 11 11 12 12 12
 =============== ==================================================================
 
 6.2 Writes
