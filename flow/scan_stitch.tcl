@@ -34,14 +34,17 @@ proc clock_port {net} {
     return $port
 }
 
-# Driver of a net, looking back through buffers that placement inserted
+# Driver of a net, looking back through buffers and inverters that placement
+# inserted. Repair can put an inverter pair on a constant, which must still
+# count as the constant.
 proc driver_of {net} {
     while {$net ne "NULL"} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             return $driver
         }
         set net [[$driver findITerm A] getNet]

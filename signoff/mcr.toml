@@ -54,3 +54,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what   = "constant_output"
 names  = ["axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_awsize*", "axi_awburst*", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
 reason = "fixed AXI4 burst fields: 4-beat INCR reads of 8-byte beats at 32-byte aligned addresses, 1- or 2-beat INCR writes at 8-byte aligned addresses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["res_data[30]", "res_data[31]"]
+reason = "bits 31:30 of a residual word carry nothing and are ignored (interface specification, Section 2.3)"
