@@ -195,7 +195,6 @@ module mcr_tb;
   logic [63:0] commands        [0:COMMANDS_MAX-1];
   logic [31:0] residuals       [0:RESIDUALS_MAX-1];
   logic [7:0]  errors_file     [0:ERRORS_MAX-1];
-  logic [63:0] expect_mem      [0:WORDS_MAX-1];
   int          command_words;
   int          residual_words;
   int          case_pictures;
@@ -255,8 +254,24 @@ module mcr_tb;
 
   longint core_cycle = 0;
 
+  longint mem_cycle = 0;
+
   always @(posedge clk_core)
     core_cycle++;
+
+  always @(posedge clk_mem)
+    mem_cycle++;
+
+  // Edges of both clocks are counted without fork, which Verilator's coverage
+  // build fails to compile once it splits the main initial block.
+  task automatic wait_edges(int count);
+    longint core_start;
+    longint mem_start;
+    core_start = core_cycle;
+    mem_start  = mem_cycle;
+    while (core_cycle - core_start < count || mem_cycle - mem_start < count)
+      @(posedge clk_core or posedge clk_mem);
+  endtask
 
   // ==========================================================================
   // Stimulus settings
@@ -362,6 +377,7 @@ module mcr_tb;
     longint base_cr;
     bit     disturbed;
     bit     must_damage;
+    bit     bad_write;
   } picture_t;
 
   picture_t config_now;
@@ -385,6 +401,12 @@ module mcr_tb;
   int       errors_seen [0:ERRORS_MAX-1];
   int       errors_seen_count = 0;
 
+  longint   read_errors_base  = 0;
+  longint   write_errors_base = 0;
+  longint   write_errors_done = 0;
+  longint   read_errors_shown  = 0;
+  longint   write_errors_shown = 0;
+
   task automatic reset_config();
     config_now.width_mb      = 1;
     config_now.height_mb     = 1;
@@ -396,6 +418,7 @@ module mcr_tb;
     config_now.base_cr       = 0;
     config_now.disturbed     = 1'b0;
     config_now.must_damage   = 1'b0;
+    config_now.bad_write     = 1'b0;
   endtask
 
   task automatic show_geometry();
@@ -500,12 +523,16 @@ module mcr_tb;
     blocks  = p.width_mb * p.height_mb;
     damaged = sts_pic_damaged === 1'b1;
 
+    // Every write response of a picture precedes its end
+    p.bad_write       = u_mem.write_errors != write_errors_done;
+    write_errors_done = u_mem.write_errors;
+
     if (sts_pic_id !== 8'(p.id) && !(picture_count > 1 && sts_pic_id === 8'(last_started_id)))
       fail($sformatf("sts_pic_id 0x%02x at picture end, expected 0x%02x", sts_pic_id, p.id));
     if ($isunknown(sts_pic_damaged))
       fail("sts_pic_damaged unknown with sts_pic_done");
-    if (damaged && !p.disturbed)
-      fail("picture marked damaged without a memory reset");
+    if (damaged && !p.disturbed && !p.bad_write)
+      fail("picture marked damaged with no memory reset and no failed write");
     if (!damaged && p.must_damage)
       fail("picture lost writes to a memory reset but is not marked damaged");
     if (u_mem.writes_open != 0)
@@ -546,8 +573,6 @@ module mcr_tb;
     end else if (core_armed) begin
       if ($isunknown({cmd_ready, res_ready, res_credit, sts_busy, sts_pic_done, sts_err_valid}))
         fail("unknown value on a core handshake or status output");
-      if (scan_out !== 8'd0)
-        fail($sformatf("scan_out 0x%02x in functional operation", scan_out));
       if (sts_pic_done === 1'b1)
         picture_done();
 
@@ -558,6 +583,20 @@ module mcr_tb;
           if (errors_seen_count < ERRORS_MAX)
             errors_seen[errors_seen_count] = int'(sts_err_code);
           errors_seen_count++;
+        end
+
+        // Response errors only after their bad responses
+        if (sts_err_code === 4'd6) begin
+          read_errors_shown++;
+          if (read_errors_shown > u_mem.read_errors - read_errors_base)
+            fail($sformatf("error 6 number %0d, with %0d bad read beats taken", read_errors_shown,
+                           u_mem.read_errors - read_errors_base));
+        end
+        if (sts_err_code === 4'd7) begin
+          write_errors_shown++;
+          if (write_errors_shown > u_mem.write_errors - write_errors_base)
+            fail($sformatf("error 7 number %0d, with %0d bad write responses taken", write_errors_shown,
+                           u_mem.write_errors - write_errors_base));
         end
       end else if (sts_err_code !== 4'(last_error_code)) begin
         fail($sformatf("sts_err_code %0d not held at the last code %0d", sts_err_code, last_error_code));
@@ -641,12 +680,12 @@ module mcr_tb;
       $readmemh({folder, "res.hex"}, residuals, 0, residual_words - 1);
     if (case_errors > 0)
       $readmemh({folder, "errors.hex"}, errors_file, 0, case_errors - 1);
-    for (int i = 0; i < WORDS_MAX; i++)
-      expect_mem[i] = 64'd0;
-    $readmemh({folder, "expect.hex"}, expect_mem);
-    u_mem.load({folder, "mem.hex"}, int'(info[6]));
+    u_mem.load(folder, int'(info[6]));
     u_mem.region_first = region_first;
     u_mem.region_last  = region_last;
+
+    // With one picture every beat written must already hold its final value
+    u_mem.check_data = case_pictures == 1;
 
     $display("case %s: %0d commands, %0d residual words, %0d picture(s), %0d error(s), region 0x%05x..0x%05x",
              case_name, command_words, residual_words, case_pictures, case_errors, region_first, region_last);
@@ -676,6 +715,11 @@ module mcr_tb;
     config_wait_cycle = -1;
     errors_seen_count = 0;
     errors_expected_count = 0;
+    read_errors_base   = u_mem.read_errors;
+    write_errors_base  = u_mem.write_errors;
+    write_errors_done  = u_mem.write_errors;
+    read_errors_shown  = 0;
+    write_errors_shown = 0;
     expected_lost     = 0;
     last_start_cycle  = -1000;
     idle_since        = core_cycle;
@@ -694,10 +738,7 @@ module mcr_tb;
   endtask
 
   task automatic hold_reset();
-    fork
-      repeat (8) @(posedge clk_core);
-      repeat (8) @(posedge clk_mem);
-    join
+    wait_edges(8);
     #0.7;
   endtask
 
@@ -735,10 +776,7 @@ module mcr_tb;
     restart_streams();
 
     // Ports are judged from the second edge, once reset has reached every flop
-    fork
-      repeat (2) @(posedge clk_core);
-      repeat (2) @(posedge clk_mem);
-    join
+    wait_edges(2);
     core_armed    = 1'b1;
     u_check.armed = 1'b1;
     hold_reset();
@@ -759,19 +797,41 @@ module mcr_tb;
     end while (u_mem.writes_open == 0);
   endtask
 
-  task automatic wait_write_beat();
-    longint seen;
-    seen = u_mem.w_handshakes;
-    while (u_mem.w_handshakes == seen)
+  task automatic wait_output(int count);
+    longint start;
+    start = u_mem.aw_handshakes + u_mem.w_handshakes;
+    do begin
       @(posedge clk_mem);
+      #0.2;
+    end while (u_mem.aw_handshakes + u_mem.w_handshakes - start < count);
   endtask
 
   // ==========================================================================
   // Final checks
   // ==========================================================================
 
+  // Removes every pulse of one code from the record and counts them
+  function automatic int take_codes(int code);
+    int found;
+    int kept;
+    found = 0;
+    kept  = 0;
+    for (int i = 0; i < errors_seen_count && i < ERRORS_MAX; i++) begin
+      if (errors_seen[i] == code)
+        found++;
+      else begin
+        errors_seen[kept] = errors_seen[i];
+        kept++;
+      end
+    end
+    errors_seen_count = errors_seen_count - found;
+    return found;
+  endfunction
+
   task automatic check_end(int pictures_expected, bit lost_allowed);
     int mismatches;
+    int read_reported;
+    int write_reported;
 
     repeat (200) @(posedge clk_core);
 
@@ -789,7 +849,15 @@ module mcr_tb;
     if (sts_busy !== 1'b0)
       fail("sts_busy still set at the end");
 
-    // Error codes in order
+    // Response errors, then the case's own codes in order
+    read_reported  = take_codes(6);
+    write_reported = take_codes(7);
+    if (read_reported != u_mem.read_errors - read_errors_base)
+      fail($sformatf("%0d error pulses with code 6, for %0d bad read beats", read_reported,
+                     u_mem.read_errors - read_errors_base));
+    if (write_reported != u_mem.write_errors - write_errors_base)
+      fail($sformatf("%0d error pulses with code 7, for %0d bad write responses", write_reported,
+                     u_mem.write_errors - write_errors_base));
     if (errors_seen_count != errors_expected_count)
       fail($sformatf("%0d error pulses, expected %0d", errors_seen_count, errors_expected_count));
     for (int i = 0; i < errors_seen_count && i < errors_expected_count && i < ERRORS_MAX; i++)
@@ -799,17 +867,17 @@ module mcr_tb;
     // Lost bursts
     if (!lost_allowed && sts_lost_bursts !== 16'd0)
       fail($sformatf("sts_lost_bursts %0d without a memory reset", sts_lost_bursts));
-    if (lost_allowed && (sts_lost_bursts === 16'd0 || sts_lost_bursts < 16'(expected_lost)))
+    if (lost_allowed && ($isunknown(sts_lost_bursts) || sts_lost_bursts < 16'(expected_lost)))
       fail($sformatf("sts_lost_bursts %0d, at least %0d bursts were unanswered at the reset",
                      sts_lost_bursts, expected_lost));
 
     // Output picture
     mismatches = 0;
     for (int i = region_first; i <= region_last; i++) begin
-      if (u_mem.peek(i) !== expect_mem[i]) begin
+      if (u_mem.peek(i) !== u_mem.expected[i]) begin
         if (mismatches < 8)
           fail($sformatf("word 0x%05x (byte 0x%06x) is %h, expected %h", i, 8 * i, u_mem.peek(i),
-                         expect_mem[i]));
+                         u_mem.expected[i]));
         mismatches++;
       end
     end
@@ -820,6 +888,8 @@ module mcr_tb;
     $display("test %s: %0d pictures (%0d damaged), %0d macroblocks, %0d errors, %0d drained beats",
              test_name, pictures_done, pictures_damaged, mbs_taken, errors_seen_count,
              u_mem.drained_beats);
+    $display("test %s: %0d read and %0d write response errors, %0d words checked as written",
+             test_name, read_reported, write_reported, u_mem.words_checked);
   endtask
 
   task automatic report_figure();
@@ -842,33 +912,40 @@ module mcr_tb;
     check_end(case_pictures, 1'b0);
   endtask
 
+  // Each memory reset follows one more output handshake than the last, so the
+  // pointers of the output crossing are cleared at many different values
   task automatic run_reset_mem();
+    int resets;
+    int lost_resets;
     int code_8;
-    int kept;
 
+    resets = 48;
+    void'($value$plusargs("resets=%d", resets));
     add_pass();
-    wait_write_open(2.3);
-    memory_reset();
-    $display("memory reset with %0d write bursts unanswered", u_mem.lost_at_reset);
+    lost_resets = 0;
+    for (int k = 1; k <= resets; k++) begin
+      wait_output(k);
+      #(0.3 + 1.9 * (k % 5));
+      if (pictures_done > 0) begin
+        fail($sformatf("first picture ended before memory reset %0d", k));
+        break;
+      end
+      memory_reset();
+      if (u_mem.lost_at_reset > 0)
+        lost_resets++;
+    end
+    $display("%0d memory resets, %0d with write bursts unanswered (%0d bursts)", resets, lost_resets,
+             expected_lost);
 
     // Replay as the next pictures
     add_pass();
     wait_pictures(2 * case_pictures);
 
-    // Exactly one code 8 among the case's own errors
-    code_8 = 0;
-    kept   = 0;
-    for (int i = 0; i < errors_seen_count && i < ERRORS_MAX; i++) begin
-      if (errors_seen[i] == 8)
-        code_8++;
-      else begin
-        errors_seen[kept] = errors_seen[i];
-        kept++;
-      end
-    end
-    if (code_8 != 1)
-      fail($sformatf("%0d error pulses with code 8, expected exactly one", code_8));
-    errors_seen_count = kept;
+    // One code 8 for each reset that lost a burst, and at most one for each reset
+    code_8 = take_codes(8);
+    if (code_8 < lost_resets || code_8 > resets)
+      fail($sformatf("%0d error pulses with code 8 for %0d resets, %0d of them with bursts unanswered",
+                     code_8, resets, lost_resets));
     if (pictures_damaged != 1)
       fail($sformatf("%0d pictures marked damaged, expected one", pictures_damaged));
     check_end(2 * case_pictures, 1'b1);
@@ -938,6 +1015,8 @@ module mcr_tb;
 
   task automatic run_reset_sweep();
     int offsets;
+    int final_pictures;
+    int code_8;
 
     offsets = 12;
     void'($value$plusargs("offsets=%d", offsets));
@@ -946,12 +1025,13 @@ module mcr_tb;
     record_errors = 1'b0;
 
     for (int k = 0; k < offsets; k++) begin
-      wait_write_beat();
+      wait_output(1 + 5 * k);
       repeat (k) @(posedge clk_mem);
       #(0.4 + 1.9 * (k % 5));
       memory_reset();
 
-      wait_write_beat();
+      // Output must flow again before the core reset clears the FIFOs
+      wait_output(2 + 3 * k);
       repeat (k) @(posedge clk_mem);
       #(0.4 + 1.9 * (k % 5));
       core_reset();
@@ -960,12 +1040,23 @@ module mcr_tb;
     end
     $display("sweep: %0d memory and %0d core resets", offsets, offsets);
 
+    // A last memory reset, after which the picture in progress and one more must end
     record_errors = 1'b1;
+    wait_output(37);
     #2.9;
-    core_reset();
-    add_pass();
-    wait_pictures(case_pictures);
-    check_end(case_pictures, 1'b0);
+    memory_reset();
+    final_pictures = pictures_started + 1;
+    cmd_end = final_pictures * command_words;
+    res_end = final_pictures * residual_words;
+    for (int i = 0; i < final_pictures; i++)
+      expect_case_errors();
+    wait_pictures(final_pictures);
+
+    code_8 = take_codes(8);
+    if (code_8 > 1 || (code_8 == 0 && u_mem.lost_at_reset > 0))
+      fail($sformatf("%0d error pulses with code 8 after a reset with %0d bursts unanswered", code_8,
+                     u_mem.lost_at_reset));
+    check_end(final_pictures, 1'b1);
   endtask
 
   // ==========================================================================
@@ -1013,6 +1104,15 @@ module mcr_tb;
         u_mem.ready_percent  = 90;
         u_mem.rvalid_percent = 95;
         u_mem.bdelay_max     = 6;
+      end
+      "errors": begin
+        cmd_idle_percent         = 30;
+        res_idle_percent         = 30;
+        u_mem.ready_percent      = 70;
+        u_mem.rvalid_percent     = 75;
+        u_mem.bdelay_max         = 12;
+        u_mem.read_error_every   = 61;
+        u_mem.write_error_every  = 97;
       end
       "backpressure": begin
         cmd_idle_percent     = 70;

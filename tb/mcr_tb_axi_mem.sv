@@ -41,6 +41,8 @@ module mcr_tb_axi_mem (
 
   // A beat shown up to six memory cycles after a core reset may still carry
   // strobes, because the memory side sees that reset through its synchronizer.
+  // Time in which WREADY holds back an earlier beat is not counted, because the
+  // master can load its next beat only once the previous one is taken.
   localparam real    DRAIN_GRACE  = 60.0;
 
   // ==========================================================================
@@ -56,6 +58,12 @@ module mcr_tb_axi_mem (
   int  epoch           = 1;
   bit  hold_write      = 1'b0;
   bit  holding         = 1'b0;
+  bit  check_data      = 1'b0;
+
+  // A nonzero period answers one beat of every such read burst, or every such
+  // write burst, with SLVERR
+  int  read_error_every  = 0;
+  int  write_error_every = 0;
 
   bit          geometry_valid = 1'b0;
   longint      luma_width;
@@ -80,21 +88,28 @@ module mcr_tb_axi_mem (
   int      drained_beats  = 0;
   int      core_resets    = 0;
   longint  w_handshakes   = 0;
+  longint  aw_handshakes  = 0;
+  longint  read_errors    = 0;
+  longint  write_errors   = 0;
+  longint  words_checked  = 0;
   realtime last_busy      = 0.0;
   realtime last_activity  = 0.0;
 
-  logic [63:0] mem   [0:WORDS_MAX-1];
-  int          stamp [0:WORDS_MAX-1];
+  logic [63:0] mem      [0:WORDS_MAX-1];
+  logic [63:0] expected [0:WORDS_MAX-1];
+  int          stamp    [0:WORDS_MAX-1];
 
   // ==========================================================================
   // Queues
   // ==========================================================================
 
-  logic [31:0] read_addr [0:READS_MAX-1];
-  longint      read_due  [0:READS_MAX-1];
-  int          read_head  = 0;
-  int          read_count = 0;
-  int          read_beat  = 0;
+  logic [31:0] read_addr   [0:READS_MAX-1];
+  longint      read_due    [0:READS_MAX-1];
+  longint      read_number [0:READS_MAX-1];
+  int          read_head   = 0;
+  int          read_count  = 0;
+  int          read_beat   = 0;
+  longint      reads_taken = 0;
 
   logic [31:0] aw_addr  [0:QUEUE_SIZE-1];
   int          aw_len   [0:QUEUE_SIZE-1];
@@ -116,13 +131,17 @@ module mcr_tb_axi_mem (
   int          w_first_mark;
   bit          w_presented     = 1'b0;
   realtime     w_present_time;
+  realtime     w_stalled       = 0.0;
+  realtime     last_edge       = 0.0;
   realtime     core_reset_time = -1.0e9;
   int          w_beat          = 0;
   bit          w_zeroed        = 1'b0;
 
-  longint      b_due   [0:QUEUE_SIZE-1];
-  int          b_head  = 0;
-  int          b_count = 0;
+  longint      b_due        [0:QUEUE_SIZE-1];
+  bit          b_bad        [0:QUEUE_SIZE-1];
+  int          b_head       = 0;
+  int          b_count      = 0;
+  longint      bursts_ended = 0;
 
   bit          in_reset    = 1'b0;
   bit          first_cycle = 1'b0;
@@ -143,17 +162,25 @@ module mcr_tb_axi_mem (
     return $urandom_range(0, 99) < percent;
   endfunction
 
-  task automatic load(string path, int used_words);
+  task automatic load(string folder, int used_words);
     for (int i = 0; i < WORDS_MAX; i++) begin
-      mem[i]   = 64'd0;
-      stamp[i] = 0;
+      mem[i]      = 64'd0;
+      expected[i] = 64'd0;
+      stamp[i]    = 0;
     end
     words = used_words;
-    $readmemh(path, mem);
+    $readmemh({folder, "mem.hex"}, mem);
+    $readmemh({folder, "expect.hex"}, expected);
   endtask
 
   function automatic logic [63:0] peek(int index);
     return mem[index];
+  endfunction
+
+  function automatic bit read_bad(longint number, int beat);
+    if (read_error_every <= 0 || number % read_error_every != read_error_every - 1)
+      return 1'b0;
+    return beat == int'((number / read_error_every) % 4);
   endfunction
 
   function automatic bit idle();
@@ -187,6 +214,7 @@ module mcr_tb_axi_mem (
       w_presented    = 1'b1;
       w_present_time = $realtime;
     end
+    w_stalled       = 0.0;
     core_reset_time = $realtime;
     core_resets++;
   end
@@ -239,13 +267,19 @@ module mcr_tb_axi_mem (
         fail("WSTRB set again after a zero-strobe beat of the same burst");
       if ((w_beat_mark[index] > aw_mark[aw_head] || w_beat_mark[index] > w_start_mark[index]) &&
           w_shown[index] > core_reset_time + DRAIN_GRACE)
-        fail($sformatf("beat at 0x%08x shown %0.1f ns after a core reset still has its strobes set",
+        fail($sformatf("beat at 0x%08x shown %0.1f ns after a core reset, stalls excluded, still has its strobes set",
                        aw_addr[aw_head], w_shown[index] - core_reset_time));
       if ($isunknown(w_data[index]))
         fail($sformatf("unknown write data at word 0x%05x", word));
       if (word >= 0 && word < longint'(words)) begin
         if (stamp[int'(word)] == epoch)
           fail($sformatf("word 0x%05x written twice in one picture", word));
+        if (check_data && word >= longint'(region_first) && word <= longint'(region_last)) begin
+          if (w_data[index] !== expected[int'(word)])
+            fail($sformatf("word 0x%05x written as %h, expected %h", word, w_data[index],
+                           expected[int'(word)]));
+          words_checked++;
+        end
         stamp[int'(word)] = epoch;
         for (int b = 0; b < 8; b++)
           if (w_strb[index][b])
@@ -263,11 +297,15 @@ module mcr_tb_axi_mem (
     w_beat++;
 
     if (w_beat > aw_len[aw_head]) begin
+      b_bad[(b_head + b_count) % QUEUE_SIZE] = 1'b0;
       if (!w_zeroed) begin
         if (aw_len[aw_head] == 1)
           luma_bursts++;
         else
           chroma_bursts++;
+        b_bad[(b_head + b_count) % QUEUE_SIZE] =
+          write_error_every > 0 && bursts_ended % write_error_every == write_error_every - 1;
+        bursts_ended++;
       end
       aw_head  = (aw_head + 1) % QUEUE_SIZE;
       aw_count--;
@@ -317,14 +355,18 @@ module mcr_tb_axi_mem (
       if (arvalid === 1'b1 && arready) begin
         if (longint'(araddr) / 8 + 4 > longint'(words))
           fail($sformatf("read burst at 0x%08x beyond the memory image", araddr));
-        read_addr[(read_head + read_count) % READS_MAX] = araddr;
-        read_due[(read_head + read_count) % READS_MAX]  = cycle + READ_LATENCY - 1;
+        read_addr[(read_head + read_count) % READS_MAX]   = araddr;
+        read_due[(read_head + read_count) % READS_MAX]    = cycle + READ_LATENCY - 1;
+        read_number[(read_head + read_count) % READS_MAX] = reads_taken;
         read_count++;
+        reads_taken++;
         last_activity = $realtime;
       end
 
       // Read data
       if (rvalid && rready === 1'b1) begin
+        if (rresp != 2'b00)
+          read_errors++;
         read_beat++;
         if (read_beat == 4) begin
           read_head  = (read_head + 1) % READS_MAX;
@@ -346,18 +388,22 @@ module mcr_tb_axi_mem (
         aw_mark[(aw_head + aw_count) % QUEUE_SIZE] = aw_first_mark;
         aw_count++;
         aw_seen = 1'b0;
+        aw_handshakes++;
         writes_open++;
         last_activity = $realtime;
       end
 
       // Write data
+      if (wvalid === 1'b1 && !wready)
+        w_stalled += $realtime - (last_edge > core_reset_time ? last_edge : core_reset_time);
+      last_edge = $realtime;
       if (wvalid === 1'b1 && !w_seen) begin
         w_seen       = 1'b1;
         w_first_mark = core_resets;
       end
       if (wvalid === 1'b1 && !w_presented) begin
         w_presented    = 1'b1;
-        w_present_time = $realtime;
+        w_present_time = $realtime - w_stalled;
       end
       if (wvalid === 1'b1 && wready) begin
         w_data[(w_head + w_count) % QUEUE_SIZE]       = wdata;
@@ -382,6 +428,8 @@ module mcr_tb_axi_mem (
 
       // Write response
       if (bvalid && bready === 1'b1) begin
+        if (bresp != 2'b00)
+          write_errors++;
         b_head = (b_head + 1) % QUEUE_SIZE;
         b_count--;
         writes_open--;
@@ -401,7 +449,7 @@ module mcr_tb_axi_mem (
         if (read_count > 0 && cycle >= read_due[read_head] && chance(rvalid_percent)) begin
           rvalid <= 1'b1;
           rdata  <= mem[(int'(read_addr[read_head] >> 3) + read_beat) % WORDS_MAX];
-          rresp  <= 2'd0;
+          rresp  <= read_bad(read_number[read_head], read_beat) ? 2'b10 : 2'b00;
           rlast  <= read_beat == 3;
         end else begin
           rvalid <= 1'b0;
@@ -411,7 +459,7 @@ module mcr_tb_axi_mem (
 
       if (!bvalid || bready === 1'b1) begin
         bvalid <= b_count > 0 && cycle >= b_due[b_head];
-        bresp  <= 2'd0;
+        bresp  <= b_count > 0 && b_bad[b_head] ? 2'b10 : 2'b00;
       end
 
       if (!idle() || arvalid === 1'b1 || awvalid === 1'b1 || wvalid === 1'b1)
