@@ -38,7 +38,7 @@ rst_mem_n      in    1       Memory-domain reset, asynchronous assertion, active
 scan_en        in    1       Scan shift enable
 test_mode      in    1       Test mode: reset ports drive the flops directly
 scan_in        in    8       Scan chain inputs
-scan_out       out   8       Scan chain outputs, low in functional operation
+scan_out       out   8       Scan chain outputs, undefined in functional operation
 ============== ===== ======= ===========================================================
 
 2.2 Command port (``clk_core``)

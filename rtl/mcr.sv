@@ -120,7 +120,14 @@ module mcr
     .rst_out_n (mem_rst_n)
   );
 
-  assign drained_m = fill_drained_m & writer_drained_m;
+  // The two drained levels are joined in a flop, so one signal enters the synchronizer
+  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      drained_m <= 1'b1;
+    end else begin
+      drained_m <= fill_drained_m & writer_drained_m;
+    end
+  end
 
   // Each domain sees the other's reset only as a synchronized level. Both
   // copies reset to "peer down" so that the FIFO sides stay clear until the
