@@ -42,15 +42,15 @@ check-floorplan: $(BUILD)/$(TOP)/4_place.def
 # Sign-off, outside CI
 # ============================================================================
 
-signoff: route
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+signoff: signoff-all
 
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff $(BUILD)/handoff
 
 include tools/tools.mk
 include tools/xprop.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 -include model/model.mk
 

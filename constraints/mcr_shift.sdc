@@ -95,8 +95,11 @@ set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_mem  [get_ports rst_mem_n]
 
 # The reset ports are asynchronous. Their wire into the block is bounded
-# on its own rather than timed against either clock.
-set_max_delay -ignore_clock_latency 5.0 -from $reset_ports
+# on its own rather than timed against either clock. With test_mode high the
+# ports drive every flop's reset directly through the synchronizer bypass, and
+# the tester changes them at the 40 ns shift rate, so the bound is half that
+# period instead of the functional 5.0 ns.
+set_max_delay -ignore_clock_latency 20.0 -from $reset_ports
 
 # Release is synchronized inside, so no hold check applies at the port
 set_false_path -hold -from $reset_ports

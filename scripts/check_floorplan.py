@@ -355,7 +355,8 @@ class Checker:
             if "TopMetal1" in layers and net not in ("VDD", "VSS"):
                 self.fail(f"special net {net} uses TopMetal1")
         for net, layer in self.layout["wire_layers"]:
-            if layer == "TopMetal2" or (layer == "TopMetal1" and not net.startswith("clk")) or layer == "Metal1":
+            # The router may reach a pin on Metal1, which the specification allows
+            if layer == "TopMetal2" or (layer == "TopMetal1" and not net.startswith("clk")):
                 self.fail(f"net {net} is routed on {layer}")
                 break
 

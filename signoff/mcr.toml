@@ -59,3 +59,36 @@ reason = "fixed AXI4 burst fields: 4-beat INCR reads of 8-byte beats at 32-byte 
 what   = "unread_input"
 names  = ["res_data[30]", "res_data[31]"]
 reason = "bits 31:30 of a residual word carry nothing and are ignored (interface specification, Section 2.3)"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fill.u_request_fifo.wr_gray", "u_fill.u_request_fifo.rd_gray",
+          "u_fill.u_beat_fifo.wr_gray", "u_fill.u_beat_fifo.rd_gray",
+          "u_writer.u_output_fifo.wr_gray", "u_writer.u_output_fifo.rd_gray",
+          "u_writer.u_token_fifo.wr_gray", "u_writer.u_token_fifo.rd_gray",
+          "core_release", "drained_m"]
+reason = "Gray-coded FIFO pointers; the core's release as the memory side sees it; the memory side's drained level back to the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fill.u_request_fifo.storage", "u_fill.u_beat_fifo.storage",
+          "u_writer.u_output_fifo.storage", "u_writer.u_token_fifo.storage"]
+reason = "FIFO entries are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset port into its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_mem_n"]
+to     = ["u_mem_reset_sync.stage1", "u_mem_reset_sync.stage2", "u_mem_up_sync.stage1"]
+reason = "memory reset port into its own reset synchronizer, and its level into the core's synchronizer of it"
