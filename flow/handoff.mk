@@ -1,0 +1,84 @@
+# ============================================================================
+# handoff.mk : hand-off views and the full sign-off run
+# ============================================================================
+
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDC     := $(notdir $(wildcard constraints/*.sdc))
+HANDOFF_ENV      = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+VIEW_TIMER      ?= sta -no_init -no_splash -exit
+
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+                   $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC))
+
+.PHONY: handoff handoff-check signoff-all
+
+handoff: $(HANDOFF_VIEWS) handoff-check
+
+# ============================================================================
+# Views
+# ============================================================================
+
+$(HANDOFF_DIR)/$(TOP).gds: $(MCR_BUILD)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# LEF abstract, both netlists and the pin file
+$(HANDOFF_DIR)/$(TOP).lef: $(MCR_BUILD)/6_final.def FORCE
+	$(STAMP) --stamp $(HANDOFF_DIR)/views.stamp --log $(HANDOFF_DIR)/logs/views.log \
+	  --inputs $(MCR_BUILD)/6_final.odb flow/handoff.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v $(HANDOFF_DIR)/$(TOP).pins -- \
+	  $(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl
+
+# Parasitics and Liberty, one session for each corner
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(MCR_BUILD)/6_final.def FORCE
+	$(STAMP) --stamp $(HANDOFF_DIR)/$*.stamp --log $(HANDOFF_DIR)/logs/$*.log \
+	  --inputs $(MCR_BUILD)/6_final.odb flow/handoff_timing.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(HANDOFF_DIR)/$(TOP)_$*.spef \
+	            $(HANDOFF_DIR)/reports/$*_outputs.txt $(HANDOFF_DIR)/reports/$*_inputs.txt \
+	            $(HANDOFF_DIR)/work/$(TOP)_func_view.sdc -- \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_timing.tcl
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# ============================================================================
+# View checks
+# ============================================================================
+
+# Each view is read back by the open timer around a wrapper and compared with
+# the flat layout. The fast corner runs last, since it is also held against
+# the slow arrivals.
+handoff-check: $(HANDOFF_VIEWS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(VIEW_TIMER) flow/handoff_check.tcl \
+	    > $(HANDOFF_DIR)/logs/check_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|worst|slow|typical|fast)' $(HANDOFF_DIR)/logs/check_$$corner.log | head -20; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+# Every stage is rebuilt from the sources, then the sign-off command and the
+# own checks run on the result. All of them run even after a failure, and
+# the target fails if any of them did.
+signoff-all:
+	rm -rf $(MCR_BUILD) $(HANDOFF_DIR)
+	$(MAKE) gds
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run signoff         $(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP); \
+	run handoff         $(MAKE) handoff; \
+	run scan-shift      $(MAKE) scan-shift SCAN_LAYOUT=$(MCR_BUILD)/6_final.def; \
+	run utilization     $(MAKE) utilization UTIL_DEF=$(MCR_BUILD)/6_final.def; \
+	run xprop           $(MAKE) xprop; \
+	run xprop-gate      $(MAKE) xprop-gate; \
+	run clock-check     $(MAKE) clock-check; \
+	run check-floorplan $(PYTHON) scripts/check_floorplan.py \
+	                      --def $(MCR_BUILD)/6_final.def --settings flow/settings.tcl; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "sign-off and own checks passed"
