@@ -107,6 +107,22 @@ if {$widest > $clock_max_fanout} {
     lappend failures "scan_en tree has a fanout of $widest"
 }
 
+# ============================================================================
+# Clock nets
+# ============================================================================
+
+# Liberty's fanout limit binds the trees too, SRAM taps included
+set clock_widest 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+    if {$sinks > $clock_max_fanout} {
+        lappend failures "clock net [$net getName] drives $sinks sinks"
+    }
+    set clock_widest [expr {max($clock_widest, $sinks)}]
+}
+puts $report [format "clock nets: fanout at most %d" $clock_widest]
+
 foreach failure $failures {
     puts $report "FAIL $failure"
 }

@@ -83,7 +83,9 @@ proc leaf_arrival {clock} {
 }
 
 # Each SRAM clock pin gets its own buffer on the tree net whose arrival,
-# plus that buffer, lands nearest the wanted lead ahead of the leaves.
+# plus that buffer, lands nearest the wanted lead ahead of the leaves. The
+# tap counts as a sink of that net, so nets already at the fanout limit are
+# passed over.
 set candidates [dict create]
 set tap_index 0
 foreach entry $sram_clock_pins {
@@ -99,6 +101,8 @@ foreach entry $sram_clock_pins {
     set best_cost 1e30
     foreach candidate [dict get $candidates $clock] {
         lassign $candidate driver x y arrival
+        set sinks [lmap pin [[$driver getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        if {[llength $sinks] >= $clock_max_fanout} continue
         set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
         set cost [expr {abs($arrival - $target) + $distance * $sram_tap_wire_ns_per_um}]
         if {$cost < $best_cost} {

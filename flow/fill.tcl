@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 read_libraries {slow fast}
-read_db $build/6_2_route.odb
+read_db $build/6_3_eco.odb
 
 set reports $build/reports
 file mkdir $reports

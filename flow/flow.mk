@@ -3,7 +3,8 @@
 # ============================================================================
 
 MCR_BUILD    ?= $(BUILD)/$(TOP)
-FLOW_THREADS ?= 4
+# Results repeat exactly only at one thread count, so it is fixed
+FLOW_THREADS := 8
 STAMP        := $(PYTHON) flow/stamp.py
 PICTURE_RUN  ?= openroad -exit -no_init -no_splash
 GDS_RUN      ?= klayout -b -zz
@@ -12,7 +13,7 @@ FLOW_COMMON  := flow/settings.tcl flow/common.tcl constraints/mcr_func.sdc \
                 $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 LAYOUT_ENV   := env FLOW_BUILD=$(MCR_BUILD) $(if $(LAYOUT_HOOKS),FLOW_HOOKS=$(LAYOUT_HOOKS))
 
-.PHONY: synth floorplan scan-swap global-place place cts route gds layout-check clock-check picture FORCE
+.PHONY: synth floorplan scan-swap global-place place cts eco route gds layout-check clock-check picture FORCE
 
 synth:        $(MCR_BUILD)/1_synth.v
 floorplan:    $(MCR_BUILD)/2_floorplan.odb
@@ -20,6 +21,7 @@ scan-swap:    $(MCR_BUILD)/3_scan.odb
 global-place: $(MCR_BUILD)/4_1_gpl.odb
 place:        $(MCR_BUILD)/4_place.def
 cts:          $(MCR_BUILD)/5_cts.odb clock-check
+eco:          $(MCR_BUILD)/6_3_eco.odb
 route:        $(MCR_BUILD)/6_final.def
 gds:          $(MCR_BUILD)/6_final.gds
 
@@ -77,7 +79,13 @@ $(MCR_BUILD)/6_2_route.odb: $(MCR_BUILD)/6_1_grt.odb FORCE
 	  --outputs $@ $(MCR_BUILD)/6_2_route.def -- \
 	  $(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl
 
-$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/6_2_route.odb FORCE
+$(MCR_BUILD)/6_3_eco.odb: $(MCR_BUILD)/6_2_route.odb FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_3_eco.stamp --log $(MCR_BUILD)/logs/6_3_eco.log \
+	  --inputs $< flow/eco.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/6_3_eco.def -- \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl
+
+$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/6_3_eco.odb FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
 	  --inputs $< flow/fill.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \

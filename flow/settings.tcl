@@ -124,6 +124,20 @@ set clock_skew_max_ns       0.6
 set sram_clock_lead_max     0.4
 
 # ============================================================================
+# ECO on the routed layout
+# ============================================================================
+
+# Sign-off scales the nominal extraction rules to these capacitances at its
+# slow and fast corners. Rerouted nets read a little differently again, so
+# the repair keeps a tenth of each limit in hand, and a round that still
+# leaves a miss is followed by another.
+set eco_rc_scales           {slow 1.12 fast 0.88}
+set eco_slew_margin_pct     10
+set eco_cap_margin_pct      10
+set eco_setup_margin        0.05
+set eco_rounds              3
+
+# ============================================================================
 # Routing and fill
 # ============================================================================
 
