@@ -77,3 +77,13 @@ sim:
 	  if grep -q "^BENCH PASS" $(BUILD)/sim/$$run.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$$run.log; then \
 	    pass=$$((pass+1)); echo "PASS $$run"; else fail=$$((fail+1)); echo "FAIL $$run"; fi; \
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# ============================================================================
+# Layout picture for the README
+# ============================================================================
+
+.PHONY: layout-picture
+layout-picture: $(MCR_BUILD)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(MCR_BUILD)/6_final.png \
+	  $(PICTURE_RUN) flow/picture.tcl
+	convert $(MCR_BUILD)/6_final.png -resize 640x -colors 64 runs/layout.png

@@ -29,6 +29,7 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 05 Clock gating             Clock tree   +0.672    0         +0.04     not run          none   863,794
 06 Final (1,850 um)         GDS          +0.348    0         +0.04     0                0      870,636
 07 ECO after routing        GDS          +0.302    0         +0.06     0                0      871,723
+08 First whole sign-off     Sign-off     +0.177    0         +0.083    0                0      865,540
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -46,4 +47,5 @@ File                        Subject
 ``05_clock_gating.rst``     Clock gates in synthesis, equivalence, final outline
 ``06_final.rst``            Final run through clock tree, routing and GDS
 ``07_eco.rst``              Electrical ECO after routing, clock tap fanout
+``08_first_signoff.rst``    First whole sign-off of run 06's layout
 =========================== ===================================================
