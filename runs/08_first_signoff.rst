@@ -2,9 +2,9 @@
 .. 08_first_signoff.rst : first whole sign-off of the routed base
 .. ===========================================================================
 
-======================================
+========================================
 Run 08: first whole sign-off of the base
-======================================
+========================================
 
 1 Setting
 =========
