@@ -30,6 +30,7 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 06 Final (1,850 um)         GDS          +0.348    0         +0.04     0                0      870,636
 07 ECO after routing        GDS          +0.302    0         +0.06     0                0      871,723
 08 First whole sign-off     Sign-off     +0.177    0         +0.083    0                0      865,540
+09 Base sign-off            SIGNOFF PASS +0.217    0         +0.083    0                0      871,723
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -48,4 +49,5 @@ File                        Subject
 ``06_final.rst``            Final run through clock tree, routing and GDS
 ``07_eco.rst``              Electrical ECO after routing, clock tap fanout
 ``08_first_signoff.rst``    First whole sign-off of run 06's layout
+``09_base_signoff.rst``     Whole sign-off of the base layout, SIGNOFF PASS
 =========================== ===================================================
