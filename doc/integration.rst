@@ -10,7 +10,7 @@ Biscuit-MCR integration notes
 =======
 
 Biscuit-MCR is delivered as one hard block, top module ``mcr``, in IHP
-SG13G2. The outline is a rectangle of 1.4:1, about 1,660 x 1,185 um of core.
+SG13G2. The outline is a rectangle of 1.4:1, a die of 1,870.08 x 1,341.90 um with a core of 1,849.92 x 1,319.22 um.
 The final figure is taken from the trial run and frozen at RTL freeze, and
 the base and final revisions share the outline and every pin position. The
 block routes on Metal1 to Metal5 and uses TopMetal1 for its power grid.
@@ -113,18 +113,23 @@ chip's budget less the block's 3%.
 ===========================
 
 The block is handed off with the views below, for the base and for the
-final revision.
+final revision. ``make handoff`` writes them into ``build/handoff/``.
 
 ============== ===============================================================
 View           Content
 ============== ===============================================================
-GDS            Merged layout
-LEF            Outline, pins, blockages on Metal1 to TopMetal1
-Liberty        Block timing at the slow (1.08 V, 125 C) and fast corners
-Netlist        Routed Verilog netlist with scan chains
-SPEF           Extracted parasitics for each corner
+GDS            Merged layout (``mcr.gds``)
+LEF            Outline, pins, blockages on Metal1 to TopMetal1 (``mcr.lef``)
+Liberty        Block timing at the slow (1.08 V, 125 C), typical (1.20 V,
+               25 C) and fast (1.32 V, -40 C) corners, each written with only
+               its corner loaded (``mcr_slow.lib``, ``mcr_typical.lib``,
+               ``mcr_fast.lib``)
+Netlist        Routed Verilog netlist with scan chains, without fill cells
+               (``mcr.v``) and with every cell and the supplies (``mcr_pg.v``)
+SPEF           Extracted parasitics for each corner (``mcr_slow.spef``,
+               ``mcr_typical.spef``, ``mcr_fast.spef``)
 SDC            Constraints for the functional and scan-shift modes
-Pin file       Pin positions, identical for both revisions
+Pin file       Pin positions, identical for both revisions (``mcr.pins``)
 ============== ===============================================================
 
 The port budgets below are assumed in the block constraints. They are counted

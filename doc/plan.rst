@@ -486,27 +486,30 @@ memory side, which is safe because nothing is outstanding.
 10.1 Outline
 ------------
 
-The outline is derived from the cell estimate and the utilization target, as
-follows.
+The outline was first estimated from the plan's cell count and then set from
+a trial run of the real design through the clock tree and hold repair, as
+follows (runs 03 and 05 of the run records).
 
 ========================================== ====================
 Item                                       Value
 ========================================== ====================
 Macros (6 single-port, 2 two-port)         751,616 um2
-Scan flops, about 5,000 at 63.5 um2        317,500 um2
-Other cells, about 25,000 at 11 um2        275,000 um2
-Standard cells at 51% utilization          1,161,765 um2
-Core area                                  1.91 mm2
-Core at 1.4:1                              1,637 x 1,169 um
-Core after the trial run (3 to 5% more)    1,660 x 1,185 um
+Estimate: 5,000 scan flops at 63.5 um2     317,500 um2
+Estimate: 25,000 other cells at 11 um2     275,000 um2
+Estimated core at 51% and 1.4:1            1,637 x 1,169 um
+Trial run: cells after tree and repair     863,794 um2
+Core at 51%                                2,445,330 um2
+Core at 1.4:1, on sites and rows           1,849.92 x 1,319.22 um
+Die                                        1,870.08 x 1,341.90 um
 ========================================== ====================
 
-Utilization is the standard-cell area of the routed layout (clock tree and
-repair buffers in, fill, taps and decap out) over the core area less the
-macro area. Clock buffers, hold delay cells on the SRAM inputs and tie cells
-add 3 to 5% after synthesis, so the outline is taken from a trial run through
-clock tree and hold repair and frozen at RTL freeze for both revisions. The
-final revision lands near 55% in it.
+The trial area is larger than the estimate because the design has 7,420
+registers and about 35,800 cells after synthesis with clock gating, against
+the estimate of 5,000 and 30,000. Utilization is the standard-cell area of
+the routed layout (clock tree and repair buffers in, fill, taps and decap out)
+over the core area less the macro area. The routed base lands at 51.6%. The
+outline is frozen with the RTL for both revisions, and the final revision
+lands near 55% in it.
 
 10.2 Tiers
 ----------
@@ -532,16 +535,17 @@ Channel B     Deblocking filter, line-buffer control, strong filter
 South edge    LB0, LB1                                                     North
 ============= ============================================================ ==========
 
-Two single-port macros abreast need 1,569 um, so a 1,660 um core leaves about
-91 um between CB2 and CB3. This opening is reserved by name and must stay at
-least 40 um wide. It carries only narrow buses from channel A to the middle
-band (the lane predictions of 8 bits a lane with their valid and pass bits,
-and the macroblock parameters for stage T), about 90 nets. The four tiers of
-macros are 493 um high together, which leaves about 690 um for the three
-channels and the macro halos. Channel B is kept near 35% density in the base
-so that the strong filter (about 2,500 cells) fits beside the line buffers.
-If the first synthesis gives a core narrower than about 1,650 um, the
-floorplan is redesigned rather than squeezed.
+Two single-port macros abreast need 1,569 um, so the 1,849.92 um core leaves
+280.64 um between CB2 and CB3. This opening is reserved by name and must stay
+at least 40 um wide. About 320 to 400 nets cross it in the routed base: the
+lane predictions, the bank, crossbar and residual words, the writer's FIFO
+state, picture configuration for the writer and gated clock branches, against
+408 usable tracks on each vertical layer, and global routing finishes without
+overflow there. The four tiers of macros are 493 um high together, which
+leaves about 826 um for the three channels and the macro halos (channel A
+503 um, middle band 144 um, channel B 174 um). Channel B is kept near 35%
+density in the base (31% routed) so that the strong filter (about 2,500
+cells) fits beside the line buffers.
 
 10.3 Pins and layers
 --------------------
