@@ -41,6 +41,7 @@ The records are the following.
 =========================== ===================================================
 File                        Subject
 =========================== ===================================================
+``00_cell_count.rst``       Cell counts, the lane count and the chain split
 ``01_baseline.rst``         First placement of the real RTL
 ``02_placement_repair.rst`` Repair after global placement, first trial area
 ``03_outline.rst``          Outline from the trial run
