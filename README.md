@@ -22,6 +22,7 @@ figures below come from that run unless a run record is named.
 |---|---|---|
 | `clk_core` setup, slow, 5% OCV, 225 ps | slack >= 0 | +0.217 ns (func), +1.273 ns (shift) |
 | `clk_mem` setup, slow, 300 ps | slack >= 0 | +1.846 ns (the flow's own report of the final layout; sign-off gives the worst of all groups above) |
+| Placed timing, slow, before the tree | within 5% of each period | `clk_core` +0.474 ns, `clk_mem` +2.357 ns, TNS 0 (flow report of `4_place`) |
 | Hold, fast and slow, 50 ps | slack >= 0 | +0.083 ns |
 | Insertion delay, every flop and SRAM clock pin | <= 2.7 ns | `clk_core` 1.856 to 2.185 ns, `clk_mem` 0.987 to 1.042 ns (`make clock-check`) |
 | Skew per domain | <= 0.6 ns | `clk_core` 0.328 ns, `clk_mem` 0.054 ns (`make clock-check`) |
