@@ -66,3 +66,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_mb"
 max = 400
+
+# Outline: fixed at RTL freeze by 51% utilization of the base revision
+# (die 1,870.08 x 1,341.90 um, 1.4:1); both revisions share it
+[[goal]]
+figure = "die_area_um2"
+max = 2509461
