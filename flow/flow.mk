@@ -11,7 +11,12 @@ GDS_RUN      ?= klayout -b -zz
 
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl constraints/mcr_func.sdc \
                 $(wildcard $(LAYOUT_HOOKS)/*.tcl)
-LAYOUT_ENV   := env FLOW_BUILD=$(MCR_BUILD) $(if $(LAYOUT_HOOKS),FLOW_HOOKS=$(LAYOUT_HOOKS))
+LAYOUT_ENV   := env FLOW_BUILD=$(MCR_BUILD) $(if $(LAYOUT_HOOKS),FLOW_HOOKS=$(LAYOUT_HOOKS)) \
+                $(if $(BASE_FLOORPLAN),FLOW_BASE_FLOORPLAN=$(BASE_FLOORPLAN))
+
+# The base generates its floorplan. The final revision reads the base's.
+FLOORPLAN_TCL    ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?= flow/pdn.tcl
 
 .PHONY: synth floorplan scan-swap global-place place cts eco route gds layout-check clock-check picture FORCE
 
@@ -39,9 +44,9 @@ $(MCR_BUILD)/1_synth.v: FORCE
 
 $(MCR_BUILD)/2_floorplan.odb: $(MCR_BUILD)/1_synth.v FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/2_floorplan.stamp --log $(MCR_BUILD)/logs/2_floorplan.log \
-	  --inputs $< flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) \
+	  --inputs $< $(FLOORPLAN_TCL) $(FLOORPLAN_INPUTS) $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/2_floorplan.def -- \
-	  $(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl
+	  $(LAYOUT_ENV) $(LAYOUT) $(FLOORPLAN_TCL)
 
 $(MCR_BUILD)/3_scan.odb: $(MCR_BUILD)/2_floorplan.odb FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/3_scan.stamp --log $(MCR_BUILD)/logs/3_scan.log \

@@ -48,6 +48,9 @@ set channel_b_density   65
 set channel_b_target_pct    35
 set channel_b_tolerance_pct 6
 
+# Cells of the final revision's strong filter, held to channel B
+set strong_filter_pattern u_deblock.u_strong*
+
 # Smallest opening through tier 2 between CB2 and CB3
 set tier2_opening_min_um 40.0
 

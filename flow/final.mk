@@ -1,0 +1,83 @@
+# ============================================================================
+# final.mk : final revision, patched RTL and layout in the base floorplan
+# ============================================================================
+
+FINAL_DESIGN  := designs/mcr_final.json
+FINAL_CONFIG  := signoff/mcr_final.toml
+FINAL_BUILD   := $(BUILD)/$(TOP)_final
+FINAL_SOURCE  := $(BUILD)/final
+FINAL_PATCH   := rtl/final/base.patch
+FINAL_NEW     := $(wildcard rtl/final/*.sv)
+FINAL_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FINAL_DESIGN)'))['files']))")
+FINAL_BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(FINAL_DESIGN)'))['bench']['plusargs']))")
+FINAL_HANDOFF := $(BUILD)/handoff_final
+
+# Everything the base's own layout makes is read, never made again
+BASE_FLOORPLAN_DEF := $(MCR_BUILD)/2_floorplan.def
+
+FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_RTL)" \
+             FLOORPLAN_TCL=flow/floorplan_final.tcl FLOORPLAN_INPUTS=$(BASE_FLOORPLAN_DEF) \
+             BASE_FLOORPLAN=$(BASE_FLOORPLAN_DEF) HANDOFF_DIR=$(FINAL_HANDOFF)
+
+.PHONY: final-rtl final-synth final-place final-gds final-sim final-bench final-handoff \
+        final-checks final-signoff
+
+# ============================================================================
+# RTL
+# ============================================================================
+
+# The base's files are copied and the final drop's patch is applied to the
+# copy, so the base's own files stay as frozen. The copy is rewritten on
+# every call, and later stages look at its content, not its dates.
+final-rtl:
+	rm -rf $(FINAL_SOURCE).new
+	mkdir -p $(FINAL_SOURCE).new/rtl
+	cp -p rtl/*.sv $(FINAL_SOURCE).new/rtl/
+	patch --quiet --no-backup-if-mismatch -p1 -d $(FINAL_SOURCE).new < $(FINAL_PATCH)
+	cp -p $(FINAL_NEW) $(FINAL_SOURCE).new/rtl/
+	rm -rf $(FINAL_SOURCE)
+	mv $(FINAL_SOURCE).new $(FINAL_SOURCE)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+$(BASE_FLOORPLAN_DEF): FORCE
+	$(MAKE) --no-print-directory floorplan
+
+final-synth: final-rtl
+	$(FINAL_MAKE) synth
+
+final-place: final-rtl $(BASE_FLOORPLAN_DEF)
+	$(FINAL_MAKE) place
+
+final-gds: final-rtl $(BASE_FLOORPLAN_DEF)
+	$(FINAL_MAKE) gds
+
+final-handoff: final-gds
+	$(FINAL_MAKE) handoff
+
+# ============================================================================
+# Bench and checks
+# ============================================================================
+
+final-sim: final-rtl
+	$(MAKE) --no-print-directory sim RTL="$(FINAL_RTL)" BUILD=$(BUILD)/final_sim \
+	  BENCH_RUNS="$(FINAL_BENCH_RUNS)"
+
+final-bench: final-rtl
+	$(SIGNOFF) run $(FINAL_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-final-function
+
+final-checks: final-gds
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run scan-shift      $(FINAL_MAKE) scan-shift SCAN_LAYOUT=$(FINAL_BUILD)/6_final.def; \
+	run utilization     $(FINAL_MAKE) utilization UTIL_DEF=$(FINAL_BUILD)/6_final.def; \
+	run clock-check     $(FINAL_MAKE) clock-check; \
+	run check-floorplan $(PYTHON) scripts/check_floorplan.py \
+	                      --def $(FINAL_BUILD)/6_final.def --settings flow/settings.tcl --revision final; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "own checks of the final revision passed"
+
+final-signoff: final-gds
+	$(SIGNOFF) run $(FINAL_CONFIG) --out $(BUILD)/signoff/$(TOP)_final
