@@ -26,6 +26,7 @@ set corner_libraries [dict create \
 set trial_cell_area_um2 863794
 set macro_area_um2      751616
 set target_util_pct     51
+set final_util_pct      55
 set util_tolerance_pct  4
 set core_width_um       1850.3
 set core_height_um      1321.6
@@ -44,9 +45,11 @@ set pin_strip_um        24.0
 set pin_strip_density   50
 set channel_b_density   65
 
-# Channel B density that the placed layout is held to
-set channel_b_target_pct    35
-set channel_b_tolerance_pct 6
+# Channel B density that the placed layout is held to, in the base and in
+# the final revision with its strong filter there
+set channel_b_target_pct       35
+set channel_b_tolerance_pct    6
+set final_channel_b_target_pct 51
 
 # Cells of the final revision's strong filter, held to channel B
 set strong_filter_pattern u_deblock.u_strong*

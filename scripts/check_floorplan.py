@@ -153,7 +153,8 @@ def grow(box, margin):
 # ============================================================================
 
 class Checker:
-    def __init__(self, layout, cells, settings):
+    def __init__(self, layout, cells, settings, revision="base"):
+        self.revision = revision
         self.layout = layout
         self.cells = cells
         self.settings = settings
@@ -204,11 +205,14 @@ class Checker:
         self.figures["utilization_pct"] = round(utilization, 1)
         self.figures["core_um"] = f"{core_width:.2f} x {core_height:.2f}"
         target, tolerance = self.settings["target_util_pct"], self.settings.get("util_tolerance_pct", 6.0)
+        if self.revision == "final":
+            target = self.settings["final_util_pct"]
         if abs(utilization - target) > tolerance:
             self.fail(f"utilization {utilization:.1f}% is not within {tolerance:g} points of {target:g}%")
 
-        # The outline must hold the trial run's cells at the target utilization
-        if "trial_cell_area_um2" in self.settings and target > 0:
+        # The outline must hold the base's trial run at the target utilization.
+        # The final revision keeps the base's outline, checked above.
+        if self.revision == "base" and "trial_cell_area_um2" in self.settings and target > 0:
             wanted = self.settings["trial_cell_area_um2"] / (target / 100.0) + self.settings["macro_area_um2"]
             core_area = core_width * core_height
             self.figures["core_for_trial_pct"] = round(100.0 * core_area / wanted, 1)
@@ -307,6 +311,17 @@ class Checker:
         density = 100.0 * area / (core_width * (high - low))
         self.figures["channel_b_density_pct"] = round(density, 1)
         target, tolerance = self.settings["channel_b_target_pct"], self.settings["channel_b_tolerance_pct"]
+        if self.revision == "final":
+            target = self.settings["final_channel_b_target_pct"]
+            pattern = re.compile(self.settings["strong_filter_pattern"].replace(".", r"\.").replace("*", ".*"))
+            filter_cells = [name for name in self.layout["components"] if pattern.fullmatch(name)]
+            outside = [name for name in filter_cells
+                       if not low <= sum(box_of(self.layout["components"][name], self.cells, self.dbu)[1::2]) / 2 < high]
+            self.figures["strong_filter_cells"] = len(filter_cells)
+            if not filter_cells:
+                self.fail("no cell of the strong filter is placed")
+            elif outside:
+                self.fail(f"{len(outside)} of {len(filter_cells)} strong-filter cells lie outside channel B, such as {outside[0]}")
         if abs(density - target) > tolerance:
             self.fail(f"channel B is {density:.1f}% full, not within {tolerance:g} points of {target:g}%")
 
@@ -480,6 +495,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--revision", choices=("base", "final"), default="base")
     args = parser.parse_args()
 
     if args.lef:
@@ -493,7 +509,7 @@ def main():
             return 1
 
     settings = read_settings(args.settings)
-    checker = Checker(read_def(args.def_file), read_lef(lefs), settings)
+    checker = Checker(read_def(args.def_file), read_lef(lefs), settings, args.revision)
     checker.check_utilization()
     if checker.check_macros():
         checker.check_keepouts()
