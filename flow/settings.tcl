@@ -84,7 +84,14 @@ set scan_chains_core    6
 set scan_chains_mem     2
 set scan_balance_pct    10
 set scan_tree_fanout    8
-set scan_tree_buffers   {sg13g2_buf_4 sg13g2_buf_8}
+set scan_tree_buffers   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Repair never buffers the scan_en tree. Its drivers are sized to a slew
+# target, and no net may pass 40% of Liberty's 2.5 ns slew limit or half of
+# its driver's load limit.
+set scan_tree_slew_ns       0.5
+set scan_tree_slew_guard_ns 1.0
+set scan_tree_load_share    0.5
 
 # ============================================================================
 # Placement
