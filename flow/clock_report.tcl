@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl : insertion delay, skew and SRAM lead per clock
+# clock_report.tcl : clock trees and the scan_en tree
 # ============================================================================
 
 source flow/common.tcl
@@ -78,33 +78,93 @@ foreach clock {clk_core clk_mem} {
 # scan_en tree
 # ============================================================================
 
-# Every buffer and inverter behind the port, and the largest fanout inside the tree
-set buffers 0
+# Buffers on each level below the port, the widest net, the arrival at the
+# enables after the port and the worst slew. A buffer not named by the tree
+# script means that a repair has changed the tree. The slack is that of the
+# functional period, which the flow applies to scan_en as well.
+set block [ord::get_db_block]
+set enables {}
+set per_level [dict create]
+set foreign {}
 set widest 0
-set depth 0
-set front [list [[ord::get_db_block] findNet scan_en]]
+set level 0
+set front [list [$block findNet scan_en]]
 while {[llength $front]} {
-    incr depth
     set next {}
     foreach net $front {
         set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         set widest [expr {max($widest, [llength $loads])}]
         foreach iterm $loads {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match sg13g2_buf* $master]} {
-                incr buffers
-                lappend next [[[$iterm getInst] findITerm X] getNet]
-            } elseif {[string match sg13g2_inv* $master]} {
-                incr buffers
-                lappend next [[[$iterm getInst] findITerm Y] getNet]
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)} $master]} {
+                dict lappend per_level [expr {$level + 1}] $master
+                if {![string match scan_tree_* [$inst getName]]} {
+                    lappend foreign [$inst getName]
+                }
+                lappend next [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
+            } else {
+                lappend enables [list "[$inst getName]/[[$iterm getMTerm] getName]" $level]
             }
         }
     }
     set front $next
+    incr level
 }
-puts $report [format "\nscan_en tree: %d buffers, %d levels, fanout at most %d" $buffers $depth $widest]
-if {$widest > $clock_max_fanout} {
+
+# The fanout levels and the pin buffer, as the tree script derives them
+set derived 2
+while {$scan_tree_fanout ** ($derived - 1) < [llength $enables]} {
+    incr derived
+}
+set depths [lmap entry $enables { lindex $entry 1 }]
+set deepest [tcl::mathfunc::max {*}$depths]
+set shallowest [tcl::mathfunc::min {*}$depths]
+
+set port [get_ports scan_en]
+set start [expr {min([get_property $port arrival_max_rise], [get_property $port arrival_max_fall])}]
+set earliest 1e30
+set latest -1e30
+foreach entry $enables {
+    set pin [get_pins [lindex $entry 0]]
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set earliest [expr {min($earliest, $arrival - $start)}]
+    set latest   [expr {max($latest, $arrival - $start)}]
+}
+set worst [lindex [find_timing_paths -from $port -path_delay max -sort_by_slack] 0]
+
+set slew 0.0
+foreach entry $enables {
+    set slew [expr {max($slew, [get_property [get_pins [lindex $entry 0]] slew_max])}]
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_tree_* [$inst getName]]} {
+        set slew [expr {max($slew, [get_property [get_pins "[$inst getName]/A"] slew_max])}]
+    }
+}
+
+puts $report [format "\nscan_en tree: %d enables, %d buffers, %d to %d levels (%d derived), fanout at most %d" \
+    [llength $enables] [llength [concat {*}[dict values $per_level]]] $shallowest $deepest $derived $widest]
+dict for {number cells} $per_level {
+    set sizes [dict create]
+    foreach cell $cells { dict incr sizes [string range $cell 7 end] }
+    puts $report [format "    level %d  %5d buffers  %s" $number [llength $cells] \
+        [join [lmap {cell count} $sizes { string cat $count " " $cell }] ", "]]
+}
+puts $report [format "    after the port  %.3f ns to %.3f ns, worst setup slack %.3f ns, worst slew %.3f ns" \
+    $earliest $latest [get_property $worst slack] $slew]
+
+if {$widest > $scan_tree_fanout} {
     lappend failures "scan_en tree has a fanout of $widest"
+}
+if {$deepest > $derived} {
+    lappend failures "scan_en tree reaches an enable through $deepest levels, $derived derived"
+}
+if {$slew > $scan_tree_slew_guard_ns} {
+    lappend failures [format "scan_en tree has a slew of %.3f ns, over %.1f ns" $slew $scan_tree_slew_guard_ns]
+}
+if {[llength $foreign]} {
+    lappend failures "scan_en tree holds [llength $foreign] buffers that repair put in, such as [lindex $foreign 0]"
 }
 
 # ============================================================================
