@@ -40,15 +40,21 @@ proc read_layout_lefs {} {
 # ============================================================================
 
 # Stage scripts read the SDC once the design is linked. scan_en is freed so
-# that shift paths are timed and repaired alongside the functional ones.
+# that shift paths and the scan_en tree are timed alongside the functional
+# paths, at the functional period, which is stricter than the shift period.
 # test_mode stays low, because its reset bypass is live only in shift mode,
 # whose own SDC bounds it.
 proc read_flow_constraints {} {
     read_sdc $::func_sdc
     unset_case_analysis [get_ports scan_en]
 
-    # scan_en is static in every mode, so its own wires are not timed
-    set_false_path -from [get_ports scan_en]
+    # scan_en into the clk_mem sinks, as the shift constraints time it
+    set_input_delay {*}[at_mean_arrival clk_mem] -max 3.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_mem] -min 0.0 -add_delay [get_ports scan_en]
+
+    # A scan_en launch on one clock seen at the other's sinks is no transfer
+    set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_mem]
+    set_false_path -from [get_clocks clk_mem] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
 
 # SRAM inputs need more hold than the registers, so the SRAM clock pins carry
