@@ -26,8 +26,10 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ============================================================================
 
-# Scan enable held high: every flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. It falls to capture and rises back to shift within
+# a shift period, so it is timed from its port to the enable of every scan
+# flop and clock gate. The functional paths are then timed at the shift
+# period as well.
 
 # Test mode held high: the reset ports drive the flops directly
 set_case_analysis 1 [get_ports test_mode]
@@ -84,6 +86,29 @@ set_input_delay  {*}$mem_reference -max 3.0 $mem_scan_inputs
 set_input_delay  {*}$mem_reference -min 0.0 $mem_scan_inputs
 set_output_delay {*}$mem_reference -max 3.0 $mem_scan_outputs
 set_output_delay {*}$mem_reference -min 0.0 $mem_scan_outputs
+
+# scan_en also reaches the clk_mem chains and clock gates. It takes the same
+# 3.0 ns budget a second time, from the mean clk_mem arrival, so that those
+# sinks are timed against their own clock.
+set_input_delay  {*}$mem_reference -max 3.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$mem_reference -min 0.0 -add_delay [get_ports scan_en]
+
+# A scan_en launch on clk_core seen at the clk_mem sinks is no transfer,
+# since those sinks are timed against the clk_mem delay above. It is held
+# to one shift period instead of the crossing bound below, which is meant
+# for pointer bits.
+set_max_delay -ignore_clock_latency $core_period \
+    -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_mem]
+
+# No hold relation for that launch
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_mem]
+
+# The same for a launch on clk_mem seen at the clk_core sinks
+set_max_delay -ignore_clock_latency $mem_period \
+    -from [get_clocks clk_mem] -through [get_ports scan_en] -to [get_clocks clk_core]
+
+# No hold relation for that launch
+set_false_path -hold -from [get_clocks clk_mem] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # ============================================================================
 # Resets
