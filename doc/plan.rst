@@ -612,6 +612,79 @@ in, must be within 5% of the period before routing starts (0.376 ns on
 ``clk_core`` and 0.5 ns on ``clk_mem``). Long paths found then are fixed in
 the RTL.
 
+11.4 Scan enable
+----------------
+
+``scan_en`` falls to capture and rises back to shift while the shift clocks
+run, so it is timed in shift mode from its port to every scan enable. It
+reaches 8,183 SCE pins, those of 7,421 scan flops and 762 clock gates, spread
+over the whole core of 1,849.92 x 1,319.22 um. Liberty allows a fanout of 8,
+so the enables need 5 levels of buffers (8^4 = 4,096 is too few and 8^5 =
+32,768 enough). The pin sits on the west edge, about 1.5 mm of wire from the
+top of the tree near the centre of the enables, and that run gets a buffer of
+its own at the pin. The tree therefore has 6 levels, and every enable lies
+exactly 6 buffers below the port.
+
+The tree is built after global placement from the locations of the enables.
+Each level splits its loads into groups of at most 8, at the median of the
+wider side, and places a buffer at the centre of each group. A group with
+loads above and below an SRAM is split at the SRAM first. Its net would
+otherwise run round the macro, which is up to 785 um wide, and a leaf net
+that does so reaches about 1.9 mm of wire and 1.1 ns of slew. The levels are
+given below, with their worst slew and load at placement at the slow corner.
+
+===== ======= ========================================== ========== ==========
+Level Buffers Cells                                      Slew (ns)  Load (pF)
+===== ======= ========================================== ========== ==========
+1     1       ``sg13g2_buf_16`` at the pin               0.53       0.29
+2     1       ``sg13g2_buf_8`` near the centre           0.41       0.41
+3     4       ``sg13g2_buf_2`` to ``sg13g2_buf_8``       0.48       0.36
+4     18      ``sg13g2_buf_2`` and ``sg13g2_buf_4``      0.49       0.18
+5     130     ``sg13g2_buf_2``                           0.34       0.10
+6     1,025   ``sg13g2_buf_2``                           0.26       0.08
+===== ======= ========================================== ========== ==========
+
+The tree holds 1,179 buffers in about 10,800 um2. Its nets and buffers are
+marked dont_touch as soon as it is built, so no later repair can buffer or
+resize them, and the tree is sized by its own script instead. From the
+leaves up, each buffer starts as ``sg13g2_buf_2`` and takes the next size
+until every load of its net sees at most 0.5 ns of slew. The build fails
+when a net is left above 1.0 ns, which is 40% of the Liberty limit of
+2.5 ns, or above half of the load limit of its driver. The margin covers
+routed nets, which can come out longer than the placement estimate. The
+clock report holds the routed tree to the same 1.0 ns.
+
+Setup is checked at the slow corner. ``scan_en`` has 3.0 ns of input delay
+against each clock, counted from the mean arrival of that clock, and the
+sinks of each clock are timed against its own delay. A shift period of 40 ns
+less the input delay, 225 ps (``clk_core``) or 300 ps (``clk_mem``) of
+uncertainty and up to 0.6 ns of SCE setup leaves about 36 ns for the tree.
+The flow reads the functional constraints with ``scan_en`` freed, and so
+times the tree at the functional period as well. There the same terms leave
+3.7 ns, less the lead of the sink's clock over the mean arrival, which is up
+to 1.2 ns at a clock gate. The tree must therefore stay under about 2.5 ns at
+the slow corner. Hold is checked at the fast corner with the minimum input
+delay of zero. The tree must then be slower than the lag of the sink's clock
+behind the mean arrival plus its hold time and 50 ps of uncertainty, about
+0.3 ns, and six levels give at least 0.5 ns. A launch on one clock seen at
+the sinks of the other is no transfer, and is held to one shift period
+without a hold check.
+
+The routed base gives the figures below, from the sign-off extraction at
+the slow corner unless stated otherwise.
+
+========================================== ==================================
+Item                                       Result
+========================================== ==================================
+Delay from the port to the enables         1.59 to 2.26 ns, flow extraction
+Worst slew in the tree, flow extraction    0.66 ns
+Setup slack in shift mode, ``clk_core``    33.18 ns, at a clock gate
+Setup slack in shift mode, ``clk_mem``     34.03 ns
+Hold slack in shift mode, fast corner      0.51 ns on ``clk_core``,
+                                           0.58 ns on ``clk_mem``
+Setup slack at the functional period       0.86 ns, flow extraction
+========================================== ==================================
+
 12 Protocol model
 =================
 
