@@ -18,12 +18,15 @@ set base_floorplan $::env(FLOW_BASE_FLOORPLAN)
 # Outline, rows, tracks, pins, macros and grid of the base
 # ============================================================================
 
-# The supply nets exist before the base DEF is read, so that its special
-# wires and supply pins are taken over with the rest.
+# The supply nets and pins exist before the base DEF is read, so that its
+# special wires and supply pin shapes are taken over with the rest.
 foreach {name type} {VDD POWER VSS GROUND} {
     set net [odb::dbNet_create $block $name]
     $net setSpecial
     $net setSigType $type
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType $type
+    $bterm setIoType INOUT
 }
 
 read_def -floorplan_initialize $base_floorplan
@@ -64,6 +67,7 @@ foreach name {VDD VSS} {
 
 # The base keeps channel B light with a partial blockage. It is taken out
 # here, and the strong filter gets a region there beside the line buffers.
+# The pin strips of the line buffers stay.
 # Channel B lies between the line buffers and tier 3, found by the macros
 set core [$block getCoreArea]
 set channel_b_low  [$core yMax]
@@ -84,7 +88,7 @@ if {$channel_b_high <= $channel_b_low} {
 set removed 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage getMaxDensity] > 0 && [$box yMin] >= $channel_b_low
+    if {[$blockage getMaxDensity] == $channel_b_density && [$box yMin] >= $channel_b_low
         && [$box yMax] <= $channel_b_high} {
         odb::dbBlockage_destroy $blockage
         incr removed
