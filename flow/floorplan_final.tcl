@@ -98,17 +98,25 @@ if {$removed != 1} {
     error "expected one density blockage over channel B, removed $removed"
 }
 
-set filter_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $strong_filter_pattern]
-if {[llength $filter_insts] == 0} {
+# The deblocker and its strong filter are one unit beside the line buffers,
+# so every cell of it that synthesis named goes into the region
+set region_insts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match $channel_b_region_pattern [$inst getName]]} {
+        lappend region_insts $inst
+    }
+}
+set filter_count [llength [lsearch -all -glob [lmap inst $region_insts {$inst getName}] $strong_filter_pattern]]
+if {$filter_count == 0} {
     error "no instance matches $strong_filter_pattern"
 }
-set region [odb::dbRegion_create $block strong_filter]
+set region [odb::dbRegion_create $block channel_b]
 odb::dbBox_create $region [$core xMin] $channel_b_low [$core xMax] $channel_b_high
-set group [odb::dbGroup_create $region strong_filter]
-foreach name $filter_insts {
-    $group addInst [$block findInst $name]
+set group [odb::dbGroup_create $region channel_b]
+foreach inst $region_insts {
+    $group addInst $inst
 }
-puts "strong filter: [llength $filter_insts] cells in a region over channel B"
+puts "channel B region: [llength $region_insts] cells, $filter_count of the strong filter"
 
 # ============================================================================
 # Supplies and layers
