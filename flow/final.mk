@@ -15,9 +15,13 @@ FINAL_HANDOFF := $(BUILD)/handoff_final
 # Everything the base's own layout makes is read, never made again
 BASE_FLOORPLAN_DEF := $(MCR_BUILD)/2_floorplan.def
 
+FINAL_UTIL   := $(shell awk '$$2 == "final_util_pct" { print $$3 }' flow/settings.tcl)
+
 FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_RTL)" \
              FLOORPLAN_TCL=flow/floorplan_final.tcl FLOORPLAN_INPUTS=$(BASE_FLOORPLAN_DEF) \
-             BASE_FLOORPLAN=$(BASE_FLOORPLAN_DEF) HANDOFF_DIR=$(FINAL_HANDOFF)
+             BASE_FLOORPLAN=$(BASE_FLOORPLAN_DEF) HANDOFF_DIR=$(FINAL_HANDOFF) \
+             CHECKS_DIR=$(BUILD)/checks_final XPROP_DIR=$(BUILD)/checks_final/xprop \
+             UTIL_TARGET=$(FINAL_UTIL)
 
 .PHONY: final-rtl final-synth final-place final-gds final-sim final-bench final-handoff \
         final-checks final-signoff
@@ -73,6 +77,8 @@ final-checks: final-gds
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run scan-shift      $(FINAL_MAKE) scan-shift SCAN_LAYOUT=$(FINAL_BUILD)/6_final.def; \
 	run utilization     $(FINAL_MAKE) utilization UTIL_DEF=$(FINAL_BUILD)/6_final.def; \
+	run xprop           $(FINAL_MAKE) xprop; \
+	run xprop-gate      $(FINAL_MAKE) xprop-gate; \
 	run clock-check     $(FINAL_MAKE) clock-check; \
 	run check-floorplan $(PYTHON) scripts/check_floorplan.py \
 	                      --def $(FINAL_BUILD)/6_final.def --settings flow/settings.tcl --revision final; \

@@ -63,12 +63,15 @@ handoff-check: $(HANDOFF_VIEWS)
 # Full sign-off
 # ============================================================================
 
-# Every stage is rebuilt from the sources, then the sign-off command and the
-# own checks run on the result. All of them run even after a failure, and
-# the target fails if any of them did.
+# Both revisions are rebuilt from the sources, then the sign-off command and
+# the own checks run on each. All of them run even after a failure, and the
+# target fails if any of them did. The final revision reads the base's
+# floorplan and is compared with the base's routed layout, so the base comes
+# first.
 signoff-all:
-	rm -rf $(MCR_BUILD) $(HANDOFF_DIR)
+	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF)
 	$(MAKE) gds
+	$(MAKE) final-gds
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run signoff         $(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP); \
@@ -80,5 +83,8 @@ signoff-all:
 	run clock-check     $(MAKE) clock-check; \
 	run check-floorplan $(PYTHON) scripts/check_floorplan.py \
 	                      --def $(MCR_BUILD)/6_final.def --settings flow/settings.tcl; \
+	run signoff-final   $(SIGNOFF) run $(FINAL_CONFIG) --out $(BUILD)/signoff/$(TOP)_final; \
+	run handoff-final   $(MAKE) final-handoff; \
+	run checks-final    $(MAKE) final-checks; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "sign-off and own checks passed"
+	echo "sign-off and own checks passed for both revisions"
