@@ -25,6 +25,7 @@ set corner_libraries [dict create \
 # snapped down to whole sites (0.48 um) and rows (3.78 um).
 set trial_cell_area_um2 863794
 set macro_area_um2      751616
+set max_die_area_um2    2509461
 set target_util_pct     51
 set final_util_pct      55
 set util_tolerance_pct  4

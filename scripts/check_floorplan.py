@@ -212,11 +212,24 @@ class Checker:
 
         # The outline must hold the base's trial run at the target utilization.
         # The final revision keeps the base's outline, checked above.
+        # Where that core would make the die larger than the specification's
+        # largest die, the core is the largest that fits the die at 1.4:1.
         if self.revision == "base" and "trial_cell_area_um2" in self.settings and target > 0:
             wanted = self.settings["trial_cell_area_um2"] / (target / 100.0) + self.settings["macro_area_um2"]
             core_area = core_width * core_height
+            die_area = found[0] * found[1]
+            largest = self.settings["max_die_area_um2"]
+            wanted_width = math.sqrt(wanted * 1.4)
+            wanted_die = (wanted_width + 2 * self.settings["core_margin_x_um"]) * (wanted / wanted_width + 2 * self.settings["core_margin_y_um"])
             self.figures["core_for_trial_pct"] = round(100.0 * core_area / wanted, 1)
-            if abs(core_area / wanted - 1.0) > 0.02:
+            if die_area > largest:
+                self.fail(f"die of {die_area:.0f} um2 is larger than the largest of {largest:.0f} um2")
+            elif wanted_die > largest:
+                self.figures["trial_die_um2"] = round(wanted_die)
+                if die_area < 0.99 * largest:
+                    self.fail(f"the trial run needs a die of {wanted_die:.0f} um2, above the largest, "
+                              f"but the die is {die_area:.0f} um2, not the largest")
+            elif abs(core_area / wanted - 1.0) > 0.02:
                 self.fail(f"core of {core_area:.0f} um2 is not within 2% of the {wanted:.0f} um2 that the trial run needs")
         unplaced = [name for name, c in self.layout["components"].items() if c["status"] == "UNPLACED"]
         if unplaced:
