@@ -36,7 +36,20 @@ unset_dont_use sg13g2_slgcp_1
 # Design
 # ============================================================================
 
-read_rtl -top [dict get $options top] {*}[dict get $options files]
+# Text macros come as one list of name=value words (defines MCR_LANES=3)
+set defines {}
+if {[dict exists $options defines]} {
+    foreach define [dict get $options defines] {
+        lappend defines -define $define
+    }
+}
+read_rtl -top [dict get $options top] {*}$defines {*}[dict get $options files]
+
+# For a count by module every module stays as a group of cells, still
+# optimised across its borders (hierarchy across)
+if {[dict exists $options hierarchy]} {
+    set_keep_hierarchy -all -[dict get $options hierarchy]
+}
 
 # Registers stay as written and by name, so later checks can pair them
 set_reset_inputs [dict get $options resets]

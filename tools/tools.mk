@@ -6,7 +6,10 @@ MCR_BUILD    ?= $(BUILD)/$(TOP)
 KIT_LIBS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH         = gatesyn $(SYNTH_SCRIPT)
+# Further name-value pairs for the script, for example
+# SYNTH_OPTIONS='defines MCR_LANES=3 hierarchy across'
+SYNTH_OPTIONS ?=
+SYNTH         = gatesyn $(SYNTH_SCRIPT) $(SYNTH_OPTIONS)
 LAYOUT        = laypnr -exit -no_init -threads $(FLOW_THREADS)
 LAYOUT_HOOKS := tools/hooks
 
