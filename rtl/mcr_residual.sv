@@ -1,8 +1,10 @@
 // ============================================================================
-// mcr_residual.sv : residual ping-pong buffer and group queue
+// mcr_residual.sv : residual ping-pong buffer and sample queue
 // ============================================================================
 
-module mcr_residual (
+module mcr_residual
+  import mcr_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -15,10 +17,11 @@ module mcr_residual (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        res_credit,
 
-  // Residual groups
-  output logic [39:0] res_group,
-  output logic [3:0]  res_count,
-  input  logic        res_pop
+  // Sample queue
+  output logic                 res_push,
+  output logic [LANES*10-1:0]  res_head,
+  input  logic                 res_pop,
+  input  logic [2:0]           pop_count
 );
 
   // --------------------------------------------------------------------------
@@ -100,22 +103,22 @@ module mcr_residual (
   // Read side
   // --------------------------------------------------------------------------
 
+  localparam int QUEUE_WORDS = 12;
+  localparam int WINDOW      = (LANES + 4) / 3;
+
   logic        read_valid;
-  logic [1:0]  read_phase;
   logic        read_last;
   logic        read_half;
   logic        word_valid;
-  logic [1:0]  word_phase;
   logic        word_last;
   logic        word_half;
   logic [29:0] word;
-  logic [29:0] carry;
-  logic [3:0]  queue_count;
-  logic        group_push;
-  logic [39:0] group;
+  logic [3:0]  queue_words;
 
-  // Two words can be in flight, each adding at most one group
-  assign read_issue = half_full[read_address[7]] & ({1'b0, queue_count} + {4'd0, read_valid} + {4'd0, word_valid} < 5'd8);
+  // A word is read only when the queue has an entry for it and for every
+  // word already in flight
+  assign read_issue = half_full[read_address[7]]
+                    & ({1'b0, queue_words} + {4'd0, read_valid} + {4'd0, word_valid} < 5'(QUEUE_WORDS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,79 +138,89 @@ module mcr_residual (
 
   // The SRAM output goes straight into a register because its access time leaves little of the cycle
   always_ff @(posedge clk) begin
-    read_phase <= read_address[1:0];
-    read_last  <= (read_address[6:0] == 7'd127);
-    read_half  <= read_address[7];
-    word_phase <= read_phase;
-    word_last  <= read_last;
-    word_half  <= read_half;
-    word       <= read_word[29:0];
+    read_last <= (read_address[6:0] == 7'd127);
+    read_half <= read_address[7];
+    word_last <= read_last;
+    word_half <= read_half;
+    word      <= read_word[29:0];
   end
 
   assign half_released = {2{word_valid & word_last}} & {word_half, ~word_half};
+  assign res_push      = word_valid;
 
   // --------------------------------------------------------------------------
-  // Group assembly
+  // Sample queue
   // --------------------------------------------------------------------------
 
-  // Four words of three residuals make three groups of four
+  // Whole words are queued, and the head is a word and a residual in it.
+  // Stage T takes the next pop_count residuals, up to LANES.
+  logic [29:0] queue_word [QUEUE_WORDS];
+  logic [3:0]  queue_write;
+  logic [3:0]  head_word;
+  logic [1:0]  head_offset;
+  logic [3:0]  head_next;
+  logic [1:0]  head_step;
+  logic [1:0]  offset_next;
+
+  function automatic logic [3:0] wrap(input logic [3:0] index, input logic [1:0] step);
+    logic [4:0] sum;
+    sum = {1'b0, index} + {3'd0, step};
+    return (sum >= 5'(QUEUE_WORDS)) ? 4'(sum - 5'(QUEUE_WORDS)) : sum[3:0];
+  endfunction
+
+  // Position after the pop, as whole words passed and the residual in the next
   always_comb begin
-    case (word_phase)
-      2'd1:    group = {word[9:0], carry[29:0]};
-      2'd2:    group = {word[19:0], carry[19:0]};
-      default: group = {word[29:0], carry[9:0]};
-    endcase
-  end
-
-  assign group_push = word_valid & (word_phase != 2'd0);
-
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      case (word_phase)
-        2'd0:    carry <= word;
-        2'd1:    carry[19:0] <= word[29:10];
-        2'd2:    carry[9:0] <= word[29:20];
-        default: begin
-        end
-      endcase
+    logic [3:0] position;
+    position = {2'd0, head_offset} + (res_pop ? {1'b0, pop_count} : 4'd0);
+    if (position >= 4'd6) begin
+      head_step   = 2'd2;
+      offset_next = 2'(position - 4'd6);
+    end else if (position >= 4'd3) begin
+      head_step   = 2'd1;
+      offset_next = 2'(position - 4'd3);
+    end else begin
+      head_step   = 2'd0;
+      offset_next = position[1:0];
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Group queue
-  // --------------------------------------------------------------------------
-
-  logic [39:0] queue_group [8];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
+  assign head_next = wrap(head_word, head_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= 3'd0;
-      queue_read  <= 3'd0;
-      queue_count <= 4'd0;
+      queue_write <= 4'd0;
+      head_word   <= 4'd0;
+      head_offset <= 2'd0;
+      queue_words <= 4'd0;
     end else begin
-      if (group_push) begin
-        queue_write <= queue_write + 3'd1;
+      if (word_valid) begin
+        queue_write <= wrap(queue_write, 2'd1);
       end
-      if (res_pop) begin
-        queue_read <= queue_read + 3'd1;
-      end
-      if (group_push && !res_pop) begin
-        queue_count <= queue_count + 4'd1;
-      end else if (!group_push && res_pop) begin
-        queue_count <= queue_count - 4'd1;
-      end
+      head_word   <= head_next;
+      head_offset <= offset_next;
+      queue_words <= queue_words + {3'd0, word_valid} - {2'd0, head_step};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_push) begin
-      queue_group[queue_write] <= group;
+    if (word_valid) begin
+      queue_word[queue_write] <= word;
     end
   end
 
-  assign res_group = queue_group[queue_read];
-  assign res_count = queue_count;
+  // The head word and the next ones hold every residual that a group can take
+  logic [30*WINDOW-1:0] window;
+
+  always_comb begin
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      window[30*entry +: 30] = queue_word[wrap(head_word, 2'(entry))];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      res_head[10*lane +: 10] = window[10*({3'd0, head_offset} + 5'(lane)) +: 10];
+    end
+  end
 
 endmodule
