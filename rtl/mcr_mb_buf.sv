@@ -15,13 +15,15 @@ module mcr_mb_buf (
   output logic [6:0]  mbb_progress0,
   output logic [6:0]  mbb_progress1,
 
-  // Port A, hit path
-  input  logic        mbb_a_en,
-  input  logic        mbb_a_we,
-  input  logic [7:0]  mbb_a_addr,
-  input  logic [31:0] mbb_a_din,
-  input  logic        mbb_a_final,
-  output logic [31:0] mbb_a_dout,
+  // Port A, packer writes and first-pass reads
+  input  logic        write_en,
+  input  logic [7:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic        write_final,
+  input  logic        read_request,
+  input  logic [7:0]  read_addr,
+  output logic        read_grant,
+  output logic [31:0] read_data,
 
   // Port B, filter
   input  logic        mbb_b_en,
@@ -54,7 +56,7 @@ module mcr_mb_buf (
 
   logic final_write;
 
-  assign final_write = mbb_a_en & mbb_a_we & mbb_a_final;
+  assign final_write = write_en & write_final;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,12 +65,12 @@ module mcr_mb_buf (
     end else begin
       if (mb_start && !mb_start_half) begin
         mbb_progress0 <= '0;
-      end else if (final_write && !mbb_a_addr[7]) begin
+      end else if (final_write && !write_addr[7]) begin
         mbb_progress0 <= mbb_progress0 + 7'd1;
       end
       if (mb_start && mb_start_half) begin
         mbb_progress1 <= '0;
-      end else if (final_write && mbb_a_addr[7]) begin
+      end else if (final_write && write_addr[7]) begin
         mbb_progress1 <= mbb_progress1 + 7'd1;
       end
     end
@@ -78,13 +80,21 @@ module mcr_mb_buf (
   // Buffer
   // --------------------------------------------------------------------------
 
+  // A write takes port A, and a read waits for a cycle without one
+  logic       a_en;
+  logic [7:0] a_addr;
+
+  assign read_grant = read_request & ~write_en;
+  assign a_en       = write_en | read_request;
+  assign a_addr     = write_en ? write_addr : read_addr;
+
   mcr_sram_tp256x32 u_buffer (
     .clk    (clk),
-    .a_en   (mbb_a_en),
-    .a_we   (mbb_a_we),
-    .a_addr (mbb_a_addr),
-    .a_din  (mbb_a_din),
-    .a_dout (mbb_a_dout),
+    .a_en   (a_en),
+    .a_we   (write_en),
+    .a_addr (a_addr),
+    .a_din  (write_data),
+    .a_dout (read_data),
     .b_en   (mbb_b_en),
     .b_we   (mbb_b_we),
     .b_addr (mbb_b_addr),
