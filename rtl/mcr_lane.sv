@@ -4,23 +4,20 @@
 
 module mcr_lane (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        cfg_rnd,
 
   // Stage H
   input  logic [31:0] h_tap,
   input  logic [7:0]  h_frac,
 
-  // Stage V
-  input  logic [9:0]  v_residual,
-  input  logic [7:0]  v_first,
-
   // Stage T
-  input  logic        t_intra,
-  input  logic        t_second,
-  input  logic        t_residual,
+  input  logic [9:0]  t_residual,
+  input  logic [7:0]  t_first,
 
   // Stage W
+  input  logic        w_intra,
+  input  logic        w_second,
+  input  logic        w_residual,
   output logic [7:0]  w_sample
 );
 
@@ -64,8 +61,6 @@ module mcr_lane (
   logic signed [16:0] ramp;
   logic signed [16:0] blend;
   logic [7:0]         t_pred;
-  logic [9:0]         t_res;
-  logic [7:0]         t_first;
 
   // (16 - fy) * top + fy * bottom + 128 - rnd, at most 65408
   assign fy    = {13'd0, v_fy};
@@ -73,41 +68,46 @@ module mcr_lane (
   assign blend = $signed({1'b0, v_top, 4'd0}) + ramp + 17'sd128 - $signed({16'd0, cfg_rnd});
 
   always_ff @(posedge clk) begin
-    t_pred  <= 8'(blend >>> 8);
-    t_res   <= v_residual;
-    t_first <= v_first;
+    t_pred <= 8'(blend >>> 8);
   end
 
   // ==========================================================================
-  // Stage T: second-pass average, residual and clip
+  // Stage T: crossing to the macroblock buffer
+  // ==========================================================================
+
+  // The prediction crosses the tier-2 opening from register to register, and
+  // the residual and first-pass samples join it on the middle-band side
+  logic [7:0]         w_pred;
+  logic [9:0]         w_res;
+  logic [7:0]         w_first;
+
+  always_ff @(posedge clk) begin
+    w_pred  <= t_pred;
+    w_res   <= t_residual;
+    w_first <= t_first;
+  end
+
+  // ==========================================================================
+  // Stage W: second-pass average, residual and clip
   // ==========================================================================
 
   logic [7:0]         pred;
   logic [8:0]         pair;
   logic [7:0]         base;
   logic signed [10:0] sum;
-  logic [7:0]         sample;
 
-  assign pred = t_intra ? 8'd0 : t_pred;
-  assign pair = {1'b0, t_first} + {1'b0, pred} + 9'd1;
-  assign base = t_second ? 8'(pair >> 1) : pred;
-  assign sum  = $signed({3'b0, base}) + (t_residual ? $signed({t_res[9], t_res}) : 11'sd0);
+  assign pred = w_intra ? 8'd0 : w_pred;
+  assign pair = {1'b0, w_first} + {1'b0, pred} + 9'd1;
+  assign base = w_second ? 8'(pair >> 1) : pred;
+  assign sum  = $signed({3'b0, base}) + (w_residual ? $signed({w_res[9], w_res}) : 11'sd0);
 
   always_comb begin
     if (sum < 11'sd0) begin
-      sample = 8'd0;
+      w_sample = 8'd0;
     end else if (sum > 11'sd255) begin
-      sample = 8'd255;
+      w_sample = 8'd255;
     end else begin
-      sample = sum[7:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      w_sample <= 8'd0;
-    end else begin
-      w_sample <= sample;
+      w_sample = sum[7:0];
     end
   end
 

@@ -18,7 +18,8 @@ module mcr_xbar
   input  logic                  f_residual,
   input  logic                  f_final,
   input  logic                  f_half,
-  input  logic [6:0]            f_index,
+  input  logic [8:0]            f_sample,
+  input  logic [2:0]            f_count,
 
   // Bank output registers
   input  logic [255:0]          x1_word,
@@ -32,11 +33,12 @@ module mcr_xbar
   output logic                  h_residual,
   output logic                  h_final,
   output logic                  h_half,
-  output logic [6:0]            h_index
+  output logic [8:0]            h_sample,
+  output logic [2:0]            h_count
 );
 
   localparam int TAPS  = 4 * LANES;
-  localparam int GROUP = LANES * 8 + 12;
+  localparam int GROUP = LANES * 8 + 17;
 
   // ==========================================================================
   // Beat pipeline from F to X2
@@ -57,7 +59,7 @@ module mcr_xbar
   logic                  x2_last;
   logic [255:0]          x2_word;
 
-  assign f_group = {f_frac, f_intra, f_second, f_residual, f_final, f_half, f_index};
+  assign f_group = {f_frac, f_intra, f_second, f_residual, f_final, f_half, f_sample, f_count};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +130,7 @@ module mcr_xbar
   end
 
   always_ff @(posedge clk) begin
-    {h_frac, h_intra, h_second, h_residual, h_final, h_half, h_index} <= x2_group;
+    {h_frac, h_intra, h_second, h_residual, h_final, h_half, h_sample, h_count} <= x2_group;
   end
 
 endmodule
