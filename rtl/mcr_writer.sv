@@ -7,9 +7,8 @@ module mcr_writer (
   input  logic             rst_n,
   input  logic             mem_down,
 
-  input  logic [2:0][25:0] cfg_out_base,
-  input  logic [7:0]       cfg_luma_stride,
-  input  logic [7:0]       cfg_chroma_stride,
+  input  logic             link_valid,
+  input  logic [7:0]       link_data,
 
   input  logic             seg_valid,
   output logic             seg_ready,
@@ -110,6 +109,27 @@ module mcr_writer (
   logic        response_error;
   logic        response_done;
   logic        token_wr_ready;
+
+  // ==========================================================================
+  // Picture configuration
+  // ==========================================================================
+
+  // Own copy of the output bases and strides, shifted in over the byte link
+  // after each picture start. The reset value is the reset configuration.
+  logic [93:0]      copy;
+  logic [2:0][25:0] cfg_out_base;
+  logic [7:0]       cfg_luma_stride;
+  logic [7:0]       cfg_chroma_stride;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy <= {8'd1, 8'd1, 78'd0};
+    end else if (link_valid) begin
+      copy <= {link_data, copy[93:8]};
+    end
+  end
+
+  assign {cfg_chroma_stride, cfg_luma_stride, cfg_out_base} = copy;
 
   // ==========================================================================
   // Burst address
