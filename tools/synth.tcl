@@ -45,8 +45,9 @@ if {[dict exists $options defines]} {
 }
 read_rtl -top [dict get $options top] {*}$defines {*}[dict get $options files]
 
-# For a count by module every module stays as a group of cells, still
-# optimised across its borders (hierarchy across)
+# For a count by module every module keeps its borders (hierarchy in_place,
+# 1% more cells than flat) or is only a group of optimised cells (hierarchy
+# across, which leaves some cells at the top)
 if {[dict exists $options hierarchy]} {
     set_keep_hierarchy -all -[dict get $options hierarchy]
 }

@@ -7,7 +7,7 @@ KIT_LIBS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 SYNTH_SCRIPT := tools/synth.tcl
 # Further name-value pairs for the script, for example
-# SYNTH_OPTIONS='defines MCR_LANES=3 hierarchy across'
+# SYNTH_OPTIONS='defines MCR_LANES=3 hierarchy in_place'
 SYNTH_OPTIONS ?=
 SYNTH         = gatesyn $(SYNTH_SCRIPT) $(SYNTH_OPTIONS)
 LAYOUT        = laypnr -exit -no_init -threads $(FLOW_THREADS)
