@@ -2,10 +2,20 @@
 // mcr_pkg.sv : shared parameters of Biscuit-MCR
 // ============================================================================
 
+`ifndef MCR_LANES
+`define MCR_LANES 4
+`endif
+
 package mcr_pkg;
 
   // Lane count
-  parameter int LANES = 4;
+  parameter int LANES = `MCR_LANES;
+
+  // Groups of a unit row, the last one partial where LANES does not divide the row
+  parameter int GROUPS_LUMA   = (16 + LANES - 1) / LANES;
+  parameter int GROUPS_CHROMA = (8 + LANES - 1) / LANES;
+  parameter int COUNT_LUMA    = 16 - LANES * (GROUPS_LUMA - 1);
+  parameter int COUNT_CHROMA  = 8 - LANES * (GROUPS_CHROMA - 1);
 
   // Picture limits
   parameter int MAX_WIDTH_MB  = 32;
