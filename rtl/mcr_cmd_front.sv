@@ -152,17 +152,29 @@ module mcr_cmd_front
   logic signed [15:0] pkt_wyx;
   logic signed [15:0] pkt_wyy;
   logic               warp1_bad;
-  logic               warp2_bad;
 
   assign pkt_wxx = head_data[15:0];
   assign pkt_wxy = head_data[31:16];
   assign pkt_wyx = head_data[47:32];
   assign pkt_wyy = head_data[15:0];
 
-  assign warp1_bad = (pkt_wxx > 16'sd8192) | (pkt_wxx < -16'sd8192) |
-                     (pkt_wxy > 16'sd1024) | (pkt_wxy < -16'sd1024) |
-                     (pkt_wyx > 16'sd1024) | (pkt_wyx < -16'sd1024);
-  assign warp2_bad = (pkt_wyy > 16'sd8192) | (pkt_wyy < -16'sd8192);
+  // Refuse the steps whose group window can exceed the twelve tiles that a
+  // part may pin. Up to four lanes no 16-bit step can.
+  if (LANES >= 5) begin : g_refuse
+    logic [16:0] size_wxx;
+    logic [16:0] size_wyx;
+
+    assign size_wxx = pkt_wxx[15] ? 17'(-17'(pkt_wxx)) : {1'b0, pkt_wxx};
+    assign size_wyx = pkt_wyx[15] ? 17'(-17'(pkt_wyx)) : {1'b0, pkt_wyx};
+
+    if (LANES == 5) begin : g_five
+      assign warp1_bad = (size_wxx > 17'd31744) & (size_wyx > 17'd23552);
+    end else begin : g_six
+      assign warp1_bad = (size_wyx > 17'd31948) | ((size_wxx > 17'd25395) & (size_wyx > 17'd18841));
+    end
+  end else begin : g_accept
+    assign warp1_bad = 1'b0;
+  end
 
   // MB fields
   logic [1:0]  pkt_type;
@@ -199,7 +211,7 @@ module mcr_cmd_front
       error_code = ERR_STRIDE;
     end else if (is_base && base_bad) begin
       error_code = ERR_ALIGN;
-    end else if ((is_warp1 && warp1_bad) || (is_warp2 && warp2_bad)) begin
+    end else if (is_warp1 && warp1_bad) begin
       error_code = ERR_WARP;
     end else if (is_mb && pkt_quant == 5'd0) begin
       error_code = ERR_QUANT;
@@ -234,7 +246,7 @@ module mcr_cmd_front
   assign base_write    = config_go & is_base & ~base_bad & (base_picture != 2'd3) & (base_plane != 2'd3);
   assign warp0_write   = config_go & is_warp0;
   assign warp1_write   = config_go & is_warp1 & ~warp1_bad;
-  assign warp2_write   = config_go & is_warp2 & ~warp2_bad;
+  assign warp2_write   = config_go & is_warp2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
