@@ -10,22 +10,19 @@ module mcr_ref_banks
 
   // Footprint registers
   input  logic                  f_valid,
-  input  logic [LANES*8-1:0]    f_x,
-  input  logic [LANES*10-1:0]   f_y,
+  input  logic [LANES*10-1:0]   f_x,
+  input  logic [LANES*6-1:0]    f_y,
+  input  logic [LANES*16-1:0]   f_entry,
   input  logic                  f_intra,
-  input  logic                  f_second,
-  input  logic                  f_residual,
-  input  logic [1:0]            f_cols,
   input  logic [59:0]           f_slots,
+
+  // Datapath issue rules
+  input  logic                  issue_ok,
 
   // Beat result
   output logic                  stall,
   output logic [4*LANES-1:0]    f_capture,
   output logic                  f_last,
-
-  // Residual queue
-  input  logic [3:0]            res_count,
-  input  logic                  res_pop,
 
   // Fill beats
   input  logic                  fill_valid,
@@ -46,18 +43,18 @@ module mcr_ref_banks
   // ==========================================================================
 
   // Tap 4*lane+k uses x entry k[0] and y entry k[1]. The word key is
-  // {window column, window row, y[2:1], x[4]}, so equal keys mean one word.
+  // {window entry, y[2:1], x[4]}, so equal keys mean one word.
   logic [1:0] tap_bank [TAPS];
   logic [6:0] tap_key  [TAPS];
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      logic [3:0] x_entry;
-      logic [4:0] y_entry;
-      x_entry = f_x[8*(tap/4) + 4*(tap%2) +: 4];
-      y_entry = f_y[10*(tap/4) + 5*((tap/2)%2) +: 5];
+      logic [1:0] x_entry;
+      logic [2:0] y_entry;
+      x_entry = f_x[10*(tap/4) + 5*(tap%2) + 3 +: 2];
+      y_entry = f_y[6*(tap/4) + 3*((tap/2)%2) +: 3];
       tap_bank[tap] = {y_entry[0], x_entry[0]};
-      tap_key[tap]  = {x_entry[3:2], y_entry[4:3], y_entry[2:1], x_entry[1]};
+      tap_key[tap]  = {f_entry[16*(tap/4) + 4*(tap%4) +: 4], y_entry[2:1], x_entry[1]};
     end
   end
 
@@ -96,38 +93,21 @@ module mcr_ref_banks
   end
 
   // ==========================================================================
-  // Issue rules and stall
+  // Stall
   // ==========================================================================
 
-  logic [2:0] in_flight;
-  logic [2:0] done_history;
-  logic       all_served;
-  logic       residual_ok;
-  logic       port_ok;
+  logic all_served;
 
   assign all_served = &(served | hit) | f_intra;
-
-  // Coded groups past F whose residual has not been taken yet. This holds
-  // only while res_count drops in the cycle after each res_pop.
-  assign residual_ok = ~f_residual | (res_count > {1'b0, in_flight});
-
-  // A second-pass read at H would meet the write at W of a group that
-  // completed three cycles earlier
-  assign port_ok = ~f_second | ~done_history[2];
-
-  assign f_last    = f_valid & all_served & residual_ok & port_ok;
-  assign stall     = f_valid & ~f_last;
-  assign f_capture = hit;
+  assign f_last     = f_valid & all_served & issue_ok;
+  assign stall      = f_valid & ~f_last;
+  assign f_capture  = hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      served       <= '0;
-      in_flight    <= 3'd0;
-      done_history <= 3'd0;
+      served <= '0;
     end else begin
-      served       <= stall ? served | hit : '0;
-      in_flight    <= in_flight + {2'd0, f_last & f_residual} - {2'd0, res_pop};
-      done_history <= {done_history[1:0], f_last};
+      served <= stall ? served | hit : '0;
     end
   end
 
@@ -146,12 +126,9 @@ module mcr_ref_banks
     end
   end
 
-  // Entry col + row * cols of the window table
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic [3:0] entry;
-      entry = {2'd0, bank_key[bank][6:5]} + bank_key[bank][4:3] * {2'd0, f_cols};
-      read_addr[bank] = {slot_table[entry], bank_key[bank][2:0]};
+      read_addr[bank] = {slot_table[bank_key[bank][6:3]], bank_key[bank][2:0]};
     end
   end
 

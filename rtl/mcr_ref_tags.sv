@@ -62,10 +62,13 @@ module mcr_ref_tags
   output logic                    unit_last,
   output logic [4:0]              unit_quant,
   output logic                    unit_pic_last,
-  output logic [4:0]              unit_tile_x0,
+  output logic [3:0]              unit_tile_x0,
   output logic [5:0]              unit_tile_y0,
-  output logic [1:0]              unit_cols,
-  output logic [2:0]              unit_rows,
+  output logic [3:0]              unit_cols,
+  output logic [3:0]              unit_rows,
+  output logic [2:0]              unit_end_row,
+  output logic [2:0]              unit_end_group,
+  output logic                    unit_cont,
   output logic [59:0]             unit_slots,
 
   // Fill requests
@@ -84,161 +87,237 @@ module mcr_ref_tags
 );
 
   // --------------------------------------------------------------------------
-  // Unit geometry
+  // Parts of a unit
   // --------------------------------------------------------------------------
 
-  logic        luma;
-  logic [8:0]  unit_x0;
-  logic [8:0]  unit_x1;
-  logic [8:0]  unit_y0;
-  logic [8:0]  unit_y1;
-  logic [9:0]  plane_x_max;
-  logic [9:0]  plane_y_max;
+  // A unit whose window is larger than WINDOW_TILES is cut into rows, and a
+  // row that is still too large into single groups. Each part is resolved and
+  // queued like a unit of its own, in group order.
+  typedef enum logic [2:0] {
+    PART_IDLE,
+    PART_SETUP,
+    PART_STEP,
+    PART_CORNER,
+    PART_CLAMP,
+    PART_SIZE,
+    PART_PUSH
+  } part_state_t;
 
-  assign luma    = (u_plane == 2'd0);
-  assign unit_x0 = luma ? {u_mb_x[4:0], 4'b0000} : {1'b0, u_mb_x[4:0], 3'b000};
-  assign unit_x1 = luma ? {u_mb_x[4:0], 4'b1111} : {1'b0, u_mb_x[4:0], 3'b111};
-  assign unit_y0 = luma ? {u_mb_y[4:0], u_band, 3'b000} : {1'b0, u_mb_y[4:0], 3'b000};
-  assign unit_y1 = {unit_y0[8:3], 3'b111};
+  localparam logic [1:0] LEVEL_UNIT  = 2'd0;
+  localparam logic [1:0] LEVEL_ROW   = 2'd1;
+  localparam logic [1:0] LEVEL_GROUP = 2'd2;
 
-  assign plane_x_max = luma ? {cfg_width_mb, 4'b0000} - 10'd1 : {1'b0, cfg_width_mb, 3'b000} - 10'd1;
-  assign plane_y_max = luma ? {cfg_height_mb, 4'b0000} - 10'd1 : {1'b0, cfg_height_mb, 3'b000} - 10'd1;
+  part_state_t part_state;
+  logic [1:0]  part_level;
+  logic [2:0]  part_row;
+  logic [2:0]  part_group;
+  logic [3:0]  step_count;
+  logic        part_luma;
+  logic        part_fits;
+  logic        part_push;
+  logic        part_last;
+  logic [2:0]  last_group;
+  logic        queue_full;
 
-  // --------------------------------------------------------------------------
-  // Window arithmetic
-  // --------------------------------------------------------------------------
-
-  typedef enum logic [1:0] {
-    WINDOW_IDLE,
-    WINDOW_STEP,
-    WINDOW_CORNER,
-    WINDOW_READY
-  } window_state_t;
-
-  window_state_t      window_state;
-  logic [3:0]         step_bit;
-  logic signed [23:0] x_min_sum;
-  logic signed [23:0] x_max_sum;
-  logic signed [23:0] y_min_sum;
-  logic signed [23:0] y_max_sum;
-  logic signed [12:0] x_low;
-  logic signed [12:0] x_high;
-  logic signed [12:0] y_low;
-  logic signed [12:0] y_high;
-
-  // An affine map takes its extremes at the corners chosen by the signs of its terms.
-  // The corner words are padded to 16 bits so that every value of the 4-bit step
-  // index reads a defined bit.
-  logic [15:0] x_min_at_x;
-  logic [15:0] x_min_at_y;
-  logic [15:0] x_max_at_x;
-  logic [15:0] x_max_at_y;
-  logic [15:0] y_min_at_x;
-  logic [15:0] y_min_at_y;
-  logic [15:0] y_max_at_x;
-  logic [15:0] y_max_at_y;
-
-  assign x_min_at_x = 16'(cfg_wxx[15] ? unit_x1 : unit_x0);
-  assign x_min_at_y = 16'(cfg_wxy[15] ? unit_y1 : unit_y0);
-  assign x_max_at_x = 16'(cfg_wxx[15] ? unit_x0 : unit_x1);
-  assign x_max_at_y = 16'(cfg_wxy[15] ? unit_y0 : unit_y1);
-  assign y_min_at_x = 16'(cfg_wyx[15] ? unit_x1 : unit_x0);
-  assign y_min_at_y = 16'(cfg_wyy[15] ? unit_y1 : unit_y0);
-  assign y_max_at_x = 16'(cfg_wyx[15] ? unit_x0 : unit_x1);
-  assign y_max_at_y = 16'(cfg_wyy[15] ? unit_y0 : unit_y1);
-
-  // One bit of x and y a step, most significant first
-  function automatic logic signed [23:0] horner_step(
-    input logic signed [23:0] sum,
-    input logic               x_bit,
-    input logic               y_bit,
-    input logic signed [15:0] x_term,
-    input logic signed [15:0] y_term
-  );
-    logic signed [23:0] x_part;
-    logic signed [23:0] y_part;
-    x_part = x_bit ? 24'(x_term) : 24'sd0;
-    y_part = y_bit ? 24'(y_term) : 24'sd0;
-    return (sum <<< 1) + x_part + y_part;
-  endfunction
-
-  // Vector offsets in whole samples, chroma vectors halved
-  logic signed [12:0] offset_x;
-  logic signed [12:0] offset_y;
-
-  assign offset_x = luma ? 13'($signed(u_mv_x) >>> 4) : 13'($signed(u_mv_x) >>> 5);
-  assign offset_y = luma ? 13'($signed(u_mv_y) >>> 4) : 13'($signed(u_mv_y) >>> 5);
-
-  // Warp origin, halved for chroma
-  logic signed [24:0] origin_x;
-  logic signed [24:0] origin_y;
-  logic signed [12:0] corner_x_low;
-  logic signed [12:0] corner_x_high;
-  logic signed [12:0] corner_y_low;
-  logic signed [12:0] corner_y_high;
-
-  assign origin_x = luma ? 25'($signed(cfg_wx0)) : 25'($signed(cfg_wx0) >>> 1);
-  assign origin_y = luma ? 25'($signed(cfg_wy0)) : 25'($signed(cfg_wy0) >>> 1);
-
-  // The high edge adds one sample (4096) for the second tap
-  assign corner_x_low  = 13'((origin_x + 25'(x_min_sum)) >>> 12);
-  assign corner_x_high = 13'((origin_x + 25'(x_max_sum) + 25'sd4096) >>> 12);
-  assign corner_y_low  = 13'((origin_y + 25'(y_min_sum)) >>> 12);
-  assign corner_y_high = 13'((origin_y + 25'(y_max_sum) + 25'sd4096) >>> 12);
+  assign last_group = part_luma ? 3'(GROUPS_LUMA - 1) : 3'(GROUPS_CHROMA - 1);
+  assign part_last  = (part_level == LEVEL_UNIT) |
+                      ((part_row == 3'd7) & ((part_level == LEVEL_ROW) | (part_group == last_group)));
+  assign part_push  = (part_state == PART_PUSH) & (part_fits | (part_level == LEVEL_GROUP)) & ~queue_full;
+  assign u_ready    = part_push & part_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_state <= WINDOW_IDLE;
-      step_bit     <= 4'd0;
+      part_state <= PART_IDLE;
+      part_level <= LEVEL_UNIT;
+      part_row   <= 3'd0;
+      part_group <= 3'd0;
+      step_count <= 4'd0;
     end else begin
-      case (window_state)
-        WINDOW_IDLE: begin
+      case (part_state)
+        PART_IDLE: begin
           if (u_valid) begin
-            window_state <= (u_kind == 2'd2) ? WINDOW_STEP : WINDOW_READY;
-            step_bit     <= 4'd8;
+            part_state <= PART_SETUP;
+            part_level <= LEVEL_UNIT;
+            part_row   <= 3'd0;
+            part_group <= 3'd0;
           end
         end
-        WINDOW_STEP: begin
-          step_bit <= step_bit - 4'd1;
-          if (step_bit == 4'd0) begin
-            window_state <= WINDOW_CORNER;
+        PART_SETUP: begin
+          part_state <= (u_kind == 2'd2) ? PART_STEP : PART_CLAMP;
+          step_count <= 4'd8;
+        end
+        PART_STEP: begin
+          step_count <= step_count - 4'd1;
+          if (step_count == 4'd0) begin
+            part_state <= PART_CORNER;
           end
         end
-        WINDOW_CORNER: begin
-          window_state <= WINDOW_READY;
+        PART_CORNER: begin
+          part_state <= PART_CLAMP;
+        end
+        PART_CLAMP: begin
+          part_state <= PART_SIZE;
+        end
+        PART_SIZE: begin
+          part_state <= PART_PUSH;
         end
         default: begin
-          if (u_ready) begin
-            window_state <= WINDOW_IDLE;
+          if (!part_fits && part_level != LEVEL_GROUP) begin
+            part_state <= PART_SETUP;
+            part_level <= part_level + 2'd1;
+            part_group <= 3'd0;
+          end else if (part_push) begin
+            if (part_last) begin
+              part_state <= PART_IDLE;
+            end else if (part_level == LEVEL_GROUP && part_group != last_group) begin
+              part_state <= PART_SETUP;
+              part_group <= part_group + 3'd1;
+            end else begin
+              part_state <= PART_SETUP;
+              part_level <= LEVEL_ROW;
+              part_row   <= part_row + 3'd1;
+              part_group <= 3'd0;
+            end
           end
         end
       endcase
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Part rectangle
+  // --------------------------------------------------------------------------
+
+  logic        luma;
+  logic [8:0]  unit_x0;
+  logic [8:0]  unit_y0;
+  logic [3:0]  column_first;
+  logic [3:0]  column_last;
+  logic [8:0]  rect_x0;
+  logic [8:0]  rect_x1;
+  logic [8:0]  rect_y0;
+  logic [8:0]  rect_y1;
+
+  assign luma    = (u_plane == 2'd0);
+  assign unit_x0 = luma ? {u_mb_x[4:0], 4'b0000} : {1'b0, u_mb_x[4:0], 3'b000};
+  assign unit_y0 = luma ? {u_mb_y[4:0], u_band, 3'b000} : {1'b0, u_mb_y[4:0], 3'b000};
+
+  // Sample columns of the part inside the unit row
+  always_comb begin
+    column_first = 4'd0;
+    column_last  = luma ? 4'd15 : 4'd7;
+    if (part_level == LEVEL_GROUP) begin
+      column_first = 4'(LANES * part_group);
+      if (part_group == (luma ? 3'(GROUPS_LUMA - 1) : 3'(GROUPS_CHROMA - 1))) begin
+        column_last = luma ? 4'd15 : 4'd7;
+      end else begin
+        column_last = 4'(LANES * part_group + LANES - 1);
+      end
+    end
+  end
+
+  // The unit origin is aligned to the row width, so the offsets are ORed in
+  assign rect_x0 = unit_x0 | {5'd0, column_first};
+  assign rect_x1 = unit_x0 | {5'd0, column_last};
+  assign rect_y0 = unit_y0 | ((part_level == LEVEL_UNIT) ? 9'd0 : {6'd0, part_row});
+  assign rect_y1 = unit_y0 | ((part_level == LEVEL_UNIT) ? 9'd7 : {6'd0, part_row});
+
+  // --------------------------------------------------------------------------
+  // Window arithmetic
+  // --------------------------------------------------------------------------
+
+  logic signed [25:0] x_min_sum;
+  logic signed [25:0] x_max_sum;
+  logic signed [25:0] y_min_sum;
+  logic signed [25:0] y_max_sum;
+  logic signed [26:0] origin_x;
+  logic signed [26:0] origin_y;
+  logic signed [26:0] origin_x_high;
+  logic signed [26:0] origin_y_high;
+  logic signed [15:0] x_low;
+  logic signed [15:0] x_high;
+  logic signed [15:0] y_low;
+  logic signed [15:0] y_high;
+
+  // An affine map takes its extremes at the corners chosen by the signs of
+  // its terms. The corner coordinates are shifted out top bit first. Sums of
+  // two 9-bit positions times 16-bit terms fit 26 bits.
+  logic [8:0]  x_min_at_x;
+  logic [8:0]  x_min_at_y;
+  logic [8:0]  x_max_at_x;
+  logic [8:0]  x_max_at_y;
+  logic [8:0]  y_min_at_x;
+  logic [8:0]  y_min_at_y;
+  logic [8:0]  y_max_at_x;
+  logic [8:0]  y_max_at_y;
+
+  function automatic logic signed [25:0] horner_step(
+    input logic signed [25:0] sum,
+    input logic               x_bit,
+    input logic               y_bit,
+    input logic signed [15:0] x_term,
+    input logic signed [15:0] y_term
+  );
+    logic signed [25:0] x_part;
+    logic signed [25:0] y_part;
+    x_part = x_bit ? 26'(x_term) : 26'sd0;
+    y_part = y_bit ? 26'(y_term) : 26'sd0;
+    return (sum <<< 1) + x_part + y_part;
+  endfunction
+
+  // Vector offsets in whole samples, chroma vectors halved
+  logic signed [15:0] offset_x;
+  logic signed [15:0] offset_y;
+
+  assign offset_x = luma ? 16'($signed(u_mv_x) >>> 4) : 16'($signed(u_mv_x) >>> 5);
+  assign offset_y = luma ? 16'($signed(u_mv_y) >>> 4) : 16'($signed(u_mv_y) >>> 5);
+
   always_ff @(posedge clk) begin
-    case (window_state)
-      WINDOW_IDLE: begin
-        x_min_sum <= 24'sd0;
-        x_max_sum <= 24'sd0;
-        y_min_sum <= 24'sd0;
-        y_max_sum <= 24'sd0;
-        x_low     <= 13'(unit_x0) + offset_x;
-        x_high    <= 13'(unit_x1) + offset_x + 13'sd1;
-        y_low     <= 13'(unit_y0) + offset_y;
-        y_high    <= 13'(unit_y1) + offset_y + 13'sd1;
+    case (part_state)
+      PART_SETUP: begin
+        part_luma  <= luma;
+        origin_x   <= luma ? 27'($signed(cfg_wx0)) : 27'($signed(cfg_wx0) >>> 1);
+        origin_y   <= luma ? 27'($signed(cfg_wy0)) : 27'($signed(cfg_wy0) >>> 1);
+
+        // The high edge adds one sample (4096) for the second tap
+        origin_x_high <= (luma ? 27'($signed(cfg_wx0)) : 27'($signed(cfg_wx0) >>> 1)) + 27'sd4096;
+        origin_y_high <= (luma ? 27'($signed(cfg_wy0)) : 27'($signed(cfg_wy0) >>> 1)) + 27'sd4096;
+        x_min_at_x <= cfg_wxx[15] ? rect_x1 : rect_x0;
+        x_min_at_y <= cfg_wxy[15] ? rect_y1 : rect_y0;
+        x_max_at_x <= cfg_wxx[15] ? rect_x0 : rect_x1;
+        x_max_at_y <= cfg_wxy[15] ? rect_y0 : rect_y1;
+        y_min_at_x <= cfg_wyx[15] ? rect_x1 : rect_x0;
+        y_min_at_y <= cfg_wyy[15] ? rect_y1 : rect_y0;
+        y_max_at_x <= cfg_wyx[15] ? rect_x0 : rect_x1;
+        y_max_at_y <= cfg_wyy[15] ? rect_y0 : rect_y1;
+        x_min_sum  <= 26'sd0;
+        x_max_sum  <= 26'sd0;
+        y_min_sum  <= 26'sd0;
+        y_max_sum  <= 26'sd0;
+        x_low      <= 16'(rect_x0) + offset_x;
+        x_high     <= 16'(rect_x1) + offset_x + 16'sd1;
+        y_low      <= 16'(rect_y0) + offset_y;
+        y_high     <= 16'(rect_y1) + offset_y + 16'sd1;
       end
-      WINDOW_STEP: begin
-        x_min_sum <= horner_step(x_min_sum, x_min_at_x[step_bit], x_min_at_y[step_bit], cfg_wxx, cfg_wxy);
-        x_max_sum <= horner_step(x_max_sum, x_max_at_x[step_bit], x_max_at_y[step_bit], cfg_wxx, cfg_wxy);
-        y_min_sum <= horner_step(y_min_sum, y_min_at_x[step_bit], y_min_at_y[step_bit], cfg_wyx, cfg_wyy);
-        y_max_sum <= horner_step(y_max_sum, y_max_at_x[step_bit], y_max_at_y[step_bit], cfg_wyx, cfg_wyy);
+      PART_STEP: begin
+        x_min_sum  <= horner_step(x_min_sum, x_min_at_x[8], x_min_at_y[8], cfg_wxx, cfg_wxy);
+        x_max_sum  <= horner_step(x_max_sum, x_max_at_x[8], x_max_at_y[8], cfg_wxx, cfg_wxy);
+        y_min_sum  <= horner_step(y_min_sum, y_min_at_x[8], y_min_at_y[8], cfg_wyx, cfg_wyy);
+        y_max_sum  <= horner_step(y_max_sum, y_max_at_x[8], y_max_at_y[8], cfg_wyx, cfg_wyy);
+        x_min_at_x <= x_min_at_x << 1;
+        x_min_at_y <= x_min_at_y << 1;
+        x_max_at_x <= x_max_at_x << 1;
+        x_max_at_y <= x_max_at_y << 1;
+        y_min_at_x <= y_min_at_x << 1;
+        y_min_at_y <= y_min_at_y << 1;
+        y_max_at_x <= y_max_at_x << 1;
+        y_max_at_y <= y_max_at_y << 1;
       end
-      WINDOW_CORNER: begin
-        x_low  <= corner_x_low;
-        x_high <= corner_x_high;
-        y_low  <= corner_y_low;
-        y_high <= corner_y_high;
+      PART_CORNER: begin
+        x_low  <= 16'((origin_x + 27'(x_min_sum)) >>> 12);
+        x_high <= 16'((origin_x_high + 27'(x_max_sum)) >>> 12);
+        y_low  <= 16'((origin_y + 27'(y_min_sum)) >>> 12);
+        y_high <= 16'((origin_y_high + 27'(y_max_sum)) >>> 12);
       end
       default: begin
       end
@@ -249,14 +328,20 @@ module mcr_ref_tags
   // Clamp to the plane and convert to tiles
   // --------------------------------------------------------------------------
 
+  logic [9:0]  plane_x_max;
+  logic [9:0]  plane_y_max;
+
+  assign plane_x_max = part_luma ? {cfg_width_mb, 4'b0000} - 10'd1 : {1'b0, cfg_width_mb, 3'b000} - 10'd1;
+  assign plane_y_max = part_luma ? {cfg_height_mb, 4'b0000} - 10'd1 : {1'b0, cfg_height_mb, 3'b000} - 10'd1;
+
   function automatic logic [8:0] clamp(
-    input logic signed [12:0] value,
+    input logic signed [15:0] value,
     input logic [9:0]         limit
   );
-    if (value < 13'sd0) begin
+    if (value < 16'sd0) begin
       return 9'd0;
     end
-    if (value > $signed({3'b000, limit})) begin
+    if (value > $signed({6'b000000, limit})) begin
       return limit[8:0];
     end
     return value[8:0];
@@ -266,15 +351,46 @@ module mcr_ref_tags
   logic [3:0]  tile_x_high;
   logic [5:0]  tile_y_low;
   logic [5:0]  tile_y_high;
-  logic [1:0]  window_cols;
-  logic [2:0]  window_rows;
+  logic [4:0]  window_cols;
+  logic [6:0]  window_rows;
+  logic [3:0]  rows_allowed;
 
-  assign tile_x_low  = 4'(clamp(x_low, plane_x_max) >> 5);
-  assign tile_x_high = 4'(clamp(x_high, plane_x_max) >> 5);
-  assign tile_y_low  = 6'(clamp(y_low, plane_y_max) >> 3);
-  assign tile_y_high = 6'(clamp(y_high, plane_y_max) >> 3);
-  assign window_cols = 2'(tile_x_high - tile_x_low + 4'd1);
-  assign window_rows = 3'(tile_y_high - tile_y_low + 6'd1);
+  always_ff @(posedge clk) begin
+    if (part_state == PART_CLAMP) begin
+      tile_x_low  <= 4'(clamp(x_low, plane_x_max) >> 5);
+      tile_x_high <= 4'(clamp(x_high, plane_x_max) >> 5);
+      tile_y_low  <= 6'(clamp(y_low, plane_y_max) >> 3);
+      tile_y_high <= 6'(clamp(y_high, plane_y_max) >> 3);
+    end
+  end
+
+  // Rows that fit beside a given number of columns
+  always_comb begin
+    case (window_cols)
+      5'd1:    rows_allowed = 4'd12;
+      5'd2:    rows_allowed = 4'd6;
+      5'd3:    rows_allowed = 4'd4;
+      5'd4:    rows_allowed = 4'd3;
+      5'd5:    rows_allowed = 4'd2;
+      5'd6:    rows_allowed = 4'd2;
+      5'd7:    rows_allowed = 4'd1;
+      5'd8:    rows_allowed = 4'd1;
+      5'd9:    rows_allowed = 4'd1;
+      5'd10:   rows_allowed = 4'd1;
+      5'd11:   rows_allowed = 4'd1;
+      5'd12:   rows_allowed = 4'd1;
+      default: rows_allowed = 4'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (part_state == PART_SIZE) begin
+      window_cols <= {1'b0, tile_x_high - tile_x_low} + 5'd1;
+      window_rows <= {1'b0, tile_y_high - tile_y_low} + 7'd1;
+    end
+  end
+
+  assign part_fits = (window_rows <= {3'd0, rows_allowed});
 
   // --------------------------------------------------------------------------
   // Unit queue
@@ -301,8 +417,11 @@ module mcr_ref_tags
   logic                   queue_pic_last [QUEUE_DEPTH];
   logic [3:0]             queue_tile_x0  [QUEUE_DEPTH];
   logic [5:0]             queue_tile_y0  [QUEUE_DEPTH];
-  logic [1:0]             queue_cols     [QUEUE_DEPTH];
-  logic [2:0]             queue_rows     [QUEUE_DEPTH];
+  logic [3:0]             queue_cols     [QUEUE_DEPTH];
+  logic [3:0]             queue_rows     [QUEUE_DEPTH];
+  logic [2:0]             queue_end_row  [QUEUE_DEPTH];
+  logic [2:0]             queue_end_group[QUEUE_DEPTH];
+  logic                   queue_cont     [QUEUE_DEPTH];
   logic [4:0]             queue_slots    [QUEUE_DEPTH][WINDOW_TILES];
   logic [SLOTS-1:0]       queue_pins     [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_done;
@@ -316,8 +435,8 @@ module mcr_ref_tags
   logic [INDEX_BITS-1:0]  head_next_index;
   logic [INDEX_BITS-1:0]  tail_index;
   logic [INDEX_BITS-1:0]  resolve_index;
-  logic                   queue_full;
   logic                   unit_load;
+  logic                   part_cont;
 
   assign head_next       = head + 1'b1;
   assign head_index      = head[INDEX_BITS-1:0];
@@ -326,8 +445,8 @@ module mcr_ref_tags
   assign resolve_index   = resolve[INDEX_BITS-1:0];
   assign queue_full      = (tail == {~head[INDEX_BITS], head_index});
 
-  assign u_ready   = (window_state == WINDOW_READY) & ~queue_full;
-  assign unit_load = u_valid & u_ready;
+  assign unit_load = part_push;
+  assign part_cont = (part_level != LEVEL_UNIT) & ((part_row != 3'd0) | (part_group != 3'd0));
 
   always_ff @(posedge clk) begin
     if (unit_load) begin
@@ -342,14 +461,17 @@ module mcr_ref_tags
       queue_mv_y[tail_index]     <= u_mv_y;
       queue_coded[tail_index]    <= u_coded;
       queue_half[tail_index]     <= u_half;
-      queue_first[tail_index]    <= u_first;
-      queue_last[tail_index]     <= u_last;
+      queue_first[tail_index]    <= u_first & ~part_cont;
+      queue_last[tail_index]     <= u_last & part_last;
       queue_quant[tail_index]    <= u_quant;
       queue_pic_last[tail_index] <= u_pic_last;
       queue_tile_x0[tail_index]  <= tile_x_low;
       queue_tile_y0[tail_index]  <= tile_y_low;
-      queue_cols[tail_index]     <= window_cols;
-      queue_rows[tail_index]     <= window_rows;
+      queue_cols[tail_index]     <= window_cols[3:0];
+      queue_rows[tail_index]     <= window_rows[3:0];
+      queue_cont[tail_index]     <= part_cont;
+      queue_end_row[tail_index]  <= (part_level == LEVEL_UNIT) ? 3'd7 : part_row;
+      queue_end_group[tail_index]<= (part_level == LEVEL_GROUP) ? part_group : last_group;
     end
   end
 
@@ -369,10 +491,13 @@ module mcr_ref_tags
   assign unit_last     = queue_last[head_index];
   assign unit_quant    = queue_quant[head_index];
   assign unit_pic_last = queue_pic_last[head_index];
-  assign unit_tile_x0  = {1'b0, queue_tile_x0[head_index]};
+  assign unit_tile_x0  = queue_tile_x0[head_index];
   assign unit_tile_y0  = queue_tile_y0[head_index];
   assign unit_cols     = queue_cols[head_index];
   assign unit_rows     = queue_rows[head_index];
+  assign unit_end_row  = queue_end_row[head_index];
+  assign unit_end_group= queue_end_group[head_index];
+  assign unit_cont     = queue_cont[head_index];
 
   always_comb begin
     for (int entry = 0; entry < WINDOW_TILES; entry++) begin
@@ -398,10 +523,10 @@ module mcr_ref_tags
   logic                look_ref;
   logic [1:0]          look_plane;
   logic [3:0]          look_x0;
-  logic [1:0]          look_cols;
-  logic [2:0]          look_rows;
-  logic [1:0]          look_col;
-  logic [2:0]          look_row;
+  logic [3:0]          look_cols;
+  logic [3:0]          look_rows;
+  logic [3:0]          look_col;
+  logic [3:0]          look_row;
   logic [3:0]          look_index;
   logic [3:0]          look_x;
   logic [5:0]          look_y;
@@ -463,8 +588,8 @@ module mcr_ref_tags
 
   assign look_go       = look_active & ~mem_down & (hit | ~tile_queue_full);
   assign allocate      = look_go & ~hit;
-  assign look_col_last = (look_col == look_cols - 2'd1);
-  assign look_row_last = (look_row == look_rows - 3'd1);
+  assign look_col_last = (look_col == look_cols - 4'd1);
+  assign look_row_last = (look_row == look_rows - 4'd1);
   assign look_finish   = look_go & look_col_last & look_row_last;
 
   // A tile is complete when beat 3 of its row 7 is accepted
@@ -559,24 +684,24 @@ module mcr_ref_tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_active <= 1'b0;
-      look_col    <= 2'd0;
-      look_row    <= 3'd0;
+      look_col    <= 4'd0;
+      look_row    <= 4'd0;
       look_index  <= 4'd0;
     end else if (mem_down) begin
       look_active <= 1'b0;
     end else if (look_start) begin
       look_active <= ~resolve_intra;
-      look_col    <= 2'd0;
-      look_row    <= 3'd0;
+      look_col    <= 4'd0;
+      look_row    <= 4'd0;
       look_index  <= 4'd0;
     end else if (look_go) begin
       look_index <= look_index + 4'd1;
       if (look_col_last) begin
-        look_col    <= 2'd0;
-        look_row    <= look_row + 3'd1;
+        look_col    <= 4'd0;
+        look_row    <= look_row + 4'd1;
         look_active <= ~look_row_last;
       end else begin
-        look_col <= look_col + 2'd1;
+        look_col <= look_col + 4'd1;
       end
     end
   end

@@ -19,33 +19,36 @@ module mcr_warp_gen
   input  logic [15:0]           cfg_wyx,
   input  logic [15:0]           cfg_wyy,
 
-  // Resolved unit
+  // Resolved part
   input  logic                  unit_valid,
   output logic                  unit_take,
   input  logic [1:0]            unit_kind,
   input  logic [1:0]            unit_mode,
   input  logic [1:0]            unit_plane,
   input  logic                  unit_band,
-  // Positions stay below 32 and windows are at most four tiles, so the top
-  // bits of these fields are not needed
+  // Positions stay below 32, so the top bits are not needed
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]            unit_mb_x,
   input  logic [5:0]            unit_mb_y,
-  input  logic [4:0]            unit_tile_x0,
-  input  logic [5:0]            unit_tile_y0,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0]           unit_mv_x,
   input  logic [11:0]           unit_mv_y,
   input  logic                  unit_coded,
   input  logic                  unit_half,
-  input  logic [1:0]            unit_cols,
+  input  logic [3:0]            unit_tile_x0,
+  input  logic [5:0]            unit_tile_y0,
+  input  logic [3:0]            unit_cols,
+  input  logic [2:0]            unit_end_row,
+  input  logic [2:0]            unit_end_group,
+  input  logic                  unit_cont,
   input  logic [59:0]           unit_slots,
 
   // Footprint registers
   input  logic                  stall,
   output logic                  f_valid,
-  output logic [LANES*8-1:0]    f_x,
-  output logic [LANES*10-1:0]   f_y,
+  output logic [LANES*10-1:0]   f_x,
+  output logic [LANES*6-1:0]    f_y,
+  output logic [LANES*16-1:0]   f_entry,
   output logic [LANES*10-1:0]   f_select,
   output logic [LANES*8-1:0]    f_frac,
   output logic                  f_intra,
@@ -53,17 +56,21 @@ module mcr_warp_gen
   output logic                  f_residual,
   output logic                  f_final,
   output logic                  f_half,
-  output logic [6:0]            f_index,
-  output logic [1:0]            f_cols,
+  output logic [8:0]            f_sample,
+  output logic [2:0]            f_count,
   output logic [59:0]           f_slots
 );
+
+  // Rows of a unit run back from the last group to column 0
+  localparam int BACK_LUMA   = LANES * (GROUPS_LUMA - 1);
+  localparam int BACK_CHROMA = LANES * (GROUPS_CHROMA - 1);
 
   // ==========================================================================
   // Clock gates of the stalled registers
   // ==========================================================================
 
-  // A unit may be withdrawn and resolved again before its take, so its first
-  // group waits in S until the unit is presented again
+  // A part may be withdrawn and resolved again before its take, so its first
+  // group waits in S until the part is presented again
   logic s_valid;
   logic s_first;
   logic hold_first;
@@ -92,137 +99,184 @@ module mcr_warp_gen
 
   logic               in_luma;
   logic               in_warp;
-  logic [7:0]         in_col;
-  logic [7:0]         in_row;
-  logic signed [25:0] origin_x;
-  logic signed [25:0] origin_y;
-  logic signed [25:0] start_x;
-  logic signed [25:0] start_y;
+  logic [5:0]         in_col;
+  logic [5:0]         in_row;
 
   assign in_luma = unit_plane == 2'd0;
   assign in_warp = unit_kind == 2'd2;
 
   // Unit position in steps of eight samples
-  assign in_col = in_luma ? {2'd0, unit_mb_x[4:0], 1'b0} : {3'd0, unit_mb_x[4:0]};
-  assign in_row = in_luma ? {2'd0, unit_mb_y[4:0], unit_band} : {3'd0, unit_mb_y[4:0]};
+  assign in_col = in_luma ? {unit_mb_x[4:0], 1'b0} : {1'b0, unit_mb_x[4:0]};
+  assign in_row = in_luma ? {unit_mb_y[4:0], unit_band} : {1'b0, unit_mb_y[4:0]};
 
-  // Warp position terms in_col * wxx + in_row * wxy (and likewise for y),
-  // one bit of each position a cycle, top bit first. The unit fields hold
-  // while unit_valid is high and change only after a take.
-  logic [2:0]         term_step;
+  // The start of a unit is prepared while the part before it runs. Step 0
+  // takes the head's fields, steps 1 to 6 form in_col * wxx + in_row * wxy
+  // (and likewise for y) one bit a step, and step 7 adds the origin. Vector
+  // units use the identity terms. The part fields hold while unit_valid is
+  // high and change only after a take.
+  localparam int TERM_DONE = 9;
+
+  logic [3:0]         term_step;
   logic               term_done;
-  logic               col_bit;
-  logic               row_bit;
+  logic               term_warp;
+  logic               term_luma;
+  logic [5:0]         col_bits;
+  logic [5:0]         row_bits;
+  logic signed [15:0] term_xx;
+  logic signed [15:0] term_xy;
+  logic signed [15:0] term_yx;
+  logic signed [15:0] term_yy;
   logic signed [22:0] term_x;
   logic signed [22:0] term_y;
+  logic signed [26:0] origin_x;
+  logic signed [26:0] origin_y;
 
-  assign term_done = term_step == 3'd6;
-  assign col_bit   = in_col[3'd5 - term_step];
-  assign row_bit   = in_row[3'd5 - term_step];
+  assign term_done = term_step == 4'(TERM_DONE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_step <= 3'd0;
+      term_step <= 4'd0;
     end else if (unit_take | ~unit_valid) begin
-      term_step <= 3'd0;
+      term_step <= 4'd0;
     end else if (!term_done) begin
-      term_step <= term_step + 3'd1;
+      term_step <= term_step + 4'd1;
     end
   end
+
+  assign term_xx = term_warp ? signed'(cfg_wxx) : 16'sd4096;
+  assign term_xy = term_warp ? signed'(cfg_wxy) : 16'sd0;
+  assign term_yx = term_warp ? signed'(cfg_wyx) : 16'sd0;
+  assign term_yy = term_warp ? signed'(cfg_wyy) : 16'sd4096;
 
   always_ff @(posedge clk) begin
-    if (unit_take | ~unit_valid) begin
-      term_x <= '0;
-      term_y <= '0;
-    end else if (!term_done) begin
-      term_x <= (term_x <<< 1)
-              + (col_bit ? 23'(signed'(cfg_wxx)) : 23'sd0)
-              + (row_bit ? 23'(signed'(cfg_wxy)) : 23'sd0);
-      term_y <= (term_y <<< 1)
-              + (col_bit ? 23'(signed'(cfg_wyx)) : 23'sd0)
-              + (row_bit ? 23'(signed'(cfg_wyy)) : 23'sd0);
+    if (term_step == 4'd0) begin
+      term_warp <= in_warp;
+      term_luma <= in_luma;
+      col_bits  <= in_col;
+      row_bits  <= in_row;
+      term_x    <= '0;
+      term_y    <= '0;
+
+      // Origin in 1/4096 pel: warp origin, or the vector moved up eight bits
+      if (in_warp) begin
+        origin_x <= in_luma ? 27'(signed'(cfg_wx0)) : 27'(signed'(cfg_wx0) >>> 1);
+        origin_y <= in_luma ? 27'(signed'(cfg_wy0)) : 27'(signed'(cfg_wy0) >>> 1);
+      end else begin
+        origin_x <= (in_luma ? 27'(signed'(unit_mv_x)) : 27'(signed'(unit_mv_x) >>> 1)) <<< 8;
+        origin_y <= (in_luma ? 27'(signed'(unit_mv_y)) : 27'(signed'(unit_mv_y) >>> 1)) <<< 8;
+      end
+    end else if (term_step < 4'd7) begin
+      term_x   <= (term_x <<< 1)
+                + (col_bits[5] ? 23'(term_xx) : 23'sd0)
+                + (row_bits[5] ? 23'(term_xy) : 23'sd0);
+      term_y   <= (term_y <<< 1)
+                + (col_bits[5] ? 23'(term_yx) : 23'sd0)
+                + (row_bits[5] ? 23'(term_yy) : 23'sd0);
+      col_bits <= col_bits << 1;
+      row_bits <= row_bits << 1;
+    end else if (term_step == 4'd7) begin
+      origin_x <= origin_x + 27'(term_x <<< 3);
+      origin_y <= origin_y + 27'(term_y <<< 3);
     end
   end
 
-  // Origin in 1/4096 pel: warp origin, or the vector moved up eight bits
-  always_comb begin
-    if (in_warp) begin
-      origin_x = in_luma ? 26'(signed'(cfg_wx0)) : 26'(signed'(cfg_wx0) >>> 1);
-      origin_y = in_luma ? 26'(signed'(cfg_wy0)) : 26'(signed'(cfg_wy0) >>> 1);
-    end else begin
-      origin_x = (in_luma ? 26'(signed'(unit_mv_x)) : 26'(signed'(unit_mv_x) >>> 1)) <<< 8;
-      origin_y = (in_luma ? 26'(signed'(unit_mv_y)) : 26'(signed'(unit_mv_y) >>> 1)) <<< 8;
+  // Lane offsets from lane 0. Odd multiples of the terms are registered and
+  // the others shifted, so that each lane start is one add.
+  logic signed [19:0] offset_x [LANES];
+  logic signed [19:0] offset_y [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_offset
+    localparam int SHIFT = (lane % 4 == 0) ? 2 : (lane % 2 == 0) ? 1 : 0;
+    localparam int ODD   = (lane == 0) ? 0 : lane >> SHIFT;
+
+    if (ODD <= 1) begin : g_shift
+      assign offset_x[lane] = (lane == 0) ? 20'sd0 : 20'(term_xx) <<< SHIFT;
+      assign offset_y[lane] = (lane == 0) ? 20'sd0 : 20'(term_yx) <<< SHIFT;
+    end else if (lane == 6) begin : g_six
+      assign offset_x[lane] = g_offset[3].g_odd.odd_x <<< 1;
+      assign offset_y[lane] = g_offset[3].g_odd.odd_y <<< 1;
+    end else begin : g_odd
+      logic signed [19:0] odd_x;
+      logic signed [19:0] odd_y;
+
+      always_ff @(posedge clk) begin
+        odd_x <= 20'(term_xx * ODD);
+        odd_y <= 20'(term_yx * ODD);
+      end
+
+      assign offset_x[lane] = odd_x <<< SHIFT;
+      assign offset_y[lane] = odd_y <<< SHIFT;
     end
   end
 
-  // Sample position times eight, times the identity for vector units
-  always_comb begin
-    if (in_warp) begin
-      start_x = origin_x + 26'(term_x <<< 3);
-      start_y = origin_y + 26'(term_y <<< 3);
-    end else begin
-      start_x = origin_x + 26'({in_col[5:0], 15'd0});
-      start_y = origin_y + 26'({in_row[5:0], 15'd0});
-    end
+  // Run back from the last group of a row to column 0
+  logic signed [21:0] back_x;
+  logic signed [21:0] back_y;
+
+  always_ff @(posedge clk) begin
+    back_x <= term_luma ? 22'(term_xx * BACK_LUMA) : 22'(term_xx * BACK_CHROMA);
+    back_y <= term_luma ? 22'(term_yx * BACK_LUMA) : 22'(term_yx * BACK_CHROMA);
   end
 
   // ==========================================================================
   // Stage S: group walk
   // ==========================================================================
 
-  logic               s_warp;
+  // Each lane keeps its own position, and the step of the next move is
+  // chosen a cycle ahead, so that the walk is a single add
   logic               s_luma;
   logic               s_intra;
   logic               s_second;
   logic               s_residual;
   logic               s_final;
   logic               s_half;
-  logic [6:0]         s_index;
-  logic [1:0]         s_col;
+  logic [8:0]         s_sample;
   logic [2:0]         s_row;
-  logic [1:0]         s_tile_x0;
-  logic [1:0]         s_tile_y0;
-  logic signed [25:0] s_acc_x;
-  logic signed [25:0] s_acc_y;
+  logic [2:0]         s_group;
+  logic               s_row_end;
+  logic [2:0]         s_last_group;
+  logic [2:0]         s_end_row;
+  logic [2:0]         s_end_group;
+  logic [3:0]         s_tile_x0;
+  logic [5:0]         s_tile_y0;
+  logic [3:0]         s_cols;
+  logic signed [21:0] s_group_step_x;
+  logic signed [21:0] s_group_step_y;
+  logic signed [21:0] s_row_step_x;
+  logic signed [21:0] s_row_step_y;
+  logic signed [21:0] s_step_x;
+  logic signed [21:0] s_step_y;
+  logic signed [26:0] s_lane_x [LANES];
+  logic signed [26:0] s_lane_y [LANES];
 
-  logic               row_end;
-  logic               unit_end;
+  logic               part_end;
   logic               accept;
+  logic               restart;
+  logic               next_row_end;
+  logic [2:0]         s_count;
+  logic [8:0]         start_sample;
 
-  assign row_end  = s_col == (s_luma ? 2'd3 : 2'd1);
-  assign unit_end = row_end & (s_row == 3'd7);
-  assign accept   = unit_valid & term_done & (~s_valid | unit_end);
+  assign part_end     = (s_row == s_end_row) & (s_group == s_end_group);
+  assign next_row_end = ~s_row_end & (s_group + 3'd1 == s_last_group);
+  assign s_count      = s_row_end ? (s_luma ? 3'(COUNT_LUMA) : 3'(COUNT_CHROMA)) : 3'(LANES);
 
-  // Take as the unit's first group enters F, so that the previous unit's
+  // A part of one group is taken in its first cycle in S, and the next part
+  // may only start after that take
+  assign accept  = unit_valid & (unit_cont | term_done) & (~s_valid | (part_end & ~s_first));
+  assign restart = accept & ~unit_cont;
+
+  // Take as the part's first group enters F, so that the previous part's
   // slots stay pinned until its last beat has read them. The take is not
-  // registered, because a unit withdrawn in this cycle must not be taken.
+  // registered, because a part withdrawn in this cycle must not be taken.
   assign unit_take = ~stall & s_valid & s_first & unit_valid;
 
-  // Per-sample steps, the identity for vector units
-  logic signed [15:0] step_xx;
-  logic signed [15:0] step_xy;
-  logic signed [15:0] step_yx;
-  logic signed [15:0] step_yy;
-  logic signed [25:0] next_x;
-  logic signed [25:0] next_y;
-
-  assign step_xx = s_warp ? signed'(cfg_wxx) : 16'sd4096;
-  assign step_xy = s_warp ? signed'(cfg_wxy) : 16'sd0;
-  assign step_yx = s_warp ? signed'(cfg_wyx) : 16'sd0;
-  assign step_yy = s_warp ? signed'(cfg_wyy) : 16'sd4096;
-
-  // Next group: four samples right, or back to column 0 one row down
+  // Pass sample index of the unit's first sample
   always_comb begin
-    if (!row_end) begin
-      next_x = s_acc_x + 26'(step_xx <<< 2);
-      next_y = s_acc_y + 26'(step_yx <<< 2);
-    end else if (s_luma) begin
-      next_x = s_acc_x + 26'(step_xy) - 26'(step_xx <<< 3) - 26'(step_xx <<< 2);
-      next_y = s_acc_y + 26'(step_yy) - 26'(step_yx <<< 3) - 26'(step_yx <<< 2);
-    end else begin
-      next_x = s_acc_x + 26'(step_xy) - 26'(step_xx <<< 2);
-      next_y = s_acc_y + 26'(step_yy) - 26'(step_yx <<< 2);
-    end
+    case (unit_plane)
+      2'd1:    start_sample = 9'd256;
+      2'd2:    start_sample = 9'd320;
+      default: start_sample = {1'b0, unit_band, 7'd0};
+    endcase
   end
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
@@ -235,40 +289,61 @@ module mcr_warp_gen
         s_first <= 1'b1;
       end else begin
         s_first <= 1'b0;
-        if (unit_end) begin
+        if (part_end) begin
           s_valid <= 1'b0;
         end
       end
     end
   end
 
+  // A later part of a unit goes on from where the part before it ended
   always_ff @(posedge walk_clk) begin
     if (accept) begin
-      s_warp     <= in_warp;
-      s_luma     <= in_luma;
-      s_intra    <= unit_kind == 2'd0;
-      s_second   <= unit_mode == 2'd2;
-      s_residual <= unit_coded & (unit_mode != 2'd1);
-      s_final    <= unit_mode != 2'd1;
-      s_half     <= unit_half;
-      s_index    <= {~in_luma, in_luma & unit_band, unit_plane == 2'd2, 4'd0};
-      s_col      <= 2'd0;
-      s_row      <= 3'd0;
-      s_tile_x0  <= unit_tile_x0[1:0];
-      s_tile_y0  <= unit_tile_y0[1:0];
-      s_acc_x    <= start_x;
-      s_acc_y    <= start_y;
+      s_end_row   <= unit_end_row;
+      s_end_group <= unit_end_group;
+      s_tile_x0   <= unit_tile_x0;
+      s_tile_y0   <= unit_tile_y0;
+      s_cols      <= unit_cols;
+    end
+
+    if (restart) begin
+      s_luma         <= in_luma;
+      s_intra        <= unit_kind == 2'd0;
+      s_second       <= unit_mode == 2'd2;
+      s_residual     <= unit_coded & (unit_mode != 2'd1);
+      s_final        <= unit_mode != 2'd1;
+      s_half         <= unit_half;
+      s_last_group   <= in_luma ? 3'(GROUPS_LUMA - 1) : 3'(GROUPS_CHROMA - 1);
+      s_group_step_x <= 22'(term_xx * LANES);
+      s_group_step_y <= 22'(term_yx * LANES);
+      s_row_step_x   <= 22'(term_xy) - back_x;
+      s_row_step_y   <= 22'(term_yy) - back_y;
+      s_step_x       <= 22'(term_xx * LANES);
+      s_step_y       <= 22'(term_yx * LANES);
+      s_sample       <= start_sample;
+      s_row          <= 3'd0;
+      s_group        <= 3'd0;
+      s_row_end      <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        s_lane_x[lane] <= origin_x + 27'(offset_x[lane]);
+        s_lane_y[lane] <= origin_y + 27'(offset_y[lane]);
+      end
     end else if (s_valid) begin
-      s_index <= s_index + 7'd1;
-      s_col   <= row_end ? 2'd0 : s_col + 2'd1;
-      s_row   <= s_row + {2'd0, row_end};
-      s_acc_x <= next_x;
-      s_acc_y <= next_y;
+      s_sample  <= s_sample + {6'd0, s_count};
+      s_row     <= s_row + {2'd0, s_row_end};
+      s_group   <= s_row_end ? 3'd0 : s_group + 3'd1;
+      s_row_end <= next_row_end;
+      s_step_x  <= next_row_end ? s_row_step_x : s_group_step_x;
+      s_step_y  <= next_row_end ? s_row_step_y : s_group_step_y;
+      for (int lane = 0; lane < LANES; lane++) begin
+        s_lane_x[lane] <= s_lane_x[lane] + 27'(s_step_x);
+        s_lane_y[lane] <= s_lane_y[lane] + 27'(s_step_y);
+      end
     end
   end
 
   // ==========================================================================
-  // Lane coordinates, clamping and tiles
+  // Lane coordinates, clamping and window entries
   // ==========================================================================
 
   logic [8:0] width_last;
@@ -281,27 +356,16 @@ module mcr_warp_gen
   assign width_last  = s_luma ? {width_m1, 4'hf} : {1'b0, width_m1, 3'h7};
   assign height_last = s_luma ? {height_m1, 4'hf} : {1'b0, height_m1, 3'h7};
 
-  logic signed [25:0] lane_x [LANES];
-  logic signed [25:0] lane_y [LANES];
-  logic [8:0]         xa     [LANES];
-  logic [8:0]         xb     [LANES];
-  logic [8:0]         ya     [LANES];
-  logic [8:0]         yb     [LANES];
-  logic [1:0]         col_a  [LANES];
-  logic [1:0]         col_b  [LANES];
-  logic [1:0]         row_a  [LANES];
-  logic [1:0]         row_b  [LANES];
-
   // Both taps of an axis share the two compares: below zero gives 0 for both,
   // and at or past the last sample gives the last sample for both
-  function automatic logic [17:0] clamp_pair(input logic signed [13:0] pos,
+  function automatic logic [17:0] clamp_pair(input logic signed [14:0] pos,
                                              input logic [8:0] last);
     logic [8:0] low;
     logic [8:0] high;
-    if (pos < 14'sd0) begin
+    if (pos < 15'sd0) begin
       low  = 9'd0;
       high = 9'd0;
-    end else if (pos >= signed'({5'd0, last})) begin
+    end else if (pos >= signed'({6'd0, last})) begin
       low  = last;
       high = last;
     end else begin
@@ -311,18 +375,50 @@ module mcr_warp_gen
     return {high, low};
   endfunction
 
+  logic signed [26:0] lane_x [LANES];
+  logic signed [26:0] lane_y [LANES];
+  logic [8:0]         xa     [LANES];
+  logic [8:0]         xb     [LANES];
+  logic [8:0]         ya     [LANES];
+  logic [8:0]         yb     [LANES];
+  logic [3:0]         col_a  [LANES];
+  logic [3:0]         col_b  [LANES];
+  logic [3:0]         row_a  [LANES];
+  logic [3:0]         row_b  [LANES];
+  logic [15:0]        entry  [LANES];
+
+  // Lanes past the end of a row repeat the last valid lane, so that they
+  // cost no bank beat
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_x[lane] = s_acc_x + 26'(step_xx) * 26'(lane);
-      lane_y[lane] = s_acc_y + 26'(step_yx) * 26'(lane);
-      {xb[lane], xa[lane]} = clamp_pair(lane_x[lane][25:12], width_last);
-      {yb[lane], ya[lane]} = clamp_pair(lane_y[lane][25:12], height_last);
+      lane_x[lane] = s_lane_x[lane];
+      lane_y[lane] = s_lane_y[lane];
+      if (s_row_end && s_luma && lane >= COUNT_LUMA) begin
+        lane_x[lane] = s_lane_x[COUNT_LUMA - 1];
+        lane_y[lane] = s_lane_y[COUNT_LUMA - 1];
+      end
+      if (s_row_end && !s_luma && lane >= COUNT_CHROMA) begin
+        lane_x[lane] = s_lane_x[COUNT_CHROMA - 1];
+        lane_y[lane] = s_lane_y[COUNT_CHROMA - 1];
+      end
+    end
+  end
 
-      // Window column and row, modulo four
-      col_a[lane] = xa[lane][6:5] - s_tile_x0;
-      col_b[lane] = xb[lane][6:5] - s_tile_x0;
-      row_a[lane] = ya[lane][4:3] - s_tile_y0;
-      row_b[lane] = yb[lane][4:3] - s_tile_y0;
+  // Tap tiles relative to the window, then entry col + row * cols of its slot table
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      {xb[lane], xa[lane]} = clamp_pair(lane_x[lane][26:12], width_last);
+      {yb[lane], ya[lane]} = clamp_pair(lane_y[lane][26:12], height_last);
+
+      col_a[lane] = xa[lane][8:5] - s_tile_x0;
+      col_b[lane] = xb[lane][8:5] - s_tile_x0;
+      row_a[lane] = 4'(ya[lane][8:3] - s_tile_y0);
+      row_b[lane] = 4'(yb[lane][8:3] - s_tile_y0);
+
+      entry[lane][3:0]   = col_a[lane] + 4'(row_a[lane] * s_cols);
+      entry[lane][7:4]   = col_b[lane] + 4'(row_a[lane] * s_cols);
+      entry[lane][11:8]  = col_a[lane] + 4'(row_b[lane] * s_cols);
+      entry[lane][15:12] = col_b[lane] + 4'(row_b[lane] * s_cols);
     end
   end
 
@@ -338,36 +434,32 @@ module mcr_warp_gen
     end
   end
 
-  logic [13:0] f_xpos [LANES];
-  logic [9:0]  f_ypos [LANES];
-
   always_ff @(posedge foot_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      f_xpos[lane]        <= {col_b[lane], xb[lane][4:0], col_a[lane], xa[lane][4:0]};
-      f_ypos[lane]        <= {row_b[lane], yb[lane][2:0], row_a[lane], ya[lane][2:0]};
-      f_frac[8*lane +: 8] <= {lane_y[lane][11:8], lane_x[lane][11:8]};
+      f_x[10*lane +: 10]     <= {xb[lane][4:0], xa[lane][4:0]};
+      f_y[6*lane +: 6]       <= {yb[lane][2:0], ya[lane][2:0]};
+      f_entry[16*lane +: 16] <= entry[lane];
+      f_frac[8*lane +: 8]    <= {lane_y[lane][11:8], lane_x[lane][11:8]};
     end
     f_intra    <= s_intra;
     f_second   <= s_second;
     f_residual <= s_residual;
     f_final    <= s_final;
     f_half     <= s_half;
-    f_index    <= s_index;
+    f_sample   <= s_sample;
+    f_count    <= s_count;
 
-    // The slot table is taken with the unit, which the tags may have
+    // The slot table is taken with the part, which the tags may have
     // resolved again since S started it
     if (s_first) begin
-      f_cols  <= unit_cols;
       f_slots <= unit_slots;
     end
   end
 
-  // Word position for the banks, bank and byte for the crossbar
+  // Byte and row parity of each tap for the crossbar
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      f_x[8*lane +: 8]        = {f_xpos[lane][13:10], f_xpos[lane][6:3]};
-      f_y[10*lane +: 10]      = f_ypos[lane];
-      f_select[10*lane +: 10] = {f_ypos[lane][5], f_ypos[lane][0], f_xpos[lane][10:7], f_xpos[lane][3:0]};
+      f_select[10*lane +: 10] = {f_y[6*lane + 3], f_y[6*lane], f_x[10*lane + 5 +: 4], f_x[10*lane +: 4]};
     end
   end
 
