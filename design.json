@@ -12,15 +12,18 @@
     "rtl/mcr_cmd_front.sv",
     "rtl/mcr_ref_tags.sv",
     "rtl/mcr_warp_gen.sv",
+    "rtl/mcr_issue.sv",
     "rtl/mcr_ref_banks.sv",
     "rtl/mcr_xbar.sv",
     "rtl/mcr_lane.sv",
     "rtl/mcr_lane_ctrl.sv",
     "rtl/mcr_residual.sv",
+    "rtl/mcr_first_pass.sv",
     "rtl/mcr_mb_buf.sv",
     "rtl/mcr_deblock_edge.sv",
     "rtl/mcr_deblock.sv",
     "rtl/mcr_fill.sv",
+    "rtl/mcr_cfg_link.sv",
     "rtl/mcr_writer.sv",
     "rtl/mcr_status.sv",
     "rtl/mcr.sv"

@@ -214,9 +214,12 @@ module mcr
   logic                  unit_first;
   logic [4:0]            unit_quant;
   logic                  unit_pic_last;
-  logic [4:0]            unit_tile_x0;
+  logic [3:0]            unit_tile_x0;
   logic [5:0]            unit_tile_y0;
-  logic [1:0]            unit_cols;
+  logic [3:0]            unit_cols;
+  logic [2:0]            unit_end_row;
+  logic [2:0]            unit_end_group;
+  logic                  unit_cont;
   logic [59:0]           unit_slots;
 
   // Fill requests and beats
@@ -232,10 +235,14 @@ module mcr
   logic [1:0]            fill_beat;
   logic [63:0]           fill_data;
 
-  // Residual groups
-  logic [39:0]           res_group;
-  logic [3:0]            res_count;
+  // Sample queues
+  logic                  res_push;
+  logic [LANES*10-1:0]   res_head;
   logic                  res_pop;
+  logic                  first_push;
+  logic [LANES*8-1:0]    first_head;
+  logic                  first_pop;
+  logic [2:0]            pop_count;
 
   // Macroblock buffer
   logic                  mb_start;
@@ -249,17 +256,23 @@ module mcr
   logic [6:0]            mbb_progress1;
   logic                  half_release;
   logic                  half_release_id;
-  logic                  mbb_a_en;
-  logic                  mbb_a_we;
-  logic [7:0]            mbb_a_addr;
-  logic [31:0]           mbb_a_din;
-  logic                  mbb_a_final;
-  logic [31:0]           mbb_a_dout;
+  logic                  mbb_write_en;
+  logic [7:0]            mbb_write_addr;
+  logic [31:0]           mbb_write_data;
+  logic                  mbb_write_final;
+  logic                  mbb_read_request;
+  logic [7:0]            mbb_read_addr;
+  logic                  mbb_read_grant;
+  logic [31:0]           mbb_read_data;
   logic                  mbb_b_en;
   logic                  mbb_b_we;
   logic [7:0]            mbb_b_addr;
   logic [31:0]           mbb_b_din;
   logic [31:0]           mbb_b_dout;
+
+  // Writer's configuration link
+  logic                  link_valid;
+  logic [7:0]            link_data;
 
   // Output segments and picture completion
   logic                  seg_valid;
@@ -409,6 +422,9 @@ module mcr
   .unit_tile_y0      (unit_tile_y0),
   .unit_cols         (unit_cols),
   .unit_rows         (),
+  .unit_end_row      (unit_end_row),
+  .unit_end_group    (unit_end_group),
+  .unit_cont         (unit_cont),
   .unit_slots        (unit_slots),
   .freq_valid        (freq_valid),
   .freq_ready        (freq_ready),
@@ -429,9 +445,10 @@ module mcr
   .res_ready         (res_ready),
   .res_data          (res_data),
   .res_credit        (res_credit),
-  .res_group         (res_group),
-  .res_count         (res_count),
-  .res_pop           (res_pop)
+  .res_push          (res_push),
+  .res_head          (res_head),
+  .res_pop           (res_pop),
+  .pop_count         (pop_count)
   );
 
   mcr_status u_status (
@@ -463,8 +480,9 @@ module mcr
 
   logic                  hp_stall;
   logic                  hp_f_valid;
-  logic [LANES*8-1:0]    hp_f_x;
-  logic [LANES*10-1:0]   hp_f_y;
+  logic [LANES*10-1:0]   hp_f_x;
+  logic [LANES*6-1:0]    hp_f_y;
+  logic [LANES*16-1:0]   hp_f_entry;
   logic [LANES*10-1:0]   hp_f_select;
   logic [LANES*8-1:0]    hp_f_frac;
   logic                  hp_f_intra;
@@ -472,8 +490,9 @@ module mcr
   logic                  hp_f_residual;
   logic                  hp_f_final;
   logic                  hp_f_half;
-  logic [6:0]            hp_f_index;
-  logic [1:0]            hp_f_cols;
+  logic [8:0]            hp_f_sample;
+  logic [2:0]            hp_f_count;
+  logic                  hp_issue_ok;
   logic [59:0]           hp_f_slots;
   logic [4*LANES-1:0]    hp_f_capture;
   logic                  hp_f_last;
@@ -486,10 +505,12 @@ module mcr
   logic                  hp_h_residual;
   logic                  hp_h_final;
   logic                  hp_h_half;
-  logic [6:0]            hp_h_index;
-  logic                  hp_t_intra;
-  logic                  hp_t_second;
-  logic                  hp_t_residual;
+  logic [8:0]            hp_h_sample;
+  logic [2:0]            hp_h_count;
+  logic                  hp_w_intra;
+  logic                  hp_w_second;
+  logic                  hp_w_residual;
+  logic [LANES*8-1:0]    hp_w_samples;
 
   mcr_warp_gen u_warp_gen (
     .clk            (clk_core),
@@ -518,11 +539,15 @@ module mcr
     .unit_coded     (unit_coded),
     .unit_half      (unit_half),
     .unit_cols      (unit_cols),
+    .unit_end_row   (unit_end_row),
+    .unit_end_group (unit_end_group),
+    .unit_cont      (unit_cont),
     .unit_slots     (unit_slots),
     .stall          (hp_stall),
     .f_valid        (hp_f_valid),
     .f_x            (hp_f_x),
     .f_y            (hp_f_y),
+    .f_entry        (hp_f_entry),
     .f_select       (hp_f_select),
     .f_frac         (hp_f_frac),
     .f_intra        (hp_f_intra),
@@ -530,8 +555,8 @@ module mcr
     .f_residual     (hp_f_residual),
     .f_final        (hp_f_final),
     .f_half         (hp_f_half),
-    .f_index        (hp_f_index),
-    .f_cols         (hp_f_cols),
+    .f_sample       (hp_f_sample),
+    .f_count        (hp_f_count),
     .f_slots        (hp_f_slots)
   );
 
@@ -541,16 +566,13 @@ module mcr
     .f_valid        (hp_f_valid),
     .f_x            (hp_f_x),
     .f_y            (hp_f_y),
+    .f_entry        (hp_f_entry),
     .f_intra        (hp_f_intra),
-    .f_second       (hp_f_second),
-    .f_residual     (hp_f_residual),
-    .f_cols         (hp_f_cols),
     .f_slots        (hp_f_slots),
     .stall          (hp_stall),
     .f_capture      (hp_f_capture),
     .f_last         (hp_f_last),
-    .res_count      (res_count),
-    .res_pop        (res_pop),
+    .issue_ok       (hp_issue_ok),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
     .fill_slot      (fill_slot),
@@ -572,7 +594,8 @@ module mcr
     .f_residual     (hp_f_residual),
     .f_final        (hp_f_final),
     .f_half         (hp_f_half),
-    .f_index        (hp_f_index),
+    .f_sample       (hp_f_sample),
+    .f_count        (hp_f_count),
     .x1_word        (hp_x1_word),
     .h_valid        (hp_h_valid),
     .h_tap          (hp_h_tap),
@@ -582,7 +605,8 @@ module mcr
     .h_residual     (hp_h_residual),
     .h_final        (hp_h_final),
     .h_half         (hp_h_half),
-    .h_index        (hp_h_index)
+    .h_sample       (hp_h_sample),
+    .h_count        (hp_h_count)
   );
 
   mcr_lane_ctrl u_lane_ctrl (
@@ -594,32 +618,68 @@ module mcr
     .h_residual     (hp_h_residual),
     .h_final        (hp_h_final),
     .h_half         (hp_h_half),
-    .h_index        (hp_h_index),
+    .h_sample       (hp_h_sample),
+    .h_count        (hp_h_count),
     .res_pop        (res_pop),
-    .t_intra        (hp_t_intra),
-    .t_second       (hp_t_second),
-    .t_residual     (hp_t_residual),
-    .mbb_a_en       (mbb_a_en),
-    .mbb_a_we       (mbb_a_we),
-    .mbb_a_addr     (mbb_a_addr),
-    .mbb_a_final    (mbb_a_final)
+    .first_pop      (first_pop),
+    .pop_count      (pop_count),
+    .w_intra        (hp_w_intra),
+    .w_second       (hp_w_second),
+    .w_residual     (hp_w_residual),
+    .w_samples      (hp_w_samples),
+    .write_en       (mbb_write_en),
+    .write_addr     (mbb_write_addr),
+    .write_data     (mbb_write_data),
+    .write_final    (mbb_write_final)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mcr_lane u_lane (
       .clk          (clk_core),
-      .rst_n        (core_rst_n),
       .cfg_rnd      (cfg_rnd),
       .h_tap        (hp_h_tap[32*lane +: 32]),
       .h_frac       (hp_h_frac[8*lane +: 8]),
-      .v_residual   (res_group[10*lane +: 10]),
-      .v_first      (mbb_a_dout[8*lane +: 8]),
-      .t_intra      (hp_t_intra),
-      .t_second     (hp_t_second),
-      .t_residual   (hp_t_residual),
-      .w_sample     (mbb_a_din[8*lane +: 8])
+      .t_residual   (res_head[10*lane +: 10]),
+      .t_first      (first_head[8*lane +: 8]),
+      .w_intra      (hp_w_intra),
+      .w_second     (hp_w_second),
+      .w_residual   (hp_w_residual),
+      .w_sample     (hp_w_samples[8*lane +: 8])
     );
   end
+
+  // --------------------------------------------------------------------------
+  // Issue rules and first-pass read-back
+  // --------------------------------------------------------------------------
+
+  mcr_issue u_issue (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .f_sample       (hp_f_sample),
+    .f_count        (hp_f_count),
+    .f_residual     (hp_f_residual),
+    .f_second       (hp_f_second),
+    .f_last         (hp_f_last),
+    .res_push       (res_push),
+    .first_push     (first_push),
+    .issue_ok       (hp_issue_ok)
+  );
+
+  mcr_first_pass u_first_pass (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .write_en       (mbb_write_en),
+    .write_addr     (mbb_write_addr),
+    .write_final    (mbb_write_final),
+    .read_request   (mbb_read_request),
+    .read_addr      (mbb_read_addr),
+    .read_grant     (mbb_read_grant),
+    .read_data      (mbb_read_data),
+    .first_push     (first_push),
+    .first_head     (first_head),
+    .first_pop      (first_pop),
+    .pop_count      (pop_count)
+  );
 
   // --------------------------------------------------------------------------
   // Macroblock buffer
@@ -635,12 +695,14 @@ module mcr
     .mbb_half_free   (mbb_half_free),
     .mbb_progress0   (mbb_progress0),
     .mbb_progress1   (mbb_progress1),
-    .mbb_a_en        (mbb_a_en),
-    .mbb_a_we        (mbb_a_we),
-    .mbb_a_addr      (mbb_a_addr),
-    .mbb_a_din       (mbb_a_din),
-    .mbb_a_final     (mbb_a_final),
-    .mbb_a_dout      (mbb_a_dout),
+    .write_en        (mbb_write_en),
+    .write_addr      (mbb_write_addr),
+    .write_data      (mbb_write_data),
+    .write_final     (mbb_write_final),
+    .read_request    (mbb_read_request),
+    .read_addr       (mbb_read_addr),
+    .read_grant      (mbb_read_grant),
+    .read_data       (mbb_read_data),
     .mbb_b_en        (mbb_b_en),
     .mbb_b_we        (mbb_b_we),
     .mbb_b_addr      (mbb_b_addr),
@@ -725,13 +787,24 @@ module mcr
   // Output writer
   // ==========================================================================
 
+  // Sits beside the command front end and sends the writer its configuration
+  mcr_cfg_link u_cfg_link (
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .pic_start         (pic_start),
+    .cfg_out_base      (cfg_base[0]),
+    .cfg_luma_stride   (cfg_luma_stride),
+    .cfg_chroma_stride (cfg_chroma_stride),
+    .link_valid        (link_valid),
+    .link_data         (link_data)
+  );
+
   mcr_writer u_writer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .mem_down          (mem_down),
-    .cfg_out_base      (cfg_base[0]),
-    .cfg_luma_stride   (cfg_luma_stride),
-    .cfg_chroma_stride (cfg_chroma_stride),
+    .link_valid        (link_valid),
+    .link_data         (link_data),
     .seg_valid         (seg_valid),
     .seg_ready         (seg_ready),
     .seg_plane         (seg_plane),
