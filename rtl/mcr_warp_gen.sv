@@ -256,6 +256,22 @@ module mcr_warp_gen
   logic [2:0]         s_count;
   logic [8:0]         start_sample;
 
+  // Start and walk positions are separate adds, with the choice after them,
+  // so that the late restart select does not reach an adder input
+  logic signed [26:0] start_x [LANES];
+  logic signed [26:0] start_y [LANES];
+  logic signed [26:0] walk_x  [LANES];
+  logic signed [26:0] walk_y  [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_x[lane] = origin_x + 27'(offset_x[lane]);
+      start_y[lane] = origin_y + 27'(offset_y[lane]);
+      walk_x[lane]  = s_lane_x[lane] + 27'(s_step_x);
+      walk_y[lane]  = s_lane_y[lane] + 27'(s_step_y);
+    end
+  end
+
   assign part_end     = (s_row == s_end_row) & (s_group == s_end_group);
   assign next_row_end = ~s_row_end & (s_group + 3'd1 == s_last_group);
   assign s_count      = s_row_end ? (s_luma ? 3'(COUNT_LUMA) : 3'(COUNT_CHROMA)) : 3'(LANES);
@@ -324,10 +340,8 @@ module mcr_warp_gen
       s_row          <= 3'd0;
       s_group        <= 3'd0;
       s_row_end      <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        s_lane_x[lane] <= origin_x + 27'(offset_x[lane]);
-        s_lane_y[lane] <= origin_y + 27'(offset_y[lane]);
-      end
+      s_lane_x       <= start_x;
+      s_lane_y       <= start_y;
     end else if (s_valid) begin
       s_sample  <= s_sample + {6'd0, s_count};
       s_row     <= s_row + {2'd0, s_row_end};
@@ -335,10 +349,8 @@ module mcr_warp_gen
       s_row_end <= next_row_end;
       s_step_x  <= next_row_end ? s_row_step_x : s_group_step_x;
       s_step_y  <= next_row_end ? s_row_step_y : s_group_step_y;
-      for (int lane = 0; lane < LANES; lane++) begin
-        s_lane_x[lane] <= s_lane_x[lane] + 27'(s_step_x);
-        s_lane_y[lane] <= s_lane_y[lane] + 27'(s_step_y);
-      end
+      s_lane_x  <= walk_x;
+      s_lane_y  <= walk_y;
     end
   end
 
