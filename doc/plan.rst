@@ -39,17 +39,26 @@ mcr_warp_gen        core     Group sequencing inside a unit, per-lane reference
                              coordinates, tap footprint
 mcr_ref_banks       core     Four cache bank wrappers, fill and read multiplexing,
                              bank-conflict check and the F-stage stall
-mcr_xbar            core     Bank output registers, crossbar transit (X1) and tap
-                             select (X2)
-mcr_lane (x4)       core     Horizontal and vertical interpolation, rounding, second-pass
-                             average, residual add and clip
-mcr_residual        core     Residual port, ping-pong buffer, residual group queue,
+mcr_issue           core     Issue rules of the datapath (``issue_ok``), counts of queued
+                             samples not yet claimed
+mcr_xbar            core     Crossbar transit (X1) and tap select (X2)
+mcr_lane (x LANES)  core     Horizontal and vertical interpolation and rounding on the
+                             channel A side, second-pass average, residual add and clip
+                             beside the macroblock buffer
+mcr_lane_ctrl       core     Group control from H to W, queue pops, packing of lane
+                             results into buffer words
+mcr_residual        core     Residual port, ping-pong buffer, residual sample queue,
                              credit return
-mcr_mb_buf          core     Macroblock buffer, half ownership and write progress
+mcr_first_pass      core     Read-back of first-pass words for the second pass, first-pass
+                             sample queue
+mcr_mb_buf          core     Macroblock buffer, port A arbitration, half ownership and
+                             write progress
 mcr_deblock         core     Block-edge filter, strength table, line buffer, output rows
 mcr_fill            mem      AXI4 read master, fill request and fill data FIFOs
-mcr_writer          both     Output FIFO, AXI4 write master, write-response count,
-                             memory-side drain
+mcr_cfg_link        core     Sender of the writer's picture configuration, beside the
+                             command front end
+mcr_writer          both     Configuration copy, output FIFO, AXI4 write master,
+                             write-response count, memory-side drain
 mcr_status          core     Status outputs, error and loss counting
 =================== ======== =============================================================
 
@@ -111,25 +120,62 @@ unit, the macroblock's residual half is complete.
 The hit path is eight cycles from the footprint register to the
 macroblock-buffer write. Every stage below F carries a valid bit and never
 stalls, so no read in flight is lost and no skid register is needed. Only
-the F stage, the group sequencer and the warp generators stop.
+the F stage, the group sequencer and the warp generators stop, and the
+datapath throttles the path only through ``issue_ok`` at F (Section 3.3).
+Each group carries the pass sample index of its lane 0 and its count of valid
+lanes (``f_sample`` and ``f_count`` at F, ``h_sample`` and ``h_count`` at H,
+and so on) down to W. The stages are the following.
 
 ===== ====== ==================================================================
 Cycle Stage  Work
 ===== ====== ==================================================================
-1     F      Footprint registers (bank, word and byte of each of the 16 taps,
-             fractions, served mask) select one word a bank and drive the SRAM
-             address pins through the fill/read multiplexer
+1     F      Footprint registers (bank, word and byte of each of the
+             4·LANES taps, fractions, served mask) select one word a bank and
+             drive the SRAM address pins through the fill/read multiplexer
 2     R      SRAM read, captured in the bank output registers at each DOUT pin
 3     X1     The four bank words, with the beat's capture mask, are registered at
              the centre of channel A
-4     X2     Each tap whose capture bit is set takes its byte from its bank word;
-             the group is complete on its last beat
+4     X2     Each tap whose capture bit is set takes its byte from its bank word,
+             and the group is complete on its last beat
 5     H      Horizontal interpolation of the top and bottom tap pairs
-6     V      Vertical interpolation and rounding; residual group and first-pass
-             word read
-7     T      Second-pass average, residual add, clip, packing of four samples
-8     W      Macroblock-buffer write
+6     V      Vertical interpolation and rounding into the prediction register
+             of each lane, in channel A
+7     T      The predictions cross the tier-2 opening into registers beside the
+             macroblock buffer, and the group's residuals and first-pass samples
+             are taken from their queues into registers beside them
+8     W      Second-pass average, residual add and clip, packing into buffer
+             words and the port A write
 ===== ====== ==================================================================
+
+The lanes straddle the tier-2 opening. Stage T does no logic, so the
+prediction crosses from register to register, and stage W drives the port A
+pins, which the SRAM samples at the end of the cycle like a register. The
+group control crosses the same way, from the H-stage registers of
+``mcr_xbar`` to the V-stage registers of ``mcr_lane_ctrl``.
+
+Word k of a macroblock's half holds pass samples 4k to 4k+3, the leftmost in
+bits 7:0. A row is 16 or 8 samples, so no word straddles two rows, and groups
+reach W in sample order. Stage W therefore holds the first
+(``w_sample`` mod 4) bytes of the current word from the group before, places
+the group's samples behind them and writes each word in the cycle in which
+its last sample arrives. A group whose fill (sample mod 4 plus count) reaches
+four bytes completes one word, and one whose fill reaches eight completes
+two. The second is written in the next cycle, which the issue rules keep
+free. The groups of a row, given as first sample and count with the words
+that each completes, are listed below.
+
+====== ==================================== ===================================
+LANES  Luma row (16 samples)                Chroma row (8 samples)
+====== ==================================== ===================================
+3      0:3, 3:3, 6:3, 9:3, 12:3, 15:1       0:3, 3:3, 6:2
+       (words 0, 1, 1, 1, 0, 1)             (words 0, 1, 1)
+4      0:4, 4:4, 8:4, 12:4 (one word each)  0:4, 4:4 (one word each)
+5      0:5, 5:5, 10:5, 15:1 (one each)      0:5, 5:3 (one each)
+6      0:6, 6:6, 12:4 (words 1, 2, 1)       0:6, 6:2 (one each)
+====== ==================================== ===================================
+
+Only six lanes complete two words in one group, once in each luma row. At
+four lanes every group is one whole word and stage W holds no bytes.
 
 3.2 Bank conflicts
 ------------------
@@ -150,23 +196,113 @@ bank serves no tap, and the group takes one more beat.
 3.3 Issue rules
 ---------------
 
-The F stage completes a group (its last beat) only when all of the following
-hold.
+The F stage completes a group (its last beat) only when ``issue_ok`` is
+high. ``mcr_issue`` forms it from the F-stage fields and its own registers,
+and it is high when all of the following hold.
 
-* For a coded unit, the residual queue holds more complete groups than the
-  coded groups already between F and T.
-* For a second-pass unit, no group completed three cycles earlier. The
-  first-pass word is read on port A with the address of stage H, and the write
-  of the group three stages ahead takes port A in that cycle, so the rule keeps
-  the two apart and the second pass runs at half rate.
+* For a coded unit, at least ``f_count`` residuals are queued and not yet
+  claimed by a group between F and T.
+* For a second-pass unit, at least ``f_count`` first-pass samples are queued
+  and not yet claimed.
+* At six lanes, the group completed in the cycle before did not fill eight
+  bytes, because such a group writes its second word in this cycle's slot at
+  W.
 
-3.4 Residual queue and credits
-------------------------------
+A group claims its samples in the cycle in which it completes, and stage T
+takes them six cycles later. Each count adds the samples of a queue word at
+the edge that writes the word into the queue (three residuals or four
+first-pass samples) and subtracts each claim. It therefore equals what the
+queue holds beyond the claims of the groups between F and T, and it never
+goes below zero. Both counts and the gap flag are registers, so ``issue_ok``
+is a compare of a 6-bit register with ``f_count`` and two gates, which keeps
+it shallow on the stall loop.
 
-``mcr_residual`` reads the macroblock's words from its half one per cycle, in
-order, and assembles residual groups of four into a queue of eight groups,
-which stage T pops. When the last word of a half has been read, the half is
+Port A of the macroblock buffer serves the writes of stage W and the reads of
+the first-pass stream by one rule: a write always takes the port, and a read
+is issued only in a cycle without a write (``read_grant`` is
+``read_request`` and not ``write_en``). A write comes either from the group
+at W or from the second word of the group before it, and the third rule
+above makes these two exclusive, because a group reaches W exactly seven
+cycles after it completes in F. Port A therefore never carries two accesses
+in one cycle. The stream reads the words of a half in order and only below
+the count of first-pass words written, so every read follows the write of
+its word. It cannot hold the hit path for ever: while a second-pass group
+waits for samples no group is issued, port A is free of writes within eight
+cycles, and the stream reads on.
+
+3.4 Sample queues and credits
+-----------------------------
+
+``mcr_residual`` reads the macroblock's words from its half, one per cycle
+and in order, into a queue of 12 words of three residuals. A word is read
+only when the words queued and the reads in flight leave an entry for it.
+Stage T takes the next ``t_count`` residuals for a coded group, from up to
+three words. When the last word of a half has been read, the half is
 released and ``res_credit`` pulses in the next cycle.
+
+``mcr_first_pass`` reads the first-pass words of a bidirectional macroblock
+back from port A, in order and in cycles without a write, into a queue of 8
+words of four samples, and stage T takes the samples of each second-pass
+group from it. The first-pass write of word 0 starts the stream of the next
+macroblock. By then the stream before it has been read to its end, because
+its second pass has claimed all 384 samples. Both read paths register the
+SRAM output before it enters the queue.
+
+An entry is held for ten cycles from its read to its release (two cycles of
+read, one to the count of Section 3.3, six from F to T and one to free the
+entry). Twelve words therefore keep one residual word a cycle flowing with
+room for partly taken words, and eight words keep up with the second pass,
+which reads at most one word every second cycle.
+
+3.5 Crossing of the tier-2 opening
+----------------------------------
+
+Every net between channel A and the middle band passes the opening between
+CB2 and CB3 (Section 10.2). The RTL keeps these nets few and registered at
+both ends, as follows.
+
+* The lane predictions and the group control cross from register to register
+  at stage T (Section 3.1).
+* The issue rules in channel A take one registered push pulse from each
+  sample queue.
+* The writer keeps its own copy of the output bases and strides.
+  ``mcr_cfg_link``, beside the command front end, sends these 94 bits as
+  12 bytes over an 8-bit link with a valid bit in the 14 cycles after each
+  ``pic_start``, and the writer shifts them into its copy.
+* The command front end reads one registered flag of the writer,
+  ``pic_complete``, and nothing of the output FIFO.
+
+The copy is always complete before the writer needs it. A picture starts only
+after the previous picture is complete in memory, so the writer holds no
+segment when the new bytes arrive. The first segment of the new picture
+leaves the filter only after all 96 final-pass words of its first macroblock
+have been written, and port A writes at most one word a cycle, so that is at
+least 96 cycles after the picture start.
+
+The nets through the opening, estimated from the RTL at four lanes, are
+listed below.
+
+============================================== ==========
+Nets                                           Count
+============================================== ==========
+Lane predictions (8·LANES)                     32
+Group control, stage H to stage V              18
+Queue push pulses to the issue rules           2
+Writer configuration link                      9
+Picture events and errors to the status unit   14
+Picture complete to the front end              1
+Macroblock start to the buffer and the filter  20
+Buffer halves free to the unit sequencer       2
+Filter configuration (sizes, deblock)          13
+Synchronized levels and resets                 about 5
+Clock and scan nets                            about 30
+All nets                                       about 150
+============================================== ==========
+
+The configuration of the writer (67 nets in the routed base), the residual
+groups and queue count, and the writer's FIFO state no longer cross. At three
+lanes the count is about 8 lower. These figures are estimates from the RTL
+and not from a placed run.
 
 4 Reference cache
 =================
@@ -226,8 +362,9 @@ boundary.
 ----------
 
 Macroblock n uses half ``n mod 2``, 96 words at ``{half, word[6:0]}``. The
-lanes write on port A, and a second pass reads its first-pass word on port A.
-The filter reads on port B. ``mcr_mb_buf`` counts the final-pass words written
+lanes write on port A through the packing of stage W, and the first-pass
+stream reads on port A in the cycles between writes (Section 3.3). The filter
+reads on port B. ``mcr_mb_buf`` counts the final-pass words written
 into the newest half, and a half is free again when the filter has finished
 the macroblock in it.
 
@@ -307,34 +444,44 @@ Core reset          core to mem  Level, two-flop synchronizer
 7.1 Hit-path rate
 -----------------
 
-A macroblock has 384 samples in 96 groups of four, and with ``LANES`` = 4 the
-F stage completes one group a cycle when every read hits. The floor is
-therefore 384/L + 24 cycles, 120 at L = 4, with 24 cycles of fixed overhead
-for each macroblock. Two narrower paths set the real rate of most
-macroblocks.
+A pass has 384 samples. A luma row of 16 samples takes ceil(16/L) groups and
+a chroma row of 8 samples ceil(8/L), where L is ``LANES``, and the F stage
+completes one group a cycle when every read hits. Three narrower paths set
+the rate of most passes, whatever the lane count.
 
+* Port A writes one word a cycle, so a pass takes at least 96 cycles. At six
+  lanes the free cycle after each two-word group brings the 80 groups of a
+  pass to 96 cycles.
 * A residual word carries three residuals and the residual buffer gives one
-  word a cycle, so a coded macroblock needs at least 128 + 24 = 152 cycles
-  whatever L is.
-* The second pass of a bidirectional macroblock reads its first-pass word and
-  writes its result on port A of the macroblock buffer. Issue rule 2 of
-  Section 3.3 then allows one group every second cycle, so the second pass
-  takes 192 + 24 = 216 cycles and a whole bidirectional macroblock about 312.
+  word a cycle, so a coded pass takes at least 128 cycles.
+* The second pass of a bidirectional macroblock reads its 96 first-pass words
+  and writes its 96 words on port A, so it takes at least 192 cycles.
 
-The hit-only time of each macroblock type follows from these bounds, as below
-(coded macroblocks, L = 4).
+The hit-only time of each macroblock type follows from these bounds, with
+24 cycles of fixed overhead for each macroblock, as below (coded macroblocks
+unless stated otherwise).
 
-============== =========== =============================================
-Type           Cycles      Bound
-============== =========== =============================================
-Intra          152         Residual words
-Predicted      152         Residual words
-Resampled      152         Residual words, plus one beat per extra word
-Bidirectional  312         First pass 96, second pass at half rate 192
-============== =========== =============================================
+========================== ======= ======= ======= ======= ========================
+Item                       L = 3   L = 4   L = 5   L = 6   Bound
+========================== ======= ======= ======= ======= ========================
+Groups of a pass           144     96      96      80      Rows of 16 and 8 samples
+F cycles of an uncoded     144     96      96      96      Groups, at six lanes the
+pass                                                       port A writes
+Uncoded predicted          168     120     120     120     F cycles
+Intra, predicted           168     152     152     152     Groups at three lanes,
+                                                           else residual words
+Resampled                  168     152     152     152     As predicted, plus one
+                                                           beat per extra word
+Bidirectional              360     312     312     312     First pass, second pass
+                                                           192 on port A
+Workload mix average       206     184     184     184
+========================== ======= ======= ======= ======= ========================
 
-With the workload mix of 60% predicted, 20% bidirectional, 10% intra and 10%
-resampled macroblocks, the hit-only average is about 184 cycles.
+The mix is 60% predicted, 20% bidirectional, 10% intra and 10% resampled
+macroblocks, all coded. Lanes beyond four gain nothing, because port A and
+the residual stream bound every pass. Three lanes cost 16 cycles on a coded
+single-pass macroblock and 48 on a bidirectional one, since a luma row then
+takes six groups, the last of one sample.
 
 7.2 Fill bandwidth
 ------------------
@@ -370,7 +517,20 @@ average. With no overlap at all, 184 + 128 + 93 gives about 405 cycles, just
 over the goal. Windows are resolved up to four units ahead, so the fills of a
 unit overlap the units before it, and this overlap is what brings the average
 under 400. These figures are derived here and are not measured. The workload run
-gives the measured figure ``bench_cycles_per_mb``.
+gives the measured figure ``bench_cycles_per_mb``, which is listed below for
+each lane count (one CIF picture of 396 macroblocks in the workload mix).
+
+======== ===================== =====================
+LANES    Hit-only average      Workload run
+======== ===================== =====================
+3        206                   311
+4        184                   307
+5        184                   308
+6        184                   308
+======== ===================== =====================
+
+The fills hide most of the hit path, so three lanes cost 4 cycles a
+macroblock on the workload against 22 on the hit-only average.
 
 8 Memories
 ==========
