@@ -65,10 +65,10 @@ module mcr_first_pass
   // Reads
   // --------------------------------------------------------------------------
 
-  logic       fetch_valid;
-  logic       word_valid;
+  logic        fetch_valid;
+  logic        word_valid;
   logic [31:0] word;
-  logic [3:0] queue_words;
+  logic [3:0]  queue_words;
 
   assign read_request = (next_word < written)
                       & ({1'b0, queue_words} + {4'd0, fetch_valid} + {4'd0, word_valid} < 5'(QUEUE_WORDS));
