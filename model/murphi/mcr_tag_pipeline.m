@@ -16,7 +16,11 @@ const
   BEATS       : 2;
   OUTSTANDING : 2;
   WORDS       : WINDOW * ROWS * BEATS;
-  GROUPS      : 2;
+
+  -- Groups of a running window. With parts of one tile the model ran past
+  -- five minutes at 2 groups, so a window is read for one group, and longer
+  -- only while a fill write holds it.
+  GROUPS      : 1;
 
   -- Cycles from fill-beat acceptance to the bank write, 1 or 2. The banks
   -- promise 1.
@@ -26,10 +30,11 @@ const
   -- 5 tiles a unit behind the head then finds no victim.
   ADMISSION   : true;
 
-  -- Inputs of a cycle
+  -- Inputs of a cycle: a window of two tiles, or a part of one tile
   IDLE        : 0;
   ARRIVAL     : 1;
   PICTURE     : 2;
+  PART        : 3;
 
 type
   slot_t      : 0..SLOTS-1;
@@ -46,7 +51,8 @@ type
   miss_n_t    : 0..MISS_DEPTH;
   read_n_t    : 0..OUTSTANDING;
   free_n_t    : 0..SLOTS;
-  input_t     : IDLE..PICTURE;
+  input_t     : IDLE..PART;
+  size_t      : 1..WINDOW;
 
   tag_state_t : enum { INVALID, PENDING, VALID };
 
@@ -56,6 +62,7 @@ type
   end;
 
   unit_t : record
+    size  : size_t;
     tiles : array [window_t] of tile_t;
     slots : array [window_t] of slot_t;
     pins  : array [slot_t] of boolean;
@@ -96,6 +103,7 @@ var
 
   -- F stage
   run_active    : boolean;
+  run_size      : size_t;
   run_tiles     : array [window_t] of tile_t;
   run_slots     : array [window_t] of slot_t;
   run_group     : group_t;
@@ -150,6 +158,7 @@ end;
 
 procedure clear_entry(k : entry_t);
 begin
+  undefine queue[k].size;
   undefine queue[k].tiles;
   undefine queue[k].slots;
   for s : slot_t do
@@ -212,6 +221,7 @@ begin
   admit := false;
   unit_valid := false;
   run_active := false;
+  undefine run_size;
   undefine run_tiles;
   undefine run_slots;
   undefine run_group;
@@ -240,7 +250,8 @@ end;
 -- One clock cycle
 -- ---------------------------------------------------------------------------
 
--- A unit's window is two distinct tiles, and tiles are symmetric. Every word
+-- A unit's window is two distinct tiles, or one tile for a part of a split
+-- unit, and tiles are symmetric. Every word
 -- of the running window that is not in the bank being written is checked in
 -- every cycle, which covers every footprint order, and a fill write may hold
 -- the group. The F stage may decline a unit that it could take, which covers
@@ -251,7 +262,7 @@ ruleset input : input_t; first : tile_t; second : tile_t; beat_offered : boolean
     ((input = ARRIVAL) = (first != second)) &
     !(quiet & down_next) &
     !(input = PICTURE & (queue_n != 0 | run_active)) &
-    !(input = ARRIVAL & queue_n = QUEUE) &
+    !((input = ARRIVAL | input = PART) & queue_n = QUEUE) &
     !(beat_offered & (reads_n = 0 | memory_down)) &
     !(group_held & (!bank_write_on[WRITE_DELAY] | (!run_active & !take_offered))) &
     !(take_offered & (!unit_valid | run_active))
@@ -317,11 +328,12 @@ ruleset input : input_t; first : tile_t; second : tile_t; beat_offered : boolean
         error "take of a unit that is not resolved";
       end;
       for k : window_t do
-        if tag[queue[0].slots[k]].state != VALID then
+        if k < queue[0].size & tag[queue[0].slots[k]].state != VALID then
           error "take of a unit whose tiles are not all valid";
         end;
       end;
       run_active := true;
+      run_size := queue[0].size;
       run_tiles := queue[0].tiles;
       run_slots := queue[0].slots;
       run_group := 0;
@@ -338,12 +350,12 @@ ruleset input : input_t; first : tile_t; second : tile_t; beat_offered : boolean
         i := w / (ROWS * BEATS);
         r := (w / BEATS) % ROWS;
         b := w % BEATS;
-        slot := run_slots[i];
-        busy := false;
-        if landing_on then
+        busy := i >= run_size;
+        if !busy & landing_on then
           busy := busy_bank = bank(r, b);
         end;
         if !busy then
+          slot := run_slots[i];
           if tag[slot].state != VALID then
             error "lane read of a slot that is not valid";
           end;
@@ -361,6 +373,7 @@ ruleset input : input_t; first : tile_t; second : tile_t; beat_offered : boolean
       if !group_held then
         if run_group = GROUPS-1 then
           run_active := false;
+          undefine run_size;
           undefine run_tiles;
           undefine run_slots;
           undefine run_group;
@@ -487,7 +500,7 @@ ruleset input : input_t; first : tile_t; second : tile_t; beat_offered : boolean
           end;
           queue[resolve].slots[look_index] := slot;
           queue[resolve].pins[slot] := true;
-          if look_index = WINDOW-1 then
+          if look_index = queue[resolve].size-1 then
             queue[resolve].done := true;
             resolve := resolve + 1;
             look_active := false;
@@ -522,8 +535,14 @@ ruleset input : input_t; first : tile_t; second : tile_t; beat_offered : boolean
 
     -- a new unit enters the queue tail
     if input = ARRIVAL then
+      queue[queue_n].size := 2;
       queue[queue_n].tiles[0] := first;
       queue[queue_n].tiles[1] := second;
+      queue_n := queue_n + 1;
+    end;
+    if input = PART then
+      queue[queue_n].size := 1;
+      queue[queue_n].tiles[0] := first;
       queue_n := queue_n + 1;
     end;
 
@@ -567,6 +586,7 @@ invariant "data: a resolved window keeps its slots pinned and tagged"
   forall k : entry_t do
     k >= queue_n | !queue[k].done |
     forall w : window_t do
+      w >= queue[k].size |
       queue[k].pins[queue[k].slots[w]] &
       tag[queue[k].slots[w]].state != INVALID &
       tag[queue[k].slots[w]].tile = queue[k].tiles[w]
@@ -575,7 +595,7 @@ invariant "data: a resolved window keeps its slots pinned and tagged"
 
 invariant "data: the running window is pinned"
   !run_active |
-  forall k : window_t do pin_run[run_slots[k]] endforall;
+  forall k : window_t do k >= run_size | pin_run[run_slots[k]] endforall;
 
 invariant "order: units are resolved in queue order"
   resolve <= queue_n &
