@@ -194,23 +194,40 @@ whose bits 5:0 are not zero is dropped with error 4.
 
 The WARP packets set the resampling transform of Section 5.3. All terms are
 signed two's-complement values in units of 1/4096 pel (1/16 pel with eight
-more fraction bits).
+more fraction bits), and every value of each field is accepted, with the one
+exception given after the table.
 
 ====== ========= ========= =====================================================
 Packet Bits      Field     Range
 ====== ========= ========= =====================================================
 WARP0  23:0      wx0       Any
 WARP0  47:24     wy0       Any
-WARP1  15:0      wxx       -8192 to 8192 (a reduction of at most 2:1)
-WARP1  31:16     wxy       -1024 to 1024
-WARP1  47:32     wyx       -1024 to 1024
-WARP2  15:0      wyy       -8192 to 8192
+WARP1  15:0      wxx       Any (-32768 to 32767)
+WARP1  31:16     wxy       Any
+WARP1  47:32     wyx       Any, with wxx as below
+WARP2  15:0      wyy       Any
 ====== ========= ========= =====================================================
 
-A WARP packet with a term out of range is dropped whole with error 5. After
-reset the configuration is a 1 by 1 macroblock picture, strides of 64 bytes,
-bases of zero, rounding 0, both filters off, picture id 0 and the identity
-transform (``wxx = wyy = 4096``, other terms 0).
+The block is built with ``LANES`` lanes (4 unless the build says otherwise).
+With 3 or 4 lanes no WARP packet is refused. With 5 or 6 lanes the lanes of
+one group can need more reference tiles than the cache can pin for them when
+wxx and wyx are both large, and a WARP1 packet whose terms meet the rule
+below is dropped whole with error 5. WARP0 and WARP2 are never refused.
+
+===== =================================================================
+LANES WARP1 refused when
+===== =================================================================
+5     ``|wxx| > 31744`` and ``|wyx| > 23552``
+6     ``|wyx| > 31948``, or ``|wxx| > 25395`` and ``|wyx| > 18841``
+===== =================================================================
+
+The bounds follow from the span of one group of ``LANES`` samples, which is
+``ceil((LANES-1)·|wxx|/4096) + 1`` samples across and the same with
+``|wyx|`` down. A packet is refused exactly when some position of such a
+group touches more than 12 tiles of 32 by 8 samples. A refused packet leaves all three
+terms as they were. After reset the configuration is a 1 by 1 macroblock
+picture, strides of 64 bytes, bases of zero, rounding 0, both filters off,
+picture id 0 and the identity transform (``wxx = wyy = 4096``, other terms 0).
 
 4.3 Macroblock packets
 ----------------------
@@ -413,7 +430,7 @@ Code Cause
 2    PICTURE size out of range, packet dropped
 3    PICTURE stride smaller than the width, packet dropped
 4    BASE not a multiple of 64 bytes, packet dropped
-5    WARP term out of range, packet dropped
+5    WARP1 terms that the lanes cannot execute (Section 4.2), dropped
 6    AXI4 read response not OKAY (data still used)
 7    AXI4 write response not OKAY
 8    Memory-domain reset while writes were outstanding

@@ -66,24 +66,52 @@ SRAMs, clock gates, synchronizers, reset synchronizers and asynchronous FIFOs
 stand behind the wrappers ``mcr_sram_sp256x64``, ``mcr_sram_tp256x32``,
 ``mcr_clock_gate``, ``mcr_sync``, ``mcr_reset_sync`` and ``mcr_async_fifo``.
 
-2.2 Work units and groups
--------------------------
+2.2 Work units, groups and parts
+--------------------------------
 
 Each pass of a macroblock is split into four work units, each eight rows of
 one plane: luma rows 0 to 7 (unit 0), luma rows 8 to 15 (unit 1), Cb
 (unit 2) and Cr (unit 3). A bidirectional macroblock has a forward pass and a
-backward pass, eight units in all. A unit is processed as groups of four
-horizontally adjacent samples, in raster order, so a luma unit has 32 groups
-and a chroma unit 16. Over a pass the group index runs from 0 to 95 in the
-order of the residuals, and group g is word g of the macroblock's half of the
-macroblock buffer (four samples, the leftmost in bits 7:0).
+backward pass, eight units in all.
+
+A unit is processed in groups, in raster order. Each sample row of a unit
+(16 luma or 8 chroma samples) is cut from the left into ceil(W/LANES) groups
+of ``LANES`` samples, and the last group of a row holds the samples that
+remain. A group never crosses a row. The group sizes that follow are listed
+below.
+
+===== =================== ===================== =================
+LANES Luma row            Chroma row            Groups in a pass
+===== =================== ===================== =================
+3     5 x 3 + 1           2 x 3 + 2             144
+4     4 x 4               2 x 4                 96
+5     3 x 5 + 1           5 + 3                 96
+6     2 x 6 + 4           6 + 2                 80
+===== =================== ===================== =================
+
+Each group carries the pass sample index of its lane 0 (``16·y + x`` for luma
+sample (x, y) of the macroblock, ``256 + 8·y + x`` for Cb and
+``320 + 8·y + x`` for Cr) and its count of valid lanes, 1 to ``LANES``. The
+lanes past the count repeat the taps of the last valid lane, so they cost no
+bank beat, and their results are dropped.
+
+A unit whose window (Section 4.2) needs more than ``WINDOW_TILES`` = 12
+tiles is split into parts. Each of its eight rows is then tried as a part,
+and a row whose own window still needs more than 12 tiles is split into its
+groups, one part each. The parts of a unit follow in group order: rows 0 to
+7, and within a split row its groups from left to right. Each part is
+resolved, fetched, run and released like a unit, so the datapath sees the
+same groups in the same order as without the split. Whether a unit or a row
+is split depends on its actual window, not on a worst case, and intra and
+vector units are never split.
 
 2.3 Unit descriptor
 -------------------
 
-``mcr_cmd_front`` sends unit descriptors to ``mcr_ref_tags``, which adds the
-window and slot table and passes them on to ``mcr_warp_gen`` once every tile
-is valid. The descriptor has the fields below.
+``mcr_cmd_front`` sends unit descriptors to ``mcr_ref_tags``, which splits a
+unit into parts where needed, adds each part's window and slot table and
+passes the parts on to ``mcr_warp_gen`` once every tile of the part is valid.
+The descriptor of a part has the fields below.
 
 ================ ======= ==================================================================
 Field            Bits    Meaning
@@ -99,17 +127,24 @@ mb_x, mb_y       6+6     Macroblock position
 mv_x, mv_y       12+12   Vector in 1/16 luma pel (kind 1)
 coded            1       Residuals present
 half             1       Macroblock-buffer half
-last             1       Last unit of the macroblock's last pass
-tile_x0, tile_y0 5+6     Tile coordinates of the window's top-left tile
-cols, rows       2+3     Window size in tiles, at most 3 by 4
+first            1       First part of the macroblock's first unit
+last             1       Last part of the macroblock's last pass
+cont             1       Not the first part of its unit
+end_row          3       Row of the part's last group (7 for a whole unit)
+end_group        3       Group in its row of the part's last group
+tile_x0, tile_y0 4+6     Tile coordinates of the window's top-left tile
+cols, rows       4+4     Window size in tiles, with cols·rows at most 12
 slots            12x5    Slot of each window tile, in raster order of the window
 ================ ======= ==================================================================
 
 The handshake from ``mcr_ref_tags`` to ``mcr_warp_gen`` is ``unit_valid`` and
-``unit_take``. ``unit_take`` pulses when the F stage starts the unit.
-``unit_valid`` is raised only when every slot of the window is valid, the
-macroblock's half of the macroblock buffer has been granted, and, for a coded
-unit, the macroblock's residual half is complete.
+``unit_take``. ``unit_take`` pulses when the part's first group enters the F
+stage. ``unit_valid`` is raised only when every slot of the window is valid
+and, for a first part, the macroblock's half of the macroblock buffer has
+been granted. ``mcr_warp_gen`` computes the start of a unit while the part
+before it runs, and a part with ``cont`` set goes on from the position where
+the part before it ended. A part of one group is taken in its first cycle in
+S, so the part after it starts one cycle later.
 
 3 Hit path
 ==========
@@ -182,7 +217,11 @@ four lanes every group is one whole word and stage W holds no bytes.
 
 A tap at integer coordinates (xi, yi) of its plane lies in tile
 (xi >> 5, yi >> 3), in bank ``{yi[0], xi[3]}``, at word address
-``{slot, yi[2:1], xi[4]}`` and byte ``xi[2:0]``. In each beat every bank
+``{slot, yi[2:1], xi[4]}`` and byte ``xi[2:0]``. Stage S turns the tile into
+its entry ``col + row·cols`` of the part's slot table, with col and row
+counted from the window's top-left tile, and F holds the 4-bit entry, so two
+taps name one word when their entries, ``yi[2:1]`` and ``xi[4]`` agree. The
+bank looks up the slot of the chosen entry only for its address. In each beat every bank
 serves the word of its lowest-numbered unserved tap, and every unserved tap
 that names the same bank and word is served with it. The group stays in F
 until every tap is served, so a group takes one beat for each distinct word
@@ -321,28 +360,79 @@ each picture start.
 
 For each unit, ``mcr_ref_tags`` computes the tile window that its taps can
 touch. For a vector unit this follows from the vector and the unit's
-position, and for a warp unit from the coordinates of the unit's four corner
-samples, which bound an affine map. The integer window is widened by one for
-the second tap, clamped to the plane and turned into tiles. With the warp
-limits of the interface specification a window is at most 3 by 4 tiles.
-Resolved units wait in a queue of four entries behind the running unit. Each
-entry holds its descriptor, its slot table and its own pin mask. Units are
+position. For a warp unit it follows from the coordinates of the four corner
+samples, which bound an affine map, so the extremes of each axis are taken
+at the corners chosen by the signs of the terms. The integer window is
+widened by one for the second tap, clamped to the plane and turned into
+tiles. A warp window takes 14 cycles (setup, nine steps of the corner sums,
+corner, clamp, size and push), and a vector window 4.
+
+The size of a window follows from the distance s, in samples, between the
+lowest and the highest tap of an axis. A window holds at most ceil(s/32) + 1
+tile columns and ceil(s/8) + 1 tile rows. For a unit of W × 8 samples
+(W = 16 for luma, 8 for chroma), with terms in 1/4096 pel, the distances
+are::
+
+    s_x = ceil(((W-1)·|wxx| + 7·|wxy|) / 4096) + 1
+    s_y = ceil(((W-1)·|wyx| + 7·|wyy|) / 4096) + 1
+
+A row part has the same distances without the second terms, and a group of
+``LANES`` samples has ``ceil((LANES-1)·|wxx| / 4096) + 1`` and
+``ceil((LANES-1)·|wyx| / 4096) + 1``. Some luma cases are listed below.
+
+============================================ ======= ======= =========
+Case                                         s_x     s_y     Tiles
+============================================ ======= ======= =========
+Vector unit, or identity transform           16      8       2 x 2
+Unit at a 2:1 reduction (wxx = wyy = 8192)   31      15      2 x 3
+Unit at 2:1 with a shear of 0.25             33      19      3 x 4
+Group of 3 lanes, both steps 32768           17      17      2 x 4
+Group of 4 lanes, both steps 32768           25      25      2 x 5
+Group of 5 lanes, both steps 32768           33      33      3 x 6
+Group of 6 lanes, both steps 32768           41      41      3 x 7
+============================================ ======= ======= =========
+
+A window of more than ``WINDOW_TILES`` = 12 tiles (cols·rows over 12, on the
+actual clamped window) splits its unit into parts as Section 2.2 gives. Each
+part's window is computed like a unit's, from the corners of its own
+samples, and may take any shape up to 12 tiles, such as 1 x 12 or 6 x 2. Up
+to four lanes a group window is at most 2 x 5 tiles, so every split ends in
+parts that fit. At five and six lanes a group of the largest steps needs up
+to 18 or 21 tiles. The column count can reach 3 only when
+``(LANES-1)·|wxx| > 31·4096``, and the row count exceeds 4 only when
+``(LANES-1)·|wyx| > 23·4096`` and exceeds 6 only when
+``(LANES-1)·|wyx| > 39·4096``. The WARP1 packets whose terms allow such a group
+are refused with error 5, as the interface specification gives in
+Section 4.2, and every other transform is executed.
+
+Resolved parts wait in a queue of four entries behind the running part. Each
+entry holds its descriptor, its slot table and its own pin mask. Parts are
 resolved in queue order, one lookup a cycle. A hit records its slot. A miss
 takes a victim slot in round-robin order among the slots that are neither
 pending nor pinned, writes its tag as pending, and queues eight row fills at
 once. A slot is pinned by its entry in the cycle that its tile is looked up.
-When the F stage takes the head unit, its mask becomes the running unit's pins
-and the previous running unit's pins are released. The head is presented to
-the hit path when its lookups are done and every slot that it pins is valid. A
-tile becomes valid when beat 3 of its row 7 has been written, since fills
-return in order.
+When the F stage takes the head part, its mask becomes the running part's
+pins and the previous running part's pins are released. The head is
+presented to the hit path when its lookups are done and every slot that it
+pins is valid. A tile becomes valid when beat 3 of its row 7 has been
+written, since fills return in order. Consecutive parts of a unit share
+tiles, which the later part finds as hits in the slots that the running part
+pins.
 
-The head unit starts its lookups at once. Any other unit starts only when at
+The head part starts its lookups at once. Any other part starts only when at
 least 12 slots are neither pinned nor pending, counted in a cycle without a
-lookup, so that each of its misses finds a victim. The head needs at most 12
-slots beside the 12 of the running unit and therefore always completes. On a
-memory reset every queued unit is resolved again from its first tile with its
-pins cleared.
+lookup. Every miss then finds a victim, for the following reasons.
+
+* Every pending slot is pinned by a queued entry, and lookups run in queue
+  order. While the head resolves, the only pins are the running part's (at
+  most 12) and the head's own (at most 11 before its last lookup), so at
+  least 9 of the 32 slots are free.
+* A part behind the head starts with at least 12 free slots. While it
+  resolves no other entry looks up, and a take only releases pins, so the
+  free count falls only by its own lookups, at most 12.
+
+On a memory reset every queued part is resolved again from its first tile
+with its pins cleared.
 
 4.3 Fill path
 -------------
@@ -789,7 +879,7 @@ when the last tile of a window misses. The models are the following.
 Model                  Level             States       Time with 2 threads
 ====================== ================= ============ ==========================
 mcr_fill_messages.m    Messages          5,984,120    100 to 120 s
-mcr_tag_pipeline.m     Cycle by cycle    173,138      about 73 s
+mcr_tag_pipeline.m     Cycle by cycle    672,002      about 235 s
 ====================== ================= ============ ==========================
 
 The message model contains the tag states, fill requests and in-order fill
@@ -804,13 +894,15 @@ The pipeline model steps the tag table, the queue of resolved units (two
 entries beyond the running unit, each with its pin mask and window table), the
 running pins, the victim pointer, the miss queue with its row counter, the
 read queue, the bank write register and the F stage once a cycle, at 4 slots
-and 3 tiles. It includes the admission rule of Section 4.2. With the rule
+and 3 tiles. A queued window is either a unit of two distinct tiles or a part
+of one tile (Section 4.2), in any mix, so parts that share a tile with the
+running window are included. It includes the admission rule of Section 4.2,
+which counts a whole window of free slots for parts too. With the rule
 removed and 5 tiles, a unit behind the head finds no victim. With the rule and
 5 tiles the run did not finish within five minutes, so that size is not
-proved. It has only the stalls and
-bypasses of this plan. The F stage is held by a fill write to the same bank,
-one lookup is made a cycle, and the lanes may read any word of the running
-window in any cycle.
+proved. It has only the stalls and bypasses of this plan. The F stage is held
+by a fill write to the same bank, one lookup is made a cycle, and the lanes
+may read any word of the running window in any cycle.
 
 12.2 Properties
 ---------------
@@ -866,6 +958,10 @@ review.
   Without this, fills read the reference before its writes land. Tags are
   invalidated at picture start, and no fill can be in flight then because
   every unit of the previous picture has been taken.
+* Parts need no rule of their own. With windows of one and two tiles mixed in
+  the queue the pipeline model found no error, so a part is resolved, pinned,
+  taken and released exactly like a unit, and the admission count stays at a
+  whole window.
 
 12.4 Limits of the models
 -------------------------
@@ -873,7 +969,14 @@ review.
 The models leave out the following, which the testbench covers instead.
 
 * Real sizes. Windows of up to 12 tiles, 32 slots, 8 rows of 4 beats and 8
-  reads outstanding are covered only by the bench runs.
+  reads outstanding are covered only by the bench runs. The committed cases
+  keep every window within 3 x 4 tiles, so no bench run of them splits a
+  unit. The split has been simulated, with the model's results, only on
+  cases with large terms that are not yet in the committed set.
+* Long runs. With parts of one tile the pipeline model ran past five minutes
+  at two groups a window, so the running window is read for one group, and
+  for longer only while a fill write holds it. Two groups a window were
+  checked before parts were added, with windows of two tiles only.
 * Timing. The minimum reset length is assumed in the message model as a
   guard (the core port rises only after the memory side has seen the reset),
   and synchronizer delays are not counted.
@@ -889,8 +992,9 @@ The models leave out the following, which the testbench covers instead.
 ========================================
 
 This plan departs from the Biscuit-MCR architecture plan (Sections 3.1, 3.2
-and 4) in the points below. Each was reviewed like the plan itself (see the
-design review).
+and 4) in the points below. The first three were reviewed like the plan
+itself (see the design review). The split of work units into parts has not
+been reviewed yet.
 
 * The hit path below F never stalls. Every stage carries a valid bit, and a
   group that needs several words of one bank takes one beat for each word,
@@ -900,9 +1004,9 @@ design review).
 * Fills are single tile rows of four beats. The 8-beat bursts across two
   tiles are dropped because they cross 4 KiB on odd tile columns.
 * A work unit is an eight-row band of one plane, not a whole macroblock, and
-  windows are resolved up to four units ahead (Section 4.2).
-* Resampling is limited to a 2:1 reduction and a shear of 0.25. A luma unit
-  of 16 x 8 samples then spans at most 15 x 2 + 7 x 0.25 + 1 = 32.75 samples
-  across, which can touch 3 tile columns, and 7 x 2 + 15 x 0.25 + 1 = 18.75
-  rows down, which can touch 4 tile rows. A window is therefore at most 3 x 4
-  tiles. Larger reductions are refused with error 5.
+  windows are resolved up to four units or parts ahead (Section 4.2).
+* A work unit whose window needs more than 12 tiles is split into its rows,
+  and a row that still needs more into its groups, each part resolved and
+  run like a unit (Sections 2.2 and 4.2). Every transform that the 16-bit
+  terms can express is executed up to four lanes. At five and six lanes the
+  steps whose group window can exceed 12 tiles are refused with error 5.
