@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef MCR_LANES
-`define MCR_LANES 4
+`define MCR_LANES 3
 `endif
 
 package mcr_pkg;
