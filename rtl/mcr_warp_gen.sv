@@ -26,17 +26,18 @@ module mcr_warp_gen
   input  logic [1:0]            unit_mode,
   input  logic [1:0]            unit_plane,
   input  logic                  unit_band,
-  // Positions stay below 32, so the top bits are not needed
+  // Positions stay below 32 and window entries are taken modulo 16, so the
+  // top bits are not needed
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]            unit_mb_x,
   input  logic [5:0]            unit_mb_y,
+  input  logic [5:0]            unit_tile_y0,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0]           unit_mv_x,
   input  logic [11:0]           unit_mv_y,
   input  logic                  unit_coded,
   input  logic                  unit_half,
   input  logic [3:0]            unit_tile_x0,
-  input  logic [5:0]            unit_tile_y0,
   input  logic [3:0]            unit_cols,
   input  logic [2:0]            unit_end_row,
   input  logic [2:0]            unit_end_group,
@@ -94,7 +95,7 @@ module mcr_warp_gen
   );
 
   // ==========================================================================
-  // Unit start values
+  // Unit start position
   // ==========================================================================
 
   logic               in_luma;
@@ -111,10 +112,10 @@ module mcr_warp_gen
 
   // The start of a unit is prepared while the part before it runs. Step 0
   // takes the head's fields, steps 1 to 6 form in_col * wxx + in_row * wxy
-  // (and likewise for y) one bit a step, and step 7 adds the origin. Vector
-  // units use the identity terms. The part fields hold while unit_valid is
-  // high and change only after a take.
-  localparam int TERM_DONE = 9;
+  // (and likewise for y) one bit a step, and step 7 adds the origin, all in
+  // one register per axis. Vector units use the identity terms. The part
+  // fields hold while unit_valid is high and change only after a take.
+  localparam int TERM_DONE = 8;
 
   logic [3:0]         term_step;
   logic               term_done;
@@ -126,10 +127,10 @@ module mcr_warp_gen
   logic signed [15:0] term_xy;
   logic signed [15:0] term_yx;
   logic signed [15:0] term_yy;
-  logic signed [22:0] term_x;
-  logic signed [22:0] term_y;
   logic signed [26:0] origin_x;
   logic signed [26:0] origin_y;
+  logic signed [26:0] start_x;
+  logic signed [26:0] start_y;
 
   assign term_done = term_step == 4'(TERM_DONE);
 
@@ -148,82 +149,48 @@ module mcr_warp_gen
   assign term_yx = term_warp ? signed'(cfg_wyx) : 16'sd0;
   assign term_yy = term_warp ? signed'(cfg_wyy) : 16'sd4096;
 
+  // Origin in 1/4096 pel: warp origin, or the vector moved up eight bits
+  always_comb begin
+    if (term_warp) begin
+      origin_x = term_luma ? 27'(signed'(cfg_wx0)) : 27'(signed'(cfg_wx0) >>> 1);
+      origin_y = term_luma ? 27'(signed'(cfg_wy0)) : 27'(signed'(cfg_wy0) >>> 1);
+    end else begin
+      origin_x = (term_luma ? 27'(signed'(unit_mv_x)) : 27'(signed'(unit_mv_x) >>> 1)) <<< 8;
+      origin_y = (term_luma ? 27'(signed'(unit_mv_y)) : 27'(signed'(unit_mv_y) >>> 1)) <<< 8;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (term_step == 4'd0) begin
       term_warp <= in_warp;
       term_luma <= in_luma;
       col_bits  <= in_col;
       row_bits  <= in_row;
-      term_x    <= '0;
-      term_y    <= '0;
-
-      // Origin in 1/4096 pel: warp origin, or the vector moved up eight bits
-      if (in_warp) begin
-        origin_x <= in_luma ? 27'(signed'(cfg_wx0)) : 27'(signed'(cfg_wx0) >>> 1);
-        origin_y <= in_luma ? 27'(signed'(cfg_wy0)) : 27'(signed'(cfg_wy0) >>> 1);
-      end else begin
-        origin_x <= (in_luma ? 27'(signed'(unit_mv_x)) : 27'(signed'(unit_mv_x) >>> 1)) <<< 8;
-        origin_y <= (in_luma ? 27'(signed'(unit_mv_y)) : 27'(signed'(unit_mv_y) >>> 1)) <<< 8;
-      end
+      start_x   <= '0;
+      start_y   <= '0;
     end else if (term_step < 4'd7) begin
-      term_x   <= (term_x <<< 1)
-                + (col_bits[5] ? 23'(term_xx) : 23'sd0)
-                + (row_bits[5] ? 23'(term_xy) : 23'sd0);
-      term_y   <= (term_y <<< 1)
-                + (col_bits[5] ? 23'(term_yx) : 23'sd0)
-                + (row_bits[5] ? 23'(term_yy) : 23'sd0);
+      start_x  <= (start_x <<< 1)
+                + (col_bits[5] ? 27'(term_xx) : 27'sd0)
+                + (row_bits[5] ? 27'(term_xy) : 27'sd0);
+      start_y  <= (start_y <<< 1)
+                + (col_bits[5] ? 27'(term_yx) : 27'sd0)
+                + (row_bits[5] ? 27'(term_yy) : 27'sd0);
       col_bits <= col_bits << 1;
       row_bits <= row_bits << 1;
     end else if (term_step == 4'd7) begin
-      origin_x <= origin_x + 27'(term_x <<< 3);
-      origin_y <= origin_y + 27'(term_y <<< 3);
+      start_x <= origin_x + (start_x <<< 3);
+      start_y <= origin_y + (start_y <<< 3);
     end
-  end
-
-  // Lane offsets from lane 0. Odd multiples of the terms are registered and
-  // the others shifted, so that each lane start is one add.
-  logic signed [19:0] offset_x [LANES];
-  logic signed [19:0] offset_y [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_offset
-    localparam int SHIFT = (lane % 4 == 0) ? 2 : (lane % 2 == 0) ? 1 : 0;
-    localparam int ODD   = (lane == 0) ? 0 : lane >> SHIFT;
-
-    if (ODD <= 1) begin : g_shift
-      assign offset_x[lane] = (lane == 0) ? 20'sd0 : 20'(term_xx) <<< SHIFT;
-      assign offset_y[lane] = (lane == 0) ? 20'sd0 : 20'(term_yx) <<< SHIFT;
-    end else if (lane == 6) begin : g_six
-      assign offset_x[lane] = g_offset[3].g_odd.odd_x <<< 1;
-      assign offset_y[lane] = g_offset[3].g_odd.odd_y <<< 1;
-    end else begin : g_odd
-      logic signed [19:0] odd_x;
-      logic signed [19:0] odd_y;
-
-      always_ff @(posedge clk) begin
-        odd_x <= 20'(term_xx * ODD);
-        odd_y <= 20'(term_yx * ODD);
-      end
-
-      assign offset_x[lane] = odd_x <<< SHIFT;
-      assign offset_y[lane] = odd_y <<< SHIFT;
-    end
-  end
-
-  // Run back from the last group of a row to column 0
-  logic signed [21:0] back_x;
-  logic signed [21:0] back_y;
-
-  always_ff @(posedge clk) begin
-    back_x <= term_luma ? 22'(term_xx * BACK_LUMA) : 22'(term_xx * BACK_CHROMA);
-    back_y <= term_luma ? 22'(term_yx * BACK_LUMA) : 22'(term_yx * BACK_CHROMA);
   end
 
   // ==========================================================================
   // Stage S: group walk
   // ==========================================================================
 
-  // Each lane keeps its own position, and the step of the next move is
-  // chosen a cycle ahead, so that the walk is a single add
+  // S keeps the position of lane 0 alone. The other lanes and the next group
+  // are small multiples of the running unit's terms, which hold for the whole
+  // picture, so no step is registered.
+  logic               s_warp;
   logic               s_luma;
   logic               s_intra;
   logic               s_second;
@@ -234,46 +201,25 @@ module mcr_warp_gen
   logic [2:0]         s_row;
   logic [2:0]         s_group;
   logic               s_row_end;
-  logic [2:0]         s_last_group;
   logic [2:0]         s_end_row;
   logic [2:0]         s_end_group;
-  logic [3:0]         s_tile_x0;
-  logic [5:0]         s_tile_y0;
   logic [3:0]         s_cols;
-  logic signed [21:0] s_group_step_x;
-  logic signed [21:0] s_group_step_y;
-  logic signed [21:0] s_row_step_x;
-  logic signed [21:0] s_row_step_y;
-  logic signed [21:0] s_step_x;
-  logic signed [21:0] s_step_y;
-  logic signed [26:0] s_lane_x [LANES];
-  logic signed [26:0] s_lane_y [LANES];
+  logic [3:0]         s_entry_base;
+  logic signed [26:0] s_x;
+  logic signed [26:0] s_y;
 
   logic               part_end;
   logic               accept;
   logic               restart;
   logic               next_row_end;
+  logic [2:0]         last_group;
   logic [2:0]         s_count;
   logic [8:0]         start_sample;
+  logic [3:0]         entry_base;
 
-  // Start and walk positions are separate adds, with the choice after them,
-  // so that the late restart select does not reach an adder input
-  logic signed [26:0] start_x [LANES];
-  logic signed [26:0] start_y [LANES];
-  logic signed [26:0] walk_x  [LANES];
-  logic signed [26:0] walk_y  [LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      start_x[lane] = origin_x + 27'(offset_x[lane]);
-      start_y[lane] = origin_y + 27'(offset_y[lane]);
-      walk_x[lane]  = s_lane_x[lane] + 27'(s_step_x);
-      walk_y[lane]  = s_lane_y[lane] + 27'(s_step_y);
-    end
-  end
-
+  assign last_group   = s_luma ? 3'(GROUPS_LUMA - 1) : 3'(GROUPS_CHROMA - 1);
   assign part_end     = (s_row == s_end_row) & (s_group == s_end_group);
-  assign next_row_end = ~s_row_end & (s_group + 3'd1 == s_last_group);
+  assign next_row_end = ~s_row_end & (s_group + 3'd1 == last_group);
   assign s_count      = s_row_end ? (s_luma ? 3'(COUNT_LUMA) : 3'(COUNT_CHROMA)) : 3'(LANES);
 
   // A part of one group is taken in its first cycle in S, and the next part
@@ -293,6 +239,38 @@ module mcr_warp_gen
       2'd2:    start_sample = 9'd320;
       default: start_sample = {1'b0, unit_band, 7'd0};
     endcase
+  end
+
+  // Window entry of tile (0, 0), so that an entry is col + row * cols plus
+  // this base, all modulo 16
+  assign entry_base = 4'd0 - unit_tile_x0 - 4'(unit_tile_y0[3:0] * unit_cols);
+
+  // Terms of the running unit
+  logic signed [15:0] step_xx;
+  logic signed [15:0] step_xy;
+  logic signed [15:0] step_yx;
+  logic signed [15:0] step_yy;
+
+  assign step_xx = s_warp ? signed'(cfg_wxx) : 16'sd4096;
+  assign step_xy = s_warp ? signed'(cfg_wxy) : 16'sd0;
+  assign step_yx = s_warp ? signed'(cfg_wyx) : 16'sd0;
+  assign step_yy = s_warp ? signed'(cfg_wyy) : 16'sd4096;
+
+  // Next group: LANES samples right, or back to column 0 one row down
+  logic signed [26:0] walk_x;
+  logic signed [26:0] walk_y;
+
+  always_comb begin
+    if (!s_row_end) begin
+      walk_x = s_x + 27'(step_xx) * 27'(LANES);
+      walk_y = s_y + 27'(step_yx) * 27'(LANES);
+    end else if (s_luma) begin
+      walk_x = s_x + 27'(step_xy) - 27'(step_xx) * 27'(BACK_LUMA);
+      walk_y = s_y + 27'(step_yy) - 27'(step_yx) * 27'(BACK_LUMA);
+    end else begin
+      walk_x = s_x + 27'(step_xy) - 27'(step_xx) * 27'(BACK_CHROMA);
+      walk_y = s_y + 27'(step_yy) - 27'(step_yx) * 27'(BACK_CHROMA);
+    end
   end
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
@@ -315,42 +293,33 @@ module mcr_warp_gen
   // A later part of a unit goes on from where the part before it ended
   always_ff @(posedge walk_clk) begin
     if (accept) begin
-      s_end_row   <= unit_end_row;
-      s_end_group <= unit_end_group;
-      s_tile_x0   <= unit_tile_x0;
-      s_tile_y0   <= unit_tile_y0;
-      s_cols      <= unit_cols;
+      s_end_row    <= unit_end_row;
+      s_end_group  <= unit_end_group;
+      s_cols       <= unit_cols;
+      s_entry_base <= entry_base;
     end
 
     if (restart) begin
-      s_luma         <= in_luma;
-      s_intra        <= unit_kind == 2'd0;
-      s_second       <= unit_mode == 2'd2;
-      s_residual     <= unit_coded & (unit_mode != 2'd1);
-      s_final        <= unit_mode != 2'd1;
-      s_half         <= unit_half;
-      s_last_group   <= in_luma ? 3'(GROUPS_LUMA - 1) : 3'(GROUPS_CHROMA - 1);
-      s_group_step_x <= 22'(term_xx * LANES);
-      s_group_step_y <= 22'(term_yx * LANES);
-      s_row_step_x   <= 22'(term_xy) - back_x;
-      s_row_step_y   <= 22'(term_yy) - back_y;
-      s_step_x       <= 22'(term_xx * LANES);
-      s_step_y       <= 22'(term_yx * LANES);
-      s_sample       <= start_sample;
-      s_row          <= 3'd0;
-      s_group        <= 3'd0;
-      s_row_end      <= 1'b0;
-      s_lane_x       <= start_x;
-      s_lane_y       <= start_y;
+      s_warp     <= in_warp;
+      s_luma     <= in_luma;
+      s_intra    <= unit_kind == 2'd0;
+      s_second   <= unit_mode == 2'd2;
+      s_residual <= unit_coded & (unit_mode != 2'd1);
+      s_final    <= unit_mode != 2'd1;
+      s_half     <= unit_half;
+      s_sample   <= start_sample;
+      s_row      <= 3'd0;
+      s_group    <= 3'd0;
+      s_row_end  <= 1'b0;
+      s_x        <= start_x;
+      s_y        <= start_y;
     end else if (s_valid) begin
       s_sample  <= s_sample + {6'd0, s_count};
       s_row     <= s_row + {2'd0, s_row_end};
       s_group   <= s_row_end ? 3'd0 : s_group + 3'd1;
       s_row_end <= next_row_end;
-      s_step_x  <= next_row_end ? s_row_step_x : s_group_step_x;
-      s_step_y  <= next_row_end ? s_row_step_y : s_group_step_y;
-      s_lane_x  <= walk_x;
-      s_lane_y  <= walk_y;
+      s_x       <= walk_x;
+      s_y       <= walk_y;
     end
   end
 
@@ -387,50 +356,50 @@ module mcr_warp_gen
     return {high, low};
   endfunction
 
-  logic signed [26:0] lane_x [LANES];
-  logic signed [26:0] lane_y [LANES];
-  logic [8:0]         xa     [LANES];
-  logic [8:0]         xb     [LANES];
-  logic [8:0]         ya     [LANES];
-  logic [8:0]         yb     [LANES];
-  logic [3:0]         col_a  [LANES];
-  logic [3:0]         col_b  [LANES];
-  logic [3:0]         row_a  [LANES];
-  logic [3:0]         row_b  [LANES];
-  logic [15:0]        entry  [LANES];
+  logic signed [26:0] offset_x [LANES];
+  logic signed [26:0] offset_y [LANES];
+  logic signed [26:0] lane_x   [LANES];
+  logic signed [26:0] lane_y   [LANES];
+  logic [8:0]         xa       [LANES];
+  logic [8:0]         xb       [LANES];
+  logic [8:0]         ya       [LANES];
+  logic [8:0]         yb       [LANES];
+  logic [3:0]         row_a    [LANES];
+  logic [3:0]         row_b    [LANES];
+  logic [15:0]        entry    [LANES];
 
   // Lanes past the end of a row repeat the last valid lane, so that they
   // cost no bank beat
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_x[lane] = s_lane_x[lane];
-      lane_y[lane] = s_lane_y[lane];
+      offset_x[lane] = 27'(step_xx) * 27'(lane);
+      offset_y[lane] = 27'(step_yx) * 27'(lane);
       if (s_row_end && s_luma && lane >= COUNT_LUMA) begin
-        lane_x[lane] = s_lane_x[COUNT_LUMA - 1];
-        lane_y[lane] = s_lane_y[COUNT_LUMA - 1];
+        offset_x[lane] = 27'(step_xx) * 27'(COUNT_LUMA - 1);
+        offset_y[lane] = 27'(step_yx) * 27'(COUNT_LUMA - 1);
       end
       if (s_row_end && !s_luma && lane >= COUNT_CHROMA) begin
-        lane_x[lane] = s_lane_x[COUNT_CHROMA - 1];
-        lane_y[lane] = s_lane_y[COUNT_CHROMA - 1];
+        offset_x[lane] = 27'(step_xx) * 27'(COUNT_CHROMA - 1);
+        offset_y[lane] = 27'(step_yx) * 27'(COUNT_CHROMA - 1);
       end
+      lane_x[lane] = s_x + offset_x[lane];
+      lane_y[lane] = s_y + offset_y[lane];
     end
   end
 
-  // Tap tiles relative to the window, then entry col + row * cols of its slot table
+  // Tap tiles, then entry col + row * cols of the slot table
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       {xb[lane], xa[lane]} = clamp_pair(lane_x[lane][26:12], width_last);
       {yb[lane], ya[lane]} = clamp_pair(lane_y[lane][26:12], height_last);
 
-      col_a[lane] = xa[lane][8:5] - s_tile_x0;
-      col_b[lane] = xb[lane][8:5] - s_tile_x0;
-      row_a[lane] = 4'(ya[lane][8:3] - s_tile_y0);
-      row_b[lane] = 4'(yb[lane][8:3] - s_tile_y0);
+      row_a[lane] = 4'(ya[lane][6:3] * s_cols);
+      row_b[lane] = 4'(yb[lane][6:3] * s_cols);
 
-      entry[lane][3:0]   = col_a[lane] + 4'(row_a[lane] * s_cols);
-      entry[lane][7:4]   = col_b[lane] + 4'(row_a[lane] * s_cols);
-      entry[lane][11:8]  = col_a[lane] + 4'(row_b[lane] * s_cols);
-      entry[lane][15:12] = col_b[lane] + 4'(row_b[lane] * s_cols);
+      entry[lane][3:0]   = xa[lane][8:5] + row_a[lane] + s_entry_base;
+      entry[lane][7:4]   = xb[lane][8:5] + row_a[lane] + s_entry_base;
+      entry[lane][11:8]  = xa[lane][8:5] + row_b[lane] + s_entry_base;
+      entry[lane][15:12] = xb[lane][8:5] + row_b[lane] + s_entry_base;
     end
   end
 
