@@ -161,3 +161,94 @@ PM-8  High     A picture starts before the previous         A picture starts onl
 PM-9  High     Tags kept across a picture start. A hit      Tags are invalidated at picture start.       pictures
                returns the tile of the picture before.
 ===== ======== ============================================ ============================================ ===========================
+
+6 Parts and lane groups
+=======================
+
+The split of work units into parts, the groups of three to six lanes with
+their sample queues, and the new nets of the tier-2 opening were reviewed in
+the same way, at three lanes unless a row says otherwise. Section numbers in
+the rows are those of the design specification unless the interface
+specification is named. The split was worked on luma unit 0 of macroblock
+(1, 1) of a CIF picture with wx0 = 63488, wy0 = 29696, wxx = 16384,
+wxy = 4096, wyx = 8192 and wyy = 24576. Its window is 4 x 11 tiles. Rows 1
+to 3 run as row parts of 2 x 5 tiles, and the other rows as 30 group parts
+of one to four tiles. Severity is graded as in the first review, and the
+faults found are listed below.
+
+===== ======== ============================================ ============================================ ===========================
+No.   Severity Failing case                                 Fix or reason for none                       Cover
+===== ======== ============================================ ============================================ ===========================
+RA-1  High     A coded predicted macroblock whose residual  Word k of a half is read only after the      backpressure (residual
+               words start 200 cycles after its tiles are   residual port has written it, by a count of  words late and with gaps),
+               valid. The reader of Section 3.4 waits only  words written into each half. The sample     reset_core
+               for queue room, so it reads words 0 to 11 of count of Section 3.3 keeps the guarantee of
+               half 0 before they are written, F issues     HP-3 (T never takes from an empty queue),
+               groups with those values, and the half is    but only this count makes the queued samples
+               released with res_credit before the block    the residuals.
+               has sent it. The condition that a coded unit
+               waits for its residual half was dropped from
+               Section 2.3.
+RA-2  High     Row 0 of the unit above, with every tile     Every part is taken when its first group     warp (split rows with
+               valid. Part 0:3 (window 2 x 2 at tile        enters F, one cycle after the last beat of   groups of two and three
+               (2, 16)) needs three words of one bank and   the group before, and F keeps the slot table beats), make model
+               stays in F for three beats. Section 2.3      of the group that it holds. The pipeline
+               takes the one-group part 3:3 (window 1 x 2   model reads the running window for several
+               at tile (3, 17)) in its first cycle in S,    beats while the next part waits in S.
+               which falls in those beats, although it also
+               says that a take is the entry of the first
+               group into F. Beats 2 and 3 of 0:3 then find
+               their slots in the table of 3:3 (entry 0 is
+               tile (3, 17), not (2, 16)), and the pins of
+               0:3 are already released.
+RA-3  Medium   No committed case splits a unit, because     Committed warp cases that split: the unit    resample, warp, reset_mem
+               Section 12.4 keeps every window within 3 x 4 above, a row part of 1 x 12 tiles, rows
+               tiles. The resample and warp runs therefore  split into groups of one tile, the largest
+               pass with the split removed, and no run can  steps at each lane count and a memory reset
+               fail on RA-2 or RA-6.                        while a part fills.
+RA-4  Low      A bidirectional macroblock at four to six    A first-pass queue of ten words, which       bidir (cycle count of the
+               lanes. The first pass writes port A in every brings the second pass to 196 to 201 cycles, second pass at four and six
+               cycle, so the first-pass stream starts       or bidirectional figures of 336 and 348      lanes), workload
+               empty. With eight words, three cycles from a cycles in Section 7.1. The write-first rule
+               read to the count and seven from F to W,     of port A keeps the guarantee of HP-4 at
+               port A carries eight reads and eight writes  every lane count, and the gap rule keeps it
+               every 18 cycles, and the second pass takes   for the second word at six lanes.
+               216 cycles (228 at five and six lanes), not
+               192. At three lanes the first pass leaves 48
+               cycles free, the stream reads eight words
+               ahead, and the pass takes 192 cycles as
+               planned.
+RA-5  Low      LANES = 5 with wxx = wyx = 32767. The group  The sentence speaks of the bounding window   errors (five and six lanes,
+               window is 3 x 6 tiles and the packet is      of the group's taps, columns times rows,     terms on both sides of each
+               refused, but the taps of any group touch at  which is what the slot table holds.          bound)
+               most 10 tiles. The interface specification
+               (Section 4.2) refuses a packet exactly when
+               a group touches more than 12 tiles, so a
+               testbench written from it expects
+               acceptance. The bounds of its table are
+               exact for the bounding window, on both sides
+               of each bound and with either sign.
+RA-6  Low      A memory reset while part 3:3 of row 0 waits Section 9.2 says that every queued part      reset_mem, reset_sweep
+               for fills and part 0:3 runs. Section 9.2     keeps its descriptor and is resolved again   (each with a split unit)
+               still resolves the unit in the window table  from its own first tile, and that the
+               again from its first tile, which for a split running part goes on with its valid slots.
+               unit means splitting it again and running
+               0:3 twice, while Section 4.2 resolves only
+               the queued parts.
+RA-7  Low      The writer's copy of the output bases and    The copy is held in the core domain ahead of reset_mem (bursts after the
+               strides is loaded only in the 14 cycles      the output FIFO, only the core reset clears  reset land inside the
+               after pic_start (Section 3.5), but           it, and the burst descriptors carry whole    picture's planes)
+               mcr_writer has both clocks and the plan      addresses.
+               gives neither the domain nor the reset of
+               the copy. Held on the memory side, it is
+               cleared by a memory reset in mid-picture,
+               and the remaining bursts of the damaged
+               picture go to base zero.
+RA-8  Low      Section 1 of the design specification gives  Both documents give three as the built       workload
+               four lanes, and the interface specification  count, and Section 3.5 gives the net count   (bench_cycles_per_mb at the
+               builds four unless the build says otherwise, at three lanes.                              built count)
+               while three is the chosen count. Section 3.5
+               estimates the nets of the opening at four
+               lanes, so neither document states the block
+               that is built.
+===== ======== ============================================ ============================================ ===========================
