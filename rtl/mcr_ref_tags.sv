@@ -97,7 +97,6 @@ module mcr_ref_tags
     PART_IDLE,
     PART_SETUP,
     PART_STEP,
-    PART_CORNER,
     PART_CLAMP,
     PART_SIZE,
     PART_PUSH
@@ -113,6 +112,7 @@ module mcr_ref_tags
   logic [2:0]  part_group;
   logic [3:0]  step_count;
   logic        part_luma;
+  logic        part_warp;
   logic        part_fits;
   logic        part_push;
   logic        part_last;
@@ -149,11 +149,8 @@ module mcr_ref_tags
         PART_STEP: begin
           step_count <= step_count - 4'd1;
           if (step_count == 4'd0) begin
-            part_state <= PART_CORNER;
+            part_state <= PART_CLAMP;
           end
-        end
-        PART_CORNER: begin
-          part_state <= PART_CLAMP;
         end
         PART_CLAMP: begin
           part_state <= PART_SIZE;
@@ -226,30 +223,31 @@ module mcr_ref_tags
   // Window arithmetic
   // --------------------------------------------------------------------------
 
+  // An affine map takes its extremes at the corners chosen by the signs of
+  // its terms. The corner coordinates are taken top bit first, one bit a
+  // step, and the origin is added as the window is clamped. Sums of two 9-bit
+  // positions times 16-bit terms fit 26 bits.
   logic signed [25:0] x_min_sum;
   logic signed [25:0] x_max_sum;
   logic signed [25:0] y_min_sum;
   logic signed [25:0] y_max_sum;
-  logic signed [26:0] origin_x;
-  logic signed [26:0] origin_y;
-  logic signed [26:0] origin_x_high;
-  logic signed [26:0] origin_y_high;
-  logic signed [15:0] x_low;
-  logic signed [15:0] x_high;
-  logic signed [15:0] y_low;
-  logic signed [15:0] y_high;
+  logic [8:0]         x_min_at_x;
+  logic [8:0]         x_min_at_y;
+  logic [8:0]         x_max_at_x;
+  logic [8:0]         x_max_at_y;
+  logic [8:0]         y_min_at_x;
+  logic [8:0]         y_min_at_y;
+  logic [8:0]         y_max_at_x;
+  logic [8:0]         y_max_at_y;
 
-  // An affine map takes its extremes at the corners chosen by the signs of
-  // its terms. The corner coordinates are shifted out top bit first. Sums of
-  // two 9-bit positions times 16-bit terms fit 26 bits.
-  logic [8:0]  x_min_at_x;
-  logic [8:0]  x_min_at_y;
-  logic [8:0]  x_max_at_x;
-  logic [8:0]  x_max_at_y;
-  logic [8:0]  y_min_at_x;
-  logic [8:0]  y_min_at_y;
-  logic [8:0]  y_max_at_x;
-  logic [8:0]  y_max_at_y;
+  assign x_min_at_x = cfg_wxx[15] ? rect_x1 : rect_x0;
+  assign x_min_at_y = cfg_wxy[15] ? rect_y1 : rect_y0;
+  assign x_max_at_x = cfg_wxx[15] ? rect_x0 : rect_x1;
+  assign x_max_at_y = cfg_wxy[15] ? rect_y0 : rect_y1;
+  assign y_min_at_x = cfg_wyx[15] ? rect_x1 : rect_x0;
+  assign y_min_at_y = cfg_wyy[15] ? rect_y1 : rect_y0;
+  assign y_max_at_x = cfg_wyx[15] ? rect_x0 : rect_x1;
+  assign y_max_at_y = cfg_wyy[15] ? rect_y0 : rect_y1;
 
   function automatic logic signed [25:0] horner_step(
     input logic signed [25:0] sum,
@@ -265,64 +263,59 @@ module mcr_ref_tags
     return (sum <<< 1) + x_part + y_part;
   endfunction
 
-  // Vector offsets in whole samples, chroma vectors halved
-  logic signed [15:0] offset_x;
-  logic signed [15:0] offset_y;
+  // A vector unit needs no steps: its sums start as its rectangle moved by
+  // its vector, in the same 1/4096 units, chroma vectors halved
+  logic signed [25:0] vector_x;
+  logic signed [25:0] vector_y;
 
-  assign offset_x = luma ? 16'($signed(u_mv_x) >>> 4) : 16'($signed(u_mv_x) >>> 5);
-  assign offset_y = luma ? 16'($signed(u_mv_y) >>> 4) : 16'($signed(u_mv_y) >>> 5);
+  assign vector_x = luma ? 26'($signed(u_mv_x)) <<< 8 : 26'($signed(u_mv_x)) <<< 7;
+  assign vector_y = luma ? 26'($signed(u_mv_y)) <<< 8 : 26'($signed(u_mv_y)) <<< 7;
 
   always_ff @(posedge clk) begin
-    case (part_state)
-      PART_SETUP: begin
-        part_luma  <= luma;
-        origin_x   <= luma ? 27'($signed(cfg_wx0)) : 27'($signed(cfg_wx0) >>> 1);
-        origin_y   <= luma ? 27'($signed(cfg_wy0)) : 27'($signed(cfg_wy0) >>> 1);
-
-        // The high edge adds one sample (4096) for the second tap
-        origin_x_high <= (luma ? 27'($signed(cfg_wx0)) : 27'($signed(cfg_wx0) >>> 1)) + 27'sd4096;
-        origin_y_high <= (luma ? 27'($signed(cfg_wy0)) : 27'($signed(cfg_wy0) >>> 1)) + 27'sd4096;
-        x_min_at_x <= cfg_wxx[15] ? rect_x1 : rect_x0;
-        x_min_at_y <= cfg_wxy[15] ? rect_y1 : rect_y0;
-        x_max_at_x <= cfg_wxx[15] ? rect_x0 : rect_x1;
-        x_max_at_y <= cfg_wxy[15] ? rect_y0 : rect_y1;
-        y_min_at_x <= cfg_wyx[15] ? rect_x1 : rect_x0;
-        y_min_at_y <= cfg_wyy[15] ? rect_y1 : rect_y0;
-        y_max_at_x <= cfg_wyx[15] ? rect_x0 : rect_x1;
-        y_max_at_y <= cfg_wyy[15] ? rect_y0 : rect_y1;
-        x_min_sum  <= 26'sd0;
-        x_max_sum  <= 26'sd0;
-        y_min_sum  <= 26'sd0;
-        y_max_sum  <= 26'sd0;
-        x_low      <= 16'(rect_x0) + offset_x;
-        x_high     <= 16'(rect_x1) + offset_x + 16'sd1;
-        y_low      <= 16'(rect_y0) + offset_y;
-        y_high     <= 16'(rect_y1) + offset_y + 16'sd1;
+    if (part_state == PART_SETUP) begin
+      part_luma <= luma;
+      part_warp <= u_kind == 2'd2;
+      if (u_kind == 2'd2) begin
+        x_min_sum <= 26'sd0;
+        x_max_sum <= 26'sd0;
+        y_min_sum <= 26'sd0;
+        y_max_sum <= 26'sd0;
+      end else begin
+        x_min_sum <= 26'({rect_x0, 12'd0}) + vector_x;
+        x_max_sum <= 26'({rect_x1, 12'd0}) + vector_x;
+        y_min_sum <= 26'({rect_y0, 12'd0}) + vector_y;
+        y_max_sum <= 26'({rect_y1, 12'd0}) + vector_y;
       end
-      PART_STEP: begin
-        x_min_sum  <= horner_step(x_min_sum, x_min_at_x[8], x_min_at_y[8], cfg_wxx, cfg_wxy);
-        x_max_sum  <= horner_step(x_max_sum, x_max_at_x[8], x_max_at_y[8], cfg_wxx, cfg_wxy);
-        y_min_sum  <= horner_step(y_min_sum, y_min_at_x[8], y_min_at_y[8], cfg_wyx, cfg_wyy);
-        y_max_sum  <= horner_step(y_max_sum, y_max_at_x[8], y_max_at_y[8], cfg_wyx, cfg_wyy);
-        x_min_at_x <= x_min_at_x << 1;
-        x_min_at_y <= x_min_at_y << 1;
-        x_max_at_x <= x_max_at_x << 1;
-        x_max_at_y <= x_max_at_y << 1;
-        y_min_at_x <= y_min_at_x << 1;
-        y_min_at_y <= y_min_at_y << 1;
-        y_max_at_x <= y_max_at_x << 1;
-        y_max_at_y <= y_max_at_y << 1;
-      end
-      PART_CORNER: begin
-        x_low  <= 16'((origin_x + 27'(x_min_sum)) >>> 12);
-        x_high <= 16'((origin_x_high + 27'(x_max_sum)) >>> 12);
-        y_low  <= 16'((origin_y + 27'(y_min_sum)) >>> 12);
-        y_high <= 16'((origin_y_high + 27'(y_max_sum)) >>> 12);
-      end
-      default: begin
-      end
-    endcase
+    end else if (part_state == PART_STEP) begin
+      x_min_sum <= horner_step(x_min_sum, x_min_at_x[step_count], x_min_at_y[step_count], cfg_wxx, cfg_wxy);
+      x_max_sum <= horner_step(x_max_sum, x_max_at_x[step_count], x_max_at_y[step_count], cfg_wxx, cfg_wxy);
+      y_min_sum <= horner_step(y_min_sum, y_min_at_x[step_count], y_min_at_y[step_count], cfg_wyx, cfg_wyy);
+      y_max_sum <= horner_step(y_max_sum, y_max_at_x[step_count], y_max_at_y[step_count], cfg_wyx, cfg_wyy);
+    end
   end
+
+  // Window edges in whole samples. The high edge adds one sample for the
+  // second tap.
+  logic signed [26:0] origin_x;
+  logic signed [26:0] origin_y;
+  logic signed [15:0] x_low;
+  logic signed [15:0] x_high;
+  logic signed [15:0] y_low;
+  logic signed [15:0] y_high;
+
+  always_comb begin
+    origin_x = '0;
+    origin_y = '0;
+    if (part_warp) begin
+      origin_x = part_luma ? 27'($signed(cfg_wx0)) : 27'($signed(cfg_wx0) >>> 1);
+      origin_y = part_luma ? 27'($signed(cfg_wy0)) : 27'($signed(cfg_wy0) >>> 1);
+    end
+  end
+
+  assign x_low  = 16'((origin_x + 27'(x_min_sum)) >>> 12);
+  assign x_high = 16'((origin_x + 27'(x_max_sum) + 27'sd4096) >>> 12);
+  assign y_low  = 16'((origin_y + 27'(y_min_sum)) >>> 12);
+  assign y_high = 16'((origin_y + 27'(y_max_sum) + 27'sd4096) >>> 12);
 
   // --------------------------------------------------------------------------
   // Clamp to the plane and convert to tiles
@@ -509,7 +502,9 @@ module mcr_ref_tags
   // Tile tags
   // --------------------------------------------------------------------------
 
-  localparam int KEY_BITS = 13;
+  // A chroma plane has at most 32 tile rows, so the top row bit of a chroma
+  // key tells Cb from Cr
+  localparam int KEY_BITS = 12;
 
   logic [KEY_BITS-1:0] tag_key [SLOTS];
   logic [SLOTS-1:0]    tag_valid;
@@ -560,7 +555,8 @@ module mcr_ref_tags
     return index;
   endfunction
 
-  assign look_key = {look_ref, look_plane, look_x, look_y};
+  assign look_key = (look_plane == 2'd0) ? {look_ref, 1'b0, look_x, look_y}
+                                         : {look_ref, 1'b1, look_x, look_plane[1], look_y[4:0]};
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
