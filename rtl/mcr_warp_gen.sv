@@ -256,20 +256,21 @@ module mcr_warp_gen
   assign step_yx = s_warp ? signed'(cfg_wyx) : 16'sd0;
   assign step_yy = s_warp ? signed'(cfg_wyy) : 16'sd4096;
 
-  // Next group: LANES samples right, or back to column 0 one row down
+  // Next group: LANES samples right, or back to column 0 one row down. The
+  // multiples are written bit by bit, so that the walk is a single sum.
   logic signed [26:0] walk_x;
   logic signed [26:0] walk_y;
 
   always_comb begin
-    if (!s_row_end) begin
-      walk_x = s_x + 27'(step_xx) * 27'(LANES);
-      walk_y = s_y + 27'(step_yx) * 27'(LANES);
-    end else if (s_luma) begin
-      walk_x = s_x + 27'(step_xy) - 27'(step_xx) * 27'(BACK_LUMA);
-      walk_y = s_y + 27'(step_yy) - 27'(step_yx) * 27'(BACK_LUMA);
-    end else begin
-      walk_x = s_x + 27'(step_xy) - 27'(step_xx) * 27'(BACK_CHROMA);
-      walk_y = s_y + 27'(step_yy) - 27'(step_yx) * 27'(BACK_CHROMA);
+    walk_x = s_x + (s_row_end ? 27'(step_xy) : 27'sd0);
+    walk_y = s_y + (s_row_end ? 27'(step_yy) : 27'sd0);
+    for (int power = 0; power < 4; power++) begin
+      logic ahead;
+      logic back;
+      ahead  = ~s_row_end & LANES[power];
+      back   = s_row_end & (s_luma ? BACK_LUMA[power] : BACK_CHROMA[power]);
+      walk_x = walk_x + (ahead ? 27'(step_xx) <<< power : 27'sd0) - (back ? 27'(step_xx) <<< power : 27'sd0);
+      walk_y = walk_y + (ahead ? 27'(step_yx) <<< power : 27'sd0) - (back ? 27'(step_yx) <<< power : 27'sd0);
     end
   end
 
