@@ -134,10 +134,12 @@ module mcr_warp_gen
 
   assign term_done = term_step == 4'(TERM_DONE);
 
+  // The count restarts while the head's first group waits in S, which is
+  // the take itself without the stall, so the stall does not reach it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_step <= 4'd0;
-    end else if (unit_take | ~unit_valid) begin
+    end else if ((s_valid & s_first) | ~unit_valid) begin
       term_step <= 4'd0;
     end else if (!term_done) begin
       term_step <= term_step + 4'd1;
@@ -357,8 +359,6 @@ module mcr_warp_gen
     return {high, low};
   endfunction
 
-  logic signed [26:0] offset_x [LANES];
-  logic signed [26:0] offset_y [LANES];
   logic signed [26:0] lane_x   [LANES];
   logic signed [26:0] lane_y   [LANES];
   logic [8:0]         xa       [LANES];
@@ -370,21 +370,21 @@ module mcr_warp_gen
   logic [15:0]        entry    [LANES];
 
   // Lanes past the end of a row repeat the last valid lane, so that they
-  // cost no bank beat
+  // cost no bank beat. Each lane adds its multiple of the term bit by bit.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      offset_x[lane] = 27'(step_xx) * 27'(lane);
-      offset_y[lane] = 27'(step_yx) * 27'(lane);
-      if (s_row_end && s_luma && lane >= COUNT_LUMA) begin
-        offset_x[lane] = 27'(step_xx) * 27'(COUNT_LUMA - 1);
-        offset_y[lane] = 27'(step_yx) * 27'(COUNT_LUMA - 1);
+      int luma_lane;
+      int chroma_lane;
+      luma_lane    = (lane < COUNT_LUMA) ? lane : COUNT_LUMA - 1;
+      chroma_lane  = (lane < COUNT_CHROMA) ? lane : COUNT_CHROMA - 1;
+      lane_x[lane] = s_x;
+      lane_y[lane] = s_y;
+      for (int power = 0; power < 3; power++) begin
+        logic step;
+        step = s_row_end ? (s_luma ? luma_lane[power] : chroma_lane[power]) : lane[power];
+        lane_x[lane] = lane_x[lane] + (step ? 27'(step_xx) <<< power : 27'sd0);
+        lane_y[lane] = lane_y[lane] + (step ? 27'(step_yx) <<< power : 27'sd0);
       end
-      if (s_row_end && !s_luma && lane >= COUNT_CHROMA) begin
-        offset_x[lane] = 27'(step_xx) * 27'(COUNT_CHROMA - 1);
-        offset_y[lane] = 27'(step_yx) * 27'(COUNT_CHROMA - 1);
-      end
-      lane_x[lane] = s_x + offset_x[lane];
-      lane_y[lane] = s_y + offset_y[lane];
     end
   end
 
