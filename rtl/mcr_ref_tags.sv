@@ -97,6 +97,7 @@ module mcr_ref_tags
     PART_IDLE,
     PART_SETUP,
     PART_STEP,
+    PART_CORNER,
     PART_CLAMP,
     PART_SIZE,
     PART_PUSH
@@ -112,7 +113,6 @@ module mcr_ref_tags
   logic [2:0]  part_group;
   logic [3:0]  step_count;
   logic        part_luma;
-  logic        part_warp;
   logic        part_fits;
   logic        part_push;
   logic        part_last;
@@ -149,8 +149,11 @@ module mcr_ref_tags
         PART_STEP: begin
           step_count <= step_count - 4'd1;
           if (step_count == 4'd0) begin
-            part_state <= PART_CLAMP;
+            part_state <= PART_CORNER;
           end
+        end
+        PART_CORNER: begin
+          part_state <= PART_CLAMP;
         end
         PART_CLAMP: begin
           part_state <= PART_SIZE;
@@ -225,12 +228,13 @@ module mcr_ref_tags
 
   // An affine map takes its extremes at the corners chosen by the signs of
   // its terms. The corner coordinates are taken top bit first, one bit a
-  // step, and the origin is added as the window is clamped. Sums of two 9-bit
-  // positions times 16-bit terms fit 26 bits.
-  logic signed [25:0] x_min_sum;
-  logic signed [25:0] x_max_sum;
-  logic signed [25:0] y_min_sum;
-  logic signed [25:0] y_max_sum;
+  // step, and the origin is added in the corner step. The sums then hold the
+  // window edges in 1/4096 pel, the high edges one sample up for the second
+  // tap.
+  logic signed [26:0] x_min_sum;
+  logic signed [26:0] x_max_sum;
+  logic signed [26:0] y_min_sum;
+  logic signed [26:0] y_max_sum;
   logic [8:0]         x_min_at_x;
   logic [8:0]         x_min_at_y;
   logic [8:0]         x_max_at_x;
@@ -249,73 +253,75 @@ module mcr_ref_tags
   assign y_max_at_x = cfg_wyx[15] ? rect_x0 : rect_x1;
   assign y_max_at_y = cfg_wyy[15] ? rect_y0 : rect_y1;
 
-  function automatic logic signed [25:0] horner_step(
-    input logic signed [25:0] sum,
+  function automatic logic signed [26:0] horner_step(
+    input logic signed [26:0] sum,
     input logic               x_bit,
     input logic               y_bit,
     input logic signed [15:0] x_term,
     input logic signed [15:0] y_term
   );
-    logic signed [25:0] x_part;
-    logic signed [25:0] y_part;
-    x_part = x_bit ? 26'(x_term) : 26'sd0;
-    y_part = y_bit ? 26'(y_term) : 26'sd0;
+    logic signed [26:0] x_part;
+    logic signed [26:0] y_part;
+    x_part = x_bit ? 27'(x_term) : 27'sd0;
+    y_part = y_bit ? 27'(y_term) : 27'sd0;
     return (sum <<< 1) + x_part + y_part;
   endfunction
 
-  // A vector unit needs no steps: its sums start as its rectangle moved by
-  // its vector, in the same 1/4096 units, chroma vectors halved
-  logic signed [25:0] vector_x;
-  logic signed [25:0] vector_y;
-
-  assign vector_x = luma ? 26'($signed(u_mv_x)) <<< 8 : 26'($signed(u_mv_x)) <<< 7;
-  assign vector_y = luma ? 26'($signed(u_mv_y)) <<< 8 : 26'($signed(u_mv_y)) <<< 7;
-
-  always_ff @(posedge clk) begin
-    if (part_state == PART_SETUP) begin
-      part_luma <= luma;
-      part_warp <= u_kind == 2'd2;
-      if (u_kind == 2'd2) begin
-        x_min_sum <= 26'sd0;
-        x_max_sum <= 26'sd0;
-        y_min_sum <= 26'sd0;
-        y_max_sum <= 26'sd0;
-      end else begin
-        x_min_sum <= 26'({rect_x0, 12'd0}) + vector_x;
-        x_max_sum <= 26'({rect_x1, 12'd0}) + vector_x;
-        y_min_sum <= 26'({rect_y0, 12'd0}) + vector_y;
-        y_max_sum <= 26'({rect_y1, 12'd0}) + vector_y;
-      end
-    end else if (part_state == PART_STEP) begin
-      x_min_sum <= horner_step(x_min_sum, x_min_at_x[step_count], x_min_at_y[step_count], cfg_wxx, cfg_wxy);
-      x_max_sum <= horner_step(x_max_sum, x_max_at_x[step_count], x_max_at_y[step_count], cfg_wxx, cfg_wxy);
-      y_min_sum <= horner_step(y_min_sum, y_min_at_x[step_count], y_min_at_y[step_count], cfg_wyx, cfg_wyy);
-      y_max_sum <= horner_step(y_max_sum, y_max_at_x[step_count], y_max_at_y[step_count], cfg_wyx, cfg_wyy);
-    end
-  end
-
-  // Window edges in whole samples. The high edge adds one sample for the
-  // second tap.
+  // A vector part takes no steps. Its sums start as its rectangle moved by
+  // its vector, chroma vectors halved.
+  logic signed [26:0] vector_x;
+  logic signed [26:0] vector_y;
   logic signed [26:0] origin_x;
   logic signed [26:0] origin_y;
-  logic signed [15:0] x_low;
-  logic signed [15:0] x_high;
-  logic signed [15:0] y_low;
-  logic signed [15:0] y_high;
 
-  always_comb begin
-    origin_x = '0;
-    origin_y = '0;
-    if (part_warp) begin
-      origin_x = part_luma ? 27'($signed(cfg_wx0)) : 27'($signed(cfg_wx0) >>> 1);
-      origin_y = part_luma ? 27'($signed(cfg_wy0)) : 27'($signed(cfg_wy0) >>> 1);
-    end
+  assign vector_x = luma ? 27'($signed(u_mv_x)) <<< 8 : 27'($signed(u_mv_x)) <<< 7;
+  assign vector_y = luma ? 27'($signed(u_mv_y)) <<< 8 : 27'($signed(u_mv_y)) <<< 7;
+  assign origin_x = part_luma ? 27'($signed(cfg_wx0)) : 27'($signed(cfg_wx0) >>> 1);
+  assign origin_y = part_luma ? 27'($signed(cfg_wy0)) : 27'($signed(cfg_wy0) >>> 1);
+
+  always_ff @(posedge clk) begin
+    case (part_state)
+      PART_SETUP: begin
+        part_luma <= luma;
+        if (u_kind == 2'd2) begin
+          x_min_sum <= 27'sd0;
+          x_max_sum <= 27'sd0;
+          y_min_sum <= 27'sd0;
+          y_max_sum <= 27'sd0;
+        end else begin
+          x_min_sum <= 27'({rect_x0, 12'd0}) + vector_x;
+          x_max_sum <= 27'({10'(rect_x1) + 10'd1, 12'd0}) + vector_x;
+          y_min_sum <= 27'({rect_y0, 12'd0}) + vector_y;
+          y_max_sum <= 27'({10'(rect_y1) + 10'd1, 12'd0}) + vector_y;
+        end
+      end
+      PART_STEP: begin
+        x_min_sum <= horner_step(x_min_sum, x_min_at_x[step_count], x_min_at_y[step_count], cfg_wxx, cfg_wxy);
+        x_max_sum <= horner_step(x_max_sum, x_max_at_x[step_count], x_max_at_y[step_count], cfg_wxx, cfg_wxy);
+        y_min_sum <= horner_step(y_min_sum, y_min_at_x[step_count], y_min_at_y[step_count], cfg_wyx, cfg_wyy);
+        y_max_sum <= horner_step(y_max_sum, y_max_at_x[step_count], y_max_at_y[step_count], cfg_wyx, cfg_wyy);
+      end
+      PART_CORNER: begin
+        x_min_sum <= origin_x + x_min_sum;
+        x_max_sum <= origin_x + x_max_sum + 27'sd4096;
+        y_min_sum <= origin_y + y_min_sum;
+        y_max_sum <= origin_y + y_max_sum + 27'sd4096;
+      end
+      default: begin
+      end
+    endcase
   end
 
-  assign x_low  = 16'((origin_x + 27'(x_min_sum)) >>> 12);
-  assign x_high = 16'((origin_x + 27'(x_max_sum) + 27'sd4096) >>> 12);
-  assign y_low  = 16'((origin_y + 27'(y_min_sum)) >>> 12);
-  assign y_high = 16'((origin_y + 27'(y_max_sum) + 27'sd4096) >>> 12);
+  // Window edges in whole samples
+  logic signed [14:0] x_low;
+  logic signed [14:0] x_high;
+  logic signed [14:0] y_low;
+  logic signed [14:0] y_high;
+
+  assign x_low  = x_min_sum[26:12];
+  assign x_high = x_max_sum[26:12];
+  assign y_low  = y_min_sum[26:12];
+  assign y_high = y_max_sum[26:12];
 
   // --------------------------------------------------------------------------
   // Clamp to the plane and convert to tiles
@@ -328,13 +334,13 @@ module mcr_ref_tags
   assign plane_y_max = part_luma ? {cfg_height_mb, 4'b0000} - 10'd1 : {1'b0, cfg_height_mb, 3'b000} - 10'd1;
 
   function automatic logic [8:0] clamp(
-    input logic signed [15:0] value,
+    input logic signed [14:0] value,
     input logic [9:0]         limit
   );
-    if (value < 16'sd0) begin
+    if (value < 15'sd0) begin
       return 9'd0;
     end
-    if (value > $signed({6'b000000, limit})) begin
+    if (value > $signed({5'b00000, limit})) begin
       return limit[8:0];
     end
     return value[8:0];
