@@ -146,6 +146,18 @@ before it runs, and a part with ``cont`` set goes on from the position where
 the part before it ended. A part of one group is taken in its first cycle in
 S, so the part after it starts one cycle later.
 
+The S stage of ``mcr_warp_gen`` holds one position in 1/4096 pel, that of
+lane 0 of the current group. Lane k adds k times the unit's x term, and the
+next group adds ``LANES`` times it, or at the end of a row the y term less
+``LANES·(groups - 1)`` times the x term. The terms hold for the whole picture
+(the identity for vector units), so these multiples are shifted copies of
+the configuration and no step is registered. The start of a unit is built in
+one register per axis in eight cycles: the head's position, six steps that
+each take one bit of the column and row numbers, and the origin. They start
+when the part before is taken, so a unit can follow the first group of the
+part before it by ten cycles at the earliest, and one that follows a part of
+fewer than ten groups waits for the difference.
+
 3 Hit path
 ==========
 
@@ -352,8 +364,10 @@ and not from a placed run.
 A tile is 32 by 8 samples of one plane of one reference picture, so a tile row
 is 32 bytes, four 64-bit words and one 4-beat burst. The cache has 32 slots,
 each holding one tile as eight words in each of the four banks. A tag holds
-valid, pending, reference, plane and tile coordinates. Tags are cleared at
-each picture start.
+valid, pending, reference, plane and tile coordinates. A chroma plane has at
+most 8 tile columns and 32 tile rows, so the key is 12 bits: the reference,
+a chroma bit, the tile column, and either the luma tile row or the Cr bit
+with the chroma tile row. Tags are cleared at each picture start.
 
 4.2 Window resolution
 ---------------------
@@ -366,6 +380,13 @@ at the corners chosen by the signs of the terms. The integer window is
 widened by one for the second tap, clamped to the plane and turned into
 tiles. A warp window takes 14 cycles (setup, nine steps of the corner sums,
 corner, clamp, size and push), and a vector window 4.
+
+The four corner sums are the only wide registers of this computation. Each
+step takes one bit of the corner coordinates from the part rectangle, which
+holds while the part is resolved, and the corner step adds the origin, and
+one sample to the high edges. The clamp then reads whole samples from the
+top bits of the sums. A vector part loads its sums with its rectangle moved
+by its vector in the setup step and takes no steps.
 
 The size of a window follows from the distance s, in samples, between the
 lowest and the highest tap of an axis. A window holds at most ceil(s/32) + 1
@@ -613,13 +634,13 @@ each lane count (one CIF picture of 396 macroblocks in the workload mix).
 ======== ===================== =====================
 LANES    Hit-only average      Workload run
 ======== ===================== =====================
-3        206                   311
+3        206                   310
 4        184                   307
-5        184                   308
-6        184                   308
+5        184                   307
+6        184                   307
 ======== ===================== =====================
 
-The fills hide most of the hit path, so three lanes cost 4 cycles a
+The fills hide most of the hit path, so three lanes cost 3 cycles a
 macroblock on the workload against 22 on the hit-only average.
 
 8 Memories
