@@ -138,13 +138,22 @@ slots            12x5    Slot of each window tile, in raster order of the window
 ================ ======= ==================================================================
 
 The handshake from ``mcr_ref_tags`` to ``mcr_warp_gen`` is ``unit_valid`` and
-``unit_take``. ``unit_take`` pulses when the part's first group enters the F
-stage. ``unit_valid`` is raised only when every slot of the window is valid
-and, for a first part, the macroblock's half of the macroblock buffer has
-been granted. ``mcr_warp_gen`` computes the start of a unit while the part
-before it runs, and a part with ``cont`` set goes on from the position where
-the part before it ended. A part of one group is taken in its first cycle in
-S, so the part after it starts one cycle later.
+``unit_take``. ``unit_valid`` is raised only when every slot of the window is
+valid and, for a first part, the macroblock's half of the macroblock buffer
+has been granted. ``mcr_warp_gen`` computes the start of a unit while the
+part before it runs, and a part with ``cont`` set goes on from the position
+where the part before it ended.
+
+A part is taken (``unit_take``) in the cycle in which its first group moves
+from S into F, and at no other time. S and F move together and only in a
+cycle in which F does not stall, so a take falls in a cycle in which F is
+empty or issues the last beat of its group, however many beats that group
+needs. At the take the head's pins become the running pins, the pins of the
+part before are released, and F loads the head's slot table with the group.
+F keeps that table for every beat of the group, so the slots that F reads
+always belong to the part of its own group and stay pinned until its last
+beat. A part of one group leaves S at its own take, so the part after it
+enters S a cycle later and F is empty for one cycle between the two.
 
 The S stage of ``mcr_warp_gen`` holds one position in 1/4096 pel, that of
 lane 0 of the current group. Lane k adds k times the unit's x term, and the
@@ -702,17 +711,22 @@ the same instant, and the write-response count is cleared on both sides like
 a FIFO pointer. The core sees ``mem_down`` at once and then does the
 following.
 
-* Every pending slot becomes invalid, the row requests not yet sent are
-  dropped, and the unit in the window table is resolved again from its first
-  tile. Resolution and fill requests wait while ``mem_down`` is high.
+* Every pending slot becomes invalid and the row requests not yet sent are
+  dropped. Every queued part keeps its descriptor and window, loses its pins
+  and is looked up again from its own first tile. A unit is never split
+  again, so its queued parts stay as they are and the parts not yet queued
+  follow as before. Resolution and fill requests wait while ``mem_down`` is
+  high.
 * Every write burst not yet answered is counted on ``sts_lost_bursts``, error
   8 is reported and the picture is marked damaged. Its responses are retired,
   so the picture can still end.
 * The command and residual ports keep accepting while their queues have room.
 
 ``mem_down`` falls two ``clk_core`` edges after the port rises, and the lost
-tiles are then requested again. The running unit is not affected because
-its slots are valid.
+tiles are then requested again. The running part goes on with its slots,
+which are valid and pinned. A part whose first group waits in S loses
+``unit_valid`` and is not taken, and its group waits there until the part is
+presented again with its new slot table.
 
 9.3 Core-domain reset alone
 ---------------------------
