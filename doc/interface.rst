@@ -442,7 +442,9 @@ Code Cause
 
 The residual buffer has two halves of 128 words. After a core reset the
 inverse-transform block holds two credits and may send one coded
-macroblock's 128 words for each credit. A half is released when its last
+macroblock's 128 words for each credit. The block uses no word of a half
+before all 128 words of it have been accepted, so a coded macroblock waits
+until its last residual word has arrived. A half is released when its last
 word has been read out of the buffer into the lanes' residual queue, and
 ``res_credit`` pulses for one cycle in the next cycle. The residual
 words of coded macroblocks are used in order, whatever the types of the

@@ -155,6 +155,11 @@ always belong to the part of its own group and stay pinned until its last
 beat. A part of one group leaves S at its own take, so the part after it
 enters S a cycle later and F is empty for one cycle between the two.
 
+A coded part is not held back for its residuals. Its groups wait in F, through
+``issue_ok``, until their residuals are queued (Section 3.3), and the queue
+holds only words of a residual half that has been written in full
+(Section 3.4).
+
 The S stage of ``mcr_warp_gen`` holds one position in 1/4096 pel, that of
 lane 0 of the current group. Lane k adds k times the unit's x term, and the
 next group adds ``LANES`` times it, or at the end of a row the y term less
@@ -293,12 +298,18 @@ cycles, and the stream reads on.
 3.4 Sample queues and credits
 -----------------------------
 
-``mcr_residual`` reads the macroblock's words from its half, one per cycle
-and in order, into a queue of 12 words of three residuals. A word is read
-only when the words queued and the reads in flight leave an entry for it.
-Stage T takes the next ``t_count`` residuals for a coded group, from up to
-three words. When the last word of a half has been read, the half is
-released and ``res_credit`` pulses in the next cycle.
+The residual port writes the 128 words of a coded macroblock into its half in
+order. The half is marked full (``half_full``) when its word 127 is accepted,
+and ``mcr_residual`` reads only from a full half. Every read of a half
+therefore follows the write of its word, and no count of words written is
+kept. Word 127 itself is written in the first cycle in which the half reads
+as full, and the reader reaches it 127 reads later. The reader takes the words
+one per cycle and in order into a queue of 12 words of three residuals. A word
+is read only when the words queued and the reads in flight leave an entry for
+it. Stage T takes the next ``t_count`` residuals for a coded group, from up
+to three words. When the last word of a half has been read, the half is
+released and ``res_credit`` pulses in the next cycle. The residuals of a
+macroblock are thus used only after all 128 of its words have arrived.
 
 ``mcr_first_pass`` reads the first-pass words of a bidirectional macroblock
 back from port A, in order and in cycles without a write, into a queue of 8
