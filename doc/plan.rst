@@ -322,8 +322,15 @@ SRAM output before it enters the queue.
 An entry is held for ten cycles from its read to its release (two cycles of
 read, one to the count of Section 3.3, six from F to T and one to free the
 entry). Twelve words therefore keep one residual word a cycle flowing with
-room for partly taken words, and eight words keep up with the second pass,
-which reads at most one word every second cycle.
+room for partly taken words.
+
+The first-pass stream reads only in cycles in which port A carries no write.
+At three lanes the first pass leaves 48 such cycles, so the stream is eight
+words ahead when the second pass starts, and the second pass reads one word
+every second cycle as its 192-cycle bound allows. From four lanes the first
+pass writes port A in nearly every cycle, so the stream is only three or four
+words ahead. Eight entries held for ten cycles then fall behind, and the
+second pass takes longer than its bound (Section 7.1).
 
 3.5 Crossing of the tier-2 opening
 ----------------------------------
@@ -586,7 +593,11 @@ the rate of most passes, whatever the lane count.
 * A residual word carries three residuals and the residual buffer gives one
   word a cycle, so a coded pass takes at least 128 cycles.
 * The second pass of a bidirectional macroblock reads its 96 first-pass words
-  and writes its 96 words on port A, so it takes at least 192 cycles.
+  and writes its 96 words on port A, so it takes at least 192 cycles. Three
+  lanes reach this bound. From four lanes the first-pass stream starts only
+  three or four words ahead (Section 3.4), and the second pass was measured
+  at 206 cycles at four lanes and 217 at five and six, on passes in which
+  every read hits.
 
 The hit-only time of each macroblock type follows from these bounds, with
 24 cycles of fixed overhead for each macroblock, as below (coded macroblocks
@@ -603,16 +614,17 @@ Intra, predicted           168     152     152     152     Groups at three lanes
                                                            else residual words
 Resampled                  168     152     152     152     As predicted, plus one
                                                            beat per extra word
-Bidirectional              360     312     312     312     First pass, second pass
-                                                           192 on port A
-Workload mix average       206     184     184     184
+Bidirectional              360     326     337     337     First pass, second pass
+                                                           of 192, 206, 217, 217
+Workload mix average       206     187     189     189
 ========================== ======= ======= ======= ======= ========================
 
 The mix is 60% predicted, 20% bidirectional, 10% intra and 10% resampled
-macroblocks, all coded. Lanes beyond four gain nothing, because port A and
-the residual stream bound every pass. Three lanes cost 16 cycles on a coded
-single-pass macroblock and 48 on a bidirectional one, since a luma row then
-takes six groups, the last of one sample.
+macroblocks, all coded. Lanes beyond four gain nothing on a single-pass
+macroblock, because port A and the residual stream bound every pass, and
+they lose 11 cycles on a bidirectional one. Three lanes cost 16 cycles on a
+coded single-pass macroblock and 34 on a bidirectional one, since a luma row
+then takes six groups, the last of one sample.
 
 7.2 Fill bandwidth
 ------------------
@@ -644,24 +656,26 @@ second, which leaves 466 ``clk_core`` cycles for each. The goal of 400
 cycles a macroblock keeps 14% in hand. Weighted by the workload mix, the read
 channel is busy for about 128 cycles a macroblock, and the first fill of each
 unit waits about 21 cycles of read latency, 93 cycles a macroblock on
-average. With no overlap at all, 184 + 128 + 93 gives about 405 cycles, just
-over the goal. Windows are resolved up to four units ahead, so the fills of a
-unit overlap the units before it, and this overlap is what brings the average
-under 400. These figures are derived here and are not measured. The workload run
-gives the measured figure ``bench_cycles_per_mb``, which is listed below for
+average. With no overlap at all, the hit-only average plus 128 and 93 cycles
+gives about 408 cycles at four lanes and 427 at the three lanes built, over
+the goal.
+Windows are resolved up to four units ahead, so the fills of a unit overlap
+the units before it, and this overlap is what brings the average under 400.
+These figures are derived here and are not measured. The workload run gives
+the measured figure ``bench_cycles_per_mb``, which is listed below for
 each lane count (one CIF picture of 396 macroblocks in the workload mix).
 
 ======== ===================== =====================
 LANES    Hit-only average      Workload run
 ======== ===================== =====================
 3        206                   310
-4        184                   307
-5        184                   307
-6        184                   307
+4        187                   307
+5        189                   307
+6        189                   307
 ======== ===================== =====================
 
 The fills hide most of the hit path, so three lanes cost 3 cycles a
-macroblock on the workload against 22 on the hit-only average.
+macroblock on the workload against 19 on the hit-only average.
 
 8 Memories
 ==========
