@@ -357,8 +357,15 @@ leaves the filter only after all 96 final-pass words of its first macroblock
 have been written, and port A writes at most one word a cycle, so that is at
 least 96 cycles after the picture start.
 
-The nets through the opening, estimated from the RTL at four lanes, are
-listed below.
+The copy is a register of the core domain in ``mcr_writer``, ahead of the
+output FIFO, and only the core reset clears it (to bases of zero and strides
+of 64 bytes). A memory reset leaves it as it is. Every burst descriptor that
+the writer puts into the output FIFO carries the whole byte address of its
+burst, so the bursts that remain of a picture after a memory reset still go
+to that picture's planes.
+
+The nets through the opening at the built count of three lanes, estimated
+from the RTL, are listed below.
 
 ============================================== ==========
 Nets                                           Count
