@@ -208,7 +208,7 @@ WARP1  47:32     wyx       Any, with wxx as below
 WARP2  15:0      wyy       Any
 ====== ========= ========= =====================================================
 
-The block is built with ``LANES`` lanes (4 unless the build says otherwise).
+The RTL takes ``LANES`` from 3 to 6 lanes, and the block is built with 3.
 With 3 or 4 lanes no WARP packet is refused. With 5 or 6 lanes the lanes of
 one group can need more reference tiles than the cache can pin for them when
 wxx and wyx are both large, and a WARP1 packet whose terms meet the rule

@@ -12,9 +12,10 @@ Biscuit-MCR design specification
 Biscuit-MCR is the motion-compensation and reconstruction unit of a 24-channel
 H.263-family decoder. It takes macroblock commands and configuration packets
 from the bitstream decoder, fetches reference pixels over AXI4 into a
-four-bank tile cache, interpolates them in ``LANES`` parallel lanes (4), adds
-the residuals of the inverse-transform block, filters block edges and writes
-finished pictures back over AXI4. It is one flat block in IHP SG13G2 with
+four-bank tile cache, interpolates them in ``LANES`` parallel lanes, adds the
+residuals of the inverse-transform block, filters block edges and writes
+finished pictures back over AXI4. The RTL accepts three to six lanes, and the
+block is built with three. It is one flat block in IHP SG13G2 with
 eight SRAM macros and two asynchronous clocks, ``clk_core`` at 133 MHz and
 ``clk_mem`` at 100 MHz. The ports and the behaviour seen at them are given in
 the interface specification. This document gives the internal organisation
@@ -370,7 +371,7 @@ from the RTL, are listed below.
 ============================================== ==========
 Nets                                           Count
 ============================================== ==========
-Lane predictions (8·LANES)                     32
+Lane predictions (8·LANES)                     24
 Group control, stage H to stage V              18
 Queue push pulses to the issue rules           2
 Writer configuration link                      9
@@ -381,13 +382,13 @@ Buffer halves free to the unit sequencer       2
 Filter configuration (sizes, deblock)          13
 Synchronized levels and resets                 about 5
 Clock and scan nets                            about 30
-All nets                                       about 150
+All nets                                       about 140
 ============================================== ==========
 
 The configuration of the writer (67 nets in the routed base), the residual
-groups and queue count, and the writer's FIFO state no longer cross. At three
-lanes the count is about 8 lower. These figures are estimates from the RTL
-and not from a placed run.
+groups and queue count, and the writer's FIFO state no longer cross. Each
+further lane adds 8 nets. These figures are estimates from the RTL and not
+from a placed run.
 
 4 Reference cache
 =================
