@@ -223,9 +223,14 @@ LANES WARP1 refused when
 
 The bounds follow from the span of one group of ``LANES`` samples, which is
 ``ceil((LANES-1)·|wxx|/4096) + 1`` samples across and the same with
-``|wyx|`` down. A packet is refused exactly when some position of such a
-group touches more than 12 tiles of 32 by 8 samples. A refused packet leaves all three
-terms as they were. After reset the configuration is a 1 by 1 macroblock
+``|wyx|`` down. The window of a group is the rectangle of tiles of 32 by 8
+samples that bounds all its taps, columns times rows, whether or not the
+taps touch every tile in it. A packet is refused exactly when the window of
+such a group can exceed 12 tiles at some position, and the bounds of the
+table are exact for this rule on both sides and for either sign. The taps
+themselves can touch fewer tiles (at most 10 at five lanes with
+``wxx = wyx = 32767``). A refused packet leaves all three terms as they
+were. After reset the configuration is a 1 by 1 macroblock
 picture, strides of 64 bytes, bases of zero, rounding 0, both filters off,
 picture id 0 and the identity transform (``wxx = wyy = 4096``, other terms 0).
 

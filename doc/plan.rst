@@ -453,8 +453,10 @@ actual clamped window) splits its unit into parts as Section 2.2 gives. Each
 part's window is computed like a unit's, from the corners of its own
 samples, and may take any shape up to 12 tiles, such as 1 x 12 or 6 x 2. Up
 to four lanes a group window is at most 2 x 5 tiles, so every split ends in
-parts that fit. At five and six lanes a group of the largest steps needs up
-to 18 or 21 tiles. The column count can reach 3 only when
+parts that fit. At five and six lanes the window of a group of the largest
+steps is up to 3 x 6 or 3 x 7 tiles. The slot table holds the whole window,
+columns times rows, so the window decides even where the taps of the group
+touch fewer of its tiles. The column count can reach 3 only when
 ``(LANES-1)·|wxx| > 31·4096``, and the row count exceeds 4 only when
 ``(LANES-1)·|wyx| > 23·4096`` and exceeds 6 only when
 ``(LANES-1)·|wyx| > 39·4096``. The WARP1 packets whose terms allow such a group
