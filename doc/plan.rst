@@ -909,6 +909,16 @@ skew budget, which helps both the read path and this hold check. The
 remaining 0.45 to 0.65 ns, plus 50 ps of hold uncertainty, is met by one
 delay cell on each SRAM input.
 
+Stage W drives the port A pins of the macroblock buffer through the lane
+arithmetic, with no register in between: the second-pass average, the
+residual add and clip, the packing into words and the choice between the
+write and the read address. At the slow corner the macro's setup time is at
+most -0.34 ns on the data pins and -0.07 ns on the address pins, and at most
+0.97 ns on the enable pins, which are driven by the valid bits and the read
+request without the arithmetic. With the clock pin tapped 0.4 ns early, a
+delay cell of up to 0.65 ns and 225 ps of uncertainty, about 6.3 ns of the
+period remain for the data and address paths and 5.2 ns for the enables.
+
 11.3 Ports and margins
 ----------------------
 
