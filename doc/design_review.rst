@@ -82,11 +82,16 @@ HP-2  High     A fill beat takes a bank in the cycle of a   None needed. The fil
                group's last read, or in the cycle that F    group takes one more beat, and a tile is
                takes a unit whose last tile has just been   valid only when the bank write is at most
                accepted.                                    one cycle away.
-HP-3  High     F issues a coded group while the residual    F completes a coded group only when the      backpressure
-               queue holds no group for it, and T pops an   queue holds more groups than are in flight
-               empty queue, since T cannot wait.            between F and T.
-HP-4  High     In a second pass the first-pass read at V    F completes no second-pass group three       bidir
-               meets the write at W on port A.              cycles after another.
+HP-3  High     F issues a coded group while the residual    F completes a coded group only when at least backpressure
+               queue holds no group for it, and T pops an   f_count residuals are queued and not yet
+               empty queue, since T cannot wait.            claimed by the groups between F and T, and
+                                                            the queue holds only words of a half that
+                                                            was written in full.
+HP-4  High     In a second pass the first-pass read at V    A write always takes port A, and the         bidir
+               meets the write at W on port A.              first-pass stream reads only in cycles
+                                                            without a write and below the count of
+                                                            first-pass words written. At six lanes no
+                                                            group follows one that writes two words.
 HP-5  Medium   The fixed eight-cycle latency must hold      None needed. No stage below F stalls, so the backpressure
                for the credit return under write            latency is always eight cycles, and a
                back-pressure.                               macroblock starts only when its buffer half
@@ -179,74 +184,75 @@ faults found are listed below.
 ===== ======== ============================================ ============================================ ===========================
 No.   Severity Failing case                                 Fix or reason for none                       Cover
 ===== ======== ============================================ ============================================ ===========================
-RA-1  High     A coded predicted macroblock whose residual  Word k of a half is read only after the      backpressure (residual
-               words start 200 cycles after its tiles are   residual port has written it, by a count of  words late and with gaps),
-               valid. The reader of Section 3.4 waits only  words written into each half. The sample     reset_core
-               for queue room, so it reads words 0 to 11 of count of Section 3.3 keeps the guarantee of
-               half 0 before they are written, F issues     HP-3 (T never takes from an empty queue),
-               groups with those values, and the half is    but only this count makes the queued samples
-               released with res_credit before the block    the residuals.
-               has sent it. The condition that a coded unit
+RA-1  High     A coded predicted macroblock whose residual  Wording. The RTL reads a half only while it  backpressure (residual
+               words start 200 cycles after its tiles are   is full, from the acceptance of its word 127 words late and with gaps),
+               valid. The reader of Section 3.4 waits only  until its last word is read, so every read   reset_core
+               for queue room, so it reads words 0 to 11 of follows the write of its word and no count
+               half 0 before they are written, F issues     is needed. Section 2.3 and Section 3.4 now
+               groups with those values, and the half is    state this, and Section 9 of the interface
+               released with res_credit before the block    specification says that a coded macroblock
+               has sent it. The condition that a coded unit waits for all 128 words.
                waits for its residual half was dropped from
                Section 2.3.
-RA-2  High     Row 0 of the unit above, with every tile     Every part is taken when its first group     warp (split rows with
-               valid. Part 0:3 (window 2 x 2 at tile        enters F, one cycle after the last beat of   groups of two and three
-               (2, 16)) needs three words of one bank and   the group before, and F keeps the slot table beats), make model
-               stays in F for three beats. Section 2.3      of the group that it holds. The pipeline
-               takes the one-group part 3:3 (window 1 x 2   model reads the running window for several
-               at tile (3, 17)) in its first cycle in S,    beats while the next part waits in S.
-               which falls in those beats, although it also
-               says that a take is the entry of the first
-               group into F. Beats 2 and 3 of 0:3 then find
-               their slots in the table of 3:3 (entry 0 is
+RA-2  High     Row 0 of the unit above, with every tile     Wording. In the RTL, S and F move only in a  resample (split rows whose
+               valid. Part 0:3 (window 2 x 2 at tile        cycle in which F does not stall, a part is   groups take several beats)
+               (2, 16)) needs three words of one bank and   taken as its first group enters F, and F
+               stays in F for three beats. Section 2.3      loads the slot table with that group and
+               takes the one-group part 3:3 (window 1 x 2   keeps it for all of its beats, so 3:3 waits
+               at tile (3, 17)) in its first cycle in S,    until 0:3 has issued its last beat. Section
+               which falls in those beats, although it also 2.3 now states this. A variant of the RTL
+               says that a take is the entry of the first   that moves the next part into S, and its
+               group into F. Beats 2 and 3 of 0:3 then find slot table into F, while F stalls fails the
+               their slots in the table of 3:3 (entry 0 is  resample run.
                tile (3, 17), not (2, 16)), and the pins of
                0:3 are already released.
-RA-3  Medium   No committed case splits a unit, because     Committed warp cases that split: the unit    resample, warp, reset_mem
-               Section 12.4 keeps every window within 3 x 4 above, a row part of 1 x 12 tiles, rows
-               tiles. The resample and warp runs therefore  split into groups of one tile, the largest
-               pass with the split removed, and no run can  steps at each lane count and a memory reset
-               fail on RA-2 or RA-6.                        while a part fills.
-RA-4  Low      A bidirectional macroblock at four to six    A first-pass queue of ten words, which       bidir (cycle count of the
-               lanes. The first pass writes port A in every brings the second pass to 196 to 201 cycles, second pass at four and six
-               cycle, so the first-pass stream starts       or bidirectional figures of 336 and 348      lanes), workload
-               empty. With eight words, three cycles from a cycles in Section 7.1. The write-first rule
-               read to the count and seven from F to W,     of port A keeps the guarantee of HP-4 at
-               port A carries eight reads and eight writes  every lane count, and the gap rule keeps it
-               every 18 cycles, and the second pass takes   for the second word at six lanes.
-               216 cycles (228 at five and six lanes), not
-               192. At three lanes the first pass leaves 48
+RA-3  Medium   No committed case splits a unit, because     The resample run adds pictures that split    resample (cases that split)
+               Section 12.4 keeps every window within 3 x 4 units: a 4:1 reduction, the largest
+               tiles. The resample and warp runs therefore  reductions and shears along each axis, a
+               pass with the split removed, and no run can  first unit of 60 tiles with rows split into
+               fail on RA-2 or RA-6.                        groups, every term at its largest, and a
+                                                            strip whose chroma rows split into groups.
+RA-4  Low      A bidirectional macroblock at four to six    Figures corrected, and the first-pass queue  bidir (cycle count of the
+               lanes. The first pass writes port A in every stays at eight words. At three lanes, the    second pass at each lane
+               cycle, so the first-pass stream starts       built count, the second pass takes its 192   count), workload
+               empty. With eight words, three cycles from a cycles. At four lanes it was measured at 206
+               read to the count and seven from F to W,     cycles and at five and six at 217, and
+               port A carries eight reads and eight writes  Sections 3.4, 7.1 and 7.3 give these figures
+               every 18 cycles, and the second pass takes   (bidirectional 326 and 337 cycles). Port A
+               216 cycles (228 at five and six lanes), not  gives a write priority at every lane count,
+               192. At three lanes the first pass leaves 48 which keeps the guarantee of HP-4.
                cycles free, the stream reads eight words
                ahead, and the pass takes 192 cycles as
                planned.
-RA-5  Low      LANES = 5 with wxx = wyx = 32767. The group  The sentence speaks of the bounding window   errors (five and six lanes,
-               window is 3 x 6 tiles and the packet is      of the group's taps, columns times rows,     terms on both sides of each
-               refused, but the taps of any group touch at  which is what the slot table holds.          bound)
-               most 10 tiles. The interface specification
-               (Section 4.2) refuses a packet exactly when
-               a group touches more than 12 tiles, so a
+RA-5  Low      LANES = 5 with wxx = wyx = 32767. The group  Wording. Section 4.2 of the interface        errors (five and six lanes,
+               window is 3 x 6 tiles and the packet is      specification now defines the window of a    terms on both sides of each
+               refused, but the taps of any group touch at  group as the rectangle of tiles that bounds  bound)
+               most 10 tiles. The interface specification   its taps, columns times rows, which is what
+               (Section 4.2) refuses a packet exactly when  the slot table holds, and refuses a packet
+               a group touches more than 12 tiles, so a     when that window can exceed 12 tiles.
                testbench written from it expects
                acceptance. The bounds of its table are
                exact for the bounding window, on both sides
                of each bound and with either sign.
-RA-6  Low      A memory reset while part 3:3 of row 0 waits Section 9.2 says that every queued part      reset_mem, reset_sweep
-               for fills and part 0:3 runs. Section 9.2     keeps its descriptor and is resolved again   (each with a split unit)
-               still resolves the unit in the window table  from its own first tile, and that the
-               again from its first tile, which for a split running part goes on with its valid slots.
-               unit means splitting it again and running
-               0:3 twice, while Section 4.2 resolves only
+RA-6  Low      A memory reset while part 3:3 of row 0 waits Wording. Section 9.2 now says that every     reset_mem, reset_sweep
+               for fills and part 0:3 runs. Section 9.2     queued part keeps its descriptor and window  (each with a split unit)
+               still resolves the unit in the window table  and is looked up again from its own first
+               again from its first tile, which for a split tile, that no unit is split again, and that
+               unit means splitting it again and running    the running part goes on with its valid
+               0:3 twice, while Section 4.2 resolves only   slots, as the RTL does.
                the queued parts.
-RA-7  Low      The writer's copy of the output bases and    The copy is held in the core domain ahead of reset_mem (bursts after the
-               strides is loaded only in the 14 cycles      the output FIFO, only the core reset clears  reset land inside the
-               after pic_start (Section 3.5), but           it, and the burst descriptors carry whole    picture's planes)
-               mcr_writer has both clocks and the plan      addresses.
-               gives neither the domain nor the reset of
+RA-7  Low      The writer's copy of the output bases and    Wording. In the RTL the copy is a register   reset_mem (bursts after the
+               strides is loaded only in the 14 cycles      of the core domain ahead of the output FIFO, reset land inside the
+               after pic_start (Section 3.5), but           only the core reset clears it, and the burst picture's planes)
+               mcr_writer has both clocks and the plan      descriptors carry whole addresses. Section
+               gives neither the domain nor the reset of    3.5 now says so.
                the copy. Held on the memory side, it is
                cleared by a memory reset in mid-picture,
                and the remaining bursts of the damaged
                picture go to base zero.
 RA-8  Low      Section 1 of the design specification gives  Both documents give three as the built       workload
-               four lanes, and the interface specification  count, and Section 3.5 gives the net count   (bench_cycles_per_mb at the
-               builds four unless the build says otherwise, at three lanes.                              built count)
+               four lanes, and the interface specification  count, and Section 3.5 gives the nets of the (bench_cycles_per_mb at the
+               builds four unless the build says otherwise, opening at three lanes (about 140).          built count)
                while three is the chosen count. Section 3.5
                estimates the nets of the opening at four
                lanes, so neither document states the block

@@ -1049,10 +1049,8 @@ review.
 The models leave out the following, which the testbench covers instead.
 
 * Real sizes. Windows of up to 12 tiles, 32 slots, 8 rows of 4 beats and 8
-  reads outstanding are covered only by the bench runs. The committed cases
-  keep every window within 3 x 4 tiles, so no bench run of them splits a
-  unit. The split has been simulated, with the model's results, only on
-  cases with large terms that are not yet in the committed set.
+  reads outstanding are covered only by the bench runs. The ``resample`` run
+  splits units into row and group parts.
 * Long runs. With parts of one tile the pipeline model ran past five minutes
   at two groups a window, so the running window is read for one group, and
   for longer only while a fill write holds it. Two groups a window were
@@ -1072,9 +1070,9 @@ The models leave out the following, which the testbench covers instead.
 ========================================
 
 This plan departs from the Biscuit-MCR architecture plan (Sections 3.1, 3.2
-and 4) in the points below. The first three were reviewed like the plan
-itself (see the design review). The split of work units into parts has not
-been reviewed yet.
+and 4) in the points below. Each was reviewed like the plan itself, the
+split of work units into parts together with the lane groups (design review,
+Section 6).
 
 * The hit path below F never stalls. Every stage carries a valid bit, and a
   group that needs several words of one bank takes one beat for each word,
