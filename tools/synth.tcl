@@ -36,7 +36,21 @@ unset_dont_use sg13g2_slgcp_1
 # Design
 # ============================================================================
 
-read_rtl -top [dict get $options top] {*}[dict get $options files]
+# Text macros come as one list of name=value words (defines MCR_LANES=3)
+set defines {}
+if {[dict exists $options defines]} {
+    foreach define [dict get $options defines] {
+        lappend defines -define $define
+    }
+}
+read_rtl -top [dict get $options top] {*}$defines {*}[dict get $options files]
+
+# For a count by module every module keeps its borders (hierarchy in_place,
+# 1% more cells than flat) or is only a group of optimised cells (hierarchy
+# across, which leaves some cells at the top)
+if {[dict exists $options hierarchy]} {
+    set_keep_hierarchy -all -[dict get $options hierarchy]
+}
 
 # Registers stay as written and by name, so later checks can pair them
 set_reset_inputs [dict get $options resets]
