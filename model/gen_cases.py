@@ -386,11 +386,6 @@ def errors():
     case.commands.append(model.base_packet(model.FORWARD, CB, forward[1] + 1))
     case.commands.append(model.base_packet(3, Y, 0x40))
     case.commands.append(model.base_packet(model.FORWARD, 3, 0x40))
-    bad_warp1 = model.warp_packets(0, 0, 5000, 0, 1025, 4096)[1]
-    bad_warp2 = model.warp_packets(0, 0, 4096, 0, 0, 8193)[2]
-    bad_shear = model.warp_packets(0, 0, 4096, -1025, 0, 4096)[1]
-    low_warp2 = model.warp_packets(0, 0, 4096, 0, 0, -8193)[2]
-    case.commands.extend([bad_warp1, bad_warp2, bad_shear, low_warp2])
 
     zero_quant = {3, 17, 50}
     for index, _ in enumerate(QCIF.macroblocks):

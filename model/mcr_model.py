@@ -42,7 +42,10 @@ STRENGTH = (0,
             1, 1, 2, 2, 3, 3, 4, 4, 4, 5, 5, 6, 6, 7, 7, 7,
             8, 8, 8, 9, 9, 9, 10, 10, 10, 11, 11, 11, 12, 12, 12)
 
-WARP_LIMIT = {"wxx": 8192, "wxy": 1024, "wyx": 1024, "wyy": 8192}
+# Terms in 1/4096 pel give coordinates in 1/16 pel
+WARP_SHIFT = 8
+
+LANES_DEFAULT = 4
 
 RESIDUALS_PER_MB = 384
 WORDS_PER_MB     = 128
@@ -211,6 +214,22 @@ class Plane:
         return self.base, self.base + self.height * self.stride
 
 
+def warp_coordinates(config, plane, x, y):
+    """Reference coordinate in 1/16 pel of sample (x, y) of a resampled macroblock."""
+    wx0, wy0 = config.wx0, config.wy0
+    if plane != Y:
+        wx0 >>= 1
+        wy0 >>= 1
+    x16 = (wx0 + x * config.wxx + y * config.wxy) >> WARP_SHIFT
+    y16 = (wy0 + x * config.wyx + y * config.wyy) >> WARP_SHIFT
+    return x16, y16
+
+
+def warp_refused(terms, lanes):
+    """True when a WARP packet holds terms that the block cannot execute."""
+    return False
+
+
 def interpolate(plane, x16, y16, rnd):
     xi, fx = x16 >> 4, x16 & 15
     yi, fy = y16 >> 4, y16 & 15
@@ -292,14 +311,8 @@ class Picture:
                            16 * x + mv_x, 16 * y + mv_y, self.config.rounding)
 
     def warp(self, plane, x, y):
-        config = self.config
-        wx0, wy0 = config.wx0, config.wy0
-        if plane != Y:
-            wx0 >>= 1
-            wy0 >>= 1
-        x16 = (wx0 + x * config.wxx + y * config.wxy) >> 8
-        y16 = (wy0 + x * config.wyx + y * config.wyy) >> 8
-        return interpolate(self.references[FORWARD][plane], x16, y16, config.rounding)
+        x16, y16 = warp_coordinates(self.config, plane, x, y)
+        return interpolate(self.references[FORWARD][plane], x16, y16, self.config.rounding)
 
     def predict(self, mb, plane, x, y):
         if mb.mb_type == PREDICTED:
@@ -361,7 +374,8 @@ class StreamError(Exception):
 
 
 class Block:
-    def __init__(self, memory, residuals=()):
+    def __init__(self, memory, residuals=(), lanes=LANES_DEFAULT):
+        self.lanes = lanes
         self.memory = bytearray(memory)
         self.residuals = list(residuals)
         self.residual_index = 0
@@ -425,7 +439,7 @@ class Block:
         self.config.wy0 = signed(bits(word, 47, 24), 24)
 
     def set_warp_terms(self, terms):
-        if any(abs(value) > WARP_LIMIT[name] for name, value in terms.items()):
+        if warp_refused(terms, self.lanes):
             self.errors.append(ERR_WARP)
             return
         for name, value in terms.items():
@@ -477,8 +491,8 @@ class Block:
         return len(self.images)
 
 
-def run(commands, residuals, memory):
-    block = Block(memory, residuals)
+def run(commands, residuals, memory, lanes=LANES_DEFAULT):
+    block = Block(memory, residuals, lanes)
     for word in commands:
         block.command(word)
     block.finish()

@@ -162,6 +162,69 @@ def test_identity_warp_matches_vector():
 
 
 # =============================================================================
+# Resampling at extreme terms
+# =============================================================================
+
+def ramp(plane, x, y):
+    return (3 * x + y) & 255
+
+
+# Worked by hand on a 4 by 4 macroblock picture of the ramp 3x + y, so that
+# P = 3·xi + yi + ((48·fx + 16·fy + 128 - rnd) >> 8) wherever no tap is clamped
+HAND_SAMPLES = [
+    # largest reduction along x: X16 = 98301 >> 8 = 383, xi 23, fx 15
+    ((0, 0, 32767, 0, 0, 4096), Y, 3, 5, 77),
+    # largest mirrored reduction: X16 = (247652 - 163840) >> 8 = 327, xi 20, fx 7
+    ((247652, 0, -32768, 0, 0, 4096), Y, 5, 2, 63),
+    # largest shear of x along y: X16 = (8192 + 196602) >> 8 = 799, xi 49, fx 15
+    ((0, 0, 4096, 32767, 0, 4096), Y, 2, 6, 156),
+    # largest negative shear of y along x: Y16 = (167168 - 98304 + 4096) >> 8 = 285, yi 17, fy 13
+    ((0, 167168, 4096, 0, -32768, 4096), Y, 3, 1, 27),
+    # enlargement by 4: X16 = 188 (xi 11, fx 12), Y16 = 372 (yi 23, fy 4)
+    ((40960, 81920, 1024, 0, 0, 1024), Y, 7, 13, 59),
+    # far outside: X16 = 8063 and Y16 = -128 clamp to column 63 and row 0
+    ((0, 0, 32767, 0, 0, -32768), Y, 63, 1, 189),
+    # chroma origin -4097 >>> 1 = -2049: X16 = 10239 >> 8 = 39, xi 2, fx 7, rows clamped to 0
+    ((-4097, 0, 4096, 32767, -32768, 4096), CB, 3, 0, 7),
+    # the same luma sample: X16 = 8191 >> 8 = 31, xi 1, fx 15
+    ((-4097, 0, 4096, 32767, -32768, 4096), Y, 3, 0, 6),
+]
+
+
+def hand_sample_misses():
+    misses = []
+    for warp, plane, x, y, value in HAND_SAMPLES:
+        mbs = [model.mb_packet(RESAMPLED, 0, 4)] * 16
+        _, sample = run_picture(mbs, width_mb=4, height_mb=4, forward=ramp, warp=warp)
+        if sample(plane, x, y) != value:
+            misses.append((warp, plane, x, y, value, sample(plane, x, y)))
+    return misses
+
+
+def test_extreme_terms_match_hand_values():
+    assert hand_sample_misses() == []
+
+
+@pytest.mark.parametrize("shift", [7, 9])
+def test_hand_values_catch_a_wrong_shift(monkeypatch, shift):
+    monkeypatch.setattr(model, "WARP_SHIFT", shift)
+    assert len(hand_sample_misses()) >= len(HAND_SAMPLES) - 1
+
+
+@pytest.mark.parametrize("terms, corner, result", [
+    ((-(1 << 23), -32768, -32768), 511, -163584),
+    (((1 << 23) - 1, 32767, 32767), 511, 163580),
+    ((-1, 0, 0), 0, -1),
+])
+def test_largest_coordinate_sums(terms, corner, result):
+    # The luma sum reaches about 41.9 million at the last sample of a 512 by
+    # 512 picture, beyond a 26-bit signed range
+    wx0, wxx, wxy = terms
+    config = model.Config(wx0=wx0, wxx=wxx, wxy=wxy, wy0=wx0, wyx=wxx, wyy=wxy)
+    assert model.warp_coordinates(config, Y, corner, corner) == (result, result)
+
+
+# =============================================================================
 # Deblocking
 # =============================================================================
 
@@ -229,8 +292,6 @@ def test_configuration_errors_drop_packets():
         (model.picture_packet(11, 9, 128, 128, rounding=1), model.ERR_STRIDE),
         (model.picture_packet(11, 9, 192, 64, rounding=1), model.ERR_STRIDE),
         (model.base_packet(OUTPUT, Y, 0x1020), model.ERR_BASE),
-        (model.warp_packets(0, 0, 5000, 0, 1025, 4096)[1], model.ERR_WARP),
-        (model.warp_packets(0, 0, 4096, 0, 0, -8193)[2], model.ERR_WARP),
     ]
     for word, code in packets:
         block.command(word)
@@ -247,14 +308,21 @@ def test_ignored_base_selections():
     assert block.config.bases == [[0, 0, 0], [0, 0, 0], [0, 0, 0x2040]]
 
 
-def test_warp_limits_accepted():
-    block = model.Block(bytes(64))
-    for word in model.warp_packets(-(1 << 23), (1 << 23) - 1, -8192, 1024, -1024, 8192):
+@pytest.mark.parametrize("lanes", [3, 4])
+@pytest.mark.parametrize("terms", [
+    (-32768, -32768, -32768, -32768),
+    (32767, 32767, 32767, 32767),
+    (-32768, 32767, 0, 1),
+    (0, -32768, 32767, -1),
+])
+def test_every_warp_term_accepted(lanes, terms):
+    block = model.Block(bytes(64), lanes=lanes)
+    for word in model.warp_packets(-(1 << 23), (1 << 23) - 1, *terms):
         block.command(word)
     config = block.config
     assert block.errors == []
     assert (config.wx0, config.wy0, config.wxx, config.wxy, config.wyx, config.wyy) == \
-        (-(1 << 23), (1 << 23) - 1, -8192, 1024, -1024, 8192)
+        (-(1 << 23), (1 << 23) - 1, *terms)
 
 
 def test_configuration_inside_picture_is_refused():
