@@ -382,6 +382,7 @@ module mcr_tb;
 
   picture_t config_now;
   picture_t pictures [0:PICTURES_MAX-1];
+  picture_t started  [0:PICTURES_MAX-1];
   int       picture_head     = 0;
   int       picture_count    = 0;
   int       mb_in_picture    = 0;
@@ -477,6 +478,7 @@ module mcr_tb;
             fail("too many pictures in progress");
           else begin
             pictures[(picture_head + picture_count) % PICTURES_MAX] = config_now;
+            started[pictures_started % PICTURES_MAX] = config_now;
             picture_count++;
             pictures_started++;
             last_start_cycle = core_cycle;
@@ -828,6 +830,38 @@ module mcr_tb;
     return found;
   endfunction
 
+  // Names the picture, plane, macroblock and sample of the first byte that differs
+  function automatic string locate(int word, logic [63:0] seen, logic [63:0] wanted);
+    longint   address;
+    longint   offset;
+    longint   base;
+    longint   stride;
+    int       size;
+    int       byte_index;
+    picture_t p;
+    string    names [3] = '{"Y", "Cb", "Cr"};
+
+    byte_index = 0;
+    while (byte_index < 7 && seen[8 * byte_index +: 8] === wanted[8 * byte_index +: 8])
+      byte_index++;
+    address = 8 * longint'(word) + byte_index;
+    for (int i = pictures_started - 1; i >= 0 && i >= pictures_started - PICTURES_MAX; i--) begin
+      p = started[i % PICTURES_MAX];
+      for (int plane = 0; plane < 3; plane++) begin
+        base   = plane == 0 ? p.base_y : plane == 1 ? p.base_cb : p.base_cr;
+        stride = plane == 0 ? p.luma_stride : p.chroma_stride;
+        size   = plane == 0 ? 16 : 8;
+        offset = address - base;
+        if (offset >= 0 && offset < stride * size * p.height_mb && offset % stride < size * p.width_mb)
+          return $sformatf("picture 0x%02x %s (%0d, %0d), macroblock (%0d, %0d), is %0d, expected %0d",
+                           p.id, names[plane], offset % stride, offset / stride,
+                           offset % stride / size, offset / stride / size,
+                           seen[8 * byte_index +: 8], wanted[8 * byte_index +: 8]);
+      end
+    end
+    return "outside every output plane";
+  endfunction
+
   task automatic check_end(int pictures_expected, bit lost_allowed);
     int mismatches;
     int read_reported;
@@ -876,8 +910,8 @@ module mcr_tb;
     for (int i = region_first; i <= region_last; i++) begin
       if (u_mem.peek(i) !== u_mem.expected[i]) begin
         if (mismatches < 8)
-          fail($sformatf("word 0x%05x (byte 0x%06x) is %h, expected %h", i, 8 * i, u_mem.peek(i),
-                         u_mem.expected[i]));
+          fail($sformatf("word 0x%05x (byte 0x%06x) is %h, expected %h: %s", i, 8 * i, u_mem.peek(i),
+                         u_mem.expected[i], locate(i, u_mem.peek(i), u_mem.expected[i])));
         mismatches++;
       end
     end
