@@ -73,7 +73,8 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=resample"
     ]
   },
   "spec": "doc/interface.rst",

@@ -439,7 +439,66 @@ def small():
     return case
 
 
-CASES = {builder.__name__: builder for builder in (workload, bidir, warp, edges, errors, pictures, small)}
+def resample():
+    case = Case("resample", 108)
+    rng = case.rng
+
+    # The widest picture whose luma sums pass 2^25 near its last sample. Its
+    # resampled taps clamp to the borders, so only a border strip is painted.
+    wide = Geometry(32, 17, 512, 256)
+    forward = case.reference(QCIF)
+    backward = case.reference(QCIF)
+    texture = case.texture()
+
+    def border(plane, x, y):
+        width, height = wide.plane_size(plane)
+        margin = 32 if plane == Y else 16
+        if margin <= x < width - margin and margin <= y < height - margin:
+            return 0
+        return texture(plane, x, y)
+
+    wide_reference = case.reference(wide, border)
+
+    part = Geometry(6, 5, QCIF.luma_stride, QCIF.chroma_stride)
+    pel = 4096
+    centre = (88 * pel, 72 * pel)
+    settings = [
+        # 4:1 reduction about the centre, so every edge clamps
+        (QCIF, (centre[0] - 88 * 16384 + 901, centre[1] - 72 * 16384 - 77, 16384, -300, 500, 16384)),
+        # largest reduction along x, largest mirrored reduction along y
+        (QCIF, (-5 * pel - 100, 143 * pel + 2000, 32767, 0, 0, -32768)),
+        # and the other way round
+        (QCIF, (175 * pel + 77, -3 * pel + 13, -32768, 700, -900, 32767)),
+        # largest shears, one at each end
+        (QCIF, (-600 * pel + 1111, 700 * pel - 555, 4096, 32767, -32768, 4096)),
+        (QCIF, (700 * pel - 2222, -600 * pel + 333, -4096, -32768, 32767, 4096)),
+        # enlargements, the second mirrored in both axes
+        (part, (40 * pel + 1234, 30 * pel - 321, 1365, 200, -150, 1024)),
+        (part, (130 * pel + 2047, 110 * pel + 2047, -2731, 0, 0, -2731)),
+        # a window of 5 by 11 tiles for the first unit, more than 12 for each row
+        (QCIF, (3, 5, 32767, -4096, 8192, 32767)),
+        # every term at its largest
+        (QCIF, (2 * pel, 1 * pel, 32767, 32767, 32767, 32767)),
+        # largest sums, past the picture at the far corner in both signs
+        (wide, (-(1 << 23), (1 << 23) - 1, -32768, -32768, 32767, 32767)),
+    ]
+    outputs = [case.output(geometry) for geometry, _ in settings]
+
+    for picture, ((geometry, terms), output) in enumerate(zip(settings, outputs)):
+        references = (wide_reference, wide_reference) if geometry is wide else (forward, backward)
+        coded = 0.05 if geometry is wide else 0.3
+        case.configure(geometry, output, *references, rounding=picture & 1, deblock=(picture >> 1) & 1,
+                       picture_id=0xC0 + picture, warp=terms)
+        for index, (mbx, mby) in enumerate(geometry.macroblocks):
+            mb_type = rng.choices((RESAMPLED, PREDICTED, BIDIRECTIONAL, INTRA), (6, 2, 2, 1))[0]
+            mvf = outward(rng, geometry, mbx, mby, index)
+            mvb = outward(rng, geometry, mbx, mby, index + 1)
+            case.macroblock(mb_type, rng.randint(1, 31), mvf, mvb, coded=rng.random() < coded)
+    return case
+
+
+CASES = {builder.__name__: builder
+         for builder in (workload, bidir, warp, edges, errors, pictures, small, resample)}
 
 
 # =============================================================================

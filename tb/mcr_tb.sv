@@ -1119,7 +1119,7 @@ module mcr_tb;
       void'($urandom(seed));
 
     case (test_name)
-      "workload", "bidir", "warp", "edges", "errors", "pictures":
+      "workload", "bidir", "warp", "edges", "errors", "pictures", "resample":
         case_name = test_name;
       "reset_mem", "reset_core", "reset_both", "reset_sweep", "backpressure":
         case_name = "small";
