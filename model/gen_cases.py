@@ -5,6 +5,7 @@
 import argparse
 import math
 import random
+import shutil
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -171,26 +172,56 @@ class Case:
             words *= 2
         assert words <= MEMORY_BYTES // 8
 
+        # Lane counts that refuse other WARP packets get their own results
+        refused = model.refused_packets(self.commands, model.LANES_DEFAULT)
+        variants = {lanes: model.run(self.commands, self.residuals, self.memory, lanes)
+                    for lanes in model.LANE_COUNTS
+                    if model.refused_packets(self.commands, lanes) != refused}
+
         folder = Path(root) / self.name
         folder.mkdir(parents=True, exist_ok=True)
-        info = [len(self.commands), len(self.residuals), block.pictures, len(block.errors),
-                first, last, words, 0]
-        write_lines(folder / "info.hex", ["%08x" % value for value in info])
+        for stale in folder.glob("lanes*"):
+            shutil.rmtree(stale)
+        mask = sum(1 << lanes for lanes in variants)
+        write_results(folder, block, [len(self.commands), len(self.residuals), block.pictures,
+                                      len(block.errors), first, last, words, mask])
         write_lines(folder / "cmd.hex", ["%016x" % word for word in self.commands])
         write_lines(folder / "res.hex", ["%08x" % word for word in self.residuals])
         write_lines(folder / "mem.hex", memory_runs(self.memory, words))
-        write_lines(folder / "expect.hex",
-                    ["@%08x" % first] + ["%016x" % word_at(block.memory, index)
-                                         for index in range(first, last + 1)])
-        if block.errors:
-            write_lines(folder / "errors.hex", ["%02x" % code for code in block.errors])
-        else:
-            (folder / "errors.hex").write_text("")
+        for lanes, other in variants.items():
+            assert other.pictures == block.pictures
+            (folder / ("lanes%d" % lanes)).mkdir()
+            write_results(folder / ("lanes%d" % lanes), other,
+                          [len(self.commands), len(self.residuals), other.pictures,
+                           len(other.errors), first, last, words, mask], block.memory)
 
-        size = sum(path.stat().st_size for path in folder.iterdir())
-        return ("%-10s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %5d KiB"
+        size = sum(path.stat().st_size for path in folder.rglob("*.hex"))
+        return ("%-10s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %5d KiB%s"
                 % (self.name, len(self.commands), len(self.residuals), block.pictures,
-                   len(block.errors), last - first + 1, words, size // 1024))
+                   len(block.errors), last - first + 1, words, size // 1024,
+                   "".join("  lanes %d: %d errors" % (lanes, len(other.errors))
+                           for lanes, other in variants.items())))
+
+
+def write_results(folder, block, info, base=None):
+    """Write what the block must give. Against a base image only the words that differ are listed."""
+    first, last = info[4], info[5]
+    write_lines(folder / "info.hex", ["%08x" % value for value in info])
+    lines = []
+    previous = None
+    for index in range(first, last + 1):
+        value = word_at(block.memory, index)
+        if base is not None and value == word_at(base, index):
+            continue
+        if previous != index - 1:
+            lines.append("@%08x" % index)
+        lines.append("%016x" % value)
+        previous = index
+    write_lines(folder / "expect.hex", lines)
+    if block.errors:
+        write_lines(folder / "errors.hex", ["%02x" % code for code in block.errors])
+    else:
+        (folder / "errors.hex").write_text("")
 
 
 def word_at(memory, index):
@@ -459,27 +490,30 @@ def resample():
 
     wide_reference = case.reference(wide, border)
 
+    # Terms that some lane counts refuse go on small pictures, so that the
+    # results of those lane counts differ from the others in few words
     part = Geometry(6, 5, QCIF.luma_stride, QCIF.chroma_stride)
     pel = 4096
-    centre = (88 * pel, 72 * pel)
     settings = [
         # 4:1 reduction about the centre, so every edge clamps
-        (QCIF, (centre[0] - 88 * 16384 + 901, centre[1] - 72 * 16384 - 77, 16384, -300, 500, 16384)),
+        (QCIF, (-88 * 3 * pel + 901, -72 * 3 * pel - 77, 16384, -300, 500, 16384)),
         # largest reduction along x, largest mirrored reduction along y
         (QCIF, (-5 * pel - 100, 143 * pel + 2000, 32767, 0, 0, -32768)),
         # and the other way round
         (QCIF, (175 * pel + 77, -3 * pel + 13, -32768, 700, -900, 32767)),
-        # largest shears, one at each end
-        (QCIF, (-600 * pel + 1111, 700 * pel - 555, 4096, 32767, -32768, 4096)),
-        (QCIF, (700 * pel - 2222, -600 * pel + 333, -4096, -32768, 32767, 4096)),
+        # largest shears of x along y, at both ends
+        (QCIF, (-600 * pel + 1111, 300 * pel - 555, 4096, 32767, -16384, 4096)),
+        (part, (416 * pel - 2222, -384 * pel + 333, -4096, -32768, 32767, 4096)),
+        # largest shears of y along x, at both ends
+        (part, (-320 * pel + 17, 464 * pel - 900, 4096, 32767, -32768, -4096)),
         # enlargements, the second mirrored in both axes
         (part, (40 * pel + 1234, 30 * pel - 321, 1365, 200, -150, 1024)),
-        (part, (130 * pel + 2047, 110 * pel + 2047, -2731, 0, 0, -2731)),
-        # a window of 5 by 11 tiles for the first unit, more than 12 for each row
-        (QCIF, (3, 5, 32767, -4096, 8192, 32767)),
+        (part, (70 * pel + 2047, 60 * pel + 2047, -2731, 0, 0, -2731)),
+        # windows of 5 by 15 tiles for the first units and up to 45 for a row
+        (QCIF, (3, 5, 32767, -4096, 16384, 32767)),
         # every term at its largest
-        (QCIF, (2 * pel, 1 * pel, 32767, 32767, 32767, 32767)),
-        # largest sums, past the picture at the far corner in both signs
+        (part, (-656 * pel, -664 * pel + 99, 32767, 32767, 32767, 32767)),
+        # largest sums, past the picture near the far corner in both signs
         (wide, (-(1 << 23), (1 << 23) - 1, -32768, -32768, 32767, 32767)),
     ]
     outputs = [case.output(geometry) for geometry, _ in settings]
@@ -487,10 +521,22 @@ def resample():
     for picture, ((geometry, terms), output) in enumerate(zip(settings, outputs)):
         references = (wide_reference, wide_reference) if geometry is wide else (forward, backward)
         coded = 0.05 if geometry is wide else 0.3
-        case.configure(geometry, output, *references, rounding=picture & 1, deblock=(picture >> 1) & 1,
-                       picture_id=0xC0 + picture, warp=terms)
+        if geometry is wide:
+            # Sent first without the shear of y, which maps every sample to the
+            # same clamped rows, so a refusal of the second packet changes nothing
+            # but its error
+            wx0, wy0, wxx, wxy, wyx, wyy = terms
+            case.configure(geometry, output, *references, rounding=picture & 1,
+                           deblock=(picture >> 1) & 1, picture_id=0xC0 + picture,
+                           warp=(wx0, wy0, wxx, wxy, 0, wyy))
+            case.commands.append(model.warp_packets(*terms)[1])
+        else:
+            case.configure(geometry, output, *references, rounding=picture & 1,
+                           deblock=(picture >> 1) & 1, picture_id=0xC0 + picture, warp=terms)
         for index, (mbx, mby) in enumerate(geometry.macroblocks):
             mb_type = rng.choices((RESAMPLED, PREDICTED, BIDIRECTIONAL, INTRA), (6, 2, 2, 1))[0]
+            if index == 0:
+                mb_type = RESAMPLED
             mvf = outward(rng, geometry, mbx, mby, index)
             mvb = outward(rng, geometry, mbx, mby, index + 1)
             case.macroblock(mb_type, rng.randint(1, 31), mvf, mvb, coded=rng.random() < coded)

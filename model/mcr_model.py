@@ -45,6 +45,7 @@ STRENGTH = (0,
 # Terms in 1/4096 pel give coordinates in 1/16 pel
 WARP_SHIFT = 8
 
+LANE_COUNTS   = (3, 4, 5, 6)
 LANES_DEFAULT = 4
 
 RESIDUALS_PER_MB = 384
@@ -225,9 +226,24 @@ def warp_coordinates(config, plane, x, y):
     return x16, y16
 
 
+def warp_terms(word):
+    """Terms of a WARP1 or WARP2 packet by name."""
+    if bits(word, 63, 60) == OP_WARP1:
+        return {"wxx": signed(bits(word, 15, 0), 16),
+                "wxy": signed(bits(word, 31, 16), 16),
+                "wyx": signed(bits(word, 47, 32), 16)}
+    return {"wyy": signed(bits(word, 15, 0), 16)}
+
+
 def warp_refused(terms, lanes):
     """True when a WARP packet holds terms that the block cannot execute."""
     return False
+
+
+def refused_packets(commands, lanes):
+    """Positions of the WARP packets that a block of this lane count refuses."""
+    return [index for index, word in enumerate(commands)
+            if bits(word, 63, 60) in (OP_WARP1, OP_WARP2) and warp_refused(warp_terms(word), lanes)]
 
 
 def interpolate(plane, x16, y16, rnd):
@@ -446,12 +462,10 @@ class Block:
             setattr(self.config, name, value)
 
     def set_warp1(self, word):
-        self.set_warp_terms({"wxx": signed(bits(word, 15, 0), 16),
-                             "wxy": signed(bits(word, 31, 16), 16),
-                             "wyx": signed(bits(word, 47, 32), 16)})
+        self.set_warp_terms(warp_terms(word))
 
     def set_warp2(self, word):
-        self.set_warp_terms({"wyy": signed(bits(word, 15, 0), 16)})
+        self.set_warp_terms(warp_terms(word))
 
     # macroblocks
     def take_residuals(self):
@@ -525,40 +539,62 @@ def load_memory(path, words):
     return memory
 
 
-def check_case(folder):
-    """Run the model on a case folder and compare with its expected files."""
-    folder = Path(folder)
-    info = [value for _, value in read_hex(folder / "info.hex")]
-    commands = [value for _, value in read_hex(folder / "cmd.hex")]
-    residuals = [value for _, value in read_hex(folder / "res.hex")]
-    memory = load_memory(folder / "mem.hex", info[6])
-    expected_errors = [value for _, value in read_hex(folder / "errors.hex")]
-    expected = read_hex(folder / "expect.hex")
+def hex_values(path):
+    return [value for _, value in read_hex(path)]
 
+
+def compare(block, info, expected_errors, expected, residual_count):
     problems = []
-    if len(commands) != info[0] or len(residuals) != info[1]:
-        problems.append("word counts differ from info.hex")
-    block = run(commands, residuals, memory)
-    if block.residual_index != len(residuals):
-        problems.append("%d residual words unused" % (len(residuals) - block.residual_index))
+    if block.residual_index != residual_count:
+        problems.append("%d residual words unused" % (residual_count - block.residual_index))
     if block.pictures != info[2]:
         problems.append("pictures %d, info.hex %d" % (block.pictures, info[2]))
     if block.errors != expected_errors or len(expected_errors) != info[3]:
         problems.append("error codes differ")
     region = range(info[4], info[5] + 1)
-    if [address for address, _ in expected] != list(region):
+    if sorted(expected) != list(region):
         problems.append("expect.hex does not cover the writable region")
-    mismatches = sum(1 for address, value in expected
+    mismatches = sum(1 for address, value in expected.items()
                      if int.from_bytes(block.memory[8 * address:8 * address + 8], "little") != value)
     if mismatches:
         problems.append("%d words differ from expect.hex" % mismatches)
     for start, end in (span for picture in block.written for span in picture):
         if start < 8 * info[4] or end > 8 * (info[5] + 1):
             problems.append("a write falls outside the writable region")
+    return problems
 
-    summary = ("%-10s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %s"
+
+def check_case(folder):
+    """Run the model on a case folder and compare with its expected files."""
+    folder = Path(folder)
+    info = hex_values(folder / "info.hex")
+    commands = hex_values(folder / "cmd.hex")
+    residuals = hex_values(folder / "res.hex")
+    memory = load_memory(folder / "mem.hex", info[6])
+    expected = dict(read_hex(folder / "expect.hex"))
+
+    problems = []
+    if len(commands) != info[0] or len(residuals) != info[1]:
+        problems.append("word counts differ from info.hex")
+    block = run(commands, residuals, memory)
+    problems += compare(block, info, hex_values(folder / "errors.hex"), expected, len(residuals))
+
+    # Lane counts with results of their own list only the words that differ
+    variants = [lanes for lanes in LANE_COUNTS if info[7] >> lanes & 1]
+    for lanes in variants:
+        variant = folder / ("lanes%d" % lanes)
+        variant_info = hex_values(variant / "info.hex")
+        if variant_info[:2] + variant_info[4:] != info[:2] + info[4:]:
+            problems.append("lanes %d: info.hex differs in more than pictures and errors" % lanes)
+        other = run(commands, residuals, memory, lanes)
+        problems += ["lanes %d: %s" % (lanes, problem) for problem in
+                     compare(other, variant_info, hex_values(variant / "errors.hex"),
+                             {**expected, **dict(read_hex(variant / "expect.hex"))}, len(residuals))]
+
+    summary = ("%-10s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %s%s"
                % (folder.name, len(commands), len(residuals), block.pictures, len(block.errors),
-                  len(region), info[6], "; ".join(problems) or "ok"))
+                  info[5] - info[4] + 1, info[6],
+                  "".join("lanes %d, " % lanes for lanes in variants), "; ".join(problems) or "ok"))
     return not problems, summary
 
 

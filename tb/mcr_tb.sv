@@ -20,6 +20,14 @@ module mcr_tb;
   localparam longint BUSY_LAG      = 64;
   localparam longint STATUS_LAG    = 8;
 
+  // A netlist run compiles no package and sees no lane define. It takes the
+  // main results of a case, which hold at every lane count up to four.
+`ifdef MCR_LANES
+  localparam int     LANES         = `MCR_LANES;
+`else
+  localparam int     LANES         = 0;
+`endif
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -657,10 +665,18 @@ module mcr_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    string results;
+    folder  = {"tests/cases/", case_name, "/"};
+    results = folder;
     for (int i = 0; i < 8; i++)
       info[i] = 32'd0;
     $readmemh({folder, "info.hex"}, info);
+
+    // Lane counts that refuse other WARP packets have results of their own
+    if (LANES > 0 && LANES < 32 && info[7][LANES % 32] === 1'b1) begin
+      results = $sformatf("%slanes%0d/", folder, LANES);
+      $readmemh({results, "info.hex"}, info);
+    end
     command_words  = int'(info[0]);
     residual_words = int'(info[1]);
     case_pictures  = int'(info[2]);
@@ -681,16 +697,19 @@ module mcr_tb;
     if (residual_words > 0)
       $readmemh({folder, "res.hex"}, residuals, 0, residual_words - 1);
     if (case_errors > 0)
-      $readmemh({folder, "errors.hex"}, errors_file, 0, case_errors - 1);
+      $readmemh({results, "errors.hex"}, errors_file, 0, case_errors - 1);
     u_mem.load(folder, int'(info[6]));
+    if (results != folder)
+      u_mem.load_expected(results);
     u_mem.region_first = region_first;
     u_mem.region_last  = region_last;
 
     // With one picture every beat written must already hold its final value
     u_mem.check_data = case_pictures == 1;
 
-    $display("case %s: %0d commands, %0d residual words, %0d picture(s), %0d error(s), region 0x%05x..0x%05x",
-             case_name, command_words, residual_words, case_pictures, case_errors, region_first, region_last);
+    $display("case %s: %0d commands, %0d residual words, %0d picture(s), %0d error(s), region 0x%05x..0x%05x, results %s",
+             case_name, command_words, residual_words, case_pictures, case_errors, region_first, region_last,
+             results);
   endtask
 
   task automatic expect_case_errors();

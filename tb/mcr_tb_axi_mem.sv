@@ -173,6 +173,11 @@ module mcr_tb_axi_mem (
     $readmemh({folder, "expect.hex"}, expected);
   endtask
 
+  // Words listed in a second file replace those of the first
+  task automatic load_expected(string folder);
+    $readmemh({folder, "expect.hex"}, expected);
+  endtask
+
   function automatic logic [63:0] peek(int index);
     return mem[index];
   endfunction
