@@ -67,16 +67,42 @@ SIM_MODELS  := tb/models/sg13g2_slgcp_1.sv \
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_RUNS  := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
+SIM_BUILD   := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module mcr_tb
+
 .PHONY: sim
 sim:
 	mkdir -p $(BUILD)/sim
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module mcr_tb -Mdir $(BUILD)/sim/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) > $(BUILD)/sim/build.log 2>&1
+	$(SIM_BUILD) -Mdir $(BUILD)/sim/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) > $(BUILD)/sim/build.log 2>&1
 	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
 	  $(BUILD)/sim/obj/Vmcr_tb +test=$$run +period_ns=7.518 > $(BUILD)/sim/$$run.log 2>&1; \
 	  if grep -q "^BENCH PASS" $(BUILD)/sim/$$run.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$$run.log; then \
 	    pass=$$((pass+1)); echo "PASS $$run"; else fail=$$((fail+1)); echo "FAIL $$run"; fi; \
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# ============================================================================
+# Bench at the lane counts other than the default, outside CI
+# ============================================================================
+
+LANES_RUNS    := warp bidir edges resample
+LANES_DEFAULT := $(shell sed -n 's/^`define MCR_LANES *\([0-9][0-9]*\).*/\1/p' rtl/mcr_pkg.sv)
+
+.PHONY: lanes-check
+lanes-check:
+	@test -n "$(LANES_DEFAULT)" || { echo "FAIL: rtl/mcr_pkg.sv defines no default MCR_LANES"; exit 1; }
+	@fail=0; for lanes in 3 4 5 6; do \
+	  if [ $$lanes -eq $(LANES_DEFAULT) ]; then continue; fi; \
+	  folder=$(BUILD)/lanes$$lanes; mkdir -p $$folder; \
+	  if ! $(SIM_BUILD) -DMCR_LANES=$$lanes -Mdir $$folder/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) \
+	      > $$folder/build.log 2>&1; then \
+	    echo "FAIL lanes $$lanes: the simulator build failed, see $$folder/build.log"; fail=1; continue; \
+	  fi; \
+	  result=PASS; for run in $(LANES_RUNS); do \
+	    $$folder/obj/Vmcr_tb +test=$$run +period_ns=7.518 > $$folder/$$run.log 2>&1; \
+	    if ! grep -q "^BENCH PASS" $$folder/$$run.log || grep -q "BENCH FAIL" $$folder/$$run.log; then \
+	      result=FAIL; echo "  lanes $$lanes: $$run failed, see $$folder/$$run.log"; fi; \
+	  done; \
+	  echo "$$result lanes $$lanes"; if [ $$result = FAIL ]; then fail=1; fi; \
+	done; test $$fail -eq 0
 
 # ============================================================================
 # Layout picture for the README
