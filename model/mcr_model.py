@@ -410,8 +410,8 @@ class Block:
         handlers = {OP_PICTURE: self.set_picture,
                     OP_BASE: self.set_base,
                     OP_WARP0: self.set_warp0,
-                    OP_WARP1: self.set_warp1,
-                    OP_WARP2: self.set_warp2,
+                    OP_WARP1: self.set_warp_terms,
+                    OP_WARP2: self.set_warp_terms,
                     OP_MB: self.macroblock}
         if opcode not in handlers:
             self.errors.append(ERR_OPCODE)
@@ -454,18 +454,13 @@ class Block:
         self.config.wx0 = signed(bits(word, 23, 0), 24)
         self.config.wy0 = signed(bits(word, 47, 24), 24)
 
-    def set_warp_terms(self, terms):
+    def set_warp_terms(self, word):
+        terms = warp_terms(word)
         if warp_refused(terms, self.lanes):
             self.errors.append(ERR_WARP)
             return
         for name, value in terms.items():
             setattr(self.config, name, value)
-
-    def set_warp1(self, word):
-        self.set_warp_terms(warp_terms(word))
-
-    def set_warp2(self, word):
-        self.set_warp_terms(warp_terms(word))
 
     # macroblocks
     def take_residuals(self):
