@@ -237,6 +237,16 @@ def warp_terms(word):
 
 def warp_refused(terms, lanes):
     """True when a WARP packet holds terms that the block cannot execute."""
+    # Only WARP1 is refused, and only from five lanes, where one group can
+    # need more than the 12 tiles that the cache pins for it
+    if "wxx" not in terms:
+        return False
+    across = abs(terms["wxx"])
+    down = abs(terms["wyx"])
+    if lanes == 5:
+        return across > 31744 and down > 23552
+    if lanes == 6:
+        return down > 31948 or (across > 25395 and down > 18841)
     return False
 
 

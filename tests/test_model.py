@@ -325,6 +325,39 @@ def test_every_warp_term_accepted(lanes, terms):
         (-(1 << 23), (1 << 23) - 1, *terms)
 
 
+@pytest.mark.parametrize("lanes, wxx, wyx, refused", [
+    (5, 32767, 32767, True),
+    (5, -31745, -23553, True),
+    (5, 31744, 32767, False),
+    (5, 32767, 23552, False),
+    (5, -32768, 0, False),
+    (6, 0, 31949, True),
+    (6, 0, -31949, True),
+    (6, 4096, 31948, False),
+    (6, 25396, 18842, True),
+    (6, -25396, -18842, True),
+    (6, 25395, 31948, False),
+    (6, -32768, 18841, False),
+    (3, -32768, -32768, False),
+    (4, 32767, 32767, False),
+])
+def test_warp1_refused_only_where_a_group_needs_too_many_tiles(lanes, wxx, wyx, refused):
+    block = model.Block(bytes(64), lanes=lanes)
+    block.command(model.warp_packets(0, 0, wxx, 1000, wyx, 4096)[1])
+    terms = (block.config.wxx, block.config.wxy, block.config.wyx)
+    if refused:
+        assert block.errors == [model.ERR_WARP] and terms == (4096, 0, 0)
+    else:
+        assert block.errors == [] and terms == (wxx, 1000, wyx)
+
+
+@pytest.mark.parametrize("lanes", [5, 6])
+def test_warp2_never_refused(lanes):
+    block = model.Block(bytes(64), lanes=lanes)
+    block.command(model.warp_packets(0, 0, 4096, 0, 0, -32768)[2])
+    assert block.errors == [] and block.config.wyy == -32768
+
+
 def test_configuration_inside_picture_is_refused():
     block = model.Block(bytes(4096))
     block.command(model.picture_packet(2, 1, 64, 64))
