@@ -673,7 +673,7 @@ module mcr_tb;
     $readmemh({folder, "info.hex"}, info);
 
     // Lane counts that refuse other WARP packets have results of their own
-    if (LANES > 0 && LANES < 32 && info[7][LANES % 32] === 1'b1) begin
+    if (LANES > 0 && info[7][LANES] === 1'b1) begin
       results = $sformatf("%slanes%0d/", folder, LANES);
       $readmemh({results, "info.hex"}, info);
     end
