@@ -39,17 +39,26 @@ mcr_warp_gen        core     Group sequencing inside a unit, per-lane reference
                              coordinates, tap footprint
 mcr_ref_banks       core     Four cache bank wrappers, fill and read multiplexing,
                              bank-conflict check and the F-stage stall
-mcr_xbar            core     Bank output registers, crossbar transit (X1) and tap
-                             select (X2)
-mcr_lane (x4)       core     Horizontal and vertical interpolation, rounding, second-pass
-                             average, residual add and clip
-mcr_residual        core     Residual port, ping-pong buffer, residual group queue,
+mcr_issue           core     Issue rules of the datapath (``issue_ok``), counts of queued
+                             samples not yet claimed
+mcr_xbar            core     Crossbar transit (X1) and tap select (X2)
+mcr_lane (x LANES)  core     Horizontal and vertical interpolation and rounding on the
+                             channel A side, second-pass average, residual add and clip
+                             beside the macroblock buffer
+mcr_lane_ctrl       core     Group control from H to W, queue pops, packing of lane
+                             results into buffer words
+mcr_residual        core     Residual port, ping-pong buffer, residual sample queue,
                              credit return
-mcr_mb_buf          core     Macroblock buffer, half ownership and write progress
+mcr_first_pass      core     Read-back of first-pass words for the second pass, first-pass
+                             sample queue
+mcr_mb_buf          core     Macroblock buffer, port A arbitration, half ownership and
+                             write progress
 mcr_deblock         core     Block-edge filter, strength table, line buffer, output rows
 mcr_fill            mem      AXI4 read master, fill request and fill data FIFOs
-mcr_writer          both     Output FIFO, AXI4 write master, write-response count,
-                             memory-side drain
+mcr_cfg_link        core     Sender of the writer's picture configuration, beside the
+                             command front end
+mcr_writer          both     Configuration copy, output FIFO, AXI4 write master,
+                             write-response count, memory-side drain
 mcr_status          core     Status outputs, error and loss counting
 =================== ======== =============================================================
 
@@ -57,24 +66,52 @@ SRAMs, clock gates, synchronizers, reset synchronizers and asynchronous FIFOs
 stand behind the wrappers ``mcr_sram_sp256x64``, ``mcr_sram_tp256x32``,
 ``mcr_clock_gate``, ``mcr_sync``, ``mcr_reset_sync`` and ``mcr_async_fifo``.
 
-2.2 Work units and groups
--------------------------
+2.2 Work units, groups and parts
+--------------------------------
 
 Each pass of a macroblock is split into four work units, each eight rows of
 one plane: luma rows 0 to 7 (unit 0), luma rows 8 to 15 (unit 1), Cb
 (unit 2) and Cr (unit 3). A bidirectional macroblock has a forward pass and a
-backward pass, eight units in all. A unit is processed as groups of four
-horizontally adjacent samples, in raster order, so a luma unit has 32 groups
-and a chroma unit 16. Over a pass the group index runs from 0 to 95 in the
-order of the residuals, and group g is word g of the macroblock's half of the
-macroblock buffer (four samples, the leftmost in bits 7:0).
+backward pass, eight units in all.
+
+A unit is processed in groups, in raster order. Each sample row of a unit
+(16 luma or 8 chroma samples) is cut from the left into ceil(W/LANES) groups
+of ``LANES`` samples, and the last group of a row holds the samples that
+remain. A group never crosses a row. The group sizes that follow are listed
+below.
+
+===== =================== ===================== =================
+LANES Luma row            Chroma row            Groups in a pass
+===== =================== ===================== =================
+3     5 x 3 + 1           2 x 3 + 2             144
+4     4 x 4               2 x 4                 96
+5     3 x 5 + 1           5 + 3                 96
+6     2 x 6 + 4           6 + 2                 80
+===== =================== ===================== =================
+
+Each group carries the pass sample index of its lane 0 (``16·y + x`` for luma
+sample (x, y) of the macroblock, ``256 + 8·y + x`` for Cb and
+``320 + 8·y + x`` for Cr) and its count of valid lanes, 1 to ``LANES``. The
+lanes past the count repeat the taps of the last valid lane, so they cost no
+bank beat, and their results are dropped.
+
+A unit whose window (Section 4.2) needs more than ``WINDOW_TILES`` = 12
+tiles is split into parts. Each of its eight rows is then tried as a part,
+and a row whose own window still needs more than 12 tiles is split into its
+groups, one part each. The parts of a unit follow in group order: rows 0 to
+7, and within a split row its groups from left to right. Each part is
+resolved, fetched, run and released like a unit, so the datapath sees the
+same groups in the same order as without the split. Whether a unit or a row
+is split depends on its actual window, not on a worst case, and intra and
+vector units are never split.
 
 2.3 Unit descriptor
 -------------------
 
-``mcr_cmd_front`` sends unit descriptors to ``mcr_ref_tags``, which adds the
-window and slot table and passes them on to ``mcr_warp_gen`` once every tile
-is valid. The descriptor has the fields below.
+``mcr_cmd_front`` sends unit descriptors to ``mcr_ref_tags``, which splits a
+unit into parts where needed, adds each part's window and slot table and
+passes the parts on to ``mcr_warp_gen`` once every tile of the part is valid.
+The descriptor of a part has the fields below.
 
 ================ ======= ==================================================================
 Field            Bits    Meaning
@@ -90,17 +127,24 @@ mb_x, mb_y       6+6     Macroblock position
 mv_x, mv_y       12+12   Vector in 1/16 luma pel (kind 1)
 coded            1       Residuals present
 half             1       Macroblock-buffer half
-last             1       Last unit of the macroblock's last pass
-tile_x0, tile_y0 5+6     Tile coordinates of the window's top-left tile
-cols, rows       2+3     Window size in tiles, at most 3 by 4
+first            1       First part of the macroblock's first unit
+last             1       Last part of the macroblock's last pass
+cont             1       Not the first part of its unit
+end_row          3       Row of the part's last group (7 for a whole unit)
+end_group        3       Group in its row of the part's last group
+tile_x0, tile_y0 4+6     Tile coordinates of the window's top-left tile
+cols, rows       4+4     Window size in tiles, with cols·rows at most 12
 slots            12x5    Slot of each window tile, in raster order of the window
 ================ ======= ==================================================================
 
 The handshake from ``mcr_ref_tags`` to ``mcr_warp_gen`` is ``unit_valid`` and
-``unit_take``. ``unit_take`` pulses when the F stage starts the unit.
-``unit_valid`` is raised only when every slot of the window is valid, the
-macroblock's half of the macroblock buffer has been granted, and, for a coded
-unit, the macroblock's residual half is complete.
+``unit_take``. ``unit_take`` pulses when the part's first group enters the F
+stage. ``unit_valid`` is raised only when every slot of the window is valid
+and, for a first part, the macroblock's half of the macroblock buffer has
+been granted. ``mcr_warp_gen`` computes the start of a unit while the part
+before it runs, and a part with ``cont`` set goes on from the position where
+the part before it ended. A part of one group is taken in its first cycle in
+S, so the part after it starts one cycle later.
 
 3 Hit path
 ==========
@@ -111,32 +155,73 @@ unit, the macroblock's residual half is complete.
 The hit path is eight cycles from the footprint register to the
 macroblock-buffer write. Every stage below F carries a valid bit and never
 stalls, so no read in flight is lost and no skid register is needed. Only
-the F stage, the group sequencer and the warp generators stop.
+the F stage, the group sequencer and the warp generators stop, and the
+datapath throttles the path only through ``issue_ok`` at F (Section 3.3).
+Each group carries the pass sample index of its lane 0 and its count of valid
+lanes (``f_sample`` and ``f_count`` at F, ``h_sample`` and ``h_count`` at H,
+and so on) down to W. The stages are the following.
 
 ===== ====== ==================================================================
 Cycle Stage  Work
 ===== ====== ==================================================================
-1     F      Footprint registers (bank, word and byte of each of the 16 taps,
-             fractions, served mask) select one word a bank and drive the SRAM
-             address pins through the fill/read multiplexer
+1     F      Footprint registers (bank, word and byte of each of the
+             4·LANES taps, fractions, served mask) select one word a bank and
+             drive the SRAM address pins through the fill/read multiplexer
 2     R      SRAM read, captured in the bank output registers at each DOUT pin
 3     X1     The four bank words, with the beat's capture mask, are registered at
              the centre of channel A
-4     X2     Each tap whose capture bit is set takes its byte from its bank word;
-             the group is complete on its last beat
+4     X2     Each tap whose capture bit is set takes its byte from its bank word,
+             and the group is complete on its last beat
 5     H      Horizontal interpolation of the top and bottom tap pairs
-6     V      Vertical interpolation and rounding; residual group and first-pass
-             word read
-7     T      Second-pass average, residual add, clip, packing of four samples
-8     W      Macroblock-buffer write
+6     V      Vertical interpolation and rounding into the prediction register
+             of each lane, in channel A
+7     T      The predictions cross the tier-2 opening into registers beside the
+             macroblock buffer, and the group's residuals and first-pass samples
+             are taken from their queues into registers beside them
+8     W      Second-pass average, residual add and clip, packing into buffer
+             words and the port A write
 ===== ====== ==================================================================
+
+The lanes straddle the tier-2 opening. Stage T does no logic, so the
+prediction crosses from register to register, and stage W drives the port A
+pins, which the SRAM samples at the end of the cycle like a register. The
+group control crosses the same way, from the H-stage registers of
+``mcr_xbar`` to the V-stage registers of ``mcr_lane_ctrl``.
+
+Word k of a macroblock's half holds pass samples 4k to 4k+3, the leftmost in
+bits 7:0. A row is 16 or 8 samples, so no word straddles two rows, and groups
+reach W in sample order. Stage W therefore holds the first
+(``w_sample`` mod 4) bytes of the current word from the group before, places
+the group's samples behind them and writes each word in the cycle in which
+its last sample arrives. A group whose fill (sample mod 4 plus count) reaches
+four bytes completes one word, and one whose fill reaches eight completes
+two. The second is written in the next cycle, which the issue rules keep
+free. The groups of a row, given as first sample and count with the words
+that each completes, are listed below.
+
+====== ==================================== ===================================
+LANES  Luma row (16 samples)                Chroma row (8 samples)
+====== ==================================== ===================================
+3      0:3, 3:3, 6:3, 9:3, 12:3, 15:1       0:3, 3:3, 6:2
+       (words 0, 1, 1, 1, 0, 1)             (words 0, 1, 1)
+4      0:4, 4:4, 8:4, 12:4 (one word each)  0:4, 4:4 (one word each)
+5      0:5, 5:5, 10:5, 15:1 (one each)      0:5, 5:3 (one each)
+6      0:6, 6:6, 12:4 (words 1, 2, 1)       0:6, 6:2 (one each)
+====== ==================================== ===================================
+
+Only six lanes complete two words in one group, once in each luma row. At
+four lanes every group is one whole word and stage W holds no bytes.
 
 3.2 Bank conflicts
 ------------------
 
 A tap at integer coordinates (xi, yi) of its plane lies in tile
 (xi >> 5, yi >> 3), in bank ``{yi[0], xi[3]}``, at word address
-``{slot, yi[2:1], xi[4]}`` and byte ``xi[2:0]``. In each beat every bank
+``{slot, yi[2:1], xi[4]}`` and byte ``xi[2:0]``. Stage S turns the tile into
+its entry ``col + row·cols`` of the part's slot table, with col and row
+counted from the window's top-left tile, and F holds the 4-bit entry, so two
+taps name one word when their entries, ``yi[2:1]`` and ``xi[4]`` agree. The
+bank looks up the slot of the chosen entry only for its address. In each beat every bank
 serves the word of its lowest-numbered unserved tap, and every unserved tap
 that names the same bank and word is served with it. The group stays in F
 until every tap is served, so a group takes one beat for each distinct word
@@ -150,23 +235,113 @@ bank serves no tap, and the group takes one more beat.
 3.3 Issue rules
 ---------------
 
-The F stage completes a group (its last beat) only when all of the following
-hold.
+The F stage completes a group (its last beat) only when ``issue_ok`` is
+high. ``mcr_issue`` forms it from the F-stage fields and its own registers,
+and it is high when all of the following hold.
 
-* For a coded unit, the residual queue holds more complete groups than the
-  coded groups already between F and T.
-* For a second-pass unit, no group completed three cycles earlier. The
-  first-pass word is read on port A with the address of stage H, and the write
-  of the group three stages ahead takes port A in that cycle, so the rule keeps
-  the two apart and the second pass runs at half rate.
+* For a coded unit, at least ``f_count`` residuals are queued and not yet
+  claimed by a group between F and T.
+* For a second-pass unit, at least ``f_count`` first-pass samples are queued
+  and not yet claimed.
+* At six lanes, the group completed in the cycle before did not fill eight
+  bytes, because such a group writes its second word in this cycle's slot at
+  W.
 
-3.4 Residual queue and credits
-------------------------------
+A group claims its samples in the cycle in which it completes, and stage T
+takes them six cycles later. Each count adds the samples of a queue word at
+the edge that writes the word into the queue (three residuals or four
+first-pass samples) and subtracts each claim. It therefore equals what the
+queue holds beyond the claims of the groups between F and T, and it never
+goes below zero. Both counts and the gap flag are registers, so ``issue_ok``
+is a compare of a 6-bit register with ``f_count`` and two gates, which keeps
+it shallow on the stall loop.
 
-``mcr_residual`` reads the macroblock's words from its half one per cycle, in
-order, and assembles residual groups of four into a queue of eight groups,
-which stage T pops. When the last word of a half has been read, the half is
+Port A of the macroblock buffer serves the writes of stage W and the reads of
+the first-pass stream by one rule: a write always takes the port, and a read
+is issued only in a cycle without a write (``read_grant`` is
+``read_request`` and not ``write_en``). A write comes either from the group
+at W or from the second word of the group before it, and the third rule
+above makes these two exclusive, because a group reaches W exactly seven
+cycles after it completes in F. Port A therefore never carries two accesses
+in one cycle. The stream reads the words of a half in order and only below
+the count of first-pass words written, so every read follows the write of
+its word. It cannot hold the hit path for ever: while a second-pass group
+waits for samples no group is issued, port A is free of writes within eight
+cycles, and the stream reads on.
+
+3.4 Sample queues and credits
+-----------------------------
+
+``mcr_residual`` reads the macroblock's words from its half, one per cycle
+and in order, into a queue of 12 words of three residuals. A word is read
+only when the words queued and the reads in flight leave an entry for it.
+Stage T takes the next ``t_count`` residuals for a coded group, from up to
+three words. When the last word of a half has been read, the half is
 released and ``res_credit`` pulses in the next cycle.
+
+``mcr_first_pass`` reads the first-pass words of a bidirectional macroblock
+back from port A, in order and in cycles without a write, into a queue of 8
+words of four samples, and stage T takes the samples of each second-pass
+group from it. The first-pass write of word 0 starts the stream of the next
+macroblock. By then the stream before it has been read to its end, because
+its second pass has claimed all 384 samples. Both read paths register the
+SRAM output before it enters the queue.
+
+An entry is held for ten cycles from its read to its release (two cycles of
+read, one to the count of Section 3.3, six from F to T and one to free the
+entry). Twelve words therefore keep one residual word a cycle flowing with
+room for partly taken words, and eight words keep up with the second pass,
+which reads at most one word every second cycle.
+
+3.5 Crossing of the tier-2 opening
+----------------------------------
+
+Every net between channel A and the middle band passes the opening between
+CB2 and CB3 (Section 10.2). The RTL keeps these nets few and registered at
+both ends, as follows.
+
+* The lane predictions and the group control cross from register to register
+  at stage T (Section 3.1).
+* The issue rules in channel A take one registered push pulse from each
+  sample queue.
+* The writer keeps its own copy of the output bases and strides.
+  ``mcr_cfg_link``, beside the command front end, sends these 94 bits as
+  12 bytes over an 8-bit link with a valid bit in the 14 cycles after each
+  ``pic_start``, and the writer shifts them into its copy.
+* The command front end reads one registered flag of the writer,
+  ``pic_complete``, and nothing of the output FIFO.
+
+The copy is always complete before the writer needs it. A picture starts only
+after the previous picture is complete in memory, so the writer holds no
+segment when the new bytes arrive. The first segment of the new picture
+leaves the filter only after all 96 final-pass words of its first macroblock
+have been written, and port A writes at most one word a cycle, so that is at
+least 96 cycles after the picture start.
+
+The nets through the opening, estimated from the RTL at four lanes, are
+listed below.
+
+============================================== ==========
+Nets                                           Count
+============================================== ==========
+Lane predictions (8·LANES)                     32
+Group control, stage H to stage V              18
+Queue push pulses to the issue rules           2
+Writer configuration link                      9
+Picture events and errors to the status unit   14
+Picture complete to the front end              1
+Macroblock start to the buffer and the filter  20
+Buffer halves free to the unit sequencer       2
+Filter configuration (sizes, deblock)          13
+Synchronized levels and resets                 about 5
+Clock and scan nets                            about 30
+All nets                                       about 150
+============================================== ==========
+
+The configuration of the writer (67 nets in the routed base), the residual
+groups and queue count, and the writer's FIFO state no longer cross. At three
+lanes the count is about 8 lower. These figures are estimates from the RTL
+and not from a placed run.
 
 4 Reference cache
 =================
@@ -185,28 +360,79 @@ each picture start.
 
 For each unit, ``mcr_ref_tags`` computes the tile window that its taps can
 touch. For a vector unit this follows from the vector and the unit's
-position, and for a warp unit from the coordinates of the unit's four corner
-samples, which bound an affine map. The integer window is widened by one for
-the second tap, clamped to the plane and turned into tiles. With the warp
-limits of the interface specification a window is at most 3 by 4 tiles.
-Resolved units wait in a queue of four entries behind the running unit. Each
-entry holds its descriptor, its slot table and its own pin mask. Units are
+position. For a warp unit it follows from the coordinates of the four corner
+samples, which bound an affine map, so the extremes of each axis are taken
+at the corners chosen by the signs of the terms. The integer window is
+widened by one for the second tap, clamped to the plane and turned into
+tiles. A warp window takes 14 cycles (setup, nine steps of the corner sums,
+corner, clamp, size and push), and a vector window 4.
+
+The size of a window follows from the distance s, in samples, between the
+lowest and the highest tap of an axis. A window holds at most ceil(s/32) + 1
+tile columns and ceil(s/8) + 1 tile rows. For a unit of W × 8 samples
+(W = 16 for luma, 8 for chroma), with terms in 1/4096 pel, the distances
+are::
+
+    s_x = ceil(((W-1)·|wxx| + 7·|wxy|) / 4096) + 1
+    s_y = ceil(((W-1)·|wyx| + 7·|wyy|) / 4096) + 1
+
+A row part has the same distances without the second terms, and a group of
+``LANES`` samples has ``ceil((LANES-1)·|wxx| / 4096) + 1`` and
+``ceil((LANES-1)·|wyx| / 4096) + 1``. Some luma cases are listed below.
+
+============================================ ======= ======= =========
+Case                                         s_x     s_y     Tiles
+============================================ ======= ======= =========
+Vector unit, or identity transform           16      8       2 x 2
+Unit at a 2:1 reduction (wxx = wyy = 8192)   31      15      2 x 3
+Unit at 2:1 with a shear of 0.25             33      19      3 x 4
+Group of 3 lanes, both steps 32768           17      17      2 x 4
+Group of 4 lanes, both steps 32768           25      25      2 x 5
+Group of 5 lanes, both steps 32768           33      33      3 x 6
+Group of 6 lanes, both steps 32768           41      41      3 x 7
+============================================ ======= ======= =========
+
+A window of more than ``WINDOW_TILES`` = 12 tiles (cols·rows over 12, on the
+actual clamped window) splits its unit into parts as Section 2.2 gives. Each
+part's window is computed like a unit's, from the corners of its own
+samples, and may take any shape up to 12 tiles, such as 1 x 12 or 6 x 2. Up
+to four lanes a group window is at most 2 x 5 tiles, so every split ends in
+parts that fit. At five and six lanes a group of the largest steps needs up
+to 18 or 21 tiles. The column count can reach 3 only when
+``(LANES-1)·|wxx| > 31·4096``, and the row count exceeds 4 only when
+``(LANES-1)·|wyx| > 23·4096`` and exceeds 6 only when
+``(LANES-1)·|wyx| > 39·4096``. The WARP1 packets whose terms allow such a group
+are refused with error 5, as the interface specification gives in
+Section 4.2, and every other transform is executed.
+
+Resolved parts wait in a queue of four entries behind the running part. Each
+entry holds its descriptor, its slot table and its own pin mask. Parts are
 resolved in queue order, one lookup a cycle. A hit records its slot. A miss
 takes a victim slot in round-robin order among the slots that are neither
 pending nor pinned, writes its tag as pending, and queues eight row fills at
 once. A slot is pinned by its entry in the cycle that its tile is looked up.
-When the F stage takes the head unit, its mask becomes the running unit's pins
-and the previous running unit's pins are released. The head is presented to
-the hit path when its lookups are done and every slot that it pins is valid. A
-tile becomes valid when beat 3 of its row 7 has been written, since fills
-return in order.
+When the F stage takes the head part, its mask becomes the running part's
+pins and the previous running part's pins are released. The head is
+presented to the hit path when its lookups are done and every slot that it
+pins is valid. A tile becomes valid when beat 3 of its row 7 has been
+written, since fills return in order. Consecutive parts of a unit share
+tiles, which the later part finds as hits in the slots that the running part
+pins.
 
-The head unit starts its lookups at once. Any other unit starts only when at
+The head part starts its lookups at once. Any other part starts only when at
 least 12 slots are neither pinned nor pending, counted in a cycle without a
-lookup, so that each of its misses finds a victim. The head needs at most 12
-slots beside the 12 of the running unit and therefore always completes. On a
-memory reset every queued unit is resolved again from its first tile with its
-pins cleared.
+lookup. Every miss then finds a victim, for the following reasons.
+
+* Every pending slot is pinned by a queued entry, and lookups run in queue
+  order. While the head resolves, the only pins are the running part's (at
+  most 12) and the head's own (at most 11 before its last lookup), so at
+  least 9 of the 32 slots are free.
+* A part behind the head starts with at least 12 free slots. While it
+  resolves no other entry looks up, and a take only releases pins, so the
+  free count falls only by its own lookups, at most 12.
+
+On a memory reset every queued part is resolved again from its first tile
+with its pins cleared.
 
 4.3 Fill path
 -------------
@@ -226,8 +452,9 @@ boundary.
 ----------
 
 Macroblock n uses half ``n mod 2``, 96 words at ``{half, word[6:0]}``. The
-lanes write on port A, and a second pass reads its first-pass word on port A.
-The filter reads on port B. ``mcr_mb_buf`` counts the final-pass words written
+lanes write on port A through the packing of stage W, and the first-pass
+stream reads on port A in the cycles between writes (Section 3.3). The filter
+reads on port B. ``mcr_mb_buf`` counts the final-pass words written
 into the newest half, and a half is free again when the filter has finished
 the macroblock in it.
 
@@ -307,34 +534,44 @@ Core reset          core to mem  Level, two-flop synchronizer
 7.1 Hit-path rate
 -----------------
 
-A macroblock has 384 samples in 96 groups of four, and with ``LANES`` = 4 the
-F stage completes one group a cycle when every read hits. The floor is
-therefore 384/L + 24 cycles, 120 at L = 4, with 24 cycles of fixed overhead
-for each macroblock. Two narrower paths set the real rate of most
-macroblocks.
+A pass has 384 samples. A luma row of 16 samples takes ceil(16/L) groups and
+a chroma row of 8 samples ceil(8/L), where L is ``LANES``, and the F stage
+completes one group a cycle when every read hits. Three narrower paths set
+the rate of most passes, whatever the lane count.
 
+* Port A writes one word a cycle, so a pass takes at least 96 cycles. At six
+  lanes the free cycle after each two-word group brings the 80 groups of a
+  pass to 96 cycles.
 * A residual word carries three residuals and the residual buffer gives one
-  word a cycle, so a coded macroblock needs at least 128 + 24 = 152 cycles
-  whatever L is.
-* The second pass of a bidirectional macroblock reads its first-pass word and
-  writes its result on port A of the macroblock buffer. Issue rule 2 of
-  Section 3.3 then allows one group every second cycle, so the second pass
-  takes 192 + 24 = 216 cycles and a whole bidirectional macroblock about 312.
+  word a cycle, so a coded pass takes at least 128 cycles.
+* The second pass of a bidirectional macroblock reads its 96 first-pass words
+  and writes its 96 words on port A, so it takes at least 192 cycles.
 
-The hit-only time of each macroblock type follows from these bounds, as below
-(coded macroblocks, L = 4).
+The hit-only time of each macroblock type follows from these bounds, with
+24 cycles of fixed overhead for each macroblock, as below (coded macroblocks
+unless stated otherwise).
 
-============== =========== =============================================
-Type           Cycles      Bound
-============== =========== =============================================
-Intra          152         Residual words
-Predicted      152         Residual words
-Resampled      152         Residual words, plus one beat per extra word
-Bidirectional  312         First pass 96, second pass at half rate 192
-============== =========== =============================================
+========================== ======= ======= ======= ======= ========================
+Item                       L = 3   L = 4   L = 5   L = 6   Bound
+========================== ======= ======= ======= ======= ========================
+Groups of a pass           144     96      96      80      Rows of 16 and 8 samples
+F cycles of an uncoded     144     96      96      96      Groups, at six lanes the
+pass                                                       port A writes
+Uncoded predicted          168     120     120     120     F cycles
+Intra, predicted           168     152     152     152     Groups at three lanes,
+                                                           else residual words
+Resampled                  168     152     152     152     As predicted, plus one
+                                                           beat per extra word
+Bidirectional              360     312     312     312     First pass, second pass
+                                                           192 on port A
+Workload mix average       206     184     184     184
+========================== ======= ======= ======= ======= ========================
 
-With the workload mix of 60% predicted, 20% bidirectional, 10% intra and 10%
-resampled macroblocks, the hit-only average is about 184 cycles.
+The mix is 60% predicted, 20% bidirectional, 10% intra and 10% resampled
+macroblocks, all coded. Lanes beyond four gain nothing, because port A and
+the residual stream bound every pass. Three lanes cost 16 cycles on a coded
+single-pass macroblock and 48 on a bidirectional one, since a luma row then
+takes six groups, the last of one sample.
 
 7.2 Fill bandwidth
 ------------------
@@ -370,7 +607,20 @@ average. With no overlap at all, 184 + 128 + 93 gives about 405 cycles, just
 over the goal. Windows are resolved up to four units ahead, so the fills of a
 unit overlap the units before it, and this overlap is what brings the average
 under 400. These figures are derived here and are not measured. The workload run
-gives the measured figure ``bench_cycles_per_mb``.
+gives the measured figure ``bench_cycles_per_mb``, which is listed below for
+each lane count (one CIF picture of 396 macroblocks in the workload mix).
+
+======== ===================== =====================
+LANES    Hit-only average      Workload run
+======== ===================== =====================
+3        206                   311
+4        184                   307
+5        184                   308
+6        184                   308
+======== ===================== =====================
+
+The fills hide most of the hit path, so three lanes cost 4 cycles a
+macroblock on the workload against 22 on the hit-only average.
 
 8 Memories
 ==========
@@ -629,7 +879,7 @@ when the last tile of a window misses. The models are the following.
 Model                  Level             States       Time with 2 threads
 ====================== ================= ============ ==========================
 mcr_fill_messages.m    Messages          5,984,120    100 to 120 s
-mcr_tag_pipeline.m     Cycle by cycle    173,138      about 73 s
+mcr_tag_pipeline.m     Cycle by cycle    672,002      about 235 s
 ====================== ================= ============ ==========================
 
 The message model contains the tag states, fill requests and in-order fill
@@ -644,13 +894,15 @@ The pipeline model steps the tag table, the queue of resolved units (two
 entries beyond the running unit, each with its pin mask and window table), the
 running pins, the victim pointer, the miss queue with its row counter, the
 read queue, the bank write register and the F stage once a cycle, at 4 slots
-and 3 tiles. It includes the admission rule of Section 4.2. With the rule
+and 3 tiles. A queued window is either a unit of two distinct tiles or a part
+of one tile (Section 4.2), in any mix, so parts that share a tile with the
+running window are included. It includes the admission rule of Section 4.2,
+which counts a whole window of free slots for parts too. With the rule
 removed and 5 tiles, a unit behind the head finds no victim. With the rule and
 5 tiles the run did not finish within five minutes, so that size is not
-proved. It has only the stalls and
-bypasses of this plan. The F stage is held by a fill write to the same bank,
-one lookup is made a cycle, and the lanes may read any word of the running
-window in any cycle.
+proved. It has only the stalls and bypasses of this plan. The F stage is held
+by a fill write to the same bank, one lookup is made a cycle, and the lanes
+may read any word of the running window in any cycle.
 
 12.2 Properties
 ---------------
@@ -706,6 +958,10 @@ review.
   Without this, fills read the reference before its writes land. Tags are
   invalidated at picture start, and no fill can be in flight then because
   every unit of the previous picture has been taken.
+* Parts need no rule of their own. With windows of one and two tiles mixed in
+  the queue the pipeline model found no error, so a part is resolved, pinned,
+  taken and released exactly like a unit, and the admission count stays at a
+  whole window.
 
 12.4 Limits of the models
 -------------------------
@@ -713,7 +969,14 @@ review.
 The models leave out the following, which the testbench covers instead.
 
 * Real sizes. Windows of up to 12 tiles, 32 slots, 8 rows of 4 beats and 8
-  reads outstanding are covered only by the bench runs.
+  reads outstanding are covered only by the bench runs. The committed cases
+  keep every window within 3 x 4 tiles, so no bench run of them splits a
+  unit. The split has been simulated, with the model's results, only on
+  cases with large terms that are not yet in the committed set.
+* Long runs. With parts of one tile the pipeline model ran past five minutes
+  at two groups a window, so the running window is read for one group, and
+  for longer only while a fill write holds it. Two groups a window were
+  checked before parts were added, with windows of two tiles only.
 * Timing. The minimum reset length is assumed in the message model as a
   guard (the core port rises only after the memory side has seen the reset),
   and synchronizer delays are not counted.
@@ -729,8 +992,9 @@ The models leave out the following, which the testbench covers instead.
 ========================================
 
 This plan departs from the Biscuit-MCR architecture plan (Sections 3.1, 3.2
-and 4) in the points below. Each was reviewed like the plan itself (see the
-design review).
+and 4) in the points below. The first three were reviewed like the plan
+itself (see the design review). The split of work units into parts has not
+been reviewed yet.
 
 * The hit path below F never stalls. Every stage carries a valid bit, and a
   group that needs several words of one bank takes one beat for each word,
@@ -740,9 +1004,9 @@ design review).
 * Fills are single tile rows of four beats. The 8-beat bursts across two
   tiles are dropped because they cross 4 KiB on odd tile columns.
 * A work unit is an eight-row band of one plane, not a whole macroblock, and
-  windows are resolved up to four units ahead (Section 4.2).
-* Resampling is limited to a 2:1 reduction and a shear of 0.25. A luma unit
-  of 16 x 8 samples then spans at most 15 x 2 + 7 x 0.25 + 1 = 32.75 samples
-  across, which can touch 3 tile columns, and 7 x 2 + 15 x 0.25 + 1 = 18.75
-  rows down, which can touch 4 tile rows. A window is therefore at most 3 x 4
-  tiles. Larger reductions are refused with error 5.
+  windows are resolved up to four units or parts ahead (Section 4.2).
+* A work unit whose window needs more than 12 tiles is split into its rows,
+  and a row that still needs more into its groups, each part resolved and
+  run like a unit (Sections 2.2 and 4.2). Every transform that the 16-bit
+  terms can express is executed up to four lanes. At five and six lanes the
+  steps whose group window can exceed 12 tiles are refused with error 5.
