@@ -474,8 +474,9 @@ def resample():
     case = Case("resample", 108)
     rng = case.rng
 
-    # The widest picture whose luma sums pass 2^25 near its last sample. Its
-    # resampled taps clamp to the borders, so only a border strip is painted.
+    # The largest width, and just enough rows for luma sums beyond 2^25 near
+    # the last sample. Its resampled taps clamp to the borders, so only a
+    # border strip is painted.
     wide = Geometry(32, 17, 512, 256)
     forward = case.reference(QCIF)
     backward = case.reference(QCIF)
@@ -509,7 +510,7 @@ def resample():
         # enlargements, the second mirrored in both axes
         (part, (40 * pel + 1234, 30 * pel - 321, 1365, 200, -150, 1024)),
         (part, (70 * pel + 2047, 60 * pel + 2047, -2731, 0, 0, -2731)),
-        # windows of 5 by 15 tiles for the first units and up to 45 for a row
+        # a first unit of 60 tiles, with rows of up to 36 split into groups
         (QCIF, (3, 5, 32767, -4096, 16384, 32767)),
         # every term at its largest
         (part, (-656 * pel, -664 * pel + 99, 32767, 32767, 32767, 32767)),
