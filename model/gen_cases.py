@@ -482,9 +482,15 @@ def resample():
     backward = case.reference(QCIF)
     texture = case.texture()
 
+    # A strip of the same reference, painted whole, takes the widest unit windows
+    strip = Geometry(16, 6, wide.luma_stride, wide.chroma_stride)
+
     def border(plane, x, y):
         width, height = wide.plane_size(plane)
         margin = 32 if plane == Y else 16
+        strip_width, strip_height = strip.plane_size(plane)
+        if x < strip_width + margin and y < strip_height + margin:
+            return texture(plane, x, y)
         if margin <= x < width - margin and margin <= y < height - margin:
             return 0
         return texture(plane, x, y)
@@ -516,11 +522,14 @@ def resample():
         (part, (-656 * pel, -664 * pel + 99, 32767, 32767, 32767, 32767)),
         # largest sums, past the picture near the far corner in both signs
         (wide, (-(1 << 23), (1 << 23) - 1, -32768, -32768, 32767, 32767)),
+        # luma units 6 and 7 tiles wide, and chroma rows of 3 by 5 tiles
+        # split into groups, with terms that no lane count refuses
+        (strip, (20 * pel + 333, 3 * pel, 32767, 32767, 18841, 4096)),
     ]
     outputs = [case.output(geometry) for geometry, _ in settings]
 
     for picture, ((geometry, terms), output) in enumerate(zip(settings, outputs)):
-        references = (wide_reference, wide_reference) if geometry is wide else (forward, backward)
+        references = (forward, backward) if geometry in (QCIF, part) else (wide_reference, wide_reference)
         coded = 0.05 if geometry is wide else 0.3
         if geometry is wide:
             # Sent first without the shear of y, which maps every sample to the
