@@ -413,8 +413,10 @@ def errors():
     case.commands.append(model.picture_packet(11, 33, 192, 128, picture_id=0x14))
     case.commands.append(model.picture_packet(11, 9, 128, 128, picture_id=0x15))
     case.commands.append(model.picture_packet(11, 9, 192, 64, picture_id=0x16))
-    case.commands.append(model.base_packet(model.OUTPUT, Y, output[0] + 32))
-    case.commands.append(model.base_packet(model.FORWARD, CB, forward[1] + 1))
+    # Misaligned bases that name another plane, so that one applied is seen
+    # even by a block that keeps only bits 31:6
+    case.commands.append(model.base_packet(model.OUTPUT, Y, backward[0] + 32))
+    case.commands.append(model.base_packet(model.FORWARD, CB, backward[1] + 1))
     case.commands.append(model.base_packet(3, Y, 0x40))
     case.commands.append(model.base_packet(model.FORWARD, 3, 0x40))
 
