@@ -2,7 +2,9 @@
 # mcr_model.py : bit-exact reference model of Biscuit-MCR
 # =============================================================================
 
+import argparse
 import sys
+from collections import Counter
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -41,6 +43,15 @@ ERR_QUANT  = 9
 STRENGTH = (0,
             1, 1, 2, 2, 3, 3, 4, 4, 4, 5, 5, 6, 6, 7, 7, 7,
             8, 8, 8, 9, 9, 9, 10, 10, 10, 11, 11, 11, 12, 12, 12)
+
+# Strong filter strength T, final revision only (index 0 as above)
+STRONG_STRENGTH = (0,
+                   3, 4, 5, 6, 7, 8, 9, 10,
+                   12, 14, 16, 18, 20, 22, 24, 26, 28, 30, 32, 34,
+                   35, 35, 36, 36, 37, 37, 38, 38, 39, 39, 40)
+
+BASE  = 0
+FINAL = 1
 
 WARP_LIMIT = {"wxx": 8192, "wxy": 1024, "wyx": 1024, "wyy": 8192}
 
@@ -236,27 +247,86 @@ def filter_line(a, b, c, d, strength):
     return a - d2, b_new, c_new, d + d2
 
 
-def deblock_plane(samples, width, height, mb_size, quant):
-    """quant[mby][mbx] gives the quantizer of each macroblock."""
-    # Edges are 8 apart and a line touches only 2 samples on each side, so
+def strong_line(line, quant, counts=None, tag=()):
+    """Filter one line p3 p2 p1 p0 q0 q1 q2 q3 across a strong edge."""
+    p3, p2, p1, p0, q0, q1, q2, q3 = line
+    strength = STRONG_STRENGTH[quant]
+    activity = (abs(p3 - p2) + abs(p2 - p1) + abs(p1 - p0)
+                + abs(q1 - q0) + abs(q2 - q1) + abs(q3 - q2))
+    step = abs(q0 - p0)
+    if activity >= strength:
+        outcome = "activity"
+    elif step >= 2 * strength:
+        outcome = "step"
+    else:
+        outcome = "strong"
+
+    if counts is not None:
+        counts[tag + (outcome,)] += 1
+        counts[("quant", quant, outcome)] += 1
+        if activity - strength in (-1, 0):
+            counts[("activity margin", activity - strength)] += 1
+        if step - 2 * strength in (-1, 0):
+            counts[("step margin", step - 2 * strength)] += 1
+
+    if outcome != "strong":
+        return (p3, p2) + filter_line(p1, p0, q0, q1, STRENGTH[quant]) + (q2, q3)
+
+    sign = (q0 > p0) - (q0 < p0)
+    near = sign * ((3 * step + 4) >> 3)
+    middle = sign * ((2 * step + 4) >> 3)
+    far = sign * ((step + 4) >> 3)
+    result = (p3, clip(p2 + far), clip(p1 + middle), clip(p0 + near),
+              clip(q0 - near), clip(q1 - middle), clip(q2 - far), q3)
+    if counts is not None and result != (p3, p2 + far, p1 + middle, p0 + near,
+                                          q0 - near, q1 - middle, q2 - far, q3):
+        counts[("strong clip",)] += 1
+    return result
+
+
+def deblock_plane(samples, width, height, mb_size, quant, intra=None, counts=None):
+    """quant[mby][mbx] gives the quantizer of each macroblock, and intra[mby][mbx],
+    when given, turns on the strong filter at macroblock edges next to intra."""
+    # Edges are 8 apart and a line reads at most 4 samples on each side, so no
+    # edge reads a sample that another edge of its direction writes, and
     # filtering in place within one direction matches the two-step definition.
+    plane = "luma" if mb_size == 16 else "chroma"
+
+    def strong_edge(mby, mbx, other_y, other_x):
+        return intra is not None and (intra[mby][mbx] or intra[other_y][other_x])
 
     # vertical edges
     for x in range(8, width, 8):
+        mbx = x // mb_size
+        boundary = x % mb_size == 0
         for y in range(height):
-            strength = STRENGTH[quant[y // mb_size][x // mb_size]]
+            mby = y // mb_size
             row = y * width
+            if boundary and strong_edge(mby, mbx, mby, mbx - 1):
+                samples[row + x - 4:row + x + 4] = bytes(strong_line(
+                    samples[row + x - 4:row + x + 4], quant[mby][mbx], counts, ("vertical", plane)))
+                continue
+            strength = STRENGTH[quant[mby][mbx]]
             samples[row + x - 2:row + x + 2] = bytes(filter_line(
                 samples[row + x - 2], samples[row + x - 1],
                 samples[row + x], samples[row + x + 1], strength))
 
     # horizontal edges
     for y in range(8, height, 8):
-        quant_row = quant[y // mb_size]
+        mby = y // mb_size
+        boundary = y % mb_size == 0
+        quant_row = quant[mby]
         for x in range(width):
-            strength = STRENGTH[quant_row[x // mb_size]]
-            a, b, c, d = (samples[(y + offset) * width + x] for offset in (-2, -1, 0, 1))
-            for offset, value in zip((-2, -1, 0, 1), filter_line(a, b, c, d, strength)):
+            mbx = x // mb_size
+            if boundary and strong_edge(mby, mbx, mby - 1, mbx):
+                offsets = range(-4, 4)
+                line = [samples[(y + offset) * width + x] for offset in offsets]
+                result = strong_line(line, quant_row[mbx], counts, ("horizontal", plane))
+            else:
+                offsets = range(-2, 2)
+                line = [samples[(y + offset) * width + x] for offset in offsets]
+                result = filter_line(*line, STRENGTH[quant_row[mbx]])
+            for offset, value in zip(offsets, result):
                 samples[(y + offset) * width + x] = value
 
 
@@ -265,8 +335,9 @@ def deblock_plane(samples, width, height, mb_size, quant):
 # =============================================================================
 
 class Picture:
-    def __init__(self, config, memory):
+    def __init__(self, config, memory, strong=False):
         self.config = config
+        self.strong = strong
         self.count = 0
         self.total = config.width_mb * config.height_mb
         self.samples = []
@@ -279,6 +350,7 @@ class Picture:
                     Plane(memory, config.bases[picture][plane],
                           config.stride(plane), width, height))
         self.quant = [[1] * config.width_mb for _ in range(config.height_mb)]
+        self.intra = [[False] * config.width_mb for _ in range(config.height_mb)]
 
     @property
     def complete(self):
@@ -316,6 +388,7 @@ class Picture:
         mbx = self.count % self.config.width_mb
         mby = self.count // self.config.width_mb
         self.quant[mby][mbx] = mb.quant
+        self.intra[mby][mbx] = mb.mb_type == INTRA
         index = 0
         for plane in (Y, CB, CR):
             size = 16 if plane == Y else 8
@@ -329,14 +402,16 @@ class Picture:
                     index += 1
         self.count += 1
 
-    def finish(self, memory):
+    def finish(self, memory, counts=None):
         """Filter and store the picture, returning the byte ranges written."""
         written = []
+        intra = self.intra if self.strong else None
         for plane in (Y, CB, CR):
             width, height = self.config.plane_size(plane)
             samples = self.samples[plane]
             if self.config.deblock:
-                deblock_plane(samples, width, height, 16 if plane == Y else 8, self.quant)
+                deblock_plane(samples, width, height, 16 if plane == Y else 8, self.quant,
+                              intra, counts)
             base = self.config.bases[OUTPUT][plane]
             stride = self.config.stride(plane)
             if base + (height - 1) * stride + width > len(memory):
@@ -361,8 +436,10 @@ class StreamError(Exception):
 
 
 class Block:
-    def __init__(self, memory, residuals=()):
+    def __init__(self, memory, residuals=(), revision=BASE):
         self.memory = bytearray(memory)
+        self.revision = revision
+        self.filter_counts = Counter()
         self.residuals = list(residuals)
         self.residual_index = 0
         self.config = Config()
@@ -449,7 +526,9 @@ class Block:
 
     def macroblock(self, word):
         if self.picture is None:
-            self.picture = Picture(self.config.copy(), self.memory)
+            # The base revision ignores the strong bit
+            strong = self.revision == FINAL and self.config.strong == 1
+            self.picture = Picture(self.config.copy(), self.memory, strong)
             self.picture_ids.append(self.config.picture_id)
         mb = decode_mb(word)
         if mb.quant == 0:
@@ -464,7 +543,7 @@ class Block:
         self.picture.add(mb, residuals)
         if self.picture.complete:
             self.extents.extend(self.picture.read_extents())
-            self.written.append(self.picture.finish(self.memory))
+            self.written.append(self.picture.finish(self.memory, self.filter_counts))
             self.images.append(bytes(self.memory))
             self.picture = None
 
@@ -477,8 +556,8 @@ class Block:
         return len(self.images)
 
 
-def run(commands, residuals, memory):
-    block = Block(memory, residuals)
+def run(commands, residuals, memory, revision=BASE):
+    block = Block(memory, residuals, revision)
     for word in commands:
         block.command(word)
     block.finish()
@@ -511,10 +590,15 @@ def load_memory(path, words):
     return memory
 
 
-def check_case(folder):
-    """Run the model on a case folder and compare with its expected files."""
+def check_case(folder, revision=None):
+    """Run the model on a case folder and compare with its expected files.
+
+    Word 7 of info.hex names the revision that expect.hex belongs to, and
+    revision overrides it."""
     folder = Path(folder)
     info = [value for _, value in read_hex(folder / "info.hex")]
+    if revision is None:
+        revision = info[7]
     commands = [value for _, value in read_hex(folder / "cmd.hex")]
     residuals = [value for _, value in read_hex(folder / "res.hex")]
     memory = load_memory(folder / "mem.hex", info[6])
@@ -524,7 +608,7 @@ def check_case(folder):
     problems = []
     if len(commands) != info[0] or len(residuals) != info[1]:
         problems.append("word counts differ from info.hex")
-    block = run(commands, residuals, memory)
+    block = run(commands, residuals, memory, revision)
     if block.residual_index != len(residuals):
         problems.append("%d residual words unused" % (len(residuals) - block.residual_index))
     if block.pictures != info[2]:
@@ -548,11 +632,17 @@ def check_case(folder):
     return not problems, summary
 
 
-def main(folders):
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Check case folders against the model.")
+    parser.add_argument("folders", nargs="*", metavar="FOLDER")
+    parser.add_argument("--revision", type=int, choices=(BASE, FINAL),
+                        help="revision to model, instead of word 7 of info.hex")
+    options = parser.parse_args(arguments)
+    folders = options.folders
     passed = True
     for folder in folders:
         try:
-            ok, summary = check_case(folder)
+            ok, summary = check_case(folder, options.revision)
         except (OSError, ValueError, IndexError, StreamError) as error:
             ok, summary = False, "%-10s failed: %s" % (Path(folder).name, error)
         print(summary)

@@ -4,6 +4,7 @@
 
 import random
 import sys
+from collections import Counter
 from pathlib import Path
 
 import pytest
@@ -26,7 +27,7 @@ def base_of(picture, plane):
 
 
 def run_picture(mb_words, residual_words=(), width_mb=1, height_mb=1, rounding=0, deblock=0,
-                forward=None, backward=None, warp=None):
+                forward=None, backward=None, warp=None, strong=0, revision=model.BASE):
     """Run one small picture with 64-byte strides and return the block and a sample reader."""
     memory = bytearray(9 * SPACING)
     for picture, painter in ((FORWARD, forward), (BACKWARD, backward)):
@@ -37,13 +38,13 @@ def run_picture(mb_words, residual_words=(), width_mb=1, height_mb=1, rounding=0
                 for x in range(STRIDE):
                     memory[base_of(picture, plane) + y * STRIDE + x] = painter(plane, x, y)
 
-    commands = [model.picture_packet(width_mb, height_mb, STRIDE, STRIDE, rounding, deblock)]
+    commands = [model.picture_packet(width_mb, height_mb, STRIDE, STRIDE, rounding, deblock, strong)]
     commands += [model.base_packet(picture, plane, base_of(picture, plane))
                  for picture in (OUTPUT, FORWARD, BACKWARD) for plane in (Y, CB, CR)]
     if warp is not None:
         commands += model.warp_packets(*warp)
     commands += mb_words
-    block = model.run(commands, residual_words, memory)
+    block = model.run(commands, residual_words, memory, revision)
 
     def sample(plane, x, y):
         return block.memory[base_of(OUTPUT, plane) + y * STRIDE + x]
@@ -207,6 +208,179 @@ def test_quant_zero_reported_and_used_as_one():
     one, one_sample = run_picture([model.mb_packet(INTRA, 1, 1)], model.residual_words(values), deblock=1)
     assert zero.errors == [model.ERR_QUANT] and one.errors == []
     assert all(zero_sample(Y, x, y) == one_sample(Y, x, y) for x in range(16) for y in range(16))
+
+
+# =============================================================================
+# Strong filter
+# =============================================================================
+
+# Lines p3 p2 p1 p0 q0 q1 q2 q3 worked by hand, at and beside each threshold
+STRONG_LINES = [
+    # strong, T = 12, step 10: corrections 1, 3 and 4
+    ((100, 100, 100, 100, 110, 110, 110, 110), 9, (100, 101, 103, 104, 106, 107, 109, 110)),
+    ((110, 110, 110, 110, 100, 100, 100, 100), 9, (110, 109, 107, 106, 104, 103, 101, 100)),
+    # activity 11 against T = 12 is strong, 12 falls back to the normal filter (S = 4)
+    ((101, 104, 104, 100, 110, 112, 110, 110), 9, (101, 105, 107, 104, 106, 109, 109, 110)),
+    ((100, 104, 104, 100, 110, 112, 110, 110), 9, (100, 104, 106, 104, 106, 110, 110, 110)),
+    # step 5 against 2T = 6 is strong, 6 falls back (S = 1, d = 2 gives no change)
+    ((50, 50, 50, 50, 55, 55, 55, 55), 1, (50, 51, 51, 52, 53, 54, 54, 55)),
+    ((50, 50, 50, 50, 56, 56, 56, 56), 1, (50, 50, 50, 50, 56, 56, 56, 56)),
+    # top of the table, T = 40: step 79 is strong, 80 falls back (S = 12, d = 29 gives none)
+    ((100, 100, 100, 100, 179, 179, 179, 179), 31, (100, 110, 120, 130, 149, 159, 169, 179)),
+    ((100, 100, 100, 100, 180, 180, 180, 180), 31, (100, 100, 100, 100, 180, 180, 180, 180)),
+    # clipping at both ends, T = 26
+    ((240, 252, 252, 240, 255, 255, 255, 255), 16, (240, 254, 255, 246, 249, 251, 253, 255)),
+    ((15, 3, 3, 15, 0, 0, 0, 0), 16, (15, 1, 0, 9, 6, 4, 2, 0)),
+    # no step, no change
+    ((7, 9, 9, 9, 9, 9, 9, 7), 20, (7, 9, 9, 9, 9, 9, 9, 7)),
+]
+
+
+@pytest.mark.parametrize("line, quant, result", STRONG_LINES)
+def test_strong_line(line, quant, result):
+    assert model.strong_line(line, quant) == result
+
+
+def test_strong_strength_table():
+    table = model.STRONG_STRENGTH
+    assert len(table) == 32
+    assert [table[quant] for quant in (1, 8, 9, 14, 20, 21, 22, 30, 31)] == [3, 10, 12, 22, 34, 35, 35, 39, 40]
+    assert all(table[quant] <= table[quant + 1] for quant in range(1, 31))
+
+
+def test_strong_lines_detect_a_table_off_by_one(monkeypatch):
+    # The hand-worked lines must fail against a table shifted by one quantizer
+    shifted = (0,) + model.STRONG_STRENGTH[2:] + (model.STRONG_STRENGTH[31],)
+    monkeypatch.setattr(model, "STRONG_STRENGTH", shifted)
+    misses = [line for line, quant, result in STRONG_LINES if model.strong_line(line, quant) != result]
+    assert len(misses) >= 2
+
+
+def test_strong_line_is_mirror_symmetric():
+    generator = random.Random(5)
+    strong = 0
+    for _ in range(5000):
+        quant = generator.randint(1, 31)
+        level = generator.randint(0, 255)
+        step = generator.randint(-80, 80)
+        line = tuple(model.clip(level + generator.randint(-2, 2) + (step if index > 3 else 0))
+                     for index in range(8))
+        counts = Counter()
+        forward = model.strong_line(line, quant, counts)
+        if counts[("strong",)]:
+            strong += 1
+            assert model.strong_line(line[::-1], quant) == forward[::-1]
+    assert strong > 1000
+
+
+def test_strong_line_changes_three_samples_a_side():
+    generator = random.Random(6)
+    for _ in range(5000):
+        line = tuple(generator.randint(0, 255) if generator.random() < 0.3 else 128 for _ in range(8))
+        result = model.strong_line(line, generator.randint(1, 31))
+        assert (result[0], result[7]) == (line[0], line[7])
+
+
+def definition_deblock(samples, width, height, mb_size, quant, intra):
+    """The two-step definition: every edge of a direction reads the picture as it was
+    before that direction, and the results are written afterwards."""
+    for vertical in (True, False):
+        source = bytes(samples)
+        across = width if vertical else height
+        along = height if vertical else width
+        for edge in range(8, across, 8):
+            for position in range(along):
+                x, y = (edge, position) if vertical else (position, edge)
+                mbx, mby = x // mb_size, y // mb_size
+                other = (mby, mbx - 1) if vertical else (mby - 1, mbx)
+                step = 1 if vertical else width
+                strong = edge % mb_size == 0 and (intra[mby][mbx] or intra[other[0]][other[1]])
+                reach = 4 if strong else 2
+                addresses = [y * width + x + step * offset for offset in range(-reach, reach)]
+                line = [source[address] for address in addresses]
+                if strong:
+                    result = model.strong_line(line, quant[mby][mbx])
+                else:
+                    result = model.filter_line(*line, model.STRENGTH[quant[mby][mbx]])
+                for address, value in zip(addresses, result):
+                    samples[address] = value
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_in_place_filter_matches_definition(seed):
+    generator = random.Random(seed)
+    width_mb, height_mb = generator.randint(1, 4), generator.randint(1, 4)
+    quant = [[generator.randint(1, 31) for _ in range(width_mb)] for _ in range(height_mb)]
+    intra = [[generator.random() < 0.5 for _ in range(width_mb)] for _ in range(height_mb)]
+    for mb_size in (16, 8):
+        width, height = mb_size * width_mb, mb_size * height_mb
+        levels = [generator.randint(60, 190) for _ in range(width_mb * height_mb * 4)]
+        samples = bytearray(model.clip(levels[(y // 8) * 2 * width_mb + x // 8 if mb_size == 16 else
+                                              (y // 8) * width_mb + x // 8] + generator.randint(-3, 3))
+                            for y in range(height) for x in range(width))
+        expected = bytearray(samples)
+        definition_deblock(expected, width, height, mb_size, quant, intra)
+        model.deblock_plane(samples, width, height, mb_size, quant, intra)
+        assert samples == expected
+
+
+def intra_beside_predicted(strong, revision, deblock=1, left=model.INTRA, right=PREDICTED,
+                           left_quant=4, right_quant=9):
+    """Two macroblocks, 100 on the left and 110 on the right, intra or
+    predicted from a zero reference."""
+    values = [100] * 256 + [100] * 128
+    words = model.residual_words(values) + model.residual_words([value + 10 for value in values])
+    return run_picture([model.mb_packet(left, 1, left_quant), model.mb_packet(right, 1, right_quant)],
+                       words, width_mb=2, deblock=deblock, strong=strong, revision=revision,
+                       forward=flat(0))
+
+
+def test_strong_edge_next_to_intra():
+    _, sample = intra_beside_predicted(1, model.FINAL)
+    # Quantizer 9 on the right gives T = 12, and the chroma edge lies at x = 8
+    assert [sample(Y, x, 5) for x in range(12, 20)] == [100, 101, 103, 104, 106, 107, 109, 110]
+    assert [sample(CB, x, 5) for x in range(4, 12)] == [100, 101, 103, 104, 106, 107, 109, 110]
+
+
+def test_strong_edge_when_only_the_right_is_intra():
+    _, sample = intra_beside_predicted(1, model.FINAL, left=PREDICTED, right=model.INTRA)
+    assert [sample(Y, x, 5) for x in range(12, 20)] == [100, 101, 103, 104, 106, 107, 109, 110]
+
+
+def test_normal_edge_between_predicted_macroblocks():
+    _, strong = intra_beside_predicted(1, model.FINAL, left=PREDICTED)
+    _, normal = intra_beside_predicted(0, model.FINAL, left=PREDICTED)
+    assert [strong(Y, x, 5) for x in range(12, 20)] == [normal(Y, x, 5) for x in range(12, 20)]
+    assert [strong(Y, x, 5) for x in range(12, 20)] == [100, 100, 101, 103, 107, 109, 110, 110]
+
+
+def test_strong_quantizer_from_macroblock_holding_q0():
+    # Quantizer 1 on the right gives T = 3, so step 10 falls back to the normal filter
+    _, sample = intra_beside_predicted(1, model.FINAL, left_quant=31, right_quant=1)
+    assert [sample(Y, x, 5) for x in range(12, 20)] == [100, 100, 100, 100, 110, 110, 110, 110]
+
+
+def test_strong_bit_ignored_by_base_revision():
+    _, base = intra_beside_predicted(1, model.BASE)
+    _, plain = intra_beside_predicted(0, model.FINAL)
+    for plane, size in ((Y, 16), (CB, 8), (CR, 8)):
+        for y in range(size):
+            assert [base(plane, x, y) for x in range(2 * size)] == [plain(plane, x, y) for x in range(2 * size)]
+
+
+def test_strong_needs_deblock():
+    _, sample = intra_beside_predicted(1, model.FINAL, deblock=0)
+    assert [sample(Y, x, 5) for x in range(12, 20)] == [100] * 4 + [110] * 4
+
+
+def test_strong_horizontal_edge():
+    values = [100] * 256 + [100] * 128
+    words = model.residual_words(values) + model.residual_words([value + 10 for value in values])
+    _, sample = run_picture([model.mb_packet(PREDICTED, 1, 4), model.mb_packet(model.INTRA, 1, 9)],
+                            words, height_mb=2, deblock=1, strong=1, revision=model.FINAL,
+                            forward=flat(0))
+    assert [sample(Y, 3, y) for y in range(12, 20)] == [100, 101, 103, 104, 106, 107, 109, 110]
+    assert [sample(CR, 3, y) for y in range(4, 12)] == [100, 101, 103, 104, 106, 107, 109, 110]
 
 
 # =============================================================================
