@@ -62,9 +62,12 @@ def clamp(value, low, high):
 # =============================================================================
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision=model.BASE, description=None):
         self.name = name
         self.rng = random.Random(seed)
+        self.revision = revision
+        self.description = description
+        self.filter_counts = None
         self.memory = bytearray(MEMORY_BYTES)
         self.commands = []
         self.residuals = []
@@ -120,10 +123,10 @@ class Case:
 
     # commands
     def configure(self, geometry, output, forward=None, backward=None,
-                  rounding=0, deblock=0, picture_id=0, warp=None):
+                  rounding=0, deblock=0, picture_id=0, warp=None, strong=0):
         self.commands.append(model.picture_packet(
             geometry.width_mb, geometry.height_mb, geometry.luma_stride, geometry.chroma_stride,
-            rounding=rounding, deblock=deblock, picture_id=picture_id))
+            rounding=rounding, deblock=deblock, strong=strong, picture_id=picture_id))
         for picture, bases in ((model.OUTPUT, output), (model.FORWARD, forward),
                                (model.BACKWARD, backward)):
             if bases is not None:
@@ -159,8 +162,9 @@ class Case:
 
     # output files
     def save(self, root):
-        block = model.run(self.commands, self.residuals, self.memory)
+        block = model.run(self.commands, self.residuals, self.memory, self.revision)
         assert block.residual_index == len(self.residuals), "unused residual words"
+        self.filter_counts = block.filter_counts
 
         spans = [span for picture in block.written for span in picture]
         first = min(start for start, _ in spans) // 8
@@ -174,8 +178,9 @@ class Case:
         folder = Path(root) / self.name
         folder.mkdir(parents=True, exist_ok=True)
         info = [len(self.commands), len(self.residuals), block.pictures, len(block.errors),
-                first, last, words, 0]
-        write_lines(folder / "info.hex", ["%08x" % value for value in info])
+                first, last, words, self.revision]
+        notes = ["// " + line for line in self.description.splitlines()] if self.description else []
+        write_lines(folder / "info.hex", notes + ["%08x" % value for value in info])
         write_lines(folder / "cmd.hex", ["%016x" % word for word in self.commands])
         write_lines(folder / "res.hex", ["%08x" % word for word in self.residuals])
         write_lines(folder / "mem.hex", memory_runs(self.memory, words))
@@ -444,7 +449,259 @@ def small():
     return case
 
 
-CASES = {builder.__name__: builder for builder in (workload, bidir, warp, edges, errors, pictures, small)}
+# =============================================================================
+# Strong filter cases
+# =============================================================================
+
+# Quantizers at both ends and in the middle of each band of the strong table
+BAND_QUANTS = (1, 8, 9, 14, 20, 21, 31)
+
+# Shapes of the designed lines, taken in turn along an edge
+LINE_SHAPES = ("activity below", "activity at", "step below", "step at",
+               "strong", "activity", "step", "clip")
+
+
+def side_steps(rng, total):
+    """Three signed steps whose magnitudes add up to total."""
+    low, high = sorted(rng.randint(0, total) for _ in range(2))
+    return [size * rng.choice((-1, 1)) for size in (low, high - low, total - high)]
+
+
+def designed_line(rng, strength, shape):
+    """Samples p3..q3 whose activity and step lie where the shape asks."""
+    if shape == "clip" and strength >= 5:
+        # p2 and p1 stand past p0 toward the far side, so the ramp clips them
+        step = 2 if strength <= 8 else 4
+        line = [255 - step, 255, 255, 255 - step, 255, 255, 255, 255]
+        if rng.random() < 0.5:
+            line = [255 - value for value in line]
+        return line[::-1] if rng.random() < 0.5 else line
+
+    activity = rng.randint(0, strength - 1)
+    step = rng.randint(0, 2 * strength - 1)
+    if shape == "activity below":
+        activity = strength - 1
+    elif shape == "activity at":
+        activity = strength
+    elif shape == "step below":
+        step = 2 * strength - 1
+    elif shape == "step at":
+        step = 2 * strength
+    elif shape == "activity":
+        activity = rng.randint(strength + 1, strength + 24)
+        step = rng.randint(0, 2 * strength + 8)
+    elif shape == "step":
+        step = rng.randint(2 * strength + 1, 2 * strength + 48)
+
+    while True:
+        left = rng.randint(0, activity)
+        near = side_steps(rng, left)
+        far = side_steps(rng, activity - left)
+        p0 = 0
+        q0 = step * rng.choice((-1, 1))
+        p_side = [p0, p0 + near[0], p0 + near[0] + near[1], p0 + sum(near)]
+        q_side = [q0, q0 + far[0], q0 + far[0] + far[1], q0 + sum(far)]
+        line = p_side[::-1] + q_side
+        low, high = -min(line), 255 - max(line)
+        if low <= high:
+            level = rng.randint(low, high)
+            return [value + level for value in line]
+
+
+class StrongPicture:
+    """Unfiltered sample values of one picture, with designed lines across the
+    macroblock edges that the strong filter takes."""
+
+    def __init__(self, rng, geometry, kinds, quants, chroma_across):
+        self.rng = rng
+        self.geometry = geometry
+        self.kinds = kinds
+        self.quants = quants
+        self.samples = {}
+        for plane in (Y, CB, CR):
+            width, height = geometry.plane_size(plane)
+            size = 16 if plane == Y else 8
+            settings = {(mbx, mby): (rng.randint(40, 215), rng.choice((0, 1, 2, 4)))
+                        for mbx, mby in geometry.macroblocks}
+            values = bytearray(width * height)
+            for y in range(height):
+                for x in range(width):
+                    level, spread = settings[(x // size, y // size)]
+                    values[y * width + x] = model.clip(level + rng.randint(-spread, spread))
+            self.samples[plane] = values
+
+        self.stamp(Y, 16, range(4, 12), (4, 5, 10, 11))
+        if chroma_across:
+            # Columns 3 and 4 of a chroma block are never changed by a vertical edge
+            self.stamp(CB, 8, (), (3, 4))
+            self.stamp(CR, 8, (), (3, 4))
+        else:
+            self.stamp(CB, 8, range(8), ())
+            self.stamp(CR, 8, range(8), ())
+
+    def strong_edge(self, mbx, mby, other_x, other_y):
+        return self.kinds[mby][mbx] == INTRA or self.kinds[other_y][other_x] == INTRA
+
+    def stamp(self, plane, size, rows, columns):
+        width = self.geometry.plane_size(plane)[0]
+        values = self.samples[plane]
+        for mbx, mby in self.geometry.macroblocks:
+            strength = model.STRONG_STRENGTH[self.quants[mby][mbx]]
+            turn = 3 * mbx + 5 * mby + plane
+            if mbx > 0 and self.strong_edge(mbx, mby, mbx - 1, mby):
+                for index, row in enumerate(rows):
+                    line = designed_line(self.rng, strength, LINE_SHAPES[(turn + index) % 8])
+                    start = (size * mby + row) * width + size * mbx - 4
+                    values[start:start + 8] = bytes(line)
+            if mby > 0 and self.strong_edge(mbx, mby, mbx, mby - 1):
+                for index, column in enumerate(columns):
+                    line = designed_line(self.rng, strength, LINE_SHAPES[(turn + 2 * index + 1) % 8])
+                    for offset, value in enumerate(line):
+                        values[(size * mby + offset - 4) * width + size * mbx + column] = value
+
+
+def strong_picture(case, geometry, kinds, quants, picture_id, chroma_across=False,
+                   deblock=1, strong=1, warp=(0, 0, 4096, 0, 0, 4096)):
+    """Configure and send one picture whose reconstruction is the designed one."""
+    rng = case.rng
+    forward = case.reference(geometry)
+    backward = case.reference(geometry)
+    output = case.output(geometry)
+    rounding = picture_id & 1
+    case.configure(geometry, output, forward, backward, rounding=rounding, deblock=deblock,
+                   picture_id=picture_id, warp=warp, strong=strong)
+
+    design = StrongPicture(rng, geometry, kinds, quants, chroma_across)
+    config = model.Config(width_mb=geometry.width_mb, height_mb=geometry.height_mb,
+                          rounding=rounding, luma_stride=geometry.luma_stride,
+                          chroma_stride=geometry.chroma_stride,
+                          bases=[list(output), list(forward), list(backward)])
+    config.wx0, config.wy0, config.wxx, config.wxy, config.wyx, config.wyy = warp
+    predictor = model.Picture(config, case.memory)
+
+    # Each residual is the designed value less the prediction, so any type
+    # and vector reconstructs the designed picture exactly
+    for mbx, mby in geometry.macroblocks:
+        mb_type = kinds[mby][mbx]
+        mvf, mvb = case.vector(200), case.vector(200)
+        mb = model.Macroblock(mb_type, 1, quants[mby][mbx], mvf[0], mvf[1], mvb[0], mvb[1])
+        residuals = []
+        for plane in (Y, CB, CR):
+            size = 16 if plane == Y else 8
+            width = geometry.plane_size(plane)[0]
+            for row in range(size):
+                for column in range(size):
+                    x, y = size * mbx + column, size * mby + row
+                    residuals.append(design.samples[plane][y * width + x]
+                                     - predictor.predict(mb, plane, x, y))
+        case.macroblock(mb_type, quants[mby][mbx], mvf, mvb, residuals=residuals)
+
+
+def mixed_kinds(rng, geometry, intra_share):
+    kinds = []
+    for _ in range(geometry.height_mb):
+        row = []
+        for _ in range(geometry.width_mb):
+            if rng.random() < intra_share:
+                row.append(INTRA)
+            else:
+                row.append(rng.choices((PREDICTED, BIDIRECTIONAL, RESAMPLED), (4, 2, 1))[0])
+        kinds.append(row)
+    return kinds
+
+
+def band_quants(rng, geometry):
+    start = rng.randrange(len(BAND_QUANTS))
+    return [[BAND_QUANTS[(start + 3 * mby + mbx) % len(BAND_QUANTS)]
+             for mbx in range(geometry.width_mb)] for mby in range(geometry.height_mb)]
+
+
+STRONG_GEOMETRY = Geometry(8, 6, 128, 64)
+STRONG_WARP     = (2 * 4096 + 700, -3 * 4096 + 90, 4200, 130, -150, 3990)
+
+
+def strong_pictures(case):
+    rng = case.rng
+    for picture, chroma_across in enumerate((False, True)):
+        kinds = mixed_kinds(rng, STRONG_GEOMETRY, 0.45)
+        quants = band_quants(rng, STRONG_GEOMETRY)
+        strong_picture(case, STRONG_GEOMETRY, kinds, quants, 0xC0 + picture,
+                       chroma_across=chroma_across, warp=STRONG_WARP)
+    return case
+
+
+def strong():
+    return strong_pictures(Case("strong", 108, model.FINAL, (
+        "Final revision: strong filter at intra macroblock edges.\n"
+        "Designed lines at and beside each threshold, band quantizers, clipping;\n"
+        "picture 1 designs chroma vertical lines, picture 2 chroma horizontal ones.")))
+
+
+def strong_base():
+    return strong_pictures(Case("strong_base", 108, model.BASE, (
+        "Base revision: the stream of case strong, strong bit set and ignored,\n"
+        "so the expected pictures are those of the normal filter alone.")))
+
+
+def strong_edges():
+    case = Case("strong_edges", 109, model.FINAL, (
+        "Final revision: strong edges beside the picture border, one-macroblock\n"
+        "rows and columns, all intra, strong without deblock, and a lone macroblock."))
+    rng = case.rng
+
+    # Intra ring on the border around predicted macroblocks
+    ring = Geometry(5, 4, 128, 64)
+    kinds = [[INTRA if mbx in (0, 4) or mby in (0, 3) else rng.choice((PREDICTED, BIDIRECTIONAL))
+              for mbx in range(5)] for mby in range(4)]
+    strong_picture(case, ring, kinds, band_quants(rng, ring), 0xD0)
+
+    # Predicted ring around intra, chroma lines across horizontal edges
+    kinds = [[PREDICTED if mbx in (0, 4) or mby in (0, 3) else INTRA
+              for mbx in range(5)] for mby in range(4)]
+    strong_picture(case, ring, kinds, band_quants(rng, ring), 0xD1, chroma_across=True)
+
+    column = Geometry(1, 5, 64, 64)
+    kinds = [[INTRA if mby % 2 else PREDICTED] for mby in range(5)]
+    strong_picture(case, column, kinds, band_quants(rng, column), 0xD2, chroma_across=True)
+
+    row = Geometry(5, 1, 128, 64)
+    kinds = [[INTRA if mbx in (1, 2) else PREDICTED for mbx in range(5)]]
+    strong_picture(case, row, kinds, band_quants(rng, row), 0xD3)
+
+    square = Geometry(2, 2, 64, 64)
+    strong_picture(case, square, [[INTRA, INTRA], [INTRA, INTRA]], band_quants(rng, square), 0xD4)
+
+    # The strong bit alone filters nothing
+    small_ring = Geometry(3, 2, 64, 64)
+    strong_picture(case, small_ring, mixed_kinds(rng, small_ring, 0.5),
+                   band_quants(rng, small_ring), 0xD5, deblock=0)
+
+    single = Geometry(1, 1, 64, 64)
+    strong_picture(case, single, [[INTRA]], [[31]], 0xD6)
+    return case
+
+
+def strong_coverage(counts):
+    """Filter outcomes that a strong case must reach but did not."""
+    missing = []
+    for direction in ("vertical", "horizontal"):
+        for plane in ("luma", "chroma"):
+            for outcome in ("strong", "activity", "step"):
+                if not counts[(direction, plane, outcome)]:
+                    missing.append("%s %s %s" % (direction, plane, outcome))
+    for quant in BAND_QUANTS:
+        for outcome in ("strong", "activity", "step"):
+            if not counts[("quant", quant, outcome)]:
+                missing.append("quantizer %d %s" % (quant, outcome))
+    for key in (("activity margin", -1), ("activity margin", 0),
+                ("step margin", -1), ("step margin", 0), ("strong clip",)):
+        if not counts[key]:
+            missing.append(" ".join(str(part) for part in key))
+    return missing
+
+
+CASES = {builder.__name__: builder for builder in (workload, bidir, warp, edges, errors, pictures, small,
+                                                   strong, strong_edges, strong_base)}
 
 
 # =============================================================================
@@ -460,7 +717,11 @@ def main():
     if unknown:
         parser.error("unknown case " + ", ".join(sorted(unknown)))
     for name in arguments.names or CASES:
-        print(CASES[name]().save(arguments.out))
+        case = CASES[name]()
+        print(case.save(arguments.out))
+        if case.revision == model.FINAL:
+            missing = strong_coverage(case.filter_counts)
+            assert not missing, "case %s misses: %s" % (name, ", ".join(missing))
 
 
 if __name__ == "__main__":

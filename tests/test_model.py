@@ -437,3 +437,23 @@ def test_configuration_inside_picture_is_refused():
     block.command(model.mb_packet(PREDICTED, 0, 4))
     with pytest.raises(model.StreamError):
         block.command(model.picture_packet(1, 1, 64, 64))
+
+
+# =============================================================================
+# Strong filter cases
+# =============================================================================
+
+CASES = Path(__file__).resolve().parent / "cases"
+
+
+@pytest.mark.parametrize("name", ["strong", "strong_edges", "strong_base"])
+def test_strong_case_matches_model(name):
+    ok, summary = model.check_case(CASES / name)
+    assert ok, summary
+
+
+@pytest.mark.parametrize("name, revision", [("strong", model.BASE), ("strong_edges", model.BASE),
+                                            ("strong_base", model.FINAL)])
+def test_strong_case_tells_the_revisions_apart(name, revision):
+    ok, summary = model.check_case(CASES / name, revision)
+    assert not ok and "words differ" in summary
