@@ -143,7 +143,7 @@ picture of ``width_mb`` by ``height_mb`` macroblocks has a luma plane of
 ``base + y·stride + x``. The luma planes of all three pictures (forward
 reference, backward reference, output) share the luma stride, and the six
 chroma planes share the chroma stride. Every base and stride is a multiple of
-64 bytes, so no burst crosses a 4 KiB boundary (Section 6).
+64 bytes, so no burst crosses a 4 KiB boundary (Section 6.3).
 
 4 Command packets
 =================
@@ -180,7 +180,8 @@ Bits      Field              Meaning
 11:6      height_mb          Picture height in macroblocks, 1 to 32
 12        rounding           Rounding type ``rnd`` of the interpolation (0 or 1)
 13        deblock            Block-edge filter on
-14        strong             Strong intra filter on (final revision; the base ignores it)
+14        strong             Strong filter at intra macroblock edges, with ``deblock`` set
+                             (Section 6.2). The base revision ignores it.
 23:16     luma_stride        Luma stride in units of 64 bytes
 31:24     chroma_stride      Chroma stride in units of 64 bytes
 39:32     picture_id         Reported on ``sts_pic_id``
@@ -334,7 +335,9 @@ and C next to the edge, and is filtered as::
     D'  = D + d2
 
 The strength S is looked up from the quantizer of the macroblock that holds
-sample C, with the table below (quantizer 1 to 31).
+sample C, with the table below (quantizer 1 to 31). In the final revision,
+when ``strong`` is set as well, the lines across a strong edge are filtered
+as given in Section 6.2 instead, within the same two steps.
 
 =============== ==================================================================
 Quantizer       1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16
@@ -343,7 +346,73 @@ Quantizer       17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
 S                8  8  8  9  9  9 10 10 10 11 11 11 12 12 12
 =============== ==================================================================
 
-6.2 Writes
+6.2 Strong filter
+-----------------
+
+The final revision adds a strong filter at macroblock edges next to intra
+macroblocks. It is used when both ``deblock`` and ``strong`` are set. The
+base revision ignores ``strong`` and filters as in Section 6.1 alone.
+
+A strong edge is a macroblock edge (luma x or y a multiple of 16, chroma a
+multiple of 8) that is not on the picture border and has an intra macroblock
+on at least one side. Strong edges are found in both directions and in all
+three planes. The luma edges inside a macroblock and the macroblock edges
+between two macroblocks that are not intra keep the filter of Section 6.1.
+Vertical strong edges are filtered with the other vertical edges on the
+unfiltered picture, and horizontal strong edges with the other horizontal
+edges on the result of that step.
+
+A line across a strong edge has four samples on each side: p3, p2, p1 and p0
+on the left (upper) side and q0, q1, q2 and q3 on the right (lower) side, with
+p0 and q0 next to the edge. Q is the quantizer of the macroblock that holds
+q0, as for S in Section 6.1, and the strong strength T is looked up with Q
+from the table below. The activity check reads all eight samples::
+
+    a = |p3 - p2| + |p2 - p1| + |p1 - p0| + |q1 - q0| + |q2 - q1| + |q3 - q2|
+    g = |q0 - p0|
+
+A line with ``a < T`` and ``g < 2·T`` takes the strong filter. Any other line
+takes the filter of Section 6.1 with A = p1, B = p0, C = q0, D = q1 and the
+strength S of Q, and its p3, p2, q2 and q3 are unchanged. The strong filter
+is::
+
+    s   = sign(q0 - p0)
+    r1  = (g + 4) >> 3
+    r2  = (2·g + 4) >> 3
+    r3  = (3·g + 4) >> 3
+    p2' = clip(p2 + s·r1)        q2' = clip(q2 - s·r1)
+    p1' = clip(p1 + s·r2)        q1' = clip(q1 - s·r2)
+    p0' = clip(p0 + s·r3)        q0' = clip(q0 - s·r3)
+
+Here ``sign`` gives -1, 0 or +1, and p3 and q3 are never changed. The
+corrections are one, two and three eighths of the step, rounded to the
+nearest value with halves away from zero, so the strong filter treats both
+sides alike and a line given back to front has its result back to front.
+Because ``r3 <= g`` the clip of p0' and q0'
+never acts, but p2', p1', q1' and q2' can reach 0 or 255. For example, the
+line 100, 100, 100, 100, 110, 110, 110, 110 with Q = 9 (T = 12) has
+``a = 0`` and ``g = 10``, and becomes 100, 101, 103, 104, 106, 107, 109, 110.
+
+The strength T is given for each quantizer in the table below. It rises by
+one a step up to quantizer 8, by two up to 20 and by one every second
+quantizer above that.
+
+=============== ==================================================================
+Quantizer       1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16
+T               3  4  5  6  7  8  9 10 12 14 16 18 20 22 24 26
+Quantizer       17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+T               28 30 32 34 35 35 36 36 37 37 38 38 39 39 40
+=============== ==================================================================
+
+Any two edges of one direction are at least 8 samples apart, and a line
+across an edge at position e reads and writes only samples e-4 to e+3. The
+samples used by two edges of one direction are therefore disjoint, and no
+edge reads a sample that another edge of its direction writes. The edges of
+one direction may thus be filtered in place and in any order with the result
+of the two-step definition. In chroma the strong lines of neighbouring edges
+meet exactly, since each reads its whole 8-sample block on both sides.
+
+6.3 Writes
 ----------
 
 The output picture is written as row segments: 16 luma samples (two beats)
