@@ -247,12 +247,22 @@ buffer for the row below. The last macroblock of a row is finished on its
 own, and after the last macroblock row the rows held in the line buffer are
 written out.
 
+Each vertical macroblock edge is therefore filtered twice, once by the
+macroblock on each side, and each keeps the results on its own side. Both
+see the same unfiltered samples and the same quantizer, and in the final
+revision the same intra bits, so the two halves agree. With the strong filter of the final revision the column store holds
+columns 12 to 15 and the whole first word of the next macroblock is used
+(Section 14.2).
+
 5.3 Line buffer
 ---------------
 
 The line buffer holds, for each macroblock column, the last four luma rows
 (eight words, LB0) and the last four rows of each chroma plane (four words
-each, LB1). With 32 columns both macros are full.
+each, LB1). With 32 columns both macros are full. The rows are stored after
+the vertical edges and before the horizontal ones. The base filter reads the
+last two of them, and the strong filter reads all four and changes the last
+three.
 
 6 Clocks, resets and crossings
 ==============================
@@ -746,3 +756,115 @@ design review).
   across, which can touch 3 tile columns, and 7 x 2 + 15 x 0.25 + 1 = 18.75
   rows down, which can touch 4 tile rows. A window is therefore at most 3 x 4
   tiles. Larger reductions are refused with error 5.
+
+14 Final revision
+=================
+
+14.1 Scope
+----------
+
+The final revision adds the strong filter of the interface specification,
+Section 6.2, to ``mcr_deblock``. The outline, pins, macros, clocks and every
+other unit stay as in the base. The filter is used only in pictures with both
+``deblock`` and ``strong`` set. A picture with ``strong`` clear gives the
+same output in both revisions.
+
+14.2 Schedule
+-------------
+
+The filter still finishes each macroblock one macroblock behind the lanes,
+in the row order of Section 5.2, with the changes below.
+
+* Vertical edges. For its left edge a row takes p3 to p0 from the column
+  store and q0 to q3 from its own first word. For its right edge it takes p3
+  to p0 from its own last word and q0 to q3 from the first word of the next
+  macroblock, which the base schedule already reads. The strong line unit
+  filters each of these lines in the row's own step. The left macroblock's
+  intra bit is kept in a flag, and the next macroblock's quantizer and intra
+  bit are in its buffer entry.
+* Column store. Each row reads columns 12 to 15 of the macroblock to the
+  left and writes its own unfiltered columns 12 to 15, one 32-bit word a row,
+  in words 96 to 127 of half 0 of the macroblock buffer. The lanes never
+  write those words. This is one more port-B access a row than in the base,
+  which reads two columns of two rows in an even row and writes them in an
+  odd row.
+* Horizontal edges. The row window grows from four to eight rows, so that
+  rows -4 to 3 of a macroblock are held together. Rows -4 to -1 come from the
+  line buffer and rows 0 to 3 from the vertical step. Once row 3 is complete
+  the strong line unit filters the group one column a cycle, and rows -4 to
+  -1 are then written out. The luma edge at row 8 keeps the four normal units
+  on rows 6 to 9. The intra bit of the macroblock above comes from one flag a
+  macroblock column, written as each macroblock finishes.
+* Line buffer. Its content and accesses are those of the base: rows 12 to 15
+  of each macroblock after the vertical edges.
+
+While the group is being filtered every row slot is held, so the vertical
+step waits for a slot and never needs the strong line unit in the same
+cycle. One unit therefore serves both directions.
+
+The stores hold the following with the strong filter on.
+
+==================== ========================================== ==========================================
+Store                Base                                       Strong filter on
+==================== ========================================== ==========================================
+Column store         Columns 14 and 15 of the left macroblock,  Columns 12 to 15 of the left macroblock,
+                     words 96 to 111 of half 0                  words 96 to 127 of half 0
+Line buffer          Four rows a column, two read               Four rows a column, all read, three changed
+Row window (flops)   Four rows of 16 samples                    Eight rows of 16 samples
+Intra flags          None                                       32 for the row above, 1 for the left
+==================== ========================================== ==========================================
+
+14.3 Cycles per macroblock
+--------------------------
+
+The filter's cycles per macroblock are set by port B of the macroblock
+buffer, the line-buffer reads and the horizontal groups, as below. The counts
+are for a macroblock that has a macroblock above it and strong edges on
+every side, with no overlap between the vertical step and the groups and no
+wait for the writer.
+
+================================= ============== ==============
+Work                              Base           Strong on
+================================= ============== ==============
+Luma rows (words, next, store)    16 x 6 = 96    16 x 7 = 112
+Luma rows from the line buffer    4 x 2 = 8      8
+Chroma rows, both planes          16 x 4 = 64    16 x 5 = 80
+Chroma rows from the line buffer  8 x 1 = 8      8
+Top group, luma                   4              16
+Group at row 8, luma              4              4
+Top groups, chroma                2 x 2 = 4      2 x 8 = 16
+Total                             188            244
+================================= ============== ==============
+
+At 244 cycles the filter keeps up with the goal of 400 cycles a macroblock
+with 156 to spare. It is also below the 305 cycles a macroblock measured on
+the base workload, so it limits only runs of macroblocks that the lanes
+finish in fewer than 244 cycles, such as coded intra macroblocks at 152. The
+workload case leaves ``strong`` clear, so the measured figure does not yet
+cover a picture with the strong filter on.
+
+14.4 Placement and cells
+------------------------
+
+The strong logic is placed in channel B beside LB0 and LB1, next to the row
+window and line-buffer control that it extends. The estimate below is scaled
+from a synthesis of the base filter module alone (7,035 cells, 1,148
+registers) and of one normal line unit (364 cells, 52 registers). It is an
+estimate, because the RTL of the strong filter is not yet written.
+
+================================================ =========== ========
+Part                                             Registers   Cells
+================================================ =========== ========
+Four more row slots, load and drain selection    512         1,300
+Strong line unit, shared by both directions      60          700
+Selection of its inputs and results                          150
+Column store word and wider carry                32          100
+Intra flags, strength table and sequencing       35          250
+Total                                            640         2,500
+================================================ =========== ========
+
+The strong line unit is about twice a normal line unit. It has seven
+absolute differences, the sum of six, two compares, three rounded terms and
+six add-and-clip paths. At 63.5 um2 a scan flop and 11 um2 for other cells
+the addition is about 61,000 um2, which raises the routed utilization from
+51.6% to about 55.2% and channel B from 31% to about 50%.
