@@ -171,7 +171,7 @@ Opcode Name      Content
 The PICTURE packet has the fields below. A packet with ``width_mb`` or
 ``height_mb`` outside 1 to 32 is dropped with error 2. A packet whose luma
 stride is less than ``W`` bytes or whose chroma stride is less than ``W/2``
-bytes is dropped with error 3. The reserved fields read as zero are ignored.
+bytes is dropped with error 3. Reserved bits are ignored.
 
 ========= ================== =================================================
 Bits      Field              Meaning
@@ -182,6 +182,7 @@ Bits      Field              Meaning
 13        deblock            Block-edge filter on
 14        strong             Strong filter at intra macroblock edges, with ``deblock`` set
                              (Section 6.2). The base revision ignores it.
+15        reserved
 23:16     luma_stride        Luma stride in units of 64 bytes
 31:24     chroma_stride      Chroma stride in units of 64 bytes
 39:32     picture_id         Reported on ``sts_pic_id``
@@ -409,8 +410,9 @@ across an edge at position e reads and writes only samples e-4 to e+3. The
 samples used by two edges of one direction are therefore disjoint, and no
 edge reads a sample that another edge of its direction writes. The edges of
 one direction may thus be filtered in place and in any order with the result
-of the two-step definition. In chroma the strong lines of neighbouring edges
-meet exactly, since each reads its whole 8-sample block on both sides.
+of the two-step definition. In chroma, where edges are 8 samples apart, the
+strong lines of neighbouring edges meet exactly. The line at x = 8 reads
+samples 4 to 11 and the line at x = 16 reads samples 12 to 19.
 
 6.3 Writes
 ----------
