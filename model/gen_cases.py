@@ -225,8 +225,7 @@ def write_lines(path, lines):
 # Cases
 # =============================================================================
 
-def workload():
-    case = Case("workload", 101)
+def workload_picture(case, strong=0):
     rng = case.rng
     forward = case.reference(CIF)
     backward = case.reference(CIF)
@@ -234,7 +233,8 @@ def workload():
 
     # Scale of about 1.1 with a light shear, centred on the picture
     warp = (-101571, -18437, 4506, 205, -164, 4424)
-    case.configure(CIF, output, forward, backward, rounding=0, deblock=1, picture_id=0x21, warp=warp)
+    case.configure(CIF, output, forward, backward, rounding=0, deblock=1, picture_id=0x21, warp=warp,
+                   strong=strong)
 
     count = CIF.width_mb * CIF.height_mb
     types = [BIDIRECTIONAL] * round(0.2 * count) + [INTRA] * round(0.1 * count) \
@@ -250,6 +250,18 @@ def workload():
         case.macroblock(mb_type, rng.randint(1, 31), mvf, mvb,
                         coded=rng.random() < 0.8, spare=True)
     return case
+
+
+def workload():
+    return workload_picture(Case("workload", 101))
+
+
+def workload_strong():
+    return workload_picture(Case("workload_strong", 101, model.FINAL, (
+        "Final revision: the stream of case workload with the strong filter on, for\n"
+        "the figure of cycles a macroblock in the mode the revision is built for.\n"
+        "Its noisy lines all fail the activity check, so the picture is that of workload.")),
+        strong=1)
 
 
 def bidir():
@@ -561,15 +573,19 @@ class StrongPicture:
 
 
 def strong_picture(case, geometry, kinds, quants, picture_id, chroma_across=False,
-                   deblock=1, strong=1, warp=(0, 0, 4096, 0, 0, 4096)):
+                   deblock=1, strong=1, warp=(0, 0, 4096, 0, 0, 4096), reserved=0):
     """Configure and send one picture whose reconstruction is the designed one."""
     rng = case.rng
     forward = case.reference(geometry)
     backward = case.reference(geometry)
     output = case.output(geometry)
     rounding = picture_id & 1
+    first = len(case.commands)
     case.configure(geometry, output, forward, backward, rounding=rounding, deblock=deblock,
                    picture_id=picture_id, warp=warp, strong=strong)
+
+    # Bit 15 of the PICTURE packet, next to strong, is reserved and ignored
+    case.commands[first] |= (reserved & 1) << 15
 
     design = StrongPicture(rng, geometry, kinds, quants, chroma_across)
     config = model.Config(width_mb=geometry.width_mb, height_mb=geometry.height_mb,
@@ -626,7 +642,7 @@ def strong_pictures(case):
         kinds = mixed_kinds(rng, STRONG_GEOMETRY, 0.45)
         quants = band_quants(rng, STRONG_GEOMETRY)
         strong_picture(case, STRONG_GEOMETRY, kinds, quants, 0xC0 + picture,
-                       chroma_across=chroma_across, warp=STRONG_WARP)
+                       chroma_across=chroma_across, warp=STRONG_WARP, reserved=picture)
     return case
 
 
@@ -701,7 +717,10 @@ def strong_coverage(counts):
 
 
 CASES = {builder.__name__: builder for builder in (workload, bidir, warp, edges, errors, pictures, small,
-                                                   strong, strong_edges, strong_base)}
+                                                   strong, strong_edges, strong_base, workload_strong)}
+
+# Final-revision cases designed to reach every outcome of the strong filter
+DESIGNED_STRONG = ("strong", "strong_edges")
 
 
 # =============================================================================
@@ -719,7 +738,7 @@ def main():
     for name in arguments.names or CASES:
         case = CASES[name]()
         print(case.save(arguments.out))
-        if case.revision == model.FINAL:
+        if name in DESIGNED_STRONG:
             missing = strong_coverage(case.filter_counts)
             assert not missing, "case %s misses: %s" % (name, ", ".join(missing))
 
