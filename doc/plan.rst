@@ -250,9 +250,10 @@ written out.
 Each vertical macroblock edge is therefore filtered twice, once by the
 macroblock on each side, and each keeps the results on its own side. Both
 see the same unfiltered samples and the same quantizer, and in the final
-revision the same intra bits, so the two halves agree. With the strong filter of the final revision the column store holds
-columns 12 to 15 and the whole first word of the next macroblock is used
-(Section 14.2).
+revision the same intra bits, so the two halves agree. With the strong
+filter of the final revision the column store holds luma columns 12 to 15
+and chroma columns 4 to 7, and the whole first word of the next macroblock is
+used (Section 14.2).
 
 5.3 Line buffer
 ---------------
@@ -260,9 +261,9 @@ columns 12 to 15 and the whole first word of the next macroblock is used
 The line buffer holds, for each macroblock column, the last four luma rows
 (eight words, LB0) and the last four rows of each chroma plane (four words
 each, LB1). With 32 columns both macros are full. The rows are stored after
-the vertical edges and before the horizontal ones. The base filter reads the
-last two of them, and the strong filter reads all four and changes the last
-three.
+the vertical edges and before the horizontal ones. The filter reads all four
+back for the macroblock below and then writes them out. The base filter
+changes the last two of them, and the strong filter changes the last three.
 
 6 Clocks, resets and crossings
 ==============================
@@ -403,9 +404,9 @@ Macroblocks  1     RM_IHPSG13_2P_256x32_c2_bm_bist  MBB, two halves of 96 words 
 A tile is 256 bytes, so each bank holds 8 words of each of the 32 slots and
 is full. LB0 holds 4 rows of 16 luma bytes for each of 32 columns (2 KiB) and
 LB1 4 rows of 8 bytes for each chroma plane and column (2 KiB), so both are
-full at the largest picture width of 512. The base filter reads two rows on
-each side of an edge. The other two rows are kept for the strong filter of the
-final revision.
+full at the largest picture width of 512. The base filter changes two rows on
+each side of an edge and the strong filter of the final revision three. All
+four rows are read back and written out with the macroblock below.
 
 The single-port macro is 784.48 x 118.78 um (93,181 um2) and the two-port
 macro 702.83 x 136.97 um (96,267 um2), so the eight macros take 751,616 um2.
@@ -782,34 +783,50 @@ in the row order of Section 5.2, with the changes below.
   filters each of these lines in the row's own step. The left macroblock's
   intra bit is kept in a flag, and the next macroblock's quantizer and intra
   bit are in its buffer entry.
-* Column store. Each row reads columns 12 to 15 of the macroblock to the
-  left and writes its own unfiltered columns 12 to 15, one 32-bit word a row,
-  in words 96 to 127 of half 0 of the macroblock buffer. The lanes never
-  write those words. This is one more port-B access a row than in the base,
-  which reads two columns of two rows in an even row and writes them in an
-  odd row.
-* Horizontal edges. The row window grows from four to eight rows, so that
-  rows -4 to 3 of a macroblock are held together. Rows -4 to -1 come from the
-  line buffer and rows 0 to 3 from the vertical step. Once row 3 is complete
-  the strong line unit filters the group one column a cycle, and rows -4 to
-  -1 are then written out. The luma edge at row 8 keeps the four normal units
-  on rows 6 to 9. The intra bit of the macroblock above comes from one flag a
-  macroblock column, written as each macroblock finishes.
-* Line buffer. Its content and accesses are those of the base: rows 12 to 15
-  of each macroblock after the vertical edges.
+* Column store. Each row reads the last four columns of the macroblock to
+  the left and writes its own unfiltered last four columns, one 32-bit word a
+  row. These are luma columns 12 to 15 in words 96 to 111 of half 0 of the
+  macroblock buffer, and chroma columns 4 to 7 in words 112 to 119 (Cb) and
+  120 to 127 (Cr). The 16 luma and 16 chroma rows fill exactly words 96 to
+  127, which the lanes never write. This is one more port-B access a row
+  than in the base, which reads two columns of two rows in an even row and
+  writes them in an odd row.
+* Horizontal edges. The row window grows from four to eight rows (slot = row
+  mod 8), so that rows -4 to 3 of a macroblock are held together. Rows -4 to
+  -1 come from the line buffer and rows 0 to 3 from the vertical step. Once
+  row 3 is complete the strong line unit filters the group one column a
+  cycle, and rows -4 to -1 are then written out. A normal group (rows -2 to 1,
+  or 6 to 9 in luma) sits in slots 6, 7, 0 and 1, and the luma edge at row 8
+  keeps the four normal units. The intra bit of the macroblock above comes
+  from one flag a macroblock column, read and written as each macroblock's
+  drain starts.
+* Normal result. A line that fails the activity check takes the filter of
+  Section 6.1 from a normal line unit fed with p1, p0, q0 and q1 in the same
+  cycle as the strong line unit, which then selects between the two results.
+  A vertical line takes it from the vertical unit, which sees exactly these
+  samples. In a strong group the first of the four horizontal units takes
+  rows -2 to 1 of the column being filtered, because all four are idle during
+  the group. The strong line unit therefore has no normal line of its own.
+* Line buffer. Its content and accesses are those of the base. It holds rows
+  12 to 15 (chroma 4 to 7) of each macroblock after the vertical edges, and
+  all four are read back for the macroblock below.
 
 While the group is being filtered every row slot is held, so the vertical
 step waits for a slot and never needs the strong line unit in the same
-cycle. One unit therefore serves both directions.
+cycle. One unit therefore serves both directions. The final revision has the
+eight-row window in every picture. With ``strong`` clear the column store and
+port B follow the base schedule, so the output and the filter's cycles are
+those of the base.
 
 The stores hold the following with the strong filter on.
 
 ==================== ========================================== ==========================================
 Store                Base                                       Strong filter on
 ==================== ========================================== ==========================================
-Column store         Columns 14 and 15 of the left macroblock,  Columns 12 to 15 of the left macroblock,
-                     words 96 to 111 of half 0                  words 96 to 127 of half 0
-Line buffer          Four rows a column, two read               Four rows a column, all read, three changed
+Column store         Luma columns 14 and 15 and chroma columns  Luma columns 12 to 15 and chroma columns
+                     6 and 7 of the left macroblock, words 96   4 to 7 of the left macroblock, words 96
+                     to 111 of half 0                           to 127 of half 0
+Line buffer          Four rows a column, all read, two changed  Four rows a column, all read, three changed
 Row window (flops)   Four rows of 16 samples                    Eight rows of 16 samples
 Intra flags          None                                       32 for the row above, 1 for the left
 ==================== ========================================== ==========================================
@@ -839,9 +856,14 @@ Total                             188            244
 At 244 cycles the filter keeps up with the goal of 400 cycles a macroblock
 with 156 to spare. It is also below the 305 cycles a macroblock measured on
 the base workload, so it limits only runs of macroblocks that the lanes
-finish in fewer than 244 cycles, such as coded intra macroblocks at 152. The
-workload case leaves ``strong`` clear, so the measured figure does not yet
-cover a picture with the strong filter on.
+finish in fewer than 244 cycles, such as coded intra macroblocks at 152.
+
+The final revision's workload run (``workload_strong``) sends the stream of
+the workload case with ``deblock`` and ``strong`` set, and its figure is the
+one held to the goal of 400 cycles. Its noisy lines all fail the activity
+check, so its picture is that of the workload case. The run therefore
+measures the strong schedule, and the runs ``strong`` and ``strong_edges``
+cover the arithmetic.
 
 14.4 Placement and cells
 ------------------------
