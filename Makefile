@@ -51,6 +51,7 @@ include tools/tools.mk
 include tools/xprop.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/final.mk
 include scripts/checks.mk
 -include model/model.mk
 
