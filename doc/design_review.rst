@@ -181,39 +181,39 @@ SF-1  Medium   The strong filter puts about 61,000 um2 into Section 14.4 gives t
                31% quoted for the base is the placed figure 34.9% routed.
                (31.7%). Routed it is 34.9%, so the final
                revision lands near 54% routed.
-SF-2  Low      The line 100, 110, 100, 110, 120, 130, 120,  Section 14.2 states that the fallback of     strong (activity and step
-               130 at Q = 9 has a = 60, not below T = 12,   each strong line comes from a normal line    outcomes on horizontal
-               and must become 100, 110, 100, 111, 119,     unit fed with p1, p0, q0 and q1 in the same  lines)
-               130, 120, 130 by the filter of Section 6.1.  cycle, since all four are idle during the
-               In the top group the strong line unit works  group. Otherwise the strong unit gets its
-               alone, one column a cycle, and the unit of   own normal line (364 cells, 52 registers),
-               Section 14.4 has no path for that filter.    about 2,860 cells and 55.6%.
-SF-3  Low      A chroma strong edge at chroma x = 8 takes   The column store holds luma columns 12 to 15 strong (chroma vertical
-               p3 to p0 from columns 4 to 7 of the left     (words 96 to 111) and columns 4 to 7 of each lines)
-               macroblock, but Section 14.2 stores          chroma plane (words 112 to 127), one word a
-               columns 12 to 15 in every plane. Only with   row.
+SF-2  Low      The line 100, 110, 100, 110, 120, 130, 120,  Fixed. Section 14.2 states that a line that  strong (activity and step
+               130 at Q = 9 has a = 60, not below T = 12,   fails the check takes its normal result from outcomes on horizontal
+               and must become 100, 110, 100, 111, 119,     a normal line unit fed with p1, p0, q0 and   lines)
+               130, 120, 130 by the filter of Section 6.1.  q1 in the same cycle, the vertical unit for
+               In the top group the strong line unit works  vertical lines and the first horizontal unit
+               alone, one column a cycle, and the unit of   in a strong group.
+               Section 14.4 has no path for that filter.
+SF-3  Low      A chroma strong edge at chroma x = 8 takes   Fixed. Sections 5.2 and 14.2 give the column strong (chroma vertical
+               p3 to p0 from columns 4 to 7 of the left     store as luma columns 12 to 15 in words 96   lines)
+               macroblock, but Section 14.2 stores          to 111 and chroma columns 4 to 7 in words
+               columns 12 to 15 in every plane. Only with   112 to 127, one word a row.
                columns 4 to 7 in chroma do 16 luma and 16
                chroma rows fill exactly words 96 to 127.
-SF-4  Low      Section 14.3 counts 4 x 2 = 8 luma           The base reads all four rows and filters the strong_base
-               line-buffer reads a macroblock in the base,  last two. The strong filter reads all four
-               and Section 5.2 writes all four held rows    and changes the last three.
-               out, but Section 5.3 and the table of
+SF-4  Low      Section 14.3 counts 4 x 2 = 8 luma           Fixed. Sections 5.3, 8 and 14.2 state that   strong_base
+               line-buffer reads a macroblock in the base,  the base reads all four rows back and
+               and Section 5.2 writes all four held rows    changes the last two, and the strong filter
+               out, but Section 5.3 and the table of        changes the last three.
                Section 14.2 say that the base reads two
                rows.
-SF-5  Low      The interface specification (Section 6.2)    Each line reads four samples on each side of strong, strong_edges
-               says that each chroma strong line reads its  its edge, so the lines at chroma x = 8 and   (chroma vertical lines)
-               whole 8-sample block on both sides. The line x = 16 meet exactly between samples 11 and
-               at chroma x = 8 reads x = 4 to 11, half of   12.
+SF-5  Low      The interface specification (Section 6.2)    Fixed. Section 6.2 states that the chroma    strong, strong_edges
+               says that each chroma strong line reads its  line at x = 8 reads samples 4 to 11 and the  (chroma vertical lines)
+               whole 8-sample block on both sides. The line line at x = 16 samples 12 to 19, so they
+               at chroma x = 8 reads x = 4 to 11, half of   meet exactly.
                each block, and the line at x = 16 reads
                12 to 19.
-SF-6  Low      Bit 15 of the PICTURE packet, next to        Bit 15 is reserved like bits 59:40 and       strong (a PICTURE packet
-               strong, belongs to no field and is not       ignored.                                     with bit 15 set)
-               reserved, so a packet with it set has no
+SF-6  Low      Bit 15 of the PICTURE packet, next to        Fixed. Section 4.2 lists bit 15 as reserved, strong (a PICTURE packet
+               strong, belongs to no field and is not       and reserved bits are ignored. The second    with bit 15 set)
+               reserved, so a packet with it set has no     PICTURE packet of case strong sets it.
                stated outcome.
-SF-7  Low      The goal of 400 cycles a macroblock is       The final revision's workload run sets       workload with strong set,
-               measured only with strong clear. With strong deblock and strong, and its figure is the    final revision
-               set an intra macroblock needs 244 filter     one held to 400 cycles.
-               cycles against 152 in the lanes, and no run
+SF-7  Low      The goal of 400 cycles a macroblock is       Fixed. Case workload_strong sends the stream workload_strong
+               measured only with strong clear. With strong of case workload with strong set for the
+               set an intra macroblock needs 244 filter     final revision, and Section 14.3 holds its
+               cycles against 152 in the lanes, and no run  figure to 400 cycles.
                measures a picture in the mode for which the
                final revision is built.
 ===== ======== ============================================ ============================================ ===========================
