@@ -187,6 +187,8 @@ class Case:
         for stale in folder.glob("lanes*"):
             shutil.rmtree(stale)
         word7 = self.revision | sum(1 << lanes for lanes in variants)
+        if model.both_revisions(self.commands, self.residuals, self.memory, block):
+            word7 |= model.BOTH_REVISIONS
         notes = ["// " + line for line in self.description.splitlines()] if self.description else []
         write_results(folder, block, [len(self.commands), len(self.residuals), block.pictures,
                                       len(block.errors), first, last, words, word7], notes=notes)
@@ -201,7 +203,7 @@ class Case:
                            len(other.errors), first, last, words, word7], block.memory)
 
         size = sum(path.stat().st_size for path in folder.rglob("*.hex"))
-        return ("%-10s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %5d KiB%s"
+        return ("%-15s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %5d KiB%s"
                 % (self.name, len(self.commands), len(self.residuals), block.pictures,
                    len(block.errors), last - first + 1, words, size // 1024,
                    "".join("  lanes %d: %d errors" % (lanes, len(other.errors))

@@ -53,8 +53,10 @@ STRONG_STRENGTH = (0,
 BASE  = 0
 FINAL = 1
 
-# Word 7 of info.hex: the revision in bit 0, lane counts with own results above
-REVISION_MASK = 0x1
+# Word 7 of info.hex: the revision of the results, a flag for results that
+# both revisions give, and the lane counts with results of their own
+REVISION_MASK  = 0x1
+BOTH_REVISIONS = 0x2
 
 # Terms in 1/4096 pel give coordinates in 1/16 pel
 WARP_SHIFT = 8
@@ -487,6 +489,7 @@ class Block:
         self.residual_index = 0
         self.config = Config()
         self.picture = None
+        self.strong_pictures = 0
         self.errors = []
         self.images = []
         self.picture_ids = []
@@ -563,6 +566,8 @@ class Block:
     def macroblock(self, word):
         if self.picture is None:
             # The base revision ignores the strong bit
+            if self.config.strong and self.config.deblock:
+                self.strong_pictures += 1
             strong = self.revision == FINAL and self.config.strong == 1
             self.picture = Picture(self.config.copy(), self.memory, strong)
             self.picture_ids.append(self.config.picture_id)
@@ -598,6 +603,15 @@ def run(commands, residuals, memory, lanes=LANES_DEFAULT, revision=BASE):
         block.command(word)
     block.finish()
     return block
+
+
+def both_revisions(commands, residuals, memory, block):
+    """Whether the other revision gives exactly the results of block."""
+    if not block.strong_pictures:
+        return True
+    other = run(commands, residuals, memory, block.lanes, FINAL - block.revision)
+    return (other.memory == block.memory and other.errors == block.errors
+            and other.pictures == block.pictures)
 
 
 # =============================================================================
@@ -655,8 +669,9 @@ def check_case(folder, revision=None):
     """Run the model on a case folder and compare with its expected files.
 
     Bit 0 of info.hex word 7 names the revision that expect.hex belongs to,
-    and revision overrides it. Bits 3 to 6 mark the lane counts that have
-    results of their own."""
+    and revision overrides it. Bit 1 is set where the other revision gives the
+    same results, and bits 3 to 6 mark the lane counts that have results of
+    their own."""
     folder = Path(folder)
     info = hex_values(folder / "info.hex")
     if revision is None:
@@ -671,6 +686,8 @@ def check_case(folder, revision=None):
         problems.append("word counts differ from info.hex")
     block = run(commands, residuals, memory, revision=revision)
     problems += compare(block, info, hex_values(folder / "errors.hex"), expected, len(residuals))
+    if bool(info[7] & BOTH_REVISIONS) != both_revisions(commands, residuals, memory, block):
+        problems.append("info.hex word 7 bit 1 does not say whether both revisions give these results")
 
     # Lane counts with results of their own list only the words that differ
     variants = [lanes for lanes in LANE_COUNTS if info[7] >> lanes & 1]
@@ -684,10 +701,10 @@ def check_case(folder, revision=None):
                      compare(other, variant_info, hex_values(variant / "errors.hex"),
                              {**expected, **dict(read_hex(variant / "expect.hex"))}, len(residuals))]
 
-    summary = ("%-10s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %s%s%s"
+    summary = ("%-15s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %s%s%s"
                % (folder.name, len(commands), len(residuals), block.pictures, len(block.errors),
                   info[5] - info[4] + 1, info[6],
-                  "final, " if revision == FINAL else "",
+                  ("final, " if revision == FINAL else "base, ") if not info[7] & BOTH_REVISIONS else "",
                   "".join("lanes %d, " % lanes for lanes in variants), "; ".join(problems) or "ok"))
     return not problems, summary
 
@@ -704,7 +721,7 @@ def main(arguments):
         try:
             ok, summary = check_case(folder, options.revision)
         except (OSError, ValueError, IndexError, StreamError) as error:
-            ok, summary = False, "%-10s failed: %s" % (Path(folder).name, error)
+            ok, summary = False, "%-15s failed: %s" % (Path(folder).name, error)
         print(summary)
         passed &= ok
     return 0 if passed and folders else 1
