@@ -66,7 +66,15 @@ SIM_MODELS  := tb/models/sg13g2_slgcp_1.sv \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_RUNS  := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+# Runs are named as the sign-off names them, test=strong,revision=final for
+# the plusargs +test=strong +revision=final
+bench_runs   = $(shell $(PYTHON) -c "import json; print(' '.join(','.join(word.lstrip('+') for word in entry.split()) for entry in json.load(open('$(1)'))['bench']['plusargs']))")
+BENCH_RUNS  := $(call bench_runs,design.json)
+
+# Replaces the list of the final revision's make include, which keeps only
+# the test name of each run and so would lose +revision=final
+FINAL_BENCH_RUNS := $(call bench_runs,$(FINAL_DESIGN))
 
 SIM_BUILD   := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module mcr_tb
 
@@ -75,7 +83,7 @@ sim:
 	mkdir -p $(BUILD)/sim
 	$(SIM_BUILD) -Mdir $(BUILD)/sim/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) > $(BUILD)/sim/build.log 2>&1
 	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
-	  $(BUILD)/sim/obj/Vmcr_tb +test=$$run +period_ns=7.518 > $(BUILD)/sim/$$run.log 2>&1; \
+	  $(BUILD)/sim/obj/Vmcr_tb +$${run//,/ +} +period_ns=7.518 > $(BUILD)/sim/$$run.log 2>&1; \
 	  if grep -q "^BENCH PASS" $(BUILD)/sim/$$run.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$$run.log; then \
 	    pass=$$((pass+1)); echo "PASS $$run"; else fail=$$((fail+1)); echo "FAIL $$run"; fi; \
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
@@ -84,7 +92,7 @@ sim:
 # Bench at the lane counts other than the default, outside CI
 # ============================================================================
 
-LANES_RUNS    := warp bidir edges resample
+LANES_RUNS    := warp bidir edges
 LANES_DEFAULT := $(shell sed -n 's/^`define MCR_LANES *\([0-9][0-9]*\).*/\1/p' rtl/mcr_pkg.sv)
 
 .PHONY: lanes-check

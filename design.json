@@ -77,7 +77,7 @@
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=backpressure",
-      "+test=resample"
+      "+test=strong"
     ]
   },
   "spec": "doc/interface.rst",

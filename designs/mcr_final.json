@@ -64,20 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=bidir",
-      "+test=warp",
-      "+test=edges",
-      "+test=errors",
-      "+test=pictures",
-      "+test=reset_mem",
-      "+test=reset_core",
-      "+test=reset_both",
-      "+test=reset_sweep",
-      "+test=backpressure",
-      "+test=strong",
-      "+test=strong_edges",
-      "+test=workload_strong"
+      "+test=workload +revision=final",
+      "+test=bidir +revision=final",
+      "+test=warp +revision=final",
+      "+test=edges +revision=final",
+      "+test=errors +revision=final",
+      "+test=pictures +revision=final",
+      "+test=reset_mem +revision=final",
+      "+test=reset_core +revision=final",
+      "+test=reset_both +revision=final",
+      "+test=reset_sweep +revision=final",
+      "+test=backpressure +revision=final",
+      "+test=strong +revision=final"
     ]
   },
   "spec": "doc/interface.rst",

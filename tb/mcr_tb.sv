@@ -199,6 +199,9 @@ module mcr_tb;
 
   string       test_name;
   string       case_name;
+  string       case_list [$];
+  string       revision_name;
+  bit          final_revision;
   logic [31:0] info            [0:7];
   logic [63:0] commands        [0:COMMANDS_MAX-1];
   logic [31:0] residuals       [0:RESIDUALS_MAX-1];
@@ -672,6 +675,13 @@ module mcr_tb;
       info[i] = 32'd0;
     $readmemh({folder, "info.hex"}, info);
 
+    // Results that hold for one revision alone are never run on the other
+    if (info[7][0] !== final_revision && info[7][1] !== 1'b1) begin
+      fail($sformatf("case %s holds results that the %s revision does not give", case_name,
+                     revision_name));
+      finish_run();
+    end
+
     // Lane counts that refuse other WARP packets have results of their own
     if (LANES > 0 && info[7][LANES] === 1'b1) begin
       results = $sformatf("%slanes%0d/", folder, LANES);
@@ -707,9 +717,9 @@ module mcr_tb;
     // With one picture every beat written must already hold its final value
     u_mem.check_data = case_pictures == 1;
 
-    $display("case %s: %0d commands, %0d residual words, %0d picture(s), %0d error(s), region 0x%05x..0x%05x, results %s",
+    $display("case %s: %0d commands, %0d residual words, %0d picture(s), %0d error(s), region 0x%05x..0x%05x, results %s, %s revision",
              case_name, command_words, residual_words, case_pictures, case_errors, region_first, region_last,
-             results);
+             results, revision_name);
   endtask
 
   task automatic expect_case_errors();
@@ -938,11 +948,11 @@ module mcr_tb;
       fail($sformatf("%0d of %0d words of the writable region differ", mismatches,
                      region_last - region_first + 1));
 
-    $display("test %s: %0d pictures (%0d damaged), %0d macroblocks, %0d errors, %0d drained beats",
-             test_name, pictures_done, pictures_damaged, mbs_taken, errors_seen_count,
+    $display("test %s, case %s: %0d pictures (%0d damaged), %0d macroblocks, %0d errors, %0d drained beats",
+             test_name, case_name, pictures_done, pictures_damaged, mbs_taken, errors_seen_count,
              u_mem.drained_beats);
-    $display("test %s: %0d read and %0d write response errors, %0d words checked as written",
-             test_name, read_reported, write_reported, u_mem.words_checked);
+    $display("test %s, case %s: %0d read and %0d write response errors, %0d words checked as written",
+             test_name, case_name, read_reported, write_reported, u_mem.words_checked);
   endtask
 
   task automatic report_figure();
@@ -1136,17 +1146,32 @@ module mcr_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    if (!$value$plusargs("revision=%s", revision_name))
+      revision_name = "base";
+    if (revision_name != "base" && revision_name != "final") begin
+      fail($sformatf("unknown revision %s", revision_name));
+      finish_run();
+    end
+    final_revision = revision_name == "final";
 
+    // Case folders, run in turn
     case (test_name)
-      "workload", "bidir", "warp", "edges", "errors", "pictures", "resample":
-        case_name = test_name;
+      "workload":
+        case_list = final_revision ? '{"workload_strong"} : '{"workload"};
+      "strong":
+        case_list = final_revision ? '{"strong", "strong_edges"} : '{"strong_base"};
+      "warp":
+        case_list = '{"warp", "resample"};
+      "bidir", "edges", "errors", "pictures":
+        case_list = '{test_name};
       "reset_mem", "reset_core", "reset_both", "reset_sweep", "backpressure":
-        case_name = "small";
+        case_list = '{"small"};
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
+    case_name = case_list[0];
     load_case();
 
     // Traffic settings
@@ -1192,6 +1217,14 @@ module mcr_tb;
       "reset_sweep": run_reset_sweep();
       default:       run_plain();
     endcase
+
+    // Each further case starts from a reset of both domains, as its results do
+    for (int i = 1; i < case_list.size(); i++) begin
+      case_name = case_list[i];
+      load_case();
+      power_on();
+      run_plain();
+    end
 
     if (test_name == "workload")
       report_figure();
