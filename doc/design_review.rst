@@ -201,8 +201,8 @@ RA-2  High     Row 0 of the unit above, with every tile     Every part is taken 
                their slots in the table of 3:3 (entry 0 is
                tile (3, 17), not (2, 16)), and the pins of
                0:3 are already released.
-RA-3  Medium   No committed case splits a unit, because     Committed warp cases that split: the unit    resample, warp, reset_mem
-               Section 12.4 keeps every window within 3 x 4 above, a row part of 1 x 12 tiles, rows
+RA-3  Medium   No committed case splits a unit, because     Committed warp cases that split: the unit    warp (cases warp and
+               Section 12.4 keeps every window within 3 x 4 above, a row part of 1 x 12 tiles, rows      resample), reset_mem
                tiles. The resample and warp runs therefore  split into groups of one tile, the largest
                pass with the split removed, and no run can  steps at each lane count and a memory reset
                fail on RA-2 or RA-6.                        while a part fills.
@@ -285,15 +285,15 @@ SF-3  Low      A chroma strong edge at chroma x = 8 takes   Fixed. Sections 5.2 
                columns 12 to 15 in every plane. Only with   112 to 127, one word a row.
                columns 4 to 7 in chroma do 16 luma and 16
                chroma rows fill exactly words 96 to 127.
-SF-4  Low      Section 14.3 counts 4 x 2 = 8 luma           Fixed. Sections 5.3, 8 and 14.2 state that   strong_base
-               line-buffer reads a macroblock in the base,  the base reads all four rows back and
+SF-4  Low      Section 14.3 counts 4 x 2 = 8 luma           Fixed. Sections 5.3, 8 and 14.2 state that   strong on the base (case
+               line-buffer reads a macroblock in the base,  the base reads all four rows back and        strong_base)
                and Section 5.2 writes all four held rows    changes the last two, and the strong filter
                out, but Section 5.3 and the table of        changes the last three.
                Section 14.2 say that the base reads two
                rows.
-SF-5  Low      The interface specification (Section 6.2)    Fixed. Section 6.2 states that the chroma    strong, strong_edges
-               says that each chroma strong line reads its  line at x = 8 reads samples 4 to 11 and the  (chroma vertical lines)
-               whole 8-sample block on both sides. The line line at x = 16 samples 12 to 19, so they
+SF-5  Low      The interface specification (Section 6.2)    Fixed. Section 6.2 states that the chroma    strong on the final (cases
+               says that each chroma strong line reads its  line at x = 8 reads samples 4 to 11 and the  strong and strong_edges,
+               whole 8-sample block on both sides. The line line at x = 16 samples 12 to 19, so they     chroma vertical lines)
                at chroma x = 8 reads x = 4 to 11, half of   meet exactly.
                each block, and the line at x = 16 reads
                12 to 19.
@@ -301,8 +301,8 @@ SF-6  Low      Bit 15 of the PICTURE packet, next to        Fixed. Section 4.2 l
                strong, belongs to no field and is not       and reserved bits are ignored. The second    with bit 15 set)
                reserved, so a packet with it set has no     PICTURE packet of case strong sets it.
                stated outcome.
-SF-7  Low      The goal of 400 cycles a macroblock is       Fixed. Case workload_strong sends the stream workload_strong
-               measured only with strong clear. With strong of case workload with strong set for the
+SF-7  Low      The goal of 400 cycles a macroblock is       Fixed. Case workload_strong sends the stream workload on the final (case
+               measured only with strong clear. With strong of case workload with strong set for the     workload_strong)
                set an intra macroblock needs 244 filter     final revision, and Section 14.3 holds its
                cycles against 152 in the lanes, and no run  figure to 400 cycles.
                measures a picture in the mode for which the
