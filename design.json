@@ -76,7 +76,8 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=strong"
     ]
   },
   "spec": "doc/interface.rst",

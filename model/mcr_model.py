@@ -2,7 +2,9 @@
 # mcr_model.py : bit-exact reference model of Biscuit-MCR
 # =============================================================================
 
+import argparse
 import sys
+from collections import Counter
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -42,7 +44,25 @@ STRENGTH = (0,
             1, 1, 2, 2, 3, 3, 4, 4, 4, 5, 5, 6, 6, 7, 7, 7,
             8, 8, 8, 9, 9, 9, 10, 10, 10, 11, 11, 11, 12, 12, 12)
 
-WARP_LIMIT = {"wxx": 8192, "wxy": 1024, "wyx": 1024, "wyy": 8192}
+# Strong filter strength T, final revision only (index 0 as above)
+STRONG_STRENGTH = (0,
+                   3, 4, 5, 6, 7, 8, 9, 10,
+                   12, 14, 16, 18, 20, 22, 24, 26, 28, 30, 32, 34,
+                   35, 35, 36, 36, 37, 37, 38, 38, 39, 39, 40)
+
+BASE  = 0
+FINAL = 1
+
+# Word 7 of info.hex: the revision of the results, a flag for results that
+# both revisions give, and the lane counts with results of their own
+REVISION_MASK  = 0x1
+BOTH_REVISIONS = 0x2
+
+# Terms in 1/4096 pel give coordinates in 1/16 pel
+WARP_SHIFT = 8
+
+LANE_COUNTS   = (3, 4, 5, 6)
+LANES_DEFAULT = 4
 
 RESIDUALS_PER_MB = 384
 WORDS_PER_MB     = 128
@@ -211,6 +231,47 @@ class Plane:
         return self.base, self.base + self.height * self.stride
 
 
+def warp_coordinates(config, plane, x, y):
+    """Reference coordinate in 1/16 pel of sample (x, y) of a resampled macroblock."""
+    wx0, wy0 = config.wx0, config.wy0
+    if plane != Y:
+        wx0 >>= 1
+        wy0 >>= 1
+    x16 = (wx0 + x * config.wxx + y * config.wxy) >> WARP_SHIFT
+    y16 = (wy0 + x * config.wyx + y * config.wyy) >> WARP_SHIFT
+    return x16, y16
+
+
+def warp_terms(word):
+    """Terms of a WARP1 or WARP2 packet by name."""
+    if bits(word, 63, 60) == OP_WARP1:
+        return {"wxx": signed(bits(word, 15, 0), 16),
+                "wxy": signed(bits(word, 31, 16), 16),
+                "wyx": signed(bits(word, 47, 32), 16)}
+    return {"wyy": signed(bits(word, 15, 0), 16)}
+
+
+def warp_refused(terms, lanes):
+    """True when a WARP packet holds terms that the block cannot execute."""
+    # Only WARP1 is refused, and only from five lanes, where one group can
+    # need more than the 12 tiles that the cache pins for it
+    if "wxx" not in terms:
+        return False
+    across = abs(terms["wxx"])
+    down = abs(terms["wyx"])
+    if lanes == 5:
+        return across > 31744 and down > 23552
+    if lanes == 6:
+        return down > 31948 or (across > 25395 and down > 18841)
+    return False
+
+
+def refused_packets(commands, lanes):
+    """Positions of the WARP packets that a block of this lane count refuses."""
+    return [index for index, word in enumerate(commands)
+            if bits(word, 63, 60) in (OP_WARP1, OP_WARP2) and warp_refused(warp_terms(word), lanes)]
+
+
 def interpolate(plane, x16, y16, rnd):
     xi, fx = x16 >> 4, x16 & 15
     yi, fy = y16 >> 4, y16 & 15
@@ -236,27 +297,86 @@ def filter_line(a, b, c, d, strength):
     return a - d2, b_new, c_new, d + d2
 
 
-def deblock_plane(samples, width, height, mb_size, quant):
-    """quant[mby][mbx] gives the quantizer of each macroblock."""
-    # Edges are 8 apart and a line touches only 2 samples on each side, so
+def strong_line(line, quant, counts=None, tag=()):
+    """Filter one line p3 p2 p1 p0 q0 q1 q2 q3 across a strong edge."""
+    p3, p2, p1, p0, q0, q1, q2, q3 = line
+    strength = STRONG_STRENGTH[quant]
+    activity = (abs(p3 - p2) + abs(p2 - p1) + abs(p1 - p0)
+                + abs(q1 - q0) + abs(q2 - q1) + abs(q3 - q2))
+    step = abs(q0 - p0)
+    if activity >= strength:
+        outcome = "activity"
+    elif step >= 2 * strength:
+        outcome = "step"
+    else:
+        outcome = "strong"
+
+    if counts is not None:
+        counts[tag + (outcome,)] += 1
+        counts[("quant", quant, outcome)] += 1
+        if activity - strength in (-1, 0):
+            counts[("activity margin", activity - strength)] += 1
+        if step - 2 * strength in (-1, 0):
+            counts[("step margin", step - 2 * strength)] += 1
+
+    if outcome != "strong":
+        return (p3, p2) + filter_line(p1, p0, q0, q1, STRENGTH[quant]) + (q2, q3)
+
+    sign = (q0 > p0) - (q0 < p0)
+    near = sign * ((3 * step + 4) >> 3)
+    middle = sign * ((2 * step + 4) >> 3)
+    far = sign * ((step + 4) >> 3)
+    result = (p3, clip(p2 + far), clip(p1 + middle), clip(p0 + near),
+              clip(q0 - near), clip(q1 - middle), clip(q2 - far), q3)
+    if counts is not None and result != (p3, p2 + far, p1 + middle, p0 + near,
+                                          q0 - near, q1 - middle, q2 - far, q3):
+        counts[("strong clip",)] += 1
+    return result
+
+
+def deblock_plane(samples, width, height, mb_size, quant, intra=None, counts=None):
+    """quant[mby][mbx] gives the quantizer of each macroblock, and intra[mby][mbx],
+    when given, turns on the strong filter at macroblock edges next to intra."""
+    # Edges are 8 apart and a line reads at most 4 samples on each side, so no
+    # edge reads a sample that another edge of its direction writes, and
     # filtering in place within one direction matches the two-step definition.
+    plane = "luma" if mb_size == 16 else "chroma"
+
+    def strong_edge(mby, mbx, other_y, other_x):
+        return intra is not None and (intra[mby][mbx] or intra[other_y][other_x])
 
     # vertical edges
     for x in range(8, width, 8):
+        mbx = x // mb_size
+        boundary = x % mb_size == 0
         for y in range(height):
-            strength = STRENGTH[quant[y // mb_size][x // mb_size]]
+            mby = y // mb_size
             row = y * width
+            if boundary and strong_edge(mby, mbx, mby, mbx - 1):
+                samples[row + x - 4:row + x + 4] = bytes(strong_line(
+                    samples[row + x - 4:row + x + 4], quant[mby][mbx], counts, ("vertical", plane)))
+                continue
+            strength = STRENGTH[quant[mby][mbx]]
             samples[row + x - 2:row + x + 2] = bytes(filter_line(
                 samples[row + x - 2], samples[row + x - 1],
                 samples[row + x], samples[row + x + 1], strength))
 
     # horizontal edges
     for y in range(8, height, 8):
-        quant_row = quant[y // mb_size]
+        mby = y // mb_size
+        boundary = y % mb_size == 0
+        quant_row = quant[mby]
         for x in range(width):
-            strength = STRENGTH[quant_row[x // mb_size]]
-            a, b, c, d = (samples[(y + offset) * width + x] for offset in (-2, -1, 0, 1))
-            for offset, value in zip((-2, -1, 0, 1), filter_line(a, b, c, d, strength)):
+            mbx = x // mb_size
+            if boundary and strong_edge(mby, mbx, mby - 1, mbx):
+                offsets = range(-4, 4)
+                line = [samples[(y + offset) * width + x] for offset in offsets]
+                result = strong_line(line, quant_row[mbx], counts, ("horizontal", plane))
+            else:
+                offsets = range(-2, 2)
+                line = [samples[(y + offset) * width + x] for offset in offsets]
+                result = filter_line(*line, STRENGTH[quant_row[mbx]])
+            for offset, value in zip(offsets, result):
                 samples[(y + offset) * width + x] = value
 
 
@@ -265,8 +385,9 @@ def deblock_plane(samples, width, height, mb_size, quant):
 # =============================================================================
 
 class Picture:
-    def __init__(self, config, memory):
+    def __init__(self, config, memory, strong=False):
         self.config = config
+        self.strong = strong
         self.count = 0
         self.total = config.width_mb * config.height_mb
         self.samples = []
@@ -279,6 +400,7 @@ class Picture:
                     Plane(memory, config.bases[picture][plane],
                           config.stride(plane), width, height))
         self.quant = [[1] * config.width_mb for _ in range(config.height_mb)]
+        self.intra = [[False] * config.width_mb for _ in range(config.height_mb)]
 
     @property
     def complete(self):
@@ -292,14 +414,8 @@ class Picture:
                            16 * x + mv_x, 16 * y + mv_y, self.config.rounding)
 
     def warp(self, plane, x, y):
-        config = self.config
-        wx0, wy0 = config.wx0, config.wy0
-        if plane != Y:
-            wx0 >>= 1
-            wy0 >>= 1
-        x16 = (wx0 + x * config.wxx + y * config.wxy) >> 8
-        y16 = (wy0 + x * config.wyx + y * config.wyy) >> 8
-        return interpolate(self.references[FORWARD][plane], x16, y16, config.rounding)
+        x16, y16 = warp_coordinates(self.config, plane, x, y)
+        return interpolate(self.references[FORWARD][plane], x16, y16, self.config.rounding)
 
     def predict(self, mb, plane, x, y):
         if mb.mb_type == PREDICTED:
@@ -316,6 +432,7 @@ class Picture:
         mbx = self.count % self.config.width_mb
         mby = self.count // self.config.width_mb
         self.quant[mby][mbx] = mb.quant
+        self.intra[mby][mbx] = mb.mb_type == INTRA
         index = 0
         for plane in (Y, CB, CR):
             size = 16 if plane == Y else 8
@@ -329,14 +446,16 @@ class Picture:
                     index += 1
         self.count += 1
 
-    def finish(self, memory):
+    def finish(self, memory, counts=None):
         """Filter and store the picture, returning the byte ranges written."""
         written = []
+        intra = self.intra if self.strong else None
         for plane in (Y, CB, CR):
             width, height = self.config.plane_size(plane)
             samples = self.samples[plane]
             if self.config.deblock:
-                deblock_plane(samples, width, height, 16 if plane == Y else 8, self.quant)
+                deblock_plane(samples, width, height, 16 if plane == Y else 8, self.quant,
+                              intra, counts)
             base = self.config.bases[OUTPUT][plane]
             stride = self.config.stride(plane)
             if base + (height - 1) * stride + width > len(memory):
@@ -361,12 +480,16 @@ class StreamError(Exception):
 
 
 class Block:
-    def __init__(self, memory, residuals=()):
+    def __init__(self, memory, residuals=(), lanes=LANES_DEFAULT, revision=BASE):
+        self.lanes = lanes
         self.memory = bytearray(memory)
+        self.revision = revision
+        self.filter_counts = Counter()
         self.residuals = list(residuals)
         self.residual_index = 0
         self.config = Config()
         self.picture = None
+        self.strong_pictures = 0
         self.errors = []
         self.images = []
         self.picture_ids = []
@@ -380,8 +503,8 @@ class Block:
         handlers = {OP_PICTURE: self.set_picture,
                     OP_BASE: self.set_base,
                     OP_WARP0: self.set_warp0,
-                    OP_WARP1: self.set_warp1,
-                    OP_WARP2: self.set_warp2,
+                    OP_WARP1: self.set_warp_terms,
+                    OP_WARP2: self.set_warp_terms,
                     OP_MB: self.macroblock}
         if opcode not in handlers:
             self.errors.append(ERR_OPCODE)
@@ -424,20 +547,13 @@ class Block:
         self.config.wx0 = signed(bits(word, 23, 0), 24)
         self.config.wy0 = signed(bits(word, 47, 24), 24)
 
-    def set_warp_terms(self, terms):
-        if any(abs(value) > WARP_LIMIT[name] for name, value in terms.items()):
+    def set_warp_terms(self, word):
+        terms = warp_terms(word)
+        if warp_refused(terms, self.lanes):
             self.errors.append(ERR_WARP)
             return
         for name, value in terms.items():
             setattr(self.config, name, value)
-
-    def set_warp1(self, word):
-        self.set_warp_terms({"wxx": signed(bits(word, 15, 0), 16),
-                             "wxy": signed(bits(word, 31, 16), 16),
-                             "wyx": signed(bits(word, 47, 32), 16)})
-
-    def set_warp2(self, word):
-        self.set_warp_terms({"wyy": signed(bits(word, 15, 0), 16)})
 
     # macroblocks
     def take_residuals(self):
@@ -449,7 +565,11 @@ class Block:
 
     def macroblock(self, word):
         if self.picture is None:
-            self.picture = Picture(self.config.copy(), self.memory)
+            # The base revision ignores the strong bit
+            if self.config.strong and self.config.deblock:
+                self.strong_pictures += 1
+            strong = self.revision == FINAL and self.config.strong == 1
+            self.picture = Picture(self.config.copy(), self.memory, strong)
             self.picture_ids.append(self.config.picture_id)
         mb = decode_mb(word)
         if mb.quant == 0:
@@ -464,7 +584,7 @@ class Block:
         self.picture.add(mb, residuals)
         if self.picture.complete:
             self.extents.extend(self.picture.read_extents())
-            self.written.append(self.picture.finish(self.memory))
+            self.written.append(self.picture.finish(self.memory, self.filter_counts))
             self.images.append(bytes(self.memory))
             self.picture = None
 
@@ -477,12 +597,21 @@ class Block:
         return len(self.images)
 
 
-def run(commands, residuals, memory):
-    block = Block(memory, residuals)
+def run(commands, residuals, memory, lanes=LANES_DEFAULT, revision=BASE):
+    block = Block(memory, residuals, lanes, revision)
     for word in commands:
         block.command(word)
     block.finish()
     return block
+
+
+def both_revisions(commands, residuals, memory, block):
+    """Whether the other revision gives exactly the results of block."""
+    if not block.strong_pictures:
+        return True
+    other = run(commands, residuals, memory, block.lanes, FINAL - block.revision)
+    return (other.memory == block.memory and other.errors == block.errors
+            and other.pictures == block.pictures)
 
 
 # =============================================================================
@@ -511,50 +640,88 @@ def load_memory(path, words):
     return memory
 
 
-def check_case(folder):
-    """Run the model on a case folder and compare with its expected files."""
-    folder = Path(folder)
-    info = [value for _, value in read_hex(folder / "info.hex")]
-    commands = [value for _, value in read_hex(folder / "cmd.hex")]
-    residuals = [value for _, value in read_hex(folder / "res.hex")]
-    memory = load_memory(folder / "mem.hex", info[6])
-    expected_errors = [value for _, value in read_hex(folder / "errors.hex")]
-    expected = read_hex(folder / "expect.hex")
+def hex_values(path):
+    return [value for _, value in read_hex(path)]
 
+
+def compare(block, info, expected_errors, expected, residual_count):
     problems = []
-    if len(commands) != info[0] or len(residuals) != info[1]:
-        problems.append("word counts differ from info.hex")
-    block = run(commands, residuals, memory)
-    if block.residual_index != len(residuals):
-        problems.append("%d residual words unused" % (len(residuals) - block.residual_index))
+    if block.residual_index != residual_count:
+        problems.append("%d residual words unused" % (residual_count - block.residual_index))
     if block.pictures != info[2]:
         problems.append("pictures %d, info.hex %d" % (block.pictures, info[2]))
     if block.errors != expected_errors or len(expected_errors) != info[3]:
         problems.append("error codes differ")
     region = range(info[4], info[5] + 1)
-    if [address for address, _ in expected] != list(region):
+    if sorted(expected) != list(region):
         problems.append("expect.hex does not cover the writable region")
-    mismatches = sum(1 for address, value in expected
+    mismatches = sum(1 for address, value in expected.items()
                      if int.from_bytes(block.memory[8 * address:8 * address + 8], "little") != value)
     if mismatches:
         problems.append("%d words differ from expect.hex" % mismatches)
     for start, end in (span for picture in block.written for span in picture):
         if start < 8 * info[4] or end > 8 * (info[5] + 1):
             problems.append("a write falls outside the writable region")
+    return problems
 
-    summary = ("%-10s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %s"
+
+def check_case(folder, revision=None):
+    """Run the model on a case folder and compare with its expected files.
+
+    Bit 0 of info.hex word 7 names the revision that expect.hex belongs to,
+    and revision overrides it. Bit 1 is set where the other revision gives the
+    same results, and bits 3 to 6 mark the lane counts that have results of
+    their own."""
+    folder = Path(folder)
+    info = hex_values(folder / "info.hex")
+    if revision is None:
+        revision = info[7] & REVISION_MASK
+    commands = hex_values(folder / "cmd.hex")
+    residuals = hex_values(folder / "res.hex")
+    memory = load_memory(folder / "mem.hex", info[6])
+    expected = dict(read_hex(folder / "expect.hex"))
+
+    problems = []
+    if len(commands) != info[0] or len(residuals) != info[1]:
+        problems.append("word counts differ from info.hex")
+    block = run(commands, residuals, memory, revision=revision)
+    problems += compare(block, info, hex_values(folder / "errors.hex"), expected, len(residuals))
+    if bool(info[7] & BOTH_REVISIONS) != both_revisions(commands, residuals, memory, block):
+        problems.append("info.hex word 7 bit 1 does not say whether both revisions give these results")
+
+    # Lane counts with results of their own list only the words that differ
+    variants = [lanes for lanes in LANE_COUNTS if info[7] >> lanes & 1]
+    for lanes in variants:
+        variant = folder / ("lanes%d" % lanes)
+        variant_info = hex_values(variant / "info.hex")
+        if variant_info[:2] + variant_info[4:] != info[:2] + info[4:]:
+            problems.append("lanes %d: info.hex differs in more than pictures and errors" % lanes)
+        other = run(commands, residuals, memory, lanes, revision)
+        problems += ["lanes %d: %s" % (lanes, problem) for problem in
+                     compare(other, variant_info, hex_values(variant / "errors.hex"),
+                             {**expected, **dict(read_hex(variant / "expect.hex"))}, len(residuals))]
+
+    summary = ("%-15s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %s%s%s"
                % (folder.name, len(commands), len(residuals), block.pictures, len(block.errors),
-                  len(region), info[6], "; ".join(problems) or "ok"))
+                  info[5] - info[4] + 1, info[6],
+                  ("final, " if revision == FINAL else "base, ") if not info[7] & BOTH_REVISIONS else "",
+                  "".join("lanes %d, " % lanes for lanes in variants), "; ".join(problems) or "ok"))
     return not problems, summary
 
 
-def main(folders):
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Check case folders against the model.")
+    parser.add_argument("folders", nargs="*", metavar="FOLDER")
+    parser.add_argument("--revision", type=int, choices=(BASE, FINAL),
+                        help="revision to model, instead of bit 0 of word 7 of info.hex")
+    options = parser.parse_args(arguments)
+    folders = options.folders
     passed = True
     for folder in folders:
         try:
-            ok, summary = check_case(folder)
+            ok, summary = check_case(folder, options.revision)
         except (OSError, ValueError, IndexError, StreamError) as error:
-            ok, summary = False, "%-10s failed: %s" % (Path(folder).name, error)
+            ok, summary = False, "%-15s failed: %s" % (Path(folder).name, error)
         print(summary)
         passed &= ok
     return 0 if passed and folders else 1

@@ -20,6 +20,14 @@ module mcr_tb;
   localparam longint BUSY_LAG      = 64;
   localparam longint STATUS_LAG    = 8;
 
+  // A netlist run compiles no package and sees no lane define. It takes the
+  // main results of a case, which hold at every lane count up to four.
+`ifdef MCR_LANES
+  localparam int     LANES         = `MCR_LANES;
+`else
+  localparam int     LANES         = 0;
+`endif
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -191,6 +199,9 @@ module mcr_tb;
 
   string       test_name;
   string       case_name;
+  string       case_list [$];
+  string       revision_name;
+  bit          final_revision;
   logic [31:0] info            [0:7];
   logic [63:0] commands        [0:COMMANDS_MAX-1];
   logic [31:0] residuals       [0:RESIDUALS_MAX-1];
@@ -382,6 +393,7 @@ module mcr_tb;
 
   picture_t config_now;
   picture_t pictures [0:PICTURES_MAX-1];
+  picture_t started  [0:PICTURES_MAX-1];
   int       picture_head     = 0;
   int       picture_count    = 0;
   int       mb_in_picture    = 0;
@@ -477,6 +489,7 @@ module mcr_tb;
             fail("too many pictures in progress");
           else begin
             pictures[(picture_head + picture_count) % PICTURES_MAX] = config_now;
+            started[pictures_started % PICTURES_MAX] = config_now;
             picture_count++;
             pictures_started++;
             last_start_cycle = core_cycle;
@@ -655,10 +668,25 @@ module mcr_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name, "/"};
+    string results;
+    folder  = {"tests/cases/", case_name, "/"};
+    results = folder;
     for (int i = 0; i < 8; i++)
       info[i] = 32'd0;
     $readmemh({folder, "info.hex"}, info);
+
+    // Results that hold for one revision alone are never run on the other
+    if (info[7][0] !== final_revision && info[7][1] !== 1'b1) begin
+      fail($sformatf("case %s holds results that the %s revision does not give", case_name,
+                     revision_name));
+      finish_run();
+    end
+
+    // Lane counts that refuse other WARP packets have results of their own
+    if (LANES > 0 && info[7][LANES] === 1'b1) begin
+      results = $sformatf("%slanes%0d/", folder, LANES);
+      $readmemh({results, "info.hex"}, info);
+    end
     command_words  = int'(info[0]);
     residual_words = int'(info[1]);
     case_pictures  = int'(info[2]);
@@ -679,16 +707,19 @@ module mcr_tb;
     if (residual_words > 0)
       $readmemh({folder, "res.hex"}, residuals, 0, residual_words - 1);
     if (case_errors > 0)
-      $readmemh({folder, "errors.hex"}, errors_file, 0, case_errors - 1);
+      $readmemh({results, "errors.hex"}, errors_file, 0, case_errors - 1);
     u_mem.load(folder, int'(info[6]));
+    if (results != folder)
+      u_mem.load_expected(results);
     u_mem.region_first = region_first;
     u_mem.region_last  = region_last;
 
     // With one picture every beat written must already hold its final value
     u_mem.check_data = case_pictures == 1;
 
-    $display("case %s: %0d commands, %0d residual words, %0d picture(s), %0d error(s), region 0x%05x..0x%05x",
-             case_name, command_words, residual_words, case_pictures, case_errors, region_first, region_last);
+    $display("case %s: %0d commands, %0d residual words, %0d picture(s), %0d error(s), region 0x%05x..0x%05x, results %s, %s revision",
+             case_name, command_words, residual_words, case_pictures, case_errors, region_first, region_last,
+             results, revision_name);
   endtask
 
   task automatic expect_case_errors();
@@ -828,6 +859,38 @@ module mcr_tb;
     return found;
   endfunction
 
+  // Names the picture, plane, macroblock and sample of the first byte that differs
+  function automatic string locate(int word, logic [63:0] seen, logic [63:0] wanted);
+    longint   address;
+    longint   offset;
+    longint   base;
+    longint   stride;
+    int       size;
+    int       byte_index;
+    picture_t p;
+    string    names [3] = '{"Y", "Cb", "Cr"};
+
+    byte_index = 0;
+    while (byte_index < 7 && seen[8 * byte_index +: 8] === wanted[8 * byte_index +: 8])
+      byte_index++;
+    address = 8 * longint'(word) + byte_index;
+    for (int i = pictures_started - 1; i >= 0 && i >= pictures_started - PICTURES_MAX; i--) begin
+      p = started[i % PICTURES_MAX];
+      for (int plane = 0; plane < 3; plane++) begin
+        base   = plane == 0 ? p.base_y : plane == 1 ? p.base_cb : p.base_cr;
+        stride = plane == 0 ? p.luma_stride : p.chroma_stride;
+        size   = plane == 0 ? 16 : 8;
+        offset = address - base;
+        if (offset >= 0 && offset < stride * size * p.height_mb && offset % stride < size * p.width_mb)
+          return $sformatf("picture 0x%02x %s (%0d, %0d), macroblock (%0d, %0d), is %0d, expected %0d",
+                           p.id, names[plane], offset % stride, offset / stride,
+                           offset % stride / size, offset / stride / size,
+                           seen[8 * byte_index +: 8], wanted[8 * byte_index +: 8]);
+      end
+    end
+    return "outside every output plane";
+  endfunction
+
   task automatic check_end(int pictures_expected, bit lost_allowed);
     int mismatches;
     int read_reported;
@@ -876,8 +939,8 @@ module mcr_tb;
     for (int i = region_first; i <= region_last; i++) begin
       if (u_mem.peek(i) !== u_mem.expected[i]) begin
         if (mismatches < 8)
-          fail($sformatf("word 0x%05x (byte 0x%06x) is %h, expected %h", i, 8 * i, u_mem.peek(i),
-                         u_mem.expected[i]));
+          fail($sformatf("word 0x%05x (byte 0x%06x) is %h, expected %h: %s", i, 8 * i, u_mem.peek(i),
+                         u_mem.expected[i], locate(i, u_mem.peek(i), u_mem.expected[i])));
         mismatches++;
       end
     end
@@ -885,11 +948,11 @@ module mcr_tb;
       fail($sformatf("%0d of %0d words of the writable region differ", mismatches,
                      region_last - region_first + 1));
 
-    $display("test %s: %0d pictures (%0d damaged), %0d macroblocks, %0d errors, %0d drained beats",
-             test_name, pictures_done, pictures_damaged, mbs_taken, errors_seen_count,
+    $display("test %s, case %s: %0d pictures (%0d damaged), %0d macroblocks, %0d errors, %0d drained beats",
+             test_name, case_name, pictures_done, pictures_damaged, mbs_taken, errors_seen_count,
              u_mem.drained_beats);
-    $display("test %s: %0d read and %0d write response errors, %0d words checked as written",
-             test_name, read_reported, write_reported, u_mem.words_checked);
+    $display("test %s, case %s: %0d read and %0d write response errors, %0d words checked as written",
+             test_name, case_name, read_reported, write_reported, u_mem.words_checked);
   endtask
 
   task automatic report_figure();
@@ -1083,17 +1146,32 @@ module mcr_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    if (!$value$plusargs("revision=%s", revision_name))
+      revision_name = "base";
+    if (revision_name != "base" && revision_name != "final") begin
+      fail($sformatf("unknown revision %s", revision_name));
+      finish_run();
+    end
+    final_revision = revision_name == "final";
 
+    // Case folders, run in turn
     case (test_name)
-      "workload", "bidir", "warp", "edges", "errors", "pictures":
-        case_name = test_name;
+      "workload":
+        case_list = final_revision ? '{"workload_strong"} : '{"workload"};
+      "strong":
+        case_list = final_revision ? '{"strong", "strong_edges"} : '{"strong_base"};
+      "warp":
+        case_list = '{"warp", "resample"};
+      "bidir", "edges", "errors", "pictures":
+        case_list = '{test_name};
       "reset_mem", "reset_core", "reset_both", "reset_sweep", "backpressure":
-        case_name = "small";
+        case_list = '{"small"};
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
+    case_name = case_list[0];
     load_case();
 
     // Traffic settings
@@ -1139,6 +1217,14 @@ module mcr_tb;
       "reset_sweep": run_reset_sweep();
       default:       run_plain();
     endcase
+
+    // Each further case starts from a reset of both domains, as its results do
+    for (int i = 1; i < case_list.size(); i++) begin
+      case_name = case_list[i];
+      load_case();
+      power_on();
+      run_plain();
+    end
 
     if (test_name == "workload")
       report_figure();
