@@ -182,3 +182,24 @@ proc cell_area_um2 {} {
     }
     return $area
 }
+
+# Channel B lies between the line buffers and tier 3, found by the macros.
+# Returns its lower and upper edge in database units.
+proc channel_b_bounds {block} {
+    set core [$block getCoreArea]
+    set low  [$core yMax]
+    set high [$core yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[string match u_deblock* [$inst getName]]} {
+            set low [expr {min($low, [$box yMax])}]
+        } elseif {[string match u_residual* [$inst getName]] || [string match u_mb_buf* [$inst getName]]} {
+            set high [expr {min($high, [$box yMin])}]
+        }
+    }
+    if {$high <= $low} {
+        error "channel B not found between the line buffers and tier 3"
+    }
+    return [list $low $high]
+}

@@ -9,17 +9,19 @@ FINAL_SOURCE  := $(BUILD)/final
 FINAL_PATCH   := rtl/final/base.patch
 FINAL_NEW     := $(wildcard rtl/final/*.sv)
 FINAL_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FINAL_DESIGN)'))['files']))")
-FINAL_BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(FINAL_DESIGN)'))['bench']['plusargs']))")
 FINAL_HANDOFF := $(BUILD)/handoff_final
 
-# Everything the base's own layout makes is read, never made again
+# Everything the base's own layout makes is read, never made again. Its
+# floorplan is reduced to outline, macros, pins and grid, since the other
+# netlist shares no standard cell with it.
 BASE_FLOORPLAN_DEF := $(MCR_BUILD)/2_floorplan.def
+BASE_FRAME_DEF     := $(FINAL_BUILD)/base_frame.def
 
 FINAL_UTIL   := $(shell awk '$$2 == "final_util_pct" { print $$3 }' flow/settings.tcl)
 
-FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_RTL)" \
-             FLOORPLAN_TCL=flow/floorplan_final.tcl FLOORPLAN_INPUTS=$(BASE_FLOORPLAN_DEF) \
-             BASE_FLOORPLAN=$(BASE_FLOORPLAN_DEF) HANDOFF_DIR=$(FINAL_HANDOFF) \
+FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_RTL)" REVISION=final \
+             FLOORPLAN_TCL=flow/floorplan_final.tcl FLOORPLAN_INPUTS=$(BASE_FRAME_DEF) \
+             BASE_FLOORPLAN=$(BASE_FRAME_DEF) HANDOFF_DIR=$(FINAL_HANDOFF) \
              CHECKS_DIR=$(BUILD)/checks_final XPROP_DIR=$(BUILD)/checks_final/xprop \
              UTIL_TARGET=$(FINAL_UTIL)
 
@@ -49,13 +51,17 @@ final-rtl:
 $(BASE_FLOORPLAN_DEF): FORCE
 	$(MAKE) --no-print-directory floorplan
 
+$(BASE_FRAME_DEF): $(BASE_FLOORPLAN_DEF) flow/frame_def.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/frame_def.py $< $@
+
 final-synth: final-rtl
 	$(FINAL_MAKE) synth
 
-final-place: final-rtl $(BASE_FLOORPLAN_DEF)
+final-place: final-rtl $(BASE_FRAME_DEF)
 	$(FINAL_MAKE) place
 
-final-gds: final-rtl $(BASE_FLOORPLAN_DEF)
+final-gds: final-rtl $(BASE_FRAME_DEF)
 	$(FINAL_MAKE) gds
 
 final-handoff: final-gds

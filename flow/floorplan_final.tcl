@@ -66,24 +66,10 @@ foreach name {VDD VSS} {
 # ============================================================================
 
 # The base keeps channel B light with a partial blockage. It is taken out
-# here, and the strong filter gets a region there beside the line buffers.
-# The pin strips of the line buffers stay.
-# Channel B lies between the line buffers and tier 3, found by the macros
+# here, so that the strong filter fits beside the line buffers. The pin
+# strips of the line buffers stay.
 set core [$block getCoreArea]
-set channel_b_low  [$core yMax]
-set channel_b_high [$core yMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[string match u_deblock* [$inst getName]]} {
-        set channel_b_low [expr {min($channel_b_low, [$box yMax])}]
-    } elseif {[string match u_residual* [$inst getName]] || [string match u_mb_buf* [$inst getName]]} {
-        set channel_b_high [expr {min($channel_b_high, [$box yMin])}]
-    }
-}
-if {$channel_b_high <= $channel_b_low} {
-    error "channel B not found between the line buffers and tier 3"
-}
+lassign [channel_b_bounds $block] channel_b_low channel_b_high
 
 set removed 0
 foreach blockage [$block getBlockages] {
@@ -97,26 +83,6 @@ foreach blockage [$block getBlockages] {
 if {$removed != 1} {
     error "expected one density blockage over channel B, removed $removed"
 }
-
-# The deblocker and its strong filter are one unit beside the line buffers,
-# so every cell of it that synthesis named goes into the region
-set region_insts {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [string match $channel_b_region_pattern [$inst getName]]} {
-        lappend region_insts $inst
-    }
-}
-set filter_count [llength [lsearch -all -glob [lmap inst $region_insts {$inst getName}] $strong_filter_pattern]]
-if {$filter_count == 0} {
-    error "no instance matches $strong_filter_pattern"
-}
-set region [odb::dbRegion_create $block channel_b]
-odb::dbBox_create $region [$core xMin] $channel_b_low [$core xMax] $channel_b_high
-set group [odb::dbGroup_create $region channel_b]
-foreach inst $region_insts {
-    $group addInst $inst
-}
-puts "channel B region: [llength $region_insts] cells, $filter_count of the strong filter"
 
 # ============================================================================
 # Supplies and layers

@@ -11,7 +11,9 @@ GDS_RUN      ?= klayout -b -zz
 
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl constraints/mcr_func.sdc \
                 $(wildcard $(LAYOUT_HOOKS)/*.tcl)
-LAYOUT_ENV   := env FLOW_BUILD=$(MCR_BUILD) $(if $(LAYOUT_HOOKS),FLOW_HOOKS=$(LAYOUT_HOOKS)) \
+REVISION     ?= base
+LAYOUT_ENV   := env FLOW_BUILD=$(MCR_BUILD) FLOW_REVISION=$(REVISION) \
+                $(if $(LAYOUT_HOOKS),FLOW_HOOKS=$(LAYOUT_HOOKS)) \
                 $(if $(BASE_FLOORPLAN),FLOW_BASE_FLOORPLAN=$(BASE_FLOORPLAN))
 
 # The base generates its floorplan. The final revision reads the base's.
@@ -56,7 +58,7 @@ $(MCR_BUILD)/3_scan.odb: $(MCR_BUILD)/2_floorplan.odb FORCE
 
 $(MCR_BUILD)/4_1_gpl.odb: $(MCR_BUILD)/3_scan.odb FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/4_1_gpl.stamp --log $(MCR_BUILD)/logs/4_1_gpl.log \
-	  --inputs $< flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) \
+	  --inputs $< flow/global_place.tcl flow/scan_stitch.tcl flow/strong_region.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/4_1_gpl.def -- \
 	  $(LAYOUT_ENV) $(LAYOUT) flow/global_place.tcl
 

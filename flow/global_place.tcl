@@ -9,6 +9,10 @@ read_flow_constraints
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+if {$::env(FLOW_REVISION) eq "final"} {
+    source flow/strong_region.tcl
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 source flow/scan_stitch.tcl

@@ -52,9 +52,11 @@ set channel_b_target_pct       35
 set channel_b_tolerance_pct    6
 set final_channel_b_target_pct 51
 
-# Cells of the final revision's deblocker and strong filter, held to channel B
-set channel_b_region_pattern u_deblock.*
-set strong_filter_pattern    u_deblock.u_strong*
+# Registers of the final revision's strong filter and their region in
+# channel B, between the two line buffers
+set strong_filter_pattern  u_deblock.u_strong*
+set strong_region_width_um  270
+set strong_region_height_um 60
 
 # Smallest opening through tier 2 between CB2 and CB3
 set tier2_opening_min_um 40.0
