@@ -203,3 +203,66 @@ proc channel_b_bounds {block} {
     }
     return [list $low $high]
 }
+
+# ============================================================================
+# scan_en tree
+# ============================================================================
+
+# Worst load slew, load and Liberty's load limit of the net that a buffer of
+# the scan_en tree drives. The limit is read from the check report, once
+# for each cell.
+set scan_tree_load_limits [dict create]
+proc scan_tree_net_state {inst} {
+    set name [$inst getName]
+    set net [get_nets -of_objects [get_pins $name/X]]
+    set slew 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    set load [sta::capacitance_sta_ui [sta::Net_capacitance $net [sta::cmd_corner] max]]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::scan_tree_load_limits $master]} {
+        with_output_to_variable text [list report_check_types -max_capacitance -net $net]
+        if {![regexp -line "^$name/X\\s+(\\S+)" $text - limit]} {
+            error "no load limit for $master in:\n$text"
+        }
+        dict set ::scan_tree_load_limits $master $limit
+    }
+    list $slew $load [dict get $::scan_tree_load_limits $master]
+}
+
+# Repair never sees the tree's nets. From the leaves up, a buffer takes the
+# next size until every load of its net is under the slew target. Upper
+# buffers are still small while the lower ones are sized, which makes the
+# input slews that those see pessimistic. The tree is a list of level and
+# buffer pairs; the number of size steps is returned.
+proc size_scan_tree {tree} {
+    set db [ord::get_db]
+    set steps 0
+    foreach entry [lsort -integer -decreasing -index 0 $tree] {
+        set inst [lindex $entry 1]
+        set sizes [lrange $::scan_tree_buffers [expr {[lsearch $::scan_tree_buffers [[$inst getMaster] getName]] + 1}] end]
+        foreach size $sizes {
+            lassign [scan_tree_net_state $inst] slew load limit
+            if {$slew <= $::scan_tree_slew_ns} break
+            # The tree is closed to repair, not to this sizing
+            set locked [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster $size]
+            $inst setDoNotTouch $locked
+            incr steps
+        }
+    }
+    return $steps
+}
+
+# The tree as the tree script named it: scan_tree_LEVEL_NUMBER
+proc scan_tree_buffers {} {
+    set tree {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^scan_tree_(\d+)_} [$inst getName] - level]} {
+            lappend tree [list $level $inst]
+        }
+    }
+    return $tree
+}

@@ -127,6 +127,12 @@ foreach entry $sram_clock_pins {
 
 set_sram_hold_uncertainty
 estimate_parasitics -placement
+
+# The tree builder moves clock gates towards their registers, some of them
+# across a macro, away from the scan_en buffer that the tree gave them. That
+# buffer takes a larger size where its slew now misses the target.
+puts "scan_en tree: [size_scan_tree [scan_tree_buffers]] size steps after the clock tree"
+
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -25,7 +25,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_
              CHECKS_DIR=$(BUILD)/checks_final XPROP_DIR=$(BUILD)/checks_final/xprop \
              UTIL_TARGET=$(FINAL_UTIL)
 
-.PHONY: final-rtl final-synth final-place final-gds final-sim final-bench final-handoff \
+.PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-sim final-bench final-handoff \
         final-checks final-signoff
 
 # ============================================================================
@@ -60,6 +60,12 @@ final-synth: final-rtl
 
 final-place: final-rtl $(BASE_FRAME_DEF)
 	$(FINAL_MAKE) place
+
+final-cts: final-rtl $(BASE_FRAME_DEF)
+	$(FINAL_MAKE) cts
+
+final-route: final-rtl $(BASE_FRAME_DEF)
+	$(FINAL_MAKE) route
 
 final-gds: final-rtl $(BASE_FRAME_DEF)
 	$(FINAL_MAKE) gds

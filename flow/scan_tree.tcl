@@ -173,47 +173,9 @@ buffer_group 1 [list [list [$top findITerm A] $x $y]]
 # Sizing
 # ============================================================================
 
-# Repair never sees these nets, so each driver is sized here. From the
-# leaves up, a buffer takes the next size until every load of its net is
-# under the slew target. Upper buffers are still small while the lower ones
-# are sized, which makes the input slews that those see pessimistic.
+# Repair never sees these nets, so each driver is sized here
 estimate_parasitics -placement
-set corner [sta::cmd_corner]
-
-# Worst load slew, load and Liberty's load limit of the net that a buffer
-# drives. The limit is read from the check report, once for each cell.
-set load_limits [dict create]
-proc net_state {inst} {
-    set name [$inst getName]
-    set output [get_pins $name/X]
-    set net [get_nets -of_objects $output]
-    set slew 0.0
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set slew [expr {max($slew, [get_property $load slew_max])}]
-    }
-    set load [sta::capacitance_sta_ui [sta::Net_capacitance $net $::corner max]]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $::load_limits $master]} {
-        with_output_to_variable text [list report_check_types -max_capacitance -net $net]
-        if {![regexp -line "^$name/X\\s+(\\S+)" $text - limit]} {
-            error "no load limit for $master in:\n$text"
-        }
-        dict set ::load_limits $master $limit
-    }
-    list $slew $load [dict get $::load_limits $master]
-}
-
-set db [ord::get_db]
-set upsized 0
-foreach entry [lsort -integer -decreasing -index 0 $tree] {
-    lassign $entry level inst
-    foreach size [lrange $scan_tree_buffers 1 end] {
-        lassign [net_state $inst] slew load limit
-        if {$slew <= $scan_tree_slew_ns} break
-        $inst swapMaster [$db findMaster $size]
-        incr upsized
-    }
-}
+set upsized [size_scan_tree $tree]
 
 # ============================================================================
 # Check and lock
@@ -234,7 +196,7 @@ for {set level 1} {$level <= $levels} {incr level} {
         if {$entry_level != $level} continue
         incr count
         dict incr cells [[$inst getMaster] getName]
-        lassign [net_state $inst] slew load limit
+        lassign [scan_tree_net_state $inst] slew load limit
         set worst_slew [expr {max($worst_slew, $slew)}]
         set worst_load [expr {max($worst_load, $load)}]
         if {$slew > $scan_tree_slew_guard_ns || $load > $limit * $scan_tree_load_share} {
