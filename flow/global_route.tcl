@@ -30,6 +30,10 @@ estimate_parasitics -global_routing
 report_group_slacks $reports/6_1_grt_before_repair.txt
 report_worst_slack -min
 
+# The routes of the scan_en leaf nets go round the macros that the clock
+# tree moved clock gates across, so the tree is sized again on them
+puts "scan_en tree: [size_scan_tree [scan_tree_buffers]] size steps on the global routes"
+
 global_route -start_incremental
 repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
 repair_timing -setup -setup_margin $grt_setup_margin
