@@ -84,3 +84,9 @@ modes  = ["func"]
 from   = ["rst_mem_n"]
 to     = ["u_mem_reset_sync.stage1", "u_mem_reset_sync.stage2", "u_mem_up_sync.stage1"]
 reason = "memory reset port into its own reset synchronizer, and its level into the core's synchronizer of it"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_mem_n"]
+reason = "in scan shift test_mode makes the reset ports drive every flop's reset directly, past the reset synchronizers; the tester holds them still while it shifts, and the shift SDC bounds their wires to half the shift period"
