@@ -269,13 +269,13 @@ below were found, and none of them makes a picture wrong.
 ===== ======== ============================================ ============================================ ===========================
 No.   Severity Failing case                                 Fix                                          Cover
 ===== ======== ============================================ ============================================ ===========================
-SF-1  Medium   The strong filter puts about 61,000 um2 into Section 14.4 gives the final revision its    CI floorplan and scan check
-               channel B (1,849.92 x 173.88 um), 19 points  own floorplan targets, channel B about 51%   on the final revision
-               of its area. Channel B then lands near 51%   placed and utilization about 55%, and the
-               placed, and the floorplan check, which holds check takes the targets of the revision
-               it to the base's 35% within 6 points, fails  being built. Sections 10.2 and 14.4 give
-               on every landing of the final revision. The  channel B in the base as 31.7% placed and
-               31% quoted for the base is the placed figure 34.9% routed.
+SF-1  Medium   The strong filter puts about 61,000 um2 into Fixed. The floorplan check takes the targets Floorplan check of the
+               channel B (1,849.92 x 173.88 um), 19 points  of the revision being built (--revision      final revision
+               of its area. Channel B then lands near 51%   final: utilization 55%, channel B 51%, and   (make final-checks), seen
+               placed, and the floorplan check, which holds the strong filter's registers inside channel to fail on the base layout
+               it to the base's 35% within 6 points, fails  B).
+               on every landing of the final revision. The
+               31% quoted for the base is the placed figure
                (31.7%). Routed it is 34.9%, so the final
                revision lands near 54% routed.
 SF-2  Low      The line 100, 110, 100, 110, 120, 130, 120,  Fixed. Section 14.2 states that a line that  strong (activity and step
