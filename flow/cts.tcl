@@ -44,6 +44,87 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 set ::clock_tree_built 1
 read_flow_constraints
+
+# A leaf buffer of the tree that the builder left on the far side of a
+# macro from all of its loads reaches them round the macro, up to a
+# millimetre of wire. Such a buffer moves to the middle of its loads, and the
+# legalizer finds it a site there.
+proc crosses_macro {x0 y0 x1 y1} {
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]
+            && min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set moved_buffers 0
+foreach inst [$block getInsts] {
+    if {[$inst getSourceType] ne "TIMING" || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads]} continue
+    lassign [$inst getLocation] x y
+    set leaf 1
+    set far 1
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+        }
+        lassign [$iterm getAvgXY] - load_x load_y
+        if {![crosses_macro $x $y $load_x $load_y]} {
+            set far 0
+        }
+        incr sum_x $load_x
+        incr sum_y $load_y
+    }
+    if {$leaf && $far} {
+        $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        incr moved_buffers
+    }
+}
+if {$moved_buffers} {
+    detailed_placement
+}
+puts "clock tree: $moved_buffers leaf buffers moved to their loads' side of a macro"
+
+# A single load across a macro from its leaf buffer moves to a sibling on
+# the same parent net that lies on its side and has room. A sibling shares
+# the parent's arrival, so the skew barely moves.
+set moved_loads 0
+foreach inst [$block getInsts] {
+    if {[$inst getSourceType] ne "TIMING" || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    lassign [$output getAvgXY] - x y
+    set siblings {}
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        set sibling [$iterm getInst]
+        if {[$iterm isInputSignal] && $sibling ne $inst && [string match sg13g2_buf* [[$sibling getMaster] getName]]} {
+            lappend siblings [$sibling findITerm X]
+        }
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] - load_x load_y
+        if {![crosses_macro $x $y $load_x $load_y]} continue
+        foreach sibling $siblings {
+            set count [llength [lmap pin [[$sibling getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]
+            lassign [$sibling getAvgXY] - sibling_x sibling_y
+            if {$count < $clock_max_fanout && ![crosses_macro $sibling_x $sibling_y $load_x $load_y]} {
+                $iterm disconnect
+                $iterm connect [$sibling getNet]
+                incr moved_loads
+                break
+            }
+        }
+    }
+}
+puts "clock tree: $moved_loads loads moved to a sibling on their side of a macro"
 estimate_parasitics -placement
 
 # Output pins of the tree's buffers on one clock, with their late arrival.
