@@ -167,6 +167,79 @@ proc move_clock_sinks {} {
     return $moved
 }
 
+# Spread of the late rising edge over every clock pin of one clock:
+# earliest, latest, and the pins within 50 ps of the latest
+proc clock_spread {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set earliest [lindex $arrivals 0 0]
+    set latest   [lindex $arrivals end 0]
+    set late {}
+    foreach entry $arrivals {
+        if {[lindex $entry 0] > $latest - 0.05} {
+            lappend late [lindex $entry 1]
+        }
+    }
+    list $earliest $latest $late
+}
+
+# Routes round the macros can leave one branch of a tree late after the
+# routing, past the insertion or skew limit. Each buffer of the tree on the
+# way to the late pins then takes the next size of the tree's cells, which
+# sharpens its edge on the long wire. Returns the number of buffers resized,
+# and none while both limits hold.
+proc speed_late_branches {} {
+    set resized [dict create]
+    foreach clock {clk_core clk_mem} {
+        lassign [clock_spread $clock] earliest latest late
+        if {$latest <= $::clock_insertion_max_ns && $latest - $earliest <= $::clock_skew_max_ns} continue
+        puts [format "ECO: %s reaches %.3f to %.3f ns, past its limits" $clock $earliest $latest]
+        foreach pin $late {
+            set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+            while {$net ne "NULL"} {
+                set driver {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq ""} break
+                set master [[$driver getMaster] getName]
+                if {[string match sg13g2_buf* $master]} {
+                    dict set resized [$driver getName] $master
+                    set net [[$driver findITerm A] getNet]
+                } elseif {[string match sg13g2_*lgcp* $master]} {
+                    set net [[$driver findITerm CLK] getNet]
+                } else {
+                    break
+                }
+            }
+        }
+    }
+    set count 0
+    dict for {name master} $resized {
+        set index [lsearch $::clock_buffers $master]
+        if {$index < 0 || $index == [llength $::clock_buffers] - 1} continue
+        [$::block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $::clock_buffers [expr {$index + 1}]]]
+        incr count
+    }
+    return $count
+}
+
+# Whether both clocks keep their insertion and skew limits
+proc clocks_within_limits {} {
+    foreach clock {clk_core clk_mem} {
+        lassign [clock_spread $clock] earliest latest late
+        if {$latest > $::clock_insertion_max_ns || $latest - $earliest > $::clock_skew_max_ns} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Every cell that kept its master is locked while the legalizer runs, so
 # that only new and resized cells move
 proc legalize_changed {places_before} {
@@ -223,12 +296,22 @@ proc unroute_touched {places_before pins_before} {
 read_extraction $build/6_3_eco
 set clean [report_eco_state $reports/6_3_eco_round0.txt]
 
-for {set round 1} {!$clean && $round <= $eco_rounds} {incr round} {
+# The final revision is laid out again in the base's floorplan, whose
+# channels route some of its clock branches round the macros. Its ECO
+# therefore also repairs late branches. The base's clocks met their limits
+# without this step, and it is left out there, so that the base's database
+# stays as it was signed off.
+set clock_repair [expr {$::env(FLOW_REVISION) eq "final"}]
+
+for {set round 1} {(!$clean || ($clock_repair && ![clocks_within_limits])) && $round <= $eco_rounds} {incr round} {
     set places_before [instance_places]
     set pins_before   [net_pins]
     global_route -start_incremental
 
     set moved [move_clock_sinks]
+    if {$clock_repair} {
+        puts "ECO round $round: [speed_late_branches] clock buffers resized on late branches"
+    }
     repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
 
     # Pins keep their nets in setup repair, so that every rerouted net
