@@ -818,29 +818,35 @@ memory side, which is safe because nothing is outstanding.
 ------------
 
 The outline was first estimated from the plan's cell count and then set from
-a trial run of the real design through the clock tree and hold repair, as
-follows (runs 03 and 05 of the run records).
+a trial run of the real design through the clock tree and hold repair. The
+specification also limits the die to 1,870.08 x 1,341.90 um (2,509,461 um2),
+the outline of the first signed-off base. After the rework of the RTL the
+trial was run again at three lanes, as follows (runs 03, 05 and 10 of the
+run records).
 
-========================================== ====================
+========================================== ==========================
 Item                                       Value
-========================================== ====================
+========================================== ==========================
 Macros (6 single-port, 2 two-port)         751,616 um2
 Estimate: 5,000 scan flops at 63.5 um2     317,500 um2
 Estimate: 25,000 other cells at 11 um2     275,000 um2
 Estimated core at 51% and 1.4:1            1,637 x 1,169 um
-Trial run: cells after tree and repair     863,794 um2
-Core at 51%                                2,445,330 um2
-Core at 1.4:1, on sites and rows           1,849.92 x 1,319.22 um
-Die                                        1,870.08 x 1,341.90 um
-========================================== ====================
+Trial run: cells after tree and repair     891,382 um2
+Core at 51%                                2,499,421 um2
+Die at 51% and 1.4:1                       1,890.7 x 1,358.9 um
+Largest die allowed                        1,870.08 x 1,341.90 um
+Core in the largest die, on sites and rows 1,849.92 x 1,319.22 um
+========================================== ==========================
 
-The trial area is larger than the estimate because the design has 7,420
-registers and about 35,800 cells after synthesis with clock gating, against
-the estimate of 5,000 and 30,000. Utilization is the standard-cell area of
-the routed layout (clock tree and repair buffers in, fill, taps and decap out)
-over the core area less the macro area. The routed base lands at 51.6%. The
-outline is frozen with the RTL for both revisions, and the final revision
-lands near 55% in it.
+The die at 51% is 2.4% larger than the largest allowed, so the outline is
+that largest die, and the base lands at 53.7% routed instead of 51%. The
+trial area is above the estimate because the design has 7,814 registers and
+about 36,600 cells after synthesis with clock gating at three lanes, against
+the estimate of 5,000 and 30,000 (run 10 breaks the count down by unit).
+Utilization is the standard-cell area of the routed layout (clock tree and
+repair buffers in, fill, taps and decap out) over the core area less the
+macro area. The outline is frozen with the RTL for both revisions, and the
+final revision is laid out in it with the base's pins, macros and grid.
 
 10.2 Tiers
 ----------
@@ -868,15 +874,15 @@ South edge    LB0, LB1                                                     North
 
 Two single-port macros abreast need 1,569 um, so the 1,849.92 um core leaves
 280.64 um between CB2 and CB3. This opening is reserved by name and must stay
-at least 40 um wide. About 320 to 400 nets cross it in the routed base: the
-lane predictions, the bank, crossbar and residual words, the writer's FIFO
-state, picture configuration for the writer and gated clock branches, against
-408 usable tracks on each vertical layer, and global routing finishes without
-overflow there. The four tiers of macros are 493 um high together, which
+at least 40 um wide. About 200 nets cross it in the routed base (198 after
+the global route, run 11): the lane predictions, the writer's own cells on
+both sides, the configuration link, clock branches and single control bits,
+against 408 usable tracks on each vertical layer, and global routing
+finishes without overflow there. The four tiers of macros are 493 um high together, which
 leaves about 826 um for the three channels and the macro halos (channel A
 503 um, middle band 144 um, channel B 174 um). Channel B is kept near 35%
-density in the base (31% routed) so that the strong filter (about 2,500
-cells) fits beside the line buffers.
+density in the base (38.9% routed) so that the strong filter fits beside the
+line buffers.
 
 10.3 Pins and layers
 --------------------
@@ -1283,25 +1289,30 @@ cover the arithmetic.
 14.4 Placement and cells
 ------------------------
 
-The strong logic is placed in channel B beside LB0 and LB1, next to the row
-window and line-buffer control that it extends. The estimate below is scaled
-from a synthesis of the base filter module alone (7,035 cells, 1,148
-registers) and of one normal line unit (364 cells, 52 registers). It is an
-estimate, because the RTL of the strong filter is not yet written.
+The strong logic sits in channel B beside LB0 and LB1, next to the row
+window and line-buffer control that it extends. The final revision is laid
+out in the base's frame: its floorplan stage reads the base's outline, rows,
+tracks, pins, macro places and power grid from the base's floorplan and
+makes none of them again. The base's density cap over channel B is lifted,
+and the registers of the strong filter (``u_deblock.u_strong*``, the only
+cells of it that synthesis names) join a region of 270 x 60 um at the top of
+channel B, below the opening of tier 3 between RES and MBB, which is where
+its inputs from the macroblock buffer come down. The filter's logic follows
+its registers. The region is created after the scan swap, which makes the
+flops anew.
 
-================================================ =========== ========
-Part                                             Registers   Cells
-================================================ =========== ========
-Four more row slots, load and drain selection    512         1,300
-Strong line unit, shared by both directions      60          700
-Selection of its inputs and results                          150
-Column store word and wider carry                32          100
-Intra flags, strength table and sequencing       35          250
-Total                                            640         2,500
-================================================ =========== ========
+A trial synthesis of the final revision gave the figures below, against the
+estimate that came before the RTL.
 
-The strong line unit is about twice a normal line unit. It has seven
-absolute differences, the sum of six, two compares, three rounded terms and
-six add-and-clip paths. At 63.5 um2 a scan flop and 11 um2 for other cells
-the addition is about 61,000 um2, which raises the routed utilization from
-51.6% to about 55.2% and channel B from 31% to about 50%.
+================================================ =========== ======== ===========
+Item                                             Registers   Cells    Area (um2)
+================================================ =========== ======== ===========
+Estimate                                         640         2,500    61,000
+Trial synthesis, added to the base               805         5,297    85,842
+Of it, the strong line unit (``u_strong``)       109         1,166    15,697
+================================================ =========== ======== ===========
+
+The deblocker's own logic grows most, from 4,274 to 8,656 cells, for the
+four more rows of its row window and their selection. The added cells are
+about twice the estimate, so the routed final revision lands above the
+planned 55% in the base's outline (run 14 of the run records).
