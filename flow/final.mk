@@ -25,7 +25,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_
              CHECKS_DIR=$(BUILD)/checks_final XPROP_DIR=$(BUILD)/checks_final/xprop \
              UTIL_TARGET=$(FINAL_UTIL)
 
-.PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-sim final-bench final-handoff \
+.PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-picture final-sim final-bench final-handoff \
         final-checks final-signoff
 
 # ============================================================================
@@ -33,16 +33,20 @@ FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_
 # ============================================================================
 
 # The base's files are copied and the final drop's patch is applied to the
-# copy, so the base's own files stay as frozen. The copy is rewritten on
-# every call, and later stages look at its content, not its dates.
+# copy, so the base's own files stay as frozen. The copy replaces the last
+# one only where its content differs, and later stages look at its
+# content, not its dates.
 final-rtl:
 	rm -rf $(FINAL_SOURCE).new
 	mkdir -p $(FINAL_SOURCE).new/rtl
 	cp -p rtl/*.sv $(FINAL_SOURCE).new/rtl/
 	patch --quiet --no-backup-if-mismatch -p1 -d $(FINAL_SOURCE).new < $(FINAL_PATCH)
 	cp -p $(FINAL_NEW) $(FINAL_SOURCE).new/rtl/
-	rm -rf $(FINAL_SOURCE)
-	mv $(FINAL_SOURCE).new $(FINAL_SOURCE)
+	if diff -r -q $(FINAL_SOURCE).new $(FINAL_SOURCE) > /dev/null 2>&1; then \
+	  rm -rf $(FINAL_SOURCE).new; \
+	else \
+	  rm -rf $(FINAL_SOURCE) && mv $(FINAL_SOURCE).new $(FINAL_SOURCE); \
+	fi
 
 # ============================================================================
 # Layout
@@ -72,6 +76,10 @@ final-gds: final-rtl $(BASE_FRAME_DEF)
 
 final-handoff: final-gds
 	$(FINAL_MAKE) handoff
+
+# The picture of the README, drawn from the final revision's layout
+final-picture: final-gds
+	$(FINAL_MAKE) layout-picture
 
 # ============================================================================
 # Bench and checks
