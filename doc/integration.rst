@@ -10,9 +10,11 @@ Biscuit-MCR integration notes
 =======
 
 Biscuit-MCR is delivered as one hard block, top module ``mcr``, in IHP
-SG13G2. The outline is a rectangle of 1.4:1, a die of 1,870.08 x 1,341.90 um with a core of 1,849.92 x 1,319.22 um.
-The final figure is taken from the trial run and frozen at RTL freeze, and
-the base and final revisions share the outline and every pin position. The
+SG13G2, in two revisions: the base, for first samples, and the final
+revision, which adds the RealVideo 8 strong filter, for production. The
+outline is a rectangle of 1.4:1, a die of 1,870.08 x 1,341.90 um with a core
+of 1,849.92 x 1,319.22 um, and both revisions share it with every pin
+position, macro place and the power grid. The
 block routes on Metal1 to Metal5 and uses TopMetal1 for its power grid.
 TopMetal2 is free over the whole block for the chip grid and top-level
 routing. The ports and their behaviour are given in the interface
@@ -56,11 +58,23 @@ clk_mem    100 MHz      25 MHz      Asynchronous to ``clk_core``
 ========== ============ =========== ==========================================
 
 The insertion delay from each clock pin to every flop and SRAM clock pin is
-at most 2.7 ns, with at most 0.6 ns of skew in each domain. The top balances
-the block against its neighbours with the insertion delay of the timing
-views. The two clocks must be declared asynchronous at the top. Every
-crossing between them lies inside the block, through its own synchronizers
-and FIFOs, so the top needs no exception for them.
+at most 2.7 ns, with at most 0.6 ns of skew in each domain. The measured
+figures of the routed layouts at the slow corner (the flow's clock report)
+are given below. The SRAM clock pins are tapped 0.1 to 0.35 ns ahead of the
+mean register leaf, and set the early end of ``clk_core``.
+
+=========== =============================== ===============================
+Clock       Base: min / mean / max (ns)     Final: min / mean / max (ns)
+=========== =============================== ===============================
+clk_core    1.446 / 1.778 / 2.002           1.678 / 1.941 / 2.194
+clk_mem     0.877 / 0.925 / 0.979           FINAL_MEM_CLOCK
+=========== =============================== ===============================
+
+The top balances the block against its neighbours with these figures, or
+with the clock latency of the timing views of the revision that it builds.
+The two clocks must be declared asynchronous at the top. Every crossing
+between them lies inside the block, through its own synchronizers and
+FIFOs, so the top needs no exception for them.
 
 4 Resets
 ========
@@ -105,15 +119,19 @@ region. The block relies on the points below.
 The power pins are the ``VDD`` and ``VSS`` straps on TopMetal1, which the
 chip's TopMetal2 straps cross. The feed points lie where the two cross.
 ``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block. The block
-holds its static IR drop to 3% of each rail, measured from these feed points.
-The drops of the levels add, so the chip grid must hold its own drop to the
-chip's budget less the block's 3%.
+holds its static IR drop to 3% of each rail, measured from these pins: the
+sign-off read 0.070% (0.84 mV) on the base and FINAL_IR_TEXT on the final
+revision, on the workload's power (60.1 mW and FINAL_POWER_TEXT). The drops of
+the levels add, so the chip grid must hold its own drop to the chip's budget
+less the block's share, which the block keeps far below its 3%.
 
 7 Timing views and hand-off
 ===========================
 
 The block is handed off with the views below, for the base and for the
-final revision. ``make handoff`` writes them into ``build/handoff/``.
+final revision. ``make handoff`` writes the base's into ``build/handoff/``
+and ``make final-handoff`` the final revision's into
+``build/handoff_final/``. The pin files of the two are identical.
 
 ============== ===============================================================
 View           Content
@@ -124,7 +142,8 @@ Liberty        Block timing at the slow (1.08 V, 125 C), typical (1.20 V,
                25 C) and fast (1.32 V, -40 C) corners, each written with only
                its corner loaded (``mcr_slow.lib``, ``mcr_typical.lib``,
                ``mcr_fast.lib``)
-Netlist        Routed Verilog netlist with scan chains, without fill cells
+Netlists       Synthesized netlist before scan (``mcr_synth.v``), and the
+               routed Verilog netlist with scan chains, without fill cells
                (``mcr.v``) and with every cell and the supplies (``mcr_pg.v``)
 SPEF           Extracted parasitics for each corner (``mcr_slow.spef``,
                ``mcr_typical.spef``, ``mcr_fast.spef``)
@@ -151,8 +170,30 @@ with 5% OCV and setup uncertainties of 225 ps on ``clk_core`` and 300 ps on
 8 Scan
 ======
 
-The block has eight scan chains. They never mix clocks and are shared
-between the clocks in proportion to their flops, about six on ``clk_core``
-and two on ``clk_mem``. The exact split is fixed at the first synthesis,
-before the pin file is written. Both clocks shift at 25 MHz with ``scan_en``
-high. Clock gates take ``scan_en`` as their test enable.
+The block has eight scan chains. They never mix clocks, and are shared
+between the clocks in proportion to their flops, six on ``clk_core`` and two
+on ``clk_mem``, each balanced within 10% inside its clock. The chain lengths
+are the following (the own scan-shift check, which flushes every chain of
+the routed netlist).
+
+=========== ============================= =============================
+Chains      Base (flops)                  Final (flops)
+=========== ============================= =============================
+0 to 5      1,105 to 1,106, ``clk_core``  FINAL_CORE_CHAINS
+6 and 7     591, ``clk_mem``              FINAL_MEM_CHAINS
+=========== ============================= =============================
+
+Both clocks shift at 25 MHz with ``scan_en`` high, and ``test_mode`` high
+makes the reset ports drive every flop's reset directly. Clock gates take
+``scan_en`` as their test enable. The block times ``scan_en`` in the shift
+mode from its pin to every scan flop and clock gate, so the top must deliver
+it within 3.0 ns of the mean clock arrival of both clocks, and hold it
+steady for the 40 ns shift period around each change.
+
+9 Strong filter
+===============
+
+The final revision's strong filter is enabled by the ``strong`` bit (bit 14)
+of the PICTURE packet, together with ``deblock`` (interface specification,
+Section 4.2 and 6). The base revision ignores the bit. No pin is added, and
+the command stream of the base works unchanged on the final revision.

@@ -8,7 +8,7 @@ HANDOFF_SDC     := $(notdir $(wildcard constraints/*.sdc))
 HANDOFF_ENV      = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 VIEW_TIMER      ?= sta -no_init -no_splash -exit
 
-HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_synth.v \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
                    $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC))
 
@@ -21,6 +21,11 @@ handoff: $(HANDOFF_VIEWS) handoff-check
 # ============================================================================
 
 $(HANDOFF_DIR)/$(TOP).gds: $(MCR_BUILD)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# The synthesized netlist, before scan and layout
+$(HANDOFF_DIR)/$(TOP)_synth.v: $(MCR_BUILD)/1_synth.v
 	mkdir -p $(@D)
 	cp $< $@
 
