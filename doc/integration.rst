@@ -67,7 +67,7 @@ mean register leaf, and set the early end of ``clk_core``.
 Clock       Base: min / mean / max (ns)     Final: min / mean / max (ns)
 =========== =============================== ===============================
 clk_core    1.446 / 1.778 / 2.002           1.678 / 1.941 / 2.194
-clk_mem     0.877 / 0.925 / 0.979           FINAL_MEM_CLOCK
+clk_mem     0.877 / 0.925 / 0.979           0.977 / 1.010 / 1.438
 =========== =============================== ===============================
 
 The top balances the block against its neighbours with these figures, or
@@ -179,8 +179,8 @@ the routed netlist).
 =========== ============================= =============================
 Chains      Base (flops)                  Final (flops)
 =========== ============================= =============================
-0 to 5      1,105 to 1,106, ``clk_core``  FINAL_CORE_CHAINS
-6 and 7     591, ``clk_mem``              FINAL_MEM_CHAINS
+0 to 5      1,105 to 1,106, ``clk_core``  1,239 to 1,240, ``clk_core``
+6 and 7     591, ``clk_mem``              591, ``clk_mem``
 =========== ============================= =============================
 
 Both clocks shift at 25 MHz with ``scan_en`` high, and ``test_mode`` high
