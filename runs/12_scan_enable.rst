@@ -52,8 +52,8 @@ about 150 um, across CB3, away from the leaf buffer that the scan_en tree
 had given them, and their nets went round the macro. The tree is now sized
 again after the clock tree and on the global routes, with the same rule as
 when it is built (a buffer takes the next size until every load is under
-0.5 ns). The final layout then read 0.708 ns, inside the guard of 1.0 ns,
-and the base needed no step.
+0.5 ns). The final layout took six size steps at each of the two points and
+reads 0.677 ns, inside the guard of 1.0 ns (run 14). The base took none.
 
 4 Shift-mode figures
 ====================

@@ -31,6 +31,11 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 07 ECO after routing        GDS          +0.302    0         +0.06     0                0      871,723
 08 First whole sign-off     Sign-off     +0.177    0         +0.083    0                0      865,540
 09 Base sign-off            SIGNOFF PASS +0.217    0         +0.083    0                0      871,723
+10 Reworked RTL, trial      Clock tree   +0.265    0         not run   not run          none   891,382
+11 Opening and depth        Placement    +0.300    0         not run   0 in the opening none   not run
+13 Base second sign-off     SIGNOFF PASS +0.430    0         +0.100    0                0      907,026
+14i Final revision layout   Fill         +0.230    0         +0.088    0                0      1,036,349
+15 Final sign-off           SIGNOFF PASS +0.190    0         +0.099    0                0      1,036,349
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -38,17 +43,23 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 
 The records are the following.
 
-=========================== ===================================================
-File                        Subject
-=========================== ===================================================
-``00_cell_count.rst``       Cell counts, the lane count and the chain split
-``01_baseline.rst``         First placement of the real RTL
-``02_placement_repair.rst`` Repair after global placement, first trial area
-``03_outline.rst``          Outline from the trial run
-``04_channels.rst``         Tier channels and channel B density
-``05_clock_gating.rst``     Clock gates in synthesis, equivalence, final outline
-``06_final.rst``            Final run through clock tree, routing and GDS
-``07_eco.rst``              Electrical ECO after routing, clock tap fanout
-``08_first_signoff.rst``    First whole sign-off of run 06's layout
-``09_base_signoff.rst``     Whole sign-off of the base layout, SIGNOFF PASS
-=========================== ===================================================
+============================== ===================================================
+File                           Subject
+============================== ===================================================
+``00_cell_count.rst``          Cell counts, the lane count and the chain split
+``01_baseline.rst``            First placement of the real RTL
+``02_placement_repair.rst``    Repair after global placement, first trial area
+``03_outline.rst``             Outline from the trial run
+``04_channels.rst``            Tier channels and channel B density
+``05_clock_gating.rst``        Clock gates in synthesis, equivalence, final outline
+``06_final.rst``               Final run through clock tree, routing and GDS
+``07_eco.rst``                 Electrical ECO after routing, clock tap fanout
+``08_first_signoff.rst``       First whole sign-off of run 06's layout
+``09_base_signoff.rst``        Whole sign-off of the base layout, SIGNOFF PASS
+``10_lanes_and_area.rst``      Lane count, area rework and the outline
+``11_opening_and_depth.rst``   Nets through the tier-2 opening and logic depth
+``12_scan_enable.rst``         scan_en timed in the shift mode
+``13_base_second_signoff.rst`` Whole sign-off of the reworked base
+``14_final_layout.rst``        Final revision in the base's frame, runs a to i
+``15_final_signoff.rst``       Whole sign-off of the final revision
+============================== ===================================================
