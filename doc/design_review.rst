@@ -234,9 +234,9 @@ RA-5  Low      LANES = 5 with wxx = wyx = 32767. The group  Wording. Section 4.2
                acceptance. The bounds of its table are
                exact for the bounding window, on both sides
                of each bound and with either sign.
-RA-6  Low      A memory reset while part 3:3 of row 0 waits Wording. Section 9.2 now says that every     reset_mem, reset_sweep
-               for fills and part 0:3 runs. Section 9.2     queued part keeps its descriptor and window  (each with a split unit)
-               still resolves the unit in the window table  and is looked up again from its own first
+RA-6  Low      A memory reset while part 3:3 of row 0 waits Wording. Section 9.2 now says that every     None yet: reset_mem and
+               for fills and part 0:3 runs. Section 9.2     queued part keeps its descriptor and window  reset_sweep use a case
+               still resolves the unit in the window table  and is looked up again from its own first    that splits no unit (open)
                again from its first tile, which for a split tile, that no unit is split again, and that
                unit means splitting it again and running    the running part goes on with its valid
                0:3 twice, while Section 4.2 resolves only   slots, as the RTL does.

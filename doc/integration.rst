@@ -120,8 +120,8 @@ The power pins are the ``VDD`` and ``VSS`` straps on TopMetal1, which the
 chip's TopMetal2 straps cross. The feed points lie where the two cross.
 ``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block. The block
 holds its static IR drop to 3% of each rail, measured from these pins: the
-sign-off read 0.070% (0.84 mV) on the base and FINAL_IR_TEXT on the final
-revision, on the workload's power (60.1 mW and FINAL_POWER_TEXT). The drops of
+sign-off read 0.070% (0.84 mV) on the base and 0.068% (0.81 mV) on the final
+revision, on the workload's power (60.1 mW and 66.6 mW). The drops of
 the levels add, so the chip grid must hold its own drop to the chip's budget
 less the block's share, which the block keeps far below its 3%.
 
