@@ -3,72 +3,99 @@
 Biscuit-MCR is the motion-compensation and reconstruction block of a 24-channel
 H.263-family video decoder (H.263, RealVideo 8 and Sorenson streams). It takes
 macroblock commands from the bitstream decoder, fetches reference pixels over
-AXI4 into a four-bank tile cache, interpolates them in four lanes at 1/16 pel,
-with resampling up to a 2:1 reduction, adds the residuals of the
+AXI4 into a four-bank tile cache, interpolates them in three lanes at 1/16 pel
+with arbitrary-ratio bilinear resampling, adds the residuals of the
 inverse-transform block, filters the block edges and writes finished pictures
 back over AXI4. It is one flat block in IHP SG13G2 with eight SRAM macros,
-`clk_core` at 133 MHz and `clk_mem` at 100 MHz.
+`clk_core` at 133 MHz and `clk_mem` at 100 MHz. It comes in two revisions in
+one outline with identical pins: the base, and the final revision, which adds
+the RealVideo 8 strong filter on intra macroblock boundaries.
 
-![Routed base layout, Metal5 and TopMetal1](runs/layout.png)
+![Routed final revision, Metal5 and TopMetal1](runs/layout.png)
 
 ## Targets and results
 
-The base revision is signed off: a whole run of the `signoff` command on the
-layout built from commit `a95c72f` gave `SIGNOFF PASS` (29 checks, both modes,
-slow, typical and fast corners; record in `runs/09_base_signoff.rst`). The
-figures below come from that run unless a run record is named.
+Release 1.0 is the commit tagged `v1.0`: both revisions pass the whole sign-off
+(`SIGNOFF PASS`) in one outline with identical pins, and the hand-off views of
+both build with `make handoff` and `make final-handoff`.
 
-| Target | Limit | Measured |
-|---|---|---|
-| `clk_core` setup, slow, 5% OCV, 225 ps | slack >= 0 | +0.217 ns (func), +1.273 ns (shift) |
-| `clk_mem` setup, slow, 300 ps | slack >= 0 | +1.846 ns (the flow's own report of the final layout; sign-off gives the worst of all groups above) |
-| Placed timing, slow, before the tree | within 5% of each period | `clk_core` +0.474 ns, `clk_mem` +2.357 ns, TNS 0 (flow report of `4_place`) |
-| Hold, fast and slow, 50 ps | slack >= 0 | +0.083 ns |
-| Insertion delay, every flop and SRAM clock pin | <= 2.7 ns | `clk_core` 1.856 to 2.185 ns, `clk_mem` 0.987 to 1.042 ns (`make clock-check`) |
-| Skew per domain | <= 0.6 ns | `clk_core` 0.328 ns, `clk_mem` 0.054 ns (`make clock-check`) |
-| Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) |
-| Static IR drop per rail | <= 3% | 0.047% (VDD), fed over the TopMetal1 pins |
-| Utilization, routed | 51% | 51.6% (`make utilization`) |
-| Outline | 1.4:1 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um |
-| Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2; TopMetal1 for supplies only |
-| Sustained workload | <= 400 cycles per macroblock | 305 |
-| Cells | about 30,000 | 35,821 synthesized, 47,344 placed with the tree, repair, fill and taps |
-| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean |
-| Power on the workload | | 57.6 mW |
+The base figures come from the whole sign-off of the layout that commit
+`943510e` builds (run 13, `SIGNOFF PASS`), the final figures from the whole
+sign-off of the final layout that commit `36d7da3` builds (run 15,
+`SIGNOFF PASS`, with the `frozen` check that holds ports, pins, pin order
+and outline to the base's routed layout). Later commits rebuild both
+databases unchanged. A figure from the flow or an own script names it.
+
+| Target | Limit | Base | Final |
+|---|---|---|---|
+| Setup, func, slow / typ / fast | slack >= 0 | +0.430 / +2.457 / +3.109 ns | +0.190 / +2.275 / +3.002 ns |
+| Setup, shift, slow / typ / fast | slack >= 0 | +1.089 / +3.577 / +4.982 ns | +0.860 / +3.422 / +4.862 ns |
+| TNS, every mode and corner | 0 | 0 | 0 |
+| Hold, worst (fast) | slack >= 0 | +0.100 ns | +0.099 ns |
+| `clk_mem` setup, slow | slack >= 0 | +1.778 ns (the flow's own report, `reports/6_final_timing.txt`) | +1.171 ns (the flow's own report) |
+| Insertion delay, `clk_core` | <= 2.7 ns | 1.446 to 2.002 ns (`make clock-check`) | 1.678 to 2.194 ns (`make final-checks`) |
+| Insertion delay, `clk_mem` | <= 2.7 ns | 0.877 to 0.979 ns (`make clock-check`) | 0.977 to 1.438 ns (`make final-checks`) |
+| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.556 / 0.102 ns | 0.516 / 0.461 ns |
+| Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) | met |
+| Static IR drop per rail | <= 3% | 0.070% (VDD) | 0.068% (VDD) |
+| Utilization, routed | 51% base, about 55% final | 53.7% (`make utilization`), missed | 61.4% (`make final-checks`), missed |
+| Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline, pins, macros and grid (sign-off `frozen`) |
+| Workload | <= 400 cycles per macroblock | 310 | 324 (strong filter on) |
+| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 48,193 | 42,112 / 56,517 |
+| Registers | | 7,814 | 8,619 |
+| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
+| Power on the workload | | 60.1 mW | 66.6 mW |
+| Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
 
 ## Status
 
-Closed for the base revision: RTL, testbench (11 runs, 99.9% lines, 99.2%
-branches, 28 of 30 and 19 of 20 mutants caught), reference model, protocol
-models, constraints by mode, synthesis, floorplan, power grid, scan (8 chains),
-placement, clock trees, routing, ECO, GDS, hand-off views and the whole
-sign-off. The RTL is frozen at commit `ffc6a81`. Later RTL changes need a
-reason from a report, a review or a failing test.
+Closed: both revisions' RTL (`LANES = 3`, every 16-bit resampling transform,
+units split down to single lane groups), the bench of 12 runs for each
+revision, the reference model with the strong filter, the protocol models,
+constraints by mode with `scan_en` timed in the shift mode, synthesis,
+floorplan, power grid, scan (8 chains), placement, clock trees, routing, ECO,
+GDS and hand-off views of both revisions, and the whole sign-off of the base.
+The base RTL was frozen a second time at commit `db53a2f` (its files are
+unchanged since); the final revision is that RTL with the patch and file in
+`rtl/final/`.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- The final revision (RealVideo 8 strong intra filter) is not built yet. The
-  base ignores the filter's configuration bit.
-- `LANES` is fixed at 4. The lanes write one 32-bit macroblock-buffer word per
-  group, so other lane counts are not implemented, and the cell count (35,821)
-  stays above the estimate of about 30,000.
-- Resampling is limited to a 2:1 reduction and a shear of 0.25, so that a
-  window fits the cache. Larger reductions are refused with error 5, which
-  leaves arbitrary-ratio resampling beyond 2:1 open.
-- Three mutants survive: one removes the reset of a FIFO's read-side Gray
-  pointer, which no legal reset sequence was seen to expose because the
-  pointer is cleared synchronously as well; one slows the filter's progress
-  count, which changes only timing; one is the first-MB wait of the command
-  front end, made redundant by the port hold after a picture's last
-  macroblock.
-- DRC density is not checked, and the SRAM macros are black boxes for DRC and
-  LVS.
+- Utilization: the base lands at 53.7% routed against 51%, because at 51%
+  its trial run needs a die of 2,569,243 um2, above the largest allowed
+  (2,509,461 um2), so the outline is that largest die (run 10). The final
+  revision lands at 61.4% against about 55%, and its channel B at 60.2%
+  against 51%, because the strong filter added 5,297 cells, about twice the
+  estimate (run 14).
+- The cell count stays above the estimate: 36,608 synthesized cells at
+  three lanes against about 30,000, because the block has 7,814 registers
+  against the 5,000 estimated (run 10 breaks it down by unit).
+- Five paths of the base are 31 levels deep against the RTL's rule of 30,
+  each one wide add that meets timing by about 0.8 ns (run 11).
+- No committed bench case resets the memory domain while a unit is split
+  into parts (design review, row RA-6); the reset runs use a case that
+  splits no unit.
+- Three mutants survive on both revisions (a FIFO read Gray pointer without
+  reset, a register loaded one state early with the same value, a redundant
+  first-macroblock wait); no legal input sequence was found that exposes
+  them.
+- The kit's density rules are not run, because the flow adds no metal fill.
+  The SRAM macros are black boxes for DRC and LVS, the static IR drop takes
+  ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
+  117 compare points (the lane predictions) on random cycles rather than a
+  proof.
+- `make signoff` rebuilds and signs off both revisions in one call; it was
+  not run as one call from a clean checkout. Its steps were run one by one
+  on this build: the base rebuilt unchanged, the final revision rebuilt from
+  an empty folder, each signed off, and the own checks of each.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `mcr` |
+| `rtl/` | SystemVerilog RTL of the base, one module per file, top `mcr` |
+| `rtl/final/` | The final revision's new module and its patch to the base RTL |
+| `designs/` | Design description of the final revision |
 | `tb/` | Self-checking top-level testbench and cell models for own runs |
 | `model/` | Reference model, case generator, protocol models |
 | `tests/` | Model tests, tests of the own checks, generated bench cases |
@@ -76,7 +103,7 @@ Open:
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | `scripts/` | Own checks: floorplan and scan targets, scan shift, utilization |
 | `tools/` | Scripts and make include for the team's synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations of both revisions and the locked limits |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Records of the runs that decided something, and the sign-off figures |
 
@@ -84,17 +111,21 @@ Open:
 
 The test command, run by CI, is `make test`. It lints the RTL, runs the model
 and check tests, runs the sign-off command's lock, design, bench, coverage and
-mutant checks, runs the flow through placement with its layout checks, proves
-the synthesized netlist equal to the RTL, runs the early sign-off checks on
-the placed layout and holds the placed design to the floorplan and scan
-targets. It takes about five minutes.
+mutant checks on the base, runs the flow through placement with its layout
+checks, proves the synthesized netlist equal to the RTL, runs the early
+sign-off checks on the placed layout and holds the placed design to the
+floorplan and scan targets. It takes about five minutes.
 
-Other targets: `make sim` (all bench runs in Verilator), `make gds` (RTL to
-GDS in about two minutes), `make handoff` (GDS, LEF, Liberty and SPEF per
-corner, netlists, SDC and the pin file in `build/handoff/`), `make model`
-(protocol models, outside CI) and `make signoff` (a clean rebuild to GDS, the
-whole sign-off, the hand-off views and the own checks, outside CI).
+Other targets: `make sim` and `make final-sim` (all bench runs of a revision
+in Verilator), `make lanes-check` (short runs at the other lane counts),
+`make gds` and `make final-gds` (RTL to GDS), `make handoff` and
+`make final-handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC
+and the pin file in `build/handoff/` and `build/handoff_final/`),
+`make final-checks` (own checks of the final layout), `make model`
+(protocol models, outside CI) and `make signoff` (a clean rebuild of both
+revisions to GDS, the whole sign-off of each, the hand-off views and the own
+checks, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, the
 tools that `tools/README.rst` lists, Verilator, OpenROAD, KLayout, Python 3
-with pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
+with pytest, `patch`, and the IHP SG13G2 PDK under `$PDK_ROOT`.
