@@ -15,7 +15,7 @@ the RealVideo 8 strong filter on intra macroblock boundaries.
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`: both revisions pass the whole sign-off
+Release 1.0 is commit `044dd4c` (tag `v1.0`): both revisions pass the whole sign-off
 (`SIGNOFF PASS`) in one outline with identical pins, and the hand-off views of
 both build with `make handoff` and `make final-handoff`.
 
