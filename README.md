@@ -39,7 +39,7 @@ databases unchanged. A figure from the flow or an own script names it.
 | Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) | met |
 | Static IR drop per rail | <= 3% | 0.070% (VDD) | 0.068% (VDD) |
 | Utilization, routed | 51% base, about 55% final | 53.7% (`make utilization`), missed | 61.4% (`make final-checks`), missed |
-| Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline, pins, macros and grid (sign-off `frozen`) |
+| Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline and pins (sign-off `frozen`), macros and grid read from the base |
 | Workload | <= 400 cycles per macroblock | 310 | 324 (strong filter on) |
 | Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 48,193 | 42,112 / 56,517 |
 | Registers | | 7,814 | 8,619 |
