@@ -20,20 +20,24 @@ set corner_libraries [dict create \
 # Floorplan
 # ============================================================================
 
-# Standard-cell area after the clock tree and hold repair of the trial run,
-# and the macros. The core holds them at the target utilization, at 1.4:1,
-# snapped down to whole sites (0.48 um) and rows (3.78 um), unless that die
-# is larger than the specification's largest, which then sets the core.
+# Standard-cell area of the trial run after the clock tree and the last hold
+# repair, which runs on the global routes, and the macros. The core holds
+# them at the target utilization, at 1.4:1, snapped down to whole sites
+# (0.48 um) and rows (3.78 um), unless that die is larger than the
+# specification's largest, which then sets the core.
 set trial_cell_area_um2 891382
 set macro_area_um2      751616
 set max_die_area_um2    2509461
 set target_util_pct     51
 set final_util_pct      55
 set util_tolerance_pct  4
-set core_width_um       1850.3
-set core_height_um      1321.6
-set core_margin_x_um    10.08
-set core_margin_y_um    11.34
+set core_width_um       1864.32
+set core_height_um      1334.34
+
+# The core sits six sites and one row inside the die. The block has no
+# supply ring, and a pin needs only its own length and one access track.
+set core_margin_x_um    2.88
+set core_margin_y_um    3.78
 
 # Band heights between the macro tiers, from south to north. Channel A takes
 # what is left.
@@ -108,6 +112,11 @@ set scan_tree_load_share    0.5
 # Placement
 # ============================================================================
 
+# Tied SRAM inputs share a tie cell within this span along the pin edge
+set tie_cells           {sg13g2_tiehi sg13g2_tielo}
+set tie_max_loads       8
+set tie_max_span_um     40.0
+
 set place_density       0.70
 set place_seed          1
 set place_setup_margin  0.0
@@ -118,8 +127,11 @@ set place_setup_margin  0.0
 
 set clock_max_fanout        8
 set clock_root_buffer       sg13g2_buf_16
-set clock_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_cluster_diameter  60
+# Leaves of up to eight sinks within 120 um, driven by buf_2 where that
+# meets the slew aim. With a span of 60 um, 692 of the 813 clock gates
+# drove two leaves of about three registers each.
+set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter  120
 
 # SRAM clock taps: lead over the register leaves, and how a tap is chosen
 set sram_clock_lead         0.25
