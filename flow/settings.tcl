@@ -25,7 +25,7 @@ set corner_libraries [dict create \
 # them at the target utilization, at 1.4:1, snapped down to whole sites
 # (0.48 um) and rows (3.78 um), unless that die is larger than the
 # specification's largest, which then sets the core.
-set trial_cell_area_um2 891382
+set trial_cell_area_um2 875871
 set macro_area_um2      751616
 set max_die_area_um2    2509461
 set target_util_pct     51
