@@ -25,7 +25,7 @@ set corner_libraries [dict create \
 # them at the target utilization, at 1.4:1, snapped down to whole sites
 # (0.48 um) and rows (3.78 um), unless that die is larger than the
 # specification's largest, which then sets the core.
-set trial_cell_area_um2 875871
+set trial_cell_area_um2 870852
 set macro_area_um2      751616
 set max_die_area_um2    2509461
 set target_util_pct     51
@@ -38,6 +38,12 @@ set core_height_um      1334.34
 # supply ring, and a pin needs only its own length and one access track.
 set core_margin_x_um    2.88
 set core_margin_y_um    3.78
+
+# Every macro stands this far inside the core's west or east edge. With the
+# margin that leaves a routing lane of 10.08 um beside each macro at the die
+# edge, which the final revision's wires between channel B and the east
+# pins need.
+set macro_side_gap_um   7.2
 
 # Band heights between the macro tiers, from south to north. Channel A takes
 # what is left.
