@@ -72,14 +72,14 @@ handoff-check: $(HANDOFF_VIEWS)
 # the own checks run on each. All of them run even after a failure, and the
 # target fails if any of them did. The final revision reads the base's
 # floorplan and is compared with the base's routed layout, so the base comes
-# first.
+# first. Each sign-off records its figures in runs/signoff.csv.
 signoff-all:
 	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF)
 	$(MAKE) gds
 	$(MAKE) final-gds
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	run signoff         $(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(TOP); \
+	run signoff         $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/$(TOP); \
 	run handoff         $(MAKE) handoff; \
 	run scan-shift      $(MAKE) scan-shift SCAN_LAYOUT=$(MCR_BUILD)/6_final.def; \
 	run utilization     $(MAKE) utilization UTIL_DEF=$(MCR_BUILD)/6_final.def; \
@@ -88,7 +88,7 @@ signoff-all:
 	run clock-check     $(MAKE) clock-check; \
 	run check-floorplan $(PYTHON) scripts/check_floorplan.py \
 	                      --def $(MCR_BUILD)/6_final.def --settings flow/settings.tcl; \
-	run signoff-final   $(SIGNOFF) run $(FINAL_CONFIG) --out $(BUILD)/signoff/$(TOP)_final; \
+	run signoff-final   $(SIGNOFF) run $(FINAL_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final; \
 	run handoff-final   $(MAKE) final-handoff; \
 	run checks-final    $(MAKE) final-checks; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
