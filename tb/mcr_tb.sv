@@ -389,6 +389,7 @@ module mcr_tb;
     bit     disturbed;
     bit     must_damage;
     bit     bad_write;
+    bit     lost_reported;
   } picture_t;
 
   picture_t config_now;
@@ -431,6 +432,7 @@ module mcr_tb;
     config_now.disturbed     = 1'b0;
     config_now.must_damage   = 1'b0;
     config_now.bad_write     = 1'b0;
+    config_now.lost_reported = 1'b0;
   endtask
 
   task automatic show_geometry();
@@ -522,6 +524,7 @@ module mcr_tb;
   bit record_errors   = 1'b1;
   int expected_lost   = 0;
   bit memory_reset_seen = 1'b0;
+  bit damage_exact      = 1'b0;
 
   task automatic picture_done();
     picture_t p;
@@ -548,6 +551,10 @@ module mcr_tb;
       fail("picture marked damaged with no memory reset and no failed write");
     if (!damaged && p.must_damage)
       fail("picture lost writes to a memory reset but is not marked damaged");
+    if (damage_exact && damaged && !p.lost_reported)
+      fail($sformatf("picture 0x%02x marked damaged with no error 8 during it", p.id));
+    if (damage_exact && !damaged && p.lost_reported)
+      fail($sformatf("picture 0x%02x not marked damaged after an error 8 during it", p.id));
     if (u_mem.writes_open != 0)
       fail($sformatf("picture done with %0d write responses outstanding", u_mem.writes_open));
     if (config_wait_cycle >= 0 && core_cycle - config_wait_cycle > STATUS_LAG)
@@ -579,6 +586,41 @@ module mcr_tb;
     show_geometry();
   endtask
 
+  // Error 8 and lost bursts of each memory reset, for runs that judge them
+  // reset by reset
+  localparam int RESETS_MAX = 64;
+
+  int resets_judged = 0;
+  int reset_code_8      [0:RESETS_MAX-1];
+  int reset_lost_fabric [0:RESETS_MAX-1];
+  int reset_lost_before [0:RESETS_MAX-1];
+
+  task automatic note_code_8();
+    if (resets_judged == 0)
+      fail("error 8 before any memory reset");
+    else
+      reset_code_8[resets_judged - 1]++;
+    if (picture_count == 0)
+      fail("error 8 with no picture in progress");
+    else
+      pictures[picture_head].lost_reported = 1'b1;
+  endtask
+
+  // Error 8 exactly when the reset lost bursts, and at least those that the
+  // fabric had not answered
+  task automatic judge_reset(int index);
+    int added;
+    added = int'(sts_lost_bursts) - reset_lost_before[index];
+    if (reset_code_8[index] > 1)
+      fail($sformatf("memory reset %0d gave %0d error pulses with code 8", index, reset_code_8[index]));
+    if (added < reset_lost_fabric[index])
+      fail($sformatf("memory reset %0d added %0d to sts_lost_bursts, with %0d bursts unanswered by the fabric",
+                     index, added, reset_lost_fabric[index]));
+    if ((reset_code_8[index] > 0) != (added > 0))
+      fail($sformatf("memory reset %0d added %0d to sts_lost_bursts and gave %0d error pulses with code 8",
+                     index, added, reset_code_8[index]));
+  endtask
+
   always @(posedge clk_core) begin
     if (rst_core_n !== 1'b1) begin
       if (core_armed && (cmd_ready !== 1'b0 || res_ready !== 1'b0))
@@ -597,6 +639,9 @@ module mcr_tb;
             errors_seen[errors_seen_count] = int'(sts_err_code);
           errors_seen_count++;
         end
+
+        if (damage_exact && sts_err_code === 4'd8)
+          note_code_8();
 
         // Response errors only after their bad responses
         if (sts_err_code === 4'd6) begin
@@ -637,6 +682,100 @@ module mcr_tb;
         finish_run();
     end
   end
+
+  // ==========================================================================
+  // Split-unit probe
+  // ==========================================================================
+
+  // The resets of reset_split are timed on the handshake from the tile tags to
+  // the group sequencer, and nothing is checked on it. A netlist keeps none of
+  // these names, so there the run finds no split unit and fails.
+  typedef struct {
+    int mb_x;
+    int mb_y;
+    int plane;
+    int band;
+    int pass_ref;
+    int mode;
+    bit cont;
+    int end_row;
+    int end_group;
+  } part_t;
+
+  part_t  running_part;
+  bit     running_known   = 1'b0;
+  int     since_take      = 0;
+
+  function automatic int last_group(int plane);
+    return plane == 0 ? (16 + LANES - 1) / LANES - 1 : (8 + LANES - 1) / LANES - 1;
+  endfunction
+
+  function automatic bit unit_goes_on(part_t part);
+    return part.end_row != 7 || part.end_group != last_group(part.plane);
+  endfunction
+
+  function automatic string part_name(part_t part);
+    return $sformatf("mb (%0d, %0d) plane %0d band %0d ref %0d mode %0d, %s ends at row %0d group %0d",
+                     part.mb_x, part.mb_y, part.plane, part.band, part.pass_ref, part.mode,
+                     part.cont ? "later part" : "first part", part.end_row, part.end_group);
+  endfunction
+
+`ifdef MCR_LANES
+  localparam bit PROBE = 1'b1;
+
+  function automatic part_t head_part();
+    part_t part;
+    part.mb_x      = int'(dut.u_ref_tags.unit_mb_x);
+    part.mb_y      = int'(dut.u_ref_tags.unit_mb_y);
+    part.plane     = int'(dut.u_ref_tags.unit_plane);
+    part.band      = int'(dut.u_ref_tags.unit_band);
+    part.pass_ref  = int'(dut.u_ref_tags.unit_ref);
+    part.mode      = int'(dut.u_ref_tags.unit_mode);
+    part.cont      = dut.u_ref_tags.unit_cont;
+    part.end_row   = int'(dut.u_ref_tags.unit_end_row);
+    part.end_group = int'(dut.u_ref_tags.unit_end_group);
+    return part;
+  endfunction
+
+  // The head is queued, not presented, and pins a tile that is not yet valid
+  function automatic bit head_waits_fill();
+    return dut.u_ref_tags.head != dut.u_ref_tags.tail && dut.u_ref_tags.unit_valid !== 1'b1 &&
+           |(dut.u_ref_tags.queue_pins[dut.u_ref_tags.head_index] & ~dut.u_ref_tags.tag_valid);
+  endfunction
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      running_known = 1'b0;
+      since_take    = 0;
+    end else if (dut.u_ref_tags.unit_valid === 1'b1 && dut.u_ref_tags.unit_take === 1'b1) begin
+      running_part  = head_part();
+      running_known = 1'b1;
+      since_take    = 0;
+    end else begin
+      since_take++;
+    end
+  end
+`else
+  localparam bit PROBE = 1'b0;
+
+  function automatic part_t head_part();
+    part_t part;
+    return part;
+  endfunction
+
+  function automatic bit head_waits_fill();
+    return 1'b0;
+  endfunction
+`endif
+
+  // Read just after a core edge, so it holds until the next one
+  function automatic bit split_state(output part_t head);
+    head = head_part();
+    return PROBE && running_known && unit_goes_on(running_part) && head_waits_fill() &&
+           head.cont && head.mb_x == running_part.mb_x && head.mb_y == running_part.mb_y &&
+           head.plane == running_part.plane && head.band == running_part.band &&
+           head.pass_ref == running_part.pass_ref && head.mode == running_part.mode;
+  endfunction
 
   // ==========================================================================
   // Watchdog
@@ -1122,6 +1261,111 @@ module mcr_tb;
     check_end(final_pictures, 1'b1);
   endtask
 
+  // Targets of the resets of reset_split, taken in turn
+  localparam int SPLIT_NEXT_ROW   = 0;
+  localparam int SPLIT_NEXT_GROUP = 1;
+  localparam int SPLIT_FIRST      = 2;
+
+  function automatic bit split_target(int kind, part_t head);
+    case (kind)
+      SPLIT_NEXT_ROW:
+        return running_part.end_group == last_group(running_part.plane) &&
+               head.end_row == running_part.end_row + 1;
+      SPLIT_NEXT_GROUP:
+        return head.end_row == running_part.end_row;
+      default:
+        return !running_part.cont && running_part.end_row == 0 && running_part.end_group == 0 &&
+               head.end_row == 0 && head.end_group == 1;
+    endcase
+  endfunction
+
+  task automatic split_reset();
+    if (resets_judged > 0)
+      judge_reset(resets_judged - 1);
+    if (resets_judged == RESETS_MAX) begin
+      fail("too many memory resets to judge");
+      finish_run();
+    end
+    reset_code_8[resets_judged]      = 0;
+    reset_lost_before[resets_judged] = int'(sts_lost_bursts);
+    resets_judged++;
+
+    // Held for exactly the minimum of 8 cycles of the slower clock
+    rst_mem_n = 1'b0;
+    memory_reset_seen = 1'b1;
+    #0.001;
+    disturb_picture(u_mem.lost_at_reset > 0);
+    expected_lost = expected_lost + u_mem.lost_at_reset;
+    reset_lost_fabric[resets_judged - 1] = u_mem.lost_at_reset;
+    #(8.0 * (MEM_PERIOD > period_ns ? MEM_PERIOD : period_ns) - 0.001);
+    rst_mem_n = 1'b1;
+  endtask
+
+  // Each memory reset waits for a part of a split unit to run while the next
+  // part of that unit, queued, waits for its fills, with reads open at the
+  // fabric and, for every third reset, write bursts too. The resets fall 0 to
+  // 3 core cycles after the take of the running part, at five offsets inside
+  // the core cycle.
+  task automatic run_reset_split();
+    int     resets;
+    int     kinds [7];
+    string  kind_names [3];
+    int     gap;
+    longint earliest;
+    part_t  head;
+    bit     writes_wanted;
+    int     lost_resets;
+    int     code_8;
+
+    kinds      = '{SPLIT_NEXT_ROW, SPLIT_FIRST, SPLIT_NEXT_ROW, SPLIT_NEXT_GROUP,
+                   SPLIT_NEXT_ROW, SPLIT_FIRST, SPLIT_NEXT_GROUP};
+    kind_names = '{"a part of the next row", "a part of the same row",
+                   "group 1 of row 0, with group 0 running,"};
+    resets = 7;
+    gap    = 2000;
+    void'($value$plusargs("resets=%d", resets));
+    damage_exact = 1'b1;
+    add_pass();
+
+    earliest    = 0;
+    lost_resets = 0;
+    for (int k = 0; k < resets; k++) begin
+      writes_wanted = k % 3 == 0;
+      do begin
+        @(posedge clk_core);
+        #0.05;
+        if (pictures_done >= case_pictures) begin
+          fail($sformatf("memory reset %0d never found %s waiting for fills in a split unit, %0d cycles after the take",
+                         k, kind_names[kinds[k % 7]], k % 4));
+          finish_run();
+        end
+      end while (core_cycle < earliest || since_take != k % 4 || u_mem.read_count == 0 ||
+                 (writes_wanted && u_mem.writes_open == 0) || !split_state(head) ||
+                 !split_target(kinds[k % 7], head));
+      #(0.2 + 1.3 * (k % 5));
+      $display("memory reset %0d at core cycle %0d, after %0d pictures: running %s", k, core_cycle,
+               pictures_done, part_name(running_part));
+      $display("  taken %0d cycles before, waiting %s, %0d reads and %0d write bursts open", since_take,
+               part_name(head), u_mem.read_count, u_mem.writes_open);
+      split_reset();
+      if (u_mem.lost_at_reset > 0)
+        lost_resets++;
+      earliest = core_cycle + gap;
+    end
+
+    // Replay as the next pictures
+    add_pass();
+    wait_pictures(2 * case_pictures);
+    judge_reset(resets_judged - 1);
+
+    code_8 = take_codes(8);
+    if (lost_resets == 0)
+      fail("no memory reset found write bursts unanswered");
+    $display("%0d memory resets in split units, %0d with write bursts unanswered (%0d bursts), %0d error pulses with code 8",
+             resets, lost_resets, expected_lost, code_8);
+    check_end(2 * case_pictures, 1'b1);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1166,6 +1410,8 @@ module mcr_tb;
         case_list = '{test_name};
       "reset_mem", "reset_core", "reset_both", "reset_sweep", "backpressure":
         case_list = '{"small"};
+      "reset_split":
+        case_list = '{"resample"};
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1215,6 +1461,7 @@ module mcr_tb;
       "reset_core":  run_reset_core();
       "reset_both":  run_reset_both();
       "reset_sweep": run_reset_sweep();
+      "reset_split": run_reset_split();
       default:       run_plain();
     endcase
 
