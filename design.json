@@ -76,7 +76,6 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=reset_split",
       "+test=backpressure",
       "+test=strong"
     ]

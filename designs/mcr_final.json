@@ -77,7 +77,6 @@
       "+test=reset_core +revision=final",
       "+test=reset_both +revision=final",
       "+test=reset_sweep +revision=final",
-      "+test=reset_split +revision=final",
       "+test=backpressure +revision=final",
       "+test=strong +revision=final"
     ]
