@@ -688,8 +688,8 @@ module mcr_tb;
   // ==========================================================================
 
   // The resets of reset_split are timed on the handshake from the tile tags to
-  // the group sequencer, and nothing is checked on it. A netlist keeps none of
-  // these names, so there the run finds no split unit and fails.
+  // the group sequencer. The sign-off bench may not read inside the design, so
+  // the probe of tb/own/ drives these signals and only the own check binds it.
   typedef struct {
     int mb_x;
     int mb_y;
@@ -701,6 +701,11 @@ module mcr_tb;
     int end_row;
     int end_group;
   } part_t;
+
+  bit     split_probe;
+  bit     split_take;
+  bit     split_waits_fill;
+  part_t  split_head;
 
   part_t  running_part;
   bit     running_known   = 1'b0;
@@ -720,58 +725,23 @@ module mcr_tb;
                      part.cont ? "later part" : "first part", part.end_row, part.end_group);
   endfunction
 
-`ifdef MCR_LANES
-  localparam bit PROBE = 1'b1;
-
-  function automatic part_t head_part();
-    part_t part;
-    part.mb_x      = int'(dut.u_ref_tags.unit_mb_x);
-    part.mb_y      = int'(dut.u_ref_tags.unit_mb_y);
-    part.plane     = int'(dut.u_ref_tags.unit_plane);
-    part.band      = int'(dut.u_ref_tags.unit_band);
-    part.pass_ref  = int'(dut.u_ref_tags.unit_ref);
-    part.mode      = int'(dut.u_ref_tags.unit_mode);
-    part.cont      = dut.u_ref_tags.unit_cont;
-    part.end_row   = int'(dut.u_ref_tags.unit_end_row);
-    part.end_group = int'(dut.u_ref_tags.unit_end_group);
-    return part;
-  endfunction
-
-  // The head is queued, not presented, and pins a tile that is not yet valid
-  function automatic bit head_waits_fill();
-    return dut.u_ref_tags.head != dut.u_ref_tags.tail && dut.u_ref_tags.unit_valid !== 1'b1 &&
-           |(dut.u_ref_tags.queue_pins[dut.u_ref_tags.head_index] & ~dut.u_ref_tags.tag_valid);
-  endfunction
-
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       running_known = 1'b0;
       since_take    = 0;
-    end else if (dut.u_ref_tags.unit_valid === 1'b1 && dut.u_ref_tags.unit_take === 1'b1) begin
-      running_part  = head_part();
+    end else if (split_take) begin
+      running_part  = split_head;
       running_known = 1'b1;
       since_take    = 0;
     end else begin
       since_take++;
     end
   end
-`else
-  localparam bit PROBE = 1'b0;
-
-  function automatic part_t head_part();
-    part_t part;
-    return part;
-  endfunction
-
-  function automatic bit head_waits_fill();
-    return 1'b0;
-  endfunction
-`endif
 
   // Read just after a core edge, so it holds until the next one
   function automatic bit split_state(output part_t head);
-    head = head_part();
-    return PROBE && running_known && unit_goes_on(running_part) && head_waits_fill() &&
+    head = split_head;
+    return split_probe && running_known && unit_goes_on(running_part) && split_waits_fill &&
            head.cont && head.mb_x == running_part.mb_x && head.mb_y == running_part.mb_y &&
            head.plane == running_part.plane && head.band == running_part.band &&
            head.pass_ref == running_part.pass_ref && head.mode == running_part.mode;
@@ -1324,6 +1294,10 @@ module mcr_tb;
     resets = 7;
     gap    = 2000;
     void'($value$plusargs("resets=%d", resets));
+    if (!split_probe) begin
+      fail("reset_split needs the split-unit probe of tb/own/, which this build does not contain");
+      finish_run();
+    end
     damage_exact = 1'b1;
     add_pass();
 
