@@ -89,6 +89,28 @@ sim:
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
 # ============================================================================
+# Own check reset_split, outside the sign-off bench
+# ============================================================================
+
+# The probe reads inside the tile tags, which no sign-off bench file may do,
+# so it is compiled only here
+SPLIT_PROBE    := tb/own/mcr_tb_split_probe.sv
+SPLIT_DIR      ?= $(BUILD)/reset_split
+SPLIT_PLUSARGS ?= +test=reset_split
+
+.PHONY: reset-split
+reset-split:
+	mkdir -p $(SPLIT_DIR)
+	$(SIM_BUILD) -Mdir $(SPLIT_DIR)/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) $(SPLIT_PROBE) \
+	  > $(SPLIT_DIR)/build.log 2>&1 || { echo "FAIL reset_split: the simulator build failed, see $(SPLIT_DIR)/build.log"; exit 1; }
+	@if $(SPLIT_DIR)/obj/Vmcr_tb $(SPLIT_PLUSARGS) +period_ns=7.518 > $(SPLIT_DIR)/run.log 2>&1 \
+	    && grep -q "^BENCH PASS" $(SPLIT_DIR)/run.log && ! grep -q "BENCH FAIL" $(SPLIT_DIR)/run.log; then \
+	  echo "PASS reset_split"; \
+	else \
+	  grep "BENCH FAIL" $(SPLIT_DIR)/run.log | head -5; echo "FAIL reset_split, see $(SPLIT_DIR)/run.log"; exit 1; \
+	fi
+
+# ============================================================================
 # Bench at the lane counts other than the default, outside CI
 # ============================================================================
 

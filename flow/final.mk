@@ -25,8 +25,8 @@ FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_
              CHECKS_DIR=$(BUILD)/checks_final XPROP_DIR=$(BUILD)/checks_final/xprop \
              UTIL_TARGET=$(FINAL_UTIL)
 
-.PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-picture final-sim final-bench final-handoff \
-        final-checks final-signoff
+.PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-picture final-sim final-reset-split final-bench \
+        final-handoff final-checks final-signoff
 
 # ============================================================================
 # RTL
@@ -88,6 +88,10 @@ final-picture: final-gds
 final-sim: final-rtl
 	$(MAKE) --no-print-directory sim RTL="$(FINAL_RTL)" BUILD=$(BUILD)/final_sim \
 	  BENCH_RUNS="$(FINAL_BENCH_RUNS)"
+
+final-reset-split: final-rtl
+	$(MAKE) --no-print-directory reset-split RTL="$(FINAL_RTL)" SPLIT_DIR=$(BUILD)/final_reset_split \
+	  SPLIT_PLUSARGS="+test=reset_split +revision=final"
 
 final-bench: final-rtl
 	$(SIGNOFF) run $(FINAL_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-final-function
