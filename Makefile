@@ -21,7 +21,7 @@ all: place
 
 test: ci
 
-ci: lint model-test bench place layout-check equivalence early check-floorplan
+ci: lint model-test bench reset-split place layout-check equivalence early check-floorplan
 
 lint:
 	verilator --lint-only -Wall -DFUNCTIONAL --top-module $(TOP) tb/models/lint.vlt $(RTL) $(SIM_MODELS)
