@@ -234,13 +234,20 @@ RA-5  Low      LANES = 5 with wxx = wyx = 32767. The group  Wording. Section 4.2
                acceptance. The bounds of its table are
                exact for the bounding window, on both sides
                of each bound and with either sign.
-RA-6  Low      A memory reset while part 3:3 of row 0 waits Wording. Section 9.2 now says that every     reset_split (seven memory
-               for fills and part 0:3 runs. Section 9.2     queued part keeps its descriptor and window  resets of minimum length in
-               still resolves the unit in the window table  and is looked up again from its own first    split units of case
-               again from its first tile, which for a split tile, that no unit is split again, and that  resample, three of them
-               unit means splitting it again and running    the running part goes on with its valid      with part 0:3 of row 0
-               0:3 twice, while Section 4.2 resolves only   slots, as the RTL does.                      running and 3:3 waiting
-               the queued parts.                                                                         for fills)
+RA-6  Low      A memory reset while part 3:3 of row 0 waits Wording. Section 9.2 now says that every     make reset-split and make
+               for fills and part 0:3 runs. Section 9.2     queued part keeps its descriptor and window  final-reset-split (run
+               still resolves the unit in the window table  and is looked up again from its own first    reset_split, seven memory
+               again from its first tile, which for a split tile, that no unit is split again, and that  resets of minimum length in
+               unit means splitting it again and running    the running part goes on with its valid      split units of case
+               0:3 twice, while Section 4.2 resolves only   slots, as the RTL does.                      resample, three of them
+               the queued parts.                                                                         with part 0:3 of row 0
+                                                                                                         running and 3:3 waiting for
+                                                                                                         fills). The run is outside
+                                                                                                         the sign-off bench because
+                                                                                                         it reads the tag unit's
+                                                                                                         internal part handshake to
+                                                                                                         time each reset, which the
+                                                                                                         sign-off bench may not do.
 RA-7  Low      The writer's copy of the output bases and    Wording. In the RTL the copy is a register   reset_mem (bursts after the
                strides is loaded only in the 14 cycles      of the core domain ahead of the output FIFO, reset land inside the
                after pic_start (Section 3.5), but           only the core reset clears it, and the burst picture's planes)
