@@ -118,6 +118,8 @@ floorplan and scan targets. It takes about five minutes.
 
 Other targets: `make sim` and `make final-sim` (all bench runs of a revision
 in Verilator), `make lanes-check` (short runs at the other lane counts),
+`make reset-split` and `make final-reset-split` (the own check reset_split
+of a revision, outside the sign-off bench, run on the base by `make test`),
 `make gds` and `make final-gds` (RTL to GDS), `make handoff` and
 `make final-handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC
 and the pin file in `build/handoff/` and `build/handoff_final/`),
