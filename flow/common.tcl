@@ -205,6 +205,72 @@ proc channel_b_bounds {block} {
 }
 
 # ============================================================================
+# Macros in the way
+# ============================================================================
+
+# Whether the straight way between two points, in database units, passes
+# over a macro from one long edge to the other
+proc crosses_macro {x0 y0 x1 y1} {
+    if {![info exists ::macro_boxes]} {
+        set ::macro_boxes {}
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box $::macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {max($x0, $x1) > $x_min && min($x0, $x1) < $x_max && min($y0, $y1) < $y_min && max($y0, $y1) > $y_max} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ============================================================================
+# SRAM clock taps
+# ============================================================================
+
+# Output pins of the tree's buffers on one clock, with their late arrival.
+# The walk from the clock port passes buffers only, so that no SRAM is
+# tapped behind a clock gate, and leaves out the SRAM taps themselves.
+proc tap_candidates {clock} {
+    set found {}
+    set front [list [$::block findNet $clock]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+                if {[string match sram_clock_tap* [$inst getName]]} continue
+                set output [$inst findITerm X]
+                lassign [$output getAvgXY] - x y
+                set pin [get_pins "[$inst getName]/X"]
+                lappend found [list $output $x $y [get_property $pin arrival_max_rise]]
+                lappend next [$output getNet]
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# Mean late arrival at the register clock pins of one clock
+proc leaf_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[string match RM_IHPSG13* [get_property [get_property $pin instance] ref_name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+# ============================================================================
 # scan_en tree
 # ============================================================================
 

@@ -139,12 +139,23 @@ set clock_root_buffer       sg13g2_buf_16
 set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_diameter  120
 
+# The final revision's channel B and middle band are full, and their clock
+# nets route round the macros. Weak buf_2 leaves turned those detours into
+# late branches of 0.3 to 0.4 ns after routing, so its leaves start at
+# buf_4 within 60 um, as in its first sign-off.
+set final_clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set final_clock_cluster_diameter 60
+
 # SRAM clock taps: lead over the register leaves, and how a tap is chosen
 set sram_clock_lead         0.25
 set sram_tap_delay          0.15
 set sram_tap_wire_ns_per_um 0.0005
 set sram_tap_buffer         sg13g2_buf_4
 set sram_tap_offset_um      12.0
+
+# The ECO of the final revision moves a tap whose routed lead comes within
+# this much of either end of its window
+set sram_retap_guard        0.05
 
 set cts_setup_margin        0.0
 set grt_setup_margin        0.3
