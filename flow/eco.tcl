@@ -371,12 +371,6 @@ read_extraction $build/6_3_eco
 # stays as it was signed off.
 set clock_repair [expr {$::env(FLOW_REVISION) eq "final"}]
 
-# The router's own rebalancing of the routed trees comes first, from the
-# tools' hook, and the rounds below then work on what it leaves
-if {$clock_repair} {
-    run_hook eco_clock
-    read_extraction $build/6_3_eco
-}
 set clean [report_eco_state $reports/6_3_eco_round0.txt]
 
 
