@@ -818,12 +818,11 @@ memory side, which is safe because nothing is outstanding.
 ------------
 
 The outline was first estimated from the plan's cell count and then set from
-a trial run of the real design through the clock tree and the last hold
-repair, which runs on the global routes. The specification also limits the
-die to 1,870.08 x 1,341.90 um (2,509,461 um2), the outline of the first
-signed-off base. After the rework of the RTL the trial was run again at three
-lanes, and once more after the tie cells, core margin and clock leaves of
-run 16, as follows (runs 03, 05, 10 and 16 of the run records).
+a trial run of the real design through the clock tree and hold repair. The
+specification also limits the die to 1,870.08 x 1,341.90 um (2,509,461 um2),
+the outline of the first signed-off base. After the rework of the RTL the
+trial was run again at three lanes, as follows (runs 03, 05 and 10 of the
+run records).
 
 ========================================== ==========================
 Item                                       Value
@@ -832,30 +831,22 @@ Macros (6 single-port, 2 two-port)         751,616 um2
 Estimate: 5,000 scan flops at 63.5 um2     317,500 um2
 Estimate: 25,000 other cells at 11 um2     275,000 um2
 Estimated core at 51% and 1.4:1            1,637 x 1,169 um
-Trial run: cells after tree and repair     870,852 um2
-Core at 51%                                2,459,169 um2
-Die at 51% and 1.4:1                       1,861.2 x 1,332.9 um
+Trial run: cells after tree and repair     891,382 um2
+Core at 51%                                2,499,421 um2
+Die at 51% and 1.4:1                       1,890.7 x 1,358.9 um
 Largest die allowed                        1,870.08 x 1,341.90 um
-Core in the largest die, on sites and rows 1,864.32 x 1,334.34 um
+Core in the largest die, on sites and rows 1,849.92 x 1,319.22 um
 ========================================== ==========================
 
-The die at 51% is 1.1% smaller than the largest allowed, which is the
-outline frozen with the pins of both revisions, so that outline stays. The
-core lies one row and six sites inside the die, since the block has no supply
-ring and a pin needs only its own length and an access track. Every macro
-stands 7.2 um inside the core's west or east edge, so that a routing lane of
-about 10 um runs beside it at the die edge. The final revision's wires
-between channel B and the east pins pass MBB in that lane, and without it
-their global route does not finish (run 16). The routed base lands at
-50.2%. The trial area is above the estimate because the design has
-7,814 registers and about 36,600 cells after synthesis with clock gating at
-three lanes, against the estimate of 5,000 and 30,000 (run 10 breaks the
-count down by unit). Utilization is the standard-cell area of the routed
-layout (clock tree and repair buffers in, fill, taps and decap out) over the
-core area less the macro area. Tied SRAM inputs share tie cells, up to eight
-neighbouring inputs of one macro each. The outline is frozen with the RTL for
-both revisions, and the final revision is laid out in it with the base's
-pins, macros and grid.
+The die at 51% is 2.4% larger than the largest allowed, so the outline is
+that largest die, and the base lands at 53.7% routed instead of 51%. The
+trial area is above the estimate because the design has 7,814 registers and
+about 36,600 cells after synthesis with clock gating at three lanes, against
+the estimate of 5,000 and 30,000 (run 10 breaks the count down by unit).
+Utilization is the standard-cell area of the routed layout (clock tree and
+repair buffers in, fill, taps and decap out) over the core area less the
+macro area. The outline is frozen with the RTL for both revisions, and the
+final revision is laid out in it with the base's pins, macros and grid.
 
 10.2 Tiers
 ----------
@@ -881,17 +872,17 @@ Channel B     Deblocking filter, line-buffer control, strong filter
 South edge    LB0, LB1                                                     North
 ============= ============================================================ ==========
 
-Two single-port macros abreast need 1,569 um, so the 1,864.32 um core, less
-the two side lanes, leaves 280.64 um between CB2 and CB3. This opening is reserved by name and must stay
-at least 40 um wide. In the base, 258 nets cross it after the global route
-(run 16): the lane predictions, the writer's own cells on
+Two single-port macros abreast need 1,569 um, so the 1,849.92 um core leaves
+280.64 um between CB2 and CB3. This opening is reserved by name and must stay
+at least 40 um wide. About 200 nets cross it in the routed base (198 after
+the global route, run 11): the lane predictions, the writer's own cells on
 both sides, the configuration link, clock branches and single control bits,
 against 408 usable tracks on each vertical layer, and global routing
-finishes without overflow there. The four tiers of macros are 493 um high
-together, which leaves about 841 um for the three channels and the macro
-halos (channel A 516 um, middle band 144 um, channel B 174 um). Channel B is
-kept near 35% density in the base (35.3% routed) so that the strong filter
-fits beside the line buffers.
+finishes without overflow there. The four tiers of macros are 493 um high together, which
+leaves about 826 um for the three channels and the macro halos (channel A
+503 um, middle band 144 um, channel B 174 um). Channel B is kept near 35%
+density in the base (38.9% routed) so that the strong filter fits beside the
+line buffers.
 
 10.3 Pins and layers
 --------------------
@@ -973,8 +964,8 @@ the RTL.
 
 ``scan_en`` falls to capture and rises back to shift while the shift clocks
 run, so it is timed in shift mode from its port to every scan enable. It
-reaches 8,627 SCE pins, those of 7,814 scan flops and 813 clock gates, spread
-over the whole core of 1,864.32 x 1,334.34 um. Liberty allows a fanout of 8,
+reaches 8,183 SCE pins, those of 7,421 scan flops and 762 clock gates, spread
+over the whole core of 1,849.92 x 1,319.22 um. Liberty allows a fanout of 8,
 so the enables need 5 levels of buffers (8^4 = 4,096 is too few and 8^5 =
 32,768 enough). The pin sits on the west edge, about 1.5 mm of wire from the
 top of the tree near the centre of the enables, and that run gets a buffer of

@@ -35,10 +35,6 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 set_max_fanout $clock_max_fanout [current_design]
-if {$::env(FLOW_REVISION) eq "final"} {
-    set clock_buffers          $final_clock_buffers
-    set clock_cluster_diameter $final_clock_cluster_diameter
-}
 set cts_tool_options {}
 run_hook cts
 
@@ -52,13 +48,13 @@ read_flow_constraints
 # A leaf buffer of the tree that the builder left on the far side of a
 # macro from all of its loads reaches them round the macro, up to a
 # millimetre of wire. Such a buffer moves to the middle of its loads, and the
-# legalizer finds it a site there. A leaf behind a clock gate stays, since
-# the gate's weak output would then drive the long wire instead, at over
-# 1 ns of slew.
-
-proc driven_by_gate {inst} {
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+# legalizer finds it a site there.
+proc crosses_macro {x0 y0 x1 y1} {
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]
+            && min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]} {
             return 1
         }
     }
@@ -68,7 +64,6 @@ proc driven_by_gate {inst} {
 set moved_buffers 0
 foreach inst [$block getInsts] {
     if {[$inst getSourceType] ne "TIMING" || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
-    if {[driven_by_gate $inst]} continue
     set net [[$inst findITerm X] getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {![llength $loads]} continue
@@ -131,6 +126,42 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $moved_loads loads moved to a sibling on their side of a macro"
 estimate_parasitics -placement
+
+# Output pins of the tree's buffers on one clock, with their late arrival.
+# The walk from the clock port passes buffers only, so that no SRAM is
+# tapped behind a clock gate.
+proc tap_candidates {clock} {
+    set found {}
+    set front [list [$::block findNet $clock]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+                set output [$inst findITerm X]
+                lassign [$output getAvgXY] - x y
+                set pin [get_pins "[$inst getName]/X"]
+                lappend found [list $output $x $y [get_property $pin arrival_max_rise]]
+                lappend next [$output getNet]
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# Mean late arrival at the register clock pins of one clock
+proc leaf_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[string match RM_IHPSG13* [get_property [get_property $pin instance] ref_name]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
 
 # Each SRAM clock pin gets its own buffer on the tree net whose arrival,
 # plus that buffer, lands nearest the wanted lead ahead of the leaves. The

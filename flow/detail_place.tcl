@@ -27,7 +27,6 @@ source flow/scan_tree.tcl
 estimate_parasitics -placement
 buffer_ports
 repair_design
-source flow/sram_ties.tcl
 repair_timing -setup -setup_margin $place_setup_margin
 
 detailed_placement

@@ -229,80 +229,11 @@ proc speed_late_branches {} {
     return $count
 }
 
-# SRAM clock pins with their tap buffer and late arrival
-proc sram_taps {} {
-    set taps {}
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach name {A_CLK B_CLK} {
-            set iterm [$inst findITerm $name]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set tap [[[$iterm getNet] getFirstOutput] getInst]
-            if {![string match sram_clock_tap* [$tap getName]]} continue
-            lappend taps [list $iterm $tap [get_property [get_pins "[$inst getName]/$name"] arrival_max_rise]]
-        }
-    }
-    return $taps
-}
-
-# The taps are chosen on estimated wires, and on the routes of the final
-# revision some SRAM clock pins came out up to 0.38 ns ahead of the leaves,
-# or behind them, which broke the skew or the lead limit. A tap outside its
-# window moves to the tree net whose routed arrival, plus the tap's own
-# delay, lands nearest the wanted lead, no earlier than the latest register
-# less the skew limit. Returns the number of taps moved.
-proc retap_srams {} {
-    set moved 0
-    set mean [leaf_arrival clk_core]
-    lassign [clock_spread clk_core] earliest latest late
-    set floor [expr {$latest - $::clock_skew_max_ns + $::sram_retap_guard}]
-    set candidates [tap_candidates clk_core]
-    foreach entry [sram_taps] {
-        lassign $entry iterm tap arrival
-        set lead [expr {$mean - $arrival}]
-        if {$lead >= $::sram_retap_guard && $lead <= $::sram_clock_lead_max - $::sram_retap_guard
-            && $arrival >= $floor} continue
-        set tap_input [[$tap findITerm A] getNet]
-        set tap_delay [expr {$arrival - [get_property [get_pins "[$tap getName]/A"] arrival_max_rise]}]
-        set target [expr {max($mean - $::sram_clock_lead, $floor) - $tap_delay}]
-        lassign [[$tap findITerm A] getAvgXY] - tap_x tap_y
-        set best $tap_input
-        set best_cost 1e30
-        foreach candidate $candidates {
-            lassign $candidate driver x y candidate_arrival
-            set net [$driver getNet]
-            set sinks [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-            if {$net ne $tap_input && [llength $sinks] >= $::clock_max_fanout} continue
-            set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
-            set cost [expr {abs($candidate_arrival - $target) + $distance * $::sram_tap_wire_ns_per_um}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $net
-            }
-        }
-        if {$best eq $tap_input} continue
-        puts [format "ECO: %s/%s %.3f ns ahead, tap moved from %s to %s" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] $lead [$tap_input getName] [$best getName]]
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect $best
-        incr moved
-    }
-    return $moved
-}
-
-# Whether both clocks keep their insertion and skew limits, and every SRAM
-# clock pin its lead
+# Whether both clocks keep their insertion and skew limits
 proc clocks_within_limits {} {
     foreach clock {clk_core clk_mem} {
         lassign [clock_spread $clock] earliest latest late
         if {$latest > $::clock_insertion_max_ns || $latest - $earliest > $::clock_skew_max_ns} {
-            return 0
-        }
-    }
-    set mean [leaf_arrival clk_core]
-    foreach entry [sram_taps] {
-        set lead [expr {$mean - [lindex $entry 2]}]
-        if {$lead < 0.0 || $lead > $::sram_clock_lead_max} {
             return 0
         }
     }
@@ -363,6 +294,7 @@ proc unroute_touched {places_before pins_before} {
 # so every round ends with a fresh extraction, and the next one repairs what
 # that shows. Extraction leaves the router's patches in place.
 read_extraction $build/6_3_eco
+set clean [report_eco_state $reports/6_3_eco_round0.txt]
 
 # The final revision is laid out again in the base's floorplan, whose
 # channels route some of its clock branches round the macros. Its ECO
@@ -370,9 +302,6 @@ read_extraction $build/6_3_eco
 # without this step, and it is left out there, so that the base's database
 # stays as it was signed off.
 set clock_repair [expr {$::env(FLOW_REVISION) eq "final"}]
-
-set clean [report_eco_state $reports/6_3_eco_round0.txt]
-
 
 for {set round 1} {(!$clean || ($clock_repair && ![clocks_within_limits])) && $round <= $eco_rounds} {incr round} {
     set places_before [instance_places]
@@ -382,7 +311,6 @@ for {set round 1} {(!$clean || ($clock_repair && ![clocks_within_limits])) && $r
     set moved [move_clock_sinks]
     if {$clock_repair} {
         puts "ECO round $round: [speed_late_branches] clock buffers resized on late branches"
-        puts "ECO round $round: [retap_srams] SRAM clock taps moved"
     }
     repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
 

@@ -97,11 +97,10 @@ set channel_a_y [row_above [expr {$tier2_y + $sp_height}]]
 set north_y     [expr {$core_height - $sp_height}]
 set channel_a_um [expr {$north_y - $channel_a_y}]
 
-set west_x    $macro_side_gap_um
-set east_sp_x [expr {floor(($core_width - $macro_side_gap_um - $sp_width) / $site_width) * $site_width}]
-set east_tp_x [expr {floor(($core_width - $macro_side_gap_um - $tp_width) / $site_width) * $site_width}]
+set east_sp_x [expr {floor(($core_width - $sp_width) / $site_width) * $site_width}]
+set east_tp_x [expr {floor(($core_width - $tp_width) / $site_width) * $site_width}]
 
-set tier2_opening [expr {$east_sp_x - $west_x - $sp_width}]
+set tier2_opening [expr {$east_sp_x - $sp_width}]
 if {$tier2_opening < $tier2_opening_min_um} {
     error "tier-2 opening is [format %.2f $tier2_opening] um, below $tier2_opening_min_um um"
 }
@@ -111,13 +110,13 @@ if {$channel_a_um < $channel_a_min_um} {
 
 # Name, x, y (core coordinates) and orientation; MX turns the pins north
 set macro_places [list \
-    $cb0 $west_x    $north_y R0 \
+    $cb0 0.0        $north_y R0 \
     $cb1 $east_sp_x $north_y R0 \
-    $cb2 $west_x    $tier2_y MX \
+    $cb2 0.0        $tier2_y MX \
     $cb3 $east_sp_x $tier2_y MX \
-    [lindex $residual_buf 0] $west_x    $tier3_y MX \
+    [lindex $residual_buf 0] 0.0        $tier3_y MX \
     [lindex $mb_buf 0]       $east_tp_x $tier3_y MX \
-    $lb0 $west_x    $south_y MX \
+    $lb0 0.0        $south_y MX \
     $lb1 $east_sp_x $south_y MX]
 
 foreach {name x y orientation} $macro_places {

@@ -20,30 +20,20 @@ set corner_libraries [dict create \
 # Floorplan
 # ============================================================================
 
-# Standard-cell area of the trial run after the clock tree and the last hold
-# repair, which runs on the global routes, and the macros. The core holds
-# them at the target utilization, at 1.4:1, snapped down to whole sites
-# (0.48 um) and rows (3.78 um), unless that die is larger than the
-# specification's largest, which then sets the core.
-set trial_cell_area_um2 870852
+# Standard-cell area after the clock tree and hold repair of the trial run,
+# and the macros. The core holds them at the target utilization, at 1.4:1,
+# snapped down to whole sites (0.48 um) and rows (3.78 um), unless that die
+# is larger than the specification's largest, which then sets the core.
+set trial_cell_area_um2 891382
 set macro_area_um2      751616
 set max_die_area_um2    2509461
 set target_util_pct     51
 set final_util_pct      55
 set util_tolerance_pct  4
-set core_width_um       1864.32
-set core_height_um      1334.34
-
-# The core sits six sites and one row inside the die. The block has no
-# supply ring, and a pin needs only its own length and one access track.
-set core_margin_x_um    2.88
-set core_margin_y_um    3.78
-
-# Every macro stands this far inside the core's west or east edge. With the
-# margin that leaves a routing lane of 10.08 um beside each macro at the die
-# edge, which the final revision's wires between channel B and the east
-# pins need.
-set macro_side_gap_um   7.2
+set core_width_um       1850.3
+set core_height_um      1321.6
+set core_margin_x_um    10.08
+set core_margin_y_um    11.34
 
 # Band heights between the macro tiers, from south to north. Channel A takes
 # what is left.
@@ -118,11 +108,6 @@ set scan_tree_load_share    0.5
 # Placement
 # ============================================================================
 
-# Tied SRAM inputs share a tie cell within this span along the pin edge
-set tie_cells           {sg13g2_tiehi sg13g2_tielo}
-set tie_max_loads       8
-set tie_max_span_um     40.0
-
 set place_density       0.70
 set place_seed          1
 set place_setup_margin  0.0
@@ -133,18 +118,8 @@ set place_setup_margin  0.0
 
 set clock_max_fanout        8
 set clock_root_buffer       sg13g2_buf_16
-# Leaves of up to eight sinks within 120 um, driven by buf_2 where that
-# meets the slew aim. With a span of 60 um, 692 of the 813 clock gates
-# drove two leaves of about three registers each.
-set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_cluster_diameter  120
-
-# The final revision's channel B and middle band are full, and their clock
-# nets route round the macros. Weak buf_2 leaves turned those detours into
-# late branches of 0.3 to 0.4 ns after routing, so its leaves start at
-# buf_4 within 60 um, as in its first sign-off.
-set final_clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set final_clock_cluster_diameter 60
+set clock_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter  60
 
 # SRAM clock taps: lead over the register leaves, and how a tap is chosen
 set sram_clock_lead         0.25
@@ -152,10 +127,6 @@ set sram_tap_delay          0.15
 set sram_tap_wire_ns_per_um 0.0005
 set sram_tap_buffer         sg13g2_buf_4
 set sram_tap_offset_um      12.0
-
-# The ECO of the final revision moves a tap whose routed lead comes within
-# this much of either end of its window
-set sram_retap_guard        0.05
 
 set cts_setup_margin        0.0
 set grt_setup_margin        0.3
