@@ -839,7 +839,10 @@ Core in the largest die, on sites and rows 1,849.92 x 1,319.22 um
 ========================================== ==========================
 
 The die at 51% is 2.4% larger than the largest allowed, so the outline is
-that largest die, and the base lands at 53.7% routed instead of 51%. The
+that largest die, and the base lands at 53.7% routed instead of 51%. A core
+one row inside the die, shared tie cells and lighter clock leaves took the
+base alone to 50.2% (run 16), but the final revision did not close its clock
+tree in that frame, so both revisions keep this one. The
 trial area is above the estimate because the design has 7,814 registers and
 about 36,600 cells after synthesis with clock gating at three lanes, against
 the estimate of 5,000 and 30,000 (run 10 breaks the count down by unit).

@@ -57,24 +57,28 @@ floorplan, power grid, scan (8 chains), placement, clock trees, routing, ECO,
 GDS and hand-off views of both revisions, and the whole sign-off of the base.
 The base RTL was frozen a second time at commit `db53a2f` (its files are
 unchanged since); the final revision is that RTL with the patch and file in
-`rtl/final/`.
+`rtl/final/`. A memory reset inside a split unit (design review, row RA-6)
+is covered by the own check `make reset-split` (in CI) and
+`make final-reset-split`, not by the sign-off bench, because the check reads
+the tag unit's internal part handshake to time each reset, which no
+sign-off bench file may do.
 
 Open (each with its figure in `signoff/pending`):
 
 - Utilization: the base lands at 53.7% routed against 51%, because at 51%
   its trial run needs a die of 2,569,243 um2, above the largest allowed
-  (2,509,461 um2), so the outline is that largest die (run 10). The final
-  revision lands at 61.4% against about 55%, and its channel B at 60.2%
-  against 51%, because the strong filter added 5,297 cells, about twice the
-  estimate (run 14).
+  (2,509,461 um2), so the outline is that largest die (run 10). A core one
+  row inside the die, shared tie cells and lighter clock leaves took the
+  base alone to 50.2% with `SIGNOFF PASS` (run 16), but the final revision
+  did not close its clock tree in that frame, so both keep the frame of
+  release 1.0. The final revision lands at 61.4% against about 55%, and its
+  channel B at 60.2% against 51%, because the strong filter added 5,297
+  cells, about twice the estimate (run 14).
 - The cell count stays above the estimate: 36,608 synthesized cells at
   three lanes against about 30,000, because the block has 7,814 registers
   against the 5,000 estimated (run 10 breaks it down by unit).
 - Five paths of the base are 31 levels deep against the RTL's rule of 30,
   each one wide add that meets timing by about 0.8 ns (run 11).
-- No committed bench case resets the memory domain while a unit is split
-  into parts (design review, row RA-6); the reset runs use a case that
-  splits no unit.
 - Three mutants survive on both revisions (a FIFO read Gray pointer without
   reset, a register loaded one state early with the same value, a redundant
   first-macroblock wait); no legal input sequence was found that exposes
@@ -111,8 +115,8 @@ Open (each with its figure in `signoff/pending`):
 
 The test command, run by CI, is `make test`. It lints the RTL, runs the model
 and check tests, runs the sign-off command's lock, design, bench, coverage and
-mutant checks on the base, runs the flow through placement with its layout
-checks, proves the synthesized netlist equal to the RTL, runs the early
+mutant checks on the base, runs the own check reset_split, runs the flow
+through placement with its layout checks, proves the synthesized netlist equal to the RTL, runs the early
 sign-off checks on the placed layout and holds the placed design to the
 floorplan and scan targets. It takes about five minutes.
 
