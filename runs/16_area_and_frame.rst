@@ -30,7 +30,7 @@ Total                       48,193  907,026    45,698  871,999
 =========================== ======= ========== ======= ==========
 
 Three causes stood out. Repair gave each of the 1,716 tied SRAM inputs a
-tie cell of its own (``RSZ-9912``), where the plan shares them. With a
+tie cell of its own, where the plan shares them. With a
 cluster span of 60 um, 692 of the 813 clock gates drove two leaf buffers of
 about three registers each, because a gate's registers spread wider than
 that. The setup repair on the global routes sized every cell of the design
