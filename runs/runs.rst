@@ -38,6 +38,7 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 15 Final sign-off           SIGNOFF PASS +0.190    0         +0.099    0                0      1,036,349
 16 Base, smaller margin     SIGNOFF PASS +0.395    0         +0.100    0                0      871,999
 16j Final, smaller margin   Fill         -0.091    -0.636    -0.024    0                none   not read
+17 Clean make signoff      SIGNOFF PASS +0.430    0         +0.100    0                0      907,026
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -65,4 +66,5 @@ File                           Subject
 ``14_final_layout.rst``        Final revision in the base's frame, runs a to i
 ``15_final_signoff.rst``       Whole sign-off of the final revision
 ``16_area_and_frame.rst``      Layout area of the base, a smaller core margin
+``17_clean_signoff.rst``       make signoff from a clean checkout, both revisions
 ============================== ===================================================

@@ -24,7 +24,9 @@ The base figures come from the whole sign-off of the layout that commit
 sign-off of the final layout that commit `36d7da3` builds (run 15,
 `SIGNOFF PASS`, with the `frozen` check that holds ports, pins, pin order
 and outline to the base's routed layout). Later commits rebuild both
-databases unchanged. A figure from the flow or an own script names it.
+databases unchanged, and `make signoff` from a clean checkout of commit
+`2a6e50d` gave the same layouts and figures (run 17). A figure from the flow
+or an own script names it.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
@@ -88,10 +90,12 @@ Open (each with its figure in `signoff/pending`):
   ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
   117 compare points (the lane predictions) on random cycles rather than a
   proof.
-- `make signoff` rebuilds and signs off both revisions in one call; it was
-  not run as one call from a clean checkout. Its steps were run one by one
-  on this build: the base rebuilt unchanged, the final revision rebuilt from
-  an empty folder, each signed off, and the own checks of each.
+- `make signoff` was run as one call from a clean checkout of commit
+  `2a6e50d` (run 17). Both revisions rebuilt byte for byte as signed off in
+  runs 13 and 15, and both gave `SIGNOFF PASS` with the same recorded
+  figures. The base's own checks passed. The target still exits with a
+  failure, because the final revision's own checks fail its utilization
+  (61.4%) and channel B (60.2%) targets, listed above.
 
 ## Repository
 
