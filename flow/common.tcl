@@ -4,6 +4,14 @@
 
 source flow/settings.tcl
 
+# The final revision's own settings, where it keeps those of its sign-off
+if {$::env(FLOW_REVISION) eq "final"} {
+    foreach name {share_sram_ties scan_tree_buffers clock_root_buffer clock_buffers
+                  clock_cluster_diameter hold_margin eco_hold_margin} {
+        set $name [set final_$name]
+    }
+}
+
 set kit     $::env(PDK_ROOT)/ihp-sg13g2
 set stdcell $kit/libs.ref/sg13g2_stdcell
 set sram    $kit/libs.ref/sg13g2_sram
@@ -101,6 +109,42 @@ proc run_hook {name} {
     if {[file exists $path]} {
         uplevel #0 [list source $path]
     }
+}
+
+# ============================================================================
+# Cells that drive nothing
+# ============================================================================
+
+# Each scan output is tied low through a buffer until the chains are
+# stitched. Repair usually removes those buffers, but where it keeps them
+# they drive nets that still carry the ports' names, and a netlist written
+# from the layout would give each port two drivers. Buffers, inverters and
+# ties whose output reaches no pin are removed with their nets, back along
+# the chain that fed them. Returns the number of cells removed.
+proc remove_dead_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} continue
+            set output {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set output $iterm }
+            }
+            if {$output eq {}} continue
+            set net [$output getNet]
+            if {$net ne "NULL"} {
+                if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+                odb::dbNet_destroy $net
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
 }
 
 # ============================================================================

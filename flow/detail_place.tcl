@@ -27,7 +27,11 @@ source flow/scan_tree.tcl
 estimate_parasitics -placement
 buffer_ports
 repair_design
+if {$share_sram_ties} {
+    source flow/sram_ties.tcl
+}
 repair_timing -setup -setup_margin $place_setup_margin
+puts "cells that drove nothing: [remove_dead_cells] removed"
 
 detailed_placement
 improve_placement

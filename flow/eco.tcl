@@ -321,8 +321,8 @@ for {set round 1} {(!$clean || ($clock_repair && ![clocks_within_limits])) && $r
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     }
     set hold_worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-    if {$hold_worst < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin
+    if {$hold_worst < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin
     }
 
     legalize_changed $places_before

@@ -64,7 +64,7 @@ $(MCR_BUILD)/4_1_gpl.odb: $(MCR_BUILD)/3_scan.odb FORCE
 
 $(MCR_BUILD)/4_place.def: $(MCR_BUILD)/4_1_gpl.odb FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/4_place.stamp --log $(MCR_BUILD)/logs/4_place.log \
-	  --inputs $< flow/detail_place.tcl flow/scan_tree.tcl flow/opening.tcl $(FLOW_COMMON) \
+	  --inputs $< flow/detail_place.tcl flow/scan_tree.tcl flow/sram_ties.tcl flow/opening.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/4_place.odb -- \
 	  $(LAYOUT_ENV) $(LAYOUT) flow/detail_place.tcl
 

@@ -34,9 +34,12 @@ report_worst_slack -min
 # tree moved clock gates across, so the tree is sized again on them
 puts "scan_en tree: [size_scan_tree [scan_tree_buffers]] size steps on the global routes"
 
+set grt_setup_options {}
+run_hook global_route
+
 global_route -start_incremental
 repair_design -slew_margin $grt_slew_margin_pct -cap_margin $grt_cap_margin_pct
-repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -setup -setup_margin $grt_setup_margin {*}$grt_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

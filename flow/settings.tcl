@@ -95,7 +95,7 @@ set scan_chains_core    6
 set scan_chains_mem     2
 set scan_balance_pct    10
 set scan_tree_fanout    8
-set scan_tree_buffers   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_tree_buffers   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Repair never buffers the scan_en tree. Its drivers are sized to a slew
 # target, and no net may pass 40% of Liberty's 2.5 ns slew limit or half of
@@ -108,6 +108,12 @@ set scan_tree_load_share    0.5
 # Placement
 # ============================================================================
 
+# Tied SRAM inputs share a tie cell within this span along the pin edge
+set share_sram_ties     1
+set tie_cells           {sg13g2_tiehi sg13g2_tielo}
+set tie_max_loads       8
+set tie_max_span_um     40.0
+
 set place_density       0.70
 set place_seed          1
 set place_setup_margin  0.0
@@ -117,9 +123,16 @@ set place_setup_margin  0.0
 # ============================================================================
 
 set clock_max_fanout        8
-set clock_root_buffer       sg13g2_buf_16
-set clock_buffers           {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_cluster_diameter  60
+
+# The root cell also starts the tree behind each clock gate, where most
+# trees are one cell driving five or six registers. A buf_16 there took
+# 6,600 um2 for no gain in slew or skew.
+set clock_root_buffer       sg13g2_buf_2
+# Leaves of up to eight sinks within 120 um, driven by buf_2 where that
+# meets the slew aim. With a span of 60 um, 692 of the 813 clock gates
+# drove two leaves of about three registers each.
+set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_diameter  120
 
 # SRAM clock taps: lead over the register leaves, and how a tap is chosen
 set sram_clock_lead         0.25
@@ -133,8 +146,25 @@ set grt_setup_margin        0.3
 set grt_slew_margin_pct     20
 set grt_cap_margin_pct      20
 set hold_uncertainty        0.05
-set hold_margin             0.03
+
+# Hold on the placement and the global routes aims just under zero, since
+# the hold repair pads every end that meets hold narrowly above that, and took
+# 2,600 um2 for it. The ECO on the extracted routes keeps 30 ps in hand.
+set hold_margin             -0.001
+set eco_hold_margin         0.03
 set sram_hold_margin        0.10
+
+# The final revision keeps the settings with which it was signed off
+# (run 15), since its clock nets in channel B route round the macros and
+# its routed tree closed with them. Each value below stands in for the
+# base's when the final revision is laid out.
+set final_share_sram_ties       0
+set final_scan_tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set final_clock_root_buffer     sg13g2_buf_16
+set final_clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set final_clock_cluster_diameter 60
+set final_hold_margin           0.03
+set final_eco_hold_margin       0.03
 
 # Limits of the clock report at the slow corner
 set clock_insertion_max_ns  2.7
