@@ -838,11 +838,12 @@ Largest die allowed                        1,870.08 x 1,341.90 um
 Core in the largest die, on sites and rows 1,849.92 x 1,319.22 um
 ========================================== ==========================
 
-The die at 51% is 2.4% larger than the largest allowed, so the outline is
-that largest die, and the base lands at 53.7% routed instead of 51%. A core
-one row inside the die, shared tie cells and lighter clock leaves took the
-base alone to 50.2% (run 16), but the final revision did not close its clock
-tree in that frame, so both revisions keep this one. The
+The die at 51% from that trial is 2.4% larger than the largest allowed, so
+the outline is that largest die. The base's layout then cut the cells that
+it adds (run 18): tied SRAM inputs share tie cells, the tree behind each
+clock gate starts with a small buffer, and hold is not padded before the
+ECO. The base lands at 50.9% routed in this outline. The final revision
+keeps the layout settings of its sign-off and lands at 61.4%. The
 trial area is above the estimate because the design has 7,814 registers and
 about 36,600 cells after synthesis with clock gating at three lanes, against
 the estimate of 5,000 and 30,000 (run 10 breaks the count down by unit).
@@ -911,8 +912,13 @@ block pin, with at most 0.6 ns of skew in each domain. ``clk_core`` runs as
 a trunk from the north pin down the gap between CB0 and CB1 to the centre of
 channel A in at most 1.0 ns, then as leaf trees of at most 1.2 ns including
 the clock gate, with a fanout of at most 8. That gives 2.2 ns and leaves
-0.5 ns below the cap. ``clk_mem`` has about 1,500 sinks within 500 um of the
-east edge.
+0.5 ns below the cap. In the base the leaf buffers serve up to eight
+registers within 120 um, and behind a clock gate the tree starts with an
+``sg13g2_buf_2``, since most gates drive five or six registers. The final
+revision keeps the tree of its sign-off, with leaves of ``sg13g2_buf_4`` or
+larger within 60 um, because its full channels route more clock nets round
+the macros. ``clk_mem`` has about 1,500 sinks within 500 um of the east
+edge.
 
 11.2 SRAM paths
 ---------------
@@ -967,7 +973,7 @@ the RTL.
 
 ``scan_en`` falls to capture and rises back to shift while the shift clocks
 run, so it is timed in shift mode from its port to every scan enable. It
-reaches 8,183 SCE pins, those of 7,421 scan flops and 762 clock gates, spread
+reaches 8,627 SCE pins, those of 7,814 scan flops and 813 clock gates, spread
 over the whole core of 1,849.92 x 1,319.22 um. Liberty allows a fanout of 8,
 so the enables need 5 levels of buffers (8^4 = 4,096 is too few and 8^5 =
 32,768 enough). The pin sits on the west edge, about 1.5 mm of wire from the
@@ -987,18 +993,18 @@ given below, with their worst slew and load at placement at the slow corner.
 Level Buffers Cells                                      Slew (ns)  Load (pF)
 ===== ======= ========================================== ========== ==========
 1     1       ``sg13g2_buf_16`` at the pin               0.53       0.29
-2     1       ``sg13g2_buf_8`` near the centre           0.41       0.41
-3     4       ``sg13g2_buf_2`` to ``sg13g2_buf_8``       0.48       0.36
-4     18      ``sg13g2_buf_2`` and ``sg13g2_buf_4``      0.49       0.18
-5     130     ``sg13g2_buf_2``                           0.34       0.10
-6     1,025   ``sg13g2_buf_2``                           0.26       0.08
+2     1       ``sg13g2_buf_8`` near the centre           0.37       0.36
+3     4       ``sg13g2_buf_2`` to ``sg13g2_buf_8``       0.36       0.35
+4     19      ``sg13g2_buf_1`` to ``sg13g2_buf_4``       0.47       0.20
+5     136     ``sg13g2_buf_1`` and ``sg13g2_buf_2``      0.49       0.09
+6     1,080   ``sg13g2_buf_1`` and ``sg13g2_buf_2``      0.45       0.09
 ===== ======= ========================================== ========== ==========
 
-The tree holds 1,179 buffers in about 10,800 um2. Its nets and buffers are
-marked dont_touch as soon as it is built, so no later repair can buffer or
-resize them, and the tree is sized by its own script instead. From the
-leaves up, each buffer starts as ``sg13g2_buf_2`` and takes the next size
-until every load of its net sees at most 0.5 ns of slew. The build fails
+The base's tree holds 1,241 buffers in about 9,200 um2 (run 18). Its nets
+and buffers are marked dont_touch as soon as it is built, so no later repair
+can buffer or resize them, and the tree is sized by its own script instead.
+From the leaves up, each buffer starts as ``sg13g2_buf_1`` (``sg13g2_buf_2``
+in the final revision, as signed off) and takes the next size until every load of its net sees at most 0.5 ns of slew. The build fails
 when a net is left above 1.0 ns, which is 40% of the Liberty limit of
 2.5 ns, or above half of the load limit of its driver. The margin covers
 routed nets, which can come out longer than the placement estimate. The

@@ -38,7 +38,10 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 15 Final sign-off           SIGNOFF PASS +0.190    0         +0.099    0                0      1,036,349
 16 Base, smaller margin     SIGNOFF PASS +0.395    0         +0.100    0                0      871,999
 16j Final, smaller margin   Fill         -0.091    -0.636    -0.024    0                none   not read
-17 Clean make signoff      SIGNOFF PASS +0.430    0         +0.100    0                0      907,026
+17 Clean make signoff       SIGNOFF PASS +0.430    0         +0.100    0                0      907,026
+18 R3 Base, frozen frame    Fill         +0.060    0         +0.088    0                0      857,061
+18 F2 Final, base           Fill         -0.111    -0.435    +0.080    0                0      999,344
+18 Base sign-off            SIGNOFF PASS +0.280    0         +0.089    0                0      858,841
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -67,4 +70,5 @@ File                           Subject
 ``15_final_signoff.rst``       Whole sign-off of the final revision
 ``16_area_and_frame.rst``      Layout area of the base, a smaller core margin
 ``17_clean_signoff.rst``       make signoff from a clean checkout, both revisions
+``18_area_in_frame.rst``       Layout area of both revisions in the frozen frame
 ============================== ===================================================

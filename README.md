@@ -17,36 +17,37 @@ the RealVideo 8 strong filter on intra macroblock boundaries.
 
 Release 1.0 is commit `044dd4c` (tag `v1.0`): both revisions pass the whole sign-off
 (`SIGNOFF PASS`) in one outline with identical pins, and the hand-off views of
-both build with `make handoff` and `make final-handoff`.
+both build with `make handoff` and `make final-handoff`. After it the base
+was laid out again in the same outline, pins, macros and grid, with fewer
+added cells (run 18).
 
 The base figures come from the whole sign-off of the layout that commit
-`943510e` builds (run 13, `SIGNOFF PASS`), the final figures from the whole
+`2cbb73e` builds (run 18, `SIGNOFF PASS`), the final figures from the whole
 sign-off of the final layout that commit `36d7da3` builds (run 15,
 `SIGNOFF PASS`, with the `frozen` check that holds ports, pins, pin order
-and outline to the base's routed layout). Later commits rebuild both
-databases unchanged, and `make signoff` from a clean checkout of commit
-`2a6e50d` gave the same layouts and figures (run 17). A figure from the flow
-or an own script names it.
+and outline to the base's routed layout). Later commits rebuild the final
+database byte for byte, since the final revision keeps the layout settings of
+its sign-off. A figure from the flow or an own script names it.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
-| Setup, func, slow / typ / fast | slack >= 0 | +0.430 / +2.457 / +3.109 ns | +0.190 / +2.275 / +3.002 ns |
-| Setup, shift, slow / typ / fast | slack >= 0 | +1.089 / +3.577 / +4.982 ns | +0.860 / +3.422 / +4.862 ns |
+| Setup, func, slow / typ / fast | slack >= 0 | +0.280 / +2.510 / +3.146 ns | +0.190 / +2.275 / +3.002 ns |
+| Setup, shift, slow / typ / fast | slack >= 0 | +0.673 / +3.343 / +4.862 ns | +0.860 / +3.422 / +4.862 ns |
 | TNS, every mode and corner | 0 | 0 | 0 |
-| Hold, worst (fast) | slack >= 0 | +0.100 ns | +0.099 ns |
-| `clk_mem` setup, slow | slack >= 0 | +1.778 ns (the flow's own report, `reports/6_final_timing.txt`) | +1.171 ns (the flow's own report) |
-| Insertion delay, `clk_core` | <= 2.7 ns | 1.446 to 2.002 ns (`make clock-check`) | 1.678 to 2.194 ns (`make final-checks`) |
-| Insertion delay, `clk_mem` | <= 2.7 ns | 0.877 to 0.979 ns (`make clock-check`) | 0.977 to 1.438 ns (`make final-checks`) |
-| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.556 / 0.102 ns | 0.516 / 0.461 ns |
+| Hold, worst (fast) | slack >= 0 | +0.089 ns | +0.099 ns |
+| `clk_mem` setup, slow | slack >= 0 | +1.650 ns (the flow's own report, `reports/6_final_timing.txt`) | +1.171 ns (the flow's own report) |
+| Insertion delay, `clk_core` | <= 2.7 ns | 1.302 to 1.775 ns (`make clock-check`) | 1.678 to 2.194 ns (`make final-checks`) |
+| Insertion delay, `clk_mem` | <= 2.7 ns | 1.111 to 1.170 ns (`make clock-check`) | 0.977 to 1.438 ns (`make final-checks`) |
+| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.473 / 0.059 ns | 0.516 / 0.461 ns |
 | Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) | met |
-| Static IR drop per rail | <= 3% | 0.070% (VDD) | 0.068% (VDD) |
-| Utilization, routed | 51% base, about 55% final | 53.7% (`make utilization`), missed | 61.4% (`make final-checks`), missed |
+| Static IR drop per rail | <= 3% | 0.053% (VDD) | 0.068% (VDD) |
+| Utilization, routed | 51% base, about 55% final | 50.9% (`make utilization`) | 61.4% (`make final-checks`), missed |
 | Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline and pins (sign-off `frozen`), macros and grid read from the base |
 | Workload | <= 400 cycles per macroblock | 310 | 324 (strong filter on) |
-| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 48,193 | 42,112 / 56,517 |
+| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 45,154 | 42,112 / 56,517 |
 | Registers | | 7,814 | 8,619 |
 | DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
-| Power on the workload | | 60.1 mW | 66.6 mW |
+| Power on the workload | | 57.4 mW | 66.6 mW |
 | Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
 
 ## Status
@@ -56,9 +57,10 @@ units split down to single lane groups), the bench of 12 runs for each
 revision, the reference model with the strong filter, the protocol models,
 constraints by mode with `scan_en` timed in the shift mode, synthesis,
 floorplan, power grid, scan (8 chains), placement, clock trees, routing, ECO,
-GDS and hand-off views of both revisions, and the whole sign-off of the base.
-The base RTL was frozen a second time at commit `db53a2f` (its files are
-unchanged since); the final revision is that RTL with the patch and file in
+GDS and hand-off views of both revisions, and the whole sign-off of the
+base, whose layout meets the 51% utilization (50.9%, run 18). The base RTL
+was frozen a second time at commit `db53a2f` (its files are unchanged
+since); the final revision is that RTL with the patch and file in
 `rtl/final/`. A memory reset inside a split unit (design review, row RA-6)
 is covered by the own check `make reset-split` (in CI) and
 `make final-reset-split`, not by the sign-off bench, because the check reads
@@ -67,15 +69,12 @@ sign-off bench file may do.
 
 Open (each with its figure in `signoff/pending`):
 
-- Utilization: the base lands at 53.7% routed against 51%, because at 51%
-  its trial run needs a die of 2,569,243 um2, above the largest allowed
-  (2,509,461 um2), so the outline is that largest die (run 10). A core one
-  row inside the die, shared tie cells and lighter clock leaves took the
-  base alone to 50.2% with `SIGNOFF PASS` (run 16), but the final revision
-  did not close its clock tree in that frame, so both keep the frame of
-  release 1.0. The final revision lands at 61.4% against about 55%, and its
-  channel B at 60.2% against 51%, because the strong filter added 5,297
-  cells, about twice the estimate (run 14).
+- Utilization of the final revision: it lands at 61.4% routed against
+  about 55%, and its channel B at 60.2% against 51%, because the strong
+  filter added 5,297 cells, about twice the estimate (run 14). The base's
+  lighter layout settings gave it 58.4% once, but its routed clock tree
+  closed only through the ECO and did not close on a second layout, so it
+  keeps the settings of its sign-off (run 18).
 - The cell count stays above the estimate: 36,608 synthesized cells at
   three lanes against about 30,000, because the block has 7,814 registers
   against the 5,000 estimated (run 10 breaks it down by unit).
@@ -88,14 +87,15 @@ Open (each with its figure in `signoff/pending`):
 - The kit's density rules are not run, because the flow adds no metal fill.
   The SRAM macros are black boxes for DRC and LVS, the static IR drop takes
   ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
-  117 compare points (the lane predictions) on random cycles rather than a
-  proof.
-- `make signoff` was run as one call from a clean checkout of commit
-  `2a6e50d` (run 17). Both revisions rebuilt byte for byte as signed off in
-  runs 13 and 15, and both gave `SIGNOFF PASS` with the same recorded
-  figures. The base's own checks passed. The target still exits with a
-  failure, because the final revision's own checks fail its utilization
-  (61.4%) and channel B (60.2%) targets, listed above.
+  117 to 118 compare points (the lane predictions) on random cycles rather
+  than a proof.
+- `make signoff` was last run as one call from a clean checkout of commit
+  `2a6e50d` (run 17), before the base's layout of run 18. Run 18's sign-offs
+  of both revisions ran on layouts built from commit `2cbb73e`, not in one
+  clean `make signoff` call. The final layout rebuilds byte for byte as in
+  run 15. The target still exits with a failure, because the final
+  revision's own checks fail its utilization (61.4%) and channel B (60.2%)
+  targets, listed above.
 
 ## Repository
 
