@@ -162,7 +162,17 @@ The whole sign-off of this layout, with ``--record``, ended as follows.
     PASS  drc          3 of 3 items passed, 2104 s
     SIGNOFF PASS mcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The own checks passed on it: scan shift through all 8 chains, the
+The final revision's layout, rebuilt unchanged, then passed its whole
+sign-off again against this base, with the same recorded figures as in run
+15.
+
+::
+
+    PASS  frozen       4 of 4 items passed, 245 s
+    PASS  drc          3 of 3 items passed, 3086 s
+    SIGNOFF PASS mcr_final: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The base's own checks passed on its layout: scan shift through all 8 chains, the
 four-state reset check on the RTL and on the netlist, the clock report and
 the floorplan and scan check. The base now meets its 51% (50.9%), and the
 final revision stays at 61.4% and 60.2% in channel B, which remain listed.

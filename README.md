@@ -27,7 +27,8 @@ sign-off of the final layout that commit `36d7da3` builds (run 15,
 `SIGNOFF PASS`, with the `frozen` check that holds ports, pins, pin order
 and outline to the base's routed layout). Later commits rebuild the final
 database byte for byte, since the final revision keeps the layout settings of
-its sign-off. A figure from the flow or an own script names it.
+its sign-off, and its whole sign-off against the base of run 18 passed again
+with the same figures. A figure from the flow or an own script names it.
 
 | Target | Limit | Base | Final |
 |---|---|---|---|
@@ -87,8 +88,8 @@ Open (each with its figure in `signoff/pending`):
 - The kit's density rules are not run, because the flow adds no metal fill.
   The SRAM macros are black boxes for DRC and LVS, the static IR drop takes
   ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
-  117 to 118 compare points (the lane predictions) on random cycles rather
-  than a proof.
+  118 (base) and 124 (final) compare points (the lane predictions) on random
+  cycles rather than a proof.
 - `make signoff` was last run as one call from a clean checkout of commit
   `2a6e50d` (run 17), before the base's layout of run 18. Run 18's sign-offs
   of both revisions ran on layouts built from commit `2cbb73e`, not in one
