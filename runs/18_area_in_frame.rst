@@ -174,7 +174,8 @@ sign-off again against this base, with the same recorded figures as in run
 
 The base's own checks passed on its layout: scan shift through all 8 chains, the
 four-state reset check on the RTL and on the netlist, the clock report and
-the floorplan and scan check. The base now meets its 51% (50.9%), and the
+the floorplan and scan check. ``make handoff`` wrote the base's views, and its
+pin file is identical to the final revision's. The base now meets its 51% (50.9%), and the
 final revision stays at 61.4% and 60.2% in channel B, which remain listed.
 
 7 Not checked
