@@ -42,6 +42,7 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 18 R3 Base, frozen frame    Fill         +0.060    0         +0.088    0                0      857,061
 18 F2 Final, base           Fill         -0.111    -0.435    +0.080    0                0      999,344
 18 Base sign-off            SIGNOFF PASS +0.280    0         +0.089    0                0      858,841
+19 Clean make signoff       SIGNOFF PASS +0.280    0         +0.089    0                0      858,841
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -71,4 +72,5 @@ File                           Subject
 ``16_area_and_frame.rst``      Layout area of the base, a smaller core margin
 ``17_clean_signoff.rst``       make signoff from a clean checkout, both revisions
 ``18_area_in_frame.rst``       Layout area of both revisions in the frozen frame
+``19_clean_signoff.rst``       make signoff from a clean checkout after run 18
 ============================== ===================================================

@@ -90,11 +90,10 @@ Open (each with its figure in `signoff/pending`):
   ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
   118 (base) and 124 (final) compare points (the lane predictions) on random
   cycles rather than a proof.
-- `make signoff` was last run as one call from a clean checkout of commit
-  `2a6e50d` (run 17), before the base's layout of run 18. Run 18's sign-offs
-  of both revisions ran on layouts built from commit `2cbb73e`, not in one
-  clean `make signoff` call. The final layout rebuilds byte for byte as in
-  run 15. The target still exits with a failure, because the final
+- `make signoff` ran as one call from a clean checkout of commit `9e39a11`
+  (run 19). Both revisions rebuilt byte for byte as in run 18, both gave
+  `SIGNOFF PASS` with the recorded figures unchanged, and the base's own
+  checks passed. The target still exits with a failure, because the final
   revision's own checks fail its utilization (61.4%) and channel B (60.2%)
   targets, listed above.
 
