@@ -20,14 +20,14 @@ LAYOUT_ENV   := env FLOW_BUILD=$(MCR_BUILD) FLOW_REVISION=$(REVISION) \
 FLOORPLAN_TCL    ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS ?= flow/pdn.tcl
 
-.PHONY: synth floorplan scan-swap global-place place cts eco route gds layout-check clock-check picture FORCE
+.PHONY: synth floorplan scan-swap global-place place cts eco route gds layout-check clock-check cts-clock-report picture FORCE
 
 synth:        $(MCR_BUILD)/1_synth.v
 floorplan:    $(MCR_BUILD)/2_floorplan.odb
 scan-swap:    $(MCR_BUILD)/3_scan.odb
 global-place: $(MCR_BUILD)/4_1_gpl.odb
 place:        $(MCR_BUILD)/4_place.def
-cts:          $(MCR_BUILD)/5_cts.odb clock-check
+cts:          $(MCR_BUILD)/5_cts.odb cts-clock-report
 eco:          $(MCR_BUILD)/6_3_eco.odb
 route:        $(MCR_BUILD)/6_final.def
 gds:          $(MCR_BUILD)/6_final.gds
@@ -97,8 +97,6 @@ $(MCR_BUILD)/6_final.def: $(MCR_BUILD)/6_3_eco.odb FORCE
 	  --inputs $< flow/fill.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
 	  $(LAYOUT_ENV) $(LAYOUT) flow/fill.tcl
-	$(LAYOUT_ENV) CLOCK_ODB=$(MCR_BUILD)/6_final.odb CLOCK_SPEF=$(MCR_BUILD)/6_final.spef \
-	  $(LAYOUT) flow/clock_report.tcl
 
 # KLayout streams the filled layout through the kit's layer map and merges
 # the cell and SRAM layouts
@@ -111,8 +109,16 @@ $(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
 # Checks
 # ============================================================================
 
-# Insertion delay, skew, SRAM lead and the scan_en tree at the slow corner
-clock-check: $(MCR_BUILD)/5_cts.odb
+# Insertion delay, skew, SRAM lead and the scan_en tree at the slow corner,
+# judged on the routed layout with its extracted parasitics
+# (reports/6_final_clock.txt)
+clock-check: $(MCR_BUILD)/6_final.def
+	$(LAYOUT_ENV) CLOCK_ODB=$(MCR_BUILD)/6_final.odb CLOCK_SPEF=$(MCR_BUILD)/6_final.spef \
+	  $(LAYOUT) flow/clock_report.tcl
+
+# The same report on the tree stage's database with estimated wires
+# (reports/5_cts_clock.txt), an estimate only
+cts-clock-report: $(MCR_BUILD)/5_cts.odb
 	$(LAYOUT_ENV) CLOCK_ODB=$< $(LAYOUT) flow/clock_report.tcl
 
 # Constraints, macros and supplies on the globally placed design, once for
