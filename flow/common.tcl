@@ -4,10 +4,9 @@
 
 source flow/settings.tcl
 
-# The final revision's own settings, where it keeps those of its sign-off
+# The final revision's own settings
 if {$::env(FLOW_REVISION) eq "final"} {
-    foreach name {share_sram_ties scan_tree_buffers clock_root_buffer clock_buffers
-                  clock_cluster_diameter hold_margin eco_hold_margin} {
+    foreach name {clock_band_entries clock_gate_moves reset_trees} {
         set $name [set final_$name]
     }
 }
@@ -300,11 +299,12 @@ proc size_scan_tree {tree} {
     return $steps
 }
 
-# The tree as the tree script named it: scan_tree_LEVEL_NUMBER
-proc scan_tree_buffers {} {
+# The tree as the tree script named it: scan_tree_LEVEL_NUMBER, or
+# reset_tree_LEVEL_NUMBER for the reset trees
+proc scan_tree_buffers {{prefix scan_tree}} {
     set tree {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^scan_tree_(\d+)_} [$inst getName] - level]} {
+        if {[regexp "^${prefix}_(\\d+)_" [$inst getName] - level]} {
             lappend tree [list $level $inst]
         }
     }

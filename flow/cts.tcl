@@ -31,6 +31,107 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Clock gates and band entries
+# ============================================================================
+
+# A net from one side of a macro row to the other runs round the macro,
+# since the rows open only at tier 2's and tier 3's openings, and the tree
+# builder's estimates do not see that.
+proc crosses_macro {x0 y0 x1 y1} {
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]
+            && min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A clock gate that the placer left across a macro row from its registers
+# sends its whole gated tree round the macro. It moves to the middle of the
+# registers on the side of their median, so that only its enable crosses.
+if {$clock_gate_moves} {
+    set moved_gates 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+        set points {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend points [lrange [$iterm getAvgXY] 1 2]
+            }
+        }
+        if {![llength $points]} continue
+        set points [lsort -integer -index 1 $points]
+        lassign [lindex $points [expr {[llength $points] / 2}]] median_x median_y
+        lassign [$inst getLocation] gate_x gate_y
+        if {![crosses_macro $gate_x $gate_y $median_x $median_y]} continue
+        set side [lmap point $points { expr {[crosses_macro $median_x $median_y {*}$point] ? [continue] : $point} }]
+        set sum_x 0
+        set sum_y 0
+        foreach point $side {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        $inst setLocation [expr {$sum_x / [llength $side]}] [expr {$sum_y / [llength $side]}]
+        incr moved_gates
+    }
+    detailed_placement
+    puts "clock gates: $moved_gates moved to their registers' side of a macro"
+}
+
+# The root's sinks in channel B and in the middle band hang on one buffer in
+# the opening that leads into their band: tier 3's for channel B, tier 2's
+# for the middle band. The tree then enters each band there, and no branch
+# of it crosses a macro row.
+if {$clock_band_entries} {
+    lassign [channel_b_bounds $block] - band_b_high
+    set tier3 {}
+    set upper {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] == $band_b_high} {
+            lappend tier3 [list [$box xMin] [$box xMax] [$box yMax]]
+        } elseif {[$box yMin] > $band_b_high} {
+            lappend upper [list [$box xMin] [$box xMax] [$box yMin]]
+        }
+    }
+    set tier3 [lsort -integer -index 0 $tier3]
+    set tier2_low [tcl::mathfunc::min {*}[lmap item $upper { lindex $item 2 }]]
+    set tier2 [lsort -integer -index 0 [lmap item $upper { expr {[lindex $item 2] == $tier2_low ? $item : [continue]} }]]
+    if {[llength $tier3] != 2 || [llength $tier2] != 2} {
+        error "band entries: tier 3 and tier 2 must hold two macros each"
+    }
+
+    set root [$block findNet clk_core]
+    set band_b_pins {}
+    set middle_pins {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set y [lindex [$iterm getAvgXY] 2]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$y < $band_b_high} {
+            lappend band_b_pins $name
+        } elseif {$y < $tier2_low} {
+            lappend middle_pins $name
+        }
+    }
+    set inset [ord::microns_to_dbu $clock_entry_inset_um]
+    foreach {name pins opening bottom} [list \
+            clock_entry_b $band_b_pins $tier3 $band_b_high \
+            clock_entry_m $middle_pins $tier2 $tier2_low] {
+        set x [expr {([lindex $opening 0 1] + [lindex $opening 1 0]) / 2}]
+        insert_buffer -buffer_cell $clock_entry_buffer -load_pins [get_pins $pins] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$bottom - $inset}]]] \
+            -buffer_name $name -net_name $name
+        puts "band entry: $name drives [llength $pins] sinks of the clock root"
+    }
+    detailed_placement
+}
+
+# ============================================================================
 # Trees
 # ============================================================================
 
@@ -49,18 +150,6 @@ read_flow_constraints
 # macro from all of its loads reaches them round the macro, up to a
 # millimetre of wire. Such a buffer moves to the middle of its loads, and the
 # legalizer finds it a site there.
-proc crosses_macro {x0 y0 x1 y1} {
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]
-            && min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set moved_buffers 0
 foreach inst [$block getInsts] {
     if {[$inst getSourceType] ne "TIMING" || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
@@ -213,6 +302,9 @@ estimate_parasitics -placement
 # across a macro, away from the scan_en buffer that the tree gave them. That
 # buffer takes a larger size where its slew now misses the target.
 puts "scan_en tree: [size_scan_tree [scan_tree_buffers]] size steps after the clock tree"
+if {$reset_trees} {
+    puts "reset trees: [size_scan_tree [scan_tree_buffers reset_tree]] size steps after the clock tree"
+}
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -19,6 +19,9 @@ foreach blockage [$block getBlockages] {
 }
 
 source flow/scan_tree.tcl
+if {$reset_trees} {
+    source flow/reset_tree.tcl
+}
 
 # ============================================================================
 # Repair

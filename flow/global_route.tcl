@@ -33,6 +33,9 @@ report_worst_slack -min
 # The routes of the scan_en leaf nets go round the macros that the clock
 # tree moved clock gates across, so the tree is sized again on them
 puts "scan_en tree: [size_scan_tree [scan_tree_buffers]] size steps on the global routes"
+if {$reset_trees} {
+    puts "reset trees: [size_scan_tree [scan_tree_buffers reset_tree]] size steps on the global routes"
+}
 
 set grt_setup_options {}
 run_hook global_route

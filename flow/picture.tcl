@@ -14,4 +14,12 @@ read_lef $sram/lef/$cache_macro.lef
 read_lef $sram/lef/$buffer_macro.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 1.2 -display_option {Layers/* false} -display_option {Layers/TopMetal1 true} -display_option {Layers/Metal5 true} $::env(PICTURE_PNG)
+# Placed cells and the macros with their names, without wires, fill or grid
+save_image -resolution 2.5 \
+    -display_option {Layers/* false} \
+    -display_option {Instances/Physical/* false} \
+    -display_option {Nets/* false} \
+    -display_option {Tracks/* false} \
+    -display_option {Misc/Instances/Names true} \
+    -display_option {Misc/Instances/Pins false} \
+    $::env(PICTURE_PNG)

@@ -134,14 +134,14 @@ proc pin_of {iterm} {
 }
 
 # One buffer at the centre of a group of {iterm x y}
-proc buffer_group {level group} {
+proc buffer_group {level group {prefix scan_tree}} {
     set xs [lmap point $group { lindex $point 1 }]
     set ys [lmap point $group { lindex $point 2 }]
     set x [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]]
     set y [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
     set buffer [insert_buffer -buffer_cell [lindex $::scan_tree_buffers 0] \
         -load_pins [lmap point $group { pin_of [lindex $point 0] }] -location [list $x $y] \
-        -buffer_name scan_tree_${level}_ -net_name scan_tree_${level}_]
+        -buffer_name ${prefix}_${level}_ -net_name ${prefix}_${level}_]
     set inst [$::block findInst [get_full_name $buffer]]
     lappend ::tree [list $level $inst]
     return $inst

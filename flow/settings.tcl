@@ -104,6 +104,12 @@ set scan_tree_slew_ns       0.5
 set scan_tree_slew_guard_ns 1.0
 set scan_tree_load_share    0.5
 
+# The synchronized resets get trees of the same kind, each reset with at
+# least the given number of loads. The base's resets were buffered by repair.
+set reset_trees             0
+set reset_tree_min_sinks    64
+set final_reset_trees       1
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -154,17 +160,16 @@ set hold_margin             -0.001
 set eco_hold_margin         0.03
 set sram_hold_margin        0.10
 
-# The final revision keeps the settings with which it was signed off
-# (run 15), since its clock nets in channel B route round the macros and
-# its routed tree closed with them. Each value below stands in for the
-# base's when the final revision is laid out.
-set final_share_sram_ties       0
-set final_scan_tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set final_clock_root_buffer     sg13g2_buf_16
-set final_clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set final_clock_cluster_diameter 60
-set final_hold_margin           0.03
-set final_eco_hold_margin       0.03
+# Clock gates that the placer left across a macro row from their registers
+# move to them, and the root's sinks in channel B and in the middle band
+# hang on one buffer in the opening into their band. The base's tree was
+# built without either.
+set clock_gate_moves        0
+set clock_band_entries      0
+set clock_entry_buffer      sg13g2_buf_16
+set clock_entry_inset_um    10.0
+set final_clock_gate_moves   1
+set final_clock_band_entries 1
 
 # Limits of the clock report at the slow corner
 set clock_insertion_max_ns  2.7
