@@ -1221,15 +1221,16 @@ in the row order of Section 5.2, with the changes below.
   127, which the lanes never write. This is one more port-B access a row
   than in the base, which reads two columns of two rows in an even row and
   writes them in an odd row.
-* Horizontal edges. The row window grows from four to eight rows (slot = row
-  mod 8), so that rows -4 to 3 of a macroblock are held together. Rows -4 to
-  -1 come from the line buffer and rows 0 to 3 from the vertical step. Once
-  row 3 is complete the strong line unit filters the group one column a
-  cycle, and rows -4 to -1 are then written out. A normal group (rows -2 to 1,
-  or 6 to 9 in luma) sits in slots 6, 7, 0 and 1, and the luma edge at row 8
-  keeps the four normal units. The intra bit of the macroblock above comes
-  from one flag a macroblock column, read and written as each macroblock's
-  drain starts.
+* Horizontal edges. The row window keeps the base's four rows (slot = row
+  mod 4). A normal group (rows -2 to 1, or 6 to 9 in luma) sits in slots 2,
+  3, 0 and 1 as in the base, and the luma edge at row 8 keeps the four
+  normal units. For a strong top edge the fill reads no rows from the line
+  buffer, and rows 0 to 3 take the four slots. Rows -4 to -1 stay in the
+  line buffer, which already holds them, and pass through a hold register of
+  four rows of 8 samples, one line-buffer word each. The group is described
+  below. The intra bit of the macroblock above comes from one flag a
+  macroblock column. It is read as each macroblock's fill starts and
+  written as its drain starts.
 * Normal result. A line that fails the activity check takes the filter of
   Section 6.1 from a normal line unit fed with p1, p0, q0 and q1 in the same
   cycle as the strong line unit, which then selects between the two results.
@@ -1237,16 +1238,53 @@ in the row order of Section 5.2, with the changes below.
   samples. In a strong group the first of the four horizontal units takes
   rows -2 to 1 of the column being filtered, because all four are idle during
   the group. The strong line unit therefore has no normal line of its own.
-* Line buffer. Its content and accesses are those of the base. It holds rows
-  12 to 15 (chroma 4 to 7) of each macroblock after the vertical edges, and
-  all four are read back for the macroblock below.
+* Line buffer. Its content is that of the base. It holds rows 12 to 15
+  (chroma 4 to 7) of each macroblock after the vertical edges. For a normal
+  top edge the fill reads all four back into the slots, as in the base. For
+  a strong top edge the group reads them and writes luma rows -3 to -1 of
+  columns 8 to 15 back to the same words.
+
+A strong top group starts once rows 0 to 3 are complete in the slots and
+runs one 8-column half at a time, luma columns 8 to 15 first. Its steps are
+counted from the start of each half, as below.
+
+========= ==================================================================
+Steps     Work
+========= ==================================================================
+0 to 3    Line-buffer reads of rows -4 to -1 of the half
+2 to 5    Returned words into the hold register
+6 to 13   One column a cycle: q0 to q3 from the slots, through the select
+          of the horizontal units
+7 to 14   p3 to p0 from sample 0 of the hold register into the strong line
+          unit, the hold register shifting one sample a cycle
+8 to 15   p2' to p0' into sample 7 of the hold register, q0' to q2' into
+          slots 0 to 2
+17 to 19  Luma columns 8 to 15 only: rows -3 to -1 written back
+========= ==================================================================
+
+A luma group therefore takes 20 + 16 = 36 cycles and a chroma group 16. The
+hold register ends the group with rows -4 to -1 of the last half filtered,
+which are luma columns 0 to 7 or the whole chroma row. The drain then writes
+rows -4 to -1 out in the base's order, row by row and beat 0 before beat 1.
+Beat 0 of a luma row and every chroma row come from the hold register, and
+beat 1 of a luma row from the line buffer, read again for each row and
+held in the registered read word until the writer takes it. No row of the
+group is held twice.
+
+Nothing else uses the line buffer during the group or the drain of rows -4
+to -1, so the group's steps never stall. The fill is at row 4 of the same
+plane and waits for slot 0. The fill of the next macroblock cannot start
+before the drain is past row 3 of its last plane, and the drain of the
+macroblock before has ended. Rows 12 to 15 of the same macroblock (chroma 4
+to 7), which overwrite the group's words, are written only after rows -4 to
+-1 of that plane have been drained, because the drain keeps row order.
 
 While the group is being filtered every row slot is held, so the vertical
 step waits for a slot and never needs the strong line unit in the same
-cycle. One unit therefore serves both directions. The final revision has the
-eight-row window in every picture. With ``strong`` clear the column store and
-port B follow the base schedule, so the output and the filter's cycles are
-those of the base.
+cycle. One unit therefore serves both directions. With ``strong`` clear, or
+in a macroblock without a strong top edge, the row window, the line buffer,
+port B and the output follow the base schedule, so the output and the
+filter's cycles are those of the base.
 
 The stores hold the following with the strong filter on.
 
@@ -1257,7 +1295,8 @@ Column store         Luma columns 14 and 15 and chroma columns  Luma columns 12 
                      6 and 7 of the left macroblock, words 96   4 to 7 of the left macroblock, words 96
                      to 111 of half 0                           to 127 of half 0
 Line buffer          Four rows a column, all read, two changed  Four rows a column, all read, three changed
-Row window (flops)   Four rows of 16 samples                    Eight rows of 16 samples
+Row window (flops)   Four rows of 16 samples                    Four rows of 16 samples
+Hold register        None                                       Four rows of 8 samples
 Intra flags          None                                       32 for the row above, 1 for the left
 ==================== ========================================== ==========================================
 
@@ -1270,30 +1309,32 @@ are for a macroblock that has a macroblock above it and strong edges on
 every side, with no overlap between the vertical step and the groups and no
 wait for the writer.
 
-================================= ============== ==============
-Work                              Base           Strong on
-================================= ============== ==============
-Luma rows (words, next, store)    16 x 6 = 96    16 x 7 = 112
-Luma rows from the line buffer    4 x 2 = 8      8
-Chroma rows, both planes          16 x 4 = 64    16 x 5 = 80
-Chroma rows from the line buffer  8 x 1 = 8      8
-Top group, luma                   4              16
-Group at row 8, luma              4              4
-Top groups, chroma                2 x 2 = 4      2 x 8 = 16
-Total                             188            244
-================================= ============== ==============
+=================================== ============== ==============
+Work                                Base           Strong on
+=================================== ============== ==============
+Luma rows (words, next, store)      16 x 6 = 96    16 x 7 = 112
+Luma rows from the line buffer      4 x 2 = 8      0
+Chroma rows, both planes            16 x 4 = 64    16 x 5 = 80
+Chroma rows from the line buffer    8 x 1 = 8      0
+Top group, luma                     4              20 + 16 = 36
+Luma rows -4 to -1, beat 1 again    0              4 x 1 = 4
+Group at row 8, luma                4              4
+Top groups, chroma                  2 x 2 = 4      2 x 16 = 32
+Total                               188            268
+=================================== ============== ==============
 
-At 244 cycles the filter keeps up with the goal of 400 cycles a macroblock
-with 156 to spare. It is also below the 305 cycles a macroblock measured on
+At 268 cycles the filter keeps up with the goal of 400 cycles a macroblock
+with 132 to spare. It is also below the 305 cycles a macroblock measured on
 the base workload, so it limits only runs of macroblocks that the lanes
-finish in fewer than 244 cycles, such as coded intra macroblocks at 152.
+finish in fewer than 268 cycles, such as coded intra macroblocks at 152.
 
 The final revision's workload run (``workload_strong``) sends the stream of
 the workload case with ``deblock`` and ``strong`` set, and its figure is the
 one held to the goal of 400 cycles. Its noisy lines all fail the activity
 check, so its picture is that of the workload case. The run therefore
 measures the strong schedule, and the runs ``strong`` and ``strong_edges``
-cover the arithmetic.
+cover the arithmetic. It gives 333 cycles a macroblock. The workload case
+with ``strong`` clear gives the base's 310 on the final revision.
 
 14.4 Placement and cells
 ------------------------
@@ -1310,18 +1351,45 @@ its inputs from the macroblock buffer come down. The filter's logic follows
 its registers. The region is created after the scan swap, which makes the
 flops anew.
 
-A trial synthesis of the final revision gave the figures below, against the
-estimate that came before the RTL.
+The first RTL of the final revision held rows -4 to 3 of a strong group in
+an eight-row window of flops, and its routed layout lands above the planned
+55% in the base's outline (run 14 of the run records). The present RTL keeps
+the base's four-row window and the hold register of Section 14.2. Flat trial
+syntheses at ``FLOW_THREADS=4`` gave the figures below, added to the base's
+36,616 cells, 7,814 registers and 1,424,715 um2, against the estimate that
+came before the RTL.
 
 ================================================ =========== ======== ===========
 Item                                             Registers   Cells    Area (um2)
 ================================================ =========== ======== ===========
 Estimate                                         640         2,500    61,000
-Trial synthesis, added to the base               805         5,297    85,842
-Of it, the strong line unit (``u_strong``)       109         1,166    15,697
+Eight-row window                                 805         5,504    87,270
+Four-row window and hold register                513         4,519    63,356
 ================================================ =========== ======== ===========
 
-The deblocker's own logic grows most, from 4,274 to 8,656 cells, for the
-four more rows of its row window and their selection. The added cells are
-about twice the estimate, so the routed final revision lands above the
-planned 55% in the base's outline (run 14 of the run records).
+The counts by unit, from syntheses that keep the module borders, are the
+following (cells / registers / area in um2, without the SRAM macros).
+
+========================== ======================== ======================== ========================
+Unit                       Base                     Eight-row window         Four-row window
+========================== ======================== ======================== ========================
+``u_deblock``, own logic   4,334 / 900 / 78,296     8,567 / 1,595 / 148,601  7,524 / 1,303 / 125,423
+``u_strong``               none                     1,127 / 109 / 15,524     1,122 / 109 / 15,396
+Five normal line units     2,101 / 260 / 30,820     2,134 / 260 / 31,445     2,139 / 260 / 31,283
+``u_deblock``, all         6,441 / 1,160 / 109,157  11,834 / 1,964 / 195,610 10,791 / 1,672 / 172,142
+Block                      37,046 / 7,820 / 677,101 42,294 / 8,624 / 761,172 41,290 / 8,332 / 738,558
+========================== ======================== ======================== ========================
+
+The deblocker's own logic still adds 3,190 cells and 403 registers to the
+base. Of the registers, 313 serve the strong top group (the hold register's
+256, the four slot samples of the column being filtered, the group's steps
+and the drain's read-ahead), and 90 the vertical strong edges and the
+decision (the wider carry, limits, intra flags of the row above and the
+left, and their request tags). The strong line unit adds 1,122 cells.
+Registers and area are now near the estimate, but the cells stay 1.8 times
+it, because the drop is made of small cells (selects of the slots and the
+hold register, and the inverters and adders of the strong line unit) at
+about 14 um2 a cell against the estimate's 24. The estimate is therefore
+corrected to 520 registers, 4,500 cells and 64,000 um2: about 1,100 cells
+for the strong line unit and 3,200 cells with 400 registers for the
+deblocker's own logic. The present RTL has not yet been laid out.
