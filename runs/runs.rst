@@ -43,6 +43,7 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 18 F2 Final, base           Fill         -0.111    -0.435    +0.080    0                0      999,344
 18 Base sign-off            SIGNOFF PASS +0.280    0         +0.089    0                0      858,841
 19 Clean make signoff       SIGNOFF PASS +0.280    0         +0.089    0                0      858,841
+20 Final, four-row window   Synthesis    not run   not run   not run   not run          none   736,454
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -73,4 +74,5 @@ File                           Subject
 ``17_clean_signoff.rst``       make signoff from a clean checkout, both revisions
 ``18_area_in_frame.rst``       Layout area of both revisions in the frozen frame
 ``19_clean_signoff.rst``       make signoff from a clean checkout after run 18
+``20_strong_window.rst``       Strong group in the base's four-row window
 ============================== ===================================================
