@@ -96,4 +96,9 @@ placed logic depth are open. The signed-off layout of the final revision
 (run 15) is that of the eight-row RTL. The lint target with the final
 revision's files fails on six warnings in the top module, the same before
 and after, because its waivers name the base's path of that file. No bench
-case has a strong top edge in a picture 32 macroblocks wide.
+case has a strong top edge in a picture 32 macroblocks wide. A case of that
+kind, made with the case generator outside the bench (pictures of 32 by 3
+and 1 by 6 macroblocks), passed the final revision's strong, backpressure,
+core, memory and both-reset runs. The reset sweep failed on it in the same
+way with the eight-row RTL, because that run counts on the two pictures of
+its own case.
