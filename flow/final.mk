@@ -25,7 +25,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_
              CHECKS_DIR=$(BUILD)/checks_final XPROP_DIR=$(BUILD)/checks_final/xprop \
              UTIL_TARGET=$(FINAL_UTIL)
 
-.PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-picture final-sim final-reset-split final-bench \
+.PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-picture final-lint final-sim final-reset-split final-bench \
         final-handoff final-checks final-signoff
 
 # ============================================================================
@@ -84,6 +84,9 @@ final-picture: final-gds
 # ============================================================================
 # Bench and checks
 # ============================================================================
+
+final-lint: final-rtl
+	$(MAKE) --no-print-directory lint RTL="$(FINAL_RTL)"
 
 final-sim: final-rtl
 	$(MAKE) --no-print-directory sim RTL="$(FINAL_RTL)" BUILD=$(BUILD)/final_sim \
