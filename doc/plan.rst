@@ -1278,13 +1278,22 @@ before the drain is past row 3 of its last plane, and the drain of the
 macroblock before has ended. Rows 12 to 15 of the same macroblock (chroma 4
 to 7), which overwrite the group's words, are written only after rows -4 to
 -1 of that plane have been drained, because the drain keeps row order.
+The line-buffer address select gives the group and the drain priority and
+does not stall the fill, so this order alone keeps a fill read from meeting
+their accesses. The own check ``make final-strong-check`` asserts in every
+cycle that the two do not meet, and that the registered read word holds
+while a held beat 1 waits for the writer.
 
 While the group is being filtered every row slot is held, so the vertical
 step waits for a slot and never needs the strong line unit in the same
-cycle. One unit therefore serves both directions. With ``strong`` clear, or
-in a macroblock without a strong top edge, the row window, the line buffer,
-port B and the output follow the base schedule, so the output and the
-filter's cycles are those of the base.
+cycle. One unit therefore serves both directions. With ``strong`` clear
+the row window, the line buffer, port B and the output follow the base
+schedule, so the output and the filter's cycles are those of the base. With
+``strong`` set the column store is read and written in every row of every
+macroblock, with or without a strong edge, so each macroblock takes 7 luma
+and 5 chroma steps a row on port B, 32 cycles more than the base. In a
+macroblock without a strong top edge the row window, the line buffer and
+the output still keep the base schedule.
 
 The stores hold the following with the strong filter on.
 
@@ -1304,37 +1313,58 @@ Intra flags          None                                       32 for the row a
 --------------------------
 
 The filter's cycles per macroblock are set by port B of the macroblock
-buffer, the line-buffer reads and the horizontal groups, as below. The counts
-are for a macroblock that has a macroblock above it and strong edges on
-every side, with no overlap between the vertical step and the groups and no
-wait for the writer.
+buffer, the line-buffer reads, the horizontal groups and, after each strong
+top group, the writer. After a group the fill waits at row 4 for slot 0, so
+it goes on only when rows -4 to 0 of the plane have gone out. The writer
+takes 4 cycles a luma segment (idle, descriptor and two data beats) and 3 a
+chroma segment even without back-pressure, and it idles during the 68 group
+cycles of a macroblock (36 luma, 16 in each chroma plane). The output of the
+held rows therefore no longer overlaps line-buffer reads, as the output of
+these rows does in the base. Even with a writer that is always ready a held
+luma row takes 3 cycles, not 1, because beat 1 of a row is read again only
+after beat 1 of the row before has been taken.
 
-=================================== ============== ==============
-Work                                Base           Strong on
-=================================== ============== ==============
-Luma rows (words, next, store)      16 x 6 = 96    16 x 7 = 112
-Luma rows from the line buffer      4 x 2 = 8      0
-Chroma rows, both planes            16 x 4 = 64    16 x 5 = 80
-Chroma rows from the line buffer    8 x 1 = 8      0
-Top group, luma                     4              20 + 16 = 36
-Luma rows -4 to -1, beat 1 again    0              4 x 1 = 4
-Group at row 8, luma                4              4
-Top groups, chroma                  2 x 2 = 4      2 x 16 = 32
-Total                               188            268
-=================================== ============== ==============
+The phases of a macroblock with a strong top edge are listed below. The
+count takes the steps of port B, the line buffer and the groups alone, with
+no overlap between the vertical step and the groups. The measured figures
+are averages over the macroblocks below the first row of an all-intra CIF
+picture with ``deblock`` and ``strong`` set, in the traffic of the workload
+run.
 
-At 268 cycles the filter keeps up with the goal of 400 cycles a macroblock
-with 132 to spare. It is also below the 305 cycles a macroblock measured on
-the base workload, so it limits only runs of macroblocks that the lanes
-finish in fewer than 268 cycles, such as coded intra macroblocks at 152.
+=================================================== ============== ==========
+Phase                                               Count          Measured
+=================================================== ============== ==========
+Luma rows 0 to 3, before the group                  4 x 7 = 28     45.4
+Luma top group                                      20 + 16 = 36   36.0
+Luma rows -4 to 0 out, the fill waiting at row 4    4 x 1 = 4      28.0
+Luma rows 4 to 15, group at row 8, Cb rows 0 to 3   108            118.7
+Cb top group, then rows -4 to 0 out                 16 + 0         16 + 14
+Cb rows 4 to 7, Cr rows 0 to 3                      8 x 5 = 40     41.4
+Cr top group, then rows -4 to 0 out                 16 + 0         16 + 14
+Cr rows 4 to 7                                      4 x 5 = 20     18.3
+Total                                               268            347.8
+=================================================== ============== ==========
 
-The final revision's workload run (``workload_strong``) sends the stream of
-the workload case with ``deblock`` and ``strong`` set, and its figure is the
-one held to the goal of 400 cycles. Its noisy lines all fail the activity
-check, so its picture is that of the workload case. The run therefore
-measures the strong schedule, and the runs ``strong`` and ``strong_edges``
-cover the arithmetic. It gives 333 cycles a macroblock. The workload case
-with ``strong`` clear gives the base's 310 on the final revision.
+Of the 80 cycles above the count, 52 are the output of the held rows at the
+writer's pace (24 in luma and 14 in each chroma plane). The other 28 are
+waits of the fill for row slots whose rows have not yet gone out, 17 of them
+before the luma group. Over the whole picture, first row included, the
+all-intra picture gives 342 cycles a macroblock.
+
+The filter therefore meets the goal of 400 cycles a macroblock with about 52
+to spare. It limits every run of macroblocks that the lanes finish in fewer
+than about 345 cycles. This includes the base workload at 310 (Section 7.3),
+which the strong filter brings to 333, and coded intra macroblocks at 168.
+
+The final revision's ``workload`` run (``+revision=final``) sends the stream
+of the workload case with ``deblock`` and ``strong`` set (case
+``workload_strong``), and its figure is the one held to the goal of 400
+cycles. Its noisy lines all fail the activity check, so its picture is that
+of the workload case. The run therefore measures the strong schedule, and
+the ``strong`` run with ``+revision=final`` (cases ``strong`` and
+``strong_edges``) covers the arithmetic. The workload run gives 333 cycles a
+macroblock. The workload case with ``strong`` clear gives the base's 310 on
+the final revision.
 
 14.4 Placement and cells
 ------------------------
