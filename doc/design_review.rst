@@ -321,3 +321,100 @@ SF-7  Low      The goal of 400 cycles a macroblock is       Fixed. Case workload
                measures a picture in the mode for which the
                final revision is built.
 ===== ======== ============================================ ============================================ ===========================
+
+8 Strong group in the four-row window
+=====================================
+
+The changed schedule of the design specification, Section 14.2, in which
+the strong top group keeps the base's four-row window and reads rows -4 to
+-1 from the line buffer into a hold register, was reviewed in the same way.
+Six cases were worked through the schedule and the RTL, and none of them
+makes a picture wrong or hangs the block. They are listed first, with the
+rule that answers each, and the faults found in the specification and its
+checks follow. Severity is graded as in the first review.
+
+Several rows are covered by the own check ``make final-strong-check``. It
+compiles the final revision's bench with a probe of its own, which reads
+inside the deblocker and so stays outside the sign-off bench. It runs the
+backpressure, reset_core, reset_both and reset_mem tests on case
+strong_wide in place of case small, reset_sweep on case strong_qcif, the
+strong and backpressure tests with 36 core resets inside strong groups
+each, and the workload test on case strong_intra, an all-intra CIF picture
+with strong set. In every cycle the probe asserts that no fill read of the
+line buffer falls in the cycle of a group or drain access, that the
+registered read word holds while a held beat 1 waits for the writer, and
+that no vertical word is in flight while the strong line unit takes or
+returns a group column.
+
+===== ======== ============================================ ============================================ ===========================
+No.   Severity Failing case                                 Fix or reason for none                       Cover
+===== ======== ============================================ ============================================ ===========================
+SW-1  High     A strong intra macroblock in the first       None needed. The fill and the drain start a  strong with +revision=final
+               macroblock row. Its top edge is the picture  macroblock of the first row at row 0, and a  (case strong_edges, intra
+               border, and a group there would read rows -4 top edge is strong only below another        ring on the border), make
+               to -1 from line-buffer words left by the     macroblock row, so no group starts.          final-strong-check
+               picture before.
+SW-2  High     An intra macroblock below a predicted one    None needed. Either intra bit makes the edge strong with +revision=final
+               and the reverse, also in pictures one        strong. The flag of a column is written as   (case strong_edges), make
+               macroblock wide. The edge is strong in both, the drain of a macroblock starts, which is   final-strong-check
+               and in a one-column picture the intra flag   during its own fill, so the fill of the      (pictures of 2 x 5 and
+               of the column is written by the macroblock   macroblock below reads the new flag.         1 x 6)
+               just above.
+SW-3  High     A picture 512 samples wide fills both        None needed. Each column has its own eight   make final-strong-check
+               line-buffer macros. The group's reads and    LB0 words and four LB1 words a chroma plane, (case strong_wide, 32 x 3
+               write-back and the write of rows 12 to 15    addressed by column, row and beat, and a     macroblocks)
+               then reach the words of column 31, the last  group reads and writes only the words of its
+               of each macro.                               own column.
+SW-4  High     The chroma top groups. A chroma row is one   None needed. A chroma group starts at half 0 strong with +revision=final
+               line-buffer word, so the group runs one half and ends after step 15, and the chroma drain (cases strong and
+               of 16 steps with no write-back, and the      takes every held row from the hold register  strong_edges, chroma
+               drain takes rows -4 to -1 whole from the     without reading the line buffer.             horizontal lines), make
+               hold register.                                                                            final-strong-check
+SW-5  High     The fill of the next macroblock reads rows   None needed. The fill waits at row 4 of the  make final-strong-check (no
+               -4 to -1 for a normal top edge while a       group's plane for slot 0, and the fill of    fill read closer than 46
+               strong group reads or writes back, or while  the next macroblock starts only when Cr row  cycles to a group or drain
+               the drain reads beat 1 of a held luma row    7 has slot 3, after the held Cr rows have    access)
+               again.                                       gone out (see SW-11).
+SW-6  High     A core reset inside a group: in its          None needed. The reset clears the group, the make final-strong-check (72
+               line-buffer reads, its filtering, the        hold register, the drain and the intra       core resets in luma, Cb and
+               write-back of luma rows -3 to -1, or the     flags, and the restarted stream writes every Cr groups, 0 to 56 cycles
+               drain of the held rows with a held beat 1    line-buffer word before it reads it, so a    after the start)
+               waiting for the writer.                      word left half written back is not read.
+SW-7  Medium   An all-intra CIF picture with deblock and    Fixed. Section 14.3 gives the phases of a    workload with
+               strong set, in the traffic of the workload   strong macroblock as counted and as          +revision=final (333), make
+               run, takes 342 cycles a macroblock (347.8    measured, the all-intra figure of 342, the   final-strong-check
+               below the first row), not the 268 of Section workload figure of 333, the margin of about  (workload test on case
+               14.3. After each strong group the fill waits 52, and the runs that the filter limits,     strong_intra, 342)
+               at row 4 until rows -4 to 0 have gone        those that the lanes finish in fewer than
+               through the writer, at 4 cycles a luma       about 345 cycles.
+               segment and 3 a chroma one, and a held luma
+               row takes 3 cycles even with a writer that
+               is always ready. The margin is about 52, not
+               132, and the filter limits the base
+               workload, which goes from 310 to 333.
+SW-8  Low      Section 14.2 says that without a strong top  Fixed. Section 14.2 gives the base's cycles  none, listed
+               edge port B follows the base schedule and    only for pictures with strong clear, and the
+               the filter's cycles are the base's. In a     32 cycles for every macroblock of a picture
+               picture with strong set the column store is  with strong set.
+               read and written in every row, so every
+               macroblock takes 7 luma and 5 chroma steps a
+               row, 32 cycles more than the base.
+SW-9  Low      Section 14.3 quotes 305 cycles a macroblock  Fixed. Section 14.3 quotes 310 and names the none, listed
+               on the base workload, where Section 7.3      runs workload and strong with
+               gives 310 at the three lanes built, and it   +revision=final and the cases that they run.
+               names the cases workload_strong and
+               strong_edges as runs.
+SW-10 Low      The reset and back-pressure runs use case    Covered outside the sign-off bench, which is make final-strong-check
+               small, which has strong clear, so none of    locked. The own check runs these tests on
+               them reaches a strong group, and no bench    case strong_wide in place of case small and
+               case has strong top edges in a picture 32    resets the core inside strong groups. The
+               macroblocks wide.                            reset_sweep run takes case strong_qcif,
+                                                            because it counts on a case of one picture,
+                                                            as small is.
+SW-11 Low      The line-buffer address select gives the     Asserted. The probe of the own check fails   make final-strong-check
+               group and the drain priority and does not    on a fill read in the cycle of a group or    (every cycle of its eight
+               stall the fill, so only the order of SW-5    drain access, and on a change of the         runs)
+               keeps a fill read from being lost, and no    registered read word while a held beat 1
+               check holds that order.                      waits. Section 14.2 states that the order is
+                                                            relied on.
+===== ======== ============================================ ============================================ ===========================
