@@ -810,6 +810,52 @@ def strong_edges():
     return case
 
 
+def strong_wide():
+    case = Case("strong_wide", 110, model.FINAL, (
+        "Final revision: strong top edges in a picture 32 macroblocks wide, whose\n"
+        "rows fill the line buffer, in a two-macroblock and in a one-macroblock column.\n"
+        "Run by the own strong check in place of case small."))
+    rng = case.rng
+
+    wide = Geometry(32, 3, 512, 256)
+    strong_picture(case, wide, mixed_kinds(rng, wide, 0.5), band_quants(rng, wide), 0xE0,
+                   warp=STRONG_WARP)
+
+    pair = Geometry(2, 5, 64, 64)
+    strong_picture(case, pair, mixed_kinds(rng, pair, 0.6), band_quants(rng, pair), 0xE1,
+                   chroma_across=True)
+
+    column = Geometry(1, 6, 64, 64)
+    kinds = [[INTRA if mby % 3 else PREDICTED] for mby in range(6)]
+    strong_picture(case, column, kinds, band_quants(rng, column), 0xE2, chroma_across=True)
+    return case
+
+
+def strong_qcif():
+    case = Case("strong_qcif", 112, model.FINAL, (
+        "Final revision: one QCIF picture with strong top edges, for the runs of the\n"
+        "own strong check that count on a case of one picture, as case small is."))
+    rng = case.rng
+    strong_picture(case, QCIF, mixed_kinds(rng, QCIF, 0.5), band_quants(rng, QCIF), 0xE8,
+                   chroma_across=True, warp=STRONG_WARP)
+    return case
+
+
+def strong_intra():
+    case = Case("strong_intra", 111, model.FINAL, (
+        "Final revision: an all-intra CIF picture with deblock and strong set, every\n"
+        "macroblock below the first row with a strong top edge. Run by the own strong\n"
+        "check in place of case workload_strong, for its cycles a macroblock."))
+    rng = case.rng
+    forward = case.reference(CIF)
+    backward = case.reference(CIF)
+    output = case.output(CIF)
+    case.configure(CIF, output, forward, backward, deblock=1, picture_id=0x31, strong=1)
+    for _ in CIF.macroblocks:
+        case.macroblock(INTRA, rng.randint(1, 31))
+    return case
+
+
 def strong_coverage(counts):
     """Filter outcomes that a strong case must reach but did not."""
     missing = []
@@ -831,7 +877,8 @@ def strong_coverage(counts):
 
 CASES = {builder.__name__: builder
          for builder in (workload, bidir, warp, edges, errors, pictures, small, resample,
-                         strong, strong_edges, strong_base, workload_strong)}
+                         strong, strong_edges, strong_base, workload_strong, strong_wide,
+                         strong_qcif, strong_intra)}
 
 # Final-revision cases designed to reach every outcome of the strong filter
 DESIGNED_STRONG = ("strong", "strong_edges")
