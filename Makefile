@@ -111,6 +111,49 @@ reset-split:
 	fi
 
 # ============================================================================
+# Own check of the final revision's strong groups, outside the sign-off bench
+# ============================================================================
+
+# The bench takes its case folders from the test name, so each run gets a
+# folder of its own whose tests/cases holds every committed case and, in
+# place of the one named before the equals sign, the one named after it.
+# Runs are name:test:cases:plusargs, with plusargs split by commas.
+STRONG_PROBE := tb/own/mcr_tb_strong_probe.sv
+STRONG_DIR   ?= $(BUILD)/final_strong_check
+STRONG_CASES ?= tests/cases
+STRONG_RUNS  := backpressure:backpressure:small=strong_wide: \
+                reset_core:reset_core:small=strong_wide: \
+                reset_both:reset_both:small=strong_wide: \
+                reset_mem:reset_mem:small=strong_wide: \
+                reset_sweep:reset_sweep:small=strong_qcif: \
+                resets_strong:strong::strong_resets=36,timeout_us=100000 \
+                resets_backpressure:backpressure:small=strong_wide:strong_resets=36,timeout_us=200000 \
+                intra:workload:workload_strong=strong_intra:
+
+.PHONY: final-strong-check
+final-strong-check: final-rtl
+	mkdir -p $(STRONG_DIR)
+	$(SIM_BUILD) -Mdir $(STRONG_DIR)/obj $(FINAL_RTL) $(SIM_MODELS) $(BENCH_FILES) $(STRONG_PROBE) \
+	  > $(STRONG_DIR)/build.log 2>&1 || { echo "FAIL strong check: the simulator build failed, see $(STRONG_DIR)/build.log"; exit 1; }
+	@pass=0; fail=0; for run in $(STRONG_RUNS); do \
+	  IFS=: read -r name test swap extra <<< "$$run"; \
+	  folder=$(STRONG_DIR)/$$name; rm -rf $$folder; mkdir -p $$folder/tests/cases; \
+	  for case in $(abspath $(STRONG_CASES))/*/; do ln -s "$${case%/}" $$folder/tests/cases/; done; \
+	  if [ -n "$$swap" ]; then ln -sfn $(abspath $(STRONG_CASES))/$${swap#*=} $$folder/tests/cases/$${swap%=*}; fi; \
+	  plusargs="+test=$$test +revision=final +period_ns=7.518"; \
+	  if [ -n "$$extra" ]; then plusargs="$$plusargs +$${extra//,/ +}"; fi; \
+	  ( cd $$folder && timeout 900 $(abspath $(STRONG_DIR))/obj/Vmcr_tb $$plusargs > run.log 2>&1 ); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$folder/run.log && ! grep -q "BENCH FAIL" $$folder/run.log \
+	      && grep -q "^STRONG PROBE PASS" $$folder/run.log; then \
+	    pass=$$((pass+1)); echo "PASS $$name"; \
+	  else \
+	    fail=$$((fail+1)); grep -h "BENCH FAIL\|STRONG PROBE FAIL" $$folder/run.log | head -5; \
+	    echo "FAIL $$name, see $$folder/run.log"; \
+	  fi; \
+	  grep -h "^FIGURE\|^STRONG PROBE PASS" $$folder/run.log | sed 's/^/  /'; \
+	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0 && echo "PASS strong check" || { echo "FAIL strong check"; exit 1; }
+
+# ============================================================================
 # Bench at the lane counts other than the default, outside CI
 # ============================================================================
 
