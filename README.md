@@ -128,6 +128,8 @@ Other targets: `make sim` and `make final-sim` (all bench runs of a revision
 in Verilator), `make lanes-check` (short runs at the other lane counts),
 `make reset-split` and `make final-reset-split` (the own check reset_split
 of a revision, outside the sign-off bench, run on the base by `make test`),
+`make final-strong-check` (the own check of the final revision's strong
+groups under core resets and back-pressure, outside the sign-off bench),
 `make gds` and `make final-gds` (RTL to GDS), `make handoff` and
 `make final-handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC
 and the pin file in `build/handoff/` and `build/handoff_final/`),
