@@ -139,6 +139,8 @@ final-strong-check: final-rtl
 	  IFS=: read -r name test swap extra <<< "$$run"; \
 	  folder=$(STRONG_DIR)/$$name; rm -rf $$folder; mkdir -p $$folder/tests/cases; \
 	  for case in $(abspath $(STRONG_CASES))/*/; do ln -s "$${case%/}" $$folder/tests/cases/; done; \
+	  if [ -n "$$swap" ] && [ ! -d $(STRONG_CASES)/$${swap#*=} ]; then \
+	    fail=$$((fail+1)); echo "FAIL $$name: no case $${swap#*=} in $(STRONG_CASES)"; continue; fi; \
 	  if [ -n "$$swap" ]; then ln -sfn $(abspath $(STRONG_CASES))/$${swap#*=} $$folder/tests/cases/$${swap%=*}; fi; \
 	  plusargs="+test=$$test +revision=final +period_ns=7.518"; \
 	  if [ -n "$$extra" ]; then plusargs="$$plusargs +$${extra//,/ +}"; fi; \
