@@ -54,7 +54,7 @@ set channel_b_tolerance_pct    6
 set final_channel_b_target_pct 51
 
 # Registers of the final revision's strong filter and their region in
-# channel B, between the two line buffers
+# channel B, under the opening of tier 3
 set strong_filter_pattern  u_deblock.u_strong*
 set strong_region_width_um  270
 set strong_region_height_um 60
