@@ -18,12 +18,13 @@ BASE_FLOORPLAN_DEF := $(MCR_BUILD)/2_floorplan.def
 BASE_FRAME_DEF     := $(FINAL_BUILD)/base_frame.def
 
 FINAL_UTIL   := $(shell awk '$$2 == "final_util_pct" { print $$3 }' flow/settings.tcl)
+FINAL_UTIL_TOLERANCE := $(shell awk '$$2 == "final_util_tolerance_pct" { print $$3 }' flow/settings.tcl)
 
 FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_RTL)" REVISION=final \
              FLOORPLAN_TCL=flow/floorplan_final.tcl FLOORPLAN_INPUTS=$(BASE_FRAME_DEF) \
              BASE_FLOORPLAN=$(BASE_FRAME_DEF) HANDOFF_DIR=$(FINAL_HANDOFF) \
              CHECKS_DIR=$(BUILD)/checks_final XPROP_DIR=$(BUILD)/checks_final/xprop \
-             UTIL_TARGET=$(FINAL_UTIL)
+             UTIL_TARGET=$(FINAL_UTIL) UTIL_TOLERANCE=$(FINAL_UTIL_TOLERANCE)
 
 .PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-picture final-lint final-sim final-reset-split final-bench \
         final-handoff final-checks final-signoff

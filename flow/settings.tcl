@@ -30,6 +30,7 @@ set max_die_area_um2    2509461
 set target_util_pct     51
 set final_util_pct      55
 set util_tolerance_pct  4
+set final_util_tolerance_pct 2
 set core_width_um       1850.3
 set core_height_um      1321.6
 set core_margin_x_um    10.08

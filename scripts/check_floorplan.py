@@ -207,6 +207,7 @@ class Checker:
         target, tolerance = self.settings["target_util_pct"], self.settings.get("util_tolerance_pct", 6.0)
         if self.revision == "final":
             target = self.settings["final_util_pct"]
+            tolerance = self.settings["final_util_tolerance_pct"]
         if abs(utilization - target) > tolerance:
             self.fail(f"utilization {utilization:.1f}% is not within {tolerance:g} points of {target:g}%")
 
