@@ -843,7 +843,8 @@ the outline is that largest die. The base's layout then cut the cells that
 it adds (run 18): tied SRAM inputs share tie cells, the tree behind each
 clock gate starts with a small buffer, and hold is not padded before the
 ECO. The base lands at 50.9% routed in this outline. The final revision
-keeps the layout settings of its sign-off and lands at 61.4%. The
+takes the same steps, with the clock entries, gate moves and reset trees of
+Section 11.1, and lands at 55.1% (run 21). The
 trial area is above the estimate because the design has 7,814 registers and
 about 36,600 cells after synthesis with clock gating at three lanes, against
 the estimate of 5,000 and 30,000 (run 10 breaks the count down by unit).
@@ -914,11 +915,27 @@ channel A in at most 1.0 ns, then as leaf trees of at most 1.2 ns including
 the clock gate, with a fanout of at most 8. That gives 2.2 ns and leaves
 0.5 ns below the cap. In the base the leaf buffers serve up to eight
 registers within 120 um, and behind a clock gate the tree starts with an
-``sg13g2_buf_2``, since most gates drive five or six registers. The final
-revision keeps the tree of its sign-off, with leaves of ``sg13g2_buf_4`` or
-larger within 60 um, because its full channels route more clock nets round
-the macros. ``clk_mem`` has about 1,500 sinks within 500 um of the east
-edge.
+``sg13g2_buf_2``, since most gates drive five or six registers. ``clk_mem``
+has about 1,500 sinks within 500 um of the east edge.
+
+The rows open only at the openings of tier 2 and tier 3, so a clock net
+from channel B to the middle band under a tier-3 macro runs round that
+macro, which the tree builder's estimates do not see. In the final
+revision, whose channel B is full, such nets made the routed tree 0.4 to
+0.7 ns later than estimated. Its tree is therefore built with three more
+steps, which the base, laid out before them, goes without.
+
+* The root's sinks in channel B hang on one ``sg13g2_buf_16`` in tier 3's
+  opening, and those of the middle band on one in tier 2's opening, before
+  the tree is built, so the tree enters each band through its opening.
+* A clock gate that placement left across a macro row from its registers
+  moves to their side, so that only its enable crosses.
+* Each synchronized reset with 64 or more loads is distributed by a buffer
+  tree clustered by place, as ``scan_en`` is (Section 11.4), in place of the
+  chains of buffers that repair builds, which reached 30 cells.
+
+The final revision's routed tree then lies within 0.1 ns of the tree
+stage's estimate in every band (run 21).
 
 11.2 SRAM paths
 ---------------

@@ -91,11 +91,11 @@ redundant first-macroblock wait), none of them in the deblocker.
 4 Not checked
 =============
 
-The new RTL has not been laid out, so its utilization, placed timing and
-placed logic depth are open. The signed-off layout of the final revision
-(run 15) is that of the eight-row RTL. The lint target with the final
-revision's files fails on six warnings in the top module, the same before
-and after, because its waivers name the base's path of that file. No bench
+The run itself laid nothing out. The new RTL is laid out in run 21 and
+signed off in run 22. The lint with the final revision's files failed on
+six warnings in the top module, the same before and after, because its
+waivers named the base's path of that file. The waivers now name the file
+in any folder, and ``make final-lint`` passes. No bench
 case has a strong top edge in a picture 32 macroblocks wide. A case of that
 kind, made with the case generator outside the bench (pictures of 32 by 3
 and 1 by 6 macroblocks), passed the final revision's strong, backpressure,

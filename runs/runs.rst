@@ -44,6 +44,9 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 18 Base sign-off            SIGNOFF PASS +0.280    0         +0.089    0                0      858,841
 19 Clean make signoff       SIGNOFF PASS +0.280    0         +0.089    0                0      858,841
 20 Final, four-row window   Synthesis    not run   not run   not run   not run          none   736,454
+21 V3 Final, base weight    Fill         +0.072    0         +0.068    0                0      931,025
+21 V7 Final, strong region  Fill         +0.066    0         +0.076    0                0      930,038
+22 Final sign-off           SIGNOFF PASS +0.265    0         +0.096    0                0      930,038
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -75,4 +78,6 @@ File                           Subject
 ``18_area_in_frame.rst``       Layout area of both revisions in the frozen frame
 ``19_clean_signoff.rst``       make signoff from a clean checkout after run 18
 ``20_strong_window.rst``       Strong group in the base's four-row window
+``21_final_weight.rst``        Final revision laid out at the base's weight
+``22_final_signoff.rst``       Whole sign-off of the final revision of run 21
 ============================== ===================================================

@@ -13,17 +13,17 @@ mcr,setup_slack_ns,0.27985
 mcr,synth_cells,36608
 mcr,timed_endpoints,48558
 mcr,wire_length_um,3.05188e+06
-mcr_final,bench_cycles_per_mb,324
-mcr_final,cell_area_um2,1.03635e+06
+mcr_final,bench_cycles_per_mb,333
+mcr_final,cell_area_um2,930038
 mcr_final,core_area_um2,2.44045e+06
 mcr_final,die_area_um2,2.50946e+06
-mcr_final,excepted_endpoints,49086
+mcr_final,excepted_endpoints,46994
 mcr_final,exceptions,19
-mcr_final,hold_slack_ns,0.098515
+mcr_final,hold_slack_ns,0.095969
 mcr_final,max_delays_ns,72.518
 mcr_final,period_ns,7.518
-mcr_final,power_mw,66.6109
-mcr_final,setup_slack_ns,0.18973
-mcr_final,synth_cells,42112
-mcr_final,timed_endpoints,54701
-mcr_final,wire_length_um,4.38007e+06
+mcr_final,power_mw,58.9994
+mcr_final,setup_slack_ns,0.264819
+mcr_final,synth_cells,41127
+mcr_final,timed_endpoints,52402
+mcr_final,wire_length_um,3.8012e+06

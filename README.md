@@ -11,45 +11,50 @@ back over AXI4. It is one flat block in IHP SG13G2 with eight SRAM macros,
 one outline with identical pins: the base, and the final revision, which adds
 the RealVideo 8 strong filter on intra macroblock boundaries.
 
-![Routed final revision, Metal5 and TopMetal1](runs/layout.png)
+![Placed cells and macros of the routed final revision](runs/layout.png)
 
 ## Targets and results
 
-Release 1.0 is commit `044dd4c` (tag `v1.0`): both revisions pass the whole sign-off
-(`SIGNOFF PASS`) in one outline with identical pins, and the hand-off views of
-both build with `make handoff` and `make final-handoff`. After it the base
-was laid out again in the same outline, pins, macros and grid, with fewer
-added cells (run 18).
+In release 1.1 both revisions pass the whole sign-off (`SIGNOFF PASS`) in
+one outline with identical pins, and their own checks pass. Release 1.0 is
+commit `044dd4c`.
 
-The base figures come from the whole sign-off of the layout that commit
-`2cbb73e` builds (run 18, `SIGNOFF PASS`), the final figures from the whole
-sign-off of the final layout that commit `36d7da3` builds (run 15,
-`SIGNOFF PASS`, with the `frozen` check that holds ports, pins, pin order
-and outline to the base's routed layout). Later commits rebuild the final
-database byte for byte, since the final revision keeps the layout settings of
-its sign-off, and its whole sign-off against the base of run 18 passed again
-with the same figures. A figure from the flow or an own script names it.
+The table gives each revision's figures and the runs they come from. The
+base figures come from the whole sign-off of run 18, whose routed layout
+(DEF digest `995653d87d7ab2e2`) every later commit rebuilds byte for byte.
+The final figures come from the whole sign-off of run 22, of the layout that
+commit `708c1e1` and its successors build (DEF digest `7f967e8856b6659e`),
+with the `frozen` check that holds ports, pins, pin order and outline to the
+base's routed layout. A figure from the flow or an own script names it.
 
-| Target | Limit | Base | Final |
+| Target | Limit | Base (run 18) | Final (run 22) |
 |---|---|---|---|
-| Setup, func, slow / typ / fast | slack >= 0 | +0.280 / +2.510 / +3.146 ns | +0.190 / +2.275 / +3.002 ns |
-| Setup, shift, slow / typ / fast | slack >= 0 | +0.673 / +3.343 / +4.862 ns | +0.860 / +3.422 / +4.862 ns |
+| Setup, func, slow / typ / fast | slack >= 0 | +0.280 / +2.510 / +3.146 ns | +0.265 / +2.563 / +3.187 ns |
+| Setup, shift, slow / typ / fast | slack >= 0 | +0.673 / +3.343 / +4.862 ns | +0.891 / +3.447 / +4.901 ns |
 | TNS, every mode and corner | 0 | 0 | 0 |
-| Hold, worst (fast) | slack >= 0 | +0.089 ns | +0.099 ns |
-| `clk_mem` setup, slow | slack >= 0 | +1.650 ns (the flow's own report, `reports/6_final_timing.txt`) | +1.171 ns (the flow's own report) |
-| Insertion delay, `clk_core` | <= 2.7 ns | 1.302 to 1.775 ns (`make clock-check`) | 1.678 to 2.194 ns (`make final-checks`) |
-| Insertion delay, `clk_mem` | <= 2.7 ns | 1.111 to 1.170 ns (`make clock-check`) | 0.977 to 1.438 ns (`make final-checks`) |
-| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.473 / 0.059 ns | 0.516 / 0.461 ns |
+| Hold, worst (fast) | slack >= 0 | +0.089 ns | +0.096 ns |
+| `clk_mem` setup, slow | slack >= 0 | +1.650 ns (the flow's report, `reports/6_final_timing.txt`) | +1.189 ns (the flow's report) |
+| Insertion delay, `clk_core` | <= 2.7 ns | 1.302 to 1.775 ns | 1.618 to 1.992 ns |
+| Insertion delay, `clk_mem` | <= 2.7 ns | 1.111 to 1.170 ns | 1.065 to 1.111 ns |
+| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.473 / 0.059 ns | 0.373 / 0.046 ns |
 | Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) | met |
-| Static IR drop per rail | <= 3% | 0.053% (VDD) | 0.068% (VDD) |
-| Utilization, routed | 51% base, about 55% final | 50.9% (`make utilization`) | 61.4% (`make final-checks`), missed |
+| Static IR drop per rail | <= 3% | 0.053% (VDD) | 0.043% (VDD) |
+| Utilization, routed | 51% base, about 55% final | 50.9% (`make utilization`) | 55.1% (`make final-checks`) |
+| Channel B, routed | 35% base, 51% final | 35.7% | 52.7% (`make final-checks`) |
 | Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline and pins (sign-off `frozen`), macros and grid read from the base |
-| Workload | <= 400 cycles per macroblock | 310 | 324 (strong filter on) |
-| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 45,154 | 42,112 / 56,517 |
-| Registers | | 7,814 | 8,619 |
+| Workload | <= 400 cycles per macroblock | 310 | 333 (strong filter on) |
+| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 45,154 | 41,127 / 49,685 |
+| Registers | | 7,814 | 8,327 |
 | DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
-| Power on the workload | | 57.4 mW | 66.6 mW |
+| Power on the workload | | 57.4 mW | 59.0 mW |
 | Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
+
+Insertion delay and skew are those of `make clock-check` (base) and
+`make final-checks` (final), on the routed layout with its extracted
+parasitics (`reports/6_final_clock.txt`). The tree stage's estimate is
+`make cts-clock-report` (`reports/5_cts_clock.txt`). Synthesized cells are
+the sign-off's count (`runs/signoff.csv`), registers the synthesis log's,
+and placed cells those of `make utilization`.
 
 ## Status
 
@@ -58,29 +63,37 @@ units split down to single lane groups), the bench of 12 runs for each
 revision, the reference model with the strong filter, the protocol models,
 constraints by mode with `scan_en` timed in the shift mode, synthesis,
 floorplan, power grid, scan (8 chains), placement, clock trees, routing, ECO,
-GDS and hand-off views of both revisions, and the whole sign-off of the
-base, whose layout meets the 51% utilization (50.9%, run 18). The base RTL
-was frozen a second time at commit `db53a2f` (its files are unchanged
-since); the final revision is that RTL with the patch and file in
-`rtl/final/`. A memory reset inside a split unit (design review, row RA-6)
-is covered by the own check `make reset-split` (in CI) and
-`make final-reset-split`, not by the sign-off bench, because the check reads
-the tag unit's internal part handshake to time each reset, which no
-sign-off bench file may do.
+GDS and hand-off views of both revisions, and the whole sign-off of both.
+The base RTL was frozen a second time at commit `db53a2f` (its files are
+unchanged since); the final revision is that RTL with the patch and file in
+`rtl/final/`.
+
+In release 1.1 the final revision's strong top-edge group keeps the base's
+four-row window and reads rows -4 to -1 from the line buffer, so the drop
+added 4,519 cells, 513 registers and 63,356 um2 instead of 5,504 cells, 805
+registers and 87,270 um2 (run 20; the specification's estimate is now
+4,500 cells). The changed schedule was reviewed with concrete cases
+(design review, rows SW-1 to SW-11), and the own check
+`make final-strong-check` runs the bench's reset and back-pressure runs on
+strong cases, with core resets inside the strong groups. The final
+revision is laid out with the base's run 18 steps, and its clock tree
+enters channel B and the middle band through their openings, so the routed
+tree lies within 0.1 ns of the tree stage's estimate and setup before the
+ECO is -0.217 ns (run 21).
+
+A memory reset inside a split unit (design review, row RA-6) is covered by
+the own check `make reset-split` (in CI) and `make final-reset-split`, not by
+the sign-off bench, because the check reads the tag unit's internal part
+handshake to time each reset, which no sign-off bench file may do.
 
 Open (each with its figure in `signoff/pending`):
 
-- Utilization of the final revision: it lands at 61.4% routed against
-  about 55%, and its channel B at 60.2% against 51%, because the strong
-  filter added 5,297 cells, about twice the estimate (run 14). The base's
-  lighter layout settings gave it 58.4% once, but its routed clock tree
-  closed only through the ECO and did not close on a second layout, so it
-  keeps the settings of its sign-off (run 18).
 - The cell count stays above the estimate: 36,608 synthesized cells at
   three lanes against about 30,000, because the block has 7,814 registers
   against the 5,000 estimated (run 10 breaks it down by unit).
-- Five paths of the base are 31 levels deep against the RTL's rule of 30,
-  each one wide add that meets timing by about 0.8 ns (run 11).
+- Placed paths deeper than the RTL's rule of 30 levels: four in the base (up
+  to 32) and three in the final revision (up to 34), each one wide add that
+  meets timing placed by 0.29 ns or more (runs 18 and 21).
 - Three mutants survive on both revisions (a FIFO read Gray pointer without
   reset, a register loaded one state early with the same value, a redundant
   first-macroblock wait); no legal input sequence was found that exposes
@@ -88,14 +101,15 @@ Open (each with its figure in `signoff/pending`):
 - The kit's density rules are not run, because the flow adds no metal fill.
   The SRAM macros are black boxes for DRC and LVS, the static IR drop takes
   ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
-  118 (base) and 124 (final) compare points (the lane predictions) on random
+  118 (base) and 119 (final) compare points (the lane predictions) on random
   cycles rather than a proof.
-- `make signoff` ran as one call from a clean checkout of commit `9e39a11`
-  (run 19). Both revisions rebuilt byte for byte as in run 18, both gave
-  `SIGNOFF PASS` with the recorded figures unchanged, and the base's own
-  checks passed. The target still exits with a failure, because the final
-  revision's own checks fail its utilization (61.4%) and channel B (60.2%)
-  targets, listed above.
+- In the final revision the writer still spreads over both sides of MBB,
+  and its nets there carry long slews before the ECO, which repairs them
+  (run 21). Channel B lands at 52.7%, 1.7 points above the 51% planned for
+  it, within the floorplan check's 6 points.
+- The bench has no run with a core reset inside a strong group or a
+  picture 32 macroblocks wide with strong edges, since its files are
+  locked; `make final-strong-check` covers both outside it.
 
 ## Repository
 
