@@ -59,15 +59,16 @@ clk_mem    100 MHz      25 MHz      Asynchronous to ``clk_core``
 
 The insertion delay from each clock pin to every flop and SRAM clock pin is
 at most 2.7 ns, with at most 0.6 ns of skew in each domain. The measured
-figures of the routed layouts at the slow corner (the flow's clock report)
-are given below. The SRAM clock pins are tapped 0.1 to 0.35 ns ahead of the
+figures of the routed layouts at the slow corner, with their extracted
+parasitics (``make clock-check`` and ``make final-checks``, runs 18 and 22),
+are given below. The SRAM clock pins are tapped 0.15 to 0.32 ns ahead of the
 mean register leaf, and set the early end of ``clk_core``.
 
 =========== =============================== ===============================
 Clock       Base: min / mean / max (ns)     Final: min / mean / max (ns)
 =========== =============================== ===============================
-clk_core    1.446 / 1.778 / 2.002           1.678 / 1.941 / 2.194
-clk_mem     0.877 / 0.925 / 0.979           0.977 / 1.010 / 1.438
+clk_core    1.302 / 1.618 / 1.775           1.618 / 1.823 / 1.992
+clk_mem     1.111 / 1.151 / 1.170           1.065 / 1.081 / 1.111
 =========== =============================== ===============================
 
 The top balances the block against its neighbours with these figures, or
@@ -120,10 +121,11 @@ The power pins are the ``VDD`` and ``VSS`` straps on TopMetal1, which the
 chip's TopMetal2 straps cross. The feed points lie where the two cross.
 ``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block. The block
 holds its static IR drop to 3% of each rail, measured from these pins: the
-sign-off read 0.070% (0.84 mV) on the base and 0.068% (0.81 mV) on the final
-revision, on the workload's power (60.1 mW and 66.6 mW). The drops of
-the levels add, so the chip grid must hold its own drop to the chip's budget
-less the block's share, which the block keeps far below its 3%.
+sign-off read 0.053% on the base and 0.043% (0.51 mV) on the final
+revision, on the workload's power (57.4 mW and 59.0 mW, runs 18 and 22).
+The drops of the levels add, so the chip grid must hold its own drop to the
+chip's budget less the block's share, which the block keeps far below its
+3%.
 
 7 Timing views and hand-off
 ===========================
@@ -179,7 +181,7 @@ the routed netlist).
 =========== ============================= =============================
 Chains      Base (flops)                  Final (flops)
 =========== ============================= =============================
-0 to 5      1,105 to 1,106, ``clk_core``  1,239 to 1,240, ``clk_core``
+0 to 5      1,105 to 1,106, ``clk_core``  1,190 to 1,191, ``clk_core``
 6 and 7     591, ``clk_mem``              591, ``clk_mem``
 =========== ============================= =============================
 

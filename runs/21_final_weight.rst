@@ -121,5 +121,14 @@ middle band and 371 in channel B under MBB, and before the ECO its nets
 there carried slews up to 3.3 ns, which the ECO repaired. No region could
 hold it without fencing other logic out (E3, V4). Channel B lands at 52.7%,
 1.7 points over the 51% planned for it, within the 6 points that the floorplan
-check allows. The base keeps its own settings, so its routed DEF is
+check allows.
+
+The registers that capture the line buffers' read words (``line_word``) were
+not placed at the macros' pins. Each of the 64 takes bit i of LB0 or of LB1
+through one mux level, and the two DOUT pins of a bit lie 1,065 um apart
+along the tops of LB0 and LB1, so a register can stand at only one of them.
+Placement put them between the two (x 518 to 1,151 um), and the read paths
+meet setup by +0.55 ns (LB0) and +0.50 ns (LB1) on the routed layout at the
+slow corner (flow timing, nominal extraction). Placing them at the pins would
+take a capture register for each macro in the RTL. The base keeps its own settings, so its routed DEF is
 unchanged (``995653d87d7ab2e2``).

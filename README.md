@@ -106,7 +106,9 @@ Open (each with its figure in `signoff/pending`):
 - In the final revision the writer still spreads over both sides of MBB,
   and its nets there carry long slews before the ECO, which repairs them
   (run 21). Channel B lands at 52.7%, 1.7 points above the 51% planned for
-  it, within the floorplan check's 6 points.
+  it, within the floorplan check's 6 points. The line buffers' capture
+  registers stand between LB0 and LB1, not at their pins, since each takes
+  either macro's bit; the read paths meet setup by +0.50 ns (run 21).
 - The bench has no run with a core reset inside a strong group or a
   picture 32 macroblocks wide with strong edges, since its files are
   locked; `make final-strong-check` covers both outside it.
