@@ -47,6 +47,7 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 21 V3 Final, base weight    Fill         +0.072    0         +0.068    0                0      931,025
 21 V7 Final, strong region  Fill         +0.066    0         +0.076    0                0      930,038
 22 Final sign-off           SIGNOFF PASS +0.265    0         +0.096    0                0      930,038
+23 Clean make signoff       SIGNOFF PASS +0.265    0         +0.096    0                0      930,038
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -80,4 +81,5 @@ File                           Subject
 ``20_strong_window.rst``       Strong group in the base's four-row window
 ``21_final_weight.rst``        Final revision laid out at the base's weight
 ``22_final_signoff.rst``       Whole sign-off of the final revision of run 21
+``23_clean_signoff.rst``       make signoff from a clean checkout of release 1.1
 ============================== ===================================================

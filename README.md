@@ -15,9 +15,13 @@ the RealVideo 8 strong filter on intra macroblock boundaries.
 
 ## Targets and results
 
-In release 1.1 both revisions pass the whole sign-off (`SIGNOFF PASS`) in
-one outline with identical pins, and their own checks pass. Release 1.0 is
-commit `044dd4c`.
+Release 1.1 is commit `f32fd86`. Both revisions pass the whole sign-off
+(`SIGNOFF PASS`) in one outline with identical pins, and their own checks
+pass: `make signoff` from a clean checkout of that commit rebuilt both
+layouts byte for byte, gave `SIGNOFF PASS` on both, wrote the hand-off
+views with identical pin files and exited with success (run 23). Later
+commits change only documents and records. Release 1.0 is commit
+`044dd4c`.
 
 The table gives each revision's figures and the runs they come from. The
 base figures come from the whole sign-off of run 18, whose routed layout
@@ -86,7 +90,8 @@ the own check `make reset-split` (in CI) and `make final-reset-split`, not by
 the sign-off bench, because the check reads the tag unit's internal part
 handshake to time each reset, which no sign-off bench file may do.
 
-Open (each with its figure in `signoff/pending`):
+Open (the logic depth, the mutant survivors and the density rules also stand
+in `signoff/pending` with their figures):
 
 - The cell count stays above the estimate: 36,608 synthesized cells at
   three lanes against about 30,000, because the block has 7,814 registers
