@@ -52,6 +52,7 @@ include tools/xprop.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/final.mk
+include flow/eco1.mk
 include scripts/checks.mk
 -include model/model.mk
 
