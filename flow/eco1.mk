@@ -75,3 +75,54 @@ eco1-bench: eco1-rtl eco1-tb
 # of the sign-off's equivalence check
 eco1-synth: eco1-rtl
 	$(ECO1_MAKE) synth
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+# The start is the final revision's routed database as make builds it
+ECO1_START   := $(FINAL_BUILD)
+ECO1_LIBERTY := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eco1-layout eco1-patch
+
+eco1-patch: eco1-synth final-gds
+	$(ECO1_MAKE) $(ECO1_BUILD)/7_1_patch.odb
+
+eco1-layout: eco1-synth final-gds
+	$(ECO1_MAKE) gds
+
+ifeq ($(REVISION),eco1)
+
+# Registers whose next state changed, and the gates of their new cones
+# that the layout lacks
+$(MCR_BUILD)/eco1_patch.tcl: $(MCR_BUILD)/1_synth.v FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/eco1_patch.stamp --log $(MCR_BUILD)/logs/eco1_patch.log \
+	  --inputs $< $(ECO1_START)/6_final.v $(ECO1_START)/6_final.def \
+	    scripts/eco_patch.py scripts/cell_models.py scripts/scan_shift.py \
+	  --outputs $@ $(MCR_BUILD)/eco1_patch.json -- \
+	  $(PYTHON) scripts/eco_patch.py --new $< --layout $(ECO1_START)/6_final.v \
+	    --def $(ECO1_START)/6_final.def $(addprefix --liberty ,$(ECO1_LIBERTY)) \
+	    --prefix eco1 --tcl $@ --report $(MCR_BUILD)/eco1_patch.json
+
+$(MCR_BUILD)/7_1_patch.odb: $(MCR_BUILD)/eco1_patch.tcl FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/7_1_patch.stamp --log $(MCR_BUILD)/logs/7_1_patch.log \
+	  --inputs $< $(ECO1_START)/6_final.odb flow/eco1_patch.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/7_1_patch.def -- \
+	  $(LAYOUT_ENV) ECO_START_ODB=$(ECO1_START)/6_final.odb ECO_PATCH_TCL=$< \
+	  $(LAYOUT) flow/eco1_patch.tcl
+
+$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/7_1_patch.odb FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
+	  --inputs $< flow/eco1_route.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/eco1_route.tcl
+
+$(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \
+	  --inputs $< flow/stream_gds.py flow/settings.tcl --outputs $@ -- \
+	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
+
+endif

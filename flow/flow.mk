@@ -44,6 +44,10 @@ $(MCR_BUILD)/1_synth.v: FORCE
 	  --inputs $(RTL) $(SYNTH_SCRIPT) constraints/mcr_func.sdc --outputs $@ -- \
 	  $(SYNTH) top $(TOP) files "$(RTL)" out $@ stages $(MCR_BUILD)/1_synth_stages threads $(FLOW_THREADS)
 
+# The ECO revision is not laid out again: its stages start from the final
+# revision's routed database (eco1.mk)
+ifneq ($(REVISION),eco1)
+
 $(MCR_BUILD)/2_floorplan.odb: $(MCR_BUILD)/1_synth.v FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/2_floorplan.stamp --log $(MCR_BUILD)/logs/2_floorplan.log \
 	  --inputs $< $(FLOORPLAN_TCL) $(FLOORPLAN_INPUTS) $(FLOW_COMMON) \
@@ -104,6 +108,8 @@ $(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \
 	  --inputs $< flow/stream_gds.py flow/settings.tcl --outputs $@ -- \
 	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
+
+endif
 
 # ============================================================================
 # Checks

@@ -73,7 +73,7 @@ def read_netlist(path):
         if assign:
             netlist["aliases"][net_name(assign.group(1))] = net_name(assign.group(2))
             continue
-        instance = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        instance = re.match(r"(\w+)\s+(\\\S+|[\w$]+)\s*\((.*)\)$", statement, re.S)
         if instance and instance.group(1) not in ("wire", "module", "reg"):
             netlist["instances"].append((instance.group(1), net_name(instance.group(2)),
                                          connections(instance.group(3))))

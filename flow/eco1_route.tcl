@@ -1,0 +1,52 @@
+# ============================================================================
+# eco1_route.tcl : routes of the patched nets, netlist and extracted timing
+# ============================================================================
+
+source flow/common.tcl
+read_libraries {slow fast}
+read_db $build/7_1_patch.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set reports $build/reports
+file mkdir $reports
+
+# Wires of untouched nets stay, so the router completes the nets that the
+# patch left without wires and mends what they cross
+detailed_route -output_drc $reports/7_2_route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+
+check_antennas -report_file $reports/7_2_route_antenna.rpt
+
+write_db      $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v
+
+# ============================================================================
+# Timing on extracted wires
+# ============================================================================
+
+set ::clock_tree_built 1
+read_flow_constraints
+set_sram_hold_uncertainty
+extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_group_slacks $reports/6_final_timing.txt
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {fanout} > $reports/6_final_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/6_final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+
+# Paths through the patch
+set patch_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eco1_cell_* [$inst getName]]} {
+        lappend patch_pins [get_pins [$inst getName]/*]
+    }
+}
+report_checks -path_delay max -through [concat {*}$patch_pins] -format full_clock_expanded \
+    -fields {fanout capacitance slew} > $reports/7_2_patch_setup.txt
+report_checks -path_delay min -through [concat {*}$patch_pins] -format full_clock_expanded \
+    > $reports/7_2_patch_hold.txt
+puts [format "standard cells %.0f um2" [cell_area_um2]]
