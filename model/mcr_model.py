@@ -53,6 +53,13 @@ STRONG_STRENGTH = (0,
 BASE  = 0
 FINAL = 1
 
+# ECO 1 writes the final revision's pictures and differs only in its status,
+# so case files name it FINAL. Its value must never reach word 7 of info.hex,
+# where bit 1 has a meaning of its own.
+ECO1  = 2
+
+REVISION_NAMES = ("base", "final", "eco1")
+
 # Word 7 of info.hex: the revision of the results, a flag for results that
 # both revisions give, and the lane counts with results of their own
 REVISION_MASK  = 0x1
@@ -472,6 +479,24 @@ class Picture:
 
 
 # =============================================================================
+# Picture status
+# =============================================================================
+
+@dataclass
+class PictureEvents:
+    lost_writes: int = 0
+    write_errors: int = 0
+    read_errors: int = 0
+
+
+def picture_damaged(revision, lost_writes, write_errors, read_errors):
+    """sts_pic_damaged of a picture from the counts of its memory events."""
+    if revision == ECO1:
+        return lost_writes + write_errors + read_errors > 0
+    return lost_writes > 0
+
+
+# =============================================================================
 # Block
 # =============================================================================
 
@@ -480,7 +505,7 @@ class StreamError(Exception):
 
 
 class Block:
-    def __init__(self, memory, residuals=(), lanes=LANES_DEFAULT, revision=BASE):
+    def __init__(self, memory, residuals=(), lanes=LANES_DEFAULT, revision=BASE, events=None):
         self.lanes = lanes
         self.memory = bytearray(memory)
         self.revision = revision
@@ -493,6 +518,8 @@ class Block:
         self.errors = []
         self.images = []
         self.picture_ids = []
+        self.events = dict(events or {})
+        self.damaged = []
         self.written = []
         self.extents = []
 
@@ -568,7 +595,7 @@ class Block:
             # The base revision ignores the strong bit
             if self.config.strong and self.config.deblock:
                 self.strong_pictures += 1
-            strong = self.revision == FINAL and self.config.strong == 1
+            strong = self.revision != BASE and self.config.strong == 1
             self.picture = Picture(self.config.copy(), self.memory, strong)
             self.picture_ids.append(self.config.picture_id)
         mb = decode_mb(word)
@@ -583,6 +610,9 @@ class Block:
             residuals = [0] * RESIDUALS_PER_MB
         self.picture.add(mb, residuals)
         if self.picture.complete:
+            events = self.events.get(self.pictures, PictureEvents())
+            self.damaged.append(picture_damaged(self.revision, events.lost_writes,
+                                                events.write_errors, events.read_errors))
             self.extents.extend(self.picture.read_extents())
             self.written.append(self.picture.finish(self.memory, self.filter_counts))
             self.images.append(bytes(self.memory))
@@ -597,8 +627,9 @@ class Block:
         return len(self.images)
 
 
-def run(commands, residuals, memory, lanes=LANES_DEFAULT, revision=BASE):
-    block = Block(memory, residuals, lanes, revision)
+def run(commands, residuals, memory, lanes=LANES_DEFAULT, revision=BASE, events=None):
+    """events maps the index of a picture to its PictureEvents."""
+    block = Block(memory, residuals, lanes, revision, events)
     for word in commands:
         block.command(word)
     block.finish()
@@ -609,7 +640,7 @@ def both_revisions(commands, residuals, memory, block):
     """Whether the other revision gives exactly the results of block."""
     if not block.strong_pictures:
         return True
-    other = run(commands, residuals, memory, block.lanes, FINAL - block.revision)
+    other = run(commands, residuals, memory, block.lanes, FINAL if block.revision == BASE else BASE)
     return (other.memory == block.memory and other.errors == block.errors
             and other.pictures == block.pictures)
 
@@ -704,7 +735,7 @@ def check_case(folder, revision=None):
     summary = ("%-15s %6d cmd %6d res %2d pictures %2d errors  region %6d words  memory %6d words  %s%s%s"
                % (folder.name, len(commands), len(residuals), block.pictures, len(block.errors),
                   info[5] - info[4] + 1, info[6],
-                  ("final, " if revision == FINAL else "base, ") if not info[7] & BOTH_REVISIONS else "",
+                  REVISION_NAMES[revision] + ", " if not info[7] & BOTH_REVISIONS else "",
                   "".join("lanes %d, " % lanes for lanes in variants), "; ".join(problems) or "ok"))
     return not problems, summary
 
@@ -712,7 +743,7 @@ def check_case(folder, revision=None):
 def main(arguments):
     parser = argparse.ArgumentParser(description="Check case folders against the model.")
     parser.add_argument("folders", nargs="*", metavar="FOLDER")
-    parser.add_argument("--revision", type=int, choices=(BASE, FINAL),
+    parser.add_argument("--revision", type=int, choices=(BASE, FINAL, ECO1),
                         help="revision to model, instead of bit 0 of word 7 of info.hex")
     options = parser.parse_args(arguments)
     folders = options.folders
