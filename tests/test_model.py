@@ -447,6 +447,58 @@ def test_strong_horizontal_edge():
 
 
 # =============================================================================
+# Damaged pictures
+# =============================================================================
+
+REVISIONS = (model.BASE, model.FINAL, model.ECO1)
+
+# Events of one picture as (lost writes, failed writes, failed reads), and
+# sts_pic_damaged on the base, final and ECO revisions
+DAMAGE_RULE = [
+    ("clean", (0, 0, 0), (False, False, False)),
+    ("failed write", (0, 1, 0), (False, False, True)),
+    ("failed read", (0, 0, 1), (False, False, True)),
+    ("memory reset", (3, 0, 0), (True, True, True)),
+    ("failed write and memory reset", (1, 1, 0), (True, True, True)),
+    ("four failed beats of one fill", (0, 0, 4), (False, False, True)),
+    ("failed write and failed read", (0, 2, 1), (False, False, True)),
+]
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+@pytest.mark.parametrize("name, events, damaged", DAMAGE_RULE, ids=[row[0] for row in DAMAGE_RULE])
+def test_picture_damaged(name, events, damaged, revision):
+    assert model.picture_damaged(revision, *events) == damaged[revision]
+
+
+def two_pictures(revision, first_events):
+    commands = [model.picture_packet(1, 1, STRIDE, STRIDE, picture_id=7), model.mb_packet(PREDICTED, 0, 4),
+                model.picture_packet(1, 1, STRIDE, STRIDE, picture_id=8), model.mb_packet(PREDICTED, 0, 4)]
+    return model.run(commands, (), bytearray(4096), revision=revision, events={0: first_events})
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+@pytest.mark.parametrize("name, events, damaged", DAMAGE_RULE[1:], ids=[row[0] for row in DAMAGE_RULE[1:]])
+def test_damage_stays_with_its_picture(name, events, damaged, revision):
+    block = two_pictures(revision, model.PictureEvents(*events))
+    assert block.picture_ids == [7, 8]
+    assert block.damaged == [damaged[revision], False]
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+def test_clean_pictures_not_damaged(revision):
+    assert two_pictures(revision, model.PictureEvents()).damaged == [False, False]
+
+
+def test_eco_revision_reconstructs_as_final():
+    _, eco = intra_beside_predicted(1, model.ECO1)
+    _, final = intra_beside_predicted(1, model.FINAL)
+    for plane, size in ((Y, 16), (CB, 8), (CR, 8)):
+        for y in range(size):
+            assert [eco(plane, x, y) for x in range(2 * size)] == [final(plane, x, y) for x in range(2 * size)]
+
+
+# =============================================================================
 # Configuration
 # =============================================================================
 
@@ -558,3 +610,9 @@ def test_strong_case_matches_model(name):
 def test_strong_case_tells_the_revisions_apart(name, revision):
     ok, summary = model.check_case(CASES / name, revision)
     assert not ok and "words differ" in summary
+
+
+@pytest.mark.parametrize("name", ["strong", "strong_edges"])
+def test_strong_case_matches_eco_revision(name):
+    ok, summary = model.check_case(CASES / name, model.ECO1)
+    assert ok, summary
