@@ -17,6 +17,12 @@ deblocked pictures over an AXI4 write master. This document gives everything
 that is visible at the ports, to the level needed to verify the block from
 outside. The internal organisation is in the design plan.
 
+The block has three revisions. The base revision was built for first
+samples, and the final revision adds the strong filter of Section 6.2. The
+ECO revision (ECO 1) behaves as the final revision except for a wider rule
+for damaged pictures (Section 8). A rule given with no revision holds for
+all three.
+
 Every port except the clocks and resets is registered at the block boundary.
 All signals are active high unless the name ends in ``_n``.
 
@@ -79,7 +85,9 @@ Port              Dir   Width   Function
 sts_busy          out   1       A picture is in progress (first macroblock to completion)
 sts_pic_done      out   1       One-cycle pulse: a picture is complete in memory
 sts_pic_id        out   8       Picture id of the last picture started, held
-sts_pic_damaged   out   1       Valid with ``sts_pic_done``: writes of the picture were lost
+sts_pic_damaged   out   1       Valid with ``sts_pic_done``: writes of the picture were lost.
+                                The ECO revision also marks a picture that had a response
+                                not OKAY (Section 8)
 sts_err_valid     out   1       One-cycle pulse: an error was detected
 sts_err_code      out   4       Code of the last error, held until the next one
 sts_lost_bursts   out   16      Write bursts lost to memory-domain resets, saturating
@@ -493,6 +501,12 @@ The damaged picture ends with ``sts_pic_done`` and ``sts_pic_damaged``, once
 its remaining writes have been answered. Its content in memory is undefined
 for the lost bursts.
 
+In the base and final revisions the lost writes of a memory reset are the
+only cause of ``sts_pic_damaged``. The ECO revision also marks a picture for
+a response that is not OKAY (Section 8). A transfer lost in the reset is
+never answered, so it counts as a lost write or a fill to request again, and
+never as a response that is not OKAY.
+
 8 Status and errors
 ===================
 
@@ -512,6 +526,34 @@ Code Cause
 8    Memory-domain reset while writes were outstanding
 9    MB quantizer 0, used as 1
 ==== ==================================================================
+
+Errors 6 and 7 leave a picture in memory that differs from the one decoded.
+The segment of a failed write is undefined, and the samples of a failed fill
+are used by every macroblock of the picture that reads the tile, until the
+tags are invalidated at the next picture start. Whether these errors also
+mark the picture depends on the revision. A picture is reported with
+``sts_pic_damaged`` high in its ``sts_pic_done`` cycle for the events below.
+
+=============== =================================================================
+Revision        Events of the picture that mark it damaged
+=============== =================================================================
+Base, final     A write burst lost to a memory-domain reset (Section 7.3)
+ECO 1           A write burst lost to a memory-domain reset, a write response
+                not OKAY (error 7) or a read beat not OKAY (error 6)
+=============== =================================================================
+
+A response belongs to the picture whose burst it answers, which is the
+picture in progress when the core takes it. Pictures never overlap
+(Section 4.4), and fills are issued only for macroblocks of the picture in
+progress, so every response taken between a picture's first MB and its
+completion belongs to that picture. Every beat of a fill is judged on its
+own response, so one failed beat marks the picture. The last write response
+of a picture completes it, and when that response is not OKAY it marks the
+picture that it completes. Read beats and write responses drained after a
+core reset (Section 7.2) are taken and dropped by the memory side and never
+reach the core. They mark no picture, and the first picture after the reset
+starts unmarked. The error codes, the order in which they are reported and
+``sts_lost_bursts`` are the same in all three revisions.
 
 9 Residual credits
 ==================
@@ -552,4 +594,6 @@ The two macroblock-buffer halves             A macroblock is started only when i
                                              two before it.
 A memory reset with fills or writes in       Fills are requested again, writes are counted
 flight                                       as lost (Section 7.3).
+The last write response of a picture, not    The response counts for the picture that it
+OKAY, and that picture's completion          completes (Section 8).
 ============================================ ================================================
