@@ -20,6 +20,13 @@ TopMetal2 is free over the whole block for the chip grid and top-level
 routing. The ports and their behaviour are given in the interface
 specification, and the internal organisation in the design specification.
 
+The ECO revision (ECO 1) is a late functional change of the final revision.
+It is built by make from the released final revision's routed database
+(revision ``eco1`` in make targets and plusargs), changes only what
+``sts_pic_damaged`` reports (Section 10) and adds no pin. Its sign-off
+configuration, ``signoff/mcr_final_eco1.toml``, holds its ports, pins,
+outline, placement and clock tree equal to the final revision's.
+
 2 Pins
 ======
 
@@ -199,3 +206,25 @@ The final revision's strong filter is enabled by the ``strong`` bit (bit 14)
 of the PICTURE packet, together with ``deblock`` (interface specification,
 Section 4.2 and 6). The base revision ignores the bit. No pin is added, and
 the command stream of the base works unchanged on the final revision.
+
+10 Picture status
+=================
+
+Every revision ends each picture with ``sts_pic_done``, and
+``sts_pic_damaged``, valid with it, marks a picture whose content in memory
+can differ from the one decoded. The revisions differ in the events that
+mark a picture, as given below (interface specification, Section 8).
+
+=============== ===============================================================
+Revision        Events of the picture that set ``sts_pic_damaged``
+=============== ===============================================================
+Base, final     Write bursts lost to a memory-domain reset
+ECO 1           Write bursts lost to a memory-domain reset, and write or read
+                responses not OKAY (errors 7 and 6)
+=============== ===============================================================
+
+The error codes and ``sts_lost_bursts`` are the same in all three. On the
+base and final revisions a picture that had error 6 or 7 ends unmarked, so
+the top must also watch the errors (``sts_err_valid`` and ``sts_err_code``)
+to know whether the picture can be used as a reference. On the ECO revision
+``sts_pic_damaged`` alone tells it.
