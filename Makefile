@@ -83,6 +83,7 @@ SIM_BUILD   := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style 
 sim:
 	mkdir -p $(BUILD)/sim
 	$(SIM_BUILD) -Mdir $(BUILD)/sim/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) > $(BUILD)/sim/build.log 2>&1
+	@test -n "$(strip $(BENCH_RUNS))" || { echo "no bench runs named"; exit 1; }
 	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
 	  $(BUILD)/sim/obj/Vmcr_tb +$${run//,/ +} +period_ns=7.518 > $(BUILD)/sim/$$run.log 2>&1; \
 	  if grep -q "^BENCH PASS" $(BUILD)/sim/$$run.log && ! grep -q "BENCH FAIL" $(BUILD)/sim/$$run.log; then \

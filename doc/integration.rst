@@ -226,5 +226,9 @@ ECO 1           Write bursts lost to a memory-domain reset, and write or read
 The error codes and ``sts_lost_bursts`` are the same in all three. On the
 base and final revisions a picture that had error 6 or 7 ends unmarked, so
 the top must also watch the errors (``sts_err_valid`` and ``sts_err_code``)
-to know whether the picture can be used as a reference. On the ECO revision
-``sts_pic_damaged`` alone tells it.
+to know whether the picture can be used as a reference. Note that error 7 of
+a picture's last write response can be reported after that picture's
+``sts_pic_done`` when command errors arrive in the same cycles, so a top
+that judges pictures by the errors must allow for it (interface
+specification, Section 8). On the ECO revision ``sts_pic_damaged`` alone
+tells it.

@@ -503,9 +503,17 @@ for the lost bursts.
 
 In the base and final revisions the lost writes of a memory reset are the
 only cause of ``sts_pic_damaged``. The ECO revision also marks a picture for
-a response that is not OKAY (Section 8). A transfer lost in the reset is
-never answered, so it counts as a lost write or a fill to request again, and
-never as a response that is not OKAY.
+a response that is not OKAY (Section 8).
+
+The core takes a read beat or write response from the crossing within 3
+cycles of ``clk_mem`` and then 7 cycles of ``clk_core`` after the port
+accepts it. A response that the port accepted but the core has not yet
+taken when ``rst_mem_n`` falls is lost with the crossing, whatever its
+code. A write response lost so counts as a lost write (error 8, and the
+picture is damaged in every revision). A read beat lost so is requested
+again with its tile, and gives no error 6 and no mark. A bench that works
+from the ports must allow either outcome for a response accepted inside
+that window before the reset.
 
 8 Status and errors
 ===================
@@ -554,6 +562,17 @@ core reset (Section 7.2) are taken and dropped by the memory side and never
 reach the core. They mark no picture, and the first picture after the reset
 starts unmarked. The error codes, the order in which they are reported and
 ``sts_lost_bursts`` are the same in all three revisions.
+
+Errors are reported one a cycle. A command error goes first, and memory
+errors that meet it wait, the memory reset (8) ahead of a write response
+(7) ahead of a read beat (6). Packets with an unknown opcode (error 1) are
+dropped as they arrive, even while a picture is in progress, so their
+errors can meet the errors of a picture's last responses. Error 7 of a
+picture's last write response is reported one cycle before that picture's
+``sts_pic_done``, or one cycle later for each command error that meets it,
+so it can come with ``sts_pic_done`` or after it. The mark of the ECO
+revision does not wait for the report, and always comes with the picture's
+own ``sts_pic_done``.
 
 9 Residual credits
 ==================

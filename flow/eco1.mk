@@ -10,7 +10,7 @@ ECO1_RTL_PATCH   := eco/eco1_rtl.patch
 ECO1_BENCH_PATCH := eco/eco1_bench.patch
 ECO1_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
 ECO1_BENCH   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['bench']['files']))")
-ECO1_RUNS    := $(call bench_runs,$(ECO1_DESIGN))
+ECO1_RUNS     = $(call bench_runs,$(ECO1_DESIGN))
 ECO1_HANDOFF := $(BUILD)/handoff_final_eco1
 
 ECO1_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" REVISION=eco1 \
@@ -126,3 +126,37 @@ $(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
 	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
 
 endif
+
+# ============================================================================
+# Hand-off views, own checks and sign-off
+# ============================================================================
+
+.PHONY: eco1-handoff eco1-checks eco1-signoff eco1-picture
+
+# The ECO keeps the pins, so its pin file must equal the final revision's
+# and the base's byte for byte
+eco1-handoff: eco1-layout
+	$(ECO1_MAKE) handoff
+	cmp $(ECO1_HANDOFF)/$(TOP).pins $(FINAL_HANDOFF)/$(TOP).pins
+	cmp $(ECO1_HANDOFF)/$(TOP).pins $(HANDOFF_DIR)/$(TOP).pins
+	@echo "pin file identical to the final revision's and the base's"
+
+# The four-state check reads the routed netlist, which is what the ECO changed
+eco1-checks: eco1-layout
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run scan-shift      $(ECO1_MAKE) scan-shift SCAN_LAYOUT=$(ECO1_BUILD)/6_final.def; \
+	run utilization     $(ECO1_MAKE) utilization UTIL_DEF=$(ECO1_BUILD)/6_final.def; \
+	run xprop           $(ECO1_MAKE) xprop; \
+	run xprop-gate      $(ECO1_MAKE) xprop-gate XPROP_NETLIST=$(ECO1_BUILD)/6_final.v; \
+	run clock-check     $(ECO1_MAKE) clock-check; \
+	run check-floorplan $(PYTHON) scripts/check_floorplan.py \
+	                      --def $(ECO1_BUILD)/6_final.def --settings flow/settings.tcl --revision final; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "own checks of the ECO revision passed"
+
+eco1-signoff: eco1-layout eco1-tb
+	$(SIGNOFF) run $(ECO1_CONFIG) --out $(BUILD)/signoff/$(TOP)_final_eco1
+
+eco1-picture: eco1-layout
+	$(ECO1_MAKE) layout-picture

@@ -68,15 +68,18 @@ handoff-check: $(HANDOFF_VIEWS)
 # Full sign-off
 # ============================================================================
 
-# Both revisions are rebuilt from the sources, then the sign-off command and
-# the own checks run on each. All of them run even after a failure, and the
+# Every level is rebuilt from the sources, then the sign-off command and the
+# own checks run on each. All of them run even after a failure, and the
 # target fails if any of them did. The final revision reads the base's
-# floorplan and is compared with the base's routed layout, so the base comes
-# first. Each sign-off records its figures in runs/signoff.csv.
+# floorplan and is compared with the base's routed layout, and the ECO
+# starts from the final revision's routed database, so they come in that
+# order. Each sign-off records its figures in runs/signoff.csv.
 signoff-all:
-	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF)
+	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF) \
+	  $(ECO1_BUILD) $(ECO1_SOURCE) $(ECO1_HANDOFF)
 	$(MAKE) gds
 	$(MAKE) final-gds
+	$(MAKE) eco1-layout eco1-tb
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run signoff         $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/$(TOP); \
@@ -91,5 +94,8 @@ signoff-all:
 	run signoff-final   $(SIGNOFF) run $(FINAL_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final; \
 	run handoff-final   $(MAKE) final-handoff; \
 	run checks-final    $(MAKE) final-checks; \
+	run signoff-eco1    $(SIGNOFF) run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco1; \
+	run handoff-eco1    $(MAKE) eco1-handoff; \
+	run checks-eco1     $(MAKE) eco1-checks; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "sign-off and own checks passed for both revisions"
+	echo "sign-off and own checks passed for every level"

@@ -212,6 +212,25 @@ def read_places(def_path):
     return places
 
 
+def fan_in_cone(design, nets):
+    """Gates and nets from the given nets back to registers and ports."""
+    gates = set()
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen or constant(net) is not None:
+            continue
+        seen.add(net)
+        if net not in design.driver or design.leaf_key(net) is not None:
+            continue
+        name = design.driver[net][0]
+        gates.add(name)
+        master, pins = design.instances[name]
+        stack.extend(pins[pin] for pin in design.cells.inputs[master] if pin in pins)
+    return gates, seen
+
+
 def build_patch(new, layout, places, prefix, seed):
     leaves = leaf_values(seed)
     new_value = new.simulate(leaves)
@@ -285,25 +304,17 @@ def build_patch(new, layout, places, prefix, seed):
         reconnect.append({"instance": register, "pin": "D", "net": realize(d_net, register),
                           "old_net": old_net})
 
-    # Whole fan-in cone of each changed register in the new netlist, to
-    # size the synthesized difference
-    full_cone = set()
-    for register in changed:
-        stack = [new_registers[register]["D"]]
-        seen = set()
-        while stack:
-            net = stack.pop()
-            if net in seen or net not in new.driver or new.leaf_key(net) is not None:
-                continue
-            seen.add(net)
-            name = new.driver[net][0]
-            full_cone.add(name)
-            master, pins = new.instances[name]
-            stack.extend(pins[pin] for pin in new.cells.inputs[master] if pin in pins)
+    # Whole fan-in cones of the changed registers, in the new netlist and in
+    # the layout, which bound what a copy of the whole cones would touch
+    new_gates, new_nets = fan_in_cone(new, [new_registers[name]["D"] for name in changed])
+    old_gates, old_nets = fan_in_cone(layout, [layout_registers[name]["D"] for name in changed])
 
     return {
         "changed_registers": changed,
-        "new_cone_gates": len(full_cone),
+        "new_cone_gates": len(new_gates),
+        "new_cone_nets": len(new_nets),
+        "old_cone_gates": len(old_gates),
+        "old_cone_nets": len(old_nets),
         "cells": created,
         "reused_nets": reused,
         "reconnect": reconnect,
@@ -369,8 +380,9 @@ def main():
     write_tcl(patch, arguments.tcl, arguments.new, arguments.prefix)
     pathlib.Path(arguments.report).write_text(json.dumps(patch, indent=2) + "\n")
     print(f"changed registers: {', '.join(patch['changed_registers'])}")
-    print(f"new fan-in cones: {patch['new_cone_gates']} gates; copied: {len(patch['cells'])}; "
-          f"nets taken from the layout: {len(patch['reused_nets'])}")
+    print(f"new fan-in cones: {patch['new_cone_gates']} gates, {patch['new_cone_nets']} nets; "
+          f"old cones in the layout: {patch['old_cone_gates']} gates, {patch['old_cone_nets']} nets")
+    print(f"gates copied: {len(patch['cells'])}; nets taken from the layout: {len(patch['reused_nets'])}")
     for cell in patch["cells"]:
         print(f"  {cell['name']} {cell['master']} (from {cell['from']}) {cell['pins']}")
     return 0
