@@ -10,7 +10,8 @@ ECO1_RTL_PATCH   := eco/eco1_rtl.patch
 ECO1_BENCH_PATCH := eco/eco1_bench.patch
 ECO1_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
 ECO1_BENCH   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['bench']['files']))")
-ECO1_RUNS    := $(call bench_runs,$(ECO1_DESIGN))
+# Expanded where used, since bench_runs is defined after this include
+ECO1_RUNS     = $(call bench_runs,$(ECO1_DESIGN))
 ECO1_HANDOFF := $(BUILD)/handoff_final_eco1
 
 ECO1_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" REVISION=eco1 \
@@ -61,6 +62,7 @@ eco1-lint: eco1-rtl
 	$(MAKE) --no-print-directory lint RTL="$(ECO1_RTL)"
 
 eco1-sim: eco1-rtl eco1-tb
+	@test -n "$(ECO1_RUNS)" || { echo "FAIL: $(ECO1_DESIGN) names no bench runs"; exit 1; }
 	$(MAKE) --no-print-directory sim RTL="$(ECO1_RTL)" BUILD=$(BUILD)/eco1_sim \
 	  BENCH_FILES="$(ECO1_BENCH)" BENCH_RUNS="$(ECO1_RUNS)"
 
