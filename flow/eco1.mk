@@ -77,3 +77,34 @@ eco1-bench: eco1-rtl eco1-tb
 # of the sign-off's equivalence check
 eco1-synth: eco1-rtl
 	$(ECO1_MAKE) synth
+
+# ============================================================================
+# Patched bench on the RTL without the ECO
+# ============================================================================
+
+# The runs that place failed answers, on the final revision's RTL. At least
+# one of them must end in BENCH FAIL on the damage check, or the bench would
+# not tell the ECO's RTL from the final revision's.
+ECO1_UNPATCHED      := $(BUILD)/eco1_unpatched
+ECO1_UNPATCHED_RUNS := errors pictures reset_mem reset_core reset_both reset_sweep
+ECO1_DAMAGE_FAIL    := ^BENCH FAIL at .* (not )?marked damaged, with
+
+.PHONY: eco1-bench-unpatched
+eco1-bench-unpatched: final-rtl eco1-tb
+	mkdir -p $(ECO1_UNPATCHED)
+	$(SIM_BUILD) -Mdir $(ECO1_UNPATCHED)/obj $(FINAL_RTL) $(SIM_MODELS) $(ECO1_BENCH) \
+	  > $(ECO1_UNPATCHED)/build.log 2>&1 || { echo "FAIL: the simulator build failed, see $(ECO1_UNPATCHED)/build.log"; exit 1; }
+	@caught=0; for run in $(ECO1_UNPATCHED_RUNS); do \
+	  log=$(ECO1_UNPATCHED)/$$run.log; \
+	  timeout 300 $(ECO1_UNPATCHED)/obj/Vmcr_tb +test=$$run +revision=eco1 +period_ns=7.518 > $$log 2>&1; \
+	  if grep -q "^BENCH FAIL:" $$log && grep -Eq "$(ECO1_DAMAGE_FAIL)" $$log; then \
+	    caught=$$((caught+1)); echo "FAIL $$run, on the damage check as wanted"; \
+	    grep -E "$(ECO1_DAMAGE_FAIL)" $$log | sed 's/^/  /'; \
+	  elif grep -q "^BENCH PASS" $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run, not on the damage check, see $$log"; grep -h "BENCH FAIL" $$log | head -5 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	if [ $$caught -gt 0 ]; then echo "PASS eco1-bench-unpatched: $$caught run(s) failed on the damage check"; \
+	else echo "FAIL eco1-bench-unpatched: no run failed on the damage check"; exit 1; fi
