@@ -418,3 +418,71 @@ SW-11 Low      The line-buffer address select gives the     Asserted. The probe 
                check holds that order.                      waits. Section 14.2 states that the order is
                                                             relied on.
 ===== ======== ============================================ ============================================ ===========================
+
+9 ECO 1
+=======
+
+The first late change to the final revision, in which a picture is also
+marked damaged for a write or read response that is not OKAY (interface
+specification, Section 8), was reviewed against the requirements and the
+changed specification by a reviewer with no part in it. The seven cases of
+the change were worked cycle by cycle through the specification and the
+patched RTL, and each was also simulated. No fault was found in the RTL
+change. The faults were in the ECO's bench and make targets and in the
+specification, and are listed first. The cases follow with the rule that
+answers each. Severity is graded as in the first review.
+
+====== ======== ============================================ ============================================ ===========================
+No.    Severity Failing case                                 Fix or reason for none                       Cover
+====== ======== ============================================ ============================================ ===========================
+ECO-1  High     The ECO level had no bench of its own. The   Fixed. The bench patch of the ECO accepts    the 12 runs with
+                locked bench stops on an unknown revision    +revision=eco1 and, at every picture end,    +revision=eco1; make
+                eco1, and its damage check fails a correct   demands the mark exactly when bursts were    eco1-bench-unpatched
+                ECO on a picture whose only failed response  lost or a read beat or write response of the
+                is a read.                                   picture was not OKAY, drained responses
+                                                             aside.
+ECO-2  Medium   make eco1-sim took its run list before the   Fixed. The list is expanded where it is      make eco1-sim (12 runs);
+                list function was defined, so it simulated   used, and the simulation target fails when   make sim BENCH_RUNS= fails
+                no run and passed with 0 passed, 0 failed.   it names no run.
+ECO-3  Medium   A read beat answered SLVERR at the port 2.6  Fixed. Section 7.3 gives the window (3       not run: the bench fails a
+                cycles of clk_mem before rst_mem_n fell      cycles of clk_mem, then 7 of clk_core) in    memory reset placed within
+                never reached the core: no error 6 and no    which a response accepted before the reset   400 ns of a failed
+                mark, while Section 7.3 said that a transfer is lost with the crossing, and its outcome:  response, so no run judges
+                lost in the reset is never answered. A port- a lost write, or a fill requested again with the window
+                level bench cannot tell the outcome.         no error and no mark.
+ECO-4  Low      Base and final: error 7 of a picture's last  Fixed. Section 8 gives the order of the      not run: RTL trace only
+                write response is reported one cycle before  error reports and the delay that command
+                sts_pic_done, and after it when command      errors add, and the integration notes,
+                errors of dropped packets meet it, while the Section 10, say that the top must allow for
+                integration notes tell the top of those      it.
+                revisions to judge pictures by the errors.
+ECO-5  High     A failed write response on the last write    None needed. The mark takes the pulse of     pictures with
+                burst of a picture, the one that brings the  that cycle with the flag, so the response    +revision=eco1 (case
+                outstanding count to zero. Completion and    marks the picture that it completes.         last_write)
+                its error pulse fall in the same cycle.
+ECO-6  High     A failed read beat on the last fill of a     None needed. A macroblock is taken only when pictures with
+                picture.                                     every tile of its window is valid, and the   +revision=eco1 (case
+                                                             next picture waits for completion, so no     last_fill)
+                                                             fill is outstanding at the end and the beat
+                                                             is taken inside the picture.
+ECO-7  High     A failed response in the first cycle after   None needed. After a core reset the drain    reset_core, reset_mem,
+                each reset ends: core reset, memory reset,   outlasts the reset and drops it. After a     reset_both and reset_sweep
+                both.                                        memory reset nothing is outstanding, since   with +revision=eco1
+                                                             the fabric is reset with the block, so the
+                                                             first response comes after a new request.
+ECO-8  High     Failed responses taken and dropped in a core None needed. The memory side drops them and  reset_core with
+                reset's drain, with the next picture clean.  the FIFOs between the domains are cleared,   +revision=eco1 (case drain:
+                                                             so none reaches the core, and the flag is    28 read beats, 1 write
+                                                             cleared by the reset.                        response)
+ECO-9  Medium   A failed write and a memory reset in one     None needed. Both mark the picture, error 8  reset_mem with
+                picture.                                     is reported once for each reset that lost    +revision=eco1 (case
+                                                             writes and error 7 for each failed response  write_and_reset)
+                                                             taken.
+ECO-10 Medium   Two pictures in a row, the first hit and the None needed. The flag is cleared in the      pictures with
+                second clean.                                completion cycle, and nothing can set it     +revision=eco1 (case
+                                                             between pictures.                            hit_then_clean)
+ECO-11 Medium   A tile filled with an error and read again   None needed. Error 6 is reported once for    pictures (case tile_reuse)
+                by later macroblocks of the same picture.    each failed beat, not for each use, and the  and errors with
+                                                             picture is marked once. The tags are         +revision=eco1
+                                                             invalidated at the next picture start.
+====== ======== ============================================ ============================================ ===========================
