@@ -113,15 +113,42 @@ $(MCR_BUILD)/eco1_patch.tcl: $(MCR_BUILD)/1_synth.v FORCE
 $(MCR_BUILD)/7_1_patch.odb: $(MCR_BUILD)/eco1_patch.tcl FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/7_1_patch.stamp --log $(MCR_BUILD)/logs/7_1_patch.log \
 	  --inputs $< $(ECO1_START)/6_final.odb flow/eco1_patch.tcl $(FLOW_COMMON) \
-	  --outputs $@ $(MCR_BUILD)/7_1_patch.def -- \
+	  --outputs $@ $(MCR_BUILD)/7_1_patch.def $(MCR_BUILD)/7_1_patch_nets.txt $(MCR_BUILD)/7_1_patch.guide -- \
 	  $(LAYOUT_ENV) ECO_START_ODB=$(ECO1_START)/6_final.odb ECO_PATCH_TCL=$< \
 	  $(LAYOUT) flow/eco1_patch.tcl
 
-$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/7_1_patch.odb FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
-	  --inputs $< flow/eco1_route.tcl $(FLOW_COMMON) \
-	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
+$(MCR_BUILD)/7_1_patch_nets.txt: $(MCR_BUILD)/7_1_patch.odb
+
+# The nets whose pins changed are routed in a copy in which every other net
+# holds its wires as special wiring, and their routes are then spliced into
+# the patched layout, so that no other net is routed again
+$(MCR_BUILD)/7_2_held.def: $(MCR_BUILD)/7_1_patch.odb FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/7_2_held.stamp --log $(MCR_BUILD)/logs/7_2_held.log \
+	  --inputs $(MCR_BUILD)/7_1_patch.def $(MCR_BUILD)/7_1_patch.guide $(MCR_BUILD)/7_1_patch_nets.txt \
+	    scripts/hold_routes.py \
+	  --outputs $@ $(MCR_BUILD)/7_2_held.guide -- \
+	  $(PYTHON) scripts/hold_routes.py hold --def $(MCR_BUILD)/7_1_patch.def \
+	    --nets $(MCR_BUILD)/7_1_patch_nets.txt --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	    --guides $(MCR_BUILD)/7_1_patch.guide --guides-out $(MCR_BUILD)/7_2_held.guide --out $@
+
+$(MCR_BUILD)/7_2_routed.def: $(MCR_BUILD)/7_2_held.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/7_2_route.stamp --log $(MCR_BUILD)/logs/7_2_route.log \
+	  --inputs $< $(MCR_BUILD)/7_2_held.guide $(MCR_BUILD)/7_1_patch_nets.txt flow/eco1_route.tcl $(FLOW_COMMON) \
+	  --outputs $@ -- \
 	  $(LAYOUT_ENV) $(LAYOUT) flow/eco1_route.tcl
+
+$(MCR_BUILD)/7_2_route.def: $(MCR_BUILD)/7_2_routed.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/7_2_splice.stamp --log $(MCR_BUILD)/logs/7_2_splice.log \
+	  --inputs $< $(MCR_BUILD)/7_1_patch.def $(MCR_BUILD)/7_1_patch_nets.txt scripts/hold_routes.py \
+	  --outputs $@ -- \
+	  $(PYTHON) scripts/hold_routes.py splice --def $(MCR_BUILD)/7_1_patch.def --routed $< \
+	    --nets $(MCR_BUILD)/7_1_patch_nets.txt --out $@
+
+$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/7_2_route.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
+	  --inputs $< flow/eco1_final.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/eco1_final.tcl
 
 $(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \

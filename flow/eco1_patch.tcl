@@ -306,5 +306,10 @@ foreach name $rerouted {
 }
 close $channel
 
-write_db  $build/7_1_patch.odb
-write_def $build/7_1_patch.def
+set channel [open $build/7_1_patch_nets.txt w]
+puts $channel [join $rerouted \n]
+close $channel
+
+write_db     $build/7_1_patch.odb
+write_def    $build/7_1_patch.def
+write_guides $build/7_1_patch.guide

@@ -1,52 +1,46 @@
 # ============================================================================
-# eco1_route.tcl : routes of the patched nets, netlist and extracted timing
+# eco1_route.tcl : routes of the patched nets beside held wiring
 # ============================================================================
 
+# Every net that the patch left routed is special in this copy of the
+# layout, so the router leaves its wires where they are and routes only the
+# nets whose pins changed
 source flow/common.tcl
-read_libraries {slow fast}
-read_db $build/7_1_patch.odb
+read_layout_lefs
+read_def $build/7_2_held.def
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $build/reports
 file mkdir $reports
 
-# Wires of untouched nets stay, so the router completes the nets that the
-# patch left without wires and mends what they cross
+# The guides are those of the incremental global route in the patched
+# layout. A global route in this copy would take the held wiring as full
+# blockages and send the nets round the congested channels.
+read_guides $build/7_2_held.guide
 detailed_route -output_drc $reports/7_2_route_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]
 
-check_antennas -report_file $reports/7_2_route_antenna.rpt
-
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/6_final.v
-
-# ============================================================================
-# Timing on extracted wires
-# ============================================================================
-
-set ::clock_tree_built 1
-read_flow_constraints
-set_sram_hold_uncertainty
-extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-report_group_slacks $reports/6_final_timing.txt
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {fanout} > $reports/6_final_paths.txt
-report_checks -path_delay min -group_path_count 5 > $reports/6_final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
-
-# Paths through the patch
-set patch_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match eco1_cell_* [$inst getName]]} {
-        lappend patch_pins [get_pins [$inst getName]/*]
+# The held wiring is drawn in this copy with square ends and whole
+# rectangles, so the checker can report its own joints, which the layout
+# does not have. A violation that names a routed net fails the stage.
+set channel [open $build/7_1_patch_nets.txt]
+set routed [split [string trim [read $channel]] \n]
+close $channel
+set channel [open $reports/7_2_route_drc.rpt]
+set failures {}
+foreach line [split [read $channel] \n] {
+    if {![regexp {srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && [lsearch -exact $routed $name] >= 0} {
+            lappend failures $name
+        }
     }
 }
-report_checks -path_delay max -through [concat {*}$patch_pins] -format full_clock_expanded \
-    -fields {fanout capacitance slew} > $reports/7_2_patch_setup.txt
-report_checks -path_delay min -through [concat {*}$patch_pins] -format full_clock_expanded \
-    > $reports/7_2_patch_hold.txt
-puts [format "standard cells %.0f um2" [cell_area_um2]]
+close $channel
+if {[llength $failures]} {
+    error "ECO: routed nets with violations: [lsort -unique $failures]"
+}
+puts "ECO: [llength $routed] nets routed with no violation"
+
+write_def $build/7_2_routed.def
