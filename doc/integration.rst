@@ -137,10 +137,12 @@ chip's budget less the block's share, which the block keeps far below its
 7 Timing views and hand-off
 ===========================
 
-The block is handed off with the views below, for the base and for the
-final revision. ``make handoff`` writes the base's into ``build/handoff/``
-and ``make final-handoff`` the final revision's into
-``build/handoff_final/``. The pin files of the two are identical.
+The block is handed off with the views below, for the base, the final
+revision and ECO 1. ``make handoff`` writes the base's into
+``build/handoff/``, ``make final-handoff`` the final revision's into
+``build/handoff_final/`` and ``make eco1-handoff`` the ECO revision's into
+``build/handoff_final_eco1/``. The pin files of the three are identical,
+which ``make eco1-handoff`` checks byte for byte.
 
 ============== ===============================================================
 View           Content
@@ -157,7 +159,7 @@ Netlists       Synthesized netlist before scan (``mcr_synth.v``), and the
 SPEF           Extracted parasitics for each corner (``mcr_slow.spef``,
                ``mcr_typical.spef``, ``mcr_fast.spef``)
 SDC            Constraints for the functional and scan-shift modes
-Pin file       Pin positions, identical for both revisions (``mcr.pins``)
+Pin file       Pin positions, identical for every revision (``mcr.pins``)
 ============== ===============================================================
 
 The port budgets below are assumed in the block constraints. They are counted

@@ -765,7 +765,8 @@ following.
   high.
 * Every write burst not yet answered is counted on ``sts_lost_bursts``, error
   8 is reported and the picture is marked damaged. Its responses are retired,
-  so the picture can still end.
+  so the picture can still end. ECO 1 also marks a picture for a failed
+  response (Section 15).
 * The command and residual ports keep accepting while their queues have room.
 
 ``mem_down`` falls two ``clk_core`` edges after the port rises, and the lost
@@ -1439,4 +1440,54 @@ hold register, and the inverters and adders of the strong line unit) at
 about 14 um2 a cell against the estimate's 24. The estimate is therefore
 corrected to 520 registers, 4,500 cells and 64,000 um2: about 1,100 cells
 for the strong line unit and 3,200 cells with 400 registers for the
-deblocker's own logic. The present RTL has not yet been laid out.
+deblocker's own logic. This RTL is the one laid out in run 21.
+
+15 ECO 1
+========
+
+15.1 Change
+-----------
+
+ECO 1 is the first late change to the final revision. A picture is also
+marked damaged when a write response of its bursts or a read beat of its
+fills is not OKAY (interface specification, Section 8). The writer's
+picture flag ``damaged`` takes the two error pulses beside the lost writes,
+and ``pic_damaged`` takes them in the completion cycle too, so the response
+that completes a picture marks it. ``err_write_resp`` is the writer's own
+register and ``err_read_resp`` comes from the fill unit, so no register is
+added and the scan chains stay as they are. The change is the patch
+``eco/eco1_rtl.patch`` to a copy of the final revision's RTL, and the
+bench's is ``eco/eco1_bench.patch``.
+
+15.2 Layout
+-----------
+
+The ECO is made on the final revision's routed database, which make
+rebuilds byte for byte. The released layouts hold no spare cells, so the
+ECO changes the base layers. Its stages are the following.
+
+===== ================================ ===========================================
+Stage Script                           Work
+===== ================================ ===========================================
+1     ``scripts/eco_patch.py``         Finds the registers whose next state
+                                       changed by simulating the layout's netlist
+                                       and the resynthesized one, and lists the
+                                       gates of their new cones that the layout
+                                       does not already compute
+2     ``flow/eco1_patch.tcl``          Adds those gates, moves the registers' D
+                                       pins, removes the gates left dead, places
+                                       the new cells in sites freed of fill with
+                                       every start cell locked, refills the gaps
+                                       and routes the changed nets globally
+3     ``scripts/hold_routes.py``,      Routes the changed nets in a copy in which
+      ``flow/eco1_route.tcl``          every other net holds its wires as special
+                                       wiring, and splices their wires back
+4     ``flow/eco1_final.tcl``          Antenna check, netlist, extraction and
+                                       timing
+===== ================================ ===========================================
+
+The ECO adds three gates next to the writer, removes three and routes 12
+nets again, and no start cell moves (run 24). Its sign-off configuration
+``signoff/mcr_final_eco1.toml`` holds ports, pins, pin order, outline,
+placement and the clock tree to the final revision's routed layout, and
+bounds the cells and nets by the synthesized difference.
