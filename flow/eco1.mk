@@ -165,7 +165,7 @@ endif
 
 # The ECO keeps the pins, so its pin file must equal the final revision's
 # and the base's byte for byte
-eco1-handoff: eco1-layout
+eco1-handoff: eco1-layout final-handoff handoff
 	$(ECO1_MAKE) handoff
 	cmp $(ECO1_HANDOFF)/$(TOP).pins $(FINAL_HANDOFF)/$(TOP).pins
 	cmp $(ECO1_HANDOFF)/$(TOP).pins $(HANDOFF_DIR)/$(TOP).pins
