@@ -48,6 +48,10 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 21 V7 Final, strong region  Fill         +0.066    0         +0.076    0                0      930,038
 22 Final sign-off           SIGNOFF PASS +0.265    0         +0.096    0                0      930,038
 23 Clean make signoff       SIGNOFF PASS +0.265    0         +0.096    0                0      930,038
+24a ECO 1, router free      Fill         +0.264    0         +0.096    0                0      930,041
+24b ECO 1, held, new route  Fill         -1.924    -3.668    +0.08     0                0      930,041
+24c ECO 1, held, guides     Fill         +0.245    0         +0.096    0                0      930,041
+26 ECO 1 sign-off           SIGNOFF PASS +0.245    0         +0.096    0                0      930,041
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -82,4 +86,7 @@ File                           Subject
 ``21_final_weight.rst``        Final revision laid out at the base's weight
 ``22_final_signoff.rst``       Whole sign-off of the final revision of run 21
 ``23_clean_signoff.rst``       make signoff from a clean checkout of release 1.1
+``24_eco1_layout.rst``         ECO 1 on the routed final revision, routes a to c
+``25_eco1_bench.rst``          ECO 1 bench with and without the patch
+``26_eco1_signoff.rst``        Whole sign-off of ECO 1
 ============================== ===================================================

@@ -27,3 +27,17 @@ mcr_final,setup_slack_ns,0.264819
 mcr_final,synth_cells,41127
 mcr_final,timed_endpoints,52402
 mcr_final,wire_length_um,3.8012e+06
+mcr_final_eco1,bench_cycles_per_mb,333
+mcr_final_eco1,cell_area_um2,930041
+mcr_final_eco1,core_area_um2,2.44045e+06
+mcr_final_eco1,die_area_um2,2.50946e+06
+mcr_final_eco1,excepted_endpoints,46994
+mcr_final_eco1,exceptions,19
+mcr_final_eco1,hold_slack_ns,0.095969
+mcr_final_eco1,max_delays_ns,72.518
+mcr_final_eco1,period_ns,7.518
+mcr_final_eco1,power_mw,59.0055
+mcr_final_eco1,setup_slack_ns,0.245248
+mcr_final_eco1,synth_cells,41099
+mcr_final_eco1,timed_endpoints,52402
+mcr_final_eco1,wire_length_um,3.8017e+06

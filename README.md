@@ -7,58 +7,71 @@ AXI4 into a four-bank tile cache, interpolates them in three lanes at 1/16 pel
 with arbitrary-ratio bilinear resampling, adds the residuals of the
 inverse-transform block, filters the block edges and writes finished pictures
 back over AXI4. It is one flat block in IHP SG13G2 with eight SRAM macros,
-`clk_core` at 133 MHz and `clk_mem` at 100 MHz. It comes in two revisions in
-one outline with identical pins: the base, and the final revision, which adds
-the RealVideo 8 strong filter on intra macroblock boundaries.
+`clk_core` at 133 MHz and `clk_mem` at 100 MHz. It comes in three revisions
+in one outline with identical pins: the base, for first samples; the final
+revision, which adds the RealVideo 8 strong filter on intra macroblock
+boundaries; and ECO 1, a late change to the routed final revision, which
+also marks a picture damaged when a write or read response of it is not
+OKAY.
 
-![Placed cells and macros of the routed final revision](runs/layout.png)
+![Placed cells and macros of the routed ECO revision](runs/layout.png)
 
 ## Targets and results
 
-Release 1.1 is commit `f32fd86`. Both revisions pass the whole sign-off
-(`SIGNOFF PASS`) in one outline with identical pins, and their own checks
-pass: `make signoff` from a clean checkout of that commit rebuilt both
-layouts byte for byte, gave `SIGNOFF PASS` on both, wrote the hand-off
-views with identical pin files and exited with success (run 23). Later
-commits change only documents and records. Release 1.0 is commit
-`044dd4c`.
+All three levels pass the whole sign-off (`SIGNOFF PASS`) in one outline
+with identical pins, and their own checks pass: the base and the final
+revision in runs 18 and 22, and ECO 1, built on the final revision's routed
+database, in run 26 at this commit's layout. A `make signoff` of all three
+levels from a clean checkout has not yet been run on this commit; until it
+has, release 1.1 (commit `f32fd86`) is the last release, and release 1.0 is
+commit `044dd4c`.
 
-The table gives each revision's figures and the runs they come from. The
-base figures come from the whole sign-off of run 18, whose routed layout
-(DEF digest `995653d87d7ab2e2`) every later commit rebuilds byte for byte.
-The final figures come from the whole sign-off of run 22, of the layout that
+The table gives each level's figures and the runs they come from. The base
+figures come from the whole sign-off of run 18, whose routed layout (DEF
+digest `995653d87d7ab2e2`) every later commit rebuilds byte for byte. The
+final figures come from the whole sign-off of run 22, of the layout that
 commit `708c1e1` and its successors build (DEF digest `7f967e8856b6659e`),
 with the `frozen` check that holds ports, pins, pin order and outline to the
-base's routed layout. A figure from the flow or an own script names it.
+base's routed layout. The ECO figures come from the whole sign-off of run
+26, of the layout that this commit builds (DEF digest `be25403ca2a09515`),
+with the `frozen` check that also holds placement and the clock tree to
+the final revision's routed layout. ECO 1 changes base layers: the released
+layouts hold no spare cells. A figure from the flow or an own script names
+it.
 
-| Target | Limit | Base (run 18) | Final (run 22) |
-|---|---|---|---|
-| Setup, func, slow / typ / fast | slack >= 0 | +0.280 / +2.510 / +3.146 ns | +0.265 / +2.563 / +3.187 ns |
-| Setup, shift, slow / typ / fast | slack >= 0 | +0.673 / +3.343 / +4.862 ns | +0.891 / +3.447 / +4.901 ns |
-| TNS, every mode and corner | 0 | 0 | 0 |
-| Hold, worst (fast) | slack >= 0 | +0.089 ns | +0.096 ns |
-| `clk_mem` setup, slow | slack >= 0 | +1.650 ns (the flow's report, `reports/6_final_timing.txt`) | +1.189 ns (the flow's report) |
-| Insertion delay, `clk_core` | <= 2.7 ns | 1.302 to 1.775 ns | 1.618 to 1.992 ns |
-| Insertion delay, `clk_mem` | <= 2.7 ns | 1.111 to 1.170 ns | 1.065 to 1.111 ns |
-| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.473 / 0.059 ns | 0.373 / 0.046 ns |
-| Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) | met |
-| Static IR drop per rail | <= 3% | 0.053% (VDD) | 0.043% (VDD) |
-| Utilization, routed | 51% base, about 55% final | 50.9% (`make utilization`) | 55.1% (`make final-checks`) |
-| Channel B, routed | 35% base, 51% final | 35.7% | 52.7% (`make final-checks`) |
-| Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline and pins (sign-off `frozen`), macros and grid read from the base |
-| Workload | <= 400 cycles per macroblock | 310 | 333 (strong filter on) |
-| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 45,154 | 41,127 / 49,685 |
-| Registers | | 7,814 | 8,327 |
-| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
-| Power on the workload | | 57.4 mW | 59.0 mW |
-| Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
+| Target | Limit | Base (run 18) | Final (run 22) | ECO 1 (run 26) |
+|---|---|---|---|---|
+| Setup, func, slow / typ / fast | slack >= 0 | +0.280 / +2.510 / +3.146 ns | +0.265 / +2.563 / +3.187 ns | +0.245 / +2.563 / +3.187 ns |
+| Setup, shift, slow / typ / fast | slack >= 0 | +0.673 / +3.343 / +4.862 ns | +0.891 / +3.447 / +4.901 ns | +0.891 / +3.447 / +4.901 ns |
+| TNS, every mode and corner | 0 | 0 | 0 | 0 |
+| Hold, worst (fast) | slack >= 0 | +0.089 ns | +0.096 ns | +0.096 ns |
+| `clk_mem` setup, slow | slack >= 0 | +1.650 ns (the flow's report, `reports/6_final_timing.txt`) | +1.189 ns (the flow's report) | +1.186 ns (the flow's report) |
+| Insertion delay, `clk_core` | <= 2.7 ns | 1.302 to 1.775 ns | 1.618 to 1.992 ns | 1.618 to 1.992 ns |
+| Insertion delay, `clk_mem` | <= 2.7 ns | 1.111 to 1.170 ns | 1.065 to 1.111 ns | 1.065 to 1.111 ns |
+| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.473 / 0.059 ns | 0.373 / 0.046 ns | 0.373 / 0.046 ns |
+| Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) | met | met |
+| Static IR drop per rail | <= 3% | 0.053% (VDD) | 0.043% (VDD) | 0.043% (VDD) |
+| Utilization, routed | 51% base, about 55% final | 50.9% (`make utilization`) | 55.1% (`make final-checks`) | 55.1% (`make eco1-checks`) |
+| Channel B, routed | 35% base, 51% final | 35.7% | 52.7% (`make final-checks`) | 52.7% |
+| Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline and pins (sign-off `frozen`), macros and grid read from the base | same outline, pins, placement and clock tree as the final (sign-off `frozen`) |
+| ECO: cells added / removed / moved | at most 18 / 24 / 0 (the synthesized difference) | | | 3 / 3 / 0 (sign-off `frozen`, `goals`) |
+| ECO: nets rerouted | at most 68 | | | 12, the nets whose pins changed |
+| ECO: setup, func slow, before / after | slack >= 0 | | | +0.265 / +0.245 ns (runs 22 and 26) |
+| Workload | <= 400 cycles per macroblock | 310 | 333 (strong filter on) | 333 |
+| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 45,154 | 41,127 / 49,576 | 41,099 / 49,576 |
+| Registers | | 7,814 | 8,327 | 8,327 |
+| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
+| Power on the workload | | 57.4 mW | 59.0 mW | 59.0 mW |
+| Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
 
-Insertion delay and skew are those of `make clock-check` (base) and
-`make final-checks` (final), on the routed layout with its extracted
+Insertion delay and skew are those of `make clock-check` (base),
+`make final-checks` (final) and `make eco1-checks` (ECO), on the routed layout with its extracted
 parasitics (`reports/6_final_clock.txt`). The tree stage's estimate is
 `make cts-clock-report` (`reports/5_cts_clock.txt`). Synthesized cells are
 the sign-off's count (`runs/signoff.csv`), registers the synthesis log's,
-and placed cells those of `make utilization`.
+and placed cells those of `make utilization`. ECO 1's synthesized count is
+that of the patched RTL's own synthesis, from which the ECO copies three
+gates; its layout keeps the final revision's netlist but for them.
 
 ## Status
 
@@ -68,6 +81,10 @@ revision, the reference model with the strong filter, the protocol models,
 constraints by mode with `scan_en` timed in the shift mode, synthesis,
 floorplan, power grid, scan (8 chains), placement, clock trees, routing, ECO,
 GDS and hand-off views of both revisions, and the whole sign-off of both.
+ECO 1: its RTL and bench changes as patches in `eco/`, the interface
+specification and model by revision, its review (design review, Section 9),
+the ECO on the routed database as scripted stages, its hand-off views and its
+whole sign-off.
 The base RTL was frozen a second time at commit `db53a2f` (its files are
 unchanged since); the final revision is that RTL with the patch and file in
 `rtl/final/`.
@@ -84,6 +101,16 @@ revision is laid out with the base's run 18 steps, and its clock tree
 enters channel B and the middle band through their openings, so the routed
 tree lies within 0.1 ns of the tree stage's estimate and setup before the
 ECO is -0.217 ns (run 21).
+
+ECO 1 adds no register: the writer's picture flag takes the two error
+pulses, so the response that completes a picture marks it. The patch script
+finds the two changed registers by simulating the layout's netlist against
+the resynthesized one and copies the 3 of the 18 gates of their new cones
+that the layout does not already compute. The new cells stand in sites freed
+of fill with every start cell locked, the 3 gates left dead are removed, and
+the 12 nets whose pins changed are routed in a copy in which every other net
+holds its wires, so no other net moves (run 24). The patched bench fails on
+the final revision's RTL (run 25, `make eco1-bench-unpatched`).
 
 A memory reset inside a split unit (design review, row RA-6) is covered by
 the own check `make reset-split` (in CI) and `make final-reset-split`, not by
@@ -117,6 +144,15 @@ in `signoff/pending` with their figures):
 - The bench has no run with a core reset inside a strong group or a
   picture 32 macroblocks wide with strong edges, since its files are
   locked; `make final-strong-check` covers both outside it.
+- ECO 1 changes base layers, since the released layouts hold no spare
+  cells. A metal-only ECO on a later revision needs spare gates and flops,
+  inputs tied, placed before the layout is frozen. The ECO reroutes each
+  changed net whole, and the new route of one of them, beside the worst
+  path, cost that path 20 ps (run 24).
+- No ECO bench run places a failed response in the crossing window before a
+  memory reset (interface specification, Section 7.3), and the ordering of
+  error 7 after `sts_pic_done` on the base and final revisions (Section 8)
+  was found by trace only (design review, rows ECO-3 and ECO-4).
 
 ## Repository
 
@@ -124,15 +160,16 @@ in `signoff/pending` with their figures):
 |---|---|
 | `rtl/` | SystemVerilog RTL of the base, one module per file, top `mcr` |
 | `rtl/final/` | The final revision's new module and its patch to the base RTL |
-| `designs/` | Design description of the final revision |
+| `designs/` | Design descriptions of the final revision and of ECO 1 |
+| `eco/` | ECO 1's patches to the final revision's RTL and to the bench |
 | `tb/` | Self-checking top-level testbench and cell models for own runs |
 | `model/` | Reference model, case generator, protocol models |
 | `tests/` | Model tests, tests of the own checks, generated bench cases |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
-| `scripts/` | Own checks: floorplan and scan targets, scan shift, utilization |
+| `scripts/` | Own checks (floorplan and scan targets, scan shift, utilization) and the ECO's patch and held-route scripts |
 | `tools/` | Scripts and make include for the team's synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | Sign-off configurations of both revisions and the locked limits |
+| `signoff/` | Sign-off configurations of the three levels and the locked limits |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Records of the runs that decided something, and the sign-off figures |
 
@@ -143,7 +180,9 @@ and check tests, runs the sign-off command's lock, design, bench, coverage and
 mutant checks on the base, runs the own check reset_split, runs the flow
 through placement with its layout checks, proves the synthesized netlist equal to the RTL, runs the early
 sign-off checks on the placed layout and holds the placed design to the
-floorplan and scan targets. It takes about five minutes.
+floorplan and scan targets, and lints ECO 1's patched RTL and runs the
+sign-off's lock, design and bench checks on its patched copy. It takes
+about seven minutes.
 
 Other targets: `make sim` and `make final-sim` (all bench runs of a revision
 in Verilator), `make lanes-check` (short runs at the other lane counts),
@@ -154,10 +193,13 @@ groups under core resets and back-pressure, outside the sign-off bench),
 `make gds` and `make final-gds` (RTL to GDS), `make handoff` and
 `make final-handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC
 and the pin file in `build/handoff/` and `build/handoff_final/`),
-`make final-checks` (own checks of the final layout), `make model`
-(protocol models, outside CI) and `make signoff` (a clean rebuild of both
-revisions to GDS, the whole sign-off of each, the hand-off views and the own
-checks, outside CI).
+`make final-checks` (own checks of the final layout), `make eco1-sim`,
+`make eco1-layout`, `make eco1-handoff` and `make eco1-checks` (ECO 1's bench
+runs, layout, hand-off views in `build/handoff_final_eco1/` and own checks),
+`make eco1-bench-unpatched` (ECO 1's bench on the final revision's RTL, which
+must fail), `make model` (protocol models, outside CI) and `make signoff` (a
+clean rebuild of all three levels to GDS, the whole sign-off of each, the
+hand-off views and the own checks, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, the
 tools that `tools/README.rst` lists, Verilator, OpenROAD, KLayout, Python 3
