@@ -52,6 +52,7 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 24b ECO 1, held, new route  Fill         -1.924    -3.668    +0.08     0                0      930,041
 24c ECO 1, held, guides     Fill         +0.245    0         +0.096    0                0      930,041
 26 ECO 1 sign-off           SIGNOFF PASS +0.245    0         +0.096    0                0      930,041
+27 Clean make signoff       SIGNOFF PASS +0.245    0         +0.096    0                0      930,041
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -89,4 +90,5 @@ File                           Subject
 ``24_eco1_layout.rst``         ECO 1 on the routed final revision, routes a to c
 ``25_eco1_bench.rst``          ECO 1 bench with and without the patch
 ``26_eco1_signoff.rst``        Whole sign-off of ECO 1
+``27_clean_signoff.rst``       make signoff from a clean checkout of release 1.2
 ============================== ===================================================

@@ -18,13 +18,14 @@ OKAY.
 
 ## Targets and results
 
-All three levels pass the whole sign-off (`SIGNOFF PASS`) in one outline
-with identical pins, and their own checks pass: the base and the final
-revision in runs 18 and 22, and ECO 1, built on the final revision's routed
-database, in run 26 at this commit's layout. A `make signoff` of all three
-levels from a clean checkout has not yet been run on this commit; until it
-has, release 1.1 (commit `f32fd86`) is the last release, and release 1.0 is
-commit `044dd4c`.
+Release 1.2 is commit `032633a`. All three levels pass the whole sign-off
+(`SIGNOFF PASS`) in one outline with identical pins, and their own checks
+pass: `make signoff` from a clean checkout of that commit rebuilt the base
+and the final revision byte for byte, built ECO 1 on the final revision's
+routed database, gave `SIGNOFF PASS` on all three, wrote the hand-off views
+with identical pin files and exited with success in 106 minutes (run 27).
+Later commits change only documents and records. Release 1.1 is commit
+`f32fd86` and release 1.0 is commit `044dd4c`.
 
 The table gives each level's figures and the runs they come from. The base
 figures come from the whole sign-off of run 18, whose routed layout (DEF
@@ -33,9 +34,9 @@ final figures come from the whole sign-off of run 22, of the layout that
 commit `708c1e1` and its successors build (DEF digest `7f967e8856b6659e`),
 with the `frozen` check that holds ports, pins, pin order and outline to the
 base's routed layout. The ECO figures come from the whole sign-off of run
-26, of the layout that this commit builds (DEF digest `be25403ca2a09515`),
-with the `frozen` check that also holds placement and the clock tree to
-the final revision's routed layout. ECO 1 changes base layers: the released
+26, of the layout that commit `032633a` and its successors build (DEF digest
+`be25403ca2a09515`), with the `frozen` check that also holds placement and
+the clock tree to the final revision's routed layout. ECO 1 changes base layers: the released
 layouts hold no spare cells. A figure from the flow or an own script names
 it.
 
