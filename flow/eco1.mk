@@ -28,7 +28,8 @@ ECO1_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL
 
 # The final revision's RTL and the bench are copied, and the ECO's patches
 # are applied to the copies, so the frozen files stay as they are. A copy
-# replaces the last one only where its content differs.
+# replaces the last one only where its content differs. Arguments: source
+# folder, folder name (rtl or tb), patch, destination.
 define replace_if_changed
 	if diff -r -q $(1).new $(1) > /dev/null 2>&1; then \
 	  rm -rf $(1).new; \
@@ -37,23 +38,20 @@ define replace_if_changed
 	fi
 endef
 
+define patched_copy
+	rm -rf $(4)/$(2).new
+	mkdir -p $(4)/$(2).new/$(2)
+	cp -p $(1)/*.sv $(4)/$(2).new/$(2)/
+	patch --quiet --no-backup-if-mismatch -p1 -d $(4)/$(2).new < $(3)
+	mv $(4)/$(2).new/$(2) $(4)/$(2).tmp && rmdir $(4)/$(2).new && mv $(4)/$(2).tmp $(4)/$(2).new
+	$(call replace_if_changed,$(4)/$(2))
+endef
+
 eco1-rtl: final-rtl
-	rm -rf $(ECO1_SOURCE)/rtl.new
-	mkdir -p $(ECO1_SOURCE)/rtl.new/rtl
-	cp -p $(FINAL_SOURCE)/rtl/*.sv $(ECO1_SOURCE)/rtl.new/rtl/
-	patch --quiet --no-backup-if-mismatch -p1 -d $(ECO1_SOURCE)/rtl.new < $(ECO1_RTL_PATCH)
-	mv $(ECO1_SOURCE)/rtl.new/rtl $(ECO1_SOURCE)/rtl.tmp && rmdir $(ECO1_SOURCE)/rtl.new && \
-	  mv $(ECO1_SOURCE)/rtl.tmp $(ECO1_SOURCE)/rtl.new
-	$(call replace_if_changed,$(ECO1_SOURCE)/rtl)
+	$(call patched_copy,$(FINAL_SOURCE)/rtl,rtl,$(ECO1_RTL_PATCH),$(ECO1_SOURCE))
 
 eco1-tb:
-	rm -rf $(ECO1_SOURCE)/tb.new
-	mkdir -p $(ECO1_SOURCE)/tb.new/tb
-	cp -p tb/*.sv $(ECO1_SOURCE)/tb.new/tb/
-	patch --quiet --no-backup-if-mismatch -p1 -d $(ECO1_SOURCE)/tb.new < $(ECO1_BENCH_PATCH)
-	mv $(ECO1_SOURCE)/tb.new/tb $(ECO1_SOURCE)/tb.tmp && rmdir $(ECO1_SOURCE)/tb.new && \
-	  mv $(ECO1_SOURCE)/tb.tmp $(ECO1_SOURCE)/tb.new
-	$(call replace_if_changed,$(ECO1_SOURCE)/tb)
+	$(call patched_copy,tb,tb,$(ECO1_BENCH_PATCH),$(ECO1_SOURCE))
 
 # ============================================================================
 # Bench and lint
