@@ -110,7 +110,7 @@ $(MCR_BUILD)/eco1_patch.tcl: $(MCR_BUILD)/1_synth.v FORCE
 
 $(MCR_BUILD)/7_1_patch.odb: $(MCR_BUILD)/eco1_patch.tcl FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/7_1_patch.stamp --log $(MCR_BUILD)/logs/7_1_patch.log \
-	  --inputs $< $(ECO1_START)/6_final.odb flow/eco1_patch.tcl $(FLOW_COMMON) \
+	  --inputs $< $(ECO1_START)/6_final.odb flow/eco1_patch.tcl flow/eco_place.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/7_1_patch.def $(MCR_BUILD)/7_1_patch_nets.txt $(MCR_BUILD)/7_1_patch.guide -- \
 	  $(LAYOUT_ENV) ECO_START_ODB=$(ECO1_START)/6_final.odb ECO_PATCH_TCL=$< \
 	  $(LAYOUT) flow/eco1_patch.tcl
@@ -131,9 +131,9 @@ $(MCR_BUILD)/7_2_held.def: $(MCR_BUILD)/7_1_patch.odb FORCE
 
 $(MCR_BUILD)/7_2_routed.def: $(MCR_BUILD)/7_2_held.def FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/7_2_route.stamp --log $(MCR_BUILD)/logs/7_2_route.log \
-	  --inputs $< $(MCR_BUILD)/7_2_held.guide $(MCR_BUILD)/7_1_patch_nets.txt flow/eco1_route.tcl $(FLOW_COMMON) \
+	  --inputs $< $(MCR_BUILD)/7_2_held.guide $(MCR_BUILD)/7_1_patch_nets.txt flow/eco_route.tcl $(FLOW_COMMON) \
 	  --outputs $@ -- \
-	  $(LAYOUT_ENV) $(LAYOUT) flow/eco1_route.tcl
+	  $(LAYOUT_ENV) ECO_ROUTE_STEP=7_2 ECO_NETS=$(MCR_BUILD)/7_1_patch_nets.txt $(LAYOUT) flow/eco_route.tcl
 
 $(MCR_BUILD)/7_2_route.def: $(MCR_BUILD)/7_2_routed.def FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/7_2_splice.stamp --log $(MCR_BUILD)/logs/7_2_splice.log \
@@ -144,9 +144,9 @@ $(MCR_BUILD)/7_2_route.def: $(MCR_BUILD)/7_2_routed.def FORCE
 
 $(MCR_BUILD)/6_final.def: $(MCR_BUILD)/7_2_route.def FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
-	  --inputs $< flow/eco1_final.tcl $(FLOW_COMMON) \
+	  --inputs $< flow/eco_final.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
-	  $(LAYOUT_ENV) $(LAYOUT) flow/eco1_final.tcl
+	  $(LAYOUT_ENV) ECO_ROUTED_DEF=$< ECO_CELL_PATTERN='eco1_cell_*' $(LAYOUT) flow/eco_final.tcl
 
 $(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/eco_place.tcl
 read_libraries {slow fast}
 read_db $::env(ECO_START_ODB)
 set ::clock_tree_built 1
@@ -34,10 +35,6 @@ proc find_inst {name} {
         error "ECO: no instance $name in the layout"
     }
     return $inst
-}
-
-proc is_fill {inst} {
-    expr {[lsearch -exact $::fill_cells [[$inst getMaster] getName]] >= 0}
 }
 
 # Start state of every instance, for the report and the fill
@@ -189,26 +186,7 @@ foreach cell $eco_cells inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
-# The fill is taken out so that the new cells find free sites, and every
-# start cell is locked while the legalizer runs
-set fill {}
-foreach inst [$block getInsts] {
-    if {[is_fill $inst]} {
-        lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        odb::dbInst_destroy $inst
-    }
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_insts $inst] >= 0} continue
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-}
+set fill [legalize_new_cells $new_insts]
 
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
@@ -216,34 +194,7 @@ foreach inst $new_insts {
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Start fill that a new cell does not overlap goes back with its name and
-# place, and the gaps beside the new cells get fill of their own
-proc overlaps_new {box} {
-    lassign $box xl yl xh yh
-    foreach inst $::new_insts {
-        set other [$inst getBBox]
-        if {$xl < [$other xMax] && [$other xMin] < $xh && $yl < [$other yMax] && [$other yMin] < $yh} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set fill_removed {}
-foreach entry $fill {
-    lassign $entry name master_name x y orient
-    set master [$db findMaster $master_name]
-    set box [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
-    if {[overlaps_new $box]} {
-        lappend fill_removed $name
-        continue
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-filler_placement -prefix ${eco_prefix}_fill_ $fill_cells
+set fill_removed [restore_fill $fill $new_insts ${eco_prefix}_fill_]
 global_connect
 check_placement
 puts "ECO: fill removed under new cells: [join $fill_removed { }]"

@@ -1,13 +1,14 @@
 # ============================================================================
-# eco1_route.tcl : routes of the patched nets beside held wiring
+# eco_route.tcl : routes of an ECO's nets beside held wiring
 # ============================================================================
 
 # Every net that the patch left routed is special in this copy of the
 # layout, so the router leaves its wires where they are and routes only the
 # nets whose pins changed
 source flow/common.tcl
+set step $::env(ECO_ROUTE_STEP)
 read_layout_lefs
-read_def $build/7_2_held.def
+read_def $build/${step}_held.def
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $build/reports
@@ -16,18 +17,23 @@ file mkdir $reports
 # The guides are those of the incremental global route in the patched
 # layout. A global route in this copy would take the held wiring as full
 # blockages and send the nets round the congested channels.
-read_guides $build/7_2_held.guide
-detailed_route -output_drc $reports/7_2_route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1]
+read_guides $build/${step}_held.guide
+# A metal-only ECO may keep the upper signal layers out of the route
+set layers $signal_layers
+if {[info exists ::env(ECO_ROUTE_LAYERS)]} {
+    set layers $::env(ECO_ROUTE_LAYERS)
+}
+detailed_route -output_drc $reports/${step}_route_drc.rpt \
+    -bottom_routing_layer [lindex [split $layers -] 0] \
+    -top_routing_layer [lindex [split $layers -] 1]
 
 # The held wiring is drawn in this copy with square ends and whole
 # rectangles, so the checker can report its own joints, which the layout
 # does not have. A violation that names a routed net fails the stage.
-set channel [open $build/7_1_patch_nets.txt]
+set channel [open $::env(ECO_NETS)]
 set routed [split [string trim [read $channel]] \n]
 close $channel
-set channel [open $reports/7_2_route_drc.rpt]
+set channel [open $reports/${step}_route_drc.rpt]
 set failures {}
 foreach line [split [read $channel] \n] {
     if {![regexp {srcs:(.*)$} $line -> sources]} continue
@@ -43,4 +49,4 @@ if {[llength $failures]} {
 }
 puts "ECO: [llength $routed] nets routed with no violation"
 
-write_def $build/7_2_routed.def
+write_def $build/${step}_routed.def

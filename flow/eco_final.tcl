@@ -1,11 +1,11 @@
 # ============================================================================
-# eco1_final.tcl : patched layout, netlist and extracted timing
+# eco_final.tcl : ECO layout, netlist and extracted timing
 # ============================================================================
 
 source flow/common.tcl
 read_libraries {slow fast}
 read_layout_lefs
-read_def $build/7_2_route.def
+read_def $::env(ECO_ROUTED_DEF)
 
 set reports $build/reports
 file mkdir $reports
@@ -33,10 +33,10 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout} > $reports/6_
 report_checks -path_delay min -group_path_count 5 > $reports/6_final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
 
-# Paths through the patch
+# Paths through the ECO's cells
 set patch_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match eco1_cell_* [$inst getName]]} {
+    if {[string match $::env(ECO_CELL_PATTERN) [$inst getName]]} {
         lappend patch_pins {*}[get_pins [$inst getName]/*]
     }
 }
