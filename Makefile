@@ -53,6 +53,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/final.mk
 include flow/eco1.mk
+include flow/spares.mk
 include flow/eco2.mk
 include scripts/checks.mk
 -include model/model.mk

@@ -1,0 +1,81 @@
+# ============================================================================
+# spares.mk : spare-cell groups in ECO 1's routed layout
+# ============================================================================
+
+SPARES_CONFIG  := signoff/mcr_final_eco1_spares.toml
+SPARES_BUILD   := $(BUILD)/$(TOP)_final_eco1_spares
+SPARES_HANDOFF := $(BUILD)/handoff_final_eco1_spares
+
+# The level's function, RTL and bench are ECO 1's
+SPARES_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(SPARES_BUILD) RTL="$(ECO1_RTL)" REVISION=spares \
+              HANDOFF_DIR=$(SPARES_HANDOFF) CHECKS_DIR=$(BUILD)/checks_spares \
+              XPROP_DIR=$(BUILD)/checks_spares/xprop \
+              UTIL_TARGET=$(FINAL_UTIL) UTIL_TOLERANCE=$(FINAL_UTIL_TOLERANCE)
+
+SPARE_SETTINGS := flow/spare_settings.tcl
+SPARE_SCRIPTS  := scripts/spare_plan.py scripts/check_floorplan.py
+
+.PHONY: spares-plan spares-layout
+
+spares-plan: eco1-layout
+	$(SPARES_MAKE) $(SPARES_BUILD)/spare_plan.tcl
+
+spares-layout: eco1-layout
+	$(SPARES_MAKE) gds
+
+ifeq ($(REVISION),spares)
+
+# The start is ECO 1's routed database as make builds it
+SPARES_START := $(ECO1_BUILD)
+
+# Group centres from the register map of the start layout
+$(MCR_BUILD)/spare_plan.tcl: FORCE
+	mkdir -p $(MCR_BUILD)
+	$(STAMP) --stamp $(MCR_BUILD)/spare_plan.stamp --log $(MCR_BUILD)/logs/spare_plan.log \
+	  --inputs $(SPARES_START)/6_final.def flow/settings.tcl $(SPARE_SETTINGS) $(SPARE_SCRIPTS) \
+	  --outputs $@ $(MCR_BUILD)/spare_plan.json -- \
+	  $(PYTHON) scripts/spare_plan.py --def $(SPARES_START)/6_final.def --settings flow/settings.tcl \
+	    --spare-settings $(SPARE_SETTINGS) --tcl $@ --report $(MCR_BUILD)/spare_plan.json
+
+$(MCR_BUILD)/8_1_spares.odb: $(MCR_BUILD)/spare_plan.tcl FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/8_1_spares.stamp --log $(MCR_BUILD)/logs/8_1_spares.log \
+	  --inputs $< $(SPARES_START)/6_final.odb flow/spares.tcl flow/eco_place.tcl $(SPARE_SETTINGS) $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/8_1_spares.def $(MCR_BUILD)/8_1_spares_nets.txt $(MCR_BUILD)/8_1_spares.guide -- \
+	  $(LAYOUT_ENV) SPARE_START_ODB=$(SPARES_START)/6_final.odb SPARE_PLAN_TCL=$< \
+	  $(LAYOUT) flow/spares.tcl
+
+# The tie nets are routed beside held wiring, as ECO 1's nets are
+$(MCR_BUILD)/8_2_held.def: $(MCR_BUILD)/8_1_spares.odb FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/8_2_held.stamp --log $(MCR_BUILD)/logs/8_2_held.log \
+	  --inputs $(MCR_BUILD)/8_1_spares.def $(MCR_BUILD)/8_1_spares.guide $(MCR_BUILD)/8_1_spares_nets.txt \
+	    scripts/hold_routes.py \
+	  --outputs $@ $(MCR_BUILD)/8_2_held.guide -- \
+	  $(PYTHON) scripts/hold_routes.py hold --def $(MCR_BUILD)/8_1_spares.def \
+	    --nets $(MCR_BUILD)/8_1_spares_nets.txt --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	    --guides $(MCR_BUILD)/8_1_spares.guide --guides-out $(MCR_BUILD)/8_2_held.guide --out $@
+
+$(MCR_BUILD)/8_2_routed.def: $(MCR_BUILD)/8_2_held.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/8_2_route.stamp --log $(MCR_BUILD)/logs/8_2_route.log \
+	  --inputs $< $(MCR_BUILD)/8_2_held.guide $(MCR_BUILD)/8_1_spares_nets.txt flow/eco_route.tcl $(FLOW_COMMON) \
+	  --outputs $@ -- \
+	  $(LAYOUT_ENV) ECO_ROUTE_STEP=8_2 ECO_NETS=$(MCR_BUILD)/8_1_spares_nets.txt $(LAYOUT) flow/eco_route.tcl
+
+$(MCR_BUILD)/8_2_route.def: $(MCR_BUILD)/8_2_routed.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/8_2_splice.stamp --log $(MCR_BUILD)/logs/8_2_splice.log \
+	  --inputs $< $(MCR_BUILD)/8_1_spares.def $(MCR_BUILD)/8_1_spares_nets.txt scripts/hold_routes.py \
+	  --outputs $@ -- \
+	  $(PYTHON) scripts/hold_routes.py splice --def $(MCR_BUILD)/8_1_spares.def --routed $< \
+	    --nets $(MCR_BUILD)/8_1_spares_nets.txt --out $@
+
+$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/8_2_route.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
+	  --inputs $< flow/eco_final.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
+	  $(LAYOUT_ENV) ECO_ROUTED_DEF=$< ECO_CELL_PATTERN='spare_g*' $(LAYOUT) flow/eco_final.tcl
+
+$(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \
+	  --inputs $< flow/stream_gds.py flow/settings.tcl --outputs $@ -- \
+	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
+
+endif
