@@ -38,6 +38,7 @@ ERR_STRIDE = 3
 ERR_BASE   = 4
 ERR_WARP   = 5
 ERR_QUANT  = 9
+ERR_SELECT = 10
 
 # Index 0 is never looked up, because quantizer 0 is replaced by 1 on arrival
 STRENGTH = (0,
@@ -53,12 +54,13 @@ STRONG_STRENGTH = (0,
 BASE  = 0
 FINAL = 1
 
-# ECO 1 writes the final revision's pictures and differs only in its status,
-# so case files name it FINAL. Its value must never reach word 7 of info.hex,
-# where bit 1 has a meaning of its own.
+# The ECO revisions write the final revision's pictures and differ only in
+# their status, so case files name them FINAL. Their values must never reach
+# word 7 of info.hex, where bits 0 and 1 have meanings of their own.
 ECO1  = 2
+ECO2  = 3
 
-REVISION_NAMES = ("base", "final", "eco1")
+REVISION_NAMES = ("base", "final", "eco1", "eco2")
 
 # Word 7 of info.hex: the revision of the results, a flag for results that
 # both revisions give, and the lane counts with results of their own
@@ -491,7 +493,7 @@ class PictureEvents:
 
 def picture_damaged(revision, lost_writes, write_errors, read_errors):
     """sts_pic_damaged of a picture from the counts of its memory events."""
-    if revision == ECO1:
+    if revision in (ECO1, ECO2):
         return lost_writes + write_errors + read_errors > 0
     return lost_writes > 0
 
@@ -567,8 +569,12 @@ class Block:
             return
         picture = bits(word, 57, 56)
         plane = bits(word, 55, 54)
-        if picture != 3 and plane != 3:
-            self.config.bases[picture][plane] = address
+        if picture == 3 or plane == 3:
+            # Ignored without a report before ECO 2
+            if self.revision == ECO2:
+                self.errors.append(ERR_SELECT)
+            return
+        self.config.bases[picture][plane] = address
 
     def set_warp0(self, word):
         self.config.wx0 = signed(bits(word, 23, 0), 24)
@@ -743,7 +749,7 @@ def check_case(folder, revision=None):
 def main(arguments):
     parser = argparse.ArgumentParser(description="Check case folders against the model.")
     parser.add_argument("folders", nargs="*", metavar="FOLDER")
-    parser.add_argument("--revision", type=int, choices=(BASE, FINAL, ECO1),
+    parser.add_argument("--revision", type=int, choices=(BASE, FINAL, ECO1, ECO2),
                         help="revision to model, instead of bit 0 of word 7 of info.hex")
     options = parser.parse_args(arguments)
     folders = options.folders

@@ -450,18 +450,19 @@ def test_strong_horizontal_edge():
 # Damaged pictures
 # =============================================================================
 
-REVISIONS = (model.BASE, model.FINAL, model.ECO1)
+REVISIONS = (model.BASE, model.FINAL, model.ECO1, model.ECO2)
+ECO_REVISIONS = (model.ECO1, model.ECO2)
 
 # Events of one picture as (lost writes, failed writes, failed reads), and
-# sts_pic_damaged on the base, final and ECO revisions
+# sts_pic_damaged on the base, final, ECO 1 and ECO 2 revisions
 DAMAGE_RULE = [
-    ("clean", (0, 0, 0), (False, False, False)),
-    ("failed write", (0, 1, 0), (False, False, True)),
-    ("failed read", (0, 0, 1), (False, False, True)),
-    ("memory reset", (3, 0, 0), (True, True, True)),
-    ("failed write and memory reset", (1, 1, 0), (True, True, True)),
-    ("four failed beats of one fill", (0, 0, 4), (False, False, True)),
-    ("failed write and failed read", (0, 2, 1), (False, False, True)),
+    ("clean", (0, 0, 0), (False, False, False, False)),
+    ("failed write", (0, 1, 0), (False, False, True, True)),
+    ("failed read", (0, 0, 1), (False, False, True, True)),
+    ("memory reset", (3, 0, 0), (True, True, True, True)),
+    ("failed write and memory reset", (1, 1, 0), (True, True, True, True)),
+    ("four failed beats of one fill", (0, 0, 4), (False, False, True, True)),
+    ("failed write and failed read", (0, 2, 1), (False, False, True, True)),
 ]
 
 
@@ -490,8 +491,9 @@ def test_clean_pictures_not_damaged(revision):
     assert two_pictures(revision, model.PictureEvents()).damaged == [False, False]
 
 
-def test_eco_revision_reconstructs_as_final():
-    _, eco = intra_beside_predicted(1, model.ECO1)
+@pytest.mark.parametrize("revision", ECO_REVISIONS, ids=["eco1", "eco2"])
+def test_eco_revision_reconstructs_as_final(revision):
+    _, eco = intra_beside_predicted(1, revision)
     _, final = intra_beside_predicted(1, model.FINAL)
     for plane, size in ((Y, 16), (CB, 8), (CR, 8)):
         for y in range(size):
@@ -523,15 +525,6 @@ def test_configuration_errors_drop_packets():
         block.command(word)
     assert block.errors == [code for _, code in packets]
     assert block.config == model.Config()
-
-
-def test_ignored_base_selections():
-    block = model.Block(bytes(64))
-    block.command(model.base_packet(3, Y, 0x1000))
-    block.command(model.base_packet(FORWARD, 3, 0x1000))
-    block.command(model.base_packet(BACKWARD, CR, 0x2040))
-    assert block.errors == []
-    assert block.config.bases == [[0, 0, 0], [0, 0, 0], [0, 0, 0x2040]]
 
 
 @pytest.mark.parametrize("lanes", [3, 4])
@@ -612,7 +605,107 @@ def test_strong_case_tells_the_revisions_apart(name, revision):
     assert not ok and "words differ" in summary
 
 
+@pytest.mark.parametrize("revision", ECO_REVISIONS, ids=["eco1", "eco2"])
 @pytest.mark.parametrize("name", ["strong", "strong_edges"])
-def test_strong_case_matches_eco_revision(name):
-    ok, summary = model.check_case(CASES / name, model.ECO1)
+def test_strong_case_matches_eco_revision(name, revision):
+    ok, summary = model.check_case(CASES / name, revision)
     assert ok, summary
+
+
+# =============================================================================
+# BASE select 3
+# =============================================================================
+
+SELECTS = [
+    ("picture 3", (3, Y)),
+    ("plane 3", (FORWARD, 3)),
+    ("both 3", (3, 3)),
+]
+
+
+def select_errors(revision, count=1):
+    return [model.ERR_SELECT] * count if revision == model.ECO2 else []
+
+
+def commands_on(revision, words):
+    block = model.Block(bytes(64), revision=revision)
+    for word in words:
+        block.command(word)
+    return block
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+@pytest.mark.parametrize("name, select", SELECTS, ids=[row[0] for row in SELECTS])
+def test_select_three_dropped(name, select, revision):
+    block = commands_on(revision, [model.base_packet(*select, 0x1000)])
+    assert block.errors == select_errors(revision)
+    assert block.config == model.Config()
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+@pytest.mark.parametrize("name, select", SELECTS, ids=[row[0] for row in SELECTS])
+def test_misaligned_select_three_reports_alignment(name, select, revision):
+    block = commands_on(revision, [model.base_packet(*select, 0x1020)])
+    assert block.errors == [model.ERR_BASE]
+    assert block.config == model.Config()
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+def test_good_base_after_bad(revision):
+    block = commands_on(revision, [model.base_packet(FORWARD, CB, 0x1000),
+                                   model.base_packet(FORWARD, 3, 0x2000),
+                                   model.base_packet(3, CB, 0x2000)])
+    kept = block.config.bases[FORWARD][CB]
+    block.command(model.base_packet(FORWARD, CB, 0x3000))
+    assert (kept, block.config.bases[FORWARD][CB]) == (0x1000, 0x3000)
+    assert block.errors == select_errors(revision, 2)
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+def test_select_three_in_order_with_other_errors(revision):
+    commands = [0x6000000000000001,
+                model.base_packet(3, Y, 0x40),
+                model.picture_packet(1, 1, STRIDE, STRIDE, picture_id=7),
+                model.mb_packet(PREDICTED, 0, 0),
+                model.base_packet(OUTPUT, 3, 0x40),
+                model.picture_packet(1, 1, STRIDE, STRIDE, picture_id=8),
+                model.mb_packet(PREDICTED, 0, 4)]
+    block = model.run(commands, (), bytearray(4096), revision=revision)
+    if revision == model.ECO2:
+        assert block.errors == [model.ERR_OPCODE, model.ERR_SELECT, model.ERR_QUANT, model.ERR_SELECT]
+    else:
+        assert block.errors == [model.ERR_OPCODE, model.ERR_QUANT]
+    assert block.picture_ids == [7, 8] and block.damaged == [False, False]
+
+
+def test_select_three_changes_no_picture():
+    # Select 3 packets that would move the output luma plane to 0x800
+    commands = [model.picture_packet(1, 1, STRIDE, STRIDE),
+                model.base_packet(OUTPUT, Y, 0x400),
+                model.base_packet(OUTPUT, 3, 0x800),
+                model.base_packet(3, Y, 0x800),
+                model.mb_packet(INTRA, 1, 4)]
+    words = model.residual_words([90] * 384)
+    eco1 = model.run(commands, words, bytearray(4096), revision=model.ECO1)
+    eco2 = model.run(commands, words, bytearray(4096), revision=model.ECO2)
+    assert eco2.memory == eco1.memory
+    assert eco2.memory[0x400] == 90 and eco2.memory[0x800] == 0
+
+
+def case_block(name, revision):
+    folder = CASES / name
+    info = model.hex_values(folder / "info.hex")
+    block = model.run(model.hex_values(folder / "cmd.hex"), model.hex_values(folder / "res.hex"),
+                      model.load_memory(folder / "mem.hex", info[6]), revision=revision)
+    return block, model.hex_values(folder / "errors.hex")
+
+
+def test_errors_case_on_eco2():
+    # The case sends its two select 3 packets right after its two misaligned
+    # bases, and its expected errors are those of the base and final revisions
+    eco1, expected = case_block("errors", model.ECO1)
+    eco2, _ = case_block("errors", model.ECO2)
+    after = len(expected) - expected[::-1].index(model.ERR_BASE)
+    assert eco1.errors == expected
+    assert eco2.errors == expected[:after] + [model.ERR_SELECT] * 2 + expected[after:]
+    assert eco2.memory == eco1.memory
