@@ -17,11 +17,12 @@ deblocked pictures over an AXI4 write master. This document gives everything
 that is visible at the ports, to the level needed to verify the block from
 outside. The internal organisation is in the design plan.
 
-The block has three revisions. The base revision was built for first
+The block has four revisions. The base revision was built for first
 samples, and the final revision adds the strong filter of Section 6.2. The
-ECO revision (ECO 1) behaves as the final revision except for a wider rule
-for damaged pictures (Section 8). A rule given with no revision holds for
-all three.
+first ECO revision (ECO 1) behaves as the final revision except for a wider
+rule for damaged pictures (Section 8). The second (ECO 2) behaves as ECO 1
+and also reports a BASE packet that selects no plane (Section 4.2). A rule
+given with no revision holds for all four.
 
 Every port except the clocks and resets is registered at the block boundary.
 All signals are active high unless the name ends in ``_n``.
@@ -86,10 +87,11 @@ sts_busy          out   1       A picture is in progress (first macroblock to co
 sts_pic_done      out   1       One-cycle pulse: a picture is complete in memory
 sts_pic_id        out   8       Picture id of the last picture started, held
 sts_pic_damaged   out   1       Valid with ``sts_pic_done``: writes of the picture were lost.
-                                The ECO revision also marks a picture that had a response
+                                ECO 1 and ECO 2 also mark a picture that had a response
                                 not OKAY (Section 8)
 sts_err_valid     out   1       One-cycle pulse: an error was detected
-sts_err_code      out   4       Code of the last error, held until the next one
+sts_err_code      out   4       Code of the last error, held until the next one. Code 10
+                                is reported by ECO 2 only (Section 8)
 sts_lost_bursts   out   16      Write bursts lost to memory-domain resets, saturating
 ================= ===== ======= ========================================================
 
@@ -198,9 +200,16 @@ Bits      Field              Meaning
 ========= ================== =================================================
 
 The BASE packet sets one plane base. Bits 57:56 select the picture (0 output,
-1 forward reference, 2 backward reference; 3 is ignored), bits 55:54 the
-plane (0 Y, 1 Cb, 2 Cr; 3 is ignored) and bits 31:0 the byte address. A base
-whose bits 5:0 are not zero is dropped with error 4.
+1 forward reference, 2 backward reference), bits 55:54 the plane (0 Y, 1 Cb,
+2 Cr) and bits 31:0 the byte address. A base whose bits 5:0 are not zero is
+dropped with error 4.
+
+A BASE packet whose picture select or plane select is 3 sets no base in any
+revision. The base, final and ECO 1 revisions ignore it without an error, so
+the plane that the decoder meant keeps its old base and the status port does
+not show it. ECO 2 drops it with error 10. A packet with a select of 3 and a
+base whose bits 5:0 are not zero is dropped with error 4 alone, in every
+revision.
 
 The WARP packets set the resampling transform of Section 5.3. All terms are
 signed two's-complement values in units of 1/4096 pel (1/16 pel with eight
@@ -273,11 +282,14 @@ packets are applied in order with the macroblocks: a configuration packet
 that arrives while a picture is in progress waits (``cmd_ready`` low) until
 that picture has ended, and an MB packet that would start a new picture
 waits likewise. The decoder must therefore send whole pictures, and the
-values in force at a picture's first MB hold for the whole picture. The
-reference tags are invalidated at each picture start. Because a picture
-starts only after the previous one is complete, a picture written by the
-block can be used as a reference by the next picture without further
-ordering.
+values in force at a picture's first MB hold for the whole picture. The port
+is closed from the acceptance of a picture's last MB packet until its
+``sts_pic_done``, and ``cmd_ready`` is high again in the ``sts_pic_done``
+cycle, so a packet that waited is accepted at the earliest at the rising
+edge that ends that cycle. The reference tags are invalidated at each
+picture start. Because a picture starts only after the previous one is
+complete, a picture written by the block can be used as a reference by the
+next picture without further ordering.
 
 5 Reconstruction
 ================
@@ -502,8 +514,8 @@ its remaining writes have been answered. Its content in memory is undefined
 for the lost bursts.
 
 In the base and final revisions the lost writes of a memory reset are the
-only cause of ``sts_pic_damaged``. The ECO revision also marks a picture for
-a response that is not OKAY (Section 8).
+only cause of ``sts_pic_damaged``. ECO 1 and ECO 2 also mark a picture for a
+response that is not OKAY (Section 8).
 
 The core takes a read beat or write response from the crossing within 3
 cycles of ``clk_mem`` and then 7 cycles of ``clk_core`` after the port
@@ -533,6 +545,7 @@ Code Cause
 7    AXI4 write response not OKAY
 8    Memory-domain reset while writes were outstanding
 9    MB quantizer 0, used as 1
+10   BASE picture or plane select 3, packet dropped (ECO 2 only)
 ==== ==================================================================
 
 Errors 6 and 7 leave a picture in memory that differs from the one decoded.
@@ -546,7 +559,7 @@ mark the picture depends on the revision. A picture is reported with
 Revision        Events of the picture that mark it damaged
 =============== =================================================================
 Base, final     A write burst lost to a memory-domain reset (Section 7.3)
-ECO 1           A write burst lost to a memory-domain reset, a write response
+ECO 1, ECO 2    A write burst lost to a memory-domain reset, a write response
                 not OKAY (error 7) or a read beat not OKAY (error 6)
 =============== =================================================================
 
@@ -561,7 +574,8 @@ picture that it completes. Read beats and write responses drained after a
 core reset (Section 7.2) are taken and dropped by the memory side and never
 reach the core. They mark no picture, and the first picture after the reset
 starts unmarked. The error codes, the order in which they are reported and
-``sts_lost_bursts`` are the same in all three revisions.
+``sts_lost_bursts`` are the same in every revision, except that only ECO 2
+reports error 10. Error 10 marks no picture.
 
 Errors are reported one a cycle. A command error goes first, and memory
 errors that meet it wait, the memory reset (8) ahead of a write response
@@ -570,9 +584,24 @@ dropped as they arrive, even while a picture is in progress, so their
 errors can meet the errors of a picture's last responses. Error 7 of a
 picture's last write response is reported one cycle before that picture's
 ``sts_pic_done``, or one cycle later for each command error that meets it,
-so it can come with ``sts_pic_done`` or after it. The mark of the ECO
-revision does not wait for the report, and always comes with the picture's
-own ``sts_pic_done``.
+so it can come with ``sts_pic_done`` or after it. The mark of ECO 1 and
+ECO 2 does not wait for the report, and always comes with the picture's own
+``sts_pic_done``.
+
+A packet dropped for its opcode, or a configuration packet dropped with
+error 2, 3, 4, 5 or 10, is reported three cycles after it is accepted. For a
+packet accepted at rising edge n of ``clk_core``, ``sts_err_valid`` is high
+at edge n + 3 with the code on ``sts_err_code``. A configuration packet sent
+after a picture's last MB waits at the port until the picture has ended
+(Section 4.4), so its error comes at the earliest three cycles after that
+picture's ``sts_pic_done`` and is never reported inside the picture.
+
+Error 10 is a command error and takes the order above. A memory error that
+meets it is reported in the next cycle, so ``sts_err_valid`` stays high for
+two cycles, with code 10 and then the memory error's code. Note that a
+configuration packet is taken only while no picture is in progress, when no
+read or write of the block is outstanding. In a stream that keeps
+Section 4.4, errors 2 to 5 and 10 therefore never meet a memory error.
 
 9 Residual credits
 ==================
@@ -615,4 +644,11 @@ A memory reset with fills or writes in       Fills are requested again, writes a
 flight                                       as lost (Section 7.3).
 The last write response of a picture, not    The response counts for the picture that it
 OKAY, and that picture's completion          completes (Section 8).
+A BASE packet with a select of 3 and a later The later packet sets the base. The first sets
+BASE packet for the plane that it meant      none, so the plane keeps its old base until the
+                                             later packet is taken. ECO 2 reports error 10
+                                             for the first (Section 4.2).
+Error 10 and a memory error in one cycle     Error 10 is reported first and the memory error
+                                             in the next cycle. Cannot occur in a stream
+                                             that keeps Section 4.4 (Section 8).
 ============================================ ================================================
