@@ -27,6 +27,12 @@ It is built by make from the released final revision's routed database
 configuration, ``signoff/mcr_final_eco1.toml``, holds its ports, pins,
 outline, placement and clock tree equal to the final revision's.
 
+The second ECO revision (ECO 2) is ECO 1 with one more error report. A BASE
+packet that selects no plane, which the earlier revisions ignore without an
+error, is dropped with error 10 (Section 11). Its RTL is built by make from
+ECO 1's patched RTL (revision ``eco2`` in make targets and plusargs). It
+adds no pin and changes nothing else at the ports.
+
 2 Pins
 ======
 
@@ -221,16 +227,41 @@ mark a picture, as given below (interface specification, Section 8).
 Revision        Events of the picture that set ``sts_pic_damaged``
 =============== ===============================================================
 Base, final     Write bursts lost to a memory-domain reset
-ECO 1           Write bursts lost to a memory-domain reset, and write or read
+ECO 1, ECO 2    Write bursts lost to a memory-domain reset, and write or read
                 responses not OKAY (errors 7 and 6)
 =============== ===============================================================
 
-The error codes and ``sts_lost_bursts`` are the same in all three. On the
-base and final revisions a picture that had error 6 or 7 ends unmarked, so
-the top must also watch the errors (``sts_err_valid`` and ``sts_err_code``)
-to know whether the picture can be used as a reference. Note that error 7 of
-a picture's last write response can be reported after that picture's
-``sts_pic_done`` when command errors arrive in the same cycles, so a top
-that judges pictures by the errors must allow for it (interface
-specification, Section 8). On the ECO revision ``sts_pic_damaged`` alone
-tells it.
+The error codes and ``sts_lost_bursts`` are the same in every revision,
+except error 10 (Section 11). On the base and final revisions a picture that
+had error 6 or 7 ends unmarked, so the top must also watch the errors
+(``sts_err_valid`` and ``sts_err_code``) to know whether the picture can be
+used as a reference. Note that error 7 of a picture's last write response
+can be reported after that picture's ``sts_pic_done`` when command errors
+arrive in the same cycles, so a top that judges pictures by the errors must
+allow for it (interface specification, Section 8). On ECO 1 and ECO 2
+``sts_pic_damaged`` alone tells it.
+
+11 Configuration errors
+=======================
+
+A BASE packet whose picture select (bits 57:56) or plane select (bits 55:54)
+is 3 names no plane, and no revision applies it. The revisions differ in
+whether the status port shows it, as given below (interface specification,
+Sections 4.2 and 8).
+
+=================== ===========================================================
+Revision            BASE packet with a select of 3
+=================== ===========================================================
+Base, final, ECO 1  Ignored without an error
+ECO 2               Dropped with error 10
+=================== ===========================================================
+
+In every revision the plane that the decoder meant keeps its old base until
+a BASE packet with valid selects for it is taken, and a packet that is also
+misaligned reports error 4 alone. On the base, final and ECO 1 revisions
+such a packet is invisible at the ports, so the top must make sure that the
+decoder never sends one. On ECO 2 error 10 tells the top that the next
+picture will use the old base unless a corrected BASE packet follows before
+that picture's first MB. Error 10 belongs to no picture and marks none. A
+packet that waited behind a picture is reported after that picture's
+``sts_pic_done`` (interface specification, Section 8).
