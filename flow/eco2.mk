@@ -41,3 +41,34 @@ eco2-sim: eco2-rtl eco2-tb
 
 eco2-bench: eco2-rtl eco2-tb
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-eco2-function
+
+# ============================================================================
+# Patched bench on the RTL without the ECO
+# ============================================================================
+
+# The runs that hold select-3 BASE packets, on ECO 1's RTL. At least one of
+# them must end in BENCH FAIL on the error 10 check, or the bench would not
+# tell ECO 2's RTL from ECO 1's.
+ECO2_UNPATCHED      := $(BUILD)/eco2_unpatched
+ECO2_UNPATCHED_RUNS := errors pictures bidir edges reset_mem reset_core reset_both
+ECO2_SELECT_FAIL    := ^BENCH FAIL at .*: expected error 10, saw
+
+.PHONY: eco2-bench-unpatched
+eco2-bench-unpatched: eco1-rtl eco2-tb
+	mkdir -p $(ECO2_UNPATCHED)
+	$(SIM_BUILD) -Mdir $(ECO2_UNPATCHED)/obj $(ECO1_RTL) $(SIM_MODELS) $(ECO2_BENCH) \
+	  > $(ECO2_UNPATCHED)/build.log 2>&1 || { echo "FAIL: the simulator build failed, see $(ECO2_UNPATCHED)/build.log"; exit 1; }
+	@caught=0; for run in $(ECO2_UNPATCHED_RUNS); do \
+	  log=$(ECO2_UNPATCHED)/$$run.log; \
+	  timeout 300 $(ECO2_UNPATCHED)/obj/Vmcr_tb +test=$$run +revision=eco2 +period_ns=7.518 > $$log 2>&1; \
+	  if grep -q "^BENCH FAIL:" $$log && grep -Eq "$(ECO2_SELECT_FAIL)" $$log; then \
+	    caught=$$((caught+1)); echo "FAIL $$run, on the error 10 check as wanted"; \
+	    grep -E "$(ECO2_SELECT_FAIL)" $$log | sed 's/^/  /'; \
+	  elif grep -q "^BENCH PASS" $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run, not on the error 10 check, see $$log"; grep -h "BENCH FAIL" $$log | head -5 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	if [ $$caught -gt 0 ]; then echo "PASS eco2-bench-unpatched: $$caught run(s) failed on the error 10 check"; \
+	else echo "FAIL eco2-bench-unpatched: no run failed on the error 10 check"; exit 1; fi
