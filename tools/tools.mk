@@ -11,6 +11,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_OPTIONS ?=
 SYNTH         = gatesyn $(SYNTH_SCRIPT) $(SYNTH_OPTIONS)
 LAYOUT        = laypnr -exit -no_init -threads $(FLOW_THREADS)
+# An ECO patch mapped onto the spare cells' types
+PATCH_SYNTH_SCRIPT := tools/patch_synth.tcl
+PATCH_SYNTH         = gatesyn $(PATCH_SYNTH_SCRIPT)
 LAYOUT_HOOKS := tools/hooks
 
 # ============================================================================
