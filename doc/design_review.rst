@@ -486,3 +486,124 @@ ECO-11 Medium   A tile filled with an error and read again   None needed. Error 
                                                              picture is marked once. The tags are         +revision=eco1
                                                              invalidated at the next picture start.
 ====== ======== ============================================ ============================================ ===========================
+
+10 ECO 2
+========
+
+ECO 2 drops a BASE packet whose picture or plane select is 3 with error 10,
+where the earlier revisions ignore it without an error (interface
+specification, Sections 4.2 and 8). The change adds one term to the command
+decode, below the alignment check, and leaves the base write enable, the
+status unit and every other code as they are in ECO 1. It was reviewed in the
+same way as ECO 1, against the changed specification and the patched RTL.
+The 12 bench runs pass with +revision=eco2 (make eco2-sim), and the seven
+runs that hold select-3 packets fail on ECO 1's RTL at the error 10 check
+(make eco2-bench-unpatched).
+
+Eight cases were worked cycle by cycle through the specification and the
+RTL and were also simulated, and none of them fails on the RTL change. The
+faults found lie in the status unit, which every revision shares, and in the
+bench, the specification and CI. They are listed first, and the cases follow
+with the rule that answers each. Edge n is the rising edge of clk_core at
+which a packet is taken. Severity is graded as in the first review.
+
+======= ======== ============================================ ============================================ ===========================
+No.     Severity Failing case                                 Fix or reason for none                       Cover
+======= ======== ============================================ ============================================ ===========================
+ECO2-1  Medium   A failed read beat reaches the status unit   Open. The status unit is the same in every   not covered. No bench run
+                 in the cycle of a command error, here error  revision, and ECO 2 leaves it unchanged. A   has two failed responses of
+                 1 of an unknown-opcode packet sent while a   count for each memory error code in place of one code in consecutive
+                 picture is in progress, and a second failed  its pending bit would report every event.    cycles, so its count of
+                 beat comes in the next cycle. The first beat Until the RTL changes, Section 8 of the      error 6 never meets the
+                 waits in its pending bit behind the command  interface specification must state that an   case.
+                 error, the second sets the same bit, and the error whose code is already waiting is
+                 port shows codes 1 and 6, one error 6 short. reported with it, once, and row ECO-11 holds
+                 A failed write response and a failed read    only for beats that meet no waiting error 6.
+                 beat in one cycle, followed by a failed beat
+                 in the next cycle, lose an error 6 in the
+                 same way with no command error. Case errors
+                 with 80 unknown-opcode packets before MB 50
+                 and the next 40 read beats answered SLVERR
+                 gives 96 pulses of code 6 for 105 failed
+                 beats (65 of them the case's own), alike on
+                 the base, final, ECO 1 and ECO 2 RTL.
+ECO2-2  Low      The bench matches each command error to its  Open, in the bench patch. The pulse of a     not covered until the bench
+                 packet in order, but takes the pulse up to 8 packet other than MB must come exactly 3     patch changes
+                 cycles after the take, while Section 8 gives cycles after its take. With that check the
+                 edge n + 3 exactly. A variant of the RTL     12 runs pass on the ECO 2 RTL, and the
+                 that delays every command error by five      errors, pictures, bidir, edges, reset_mem,
+                 cycles, to n + 8, passes all 12 runs with    reset_core and reset_both runs fail on the
+                 +revision=eco2.                              delayed variant.
+ECO2-3  Low      A BASE packet with select 3 sent between two Open, in the specification. Section 4.4 must not covered, since the
+                 MB packets of one picture (case errors,      say that a configuration packet sent before  stream breaks Section 4.4
+                 before MB 5). Section 4.4 says that it waits a picture's last MB is taken and then stops
+                 with cmd_ready low, and Section 8 that it is the port, so that picture never ends, and
+                 reported at edge n + 3. The RTL takes it     Section 8 must give edge n + 3 for streams
+                 into the input register (core cycle 143),    that keep Section 4.4. The stall is the same
+                 where it waits for the picture to end and    in every revision, and the reference model
+                 closes the port, so the picture's next MB    refuses such a stream.
+                 never enters. No error 10 comes, and the
+                 block stops with 0 of 1 pictures done.
+ECO2-4  Low      make test runs no check of ECO 2 (make -n ci Open. The ci target must also run make       make -n ci (no eco2 target)
+                 names no eco2 target), so a change after     eco2-lint and make eco2-bench, as it runs
+                 which the RTL patch of ECO 2 no longer       the lint and bench checks of ECO 1.
+                 applies, or error 10 is lost, passes CI.
+ECO2-5  Medium   Picture select 3 with plane Cb and an        None needed. The decode puts the select term pictures with
+                 aligned base (BASE 0x2340000000028940).      below the alignment term, so the packet      +revision=eco2 (case
+                                                              leaves the input register in the cycle after select_picture, error 10 3
+                                                              its take with code 10, and the write enable, cycles after the take),
+                                                              which has excluded select 3 since the base,  errors (the case's own two
+                                                              sets no base. The command error flop loads   packets), reset_mem
+                                                              at edge n + 1 and the status flop at n + 2,
+                                                              so sts_err_valid is high at edge n + 3.
+ECO2-6  Medium   Plane select 3 of the forward reference      None needed. The same term decodes either    bidir and reset_core with
+                 (BASE 0x21c00000000223c0), and of the        select, and no plane is written.             +revision=eco2 (case
+                 backward reference after a core reset.                                                    select_plane)
+ECO2-7  Medium   Both selects 3 (BASE 0x23c000000006fe00).    None needed. The packet reports one error    edges and reset_both with
+                                                              10, not one for each select.                 +revision=eco2 (case
+                                                                                                           select_both)
+ECO2-8  Medium   Plane select 3 with a base whose bits 5:0    None needed. The alignment term is tested    edges with +revision=eco2
+                 are 32 (BASE 0x20c000000006fe20), taken two  first, so the packet reports error 4 alone,  (case select_misaligned,
+                 cycles after a select-3 BASE.                as in every revision (Section 4.2). Its      error 4 3 cycles after the
+                                                              pulse follows the error 10 of the packet     take), model tests of all
+                                                              before it by two cycles.                     three selects
+ECO2-9  Medium   A select-3 BASE offered while a picture is   None needed. The port is closed from the     bidir, edges, pictures and
+                 in progress, after its last MB. The picture  last MB. With pic_complete high at edge c,   reset_mem with
+                 ends cleanly, with its last write response   cmd_ready and sts_pic_done are high at edge  +revision=eco2 (cases
+                 failed, or with its last 4 write bursts cut  c + 1, the packet is taken at that edge, and select_waiting,
+                 by a memory reset.                           error 10 is high at edge c + 4, three cycles select_after_write_error,
+                                                              after sts_pic_done. Error 7 of a failed last select_after_memory_reset)
+                                                              response, and error 8 of the reset, come one
+                                                              cycle before sts_pic_done, so error 10
+                                                              follows error 7 by four cycles.
+ECO2-10 High     A BASE with picture select 3 and plane Y,    None needed. The bad packet writes no base   pictures with
+                 meant for the output luma plane, before      register, so picture 1 keeps its output luma +revision=eco2 (case
+                 picture 1. A good BASE for that plane comes  base (0x2edc0) and the good packet sets that select_then_good), model
+                 before picture 2.                            of picture 2 (0x16ec0). A good packet taken  test of a good BASE after
+                                                              at edge m writes its base at edge m + 1,     two bad ones
+                                                              before the next MB can be taken at m + 2.
+ECO2-11 Medium   Error 10 and a memory error (6, 7 or 8) at   Cannot occur, as Sections 8 and 10 state. A  not covered by the bench,
+                 the status unit in one cycle.                configuration packet leaves the input        which cannot reach the case
+                                                              register only with no picture in progress,
+                                                              from the edge after pic_complete. By then no
+                                                              write is counted and no fill is outstanding
+                                                              (row ECO-6), so no error 6, 7 or 8 can
+                                                              arise. A picture's own last errors 7 and 8
+                                                              reach the status unit one cycle before
+                                                              pic_complete at the latest, and the closed
+                                                              port lets no command error hold them, while
+                                                              the command error of a waiting packet
+                                                              arrives three cycles after pic_complete. The
+                                                              status unit, simulated alone with both
+                                                              inputs in one cycle, reports code 10 and
+                                                              then 7, or 10, 8 and 7 for two memory
+                                                              errors.
+ECO2-12 Medium   A select-3 BASE as the first packet after a  None needed. cmd_ready rises at the first    reset_core and reset_both
+                 core reset, and after a reset of both        edge after the core leaves reset, which      with +revision=eco2 (cases
+                 domains, offered 6.8 ns after rst_core_n     after a core reset waits for the drain, and  select_after_core_reset,
+                 rises.                                       the packet is taken at the next edge, with   taken 76 cycles after the
+                                                              error 10 three cycles later. The reset       offer, and
+                                                              clears the pending memory errors and the     select_after_both_resets, 6
+                                                              command error flop, and the drain drops      cycles)
+                                                              every response, so nothing waits to meet it.
+======= ======== ============================================ ============================================ ===========================
