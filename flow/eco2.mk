@@ -14,6 +14,11 @@ ECO2_BENCH   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 ECO2_RUNS     = $(call bench_runs,$(ECO2_DESIGN))
 ECO2_HANDOFF := $(BUILD)/handoff_final_eco2
 
+ECO2_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" REVISION=eco2 \
+            HANDOFF_DIR=$(ECO2_HANDOFF) CHECKS_DIR=$(BUILD)/checks_eco2 \
+            XPROP_DIR=$(BUILD)/checks_eco2/xprop \
+            UTIL_TARGET=$(FINAL_UTIL) UTIL_TOLERANCE=$(FINAL_UTIL_TOLERANCE)
+
 .PHONY: eco2-rtl eco2-tb eco2-lint eco2-sim eco2-bench
 
 # ============================================================================
@@ -41,6 +46,112 @@ eco2-sim: eco2-rtl eco2-tb
 
 eco2-bench: eco2-rtl eco2-tb
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-eco2-function
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+
+# The netlist from which the ECO takes its changed cones, and the reference
+# of the sign-off's equivalence check
+.PHONY: eco2-synth
+eco2-synth: eco2-rtl
+	$(ECO2_MAKE) synth
+
+# ============================================================================
+# Metal-only ECO on the spare level's routed database
+# ============================================================================
+
+# The start is the spare level's routed database as make builds it. The
+# patch is routed below Metal5 and taps no net that has wiring on a kept
+# layer where another net carries the same value, so those layers keep
+# every shape.
+ECO2_START        := $(SPARES_BUILD)
+ECO2_KEPT_LAYERS  := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+ECO2_TYPES   := $(shell sed -n 's/^set spare_patch_types *{\(.*\)}.*/\1/p' $(SPARE_SETTINGS))
+ECO2_LIBERTY := $(ECO1_LIBERTY)
+
+.PHONY: eco2-patch eco2-layout
+
+eco2-patch: eco2-synth spares-layout
+	$(ECO2_MAKE) $(ECO2_BUILD)/9_1_patch.odb
+
+eco2-layout: eco2-synth spares-layout
+	$(ECO2_MAKE) gds
+
+ifeq ($(REVISION),eco2)
+
+# Registers whose next state changed, and the gates of their new cones
+# that the layout lacks, as equations
+$(MCR_BUILD)/eco2_patch.v: $(MCR_BUILD)/1_synth.v FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/eco2_patch.stamp --log $(MCR_BUILD)/logs/eco2_patch.log \
+	  --inputs $< $(ECO2_START)/6_final.v $(ECO2_START)/6_final.def \
+	    scripts/eco_patch.py scripts/cell_models.py scripts/scan_shift.py \
+	  --outputs $@ $(MCR_BUILD)/eco2_patch.json $(MCR_BUILD)/eco2_patch.tcl -- \
+	  $(PYTHON) scripts/eco_patch.py --new $< --layout $(ECO2_START)/6_final.v \
+	    --def $(ECO2_START)/6_final.def $(addprefix --liberty ,$(ECO2_LIBERTY)) \
+	    --prefix eco2 --ignore spare_ $(addprefix --avoid-layer ,$(ECO2_KEPT_LAYERS)) \
+	    --tcl $(MCR_BUILD)/eco2_patch.tcl \
+	    --report $(MCR_BUILD)/eco2_patch.json --verilog $@
+
+# The same gates synthesized to the spare cells' types
+$(MCR_BUILD)/eco2_mapped.v: $(MCR_BUILD)/eco2_patch.v FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/eco2_mapped.stamp --log $(MCR_BUILD)/logs/eco2_mapped.log \
+	  --inputs $< $(PATCH_SYNTH_SCRIPT) $(SPARE_SETTINGS) --outputs $@ -- \
+	  $(PATCH_SYNTH) top eco2_patch file $< cells "$(ECO2_TYPES)" out $@
+
+# Each gate on the nearest free spare of its type
+$(MCR_BUILD)/eco2_map.tcl: $(MCR_BUILD)/eco2_mapped.v FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/eco2_map.stamp --log $(MCR_BUILD)/logs/eco2_map.log \
+	  --inputs $< $(MCR_BUILD)/eco2_patch.json $(ECO2_START)/6_final.def scripts/spare_map.py \
+	  --outputs $@ $(MCR_BUILD)/eco2_map.json -- \
+	  $(PYTHON) scripts/spare_map.py --mapped $< --patch $(MCR_BUILD)/eco2_patch.json \
+	    --def $(ECO2_START)/6_final.def --prefix eco2 --tcl $@ --report $(MCR_BUILD)/eco2_map.json
+
+$(MCR_BUILD)/9_1_patch.odb: $(MCR_BUILD)/eco2_map.tcl FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/9_1_patch.stamp --log $(MCR_BUILD)/logs/9_1_patch.log \
+	  --inputs $< $(ECO2_START)/6_final.odb flow/eco2_patch.tcl flow/eco_place.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/9_1_patch.def $(MCR_BUILD)/9_1_patch_nets.txt $(MCR_BUILD)/9_1_patch.guide -- \
+	  $(LAYOUT_ENV) ECO_START_ODB=$(ECO2_START)/6_final.odb ECO_PATCH_TCL=$< \
+	  $(LAYOUT) flow/eco2_patch.tcl
+
+# The changed nets are routed beside held wiring, below the kept layers
+ECO2_ROUTE_LAYERS := Metal2-Metal4
+
+$(MCR_BUILD)/9_2_held.def: $(MCR_BUILD)/9_1_patch.odb FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/9_2_held.stamp --log $(MCR_BUILD)/logs/9_2_held.log \
+	  --inputs $(MCR_BUILD)/9_1_patch.def $(MCR_BUILD)/9_1_patch.guide $(MCR_BUILD)/9_1_patch_nets.txt \
+	    scripts/hold_routes.py \
+	  --outputs $@ $(MCR_BUILD)/9_2_held.guide -- \
+	  $(PYTHON) scripts/hold_routes.py hold --def $(MCR_BUILD)/9_1_patch.def \
+	    --nets $(MCR_BUILD)/9_1_patch_nets.txt --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	    --guides $(MCR_BUILD)/9_1_patch.guide --guides-out $(MCR_BUILD)/9_2_held.guide --out $@
+
+$(MCR_BUILD)/9_2_routed.def: $(MCR_BUILD)/9_2_held.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/9_2_route.stamp --log $(MCR_BUILD)/logs/9_2_route.log \
+	  --inputs $< $(MCR_BUILD)/9_2_held.guide $(MCR_BUILD)/9_1_patch_nets.txt flow/eco_route.tcl $(FLOW_COMMON) \
+	  --outputs $@ -- \
+	  $(LAYOUT_ENV) ECO_ROUTE_STEP=9_2 ECO_NETS=$(MCR_BUILD)/9_1_patch_nets.txt \
+	  ECO_ROUTE_LAYERS=$(ECO2_ROUTE_LAYERS) $(LAYOUT) flow/eco_route.tcl
+
+$(MCR_BUILD)/9_2_route.def: $(MCR_BUILD)/9_2_routed.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/9_2_splice.stamp --log $(MCR_BUILD)/logs/9_2_splice.log \
+	  --inputs $< $(MCR_BUILD)/9_1_patch.def $(MCR_BUILD)/9_1_patch_nets.txt scripts/hold_routes.py \
+	  --outputs $@ -- \
+	  $(PYTHON) scripts/hold_routes.py splice --def $(MCR_BUILD)/9_1_patch.def --routed $< \
+	    --nets $(MCR_BUILD)/9_1_patch_nets.txt --out $@
+
+$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/9_2_route.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
+	  --inputs $< flow/eco_final.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
+	  $(LAYOUT_ENV) ECO_ROUTED_DEF=$< ECO_CELL_PATTERN='spare_g*' $(LAYOUT) flow/eco_final.tcl
+
+$(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \
+	  --inputs $< flow/stream_gds.py flow/settings.tcl --outputs $@ -- \
+	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
+
+endif
 
 # ============================================================================
 # Patched bench on the RTL without the ECO
@@ -72,3 +183,37 @@ eco2-bench-unpatched: eco1-rtl eco2-tb
 	done; \
 	if [ $$caught -gt 0 ]; then echo "PASS eco2-bench-unpatched: $$caught run(s) failed on the error 10 check"; \
 	else echo "FAIL eco2-bench-unpatched: no run failed on the error 10 check"; exit 1; fi
+
+# ============================================================================
+# Hand-off views, own checks and sign-off
+# ============================================================================
+
+.PHONY: eco2-handoff eco2-checks eco2-signoff eco2-picture
+
+# The views of ECO 2, the spare cells with those the patch uses, and a pin
+# file equal to the base's byte for byte
+eco2-handoff: eco2-layout spares-handoff handoff
+	$(ECO2_MAKE) handoff
+	$(SPARE_CHECK) --def $(ECO2_BUILD)/6_final.def --list $(ECO2_HANDOFF)/$(TOP)_spares.csv
+	cmp $(ECO2_HANDOFF)/$(TOP).pins $(HANDOFF_DIR)/$(TOP).pins
+	@echo "pin file identical to the base's"
+
+eco2-checks: eco2-layout
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run scan-shift      $(ECO2_MAKE) scan-shift SCAN_LAYOUT=$(ECO2_BUILD)/6_final.def SCAN_OPTIONS="--spare-prefix spare_g"; \
+	run utilization     $(ECO2_MAKE) utilization UTIL_DEF=$(ECO2_BUILD)/6_final.def; \
+	run xprop           $(ECO2_MAKE) xprop; \
+	run xprop-gate      $(ECO2_MAKE) xprop-gate XPROP_NETLIST=$(ECO2_BUILD)/6_final.v; \
+	run clock-check     $(ECO2_MAKE) clock-check; \
+	run check-floorplan $(PYTHON) scripts/check_floorplan.py --def $(ECO2_BUILD)/6_final.def \
+	                      --settings flow/settings.tcl --revision final --spare-prefix spare_g; \
+	run check-spares    $(SPARE_CHECK) --def $(ECO2_BUILD)/6_final.def; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "own checks of ECO 2 passed"
+
+eco2-signoff: eco2-layout eco2-tb
+	$(SIGNOFF) run $(ECO2_CONFIG) --out $(BUILD)/signoff/$(TOP)_final_eco2
+
+eco2-picture: eco2-layout
+	$(ECO2_MAKE) layout-picture

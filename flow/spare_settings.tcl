@@ -36,6 +36,10 @@ set spare_mix_dense {
 }
 
 set spare_tie_cell        sg13g2_tielo
+
+# Types that a metal-only patch is mapped to. The buffer is there because
+# the mapping needs one; a patch that takes it must find a free one.
+set spare_patch_types     {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_buf_8}
 set spare_prefix          spare
 
 # Reach: every functional register lies within this distance of a group's

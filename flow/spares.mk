@@ -79,3 +79,40 @@ $(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
 	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
 
 endif
+
+# ============================================================================
+# Hand-off views, own checks and sign-off
+# ============================================================================
+
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --plan $(SPARES_BUILD)/spare_plan.json \
+              --settings flow/settings.tcl --spare-settings $(SPARE_SETTINGS)
+
+.PHONY: spares-handoff spares-checks spares-signoff spares-picture
+
+# The views of the spare level, its list of spare cells, and a pin file
+# equal to the base's byte for byte
+spares-handoff: spares-layout handoff
+	$(SPARES_MAKE) handoff
+	$(SPARE_CHECK) --def $(SPARES_BUILD)/6_final.def --list $(SPARES_HANDOFF)/$(TOP)_spares.csv
+	cmp $(SPARES_HANDOFF)/$(TOP).pins $(HANDOFF_DIR)/$(TOP).pins
+	@echo "pin file identical to the base's"
+
+spares-checks: spares-layout
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run scan-shift      $(SPARES_MAKE) scan-shift SCAN_LAYOUT=$(SPARES_BUILD)/6_final.def SCAN_OPTIONS="--spare-prefix spare_g"; \
+	run utilization     $(SPARES_MAKE) utilization UTIL_DEF=$(SPARES_BUILD)/6_final.def; \
+	run xprop           $(SPARES_MAKE) xprop; \
+	run xprop-gate      $(SPARES_MAKE) xprop-gate XPROP_NETLIST=$(SPARES_BUILD)/6_final.v; \
+	run clock-check     $(SPARES_MAKE) clock-check; \
+	run check-floorplan $(PYTHON) scripts/check_floorplan.py --def $(SPARES_BUILD)/6_final.def \
+	                      --settings flow/settings.tcl --revision final --spare-prefix spare_g; \
+	run check-spares    $(SPARE_CHECK) --def $(SPARES_BUILD)/6_final.def; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "own checks of the spare level passed"
+
+spares-signoff: spares-layout
+	$(SIGNOFF) run $(SPARES_CONFIG) --out $(BUILD)/signoff/$(TOP)_final_eco1_spares
+
+spares-picture: spares-layout
+	$(SPARES_MAKE) layout-picture

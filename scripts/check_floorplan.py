@@ -153,8 +153,9 @@ def grow(box, margin):
 # ============================================================================
 
 class Checker:
-    def __init__(self, layout, cells, settings, revision="base"):
+    def __init__(self, layout, cells, settings, revision="base", spare_prefix=None):
         self.revision = revision
+        self.spare_prefix = spare_prefix
         self.layout = layout
         self.cells = cells
         self.settings = settings
@@ -433,8 +434,24 @@ class Checker:
             net = self.pin_net.get((owner, DRIVER_INPUTS.get(master, "A")))
         return None
 
+    def check_spare_flops(self, flops):
+        """Spare flops stay off the chains while every pin but Q is on a tie
+        cell's net, with their clock stopped and their reset held."""
+        spares = {name for name in flops if name.startswith(self.spare_prefix)} if self.spare_prefix else set()
+        for name in sorted(spares):
+            master = self.layout["components"][name]["master"]
+            for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+                source = self.source_of(self.pin_net.get((name, pin)))
+                if source is None or not self.layout["components"][source]["master"].startswith("sg13g2_tielo"):
+                    self.fail(f"spare flop {name} ({master}) has {pin} on a net that no tie-low cell drives; "
+                              f"a flop in use must be on a chain")
+                    break
+        self.figures["spare_flops"] = len(spares)
+        return flops - spares
+
     def check_scan(self):
         flops = {name for name, c in self.layout["components"].items() if c["master"].startswith("sg13g2_sdf")}
+        flops = self.check_spare_flops(flops)
         plain = [name for name, c in self.layout["components"].items()
                  if re.match(r"sg13g2_df", c["master"])]
         if plain:
@@ -510,6 +527,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--revision", choices=("base", "final"), default="base")
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells, whose unused flops stay off the chains")
     args = parser.parse_args()
 
     if args.lef:
@@ -523,7 +541,7 @@ def main():
             return 1
 
     settings = read_settings(args.settings)
-    checker = Checker(read_def(args.def_file), read_lef(lefs), settings, args.revision)
+    checker = Checker(read_def(args.def_file), read_lef(lefs), settings, args.revision, args.spare_prefix)
     checker.check_utilization()
     if checker.check_macros():
         checker.check_keepouts()

@@ -20,7 +20,7 @@ scan-shift: $(SCAN_LAYOUT)
 	$(LAYOUT_ENV) NETLIST_LAYOUT=$< NETLIST_OUT=$(SCAN_NETLIST) \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
-	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains 8 --work $(SCAN_DIR)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains 8 --work $(SCAN_DIR) $(SCAN_OPTIONS)
 
 utilization: $(UTIL_DEF)
 	$(PYTHON) scripts/utilization.py --def $< --target $(UTIL_TARGET) --tolerance $(UTIL_TOLERANCE)

@@ -50,6 +50,7 @@ class Cells:
 
     def __init__(self, library):
         self.functions = {}
+        self.texts = {}
         self.sequential = {}
         self.inputs = {}
         for name, cell in library.items():
@@ -63,10 +64,12 @@ class Cells:
                 self.sequential[name] = set(outputs)
                 continue
             functions = {}
+            self.texts[name] = {}
             for pin_name, pin in outputs.items():
                 function = pin.attributes.get("function")
                 if function:
                     text = function_to_verilog(function)
+                    self.texts[name][pin_name] = text
                     text = text.replace("1'b0", "0").replace("1'b1", "MASK").replace("~", "MASK ^ ")
                     functions[pin_name] = compile(text, f"{name}/{pin_name}", "eval")
             self.functions[name] = functions
@@ -195,10 +198,10 @@ def leaf_values(seed):
 # Patch
 # ============================================================================
 
-def registers(design):
+def registers(design, ignore=()):
     return {name: pins for name, (master, pins) in design.instances.items()
             if master in design.cells.sequential and not master.startswith("RM_IHPSG13")
-            and "D" in pins}
+            and "D" in pins and not name.startswith(tuple(ignore))}
 
 
 def read_places(def_path):
@@ -231,13 +234,31 @@ def fan_in_cone(design, nets):
     return gates, seen
 
 
-def build_patch(new, layout, places, prefix, seed):
+def wired_on(def_path, layers):
+    """Nets of a DEF with routed wiring or vias on any of the given layers."""
+    text = pathlib.Path(def_path).read_text()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise PatchError(f"{def_path} has no NETS section")
+    cut_layers = {layer for layer in layers if layer.lower().startswith("via")}
+    wired = set()
+    for entry in re.finditer(r"^\s*- (\S+)(.*?);\s*$", text[start:end], re.M | re.S):
+        body = entry.group(2)
+        used = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body))
+        vias = {name.split("_")[0].capitalize() for name in re.findall(r"\)\s+(Via\w+|via\w+)", body)}
+        if used & set(layers) or vias & cut_layers:
+            wired.add(entry.group(1).replace("\\", ""))
+    return wired
+
+
+def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset()):
     leaves = leaf_values(seed)
     new_value = new.simulate(leaves)
     layout_value = layout.simulate(leaves)
 
     new_registers = registers(new)
-    layout_registers = registers(layout)
+    layout_registers = registers(layout, ignore)
     missing = sorted(set(new_registers) ^ set(layout_registers))
     if missing:
         raise PatchError(f"registers in one netlist only: {', '.join(missing[:10])}")
@@ -252,6 +273,8 @@ def build_patch(new, layout, places, prefix, seed):
     for net, (name, pin) in layout.driver.items():
         master = layout.instances[name][0]
         if master.startswith(("sg13g2_slgcp", "sg13g2_tie")) or net.startswith(("clknet", "scan_tree", "reset_tree")):
+            continue
+        if name.startswith(tuple(ignore)):
             continue
         by_value.setdefault(layout_value(net), []).append(net)
 
@@ -278,7 +301,10 @@ def build_patch(new, layout, places, prefix, seed):
             return net
         candidates = by_value.get(new_value(net), [])
         if candidates:
-            best = min(candidates, key=lambda candidate: distance(candidate, target))
+            # A net wired on a layer that the change must keep is taken only
+            # where no other carries the value, since it is routed again whole
+            best = min(candidates, key=lambda candidate: (layout_name(candidate) in avoided,
+                                                          distance(candidate, target)))
             reused[net] = best
             realized[net] = best
             return best
@@ -356,6 +382,36 @@ def write_tcl(patch, path, source, prefix):
     pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
+def write_verilog(patch, cells, path, module):
+    """The copied gates as logic equations, for a synthesis that may use
+    only the spare cells' types. Ports are numbered; the report maps them
+    back to the layout's nets."""
+    outputs = {entry["net"] for entry in patch["reconnect"]}
+    internal = {cell["pins"][pin] for cell in patch["cells"] for pin in cells.outputs(cell["master"])}
+    inputs = sorted({net for cell in patch["cells"] for pin, net in cell["pins"].items()
+                     if pin in cells.inputs[cell["master"]] and net not in internal and constant(net) is None})
+    names = {net: f"in_{index}" for index, net in enumerate(inputs)}
+    names.update({net: f"out_{index}" for index, net in enumerate(sorted(outputs))})
+    for net in sorted(internal - outputs):
+        names[net] = net
+    lines = [f"module {module} ("]
+    ports = [f"  input  {names[net]}" for net in inputs] + [f"  output {names[net]}" for net in sorted(outputs)]
+    lines.append(",\n".join(ports))
+    lines.append(");")
+    for net in sorted(internal - outputs):
+        lines.append(f"  wire {names[net]};")
+    for cell in patch["cells"]:
+        for pin, text in cells.texts[cell["master"]].items():
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b",
+                                lambda match: names.get(cell["pins"].get(match.group(1)), cell["pins"].get(match.group(1), match.group(1))),
+                                text)
+            lines.append(f"  assign {names[cell['pins'][pin]]} = {expression};")
+    lines.append("endmodule")
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+    return {"inputs": {names[net]: layout_name(net) for net in inputs},
+            "outputs": {names[net]: layout_name(net) for net in sorted(outputs)}}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
@@ -364,7 +420,12 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--avoid-layer", action="append", default=[],
+                        help="prefer layout nets with no wiring on this layer, since a tapped net is routed again")
+    parser.add_argument("--ignore", action="append", default=[],
+                        help="prefix of layout cells that belong to no design register or net, such as spares")
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--verilog", help="the copied gates as equations of a module, for a synthesis to spare cells")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -372,12 +433,16 @@ def main():
         cells = Cells(read_library(arguments.liberty))
         new = Design(arguments.new, cells)
         layout = Design(arguments.layout, cells)
-        patch = build_patch(new, layout, read_places(arguments.def_path), arguments.prefix, arguments.seed)
+        avoided = wired_on(arguments.def_path, arguments.avoid_layer) if arguments.avoid_layer else frozenset()
+        patch = build_patch(new, layout, read_places(arguments.def_path), arguments.prefix, arguments.seed,
+                            arguments.ignore, avoided)
     except (PatchError, KeyError, ValueError) as error:
         print(f"eco_patch: {error}", file=sys.stderr)
         return 1
 
     write_tcl(patch, arguments.tcl, arguments.new, arguments.prefix)
+    if arguments.verilog:
+        patch["ports"] = write_verilog(patch, cells, arguments.verilog, f"{arguments.prefix}_patch")
     pathlib.Path(arguments.report).write_text(json.dumps(patch, indent=2) + "\n")
     print(f"changed registers: {', '.join(patch['changed_registers'])}")
     print(f"new fan-in cones: {patch['new_cone_gates']} gates, {patch['new_cone_nets']} nets; "

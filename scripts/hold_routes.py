@@ -214,7 +214,8 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    nets = pathlib.Path(arguments.nets).read_text().split()
+    # The database writes bus brackets unescaped; the DEF and guides escape them
+    nets = [re.sub(r"(?<!\\)([\[\]])", r"\\\1", name) for name in pathlib.Path(arguments.nets).read_text().split()]
     text = pathlib.Path(arguments.def_path).read_text()
     try:
         if arguments.mode == "hold":

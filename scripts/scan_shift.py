@@ -333,7 +333,13 @@ def run(arguments):
         print(f"{chain['index']:>5} {length if not chain['problem'] else '-':>7} {shown:>8}  {result}")
 
     total = sum(len(chain["flops"]) for chain in chains)
-    kinds = [flop_kind(library, master) for master, _, _ in netlist["instances"]]
+    spares = [name for master, name, _ in netlist["instances"]
+              if arguments.spare_prefix and name.startswith(arguments.spare_prefix)
+              and flop_kind(library, master) == "scan"]
+    kinds = [flop_kind(library, master) for master, name, _ in netlist["instances"]
+             if not (arguments.spare_prefix and name.startswith(arguments.spare_prefix))]
+    if spares:
+        print(f"{len(spares)} spare flops are left off the chains")
     if kinds.count("scan") != total:
         print(f"FAIL {kinds.count('scan')} scan flops in the netlist, {total} on the chains")
         failures += 1
@@ -354,6 +360,7 @@ def main():
     parser.add_argument("--chains", type=int, default=None)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-length", type=int, default=16)
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells, whose flops are on no chain")
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
     try:

@@ -18,3 +18,32 @@ start  = "build/mcr_final_eco1/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
 except = ["spare_g*"]
 reason = "spare cells, their tie cells and tie nets are added in free sites for later metal-only changes; nothing else of ECO 1's layout changes"
+
+# ============================================================================
+# Spare-level targets
+# ============================================================================
+
+# No cell of ECO 1's layout moves, goes or changes size. The cells added are
+# exactly the plan's (66 groups: 1,441 cells with their tie cells, the plan
+# section of the design plan), and the only nets routed are their 334 tie
+# nets.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+min    = 1441
+max    = 1441
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 334

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_map.py : ECO patch gates mapped onto free spare cells
+# ============================================================================
+
+"""Takes a patch synthesized to the spare cells' types and gives each of its
+gates the nearest free spare cell of that type in the routed layout. Writes
+the connections for the metal-only stage: the spare cells' pins leave their
+tie nets and join the patch's nets, and the changed registers take their
+new next-state nets."""
+
+import argparse
+import json
+import math
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from check_floorplan import read_def  # noqa: E402
+from scan_shift import read_netlist  # noqa: E402
+
+
+class MapError(Exception):
+    pass
+
+
+def free_spares(layout, prefix, tie_pattern):
+    """Spare cells whose inputs are all on tie nets and whose outputs drive
+    nothing, by master."""
+    pins = {}
+    for net, connections in layout["nets"].items():
+        for owner, pin in connections:
+            pins.setdefault(owner, {})[pin] = net
+    spares = {}
+    for name, component in layout["components"].items():
+        if not name.startswith(prefix) or "_tie_" in name or "_fill_" in name:
+            continue
+        connected = pins.get(name, {})
+        if all(tie_pattern.fullmatch(net) for net in connected.values()):
+            spares.setdefault(component["master"], []).append(name)
+    return spares, pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--mapped", required=True, help="the patch synthesized to spare types")
+    parser.add_argument("--patch", required=True, help="report of the patch script, with its ports")
+    parser.add_argument("--def", dest="def_path", required=True, help="the routed layout with spares")
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--spare-prefix", default="spare_g")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        patch = json.loads(pathlib.Path(arguments.patch).read_text())
+        if "ports" not in patch:
+            raise MapError(f"{arguments.patch} gives no ports of the patch module")
+        netlist = read_netlist(arguments.mapped)
+        layout = read_def(arguments.def_path)
+        dbu = layout["dbu"]
+        tie_pattern = re.compile(re.escape(arguments.spare_prefix) + r"\d+_tie_\d+_lo")
+        spares, pins = free_spares(layout, arguments.spare_prefix, tie_pattern)
+
+        # Nets of the patch by the layout's names
+        ports = dict(patch["ports"]["inputs"])
+        ports.update(patch["ports"]["outputs"])
+        internal = {}
+
+        def layout_net(net):
+            net = netlist["aliases"].get(net, net)
+            if net in ports:
+                return ports[net]
+            if re.fullmatch(r"1'b[01]", net):
+                raise MapError(f"the patch ties a pin to {net}; a metal-only change has no tie cell to spare")
+            if net not in internal:
+                internal[net] = f"{arguments.prefix}_net_{len(ports) + len(internal)}"
+            return internal[net]
+
+        for alias, source in netlist["aliases"].items():
+            if alias in patch["ports"]["outputs"] and source in patch["ports"]["inputs"]:
+                raise MapError(f"patch output {alias} is input {source} itself; it needs a buffer")
+
+        gates = [(master, name, {pin: layout_net(net) for pin, net in connections.items()})
+                 for master, name, connections in netlist["instances"]]
+
+        # Places of the layout's pins on each net, in microns
+        places = {name: ((component["x"]) / dbu, (component["y"]) / dbu)
+                  for name, component in layout["components"].items()}
+        net_places = {}
+        for net, connections in layout["nets"].items():
+            net_places[net] = [places[owner] for owner, _pin in connections if owner in places]
+        for entry in patch["reconnect"]:
+            net_places.setdefault(entry["net"], []).append(places[entry["instance"]])
+
+        # Gates are given spares in the order that places are known: first
+        # those beside the layout's nets, then those beside given spares
+        assigned = {}
+        used = {}
+        remaining = list(gates)
+        while remaining:
+            ranked = []
+            for gate in remaining:
+                known = [place for net in gate[2].values() for place in net_places.get(net, [])]
+                ranked.append((-len(known), gate[1], gate, known))
+            ranked.sort(key=lambda item: (item[0], item[1]))
+            _count, _name, gate, known = ranked[0]
+            master, name, connections = gate
+            if not known:
+                raise MapError(f"gate {name} touches no placed net")
+            centre = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
+            free = [spare for spare in spares.get(master, []) if spare not in used]
+            if not free:
+                raise MapError(f"no free spare {master} is left for gate {name}")
+            spare = min(free, key=lambda spare: (math.hypot(places[spare][0] - centre[0],
+                                                           places[spare][1] - centre[1]), spare))
+            used[spare] = name
+            assigned[name] = {"spare": spare, "master": master, "pins": connections,
+                              "distance_um": round(math.hypot(places[spare][0] - centre[0],
+                                                              places[spare][1] - centre[1]), 1)}
+            for net in connections.values():
+                net_places.setdefault(net, []).append(places[spare])
+            remaining.remove(gate)
+
+        # Every pin of a used spare must be named by the patch
+        for name, entry in assigned.items():
+            missing = sorted(set(pins.get(entry["spare"], {})) - set(entry["pins"]))
+            if missing:
+                raise MapError(f"spare {entry['spare']} for {name} has pins the patch leaves on ties: {missing}")
+
+        reconnect = [{"instance": entry["instance"], "pin": entry["pin"],
+                      "net": entry["net"], "old_net": entry["old_net"]} for entry in patch["reconnect"]]
+    except (MapError, KeyError, OSError) as error:
+        print(f"FAIL spare_map: {error}")
+        return 1
+
+    lines = [f"# Spare-cell patch written by scripts/spare_map.py from {arguments.mapped}",
+             "# Generated file: do not edit",
+             "",
+             f"set eco_prefix {arguments.prefix}",
+             "set eco_changed_registers {" + " ".join("{" + name + "}" for name in patch["changed_registers"]) + "}",
+             "set eco_spare_uses {"]
+    for name in sorted(assigned, key=lambda name: assigned[name]["spare"]):
+        entry = assigned[name]
+        connections = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(entry["pins"].items()))
+        lines.append(f"    {{{entry['spare']} {entry['master']} {{{connections}}}}}")
+    lines.append("}")
+    lines.append("set eco_reconnect {")
+    for entry in reconnect:
+        lines.append(f"    {{{{{entry['instance']}}} {entry['pin']} {{{entry['net']}}} {{{entry['old_net']}}}}}")
+    lines.append("}")
+    pathlib.Path(arguments.tcl).write_text("\n".join(lines) + "\n")
+
+    counts = {}
+    for entry in assigned.values():
+        counts[entry["master"]] = counts.get(entry["master"], 0) + 1
+    report = {"gates": len(assigned), "by_type": counts, "assigned": assigned,
+              "free_before": {master: len(names) for master, names in sorted(spares.items())},
+              "farthest_um": max(entry["distance_um"] for entry in assigned.values()),
+              "reconnect": reconnect, "changed_registers": patch["changed_registers"]}
+    pathlib.Path(arguments.report).write_text(json.dumps(report, indent=1) + "\n")
+    print(f"{len(assigned)} patch gates on spare cells: "
+          + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
+    print(f"farthest spare from its gate's nets: {report['farthest_um']} um")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
