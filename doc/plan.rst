@@ -1480,9 +1480,9 @@ Stage Script                           Work
                                        every start cell locked, refills the gaps
                                        and routes the changed nets globally
 3     ``scripts/hold_routes.py``,      Routes the changed nets in a copy in which
-      ``flow/eco1_route.tcl``          every other net holds its wires as special
+      ``flow/eco_route.tcl``           every other net holds its wires as special
                                        wiring, and splices their wires back
-4     ``flow/eco1_final.tcl``          Antenna check, netlist, extraction and
+4     ``flow/eco_final.tcl``           Antenna check, netlist, extraction and
                                        timing
 ===== ================================ ===========================================
 
@@ -1491,3 +1491,216 @@ nets again, and no start cell moves (run 24). Its sign-off configuration
 ``signoff/mcr_final_eco1.toml`` holds ports, pins, pin order, outline,
 placement and the clock tree to the final revision's routed layout, and
 bounds the cells and nets by the synthesized difference.
+
+
+16 Spare cells
+==============
+
+16.1 Purpose
+------------
+
+ECO 1 changes base layers, so the production masks are made anew for it.
+The spare-cell level places groups of unused cells into the free sites of
+ECO 1's routed layout in that same respin, so that a later change can be
+made in metal alone. No cell of ECO 1 moves or changes size, its netlist is
+kept, and the only new wires are the spares' tie nets. The level's function,
+RTL and bench are ECO 1's.
+
+16.2 Group contents
+-------------------
+
+A group holds the cells below. Two mixes are used: the dense mix stands
+among the units where late changes fall, and the standard mix elsewhere.
+
+================== ======== ===== ==============================================
+Cell               Standard Dense Use
+================== ======== ===== ==============================================
+``sg13g2_inv_2``   1        2     Inversion, and a constant 1 from a tied input
+``sg13g2_nand2_1`` 2        3     General logic
+``sg13g2_nor2_1``  1        3     General logic
+``sg13g2_a21oi_1`` 1        2     AND-OR terms of a decode or an enable
+``sg13g2_o21ai_1`` 1        2     OR-AND terms
+``sg13g2_mux2_1``  1        2     A select in a data path
+``sg13g2_xor2_1``  1        1     Parity, compares
+``sg13g2_xnor2_1`` 1        1     Compares
+``sg13g2_buf_8``   1        1     A new long net, or a load too large for a gate
+``sg13g2_sdfrbpq_1`` 1      2     A new register: scan flop with reset
+``sg13g2_tiehi``   0        1     A constant 1 for a new pin
+``sg13g2_antennanp`` 1      1     A diode for a new long net, which a metal-only
+                                  change cannot add
+``sg13g2_tielo``   4        6     Ties every input low, at most 8 loads each
+================== ======== ===== ==============================================
+
+Every input is tied low through the group's ``sg13g2_tielo`` cells, the
+flop's reset included, so an unused spare holds a constant and an unused
+flop holds 0. A constant 0 for a new pin is taken from a tie net that has
+fewer than 8 loads; a constant 1 from the ``sg13g2_tiehi`` cell or from the
+output of a spare NAND2, NOR2 or inverter whose inputs stay tied. Any cone
+can be mapped onto NAND2, NOR2 and inverters alone; the AOI21, OAI21, MUX2
+and XOR cells keep a mapped cone short.
+
+16.3 Group places
+-----------------
+
+The groups are placed by ``scripts/spare_plan.py`` from the register map of
+ECO 1's routed layout, with the settings of ``flow/spare_settings.tcl``.
+
+1. A candidate centre lies on a 10 um grid, clear of the macros' halos,
+   with room for a dense group within 30 um, and a free place for a flop
+   within 20 um.
+2. A free site counts only where no Metal1 wire of a signal net passes
+   within 0.3 um, and a spare's pin only where no Metal2 wire does, because
+   the tie nets are routed with every other wire held in place, and a later
+   metal-only change routes the same way. A site under held Metal2 gives
+   its pins no access (run 28).
+3. The centres are chosen by a greedy cover: each step takes the centre
+   that reaches the most registers not yet reached within 110 um, and a
+   local search then drops any centre that reaches no register alone and
+   merges two centres whose registers one centre reaches. The cover aims
+   10 um inside the reach of 120 um, because a group's cells spread round
+   its centre as they are placed.
+4. A group takes the dense mix when half of the registers nearest to it, or
+   at least 25, belong to the command front end, the status unit, the writer
+   or the deblocker with its strong filter.
+5. The cells are placed on free sites nearest to the centre, the widest
+   first, and each tie cell then nearest to the pins that it ties.
+
+16.4 Figures
+------------
+
+The plan and the routed spare level (run 28) give the figures below, which
+a later ECO can count on. Reach is the distance from a functional register
+to the middle of the nearest group's cells.
+
+============================== ================================================
+Figure                         Value
+============================== ================================================
+Groups                         66, 35 dense and 31 standard
+Spare cells                    1,441 with their 334 tie cells, 2.91% of the
+                               49,576 placed cells of ECO 1
+By type                        167 NAND2, 136 NOR2, 101 each of INV, AOI21,
+                               OAI21, MUX2 and scan flops, 66 each of XOR2,
+                               XNOR2, BUF8 and diodes, 35 TIEHI, 334 TIELO
+Reach                          worst 116.8 um, mean 61.3 um, over 8,327
+                               registers
+Cell area added                19,522 um2
+Utilization, routed            56.2% (55.1% before; bound 55 +- 2)
+Channel B, routed              54.4% (52.7% before; bound 51 +- 6)
+New nets                       334 tie nets, the only nets routed
+============================== ================================================
+
+16.5 Clock and reset of a spare flop
+------------------------------------
+
+A spare flop's clock is tied low with its other inputs. Joining it to the
+nearest leaf net of the tree now would add a sink to about a hundred leaf
+nets of up to eight sinks, route those clock nets again and change their
+skew, for flops that may never be used. When a later ECO uses a spare flop,
+its ``CLK`` pin joins the nearest ungated leaf net with a free fanout slot
+(or the leaf net of the gate that the change needs), ``RESET_B`` the
+nearest net of the matching reset tree, and ``D`` the patch. That changes
+the clock tree, so the ECO's ``[frozen]`` table names the flop under
+``except`` for ``clock_tree``, and the routed clock check (``make
+clock-check`` on that level) must hold the insertion delay and skew limits
+again. This tree change at use is listed with every such ECO.
+
+16.6 Scan
+---------
+
+Spare flops are not on the scan chains. An unused one has its clock stopped
+and its reset held, so it has no state to test. The own scan checks
+(``scripts/check_floorplan.py`` and ``scripts/scan_shift.py`` with
+``--spare-prefix spare_g``) leave the spare flops out of the count of
+flops that must be on a chain, and the floorplan check fails if a spare
+flop's ``CLK``, ``D``, ``SCD``, ``SCE`` or ``RESET_B`` is on a net that no
+tie-low cell drives, since a flop in use must be stitched. An ECO that uses
+a spare flop therefore either stitches it into the nearest chain of its
+clock, by moving one ``SCD`` connection in metal, or lists the flop as
+outside full scan.
+
+16.7 Stages
+-----------
+
+The stage is scripted on ECO 1's routed database as make builds it.
+
+===== ================================ ===========================================
+Stage Script                           Work
+===== ================================ ===========================================
+1     ``scripts/spare_plan.py``        Chooses the centres, the mixes and every
+                                       cell's site, and the tie nets
+2     ``flow/spares.tcl``              Adds the cells at their sites, takes out
+                                       the fill under them, ties their inputs,
+                                       refills the gaps and routes the tie nets
+                                       globally
+3     ``scripts/hold_routes.py``,      Routes the tie nets with every other net
+      ``flow/eco_route.tcl``           held, as ECO 1 does
+4     ``flow/eco_final.tcl``           Antenna check, netlist, extraction and
+                                       timing
+===== ================================ ===========================================
+
+``scripts/check_spares.py`` holds the routed level to the plan: every cell
+at its planned site, the count and share, the tie nets' loads, each spare
+free or wholly in use, and the reach. It writes the list of spare cells for
+the hand-off.
+
+16.8 Limits
+-----------
+
+Where held Metal2 covers every free site, as along the SRAM pin edges of
+tiers 2 and 3 and in the tier-3 opening, no spare pin can be reached, so
+no group stands there and the registers there are reached from groups
+beside them. A later change there may need to route more than its own nets.
+A used spare's input nets are routed again whole, as ECO 1's were.
+
+17 ECO 2
+========
+
+17.1 Change
+-----------
+
+ECO 2 drops a BASE packet whose picture or plane select is 3 with error 10
+(interface specification, Sections 4.2 and 8). Only the command front end's
+error code and its valid flag change: the registers
+``u_cmd_front.cmd_err_code[0]``, ``[1]``, ``[3]`` and ``cmd_err_valid``
+take new next-state cones. No register is added. The change is
+``eco/eco2_rtl.patch`` on a copy of ECO 1's patched RTL, and the bench's is
+``eco/eco2_bench.patch``.
+
+17.2 Metal-only stage
+---------------------
+
+The ECO is made on the spare level's routed database with spare cells and
+metal alone. No cell is added, removed, moved or resized, and the gates of
+the old cones stay in place, driving nothing.
+
+===== ================================ ===========================================
+Stage Script                           Work
+===== ================================ ===========================================
+1     ``scripts/eco_patch.py``         Finds the changed registers by simulation,
+                                       as for ECO 1, and writes the missing gates
+                                       of their new cones as equations. It taps a
+                                       net with wiring on a kept layer only where
+                                       no other net carries the same value
+2     synthesis (``tools/``)           Maps those equations onto the spare
+                                       types alone
+3     ``scripts/spare_map.py``         Gives each gate the nearest free spare of
+                                       its type, nearest to the nets that it
+                                       joins
+4     ``flow/eco2_patch.tcl``          Moves the spares' pins from their tie nets
+                                       to the patch, moves the registers' D pins,
+                                       and routes the changed nets globally
+5     ``scripts/hold_routes.py``,      Routes the changed nets on Metal2 to
+      ``flow/eco_route.tcl``           Metal4 with every other net held
+6     ``flow/eco_final.tcl``           Antenna check, netlist, extraction and
+                                       timing
+===== ================================ ===========================================
+
+The patch takes 31 spare gates (13 NAND2, 8 NOR2, 5 INV, 3 AOI21, 2 OAI21)
+in place of the 19 gates of other types that synthesis gave the new cones
+(run 29). It changes Metal1 to Metal4 and Via1 to Via3, where its new vias
+land on the spares' pins and its wires run. Via4, Metal5, TopVia1 and
+TopMetal1, which hold the grid's straps, keep every shape, as do all base
+layers. Its sign-off configuration ``signoff/mcr_final_eco2.toml`` holds
+ports, pins, pin order, outline, base layers, the clock tree and those
+layers to the spare level's routed layout.
+
