@@ -113,6 +113,15 @@ def build_def(path, changes=()):
                                um(row_y(bands["channel_b"]) + ROW * (index // 400)), "N", "PLACED"))
 
     nets = {"clk_core": [("PIN", "clk_core")], "clk_mem": [("PIN", "clk_mem")]}
+    if changes & {"spare", "spare_used", "spare_unnamed"}:
+        prefix = "extra" if "spare_unnamed" in changes else "spare_g00"
+        spare_y = um(row_y(bands["channel_a"]) + ROW)
+        components.append((f"{prefix}_sdfrbpq_1_0", "sg13g2_sdfrbpq_1", um(100.0), spare_y, "N", "PLACED"))
+        components.append((f"{prefix}_tie_0", "sg13g2_tielo", um(130.0), spare_y, "N", "PLACED"))
+        tied = [pin for pin in ("CLK", "D", "SCD", "SCE", "RESET_B") if not ("spare_used" in changes and pin == "CLK")]
+        nets[f"{prefix}_tie_0_lo"] = [(f"{prefix}_tie_0", "L_LO")] + [(f"{prefix}_sdfrbpq_1_0", pin) for pin in tied]
+        if "spare_used" in changes:
+            nets["clk_core"].append((f"{prefix}_sdfrbpq_1_0", "CLK"))
     for index, chain in enumerate(chains):
         previous = f"scan_in[{index}]"
         nets[previous] = [("PIN", previous)]
@@ -157,7 +166,7 @@ def run_check(tmp_path, changes=()):
     build_def(tmp_path / "placed.def", changes)
     return subprocess.run(
         [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(tmp_path / "placed.def"),
-         "--settings", str(tmp_path / "settings.tcl"), "--lef", *map(str, LEFS)],
+         "--settings", str(tmp_path / "settings.tcl"), "--lef", *map(str, LEFS), "--spare-prefix", "spare_g"],
         capture_output=True, text=True)
 
 
@@ -171,6 +180,12 @@ def test_planned_layout_passes(tmp_path):
     assert result.returncode == 0, result.stdout
 
 
+def test_unused_spare_flop_passes(tmp_path):
+    result = run_check(tmp_path, ["spare"])
+    assert result.returncode == 0, result.stdout
+    assert "spare_flops: 1" in result.stdout
+
+
 @pytest.mark.parametrize("change, message", [
     ("rotated", "is N, not FS"),
     ("pin_side", "pin cmd_valid is on the right edge"),
@@ -178,6 +193,8 @@ def test_planned_layout_passes(tmp_path):
     ("unbalanced", "clk_core chains of 2 to 3 flops"),
     ("opening", "cells lie in the"),
     ("crowded", "channel B is"),
+    ("spare_used", "spare flop spare_g00_sdfrbpq_1_0 (sg13g2_sdfrbpq_1) has CLK on a net that no tie-low cell drives"),
+    ("spare_unnamed", "1 scan flops are on no chain, such as extra_sdfrbpq_1_0"),
 ])
 def test_bad_layout_fails(tmp_path, change, message):
     result = run_check(tmp_path, [change])
