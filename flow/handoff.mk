@@ -71,15 +71,19 @@ handoff-check: $(HANDOFF_VIEWS)
 # Every level is rebuilt from the sources, then the sign-off command and the
 # own checks run on each. All of them run even after a failure, and the
 # target fails if any of them did. The final revision reads the base's
-# floorplan and is compared with the base's routed layout, and the ECO
-# starts from the final revision's routed database, so they come in that
-# order. Each sign-off records its figures in runs/signoff.csv.
+# floorplan and is compared with the base's routed layout, ECO 1 starts
+# from the final revision's routed database, the spare level from ECO 1's
+# and ECO 2 from the spare level's, so they come in that order. Each
+# sign-off records its figures in runs/signoff.csv.
 signoff-all:
 	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF) \
-	  $(ECO1_BUILD) $(ECO1_SOURCE) $(ECO1_HANDOFF)
+	  $(ECO1_BUILD) $(ECO1_SOURCE) $(ECO1_HANDOFF) $(SPARES_BUILD) $(SPARES_HANDOFF) \
+	  $(ECO2_BUILD) $(ECO2_SOURCE) $(ECO2_HANDOFF)
 	$(MAKE) gds
 	$(MAKE) final-gds
 	$(MAKE) eco1-layout eco1-tb
+	$(MAKE) spares-layout
+	$(MAKE) eco2-layout eco2-tb
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run signoff         $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/$(TOP); \
@@ -97,5 +101,11 @@ signoff-all:
 	run signoff-eco1    $(SIGNOFF) run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco1; \
 	run handoff-eco1    $(MAKE) eco1-handoff; \
 	run checks-eco1     $(MAKE) eco1-checks; \
+	run signoff-spares  $(SIGNOFF) run $(SPARES_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco1_spares; \
+	run handoff-spares  $(MAKE) spares-handoff; \
+	run checks-spares   $(MAKE) spares-checks; \
+	run signoff-eco2    $(SIGNOFF) run $(ECO2_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco2; \
+	run handoff-eco2    $(MAKE) eco2-handoff; \
+	run checks-eco2     $(MAKE) eco2-checks; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and own checks passed for every level"
