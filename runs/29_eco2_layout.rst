@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. 29_eco2_layout.rst : ECO 2 with spare cells and metal alone
+.. ===========================================================================
+
+===============================================
+Run 29: ECO 2 with spare cells and metal alone
+===============================================
+
+1 Run
+=====
+
+ECO 2 reports a BASE packet with picture or plane select 3 as error 10
+(interface specification, Sections 4.2 and 8). It starts from the spare
+level's routed database as ``make spares-layout`` builds it (run 28) and
+runs as ``make eco2-layout``: the patch, its mapping onto spare types, the
+choice of spares, the connections, the held route and the extraction
+(design plan, Section 17).
+
+2 Patch
+=======
+
+The patch script, given the spare cells as no part of the design, found
+exactly the registers that the RTL change touches.
+
+==================================================== =========================
+Item                                                 Count
+==================================================== =========================
+Registers changed                                    4: ``cmd_err_code[0]``,
+                                                     ``[1]``, ``[3]`` and
+                                                     ``cmd_err_valid`` of
+                                                     ``u_cmd_front``
+Gates in their new cones (new netlist)               67 on 120 nets
+Gates in their old cones (layout)                    78 on 130 nets
+Gates copied, as synthesized                         19 of 11 types (nor3,
+                                                     and2, a22oi, or2, nand3b,
+                                                     a21o, nor4, nand2b, and3,
+                                                     nand4, nand2, nor2b, nor2)
+The same, mapped onto spare types                    31: 13 NAND2, 8 NOR2, 5
+                                                     INV, 3 AOI21, 2 OAI21
+Layout nets tapped                                   26
+Farthest spare from the nets of its gate             224.1 um
+==================================================== =========================
+
+The synthesis of the copied gates to the spare types needs a buffer among
+the types it may use, so BUF8 is given; the patch did not take one.
+
+3 Routes and kept layers
+========================
+
+======================================= ======== ============================
+Layout                                  Rerouted Frozen layers (Via4 and up)
+                                        nets
+======================================= ======== ============================
+a Nearest net of the right value        74       Via4 and Metal5 changed on 3
+                                                 tapped nets
+b Nets wired on Via4 or Metal5 tapped   73       no change
+  only where no other carries the value
+======================================= ======== ============================
+
+In a the patch tapped the buffered copies ``net17734``, ``net2326`` and
+``net2344`` of ``u_cmd_front.head_data[29]``, ``[27]`` and ``[31]``. A
+tapped net is routed again whole, and these had Metal5 segments, which the
+route below Metal5 removed (``frozen``: "layer/Metal5: 3 changes ...
+Via4_YX gone"). In b the patch script takes a net with wiring on a kept
+layer only where no other net carries the same value; it took
+``head_data[27]`` and ``[31]`` themselves and ``net17989`` for ``[29]``.
+
+The 73 nets of b are the patch's difference: the 31 output nets of the
+spare gates, the 26 layout nets that they tap, the 12 tie nets that the used
+spares leave, and the 4 old next-state nets of the changed registers. Five
+of them (the 4 old next-state nets and one tie net whose loads all left)
+keep their driver alone and lose their wiring; 68 are routed, on Metal2 to
+Metal4, with every other net held. The old cones' gates stay in place.
+
+``signoff run --only frozen`` on b: ports, pins, pin order, outline, base
+layers and clock tree unchanged; Via4, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2 unchanged; cells added, removed, resized and moved 0;
+nets rerouted 73. The masks that change are Metal1 to Metal4 and Via1 to
+Via3.
+
+4 Timing
+========
+
+The flow's extracted timing at the slow corner: clk_core WNS +0.265 ns,
+clk_mem +1.185 ns, hold +0.08 ns (the flow's report, which reads 20 ps more
+setup than the sign-off on ECO 1). The worst path through the patch runs
+from ``u_cmd_front.head_data[29]`` to ``cmd_err_code[1]`` with +0.41 ns.
