@@ -12,7 +12,7 @@
    logic [31:0] info            [0:7];
    logic [63:0] commands        [0:COMMANDS_MAX-1];
    logic [31:0] residuals       [0:RESIDUALS_MAX-1];
-@@ -301,21 +302,77 @@
+@@ -301,21 +302,78 @@
    bit      cmd_fresh = 1'b0;
    realtime last_progress = 0.0;
  
@@ -42,6 +42,7 @@
 +    int          code;
 +    int          extra;
 +    longint      taken;
++    realtime     taken_time;
 +    bit          prompt;
 +    logic [63:0] word;
 +  } owed_t;
@@ -93,7 +94,7 @@
              (cmd_fresh || $urandom_range(0, 99) >= cmd_idle_percent)) begin
            cmd_valid <= 1'b1;
            cmd_data  <= commands[cmd_next % command_words];
-@@ -581,6 +638,9 @@
+@@ -581,6 +639,9 @@
                         16 * blocks, 16 * blocks, 48 * blocks));
      end
  
@@ -103,7 +104,7 @@
      u_mem.luma_bursts   = 0;
      u_mem.chroma_bursts = 0;
      u_mem.beats_written = 0;
-@@ -653,6 +713,7 @@
+@@ -653,6 +714,7 @@
  
          if (damage_exact && sts_err_code === 4'd8)
            note_code_8();
@@ -111,7 +112,7 @@
  
          // Response errors only after their bad responses
          if (sts_err_code === 4'd6) begin
-@@ -689,6 +750,7 @@
+@@ -689,6 +751,7 @@
        else if (sts_lost_bursts != 16'd0 && !memory_reset_seen)
          fail($sformatf("sts_lost_bursts %0d with no burst lost", sts_lost_bursts));
        lost_seen = int'(sts_lost_bursts);
@@ -119,7 +120,7 @@
        if (failures() >= FAIL_STOP)
          finish_run();
      end
-@@ -1033,6 +1095,406 @@
+@@ -1033,6 +1096,435 @@
    endtask
  
    // ==========================================================================
@@ -127,6 +128,7 @@
 +  // ==========================================================================
 +
 +  localparam int  PULSES_KEPT     = 64;
++  localparam int  ERROR_LAG       = 3;
 +  localparam int  WRITE_RULE_WAIT = 16;
 +
 +  longint   done_cycles [int];
@@ -324,16 +326,18 @@
 +    endcase
 +  endtask
 +
-+  // Command errors are matched to the packets taken, in order. A packet other
-+  // than an MB is taken from the queue at once, so its error must follow
-+  // within STATUS_LAG cycles. An MB can wait in the queue.
++  // Command errors are matched to the packets taken. A packet other than an
++  // MB leaves the input register in the cycle after its take, so its error
++  // must come exactly ERROR_LAG edges after the take, and at no other edge.
++  // An MB can wait in the queue, and its error goes to the oldest MB owed.
 +  task automatic owe_code(logic [63:0] word, int extra);
 +    owed_t entry;
-+    entry.code   = packet_code(word);
-+    entry.extra  = extra;
-+    entry.taken  = core_cycle;
-+    entry.prompt = word[63:60] != 4'h8;
-+    entry.word   = word;
++    entry.code       = packet_code(word);
++    entry.extra      = extra;
++    entry.taken      = core_cycle;
++    entry.taken_time = $realtime;
++    entry.prompt     = word[63:60] != 4'h8;
++    entry.word       = word;
 +    if (extra >= 0)
 +      extras[extra].code = entry.code;
 +    if (record_errors && entry.code != 0) begin
@@ -350,6 +354,13 @@
 +    return $sformatf("packet 0x%016x (case %s)", entry.word, extras[entry.extra].name);
 +  endfunction
 +
++  // Edges are counted in time. core_cycle is incremented by its own process at
++  // the edge of the take and of the pulse, so its value there depends on the
++  // simulator's order.
++  function automatic int edges_since(realtime moment);
++    return int'(($realtime - moment) / period_ns);
++  endfunction
++
 +  function automatic int pulse_at(longint cycle);
 +    foreach (pulse_cycles[i])
 +      if (pulse_cycles[i] == cycle)
@@ -359,6 +370,7 @@
 +
 +  task automatic note_pulse(int code);
 +    owed_t entry;
++    int    match;
 +    pulse_cycles.push_back(core_cycle);
 +    pulse_codes.push_back(code);
 +    if (pulse_cycles.size() > PULSES_KEPT) begin
@@ -367,11 +379,26 @@
 +    end
 +    if (code == 6 || code == 7 || code == 8)
 +      return;
-+    if (owed.size() == 0) begin
-+      fail($sformatf("error pulse with code %0d, and no packet taken owes one", code));
++
++    // The packet taken ERROR_LAG edges ago, else the oldest MB
++    match = -1;
++    foreach (owed[i])
++      if (match < 0 && owed[i].prompt && edges_since(owed[i].taken_time) == ERROR_LAG)
++        match = i;
++    foreach (owed[i])
++      if (match < 0 && !owed[i].prompt)
++        match = i;
++    if (match < 0) begin
++      if (owed.size() > 0)
++        fail($sformatf("error pulse with code %0d at core cycle %0d, %0d edges after %s was taken, not %0d",
++                       code, core_cycle, edges_since(owed[0].taken_time), owed_name(owed[0]), ERROR_LAG));
++      else
++        fail($sformatf("error pulse with code %0d at core cycle %0d, and no packet taken owes one", code,
++                       core_cycle));
 +      return;
 +    end
-+    entry = owed.pop_front();
++    entry = owed[match];
++    owed.delete(match);
 +    if (entry.extra >= 0) begin
 +      extras[entry.extra].reported  = core_cycle;
 +      extras[entry.extra].seen_code = code;
@@ -379,16 +406,19 @@
 +    if (code != entry.code)
 +      fail($sformatf("%s taken at core cycle %0d: expected error %0d, saw code %0d", owed_name(entry),
 +                     entry.taken, entry.code, code));
-+    else if (entry.prompt && core_cycle - entry.taken > STATUS_LAG)
-+      fail($sformatf("%s taken at core cycle %0d: error %0d came %0d cycles after the take", owed_name(entry),
-+                     entry.taken, code, core_cycle - entry.taken));
 +  endtask
 +
 +  task automatic check_owed();
-+    while (owed.size() > 0 && owed[0].prompt && core_cycle - owed[0].taken > STATUS_LAG) begin
-+      fail($sformatf("%s taken at core cycle %0d: expected error %0d, saw none within %0d cycles",
-+                     owed_name(owed[0]), owed[0].taken, owed[0].code, STATUS_LAG));
-+      void'(owed.pop_front());
++    int k;
++    k = 0;
++    while (k < owed.size()) begin
++      if (owed[k].prompt && edges_since(owed[k].taken_time) >= ERROR_LAG) begin
++        fail($sformatf("%s taken at core cycle %0d: expected error %0d, saw none %0d edges after the take",
++                       owed_name(owed[k]), owed[k].taken, owed[k].code, ERROR_LAG));
++        owed.delete(k);
++      end else begin
++        k++;
++      end
 +    end
 +    for (int i = 0; i < extra_next; i++)
 +      if (!extras[i].judged && core_cycle - extras[i].taken > STATUS_LAG)
@@ -526,7 +556,7 @@
    // Split-unit probe
    // ==========================================================================
  
-@@ -1226,6 +1688,12 @@
+@@ -1226,6 +1718,12 @@
      last_error_code   = 0;
      lost_seen         = 0;
      memory_reset_seen = 1'b0;
@@ -539,7 +569,7 @@
      reset_config();
      show_geometry();
    endtask
-@@ -1370,6 +1838,8 @@
+@@ -1370,6 +1868,8 @@
      int mismatches;
      int read_reported;
      int write_reported;
@@ -548,7 +578,7 @@
  
      repeat (200) @(posedge clk_core);
  
-@@ -1387,7 +1857,30 @@
+@@ -1387,7 +1887,30 @@
      if (sts_busy !== 1'b0)
        fail("sts_busy still set at the end");
  
@@ -580,7 +610,7 @@
      read_reported  = take_codes(6);
      write_reported = take_codes(7);
      if (read_reported != u_mem.read_errors - read_errors_base)
-@@ -1464,6 +1957,7 @@
+@@ -1464,6 +1987,7 @@
      int lost_resets;
      int code_8;
      int passes;
@@ -588,7 +618,7 @@
  
      resets = 48;
      void'($value$plusargs("resets=%d", resets));
-@@ -1483,9 +1977,15 @@
+@@ -1483,9 +2007,15 @@
      $display("%0d memory resets, %0d with write bursts unanswered (%0d bursts)", resets, lost_resets,
               expected_lost);
  
@@ -605,7 +635,7 @@
  
      // Two more passes, each with a memory reset before its first write burst.
      // The answers after the first reset fail, and so does a write response
-@@ -1517,10 +2017,10 @@
+@@ -1517,10 +2047,10 @@
      if (code_8 < lost_resets || code_8 > resets)
        fail($sformatf("%0d error pulses with code 8 for %0d resets, %0d of them with bursts unanswered",
                       code_8, resets, lost_resets));
@@ -620,7 +650,7 @@
      check_end(passes * case_pictures, 1'b1);
    endtask
  
-@@ -1540,6 +2040,7 @@
+@@ -1540,6 +2070,7 @@
      #1.9;
      rst_core_n = 1'b0;
      restart_streams();
@@ -628,7 +658,7 @@
      if (eco1_revision)
        u_mem.hold_responses = 1'b1;
      add_pass();
-@@ -1581,6 +2082,7 @@
+@@ -1581,6 +2112,7 @@
      rst_core_n = 1'b0;
      rst_mem_n  = 1'b0;
      restart_streams();
@@ -636,7 +666,7 @@
      hold_reset();
      rst_core_n = 1'b1;
      rst_mem_n  = 1'b1;
-@@ -1777,11 +2279,13 @@
+@@ -1777,11 +2309,13 @@
        void'($urandom(seed));
      if (!$value$plusargs("revision=%s", revision_name))
        revision_name = "base";
@@ -652,7 +682,7 @@
      final_revision = revision_name == "final" || eco1_revision;
  
      // Case folders, run in turn
-@@ -1864,6 +2368,7 @@
+@@ -1864,6 +2398,7 @@
      end
  
      power_on();
@@ -660,7 +690,7 @@
  
      case (test_name)
        "pictures":    if (eco1_revision) run_passes(2); else run_plain();
-@@ -1885,7 +2390,7 @@
+@@ -1885,7 +2420,7 @@
  
      if (test_name == "workload")
        report_figure();
