@@ -477,14 +477,18 @@ ECO-8  High     Failed responses taken and dropped in a core None needed. The me
 ECO-9  Medium   A failed write and a memory reset in one     None needed. Both mark the picture, error 8  reset_mem with
                 picture.                                     is reported once for each reset that lost    +revision=eco1 (case
                                                              writes and error 7 for each failed response  write_and_reset)
-                                                             taken.
+                                                             taken, except that a response that meets a
+                                                             waiting error 7 is reported with it (row
+                                                             ECO2-1).
 ECO-10 Medium   Two pictures in a row, the first hit and the None needed. The flag is cleared in the      pictures with
                 second clean.                                completion cycle, and nothing can set it     +revision=eco1 (case
                                                              between pictures.                            hit_then_clean)
 ECO-11 Medium   A tile filled with an error and read again   None needed. Error 6 is reported once for    pictures (case tile_reuse)
-                by later macroblocks of the same picture.    each failed beat, not for each use, and the  and errors with
-                                                             picture is marked once. The tags are         +revision=eco1
-                                                             invalidated at the next picture start.
+                by later macroblocks of the same picture.    each failed beat, not for each use, except   and errors with
+                                                             that a beat that meets a waiting error 6 is  +revision=eco1
+                                                             reported with it (row ECO2-1). The picture
+                                                             is marked once. The tags are invalidated at
+                                                             the next picture start.
 ====== ======== ============================================ ============================================ ===========================
 
 10 ECO 2
@@ -504,49 +508,56 @@ Eight cases were worked cycle by cycle through the specification and the
 RTL and were also simulated, and none of them fails on the RTL change. The
 faults found lie in the status unit, which every revision shares, and in the
 bench, the specification and CI. They are listed first, and the cases follow
-with the rule that answers each. Edge n is the rising edge of clk_core at
-which a packet is taken. Severity is graded as in the first review.
+with the rule that answers each. The RTL of every revision is frozen, so the
+two faults of the block (ECO2-1 and ECO2-3) are answered in the
+specification. Edge n is the rising edge of clk_core at which a packet is
+taken. Severity is graded as in the first review.
 
 ======= ======== ============================================ ============================================ ===========================
 No.     Severity Failing case                                 Fix or reason for none                       Cover
 ======= ======== ============================================ ============================================ ===========================
-ECO2-1  Medium   A failed read beat reaches the status unit   Open. The status unit is the same in every   not covered. No bench run
-                 in the cycle of a command error, here error  revision, and ECO 2 leaves it unchanged. A   has two failed responses of
-                 1 of an unknown-opcode packet sent while a   count for each memory error code in place of one code in consecutive
-                 picture is in progress, and a second failed  its pending bit would report every event.    cycles, so its count of
-                 beat comes in the next cycle. The first beat Until the RTL changes, Section 8 of the      error 6 never meets the
-                 waits in its pending bit behind the command  interface specification must state that an   case.
-                 error, the second sets the same bit, and the error whose code is already waiting is
-                 port shows codes 1 and 6, one error 6 short. reported with it, once, and row ECO-11 holds
-                 A failed write response and a failed read    only for beats that meet no waiting error 6.
-                 beat in one cycle, followed by a failed beat
-                 in the next cycle, lose an error 6 in the
-                 same way with no command error. Case errors
-                 with 80 unknown-opcode packets before MB 50
+ECO2-1  Medium   A failed read beat reaches the status unit   Fixed in the specification. The RTL is       not covered. No run of the
+                 in the cycle of a command error, here error  frozen and stays as it is in every revision. bench of any revision has
+                 1 of an unknown-opcode packet sent while a   Section 8 of the interface specification     two memory errors of one
+                 picture is in progress, and a second failed  states that an error 6, 7 or 8 that arrives  code in consecutive cycles
+                 beat comes in the next cycle. The first beat while one of its code waits is merged with   at the status unit, so no
+                 waits in its pending bit behind the command  it and reported once, so the number of       error waits when another of
+                 error, the second sets the same bit, and the reports is a lower bound of the failed       its code arrives, and the
+                 port shows codes 1 and 6, one error 6 short. responses. sts_pic_damaged and               bench demands one error 6
+                 A failed write response and a failed read    sts_lost_bursts are not affected, because    or 7 for each failed
+                 beat in one cycle, followed by a failed beat the writer and the loss counter take the     response.
+                 in the next cycle, lose an error 6 in the    events before the status unit's pending
+                 same way with no command error. Case errors  bits. Rows ECO-9 and ECO-11 give the
+                 with 80 unknown-opcode packets before MB 50  exception.
                  and the next 40 read beats answered SLVERR
                  gives 96 pulses of code 6 for 105 failed
                  beats (65 of them the case's own), alike on
                  the base, final, ECO 1 and ECO 2 RTL.
-ECO2-2  Low      The bench matches each command error to its  Open, in the bench patch. The pulse of a     not covered until the bench
-                 packet in order, but takes the pulse up to 8 packet other than MB must come exactly 3     patch changes
-                 cycles after the take, while Section 8 gives cycles after its take. With that check the
-                 edge n + 3 exactly. A variant of the RTL     12 runs pass on the ECO 2 RTL, and the
-                 that delays every command error by five      errors, pictures, bidir, edges, reset_mem,
-                 cycles, to n + 8, passes all 12 runs with    reset_core and reset_both runs fail on the
-                 +revision=eco2.                              delayed variant.
-ECO2-3  Low      A BASE packet with select 3 sent between two Open, in the specification. Section 4.4 must not covered, since the
-                 MB packets of one picture (case errors,      say that a configuration packet sent before  stream breaks Section 4.4
-                 before MB 5). Section 4.4 says that it waits a picture's last MB is taken and then stops
-                 with cmd_ready low, and Section 8 that it is the port, so that picture never ends, and
-                 reported at edge n + 3. The RTL takes it     Section 8 must give edge n + 3 for streams
-                 into the input register (core cycle 143),    that keep Section 4.4. The stall is the same
-                 where it waits for the picture to end and    in every revision, and the reference model
-                 closes the port, so the picture's next MB    refuses such a stream.
-                 never enters. No error 10 comes, and the
+ECO2-2  Low      The bench matches each command error to its  Fixed in the bench patch. The error of a     make eco2-sim (12 runs),
+                 packet in order, but takes the pulse up to 8 packet other than an MB must come exactly 3  the same runs on the base,
+                 cycles after the take, while Section 8 gives edges after its take, counted in time, and a final and ECO 1 RTL with
+                 edge n + 3 exactly. A variant of the RTL     command error that no such packet owes at    their own +revision, and
+                 that delays every command error by five      that edge fails, in every revision that the  make eco2-bench-unpatched.
+                 cycles, to n + 8, passes all 12 runs with    bench runs. Errors 9 of MB packets are       The errors, pictures,
+                 +revision=eco2.                              matched to the oldest MB that owes one.      bidir, edges, reset_mem,
+                                                                                                           reset_core and reset_both
+                                                                                                           runs fail on variants that
+                                                                                                           delay every command error
+                                                                                                           to n + 4 or n + 8, which
+                                                                                                           passed all 12 runs before.
+ECO2-3  Low      A BASE packet with select 3 sent between two Fixed in the specification. Section 4.4 says not covered, since the
+                 MB packets of one picture (case errors,      that a configuration packet sent between two stream breaks Section 4.4
+                 before MB 5). Section 4.4 says that it waits MB packets of one picture is accepted with
+                 with cmd_ready low, and Section 8 that it is cmd_ready high, gets no error and closes the
+                 reported at edge n + 3. The RTL takes it     port until a core reset, so the picture
+                 into the input register (core cycle 143),    never ends, and Section 8 gives edge n + 3
+                 where it waits for the picture to end and    for streams that keep Section 4.4. The stall
+                 closes the port, so the picture's next MB    is the same in every revision, and the
+                 never enters. No error 10 comes, and the     reference model refuses such a stream.
                  block stops with 0 of 1 pictures done.
-ECO2-4  Low      make test runs no check of ECO 2 (make -n ci Open. The ci target must also run make       make -n ci (no eco2 target)
-                 names no eco2 target), so a change after     eco2-lint and make eco2-bench, as it runs
-                 which the RTL patch of ECO 2 no longer       the lint and bench checks of ECO 1.
+ECO2-4  Low      make test runs no check of ECO 2 (make -n ci Fixed. The ci target runs make eco2-lint and make -n ci (eco2-lint, and
+                 names no eco2 target), so a change after     make eco2-bench after the lint and bench     the sign-off's lock, design
+                 which the RTL patch of ECO 2 no longer       checks of ECO 1.                             and bench checks of ECO 2)
                  applies, or error 10 is lost, passes CI.
 ECO2-5  Medium   Picture select 3 with plane Cb and an        None needed. The decode puts the select term pictures with
                  aligned base (BASE 0x2340000000028940).      below the alignment term, so the packet      +revision=eco2 (case

@@ -278,18 +278,29 @@ Bits      Field    Meaning
 
 A picture starts with its first MB packet and ends when its last row is in
 memory with every write response returned (``sts_pic_done``). Configuration
-packets are applied in order with the macroblocks: a configuration packet
-that arrives while a picture is in progress waits (``cmd_ready`` low) until
-that picture has ended, and an MB packet that would start a new picture
-waits likewise. The decoder must therefore send whole pictures, and the
-values in force at a picture's first MB hold for the whole picture. The port
-is closed from the acceptance of a picture's last MB packet until its
-``sts_pic_done``, and ``cmd_ready`` is high again in the ``sts_pic_done``
-cycle, so a packet that waited is accepted at the earliest at the rising
-edge that ends that cycle. The reference tags are invalidated at each
-picture start. Because a picture starts only after the previous one is
-complete, a picture written by the block can be used as a reference by the
-next picture without further ordering.
+packets are applied in order with the macroblocks, and the values in force
+at a picture's first MB hold for the whole picture. The decoder must send
+whole pictures. The configuration packets of a picture go before its first
+MB packet, and no configuration packet may be sent between two MB packets
+of one picture.
+
+The port is closed from the acceptance of a picture's last MB packet until
+its ``sts_pic_done``, so the configuration packets and the first MB packet
+of the next picture wait at the port with ``cmd_ready`` low. ``cmd_ready``
+is high again in the ``sts_pic_done`` cycle, and a packet that waited is
+accepted at the earliest at the rising edge that ends that cycle. The
+reference tags are invalidated at each picture start. Because a picture
+starts only after the previous one is complete, a picture written by the
+block can be used as a reference by the next picture without further
+ordering.
+
+The block does not detect a configuration packet sent between two MB
+packets of one picture. Such a packet is accepted with ``cmd_ready`` high
+and gets no error, whatever its content. It waits inside the block for the
+picture to end and holds the port closed behind it, so the remaining MB
+packets of the picture are never accepted, the picture never ends and the
+port stays closed until a core reset (Section 7.2). This is the same in
+every revision.
 
 5 Reconstruction
 ================
@@ -588,20 +599,38 @@ so it can come with ``sts_pic_done`` or after it. The mark of ECO 1 and
 ECO 2 does not wait for the report, and always comes with the picture's own
 ``sts_pic_done``.
 
-A packet dropped for its opcode, or a configuration packet dropped with
-error 2, 3, 4, 5 or 10, is reported three cycles after it is accepted. For a
-packet accepted at rising edge n of ``clk_core``, ``sts_err_valid`` is high
-at edge n + 3 with the code on ``sts_err_code``. A configuration packet sent
-after a picture's last MB waits at the port until the picture has ended
-(Section 4.4), so its error comes at the earliest three cycles after that
-picture's ``sts_pic_done`` and is never reported inside the picture.
+A memory error that waits is held as one flag for its code. An error 6, 7
+or 8 that arrives while an error of the same code waits, behind a command
+error or a memory error ahead of it, is merged with the waiting one, and
+both are reported once (a failed read beat that waits behind error 1 and a
+second failed beat in the next cycle give codes 1 and 6). The number of
+reports of errors 6 and 7 is therefore a lower bound of the failed read
+beats and write responses, not their count, and the number of errors 8 is a
+lower bound of the memory resets that lost writes. Responses that fail in
+consecutive cycles are reported one for each while none of them waits.
+``sts_pic_damaged`` and ``sts_lost_bursts`` take the events before they
+reach the wait, so they are not affected. This is the same in every
+revision.
+
+In a stream that keeps Section 4.4, a packet dropped for its opcode, or a
+configuration packet dropped with error 2, 3, 4, 5 or 10, is reported three
+cycles after it is accepted. For a packet accepted at rising edge n of
+``clk_core``, ``sts_err_valid`` is high at edge n + 3 with the code on
+``sts_err_code``, and a configuration packet that is applied gives no
+error. A configuration packet sent after a picture's last MB waits at the
+port until the picture has ended (Section 4.4), so its error comes at the
+earliest three cycles after that picture's ``sts_pic_done`` and is never
+reported inside the picture. A configuration packet sent between two MB
+packets of one picture breaks Section 4.4. It is accepted but never
+reported, even when its content would be dropped with an error, because it
+waits for a picture that cannot end.
 
 Error 10 is a command error and takes the order above. A memory error that
 meets it is reported in the next cycle, so ``sts_err_valid`` stays high for
-two cycles, with code 10 and then the memory error's code. Note that a
-configuration packet is taken only while no picture is in progress, when no
-read or write of the block is outstanding. In a stream that keeps
-Section 4.4, errors 2 to 5 and 10 therefore never meet a memory error.
+two cycles, with code 10 and then the memory error's code. Note that in a
+stream that keeps Section 4.4 a configuration packet is accepted only while
+no picture is in progress, when no read or write of the block is
+outstanding, so errors 2 to 5 and 10 never meet a memory error.
 
 9 Residual credits
 ==================
@@ -651,4 +680,7 @@ BASE packet for the plane that it meant      none, so the plane keeps its old ba
 Error 10 and a memory error in one cycle     Error 10 is reported first and the memory error
                                              in the next cycle. Cannot occur in a stream
                                              that keeps Section 4.4 (Section 8).
+A memory error and a waiting error of the    The two are reported once. The damage mark and
+same code                                    ``sts_lost_bursts`` are not affected
+                                             (Section 8).
 ============================================ ================================================
