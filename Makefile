@@ -192,4 +192,5 @@ lanes-check:
 layout-picture: $(MCR_BUILD)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(MCR_BUILD)/6_final.png \
 	  $(PICTURE_RUN) flow/picture.tcl
+	$(if $(PICTURE_MARK),$(PICTURE_MARK) --def $< --png $(MCR_BUILD)/6_final.png)
 	convert $(MCR_BUILD)/6_final.png -resize 640x -colors 64 runs/layout.png

@@ -215,5 +215,6 @@ eco2-checks: eco2-layout
 eco2-signoff: eco2-layout eco2-tb
 	$(SIGNOFF) run $(ECO2_CONFIG) --out $(BUILD)/signoff/$(TOP)_final_eco2
 
+# Placed cells and macros, with the spare groups marked
 eco2-picture: eco2-layout
-	$(ECO2_MAKE) layout-picture
+	$(ECO2_MAKE) layout-picture PICTURE_MARK="$(PYTHON) scripts/mark_groups.py --plan $(SPARES_BUILD)/spare_plan.json"
