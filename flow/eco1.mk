@@ -22,6 +22,47 @@ ECO1_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL
 
 .PHONY: eco1-rtl eco1-tb eco1-lint eco1-sim eco1-bench eco1-synth
 
+# Rules from an ECO step's patched layout to the GDS, the same for every
+# level: the patched step ($(1), such as 7_1_patch), the route step ($(2),
+# such as 7_2), the pattern of the level's own cells for the timing report
+# ($(3)) and further settings of the route ($(4)). The nets whose pins
+# changed are routed in a copy in which every other net holds its wires as
+# special wiring, and their routes are then spliced into the patched layout.
+define eco_route_rules
+$$(MCR_BUILD)/$(2)_held.def: $$(MCR_BUILD)/$(1).odb FORCE
+	$$(STAMP) --stamp $$(MCR_BUILD)/$(2)_held.stamp --log $$(MCR_BUILD)/logs/$(2)_held.log \
+	  --inputs $$(MCR_BUILD)/$(1).def $$(MCR_BUILD)/$(1).guide $$(MCR_BUILD)/$(1)_nets.txt \
+	    scripts/hold_routes.py \
+	  --outputs $$@ $$(MCR_BUILD)/$(2)_held.guide -- \
+	  $$(PYTHON) scripts/hold_routes.py hold --def $$(MCR_BUILD)/$(1).def \
+	    --nets $$(MCR_BUILD)/$(1)_nets.txt --lef $$(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	    --guides $$(MCR_BUILD)/$(1).guide --guides-out $$(MCR_BUILD)/$(2)_held.guide --out $$@
+
+$$(MCR_BUILD)/$(2)_routed.def: $$(MCR_BUILD)/$(2)_held.def FORCE
+	$$(STAMP) --stamp $$(MCR_BUILD)/$(2)_route.stamp --log $$(MCR_BUILD)/logs/$(2)_route.log \
+	  --inputs $$< $$(MCR_BUILD)/$(2)_held.guide $$(MCR_BUILD)/$(1)_nets.txt flow/eco_route.tcl $$(FLOW_COMMON) \
+	  --outputs $$@ -- \
+	  $$(LAYOUT_ENV) ECO_ROUTE_STEP=$(2) ECO_NETS=$$(MCR_BUILD)/$(1)_nets.txt $(4) $$(LAYOUT) flow/eco_route.tcl
+
+$$(MCR_BUILD)/$(2)_route.def: $$(MCR_BUILD)/$(2)_routed.def FORCE
+	$$(STAMP) --stamp $$(MCR_BUILD)/$(2)_splice.stamp --log $$(MCR_BUILD)/logs/$(2)_splice.log \
+	  --inputs $$< $$(MCR_BUILD)/$(1).def $$(MCR_BUILD)/$(1)_nets.txt scripts/hold_routes.py \
+	  --outputs $$@ -- \
+	  $$(PYTHON) scripts/hold_routes.py splice --def $$(MCR_BUILD)/$(1).def --routed $$< \
+	    --nets $$(MCR_BUILD)/$(1)_nets.txt --out $$@
+
+$$(MCR_BUILD)/6_final.def: $$(MCR_BUILD)/$(2)_route.def FORCE
+	$$(STAMP) --stamp $$(MCR_BUILD)/6_final.stamp --log $$(MCR_BUILD)/logs/6_final.log \
+	  --inputs $$< flow/eco_final.tcl $$(FLOW_COMMON) \
+	  --outputs $$@ $$(MCR_BUILD)/6_final.odb $$(MCR_BUILD)/6_final.v $$(MCR_BUILD)/6_final.spef -- \
+	  $$(LAYOUT_ENV) ECO_ROUTED_DEF=$$< ECO_CELL_PATTERN='$(3)' $$(LAYOUT) flow/eco_final.tcl
+
+$$(MCR_BUILD)/6_final.gds: $$(MCR_BUILD)/6_final.def FORCE
+	$$(STAMP) --stamp $$(MCR_BUILD)/6_final_gds.stamp --log $$(MCR_BUILD)/logs/6_final_gds.log \
+	  --inputs $$< flow/stream_gds.py flow/settings.tcl --outputs $$@ -- \
+	  $$(GDS_RUN) -rd def_file=$$< -rd gds_file=$$@ -r flow/stream_gds.py
+endef
+
 # ============================================================================
 # Patched copies
 # ============================================================================
@@ -117,41 +158,7 @@ $(MCR_BUILD)/7_1_patch.odb: $(MCR_BUILD)/eco1_patch.tcl FORCE
 
 $(MCR_BUILD)/7_1_patch_nets.txt: $(MCR_BUILD)/7_1_patch.odb
 
-# The nets whose pins changed are routed in a copy in which every other net
-# holds its wires as special wiring, and their routes are then spliced into
-# the patched layout, so that no other net is routed again
-$(MCR_BUILD)/7_2_held.def: $(MCR_BUILD)/7_1_patch.odb FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/7_2_held.stamp --log $(MCR_BUILD)/logs/7_2_held.log \
-	  --inputs $(MCR_BUILD)/7_1_patch.def $(MCR_BUILD)/7_1_patch.guide $(MCR_BUILD)/7_1_patch_nets.txt \
-	    scripts/hold_routes.py \
-	  --outputs $@ $(MCR_BUILD)/7_2_held.guide -- \
-	  $(PYTHON) scripts/hold_routes.py hold --def $(MCR_BUILD)/7_1_patch.def \
-	    --nets $(MCR_BUILD)/7_1_patch_nets.txt --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	    --guides $(MCR_BUILD)/7_1_patch.guide --guides-out $(MCR_BUILD)/7_2_held.guide --out $@
-
-$(MCR_BUILD)/7_2_routed.def: $(MCR_BUILD)/7_2_held.def FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/7_2_route.stamp --log $(MCR_BUILD)/logs/7_2_route.log \
-	  --inputs $< $(MCR_BUILD)/7_2_held.guide $(MCR_BUILD)/7_1_patch_nets.txt flow/eco_route.tcl $(FLOW_COMMON) \
-	  --outputs $@ -- \
-	  $(LAYOUT_ENV) ECO_ROUTE_STEP=7_2 ECO_NETS=$(MCR_BUILD)/7_1_patch_nets.txt $(LAYOUT) flow/eco_route.tcl
-
-$(MCR_BUILD)/7_2_route.def: $(MCR_BUILD)/7_2_routed.def FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/7_2_splice.stamp --log $(MCR_BUILD)/logs/7_2_splice.log \
-	  --inputs $< $(MCR_BUILD)/7_1_patch.def $(MCR_BUILD)/7_1_patch_nets.txt scripts/hold_routes.py \
-	  --outputs $@ -- \
-	  $(PYTHON) scripts/hold_routes.py splice --def $(MCR_BUILD)/7_1_patch.def --routed $< \
-	    --nets $(MCR_BUILD)/7_1_patch_nets.txt --out $@
-
-$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/7_2_route.def FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
-	  --inputs $< flow/eco_final.tcl $(FLOW_COMMON) \
-	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
-	  $(LAYOUT_ENV) ECO_ROUTED_DEF=$< ECO_CELL_PATTERN='eco1_cell_*' $(LAYOUT) flow/eco_final.tcl
-
-$(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \
-	  --inputs $< flow/stream_gds.py flow/settings.tcl --outputs $@ -- \
-	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
+$(eval $(call eco_route_rules,7_1_patch,7_2,eco1_cell_*,))
 
 endif
 

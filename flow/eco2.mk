@@ -117,39 +117,7 @@ $(MCR_BUILD)/9_1_patch.odb: $(MCR_BUILD)/eco2_map.tcl FORCE
 # The changed nets are routed beside held wiring, below the kept layers
 ECO2_ROUTE_LAYERS := Metal2-Metal4
 
-$(MCR_BUILD)/9_2_held.def: $(MCR_BUILD)/9_1_patch.odb FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/9_2_held.stamp --log $(MCR_BUILD)/logs/9_2_held.log \
-	  --inputs $(MCR_BUILD)/9_1_patch.def $(MCR_BUILD)/9_1_patch.guide $(MCR_BUILD)/9_1_patch_nets.txt \
-	    scripts/hold_routes.py \
-	  --outputs $@ $(MCR_BUILD)/9_2_held.guide -- \
-	  $(PYTHON) scripts/hold_routes.py hold --def $(MCR_BUILD)/9_1_patch.def \
-	    --nets $(MCR_BUILD)/9_1_patch_nets.txt --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	    --guides $(MCR_BUILD)/9_1_patch.guide --guides-out $(MCR_BUILD)/9_2_held.guide --out $@
-
-$(MCR_BUILD)/9_2_routed.def: $(MCR_BUILD)/9_2_held.def FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/9_2_route.stamp --log $(MCR_BUILD)/logs/9_2_route.log \
-	  --inputs $< $(MCR_BUILD)/9_2_held.guide $(MCR_BUILD)/9_1_patch_nets.txt flow/eco_route.tcl $(FLOW_COMMON) \
-	  --outputs $@ -- \
-	  $(LAYOUT_ENV) ECO_ROUTE_STEP=9_2 ECO_NETS=$(MCR_BUILD)/9_1_patch_nets.txt \
-	  ECO_ROUTE_LAYERS=$(ECO2_ROUTE_LAYERS) $(LAYOUT) flow/eco_route.tcl
-
-$(MCR_BUILD)/9_2_route.def: $(MCR_BUILD)/9_2_routed.def FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/9_2_splice.stamp --log $(MCR_BUILD)/logs/9_2_splice.log \
-	  --inputs $< $(MCR_BUILD)/9_1_patch.def $(MCR_BUILD)/9_1_patch_nets.txt scripts/hold_routes.py \
-	  --outputs $@ -- \
-	  $(PYTHON) scripts/hold_routes.py splice --def $(MCR_BUILD)/9_1_patch.def --routed $< \
-	    --nets $(MCR_BUILD)/9_1_patch_nets.txt --out $@
-
-$(MCR_BUILD)/6_final.def: $(MCR_BUILD)/9_2_route.def FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/6_final.stamp --log $(MCR_BUILD)/logs/6_final.log \
-	  --inputs $< flow/eco_final.tcl $(FLOW_COMMON) \
-	  --outputs $@ $(MCR_BUILD)/6_final.odb $(MCR_BUILD)/6_final.v $(MCR_BUILD)/6_final.spef -- \
-	  $(LAYOUT_ENV) ECO_ROUTED_DEF=$< ECO_CELL_PATTERN='spare_g*' $(LAYOUT) flow/eco_final.tcl
-
-$(MCR_BUILD)/6_final.gds: $(MCR_BUILD)/6_final.def FORCE
-	$(STAMP) --stamp $(MCR_BUILD)/6_final_gds.stamp --log $(MCR_BUILD)/logs/6_final_gds.log \
-	  --inputs $< flow/stream_gds.py flow/settings.tcl --outputs $@ -- \
-	  $(GDS_RUN) -rd def_file=$< -rd gds_file=$@ -r flow/stream_gds.py
+$(eval $(call eco_route_rules,9_1_patch,9_2,spare_g*,ECO_ROUTE_LAYERS=$(ECO2_ROUTE_LAYERS)))
 
 endif
 

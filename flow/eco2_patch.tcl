@@ -4,14 +4,8 @@
 
 source flow/common.tcl
 source flow/eco_place.tcl
-read_libraries {slow fast}
-read_db $::env(ECO_START_ODB)
+open_layout $::env(ECO_START_ODB)
 connect_supplies
-set ::clock_tree_built 1
-read_flow_constraints
-set_kit_rc
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_sram_hold_uncertainty
 
 set block   [ord::get_db_block]
 set reports $build/reports
@@ -130,10 +124,4 @@ foreach name $unrouted {
 }
 close $channel
 
-set channel [open $build/9_1_patch_nets.txt w]
-puts $channel [join $rerouted \n]
-close $channel
-
-write_db     $build/9_1_patch.odb
-write_def    $build/9_1_patch.def
-write_guides $build/9_1_patch.guide
+write_stage 9_1_patch $rerouted

@@ -2,6 +2,28 @@
 # eco_place.tcl : placement of cells added to a routed layout
 # ============================================================================
 
+# A routed layout with both corners' libraries and the flow's constraints
+proc open_layout {odb} {
+    read_libraries {slow fast}
+    read_db $odb
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_kit_rc
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_sram_hold_uncertainty
+}
+
+# The stage's database, DEF and guides, and the nets that the held route
+# must route
+proc write_stage {name nets} {
+    set channel [open $::build/${name}_nets.txt w]
+    puts $channel [join $nets \n]
+    close $channel
+    write_db     $::build/$name.odb
+    write_def    $::build/$name.def
+    write_guides $::build/$name.guide
+}
+
 proc is_fill {inst} {
     expr {[lsearch -exact $::fill_cells [[$inst getMaster] getName]] >= 0}
 }

@@ -5,13 +5,7 @@
 source flow/common.tcl
 source flow/eco_place.tcl
 source flow/spare_settings.tcl
-read_libraries {slow fast}
-read_db $::env(SPARE_START_ODB)
-set ::clock_tree_built 1
-read_flow_constraints
-set_kit_rc
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_sram_hold_uncertainty
+open_layout $::env(SPARE_START_ODB)
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
@@ -111,10 +105,4 @@ foreach inst $new_insts {
 }
 close $channel
 
-set channel [open $build/8_1_spares_nets.txt w]
-puts $channel [join $ties \n]
-close $channel
-
-write_db     $build/8_1_spares.odb
-write_def    $build/8_1_spares.def
-write_guides $build/8_1_spares.guide
+write_stage 8_1_spares $ties

@@ -24,9 +24,10 @@ reason = "spare cells, their tie cells and tie nets are added in free sites for 
 # ============================================================================
 
 # No cell of ECO 1's layout moves, goes or changes size. The cells added are
-# exactly the plan's (66 groups: 1,441 cells with their tie cells, the plan
-# section of the design plan), and the only nets routed are their 334 tie
-# nets.
+# exactly the plan's 1,441 (66 groups with their tie cells, design plan,
+# Section 16): the sign-off counts the 101 spare flops as changes of the
+# clock tree, which the except entry allows, and the other 1,340 as cells
+# added. The only nets routed are the 334 tie nets.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -41,8 +42,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-min    = 1441
-max    = 1441
+min    = 1340
+max    = 1340
 
 [[goal]]
 figure = "nets_rerouted"
