@@ -607,3 +607,167 @@ ECO2-12 Medium   A select-3 BASE as the first packet after a  None needed. cmd_r
                                                               command error flop, and the drain drops      cycles)
                                                               every response, so nothing waits to meet it.
 ======= ======== ============================================ ============================================ ===========================
+
+11 Spare cells
+==============
+
+The spare-cell level of the design plan, Section 16, and its first use by
+ECO 2, Section 17, were reviewed in the same way, against the requirements,
+the plan, its scripts and the routed layouts of ECO 1, the spare level and
+ECO 2. The plan's figures were recomputed from the routed spare level and
+hold: 66 groups of 1,441 cells, 2.91% of ECO 1's 49,576 placed cells,
+19,522 um2 added, every register within 116.8 um of a group's middle (mean
+61.3 um), utilization 56.2% (55.1% before) and channel B 54.4% (52.7%
+before).
+
+Six cases were worked through the plan step by step: a new flop in the
+writer, a new net from the command front end to the status unit, a change
+where no group stands, an antenna on a new long net, an unused spare flop in
+test and reset, and the tie cells' loads. The own checks named in the table
+were run on copies of the spare level's DEF, netlist and plan, and of ECO
+2's patch, altered for each case and not kept. Severity is high where the
+level, or a change that the plan provides for, cannot pass sign-off, the ECO
+scripts or the level's own checks, medium where a change needs more than the
+plan states, and low where a section or a check falls short.
+
+The faults are listed first, and the cases without a fault follow. Places
+are cell centres in um.
+
+======= ======== ============================================ ============================================ ===========================
+No.     Severity Failing case                                 Fix or reason for none                       Cover
+======= ======== ============================================ ============================================ ===========================
+SP-1    High     A new writer flop on spare_g47_sdfrbpq_1_0   Open, in scripts/check_floorplan.py,         own runs on doctored copies
+                 (1733.0, 489.5), with CLK on                 scan_shift.py and check_spares.py. A spare   of the spare level's DEF
+                 clknet_leaf_24_clk_mem, D on ``_22548_`` and flop is free only with every input on a tie  and netlist; no committed
+                 SCE on scan_tree_6_12557, stitched into      net. A used one must be traced and counted   test
+                 chain 6 between u_writer.held_data[1][1] and with the other flops, or be named, with its
+                 [1][11]. The chain shifts its 592 flops in   reason, in a list of flops outside full scan
+                 592 cycles, yet check_floorplan.py with      that all three checks read.
+                 --spare-prefix fails it (CLK on a net that
+                 no tie-low cell drives) and scan_shift.py
+                 fails the netlist (8327 scan flops in the
+                 netlist, 8328 on the chains). Left outside
+                 full scan with SCD and SCE tied, the flop
+                 fails check_floorplan.py the same way and
+                 check_spares.py as neither free nor wholly
+                 in use. No check reads a list of flops
+                 outside full scan.
+SP-2    High     A late change that adds a register, such as  Open, in the ECO scripts. A register that    own run of eco_patch.py; no
+                 the writer flop of SP-1.                     only the new netlist holds must be given the committed test
+                 scripts/eco_patch.py stops on it (registers  nearest free spare flop of its clock, joined
+                 in one netlist only:                         as SP-4 gives, and named under except for
+                 ``u_writer.review_extra$_DFFE_PP0P_``, run   clock_tree in the ECO's [frozen] table, as
+                 with the spare level's netlist and a copy    Section 16.5 states.
+                 with that one register added). The patch
+                 synthesis has no flop among the spare types,
+                 and spare_map.py maps gates only, so none of
+                 the 101 spare flops can be used by the
+                 stages of Section 17.2.
+SP-3    High     The spare level's whole sign-off run fails   Open, in signoff/mcr_final_eco1_spares.toml. whole sign-off run of the
+                 on its own goal. Sign-off counts 1,340 cells The goal must bound the figure as sign-off   spare level
+                 added, where                                 counts it, with the 101 cells that the
+                 signoff/mcr_final_eco1_spares.toml asks for  figure leaves out named in its reason.
+                 at least and at most 1,441, the plan's count check_spares.py keeps the count of 1,441.
+                 with the tie cells. All other checks pass
+                 except the run record, which has no row for
+                 the level yet.
+SP-4    Medium   Section 16.6 stitches a used spare flop by   Open, in Sections 16.5 and 16.6. They must   own scan shift on the
+                 moving one SCD connection. With SCE left on  list the three scan connections, and join    doctored netlist, chain 6
+                 spare_g47_tie_5_lo, the flop of SP-1 takes D RESET_B and SCE only to a tree net with      failing; load counts from
+                 in shift, and chain 6 never returns the      fewer than 8 loads, or to a spare buf_8 on a the routed layout
+                 pattern. Stitching also moves SCE to scan_en full net that also takes one of its loads.
+                 and the next flop's SCD to the new Q.        The clock join stays as planned, since 197
+                 Section 16.5 joins RESET_B to the nearest    ungated clk_core leaves and 125 clk_mem ones
+                 reset-tree net, but 352 of the 355 core      have a free slot, the nearest 4.0 um from
+                 reset-tree nets, 55 of the 58 memory ones    spare_g47_sdfrbpq_1_0.
+                 and 1,151 of the 1,154 scan-enable nets
+                 already have 8 loads, Liberty's max fanout,
+                 which sign-off's fanout check holds. From
+                 spare_g47_sdfrbpq_1_0 the nearest memory
+                 reset net with a free load is 114.9 um away,
+                 and the nearest such scan-enable net
+                 116.8 um. For 94 of the 101 spare flops the
+                 nearest core reset net with a free load is
+                 over 100 um away.
+SP-5    Medium   Section 16.2 takes a constant 0 from a tie   Open, in scripts/spare_map.py and            own runs on the doctored
+                 net and a 1 from the tiehi or a tied gate.   check_spares.py. A 0 must join the nearest   patch and DEF; no committed
+                 The ECO 2 patch with NOR2 ``_32_`` given B = tie net with fewer than 8 loads, a 1 the     test
+                 1'b0 stops spare_map.py (the patch ties a    nearest free tiehi or tied gate, and a used
+                 pin to 1'b0), while the unchanged patch maps spare may keep inputs on a tie net.
+                 its 31 gates. The tiehi is no patch type,
+                 and check_spares.py fails spare_g47_nor2_1_0
+                 used as an inverter with B left on
+                 spare_g47_tie_1_lo. Also 303 of the 334 tie
+                 nets, every one in a dense group, already
+                 have 8 loads.
+SP-6    Medium   Reach is counted to a group's middle. The    Open, in scripts/spare_plan.py,              own count on the routed
+                 figures hold (worst 116.8 um, mean 61.3 um   check_spares.py and Section 16.4. Reach must spare level;
+                 over 8,327 registers), but a group's cells   be counted to the nearest cell of each type, check_spares.py holds the
+                 spread up to 74.9 um from its middle         at least for the flop, the buf_8 and the     middle only
+                 (spare_g52), where Section 16.3 allows for   diode, and the cells kept within the margin
+                 10 um, because a cell with no site within    that the cover assumes.
+                 60 um may be placed up to 120 um out. The
+                 nearest spare flop to u_writer.write_addr[8]
+                 (1837.2, 576.5) is 135.7 um away. 36
+                 registers lie over 120 um from every spare
+                 flop, 21 from every buf_8 (worst 130.9 um),
+                 16 from every XOR2, 5 from every MUX2 and 3
+                 from every diode.
+SP-7    Low      A new net from u_cmd_front.cmd_err_valid     Open, in Section 16.8, which names only the  own track count; not routed
+                 (98.6, 731.4) to u_status.sts_err_valid      SRAM pin edges and the tier-3 opening. It
+                 (43.0, 580.2), 207 um apart across CB2. Over must state that the lower half of the status
+                 the macro, Metal1 to Metal4 are taken by its unit is reached from channel A only through
+                 obstructions and supply pins, and TopMetal1  the tier-2 opening, with a buffer. The
+                 by the grid, and the 10 um strip west of CB2 router's jumpers below Metal5 cleared a like
+                 is full over the macro's height, with a wire run in ECO 2 (net17989, 1,003 um of Metal3).
+                 on each of its 20 Metal2 tracks and 24
+                 Metal4 wires at 0.42 um. The net must pass
+                 the tier-2 opening (449 Metal2 and 145
+                 Metal4 tracks free across it), about
+                 1,610 um, with spare_g31_buf_8_0 68.4 um
+                 from its source. Its 760 um run west along
+                 the middle band has an antenna ratio of
+                 about 670 on the flop's D input, against
+                 200.
+SP-8    Low      A new long net whose antenna the router      Open, in the ECO scripts. A stage must move  not covered, since ECO 2's
+                 cannot clear, for example where held Metal4  the nearest free diode from its tie net onto route cleared the one
+                 covers the load's pin. One diode per group   each net that check_antennas names, and the  violation of its global
+                 is enough, because one diode covers every    final stage must fail on a violation, as the route
+                 gate on the wire that it joins, and every    sign-off does.
+                 register has a diode within 123.1 um. No
+                 stage can use it, though. The diode is no
+                 patch type, spare_map.py maps synthesized
+                 gates only, eco_route.tcl runs no antenna
+                 repair, and eco_final.tcl writes its antenna
+                 report without failing on it.
+SP-9    Low      check_spares.py on copies of the routed      Open, in scripts/check_spares.py. A free     own runs on doctored copies
+                 spare level fails a moved cell, a missing    spare must have every input pin of its       of the DEF and plan; no
+                 cell, a tie cell with 9 loads, a used flop   master on a tie net. Until then sign-off's   committed test
+                 with a tied input, and group spare_g47 moved structure check is the one that fails an
+                 480 um west (reach 274.3 um). It passes      undriven pin.
+                 spare_g47_inv_2_0 with its A pin on no net,
+                 counted as free.
+SP-10   Medium   A change at u_deblock.slot_sample[2][0][4]   None beyond SP-6. Section 16.8 states that   own count on ECO 1's routed
+                 (1074.5, 383.7) in the tier-3 opening, the   no group stands in the opening, so a gate    layout
+                 register farthest from a group's middle      there costs two nets of about 100 to 130 um,
+                 (116.8 um, spare_g48). The opening has       routed on Metal2 to Metal4 beside held
+                 10,913 free sites, of which 2,537 are clear  wiring. Channel B, at 54.4% against 51 +- 6,
+                 of held Metal1 and Metal2, with room for 608 had 53,066 open sites before the spares.
+                 NAND2 and no flop. The nearest NAND2 is
+                 94.5 um away, the nearest buf_8 121.1 um and
+                 the nearest flop 129.0 um.
+SP-11   Medium   An unused spare flop, with CLK, D, SCD, SCE  None needed. Its clock is stopped and its    make xprop-gate and the
+                 and RESET_B on a tie-low net, in scan shift, reset held, so Q stays 0. The four-state     scan shift on the spare
+                 in the four-state reset check and in         check passes on the spare level's netlist,   level's netlist; its whole
+                 sign-off.                                    the scan shift passes with the 101 spare     sign-off run
+                                                              flops off the 8 chains of 8,327 flops, and
+                                                              sign-off's structure, crossings and clocks
+                                                              checks pass with 8,337 clock pins, none of
+                                                              them a spare's.
+SP-12   Low      The tie cells' loads and wires: 303 tie nets None needed. 8 loads meet Liberty's max      sign-off fanout check; ECO
+                 with 8 loads and 31 with 3, 51.8 um long on  fanout of 8, which sign-off's fanout check   2's patch report
+                 average and 124.1 um at most                 holds. A tie net that loses a load is routed
+                 (spare_g52_tie_3_lo), and an ECO that takes  again whole, and one left with its driver
+                 a pin off a tie net.                         alone loses its wiring (8 routed again and 4
+                                                              unwired in ECO 2). Constants are SP-5.
+======= ======== ============================================ ============================================ ===========================
