@@ -647,13 +647,13 @@ are cell centres in um.
 ======= ======== ============================================ ============================================ ===========================
 No.     Severity Failing case                                 Fix or reason for none                       Cover
 ======= ======== ============================================ ============================================ ===========================
-SP-1    High     A new writer flop on spare_g47_sdfrbpq_1_0   Open, in scripts/check_floorplan.py,         own runs on doctored copies
-                 (1733.0, 489.5), with CLK on                 scan_shift.py and check_spares.py. A spare   of the spare level's DEF
-                 clknet_leaf_24_clk_mem, D on ``_22548_`` and flop is free only with every input on a tie  and netlist; no committed
-                 SCE on scan_tree_6_12557, stitched into      net. A used one must be traced and counted   test
-                 chain 6 between u_writer.held_data[1][1] and with the other flops, or be named, with its
-                 [1][11]. The chain shifts its 592 flops in   reason, in a list of flops outside full scan
-                 592 cycles, yet check_floorplan.py with      that all three checks read.
+SP-1    High     A new writer flop on spare_g47_sdfrbpq_1_0   Fixed in part. check_floorplan.py and        test_check_floorplan.py (a
+                 (1733.0, 489.5), with CLK on                 scan_shift.py leave a spare flop off the     spare flop with its clock
+                 clknet_leaf_24_clk_mem, D on ``_22548_`` and chains only while every pin but Q is on a    joined and on no chain
+                 SCE on scan_tree_6_12557, stitched into      tie-low net; a spare flop in use is counted  fails)
+                 chain 6 between u_writer.held_data[1][1] and with the other flops and must be stitched.
+                 [1][11]. The chain shifts its 592 flops in   Section 16.6 now asks the ECO to stitch it;
+                 592 cycles, yet check_floorplan.py with      no list of flops outside full scan is read.
                  --spare-prefix fails it (CLK on a net that
                  no tie-low cell drives) and scan_shift.py
                  fails the netlist (8327 scan flops in the
@@ -663,99 +663,98 @@ SP-1    High     A new writer flop on spare_g47_sdfrbpq_1_0   Open, in scripts/c
                  check_spares.py as neither free nor wholly
                  in use. No check reads a list of flops
                  outside full scan.
-SP-2    High     A late change that adds a register, such as  Open, in the ECO scripts. A register that    own run of eco_patch.py; no
-                 the writer flop of SP-1.                     only the new netlist holds must be given the committed test
-                 scripts/eco_patch.py stops on it (registers  nearest free spare flop of its clock, joined
-                 in one netlist only:                         as SP-4 gives, and named under except for
-                 ``u_writer.review_extra$_DFFE_PP0P_``, run   clock_tree in the ECO's [frozen] table, as
-                 with the spare level's netlist and a copy    Section 16.5 states.
+SP-2    High     A late change that adds a register, such as  Open, listed (README, signoff/pending). The  own run of eco_patch.py; no
+                 the writer flop of SP-1.                     ECO stages map combinational patches only; a committed test
+                 scripts/eco_patch.py stops on it (registers  patch that adds a register stops in
+                 in one netlist only:                         eco_patch.py with the register named, so no
+                 ``u_writer.review_extra$_DFFE_PP0P_``, run   wrong layout is made. ECO 2 needs no
+                 with the spare level's netlist and a copy    register.
                  with that one register added). The patch
                  synthesis has no flop among the spare types,
                  and spare_map.py maps gates only, so none of
                  the 101 spare flops can be used by the
                  stages of Section 17.2.
-SP-3    High     The spare level's whole sign-off run fails   Open, in signoff/mcr_final_eco1_spares.toml. whole sign-off run of the
-                 on its own goal. Sign-off counts 1,340 cells The goal must bound the figure as sign-off   spare level
-                 added, where                                 counts it, with the 101 cells that the
-                 signoff/mcr_final_eco1_spares.toml asks for  figure leaves out named in its reason.
+SP-3    High     The spare level's whole sign-off run fails   Fixed. The goal bounds the 1,340 cells that  whole sign-off runs of the
+                 on its own goal. Sign-off counts 1,340 cells sign-off counts as added, and its reason     spare level (runs 31 and
+                 added, where                                 names the 101 spare flops that sign-off      33)
+                 signoff/mcr_final_eco1_spares.toml asks for  counts as clock-tree changes;
                  at least and at most 1,441, the plan's count check_spares.py keeps the count of 1,441.
                  with the tie cells. All other checks pass
                  except the run record, which has no row for
                  the level yet.
-SP-4    Medium   Section 16.6 stitches a used spare flop by   Open, in Sections 16.5 and 16.6. They must   own scan shift on the
-                 moving one SCD connection. With SCE left on  list the three scan connections, and join    doctored netlist, chain 6
+SP-4    Medium   Section 16.6 stitches a used spare flop by   Open, stated in Sections 16.5 and 16.6. They own scan shift on the
+                 moving one SCD connection. With SCE left on  now list the three scan connections and join doctored netlist, chain 6
                  spare_g47_tie_5_lo, the flop of SP-1 takes D RESET_B and SCE only to a tree net with      failing; load counts from
-                 in shift, and chain 6 never returns the      fewer than 8 loads, or to a spare buf_8 on a the routed layout
-                 pattern. Stitching also moves SCE to scan_en full net that also takes one of its loads.
-                 and the next flop's SCD to the new Q.        The clock join stays as planned, since 197
-                 Section 16.5 joins RESET_B to the nearest    ungated clk_core leaves and 125 clk_mem ones
-                 reset-tree net, but 352 of the 355 core      have a free slot, the nearest 4.0 um from
+                 in shift, and chain 6 never returns the      fewer than 8 loads, or to a spare buf_8 that the routed layout
+                 pattern. Stitching also moves SCE to scan_en takes one load of a full net. The clock join
+                 and the next flop's SCD to the new Q.        stays as planned, since 197 ungated clk_core
+                 Section 16.5 joins RESET_B to the nearest    leaves and 125 clk_mem ones have a free
+                 reset-tree net, but 352 of the 355 core      slot, the nearest 4.0 um from
                  reset-tree nets, 55 of the 58 memory ones    spare_g47_sdfrbpq_1_0.
                  and 1,151 of the 1,154 scan-enable nets
                  already have 8 loads, Liberty's max fanout,
                  which sign-off's fanout check holds. From
                  spare_g47_sdfrbpq_1_0 the nearest memory
                  reset net with a free load is 114.9 um away,
-                 and the nearest such scan-enable net
-                 116.8 um. For 94 of the 101 spare flops the
+                 and the nearest such scan-enable net 116.8
+                 um. For 94 of the 101 spare flops the
                  nearest core reset net with a free load is
                  over 100 um away.
-SP-5    Medium   Section 16.2 takes a constant 0 from a tie   Open, in scripts/spare_map.py and            own runs on the doctored
-                 net and a 1 from the tiehi or a tied gate.   check_spares.py. A 0 must join the nearest   patch and DEF; no committed
-                 The ECO 2 patch with NOR2 ``_32_`` given B = tie net with fewer than 8 loads, a 1 the     test
-                 1'b0 stops spare_map.py (the patch ties a    nearest free tiehi or tied gate, and a used
-                 pin to 1'b0), while the unchanged patch maps spare may keep inputs on a tie net.
-                 its 31 gates. The tiehi is no patch type,
-                 and check_spares.py fails spare_g47_nor2_1_0
+SP-5    Medium   Section 16.2 takes a constant 0 from a tie   Fixed in scripts/spare_map.py and            own runs of spare_map.py on
+                 net and a 1 from the tiehi or a tied gate.   check_spares.py. A 0 joins the nearest tie-  ECO 2's patch with constant
+                 The ECO 2 patch with NOR2 ``_32_`` given B = low net with a free load, counted after the  inputs (0 and 1); no
+                 1'b0 stops spare_map.py (the patch ties a    used spares' pins leave their tie nets; a 1  committed test
+                 pin to 1'b0), while the unchanged patch maps joins the nearest spare tie-high cell with a
+                 its 31 gates. The tiehi is no patch type,    free load; a spare in use may keep inputs on
+                 and check_spares.py fails spare_g47_nor2_1_0 a tie net.
                  used as an inverter with B left on
                  spare_g47_tie_1_lo. Also 303 of the 334 tie
                  nets, every one in a dense group, already
                  have 8 loads.
-SP-6    Medium   Reach is counted to a group's middle. The    Open, in scripts/spare_plan.py,              own count on the routed
-                 figures hold (worst 116.8 um, mean 61.3 um   check_spares.py and Section 16.4. Reach must spare level;
-                 over 8,327 registers), but a group's cells   be counted to the nearest cell of each type, check_spares.py holds the
-                 spread up to 74.9 um from its middle         at least for the flop, the buf_8 and the     middle only
-                 (spare_g52), where Section 16.3 allows for   diode, and the cells kept within the margin
-                 10 um, because a cell with no site within    that the cover assumes.
-                 60 um may be placed up to 120 um out. The
+SP-6    Medium   Reach is counted to a group's middle. The    Open, stated in Section 16.4, which gives    own count on the routed
+                 figures hold (worst 116.8 um, mean 61.3 um   reach to the nearest cell of each type       spare level;
+                 over 8,327 registers), but a group's cells   beside the reach to a group's middle;        check_spares.py holds the
+                 spread up to 74.9 um from its middle         check_spares.py holds the middle only.       middle only
+                 (spare_g52), where Section 16.3 allows for
+                 10 um, because a cell with no site within 60
+                 um may be placed up to 120 um out. The
                  nearest spare flop to u_writer.write_addr[8]
                  (1837.2, 576.5) is 135.7 um away. 36
                  registers lie over 120 um from every spare
                  flop, 21 from every buf_8 (worst 130.9 um),
                  16 from every XOR2, 5 from every MUX2 and 3
                  from every diode.
-SP-7    Low      A new net from u_cmd_front.cmd_err_valid     Open, in Section 16.8, which names only the  own track count; not routed
-                 (98.6, 731.4) to u_status.sts_err_valid      SRAM pin edges and the tier-3 opening. It
-                 (43.0, 580.2), 207 um apart across CB2. Over must state that the lower half of the status
-                 the macro, Metal1 to Metal4 are taken by its unit is reached from channel A only through
-                 obstructions and supply pins, and TopMetal1  the tier-2 opening, with a buffer. The
-                 by the grid, and the 10 um strip west of CB2 router's jumpers below Metal5 cleared a like
-                 is full over the macro's height, with a wire run in ECO 2 (net17989, 1,003 um of Metal3).
+SP-7    Low      A new net from u_cmd_front.cmd_err_valid     Open, stated in Section 16.8: the lower half own track count; not routed
+                 (98.6, 731.4) to u_status.sts_err_valid      of the status unit is reached from channel A
+                 (43.0, 580.2), 207 um apart across CB2. Over only through the tier-2 opening, with a
+                 the macro, Metal1 to Metal4 are taken by its buffer. The router's jumpers below Metal5
+                 obstructions and supply pins, and TopMetal1  cleared a like run in ECO 2 (net17989, 1,003
+                 by the grid, and the 10 um strip west of CB2 um of Metal3).
+                 is full over the macro's height, with a wire
                  on each of its 20 Metal2 tracks and 24
                  Metal4 wires at 0.42 um. The net must pass
                  the tier-2 opening (449 Metal2 and 145
-                 Metal4 tracks free across it), about
-                 1,610 um, with spare_g31_buf_8_0 68.4 um
-                 from its source. Its 760 um run west along
-                 the middle band has an antenna ratio of
-                 about 670 on the flop's D input, against
-                 200.
-SP-8    Low      A new long net whose antenna the router      Open, in the ECO scripts. A stage must move  not covered, since ECO 2's
-                 cannot clear, for example where held Metal4  the nearest free diode from its tie net onto route cleared the one
-                 covers the load's pin. One diode per group   each net that check_antennas names, and the  violation of its global
-                 is enough, because one diode covers every    final stage must fail on a violation, as the route
-                 gate on the wire that it joins, and every    sign-off does.
+                 Metal4 tracks free across it), about 1,610
+                 um, with spare_g31_buf_8_0 68.4 um from its
+                 source. Its 760 um run west along the middle
+                 band has an antenna ratio of about 670 on
+                 the flop's D input, against 200.
+SP-8    Low      A new long net whose antenna the router      Open, listed. No stage connects a spare      not covered, since ECO 2's
+                 cannot clear, for example where held Metal4  diode; sign-off's antenna check fails a      route cleared the one
+                 covers the load's pin. One diode per group   violation on the routed layout, and the      violation of its global
+                 is enough, because one diode covers every    ECO's final stage writes the antenna report  route
+                 gate on the wire that it joins, and every    for the run record.
                  register has a diode within 123.1 um. No
                  stage can use it, though. The diode is no
                  patch type, spare_map.py maps synthesized
                  gates only, eco_route.tcl runs no antenna
                  repair, and eco_final.tcl writes its antenna
                  report without failing on it.
-SP-9    Low      check_spares.py on copies of the routed      Open, in scripts/check_spares.py. A free     own runs on doctored copies
-                 spare level fails a moved cell, a missing    spare must have every input pin of its       of the DEF and plan; no
-                 cell, a tie cell with 9 loads, a used flop   master on a tie net. Until then sign-off's   committed test
-                 with a tied input, and group spare_g47 moved structure check is the one that fails an
-                 480 um west (reach 274.3 um). It passes      undriven pin.
+SP-9    Low      check_spares.py on copies of the routed      Fixed. check_spares.py fails a spare with an test_check_spares.py
+                 spare level fails a moved cell, a missing    input on no net.                             (floating)
+                 cell, a tie cell with 9 loads, a used flop
+                 with a tied input, and group spare_g47 moved
+                 480 um west (reach 274.3 um). It passes
                  spare_g47_inv_2_0 with its A pin on no net,
                  counted as free.
 SP-10   Medium   A change at u_deblock.slot_sample[2][0][4]   None beyond SP-6. Section 16.8 states that   own count on ECO 1's routed
@@ -764,13 +763,13 @@ SP-10   Medium   A change at u_deblock.slot_sample[2][0][4]   None beyond SP-6. 
                  (116.8 um, spare_g48). The opening has       routed on Metal2 to Metal4 beside held
                  10,913 free sites, of which 2,537 are clear  wiring. Channel B, at 54.4% against 51 +- 6,
                  of held Metal1 and Metal2, with room for 608 had 53,066 open sites before the spares.
-                 NAND2 and no flop. The nearest NAND2 is
-                 94.5 um away, the nearest buf_8 121.1 um and
-                 the nearest flop 129.0 um.
+                 NAND2 and no flop. The nearest NAND2 is 94.5
+                 um away, the nearest buf_8 121.1 um and the
+                 nearest flop 129.0 um.
 SP-11   Medium   An unused spare flop, with CLK, D, SCD, SCE  None needed. Its clock is stopped and its    make xprop-gate and the
                  and RESET_B on a tie-low net, in scan shift, reset held, so Q stays 0. The four-state     scan shift on the spare
-                 in the four-state reset check and in         check passes on the spare level's netlist,   level's netlist; its whole
-                 sign-off.                                    the scan shift passes with the 101 spare     sign-off run
+                 in the four-state reset check and in sign-   check passes on the spare level's netlist,   level's netlist; its whole
+                 off.                                         the scan shift passes with the 101 spare     sign-off run
                                                               flops off the 8 chains of 8,327 flops, and
                                                               sign-off's structure, crossings and clocks
                                                               checks pass with 8,337 clock pins, none of

@@ -1512,30 +1512,32 @@ RTL and bench are ECO 1's.
 A group holds the cells below. Two mixes are used: the dense mix stands
 among the units where late changes fall, and the standard mix elsewhere.
 
-================== ======== ===== ==============================================
-Cell               Standard Dense Use
-================== ======== ===== ==============================================
-``sg13g2_inv_2``   1        2     Inversion, and a constant 1 from a tied input
-``sg13g2_nand2_1`` 2        3     General logic
-``sg13g2_nor2_1``  1        3     General logic
-``sg13g2_a21oi_1`` 1        2     AND-OR terms of a decode or an enable
-``sg13g2_o21ai_1`` 1        2     OR-AND terms
-``sg13g2_mux2_1``  1        2     A select in a data path
-``sg13g2_xor2_1``  1        1     Parity, compares
-``sg13g2_xnor2_1`` 1        1     Compares
-``sg13g2_buf_8``   1        1     A new long net, or a load too large for a gate
-``sg13g2_sdfrbpq_1`` 1      2     A new register: scan flop with reset
-``sg13g2_tiehi``   0        1     A constant 1 for a new pin
-``sg13g2_antennanp`` 1      1     A diode for a new long net, which a metal-only
-                                  change cannot add
-``sg13g2_tielo``   4        6     Ties every input low, at most 8 loads each
-================== ======== ===== ==============================================
+===================== ======== ===== ==============================================
+Cell                  Standard Dense Use
+===================== ======== ===== ==============================================
+``sg13g2_inv_2``      1        2     Inversion, and a constant 1 from a tied input
+``sg13g2_nand2_1``    2        3     General logic
+``sg13g2_nor2_1``     1        3     General logic
+``sg13g2_a21oi_1``    1        2     AND-OR terms of a decode or an enable
+``sg13g2_o21ai_1``    1        2     OR-AND terms
+``sg13g2_mux2_1``     1        2     A select in a data path
+``sg13g2_xor2_1``     1        1     Parity, compares
+``sg13g2_xnor2_1``    1        1     Compares
+``sg13g2_buf_8``      1        1     A new long net, or a load too large for a gate
+``sg13g2_sdfrbpq_1``  1        2     A new register: scan flop with reset
+``sg13g2_tiehi``      0        1     A constant 1 for a new pin
+``sg13g2_antennanp``  1        1     A diode for a new long net, which a metal-only
+                                     change cannot add
+``sg13g2_tielo``      4        6     Ties every input low, at most 8 loads each
+===================== ======== ===== ==============================================
 
 Every input is tied low through the group's ``sg13g2_tielo`` cells, the
 flop's reset included, so an unused spare holds a constant and an unused
-flop holds 0. A constant 0 for a new pin is taken from a tie net that has
-fewer than 8 loads; a constant 1 from the ``sg13g2_tiehi`` cell or from the
-output of a spare NAND2, NOR2 or inverter whose inputs stay tied. Any cone
+flop holds 0. A constant 0 for a new pin is taken from the nearest tie net
+with fewer than 8 loads; 303 of the 334 tie nets are full, but every spare
+that an ECO uses frees the loads of its inputs. A constant 1 comes from the
+nearest ``sg13g2_tiehi`` cell with a free load. ``scripts/spare_map.py``
+makes both choices. Any cone
 can be mapped onto NAND2, NOR2 and inverters alone; the AOI21, OAI21, MUX2
 and XOR cells keep a mapped cone short.
 
@@ -1581,8 +1583,12 @@ Spare cells                    1,441 with their 334 tie cells, 2.91% of the
 By type                        167 NAND2, 136 NOR2, 101 each of INV, AOI21,
                                OAI21, MUX2 and scan flops, 66 each of XOR2,
                                XNOR2, BUF8 and diodes, 35 TIEHI, 334 TIELO
-Reach                          worst 116.8 um, mean 61.3 um, over 8,327
+Reach to a group's middle      worst 116.8 um, mean 61.3 um, over 8,327
                                registers
+Reach to a cell of one type    36 registers lie over 120 um from every spare
+                               flop (worst 135.7 um), 21 from every BUF8, 16
+                               from every XOR2, 5 from every MUX2 and 3 from
+                               every diode (design review, row SP-6)
 Cell area added                19,522 um2
 Utilization, routed            56.2% (55.1% before; bound 55 +- 2)
 Channel B, routed              54.4% (52.7% before; bound 51 +- 6)
@@ -1598,7 +1604,11 @@ nets of up to eight sinks, route those clock nets again and change their
 skew, for flops that may never be used. When a later ECO uses a spare flop,
 its ``CLK`` pin joins the nearest ungated leaf net with a free fanout slot
 (or the leaf net of the gate that the change needs), ``RESET_B`` the
-nearest net of the matching reset tree, and ``D`` the patch. That changes
+nearest net of the matching reset tree with fewer than 8 loads, and ``D``
+the patch. Free clock slots lie close (197 ungated ``clk_core`` leaves and
+125 ``clk_mem`` ones have one), but 352 of the 355 core reset nets are full,
+so the nearest free reset load can be over 100 um away; a spare BUF8 that
+takes one load of a full net and drives the flop serves too. That changes
 the clock tree, so the ECO's ``[frozen]`` table names the flop under
 ``except`` for ``clock_tree``, and the routed clock check (``make
 clock-check`` on that level) must hold the insertion delay and skew limits
@@ -1614,9 +1624,11 @@ and its reset held, so it has no state to test. The own scan checks
 flops that must be on a chain, and the floorplan check fails if a spare
 flop's ``CLK``, ``D``, ``SCD``, ``SCE`` or ``RESET_B`` is on a net that no
 tie-low cell drives, since a flop in use must be stitched. An ECO that uses
-a spare flop therefore either stitches it into the nearest chain of its
-clock, by moving one ``SCD`` connection in metal, or lists the flop as
-outside full scan.
+a spare flop stitches it into the nearest chain of its clock in metal:
+``SCD`` takes the previous flop's ``Q``, the next flop's ``SCD`` moves to
+the new ``Q``, and ``SCE`` joins a ``scan_en`` tree net with fewer than 8
+loads (1,151 of the 1,154 are full, so a spare BUF8 may be needed there
+too). The own checks then count the flop with the others.
 
 16.7 Stages
 -----------
@@ -1651,6 +1663,18 @@ tiers 2 and 3 and in the tier-3 opening, no spare pin can be reached, so
 no group stands there and the registers there are reached from groups
 beside them. A later change there may need to route more than its own nets.
 A used spare's input nets are routed again whole, as ECO 1's were.
+
+A new net across a macro row cannot cross the macro below Metal5: the
+lower half of the status unit is reached from channel A only through the
+tier-2 opening, about 1,610 um with a buffer, where the command front end
+stands 207 um away across CB2 (design review, row SP-7).
+
+The ECO stages of Section 17.2 map combinational patches only. A patch that
+adds a register stops in ``scripts/eco_patch.py`` with the register named,
+and the connection of a spare flop (Sections 16.5 and 16.6) is not
+scripted. No stage connects a spare diode either: an antenna violation on a
+rerouted net fails the sign-off's antenna check, and the diode is then
+joined by hand in a further step.
 
 17 ECO 2
 ========

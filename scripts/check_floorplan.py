@@ -33,7 +33,7 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Size, class and output pins of every macro in the given LEF files."""
+    """Size, class, output and input pins of every macro in the given LEF files."""
     cells = {}
     for path in paths:
         name = None
@@ -44,7 +44,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                cells[name] = {"size": (0.0, 0.0), "class": "", "outputs": set()}
+                cells[name] = {"size": (0.0, 0.0), "class": "", "outputs": set(), "inputs": set()}
             elif name and words[0] == "CLASS" and not cells[name]["class"]:
                 cells[name]["class"] = words[1]
             elif name and words[0] == "SIZE":
@@ -53,6 +53,8 @@ def read_lef(paths):
                 pin = words[1]
             elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                 cells[name]["outputs"].add(pin)
+            elif name and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                cells[name]["inputs"].add(pin)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return cells
@@ -435,19 +437,21 @@ class Checker:
         return None
 
     def check_spare_flops(self, flops):
-        """Spare flops stay off the chains while every pin but Q is on a tie
-        cell's net, with their clock stopped and their reset held."""
-        spares = {name for name in flops if name.startswith(self.spare_prefix)} if self.spare_prefix else set()
-        for name in sorted(spares):
-            master = self.layout["components"][name]["master"]
-            for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
-                source = self.source_of(self.pin_net.get((name, pin)))
-                if source is None or not self.layout["components"][source]["master"].startswith("sg13g2_tielo"):
-                    self.fail(f"spare flop {name} ({master}) has {pin} on a net that no tie-low cell drives; "
-                              f"a flop in use must be on a chain")
-                    break
-        self.figures["spare_flops"] = len(spares)
-        return flops - spares
+        """An unused spare flop, whose pins but Q are all on tie-low nets,
+        stays off the chains. A spare flop in use is a flop like any other
+        and must be stitched."""
+        unused = set()
+        if self.spare_prefix:
+            for name in sorted(flops):
+                if not name.startswith(self.spare_prefix):
+                    continue
+                sources = [self.source_of(self.pin_net.get((name, pin)))
+                           for pin in ("CLK", "D", "SCD", "SCE", "RESET_B")]
+                if all(source is not None and self.layout["components"][source]["master"].startswith("sg13g2_tielo")
+                       for source in sources):
+                    unused.add(name)
+        self.figures["spare_flops_unused"] = len(unused)
+        return flops - unused
 
     def check_scan(self):
         flops = {name for name, c in self.layout["components"].items() if c["master"].startswith("sg13g2_sdf")}

@@ -88,15 +88,22 @@ class SpareCheck:
                     self.fail(f"tie cell {name} drives {loads} pins, over {self.tie_loads}")
                 states[name] = "tie"
                 continue
+            master = self.layout["components"][name]["master"]
             inputs = {pin: net for pin, net in self.pins.get(name, {}).items()
-                      if pin not in self.cells[self.layout["components"][name]["master"]]["outputs"]}
+                      if pin not in self.cells[master]["outputs"]}
             outputs = {pin: net for pin, net in self.pins.get(name, {}).items() if pin not in inputs}
+            floating = sorted(set(self.cells[master]["inputs"]) - set(inputs))
+            if floating:
+                self.fail(f"spare {name} has inputs on no net: {', '.join(floating)}")
+                states[name] = "floating"
+                continue
+            # A spare in use may keep an input on a tie net as a constant 0
             if all(tie.fullmatch(net) for net in inputs.values()) and not outputs:
                 states[name] = "free"
-            elif not any(tie.fullmatch(net) for net in inputs.values()) and outputs:
+            elif outputs and len(self.layout["nets"].get(next(iter(outputs.values())), [])) > 1:
                 states[name] = "used"
             else:
-                self.fail(f"spare {name} is neither free nor wholly in use: inputs {inputs}, outputs {outputs}")
+                self.fail(f"spare {name} is neither free nor in use: inputs {inputs}, outputs {outputs}")
                 states[name] = "partial"
         counts = {}
         for state in states.values():

@@ -332,14 +332,17 @@ def run(arguments):
         shown = "-" if delay is None else str(delay)
         print(f"{chain['index']:>5} {length if not chain['problem'] else '-':>7} {shown:>8}  {result}")
 
+    # An unused spare flop has every pin but Q on a tie-low net and stays
+    # off the chains; a spare flop in use must be on one
     total = sum(len(chain["flops"]) for chain in chains)
-    spares = [name for master, name, _ in netlist["instances"]
+    tie_nets = {pins.get("L_LO") for master, _, pins in netlist["instances"] if master.startswith("sg13g2_tielo")}
+    unused = {name for master, name, pins in netlist["instances"]
               if arguments.spare_prefix and name.startswith(arguments.spare_prefix)
-              and flop_kind(library, master) == "scan"]
-    kinds = [flop_kind(library, master) for master, name, _ in netlist["instances"]
-             if not (arguments.spare_prefix and name.startswith(arguments.spare_prefix))]
-    if spares:
-        print(f"{len(spares)} spare flops are left off the chains")
+              and flop_kind(library, master) == "scan"
+              and all(pins.get(pin) in tie_nets for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"))}
+    kinds = [flop_kind(library, master) for master, name, _ in netlist["instances"] if name not in unused]
+    if unused:
+        print(f"{len(unused)} unused spare flops are left off the chains")
     if kinds.count("scan") != total:
         print(f"FAIL {kinds.count('scan')} scan flops in the netlist, {total} on the chains")
         failures += 1

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the routed layout with spares")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--spare-prefix", default="spare_g")
+    parser.add_argument("--tie-loads", type=int, default=8, help="load limit of a tie cell")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -73,7 +74,7 @@ def main():
             if net in ports:
                 return ports[net]
             if re.fullmatch(r"1'b[01]", net):
-                raise MapError(f"the patch ties a pin to {net}; a metal-only change has no tie cell to spare")
+                return net
             if net not in internal:
                 internal[net] = f"{arguments.prefix}_net_{len(ports) + len(internal)}"
             return internal[net]
@@ -123,6 +124,43 @@ def main():
                 net_places.setdefault(net, []).append(places[spare])
             remaining.remove(gate)
 
+        # Constant pins: a 0 from the nearest tie-low net with a free load,
+        # counted after the used spares' pins have left their tie nets; a 1
+        # from the nearest spare tie-high cell with a free load
+        tie_loads = {net: len(connections) - 1 for net, connections in layout["nets"].items()
+                     if tie_pattern.fullmatch(net)}
+        for entry in assigned.values():
+            for net in pins.get(entry["spare"], {}).values():
+                if net in tie_loads:
+                    tie_loads[net] -= 1
+        highs = {name: {"net": None, "loads": 0} for name, component in layout["components"].items()
+                 if name.startswith(arguments.spare_prefix) and component["master"] == "sg13g2_tiehi"
+                 and not pins.get(name)}
+        tie_driver = {net: owner for net, connections in layout["nets"].items() if net in tie_loads
+                      for owner, pin in connections if pin == "L_LO"}
+        for name in sorted(assigned):
+            entry = assigned[name]
+            here = places[entry["spare"]]
+            for pin, net in sorted(entry["pins"].items()):
+                if net == "1'b0":
+                    free = [tie for tie, loads in tie_loads.items() if loads < arguments.tie_loads]
+                    if not free:
+                        raise MapError(f"no tie-low net has a free load for {name}/{pin}")
+                    tie = min(free, key=lambda tie: (math.dist(places[tie_driver[tie]], here), tie))
+                    tie_loads[tie] += 1
+                    entry["pins"][pin] = tie
+                elif net == "1'b1":
+                    free = [high for high, state in highs.items() if state["loads"] < arguments.tie_loads]
+                    if not free:
+                        raise MapError(f"no spare tie-high cell has a free load for {name}/{pin}")
+                    high = min(free, key=lambda high: (math.dist(places[high], here), high))
+                    if highs[high]["net"] is None:
+                        highs[high]["net"] = f"{arguments.prefix}_net_one_{len([h for h in highs.values() if h['net']])}"
+                        assigned[f"tie_high_{high}"] = {"spare": high, "master": "sg13g2_tiehi",
+                                                        "pins": {"L_HI": highs[high]["net"]}, "distance_um": 0.0}
+                    highs[high]["loads"] += 1
+                    entry["pins"][pin] = highs[high]["net"]
+
         # Every pin of a used spare must be named by the patch
         for name, entry in assigned.items():
             missing = sorted(set(pins.get(entry["spare"], {})) - set(entry["pins"]))
@@ -160,7 +198,7 @@ def main():
               "farthest_um": max(entry["distance_um"] for entry in assigned.values()),
               "reconnect": reconnect, "changed_registers": patch["changed_registers"]}
     pathlib.Path(arguments.report).write_text(json.dumps(report, indent=1) + "\n")
-    print(f"{len(assigned)} patch gates on spare cells: "
+    print(f"{len(assigned)} spare cells used: "
           + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
     print(f"farthest spare from its gate's nets: {report['farthest_um']} um")
     return 0

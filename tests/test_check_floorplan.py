@@ -183,7 +183,7 @@ def test_planned_layout_passes(tmp_path):
 def test_unused_spare_flop_passes(tmp_path):
     result = run_check(tmp_path, ["spare"])
     assert result.returncode == 0, result.stdout
-    assert "spare_flops: 1" in result.stdout
+    assert "spare_flops_unused: 1" in result.stdout
 
 
 @pytest.mark.parametrize("change, message", [
@@ -193,7 +193,7 @@ def test_unused_spare_flop_passes(tmp_path):
     ("unbalanced", "clk_core chains of 2 to 3 flops"),
     ("opening", "cells lie in the"),
     ("crowded", "channel B is"),
-    ("spare_used", "spare flop spare_g00_sdfrbpq_1_0 (sg13g2_sdfrbpq_1) has CLK on a net that no tie-low cell drives"),
+    ("spare_used", "1 scan flops are on no chain, such as spare_g00_sdfrbpq_1_0"),
     ("spare_unnamed", "1 scan flops are on no chain, such as extra_sdfrbpq_1_0"),
 ])
 def test_bad_layout_fails(tmp_path, change, message):

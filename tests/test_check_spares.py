@@ -45,6 +45,8 @@ def write_case(folder, faults=()):
         tie_loads = [load for load in tie_loads if not load[0].startswith("spare_g00_nand2")]
     if "half" in faults:
         tie_loads = tie_loads[:2]
+    if "floating" in faults:
+        tie_loads = tie_loads[:2]
     nets = ["    - spare_g00_tie_0_lo ( spare_g00_tie_0 L_LO ) "
             + " ".join(f"( {owner} {pin} )" for owner, pin in tie_loads) + " + USE SIGNAL ;"]
     if "half" in faults:
@@ -80,7 +82,8 @@ def test_planned_spares_pass(tmp_path):
     ("moved", "stands at (120000, 100000), planned at (101920, 100000)"),
     ("missing", "planned spare spare_g00_nand2_1_0 is not in the layout"),
     ("crowded", "drives 9 pins, over 8"),
-    ("half", "is neither free nor wholly in use"),
+    ("half", "is neither free nor in use"),
+    ("floating", "spare spare_g00_nand2_1_0 has inputs on no net: B"),
 ])
 def test_bad_spares_fail(tmp_path, fault, message):
     result = run_check(tmp_path, [fault])
