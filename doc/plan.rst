@@ -1686,7 +1686,8 @@ ECO 2 drops a BASE packet whose picture or plane select is 3 with error 10
 (interface specification, Sections 4.2 and 8). Only the command front end's
 error code and its valid flag change: the registers
 ``u_cmd_front.cmd_err_code[0]``, ``[1]``, ``[3]`` and ``cmd_err_valid``
-take new next-state cones. No register is added. The change is
+take new next-state cones, and so does the clock gate that synthesis
+builds for the enable of ``cmd_err_code``. No register is added. The change is
 ``eco/eco2_rtl.patch`` on a copy of ECO 1's patched RTL, and the bench's is
 ``eco/eco2_bench.patch``.
 
@@ -1700,11 +1701,14 @@ the old cones stay in place, driving nothing.
 ===== ================================ ===========================================
 Stage Script                           Work
 ===== ================================ ===========================================
-1     ``scripts/eco_patch.py``         Finds the changed registers by simulation,
-                                       as for ECO 1, and writes the missing gates
-                                       of their new cones as equations. It taps a
-                                       net with wiring on a kept layer only where
-                                       no other net carries the same value
+1     ``scripts/eco_patch.py``         Finds the changed registers and clock-gate
+                                       enables by simulation, as for ECO 1, proves
+                                       every register and gate of a changed unit
+                                       and every net that it takes by SAT, and
+                                       writes the missing gates of the new cones
+                                       as equations. It taps a net with wiring on
+                                       a kept layer only where no other net
+                                       carries the same value
 2     synthesis (``tools/``)           Maps those equations onto the spare
                                        types alone
 3     ``scripts/spare_map.py``         Gives each gate the nearest free spare of

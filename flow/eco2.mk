@@ -80,8 +80,11 @@ eco2-layout: eco2-synth spares-layout
 
 ifeq ($(REVISION),eco2)
 
-# Registers whose next state changed, and the gates of their new cones
-# that the layout lacks, as equations
+# Registers and clock-gate enables whose next state changed, and the gates
+# of their new cones that the layout lacks, as equations. Every register and
+# clock gate of the changed units, and every net taken from the layout, is
+# proved by SAT, since the random values of the simulation missed the
+# select-3 case (run 29).
 $(MCR_BUILD)/eco2_patch.v: $(MCR_BUILD)/1_synth.v FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/eco2_patch.stamp --log $(MCR_BUILD)/logs/eco2_patch.log \
 	  --inputs $< $(ECO2_START)/6_final.v $(ECO2_START)/6_final.def \
@@ -90,6 +93,7 @@ $(MCR_BUILD)/eco2_patch.v: $(MCR_BUILD)/1_synth.v FORCE
 	  $(PYTHON) scripts/eco_patch.py --new $< --layout $(ECO2_START)/6_final.v \
 	    --def $(ECO2_START)/6_final.def $(addprefix --liberty ,$(ECO2_LIBERTY)) \
 	    --prefix eco2 --ignore spare_ $(addprefix --avoid-layer ,$(ECO2_KEPT_LAYERS)) \
+	    --prove $(MCR_BUILD)/eco2_proof \
 	    --tcl $(MCR_BUILD)/eco2_patch.tcl \
 	    --report $(MCR_BUILD)/eco2_patch.json --verilog $@
 

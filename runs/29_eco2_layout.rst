@@ -19,16 +19,33 @@ choice of spares, the connections, the held route and the extraction
 2 Patch
 =======
 
-The patch script, given the spare cells as no part of the design, found
-exactly the registers that the RTL change touches.
+The patch script takes the spare cells as no part of the design. Its first
+version compared the registers' D pins on random values, and found
+``cmd_err_code[0]``, ``[1]``, ``[3]`` and ``cmd_err_valid``. The whole
+sign-off of that layout (run 32) failed ``equiv`` and ``rtl``: "4 of 8327
+registers' next states differ from the synthesised netlist:
+u_cmd_front.cmd_err_code[0] ... [3]". Synthesis builds the enable of
+``cmd_err_code`` as a clock gate, and the change widens that enable (the
+select-3 packet now writes the code), so the gate's ``GATE`` input had to
+move too, which no D pin shows. The script now pairs each layout clock gate
+with the new netlist's by the registers that it clocks and compares their
+enables as well, and it proves every register and clock gate of a changed
+unit (844 in ``u_cmd_front``) and every net that it takes from the layout
+by SAT, since random values rarely build a BASE packet with select 3.
+Against the spare level's netlist the proof fails for exactly the four
+registers and the gate, and against ECO 2's finished netlist it passes for
+all of them.
 
 ==================================================== =========================
 Item                                                 Count
 ==================================================== =========================
-Registers changed                                    4: ``cmd_err_code[0]``,
+Registers and gates changed                          4 registers,
+                                                     ``cmd_err_code[0]``,
                                                      ``[1]``, ``[3]`` and
                                                      ``cmd_err_valid`` of
-                                                     ``u_cmd_front``
+                                                     ``u_cmd_front``, and the
+                                                     enable of the clock gate
+                                                     of ``cmd_err_code``
 Gates in their new cones (new netlist)               67 on 120 nets
 Gates in their old cones (layout)                    78 on 130 nets
 Gates copied, as synthesized                         19 of 11 types (nor3,
@@ -48,13 +65,16 @@ the types it may use, so BUF8 is given; the patch did not take one.
 ========================
 
 ======================================= ======== ============================
-Layout                                  Rerouted Frozen layers (Via4 and up)
+Layout                                  Rerouted Result
                                         nets
 ======================================= ======== ============================
 a Nearest net of the right value        74       Via4 and Metal5 changed on 3
                                                  tapped nets
-b Nets wired on Via4 or Metal5 tapped   73       no change
-  only where no other carries the value
+b Nets wired on Via4 or Metal5 tapped   73       layers kept; sign-off
+  only where no other carries the value          ``equiv`` and ``rtl`` fail on
+                                                 ``cmd_err_code`` (run 32)
+c As b, with the clock-gate enable and  73       layers kept; ``equiv``,
+  the SAT proofs                                 ``rtl``, ``frozen`` pass
 ======================================= ======== ============================
 
 In a the patch tapped the buffered copies ``net17734``, ``net2326`` and
@@ -65,14 +85,18 @@ Via4_YX gone"). In b the patch script takes a net with wiring on a kept
 layer only where no other net carries the same value; it took
 ``head_data[27]`` and ``[31]`` themselves and ``net17989`` for ``[29]``.
 
-The 73 nets of b are the patch's difference: the 31 output nets of the
+The 73 nets of c are the patch's difference: the 31 output nets of the
 spare gates, the 26 layout nets that they tap, the 12 tie nets that the used
-spares leave, and the 4 old next-state nets of the changed registers. Five
-of them (the 4 old next-state nets and one tie net whose loads all left)
-keep their driver alone and lose their wiring; 68 are routed, on Metal2 to
-Metal4, with every other net held. The old cones' gates stay in place.
+spares leave, and the 4 old next-state nets of the changed registers, one of
+which also fed the clock gate's enable. Six of them (two old next-state
+nets and four tie nets whose loads all left) keep their driver alone and
+lose their wiring; 67 are routed, on Metal2 to Metal4, with every other net
+held. The old cones' gates stay in place. The layout of c has DEF digest
+``b63035d92c2bc1eb``.
 
-``signoff run --only frozen`` on b: ports, pins, pin order, outline, base
+``signoff run --only frozen,equiv,rtl`` on c: equivalence with the patched
+RTL's netlist and with the RTL proved (the rtl check rests 122 lane compare
+points on random cycles, as on every level); ports, pins, pin order, outline, base
 layers and clock tree unchanged; Via4, Metal5, TopVia1, TopMetal1, TopVia2
 and TopMetal2 unchanged; cells added, removed, resized and moved 0;
 nets rerouted 73. The masks that change are Metal1 to Metal4 and Via1 to
@@ -84,4 +108,4 @@ Via3.
 The flow's extracted timing at the slow corner: clk_core WNS +0.265 ns,
 clk_mem +1.185 ns, hold +0.08 ns (the flow's report, which reads 20 ps more
 setup than the sign-off on ECO 1). The worst path through the patch runs
-from ``u_cmd_front.head_data[29]`` to ``cmd_err_code[1]`` with +0.41 ns.
+from ``u_cmd_front.head_data[29]`` to ``cmd_err_code[1]`` with +0.46 ns.

@@ -19,6 +19,7 @@ import json
 import pathlib
 import random
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -27,11 +28,20 @@ from scan_shift import read_netlist  # noqa: E402
 
 
 # Values of a signature: uniform bits, then sparse and dense ones, so that
-# rare functions such as wide ANDs are told apart too
+# rare functions such as wide ANDs are told apart too. --scale multiplies
+# them for a change whose cases are rarer.
 UNIFORM_BITS = 2048
 BIASED_BITS  = 1024
 WIDTH        = UNIFORM_BITS + 2 * BIASED_BITS
 MASK         = (1 << WIDTH) - 1
+
+
+def set_scale(scale):
+    global UNIFORM_BITS, BIASED_BITS, WIDTH, MASK
+    UNIFORM_BITS = 2048 * scale
+    BIASED_BITS = 1024 * scale
+    WIDTH = UNIFORM_BITS + 2 * BIASED_BITS
+    MASK = (1 << WIDTH) - 1
 
 # Settings that hold in functional mode
 FIXED_PORTS = {"scan_en": 0, "test_mode": 0}
@@ -195,6 +205,93 @@ def leaf_values(seed):
 
 
 # ============================================================================
+# Proof
+# ============================================================================
+
+class Prover:
+    """Proves nets of the new netlist equal to nets of the layout as
+    functions of the values that both share, by SAT in the open synthesis
+    tool, since random values miss rare cases such as one opcode with one
+    field value."""
+
+    def __init__(self, new, layout, work):
+        self.designs = {"n": new, "l": layout}
+        self.work = pathlib.Path(work)
+        self.work.mkdir(parents=True, exist_ok=True)
+
+    def cone(self, tag, net, names, leaves, lines):
+        design = self.designs[tag]
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if (tag, top) in names:
+                stack.pop()
+                continue
+            fixed = constant(top)
+            if fixed is not None:
+                names[(tag, top)] = "1'b1" if fixed else "1'b0"
+                stack.pop()
+                continue
+            if top in design.aliases:
+                source = design.aliases[top]
+                if (tag, source) not in names:
+                    stack.append(source)
+                    continue
+                names[(tag, top)] = names[(tag, source)]
+                stack.pop()
+                continue
+            key = design.leaf_key(top)
+            if key is not None:
+                if key in FIXED_PORTS:
+                    names[(tag, top)] = "1'b1" if FIXED_PORTS[key] else "1'b0"
+                else:
+                    leaves.setdefault(key, f"leaf_{len(leaves)}")
+                    names[(tag, top)] = leaves[key]
+                stack.pop()
+                continue
+            gate, pin = design.driver[top]
+            master, pins = design.instances[gate]
+            missing = [pins[input_pin] for input_pin in design.cells.inputs[master]
+                       if (tag, pins[input_pin]) not in names]
+            if missing:
+                stack.extend(missing)
+                continue
+            wire = f"w_{len(names)}"
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b",
+                                lambda match: names[(tag, pins[match.group(1)])] if match.group(1) in pins else match.group(1),
+                                design.cells.texts[master][pin])
+            lines.append(f"  wire {wire} = {expression};")
+            names[(tag, top)] = wire
+            stack.pop()
+        return names[(tag, net)]
+
+    def prove(self, pairs):
+        """Indexes of the pairs (new net, layout net) proved equal."""
+        if not pairs:
+            return set()
+        names, leaves, lines, checks = {}, {}, [], []
+        for index, (new_net, layout_net) in enumerate(pairs):
+            first = self.cone("n", new_net, names, leaves, lines)
+            second = self.cone("l", layout_net, names, leaves, lines)
+            checks.append(f"  assign diff_{index} = {first} ^ {second};")
+        ports = [f"input {name}" for name in leaves.values()] + [f"output diff_{index}" for index in range(len(pairs))]
+        source = self.work / "miter.v"
+        source.write_text("module miter (\n  " + ",\n  ".join(ports) + "\n);\n" + "\n".join(lines + checks) + "\nendmodule\n")
+        script = self.work / "miter.ys"
+        script.write_text(f"read_verilog {source}\nhierarchy -top miter\nproc\nopt_clean\n"
+                          + "".join(f"sat -prove diff_{index} 0\n" for index in range(len(pairs))))
+        result = subprocess.run(["yosys", "-q", "-l", str(self.work / "miter.log"), "-s", str(script)],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise PatchError(f"the proof did not run: {result.stderr.strip()[-300:]}")
+        verdicts = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)",
+                              (self.work / "miter.log").read_text())
+        if len(verdicts) != len(pairs):
+            raise PatchError(f"the proof gave {len(verdicts)} verdicts for {len(pairs)} pairs")
+        return {index for index, verdict in enumerate(verdicts) if verdict.startswith("no model")}
+
+
+# ============================================================================
 # Patch
 # ============================================================================
 
@@ -202,6 +299,46 @@ def registers(design, ignore=()):
     return {name: pins for name, (master, pins) in design.instances.items()
             if master in design.cells.sequential and not master.startswith("RM_IHPSG13")
             and "D" in pins and not name.startswith(tuple(ignore))}
+
+
+def clock_gates(design, design_registers):
+    """Clock gate of each register that one drives, through clock buffers."""
+    gates = {}
+    for name, pins in design_registers.items():
+        net = pins.get("CLK")
+        while net in design.driver:
+            driver, _pin = design.driver[net]
+            master, driver_pins = design.instances[driver]
+            if "GATE" in driver_pins:
+                gates[name] = driver
+                break
+            if not master.startswith(("sg13g2_buf", "sg13g2_inv")):
+                break
+            net = driver_pins.get("A")
+    return gates
+
+
+def endpoints(new, layout, new_registers, layout_registers):
+    """What a register's next state depends on in both netlists: its D pin,
+    and the enable of the clock gate that clocks it, paired by the registers
+    that each gate clocks, since gate names differ between syntheses."""
+    points = {name: {"new": new_registers[name]["D"], "old": layout_registers[name]["D"],
+                     "instance": name, "pin": "D", "unit": name.split(".", 1)[0]}
+              for name in new_registers}
+    new_gates = clock_gates(new, new_registers)
+    layout_gates = clock_gates(layout, layout_registers)
+    groups = {}
+    for register, gate in layout_gates.items():
+        groups.setdefault(gate, []).append(register)
+    for gate, members in sorted(groups.items()):
+        partners = {new_gates.get(register) for register in members}
+        if len(partners) != 1 or None in partners:
+            raise PatchError(f"clock gate {gate} clocks registers that the new netlist gates apart")
+        partner = partners.pop()
+        points[f"{gate}/GATE"] = {"new": new.instances[partner][1]["GATE"],
+                                  "old": layout.instances[gate][1]["GATE"],
+                                  "instance": gate, "pin": "GATE", "unit": sorted(members)[0].split(".", 1)[0]}
+    return points
 
 
 def read_places(def_path):
@@ -252,41 +389,10 @@ def wired_on(def_path, layers):
     return wired
 
 
-def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset()):
-    leaves = leaf_values(seed)
-    new_value = new.simulate(leaves)
-    layout_value = layout.simulate(leaves)
-
-    new_registers = registers(new)
-    layout_registers = registers(layout, ignore)
-    missing = sorted(set(new_registers) ^ set(layout_registers))
-    if missing:
-        raise PatchError(f"registers in one netlist only: {', '.join(missing[:10])}")
-
-    changed = sorted(name for name, pins in new_registers.items()
-                     if new_value(pins["D"]) != layout_value(layout_registers[name]["D"]))
-    if not changed:
-        raise PatchError("no register changed its next state")
-
-    # Every net of the layout by its value, clock and test nets aside
-    by_value = {}
-    for net, (name, pin) in layout.driver.items():
-        master = layout.instances[name][0]
-        if master.startswith(("sg13g2_slgcp", "sg13g2_tie")) or net.startswith(("clknet", "scan_tree", "reset_tree")):
-            continue
-        if name.startswith(tuple(ignore)):
-            continue
-        by_value.setdefault(layout_value(net), []).append(net)
-
-    # A net is as near as its nearest pin, since a new load can join it there
-    def distance(net, target):
-        if target not in places:
-            return float("inf")
-        x1, y1 = places[target]
-        names = [layout.driver[net][0]] + [name for name, _ in layout.loads.get(net, [])]
-        return min((abs(places[name][0] - x1) + abs(places[name][1] - y1)
-                    for name in names if name in places), default=float("inf"))
-
+def realize_all(new, layout, new_value, by_value, distance, changed, points, prefix, avoided, forbidden):
+    """The gates to copy and the layout nets to take, from each changed
+    register back, never taking a net for a value where the pair is
+    forbidden."""
     created = []
     reused = {}
     cone_gates = set()
@@ -299,7 +405,8 @@ def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(
         fixed = constant(net)
         if fixed is not None:
             return net
-        candidates = by_value.get(new_value(net), [])
+        candidates = [candidate for candidate in by_value.get(new_value(net), [])
+                      if (net, candidate) not in forbidden]
         if candidates:
             # A net wired on a layer that the change must keep is taken only
             # where no other carries the value, since it is routed again whole
@@ -324,19 +431,84 @@ def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(
         return output
 
     reconnect = []
-    for register in changed:
-        d_net = new_registers[register]["D"]
-        old_net = layout_registers[register]["D"]
-        reconnect.append({"instance": register, "pin": "D", "net": realize(d_net, register),
-                          "old_net": old_net})
+    for key in changed:
+        point = points[key]
+        reconnect.append({"instance": point["instance"], "pin": point["pin"],
+                          "net": realize(point["new"], point["instance"]), "old_net": point["old"]})
+
+    return created, reused, reconnect
+
+
+def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(), prover=None):
+    leaves = leaf_values(seed)
+    new_value = new.simulate(leaves)
+    layout_value = layout.simulate(leaves)
+
+    new_registers = registers(new)
+    layout_registers = registers(layout, ignore)
+    missing = sorted(set(new_registers) ^ set(layout_registers))
+    if missing:
+        raise PatchError(f"registers in one netlist only: {', '.join(missing[:10])}")
+
+    points = endpoints(new, layout, new_registers, layout_registers)
+    changed = sorted(key for key, point in points.items()
+                     if new_value(point["new"]) != layout_value(point["old"]))
+    if not changed:
+        raise PatchError("no register changed its next state")
+
+    # Every register of a unit where a change was found is proved, since
+    # random values can miss the case in which it changes
+    proved_registers = []
+    if prover is not None:
+        units = {points[key]["unit"] for key in changed}
+        candidates = sorted(key for key, point in points.items() if point["unit"] in units)
+        equal = prover.prove([(points[key]["new"], points[key]["old"]) for key in candidates])
+        changed = sorted(set(changed) | {key for index, key in enumerate(candidates) if index not in equal})
+        proved_registers = candidates
+
+    # Every net of the layout by its value, clock and test nets aside
+    by_value = {}
+    for net, (name, pin) in layout.driver.items():
+        master = layout.instances[name][0]
+        if master.startswith(("sg13g2_slgcp", "sg13g2_tie")) or net.startswith(("clknet", "scan_tree", "reset_tree")):
+            continue
+        if name.startswith(tuple(ignore)):
+            continue
+        by_value.setdefault(layout_value(net), []).append(net)
+
+    # A net is as near as its nearest pin, since a new load can join it there
+    def distance(net, target):
+        if target not in places:
+            return float("inf")
+        x1, y1 = places[target]
+        names = [layout.driver[net][0]] + [name for name, _ in layout.loads.get(net, [])]
+        return min((abs(places[name][0] - x1) + abs(places[name][1] - y1)
+                    for name in names if name in places), default=float("inf"))
+
+    forbidden = set()
+    for _round in range(20):
+        created, reused, reconnect = realize_all(new, layout, new_value, by_value, distance, changed,
+                                                 points, prefix, avoided, forbidden)
+        if prover is None:
+            break
+        pairs = sorted(reused.items())
+        equal = prover.prove(pairs)
+        wrong = {pair for index, pair in enumerate(pairs) if index not in equal}
+        if not wrong:
+            break
+        forbidden |= wrong
+    else:
+        raise PatchError("taken nets still fail their proof after 20 rounds")
 
     # Whole fan-in cones of the changed registers, in the new netlist and in
     # the layout, which bound what a copy of the whole cones would touch
-    new_gates, new_nets = fan_in_cone(new, [new_registers[name]["D"] for name in changed])
-    old_gates, old_nets = fan_in_cone(layout, [layout_registers[name]["D"] for name in changed])
+    new_gates, new_nets = fan_in_cone(new, [points[key]["new"] for key in changed])
+    old_gates, old_nets = fan_in_cone(layout, [points[key]["old"] for key in changed])
 
     return {
         "changed_registers": changed,
+        "proved_registers": len(proved_registers),
+        "forbidden_nets": sorted(f"{new_net} -> {layout_net}" for new_net, layout_net in forbidden),
         "new_cone_gates": len(new_gates),
         "new_cone_nets": len(new_nets),
         "old_cone_gates": len(old_gates),
@@ -420,6 +592,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scale", type=int, default=1, help="multiplies the random values of the simulation")
+    parser.add_argument("--prove", help="folder for SAT proofs of the changed units' registers and of the taken nets")
     parser.add_argument("--avoid-layer", action="append", default=[],
                         help="prefer layout nets with no wiring on this layer, since a tapped net is routed again")
     parser.add_argument("--ignore", action="append", default=[],
@@ -429,13 +603,15 @@ def main():
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
+    set_scale(arguments.scale)
     try:
         cells = Cells(read_library(arguments.liberty))
         new = Design(arguments.new, cells)
         layout = Design(arguments.layout, cells)
         avoided = wired_on(arguments.def_path, arguments.avoid_layer) if arguments.avoid_layer else frozenset()
+        prover = Prover(new, layout, arguments.prove) if arguments.prove else None
         patch = build_patch(new, layout, read_places(arguments.def_path), arguments.prefix, arguments.seed,
-                            arguments.ignore, avoided)
+                            arguments.ignore, avoided, prover)
     except (PatchError, KeyError, ValueError) as error:
         print(f"eco_patch: {error}", file=sys.stderr)
         return 1

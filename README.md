@@ -7,14 +7,16 @@ AXI4 into a four-bank tile cache, interpolates them in three lanes at 1/16 pel
 with arbitrary-ratio bilinear resampling, adds the residuals of the
 inverse-transform block, filters the block edges and writes finished pictures
 back over AXI4. It is one flat block in IHP SG13G2 with eight SRAM macros,
-`clk_core` at 133 MHz and `clk_mem` at 100 MHz. It comes in three revisions
-in one outline with identical pins: the base, for first samples; the final
+`clk_core` at 133 MHz and `clk_mem` at 100 MHz. It comes in five levels in
+one outline with identical pins: the base, for first samples; the final
 revision, which adds the RealVideo 8 strong filter on intra macroblock
-boundaries; and ECO 1, a late change to the routed final revision, which
-also marks a picture damaged when a write or read response of it is not
-OKAY.
+boundaries; ECO 1, a late change to the routed final revision, which also
+marks a picture damaged when a write or read response of it is not OKAY;
+the spare level, ECO 1's layout with 66 groups of spare cells in its free
+sites, for production; and ECO 2, a metal-only change on the spare level,
+which reports a BASE packet with picture or plane select 3 as error 10.
 
-![Placed cells and macros of the routed ECO revision](runs/layout.png)
+![Placed cells and macros of the routed ECO 2 level, spare groups circled](runs/layout.png)
 
 ## Targets and results
 
@@ -85,7 +87,12 @@ GDS and hand-off views of both revisions, and the whole sign-off of both.
 ECO 1: its RTL and bench changes as patches in `eco/`, the interface
 specification and model by revision, its review (design review, Section 9),
 the ECO on the routed database as scripted stages, its hand-off views and its
-whole sign-off.
+whole sign-off. The spare level and ECO 2: the spare plan and its review
+(design plan, Section 16; design review, Section 11), the spare groups
+placed and tied by script in ECO 1's routed layout, ECO 2's RTL and bench
+patches, specification and model, its review (design review, Section 10),
+the metal-only ECO on the spare level, the hand-off views of both with a
+list of the spare cells, and their own checks.
 The base RTL was frozen a second time at commit `db53a2f` (its files are
 unchanged since); the final revision is that RTL with the patch and file in
 `rtl/final/`.
@@ -145,11 +152,27 @@ in `signoff/pending` with their figures):
 - The bench has no run with a core reset inside a strong group or a
   picture 32 macroblocks wide with strong edges, since its files are
   locked; `make final-strong-check` covers both outside it.
-- ECO 1 changes base layers, since the released layouts hold no spare
-  cells. A metal-only ECO on a later revision needs spare gates and flops,
-  inputs tied, placed before the layout is frozen. The ECO reroutes each
-  changed net whole, and the new route of one of them, beside the worst
-  path, cost that path 20 ps (run 24).
+- ECO 1 changes base layers, since the layouts before the spare level hold
+  no spare cells. Every ECO reroutes each changed net whole; the new route
+  of one of ECO 1's nets, beside the worst path, cost that path 20 ps (run
+  24), and ECO 2 reroutes the 26 layout nets that it taps.
+- The ECO stages map combinational patches only: a change that adds a
+  register stops in the patch script, and neither the connection of a
+  spare flop (clock, reset, scan) nor of a spare diode is scripted (design
+  review, rows SP-2, SP-4 and SP-8). 352 of the 355 core reset nets and
+  1,151 of the 1,154 scan-enable nets already have 8 loads, so a used spare
+  flop may need a spare BUF8 to join them.
+- Reach is held to a group's middle (worst 116.8 um against 120); 36
+  registers lie over 120 um from every spare flop and 21 from every BUF8
+  (row SP-6). Where held Metal2 covers every free site (the SRAM pin edges,
+  the tier-3 opening) no group stands, and a new net from the command front
+  end to the lower half of the status unit runs about 1,610 um through the
+  tier-2 opening (rows SP-7, SP-10).
+- The status unit of every revision reports a memory-side error that waits
+  behind another report and one of the same code in the next cycle once, so
+  the reports are a lower bound of the failed responses (design review, row
+  ECO2-1); the frozen RTL keeps it, the interface specification states it,
+  and no bench run has two failures in consecutive cycles.
 - No ECO bench run places a failed response in the crossing window before a
   memory reset (interface specification, Section 7.3), and the ordering of
   error 7 after `sts_pic_done` on the base and final revisions (Section 8)
@@ -161,16 +184,16 @@ in `signoff/pending` with their figures):
 |---|---|
 | `rtl/` | SystemVerilog RTL of the base, one module per file, top `mcr` |
 | `rtl/final/` | The final revision's new module and its patch to the base RTL |
-| `designs/` | Design descriptions of the final revision and of ECO 1 |
-| `eco/` | ECO 1's patches to the final revision's RTL and to the bench |
+| `designs/` | Design descriptions of the final revision and of ECOs 1 and 2 (the spare level uses ECO 1's) |
+| `eco/` | The ECOs' patches to the RTL and to the bench, ECO 2's on top of ECO 1's |
 | `tb/` | Self-checking top-level testbench and cell models for own runs |
 | `model/` | Reference model, case generator, protocol models |
 | `tests/` | Model tests, tests of the own checks, generated bench cases |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
-| `scripts/` | Own checks (floorplan and scan targets, scan shift, utilization) and the ECO's patch and held-route scripts |
+| `scripts/` | Own checks (floorplan and scan targets, scan shift, utilization, spare groups) and the ECO scripts (patch, held route, spare plan, spare map, picture marks) |
 | `tools/` | Scripts and make include for the team's synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | Sign-off configurations of the three levels and the locked limits |
+| `signoff/` | Sign-off configurations of the five levels and the locked limits |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Records of the runs that decided something, and the sign-off figures |
 
@@ -181,9 +204,10 @@ and check tests, runs the sign-off command's lock, design, bench, coverage and
 mutant checks on the base, runs the own check reset_split, runs the flow
 through placement with its layout checks, proves the synthesized netlist equal to the RTL, runs the early
 sign-off checks on the placed layout and holds the placed design to the
-floorplan and scan targets, and lints ECO 1's patched RTL and runs the
-sign-off's lock, design and bench checks on its patched copy. It takes
-about seven minutes.
+floorplan and scan targets, and lints ECO 1's and ECO 2's patched RTL and
+runs the sign-off's lock, design and bench checks on their patched copies.
+The spare level's RTL and bench are ECO 1's, so CI does not run them again.
+It takes about eight minutes.
 
 Other targets: `make sim` and `make final-sim` (all bench runs of a revision
 in Verilator), `make lanes-check` (short runs at the other lane counts),
@@ -198,9 +222,14 @@ and the pin file in `build/handoff/` and `build/handoff_final/`),
 `make eco1-layout`, `make eco1-handoff` and `make eco1-checks` (ECO 1's bench
 runs, layout, hand-off views in `build/handoff_final_eco1/` and own checks),
 `make eco1-bench-unpatched` (ECO 1's bench on the final revision's RTL, which
-must fail), `make model` (protocol models, outside CI) and `make signoff` (a
-clean rebuild of all three levels to GDS, the whole sign-off of each, the
-hand-off views and the own checks, outside CI).
+must fail), `make spares-layout`, `make spares-handoff` and
+`make spares-checks` (the spare level's layout, hand-off views with the list
+of spare cells in `build/handoff_final_eco1_spares/`, and own checks),
+`make eco2-sim`, `make eco2-layout`, `make eco2-handoff`, `make eco2-checks`
+and `make eco2-bench-unpatched` (the same for ECO 2), `make eco2-picture`
+(the picture above), `make model` (protocol models, outside CI) and
+`make signoff` (a clean rebuild of all five levels to GDS, the whole
+sign-off of each, the hand-off views and the own checks, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, the
 tools that `tools/README.rst` lists, Verilator, OpenROAD, KLayout, Python 3
