@@ -75,6 +75,8 @@ b Nets wired on Via4 or Metal5 tapped   73       layers kept; sign-off
                                                  ``cmd_err_code`` (run 32)
 c As b, with the clock-gate enable and  73       layers kept; ``equiv``,
   the SAT proofs                                 ``rtl``, ``frozen`` pass
+d As c, a tapped net placed by its pin  74       as c; setup +0.243 ns at
+  nearest the changed registers                  sign-off, patch path +0.74 ns
 ======================================= ======== ============================
 
 In a the patch tapped the buffered copies ``net17734``, ``net2326`` and
@@ -85,14 +87,29 @@ Via4_YX gone"). In b the patch script takes a net with wiring on a kept
 layer only where no other net carries the same value; it took
 ``head_data[27]`` and ``[31]`` themselves and ``net17989`` for ``[29]``.
 
-The 73 nets of c are the patch's difference: the 31 output nets of the
-spare gates, the 26 layout nets that they tap, the 12 tie nets that the used
+In b and c the spares were chosen nearest to the middle of every pin of
+each net that a gate joins, so a tapped net that runs across the block drew
+its gates away: the 31 gates stood in six groups, up to 224 um from their
+nets, and the whole sign-off of b (run 32) read the patch path from
+``u_cmd_front.head_data[29]`` to ``cmd_err_code[1]`` at +0.006 ns, through
+``fanout17988`` (a buf_1 on 215 fF, slew 1.36 ns). In d a tapped net counts
+by its pin nearest to the changed registers; the farthest spare stands
+184 um from its gate's nets, and the patch path has +0.74 ns in the flow's
+report.
+
+Only one group, ``spare_g31``, stands within 200 um of the changed
+registers (78 to 95 um, 729 to 760 um, above CB2 at the west edge), so the
+patch takes 11 of its cells and the rest from groups 213 um and more away
+(design review, row SP-6, for the reach by cell type).
+
+The 74 nets of d are the patch's difference: the 31 output nets of the
+spare gates, the 26 layout nets that they tap, the 13 tie nets that the used
 spares leave, and the 4 old next-state nets of the changed registers, one of
-which also fed the clock gate's enable. Six of them (two old next-state
-nets and four tie nets whose loads all left) keep their driver alone and
-lose their wiring; 67 are routed, on Metal2 to Metal4, with every other net
-held. The old cones' gates stay in place. The layout of c has DEF digest
-``b63035d92c2bc1eb``.
+which also fed the clock gate's enable. Five of them (two old next-state
+nets and three tie nets whose loads all left) keep their driver alone and
+lose their wiring; 69 are routed, on Metal2 to Metal4, with every other net
+held. The old cones' gates stay in place. The layout of d has DEF digest
+``2d6440c2e74ff27f``.
 
 ``signoff run --only frozen,equiv,rtl`` on c: equivalence with the patched
 RTL's netlist and with the RTL proved (the rtl check rests 122 lane compare
@@ -106,6 +123,7 @@ Via3.
 ========
 
 The flow's extracted timing at the slow corner: clk_core WNS +0.265 ns,
-clk_mem +1.185 ns, hold +0.08 ns (the flow's report, which reads 20 ps more
-setup than the sign-off on ECO 1). The worst path through the patch runs
-from ``u_cmd_front.head_data[29]`` to ``cmd_err_code[1]`` with +0.46 ns.
+clk_mem +1.185 ns, hold +0.08 ns (the flow's report). The sign-off's slack
+check on d (``--only slack,frozen``): func +0.243 / +2.563 / +3.187 ns,
+shift +0.891 / +3.447 / +4.901 ns, hold +0.096 ns at the fast corner, as on
+the spare level; frozen 12 of 12, nets rerouted 74.

@@ -53,6 +53,13 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 24c ECO 1, held, guides     Fill         +0.245    0         +0.096    0                0      930,041
 26 ECO 1 sign-off           SIGNOFF PASS +0.245    0         +0.096    0                0      930,041
 27 Clean make signoff       SIGNOFF PASS +0.245    0         +0.096    0                0      930,041
+28a Spares, legalizer       Placement    not run   not run   not run   not run          none   not read
+28d Spare level             Fill         +0.243    0         +0.096    0                0      949,563
+29b ECO 2, layers kept      Fill         +0.265    0         +0.08     0                0      949,563
+29c ECO 2, gate enable      Fill         +0.265    0         +0.08     0                0      949,563
+29d ECO 2, nearest pins     Fill         +0.243    0         +0.096    0                0      949,563
+31 Spare level sign-off     Sign-off     +0.243    0         +0.096    0                0      949,563
+32 ECO 2 sign-off (29b)     Sign-off     +0.006    0         +0.096    0                0      949,563
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -91,4 +98,9 @@ File                           Subject
 ``25_eco1_bench.rst``          ECO 1 bench with and without the patch
 ``26_eco1_signoff.rst``        Whole sign-off of ECO 1
 ``27_clean_signoff.rst``       make signoff from a clean checkout of release 1.2
+``28_spare_level.rst``         Spare groups in ECO 1's layout, placements a to d
+``29_eco2_layout.rst``         ECO 2 with spare cells and metal alone, a to d
+``30_eco2_bench.rst``          ECO 2 bench with and without the patch
+``31_spares_signoff.rst``      Whole sign-off of the spare level
+``32_eco2_signoff.rst``        Whole sign-off of ECO 2's layout b, equiv fails
 ============================== ===================================================

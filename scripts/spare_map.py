@@ -86,12 +86,17 @@ def main():
         gates = [(master, name, {pin: layout_net(net) for pin, net in connections.items()})
                  for master, name, connections in netlist["instances"]]
 
-        # Places of the layout's pins on each net, in microns
+        # A layout net counts by its pin nearest to the changed registers, so
+        # that a net which runs far does not draw its gates away from them
         places = {name: ((component["x"]) / dbu, (component["y"]) / dbu)
                   for name, component in layout["components"].items()}
+        anchors = [places[entry["instance"]] for entry in patch["reconnect"]]
+        anchor = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
         net_places = {}
         for net, connections in layout["nets"].items():
-            net_places[net] = [places[owner] for owner, _pin in connections if owner in places]
+            pins_here = [places[owner] for owner, _pin in connections if owner in places]
+            if pins_here:
+                net_places[net] = [min(pins_here, key=lambda place: math.dist(place, anchor))]
         for entry in patch["reconnect"]:
             net_places.setdefault(entry["net"], []).append(places[entry["instance"]])
 

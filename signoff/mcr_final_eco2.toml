@@ -27,8 +27,8 @@ reason = "ECO 2 is a metal-only change on the spare level: spare cells are conne
 # No cell is added, removed, moved or resized. The nets routed again are
 # bounded by the patch's difference (run record of ECO 2's layout): the 31
 # new nets of the 31 spare gates, the 26 layout nets that the patch taps,
-# the 12 tie nets that the used spares leave, and the 4 old next-state nets
-# of the changed registers.
+# the 13 tie nets that the used spares leave, and the 4 old next-state nets
+# of the changed registers and the clock gate.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -47,4 +47,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 73
+max    = 74
