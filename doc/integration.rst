@@ -143,12 +143,18 @@ chip's budget less the block's share, which the block keeps far below its
 7 Timing views and hand-off
 ===========================
 
-The block is handed off with the views below, for the base, the final
-revision and ECO 1. ``make handoff`` writes the base's into
-``build/handoff/``, ``make final-handoff`` the final revision's into
-``build/handoff_final/`` and ``make eco1-handoff`` the ECO revision's into
-``build/handoff_final_eco1/``. The pin files of the three are identical,
-which ``make eco1-handoff`` checks byte for byte.
+The block is handed off with the views below, for every level.
+``make handoff`` writes the base's into ``build/handoff/``,
+``make final-handoff`` the final revision's into ``build/handoff_final/``,
+``make eco1-handoff`` ECO 1's into ``build/handoff_final_eco1/``,
+``make spares-handoff`` the spare level's into
+``build/handoff_final_eco1_spares/`` and ``make eco2-handoff`` ECO 2's into
+``build/handoff_final_eco2/``. The pin files of all five are identical, which
+the ECO levels' targets check byte for byte against the base's. The spare
+level and ECO 2 also carry ``mcr_spares.csv``, the list of spare cells with
+their type, place, group and state (free, tie or used), which the next
+metal-only change starts from. Production masks are those of the spare
+level, or of ECO 2 on the same base layers.
 
 ============== ===============================================================
 View           Content
@@ -166,6 +172,7 @@ SPEF           Extracted parasitics for each corner (``mcr_slow.spef``,
                ``mcr_typical.spef``, ``mcr_fast.spef``)
 SDC            Constraints for the functional and scan-shift modes
 Pin file       Pin positions, identical for every revision (``mcr.pins``)
+Spare list     Spare level and ECO 2 only (``mcr_spares.csv``)
 ============== ===============================================================
 
 The port budgets below are assumed in the block constraints. They are counted
@@ -194,11 +201,15 @@ are the following (the own scan-shift check, which flushes every chain of
 the routed netlist).
 
 =========== ============================= =============================
-Chains      Base (flops)                  Final (flops)
+Chains      Base (flops)                  Final and ECO levels (flops)
 =========== ============================= =============================
 0 to 5      1,105 to 1,106, ``clk_core``  1,190 to 1,191, ``clk_core``
 6 and 7     591, ``clk_mem``              591, ``clk_mem``
 =========== ============================= =============================
+
+The spare level's and ECO 2's 101 unused spare flops are on no chain: their
+clock is stopped and their reset held, so they keep 0 in every mode (design
+plan, Section 16.6).
 
 Both clocks shift at 25 MHz with ``scan_en`` high, and ``test_mode`` high
 makes the reset ports drive every flop's reset directly. Clock gates take
