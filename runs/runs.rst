@@ -60,6 +60,8 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 29d ECO 2, nearest pins     Fill         +0.243    0         +0.096    0                0      949,563
 31 Spare level sign-off     Sign-off     +0.243    0         +0.096    0                0      949,563
 32 ECO 2 sign-off (29b)     Sign-off     +0.006    0         +0.096    0                0      949,563
+33 Clean make signoff,      SIGNOFF PASS +0.243    0         +0.096    0                0      949,563
+spares and ECO 2
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -103,4 +105,5 @@ File                           Subject
 ``30_eco2_bench.rst``          ECO 2 bench with and without the patch
 ``31_spares_signoff.rst``      Whole sign-off of the spare level
 ``32_eco2_signoff.rst``        Whole sign-off of ECO 2's layout b, equiv fails
+``33_clean_signoff.rst``       make signoff from a clean checkout of release 1.3
 ============================== ===================================================

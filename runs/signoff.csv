@@ -41,3 +41,31 @@ mcr_final_eco1,setup_slack_ns,0.245248
 mcr_final_eco1,synth_cells,41099
 mcr_final_eco1,timed_endpoints,52402
 mcr_final_eco1,wire_length_um,3.8017e+06
+mcr_final_eco1_spares,bench_cycles_per_mb,333
+mcr_final_eco1_spares,cell_area_um2,949563
+mcr_final_eco1_spares,core_area_um2,2.44045e+06
+mcr_final_eco1_spares,die_area_um2,2.50946e+06
+mcr_final_eco1_spares,excepted_endpoints,46994
+mcr_final_eco1_spares,exceptions,19
+mcr_final_eco1_spares,hold_slack_ns,0.095861
+mcr_final_eco1_spares,max_delays_ns,72.518
+mcr_final_eco1_spares,period_ns,7.518
+mcr_final_eco1_spares,power_mw,59.0147
+mcr_final_eco1_spares,setup_slack_ns,0.242753
+mcr_final_eco1_spares,synth_cells,41099
+mcr_final_eco1_spares,timed_endpoints,52402
+mcr_final_eco1_spares,wire_length_um,3.819e+06
+mcr_final_eco2,bench_cycles_per_mb,333
+mcr_final_eco2,cell_area_um2,949563
+mcr_final_eco2,core_area_um2,2.44045e+06
+mcr_final_eco2,die_area_um2,2.50946e+06
+mcr_final_eco2,excepted_endpoints,46994
+mcr_final_eco2,exceptions,19
+mcr_final_eco2,hold_slack_ns,0.095861
+mcr_final_eco2,max_delays_ns,72.518
+mcr_final_eco2,period_ns,7.518
+mcr_final_eco2,power_mw,59.0197
+mcr_final_eco2,setup_slack_ns,0.242752
+mcr_final_eco2,synth_cells,41134
+mcr_final_eco2,timed_endpoints,52402
+mcr_final_eco2,wire_length_um,3.82681e+06

@@ -20,61 +20,73 @@ which reports a BASE packet with picture or plane select 3 as error 10.
 
 ## Targets and results
 
-Release 1.2 is commit `032633a`. All three levels pass the whole sign-off
+Release 1.3 is commit `48e7f6b`. All five levels pass the whole sign-off
 (`SIGNOFF PASS`) in one outline with identical pins, and their own checks
-pass: `make signoff` from a clean checkout of that commit rebuilt the base
-and the final revision byte for byte, built ECO 1 on the final revision's
-routed database, gave `SIGNOFF PASS` on all three, wrote the hand-off views
-with identical pin files and exited with success in 106 minutes (run 27).
-Later commits change only documents and records. Release 1.1 is commit
-`f32fd86` and release 1.0 is commit `044dd4c`.
+pass: `make signoff` from a clean checkout of that commit rebuilt the base,
+the final revision, ECO 1, the spare level and ECO 2 byte for byte, gave
+`SIGNOFF PASS` on all five, wrote the hand-off views with identical pin
+files and exited with success in 168 minutes (run 33). Later commits change
+only documents and records. Release 1.2 is commit
+`032633a`, release 1.1 is commit `f32fd86` and release 1.0 is commit
+`044dd4c`.
 
 The table gives each level's figures and the runs they come from. The base
 figures come from the whole sign-off of run 18, whose routed layout (DEF
 digest `995653d87d7ab2e2`) every later commit rebuilds byte for byte. The
-final figures come from the whole sign-off of run 22, of the layout that
-commit `708c1e1` and its successors build (DEF digest `7f967e8856b6659e`),
-with the `frozen` check that holds ports, pins, pin order and outline to the
-base's routed layout. The ECO figures come from the whole sign-off of run
-26, of the layout that commit `032633a` and its successors build (DEF digest
-`be25403ca2a09515`), with the `frozen` check that also holds placement and
-the clock tree to the final revision's routed layout. ECO 1 changes base layers: the released
-layouts hold no spare cells. A figure from the flow or an own script names
-it.
+final figures come from the whole sign-off of run 22 (DEF digest
+`7f967e8856b6659e`), with the `frozen` check that holds ports, pins, pin
+order and outline to the base's routed layout. The ECO 1 figures come from
+run 26 (DEF digest `be25403ca2a09515`), whose `frozen` check also holds
+placement and the clock tree to the final revision. The spare level's
+figures come from runs 31 and 33, which read the same (DEF digest
+`25f821c26081a908`), whose `frozen`
+check holds ECO 1's ports, pins, outline, placement, clock tree and netlist
+but for the spare cells. ECO 2's come from run 33 (DEF digest
+`2d6440c2e74ff27f`), whose `frozen` check holds the spare level's base
+layers, clock tree and every layer from Via4 up. A figure from the flow or
+an own script names it.
 
-| Target | Limit | Base (run 18) | Final (run 22) | ECO 1 (run 26) |
-|---|---|---|---|---|
-| Setup, func, slow / typ / fast | slack >= 0 | +0.280 / +2.510 / +3.146 ns | +0.265 / +2.563 / +3.187 ns | +0.245 / +2.563 / +3.187 ns |
-| Setup, shift, slow / typ / fast | slack >= 0 | +0.673 / +3.343 / +4.862 ns | +0.891 / +3.447 / +4.901 ns | +0.891 / +3.447 / +4.901 ns |
-| TNS, every mode and corner | 0 | 0 | 0 | 0 |
-| Hold, worst (fast) | slack >= 0 | +0.089 ns | +0.096 ns | +0.096 ns |
-| `clk_mem` setup, slow | slack >= 0 | +1.650 ns (the flow's report, `reports/6_final_timing.txt`) | +1.189 ns (the flow's report) | +1.186 ns (the flow's report) |
-| Insertion delay, `clk_core` | <= 2.7 ns | 1.302 to 1.775 ns | 1.618 to 1.992 ns | 1.618 to 1.992 ns |
-| Insertion delay, `clk_mem` | <= 2.7 ns | 1.111 to 1.170 ns | 1.065 to 1.111 ns | 1.065 to 1.111 ns |
-| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.473 / 0.059 ns | 0.373 / 0.046 ns | 0.373 / 0.046 ns |
-| Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) | met | met |
-| Static IR drop per rail | <= 3% | 0.053% (VDD) | 0.043% (VDD) | 0.043% (VDD) |
-| Utilization, routed | 51% base, about 55% final | 50.9% (`make utilization`) | 55.1% (`make final-checks`) | 55.1% (`make eco1-checks`) |
-| Channel B, routed | 35% base, 51% final | 35.7% | 52.7% (`make final-checks`) | 52.7% |
-| Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline and pins (sign-off `frozen`), macros and grid read from the base | same outline, pins, placement and clock tree as the final (sign-off `frozen`) |
-| ECO: cells added / removed / moved | at most 18 / 24 / 0 (the synthesized difference) | | | 3 / 3 / 0 (sign-off `frozen`, `goals`) |
-| ECO: nets rerouted | at most 68 | | | 12, the nets whose pins changed |
-| ECO: setup, func slow, before / after | slack >= 0 | | | +0.265 / +0.245 ns (runs 22 and 26) |
-| Workload | <= 400 cycles per macroblock | 310 | 333 (strong filter on) | 333 |
-| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 45,154 | 41,127 / 49,576 | 41,099 / 49,576 |
-| Registers | | 7,814 | 8,327 | 8,327 |
-| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
-| Power on the workload | | 57.4 mW | 59.0 mW | 59.0 mW |
-| Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
+| Target | Limit | Base (run 18) | Final (run 22) | ECO 1 (run 26) | Spares (runs 31 and 33) | ECO 2 (run 33) |
+|---|---|---|---|---|---|---|
+| Setup, func, slow / typ / fast | slack >= 0 | +0.280 / +2.510 / +3.146 ns | +0.265 / +2.563 / +3.187 ns | +0.245 / +2.563 / +3.187 ns | +0.243 / +2.563 / +3.187 ns | +0.243 / +2.563 / +3.187 ns |
+| Setup, shift, slow / typ / fast | slack >= 0 | +0.673 / +3.343 / +4.862 ns | +0.891 / +3.447 / +4.901 ns | +0.891 / +3.447 / +4.901 ns | +0.891 / +3.447 / +4.901 ns | +0.891 / +3.447 / +4.901 ns |
+| TNS, every mode and corner | 0 | 0 | 0 | 0 | 0 | 0 |
+| Hold, worst (fast) | slack >= 0 | +0.089 ns | +0.096 ns | +0.096 ns | +0.096 ns | +0.096 ns |
+| `clk_mem` setup, slow | slack >= 0 | +1.650 ns (the flow's report, `reports/6_final_timing.txt`) | +1.189 ns (the flow's report) | +1.186 ns (the flow's report) | +1.185 ns (the flow's report) | +1.185 ns (the flow's report) |
+| Insertion delay, `clk_core` | <= 2.7 ns | 1.302 to 1.775 ns | 1.618 to 1.992 ns | 1.618 to 1.992 ns | 1.619 to 1.992 ns | 1.619 to 1.992 ns |
+| Insertion delay, `clk_mem` | <= 2.7 ns | 1.111 to 1.170 ns | 1.065 to 1.111 ns | 1.065 to 1.111 ns | 1.065 to 1.111 ns | 1.065 to 1.111 ns |
+| Skew, `clk_core` / `clk_mem` | <= 0.6 ns | 0.473 / 0.059 ns | 0.373 / 0.046 ns | 0.373 / 0.046 ns | 0.373 / 0.046 ns | 0.373 / 0.046 ns |
+| Port budgets | 3.0 ns, 5.0 ns on AXI4 | met (sign-off `sdc`, `slack`, `clocks`) | met | met | met | met |
+| Static IR drop per rail | <= 3% | 0.053% (VDD) | 0.043% (VDD) | 0.043% (VDD) | 0.043% (VDD) | 0.043% (VDD) |
+| Utilization, routed | 51% base, about 55% final | 50.9% (`make utilization`) | 55.1% (`make final-checks`) | 55.1% (`make eco1-checks`) | 56.2% (`make spares-checks`) | 56.2% (`make eco2-checks`) |
+| Channel B, routed | 35% base, 51% final | 35.7% | 52.7% (`make final-checks`) | 52.7% | 54.4% | 54.4% |
+| Outline | 1.4:1, die <= 2,509,461 um2 | die 1,870.08 x 1,341.90 um, core 1,849.92 x 1,319.22 um | same outline and pins (sign-off `frozen`), macros and grid read from the base | same outline, pins, placement and clock tree as the final (sign-off `frozen`) | same outline, pins, placement, clock tree and netlist as ECO 1 but for the spares | same base layers, clock tree and layers from Via4 up as the spare level |
+| Spare cells by type | about 1.5 to 3% of the placed cells | | | | 1,441 (2.91%): 167 NAND2, 136 NOR2, 101 each of INV, AOI21, OAI21, MUX2 and scan flops, 66 each of XOR2, XNOR2, BUF8 and diodes, 35 TIEHI, 334 TIELO, in 66 groups | 31 used: 13 NAND2, 8 NOR2, 5 INV, 3 AOI21, 2 OAI21 (`make eco2-checks`) |
+| Spare reach | a group within 120 um of every register | | | | 116.8 um worst, 61.3 um mean, to a group's middle (`make spares-checks`) | the same |
+| Cells added / removed / moved / resized | ECO 1: at most 18 / 24 / 0 / 0; spares: the plan's; ECO 2: 0 | | | 3 / 3 / 0 / 0 (sign-off `frozen`, `goals`) | 1,340 and 101 spare flops / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+| Nets rerouted | ECO 1: at most 68; spares: at most 334; ECO 2: at most 74 | | | 12, the nets whose pins changed | 334, the tie nets | 74: 31 new, 26 tapped, 13 tie and 4 old next-state nets (run 29) |
+| Masks changed | ECO 2: metal only | | | base layers | base layers | Metal1 to Metal4 and Via1 to Via3; base layers, Via4, Metal5, TopVia1 and TopMetal1 unchanged (sign-off `frozen`) |
+| Setup, func slow, before / after | slack >= 0 | | | +0.265 / +0.245 ns (runs 22 and 26) | +0.245 / +0.243 ns (runs 26 and 31) | +0.243 / +0.243 ns (spare level and ECO 2, run 33) |
+| Workload | <= 400 cycles per macroblock | 310 | 333 (strong filter on) | 333 | 333 | 333 |
+| Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 45,154 | 41,127 / 49,576 | 41,099 / 49,576 | 41,099 / 51,017 | 41,134 (the patched RTL's synthesis) / 51,017 |
+| Registers | | 7,814 | 8,327 | 8,327 | 8,327 and 101 spare flops | 8,327 and 101 spare flops |
+| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
+| Power on the workload | | 57.4 mW | 59.0 mW | 59.0 mW | 59.0 mW | 59.0 mW |
+| Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 | ECO 1's | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
 
 Insertion delay and skew are those of `make clock-check` (base),
-`make final-checks` (final) and `make eco1-checks` (ECO), on the routed layout with its extracted
-parasitics (`reports/6_final_clock.txt`). The tree stage's estimate is
+`make final-checks`, `make eco1-checks`, `make spares-checks` and
+`make eco2-checks`, on the routed layout with its extracted parasitics
+(`reports/6_final_clock.txt`). The tree stage's estimate is
 `make cts-clock-report` (`reports/5_cts_clock.txt`). Synthesized cells are
 the sign-off's count (`runs/signoff.csv`), registers the synthesis log's,
 and placed cells those of `make utilization`. ECO 1's synthesized count is
 that of the patched RTL's own synthesis, from which the ECO copies three
-gates; its layout keeps the final revision's netlist but for them.
+gates; its layout keeps the final revision's netlist but for them. The spare
+level's RTL and synthesized netlist are ECO 1's. ECO 2 changes the masks of
+Metal1 to Metal4 and Via1 to Via3 only: its 31 spare gates take the place of
+the 19 gates of other types that synthesis gave the new cones, and the old
+cones' gates stay in place, driving nothing.
 
 ## Status
 
@@ -92,7 +104,7 @@ whole sign-off. The spare level and ECO 2: the spare plan and its review
 placed and tied by script in ECO 1's routed layout, ECO 2's RTL and bench
 patches, specification and model, its review (design review, Section 10),
 the metal-only ECO on the spare level, the hand-off views of both with a
-list of the spare cells, and their own checks.
+list of the spare cells, their own checks and their whole sign-off.
 The base RTL was frozen a second time at commit `db53a2f` (its files are
 unchanged since); the final revision is that RTL with the patch and file in
 `rtl/final/`.
@@ -119,6 +131,15 @@ of fill with every start cell locked, the 3 gates left dead are removed, and
 the 12 nets whose pins changed are routed in a copy in which every other net
 holds its wires, so no other net moves (run 24). The patched bench fails on
 the final revision's RTL (run 25, `make eco1-bench-unpatched`).
+
+ECO 2 is made with 31 spare gates and metal alone. The patch script finds
+the changed registers and the clock-gate enable of `cmd_err_code` by
+simulation and proves every register and clock gate of the changed unit,
+and every net that it takes from the layout, by SAT, since random values
+missed the select-3 case once (run 29, whose layout b failed the sign-off's
+equivalence check, run 32). Synthesis maps the missing gates onto the spare
+types, each goes to the nearest free spare, and the changed nets are routed
+on Metal2 to Metal4 with every other wire held.
 
 A memory reset inside a split unit (design review, row RA-6) is covered by
 the own check `make reset-split` (in CI) and `make final-reset-split`, not by
@@ -207,7 +228,7 @@ sign-off checks on the placed layout and holds the placed design to the
 floorplan and scan targets, and lints ECO 1's and ECO 2's patched RTL and
 runs the sign-off's lock, design and bench checks on their patched copies.
 The spare level's RTL and bench are ECO 1's, so CI does not run them again.
-It takes about eight minutes.
+It takes about five minutes.
 
 Other targets: `make sim` and `make final-sim` (all bench runs of a revision
 in Verilator), `make lanes-check` (short runs at the other lane counts),
