@@ -55,6 +55,7 @@ include flow/final.mk
 include flow/eco1.mk
 include flow/spares.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include scripts/checks.mk
 -include model/model.mk
 

@@ -17,12 +17,14 @@ deblocked pictures over an AXI4 write master. This document gives everything
 that is visible at the ports, to the level needed to verify the block from
 outside. The internal organisation is in the design plan.
 
-The block has four revisions. The base revision was built for first
+The block has five revisions. The base revision was built for first
 samples, and the final revision adds the strong filter of Section 6.2. The
 first ECO revision (ECO 1) behaves as the final revision except for a wider
 rule for damaged pictures (Section 8). The second (ECO 2) behaves as ECO 1
-and also reports a BASE packet that selects no plane (Section 4.2). A rule
-given with no revision holds for all four.
+and also reports a BASE packet that selects no plane (Section 4.2). The
+third (ECO 3) behaves as ECO 2 and reports every failed memory response
+once, where the earlier revisions merge a report with a waiting one of its
+code (Section 8.1). A rule given with no revision holds for all five.
 
 Every port except the clocks and resets is registered at the block boundary.
 All signals are active high unless the name ends in ``_n``.
@@ -87,11 +89,11 @@ sts_busy          out   1       A picture is in progress (first macroblock to co
 sts_pic_done      out   1       One-cycle pulse: a picture is complete in memory
 sts_pic_id        out   8       Picture id of the last picture started, held
 sts_pic_damaged   out   1       Valid with ``sts_pic_done``: writes of the picture were lost.
-                                ECO 1 and ECO 2 also mark a picture that had a response
+                                ECO 1 to ECO 3 also mark a picture that had a response
                                 not OKAY (Section 8)
 sts_err_valid     out   1       One-cycle pulse: an error was detected
 sts_err_code      out   4       Code of the last error, held until the next one. Code 10
-                                is reported by ECO 2 only (Section 8)
+                                is reported by ECO 2 and ECO 3 only (Section 8)
 sts_lost_bursts   out   16      Write bursts lost to memory-domain resets, saturating
 ================= ===== ======= ========================================================
 
@@ -207,7 +209,7 @@ dropped with error 4.
 A BASE packet whose picture select or plane select is 3 sets no base in any
 revision. The base, final and ECO 1 revisions ignore it without an error, so
 the plane that the decoder meant keeps its old base and the status port does
-not show it. ECO 2 drops it with error 10. A packet with a select of 3 and a
+not show it. ECO 2 and ECO 3 drop it with error 10. A packet with a select of 3 and a
 base whose bits 5:0 are not zero is dropped with error 4 alone, in every
 revision.
 
@@ -525,7 +527,7 @@ its remaining writes have been answered. Its content in memory is undefined
 for the lost bursts.
 
 In the base and final revisions the lost writes of a memory reset are the
-only cause of ``sts_pic_damaged``. ECO 1 and ECO 2 also mark a picture for a
+only cause of ``sts_pic_damaged``. ECO 1 to ECO 3 also mark a picture for a
 response that is not OKAY (Section 8).
 
 The core takes a read beat or write response from the crossing within 3
@@ -556,7 +558,7 @@ Code Cause
 7    AXI4 write response not OKAY
 8    Memory-domain reset while writes were outstanding
 9    MB quantizer 0, used as 1
-10   BASE picture or plane select 3, packet dropped (ECO 2 only)
+10   BASE picture or plane select 3, packet dropped (ECO 2 and ECO 3 only)
 ==== ==================================================================
 
 Errors 6 and 7 leave a picture in memory that differs from the one decoded.
@@ -570,7 +572,7 @@ mark the picture depends on the revision. A picture is reported with
 Revision        Events of the picture that mark it damaged
 =============== =================================================================
 Base, final     A write burst lost to a memory-domain reset (Section 7.3)
-ECO 1, ECO 2    A write burst lost to a memory-domain reset, a write response
+ECO 1 to ECO 3  A write burst lost to a memory-domain reset, a write response
                 not OKAY (error 7) or a read beat not OKAY (error 6)
 =============== =================================================================
 
@@ -586,7 +588,8 @@ core reset (Section 7.2) are taken and dropped by the memory side and never
 reach the core. They mark no picture, and the first picture after the reset
 starts unmarked. The error codes, the order in which they are reported and
 ``sts_lost_bursts`` are the same in every revision, except that only ECO 2
-reports error 10. Error 10 marks no picture.
+and ECO 3 report error 10, and that ECO 3 reports every memory error
+(Section 8.1). Error 10 marks no picture.
 
 Errors are reported one a cycle. A command error goes first, and memory
 errors that meet it wait, the memory reset (8) ahead of a write response
@@ -595,8 +598,8 @@ dropped as they arrive, even while a picture is in progress, so their
 errors can meet the errors of a picture's last responses. Error 7 of a
 picture's last write response is reported one cycle before that picture's
 ``sts_pic_done``, or one cycle later for each command error that meets it,
-so it can come with ``sts_pic_done`` or after it. The mark of ECO 1 and
-ECO 2 does not wait for the report, and always comes with the picture's own
+so it can come with ``sts_pic_done`` or after it. The mark of ECO 1 to
+ECO 3 does not wait for the report, and always comes with the picture's own
 ``sts_pic_done``.
 
 A memory error that waits is held as one flag for its code. An error 6, 7
@@ -609,8 +612,9 @@ beats and write responses, not their count, and the number of errors 8 is a
 lower bound of the memory resets that lost writes. Responses that fail in
 consecutive cycles are reported one for each while none of them waits.
 ``sts_pic_damaged`` and ``sts_lost_bursts`` take the events before they
-reach the wait, so they are not affected. This is the same in every
-revision.
+reach the wait, so they are not affected. This holds in the base, final,
+ECO 1 and ECO 2 revisions, which are released with it. ECO 3 reports each
+one (Section 8.1).
 
 In a stream that keeps Section 4.4, a packet dropped for its opcode, or a
 configuration packet dropped with error 2, 3, 4, 5 or 10, is reported three
@@ -631,6 +635,63 @@ two cycles, with code 10 and then the memory error's code. Note that in a
 stream that keeps Section 4.4 a configuration packet is accepted only while
 no picture is in progress, when no read or write of the block is
 outstanding, so errors 2 to 5 and 10 never meet a memory error.
+
+8.1 Every memory error reported (ECO 3)
+---------------------------------------
+
+ECO 3 reports every failed read beat (error 6), every failed write response
+(error 7) and every memory reset that lost writes (error 8) exactly once on
+``sts_err_valid`` and ``sts_err_code``, in every stream that this
+specification allows. The order of Section 8 is kept: one report a cycle,
+a command error first, then error 8, error 7 and error 6. A memory error that
+meets no other error is reported in the same cycle as in the earlier
+revisions. One that meets another error waits, and the errors of one code
+that wait are reported one in each later cycle that no error ahead of them
+takes. ``sts_pic_damaged``, ``sts_lost_bursts``, the command errors with
+their edge n + 3 and error 10 are as in ECO 2.
+
+While a memory error waits, the command port takes no packet. If a memory
+error is left waiting at rising edge e of ``clk_core`` (another error is
+reported at e), ``cmd_ready`` is low after every edge from e + 1 up to and
+including the edge at which the last waiting error is reported. The port
+then follows its other rules again. A packet that the port had already taken
+is reported at edge n + 3 as before. This handshake is what bounds the
+waiting errors, since command errors could otherwise take every other cycle
+for as long as the decoder sends bad packets, while failed read beats can
+arrive at three quarters of the core's rate.
+
+The bound follows from the rates at the ports, counted in cycles of
+``clk_core`` (7.518 ns) over any N consecutive cycles in which errors wait.
+
+=========================== ====================================================
+Source                      Reports that can arrive in N cycles
+=========================== ====================================================
+Read beats (error 6)        At most one beat per ``clk_mem`` cycle (10 ns), taken
+                            from the crossing as it arrives: 0.752 N + 2
+Write responses (error 7)   One per burst. The write master starts a burst at
+                            most every 4 ``clk_mem`` cycles and has at most 8
+                            outstanding, which the memory may answer back to
+                            back: the lesser of 0.752 N + 2 and 0.188 N + 11
+Memory resets (error 8)     One. A reset stops reads and write responses for at
+                            least 8 ``clk_mem`` cycles (Section 7.1), in which
+                            10 cycles report waiting errors and none arrive
+Command errors              Two. One packet every two cycles, and none taken
+                            after edge e + 1
+=========================== ====================================================
+
+Every cycle that no command error takes reports one waiting error. After N
+cycles at most 1.504 N + 5 + 2 - N errors wait while write responses come at
+the ``clk_mem`` rate (N up to 16), and at most 0.94 N + 14 + 2 - N after
+that. Both give at most 15 waiting errors, reached near N = 16, and the wait
+ends within 270 cycles because reports outrun arrivals by 0.06 a cycle.
+Error 7 is reported ahead of error 6, so a write response waits only while
+a command error or error 8 takes its cycle, at most 3 of them. The block
+holds up to 31 waiting read beats, 7 waiting write responses and one memory
+reset, each count one bit above its bound.
+
+A core reset clears every waiting error without a report, as it clears the
+rest of the status port. A memory reset alone leaves the waiting errors to
+be reported, and adds error 8 when it lost writes.
 
 9 Residual credits
 ==================
@@ -675,12 +736,13 @@ The last write response of a picture, not    The response counts for the picture
 OKAY, and that picture's completion          completes (Section 8).
 A BASE packet with a select of 3 and a later The later packet sets the base. The first sets
 BASE packet for the plane that it meant      none, so the plane keeps its old base until the
-                                             later packet is taken. ECO 2 reports error 10
-                                             for the first (Section 4.2).
+                                             later packet is taken. ECO 2 and ECO 3
+                                             report error 10 for the first (Section 4.2).
 Error 10 and a memory error in one cycle     Error 10 is reported first and the memory error
                                              in the next cycle. Cannot occur in a stream
                                              that keeps Section 4.4 (Section 8).
-A memory error and a waiting error of the    The two are reported once. The damage mark and
-same code                                    ``sts_lost_bursts`` are not affected
-                                             (Section 8).
+A memory error and a waiting error of the    Base to ECO 2: the two are reported once.
+same code                                    ECO 3: each is reported (Section 8.1). The
+                                             damage mark and ``sts_lost_bursts`` are not
+                                             affected (Section 8).
 ============================================ ================================================

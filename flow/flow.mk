@@ -46,7 +46,7 @@ $(MCR_BUILD)/1_synth.v: FORCE
 
 # The ECO revision is not laid out again: its stages start from the final
 # revision's routed database (eco1.mk)
-ifeq ($(filter eco1 spares eco2,$(REVISION)),)
+ifeq ($(filter eco1 spares eco2 eco3,$(REVISION)),)
 
 $(MCR_BUILD)/2_floorplan.odb: $(MCR_BUILD)/1_synth.v FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/2_floorplan.stamp --log $(MCR_BUILD)/logs/2_floorplan.log \
