@@ -14,6 +14,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
 SETTINGS = """set tie_max_loads 8
+set clock_max_fanout 8
+set scan_tree_fanout 8
 """
 SPARE_SETTINGS = """set spare_prefix spare
 set spare_reach_um 120.0
@@ -62,13 +64,17 @@ def write_case(folder, faults=()):
     (folder / "spare_settings.tcl").write_text(SPARE_SETTINGS)
 
 
-def run_check(folder, faults=()):
-    write_case(folder, faults)
+def check(folder, plan):
     return subprocess.run(
         [sys.executable, str(ROOT / "scripts/check_spares.py"), "--def", str(folder / "layout.def"),
-         "--plan", str(folder / "plan.json"), "--settings", str(folder / "settings.tcl"),
+         "--plan", str(plan), "--settings", str(folder / "settings.tcl"),
          "--spare-settings", str(folder / "spare_settings.tcl"), "--list", str(folder / "spares.csv")],
         capture_output=True, text=True, env={**os.environ, "PDK_ROOT": str(KIT.parents[1])})
+
+
+def run_check(folder, faults=()):
+    write_case(folder, faults)
+    return check(folder, folder / "plan.json")
 
 
 def test_planned_spares_pass(tmp_path):
@@ -89,3 +95,76 @@ def test_bad_spares_fail(tmp_path, fault, message):
     result = run_check(tmp_path, [fault])
     assert result.returncode == 1
     assert message in result.stdout, result.stdout
+
+
+# ============================================================================
+# Spare flop in use
+# ============================================================================
+
+FLOP_CASE = ROOT / "tests/cases/spare_flop"
+FLOP = "spare_g00_sdfrbpq_1_0"
+BUFFER = "spare_g00_buf_8_0"
+TIE = "spare_g00_tie_0_lo"
+
+# Pins moved from the good case to another net, or off every net
+FLOP_CHANGES = {
+    "direct_reset": [(FLOP, "RESET_B", "core_reset_1"), (BUFFER, "A", TIE), (BUFFER, "X", None)],
+    "gated_clock": [(FLOP, "CLK", "clknet_leaf_gclk_0")],
+    "tied_clock": [(FLOP, "CLK", TIE)],
+    "memory_clock": [(FLOP, "CLK", "clknet_leaf_0_clk_mem")],
+    "memory_reset": [(BUFFER, "A", "mem_reset_0")],
+    "memory_reset_direct": [(FLOP, "RESET_B", "mem_reset_0"), (BUFFER, "A", TIE), (BUFFER, "X", None)],
+    "full_reset": [(BUFFER, "A", "core_reset_0")],
+    "tied_scan": [(FLOP, "SCE", TIE)],
+    "full_scan": [(FLOP, "SCE", "scan_en_0")],
+    "tied_data": [(FLOP, "D", TIE)],
+}
+
+
+def move(text, owner, pin, net):
+    connection = f" ( {owner} {pin} )"
+    assert text.count(connection) == 1, connection
+    text = text.replace(connection, "")
+    if net:
+        start = text.index(f"\n    - {net} ")
+        end = text.index(" + USE", start)
+        text = text[:end] + connection + text[end:]
+    return text
+
+
+def run_flop_check(folder, change=None):
+    text = (FLOP_CASE / "layout.def").read_text()
+    for owner, pin, net in FLOP_CHANGES.get(change, []):
+        text = move(text, owner, pin, net)
+    (folder / "layout.def").write_text(text)
+    (folder / "settings.tcl").write_text(SETTINGS)
+    (folder / "spare_settings.tcl").write_text(SPARE_SETTINGS)
+    return check(folder, FLOP_CASE / "plan.json")
+
+
+@pytest.mark.parametrize("change, line", [
+    (None, f"used {FLOP}: clock clknet_leaf_1_clk_core, reset core_reset_1 via {BUFFER}, scan_en scan_en_1"),
+    ("direct_reset", f"used {FLOP}: clock clknet_leaf_1_clk_core, reset core_reset_1, scan_en scan_en_1"),
+])
+def test_used_spare_flop_passes(tmp_path, change, line):
+    result = run_flop_check(tmp_path, change)
+    assert result.returncode == 0, result.stdout
+    assert line in result.stdout.splitlines(), result.stdout
+    assert "spare_flops_used: 1" in result.stdout
+
+
+@pytest.mark.parametrize("change, message", [
+    ("gated_clock", "CLK net clknet_leaf_gclk_0 is gated by clockgate_0"),
+    ("tied_clock", f"CLK net {TIE} is a tie net"),
+    ("memory_clock", "CLK net clknet_leaf_0_clk_mem does not come from the clk_core port"),
+    ("memory_reset", "RESET_B net mem_reset_0 is not on the core reset tree (from mem_sync)"),
+    ("memory_reset_direct", "RESET_B net mem_reset_0 is not on the core reset tree (from mem_sync)"),
+    ("full_reset", "RESET_B net core_reset_0 has 9 loads, over 8"),
+    ("tied_scan", f"SCE net {TIE} is a tie net"),
+    ("full_scan", "SCE net scan_en_0 has 9 loads, over 8"),
+    ("tied_data", f"D net {TIE} is a tie net"),
+])
+def test_bad_spare_flop_fails(tmp_path, change, message):
+    result = run_flop_check(tmp_path, change)
+    assert result.returncode == 1
+    assert f"FAIL used spare flop {FLOP}: {message}" in result.stdout, result.stdout
