@@ -1655,6 +1655,20 @@ at its planned site, the count and share, the tie nets' loads, each spare
 free or wholly in use, and the reach. It writes the list of spare cells for
 the hand-off.
 
+A spare flop in use is also held to Sections 16.5 and 16.6. Its ``CLK`` must
+be on a leaf net that already clocks ``clk_core`` flops and that leads back
+through buffers and inverter pairs, with no clock gate, to the ``clk_core``
+port. ``RESET_B`` must be on a net that already resets ``clk_core`` flops, or
+on a spare BUF8 fed from such a net. That net must lead back through buffers
+to a root whose loads are all ``clk_core`` flops (the core reset
+synchronizer's path or ``rst_core_n``), with the same sense as theirs. A root
+that only ties a reset high does not count. ``SCE`` is held the same way to
+the ``scan_en`` port, and ``D`` must not come from a tie cell. Each of these
+nets, and the net that feeds a spare BUF8, can have at most 8 loads. The
+check prints each used flop with its clock, reset and scan-enable nets, and
+leaves the chain itself to ``scripts/scan_shift.py``. A spare flop on
+``clk_mem`` fails the check, since no ECO has used one yet.
+
 16.8 Limits
 -----------
 
