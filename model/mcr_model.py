@@ -37,6 +37,9 @@ ERR_SIZE   = 2
 ERR_STRIDE = 3
 ERR_BASE   = 4
 ERR_WARP   = 5
+ERR_READ_RESP  = 6
+ERR_WRITE_RESP = 7
+ERR_MEM_RESET  = 8
 ERR_QUANT  = 9
 ERR_SELECT = 10
 
@@ -59,8 +62,14 @@ FINAL = 1
 # word 7 of info.hex, where bits 0 and 1 have meanings of their own.
 ECO1  = 2
 ECO2  = 3
+ECO3  = 4
 
-REVISION_NAMES = ("base", "final", "eco1", "eco2")
+REVISION_NAMES = ("base", "final", "eco1", "eco2", "eco3")
+ECO_REVISIONS  = (ECO1, ECO2, ECO3)
+
+# Waiting memory errors of ECO 3 in a stream that keeps the port rates
+WAITING_BOUND       = 15
+WRITE_WAITING_BOUND = 3
 
 # Word 7 of info.hex: the revision of the results, a flag for results that
 # both revisions give, and the lane counts with results of their own
@@ -493,7 +502,7 @@ class PictureEvents:
 
 def picture_damaged(revision, lost_writes, write_errors, read_errors):
     """sts_pic_damaged of a picture from the counts of its memory events."""
-    if revision in (ECO1, ECO2):
+    if revision in ECO_REVISIONS:
         return lost_writes + write_errors + read_errors > 0
     return lost_writes > 0
 
@@ -571,7 +580,7 @@ class Block:
         plane = bits(word, 55, 54)
         if picture == 3 or plane == 3:
             # Ignored without a report before ECO 2
-            if self.revision == ECO2:
+            if self.revision in (ECO2, ECO3):
                 self.errors.append(ERR_SELECT)
             return
         self.config.bases[picture][plane] = address
@@ -631,6 +640,89 @@ class Block:
     @property
     def pictures(self):
         return len(self.images)
+
+
+# =============================================================================
+# Error reports
+# =============================================================================
+
+class StatusPort:
+    """sts_err_valid, sts_err_code and cmd_ready, one rising edge of clk_core a call.
+
+    Edge t takes the error code of a packet accepted at t (0 for a packet
+    without an error) and the memory errors that the status unit samples at
+    t. reports[t] is the code seen at edge t, or None with sts_err_valid
+    low, and ready[t] is cmd_ready at edge t. Every packet leaves the input
+    register in the cycle after it is accepted, as in a stream that keeps
+    Section 4.4 outside the last MB of a picture."""
+
+    MEMORY_CODES = (ERR_MEM_RESET, ERR_WRITE_RESP, ERR_READ_RESP)
+
+    def __init__(self, revision):
+        self.revision = revision
+        self.reports = []
+        self.ready = []
+        self.peak = Counter()
+        self.reset()
+
+    def reset(self):
+        self.waiting = Counter()
+        self.head = None
+        self.command_error = 0
+        self.report = None
+        self.ready_flop = False
+
+    @property
+    def report_wait(self):
+        return sum(self.waiting.values()) > 0
+
+    def edge(self, packet=None, read=False, write=False, reset=False, core_reset=False):
+        # A core reset clears the outputs as it is asserted
+        if core_reset:
+            self.reset()
+        self.reports.append(self.report)
+        self.ready.append(self.ready_flop)
+        if core_reset:
+            return
+        if packet is not None and not self.ready_flop:
+            raise StreamError("packet accepted at edge %d with cmd_ready low" % (len(self.ready) - 1))
+
+        # The port closes on the counts held before the edge
+        closed = self.revision == ECO3 and self.report_wait
+
+        arrived = {ERR_MEM_RESET: reset, ERR_WRITE_RESP: write, ERR_READ_RESP: read}
+        present = [code for code in self.MEMORY_CODES if self.waiting[code] or arrived[code]]
+        reported = None if self.command_error or not present else present[0]
+
+        # Before ECO 3 one flag a code, so an arrival merges with a waiting error
+        if self.revision == ECO3:
+            for code in self.MEMORY_CODES:
+                self.waiting[code] += int(arrived[code]) - int(code == reported)
+        else:
+            self.waiting = Counter({code: 1 for code in present if code != reported})
+
+        self.report = self.command_error or reported
+        self.command_error = self.head or 0
+        self.head = packet
+        self.ready_flop = packet is None and not closed
+        self.check_bounds()
+
+    def check_bounds(self):
+        for code in self.MEMORY_CODES:
+            self.peak[code] = max(self.peak[code], self.waiting[code])
+        total = sum(self.waiting.values())
+        self.peak["total"] = max(self.peak["total"], total)
+        if total > WAITING_BOUND or self.waiting[ERR_WRITE_RESP] > WRITE_WAITING_BOUND:
+            raise StreamError("%d memory errors wait after edge %d, beyond the rates of the ports"
+                              % (total, len(self.ready) - 1))
+
+
+def error_reports(revision, edges):
+    """Run a list of StatusPort.edge arguments, one dictionary an edge."""
+    port = StatusPort(revision)
+    for arguments in edges:
+        port.edge(**arguments)
+    return port
 
 
 def run(commands, residuals, memory, lanes=LANES_DEFAULT, revision=BASE, events=None):
@@ -749,7 +841,7 @@ def check_case(folder, revision=None):
 def main(arguments):
     parser = argparse.ArgumentParser(description="Check case folders against the model.")
     parser.add_argument("folders", nargs="*", metavar="FOLDER")
-    parser.add_argument("--revision", type=int, choices=(BASE, FINAL, ECO1, ECO2),
+    parser.add_argument("--revision", type=int, choices=(BASE, FINAL, ECO1, ECO2, ECO3),
                         help="revision to model, instead of bit 0 of word 7 of info.hex")
     options = parser.parse_args(arguments)
     folders = options.folders

@@ -2,6 +2,7 @@
 # test_model.py : hand-worked checks of the reference model
 # =============================================================================
 
+import math
 import random
 import sys
 from collections import Counter
@@ -450,19 +451,20 @@ def test_strong_horizontal_edge():
 # Damaged pictures
 # =============================================================================
 
-REVISIONS = (model.BASE, model.FINAL, model.ECO1, model.ECO2)
-ECO_REVISIONS = (model.ECO1, model.ECO2)
+REVISIONS = (model.BASE, model.FINAL, model.ECO1, model.ECO2, model.ECO3)
+ECO_REVISIONS = model.ECO_REVISIONS
+ECO_NAMES = ["eco1", "eco2", "eco3"]
 
 # Events of one picture as (lost writes, failed writes, failed reads), and
-# sts_pic_damaged on the base, final, ECO 1 and ECO 2 revisions
+# sts_pic_damaged on the base, final, ECO 1, ECO 2 and ECO 3 revisions
 DAMAGE_RULE = [
-    ("clean", (0, 0, 0), (False, False, False, False)),
-    ("failed write", (0, 1, 0), (False, False, True, True)),
-    ("failed read", (0, 0, 1), (False, False, True, True)),
-    ("memory reset", (3, 0, 0), (True, True, True, True)),
-    ("failed write and memory reset", (1, 1, 0), (True, True, True, True)),
-    ("four failed beats of one fill", (0, 0, 4), (False, False, True, True)),
-    ("failed write and failed read", (0, 2, 1), (False, False, True, True)),
+    ("clean", (0, 0, 0), (False, False, False, False, False)),
+    ("failed write", (0, 1, 0), (False, False, True, True, True)),
+    ("failed read", (0, 0, 1), (False, False, True, True, True)),
+    ("memory reset", (3, 0, 0), (True, True, True, True, True)),
+    ("failed write and memory reset", (1, 1, 0), (True, True, True, True, True)),
+    ("four failed beats of one fill", (0, 0, 4), (False, False, True, True, True)),
+    ("failed write and failed read", (0, 2, 1), (False, False, True, True, True)),
 ]
 
 
@@ -491,7 +493,7 @@ def test_clean_pictures_not_damaged(revision):
     assert two_pictures(revision, model.PictureEvents()).damaged == [False, False]
 
 
-@pytest.mark.parametrize("revision", ECO_REVISIONS, ids=["eco1", "eco2"])
+@pytest.mark.parametrize("revision", ECO_REVISIONS, ids=ECO_NAMES)
 def test_eco_revision_reconstructs_as_final(revision):
     _, eco = intra_beside_predicted(1, revision)
     _, final = intra_beside_predicted(1, model.FINAL)
@@ -605,7 +607,7 @@ def test_strong_case_tells_the_revisions_apart(name, revision):
     assert not ok and "words differ" in summary
 
 
-@pytest.mark.parametrize("revision", ECO_REVISIONS, ids=["eco1", "eco2"])
+@pytest.mark.parametrize("revision", ECO_REVISIONS, ids=ECO_NAMES)
 @pytest.mark.parametrize("name", ["strong", "strong_edges"])
 def test_strong_case_matches_eco_revision(name, revision):
     ok, summary = model.check_case(CASES / name, revision)
@@ -624,7 +626,7 @@ SELECTS = [
 
 
 def select_errors(revision, count=1):
-    return [model.ERR_SELECT] * count if revision == model.ECO2 else []
+    return [model.ERR_SELECT] * count if revision in (model.ECO2, model.ECO3) else []
 
 
 def commands_on(revision, words):
@@ -671,7 +673,7 @@ def test_select_three_in_order_with_other_errors(revision):
                 model.picture_packet(1, 1, STRIDE, STRIDE, picture_id=8),
                 model.mb_packet(PREDICTED, 0, 4)]
     block = model.run(commands, (), bytearray(4096), revision=revision)
-    if revision == model.ECO2:
+    if revision in (model.ECO2, model.ECO3):
         assert block.errors == [model.ERR_OPCODE, model.ERR_SELECT, model.ERR_QUANT, model.ERR_SELECT]
     else:
         assert block.errors == [model.ERR_OPCODE, model.ERR_QUANT]
@@ -709,3 +711,153 @@ def test_errors_case_on_eco2():
     assert eco1.errors == expected
     assert eco2.errors == expected[:after] + [model.ERR_SELECT] * 2 + expected[after:]
     assert eco2.memory == eco1.memory
+
+
+# =============================================================================
+# Memory error reports
+# =============================================================================
+
+READ = model.ERR_READ_RESP
+WRITE = model.ERR_WRITE_RESP
+LOST = model.ERR_MEM_RESET
+OPCODE = model.ERR_OPCODE
+
+
+def quiet(count):
+    return [{} for _ in range(count)]
+
+
+def reports(revision, edges):
+    return model.error_reports(revision, edges)
+
+
+def codes(port):
+    return [code for code in port.reports if code is not None]
+
+
+def greedy_arrivals(limit, start, span):
+    """Edges of the most arrivals that keep limit(n) over every n consecutive edges."""
+    edges = []
+    for edge in range(start, start + span):
+        trial = edges + [edge]
+        if all(sum(1 for taken in trial if taken > edge - n) <= limit(n)
+               for n in range(1, edge - start + 2)):
+            edges.append(edge)
+    return edges
+
+
+def read_limit(n):
+    return math.floor(0.752 * n + 2)
+
+
+def write_limit(n):
+    return min(read_limit(n), math.floor(0.188 * n + 11))
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+def test_consecutive_failures_without_a_wait(revision):
+    port = reports(revision, [{"read": True}, {"write": True}, {"read": True}] + quiet(2))
+    assert port.reports == [None, READ, WRITE, READ, None]
+    assert port.peak["total"] == 0
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+def test_command_error_at_edge_n_plus_3(revision):
+    port = reports(revision, [{}, {"packet": OPCODE}] + quiet(4))
+    assert port.reports == [None] * 4 + [OPCODE, None]
+    assert port.ready == [False, True, False, True, True, True]
+
+
+def test_eco2_merges_where_eco3_reports_every_beat():
+    # A failed beat waits behind error 1 at edge 4 and a second one follows it
+    edges = [{}, {"packet": OPCODE}, {}, {"read": True}, {"read": True}] + quiet(4)
+    assert reports(model.ECO2, edges).reports[4:] == [OPCODE, READ, None, None, None]
+    assert reports(model.ECO3, edges).reports[4:] == [OPCODE, READ, READ, None, None]
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+def test_order_in_one_cycle(revision):
+    edges = [{}, {"packet": OPCODE}, {}, {"read": True, "write": True, "reset": True}] + quiet(5)
+    assert reports(revision, edges).reports[4:] == [OPCODE, LOST, WRITE, READ, None]
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+def test_port_closed_while_an_error_waits(revision):
+    # The error waits from edge 4, and is reported at 5 to 7 in order
+    edges = [{}, {"packet": OPCODE}, {}, {"read": True, "write": True, "reset": True}] + quiet(5)
+    port = reports(revision, edges)
+    closed = revision == model.ECO3
+    assert port.ready[4:] == [True, not closed, not closed, not closed, True]
+
+    late_packet = edges[:5] + [{"packet": 0}] + quiet(3)
+    if closed:
+        with pytest.raises(model.StreamError, match="cmd_ready low"):
+            reports(revision, late_packet)
+    else:
+        assert codes(reports(revision, late_packet)) == [OPCODE, LOST, WRITE, READ]
+
+
+def worst_wait(revision):
+    """Two bad packets, a memory reset and failed responses at the rates of the ports."""
+    read_edges = greedy_arrivals(read_limit, 3, 40)
+    write_edges = greedy_arrivals(write_limit, 3, 40)
+    edges = [{"packet": OPCODE if edge in (1, 3) else None, "read": edge in read_edges,
+              "write": edge in write_edges, "reset": edge == 4} for edge in range(80)]
+    return reports(revision, edges), len(read_edges), len(write_edges)
+
+
+def test_waiting_counts_reach_their_bounds():
+    port, reads, writes = worst_wait(model.ECO3)
+    assert port.peak["total"] == model.WAITING_BOUND
+    assert port.peak[WRITE] == model.WRITE_WAITING_BOUND
+    assert Counter(codes(port)) == {OPCODE: 2, LOST: 1, WRITE: writes, READ: reads}
+
+    # The port stays closed from edge 5 to the last waiting report
+    last = max(edge for edge, code in enumerate(port.reports) if code is not None)
+    assert not any(port.ready[5:last + 1]) and all(port.ready[last + 1:])
+
+
+def test_eco2_loses_reports_of_the_worst_wait():
+    eco2, reads, writes = worst_wait(model.ECO2)
+    assert Counter(codes(eco2))[READ] < reads and Counter(codes(eco2))[WRITE] < writes
+    assert eco2.peak["total"] <= 3
+
+
+def test_arrivals_beyond_the_port_rates_break_the_bound():
+    edges = [{}, {"packet": OPCODE}] + [{"read": True, "write": True} for _ in range(30)]
+    with pytest.raises(model.StreamError, match="beyond the rates"):
+        reports(model.ECO3, edges)
+
+
+def test_write_responses_behind_resets_break_the_bound():
+    # Error 8 in every cycle is far beyond one a memory reset
+    edges = [{"write": True, "reset": True} for _ in range(5)] + quiet(8)
+    with pytest.raises(model.StreamError, match="beyond the rates"):
+        reports(model.ECO3, edges)
+    assert codes(reports(model.ECO3, edges[:3] + quiet(8))) == [LOST] * 3 + [WRITE] * 3
+
+
+@pytest.mark.parametrize("revision", REVISIONS, ids=model.REVISION_NAMES)
+def test_core_reset_clears_waiting_reports(revision):
+    edges = [{}, {"packet": OPCODE}, {}, {"read": True, "write": True}, {"read": True},
+             {}, {"core_reset": True}] + quiet(4)
+    port = reports(revision, edges)
+    assert port.reports == [None] * 4 + [OPCODE, WRITE, None] + [None] * 4
+    assert port.ready[6:] == [False, False, True, True, True]
+
+    # Without the reset, the waiting beats are reported at edges 6 and 7 in ECO 3
+    kept = reports(revision, edges[:6] + quiet(5)).reports[6:8]
+    assert kept == ([READ, READ] if revision == model.ECO3 else [READ, None])
+    assert sum(port.waiting.values()) == 0
+
+
+@pytest.mark.parametrize("revision, expected", [
+    (model.ECO2, [OPCODE, WRITE, OPCODE, LOST, READ]),
+    (model.ECO3, [OPCODE, WRITE, OPCODE, LOST, WRITE, READ, READ]),
+], ids=["eco2", "eco3"])
+def test_memory_reset_while_read_and_write_errors_wait(revision, expected):
+    # Error 8 of edge 5 goes ahead of the write and read errors that wait
+    edges = [{}, {"packet": OPCODE}, {}, {"packet": OPCODE, "read": True, "write": True},
+             {"read": True, "write": True}, {"reset": True}] + quiet(6)
+    port = reports(revision, edges)
+    assert port.reports[4:11] == expected + [None] * (7 - len(expected))
