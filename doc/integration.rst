@@ -33,6 +33,14 @@ error, is dropped with error 10 (Section 11). Its RTL is built by make from
 ECO 1's patched RTL (revision ``eco2`` in make targets and plusargs). It
 adds no pin and changes nothing else at the ports.
 
+The third ECO revision (ECO 3) is ECO 2 with every failed memory response
+reported. Errors 6, 7 and 8 are reported once for each failed read beat,
+failed write response and memory reset that lost writes, where the earlier
+revisions merge a report with a waiting one of its code, and the command port
+is closed while such an error waits (Section 12). Its RTL is built by make
+from ECO 2's patched RTL (revision ``eco3`` in make targets and plusargs). It
+is a metal-only change on the spare cells and adds no pin.
+
 2 Pins
 ======
 
@@ -148,13 +156,15 @@ The block is handed off with the views below, for every level.
 ``make final-handoff`` the final revision's into ``build/handoff_final/``,
 ``make eco1-handoff`` ECO 1's into ``build/handoff_final_eco1/``,
 ``make spares-handoff`` the spare level's into
-``build/handoff_final_eco1_spares/`` and ``make eco2-handoff`` ECO 2's into
-``build/handoff_final_eco2/``. The pin files of all five are identical, which
+``build/handoff_final_eco1_spares/``, ``make eco2-handoff`` ECO 2's into
+``build/handoff_final_eco2/`` and ``make eco3-handoff`` ECO 3's into
+``build/handoff_final_eco3/``. The pin files of all six are identical, which
 the ECO levels' targets check byte for byte against the base's. The spare
-level and ECO 2 also carry ``mcr_spares.csv``, the list of spare cells with
-their type, place, group and state (free, tie or used), which the next
-metal-only change starts from. Production masks are those of the spare
-level, or of ECO 2 on the same base layers.
+level, ECO 2 and ECO 3 also carry ``mcr_spares.csv``, the list of spare cells
+with their type, place, group and state (free, tie or used), which the next
+metal-only change starts from. ECO 3's list marks as used the spares that
+ECO 2 and ECO 3 take. Production masks are those of the spare level, or of
+ECO 2 or ECO 3 on the same base layers.
 
 ============== ===============================================================
 View           Content
@@ -172,7 +182,7 @@ SPEF           Extracted parasitics for each corner (``mcr_slow.spef``,
                ``mcr_typical.spef``, ``mcr_fast.spef``)
 SDC            Constraints for the functional and scan-shift modes
 Pin file       Pin positions, identical for every revision (``mcr.pins``)
-Spare list     Spare level and ECO 2 only (``mcr_spares.csv``)
+Spare list     Spare level, ECO 2 and ECO 3 only (``mcr_spares.csv``)
 ============== ===============================================================
 
 The port budgets below are assumed in the block constraints. They are counted
@@ -238,18 +248,19 @@ mark a picture, as given below (interface specification, Section 8).
 Revision        Events of the picture that set ``sts_pic_damaged``
 =============== ===============================================================
 Base, final     Write bursts lost to a memory-domain reset
-ECO 1, ECO 2    Write bursts lost to a memory-domain reset, and write or read
+ECO 1 to ECO 3  Write bursts lost to a memory-domain reset, and write or read
                 responses not OKAY (errors 7 and 6)
 =============== ===============================================================
 
 The error codes and ``sts_lost_bursts`` are the same in every revision,
-except error 10 (Section 11). On the base and final revisions a picture that
+except error 10 (Section 11) and the number of reports of errors 6, 7 and 8
+(Section 12). On the base and final revisions a picture that
 had error 6 or 7 ends unmarked, so the top must also watch the errors
 (``sts_err_valid`` and ``sts_err_code``) to know whether the picture can be
 used as a reference. Note that error 7 of a picture's last write response
 can be reported after that picture's ``sts_pic_done`` when command errors
 arrive in the same cycles, so a top that judges pictures by the errors must
-allow for it (interface specification, Section 8). On ECO 1 and ECO 2
+allow for it (interface specification, Section 8). On ECO 1 to ECO 3
 ``sts_pic_damaged`` alone tells it.
 
 11 Configuration errors
@@ -264,15 +275,44 @@ Sections 4.2 and 8).
 Revision            BASE packet with a select of 3
 =================== ===========================================================
 Base, final, ECO 1  Ignored without an error
-ECO 2               Dropped with error 10
+ECO 2, ECO 3        Dropped with error 10
 =================== ===========================================================
 
 In every revision the plane that the decoder meant keeps its old base until
 a BASE packet with valid selects for it is taken, and a packet that is also
 misaligned reports error 4 alone. On the base, final and ECO 1 revisions
 such a packet is invisible at the ports, so the top must make sure that the
-decoder never sends one. On ECO 2 error 10 tells the top that the next
+decoder never sends one. On ECO 2 and ECO 3 error 10 tells the top that the next
 picture will use the old base unless a corrected BASE packet follows before
 that picture's first MB. Error 10 belongs to no picture and marks none. A
 packet that waited behind a picture is reported after that picture's
 ``sts_pic_done`` (interface specification, Section 8).
+
+12 Memory error reports
+=======================
+
+Errors are reported one a cycle, a command error first and then errors 8, 7
+and 6 (interface specification, Section 8). A memory error that meets
+another error waits. The revisions differ in how the waiting errors are
+counted, as given below (interface specification, Sections 8 and 8.1).
+
+=============== ===============================================================
+Revision        Reports of errors 6, 7 and 8
+=============== ===============================================================
+Base to ECO 2   One flag a code. An error that arrives while one of its code
+                waits is merged with it, so the reports are a lower bound of
+                the failed read beats, write responses and lossy resets
+ECO 3           Exactly one report for each, in the same order
+=============== ===============================================================
+
+On ECO 3 the command port takes part in the rule, and ``cmd_ready`` is low
+while a memory error waits for its report. If a memory error is left
+waiting behind the error reported at edge e of ``clk_core``, no packet is
+accepted at any edge from e + 1 up to and including the edge of the last
+waiting report, and a packet taken earlier is still reported at edge n + 3.
+At most 15 errors wait, and the port opens again within 270 cycles. A
+decoder that keeps the valid/ready rules of the command port needs no change
+for it. A top that counts the failures must use ECO 3, because the earlier
+revisions can report two failures once. On every revision a core reset
+clears the waiting errors without a report, and the damage mark and
+``sts_lost_bursts`` do not depend on the reports.
