@@ -652,13 +652,15 @@ their edge n + 3 and error 10 are as in ECO 2.
 
 While a memory error waits, the command port takes no packet. If a memory
 error is left waiting at rising edge e of ``clk_core`` (another error is
-reported at e), ``cmd_ready`` is low after every edge from e + 1 up to and
-including the edge at which the last waiting error is reported. The port
-then follows its other rules again. A packet that the port had already taken
-is reported at edge n + 3 as before. This handshake is what bounds the
-waiting errors, since command errors could otherwise take every other cycle
-for as long as the decoder sends bad packets, while failed read beats can
-arrive at three quarters of the core's rate.
+reported at e), ``cmd_ready`` is low at every edge from e + 1 up to and
+including the edge at which the last waiting error is reported, so the last
+packet that can be accepted is the one at edge e. The port then follows its
+other rules again, and ``cmd_ready`` can be high at the next edge. A packet
+that the port had already taken is reported at edge n + 3 as before. This
+handshake is what bounds the waiting errors, since command errors could
+otherwise take every other cycle for as long as the decoder sends bad
+packets, while failed read beats can arrive at three quarters of the core's
+rate.
 
 The bound follows from the rates at the ports, counted in cycles of
 ``clk_core`` (7.518 ns) over any N consecutive cycles in which errors wait.
@@ -675,8 +677,8 @@ Write responses (error 7)   One per burst. The write master starts a burst at
 Memory resets (error 8)     One. A reset stops reads and write responses for at
                             least 8 ``clk_mem`` cycles (Section 7.1), in which
                             10 cycles report waiting errors and none arrive
-Command errors              Two. One packet every two cycles, and none taken
-                            after edge e + 1
+Command errors              Two, counting the one at edge e. One packet every
+                            two cycles, and none taken after edge e
 =========================== ====================================================
 
 Every cycle that no command error takes reports one waiting error. After N
@@ -686,8 +688,8 @@ that. Both give at most 15 waiting errors, reached near N = 16, and the wait
 ends within 270 cycles because reports outrun arrivals by 0.06 a cycle.
 Error 7 is reported ahead of error 6, so a write response waits only while
 a command error or error 8 takes its cycle, at most 3 of them. The block
-holds up to 31 waiting read beats, 7 waiting write responses and one memory
-reset, each count one bit above its bound.
+holds up to 31 waiting read beats and 7 waiting write responses, each count
+one bit above its bound, and one waiting memory reset.
 
 A core reset clears every waiting error without a report, as it clears the
 rest of the status port. A memory reset alone leaves the waiting errors to
