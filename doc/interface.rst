@@ -639,11 +639,14 @@ outstanding, so errors 2 to 5 and 10 never meet a memory error.
 8.1 Every memory error reported (ECO 3)
 ---------------------------------------
 
-ECO 3 reports every failed read beat (error 6), every failed write response
-(error 7) and every memory reset that lost writes (error 8) exactly once on
-``sts_err_valid`` and ``sts_err_code``, in every stream that this
-specification allows. The order of Section 8 is kept: one report a cycle,
-a command error first, then error 8, error 7 and error 6. A memory error that
+ECO 3 reports every failed read beat (error 6) and every failed write
+response (error 7) that the core takes, and every memory reset that lost
+writes (error 8), exactly once on ``sts_err_valid`` and ``sts_err_code``, in
+every stream that this specification allows. Responses lost with the
+crossing (Section 7.3) or dropped by a drain (Section 7.2) are not taken, and
+a core reset clears the errors that wait (below). The order of Section 8 is
+kept: one report a cycle, a command error first, then error 8, error 7 and
+error 6. A memory error that
 meets no other error is reported in the same cycle as in the earlier
 revisions. One that meets another error waits, and the errors of one code
 that wait are reported one in each later cycle that no error ahead of them
@@ -652,7 +655,7 @@ their edge n + 3 and error 10 are as in ECO 2.
 
 While a memory error waits, the command port takes no packet. If a memory
 error is left waiting at rising edge e of ``clk_core`` (another error is
-reported at e), ``cmd_ready`` is low after every edge from e + 1 up to and
+reported at e), ``cmd_ready`` is low at every edge from e + 1 up to and
 including the edge at which the last waiting error is reported. The port
 then follows its other rules again. A packet that the port had already taken
 is reported at edge n + 3 as before. This handshake is what bounds the
@@ -676,7 +679,7 @@ Memory resets (error 8)     One. A reset stops reads and write responses for at
                             least 8 ``clk_mem`` cycles (Section 7.1), in which
                             10 cycles report waiting errors and none arrive
 Command errors              Two. One packet every two cycles, and none taken
-                            after edge e + 1
+                            after edge e
 =========================== ====================================================
 
 Every cycle that no command error takes reports one waiting error. After N
