@@ -781,3 +781,167 @@ SP-12   Low      The tie cells' loads and wires: 303 tie nets None needed. 8 loa
                  a pin off a tie net.                         alone loses its wiring (8 routed again and 4
                                                               unwired in ECO 2). Constants are SP-5.
 ======= ======== ============================================ ============================================ ===========================
+
+12 ECO 3
+========
+
+ECO 3 reports every failed read beat and write response that the core takes,
+and every memory reset that lost writes, once each (interface specification,
+Section 8.1). The status unit keeps counts of the waiting errors in place of
+one flag for each code, and the command port closes while any of them waits.
+The change was reviewed in the same way as ECO 2, against Sections 2.2, 7.1
+to 7.3, 8 and 8.1 of the specification and the patched RTL (make eco3-rtl),
+which passes make eco3-lint.
+
+The cases were worked cycle by cycle and simulated on the status unit and the
+command front end alone, with the memory errors driven at the rates of the
+ports, and the ECO 2 bench ran four of its runs on ECO 3's RTL with
++revision=eco2. The probe is not kept, because the ECO 3 bench is to cover
+the same cases. ECO 3's layout was not made, so the layout rows give the
+steps that can fail. No case fails on the RTL. The faults lie in the layout
+stages, in two sentences of Section 8.1 and in the missing bench, and are
+listed first. Edge numbers are sampling edges of clk_core, as in Section 8,
+and severity is graded as in Sections 2 and 11.
+
+======= ======== ============================================ ============================================ ===========================
+No.     Severity Failing case                                 Fix or reason for none                       Cover
+======= ======== ============================================ ============================================ ===========================
+ECO3-1  High     The change turns the three pending flags     Open. The spare-flop connections of Sections layout run of ECO 3, not
+                 into nine flops (reset_waiting,              16.5 and 16.6 must be scripted, and          made
+                 write_waiting[2:0], read_waiting[4:0]), so   eco_patch.py must map new registers onto
+                 the layout needs at least six new registers. spare flops, before ECO 3's layout is made.
+                 scripts/eco_patch.py stops on a patch that   The RTL is right as it stands.
+                 adds a register, and no stage joins a spare
+                 flop's clock, reset or scan pins (row SP-2,
+                 design plan, Section 16.8). ECO 3 cannot be
+                 made by the stages of Section 17.2.
+ECO3-2  Medium   report_wait is a new net from the status     Open. The layout run must show the net's     layout run of ECO 3, timing
+                 unit to the command front end, the pair of   setup at 7.518 ns and its antenna, with a    and antenna reports
+                 units of row SP-7 (207 um apart across CB2). spare BUF8 and a diode joined by hand if
+                 The net must pass the tier-2 opening, about  needed. A flop copy of report_wait at the
+                 1,610 um with a buffer, where SP-7 found an  command front end would shorten the path but
+                 antenna ratio of about 670 against 200 on    delays the closure by one edge, which
+                 the load's input, and no stage joins a spare Section 8.1 does not allow.
+                 diode (SP-8). It drives the D input of the
+                 cmd_ready port flop through one AND term in
+                 the same cycle.
+ECO3-3  Medium   Scan of the used spare flops. Six more       Open. Join the count flops to ungated        layout run, scan shift,
+                 clk_core flops on the nearest chain (1,190   clk_core leaves only, time the new SCD hops  check_floorplan.py and
+                 or 1,191 flops) give at most 1,197, within   for hold in shift mode at the fast corner    shift-mode hold of ECO 3's
+                 the 10% balance rule. Three things can fail. before the route is accepted (a spare        layout
+                 The spare joins the nearest ungated leaf     inverter pair is the only metal-only delay),
+                 with a free slot, which need not be its      and take SCE and RESET_B through a spare
+                 chain neighbours' leaf, while its SCD hop    BUF8 where no net is free. The enable of
+                 from the previous flop is a few um long, and sts_err_code's clock gate takes the new
+                 the base's shift-mode hold slack is 0.51 ns  memory_report cone, which eco_patch.py's
+                 at the fast corner. A count flop on a gated  gate-enable comparison must find.
+                 leaf loses every change that the gate's
+                 enable does not cover. SCE and RESET_B need
+                 nets with a free load (1,151 of 1,154 scan-
+                 enable and 352 of 355 core reset nets are
+                 full).
+ECO3-4  Low      Section 8.1 gave cmd_ready low after every   Fixed in the specification wording:          status and front-end probe
+                 edge from e + 1 to r, where the document's   cmd_ready is low at every edge from e + 1 up (pair case); +test=errors
+                 edges are sampling edges (sts_err_valid high to r, and the bound's table takes no packet  of the ECO 3 bench once it
+                 at edge n + 3). A failed write response and  after edge e. The bound is unchanged,        exists
+                 a failed beat in one cycle, then a failed    because packets taken at e - 2 and e still
+                 beat: code 7 at edge 21 with a beat waiting, give two command errors after e.
+                 code 6 at edges 22 and 23. The RTL holds
+                 cmd_ready low at edges 22 and 23 and high at
+                 24, one edge ahead of the text at both ends.
+ECO3-5  Low      Section 8.1 promised every failed read beat  Fixed in the specification wording: the rule +test=reset_mem and
+                 and write response reported exactly once,    covers the responses that the core takes,    +test=reset_core of the ECO
+                 while Section 7.3 loses a response taken by  and names the losses of Sections 7.2 and 7.3 3 bench once it exists
+                 the port but not by the core when rst_mem_n  and the core reset.
+                 falls (no error 6, or error 8 in place of
+                 7), Section 7.2 drops the responses of a
+                 drain, and 8.1 itself lets a core reset
+                 clear the waiting errors.
+ECO3-6  Low      Section 8.1 cannot be checked from the ports Open. The ECO 3 bench must read the waiting  not covered
+                 alone. Error 1 is reported at edge e and a   counts through a probe under tb/own, as the
+                 failed beat reaches the status unit either   reset_split check does, or Section 8.1 must
+                 in the same cycle (it waits) or one cycle    let a bench that works from the ports accept
+                 later (no wait). Both give codes 1 and 6 at  either outcome inside that window.
+                 edges e and e + 1, but cmd_ready is low at
+                 edge e + 1 only in the first case, and
+                 Section 7.3 gives the core's take only
+                 within 3 clk_mem and 7 clk_core cycles.
+ECO3-7  Low      No check of ECO 3 can run.                   Open. The ECO 3 bench patch must add the     make eco3-sim, not yet
+                 eco/eco3_bench.patch does not exist, so make revision, count the reports of each code     possible
+                 eco3-tb, eco3-sim and eco3-bench fail, and   against the responses that the core took,
+                 the ECO 2 bench stops on +revision=eco3      and add a case in which a failed beat meets
+                 (unknown revision). The ECO 2 bench passes   a command error and another failed beat
+                 on ECO 3's RTL with +revision=eco2, and also follows.
+                 on ECO 2's RTL, so none of its runs makes
+                 two memory errors of one code meet.
+ECO3-8  Medium   ECO2-1's own case: 80 unknown-opcode packets None needed. The probe reports all 40 errors status and front-end probe;
+                 offered back to back, with 40 read beats     6 and all 80 errors 1, each error 1 exactly  +test=errors with
+                 failing at the clk_mem rate inside the run   at edge n + 3, and the port closes 5 times.  +revision=eco3, not yet
+                 of command errors.                           The whole-block case, with 105 errors 6 due, possible
+                                                              needs the ECO 3 bench (ECO3-7).
+ECO3-9  Medium   A failed write response and a failed read    None needed. Codes 7, 6 and 6 come at three  status and front-end probe
+                 beat in one cycle, then a failed beat in the edges in a row, where ECO 2 gives 7 and 6.   (pair case)
+                 next.                                        The read count holds 1 for two cycles (+1 -
+                                                              1 in the second).
+ECO3-10 Medium   Every read beat of a picture failing at the  None needed. All 120 errors 6 and 50 or 51   status and front-end probe
+                 clk_mem rate, 11 held write responses        errors 7 are reported, every error 1 at n +  (sweep)
+                 answered back to back and then one every     3. At most 11 errors wait, 2 of them write
+                 four clk_mem cycles, with unknown-opcode     responses, and every wait ends.
+                 packets offered in every cycle, swept over 6
+                 start cycles and 5 clock phases.
+ECO3-11 Medium   A memory reset while errors 6 and 7 wait     None needed. Codes 1, 8, 1, 7 and 6 come at  status and front-end probe
+                 behind error 1. In the writer error 8 comes  edges 13 to 17: error 8 overtakes the        (mem_reset_wait);
+                 at least one cycle after the last response   waiting 7 and 6, and the second command      +test=reset_mem with
+                 taken before mem_down, and the fill and      error takes its edge. cmd_ready is low at    +revision=eco2 on ECO 3's
+                 token FIFOs give no response while mem_down  edges 14 to 17.                              RTL
+                 is high, so 8 never meets 6 or 7 in one
+                 cycle.
+ECO3-12 Medium   A memory reset alone in mid-storm, with a    None needed. Error 8 at edge 81, the beat    status and front-end probe
+                 failed beat in the first cycle after its     waits behind an error 1 at edge 82 and is    (mem_reset_storm)
+                 error 8.                                     reported at 83, and the port is closed at
+                                                              edge 83 alone. The counts keep their errors
+                                                              through a memory reset, which resets no
+                                                              status flop.
+ECO3-13 Medium   A core reset while three errors wait, with a None needed. The reset clears the counts     status and front-end probe
+                 failed write response, a failed beat and an  without a report, as Section 8.1 states, and (core_reset);
+                 unknown opcode offered in the first cycle    codes 7, 6 and 6 follow. cmd_ready is 0 out  +test=reset_core of the ECO
+                 after it and a failed beat in the next.      of reset and rises at the first edge. In the 3 bench
+                                                              block no response reaches the status unit
+                                                              then, because the drain drops them and
+                                                              err_read_resp and err_write_resp reset with
+                                                              the core.
+ECO3-14 Medium   The bound, recomputed over M cycles from     None needed. At most 0.504 M + 7 errors wait status and front-end probe
+                 edge e. Reads give at most 0.752 M + 2 and   up to M = 16 and 16 - 0.06 M after, so 15 at (sweep, overrate)
+                 write responses the lesser of 0.752 M + 2    most. A write response waits only behind the
+                 and 0.188 M + 11. Error 1 at e and at most   three command errors or error 8, so 3 at
+                 two more command errors, from packets taken  most. The counts of 5 and 3 bits hold both.
+                 at e - 2 to e, take a cycle each. Error 8    Section 8.1 counts two command errors and
+                 adds none, because read beats and write      error 8 where these are three and none, and
+                 responses stop with mem_down.                reaches the same 15. Beyond the port rates
+                                                              the counts wrap without a check (a failed
+                                                              beat and response in every cycle lost 96 of
+                                                              100 errors 6).
+ECO3-15 Medium   Unchanged behaviour: edge n + 3 of command   None needed. The patch leaves the command    +test=errors, reset_mem,
+                 errors, error 10, sts_pic_damaged,           error path, the writer's damage mark and the pictures and edges with
+                 sts_lost_bursts and the order of codes.      loss count alone, and error 10 still meets   +revision=eco2 on ECO 3's
+                                                              no memory error (row ECO2-11). The ECO 2     RTL
+                                                              bench's exact n + 3 check, its error 10
+                                                              cases and its damage and loss checks pass on
+                                                              ECO 3's RTL.
+ECO3-16 High     Deadlock. Can the waiting errors hold the    None needed. After the last command error    status and front-end probe
+                 command port closed for ever, or close it at every cycle reports one waiting error, while (every wait ends);
+                 a picture's sts_pic_done?                    read beats and write responses together      +test=pictures with
+                                                              arrive at 0.94 a cycle at most, so the wait  +revision=eco2 on ECO 3's
+                                                              ends within about 270 cycles. The closed     RTL
+                                                              port stops only new packets. In a stream
+                                                              that keeps Section 4.4, a picture's last
+                                                              write response comes after all its fills and
+                                                              after the last command error of the picture,
+                                                              so nothing waits at pic_complete and
+                                                              cmd_ready is high in the sts_pic_done cycle.
+ECO3-17 Medium   Reset of the new state, and test mode.       None needed. The counts clear asynchronously eco3-lint; status and
+                                                              on core_rst_n, the reset of the command      front-end probe
+                                                              front end, and rst_mem_n does not reach
+                                                              them. In test mode rst_core_n drives them
+                                                              directly.
+======= ======== ============================================ ============================================ ===========================
