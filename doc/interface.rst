@@ -639,11 +639,14 @@ outstanding, so errors 2 to 5 and 10 never meet a memory error.
 8.1 Every memory error reported (ECO 3)
 ---------------------------------------
 
-ECO 3 reports every failed read beat (error 6), every failed write response
-(error 7) and every memory reset that lost writes (error 8) exactly once on
-``sts_err_valid`` and ``sts_err_code``, in every stream that this
-specification allows. The order of Section 8 is kept: one report a cycle,
-a command error first, then error 8, error 7 and error 6. A memory error that
+ECO 3 reports every failed read beat (error 6) and every failed write
+response (error 7) that the core takes, and every memory reset that lost
+writes (error 8), exactly once on ``sts_err_valid`` and ``sts_err_code``, in
+every stream that this specification allows. Responses lost with the
+crossing (Section 7.3) or dropped by a drain (Section 7.2) are not taken, and
+a core reset clears the errors that wait (below). The order of Section 8 is
+kept: one report a cycle, a command error first, then error 8, error 7 and
+error 6. A memory error that
 meets no other error is reported in the same cycle as in the earlier
 revisions. One that meets another error waits, and the errors of one code
 that wait are reported one in each later cycle that no error ahead of them
@@ -674,16 +677,17 @@ Write responses (error 7)   One per burst. The write master starts a burst at
                             most every 4 ``clk_mem`` cycles and has at most 8
                             outstanding, which the memory may answer back to
                             back: the lesser of 0.752 N + 2 and 0.188 N + 11
-Memory resets (error 8)     One. A reset stops reads and write responses for at
-                            least 8 ``clk_mem`` cycles (Section 7.1), in which
-                            10 cycles report waiting errors and none arrive
-Command errors              Two, counting the one at edge e. One packet every
-                            two cycles, and none taken after edge e
+Memory resets (error 8)     None net. A reset stops reads and write responses
+                            for at least 8 ``clk_mem`` cycles (Section 7.1), in
+                            which 10 cycles report waiting errors and none
+                            arrive, against its one error 8
+Command errors              Three, counting the one at edge e. One packet
+                            every two cycles, and none taken after edge e
 =========================== ====================================================
 
 Every cycle that no command error takes reports one waiting error. After N
-cycles at most 1.504 N + 5 + 2 - N errors wait while write responses come at
-the ``clk_mem`` rate (N up to 16), and at most 0.94 N + 14 + 2 - N after
+cycles at most 1.504 N + 4 + 3 - N errors wait while write responses come at
+the ``clk_mem`` rate (N up to 16), and at most 0.94 N + 13 + 3 - N after
 that. Both give at most 15 waiting errors, reached near N = 16, and the wait
 ends within 270 cycles because reports outrun arrivals by 0.06 a cycle.
 Error 7 is reported ahead of error 6, so a write response waits only while
