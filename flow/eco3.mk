@@ -54,3 +54,34 @@ eco3-bench: eco3-rtl eco3-tb
 .PHONY: eco3-synth
 eco3-synth: eco3-rtl
 	$(ECO3_MAKE) synth
+
+# ============================================================================
+# Patched bench on the RTL without the ECO
+# ============================================================================
+
+# The runs that hold the placed storms, on ECO 2's RTL. At least one of them
+# must end in BENCH FAIL on the exact count of errors 6, 7 or 8, or the bench
+# would not tell ECO 3's RTL from ECO 2's.
+ECO3_UNPATCHED      := $(BUILD)/eco3_unpatched
+ECO3_UNPATCHED_RUNS := errors bidir warp edges reset_mem reset_core
+ECO3_COUNT_FAIL     := ^BENCH FAIL at .*: exact count:
+
+.PHONY: eco3-bench-unpatched
+eco3-bench-unpatched: eco2-rtl eco3-tb
+	mkdir -p $(ECO3_UNPATCHED)
+	$(SIM_BUILD) -Mdir $(ECO3_UNPATCHED)/obj $(ECO2_RTL) $(SIM_MODELS) $(ECO3_BENCH) \
+	  > $(ECO3_UNPATCHED)/build.log 2>&1 || { echo "FAIL: the simulator build failed, see $(ECO3_UNPATCHED)/build.log"; exit 1; }
+	@caught=0; for run in $(ECO3_UNPATCHED_RUNS); do \
+	  log=$(ECO3_UNPATCHED)/$$run.log; \
+	  timeout 300 $(ECO3_UNPATCHED)/obj/Vmcr_tb +test=$$run +revision=eco3 +period_ns=7.518 > $$log 2>&1; \
+	  if grep -q "^BENCH FAIL:" $$log && grep -Eq "$(ECO3_COUNT_FAIL)" $$log; then \
+	    caught=$$((caught+1)); echo "FAIL $$run, on the exact count as wanted"; \
+	    grep -E "$(ECO3_COUNT_FAIL)" $$log | sed 's/^/  /'; \
+	  elif grep -q "^BENCH PASS" $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run, not on the exact count, see $$log"; grep -h "BENCH FAIL" $$log | head -5 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	if [ $$caught -gt 0 ]; then echo "PASS eco3-bench-unpatched: $$caught run(s) failed on the exact count"; \
+	else echo "FAIL eco3-bench-unpatched: no run failed on the exact count"; exit 1; fi
