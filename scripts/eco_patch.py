@@ -12,7 +12,11 @@ output, macro output and input port. A register whose next-state values
 differ is changed. Its new cone is then copied gate by gate from the
 register back, and each of its nets that has the value of a net already in
 the layout is taken from the layout instead. The equivalence check of the
-sign-off proves the result; the simulation only chooses what to copy."""
+sign-off proves the result; the simulation only chooses what to copy.
+
+A register of the new netlist that the layout lacks becomes a new flop,
+which the spare map puts on a spare flop, and a register that the RTL
+renamed is paired with its layout register by --rename."""
 
 import argparse
 import json
@@ -99,10 +103,16 @@ def constant(text):
     return None if match is None else (MASK if match.group(1) == "1" else 0)
 
 
+def register_base(name):
+    """Register name without the suffix that synthesis gives its cell."""
+    return layout_name(name).split("$", 1)[0]
+
+
 class Design:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, renamed=None):
         netlist = read_netlist(path)
         self.path = path
+        self.renamed = renamed or {}
         self.instances = {}
         self.driver = {}
         self.loads = {}
@@ -131,7 +141,7 @@ class Design:
             name, pin = self.driver[net]
             master = self.instances[name][0]
             if master in self.cells.sequential:
-                return f"{name}/{pin}"
+                return f"{self.renamed.get(name, name)}/{pin}"
             return None
         return net
 
@@ -318,20 +328,28 @@ def clock_gates(design, design_registers):
     return gates
 
 
-def endpoints(new, layout, new_registers, layout_registers):
+def endpoints(new, layout, new_registers, layout_registers, pairs):
     """What a register's next state depends on in both netlists: its D pin,
     and the enable of the clock gate that clocks it, paired by the registers
-    that each gate clocks, since gate names differ between syntheses."""
-    points = {name: {"new": new_registers[name]["D"], "old": layout_registers[name]["D"],
-                     "instance": name, "pin": "D", "unit": name.split(".", 1)[0]}
-              for name in new_registers}
+    that each gate clocks, since gate names differ between syntheses. A
+    register of the new netlist alone has no old next state."""
+    old_name = {new_name: old for old, new_name in pairs.items()}
+    points = {}
+    for name, pins in new_registers.items():
+        old = old_name.get(name)
+        points[name] = {"new": pins["D"], "old": layout_registers[old]["D"] if old else None,
+                        "instance": old, "pin": "D", "unit": name.split(".", 1)[0]}
     new_gates = clock_gates(new, new_registers)
     layout_gates = clock_gates(layout, layout_registers)
+    for name in new_registers:
+        if name not in old_name and name in new_gates:
+            raise PatchError(f"new register {name} is behind clock gate {new_gates[name]}, "
+                             "and no spare clock gate exists: write its enable as a hold mux")
     groups = {}
     for register, gate in layout_gates.items():
         groups.setdefault(gate, []).append(register)
     for gate, members in sorted(groups.items()):
-        partners = {new_gates.get(register) for register in members}
+        partners = {new_gates.get(pairs[register]) for register in members}
         if len(partners) != 1 or None in partners:
             raise PatchError(f"clock gate {gate} clocks registers that the new netlist gates apart")
         partner = partners.pop()
@@ -389,17 +407,21 @@ def wired_on(def_path, layers):
     return wired
 
 
-def realize_all(new, layout, new_value, by_value, distance, changed, points, prefix, avoided, forbidden):
+def realize_all(new, layout, new_value, by_value, distance, changed, points, prefix, avoided, forbidden,
+                new_flops, near):
     """The gates to copy and the layout nets to take, from each changed
     register back, never taking a net for a value where the pair is
-    forbidden."""
+    forbidden. A new register's output is the net of its flop."""
     created = []
     reused = {}
     cone_gates = set()
-    realized = {}
+    realized = {new.instances[name][1]["Q"]: f"{prefix}_net_flop_{index}"
+                for index, name in enumerate(new_flops)}
 
     def realize(net, target):
         """Layout net that carries the new netlist's net."""
+        while net in new.aliases and net not in realized:
+            net = new.aliases[net]
         if net in realized:
             return realized[net]
         fixed = constant(net)
@@ -431,28 +453,81 @@ def realize_all(new, layout, new_value, by_value, distance, changed, points, pre
         return output
 
     reconnect = []
+    flops = []
     for key in changed:
         point = points[key]
+        if point["instance"] is None:
+            continue
         reconnect.append({"instance": point["instance"], "pin": point["pin"],
                           "net": realize(point["new"], point["instance"]), "old_net": point["old"]})
+    for index, name in enumerate(new_flops):
+        master, pins = new.instances[name]
+        flops.append({"register": layout_name(name), "master": master, "near": near[name],
+                      "D": realize(pins["D"], near[name]), "Q": f"{prefix}_net_flop_{index}"})
 
-    return created, reused, reconnect
+    return created, reused, reconnect, flops
 
 
-def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(), prover=None):
+def pair_renamed(layout, new, renames):
+    """Layout register instance to new register instance, for --rename."""
+    by_base = {}
+    for name, (master, pins) in new.instances.items():
+        if master in new.cells.sequential and "D" in pins:
+            by_base.setdefault(register_base(name), []).append(name)
+    pairs = {}
+    for old_name, (master, pins) in layout.instances.items():
+        if master not in layout.cells.sequential or "D" not in pins:
+            continue
+        base = register_base(old_name)
+        if base in renames:
+            targets = by_base.get(renames[base], [])
+            if len(targets) != 1:
+                raise PatchError(f"--rename {base}={renames[base]}: {len(targets)} registers of that name")
+            pairs[old_name] = targets[0]
+    unused = sorted(set(renames) - {register_base(name) for name in pairs})
+    if unused:
+        raise PatchError(f"--rename names no layout register: {', '.join(unused)}")
+    return pairs
+
+
+def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(), prover=None,
+                new_registers_allowed=False, units_changed=()):
     leaves = leaf_values(seed)
     new_value = new.simulate(leaves)
     layout_value = layout.simulate(leaves)
 
     new_registers = registers(new)
     layout_registers = registers(layout, ignore)
-    missing = sorted(set(new_registers) ^ set(layout_registers))
-    if missing:
-        raise PatchError(f"registers in one netlist only: {', '.join(missing[:10])}")
+    partner = {name: layout.renamed.get(name, name) for name in layout_registers}
+    lost = sorted(name for name, new_name in partner.items() if new_name not in new_registers)
+    if lost:
+        raise PatchError(f"layout registers that the new netlist lacks: {', '.join(lost[:10])}")
+    new_flops = sorted(set(new_registers) - set(partner.values()))
+    if new_flops and not new_registers_allowed:
+        raise PatchError(f"registers in the new netlist only: {', '.join(new_flops[:10])}")
 
-    points = endpoints(new, layout, new_registers, layout_registers)
+    # A new flop is placed near the changed or renamed registers of its unit
+    near = {}
+    for name in new_flops:
+        unit = name.split(".", 1)[0]
+        mates = sorted(old for old, new_name in partner.items()
+                       if new_name.split(".", 1)[0] == unit and (old != new_name or old in layout.renamed))
+        mates = mates or sorted(old for old in partner if old.split(".", 1)[0] == unit)
+        if not mates:
+            raise PatchError(f"new register {name} has no register of its unit in the layout to stand near")
+        near[name] = mates[0]
+
+    points = endpoints(new, layout, new_registers, layout_registers, partner)
     changed = sorted(key for key, point in points.items()
-                     if new_value(point["new"]) != layout_value(point["old"]))
+                     if point["old"] is None or new_value(point["new"]) != layout_value(point["old"]))
+
+    # Units that the RTL change leaves alone keep their registers, since a
+    # new synthesis may move an enable between a clock gate and the D pin
+    # without a change of function, which the equivalence check proves
+    if units_changed:
+        outside = sorted(key for key in changed if points[key]["unit"] not in units_changed)
+        changed = [key for key in changed if points[key]["unit"] in units_changed]
+        print(f"left alone outside the changed units: {len(outside)} registers and gates")
     if not changed:
         raise PatchError("no register changed its next state")
 
@@ -461,7 +536,8 @@ def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(
     proved_registers = []
     if prover is not None:
         units = {points[key]["unit"] for key in changed}
-        candidates = sorted(key for key, point in points.items() if point["unit"] in units)
+        candidates = sorted(key for key, point in points.items()
+                            if point["unit"] in units and point["old"] is not None)
         equal = prover.prove([(points[key]["new"], points[key]["old"]) for key in candidates])
         changed = sorted(set(changed) | {key for index, key in enumerate(candidates) if index not in equal})
         proved_registers = candidates
@@ -487,8 +563,8 @@ def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(
 
     forbidden = set()
     for _round in range(20):
-        created, reused, reconnect = realize_all(new, layout, new_value, by_value, distance, changed,
-                                                 points, prefix, avoided, forbidden)
+        created, reused, reconnect, flops = realize_all(new, layout, new_value, by_value, distance, changed,
+                                                        points, prefix, avoided, forbidden, new_flops, near)
         if prover is None:
             break
         pairs = sorted(reused.items())
@@ -503,7 +579,8 @@ def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(
     # Whole fan-in cones of the changed registers, in the new netlist and in
     # the layout, which bound what a copy of the whole cones would touch
     new_gates, new_nets = fan_in_cone(new, [points[key]["new"] for key in changed])
-    old_gates, old_nets = fan_in_cone(layout, [points[key]["old"] for key in changed])
+    old_gates, old_nets = fan_in_cone(layout, [points[key]["old"] for key in changed
+                                               if points[key]["old"] is not None])
 
     return {
         "changed_registers": changed,
@@ -516,6 +593,8 @@ def build_patch(new, layout, places, prefix, seed, ignore=(), avoided=frozenset(
         "cells": created,
         "reused_nets": reused,
         "reconnect": reconnect,
+        "flops": flops,
+        "renamed": {layout_name(old): layout_name(new_name) for old, new_name in layout.renamed.items()},
     }
 
 
@@ -558,8 +637,9 @@ def write_verilog(patch, cells, path, module):
     """The copied gates as logic equations, for a synthesis that may use
     only the spare cells' types. Ports are numbered; the report maps them
     back to the layout's nets."""
-    outputs = {entry["net"] for entry in patch["reconnect"]}
     internal = {cell["pins"][pin] for cell in patch["cells"] for pin in cells.outputs(cell["master"])}
+    outputs = {entry["net"] for entry in patch["reconnect"]} | {flop["D"] for flop in patch["flops"]}
+    outputs &= internal
     inputs = sorted({net for cell in patch["cells"] for pin, net in cell["pins"].items()
                      if pin in cells.inputs[cell["master"]] and net not in internal and constant(net) is None})
     names = {net: f"in_{index}" for index, net in enumerate(inputs)}
@@ -598,6 +678,12 @@ def main():
                         help="prefer layout nets with no wiring on this layer, since a tapped net is routed again")
     parser.add_argument("--ignore", action="append", default=[],
                         help="prefix of layout cells that belong to no design register or net, such as spares")
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="layout register OLD is the new netlist's NEW (names without the cell suffix)")
+    parser.add_argument("--new-registers", action="store_true",
+                        help="allow registers of the new netlist alone, as new flops for spare flops")
+    parser.add_argument("--unit", action="append", default=[],
+                        help="instance of a unit that the RTL change touches; others keep their registers")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--verilog", help="the copied gates as equations of a module, for a synthesis to spare cells")
     parser.add_argument("--report", required=True)
@@ -607,11 +693,13 @@ def main():
     try:
         cells = Cells(read_library(arguments.liberty))
         new = Design(arguments.new, cells)
+        renames = dict(entry.split("=", 1) for entry in arguments.rename)
         layout = Design(arguments.layout, cells)
+        layout.renamed = pair_renamed(layout, new, renames)
         avoided = wired_on(arguments.def_path, arguments.avoid_layer) if arguments.avoid_layer else frozenset()
         prover = Prover(new, layout, arguments.prove) if arguments.prove else None
         patch = build_patch(new, layout, read_places(arguments.def_path), arguments.prefix, arguments.seed,
-                            arguments.ignore, avoided, prover)
+                            arguments.ignore, avoided, prover, arguments.new_registers, arguments.unit)
     except (PatchError, KeyError, ValueError) as error:
         print(f"eco_patch: {error}", file=sys.stderr)
         return 1
@@ -624,6 +712,10 @@ def main():
     print(f"new fan-in cones: {patch['new_cone_gates']} gates, {patch['new_cone_nets']} nets; "
           f"old cones in the layout: {patch['old_cone_gates']} gates, {patch['old_cone_nets']} nets")
     print(f"gates copied: {len(patch['cells'])}; nets taken from the layout: {len(patch['reused_nets'])}")
+    for old, new_name in sorted(patch["renamed"].items()):
+        print(f"  renamed register: {old} is {new_name}")
+    for flop in patch["flops"]:
+        print(f"  new flop {flop['register']}: D {flop['D']}, Q {flop['Q']}, near {flop['near']}")
     for cell in patch["cells"]:
         print(f"  {cell['name']} {cell['master']} (from {cell['from']}) {cell['pins']}")
     return 0

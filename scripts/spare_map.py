@@ -7,7 +7,13 @@
 gates the nearest free spare cell of that type in the routed layout. Writes
 the connections for the metal-only stage: the spare cells' pins leave their
 tie nets and join the patch's nets, and the changed registers take their
-new next-state nets."""
+new next-state nets.
+
+A new register of the patch takes the nearest free spare flop. Its clock
+joins the nearest ungated leaf net of clk_core with a free load, and its
+reset and scan enable come from a spare BUF8 that takes over one load of a
+full net of the matching tree. The new flops are stitched into the scan
+chain beside them, in front of the nearest chain flop."""
 
 import argparse
 import json
@@ -23,6 +29,190 @@ from scan_shift import read_netlist  # noqa: E402
 
 class MapError(Exception):
     pass
+
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI"}
+FANOUT_LIMIT = 8
+
+
+def drivers(layout):
+    """Driver of each net: a cell output or a port."""
+    result = {}
+    for net, connections in layout["nets"].items():
+        for owner, pin in connections:
+            if owner == "PIN" or pin in OUTPUT_PINS:
+                result[net] = (owner, pin)
+                break
+    return result
+
+
+def root_of(net, layout, driver, pins):
+    """Port at the top of a buffer tree, and whether a clock gate is on the
+    way, from a net up through buffers and inverters."""
+    gated = False
+    for _step in range(64):
+        owner, pin = driver.get(net, (None, None))
+        if owner is None:
+            return None, gated
+        if owner == "PIN":
+            return pin, gated
+        master = layout["components"][owner]["master"]
+        if pin == "GCLK":
+            gated = True
+            net = pins[owner].get("CLK")
+        elif master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            net = pins[owner].get("A")
+        else:
+            return owner, gated
+    return None, gated
+
+
+def tree_nets(top, layout, driver, pins):
+    """Every net of the buffer tree below a net."""
+    nets = {top}
+    stack = [top]
+    while stack:
+        net = stack.pop()
+        for owner, pin in layout["nets"].get(net, []):
+            if owner == "PIN" or pin in OUTPUT_PINS:
+                continue
+            master = layout["components"][owner]["master"]
+            if master.startswith("sg13g2_buf") and pin == "A":
+                for out_pin in ("X",):
+                    below = pins[owner].get(out_pin)
+                    if below and below not in nets:
+                        nets.add(below)
+                        stack.append(below)
+    return nets
+
+
+def map_flops(patch, layout, pins, places, spares, used, prefix, net_places):
+    """Spare flops for the patch's new registers, with their clock, reset,
+    scan enable and chain connections. Returns the uses and the moved pins."""
+    if not patch.get("flops"):
+        return {}, []
+    driver = drivers(layout)
+    components = layout["components"]
+    uses = {}
+    moved = []
+
+    # Flops, each on the nearest free spare flop to its unit's registers
+    flop_master = "sg13g2_sdfrbpq_1"
+    placed = []
+    for flop in patch["flops"]:
+        anchor = places[flop["near"]]
+        free = [spare for spare in spares.get(flop_master, []) if spare not in used]
+        if not free:
+            raise MapError(f"no free spare flop is left for {flop['register']}")
+        spare = min(free, key=lambda spare: (math.dist(places[spare], anchor), spare))
+        used[spare] = flop["register"]
+        uses[flop["register"]] = {"spare": spare, "master": flop_master,
+                                  "pins": {"D": flop["D"], "Q": flop["Q"]},
+                                  "distance_um": round(math.dist(places[spare], anchor), 1)}
+        for net in (flop["D"], flop["Q"]):
+            net_places.setdefault(net, []).append(places[spare])
+        placed.append((flop, spare))
+
+    # Clock: the nearest ungated clk_core leaf net with a free load, by the
+    # distance to its leaf buffer
+    loads = {net: len(connections) - 1 for net, connections in layout["nets"].items()}
+    leaves = []
+    for net, connections in layout["nets"].items():
+        owner, pin = driver.get(net, (None, None))
+        sinks = [(load, load_pin) for load, load_pin in connections if load != owner]
+        if not sinks or not all(load_pin == "CLK" and components[load]["master"].startswith("sg13g2_sdf")
+                                and not load.startswith("spare_") for load, load_pin in sinks):
+            continue
+        if owner in (None, "PIN") or not components[owner]["master"].startswith("sg13g2_buf"):
+            continue
+        root, gated = root_of(net, layout, driver, pins)
+        if root == "clk_core" and not gated:
+            leaves.append(net)
+    for flop, spare in placed:
+        free = [net for net in leaves if loads[net] < FANOUT_LIMIT]
+        if not free:
+            raise MapError("no ungated clk_core leaf net has a free load")
+        net = min(free, key=lambda net: (math.dist(places[driver[net][0]], places[spare]), net))
+        loads[net] += 1
+        uses[flop["register"]]["pins"]["CLK"] = net
+
+    # Reset and scan enable: a spare BUF8 on a full net of the tree that
+    # serves the unit's registers takes over the load nearest to it, and
+    # drives that load and the new flops
+    centre = (sum(places[spare][0] for _f, spare in placed) / len(placed),
+              sum(places[spare][1] for _f, spare in placed) / len(placed))
+    for pin_name, kind in (("RESET_B", "reset"), ("SCE", "scan")):
+        anchor_net = pins[placed[0][0]["near"]][pin_name]
+        top = root_net(anchor_net, driver, pins, layout)
+        tree = tree_nets(top, layout, driver, pins)
+        free = [spare for spare in spares.get("sg13g2_buf_8", []) if spare not in used]
+        if not free:
+            raise MapError(f"no free spare BUF8 is left for the {kind} tree")
+        buffer = min(free, key=lambda spare: (math.dist(places[spare], centre), spare))
+        leaf_nets = [net for net in tree
+                     if any(pin == pin_name and components[owner]["master"].startswith("sg13g2_sdf")
+                            and not owner.startswith("spare_")
+                            for owner, pin in layout["nets"][net])]
+        if not leaf_nets:
+            raise MapError(f"the {kind} tree of {placed[0][0]['near']} has no flop loads")
+
+        def nearest_load(net):
+            return min((math.dist(places[owner], places[buffer]), owner)
+                       for owner, pin in layout["nets"][net]
+                       if pin == pin_name and components[owner]["master"].startswith("sg13g2_sdf")
+                       and not owner.startswith("spare_"))
+
+        source = min(leaf_nets, key=lambda net: (nearest_load(net), net))
+        _distance, taken = nearest_load(source)
+        new_net = f"{prefix}_net_{kind}_0"
+        if len(placed) + 1 > FANOUT_LIMIT:
+            raise MapError(f"{len(placed)} new flops and the taken load exceed one BUF8's {FANOUT_LIMIT} loads")
+        used[buffer] = f"{kind} buffer"
+        uses[f"{kind}_buffer"] = {"spare": buffer, "master": "sg13g2_buf_8",
+                                  "pins": {"A": source, "X": new_net},
+                                  "distance_um": round(math.dist(places[buffer], centre), 1)}
+        moved.append({"instance": taken, "pin": pin_name, "net": new_net, "old_net": source})
+        for flop, _spare in placed:
+            uses[flop["register"]]["pins"][pin_name] = new_net
+
+    # Scan: the new flops in a path from the nearest chain flop's scan
+    # input, and that flop's scan input from the last of them
+    chain = [owner for owner, component in components.items()
+             if component["master"].startswith("sg13g2_sdf") and not owner.startswith("spare_")
+             and "SCD" in pins.get(owner, {})
+             and driver.get(pins[owner]["SCD"], (None, None))[1] == "Q"
+             and root_of(pins[owner]["CLK"], layout, driver, pins)[0] == "clk_core"]
+    if not chain:
+        raise MapError("no clk_core chain flop found")
+    after = min(chain, key=lambda owner: (math.dist(places[owner], centre), owner))
+    scan_input = pins[after]["SCD"]
+    here = places[driver[scan_input][0]]
+    order = []
+    left = list(placed)
+    while left:
+        step = min(left, key=lambda item: (math.dist(places[item[1]], here), item[1]))
+        order.append(step)
+        left.remove(step)
+        here = places[step[1]]
+    previous = scan_input
+    for flop, _spare in order:
+        uses[flop["register"]]["pins"]["SCD"] = previous
+        previous = flop["Q"]
+    moved.append({"instance": after, "pin": "SCD", "net": previous, "old_net": scan_input})
+    return uses, moved
+
+
+def root_net(net, driver, pins, layout):
+    """Top net of the buffer tree that a net belongs to."""
+    for _step in range(64):
+        owner, pin = driver.get(net, (None, None))
+        if owner in (None, "PIN"):
+            return net
+        master = layout["components"][owner]["master"]
+        if not master.startswith("sg13g2_buf"):
+            return net
+        net = pins[owner]["A"]
+    return net
 
 
 def free_spares(layout, prefix, tie_pattern):
@@ -90,7 +280,8 @@ def main():
         # that a net which runs far does not draw its gates away from them
         places = {name: ((component["x"]) / dbu, (component["y"]) / dbu)
                   for name, component in layout["components"].items()}
-        anchors = [places[entry["instance"]] for entry in patch["reconnect"]]
+        anchors = [places[entry["instance"]] for entry in patch["reconnect"]] \
+            + [places[flop["near"]] for flop in patch.get("flops", [])]
         anchor = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
         net_places = {}
         for net, connections in layout["nets"].items():
@@ -100,10 +291,12 @@ def main():
         for entry in patch["reconnect"]:
             net_places.setdefault(entry["net"], []).append(places[entry["instance"]])
 
+        # New registers first, so that their gates gather round them
+        used = {}
+        assigned, moved = map_flops(patch, layout, pins, places, spares, used, arguments.prefix, net_places)
+
         # Gates are given spares in the order that places are known: first
         # those beside the layout's nets, then those beside given spares
-        assigned = {}
-        used = {}
         remaining = list(gates)
         while remaining:
             ranked = []
@@ -173,7 +366,7 @@ def main():
                 raise MapError(f"spare {entry['spare']} for {name} has pins the patch leaves on ties: {missing}")
 
         reconnect = [{"instance": entry["instance"], "pin": entry["pin"],
-                      "net": entry["net"], "old_net": entry["old_net"]} for entry in patch["reconnect"]]
+                      "net": entry["net"], "old_net": entry["old_net"]} for entry in patch["reconnect"]] + moved
     except (MapError, KeyError, OSError) as error:
         print(f"FAIL spare_map: {error}")
         return 1
