@@ -21,7 +21,7 @@ all: place
 
 test: ci
 
-ci: lint model-test bench reset-split place layout-check equivalence early check-floorplan eco1-lint eco1-bench eco2-lint eco2-bench
+ci: lint model-test bench reset-split place layout-check equivalence early check-floorplan eco1-lint eco1-bench eco2-lint eco2-bench eco3-lint eco3-bench
 
 lint:
 	verilator --lint-only -Wall -DFUNCTIONAL --top-module $(TOP) tb/models/lint.vlt $(RTL) $(SIM_MODELS)

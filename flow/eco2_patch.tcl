@@ -43,6 +43,12 @@ proc move_pin {iterm net_name} {
     dict set ::touched $net_name 1
 }
 
+# A metal-only ECO may keep its global routes below the kept layers, so
+# that the detailed route can follow their guides
+if {[info exists ::env(ECO_ROUTE_LAYERS)]} {
+    set_routing_layers -signal $::env(ECO_ROUTE_LAYERS) -clock $::env(ECO_ROUTE_LAYERS)
+}
+
 set start_cells [llength [$block getInsts]]
 global_route -start_incremental
 
@@ -72,7 +78,8 @@ puts "ECO: [llength $eco_spare_uses] spare cells used"
 foreach entry $eco_reconnect {
     lassign $entry inst_name pin net_name old_name
     set iterm [[find_inst $inst_name] findITerm $pin]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old_name} {
+    # Bus bits carry escaped brackets in the database
+    if {[$iterm getNet] eq "NULL" || [string map {\\ ""} [[$iterm getNet] getName]] ne $old_name} {
         error "ECO: $inst_name/$pin is not on $old_name"
     }
     move_pin $iterm $net_name

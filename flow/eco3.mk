@@ -56,6 +56,85 @@ eco3-synth: eco3-rtl
 	$(ECO3_MAKE) synth
 
 # ============================================================================
+# Metal-only ECO on ECO 2's routed database
+# ============================================================================
+
+# The start is ECO 2's routed database as make builds it. The counts' low
+# bits keep the three pending flops of ECO 2, renamed by the RTL; their
+# other bits are new registers on spare flops.
+ECO3_START        := $(ECO2_BUILD)
+ECO3_KEPT_LAYERS  := $(ECO2_KEPT_LAYERS)
+ECO3_TYPES        := $(ECO2_TYPES)
+ECO3_LIBERTY      := $(ECO1_LIBERTY)
+ECO3_UNITS        := u_status u_cmd_front
+ECO3_RENAMED      := u_status.memory_pending[0]=u_status.read_waiting[0] \
+                     u_status.memory_pending[1]=u_status.write_waiting[0] \
+                     u_status.memory_pending[2]=u_status.reset_waiting
+
+.PHONY: eco3-patch eco3-layout
+
+eco3-patch: eco3-synth eco2-layout
+	$(ECO3_MAKE) $(ECO3_BUILD)/9_1_patch.odb
+
+eco3-layout: eco3-synth eco2-layout
+	$(ECO3_MAKE) gds
+
+ifeq ($(REVISION),eco3)
+
+# Changed and new registers of the two changed units, with the gates of
+# their new cones that the layout lacks, proved as for ECO 2
+$(MCR_BUILD)/eco3_patch.v: $(MCR_BUILD)/1_synth.v FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/eco3_patch.stamp --log $(MCR_BUILD)/logs/eco3_patch.log \
+	  --inputs $< $(ECO3_START)/6_final.v $(ECO3_START)/6_final.def \
+	    scripts/eco_patch.py scripts/cell_models.py scripts/scan_shift.py \
+	  --outputs $@ $(MCR_BUILD)/eco3_patch.json $(MCR_BUILD)/eco3_patch.tcl -- \
+	  $(PYTHON) scripts/eco_patch.py --new $< --layout $(ECO3_START)/6_final.v \
+	    --def $(ECO3_START)/6_final.def $(addprefix --liberty ,$(ECO3_LIBERTY)) \
+	    --prefix eco3 --ignore spare_ $(addprefix --avoid-layer ,$(ECO3_KEPT_LAYERS)) \
+	    $(addprefix --unit ,$(ECO3_UNITS)) $(foreach pair,$(ECO3_RENAMED),--rename '$(pair)') \
+	    --new-registers --prove $(MCR_BUILD)/eco3_proof \
+	    --tcl $(MCR_BUILD)/eco3_patch.tcl \
+	    --report $(MCR_BUILD)/eco3_patch.json --verilog $@
+
+$(MCR_BUILD)/eco3_mapped.v: $(MCR_BUILD)/eco3_patch.v FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/eco3_mapped.stamp --log $(MCR_BUILD)/logs/eco3_mapped.log \
+	  --inputs $< $(PATCH_SYNTH_SCRIPT) $(SPARE_SETTINGS) --outputs $@ -- \
+	  $(PATCH_SYNTH) top eco3_patch file $< cells "$(ECO3_TYPES)" out $@
+
+# Gates on the nearest free spares, and the new registers on spare flops
+# with their clock, reset, scan enable and chain joins. Spares between the
+# macro rows of the changed registers come first, since a net across CB2
+# needs Metal5 (run 34).
+ECO3_MACRO_LEFS := $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+                   $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(MCR_BUILD)/eco3_map.tcl: $(MCR_BUILD)/eco3_mapped.v FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/eco3_map.stamp --log $(MCR_BUILD)/logs/eco3_map.log \
+	  --inputs $< $(MCR_BUILD)/eco3_patch.json $(ECO3_START)/6_final.def scripts/spare_map.py $(ECO3_MACRO_LEFS) \
+	  --outputs $@ $(MCR_BUILD)/eco3_map.json -- \
+	  $(PYTHON) scripts/spare_map.py --mapped $< --patch $(MCR_BUILD)/eco3_patch.json \
+	    --def $(ECO3_START)/6_final.def --prefix eco3 --tcl $@ --report $(MCR_BUILD)/eco3_map.json \
+	    --same-band $(addprefix --macro-lef ,$(ECO3_MACRO_LEFS))
+
+# ECO 2's patch stage, which moves pins from tie nets to the patch, with the
+# global routes on the layers of the detailed route. The next state of
+# sts_err_valid, below CB2, comes from the counts above it, so the route
+# needs Metal5 to cross the macro (run 34: held to Metal4, 11 nets were sent
+# round CB2's west end beside the pins and shorted).
+ECO3_ROUTE_LAYERS := Metal2-Metal5
+
+$(MCR_BUILD)/9_1_patch.odb: $(MCR_BUILD)/eco3_map.tcl FORCE
+	$(STAMP) --stamp $(MCR_BUILD)/9_1_patch.stamp --log $(MCR_BUILD)/logs/9_1_patch.log \
+	  --inputs $< $(ECO3_START)/6_final.odb flow/eco2_patch.tcl flow/eco_place.tcl $(FLOW_COMMON) \
+	  --outputs $@ $(MCR_BUILD)/9_1_patch.def $(MCR_BUILD)/9_1_patch_nets.txt $(MCR_BUILD)/9_1_patch.guide -- \
+	  $(LAYOUT_ENV) ECO_START_ODB=$(ECO3_START)/6_final.odb ECO_PATCH_TCL=$< \
+	  ECO_ROUTE_LAYERS=$(ECO3_ROUTE_LAYERS) $(LAYOUT) flow/eco2_patch.tcl
+
+$(eval $(call eco_route_rules,9_1_patch,9_2,spare_g*,ECO_ROUTE_LAYERS=$(ECO3_ROUTE_LAYERS)))
+
+endif
+
+# ============================================================================
 # Patched bench on the RTL without the ECO
 # ============================================================================
 
@@ -85,3 +164,40 @@ eco3-bench-unpatched: eco2-rtl eco3-tb
 	done; \
 	if [ $$caught -gt 0 ]; then echo "PASS eco3-bench-unpatched: $$caught run(s) failed on the exact count"; \
 	else echo "FAIL eco3-bench-unpatched: no run failed on the exact count"; exit 1; fi
+
+# ============================================================================
+# Hand-off views, own checks and sign-off
+# ============================================================================
+
+.PHONY: eco3-handoff eco3-checks eco3-signoff eco3-picture
+
+# The views of ECO 3, the spare list with the spares that ECO 2 and ECO 3
+# use, and a pin file equal to the base's byte for byte
+eco3-handoff: eco3-layout spares-handoff handoff
+	$(ECO3_MAKE) handoff
+	$(SPARE_CHECK) --def $(ECO3_BUILD)/6_final.def --list $(ECO3_HANDOFF)/$(TOP)_spares.csv
+	cmp $(ECO3_HANDOFF)/$(TOP).pins $(HANDOFF_DIR)/$(TOP).pins
+	@echo "pin file identical to the base's"
+
+# The scan checks count the six used spare flops on their chain, and the
+# spare check holds their clock, reset and scan-enable joins
+eco3-checks: eco3-layout
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run scan-shift      $(ECO3_MAKE) scan-shift SCAN_LAYOUT=$(ECO3_BUILD)/6_final.def SCAN_OPTIONS="--spare-prefix spare_g"; \
+	run utilization     $(ECO3_MAKE) utilization UTIL_DEF=$(ECO3_BUILD)/6_final.def; \
+	run xprop           $(ECO3_MAKE) xprop; \
+	run xprop-gate      $(ECO3_MAKE) xprop-gate XPROP_NETLIST=$(ECO3_BUILD)/6_final.v; \
+	run clock-check     $(ECO3_MAKE) clock-check; \
+	run check-floorplan $(PYTHON) scripts/check_floorplan.py --def $(ECO3_BUILD)/6_final.def \
+	                      --settings flow/settings.tcl --revision final --spare-prefix spare_g; \
+	run check-spares    $(SPARE_CHECK) --def $(ECO3_BUILD)/6_final.def; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "own checks of ECO 3 passed"
+
+eco3-signoff: eco3-layout eco3-tb
+	$(SIGNOFF) run $(ECO3_CONFIG) --out $(BUILD)/signoff/$(TOP)_final_eco3
+
+# Placed cells and macros, with the spare groups marked
+eco3-picture: eco3-layout
+	$(ECO3_MAKE) layout-picture PICTURE_MARK="$(PYTHON) scripts/mark_groups.py --plan $(SPARES_BUILD)/spare_plan.json"

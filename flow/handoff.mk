@@ -78,12 +78,13 @@ handoff-check: $(HANDOFF_VIEWS)
 signoff-all:
 	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF) \
 	  $(ECO1_BUILD) $(ECO1_SOURCE) $(ECO1_HANDOFF) $(SPARES_BUILD) $(SPARES_HANDOFF) \
-	  $(ECO2_BUILD) $(ECO2_SOURCE) $(ECO2_HANDOFF)
+	  $(ECO2_BUILD) $(ECO2_SOURCE) $(ECO2_HANDOFF) $(ECO3_BUILD) $(ECO3_SOURCE) $(ECO3_HANDOFF)
 	$(MAKE) gds
 	$(MAKE) final-gds
 	$(MAKE) eco1-layout eco1-tb
 	$(MAKE) spares-layout
 	$(MAKE) eco2-layout eco2-tb
+	$(MAKE) eco3-layout eco3-tb
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run signoff         $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/$(TOP); \
@@ -107,5 +108,8 @@ signoff-all:
 	run signoff-eco2    $(SIGNOFF) run $(ECO2_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco2; \
 	run handoff-eco2    $(MAKE) eco2-handoff; \
 	run checks-eco2     $(MAKE) eco2-checks; \
+	run signoff-eco3    $(SIGNOFF) run $(ECO3_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco3; \
+	run handoff-eco3    $(MAKE) eco3-handoff; \
+	run checks-eco3     $(MAKE) eco3-checks; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and own checks passed for every level"

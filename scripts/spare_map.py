@@ -86,7 +86,7 @@ def tree_nets(top, layout, driver, pins):
     return nets
 
 
-def map_flops(patch, layout, pins, places, spares, used, prefix, net_places):
+def map_flops(patch, layout, pins, places, spares, used, prefix, net_places, far):
     """Spare flops for the patch's new registers, with their clock, reset,
     scan enable and chain connections. Returns the uses and the moved pins."""
     if not patch.get("flops"):
@@ -104,7 +104,7 @@ def map_flops(patch, layout, pins, places, spares, used, prefix, net_places):
         free = [spare for spare in spares.get(flop_master, []) if spare not in used]
         if not free:
             raise MapError(f"no free spare flop is left for {flop['register']}")
-        spare = min(free, key=lambda spare: (math.dist(places[spare], anchor), spare))
+        spare = min(free, key=lambda spare: (far(places[spare]) + math.dist(places[spare], anchor), spare))
         used[spare] = flop["register"]
         uses[flop["register"]] = {"spare": spare, "master": flop_master,
                                   "pins": {"D": flop["D"], "Q": flop["Q"]},
@@ -148,7 +148,7 @@ def map_flops(patch, layout, pins, places, spares, used, prefix, net_places):
         free = [spare for spare in spares.get("sg13g2_buf_8", []) if spare not in used]
         if not free:
             raise MapError(f"no free spare BUF8 is left for the {kind} tree")
-        buffer = min(free, key=lambda spare: (math.dist(places[spare], centre), spare))
+        buffer = min(free, key=lambda spare: (far(places[spare]) + math.dist(places[spare], centre), spare))
         leaf_nets = [net for net in tree
                      if any(pin == pin_name and components[owner]["master"].startswith("sg13g2_sdf")
                             and not owner.startswith("spare_")
@@ -202,6 +202,21 @@ def map_flops(patch, layout, pins, places, spares, used, prefix, net_places):
     return uses, moved
 
 
+# Macro heights in um, from their LEF
+MACRO_HEIGHTS = {}
+
+
+def read_macro_heights(paths):
+    for path in paths:
+        name = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                MACRO_HEIGHTS[name] = float(words[3])
+
+
 def root_net(net, driver, pins, layout):
     """Top net of the buffer tree that a net belongs to."""
     for _step in range(64):
@@ -240,12 +255,16 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--spare-prefix", default="spare_g")
     parser.add_argument("--tie-loads", type=int, default=8, help="load limit of a tie cell")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of the macros, for --same-band")
+    parser.add_argument("--same-band", action="store_true",
+                        help="take spares between the same macro rows as most of the changed registers first")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     try:
         patch = json.loads(pathlib.Path(arguments.patch).read_text())
+        read_macro_heights(arguments.macro_lef)
         if "ports" not in patch:
             raise MapError(f"{arguments.patch} gives no ports of the patch module")
         netlist = read_netlist(arguments.mapped)
@@ -291,9 +310,24 @@ def main():
         for entry in patch["reconnect"]:
             net_places.setdefault(entry["net"], []).append(places[entry["instance"]])
 
+        # Below Metal5 no wire crosses a macro, so a spare across a macro row
+        # from the changed registers costs a long way round
+        rows = sorted({(component["y"] / dbu, component["y"] / dbu + MACRO_HEIGHTS[component["master"]])
+                       for component in layout["components"].values()
+                       if component["master"].startswith("RM_IHPSG13")}) if arguments.same_band else []
+
+        def band(place):
+            return sum(1 for low, _high in rows if place[1] >= low)
+
+        home = max(set(band(place) for place in anchors), key=[band(place) for place in anchors].count) \
+            if arguments.same_band else None
+
+        def far(place):
+            return 0.0 if home is None or band(place) == home else 10000.0
+
         # New registers first, so that their gates gather round them
         used = {}
-        assigned, moved = map_flops(patch, layout, pins, places, spares, used, arguments.prefix, net_places)
+        assigned, moved = map_flops(patch, layout, pins, places, spares, used, arguments.prefix, net_places, far)
 
         # Gates are given spares in the order that places are known: first
         # those beside the layout's nets, then those beside given spares
@@ -312,8 +346,8 @@ def main():
             free = [spare for spare in spares.get(master, []) if spare not in used]
             if not free:
                 raise MapError(f"no free spare {master} is left for gate {name}")
-            spare = min(free, key=lambda spare: (math.hypot(places[spare][0] - centre[0],
-                                                           places[spare][1] - centre[1]), spare))
+            spare = min(free, key=lambda spare: (far(places[spare]) + math.hypot(places[spare][0] - centre[0],
+                                                                                 places[spare][1] - centre[1]), spare))
             used[spare] = name
             assigned[name] = {"spare": spare, "master": master, "pins": connections,
                               "distance_um": round(math.hypot(places[spare][0] - centre[0],
