@@ -944,4 +944,14 @@ ECO3-17 Medium   Reset of the new state, and test mode.       None needed. The c
                                                               front end, and rst_mem_n does not reach
                                                               them. In test mode rst_core_n drives them
                                                               directly.
+ECO3-18 Medium   Back-to-back write responses fill the        Fixed. Section 7.3 gives the write figure,   make eco3-sim; slice and
+                 four-entry token FIFO of the writer before   which holds in every revision because the    token FIFO swept over clock
+                 its full flag sees the core's reads, and the crossing is unchanged since the base. The    phases, not kept
+                 fifth and sixth wait in the response slice.  bench settles read beats after 3 clk_mem and
+                 The core then takes a response up to 7       9 clk_core cycles and write responses after
+                 clk_mem and 6 clk_core cycles (115.1 ns)     7 clk_mem and 8 clk_core cycles, and its
+                 after the port, past the 82.6 ns of Section  window before a memory reset takes the same
+                 7.3, and the ECO 3 bench judged a report of  figures less the status unit. The bound of
+                 6 against an error 7 still in the crossing   Section 8.1 rests on the port rates, not on
+                 (warp).                                      this delay, and stays 15.
 ======= ======== ============================================ ============================================ ===========================

@@ -530,9 +530,14 @@ In the base and final revisions the lost writes of a memory reset are the
 only cause of ``sts_pic_damaged``. ECO 1 to ECO 3 also mark a picture for a
 response that is not OKAY (Section 8).
 
-The core takes a read beat or write response from the crossing within 3
-cycles of ``clk_mem`` and then 7 cycles of ``clk_core`` after the port
-accepts it. A response that the port accepted but the core has not yet
+The core takes a read beat from the crossing within 3 cycles of
+``clk_mem`` and then 7 cycles of ``clk_core`` after the port accepts it, and
+a write response within 7 cycles of ``clk_mem`` and then 6 cycles of
+``clk_core`` (115.1 ns at the nominal clocks). The write responses cross in a
+FIFO of four entries whose full flag sees the core's reads up to 5 cycles
+of ``clk_mem`` late. When responses arrive back to back, the fifth and sixth
+are accepted while that FIFO is full and wait in the port's register slice
+until the core's reads of the first two have crossed back. A response that the port accepted but the core has not yet
 taken when ``rst_mem_n`` falls is lost with the crossing, whatever its
 code. A write response lost so counts as a lost write (error 8, and the
 picture is damaged in every revision). A read beat lost so is requested

@@ -74,7 +74,7 @@
      if (e.code != 0 && e.reported < 0)
        return;
      text = $sformatf("BASE 0x%016x taken at core cycle %0d", e.word, e.taken);
-@@ -1525,6 +1538,439 @@
+@@ -1525,6 +1538,451 @@
    endtask
  
    // ==========================================================================
@@ -87,14 +87,20 @@
 +  localparam int  RESET_SEARCH = 4000;
 +  localparam int  PLACED_PACKETS = 80;
 +
-+  // The core takes a response within 3 clk_mem and then 7 clk_core cycles of
-+  // the port (Section 7.3 of the interface specification), and the status
-+  // unit with its output register adds 2 clk_core cycles. A response taken at
-+  // the port less than this long ago is counted neither as waiting nor as
-+  // lost, which at full rate leaves out at most 10 read beats and 8 write
-+  // responses above the bound of 15.
-+  function automatic realtime crossing_ns();
-+    return 3.0 * MEM_PERIOD + 9.0 * period_ns;
++  // The core takes a read beat within 3 clk_mem and then 7 clk_core cycles of
++  // the port, and a write response within 7 clk_mem and then 6 clk_core
++  // cycles, because back-to-back responses fill the four-entry token FIFO and
++  // the next two wait in the response slice (Section 7.3 of the interface
++  // specification). The status unit with its output register adds 2 clk_core
++  // cycles. A response taken at the port less than this long ago is counted
++  // neither as waiting nor as lost, which at full rate leaves out at most 10
++  // read beats and 8 write responses above the bound of 15.
++  function automatic realtime take_ns(bit write);
++    return write ? 7.0 * MEM_PERIOD + 6.0 * period_ns : 3.0 * MEM_PERIOD + 7.0 * period_ns;
++  endfunction
++
++  function automatic realtime crossing_ns(bit write);
++    return take_ns(write) + 2.0 * period_ns;
 +  endfunction
 +
 +  bit      eco3_revision;
@@ -175,11 +181,13 @@
 +  // Failed responses taken at the port before the given time since the
 +  // counts' bases, less those that a memory reset may have lost
 +  task automatic settle_responses();
-+    realtime limit;
-+    limit = $realtime - crossing_ns();
-+    while (read_settled < u_mem.bad_read_times.size() && u_mem.bad_read_times[read_settled] < limit)
++    realtime read_limit;
++    realtime write_limit;
++    read_limit  = $realtime - crossing_ns(1'b0);
++    write_limit = $realtime - crossing_ns(1'b1);
++    while (read_settled < u_mem.bad_read_times.size() && u_mem.bad_read_times[read_settled] < read_limit)
 +      read_settled++;
-+    while (write_settled < u_mem.write_times.size() && u_mem.write_times[write_settled] < limit) begin
++    while (write_settled < u_mem.write_times.size() && u_mem.write_times[write_settled] < write_limit) begin
 +      if (u_mem.write_failed[write_settled])
 +        writes_failed_settled++;
 +      write_settled++;
@@ -225,15 +233,17 @@
 +  // Errors of responses that the core has taken by Section 7.3 and that are
 +  // not yet reported, the status unit's own delay not allowed for
 +  function automatic longint errors_in_core();
-+    realtime limit;
++    realtime read_limit;
++    realtime write_limit;
 +    longint  reads;
 +    longint  writes;
-+    limit  = $realtime - 3.0 * MEM_PERIOD - 7.0 * period_ns;
++    read_limit  = $realtime - take_ns(1'b0);
++    write_limit = $realtime - take_ns(1'b1);
 +    reads  = u_mem.read_errors - read_errors_base - read_errors_shown - unsure_reads;
 +    writes = u_mem.write_errors - write_errors_base - write_errors_shown - unsure_writes;
-+    for (int i = u_mem.bad_read_times.size() - 1; i >= 0 && u_mem.bad_read_times[i] >= limit; i--)
++    for (int i = u_mem.bad_read_times.size() - 1; i >= 0 && u_mem.bad_read_times[i] >= read_limit; i--)
 +      reads--;
-+    for (int i = u_mem.write_times.size() - 1; i >= 0 && u_mem.write_times[i] >= limit; i--)
++    for (int i = u_mem.write_times.size() - 1; i >= 0 && u_mem.write_times[i] >= write_limit; i--)
 +      if (u_mem.write_failed[i])
 +        writes--;
 +    return (reads > 0 ? reads : 0) + (writes > 0 ? writes : 0);
@@ -271,8 +281,8 @@
 +    if (waiting > wait_bound) begin
 +      wait_misses++;
 +      if (wait_misses == 1)
-+        fail($sformatf("%0d memory errors taken at the port more than %0.1f ns ago are not reported, more than %0d",
-+                       waiting, crossing_ns(), wait_bound));
++        fail($sformatf("%0d memory errors not reported %0.1f ns (read beats) or %0.1f ns (write responses) after the port took them, more than %0d",
++                       waiting, crossing_ns(1'b0), crossing_ns(1'b1), wait_bound));
 +    end
 +    if (waiting > waiting_peak)
 +      waiting_peak = waiting;
@@ -288,13 +298,15 @@
 +  // crossing. A lost write response is a lost write, so the reset may then
 +  // report error 8 with no burst unanswered at the fabric.
 +  task automatic note_reset_window();
-+    realtime from;
++    realtime read_from;
++    realtime write_from;
 +    bit      any_write;
-+    from      = $realtime - 3.0 * MEM_PERIOD - 7.0 * period_ns;
-+    any_write = 1'b0;
-+    for (int i = u_mem.bad_read_times.size() - 1; i >= 0 && u_mem.bad_read_times[i] >= from; i--)
++    read_from  = $realtime - take_ns(1'b0);
++    write_from = $realtime - take_ns(1'b1);
++    any_write  = 1'b0;
++    for (int i = u_mem.bad_read_times.size() - 1; i >= 0 && u_mem.bad_read_times[i] >= read_from; i--)
 +      unsure_reads++;
-+    for (int i = u_mem.write_times.size() - 1; i >= 0 && u_mem.write_times[i] >= from; i--) begin
++    for (int i = u_mem.write_times.size() - 1; i >= 0 && u_mem.write_times[i] >= write_from; i--) begin
 +      any_write = 1'b1;
 +      if (u_mem.write_failed[i])
 +        unsure_writes++;
@@ -514,7 +526,7 @@
    // Split-unit probe
    // ==========================================================================
  
-@@ -1726,6 +2172,8 @@
+@@ -1726,6 +2184,8 @@
      done_cycles.delete();
      reset_config();
      show_geometry();
@@ -523,7 +535,7 @@
    endtask
  
    task automatic add_pass();
-@@ -1759,7 +2207,9 @@
+@@ -1759,7 +2219,9 @@
    endtask
  
    task automatic memory_reset();
@@ -534,7 +546,7 @@
        fail($sformatf("memory reset %0.1f ns after a failed answer was taken, too soon to judge whether the core took it",
                       $realtime - u_mem.last_bad_taken));
      rst_mem_n = 1'b0;
-@@ -1913,12 +2363,27 @@
+@@ -1913,12 +2375,27 @@
      // Response errors, then the codes of the packets in order
      read_reported  = take_codes(6);
      write_reported = take_codes(7);
@@ -568,7 +580,7 @@
      if (errors_seen_count != errors_expected_count)
        fail($sformatf("%0d error pulses, expected %0d", errors_seen_count, errors_expected_count));
      for (int i = 0; i < errors_seen_count && i < errors_expected_count && i < ERRORS_MAX; i++)
-@@ -2040,17 +2505,34 @@
+@@ -2040,17 +2517,34 @@
        end
        passes = 4;
      end
@@ -605,7 +617,7 @@
      check_end(passes * case_pictures, 1'b1);
    endtask
  
-@@ -2059,6 +2541,23 @@
+@@ -2059,6 +2553,23 @@
      realtime deadline;
  
      add_pass();
@@ -629,7 +641,7 @@
      u_mem.hold_write = 1'b1;
      while (!u_mem.holding && pictures_done == 0)
        @(posedge clk_mem);
-@@ -2310,11 +2809,13 @@
+@@ -2310,11 +2821,13 @@
      if (!$value$plusargs("revision=%s", revision_name))
        revision_name = "base";
      if (revision_name != "base" && revision_name != "final" && revision_name != "eco1" &&
@@ -645,7 +657,7 @@
      eco1_revision  = revision_name == "eco1" || eco2_revision;
      final_revision = revision_name == "final" || eco1_revision;
  
-@@ -2399,6 +2900,8 @@
+@@ -2399,6 +2912,8 @@
  
      power_on();
      place_selects();
