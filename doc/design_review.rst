@@ -955,3 +955,16 @@ ECO3-18 Medium   Back-to-back write responses fill the        Fixed. Section 7.3
                  6 against an error 7 still in the crossing   Section 8.1 rests on the port rates, not on
                  (warp).                                      this delay, and stays 15.
 ======= ======== ============================================ ============================================ ===========================
+
+Since the review, the rows that were open stand as follows. ECO3-7 is
+fixed: the ECO 3 bench exists and passes its 12 runs on ECO 3's RTL, and
+four of them fail on ECO 2's RTL on the exact count (run 37). ECO3-1 is
+fixed in the stages: ``scripts/eco_patch.py`` takes the six new count bits
+as new flops and the spare map joins them to spare flops, clock leaves,
+BUF8s on the reset and scan-enable trees and the nearest chain (design
+plan, Section 18.2), but the layout misses setup by 11.0 ns on the counts'
+paths (run 35), so ECO 3 is not signed off. ECO3-2 is open: report_wait is
+routed with no violation (run 35), and its setup and antenna have not been
+judged by the whole sign-off. ECO3-3 is open: the flops join ungated leaves
+and the chain (run 35), and the scan shift and the shift-mode hold of ECO
+3's layout have not been run. ECO3-6 is open.

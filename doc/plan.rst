@@ -1683,10 +1683,9 @@ lower half of the status unit is reached from channel A only through the
 tier-2 opening, about 1,610 um with a buffer, where the command front end
 stands 207 um away across CB2 (design review, row SP-7).
 
-The ECO stages of Section 17.2 map combinational patches only. A patch that
-adds a register stops in ``scripts/eco_patch.py`` with the register named,
-and the connection of a spare flop (Sections 16.5 and 16.6) is not
-scripted. No stage connects a spare diode either: an antenna violation on a
+The ECO stages of Section 17.2 map combinational patches only. ECO 3
+(Section 18) adds the mapping of new registers onto spare flops with the
+connections of Sections 16.5 and 16.6. No stage connects a spare diode: an antenna violation on a
 rerouted net fails the sign-off's antenna check, and the diode is then
 joined by hand in a further step.
 
@@ -1746,3 +1745,72 @@ layers. Its sign-off configuration ``signoff/mcr_final_eco2.toml`` holds
 ports, pins, pin order, outline, base layers, the clock tree and those
 layers to the spare level's routed layout.
 
+18 ECO 3
+========
+
+18.1 Change
+-----------
+
+ECO 3 reports every failed read beat, write response and memory reset that
+lost writes once (interface specification, Section 8.1). The status unit's
+three pending flags become counts of the waiting errors: five bits of read
+beats, three of write responses and one flag of a memory reset. The counts
+hold 31 and 7 against the bounds of 15 and 3 that Section 8.1 derives from
+the ports' rates. The command front end holds ``cmd_ready`` low while any
+count is not zero (``report_wait``), which bounds the counts, since
+command errors could otherwise take every other cycle. The counts' low
+bits keep the three pending flops of the earlier revisions, renamed, and
+the six other bits are new registers.
+
+18.2 Metal-only stage with spare flops
+--------------------------------------
+
+The stage runs on ECO 2's routed database with ECO 2's scripts, extended by
+parameter, and adds, moves, removes and resizes no cell.
+
+===== ================================ ===========================================
+Step  Script                           Work
+===== ================================ ===========================================
+1     ``scripts/eco_patch.py``         As for ECO 2 on the two changed units
+                                       (``--unit``), with the renamed registers
+                                       paired (``--rename``) and the new ones
+                                       given as new flops (``--new-registers``)
+2     synthesis (``tools/``)           Maps the new cones onto the spare types
+3     ``scripts/spare_map.py``         Puts each new register on the nearest
+                                       free spare flop and each gate on the
+                                       nearest free spare, between the same macro
+                                       rows as the changed registers first
+                                       (``--same-band``). Joins each flop's
+                                       ``CLK`` to the nearest ungated
+                                       ``clk_core`` leaf net of flops with a free
+                                       load, its ``RESET_B`` and ``SCE`` to a
+                                       spare BUF8 that takes over one load of a
+                                       full net of the unit's reset and
+                                       scan-enable trees, and stitches the flops
+                                       in front of the nearest chain flop
+4     ``flow/eco2_patch.tcl``          Moves the pins and routes the changed
+                                       nets globally on Metal2 to Metal5
+5     ``scripts/hold_routes.py``,      Routes the changed nets on Metal2 to
+      ``flow/eco_route.tcl``           Metal5 with every other net held
+6     ``flow/eco_final.tcl``           Antenna check, netlist, extraction and
+                                       timing
+===== ================================ ===========================================
+
+Metal5 is needed because ``sts_err_valid`` stands below CB2 and its next
+state comes from the counts above it; its old net crossed the macro on
+Metal5 (run 34). The ``[frozen]`` table of ``signoff/mcr_final_eco3.toml``
+therefore keeps TopVia1 and the layers above it, with the base layers, the
+clock tree but for the six used flops, ports, pins, pin order and outline.
+The own spare check holds each used flop's clock, reset and scan-enable
+joins and their loads, and the scan checks count the used flops on their
+chain.
+
+18.3 State
+----------
+
+The stage routes with no violation, but its counts' paths miss setup by
+11.0 ns (run 35): their 14 gates lie in 10 groups up to 250 um apart, and
+single-drive spares carry the long nets. ECO 3 is not signed off. The
+next steps are a spare choice by the wire that it adds along the paths,
+spare BUF8s on the long nets, tapped nets held to 8 loads, and, if these do
+not close, counts with fewer gates between two flops.

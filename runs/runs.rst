@@ -62,6 +62,9 @@ Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow 
 32 ECO 2 sign-off (29b)     Sign-off     +0.006    0         +0.096    0                0      949,563
 33 Clean make signoff,      SIGNOFF PASS +0.243    0         +0.096    0                0      949,563
 spares and ECO 2
+34 ECO 3, Metal2 to Metal4  Route        not run   not run   not run   137 (global, b)  1,134  not read
+35 ECO 3, Metal2 to Metal5  Fill         -11.001   -56.233   +0.23     0                0      not read
+36 ECO 3, no XOR spares     Fill         -11.576   -48.062   not read  0                0      not read
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -106,4 +109,6 @@ File                           Subject
 ``31_spares_signoff.rst``      Whole sign-off of the spare level
 ``32_eco2_signoff.rst``        Whole sign-off of ECO 2's layout b, equiv fails
 ``33_clean_signoff.rst``       make signoff from a clean checkout of release 1.3
+``34_eco3_layout.rst``         ECO 3 with spare gates and flops, runs 34 to 36
+``37_eco3_bench.rst``          ECO 3 bench with and without the patch
 ============================== ===================================================

@@ -12,24 +12,27 @@ gds   = "build/mcr_final_eco3/6_final.gds"
 
 # ECO 3 is made with spare gates, spare flops and metal alone on ECO 2's
 # routed layout. Every cell keeps its master and site (base layers), and the
-# layers from Via4 up keep every shape. The clock tree keeps its cells and
-# places; the six spare flops that hold the new count bits join ungated
-# clk_core leaf nets, which adds them as sinks of the tree.
+# layers from TopVia1 up keep every shape. Via4 and Metal5 are not kept: the
+# next state of sts_err_valid, below CB2, comes from the counts above it and
+# crosses the macro on Metal5, as its old net did (run 34). The clock tree
+# keeps its cells and places; the six spare flops that hold the new count
+# bits join ungated clk_core leaf nets, which adds them as sinks of the tree.
 [frozen]
 start  = "build/mcr_final_eco2/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_g18_sdfrbpq_1_0", "spare_g25_sdfrbpq_1_0", "spare_g25_sdfrbpq_1_1",
-          "spare_g31_sdfrbpq_1_0", "spare_g31_sdfrbpq_1_1", "spare_g41_sdfrbpq_1_1"]
-reason = "ECO 3 is a metal-only change on ECO 2: spare cells are connected by new wiring on Metal1 to Metal4 and Via1 to Via3, and the six used spare flops become clock sinks, which is the only change of the clock tree"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_g18_sdfrbpq_1_0", "spare_g23_sdfrbpq_1_0", "spare_g25_sdfrbpq_1_0",
+          "spare_g25_sdfrbpq_1_1", "spare_g31_sdfrbpq_1_0", "spare_g31_sdfrbpq_1_1"]
+reason = "ECO 3 is a metal-only change on ECO 2: spare cells are connected by new wiring on Metal1 to Metal5 and Via1 to Via4, and the six used spare flops become clock sinks, which is the only change of the clock tree"
 
 # ============================================================================
 # ECO targets
 # ============================================================================
 
-# No cell is added, removed, moved or resized. The bound of the nets routed
-# again is derived from the patch's difference in the run record of ECO 3's
-# layout.
+# No cell is added, removed, moved or resized. The nets routed again are the
+# patch's 91 (run 35): 48 new nets of the 50 used spares, 25 tie nets that
+# they leave, 12 tapped and old next-state nets, 4 clock leaf nets that the
+# new flops join, and the reset and scan-enable nets that the two BUF8s tap.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -48,4 +51,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 999
+max    = 91

@@ -14,7 +14,9 @@ boundaries; ECO 1, a late change to the routed final revision, which also
 marks a picture damaged when a write or read response of it is not OKAY;
 the spare level, ECO 1's layout with 66 groups of spare cells in its free
 sites, for production; and ECO 2, a metal-only change on the spare level,
-which reports a BASE packet with picture or plane select 3 as error 10.
+which reports a BASE packet with picture or plane select 3 as error 10. A
+sixth level, ECO 3, which reports every failed memory response once, is
+open: its layout is built but misses setup by 11.0 ns (see Status).
 
 ![Placed cells and macros of the routed ECO 2 level, spare groups circled](runs/layout.png)
 
@@ -44,7 +46,8 @@ check holds ECO 1's ports, pins, outline, placement, clock tree and netlist
 but for the spare cells. ECO 2's come from run 33 (DEF digest
 `2d6440c2e74ff27f`), whose `frozen` check holds the spare level's base
 layers, clock tree and every layer from Via4 up. A figure from the flow or
-an own script names it.
+an own script names it. The figures of every level come from the commits
+named; the ECO 3 figures in Status come from the build of commit `73aa8a8`, whose scripts made run 35's layout.
 
 | Target | Limit | Base (run 18) | Final (run 22) | ECO 1 (run 26) | Spares (runs 31 and 33) | ECO 2 (run 33) |
 |---|---|---|---|---|---|---|
@@ -141,6 +144,26 @@ equivalence check, run 32). Synthesis maps the missing gates onto the spare
 types, each goes to the nearest free spare, and the changed nets are routed
 on Metal2 to Metal4 with every other wire held.
 
+ECO 3 (release 1.4, open) fixes the merged memory-error reports of the
+earlier levels, which keep them as released. Its RTL and bench patches,
+specification (interface specification, Section 8.1: counts of the waiting
+errors, the command port closed while one waits, a bound of 15 waiting
+errors from the ports' rates), model, review (design review, Section 12)
+and integration notes are in place. Its bench passes 12 of 12 runs and fails
+4 of them on ECO 2's RTL (run 37), and `signoff run --only
+lock,design,bench` passes on it (in CI). The metal-only stage now maps new
+registers onto spare flops: the counts take 6 spare flops and 42 spare
+gates, with 2 spare BUF8s on the reset and scan-enable trees, the flops
+stitched into one chain, and the 91 changed nets route with no violation on
+Metal2 to Metal5 (run 35). Metal5 is needed, since `sts_err_valid` stands
+below CB2 and its next state comes from the counts above it (run 34). The
+`frozen` check passes 11 of 11 items. The layout misses setup by 11.0 ns
+(TNS -56.2 ns, 8 endpoints, the flow's report of run 35), because the counts'
+14 gates lie in 10 spare groups up to 250 um apart, and it has slew,
+capacitance and fanout misses; the whole sign-off of ECO 3 has not been run
+and `make signoff`, which now covers six levels, has not been run since
+release 1.3. ECO 3 and its misses stand in `signoff/pending`.
+
 A memory reset inside a split unit (design review, row RA-6) is covered by
 the own check `make reset-split` (in CI) and `make final-reset-split`, not by
 the sign-off bench, because the check reads the tag unit's internal part
@@ -177,10 +200,11 @@ in `signoff/pending` with their figures):
   no spare cells. Every ECO reroutes each changed net whole; the new route
   of one of ECO 1's nets, beside the worst path, cost that path 20 ps (run
   24), and ECO 2 reroutes the 26 layout nets that it taps.
-- The ECO stages map combinational patches only: a change that adds a
-  register stops in the patch script, and neither the connection of a
-  spare flop (clock, reset, scan) nor of a spare diode is scripted (design
-  review, rows SP-2, SP-4 and SP-8). 352 of the 355 core reset nets and
+- The ECO stages now map new registers onto spare flops (ECO 3), but no
+  stage connects a spare diode (design review, rows SP-4 and SP-8), the
+  spare map does not hold a tapped net to 8 loads (two nets reach 9 in run
+  35), and it picks each gate's nearest free spare rather than the spares
+  that shorten the patch's paths. 352 of the 355 core reset nets and
   1,151 of the 1,154 scan-enable nets already have 8 loads, so a used spare
   flop may need a spare BUF8 to join them.
 - Reach is held to a group's middle (worst 116.8 um against 120); 36
@@ -189,11 +213,19 @@ in `signoff/pending` with their figures):
   the tier-3 opening) no group stands, and a new net from the command front
   end to the lower half of the status unit runs about 1,610 um through the
   tier-2 opening (rows SP-7, SP-10).
-- The status unit of every revision reports a memory-side error that waits
-  behind another report and one of the same code in the next cycle once, so
-  the reports are a lower bound of the failed responses (design review, row
-  ECO2-1); the frozen RTL keeps it, the interface specification states it,
-  and no bench run has two failures in consecutive cycles.
+- The status unit of the five released levels reports a memory-side error
+  that waits behind another report and one of the same code in the next
+  cycle once, so the reports are a lower bound of the failed responses
+  (design review, row ECO2-1); their frozen RTL keeps it and the interface
+  specification states it. ECO 3 reports each one, but is not signed off.
+- Section 7.3 of the interface specification gave the core's take of a
+  write response as 3 `clk_mem` and 7 `clk_core` cycles; back-to-back
+  responses take up to 7 and 6 (115.1 ns), in every level, and the
+  specification now says so (design review, row ECO3-18). The ECO 1 and
+  ECO 2 benches were not checked for the shorter figure.
+- ECO 3's bench brings at most about one settled error near the bound of
+  15 (run 37), and the command-port rule of Section 8.1 is checked from the
+  ports only for settled errors (design review, row ECO3-6).
 - No ECO bench run places a failed response in the crossing window before a
   memory reset (interface specification, Section 7.3), and the ordering of
   error 7 after `sts_pic_done` on the base and final revisions (Section 8)
@@ -205,8 +237,8 @@ in `signoff/pending` with their figures):
 |---|---|
 | `rtl/` | SystemVerilog RTL of the base, one module per file, top `mcr` |
 | `rtl/final/` | The final revision's new module and its patch to the base RTL |
-| `designs/` | Design descriptions of the final revision and of ECOs 1 and 2 (the spare level uses ECO 1's) |
-| `eco/` | The ECOs' patches to the RTL and to the bench, ECO 2's on top of ECO 1's |
+| `designs/` | Design descriptions of the final revision and of ECOs 1 to 3 (the spare level uses ECO 1's) |
+| `eco/` | The ECOs' patches to the RTL and to the bench, each on top of the one before |
 | `tb/` | Self-checking top-level testbench and cell models for own runs |
 | `model/` | Reference model, case generator, protocol models |
 | `tests/` | Model tests, tests of the own checks, generated bench cases |
@@ -214,7 +246,7 @@ in `signoff/pending` with their figures):
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | `scripts/` | Own checks (floorplan and scan targets, scan shift, utilization, spare groups) and the ECO scripts (patch, held route, spare plan, spare map, picture marks) |
 | `tools/` | Scripts and make include for the team's synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | Sign-off configurations of the five levels and the locked limits |
+| `signoff/` | Sign-off configurations of the six levels and the locked limits |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Records of the runs that decided something, and the sign-off figures |
 
@@ -225,8 +257,9 @@ and check tests, runs the sign-off command's lock, design, bench, coverage and
 mutant checks on the base, runs the own check reset_split, runs the flow
 through placement with its layout checks, proves the synthesized netlist equal to the RTL, runs the early
 sign-off checks on the placed layout and holds the placed design to the
-floorplan and scan targets, and lints ECO 1's and ECO 2's patched RTL and
-runs the sign-off's lock, design and bench checks on their patched copies.
+floorplan and scan targets, and lints ECO 1's, ECO 2's and ECO 3's patched
+RTL and runs the sign-off's lock, design and bench checks on their patched
+copies.
 The spare level's RTL and bench are ECO 1's, so CI does not run them again.
 It takes about five minutes.
 
@@ -248,9 +281,12 @@ must fail), `make spares-layout`, `make spares-handoff` and
 of spare cells in `build/handoff_final_eco1_spares/`, and own checks),
 `make eco2-sim`, `make eco2-layout`, `make eco2-handoff`, `make eco2-checks`
 and `make eco2-bench-unpatched` (the same for ECO 2), `make eco2-picture`
-(the picture above), `make model` (protocol models, outside CI) and
-`make signoff` (a clean rebuild of all five levels to GDS, the whole
-sign-off of each, the hand-off views and the own checks, outside CI).
+(the picture above), `make eco3-sim`, `make eco3-layout`, `make eco3-handoff`,
+`make eco3-checks`, `make eco3-signoff`, `make eco3-picture` and
+`make eco3-bench-unpatched` (the same for ECO 3), `make model` (protocol
+models, outside CI) and `make signoff` (a clean rebuild of all six levels to
+GDS, the whole sign-off of each, the hand-off views and the own checks,
+outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, the
 tools that `tools/README.rst` lists, Verilator, OpenROAD, KLayout, Python 3
