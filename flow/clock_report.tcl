@@ -86,6 +86,7 @@ set block [ord::get_db_block]
 set enables {}
 set per_level [dict create]
 set foreign {}
+set spare_level 0
 set widest 0
 set level 0
 set front [list [$block findNet scan_en]]
@@ -99,7 +100,9 @@ while {[llength $front]} {
             set master [[$inst getMaster] getName]
             if {[regexp {^sg13g2_(buf|inv)} $master]} {
                 dict lappend per_level [expr {$level + 1}] $master
-                if {![string match scan_tree_* [$inst getName]]} {
+                if {[string match spare_g* [$inst getName]]} {
+                    set spare_level 1
+                } elseif {![string match scan_tree_* [$inst getName]]} {
                     lappend foreign [$inst getName]
                 }
                 lappend next [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
@@ -112,9 +115,10 @@ while {[llength $front]} {
     incr level
 }
 
-# The fanout levels and the pin buffer, as the tree script derives them
-set derived 2
-while {$scan_tree_fanout ** ($derived - 1) < [llength $enables]} {
+# The fanout levels and the pin buffer, as the tree script derives them. A
+# spare BUF8 that an ECO puts below a full tree net adds one level.
+set derived [expr {2 + $spare_level}]
+while {$scan_tree_fanout ** ($derived - 1 - $spare_level) < [llength $enables]} {
     incr derived
 }
 set depths [lmap entry $enables { lindex $entry 1 }]

@@ -28,7 +28,7 @@ set touched [dict create]
 proc move_pin {iterm net_name} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-        dict set ::touched [$old getName] 1
+        dict set ::touched [string map {\\ ""} [$old getName]] 1
         $iterm disconnect
     }
     set net [$::block findNet $net_name]

@@ -277,6 +277,7 @@ def main():
         ports = dict(patch["ports"]["inputs"])
         ports.update(patch["ports"]["outputs"])
         internal = {}
+        taken = set(ports.values())
 
         def layout_net(net):
             net = netlist["aliases"].get(net, net)
@@ -285,7 +286,13 @@ def main():
             if re.fullmatch(r"1'b[01]", net):
                 return net
             if net not in internal:
-                internal[net] = f"{arguments.prefix}_net_{len(ports) + len(internal)}"
+                # The patch's own nets share the prefix, so a number that one
+                # of them holds is skipped (run 35 gave two drivers one name)
+                index = len(ports) + len(internal)
+                while f"{arguments.prefix}_net_{index}" in taken:
+                    index += 1
+                internal[net] = f"{arguments.prefix}_net_{index}"
+                taken.add(internal[net])
             return internal[net]
 
         for alias, source in netlist["aliases"].items():
@@ -392,6 +399,15 @@ def main():
                                                         "pins": {"L_HI": highs[high]["net"]}, "distance_um": 0.0}
                     highs[high]["loads"] += 1
                     entry["pins"][pin] = highs[high]["net"]
+
+        # Every net has one driver
+        driven = {}
+        for name, entry in assigned.items():
+            for pin, net in entry["pins"].items():
+                if pin in {"X", "Y", "Q"}:
+                    if net in driven:
+                        raise MapError(f"net {net} is driven by {driven[net]} and {entry['spare']}")
+                    driven[net] = entry["spare"]
 
         # Every pin of a used spare must be named by the patch
         for name, entry in assigned.items():

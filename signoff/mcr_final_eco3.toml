@@ -30,9 +30,10 @@ reason = "ECO 3 is a metal-only change on ECO 2: spare cells are connected by ne
 # ============================================================================
 
 # No cell is added, removed, moved or resized. The nets routed again are the
-# patch's 91 (run 35): 48 new nets of the 50 used spares, 25 tie nets that
-# they leave, 12 tapped and old next-state nets, 4 clock leaf nets that the
-# new flops join, and the reset and scan-enable nets that the two BUF8s tap.
+# patch's 92 (run 38): 50 new nets of the 50 used spares, 25 tie nets that
+# they leave, 10 layout nets that the patch taps, 4 clock leaf nets that the
+# new flops join, the reset and scan-enable nets that the two BUF8s tap, and
+# the chain net that the first new flop's SCD joins.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -51,4 +52,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 91
+max    = 92
