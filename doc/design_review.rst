@@ -962,9 +962,11 @@ four of them fail on ECO 2's RTL on the exact count (run 37). ECO3-1 is
 fixed in the stages: ``scripts/eco_patch.py`` takes the six new count bits
 as new flops and the spare map joins them to spare flops, clock leaves,
 BUF8s on the reset and scan-enable trees and the nearest chain (design
-plan, Section 18.2), but the layout misses setup by 11.0 ns on the counts'
-paths (run 35), so ECO 3 is not signed off. ECO3-2 is open: report_wait is
-routed with no violation (run 35), and its setup and antenna have not been
-judged by the whole sign-off. ECO3-3 is open: the flops join ungated leaves
-and the chain (run 35), and the scan shift and the shift-mode hold of ECO
-3's layout have not been run. ECO3-6 is open.
+plan, Section 18.2), and the whole sign-off's equivalence check matches
+them to the new registers (run 40). ECO 3 is still not signed off, because
+the counts' paths miss setup by 12.353 ns (run 40). ECO3-2 is covered by
+run 40: report_wait is routed, the antenna check passes, and the setup of
+cmd_ready is not among the misses. ECO3-3 is covered by runs 38 and 40: the
+scan shift passes through all 8 chains of 8,333 flops, the chain that takes
+the six flops holds 1,197, and the shift mode meets setup and hold in the
+sign-off. ECO3-6 is open.

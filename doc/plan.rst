@@ -1808,9 +1808,10 @@ chain.
 18.3 State
 ----------
 
-The stage routes with no violation, but its counts' paths miss setup by
-11.0 ns (run 35): their 14 gates lie in 10 groups up to 250 um apart, and
-single-drive spares carry the long nets. ECO 3 is not signed off. The
-next steps are a spare choice by the wire that it adds along the paths,
-spare BUF8s on the long nets, tapped nets held to 8 loads, and, if these do
-not close, counts with fewer gates between two flops.
+The stage routes 92 nets with no violation and every own check passes,
+but the counts' paths miss setup by 12.353 ns at the slow corner in the
+whole sign-off (run 40): their 14 gates lie in 10 groups up to 250 um
+apart, and single-drive spares carry the long nets. ECO 3 is not signed
+off. The next steps are a spare choice by the wire that it adds along the
+paths, tapped nets held to 8 loads, and counts with fewer gates between two
+flops in the RTL patch.

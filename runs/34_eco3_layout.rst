@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 34_eco3_layout.rst : ECO 3 with spare gates and spare flops, runs 34 to 36
+.. 34_eco3_layout.rst : ECO 3 with spare gates and spare flops, runs 34 to 39
 .. ===========================================================================
 
 ==============================================================
-Runs 34 to 36: ECO 3 with spare gates and spare flops on ECO 2
+Runs 34 to 39: ECO 3 with spare gates and spare flops on ECO 2
 ==============================================================
 
 1 Change and stage
@@ -116,21 +116,84 @@ Mapping the patch without XOR2 and XNOR2 took 64 spares from more groups
 (farthest 472 um) and did not help: WNS -11.576 ns, TNS -48.062 ns, 8
 failing endpoints. The types were set back to run 35's.
 
-5 Where this leaves ECO 3
+5 Run 37 is the bench
+=====================
+
+Run 37 is the bench's record (``37_eco3_bench.rst``).
+
+6 Run 38: two drivers on one net
+================================
+
+ECO 3's own checks on run 35's layout passed the scan shift (8,333 flops on
+8 chains), utilization, the RTL's four-state reset check, the floorplan and
+scan check and the spare check, but failed two:
+
+.. code-block:: text
+
+   XPROP 3657.507 ns core controls unknown: cmd_ready=x ... sts_err_valid=x ...
+   ERROR: tools/xprop_tb.sv:331: XPROP FAIL: 1 changes left a control output unknown
+   FAIL scan_en tree reaches an enable through 7 levels, 6 derived
+   FAIL scan_en tree holds 1 buffers that repair put in, such as spare_g25_buf_8_0
+
+A probe of the routed netlist found the next state of ``write_waiting[1]``
+(``eco3_net_29``) unknown while every input of its cone was known: the net
+had two drivers, a spare XOR2 and a spare INV2. The spare map numbered the
+nets inside the mapped patch from the count of its ports up, and the patch's
+own nets, which share the prefix, already held that number. Equivalence and
+the sign-off's structure check would have failed on it as well. The map now
+skips a number that a port holds and fails on a net with two drivers. It
+gives ECO 2's map byte for byte, so ECO 2 did not change.
+
+The scan-enable findings came from the own clock check, which took the
+spare BUF8 below a full tree net for a repair buffer. It now counts a spare
+BUF8 as one more level and still fails on any other buffer. ECO 2's patch
+stage also named the chain net that a pin leaves with escaped brackets and
+the one that a pin joins without, so it counted that net twice; it now
+strips the escapes, and ECO 2's list is the same.
+
+The layout of run 38 (DEF digest ``f4a657d24b15ac72``) routes 92 nets with
+no violation. Every own check of ECO 3 passes (``make eco3-checks``):
+
+.. code-block:: text
+
+   8333 flops on 8 chains, 2458 shift cycles, build 51 s, run 4 s
+   PASS scan shift
+   utilization               56.2 %   target 55 +- 2
+   XPROP PASS (RTL and routed netlist)
+   clk_core     7161     1.619     1.826     1.992     0.373       10
+   clk_mem      1182     1.065     1.081     1.111     0.046        0
+   scan_en tree: 9231 enables, 1326 buffers, 6 to 7 levels (7 derived), fanout at most 8
+   scan_chains: {0: 'clk_core 1190', 1: 'clk_core 1191', 2: 'clk_core 1191', 3: 'clk_core 1197', ...}
+   spare check passed
+
+Setup still fails (the flow's report):
+
+.. code-block:: text
+
+   clk_core      WNS  -10.717 ns  TNS    -53.176 ns  failing endpoints 7
+
+7 Run 39: spare BUF8s on long nets
+==================================
+
+A trial gave each new net whose farthest load lay over 120 um from its
+driver the nearest free spare BUF8. The BUF8s of the groups round the status
+unit were already taken, so the buffers came from groups farther away, and
+the weak drivers then drove long wires to them: 89 spares, WNS -15.042 ns,
+slews up to 4.51 ns. The trial was dropped and its code removed.
+
+8 Where this leaves ECO 3
 =========================
 
-The layout of run 35 is the one that make builds. It is not signed off,
-and the whole sign-off was not run on it, since the own timing report
-already fails by 11 ns. The counts' logic is too deep for spares spread
-over 250 um at 133 MHz. The next steps, in order:
+The layout of run 38 is the one that make builds. It is not signed off:
+the counts' logic, 14 gates between two flops, is too deep for spares
+spread over 250 um at 133 MHz. The next steps, in order:
 
 * Choose spares by the wire that they add along the patch's paths rather
-  than by each gate's nearest free spare, and drive the long nets from
-  spare BUF8s.
+  than by each gate's nearest free spare.
 * Hold tapped nets to 8 loads in the spare map.
-* If that is not enough, restructure the counts in the RTL patch so that
-  fewer gates lie between two flops (for example a registered increment
-  and decrement), and check the bound of Section 8.1 again.
+* Restructure the counts in the RTL patch so that fewer gates lie between
+  two flops (for example a registered increment and decrement), and check
+  the bound of Section 8.1 again.
 
 Not tried in these runs: keeping a tapped net's old wiring and adding only
 a branch (every changed net is routed again whole, as in ECO 1 and ECO 2).

@@ -65,6 +65,9 @@ spares and ECO 2
 34 ECO 3, Metal2 to Metal4  Route        not run   not run   not run   137 (global, b)  1,134  not read
 35 ECO 3, Metal2 to Metal5  Fill         -11.001   -56.233   +0.23     0                0      not read
 36 ECO 3, no XOR spares     Fill         -11.576   -48.062   not read  0                0      not read
+38 ECO 3, one driver a net  Fill         -10.717   -53.176   not read  0                0      not read
+39 ECO 3, BUF8 on long nets Fill         -15.042   -76.131   not read  0                0      not read
+40 ECO 3 sign-off (38)     SIGNOFF FAIL -12.353   -62.61    +0.096    0                0      949,560
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -109,6 +112,7 @@ File                           Subject
 ``31_spares_signoff.rst``      Whole sign-off of the spare level
 ``32_eco2_signoff.rst``        Whole sign-off of ECO 2's layout b, equiv fails
 ``33_clean_signoff.rst``       make signoff from a clean checkout of release 1.3
-``34_eco3_layout.rst``         ECO 3 with spare gates and flops, runs 34 to 36
+``34_eco3_layout.rst``         ECO 3 with spare gates and flops, runs 34 to 39
 ``37_eco3_bench.rst``          ECO 3 bench with and without the patch
+``40_eco3_signoff.rst``        Whole sign-off of ECO 3's layout of run 38
 ============================== ===================================================

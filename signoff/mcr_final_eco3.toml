@@ -29,11 +29,13 @@ reason = "ECO 3 is a metal-only change on ECO 2: spare cells are connected by ne
 # ECO targets
 # ============================================================================
 
-# No cell is added, removed, moved or resized. The nets routed again are the
-# patch's 92 (run 38): 50 new nets of the 50 used spares, 25 tie nets that
-# they leave, 10 layout nets that the patch taps, 4 clock leaf nets that the
-# new flops join, the reset and scan-enable nets that the two BUF8s tap, and
-# the chain net that the first new flop's SCD joins.
+# No cell is added, removed, moved or resized. The nets rerouted are the
+# patch's 101 (runs 38 and 40): 92 routed again, that is 50 new nets of the
+# 50 used spares, 25 tie nets that they leave, 10 layout nets that the
+# patch taps, 4 clock leaf nets that the new flops join, the reset and
+# scan-enable nets that the two BUF8s tap and the chain net that the first
+# new flop's SCD joins; and 9 whose wiring is removed, the 5 old next-state
+# nets and 4 tie nets whose loads all moved.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -52,4 +54,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 92
+max    = 101

@@ -16,7 +16,8 @@ the spare level, ECO 1's layout with 66 groups of spare cells in its free
 sites, for production; and ECO 2, a metal-only change on the spare level,
 which reports a BASE packet with picture or plane select 3 as error 10. A
 sixth level, ECO 3, which reports every failed memory response once, is
-open: its layout is built but misses setup by 11.0 ns (see Status).
+open: its layout is built, but misses setup by 12.4 ns in its whole sign-off
+(see Status).
 
 ![Placed cells and macros of the routed ECO 2 level, spare groups circled](runs/layout.png)
 
@@ -47,7 +48,8 @@ but for the spare cells. ECO 2's come from run 33 (DEF digest
 `2d6440c2e74ff27f`), whose `frozen` check holds the spare level's base
 layers, clock tree and every layer from Via4 up. A figure from the flow or
 an own script names it. The figures of every level come from the commits
-named; the ECO 3 figures in Status come from the build of commit `73aa8a8`, whose scripts made run 35's layout.
+named; the ECO 3 figures in Status come from runs 38 and 40, made with the
+scripts of commit `5f30f91` (DEF digest `f4a657d24b15ac72`).
 
 | Target | Limit | Base (run 18) | Final (run 22) | ECO 1 (run 26) | Spares (runs 31 and 33) | ECO 2 (run 33) |
 |---|---|---|---|---|---|---|
@@ -153,16 +155,25 @@ and integration notes are in place. Its bench passes 12 of 12 runs and fails
 4 of them on ECO 2's RTL (run 37), and `signoff run --only
 lock,design,bench` passes on it (in CI). The metal-only stage now maps new
 registers onto spare flops: the counts take 6 spare flops and 42 spare
-gates, with 2 spare BUF8s on the reset and scan-enable trees, the flops
-stitched into one chain, and the 91 changed nets route with no violation on
-Metal2 to Metal5 (run 35). Metal5 is needed, since `sts_err_valid` stands
-below CB2 and its next state comes from the counts above it (run 34). The
-`frozen` check passes 11 of 11 items. The layout misses setup by 11.0 ns
-(TNS -56.2 ns, 8 endpoints, the flow's report of run 35), because the counts'
-14 gates lie in 10 spare groups up to 250 um apart, and it has slew,
-capacitance and fanout misses; the whole sign-off of ECO 3 has not been run
-and `make signoff`, which now covers six levels, has not been run since
-release 1.3. ECO 3 and its misses stand in `signoff/pending`.
+gates, with 2 spare BUF8s on the reset and scan-enable trees and the flops
+stitched into one chain, and the 92 changed nets route with no violation on
+Metal2 to Metal5 (run 38). Metal5 is needed, since `sts_err_valid` stands
+below CB2 and its next state comes from the counts above it (run 34). Every
+own check of ECO 3 passes (`make eco3-checks`: scan shift through 8 chains
+of 8,333 flops, the four-state reset check on the RTL and the routed
+netlist, `clk_core` 1.619 to 1.992 ns with 0.373 ns of skew, utilization
+56.2%, the floorplan and spare checks). Its whole sign-off (run 40) ends in
+`SIGNOFF FAIL`. It passes equivalence, with the six spare flops matched to
+the new count registers, `frozen` (no cell added, removed, moved or
+resized, 101 nets rerouted), DRC (0 markers), LVS, hold (+0.096 ns), IR
+(0.043%) and power (59.1 mW); its goal of rerouted nets (92) had left out
+the 9 nets whose wiring the stage removes, and is now 101. Setup misses by 12.353 ns at the slow corner and 3.512 ns at the typical
+one on the counts' paths, whose 14 gates lie in 10 spare groups up to 250 um
+apart, with slew, capacitance and fanout misses on the same nets, and the
+bench's run reset_core fails from one random start state of the netlists,
+where its placed case of a core reset while errors wait does not occur.
+ECO 3 is not signed off, and `make signoff`, which now covers six levels, has not
+been run since release 1.3. The misses stand in `signoff/pending`.
 
 A memory reset inside a split unit (design review, row RA-6) is covered by
 the own check `make reset-split` (in CI) and `make final-reset-split`, not by
