@@ -74,7 +74,7 @@
      if (e.code != 0 && e.reported < 0)
        return;
      text = $sformatf("BASE 0x%016x taken at core cycle %0d", e.word, e.taken);
-@@ -1525,6 +1538,451 @@
+@@ -1525,6 +1538,469 @@
    endtask
  
    // ==========================================================================
@@ -85,6 +85,8 @@
 +  localparam int  STORM_GAP    = 150;
 +  localparam int  STORM_MAX    = 60;
 +  localparam int  RESET_SEARCH = 4000;
++  localparam int  WAIT_SEARCH  = 300;
++  localparam int  CORE_STORMS  = 8;
 +  localparam int  PLACED_PACKETS = 80;
 +
 +  // The core takes a read beat within 3 clk_mem and then 7 clk_core cycles of
@@ -407,31 +409,47 @@
 +  end
 +
 +  // Failed write responses held, then released with every read beat failing
-+  // at the memory clock's rate, and the core reset at an edge where errors wait
++  // at the memory clock's rate, and the core reset at an edge where errors wait.
++  // Whether the reports fall behind depends on when the held responses come
++  // due, so a storm that leaves no error waiting is ended and started again.
 +  task automatic storm_core_reset();
-+    int tries;
-+    while (pictures_started == 0 || u_mem.writes_open == 0)
-+      @(posedge clk_mem);
-+    u_mem.hold_writes = 1'b1;
-+    tries = 0;
-+    while (u_mem.b_count < 4 && tries < 400) begin
-+      @(posedge clk_mem);
-+      tries++;
++    int    tries;
++    int    storms;
++    string ended;
++    storms = 0;
++    while (storms < CORE_STORMS) begin
++      while ((pictures_started == 0 || u_mem.writes_open == 0) && pictures_done == 0)
++        @(posedge clk_mem);
++      if (pictures_done > 0)
++        break;
++      storms++;
++      u_mem.hold_writes = 1'b1;
++      tries = 0;
++      while (u_mem.b_count < 4 && tries < 400) begin
++        @(posedge clk_mem);
++        tries++;
++      end
++      storm_begin();
++      u_mem.reads_at_rate  = 1'b1;
++      u_mem.bad_writes_all = 1'b1;
++      u_mem.hold_writes    = 1'b0;
++      inject_bad(4);
++      tries = 0;
++      do begin
++        @(posedge clk_core);
++        #0.4;
++        tries++;
++      end while ((errors_in_core() == 0 || (u_mem.read_count == 0 && u_mem.b_count == 0)) && tries < WAIT_SEARCH);
++      if (errors_in_core() > 0) begin
++        note_case("core_reset_waiting", $sformatf("core reset in storm %0d with %0d error(s) of responses that the core has taken not yet reported, %0d due in all",
++                                                  storms, errors_in_core(), errors_due()));
++        return;
++      end
++      end_storm_flags();
 +    end
-+    storm_begin();
-+    u_mem.reads_at_rate  = 1'b1;
-+    u_mem.bad_writes_all = 1'b1;
-+    u_mem.hold_writes    = 1'b0;
-+    inject_bad(4);
-+    tries = 0;
-+    do begin
-+      @(posedge clk_core);
-+      #0.4;
-+      tries++;
-+    end while ((errors_in_core() == 0 || (u_mem.read_count == 0 && u_mem.b_count == 0)) && tries < 300);
-+    if (errors_in_core() > 0)
-+      note_case("core_reset_waiting", $sformatf("core reset with %0d error(s) of responses that the core has taken not yet reported, %0d due in all",
-+                                                errors_in_core(), errors_due()));
++    ended = pictures_done > 0 ? ", and the first picture has ended" : "";
++    fail($sformatf("no error of a response that the core had taken waited in %0d storm(s) of %0d core cycles%s",
++                   storms, WAIT_SEARCH, ended));
 +  endtask
 +
 +  task automatic end_storm_flags();
@@ -526,7 +544,7 @@
    // Split-unit probe
    // ==========================================================================
  
-@@ -1726,6 +2184,8 @@
+@@ -1726,6 +2202,8 @@
      done_cycles.delete();
      reset_config();
      show_geometry();
@@ -535,7 +553,7 @@
    endtask
  
    task automatic add_pass();
-@@ -1759,7 +2219,9 @@
+@@ -1759,7 +2237,9 @@
    endtask
  
    task automatic memory_reset();
@@ -546,7 +564,7 @@
        fail($sformatf("memory reset %0.1f ns after a failed answer was taken, too soon to judge whether the core took it",
                       $realtime - u_mem.last_bad_taken));
      rst_mem_n = 1'b0;
-@@ -1913,12 +2375,27 @@
+@@ -1913,12 +2393,27 @@
      // Response errors, then the codes of the packets in order
      read_reported  = take_codes(6);
      write_reported = take_codes(7);
@@ -580,7 +598,7 @@
      if (errors_seen_count != errors_expected_count)
        fail($sformatf("%0d error pulses, expected %0d", errors_seen_count, errors_expected_count));
      for (int i = 0; i < errors_seen_count && i < errors_expected_count && i < ERRORS_MAX; i++)
-@@ -2040,17 +2517,34 @@
+@@ -2040,17 +2535,34 @@
        end
        passes = 4;
      end
@@ -617,7 +635,7 @@
      check_end(passes * case_pictures, 1'b1);
    endtask
  
-@@ -2059,6 +2553,23 @@
+@@ -2059,6 +2571,23 @@
      realtime deadline;
  
      add_pass();
@@ -641,7 +659,7 @@
      u_mem.hold_write = 1'b1;
      while (!u_mem.holding && pictures_done == 0)
        @(posedge clk_mem);
-@@ -2310,11 +2821,13 @@
+@@ -2310,11 +2839,13 @@
      if (!$value$plusargs("revision=%s", revision_name))
        revision_name = "base";
      if (revision_name != "base" && revision_name != "final" && revision_name != "eco1" &&
@@ -657,7 +675,7 @@
      eco1_revision  = revision_name == "eco1" || eco2_revision;
      final_revision = revision_name == "final" || eco1_revision;
  
-@@ -2399,6 +2912,8 @@
+@@ -2399,6 +2930,8 @@
  
      power_on();
      place_selects();
