@@ -3,6 +3,7 @@
 # ============================================================================
 
 # Arguments come as name-value pairs from tools.mk: top, file, cells, out
+# and, for a patch built for depth, max_delay
 set options [dict create]
 foreach {name value} $argv {
     dict set options [string trimleft $name -] $value
@@ -18,6 +19,11 @@ unset_dont_use [dict get $options cells]
 
 read_rtl -top [dict get $options top] [dict get $options file]
 link_design [dict get $options top]
+
+# A patch on paths that miss the clock is built for depth, not area
+if {[dict exists $options max_delay]} {
+    set_max_delay [dict get $options max_delay] -from [all_inputs] -to [all_outputs]
+}
 synthesize
 report_cell_usage
 write_netlist [dict get $options out]
