@@ -42,7 +42,7 @@
    input  logic        err_read_resp,
    input  logic        err_write_resp,
    input  logic        err_mem_reset,
-@@ -57,12 +58,21 @@
+@@ -57,12 +58,28 @@
    // Errors
    // --------------------------------------------------------------------------
  
@@ -50,31 +50,51 @@
 +  // Memory-side errors that meet another error wait here as counts, one
 +  // report a cycle. The command port closes while any of them waits, which
 +  // keeps the read count at 15 and the write count at 3 at most. Each count
-+  // has one bit to spare.
++  // has one bit to spare. A flag beside each count is set while the count is
++  // not zero, so that the reports do not wait for a compare of the count.
 +  logic [4:0]  read_waiting;
 +  logic [2:0]  write_waiting;
++  logic        read_any;
++  logic        write_any;
 +  logic        reset_waiting;
    logic [2:0]  memory_error;
 -  logic [2:0]  memory_pending;
    logic [2:0]  memory_report;
++  logic        write_blocked;
++  logic        read_blocked;
++  logic        read_up;
++  logic        read_down;
++  logic        write_up;
++  logic        write_down;
  
 -  assign memory_error = memory_pending | {err_mem_reset, err_write_resp, err_read_resp};
-+  assign memory_error[2] = reset_waiting | err_mem_reset;
-+  assign memory_error[1] = (write_waiting != 3'd0) | err_write_resp;
-+  assign memory_error[0] = (read_waiting != 5'd0) | err_read_resp;
++  assign memory_error = {reset_waiting, write_any, read_any} | {err_mem_reset, err_write_resp, err_read_resp};
 +
-+  assign report_wait = reset_waiting | (write_waiting != 3'd0) | (read_waiting != 5'd0);
++  assign report_wait = reset_waiting | write_any | read_any;
  
    always_comb begin
      memory_report = 3'b000;
-@@ -79,12 +89,16 @@
+@@ -77,14 +94,31 @@
+     end
+   end
  
++  // Count steps
++  assign write_blocked = cmd_err_valid | memory_error[2];
++  assign read_blocked  = write_blocked | memory_error[1];
++
++  assign write_up   = err_write_resp & write_blocked;
++  assign write_down = write_any & ~err_write_resp & ~write_blocked;
++  assign read_up    = err_read_resp & read_blocked;
++  assign read_down  = read_any & ~err_read_resp & ~read_blocked;
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 -      memory_pending <= 3'b000;
 -      sts_err_valid  <= 1'b0;
 -      sts_err_code   <= 4'd0;
 +      reset_waiting <= 1'b0;
++      write_any     <= 1'b0;
++      read_any      <= 1'b0;
 +      write_waiting <= 3'd0;
 +      read_waiting  <= 5'd0;
 +      sts_err_valid <= 1'b0;
@@ -83,8 +103,10 @@
 -      memory_pending <= memory_error & ~memory_report;
 -      sts_err_valid  <= cmd_err_valid | (|memory_error);
 +      reset_waiting <= memory_error[2] & ~memory_report[2];
-+      write_waiting <= write_waiting + 3'(err_write_resp) - 3'(memory_report[1]);
-+      read_waiting  <= read_waiting + 5'(err_read_resp) - 5'(memory_report[0]);
++      write_any     <= write_up | (write_any & ~(write_down & (write_waiting == 3'd1)));
++      read_any      <= read_up | (read_any & ~(read_down & (read_waiting == 5'd1)));
++      write_waiting <= write_waiting + 3'(write_up) - 3'(write_down);
++      read_waiting  <= read_waiting + 5'(read_up) - 5'(read_down);
 +      sts_err_valid <= cmd_err_valid | (|memory_error);
        if (cmd_err_valid) begin
          sts_err_code <= cmd_err_code;

@@ -32,11 +32,12 @@ define eco_route_rules
 $$(MCR_BUILD)/$(2)_held.def: $$(MCR_BUILD)/$(1).odb FORCE
 	$$(STAMP) --stamp $$(MCR_BUILD)/$(2)_held.stamp --log $$(MCR_BUILD)/logs/$(2)_held.log \
 	  --inputs $$(MCR_BUILD)/$(1).def $$(MCR_BUILD)/$(1).guide $$(MCR_BUILD)/$(1)_nets.txt \
-	    scripts/hold_routes.py \
+	    scripts/hold_routes.py $(5) \
 	  --outputs $$@ $$(MCR_BUILD)/$(2)_held.guide -- \
 	  $$(PYTHON) scripts/hold_routes.py hold --def $$(MCR_BUILD)/$(1).def \
 	    --nets $$(MCR_BUILD)/$(1)_nets.txt --lef $$(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	    --guides $$(MCR_BUILD)/$(1).guide --guides-out $$(MCR_BUILD)/$(2)_held.guide --out $$@
+	    --guides $$(MCR_BUILD)/$(1).guide --guides-out $$(MCR_BUILD)/$(2)_held.guide --out $$@ \
+	    $(if $(5),--keep-from $(5))
 
 $$(MCR_BUILD)/$(2)_routed.def: $$(MCR_BUILD)/$(2)_held.def FORCE
 	$$(STAMP) --stamp $$(MCR_BUILD)/$(2)_route.stamp --log $$(MCR_BUILD)/logs/$(2)_route.log \

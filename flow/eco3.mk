@@ -67,8 +67,8 @@ ECO3_KEPT_LAYERS  := $(ECO2_KEPT_LAYERS)
 ECO3_TYPES        := $(ECO2_TYPES)
 ECO3_LIBERTY      := $(ECO1_LIBERTY)
 ECO3_UNITS        := u_status u_cmd_front
-ECO3_RENAMED      := u_status.memory_pending[0]=u_status.read_waiting[0] \
-                     u_status.memory_pending[1]=u_status.write_waiting[0] \
+ECO3_RENAMED      := u_status.memory_pending[0]=u_status.read_any \
+                     u_status.memory_pending[1]=u_status.write_any \
                      u_status.memory_pending[2]=u_status.reset_waiting
 
 .PHONY: eco3-patch eco3-layout
@@ -96,10 +96,14 @@ $(MCR_BUILD)/eco3_patch.v: $(MCR_BUILD)/1_synth.v FORCE
 	    --tcl $(MCR_BUILD)/eco3_patch.tcl \
 	    --report $(MCR_BUILD)/eco3_patch.json --verilog $@
 
+# The counts' next state lies between spare flops in groups 100 um and more
+# apart, so the patch is built for the least depth (run 41)
+ECO3_MAX_DELAY := 0.3
+
 $(MCR_BUILD)/eco3_mapped.v: $(MCR_BUILD)/eco3_patch.v FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/eco3_mapped.stamp --log $(MCR_BUILD)/logs/eco3_mapped.log \
 	  --inputs $< $(PATCH_SYNTH_SCRIPT) $(SPARE_SETTINGS) --outputs $@ -- \
-	  $(PATCH_SYNTH) top eco3_patch file $< cells "$(ECO3_TYPES)" out $@
+	  $(PATCH_SYNTH) top eco3_patch file $< cells "$(ECO3_TYPES)" max_delay $(ECO3_MAX_DELAY) out $@
 
 # Gates on the nearest free spares, and the new registers on spare flops
 # with their clock, reset, scan enable and chain joins. Spares between the
@@ -108,13 +112,15 @@ $(MCR_BUILD)/eco3_mapped.v: $(MCR_BUILD)/eco3_patch.v FORCE
 ECO3_MACRO_LEFS := $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
                    $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+ECO3_REFINE := 60000
+
 $(MCR_BUILD)/eco3_map.tcl: $(MCR_BUILD)/eco3_mapped.v FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/eco3_map.stamp --log $(MCR_BUILD)/logs/eco3_map.log \
 	  --inputs $< $(MCR_BUILD)/eco3_patch.json $(ECO3_START)/6_final.def scripts/spare_map.py $(ECO3_MACRO_LEFS) \
 	  --outputs $@ $(MCR_BUILD)/eco3_map.json -- \
 	  $(PYTHON) scripts/spare_map.py --mapped $< --patch $(MCR_BUILD)/eco3_patch.json \
 	    --def $(ECO3_START)/6_final.def --prefix eco3 --tcl $@ --report $(MCR_BUILD)/eco3_map.json \
-	    --same-band $(addprefix --macro-lef ,$(ECO3_MACRO_LEFS))
+	    --same-band $(addprefix --macro-lef ,$(ECO3_MACRO_LEFS)) --fanout-buffers --refine $(ECO3_REFINE)
 
 # ECO 2's patch stage, which moves pins from tie nets to the patch, with the
 # global routes on the layers of the detailed route. The next state of
@@ -130,7 +136,9 @@ $(MCR_BUILD)/9_1_patch.odb: $(MCR_BUILD)/eco3_map.tcl FORCE
 	  $(LAYOUT_ENV) ECO_START_ODB=$(ECO3_START)/6_final.odb ECO_PATCH_TCL=$< \
 	  ECO_ROUTE_LAYERS=$(ECO3_ROUTE_LAYERS) $(LAYOUT) flow/eco2_patch.tcl
 
-$(eval $(call eco_route_rules,9_1_patch,9_2,spare_g*,ECO_ROUTE_LAYERS=$(ECO3_ROUTE_LAYERS)))
+# A tapped net that only gains pins goes into the router's copy with its
+# wiring from ECO 2, so that it can be branched (run 41)
+$(eval $(call eco_route_rules,9_1_patch,9_2,spare_g*,ECO_ROUTE_LAYERS=$(ECO3_ROUTE_LAYERS),$(ECO3_START)/6_final.def))
 
 endif
 

@@ -138,13 +138,28 @@ def layer_widths(lef_path):
 # Modes
 # ============================================================================
 
-def hold(def_text, routed_again, widths):
+def pins_of(entry):
+    head = entry[:entry.index("+ ROUTED")] if "+ ROUTED" in entry else entry
+    return set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+
+
+def hold(def_text, routed_again, widths, start_text=None):
     start, end, (entries, order) = read_nets(def_text)
+    old_entries = read_nets(start_text)[2][0] if start_text else {}
     kept = []
     special = []
+    branched = 0
     for name in order:
         if name in routed_again:
-            kept.append(entries[name])
+            entry = entries[name]
+            # A tapped net that only gained pins carries its old wiring into
+            # the copy, for the router to branch from
+            old = old_entries.get(name)
+            if old and "+ ROUTED" in old and "+ ROUTED" not in entry and pins_of(old) <= pins_of(entry):
+                wiring = old[old.index("+ ROUTED"):].rstrip().rstrip(";").rstrip()
+                entry = entry.rstrip().rstrip(";").rstrip() + "\n      " + wiring + " ;"
+                branched += 1
+            kept.append(entry)
             continue
         rewritten = special_wiring(name, entries[name], widths)
         if rewritten is None:
@@ -162,7 +177,7 @@ def hold(def_text, routed_again, widths):
     count = int(re.match(r"SPECIALNETS (\d+)", block).group(1))
     body = block[block.index("\n") + 1:block.rindex("END SPECIALNETS")]
     block = f"SPECIALNETS {count + len(special)} ;\n" + body + "\n".join(special) + "\nEND SPECIALNETS"
-    return text[:special_start] + block + text[special_end:], len(special)
+    return text[:special_start] + block + text[special_end:], len(special), branched
 
 
 def splice(def_text, routed_text, nets):
@@ -211,6 +226,7 @@ def main():
     parser.add_argument("--guides", help="global routing guides of the layout, for hold")
     parser.add_argument("--guides-out", help="guides of the nets to route, for hold")
     parser.add_argument("--routed", help="DEF routed from the held copy, for splice")
+    parser.add_argument("--keep-from", help="DEF before the patch, whose wiring tapped nets keep, for hold")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -219,10 +235,13 @@ def main():
     text = pathlib.Path(arguments.def_path).read_text()
     try:
         if arguments.mode == "hold":
-            result, count = hold(text, set(nets), layer_widths(arguments.lef))
+            start_text = pathlib.Path(arguments.keep_from).read_text() if arguments.keep_from else None
+            result, count, branched = hold(text, set(nets), layer_widths(arguments.lef), start_text)
             pathlib.Path(arguments.guides_out).write_text(
                 guides_of(pathlib.Path(arguments.guides).read_text(), set(nets)))
             print(f"hold_routes: {count} nets held as special, {len(nets)} left to route")
+            if start_text:
+                print(f"hold_routes: {branched} of them keep their wiring from {arguments.keep_from}")
         else:
             result = splice(text, pathlib.Path(arguments.routed).read_text(), nets)
             print(f"hold_routes: {len(nets)} nets taken from {arguments.routed}")

@@ -33,6 +33,7 @@ class MapError(Exception):
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI"}
 FANOUT_LIMIT = 8
+WEAK_LOADS = 3
 
 
 def drivers(layout):
@@ -86,7 +87,7 @@ def tree_nets(top, layout, driver, pins):
     return nets
 
 
-def map_flops(patch, layout, pins, places, spares, used, prefix, net_places, far):
+def map_flops(patch, layout, pins, places, spares, used, prefix, net_places, far, chosen=None, refined=False):
     """Spare flops for the patch's new registers, with their clock, reset,
     scan enable and chain connections. Returns the uses and the moved pins."""
     if not patch.get("flops"):
@@ -102,6 +103,8 @@ def map_flops(patch, layout, pins, places, spares, used, prefix, net_places, far
     for flop in patch["flops"]:
         anchor = places[flop["near"]]
         free = [spare for spare in spares.get(flop_master, []) if spare not in used]
+        if chosen and flop["register"] in chosen:
+            free = [chosen[flop["register"]]]
         if not free:
             raise MapError(f"no free spare flop is left for {flop['register']}")
         spare = min(free, key=lambda spare: (far(places[spare]) + math.dist(places[spare], anchor), spare))
@@ -138,42 +141,50 @@ def map_flops(patch, layout, pins, places, spares, used, prefix, net_places, far
 
     # Reset and scan enable: a spare BUF8 on a full net of the tree that
     # serves the unit's registers takes over the load nearest to it, and
-    # drives that load and the new flops
-    centre = (sum(places[spare][0] for _f, spare in placed) / len(placed),
-              sum(places[spare][1] for _f, spare in placed) / len(placed))
+    # drives that load and up to seven new flops
+    share = FANOUT_LIMIT - 1
+    order = sorted(placed, key=lambda item: (places[item[1]][0], places[item[1]][1], item[1]))
+    chunks = [order[index:index + share] for index in range(0, len(order), share)]
     for pin_name, kind in (("RESET_B", "reset"), ("SCE", "scan")):
         anchor_net = pins[placed[0][0]["near"]][pin_name]
         top = root_net(anchor_net, driver, pins, layout)
         tree = tree_nets(top, layout, driver, pins)
-        free = [spare for spare in spares.get("sg13g2_buf_8", []) if spare not in used]
-        if not free:
-            raise MapError(f"no free spare BUF8 is left for the {kind} tree")
-        buffer = min(free, key=lambda spare: (far(places[spare]) + math.dist(places[spare], centre), spare))
         leaf_nets = [net for net in tree
                      if any(pin == pin_name and components[owner]["master"].startswith("sg13g2_sdf")
                             and not owner.startswith("spare_")
                             for owner, pin in layout["nets"][net])]
         if not leaf_nets:
             raise MapError(f"the {kind} tree of {placed[0][0]['near']} has no flop loads")
+        taken_loads = set()
+        for number, chunk in enumerate(chunks):
+            centre = (sum(places[spare][0] for _f, spare in chunk) / len(chunk),
+                      sum(places[spare][1] for _f, spare in chunk) / len(chunk))
+            free = [spare for spare in spares.get("sg13g2_buf_8", []) if spare not in used]
+            if not free:
+                raise MapError(f"no free spare BUF8 is left for the {kind} tree")
+            buffer = min(free, key=lambda spare: (far(places[spare]) + math.dist(places[spare], centre), spare))
 
-        def nearest_load(net):
-            return min((math.dist(places[owner], places[buffer]), owner)
-                       for owner, pin in layout["nets"][net]
-                       if pin == pin_name and components[owner]["master"].startswith("sg13g2_sdf")
-                       and not owner.startswith("spare_"))
+            def nearest_load(net):
+                return min(((math.dist(places[owner], places[buffer]), owner)
+                            for owner, pin in layout["nets"][net]
+                            if pin == pin_name and components[owner]["master"].startswith("sg13g2_sdf")
+                            and not owner.startswith("spare_") and owner not in taken_loads),
+                           default=(math.inf, None))
 
-        source = min(leaf_nets, key=lambda net: (nearest_load(net), net))
-        _distance, taken = nearest_load(source)
-        new_net = f"{prefix}_net_{kind}_0"
-        if len(placed) + 1 > FANOUT_LIMIT:
-            raise MapError(f"{len(placed)} new flops and the taken load exceed one BUF8's {FANOUT_LIMIT} loads")
-        used[buffer] = f"{kind} buffer"
-        uses[f"{kind}_buffer"] = {"spare": buffer, "master": "sg13g2_buf_8",
-                                  "pins": {"A": source, "X": new_net},
-                                  "distance_um": round(math.dist(places[buffer], centre), 1)}
-        moved.append({"instance": taken, "pin": pin_name, "net": new_net, "old_net": source})
-        for flop, _spare in placed:
-            uses[flop["register"]]["pins"][pin_name] = new_net
+            source = min(leaf_nets, key=lambda net: (nearest_load(net), net))
+            _distance, taken = nearest_load(source)
+            if taken is None:
+                raise MapError(f"the {kind} tree has no flop load left to take over")
+            taken_loads.add(taken)
+            new_net = f"{prefix}_net_{kind}_{number}"
+            label = f"{kind}_buffer" if number == 0 else f"{kind}_buffer_{number}"
+            used[buffer] = f"{kind} buffer"
+            uses[label] = {"spare": buffer, "master": "sg13g2_buf_8",
+                           "pins": {"A": source, "X": new_net},
+                           "distance_um": round(math.dist(places[buffer], centre), 1)}
+            moved.append({"instance": taken, "pin": pin_name, "net": new_net, "old_net": source})
+            for flop, _spare in chunk:
+                uses[flop["register"]]["pins"][pin_name] = new_net
 
     # Scan: the new flops in a path from the nearest chain flop's scan
     # input, and that flop's scan input from the last of them
@@ -184,16 +195,23 @@ def map_flops(patch, layout, pins, places, spares, used, prefix, net_places, far
              and root_of(pins[owner]["CLK"], layout, driver, pins)[0] == "clk_core"]
     if not chain:
         raise MapError("no clk_core chain flop found")
+    centre = (sum(places[spare][0] for _f, spare in placed) / len(placed),
+              sum(places[spare][1] for _f, spare in placed) / len(placed))
     after = min(chain, key=lambda owner: (math.dist(places[owner], centre), owner))
     scan_input = pins[after]["SCD"]
     here = places[driver[scan_input][0]]
     order = []
     left = list(placed)
+    last = min(left, key=lambda item: (math.dist(places[item[1]], places[after]), item[1])) if refined else None
+    if last is not None:
+        left.remove(last)
     while left:
         step = min(left, key=lambda item: (math.dist(places[item[1]], here), item[1]))
         order.append(step)
         left.remove(step)
         here = places[step[1]]
+    if last is not None:
+        order.append(last)
     previous = scan_input
     for flop, _spare in order:
         uses[flop["register"]]["pins"]["SCD"] = previous
@@ -247,6 +265,158 @@ def free_spares(layout, prefix, tie_pattern):
     return spares, pins
 
 
+# ============================================================================
+# Refinement by estimated delay
+# ============================================================================
+
+# Slow-corner delay model of the refinement: intrinsic delay in ns and drive
+# resistance in ns per pF. Layout cells take their drive from the name.
+DRIVE = {"sg13g2_inv_2": (0.12, 4.0), "sg13g2_nand2_1": (0.20, 8.0), "sg13g2_nor2_1": (0.25, 10.0),
+         "sg13g2_a21oi_1": (0.25, 10.0), "sg13g2_o21ai_1": (0.25, 10.0), "sg13g2_mux2_1": (0.35, 6.0),
+         "sg13g2_xor2_1": (0.40, 8.0), "sg13g2_xnor2_1": (0.40, 8.0), "sg13g2_buf_8": (0.20, 1.0),
+         "sg13g2_sdfrbpq_1": (0.45, 3.5)}
+WIRE_PF_PER_UM = 0.00015
+PIN_PF = 0.003
+CLOCK_NS = 1.8
+UNKNOWN_NS = 3.0
+TARGET_NS = 7.0
+SLEW_FACTOR = 1.5
+SLEW_AIM_NS = 2.0
+CAPACITY = {"sg13g2_inv_2": 0.6, "sg13g2_buf_8": 2.4}
+CAP_AIM = 0.8
+
+
+def drive_of(master):
+    if master in DRIVE:
+        return DRIVE[master]
+    size = re.search(r"_(\d+)$", master)
+    return 0.25, 8.0 / max(1, int(size.group(1)) if size else 1)
+
+
+def capacity_of(master):
+    """Liberty's max_capacitance of an output, in pF, from the drive in the name."""
+    if master in CAPACITY:
+        return CAPACITY[master]
+    size = re.search(r"_(\d+)$", master)
+    return 0.3 * (int(size.group(1)) if size else 1)
+
+
+def refine(cells, fixed, sources, source_limits, endpoints, start, candidates, places, rounds, seed=1):
+    """Moves patch cells between free spares of their type, by simulated
+    annealing on the estimated worst arrival at the patch's endpoints, the
+    arrivals over a target and the wire length. Returns the new choice and
+    the estimates before and after."""
+    import random
+    rng = random.Random(seed)
+    net_cells = {}
+    for name, cell in cells.items():
+        for net in cell["pins"].values():
+            net_cells.setdefault(net, []).append(name)
+    nets = sorted(set(net_cells) | set(fixed))
+
+    # Gates in an order where each input's driver comes first
+    out_of = {}
+    for name, cell in cells.items():
+        for pin, net in cell["pins"].items():
+            if pin in OUTPUT_PINS:
+                out_of[net] = name
+    order, state = [], {}
+
+    def visit(name):
+        if state.get(name) == 2:
+            return
+        if state.get(name) == 1:
+            raise MapError(f"the patch has a loop through {name}")
+        state[name] = 1
+        if cells[name]["kind"] == "gate":
+            for pin, net in cells[name]["pins"].items():
+                if pin not in OUTPUT_PINS and net in out_of:
+                    visit(out_of[net])
+        state[name] = 2
+        order.append(name)
+
+    for name in sorted(cells):
+        visit(name)
+
+    strength = {net: resistance for net, (_base, resistance) in sources.items()}
+    capacity = {net: limit for net, limit in source_limits.items()}
+    for name, cell in cells.items():
+        for pin, net in cell["pins"].items():
+            if pin in OUTPUT_PINS:
+                strength[net] = drive_of(cell["master"])[1]
+                capacity[net] = capacity_of(cell["master"])
+
+    def cost(choice):
+        where = {name: places[spare] for name, spare in choice.items()}
+        load, wire = {}, 0.0
+        for net in nets:
+            points = fixed.get(net, []) + [where[name] for name in net_cells.get(net, [])]
+            if len(points) < 2:
+                load[net] = PIN_PF
+                continue
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            length = (max(xs) - min(xs) + max(ys) - min(ys)) * (1 + 0.3 * max(0, len(points) - 2))
+            wire += length
+            load[net] = WIRE_PF_PER_UM * length + PIN_PF * (len(points) - 1)
+        arrival = {net: base + resistance * load.get(net, 0.0) for net, (base, resistance) in sources.items()}
+        for name in order:
+            cell = cells[name]
+            intrinsic, resistance = drive_of(cell["master"])
+            if cell["kind"] == "flop":
+                arrival[cell["pins"]["Q"]] = CLOCK_NS + intrinsic + resistance * load[cell["pins"]["Q"]]
+                continue
+            inputs = [arrival.get(net, 0.0) for pin, net in cell["pins"].items() if pin not in OUTPUT_PINS]
+            for pin, net in cell["pins"].items():
+                if pin in OUTPUT_PINS:
+                    arrival[net] = max(inputs, default=0.0) + intrinsic + resistance * load[net]
+        ends = [arrival.get(net, 0.0) for net in endpoints]
+        worst = max(ends)
+        over = sum(max(0.0, value - TARGET_NS) for value in ends)
+        slow = sum(max(0.0, SLEW_FACTOR * resistance * load.get(net, 0.0) - SLEW_AIM_NS)
+                   for net, resistance in strength.items())
+        heavy = sum(max(0.0, load.get(net, 0.0) - CAP_AIM * limit) for net, limit in capacity.items())
+        return worst + 0.2 * over + 2.0 * slow + 20.0 * heavy + 0.0003 * wire, worst
+
+    # Neighbours of each candidate among the free spares of its type
+    neighbours = {}
+    for master, names in candidates.items():
+        for spare in names:
+            neighbours[spare] = sorted((name for name in names if name != spare),
+                                       key=lambda name: (math.dist(places[name], places[spare]), name))[:12]
+    choice = dict(start)
+    holder = {spare: name for name, spare in choice.items()}
+    current, worst_before = cost(choice)
+    best, best_choice = current, dict(choice)
+    movable = sorted(name for name in cells if neighbours.get(choice[name]))
+    temperature = 0.5
+    cooling = (0.002 / temperature) ** (1.0 / max(1, rounds))
+    for _round in range(rounds):
+        name = rng.choice(movable)
+        spare = choice[name]
+        target = rng.choice(neighbours[spare])
+        other = holder.get(target)
+        choice[name] = target
+        if other is not None:
+            choice[other] = spare
+        value, _worst = cost(choice)
+        if value <= current or rng.random() < math.exp((current - value) / temperature):
+            current = value
+            holder.pop(spare, None)
+            holder[target] = name
+            if other is not None:
+                holder[spare] = other
+            if value < best:
+                best, best_choice = value, dict(choice)
+        else:
+            choice[name] = spare
+            if other is not None:
+                choice[other] = target
+        temperature *= cooling
+    _value, worst_after = cost(best_choice)
+    return best_choice, round(worst_before, 3), round(worst_after, 3)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--mapped", required=True, help="the patch synthesized to spare types")
@@ -258,6 +428,10 @@ def main():
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of the macros, for --same-band")
     parser.add_argument("--same-band", action="store_true",
                         help="take spares between the same macro rows as most of the changed registers first")
+    parser.add_argument("--fanout-buffers", action="store_true",
+                        help="feed the patch's loads of a layout net that they would take over its fanout limit through a spare BUF8")
+    parser.add_argument("--refine", type=int, default=0,
+                        help="rounds of refinement by estimated delay after the nearest-spare choice")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -302,6 +476,48 @@ def main():
         gates = [(master, name, {pin: layout_net(net) for pin, net in connections.items()})
                  for master, name, connections in netlist["instances"]]
 
+        # A layout net that the patch would take over its fanout limit, or a
+        # single-drive cell's net that the patch loads three times or more,
+        # feeds the patch's loads through a spare BUF8. The held net then
+        # gains one load beside its old pins (run 41: cmd_err_valid at 11,
+        # and write_any's net, which runs round CB2, at 0.43 pF).
+        if arguments.fanout_buffers:
+            layout_drivers = drivers(layout)
+            leaving = {}
+            for entry in patch["reconnect"]:
+                leaving[entry["old_net"]] = leaving.get(entry["old_net"], 0) + 1
+            for net in sorted(set(patch["ports"]["inputs"].values())):
+                loads = [(index, pin) for index, (_master, _name, connections) in enumerate(gates)
+                         for pin, value in connections.items() if value == net and pin not in OUTPUT_PINS]
+                held = len(layout["nets"].get(net, [])) - 1 - leaving.get(net, 0)
+                owner, _pin = layout_drivers.get(net, (None, None))
+                weak = owner in layout["components"] and layout["components"][owner]["master"].endswith("_1")
+                if len(loads) < 2 or (held + len(loads) <= FANOUT_LIMIT and not (weak and len(loads) >= WEAK_LOADS)):
+                    continue
+                number = len([gate for gate in gates if gate[1].startswith("fanout_buffer_")])
+                output = f"{arguments.prefix}_net_fanout_{number}"
+                if output in taken or output in layout["nets"]:
+                    raise MapError(f"net name {output} is taken")
+                taken.add(output)
+                for index, pin in loads:
+                    gates[index][2][pin] = output
+                if held + 1 > FANOUT_LIMIT:
+                    # The buffer also takes over one held load, a flop's
+                    # data pin first, so the net stays at its limit
+                    moved_here = {entry["instance"] for entry in patch["reconnect"]}
+                    candidates_held = sorted((not pin.startswith("D"), owner, pin)
+                                             for owner, pin in layout["nets"][net]
+                                             if owner in layout["components"] and pin not in OUTPUT_PINS
+                                             and not owner.startswith(arguments.spare_prefix)
+                                             and owner not in moved_here)
+                    if not candidates_held:
+                        raise MapError(f"no load of {net} can move to its fanout buffer")
+                    _kind, owner, pin = candidates_held[0]
+                    patch["reconnect"].append({"instance": owner, "pin": pin, "net": output, "old_net": net})
+                    held -= 1
+                gates.append(("sg13g2_buf_8", f"fanout_buffer_{number}", {"A": net, "X": output}))
+                print(f"fanout buffer {number}: {net} keeps {held} loads and gives {len(loads)} to the buffer")
+
         # A layout net counts by its pin nearest to the changed registers, so
         # that a net which runs far does not draw its gates away from them
         places = {name: ((component["x"]) / dbu, (component["y"]) / dbu)
@@ -332,36 +548,85 @@ def main():
         def far(place):
             return 0.0 if home is None or band(place) == home else 10000.0
 
-        # New registers first, so that their gates gather round them
-        used = {}
-        assigned, moved = map_flops(patch, layout, pins, places, spares, used, arguments.prefix, net_places, far)
+        base_places = {net: list(here) for net, here in net_places.items()}
+        registers = {flop["register"] for flop in patch.get("flops", [])}
+        gate_names = {name for _master, name, _connections in gates}
 
-        # Gates are given spares in the order that places are known: first
-        # those beside the layout's nets, then those beside given spares
-        remaining = list(gates)
-        while remaining:
-            ranked = []
-            for gate in remaining:
-                known = [place for net in gate[2].values() for place in net_places.get(net, [])]
-                ranked.append((-len(known), gate[1], gate, known))
-            ranked.sort(key=lambda item: (item[0], item[1]))
-            _count, _name, gate, known = ranked[0]
-            master, name, connections = gate
-            if not known:
-                raise MapError(f"gate {name} touches no placed net")
-            centre = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
-            free = [spare for spare in spares.get(master, []) if spare not in used]
-            if not free:
-                raise MapError(f"no free spare {master} is left for gate {name}")
-            spare = min(free, key=lambda spare: (far(places[spare]) + math.hypot(places[spare][0] - centre[0],
-                                                                                 places[spare][1] - centre[1]), spare))
-            used[spare] = name
-            assigned[name] = {"spare": spare, "master": master, "pins": connections,
-                              "distance_um": round(math.hypot(places[spare][0] - centre[0],
-                                                              places[spare][1] - centre[1]), 1)}
-            for net in connections.values():
-                net_places.setdefault(net, []).append(places[spare])
-            remaining.remove(gate)
+        def place_all(chosen):
+            net_places = {net: list(here) for net, here in base_places.items()}
+            used = {spare: name for name, spare in chosen.items()}
+
+            # New registers first, so that their gates gather round them
+            assigned, moved = map_flops(patch, layout, pins, places, spares, used, arguments.prefix,
+                                        net_places, far, chosen, bool(chosen))
+
+            # Gates are given spares in the order that places are known: first
+            # those beside the layout's nets, then those beside given spares
+            remaining = list(gates)
+            while remaining:
+                ranked = []
+                for gate in remaining:
+                    known = [place for net in gate[2].values() for place in net_places.get(net, [])]
+                    ranked.append((-len(known), gate[1], gate, known))
+                ranked.sort(key=lambda item: (item[0], item[1]))
+                _count, _name, gate, known = ranked[0]
+                master, name, connections = gate
+                if not known:
+                    raise MapError(f"gate {name} touches no placed net")
+                centre = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
+                free = [spare for spare in spares.get(master, []) if spare not in used]
+                if name in chosen:
+                    free = [chosen[name]]
+                if not free:
+                    raise MapError(f"no free spare {master} is left for gate {name}")
+                spare = min(free, key=lambda spare: (far(places[spare]) + math.hypot(places[spare][0] - centre[0],
+                                                                                     places[spare][1] - centre[1]), spare))
+                used[spare] = name
+                assigned[name] = {"spare": spare, "master": master, "pins": connections,
+                                  "distance_um": round(math.hypot(places[spare][0] - centre[0],
+                                                                  places[spare][1] - centre[1]), 1)}
+                for net in connections.values():
+                    net_places.setdefault(net, []).append(places[spare])
+                remaining.remove(gate)
+            return assigned, moved, used
+
+        assigned, moved, used = place_all({})
+        estimate = None
+        if arguments.refine:
+            cells = {name: {"master": entry["master"], "kind": "flop" if name in registers else "gate",
+                            "pins": {pin: net for pin, net in entry["pins"].items()
+                                     if name not in registers or pin in ("D", "Q")}}
+                     for name, entry in assigned.items() if name in registers or name in gate_names}
+            patch_nets = {net for cell in cells.values() for net in cell["pins"].values()}
+            fixed, sources, source_limits = {}, {}, {}
+            layout_driver = drivers(layout)
+            for net in patch_nets:
+                here = [places[owner] for owner, _pin in layout["nets"].get(net, []) if owner in places]
+                here += [places[entry["instance"]] for entry in patch["reconnect"] if entry["net"] == net]
+                if here:
+                    fixed[net] = here
+                owner, pin = layout_driver.get(net, (None, None))
+                if owner in places:
+                    master = layout["components"][owner]["master"]
+                    flop = "sdf" in master or "dfr" in master
+                    intrinsic, resistance = drive_of(master)
+                    sources[net] = ((CLOCK_NS + intrinsic) if flop else UNKNOWN_NS, resistance)
+                    source_limits[net] = capacity_of(master)
+            endpoints = sorted({entry["net"] for entry in patch["reconnect"]}
+                               | {cell["pins"]["D"] for cell in cells.values() if cell["kind"] == "flop"})
+            candidates = {}
+            for cell in cells.values():
+                pool = [spare for spare in spares.get(cell["master"], []) if far(places[spare]) == 0.0]
+                candidates[cell["master"]] = pool or list(spares.get(cell["master"], []))
+            start = {name: assigned[name]["spare"] for name in cells}
+            for name in cells:
+                if start[name] not in candidates[cells[name]["master"]]:
+                    candidates[cells[name]["master"]].append(start[name])
+            chosen, before, after = refine(cells, fixed, sources, source_limits, endpoints, start, candidates, places,
+                                           arguments.refine)
+            assigned, moved, used = place_all(chosen)
+            estimate = {"worst_before_ns": before, "worst_after_ns": after}
+            print(f"refinement: estimated worst arrival {before} ns before, {after} ns after")
 
         # Constant pins: a 0 from the nearest tie-low net with a free load,
         # counted after the used spares' pins have left their tie nets; a 1
@@ -445,6 +710,8 @@ def main():
               "free_before": {master: len(names) for master, names in sorted(spares.items())},
               "farthest_um": max(entry["distance_um"] for entry in assigned.values()),
               "reconnect": reconnect, "changed_registers": patch["changed_registers"]}
+    if estimate:
+        report["estimate"] = estimate
     pathlib.Path(arguments.report).write_text(json.dumps(report, indent=1) + "\n")
     print(f"{len(assigned)} spare cells used: "
           + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
