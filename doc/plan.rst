@@ -1676,7 +1676,9 @@ Where held Metal2 covers every free site, as along the SRAM pin edges of
 tiers 2 and 3 and in the tier-3 opening, no spare pin can be reached, so
 no group stands there and the registers there are reached from groups
 beside them. A later change there may need to route more than its own nets.
-A used spare's input nets are routed again whole, as ECO 1's were.
+ECO 1 and ECO 2 route a used spare's input nets again whole. ECO 3's stage
+keeps the wiring of a tapped net that only gains pins and adds a branch
+(Section 18.2); a net that also loses a pin is still routed again whole.
 
 A new net across a macro row cannot cross the macro below Metal5: the
 lower half of the status unit is reached from channel A only through the
@@ -1686,8 +1688,8 @@ stands 207 um away across CB2 (design review, row SP-7).
 The ECO stages of Section 17.2 map combinational patches only. ECO 3
 (Section 18) adds the mapping of new registers onto spare flops with the
 connections of Sections 16.5 and 16.6. No stage connects a spare diode: an antenna violation on a
-rerouted net fails the sign-off's antenna check, and the diode is then
-joined by hand in a further step.
+rerouted net fails the sign-off's antenna check, and the diode then needs a
+further scripted step.
 
 17 ECO 2
 ========
@@ -1752,15 +1754,21 @@ layers to the spare level's routed layout.
 -----------
 
 ECO 3 reports every failed read beat, write response and memory reset that
-lost writes once (interface specification, Section 8.1). The status unit's
-three pending flags become counts of the waiting errors: five bits of read
-beats, three of write responses and one flag of a memory reset. The counts
-hold 31 and 7 against the bounds of 15 and 3 that Section 8.1 derives from
-the ports' rates. The command front end holds ``cmd_ready`` low while any
-count is not zero (``report_wait``), which bounds the counts, since
-command errors could otherwise take every other cycle. The counts' low
-bits keep the three pending flops of the earlier revisions, renamed, and
-the six other bits are new registers.
+lost writes once (interface specification, Section 8.1). The status unit
+keeps counts of the waiting errors in place of ECO 2's pending flags: five
+bits of read beats and three of write responses, beside the flag of a
+memory reset. The counts hold 31 and 7 against the bounds of 15 and 3 that
+Section 8.1 derives from the ports' rates. The command front end holds
+``cmd_ready`` low while any error waits (``report_wait``), which bounds the
+counts, since command errors could otherwise take every other cycle.
+
+Two flags, ``read_any`` and ``write_any``, are set while their count is not
+zero, and the reports read them in place of a compare of the counts. A new
+error that meets a report of higher rank adds to its count, and the report
+of a waiting error takes from it. A flag is cleared only when its count
+steps down from 1. The flags keep ECO 2's pending flops, renamed, since they
+mean what ECO 2's flags meant, so ``sts_err_valid`` and ``sts_err_code``
+keep their logic. The eight count bits are new registers.
 
 18.2 Metal-only stage with spare flops
 --------------------------------------
@@ -1776,42 +1784,60 @@ Step  Script                           Work
                                        paired (``--rename``) and the new ones
                                        given as new flops (``--new-registers``)
 2     synthesis (``tools/``)           Maps the new cones onto the spare types
-3     ``scripts/spare_map.py``         Puts each new register on the nearest
-                                       free spare flop and each gate on the
-                                       nearest free spare, between the same macro
-                                       rows as the changed registers first
-                                       (``--same-band``). Joins each flop's
+                                       for the least depth (a delay limit of
+                                       0.3 ns on every path of the patch)
+3     ``scripts/spare_map.py``         Puts each new register on a free spare
+                                       flop and each gate on a free spare of its
+                                       type (Section 18.3), joins each flop's
                                        ``CLK`` to the nearest ungated
                                        ``clk_core`` leaf net of flops with a free
                                        load, its ``RESET_B`` and ``SCE`` to a
-                                       spare BUF8 that takes over one load of a
-                                       full net of the unit's reset and
-                                       scan-enable trees, and stitches the flops
-                                       in front of the nearest chain flop
+                                       spare BUF8 for up to seven flops that
+                                       takes over one load of a full net of the
+                                       unit's reset and scan-enable trees, and
+                                       stitches the flops in front of the
+                                       nearest chain flop
 4     ``flow/eco2_patch.tcl``          Moves the pins and routes the changed
                                        nets globally on Metal2 to Metal5
 5     ``scripts/hold_routes.py``,      Routes the changed nets on Metal2 to
-      ``flow/eco_route.tcl``           Metal5 with every other net held
+      ``flow/eco_route.tcl``           Metal5 with every other net held. A
+                                       tapped net that only gains pins keeps
+                                       its wiring from ECO 2 and gains a branch
 6     ``flow/eco_final.tcl``           Antenna check, netlist, extraction and
                                        timing
 ===== ================================ ===========================================
 
-Metal5 is needed because ``sts_err_valid`` stands below CB2 and its next
-state comes from the counts above it; its old net crossed the macro on
-Metal5 (run 34). The ``[frozen]`` table of ``signoff/mcr_final_eco3.toml``
-therefore keeps TopVia1 and the layers above it, with the base layers, the
-clock tree but for the six used flops, ports, pins, pin order and outline.
-The own spare check holds each used flop's clock, reset and scan-enable
-joins and their loads, and the scan checks count the used flops on their
-chain.
+18.3 Spare choice
+-----------------
 
-18.3 State
-----------
+The first choice takes the nearest free spare for each gate, between the
+same macro rows as the changed registers. The map then moves gates and
+flops between free spares of their type by simulated annealing (60,000
+steps from a fixed seed) on an estimate of the patch's timing. Each net's
+load is its half-perimeter wire at 0.15 fF/um, grown by 30% for each pin
+beyond two, plus 3 fF a pin, and each cell has an intrinsic delay and a
+drive resistance. The cost is the latest arrival at the patch's endpoints,
+the arrivals beyond 7 ns, estimated slews above 2 ns and loads above 80%
+of the driver's limit, and a small share of the wire.
 
-The stage routes 92 nets with no violation and every own check passes,
-but the counts' paths miss setup by 12.353 ns at the slow corner in the
-whole sign-off (run 40): their 14 gates lie in 10 groups up to 250 um
-apart, and single-drive spares carry the long nets. ECO 3 is not signed
-off. The next steps are a spare choice by the wire that it adds along the
-paths, tapped nets held to 8 loads, and counts with fewer gates between two
-flops in the RTL patch.
+A layout net that the patch would take over its fanout limit of 8, or a
+single-drive cell's net that the patch loads three times or more, feeds
+the patch's loads through a spare BUF8, which also takes over one held load
+where the net is full. The waiting flags' nets are such nets. They run from
+above CB2 round its west end to the next chain flop below it, and loaded
+directly they came to 0.43 pF against the limit of 0.3 pF (run 41).
+
+18.4 Layers and frozen shapes
+-----------------------------
+
+Seven nets that the patch taps have Metal5 wiring in ECO 2: four clock leaf
+nets, ``net2056`` and the two flags' nets. A new pin changes their Metal5
+shapes whether the net keeps its wiring and gains a branch on Metal2 to
+Metal5, or is routed again below Metal5. Held to Metal4, the route was clean
+but the two flags' nets were routed again whole and missed the capacitance
+limit by up to 0.02 pF (run 41). The ``[frozen]`` table of
+``signoff/mcr_final_eco3.toml`` therefore keeps TopVia1 and the layers above
+it, with the base layers, the clock tree but for the eight used flops,
+ports, pins, pin order and outline. The own spare check holds each used
+flop's clock, reset and scan-enable joins and their loads, and the scan
+checks count the used flops on their chain.

@@ -206,6 +206,8 @@ eco3-checks: eco3-layout
 eco3-signoff: eco3-layout eco3-tb
 	$(SIGNOFF) run $(ECO3_CONFIG) --out $(BUILD)/signoff/$(TOP)_final_eco3
 
-# Placed cells and macros, with the spare groups marked
+# Placed cells and macros, with the spare groups circled, the spares that
+# ECO 2 used in cyan and those that ECO 3 used in yellow
 eco3-picture: eco3-layout
-	$(ECO3_MAKE) layout-picture PICTURE_MARK="$(PYTHON) scripts/mark_groups.py --plan $(SPARES_BUILD)/spare_plan.json"
+	$(ECO3_MAKE) layout-picture PICTURE_MARK="$(PYTHON) scripts/mark_groups.py --plan $(SPARES_BUILD)/spare_plan.json \
+	  --used $(ECO2_BUILD)/eco2_map.json:cyan --used $(ECO3_BUILD)/eco3_map.json:yellow"

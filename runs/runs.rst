@@ -68,6 +68,11 @@ spares and ECO 2
 38 ECO 3, one driver a net  Fill         -10.717   -53.176   not read  0                0      not read
 39 ECO 3, BUF8 on long nets Fill         -15.042   -76.131   not read  0                0      not read
 40 ECO 3 sign-off (38)     SIGNOFF FAIL -12.353   -62.61    +0.096    0                0      949,560
+41a ECO 3, flags            Fill         -5.104    -20.055   not read  0                0      not read
+41b ECO 3, patch for depth  Fill         +0.265    0         not read  0                0      not read
+41d ECO 3, load in estimate Fill         +0.265    0         not read  0                0      not read
+41f ECO 3, branches         Fill         +0.265    0         not read  0                0      949,560
+41g ECO 3, Metal2 to Metal4 Fill         +0.265    0         not read  0                0      not read
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -115,4 +120,5 @@ File                           Subject
 ``34_eco3_layout.rst``         ECO 3 with spare gates and flops, runs 34 to 39
 ``37_eco3_bench.rst``          ECO 3 bench with and without the patch
 ``40_eco3_signoff.rst``        Whole sign-off of ECO 3's layout of run 38
+``41_eco3_closure.rst``        ECO 3 closes setup, runs 41a to 41h
 ============================== ===================================================
