@@ -954,6 +954,21 @@ ECO3-18 Medium   Back-to-back write responses fill the        Fixed. Section 7.3
                  7.3, and the ECO 3 bench judged a report of  figures less the status unit. The bound of
                  6 against an error 7 still in the crossing   Section 8.1 rests on the port rates, not on
                  (warp).                                      this delay, and stays 15.
+ECO3-19 High     read_any and write_any replace the compares  None needed. A count steps up only on an     make eco3-flags-proof;
+                 of the counts with zero in the reports and   error that is blocked and down only on a     make eco3-sim (12 of 12
+                 in report_wait, and each must equal its      report with no new error of its code, so the runs pass)
+                 compare in every cycle: after reset, when an two never meet, and a flag falls exactly
+                 error meets a report of higher rank, when a  when a count of 1 steps down. The proof
+                 waiting error is reported in the cycle that  holds both flags to their compares by
+                 a new error of its code arrives, when a      k-induction, with the counts assumed at 30
+                 count goes from 1 to 0, and at 15 or 3 while and 6 at most, because the port's bound lies
+                 cmd_ready is low. A flag still set at a      outside the unit. A count that steps past 31
+                 count of zero would report its code in every or 7 would wrap to zero with its flag set. A
+                 cycle and hold the command port closed.      copy whose read flag never falls fails three
+                                                              cycles after reset, when a beat that waited
+                                                              behind error 7 has been reported. A miter
+                                                              with the earlier compares, not kept, gave
+                                                              equal outputs under the same bound.
 ======= ======== ============================================ ============================================ ===========================
 
 Since the review, the rows that were open stand as follows. ECO3-7 is
@@ -969,4 +984,6 @@ run 40: report_wait is routed, the antenna check passes, and the setup of
 cmd_ready is not among the misses. ECO3-3 is covered by runs 38 and 40: the
 scan shift passes through all 8 chains of 8,333 flops, the chain that takes
 the six flops holds 1,197, and the shift mode meets setup and hold in the
-sign-off. ECO3-6 is open.
+sign-off. ECO3-6 is open. ECO3-19 is covered by make eco3-flags-proof,
+which proves by k-induction on the status unit alone that each flag equals
+its count's compare with zero.

@@ -174,6 +174,33 @@ eco3-bench-unpatched: eco2-rtl eco3-tb
 	else echo "FAIL eco3-bench-unpatched: no run failed on the exact count"; exit 1; fi
 
 # ============================================================================
+# Proof of the waiting flags
+# ============================================================================
+
+# Each flag must equal its count's compare with zero in every reachable
+# state of the status unit, its inputs free. ECO3_FLAGS_STATUS can name
+# another copy of the unit, for example one with a fault, to see the proof fail.
+ECO3_FORMAL       := $(BUILD)/eco3_formal
+ECO3_FLAGS_STATUS ?= $(ECO3_SOURCE)/rtl/mcr_status.sv
+
+.PHONY: eco3-flags-proof
+eco3-flags-proof: eco3-rtl
+	mkdir -p $(ECO3_FORMAL)
+	@FLAGS_PACKAGE=$(ECO3_SOURCE)/rtl/mcr_pkg.sv FLAGS_STATUS=$(ECO3_FLAGS_STATUS) \
+	  sby -f -j 2 --prefix $(ECO3_FORMAL)/flags tests/formal/eco3_flags.sby > $(ECO3_FORMAL)/flags.log 2>&1; \
+	  code=$$?; failed=""; \
+	  for task in prove cover; do \
+	    status=$$(cut -d' ' -f1 $(ECO3_FORMAL)/flags_$$task/status 2>/dev/null); \
+	    echo "$${status:-ERROR} $$task"; \
+	    test "$$status" = PASS || failed="$$failed $$task"; \
+	  done; \
+	  if [ $$code -ne 0 ] || [ -n "$$failed" ]; then \
+	    grep -E "summary: |DONE|ERROR" $(ECO3_FORMAL)/flags.log | sed 's/^/  /'; \
+	    echo "FAIL eco3-flags-proof, see $(ECO3_FORMAL)/flags.log"; exit 1; \
+	  fi; \
+	  echo "PASS eco3-flags-proof: flags equal their counts by k-induction"
+
+# ============================================================================
 # Hand-off views, own checks and sign-off
 # ============================================================================
 
