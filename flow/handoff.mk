@@ -72,8 +72,9 @@ handoff-check: $(HANDOFF_VIEWS)
 # own checks run on each. All of them run even after a failure, and the
 # target fails if any of them did. The final revision reads the base's
 # floorplan and is compared with the base's routed layout, ECO 1 starts
-# from the final revision's routed database, the spare level from ECO 1's
-# and ECO 2 from the spare level's, so they come in that order. Each
+# from the final revision's routed database, the spare level from ECO 1's,
+# ECO 2 from the spare level's and ECO 3 from ECO 2's, so they come in that
+# order. Each
 # sign-off records its figures in runs/signoff.csv.
 signoff-all:
 	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF) \
@@ -111,5 +112,6 @@ signoff-all:
 	run signoff-eco3    $(SIGNOFF) run $(ECO3_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco3; \
 	run handoff-eco3    $(MAKE) eco3-handoff; \
 	run checks-eco3     $(MAKE) eco3-checks; \
+	run flags-eco3      $(MAKE) eco3-flags-proof; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and own checks passed for every level"
