@@ -974,16 +974,17 @@ ECO3-19 High     read_any and write_any replace the compares  None needed. A cou
 Since the review, the rows that were open stand as follows. ECO3-7 is
 fixed: the ECO 3 bench exists and passes its 12 runs on ECO 3's RTL, and
 four of them fail on ECO 2's RTL on the exact count (run 37). ECO3-1 is
-fixed in the stages: ``scripts/eco_patch.py`` takes the six new count bits
-as new flops and the spare map joins them to spare flops, clock leaves,
-BUF8s on the reset and scan-enable trees and the nearest chain (design
-plan, Section 18.2), and the whole sign-off's equivalence check matches
-them to the new registers (run 40). ECO 3 is still not signed off, because
-the counts' paths miss setup by 12.353 ns (run 40). ECO3-2 is covered by
-run 40: report_wait is routed, the antenna check passes, and the setup of
-cmd_ready is not among the misses. ECO3-3 is covered by runs 38 and 40: the
-scan shift passes through all 8 chains of 8,333 flops, the chain that takes
-the six flops holds 1,197, and the shift mode meets setup and hold in the
-sign-off. ECO3-6 is open. ECO3-19 is covered by make eco3-flags-proof,
-which proves by k-induction on the status unit alone that each flag equals
-its count's compare with zero.
+fixed in the stages: ``scripts/eco_patch.py`` takes the new count bits as
+new flops and the spare map joins them to spare flops, clock leaves, BUF8s
+on the reset and scan-enable trees and the nearest chain (design plan,
+Section 18.2). After run 40 missed setup by 12.353 ns, the patch gained a
+flag beside each count (row ECO3-19), so the eight count bits are the new
+flops, and the whole sign-off of run 42 matches them to the new registers
+and passes every check. ECO3-2 is covered by run 42: report_wait is routed,
+the antenna check passes, and the setup of cmd_ready meets with +2.446 ns
+at the typical corner, where it is the worst path. ECO3-3 is covered by
+runs 41f and 42: the scan shift passes through all 8 chains of 8,335
+flops, the chain that takes the eight flops holds 1,199, and the shift mode
+meets setup and hold in the sign-off. ECO3-6 is open. ECO3-19 is covered by
+make eco3-flags-proof, which proves by k-induction on the status unit alone
+that each flag equals its count's compare with zero.

@@ -73,6 +73,7 @@ spares and ECO 2
 41d ECO 3, load in estimate Fill         +0.265    0         not read  0                0      not read
 41f ECO 3, branches         Fill         +0.265    0         not read  0                0      949,560
 41g ECO 3, Metal2 to Metal4 Fill         +0.265    0         not read  0                0      not read
+42 ECO 3 sign-off (41f)     Sign-off     +0.243    0         +0.096    0                0      949,560
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -121,4 +122,5 @@ File                           Subject
 ``37_eco3_bench.rst``          ECO 3 bench with and without the patch
 ``40_eco3_signoff.rst``        Whole sign-off of ECO 3's layout of run 38
 ``41_eco3_closure.rst``        ECO 3 closes setup, runs 41a to 41h
+``42_eco3_signoff.rst``        Whole sign-off of ECO 3's layout of run 41f
 ============================== ===================================================
