@@ -74,6 +74,8 @@ spares and ECO 2
 41f ECO 3, branches         Fill         +0.265    0         not read  0                0      949,560
 41g ECO 3, Metal2 to Metal4 Fill         +0.265    0         not read  0                0      not read
 42 ECO 3 sign-off (41f)     Sign-off     +0.243    0         +0.096    0                0      949,560
+43 Clean make signoff,      SIGNOFF PASS +0.243    0         +0.096    0                0      949,563
+six levels
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -123,4 +125,5 @@ File                           Subject
 ``40_eco3_signoff.rst``        Whole sign-off of ECO 3's layout of run 38
 ``41_eco3_closure.rst``        ECO 3 closes setup, runs 41a to 41h
 ``42_eco3_signoff.rst``        Whole sign-off of ECO 3's layout of run 41f
+``43_clean_signoff.rst``       make signoff from a clean checkout of release 1.4
 ============================== ===================================================

@@ -69,3 +69,17 @@ mcr_final_eco2,setup_slack_ns,0.242752
 mcr_final_eco2,synth_cells,41134
 mcr_final_eco2,timed_endpoints,52402
 mcr_final_eco2,wire_length_um,3.82681e+06
+mcr_final_eco3,bench_cycles_per_mb,333
+mcr_final_eco3,cell_area_um2,949563
+mcr_final_eco3,core_area_um2,2.44045e+06
+mcr_final_eco3,die_area_um2,2.50946e+06
+mcr_final_eco3,excepted_endpoints,47042
+mcr_final_eco3,exceptions,19
+mcr_final_eco3,hold_slack_ns,0.095861
+mcr_final_eco3,max_delays_ns,72.518
+mcr_final_eco3,period_ns,7.518
+mcr_final_eco3,power_mw,59.0886
+mcr_final_eco3,setup_slack_ns,0.242749
+mcr_final_eco3,synth_cells,41037
+mcr_final_eco3,timed_endpoints,52458
+mcr_final_eco3,wire_length_um,3.84666e+06

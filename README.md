@@ -22,19 +22,21 @@ failed memory response once. ECO 3 is the production level.
 
 ## Targets and results
 
-Release 1.4 is to be commit `082d276`: ECO 3 passes its whole sign-off
-(run 42), and `make signoff` from a clean checkout of that commit, which
-rebuilds and signs off all six levels, is run 43. Until it passes, release
-1.3 (commit `48e7f6b`, run 33: all five earlier levels `SIGNOFF PASS` from a
-clean checkout) is the last signed-off release. Release 1.2 is commit
-`032633a`, release 1.1 `f32fd86` and release 1.0 `044dd4c`.
+Release 1.4 is commit `082d276`. All six levels pass the whole sign-off
+(`SIGNOFF PASS`) in one outline with identical pins, and their own checks
+pass: `make signoff` from a clean checkout of that commit rebuilt every
+level byte for byte, gave `SIGNOFF PASS` on all six, wrote the hand-off
+views with identical pin files, proved ECO 3's waiting flags and exited
+with success in 214 minutes (run 43). Later commits change only documents
+and records. Release 1.3 is commit `48e7f6b`, release 1.2 `032633a`,
+release 1.1 `f32fd86` and release 1.0 `044dd4c`.
 
 The table gives the base, the final revision and the production level. The
 base figures come from the whole sign-off of run 18 (DEF digest
 `995653d87d7ab2e2`), the final revision's from run 22 (`7f967e8856b6659e`),
 with the `frozen` check that holds ports, pins, pin order and outline to the
 base's layout, and ECO 3's from run 42 (`bff5c7986096422c`), made with the
-scripts of commit `8b74383`. ECO 1, the spare level and ECO 2 keep their
+scripts of commit `8b74383` and equal in run 43. ECO 1, the spare level and ECO 2 keep their
 figures in `runs/` (runs 26 and 33). A figure from the flow or an own script
 names it.
 
