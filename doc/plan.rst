@@ -1841,3 +1841,171 @@ it, with the base layers, the clock tree but for the eight used flops,
 ports, pins, pin order and outline. The own spare check holds each used
 flop's clock, reset and scan-enable joins and their loads, and the scan
 checks count the used flops on their chain.
+
+19 Fill
+=======
+
+19.1 Layers and rules
+---------------------
+
+The two levels that tape out, the base and ECO 3, are filled to the kit's
+density rules after their last routed stage. The block owns every layer up to
+TopMetal1 and fills the layers in the table below. TopMetal2 belongs to the
+chip grid, and the block draws nothing on it, fill included. Its two global
+rules (25% to 70%) are therefore left to the chip, which fills TopMetal2
+above the block with its own grid and fill (integration notes).
+
+The table gives the kit's rules and each layer's density in the routed GDS
+before fill (``scripts/density_table.py`` on the base and on ECO 3, run 44).
+The global figure is taken over the die, and the windows are the kit's
+twelve 800 x 800 um windows at a step of 400 um, with one more row and column
+that end on the die's top and right edges.
+
+=========== ============ =========== ============ ============ ==============
+Layer       Global rule  Window rule Base global  ECO 3 global Windows, base
+=========== ============ =========== ============ ============ ==============
+Activ       35 to 55%    25 to 65%   33.24%       33.75%       31.1 to 35.8%
+GatPoly     at least 15% none        20.24%       19.48%       18.9 to 21.5%
+Metal1      35 to 60%    25 to 75%   29.42%       30.49%       28.0 to 30.9%
+Metal2      35 to 60%    25 to 75%   16.82%       17.72%       12.5 to 20.9%
+Metal3      35 to 60%    25 to 75%   21.00%       23.10%       16.7 to 27.2%
+Metal4      35 to 60%    25 to 75%   19.22%       20.64%       13.4 to 24.3%
+Metal5      35 to 60%    25 to 75%   17.34%       19.34%       14.3 to 23.5%
+TopMetal1   25 to 70%    none        12.28%       12.28%       12.2 to 12.8%
+TopMetal2   25 to 70%    none        0%           0%           0%
+=========== ============ =========== ============ ============ ==============
+
+Every metal layer misses its global minimum, and Metal2 to Metal5 miss the
+window minimum in most windows. The SRAMs carry 37 to 47% on Metal1 to
+Metal4 inside their outlines, so the rows must carry more than the average:
+on Metal2 the area outside the macros holds only about 8% today and must
+reach about 34%. Activ misses its global minimum by 1.76 points on the base
+(44,100 um2) and 1.25 points on ECO 3 (31,200 um2). GatPoly meets its rule
+and gets no fill, so that every free front-end site is left to Activ.
+
+19.2 Where fill goes
+--------------------
+
+Fill is drawn only in the design's top cell of the GDS, as plain rectangles
+on each layer's filler datatype. The following places are kept free.
+
+================== ===================================================== ===================
+Place              Rule                                                  Layers
+================== ===================================================== ===================
+Block edge         A band of 5.0 um inside the die edge, which keeps     every layer
+                   fill off an abutting neighbour's shapes (TopMetal1's
+                   3.0 um fill spacing is the largest)
+Pins               A box from the die edge to 12 um inside it and 2 um   the pin's layer and
+                   wider than the pin on each side                      the layers beside it
+Rows               No front-end fill over a row or within 1.2 um of one  Activ
+                   (the kit's 1.0 um to NWell and 1.1 um to GatPoly
+                   and contacts)
+Macros             No fill inside a macro outline on Metal1 to Metal4,   all but Metal5 and
+                   which its abstract obstructs, and no front-end fill   TopMetal1
+                   within 1.5 um of it
+SRAM pin edges     No metal fill within 10 um of a macro's pin edge,     Metal1 to Metal4
+                   the halo and the first rows whose pins the SRAM
+                   wires reach
+================== ===================================================== ===================
+
+The rows keep their filler cells. Swapping a filler cell for one with
+Activ would change the base layers that ECO 3 keeps, so front-end fill can
+go only where there is no row: the core ring between the die edge and the
+core, the 6 um macro halos and the gaps beside the macros. That area is
+about 153,600 um2 (69,000 um2 of ring and 84,600 um2 of halo). After the
+edge band and the clearances to rows and macros, strips about 4 um wide
+remain, which is close to what Activ needs on the base. Whether the Activ
+minimum is met is therefore a figure of the first fill run.
+
+Metal fill keeps a spacing beyond the kit's 0.42 um to every shape of its
+layer, chosen by the shape's class. The classes come from the routed DEF
+(the net of each wire) and from a committed list, never from the timing of
+the run that draws the fill, so the fill rebuilds exactly.
+
+=================== ============================================== ============
+Class               Found as                                       Spacing
+=================== ============================================== ============
+Supply              VDD and VSS wiring of the DEF                   0.6 um
+Cell and macro      Shapes of the cell and SRAM layouts             1.0 um
+Signal              Wiring of every other net of the DEF            1.0 um
+Clock               Nets with ``USE CLOCK`` in the DEF              2.0 um
+Listed              Nets in the level's committed list of the       2.0 um
+                    worst setup paths
+TopMetal1 supply    The TopMetal1 straps                            4.0 um
+=================== ============================================== ============
+
+The listed nets are those of every setup path of the functional mode at the
+slow corner with less than 1.0 ns of slack, one path an endpoint, written by
+``flow/fill_nets.tcl`` from the routed layout and committed beside the fill
+settings (2,607 nets on the base and 4,018 on ECO 3).
+
+19.3 Shapes
+-----------
+
+Fill is drawn on a grid fixed to the die's lower-left corner, in passes of
+falling size, so that the same free area always gets the same shapes.
+
+=========== ==================== ============ =================================
+Layer       Tile sizes (um)      Gap (um)     Kit's limits
+=========== ==================== ============ =================================
+Activ       4.0, 2.0, 1.0        0.6          width 1 to 5 um, space 0.42 um
+Metal1-5    4.0, 2.0, 1.0        0.6          width 1 to 5 um, space 0.42 um
+TopMetal1   8.0                  3.0          width 5 to 10 um, space 3.0 um
+=========== ==================== ============ =================================
+
+No tile reaches 35 um, so no fill needs slits.
+
+19.4 Fill and metal-only ECOs
+-----------------------------
+
+The routed databases keep their digests, since later levels and ECOs start
+from them. Fill lives in the filled GDS alone, ``7_fill.gds`` beside the
+routed layout, with a list of its rectangles (``7_fill.txt``) for the timing
+and the hand-off. A later metal-only ECO starts from the unfilled database
+and fills again.
+
+Fill on each layer is drawn from that layer's own shapes, the net classes,
+the rows, the macros and the pins alone. Front-end fill then depends on the
+cell placement only, which the spare level, ECO 2 and ECO 3 share, so the
+production base masks stay those of the spare level. A layer that an ECO
+does not rewire keeps its fill, so ECO 3's filled GDS differs from ECO 2's,
+filled the same way, only on Metal1 to Metal5 and Via1 to Via4, and ECO 2's
+from the spare level's only on Metal1 to Metal4 and Via1 to Via3. One run
+fills the spare level and ECO 2 as well, without taping them out, and
+compares the filled GDSs layer by layer.
+
+19.5 Timing with fill
+---------------------
+
+The sign-off extracts its parasitics from the routed DEF, which carries no
+fill, and its extractor ignores fill objects of a database. It counts the
+wiring of a supply net as grounded metal. A project script therefore adds
+the fill to a copy of the routed database as VSS wiring, which is the
+pessimistic case for floating fill, extracts it with the kit's rules and the
+corner scaling of the hand-off views, and times it in both modes at the
+three corners with the constraints' OCV and uncertainty, one corner a
+session. It also measures the insertion delay and skew of both clocks.
+Setup and hold slack must stay at or above zero in every mode and corner,
+insertion delay at most 2.7 ns and skew at most 0.6 ns. A miss is mended at
+its cause, by the spacing or keep-out of the nets that lose, never by
+margin. The hand-off SPEF and Liberty views of the two taped-out levels
+are extracted with the fill in the same way.
+
+19.6 Stage
+----------
+
+===== ================================ ===========================================
+Step  Script                           Work
+===== ================================ ===========================================
+1     ``flow/fill_query.tcl``          Finds the die, rows, macros and their pin
+                                       edges, pins, supply and clock nets in the
+                                       routed database and writes them out
+2     ``flow/density_fill.py``         Reads the routed GDS, the routed DEF with
+                                       net names, the query and the net list,
+                                       and draws the fill of each layer
+3     ``scripts/density_table.py``     Density of each layer, global and by
+                                       window, before and after fill
+===== ================================ ===========================================
+
+Both levels' sign-off configurations read the filled GDS, with
+``[decks] density = true``, and keep the routed DEF.
