@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/timing.tcl
 read_libraries slow
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
@@ -17,26 +18,6 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 set stage   [file rootname [file tail $::env(CLOCK_ODB)]]
 set reports $build/reports
 file mkdir $reports
-
-# ============================================================================
-# Sinks
-# ============================================================================
-
-# Late arrival of the rising edge at every clock pin of one clock, split
-# into registers and SRAMs
-proc sink_arrivals {clock} {
-    set registers {}
-    set srams {}
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string match RM_IHPSG13* [get_property [get_property $pin instance] ref_name]]} {
-            lappend srams [list [get_full_name $pin] $arrival]
-        } else {
-            lappend registers $arrival
-        }
-    }
-    list $registers $srams
-}
 
 # ============================================================================
 # Report

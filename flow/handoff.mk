@@ -39,7 +39,7 @@ $(HANDOFF_DIR)/$(TOP).lef: $(MCR_BUILD)/6_final.def FORCE
 # Parasitics and Liberty, one session for each corner
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(MCR_BUILD)/6_final.def FORCE
 	$(STAMP) --stamp $(HANDOFF_DIR)/$*.stamp --log $(HANDOFF_DIR)/logs/$*.log \
-	  --inputs $(MCR_BUILD)/6_final.odb flow/handoff_timing.tcl $(FLOW_COMMON) \
+	  --inputs $(MCR_BUILD)/6_final.odb flow/handoff_timing.tcl flow/timing.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(HANDOFF_DIR)/$(TOP)_$*.spef \
 	            $(HANDOFF_DIR)/reports/$*_outputs.txt $(HANDOFF_DIR)/reports/$*_inputs.txt \
 	            $(HANDOFF_DIR)/work/$(TOP)_func_view.sdc -- \

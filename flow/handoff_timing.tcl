@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/timing.tcl
 
 set corner  $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
@@ -11,7 +12,6 @@ file mkdir $work
 
 # Only this corner is loaded. With several, the written view takes the slow
 # corner's clock-to-output at every corner and hides hold misses at the top.
-dict set corner_libraries typical {typ_1p20V_25C typ_1p20V_25C}
 read_libraries $corner
 read_db $build/6_final.odb
 
@@ -19,30 +19,8 @@ read_db $build/6_final.odb
 # Parasitics
 # ============================================================================
 
-# The kit's extraction rules are nominal only. Max and min RC scale their
-# capacitance by the spread of the kit's max and min rule sets, 12% either way.
-set capacitance_scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
-
-extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $work/${corner}_nominal.spef
-
 set spef $handoff/${top_module}_$corner.spef
-set source [open $work/${corner}_nominal.spef]
-set target [open $spef w]
-while {[gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-        puts $target "*C_UNIT $capacitance_scale PF"
-        break
-    }
-    puts $target $line
-}
-if {[eof $source]} {
-    error "no capacitance unit in the extracted parasitics"
-}
-fcopy $source $target
-close $source
-close $target
-file delete $work/${corner}_nominal.spef
+write_corner_spef $corner $work/${corner}_nominal.spef $spef
 
 # ============================================================================
 # Constraints
