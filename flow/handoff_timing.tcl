@@ -19,6 +19,12 @@ read_db $build/6_final.odb
 # Parasitics
 # ============================================================================
 
+# The fill file of a taped-out level, if given, is extracted with the layout
+if {[info exists ::env(HANDOFF_FILL)]} {
+    lassign [read_fill_shapes $::env(HANDOFF_FILL)] shapes
+    puts "fill: [add_fill_wires $shapes] metal rectangles of $::env(HANDOFF_FILL) as VSS wires"
+}
+
 set spef $handoff/${top_module}_$corner.spef
 write_corner_spef $corner $work/${corner}_nominal.spef $spef
 
