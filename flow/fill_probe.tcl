@@ -1,0 +1,144 @@
+# ============================================================================
+# fill_probe.tcl : whether extraction sees fill beside a net
+# ============================================================================
+
+source flow/common.tcl
+source flow/fill_space.tcl
+read_db $build/6_final.odb
+
+set block [ord::get_db_block]
+set net_name $::env(FILL_PROBE_NET)
+set net [$block findNet $net_name]
+if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "net $net_name has no routed wire in $build/6_final.odb"
+}
+
+set gap_um   0.6
+set width_um 2.0
+
+# ============================================================================
+# Longest straight segment
+# ============================================================================
+
+set shapes [odb::dbWireShapeItr]
+set shape  [odb::dbShape]
+$shapes begin [$net getWire]
+set length 0
+while {[$shapes next $shape]} {
+    if {[$shape isVia]} continue
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    lassign $box x1 y1 x2 y2
+    if {max($x2 - $x1, $y2 - $y1) > $length} {
+        set length  [expr {max($x2 - $x1, $y2 - $y1)}]
+        set segment $box
+        set layer   [$shape getTechLayer]
+    }
+}
+if {$length == 0} {
+    error "net $net_name has no wire segment"
+}
+
+# ============================================================================
+# Fill boxes
+# ============================================================================
+
+# One box either side, as long as the segment, cut where it would come
+# nearer other metal than the segment
+set gap   [ord::microns_to_dbu $gap_um]
+set width [ord::microns_to_dbu $width_um]
+lassign $segment x1 y1 x2 y2
+if {$x2 - $x1 >= $y2 - $y1} {
+    set sides [list [list $x1 [expr {$y2 + $gap}] $x2 [expr {$y2 + $gap + $width}]] \
+                    [list $x1 [expr {$y1 - $gap - $width}] $x2 [expr {$y1 - $gap}]]]
+} else {
+    set sides [list [list [expr {$x2 + $gap}] $y1 [expr {$x2 + $gap + $width}] $y2] \
+                    [list [expr {$x1 - $gap - $width}] $y1 [expr {$x1 - $gap}] $y2]]
+}
+collect_metal [list [$layer getName]]
+set boxes {}
+foreach side $sides {
+    lappend boxes {*}[free_pieces [$layer getName] $side $gap $width]
+}
+if {![llength $boxes]} {
+    error "no free room beside the segment of $net_name"
+}
+set covered [tcl::mathop::+ {*}[lmap box $boxes { lassign $box left bottom right top; expr {max($right - $left, $top - $bottom)} }]]
+
+set lines {}
+lappend lines [format "net %s, segment on %s from (%.3f, %.3f) to (%.3f, %.3f) um, %.3f um long" \
+    $net_name [$layer getName] {*}[lmap value $segment { ord::dbu_to_microns $value }] \
+    [ord::dbu_to_microns $length]]
+lappend lines [format "fill: %d boxes %.1f um wide, %.1f um from the segment, %.1f um of its %.1f um on both sides" \
+    [llength $boxes] $width_um $gap_um [ord::dbu_to_microns $covered] [ord::dbu_to_microns [expr {2 * $length}]]]
+
+# ============================================================================
+# Extraction three ways
+# ============================================================================
+
+set work $build/fill_probe
+file mkdir $work
+
+proc net_capacitance {net way} {
+    extract_parasitics -ext_model_file $::kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set path $::work/$way.spef
+    write_spef -nets [get_nets [$net getName]] $path
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\*D_NET\s+\S+\s+([-+.eE\d]+)\s*$} $text -> capacitance]} {
+        error "no total capacitance in $path"
+    }
+    return $capacitance
+}
+
+dict set found none [net_capacitance $net none]
+
+set fills {}
+foreach box $boxes {
+    lappend fills [odb::dbFill_create $block 0 0 $layer {*}$box]
+}
+if {[llength [$block getFills]] != [llength $boxes]} {
+    error "the fill objects were not added"
+}
+dict set found fill_objects [net_capacitance $net fill_objects]
+foreach fill $fills {
+    odb::dbFill_destroy $fill
+}
+
+set vss [$block findNet VSS]
+set wire [odb::dbSWire_create $vss ROUTED]
+foreach box $boxes {
+    odb::dbSBox_create $wire $layer {*}$box FILLWIRE
+}
+dict set found vss_wires [net_capacitance $net vss_wires]
+
+# ============================================================================
+# Result
+# ============================================================================
+
+set reference [dict get $found none]
+lappend lines "" [format "%-14s %12s %10s" way "total (pF)" "change"]
+dict for {way capacitance} $found {
+    lappend lines [format "%-14s %12.6f %9.2f%%" $way $capacitance [expr {100.0 * ($capacitance / $reference - 1.0)}]]
+}
+lappend lines ""
+foreach {way name} {fill_objects "fill objects" vss_wires "VSS wires"} {
+    lappend lines [format "extraction %s fill as %s" \
+        [expr {[dict get $found $way] > $reference ? "sees" : "does not see"}] $name]
+}
+
+# The fill timing counts fill only as VSS wires, so it is worthless if
+# extraction does not see them
+set failed [expr {[dict get $found vss_wires] <= $reference}]
+if {$failed} {
+    lappend lines "FAIL fill as VSS wires leaves the capacitance of $net_name unchanged"
+}
+
+file mkdir $build/reports
+set channel [open $build/reports/7_fill_probe_$net_name.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+if {$failed} {
+    exit 1
+}
