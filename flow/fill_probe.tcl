@@ -47,7 +47,8 @@ if {$length == 0} {
 set gap   [ord::microns_to_dbu $gap_um]
 set width [ord::microns_to_dbu $width_um]
 lassign $segment x1 y1 x2 y2
-if {$x2 - $x1 >= $y2 - $y1} {
+set direction [expr {$x2 - $x1 >= $y2 - $y1 ? "x" : "y"}]
+if {$direction eq "x"} {
     set sides [list [list $x1 [expr {$y2 + $gap}] $x2 [expr {$y2 + $gap + $width}]] \
                     [list $x1 [expr {$y1 - $gap - $width}] $x2 [expr {$y1 - $gap}]]]
 } else {
@@ -57,7 +58,7 @@ if {$x2 - $x1 >= $y2 - $y1} {
 collect_metal [list [$layer getName]]
 set boxes {}
 foreach side $sides {
-    lappend boxes {*}[free_pieces [$layer getName] $side $gap $width]
+    lappend boxes {*}[free_pieces [$layer getName] $side $direction $gap $width]
 }
 if {![llength $boxes]} {
     error "no free room beside the segment of $net_name"

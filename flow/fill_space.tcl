@@ -102,11 +102,11 @@ proc collect_metal {layers} {
 }
 
 # Pieces of a box that keep the spacing from all collected metal on the
-# layer. The box is cut across its long side, so every piece keeps the
-# full width. Pieces shorter than the shortest length are dropped.
-proc free_pieces {layer box spacing shortest} {
+# layer. The box is cut across the wire's direction (x or y), so every piece
+# keeps the full width. Pieces shorter than the shortest length are dropped.
+proc free_pieces {layer box direction spacing shortest} {
     lassign $box x1 y1 x2 y2
-    set along_x [expr {$x2 - $x1 >= $y2 - $y1}]
+    set along_x [expr {$direction eq "x"}]
     set bin $::metal_bin
     set cuts {}
     for {set column [expr {($x1 - $spacing) / $bin}]} {$column <= ($x2 + $spacing) / $bin} {incr column} {
