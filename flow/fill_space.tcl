@@ -45,6 +45,8 @@ proc bin_via {via x y layers} {
 proc collect_metal {layers} {
     set ::metal_bin [ord::microns_to_dbu $::metal_bin_um]
     set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set ::metal_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
     foreach net [$block getNets] {
@@ -102,11 +104,20 @@ proc collect_metal {layers} {
 }
 
 # Pieces of a box that keep the spacing from all collected metal on the
-# layer. The box is cut across the wire's direction (x or y), so every piece
-# keeps the full width. Pieces shorter than the shortest length are dropped.
+# layer and lie within the die. The box is cut across the wire's direction
+# (x or y), so every piece keeps the full width. Pieces shorter than the
+# shortest length are dropped.
 proc free_pieces {layer box direction spacing shortest} {
     lassign $box x1 y1 x2 y2
+    lassign $::metal_die left bottom right top
     set along_x [expr {$direction eq "x"}]
+    if {$along_x ? $y1 < $bottom || $y2 > $top : $x1 < $left || $x2 > $right} {
+        return {}
+    }
+    set x1 [expr {max($x1, $left)}]
+    set y1 [expr {max($y1, $bottom)}]
+    set x2 [expr {min($x2, $right)}]
+    set y2 [expr {min($y2, $top)}]
     set bin $::metal_bin
     set cuts {}
     for {set column [expr {($x1 - $spacing) / $bin}]} {$column <= ($x2 + $spacing) / $bin} {incr column} {
