@@ -56,6 +56,7 @@ include flow/eco1.mk
 include flow/spares.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/fill.mk
 include scripts/checks.mk
 -include model/model.mk
 

@@ -1,9 +1,10 @@
 # ============================================================================
-# test_fill_timing.py : fill file reader on bad inputs
+# test_fill_timing.py : fill file reader and fill timing table on bad inputs
 # ============================================================================
 
 import pathlib
 import subprocess
+import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
@@ -60,3 +61,75 @@ def test_fill_reader_fails_on_missing_or_empty_file(tmp_path):
     path.write_text("# nothing yet\n\n")
     result = read_fill(path)
     assert result.returncode != 0 and "holds no rectangle" in result.stderr
+
+
+# ============================================================================
+# Table
+# ============================================================================
+
+def report(fill, setup=0.0706, skew=0.4894, extra=""):
+    return f"""level    build/mcr (base)
+corner   slow, capacitance x1.12
+fill     {fill}
+spef     build/mcr/7_fill_slow.spef
+
+mode   check   WNS (ns)  TNS (ns)  worst path
+func   setup  {setup:9.4f}    0.0000  a/Q -> b/D
+func   hold      0.2548    0.0000  axi_arready -> c/D
+shift  setup     0.4387    0.0000  a/Q -> b/D
+shift  hold      0.2548    0.0000  axi_arready -> c/D
+
+mode   clock      sinks  min (ns)  max (ns) skew (ns)
+func   clk_core    6642    1.3552    1.8446 {skew:9.4f}
+func   clk_mem     1182    1.1414    1.2024    0.0610
+shift  clk_core    6642    1.3552    1.8446    0.4894
+shift  clk_mem     1182    1.1414    1.2024    0.0610
+{extra}"""
+
+
+def write_reports(folder, before, after):
+    reports = folder / "reports"
+    reports.mkdir(exist_ok=True)
+    (reports / "7_nofill_timing_slow.txt").write_text(before)
+    if after is not None:
+        (reports / "7_fill_timing_slow.txt").write_text(after)
+
+
+def summary(folder):
+    return run([sys.executable, "scripts/fill_summary.py", "--build", str(folder), "--corners", "slow"])
+
+
+def test_table_gives_change(tmp_path):
+    write_reports(tmp_path, report("none"), report("7_fill.txt, 400 metal rectangles", setup=0.0624))
+    result = summary(tmp_path)
+    assert result.returncode == 0, result.stdout
+    change = [line for line in result.stdout.splitlines() if line.startswith("func   slow     change")]
+    assert change and change[0].split()[3] == "-0.0082"
+
+
+def test_table_fails_on_missed_limit(tmp_path):
+    write_reports(tmp_path, report("none"),
+                  report("7_fill.txt", skew=0.6100, extra="FAIL func clk_core skew 0.6100 ns is over 0.6 ns\n"))
+    result = summary(tmp_path)
+    assert result.returncode == 1
+    assert "missed" in result.stdout and "FAIL slow with fill: func clk_core skew" in result.stdout
+
+
+def test_table_fails_on_missing_or_unparsed_report(tmp_path):
+    write_reports(tmp_path, report("none"), None)
+    result = summary(tmp_path)
+    assert result.returncode == 1 and "7_fill_timing_slow.txt is missing" in result.stdout
+
+    write_reports(tmp_path, report("none"), report("7_fill.txt", extra="Error: extraction stopped\n"))
+    result = summary(tmp_path)
+    assert result.returncode == 1 and "line 17 does not parse" in result.stdout
+
+    write_reports(tmp_path, report("none"), report("7_fill.txt").replace("shift  hold", "shift  held"))
+    result = summary(tmp_path)
+    assert result.returncode == 1 and "does not parse" in result.stdout
+
+
+def test_table_fails_when_reference_has_fill(tmp_path):
+    write_reports(tmp_path, report("7_fill.txt"), report("7_fill.txt"))
+    result = summary(tmp_path)
+    assert result.returncode == 1 and "names the fill 7_fill.txt" in result.stdout
