@@ -11,6 +11,16 @@ if {![dict exists $capacitance_scales $corner]} {
 }
 set tag [expr {[info exists ::env(FILL_SHAPES)] ? "fill" : "nofill"}]
 
+# Every slack must stay at zero or above, or above a margin that
+# FILL_SLACK_MARGIN asks for
+set slack_margin 0.0
+if {[info exists ::env(FILL_SLACK_MARGIN)]} {
+    set slack_margin $::env(FILL_SLACK_MARGIN)
+    if {![string is double -strict $slack_margin]} {
+        error "FILL_SLACK_MARGIN must be a number of ns"
+    }
+}
+
 set reports $build/reports
 set report  $reports/7_${tag}_timing_$corner.txt
 set spef    $build/7_${tag}_$corner.spef
@@ -75,8 +85,8 @@ foreach mode {func shift} {
         lassign [path_ends $delay] worst ends
         set total [total_negative_slack $delay]
         lappend checks [format "%-6s %-6s %9.4f %9.4f  %s" $mode $check $worst $total $ends]
-        if {$worst < 0} {
-            lappend failures [format "%s %s slack %.4f ns is under zero" $mode $check $worst]
+        if {$worst < $slack_margin} {
+            lappend failures [format "%s %s slack %.4f ns is under %.4f ns" $mode $check $worst $slack_margin]
         }
     }
 
@@ -106,6 +116,8 @@ puts $channel [format "%-8s %s (%s)" level $build $::env(FLOW_REVISION)]
 puts $channel [format "%-8s %s, capacitance x%s" corner $corner [dict get $capacitance_scales $corner]]
 puts $channel [format "%-8s %s" fill $fill]
 puts $channel [format "%-8s %s" spef $spef]
+puts $channel [format "%-8s slack >= %.4f ns, insertion delay <= %.1f ns, skew <= %.1f ns" \
+    limits $slack_margin $clock_insertion_max_ns $clock_skew_max_ns]
 puts $channel ""
 puts $channel [format "%-6s %-6s %9s %9s  %s" mode check "WNS (ns)" "TNS (ns)" "worst path"]
 puts $channel [join $checks \n]

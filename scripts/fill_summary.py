@@ -15,7 +15,7 @@ NUMBER = r"(-?\d+\.\d+)"
 
 CHECK_ROW = re.compile(rf"^(func|shift)\s+(setup|hold)\s+{NUMBER}\s+{NUMBER}\s+(\S.*)$")
 CLOCK_ROW = re.compile(rf"^(func|shift)\s+(clk_core|clk_mem)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$")
-HEADER = re.compile(r"^(level|corner|fill|spef)\s+(\S.*)$")
+HEADER = re.compile(r"^(level|corner|fill|spef|limits)\s+(\S.*)$")
 TITLE = re.compile(r"^mode\s+(check|clock)\s")
 
 

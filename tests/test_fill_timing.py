@@ -72,6 +72,7 @@ def report(fill, setup=0.0706, skew=0.4894, extra=""):
 corner   slow, capacitance x1.12
 fill     {fill}
 spef     build/mcr/7_fill_slow.spef
+limits   slack >= 0.0000 ns, insertion delay <= 2.7 ns, skew <= 0.6 ns
 
 mode   check   WNS (ns)  TNS (ns)  worst path
 func   setup  {setup:9.4f}    0.0000  a/Q -> b/D
@@ -122,7 +123,7 @@ def test_table_fails_on_missing_or_unparsed_report(tmp_path):
 
     write_reports(tmp_path, report("none"), report("7_fill.txt", extra="Error: extraction stopped\n"))
     result = summary(tmp_path)
-    assert result.returncode == 1 and "line 17 does not parse" in result.stdout
+    assert result.returncode == 1 and "line 18 does not parse" in result.stdout
 
     write_reports(tmp_path, report("none"), report("7_fill.txt").replace("shift  hold", "shift  held"))
     result = summary(tmp_path)
