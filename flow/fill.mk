@@ -8,9 +8,10 @@ ECO3_FILL_FILE ?= $(ECO3_BUILD)/7_fill.txt
 FILL_CORNERS   := slow typical fast
 FILL_SUMMARY   := $(PYTHON) scripts/fill_summary.py
 
-# Results repeat exactly only at one thread count. The fill runs take four,
-# so that two can run side by side, and keep them from the layout stages,
-# whose own count is part of their stamps.
+# Results repeat exactly only at a fixed thread count. The fill runs take
+# four, so that two can run side by side. The count is private to these
+# targets, since the layout stages' stamps hold their own count and a
+# change would run them again.
 FILL_THREADS   := 4
 
 # A net of ECO 3 with free room on both sides of its longest wire

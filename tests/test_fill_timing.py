@@ -1,5 +1,5 @@
 # ============================================================================
-# test_fill_timing.py : fill file reader and fill timing table on bad inputs
+# test_fill_timing.py : fill reader and fill timing table on bad inputs
 # ============================================================================
 
 import pathlib
