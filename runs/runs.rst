@@ -76,6 +76,8 @@ spares and ECO 2
 42 ECO 3 sign-off (41f)     Sign-off     +0.243    0         +0.096    0                0      949,560
 43 Clean make signoff,      SIGNOFF PASS +0.243    0         +0.096    0                0      949,563
 six levels
+44 Base with its fill file  Fill timing  +0.053    0         +0.067    not run          none   not read
+44 ECO 3 with a test fill   Fill timing  +0.069    0         +0.074    not run          none   not read
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records

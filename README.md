@@ -203,7 +203,11 @@ and `make eco2-bench-unpatched` (the same for ECO 2), `make eco3-sim`,
 `make eco3-layout`, `make eco3-handoff`, `make eco3-checks`,
 `make eco3-signoff` and `make eco3-bench-unpatched` (the same for ECO 3),
 `make eco3-flags-proof` (the formal check of ECO 3's waiting flags, with
-SymbiYosys), `make eco3-picture` (the picture above), `make model`
+SymbiYosys), `make eco3-picture` (the picture above), `make fill-timing`
+and `make eco3-fill-timing` (the base's or ECO 3's timing at every corner
+and in both modes, without and with the level's metal fill `7_fill.txt`
+extracted as grounded metal, in one before-and-after table, run 44),
+`make fill-probe` (whether extraction sees fill beside one net), `make model`
 (protocol models, outside CI) and `make signoff` (a clean rebuild of all six
 levels to GDS, the whole sign-off of each, the hand-off views and the own
 checks, outside CI).
