@@ -57,6 +57,7 @@ include flow/spares.mk
 include flow/eco2.mk
 include flow/eco3.mk
 include flow/fill.mk
+include flow/density.mk
 include scripts/checks.mk
 -include model/model.mk
 

@@ -1880,7 +1880,7 @@ window minimum in most windows. The SRAMs carry 37 to 47% on Metal1 to
 Metal4 inside their outlines, so the rows must carry more than the average:
 on Metal2 the area outside the macros holds only about 8% today and must
 reach about 34%. Activ misses its global minimum by 1.76 points on the base
-(44,100 um2) and 1.25 points on ECO 3 (31,200 um2). GatPoly meets its rule
+(44,100 um2) and 1.25 points on ECO 3 (31,400 um2). GatPoly meets its rule
 and gets no fill, so that every free front-end site is left to Activ.
 
 19.2 Where fill goes
@@ -1892,20 +1892,23 @@ on each layer's filler datatype. The following places are kept free.
 ================== ===================================================== ===================
 Place              Rule                                                  Layers
 ================== ===================================================== ===================
-Block edge         A band of 5.0 um inside the die edge, which keeps     every layer
-                   fill off an abutting neighbour's shapes (TopMetal1's
-                   3.0 um fill spacing is the largest)
-Pins               A box from the die edge to 12 um inside it and 2 um   the pin's layer and
-                   wider than the pin on each side                      the layers beside it
-Rows               No front-end fill over a row or within 1.2 um of one  Activ
-                   (the kit's 1.0 um to NWell and 1.1 um to GatPoly
-                   and contacts)
+Block edge         A band inside the die edge of 2.0 um (4.0 um on       every layer
+                   TopMetal1), wider than the kit's spacing of fill to
+                   an abutting neighbour's shapes (3.0 um on
+                   TopMetal1, 1.1 um in the front end, 0.42 um on
+                   Metal1 to Metal5)
+Pins               A box from the die edge to 4 um inside it and 1 um    the pin's layer and
+                   wider than the pin on each side, where the top's      the layers beside it
+                   wire or the neighbour's pin lands
+Rows               No front-end fill over a row or within 0.6 um of      Activ
+                   one, and 0.6 um from Activ and 1.2 um from GatPoly,
+                   contacts, NWell, nBuLay and TRANS of the cells and
+                   SRAMs (the kit's 0.42, 1.1 and 1.0 um)
 Macros             No fill inside a macro outline on Metal1 to Metal4,   all but Metal5 and
                    which its abstract obstructs, and no front-end fill   TopMetal1
                    within 1.5 um of it
-SRAM pin edges     No metal fill within 10 um of a macro's pin edge,     Metal1 to Metal4
-                   the halo and the first rows whose pins the SRAM
-                   wires reach
+SRAM pin edges     No fill within 2 um of a macro's pin edge, where the  Metal2 and Metal3
+                   router reaches the SRAM pins on Metal2 and Metal3
 ================== ===================================================== ===================
 
 The rows keep their filler cells. Swapping a filler cell for one with
@@ -1913,45 +1916,66 @@ Activ would change the base layers that ECO 3 keeps, so front-end fill can
 go only where there is no row: the core ring between the die edge and the
 core, the 6 um macro halos and the gaps beside the macros. That area is
 about 153,600 um2 (69,000 um2 of ring and 84,600 um2 of halo). After the
-edge band and the clearances to rows and macros, strips about 4 um wide
-remain, which is close to what Activ needs on the base. Whether the Activ
-minimum is met is therefore a figure of the first fill run.
+edge band and the clearances to rows and macros, 102,800 um2 is free, and
+its tiles give 59,500 um2 of Activ, 2.37 points of the die, which meets the
+global minimum on both levels (run 45).
 
 Metal fill keeps a spacing beyond the kit's 0.42 um to every shape of its
 layer, chosen by the shape's class. The classes come from the routed DEF
-(the net of each wire) and from a committed list, never from the timing of
+(the net of each wire) and from committed lists, never from the timing of
 the run that draws the fill, so the fill rebuilds exactly.
 
-=================== ============================================== ============
+=================== ============================================== ==================
 Class               Found as                                       Spacing
-=================== ============================================== ============
-Supply              VDD and VSS wiring of the DEF                   0.6 um
-Cell and macro      Shapes of the cell and SRAM layouts             1.0 um
-Signal              Wiring of every other net of the DEF            1.0 um
-Clock               Nets with ``USE CLOCK`` in the DEF              2.0 um
-Listed              Nets in the level's committed list of the       2.0 um
-                    worst setup paths
+=================== ============================================== ==================
+Supply              VDD and VSS wiring of the DEF                   0.5 um
+Cell, macro and     Shapes of the cell and SRAM layouts, and        1.0 um on Metal1,
+signal              wiring of every other net of the DEF            Metal4 and Metal5,
+                                                                    0.45 um on Metal2
+                                                                    and Metal3
+Clock and listed    Nets with ``USE CLOCK`` in the DEF, and nets    0.75 um
+                    in the level's list of setup paths under
+                    1.0 ns of slack
+Guarded             Nets in the level's list of setup paths under   2.0 um beside,
+                    0.7 ns of slack at the slow corner              and 0.5 um round
+                                                                    the wire on the
+                                                                    metal layers just
+                                                                    above and below
 TopMetal1 supply    The TopMetal1 straps                            4.0 um
-=================== ============================================== ============
+=================== ============================================== ==================
+
+Metal2 and Metal3 take the smallest spacing, because they miss the global
+minimum by the most and Metal2 of ECO 3 meets it with little to spare.
+Metal1, Metal4 and Metal5 have room, so they keep 1.0 um and carry less
+capacitance onto the signal wires.
 
 The listed nets are those of every setup path of the functional mode at the
-slow corner with less than 1.0 ns of slack, one path an endpoint, written by
-``flow/fill_nets.tcl`` from the routed layout and committed beside the fill
-settings (2,607 nets on the base and 4,018 on ECO 3).
+slow corner with less than 1.0 ns of slack on the routed layout's nominal
+extraction, one path an endpoint (2,607 nets on the base, 4,018 on ECO 3).
+The guarded nets are those of every such path with less than 0.7 ns on the
+slow corner's extraction without fill (2,112 and 3,682 nets). Both lists
+are written by ``flow/fill_nets.tcl`` and committed. The spare level and
+ECO 2, which are filled only to compare masks, take ECO 3's lists. Fill above or below a
+wire adds more to its capacitance than fill beside it, so a guarded net
+keeps the metal layers just above and below its wires clear (run 45).
 
 19.3 Shapes
 -----------
 
 Fill is drawn on a grid fixed to the die's lower-left corner, in passes of
-falling size, so that the same free area always gets the same shapes.
+falling size, so that the same free area always gets the same shapes and
+tiles of one pass keep their gap. A free polygon that takes no tile of one
+size is offered to the next.
 
-=========== ==================== ============ =================================
-Layer       Tile sizes (um)      Gap (um)     Kit's limits
-=========== ==================== ============ =================================
-Activ       4.0, 2.0, 1.0        0.6          width 1 to 5 um, space 0.42 um
-Metal1-5    4.0, 2.0, 1.0        0.6          width 1 to 5 um, space 0.42 um
-TopMetal1   8.0                  3.0          width 5 to 10 um, space 3.0 um
-=========== ==================== ============ =================================
+=========== ================================ ============ ================================
+Layer       Tiles, width x height (um)       Gap (um)     Kit's limits
+=========== ================================ ============ ================================
+Activ       4 x 4, 2 x 2, 1 x 3, 3 x 1,      0.5          width 1 to 5 um, space 0.42 um
+            1 x 1
+Metal1-5    4 x 4, 2 x 2, 1 x 4, 4 x 1,      0.45         width 1 to 5 um, space 0.42 um
+            1 x 2, 2 x 1, 1 x 1
+TopMetal1   5 x 10                           3.0          width 5 to 10 um, space 3.0 um
+=========== ================================ ============ ================================
 
 No tile reaches 35 um, so no fill needs slits.
 
@@ -1965,13 +1989,17 @@ and the hand-off. A later metal-only ECO starts from the unfilled database
 and fills again.
 
 Fill on each layer is drawn from that layer's own shapes, the net classes,
-the rows, the macros and the pins alone. Front-end fill then depends on the
-cell placement only, which the spare level, ECO 2 and ECO 3 share, so the
-production base masks stay those of the spare level. A layer that an ECO
-does not rewire keeps its fill, so ECO 3's filled GDS differs from ECO 2's,
-filled the same way, only on Metal1 to Metal5 and Via1 to Via4, and ECO 2's
-from the spare level's only on Metal1 to Metal4 and Via1 to Via3. One run
-fills the spare level and ECO 2 as well, without taping them out, and
+the rows, the macros and the pins, and on Metal1 to Metal5 also from the
+guarded nets' wires on the metal layers just above and below. Front-end
+fill then depends on the cell placement only, which the spare level, ECO 2
+and ECO 3 share, so the production base masks stay those of the spare
+level. TopMetal1 fill depends on TopMetal1 alone. ECO 3's filled GDS
+therefore differs from ECO 2's, filled the same way with ECO 3's lists, only
+on Metal1 to Metal5 and Via1 to Via4, the layers that ECO 3 rewired. An ECO
+that rewires a guarded net on one metal layer can change the fill of the
+metal layers beside it, so ECO 2's filled GDS may differ from the spare
+level's on Metal5 fill as well as on Metal1 to Metal4 and Via1 to Via3. One
+run fills the spare level and ECO 2 as well, without taping them out, and
 compares the filled GDSs layer by layer.
 
 19.5 Timing with fill

@@ -208,8 +208,8 @@ eco3-flags-proof: eco3-rtl
 
 # The views of ECO 3, the spare list with the spares that ECO 2 and ECO 3
 # use, and a pin file equal to the base's byte for byte
-eco3-handoff: eco3-layout spares-handoff handoff
-	$(ECO3_MAKE) handoff
+eco3-handoff: eco3-fill spares-handoff handoff
+	$(ECO3_MAKE) handoff HANDOFF_FILL=$(ECO3_BUILD)/7_fill.txt
 	$(SPARE_CHECK) --def $(ECO3_BUILD)/6_final.def --list $(ECO3_HANDOFF)/$(TOP)_spares.csv
 	cmp $(ECO3_HANDOFF)/$(TOP).pins $(HANDOFF_DIR)/$(TOP).pins
 	@echo "pin file identical to the base's"

@@ -52,7 +52,7 @@ endef
 fill-timing: $(MCR_BUILD)/6_final.def $(FILL_FILE)
 	$(call fill_timing_runs,$(MCR_BUILD),$(REVISION),$(FILL_FILE))
 
-eco3-fill-timing: $(ECO3_BUILD)/6_final.def $(ECO3_FILL_FILE)
+eco3-fill-timing: $(if $(filter $(ECO3_BUILD)/7_fill.txt,$(ECO3_FILL_FILE)),eco3-fill) $(ECO3_BUILD)/6_final.def $(ECO3_FILL_FILE)
 	$(call fill_timing_runs,$(ECO3_BUILD),eco3,$(ECO3_FILL_FILE))
 
 # ============================================================================
@@ -60,7 +60,12 @@ eco3-fill-timing: $(ECO3_BUILD)/6_final.def $(ECO3_FILL_FILE)
 # ============================================================================
 
 # Capacitance of one net without fill, with fill objects beside it and with
-# the same boxes as VSS wires
+# the same boxes as VSS wires, once in the layout tool and once in OpenROAD
+# from the DEF, as the sign-off extracts
+FILL_PROBE_RUN ?= openroad -exit -no_init -no_splash -threads $(FILL_THREADS)
+
 fill-probe: $(FILL_PROBE_BUILD)/6_final.def
 	env FLOW_BUILD=$(FILL_PROBE_BUILD) FLOW_REVISION=$(FILL_PROBE_REVISION) FILL_PROBE_NET=$(FILL_PROBE_NET) \
 	  $(LAYOUT) flow/fill_probe.tcl
+	env FLOW_BUILD=$(FILL_PROBE_BUILD) FLOW_REVISION=$(FILL_PROBE_REVISION) FILL_PROBE_NET=$(FILL_PROBE_NET) \
+	  FILL_PROBE_DEF=$(FILL_PROBE_BUILD)/6_final.def $(FILL_PROBE_RUN) flow/fill_probe.tcl

@@ -4,7 +4,15 @@
 
 source flow/common.tcl
 source flow/fill_space.tcl
-read_db $build/6_final.odb
+
+# The sign-off extracts with OpenROAD, which reads the layout as DEF
+if {[info exists ::env(FILL_PROBE_DEF)]} {
+    read_layout_lefs
+    read_def $::env(FILL_PROBE_DEF)
+    define_process_corner -ext_model_index 0 nominal
+} else {
+    read_db $build/6_final.odb
+}
 
 set block [ord::get_db_block]
 set net_name $::env(FILL_PROBE_NET)
@@ -16,52 +24,78 @@ if {$net eq "NULL" || [$net getWire] eq "NULL"} {
 set gap_um   0.6
 set width_um 2.0
 
-# ============================================================================
-# Longest straight segment
-# ============================================================================
-
-set shapes [odb::dbWireShapeItr]
-set shape  [odb::dbShape]
-$shapes begin [$net getWire]
-set length 0
-while {[$shapes next $shape]} {
-    if {[$shape isVia]} continue
-    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    lassign $box x1 y1 x2 y2
-    if {max($x2 - $x1, $y2 - $y1) > $length} {
-        set length  [expr {max($x2 - $x1, $y2 - $y1)}]
-        set segment $box
-        set layer   [$shape getTechLayer]
+# OpenROAD's Tcl has no wire shape iterator, so its run takes the segment
+# and boxes that the layout tool's run found
+set boxes_file $build/reports/7_fill_probe_${net_name}_boxes.txt
+if {[info exists ::env(FILL_PROBE_DEF)]} {
+    if {![file exists $boxes_file]} {
+        error "$boxes_file is missing: run the probe in the layout tool first"
     }
-}
-if {$length == 0} {
-    error "net $net_name has no wire segment"
-}
-
-# ============================================================================
-# Fill boxes
-# ============================================================================
-
-# One box either side, as long as the segment, cut where it would come
-# nearer other metal than the segment
-set gap   [ord::microns_to_dbu $gap_um]
-set width [ord::microns_to_dbu $width_um]
-lassign $segment x1 y1 x2 y2
-set direction [expr {$x2 - $x1 >= $y2 - $y1 ? "x" : "y"}]
-if {$direction eq "x"} {
-    set sides [list [list $x1 [expr {$y2 + $gap}] $x2 [expr {$y2 + $gap + $width}]] \
-                    [list $x1 [expr {$y1 - $gap - $width}] $x2 [expr {$y1 - $gap}]]]
+    set channel [open $boxes_file]
+    lassign [split [string trim [read $channel]] \n] first second third
+    close $channel
+    set layer [[ord::get_db_tech] findLayer $first]
+    set segment $second
+    set boxes $third
+    lassign $segment x1 y1 x2 y2
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
+    if {$layer eq "NULL" || [llength $segment] != 4 || ![llength $boxes]} {
+        error "$boxes_file does not parse"
+    }
+    set gap   [ord::microns_to_dbu $gap_um]
+    set width [ord::microns_to_dbu $width_um]
 } else {
-    set sides [list [list [expr {$x2 + $gap}] $y1 [expr {$x2 + $gap + $width}] $y2] \
-                    [list [expr {$x1 - $gap - $width}] $y1 [expr {$x1 - $gap}] $y2]]
-}
-collect_metal [list [$layer getName]]
-set boxes {}
-foreach side $sides {
-    lappend boxes {*}[free_pieces [$layer getName] $side $direction $gap $width]
-}
-if {![llength $boxes]} {
-    error "no free room beside the segment of $net_name"
+    # ============================================================================
+    # Longest straight segment
+    # ============================================================================
+
+    set shapes [odb::dbWireShapeItr]
+    set shape  [odb::dbShape]
+    $shapes begin [$net getWire]
+    set length 0
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lassign $box x1 y1 x2 y2
+        if {max($x2 - $x1, $y2 - $y1) > $length} {
+            set length  [expr {max($x2 - $x1, $y2 - $y1)}]
+            set segment $box
+            set layer   [$shape getTechLayer]
+        }
+    }
+    if {$length == 0} {
+        error "net $net_name has no wire segment"
+    }
+
+    # ============================================================================
+    # Fill boxes
+    # ============================================================================
+
+    # One box either side, as long as the segment, cut where it would come
+    # nearer other metal than the segment
+    set gap   [ord::microns_to_dbu $gap_um]
+    set width [ord::microns_to_dbu $width_um]
+    lassign $segment x1 y1 x2 y2
+    set direction [expr {$x2 - $x1 >= $y2 - $y1 ? "x" : "y"}]
+    if {$direction eq "x"} {
+        set sides [list [list $x1 [expr {$y2 + $gap}] $x2 [expr {$y2 + $gap + $width}]] \
+                        [list $x1 [expr {$y1 - $gap - $width}] $x2 [expr {$y1 - $gap}]]]
+    } else {
+        set sides [list [list [expr {$x2 + $gap}] $y1 [expr {$x2 + $gap + $width}] $y2] \
+                        [list [expr {$x1 - $gap - $width}] $y1 [expr {$x1 - $gap}] $y2]]
+    }
+    collect_metal [list [$layer getName]]
+    set boxes {}
+    foreach side $sides {
+        lappend boxes {*}[free_pieces [$layer getName] $side $direction $gap $width]
+    }
+    if {![llength $boxes]} {
+        error "no free room beside the segment of $net_name"
+    }
+    file mkdir $build/reports
+    set channel [open $boxes_file w]
+    puts $channel [join [list [$layer getName] $segment $boxes] \n]
+    close $channel
 }
 set covered [tcl::mathop::+ {*}[lmap box $boxes { lassign $box left bottom right top; expr {max($right - $left, $top - $bottom)} }]]
 
@@ -86,8 +120,28 @@ proc net_capacitance {net way} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    if {![regexp -line {^\*D_NET\s+\S+\s+([-+.eE\d]+)\s*$} $text -> capacitance]} {
-        error "no total capacitance in $path"
+    # OpenROAD writes every net, so the net is found through the name map
+    set name [$net getName]
+    set key $name
+    set lines [split $text \n]
+    foreach line $lines {
+        set words [split [string trim $line] " "]
+        if {[lindex $words 0] eq "*D_NET"} break
+        if {[llength $words] == 2 && [lindex $words 1] eq $name} {
+            set key [lindex $words 0]
+            break
+        }
+    }
+    set capacitance ""
+    foreach line $lines {
+        set words [split [string trim $line] " "]
+        if {[lindex $words 0] eq "*D_NET" && [lindex $words 1] eq $key} {
+            set capacitance [lindex $words 2]
+            break
+        }
+    }
+    if {![string is double -strict $capacitance]} {
+        error "no total capacitance of $name in $path"
     }
     return $capacitance
 }
@@ -136,7 +190,8 @@ if {$failed} {
 }
 
 file mkdir $build/reports
-set channel [open $build/reports/7_fill_probe_$net_name.txt w]
+set tag [expr {[info exists ::env(FILL_PROBE_DEF)] ? "_def" : ""}]
+set channel [open $build/reports/7_fill_probe_$net_name$tag.txt w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]

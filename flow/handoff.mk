@@ -20,7 +20,13 @@ handoff: $(HANDOFF_VIEWS) handoff-check
 # Views
 # ============================================================================
 
-$(HANDOFF_DIR)/$(TOP).gds: $(MCR_BUILD)/6_final.gds
+# The levels that tape out hand off their filled GDS, and their parasitics
+# and Liberty views take the fill in as extracted (flow/density.mk). The base
+# is filled here; ECO 3 names its fill in eco3-handoff.
+HANDOFF_FILL ?= $(if $(filter base,$(REVISION)),$(MCR_BUILD)/7_fill.txt)
+HANDOFF_GDS  := $(if $(HANDOFF_FILL),$(MCR_BUILD)/7_fill.gds,$(MCR_BUILD)/6_final.gds)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -37,13 +43,13 @@ $(HANDOFF_DIR)/$(TOP).lef: $(MCR_BUILD)/6_final.def FORCE
 	  $(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl
 
 # Parasitics and Liberty, one session for each corner
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(MCR_BUILD)/6_final.def FORCE
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(MCR_BUILD)/6_final.def $(HANDOFF_FILL) FORCE
 	$(STAMP) --stamp $(HANDOFF_DIR)/$*.stamp --log $(HANDOFF_DIR)/logs/$*.log \
-	  --inputs $(MCR_BUILD)/6_final.odb flow/handoff_timing.tcl flow/timing.tcl $(FLOW_COMMON) \
+	  --inputs $(MCR_BUILD)/6_final.odb flow/handoff_timing.tcl flow/timing.tcl $(HANDOFF_FILL) $(FLOW_COMMON) \
 	  --outputs $@ $(HANDOFF_DIR)/$(TOP)_$*.spef \
 	            $(HANDOFF_DIR)/reports/$*_outputs.txt $(HANDOFF_DIR)/reports/$*_inputs.txt \
 	            $(HANDOFF_DIR)/work/$(TOP)_func_view.sdc -- \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_timing.tcl
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$* $(if $(HANDOFF_FILL),HANDOFF_FILL=$(HANDOFF_FILL)) $(LAYOUT) flow/handoff_timing.tcl
 
 $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
@@ -80,12 +86,12 @@ signoff-all:
 	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF) \
 	  $(ECO1_BUILD) $(ECO1_SOURCE) $(ECO1_HANDOFF) $(SPARES_BUILD) $(SPARES_HANDOFF) \
 	  $(ECO2_BUILD) $(ECO2_SOURCE) $(ECO2_HANDOFF) $(ECO3_BUILD) $(ECO3_SOURCE) $(ECO3_HANDOFF)
-	$(MAKE) gds
+	$(MAKE) fill
 	$(MAKE) final-gds
 	$(MAKE) eco1-layout eco1-tb
 	$(MAKE) spares-layout
 	$(MAKE) eco2-layout eco2-tb
-	$(MAKE) eco3-layout eco3-tb
+	$(MAKE) eco3-fill eco3-tb
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run signoff         $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/$(TOP); \
@@ -95,6 +101,7 @@ signoff-all:
 	run xprop           $(MAKE) xprop; \
 	run xprop-gate      $(MAKE) xprop-gate; \
 	run clock-check     $(MAKE) clock-check; \
+	run fill-timing     $(MAKE) fill-timing; \
 	run check-floorplan $(PYTHON) scripts/check_floorplan.py \
 	                      --def $(MCR_BUILD)/6_final.def --settings flow/settings.tcl; \
 	run signoff-final   $(SIGNOFF) run $(FINAL_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final; \
@@ -113,5 +120,6 @@ signoff-all:
 	run handoff-eco3    $(MAKE) eco3-handoff; \
 	run checks-eco3     $(MAKE) eco3-checks; \
 	run flags-eco3      $(MAKE) eco3-flags-proof; \
+	run fill-timing-eco3 $(MAKE) eco3-fill-timing; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and own checks passed for every level"

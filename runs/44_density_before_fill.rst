@@ -81,7 +81,7 @@ TopMetal2   0.00   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0
 Every metal layer needs fill to reach 35%, and Metal2 needs the most, about
 18 points. The SRAMs hold 37 to 47% on Metal1 to Metal4 inside their
 outlines (measured on the kit's SRAM layouts), so the rows must carry more
-than the average. Activ needs 44,100 um2 on the base and 31,200 um2 on ECO 3,
+than the average. Activ needs 44,100 um2 on the base and 31,400 um2 on ECO 3,
 which only the ring and the macro halos can give, since the rows keep their
 filler cells. GatPoly meets its rule. TopMetal2 is the chip grid's. These
 figures start the design plan, Section 19.

@@ -8,7 +8,12 @@ design  = "designs/mcr_final_eco3.json"
 [files]
 synth = "build/mcr_final_eco3/1_synth.v"
 def   = "build/mcr_final_eco3/6_final.def"
-gds   = "build/mcr_final_eco3/6_final.gds"
+gds   = "build/mcr_final_eco3/7_fill.gds"
+
+# The GDS carries the density fill, which the routed DEF does not (design
+# plan, Section 19)
+[decks]
+density = true
 
 # ECO 3 is made with spare gates, spare flops and metal alone on ECO 2's
 # routed layout. Every cell keeps its master and site (base layers), and the
