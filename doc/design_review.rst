@@ -988,3 +988,63 @@ flops, the chain that takes the eight flops holds 1,199, and the shift mode
 meets setup and hold in the sign-off. ECO3-6 is open. ECO3-19 is covered by
 make eco3-flags-proof, which proves by k-induction on the status unit alone
 that each flag equals its count's compare with zero.
+
+13 Fill
+=======
+
+Section 19 of the design plan, as first written, was reviewed by a reviewer
+with no part in it, against the kit's density and fill rules and the
+requirements. The fill was modelled exactly as the section described it on
+the routed base and ECO 3, and five cases were worked through it: a window
+across CB0 and channel A, fill beside a clock leaf at the SRAM clock pins,
+fill at the west edge beside the ``cmd_*`` pins with a neighbour abutting,
+fill over a spare group followed by a metal-only ECO that uses it, and ECO
+3's worst setup path with fill on both sides. The table gives the faults.
+
+======= ======== ============================================ ============================================ ===========================
+No.     Severity Failing case                                 Fix                                          Test or run
+======= ======== ============================================ ============================================ ===========================
+FILL-1  High     Fill on a grid of squares fixed to the die   Fixed. Tiles of falling size (4 x 4 down to  runs 45d and 45m; make
+                 corner, 1.0 um from signal wires, leaves     1 x 1 um, and 1 um wide strips) are aligned  fill, make eco3-fill; sign-
+                 every metal layer under 35%: Metal2 at 25.5% to each free polygon, and a polygon that     off drc with density
+                 on the base and 24.7% on ECO 3, and windows  takes no tile of one size goes to the next;
+                 w04 to w11 under 25% on Metal2. In window    Metal2 and Metal3 keep 0.45 um to signal
+                 w08, which holds CB0 and CB2, Metal2 reaches wires. Every metal layer meets its global
+                 22.1%.                                       and window rules on both levels.
+FILL-2  High     TopMetal1 fill of 8 um tiles on an 11 um     Fixed. TopMetal1 tiles of 5 x 10 um are      run 45m; sign-off drc with
+                 grid, 4.0 um from the straps on their 25.2   aligned to each gap between straps, which    density
+                 um pitch, fits in 39 of 72 gaps and gives    gives 42.4%.
+                 24.53%, under TM1.c.
+FILL-3  High     Cell NWell reaches 0.39 um past the row      Fixed. Activ fill keeps 1.2 um from the      sign-off drc (AFil.d) on
+                 edge, so a clearance of 1.2 um from the row  cells' and SRAMs' own NWell, nBuLay,         both filled levels
+                 leaves 0.81 um to NWell, under AFil.d (1.0   GatPoly, contacts and TRANS, and 0.6 um from
+                 um): 343 Activ tiles on the base below the   their Activ, as drawn in the GDS, besides
+                 first row of channel A, such as (1,398.4,    0.6 um from every row.
+                 713.0) to (1,402.4, 717.0).
+FILL-4  Medium   The Activ room estimate does not hold on the Fixed. With tiles aligned to each strip and  run 45m; sign-off drc with
+                 base: after the keep-outs, the planned tiles the band at 2.0 um, 59,400 um2 of Activ is   density
+                 give 37,949 um2 against the 44,170 um2       drawn, and the base reaches 35.61%.
+                 needed, which leaves AFil.g at 34.75%.
+FILL-5  Medium   The block draws nothing on TopMetal2, so the Fixed. The integration notes give the fill   sign-off drc (TM2.c
+                 density deck reports TM2.c on every run, and layers, the edge band and the chip's         pending); integration notes
+                 the integration notes did not say that the   TopMetal2 fill, and TM2.c stands in the
+                 chip must fill TopMetal2 over the block.     pending list with its figure.
+FILL-6  Low      The 10 um band along an SRAM pin edge        Fixed in another way. The band is 2 um on    sign-off drc on both filled
+                 reaches only 0.26 um into the first row (the Metal2 and Metal3, where the router reaches  levels
+                 halo is 9.74 um there), and 1.84 um of CB0's the pins, and the clock wire keeps its clock
+                 clock wire lies outside it.                  spacing outside it.
+FILL-7  Low      Section 19.2 gave each level its own net     Fixed. The spare level and ECO 2 take ECO    make fill-compare
+                 list, but only the base and ECO 3 have one,  3's lists (make spares-fill, eco2-fill).
+                 and the claim of Section 19.4 holds only if
+                 the spare level, ECO 2 and ECO 3 share ECO
+                 3's lists.
+======= ======== ============================================ ============================================ ===========================
+
+Three of the cases showed no fault of their own. At the west edge the edge
+band is wider than every spacing that the kit asks of fill to a
+neighbour's shapes. A metal-only ECO starts from the unfilled database and
+fills again, so fill over a spare group never blocks the spare's pins. The
+nets of ECO 3's worst setup path are in the committed list, with their
+names as the GDS reader gives them. The review did not cover the effect of
+fill on timing, which the fill runs then found: grounded fill took ECO 3's
+slow corner to -0.316 ns (run 45d), which the guarded class mends (run 45m).

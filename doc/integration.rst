@@ -169,7 +169,8 @@ ECO 2 or ECO 3 on the same base layers.
 ============== ===============================================================
 View           Content
 ============== ===============================================================
-GDS            Merged layout (``mcr.gds``)
+GDS            Merged layout, with the density fill on the base and ECO 3
+               (``mcr.gds``, Section 13)
 LEF            Outline, pins, blockages on Metal1 to TopMetal1 (``mcr.lef``)
 Liberty        Block timing at the slow (1.08 V, 125 C), typical (1.20 V,
                25 C) and fast (1.32 V, -40 C) corners, each written with only
@@ -179,7 +180,8 @@ Netlists       Synthesized netlist before scan (``mcr_synth.v``), and the
                routed Verilog netlist with scan chains, without fill cells
                (``mcr.v``) and with every cell and the supplies (``mcr_pg.v``)
 SPEF           Extracted parasitics for each corner (``mcr_slow.spef``,
-               ``mcr_typical.spef``, ``mcr_fast.spef``)
+               ``mcr_typical.spef``, ``mcr_fast.spef``), on the base and
+               ECO 3 with the fill as grounded metal (Section 13)
 SDC            Constraints for the functional and scan-shift modes
 Pin file       Pin positions, identical for every revision (``mcr.pins``)
 Spare list     Spare level, ECO 2 and ECO 3 only (``mcr_spares.csv``)
@@ -316,3 +318,35 @@ for it. A top that counts the failures must use ECO 3, because the earlier
 revisions can report two failures once. On every revision a core reset
 clears the waiting errors without a report, and the damage mark and
 ``sts_lost_bursts`` do not depend on the reports.
+
+13 Fill
+=======
+
+The two levels that tape out, the base and ECO 3, carry metal and
+front-end fill in their GDS. The final revision, ECO 1, the spare level and
+ECO 2 are not filled. The fill is drawn on the kit's filler datatype of
+Activ, Metal1 to Metal5 and TopMetal1, as plain rectangles in the top cell,
+and meets every density rule of the kit that the block can meet, globally
+and in every 800 um window. GatPoly needs no fill. The routed database and
+its DEF carry no fill, and a later metal-only change fills again.
+
+The block keeps fill out of a band inside its edge, 2.0 um wide on Activ and
+Metal1 to Metal5 and 4.0 um on TopMetal1, and out of a box 4 um deep and
+1 um wider than each signal pin on the pin's layer and the layers beside
+it. An abutting neighbour may draw up to its own edge and meets the kit's
+spacing to the block's fill.
+
+TopMetal2 belongs to the chip grid, and the block draws nothing on it. Its
+global rules (TM2.c and TM2.d, 25% to 70%) are left to the chip: over the
+block the chip must bring TopMetal2 to at least 25% with its straps and its
+own fill, which may cover the whole outline, since the block has no
+TopMetal2 shape and its TopMetal1 pins are reached only by TopVia2 under
+the chip's straps.
+
+The hand-off SPEF and Liberty views of the base and ECO 3 are extracted
+with every metal fill rectangle taken as a wire of ``VSS``, the pessimistic
+case for floating fill, because the kit's extraction of the layout does not
+see fill objects (design plan, Section 19.5). The timing with fill meets
+every limit in both modes at the three corners (``make fill-timing``,
+``make eco3-fill-timing``).
+

@@ -65,3 +65,13 @@ fill-compare: spares-fill eco2-fill eco3-fill
 	  -rd changed="Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3" -r scripts/fill_compare.py
 	$(FILL_RUN) -rd first=$(ECO2_BUILD)/7_fill.gds -rd second=$(ECO3_BUILD)/7_fill.gds \
 	  -rd changed="Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4" -r scripts/fill_compare.py
+
+# A window of the base's fill on Metal2 (blue) and Metal3 (red), wiring
+# solid and fill hatched, from the edge of the logic into open channel B
+FILL_PICTURE_WINDOW := 780 180 840 220
+
+.PHONY: fill-picture
+fill-picture: $(MCR_BUILD)/7_fill.gds
+	QT_QPA_PLATFORM=offscreen $(FILL_RUN) -rd gds=$< -rd window="$(FILL_PICTURE_WINDOW)" \
+	  -rd png=$(MCR_BUILD)/7_fill_window.png -r scripts/fill_picture.py
+	convert $(MCR_BUILD)/7_fill_window.png -colors 64 runs/fill_window.png

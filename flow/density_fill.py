@@ -365,7 +365,7 @@ with open(os.path.join(level, "7_fill.txt"), "w") as listing:
             fail(f"no {name} fill could be drawn")
 
 save = pya.SaveLayoutOptions()
-save.write_timestamps = False
+save.gds2_write_timestamps = False
 layout.write(os.path.join(level, "7_fill.gds"), save)
 open(os.path.join(level, "7_fill_report.txt"), "w").write("\n".join(report) + "\n")
 print("\n".join(report))

@@ -2,9 +2,9 @@
 .. 44_density_before_fill.rst : density of the routed GDS before fill
 .. ===========================================================================
 
-=======================================
+========================================
 Run 44: density of the two taped-out GDS
-=======================================
+========================================
 
 1 Run
 =====

@@ -67,7 +67,7 @@ spares and ECO 2
 36 ECO 3, no XOR spares     Fill         -11.576   -48.062   not read  0                0      not read
 38 ECO 3, one driver a net  Fill         -10.717   -53.176   not read  0                0      not read
 39 ECO 3, BUF8 on long nets Fill         -15.042   -76.131   not read  0                0      not read
-40 ECO 3 sign-off (38)     SIGNOFF FAIL -12.353   -62.61    +0.096    0                0      949,560
+40 ECO 3 sign-off (38)      SIGNOFF FAIL -12.353   -62.61    +0.096    0                0      949,560
 41a ECO 3, flags            Fill         -5.104    -20.055   not read  0                0      not read
 41b ECO 3, patch for depth  Fill         +0.265    0         not read  0                0      not read
 41d ECO 3, load in estimate Fill         +0.265    0         not read  0                0      not read

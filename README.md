@@ -206,7 +206,7 @@ and `make eco2-bench-unpatched` (the same for ECO 2), `make eco3-sim`,
 SymbiYosys), `make eco3-picture` (the picture above), `make fill-timing`
 and `make eco3-fill-timing` (the base's or ECO 3's timing at every corner
 and in both modes, without and with the level's metal fill `7_fill.txt`
-extracted as grounded metal, in one before-and-after table, run 44),
+extracted as grounded metal, in one before-and-after table, run 46),
 `make fill-probe` (whether extraction sees fill beside one net), `make model`
 (protocol models, outside CI) and `make signoff` (a clean rebuild of all six
 levels to GDS, the whole sign-off of each, the hand-off views and the own
