@@ -6,14 +6,14 @@
 # it. Fill goes into a copy of the GDS, with a list of its rectangles for
 # the timing and the hand-off views.
 
-FILL_NETS   ?= flow/fill_nets/mcr.txt
-FILL_GUARD  ?= flow/fill_nets/mcr_guarded.txt
 FILL_RUN    ?= klayout -b -zz
+
 # The spare level, ECO 2 and ECO 3 share ECO 3's lists, so that a layer
-# that an ECO does not rewire keeps its fill
-FILL_NETS_PRODUCTION := flow/fill_nets/mcr_final_eco3.txt
-FILL_GUARD_PRODUCTION := flow/fill_nets/mcr_final_eco3_guarded.txt
-FILL_PRODUCTION := FILL_NETS=$(FILL_NETS_PRODUCTION) FILL_GUARD=$(FILL_GUARD_PRODUCTION)
+# that an ECO does not rewire keeps its fill. The level's make call names
+# its revision, so every target that needs the fill gets the same lists.
+PRODUCTION_LEVEL := $(filter spares eco2 eco3,$(REVISION))
+FILL_NETS   ?= flow/fill_nets/$(if $(PRODUCTION_LEVEL),mcr_final_eco3,mcr).txt
+FILL_GUARD  ?= flow/fill_nets/$(if $(PRODUCTION_LEVEL),mcr_final_eco3,mcr)_guarded.txt
 
 .PHONY: fill eco3-fill spares-fill eco2-fill fill-compare
 
@@ -47,7 +47,7 @@ $(MCR_BUILD)/7_fill_density.txt: $(MCR_BUILD)/7_fill.gds FORCE
 	  $(FILL_RUN) -rd gds=$< -rd top=$(TOP) -rd out=$@ -r scripts/density_table.py
 
 eco3-fill: eco3-layout
-	$(ECO3_MAKE) fill $(FILL_PRODUCTION)
+	$(ECO3_MAKE) fill
 
 # The spare level and ECO 2 do not tape out. They are filled only to show
 # which layers' fill a metal-only ECO changes: ECO 2 rewired Metal1 to
@@ -55,10 +55,10 @@ eco3-fill: eco3-layout
 # ECO 3 rewired Metal1 to Metal5. Neither may change the front end or
 # TopMetal1.
 spares-fill: spares-layout
-	$(SPARES_MAKE) fill $(FILL_PRODUCTION)
+	$(SPARES_MAKE) fill
 
 eco2-fill: eco2-layout
-	$(ECO2_MAKE) fill $(FILL_PRODUCTION)
+	$(ECO2_MAKE) fill
 
 fill-compare: spares-fill eco2-fill eco3-fill
 	$(FILL_RUN) -rd first=$(SPARES_BUILD)/7_fill.gds -rd second=$(ECO2_BUILD)/7_fill.gds \
