@@ -1962,10 +1962,13 @@ keeps the metal layers just above and below its wires clear (run 45).
 19.3 Shapes
 -----------
 
-Fill is drawn on a grid fixed to the die's lower-left corner, in passes of
-falling size, so that the same free area always gets the same shapes and
-tiles of one pass keep their gap. A free polygon that takes no tile of one
-size is offered to the next.
+Fill is drawn in passes of falling size. Each pass aligns its tiles to
+the free polygon that it fills, which fills the narrow room between routed
+wires far better than one grid for the die, and depends on the polygon
+alone, so the same free area always gets the same shapes. Every tile is
+snapped to the kit's 5 nm grid, and a tile nearer than the gap to another
+tile is dropped before the next pass fills what is left. A free polygon
+that takes no tile of one size is offered to the next.
 
 =========== ================================ ============ ================================
 Layer       Tiles, width x height (um)       Gap (um)     Kit's limits

@@ -55,10 +55,10 @@ eco3-fill: eco3-layout
 # ECO 3 rewired Metal1 to Metal5. Neither may change the front end or
 # TopMetal1.
 spares-fill: spares-layout
-	$(SPARES_MAKE) fill
+	$(SPARES_MAKE) $(SPARES_BUILD)/7_fill.gds
 
 eco2-fill: eco2-layout
-	$(ECO2_MAKE) fill
+	$(ECO2_MAKE) $(ECO2_BUILD)/7_fill.gds
 
 fill-compare: spares-fill eco2-fill eco3-fill
 	$(FILL_RUN) -rd first=$(SPARES_BUILD)/7_fill.gds -rd second=$(ECO2_BUILD)/7_fill.gds \

@@ -236,6 +236,7 @@ pin_edge_layers = set(setting(FILL, "fill_sram_edge_layers"))
 # an earlier pass or of its own pass is dropped, and the next pass fills what
 # is left at the gap from the tiles kept.
 scratch = layout.layer(10000, 0)
+GRID = 5
 
 
 def draw_tiles(free, sizes, gap):
@@ -257,12 +258,16 @@ def draw_tiles(free, sizes, gap):
         tiles = pya.Region(holder.shapes(scratch))
         tiles.merged_semantics = False
         layout.delete_cell(holder.cell_index())
-        tiles = tiles.not_interacting(placed.sized(gap - 1, gap - 1, 0))
+
+        # The kit draws on a grid of 5 nm. A tile moves by 2 nm at most, which
+        # every spacing of the settings leaves room for.
+        tiles = tiles.snapped(GRID, GRID)
+        tiles = tiles.not_interacting(placed.sized(gap - 1))
         pairs = tiles.space_check(gap)
         if not pairs.is_empty():
             tiles = tiles.not_interacting(pairs.second_edges())
         placed += tiles
-        left -= tiles.sized(gap, gap, 0)
+        left -= tiles.sized(gap)
         left.merge()
     return placed
 

@@ -100,21 +100,77 @@ to the die's corner (45l) cured it but cost Metal2 5 points on ECO 3, so
 45m keeps the alignment and drops each tile nearer than the gap to a tile
 of an earlier pass or of its own pass, before the next pass fills the room.
 
-5 Committed settings
+5 Sign-off drc of run 45m
+=========================
+
+The whole sign-off of the base with run 45m's fill (run 47a) passed every
+check but drc, which found fill tiles closer than 0.42 um to each other
+(M1Fil.b 16, M2Fil.b 1,050, M3Fil.b 1,020, M4Fil.b 344, M5Fil.b 376) and
+fill off the kit's 5 nm grid on every fill layer but TopMetal1 (for example
+15,668 on Metal1), besides TM2.c. The main rules and the density deck found
+nothing else, and lvs passed with the fill.
+
+Two causes were found. KLayout's Region.sized with mode 0 cuts each corner
+at 45 degrees, so the margin round the tiles of an earlier pass let a
+later tile come within 0.36 um of a corner, for example the tiles at
+(1,402.63, 975.93) to (1,403.63, 979.93) and (1,403.975, 980.035) to
+(1,404.975, 982.035) um on Metal2. And fill_region aligned to a polygon puts
+tiles on any 1 nm step. Run 45n sizes with square corners and snaps each
+tile to the 5 nm grid before the gap is checked. A count of the filled GDS
+of both levels then gave no pair of fill tiles under 0.42 um (3.0 um on
+TopMetal1) and no vertex off the 5 nm grid, on every fill layer.
+
+6 Committed settings
 ====================
 
-Run 45m is the stage of commit ``220d08e``: bands of 2.0 um (4.0 um on
-TopMetal1), pin boxes 4 um deep and 1 um to each side, Activ 0.6 um from
-rows and from the cells' Activ and 1.2 um from their GatPoly, contacts and
-wells, SRAM pin-edge band 2 um on Metal2 and Metal3, supply 0.5 um, signal
-1.0 um on Metal1, Metal4 and Metal5 and 0.45 um on Metal2 and Metal3, clock
-and listed 0.75 um, guarded 2.0 um beside and 0.5 um round their wires one
+Run 45n is the committed stage: bands of 2.0 um (4.0 um on TopMetal1), pin
+boxes 4 um deep and 1 um to each side, Activ 0.6 um from rows and from the
+cells' Activ and 1.2 um from their GatPoly, contacts and wells, SRAM
+pin-edge band 2 um on Metal2 and Metal3, supply 0.5 um, signal 1.0 um on
+Metal1, Metal4 and Metal5 and 0.45 um on Metal2 and Metal3, clock and
+listed 0.75 um, guarded 2.0 um beside and 0.5 um round their wires one
 metal layer up and down, TopMetal1 4.0 um; metal tiles from 4 x 4 to 1 x
 1 um with a 0.45 um gap, Activ tiles 4 x 4 to 1 x 1 um with 0.5 um,
-TopMetal1 tiles 5 x 10 um with 3.0 um. A level's fill takes about 6
-minutes.
+TopMetal1 tiles 5 x 10 um with 3.0 um. A level's fill takes about 5
+minutes, and a second fill of the base in another folder gave the same
+GDS byte for byte (before the snap; ECO 3's fill after it did too).
 
-6 Checks seen to fail
+The table gives the density after run 45n in percent, global and in the
+windows of run 44.
+
+=========== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Base        Global w00   w01   w02   w03   w04   w05   w06   w07   w08   w09   w10   w11
+=========== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Activ       35.61  37.0  33.3  33.4  37.0  37.4  35.5  35.5  37.0  37.1  33.4  33.4  36.6
+GatPoly     20.24  21.0  19.3  19.5  20.9  21.4  20.6  20.7  21.5  20.5  18.9  19.0  20.9
+Metal1      41.78  42.1  41.7  41.9  42.5  42.0  41.6  41.7  42.5  41.6  41.3  41.5  42.3
+Metal2      38.02  39.6  39.2  39.9  38.8  34.7  34.5  35.1  35.8  35.2  37.5  38.3  37.0
+Metal3      38.87  40.1  39.7  39.1  37.3  36.2  35.9  35.8  35.8  36.9  38.9  39.4  37.8
+Metal4      38.77  44.1  38.2  38.1  40.8  36.5  33.2  33.3  35.6  37.1  36.5  37.2  37.7
+Metal5      42.66  46.7  42.2  40.9  42.3  38.6  33.6  34.1  37.1  41.4  37.9  39.5  41.9
+TopMetal1   42.36  42.4  43.1  43.0  42.8  42.6  43.3  43.2  43.0  42.0  42.7  42.6  42.4
+TopMetal2   0.00   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0
+=========== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+=========== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+ECO 3       Global w00   w01   w02   w03   w04   w05   w06   w07   w08   w09   w10   w11
+=========== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Activ       36.12  37.7  33.9  34.1  37.6  37.6  35.8  35.7  37.3  37.3  33.6  33.5  36.9
+GatPoly     19.48  19.9  18.2  18.5  20.0  20.9  20.1  20.5  21.1  20.2  18.5  18.9  20.5
+Metal1      41.51  41.5  41.6  42.2  41.9  41.3  41.6  42.2  42.1  41.1  41.6  42.1  41.9
+Metal2      35.38  36.2  34.4  35.3  35.3  32.9  31.9  32.8  33.7  34.0  36.0  37.1  35.5
+Metal3      36.62  37.1  35.8  36.2  36.0  33.8  33.2  33.8  33.9  35.5  37.2  37.7  35.9
+Metal4      36.49  39.6  33.6  34.0  37.5  33.8  30.6  31.3  33.8  35.6  35.0  36.1  36.9
+Metal5      42.18  43.4  38.3  38.8  42.1  38.4  33.5  35.8  39.6  42.6  39.4  41.5  44.3
+TopMetal1   42.36  42.4  43.1  43.0  42.8  42.6  43.3  43.2  43.0  42.0  42.7  42.6  42.4
+TopMetal2   0.00   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0
+=========== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Every rule of the kit is met on both levels but TopMetal2's, which the
+block leaves to the chip. The tightest figures are Metal2 of ECO 3 (35.38%
+against 35%) and Activ of the base (35.61%).
+
+7 Checks seen to fail
 =====================
 
 ``flow/density_fill.py`` stopped with ``line 3379 does not parse: macro

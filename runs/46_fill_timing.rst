@@ -19,8 +19,8 @@ one corner a session. Fill is floating metal. Taken as ground it adds the
 most capacitance that it can, and the run without fill gives the least, so
 the two runs bound the fill's effect.
 
-The fill is that of commit ``220d08e`` with the GDS written without time
-stamps (run 45m): 485,512 metal rectangles on the base and 425,698 on ECO
+The fill is that of run 45n, drawn on the kit's 5 nm grid with the gap
+held at every corner: 488,868 metal rectangles on the base and 428,480 on ECO
 3. The extraction and the capacitance scales are those of the hand-off
 views, not of the sign-off, and read lower: the base's functional setup at
 the slow corner is +0.071 ns here without fill, against +0.280 ns in the
@@ -64,12 +64,12 @@ Base:
 Mode    Corner  Setup     Setup     Hold      Hold      clk_core min to max, skew clk_mem min to max, skew
                 no fill   fill      no fill   fill      with fill                 with fill
 ======= ======= ========= ========= ========= ========= ========================= =========================
-func    slow    +0.0706   +0.0493   +0.2548   +0.2357   1.4528 to 1.9521, 0.4992  1.2310 to 1.2768, 0.0458
-func    typical +2.3801   +2.3210   +0.1369   +0.1381   0.9202 to 1.2534, 0.3332  0.7704 to 0.7982, 0.0278
-func    fast    +3.0508   +3.0188   +0.0657   +0.0666   0.6182 to 0.8527, 0.2345  0.5085 to 0.5319, 0.0233
-shift   slow    +0.4387   +0.3835   +0.2548   +0.2357
-shift   typical +3.1809   +3.1572   +0.1369   +0.1381
-shift   fast    +4.7458   +4.7307   +0.0657   +0.0666
+func    slow    +0.0706   +0.0493   +0.2548   +0.2357   1.4530 to 1.9523, 0.4993  1.2312 to 1.2772, 0.0460
+func    typical +2.3801   +2.3226   +0.1369   +0.1388   0.9203 to 1.2535, 0.3332  0.7705 to 0.7984, 0.0279
+func    fast    +3.0508   +3.0169   +0.0657   +0.0667   0.6183 to 0.8528, 0.2345  0.5087 to 0.5319, 0.0233
+shift   slow    +0.4387   +0.3833   +0.2548   +0.2357
+shift   typical +3.1809   +3.1569   +0.1369   +0.1388
+shift   fast    +4.7458   +4.7307   +0.0657   +0.0667
 ======= ======= ========= ========= ========= ========= ========================= =========================
 
 Without fill, ``clk_core`` spans 1.3552 to 1.8446 ns (skew 0.4894 ns) and
@@ -82,18 +82,18 @@ ECO 3:
 Mode    Corner  Setup     Setup     Hold      Hold      clk_core min to max, skew clk_mem min to max, skew
                 no fill   fill      no fill   fill      with fill                 with fill
 ======= ======= ========= ========= ========= ========= ========================= =========================
-func    slow    +0.0671   +0.0207   +0.2685   +0.2655   1.7963 to 2.1909, 0.3946  1.1491 to 1.1956, 0.0465
-func    typical +2.3777   +2.3213   +0.1457   +0.1433   1.1324 to 1.3611, 0.2286  0.7200 to 0.7480, 0.0280
-func    fast    +3.0952   +3.0736   +0.0731   +0.0733   0.7460 to 0.8805, 0.1345  0.4737 to 0.4948, 0.0211
-shift   slow    +0.5998   +0.5644   +0.2685   +0.2655
-shift   typical +3.2372   +3.2211   +0.1457   +0.1433
-shift   fast    +4.7531   +4.7448   +0.0731   +0.0733
+func    slow    +0.0671   +0.0208   +0.2685   +0.2659   1.7970 to 2.1915, 0.3944  1.1492 to 1.1957, 0.0465
+func    typical +2.3777   +2.3196   +0.1457   +0.1459   1.1328 to 1.3614, 0.2286  0.7201 to 0.7481, 0.0280
+func    fast    +3.0952   +3.0719   +0.0731   +0.0719   0.7463 to 0.8808, 0.1345  0.4737 to 0.4948, 0.0211
+shift   slow    +0.5998   +0.5642   +0.2685   +0.2659
+shift   typical +3.2372   +3.2210   +0.1457   +0.1459
+shift   fast    +4.7531   +4.7448   +0.0731   +0.0719
 ======= ======= ========= ========= ========= ========= ========================= =========================
 
 Without fill, ``clk_core`` spans 1.6862 to 2.0816 ns (skew 0.3954 ns) at the
 slow corner. Every limit is met on both levels: slack at or above zero,
-insertion delay at most 2.7 ns (2.1909 ns at worst) and skew at most
-0.6 ns (0.4992 ns on the base). ECO 3's worst path with fill at the slow
+insertion delay at most 2.7 ns (2.1915 ns at worst) and skew at most
+0.6 ns (0.4993 ns on the base). ECO 3's worst path with fill at the slow
 corner is ``u_deblock.drain_plane[0]`` to ``u_deblock.seg_data[49]``; the
 spare-gate paths of its patch, which the first committed-class fill took
 to -0.316 ns, are guarded (run 45).

@@ -5,7 +5,8 @@
 # Run as klayout -b -zz -rd first=GDS -rd second=GDS -rd changed="Metal1 Via1 ..."
 #        -r scripts/fill_compare.py
 #
-# Every layer and datatype of the two top cells is compared flat. The run
+# The cells must be the same masters in the same places, and every layer
+# and datatype of the top's own shapes and vias is compared flat. The run
 # fails when a layer outside the changed list differs, fill included.
 
 import sys
@@ -28,16 +29,33 @@ if unknown:
     fail(f"unknown layers {unknown}")
 allowed = {NUMBERS[name] for name in changed.split()}
 
+# Cell instances other than vias are compared as a list of masters and
+# places, and then dropped, so that the layers compare the top's own shapes
+# and the vias flat, which is all that a metal-only change and the fill can
+# touch
 layouts = []
+placements = []
 for path in (first, second):
     layout = pya.Layout()
     try:
         layout.read(path)
     except Exception as error:
         fail(f"cannot read {path}: {error}")
-    if layout.cell("mcr") is None:
+    top = layout.cell("mcr")
+    if top is None:
         fail(f"no cell mcr in {path}")
+    cells = []
+    for instance in list(top.each_inst()):
+        if instance.cell.name.startswith("VIA"):
+            continue
+        cells.append(f"{instance.cell.name} {instance.dcplx_trans}")
+        instance.delete()
+    placements.append(sorted(cells))
     layouts.append(layout)
+if placements[0] != placements[1]:
+    moved = sorted(set(placements[0]) ^ set(placements[1]))
+    fail(f"{first} and {second} place different cells, such as {moved[:3]}")
+print(f"cells: the same {len(placements[0])} cells in the same places")
 
 keys = sorted({(info.layer, info.datatype) for layout in layouts
                for info in (layout.get_info(index) for index in layout.layer_indexes())})
