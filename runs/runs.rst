@@ -13,7 +13,8 @@ Each run that decided something about the layout has a record of its own in
 this folder. The table below gives the stage that each reached and its main
 figures. WNS and TNS are those of clk_core at the slow corner, after
 extraction where the run was routed, and the area is that of the standard
-cells without fill.
+cells without fill. The fill runs give the fill timing's slack, and n/a
+where a run left DRC out.
 
 =========================== ============ ========= ========= ========= ================ ====== ==========
 Run                         Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow         DRC    Area (um2)
@@ -76,8 +77,16 @@ spares and ECO 2
 42 ECO 3 sign-off (41f)     Sign-off     +0.243    0         +0.096    0                0      949,560
 43 Clean make signoff,      SIGNOFF PASS +0.243    0         +0.096    0                0      949,563
 six levels
-44 Base with its fill file  Fill timing  +0.053    0         +0.067    not run          none   not read
-44 ECO 3 with a test fill   Fill timing  +0.069    0         +0.074    not run          none   not read
+44 Base, before fill        Density      not run   not run   not run   not run          55     not read
+44 ECO 3, before fill       Density      not run   not run   not run   not run          52     not read
+45d Base, first full fill   Fill timing  +0.002    0         not read  not run          162    not read
+45d ECO 3, first full fill  Fill timing  -0.316    -1.274    not read  not run          n/a    not read
+45m ECO 3, guarded nets     Fill timing  +0.021    0         not read  not run          n/a    not read
+46 Base, committed fill     Fill timing  +0.049    0         +0.067    not run          n/a    not read
+46 ECO 3, committed fill    Fill timing  +0.021    0         +0.072    not run          n/a    not read
+47a Base sign-off, 45m fill SIGNOFF FAIL +0.280    0         +0.089    0                52,927 858,841
+47b Base sign-off, 45n fill SIGNOFF OPEN +0.280    0         +0.089    0                1      858,841
+48 ECO 3 sign-off, 45n fill SIGNOFF OPEN +0.243    0         +0.096    0                1      949,563
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -128,4 +137,10 @@ File                           Subject
 ``41_eco3_closure.rst``        ECO 3 closes setup, runs 41a to 41h
 ``42_eco3_signoff.rst``        Whole sign-off of ECO 3's layout of run 41f
 ``43_clean_signoff.rst``       make signoff from a clean checkout of release 1.4
+``44_density_before_fill.rst`` Density of the base and ECO 3 before fill
+``45_fill_runs.rst``           Fill of the base and ECO 3, runs 45a to 45n
+``46_fill_timing.rst``         Timing of the base and ECO 3 with their fill
+``47_base_fill_signoff.rst``   Whole sign-off of the base with its fill
+``48_eco3_fill_signoff.rst``   Whole sign-off of ECO 3 with its fill, and the
+                               comparison of the filled production levels
 ============================== ===================================================

@@ -16,7 +16,10 @@ revision: ECO 1 marks a picture damaged when a write or read response of it
 fails; the spare level places 66 groups of spare cells in ECO 1's free
 sites; ECO 2, metal only, reports a BASE packet with picture or plane
 select 3 as error 10; and ECO 3, metal only with spare flops, reports every
-failed memory response once. ECO 3 is the production level.
+failed memory response once. ECO 3 is the production level. The base and
+ECO 3, which tape out, carry metal and front-end fill to the kit's density
+rules; the final revision, ECO 1, the spare level and ECO 2 do not tape out
+and stay unfilled.
 
 ![Placed cells and macros of ECO 3, spare groups circled, spares used by ECO 2 in cyan and by ECO 3 in yellow](runs/layout.png)
 
@@ -27,9 +30,20 @@ Release 1.4 is commit `082d276`. All six levels pass the whole sign-off
 pass: `make signoff` from a clean checkout of that commit rebuilt every
 level byte for byte, gave `SIGNOFF PASS` on all six, wrote the hand-off
 views with identical pin files, proved ECO 3's waiting flags and exited
-with success in 214 minutes (run 43). Later commits change only documents
-and records. Release 1.3 is commit `48e7f6b`, release 1.2 `032633a`,
+with success in 214 minutes (run 43). The commits after it add the fill
+of release 1.5 and change no routed database. Release 1.3 is commit `48e7f6b`, release 1.2 `032633a`,
 release 1.1 `f32fd86` and release 1.0 `044dd4c`.
+
+Release 1.5 is in work and not yet named: it adds metal and front-end fill
+to the two levels that tape out (design plan, Section 19). With the fill of
+commit `4db994b`, the whole sign-off of the base (run 47) and of ECO 3 (run
+48) passes every check, DRC with the density rules and LVS on the filled GDS
+among them, but the kit's global TopMetal2 minimum, which stands open
+(`SIGNOFF OPEN`) because TopMetal2 is the chip grid's and the block draws
+nothing on it. The timing with the fill taken as grounded metal meets every
+limit on both levels (run 46), and the routed databases keep their digests.
+`make signoff` from a clean checkout has not been run with the fill, so
+the six levels are not yet shown to rebuild together with it.
 
 The table gives the base, the final revision and the production level. The
 base figures come from the whole sign-off of run 18 (DEF digest
@@ -58,7 +72,10 @@ names it.
 | Workload | <= 400 cycles per macroblock | 310 | 333 (strong filter on) | 333 |
 | Cells, synthesized / placed without fill | about 30,000 (base), 32,500 (final) | 36,608 / 45,154 | 41,127 / 49,576 | 41,037 (the patched RTL's synthesis) / 51,017 with 1,441 spare cells |
 | Registers | | 7,814 | 8,327 | 8,335, eight of them on spare flops |
-| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Density, global and in 800 um windows | the kit's rules (Activ 35 to 55%, Metal1 to Metal5 35 to 60%, windows 25 to 75%, TopMetal1 25 to 70%) | met but TopMetal2: Activ 35.61%, Metal1 41.78%, Metal2 38.02%, Metal3 38.87%, Metal4 38.77%, Metal5 42.66%, TopMetal1 42.36%, lowest window 33.2% (run 45n) | not filled | met but TopMetal2: Activ 36.12%, Metal1 41.51%, Metal2 35.38%, Metal3 36.62%, Metal4 36.49%, Metal5 42.18%, TopMetal1 42.36%, lowest window 30.6% (run 45n) |
+| TopMetal2 density | 25% (the kit's) | 0%: the chip grid's layer, left to the chip (pending) | not filled | 0%, as the base (pending) |
+| Timing with fill (own script, fill as grounded metal) | slack >= 0, insertion <= 2.7 ns, skew <= 0.6 ns | func setup slow +0.049 ns, shift +0.383 ns, hold fast +0.067 ns, `clk_core` 1.453 to 1.952 ns (skew 0.499 ns), `clk_mem` 1.231 to 1.277 ns (run 46) | not filled | func setup slow +0.021 ns, shift +0.564 ns, hold fast +0.072 ns, `clk_core` 1.797 to 2.192 ns (skew 0.394 ns), `clk_mem` 1.149 to 1.196 ns (run 46) |
+| DRC, LVS | clean | on the filled GDS with the density rules: 1 marker, TM2.c (pending), LVS clean (run 47); without fill (run 18): 0 markers | 0 markers, LVS clean | on the filled GDS with the density rules: 1 marker, TM2.c (pending), LVS clean (run 48); without fill (run 42): 0 markers |
 | Power on the workload | | 57.4 mW | 59.0 mW | 59.1 mW |
 | Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
 
@@ -109,7 +126,16 @@ and gain a branch (run 41). Via4 and Metal5 change, because seven tapped
 nets already have Metal5 wiring (design plan, Section 18.4). `make
 eco3-flags-proof` proves each flag equal to its count's compare with zero.
 
-Open (the logic depth, the mutant survivors, the density rules and the
+The base and ECO 3 carry density fill in their GDS (design plan, Section
+19): Activ outside the rows, Metal1 to Metal5 and TopMetal1, drawn by a
+stage after the routed database that keeps its spacing by net class and
+keeps the layers over and under the nets of the slowest paths clear. The
+fill of each layer follows from that layer's shapes, so ECO 3's filled GDS
+differs from ECO 2's only on Metal1 to Metal5 and Via1 to Via4, and the
+three production levels share their front-end fill (`make fill-compare`,
+run 48). The hand-off GDS, SPEF and Liberty of both levels include the fill.
+
+Open (the logic depth, the mutant survivors, TopMetal2's density and the
 bench's power-on reset also stand in `signoff/pending`):
 
 - The cell count stays above the estimate: 36,608 synthesized cells at
@@ -122,8 +148,12 @@ bench's power-on reset also stand in `signoff/pending`):
   reset, a register loaded one state early with the same value, a redundant
   first-macroblock wait); no legal input sequence was found that exposes
   them.
-- The kit's density rules are not run, because the flow adds no metal fill.
-  The SRAM macros are black boxes for DRC and LVS, the static IR drop takes
+- The kit's global TopMetal2 minimum (25%) is not met: TopMetal2 belongs to
+  the chip grid, and the block draws nothing on it, so the chip must fill
+  it over the block (integration notes, Section 13). `make signoff` from a
+  clean checkout has not been run with the fill. The sign-off times the
+  unfilled DEF; the timing with fill is the project's own script, with the
+  fill as grounded metal. The SRAM macros are black boxes for DRC and LVS, the static IR drop takes
   ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
   about 120 compare points (the lane predictions) on random cycles rather
   than a proof.
@@ -207,7 +237,12 @@ SymbiYosys), `make eco3-picture` (the picture above), `make fill-timing`
 and `make eco3-fill-timing` (the base's or ECO 3's timing at every corner
 and in both modes, without and with the level's metal fill `7_fill.txt`
 extracted as grounded metal, in one before-and-after table, run 46),
-`make fill-probe` (whether extraction sees fill beside one net), `make model`
+`make fill-probe` (whether extraction sees fill beside one net, in the
+layout tool and as the sign-off extracts), `make fill` and `make eco3-fill`
+(the fill of the base or ECO 3, `7_fill.gds` and `7_fill.txt`, with the
+density tables before and after), `make fill-compare` (the spare level,
+ECO 2 and ECO 3 filled and compared layer by layer), `make fill-picture`
+(`runs/fill_window.png`), `make model`
 (protocol models, outside CI) and `make signoff` (a clean rebuild of all six
 levels to GDS, the whole sign-off of each, the hand-off views and the own
 checks, outside CI).
