@@ -80,8 +80,10 @@ handoff-check: $(HANDOFF_VIEWS)
 # floorplan and is compared with the base's routed layout, ECO 1 starts
 # from the final revision's routed database, the spare level from ECO 1's,
 # ECO 2 from the spare level's and ECO 3 from ECO 2's, so they come in that
-# order. Each
-# sign-off records its figures in runs/signoff.csv.
+# order. The base
+# and ECO 3 are filled before their sign-off reads the filled GDS, and their
+# timing with the fill runs among the own checks. Each sign-off records its
+# figures in runs/signoff.csv.
 signoff-all:
 	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF) \
 	  $(ECO1_BUILD) $(ECO1_SOURCE) $(ECO1_HANDOFF) $(SPARES_BUILD) $(SPARES_HANDOFF) \

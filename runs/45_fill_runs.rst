@@ -167,7 +167,10 @@ TopMetal2   0.00   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0.0   0
 =========== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 Every rule of the kit is met on both levels but TopMetal2's, which the
-block leaves to the chip. The tightest figures are Metal2 of ECO 3 (35.38%
+block leaves to the chip. ``runs/fill_window.png`` (``make fill-picture``)
+shows a window of the base, 60 x 40 um at (780, 180) um, from the logic
+into open channel B, with Metal2 in blue and Metal3 in red, wiring solid
+and fill hatched. The tightest figures are Metal2 of ECO 3 (35.38%
 against 35%) and Activ of the base (35.61%).
 
 7 Checks seen to fail

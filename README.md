@@ -244,8 +244,8 @@ density tables before and after), `make fill-compare` (the spare level,
 ECO 2 and ECO 3 filled and compared layer by layer), `make fill-picture`
 (`runs/fill_window.png`), `make model`
 (protocol models, outside CI) and `make signoff` (a clean rebuild of all six
-levels to GDS, the whole sign-off of each, the hand-off views and the own
-checks, outside CI).
+levels to GDS, the base and ECO 3 with their fill, the whole sign-off of
+each, the hand-off views and the own checks, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, the
 tools that `tools/README.rst` lists, Verilator, OpenROAD, KLayout,
