@@ -87,6 +87,8 @@ six levels
 47a Base sign-off, 45m fill SIGNOFF FAIL +0.280    0         +0.089    0                52,927 858,841
 47b Base sign-off, 45n fill SIGNOFF OPEN +0.280    0         +0.089    0                1      858,841
 48 ECO 3 sign-off, 45n fill SIGNOFF OPEN +0.243    0         +0.096    0                1      949,563
+49 Clean make signoff,      SIGNOFF OPEN +0.243    0         +0.096    0                1      949,563
+release 1.5, ECO 3
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -143,4 +145,5 @@ File                           Subject
 ``47_base_fill_signoff.rst``   Whole sign-off of the base with its fill
 ``48_eco3_fill_signoff.rst``   Whole sign-off of ECO 3 with its fill, and the
                                comparison of the filled production levels
+``49_clean_signoff.rst``       make signoff from a clean checkout of release 1.5
 ============================== ===================================================

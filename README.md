@@ -25,25 +25,24 @@ and stay unfilled.
 
 ## Targets and results
 
-Release 1.4 is commit `082d276`. All six levels pass the whole sign-off
-(`SIGNOFF PASS`) in one outline with identical pins, and their own checks
-pass: `make signoff` from a clean checkout of that commit rebuilt every
-level byte for byte, gave `SIGNOFF PASS` on all six, wrote the hand-off
-views with identical pin files, proved ECO 3's waiting flags and exited
-with success in 214 minutes (run 43). The commits after it add the fill
-of release 1.5 and change no routed database. Release 1.3 is commit `48e7f6b`, release 1.2 `032633a`,
-release 1.1 `f32fd86` and release 1.0 `044dd4c`.
+Release 1.5 is commit `ca7e9b4`. It adds metal and front-end fill to the
+two levels that tape out (design plan, Section 19) and changes no routed
+database. `make signoff` from a clean checkout of that commit rebuilt every
+level byte for byte, the filled GDS of the base and ECO 3 among them, gave
+`SIGNOFF PASS` on the final revision, ECO 1, the spare level and ECO 2, and
+`SIGNOFF OPEN` on the base and ECO 3, wrote the hand-off views with
+identical pin files, ran every own check, ECO 3's flag proof and the timing
+with fill among them, and exited with success in 235 minutes (run 49). On
+the base and ECO 3 every check passes, DRC with the density rules and LVS
+on the filled GDS among them, but the kit's global TopMetal2 minimum, which
+stands open because TopMetal2 is the chip grid's and the block draws
+nothing on it (runs 47, 48 and 49). The timing with the fill taken as
+grounded metal meets every limit on both levels (runs 46 and 49).
 
-Release 1.5 is in work and not yet named: it adds metal and front-end fill
-to the two levels that tape out (design plan, Section 19). With the fill of
-commit `4db994b`, the whole sign-off of the base (run 47) and of ECO 3 (run
-48) passes every check, DRC with the density rules and LVS on the filled GDS
-among them, but the kit's global TopMetal2 minimum, which stands open
-(`SIGNOFF OPEN`) because TopMetal2 is the chip grid's and the block draws
-nothing on it. The timing with the fill taken as grounded metal meets every
-limit on both levels (run 46), and the routed databases keep their digests.
-`make signoff` from a clean checkout has not been run with the fill, so
-the six levels are not yet shown to rebuild together with it.
+Release 1.4 is commit `082d276`: `make signoff` from a clean checkout of it
+gave `SIGNOFF PASS` on all six levels, without fill (run 43). Release 1.3
+is commit `48e7f6b`, release 1.2 `032633a`, release 1.1 `f32fd86` and
+release 1.0 `044dd4c`.
 
 The table gives the base, the final revision and the production level. The
 base figures come from the whole sign-off of run 18 (DEF digest
@@ -75,7 +74,7 @@ names it.
 | Density, global and in 800 um windows | the kit's rules (Activ 35 to 55%, Metal1 to Metal5 35 to 60%, windows 25 to 75%, TopMetal1 25 to 70%) | met but TopMetal2: Activ 35.61%, Metal1 41.78%, Metal2 38.02%, Metal3 38.87%, Metal4 38.77%, Metal5 42.66%, TopMetal1 42.36%, lowest window 33.2% (run 45n) | not filled | met but TopMetal2: Activ 36.12%, Metal1 41.51%, Metal2 35.38%, Metal3 36.62%, Metal4 36.49%, Metal5 42.18%, TopMetal1 42.36%, lowest window 30.6% (run 45n) |
 | TopMetal2 density | 25% (the kit's) | 0%: the chip grid's layer, left to the chip (pending) | not filled | 0%, as the base (pending) |
 | Timing with fill (own script, fill as grounded metal) | slack >= 0, insertion <= 2.7 ns, skew <= 0.6 ns | func setup slow +0.049 ns, shift +0.383 ns, hold fast +0.067 ns, `clk_core` 1.453 to 1.952 ns (skew 0.499 ns), `clk_mem` 1.231 to 1.277 ns (run 46) | not filled | func setup slow +0.021 ns, shift +0.564 ns, hold fast +0.072 ns, `clk_core` 1.797 to 2.192 ns (skew 0.394 ns), `clk_mem` 1.149 to 1.196 ns (run 46) |
-| DRC, LVS | clean | on the filled GDS with the density rules: 1 marker, TM2.c (pending), LVS clean (run 47); without fill (run 18): 0 markers | 0 markers, LVS clean | on the filled GDS with the density rules: 1 marker, TM2.c (pending), LVS clean (run 48); without fill (run 42): 0 markers |
+| DRC, LVS | clean | on the filled GDS with the density rules: 1 marker, TM2.c (pending), LVS clean (runs 47 and 49); without fill (run 18): 0 markers | 0 markers, LVS clean | on the filled GDS with the density rules: 1 marker, TM2.c (pending), LVS clean (runs 48 and 49); without fill (run 42): 0 markers |
 | Power on the workload | | 57.4 mW | 59.0 mW | 59.1 mW |
 | Bench: runs, lines, branches, mutants | | 12 runs, 99.4%, 98.5%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 | 12 runs, 99.5%, 98.7%, 29/30 and 18/20 |
 
@@ -150,8 +149,7 @@ bench's power-on reset also stand in `signoff/pending`):
   them.
 - The kit's global TopMetal2 minimum (25%) is not met: TopMetal2 belongs to
   the chip grid, and the block draws nothing on it, so the chip must fill
-  it over the block (integration notes, Section 13). `make signoff` from a
-  clean checkout has not been run with the fill. The sign-off times the
+  it over the block (integration notes, Section 13). The sign-off times the
   unfilled DEF; the timing with fill is the project's own script, with the
   fill as grounded metal. The SRAM macros are black boxes for DRC and LVS, the static IR drop takes
   ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
