@@ -146,4 +146,5 @@ File                           Subject
 ``48_eco3_fill_signoff.rst``   Whole sign-off of ECO 3 with its fill, and the
                                comparison of the filled production levels
 ``49_clean_signoff.rst``       make signoff from a clean checkout of release 1.5
+``50_reset_release.rst``       Recovery and removal behind synthesis's SV-265 warnings
 ============================== ===================================================

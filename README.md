@@ -155,6 +155,14 @@ bench's power-on reset also stand in `signoff/pending`):
   ideal supplies at the TopMetal1 pins, and the sign-off's rtl check rests
   about 120 compare points (the lane predictions) on random cycles rather
   than a proof.
+- Synthesis warns (SV-265, 20 lines and 282 more on the base) that one
+  `clk_core` edge both clocks registers and, through the reset
+  synchronizer or the core release flop, lets go of their reset. Run 50
+  timed that release on the base and ECO 3 with their fill, at the slow
+  and fast corners, in a one-off run of the layout tool, and found every
+  recovery and removal check met (worst removal +0.23 ns). The typical
+  corner, the shift mode and the unfilled levels were not timed, and the
+  warnings beyond the 20 printed were not read one by one.
 - The base bench's power-on reset gives the core reset no falling edge when
   the core release flop starts low. RTL runs of reset_core from some random
   start states (seeds 4, 5, 9, 13, 33 and 39 of 1 to 40) then stop on the
