@@ -62,7 +62,6 @@ Pins                                      Edge   Count Faces
 ========================================= ====== ===== =====================================
 
 Every port except the clocks and resets is registered at the block boundary.
-The scan outputs are low in functional operation.
 
 3 Clocks
 ========
@@ -311,7 +310,8 @@ On ECO 3 the command port takes part in the rule, and ``cmd_ready`` is low
 while a memory error waits for its report. If a memory error is left
 waiting behind the error reported at edge e of ``clk_core``, no packet is
 accepted at any edge from e + 1 up to and including the edge of the last
-waiting report, and a packet taken earlier is still reported at edge n + 3.
+waiting report, and a packet taken earlier is still reported as on the
+other revisions.
 At most 15 errors wait, and the port opens again within 270 cycles. A
 decoder that keeps the valid/ready rules of the command port needs no change
 for it. A top that counts the failures must use ECO 3, because the earlier

@@ -50,6 +50,10 @@ scan_in        in    8       Scan chain inputs
 scan_out       out   8       Scan chain outputs, undefined in functional operation
 ============== ===== ======= ===========================================================
 
+The block is rated at the nominal clocks. Either clock may run slower as long
+as ``clk_core`` is at least 1.33 times ``clk_mem``. Figures in ns and the
+bounds of Section 8.1 are given at the nominal clocks.
+
 2.2 Command port (``clk_core``)
 -------------------------------
 
@@ -96,6 +100,10 @@ sts_err_code      out   4       Code of the last error, held until the next one.
                                 is reported by ECO 2 and ECO 3 only (Section 8)
 sts_lost_bursts   out   16      Write bursts lost to memory-domain resets, saturating
 ================= ===== ======= ========================================================
+
+For a picture's first MB packet accepted at rising edge n, ``sts_busy`` is
+high and ``sts_pic_id`` shows the picture's id at edge n + 3. ``sts_busy`` is
+low in the ``sts_pic_done`` cycle.
 
 2.5 AXI4 read master (``clk_mem``)
 ----------------------------------
@@ -164,7 +172,8 @@ chroma planes share the chroma stride. Every base and stride is a multiple of
 ----------------
 
 Each packet is one 64-bit word. Bits 63:60 give its opcode, as listed below.
-A packet with any other opcode is dropped with error 1.
+A packet with any other opcode is dropped with error 1. Bits that Sections 4.2
+and 4.3 mark as reserved or give no field are ignored.
 
 ====== ========= ===========================================================
 Opcode Name      Content
@@ -183,7 +192,7 @@ Opcode Name      Content
 The PICTURE packet has the fields below. A packet with ``width_mb`` or
 ``height_mb`` outside 1 to 32 is dropped with error 2. A packet whose luma
 stride is less than ``W`` bytes or whose chroma stride is less than ``W/2``
-bytes is dropped with error 3. Reserved bits are ignored.
+bytes is dropped with error 3. A packet with both faults gives error 2.
 
 ========= ================== =================================================
 Bits      Field              Meaning
@@ -487,8 +496,8 @@ of bursts within a picture is free. A segment is at most 16 bytes at a
 -------------------------------
 
 Each reset must be held low for at least 8 cycles of ``clk_mem`` and 8
-cycles of ``clk_core`` (80 ns at the nominal clocks). Assertion is
-asynchronous, and release is synchronized inside the block. While a domain
+cycles of ``clk_core`` (80 ns). Assertion is asynchronous, and release is
+synchronized inside the block. While a domain
 is in reset its ports accept nothing: ``cmd_ready`` and ``res_ready`` are low
 during a core reset, and every AXI4 valid and ready output is low during a
 memory reset. A transfer may be offered in the first cycle after a reset
@@ -518,7 +527,10 @@ lost. The core side sees the reset through a synchronizer and then:
 * takes every fill in flight as lost, and requests those tiles again once the
   memory domain is out of reset;
 * counts every write burst not yet answered as lost on ``sts_lost_bursts``,
-  reports error 8 and marks the picture in progress as damaged;
+  reports error 8 and marks the picture in progress as damaged. Write bursts
+  that the core produces while it sees the memory domain in reset are
+  dropped, counted on ``sts_lost_bursts`` and mark the picture damaged as
+  well;
 * keeps accepting commands and residuals while its queues have room, and
   continues the picture, so the next picture starts normally.
 
@@ -530,12 +542,15 @@ In the base and final revisions the lost writes of a memory reset are the
 only cause of ``sts_pic_damaged``. ECO 1 to ECO 3 also mark a picture for a
 response that is not OKAY (Section 8).
 
+A read beat or write response is taken at the rising edge of ``clk_core``
+at which it leaves the crossing. Its error 6 or 7, when no other error meets
+it, has ``sts_err_valid`` high at the second rising edge after the take.
 The core takes a read beat from the crossing within 3 cycles of
 ``clk_mem`` and then 7 cycles of ``clk_core`` after the port accepts it, and
 a write response within 7 cycles of ``clk_mem`` and then 6 cycles of
-``clk_core`` (115.1 ns at the nominal clocks). The write responses cross in a
-FIFO of four entries whose full flag sees the core's reads up to 5 cycles
-of ``clk_mem`` late. When responses arrive back to back, the fifth and sixth
+``clk_core`` (115.1 ns). The write responses cross in a FIFO of four
+entries whose full flag sees the core's reads up to 5 cycles of ``clk_mem``
+late. When responses arrive back to back, the fifth and sixth
 are accepted while that FIFO is full and wait in the port's register slice
 until the core's reads of the first two have crossed back. A response that the port accepted but the core has not yet
 taken when ``rst_mem_n`` falls is lost with the crossing, whatever its
@@ -626,10 +641,12 @@ configuration packet dropped with error 2, 3, 4, 5 or 10, is reported three
 cycles after it is accepted. For a packet accepted at rising edge n of
 ``clk_core``, ``sts_err_valid`` is high at edge n + 3 with the code on
 ``sts_err_code``, and a configuration packet that is applied gives no
-error. A configuration packet sent after a picture's last MB waits at the
-port until the picture has ended (Section 4.4), so its error comes at the
-earliest three cycles after that picture's ``sts_pic_done`` and is never
-reported inside the picture. A configuration packet sent between two MB
+error. Error 9 is a command error. For an MB packet accepted at edge n it is
+reported at edge n + 3, or later while the macroblock queue is full and the
+packet waits in the port's register. A configuration packet sent after a
+picture's last MB waits at the port until the picture has ended (Section
+4.4), so its error comes at the earliest three cycles after that picture's
+``sts_pic_done`` and is never reported inside the picture. A configuration packet sent between two MB
 packets of one picture breaks Section 4.4. It is accepted but never
 reported, even when its content would be dropped with an error, because it
 waits for a picture that cannot end.
@@ -656,7 +673,7 @@ meets no other error is reported in the same cycle as in the earlier
 revisions. One that meets another error waits, and the errors of one code
 that wait are reported one in each later cycle that no error ahead of them
 takes. ``sts_pic_damaged``, ``sts_lost_bursts``, the command errors with
-their edge n + 3 and error 10 are as in ECO 2.
+their edges and error 10 are as in ECO 2.
 
 While a memory error waits, the command port takes no packet. If a memory
 error is left waiting at rising edge e of ``clk_core`` (another error is
@@ -664,7 +681,7 @@ reported at e), ``cmd_ready`` is low at every edge from e + 1 up to and
 including the edge at which the last waiting error is reported, so the last
 packet that can be accepted is the one at edge e. The port then follows its
 other rules again, and ``cmd_ready`` can be high at the next edge. A packet
-that the port had already taken is reported at edge n + 3 as before. This
+that the port had already taken is reported as in Section 8. This
 handshake is what bounds the waiting errors, since command errors could
 otherwise take every other cycle for as long as the decoder sends bad
 packets, while failed read beats can arrive at three quarters of the core's
