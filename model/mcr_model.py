@@ -249,6 +249,13 @@ class Plane:
         return self.base, self.base + self.height * self.stride
 
 
+def chroma_vector(mv):
+    """Chroma vector in 1/16 pel, where an odd number of luma half-pels gives the half pel."""
+    if mv & 15 == 8:
+        return ((mv >> 1) & ~15) + 8
+    return mv >> 1
+
+
 def warp_coordinates(config, plane, x, y):
     """Reference coordinate in 1/16 pel of sample (x, y) of a resampled macroblock."""
     wx0, wy0 = config.wx0, config.wy0
@@ -426,8 +433,8 @@ class Picture:
 
     def motion(self, picture, plane, x, y, mv_x, mv_y):
         if plane != Y:
-            mv_x >>= 1
-            mv_y >>= 1
+            mv_x = chroma_vector(mv_x)
+            mv_y = chroma_vector(mv_y)
         return interpolate(self.references[picture][plane],
                            16 * x + mv_x, 16 * y + mv_y, self.config.rounding)
 

@@ -151,12 +151,21 @@ def test_chroma_vector_halved_toward_minus_infinity():
     assert sample(CB, 0, 0) == 0
 
 
+def test_chroma_of_odd_half_pels_at_half_pel():
+    assert [model.chroma_vector(mv) for mv in (8, 24, -8, -24, 16, 9, -20)] == [8, 8, -8, -8, 8, 4, -10]
+    _, sample = run_picture([model.mb_packet(PREDICTED, 0, 4, mvf=(8, 0))],
+                            forward=lambda plane, x, y: 160 if (plane, x, y) == (CB, 1, 0) else 0)
+    assert sample(CB, 0, 0) == 80
+
+
 def test_identity_warp_matches_vector():
-    # An origin of 3.5 pel equals a forward vector of 56/16 in both planes
+    # An origin of 3.75 pel equals a forward vector of 60/16 in both planes.
+    # An odd number of half-pels would not, because the vector's chroma moves
+    # to the half pel and the origin's does not.
     texture = lambda plane, x, y: (37 * x + 91 * y + 50 * plane) & 255
-    warp = (3 * 4096 + 2048, -(4096 + 1024), 4096, 0, 0, 4096)
+    warp = (3 * 4096 + 3072, -(4096 + 1024), 4096, 0, 0, 4096)
     _, warped = run_picture([model.mb_packet(RESAMPLED, 0, 4)], forward=texture, warp=warp)
-    _, moved = run_picture([model.mb_packet(PREDICTED, 0, 4, mvf=(56, -20))], forward=texture)
+    _, moved = run_picture([model.mb_packet(PREDICTED, 0, 4, mvf=(60, -20))], forward=texture)
     for plane in (Y, CB, CR):
         for y in range(8):
             for x in range(8):
