@@ -73,6 +73,7 @@ class Case:
         self.commands = []
         self.residuals = []
         self.top = 0
+        self.samples = []
 
     # memory
     def allocate(self, geometry):
@@ -195,6 +196,10 @@ class Case:
         write_lines(folder / "cmd.hex", ["%016x" % word for word in self.commands])
         write_lines(folder / "res.hex", ["%08x" % word for word in self.residuals])
         write_lines(folder / "mem.hex", memory_runs(self.memory, words))
+        if self.samples:
+            write_lines(folder / "samples.hex",
+                        ["%010x" % len(self.samples)]
+                        + ["%08x%02x" % (address, value) for address, value in self.samples])
         for lanes, other in variants.items():
             assert other.pictures == block.pictures
             (folder / ("lanes%d" % lanes)).mkdir()
@@ -575,6 +580,159 @@ def resample():
 
 
 # =============================================================================
+# Reset cases
+# =============================================================================
+
+STRIP = Geometry(4, 2, 64, 64)
+
+
+def intra_strip():
+    case = Case("intra_strip", 113)
+    rng = case.rng
+    forward = case.reference(STRIP)
+    output = case.output(STRIP)
+    case.configure(STRIP, output, forward, rounding=0, deblock=1, picture_id=0x71)
+    for _ in STRIP.macroblocks:
+        case.macroblock(INTRA, rng.randint(1, 31))
+    return case
+
+
+def mixed_strip():
+    case = Case("mixed_strip", 114)
+    rng = case.rng
+    forward = case.reference(STRIP)
+    backward = case.reference(STRIP)
+    output = case.output(STRIP)
+    case.configure(STRIP, output, forward, backward, rounding=1, deblock=1, picture_id=0x72)
+    kinds = [PREDICTED, BIDIRECTIONAL, INTRA, PREDICTED, BIDIRECTIONAL, PREDICTED, INTRA, PREDICTED]
+    for mb_type in kinds:
+        case.macroblock(mb_type, rng.randint(1, 31), case.vector(96), case.vector(96),
+                        coded=rng.random() < 0.7)
+    return case
+
+
+# =============================================================================
+# Chroma vectors
+# =============================================================================
+
+# H.263 (Section 6.1.1) halves the luma vector for chroma and moves a quarter
+# position to the half position. Luma half-pel vectors are the multiples of 8
+# in 1/16 pel. Other vectors keep the plain halving.
+def chroma_vector(mv):
+    half = mv >> 1
+    if mv % 8 == 0 and half % 16 in (4, 12):
+        half = half - half % 16 + 8
+    return half
+
+
+def chroma_tap(memory, base, stride, width, height, x, y):
+    x = clamp(x, 0, width - 1)
+    y = clamp(y, 0, height - 1)
+    return memory[base + y * stride + x]
+
+
+def chroma_sample(memory, base, stride, width, height, x, y, mv, rnd):
+    """One chroma prediction sample, written out apart from the model."""
+    x16 = 16 * x + chroma_vector(mv[0])
+    y16 = 16 * y + chroma_vector(mv[1])
+    xi, fx = x16 >> 4, x16 & 15
+    yi, fy = y16 >> 4, y16 & 15
+    a = chroma_tap(memory, base, stride, width, height, xi, yi)
+    b = chroma_tap(memory, base, stride, width, height, xi + 1, yi)
+    c = chroma_tap(memory, base, stride, width, height, xi, yi + 1)
+    d = chroma_tap(memory, base, stride, width, height, xi + 1, yi + 1)
+    if mv[0] % 8 == 0 and mv[1] % 8 == 0:
+        # H.263 averages with rounding control
+        if (fx, fy) == (0, 0):
+            return a
+        if fy == 0:
+            return (a + b + 1 - rnd) >> 1
+        if fx == 0:
+            return (a + c + 1 - rnd) >> 1
+        return (a + b + c + d + 2 - rnd) >> 2
+    top = (16 - fx) * a + fx * b
+    bottom = (16 - fx) * c + fx * d
+    return ((16 - fy) * top + fy * bottom + 128 - rnd) >> 8
+
+
+def chroma_samples(case, geometry, output, references, vectors, rounding):
+    """Expected chroma output of a picture of not coded macroblocks with the
+    filter off, one vector pair (or one vector) a macroblock."""
+    width, height = geometry.plane_size(CB)
+    stride = geometry.chroma_stride
+    for plane in (CB, CR):
+        for y in range(height):
+            for x in range(width):
+                pair = vectors[(y // 8) * geometry.width_mb + x // 8]
+                values = [chroma_sample(case.memory, bases[plane], stride, width, height,
+                                        x, y, mv, rounding)
+                          for bases, mv in zip(references, pair)]
+                value = values[0] if len(values) == 1 else (values[0] + values[1] + 1) >> 1
+                case.samples.append((output[plane] + y * stride + x, value))
+
+
+CHROMA_VECTORS = [(-8, 0), (0, 8), (0, -8), (8, 8), (-24, 40), (24, -56), (16, 0), (0, -16),
+                  (184, 40), (-184, -40), (4, 0), (12, -4), (-3, 5), (7, -9), (40, -8), (-40, 72)]
+
+CHROMA_PAIRS = [((8, 0), (-8, 0)), ((0, 24), (0, -40)), ((-56, 8), (72, -24)), ((8, 8), (-8, -8)),
+                ((16, 8), (8, 16)), ((40, 0), (3, -5)), ((-4, 12), (24, 24)), ((-104, 56), (88, -120)),
+                ((0, 0), (8, 0)), ((120, -8), (-8, 120)), ((32, -24), (-16, 40)), ((-8, 8), (56, 56)),
+                ((6, 2), (-10, 14)), ((200, 8), (-200, -8)), ((8, -72), (0, 8)), ((-24, -24), (24, 24))]
+
+
+def chroma():
+    case = Case("chroma", 115, description=(
+        "Chroma vectors of luma half-pel vectors, moved from quarter to half pel as in\n"
+        "H.263. samples.hex lists every chroma sample with the value that rule gives."))
+    rng = case.rng
+
+    # Reset configuration but for the bases: Cb (0, 0) and (1, 0) of the
+    # forward reference are 0 and 160, and vector (8, 0) gives (0 + 160 + 1) >> 1
+    single = Geometry(1, 1, 64, 64)
+    forward = case.reference(single)
+    case.memory[forward[CB]] = 0
+    case.memory[forward[CB] + 1] = 160
+    output = case.output(single)
+    for picture, bases in ((model.OUTPUT, output), (model.FORWARD, forward)):
+        for plane, address in zip((Y, CB, CR), bases):
+            case.commands.append(model.base_packet(picture, plane, address))
+    case.macroblock(PREDICTED, rng.randint(1, 31), (8, 0), coded=False)
+    chroma_samples(case, single, output, [forward], [[(8, 0)]], 0)
+    assert case.samples[0] == (output[CB], 80)
+
+    # Forward vectors, rounding 0 and 1
+    square = Geometry(4, 4, 64, 64)
+    forward = case.reference(square)
+    backward = case.reference(square)
+    for rounding in (0, 1):
+        output = case.output(square)
+        vectors = CHROMA_VECTORS[:]
+        rng.shuffle(vectors)
+        case.configure(square, output, forward, backward, rounding=rounding, picture_id=0x90 + rounding)
+        for mv in vectors:
+            case.macroblock(PREDICTED, rng.randint(1, 31), mv, coded=False)
+        chroma_samples(case, square, output, [forward], [[mv] for mv in vectors], rounding)
+
+    # Both vectors of bidirectional macroblocks
+    for rounding in (0, 1):
+        output = case.output(square)
+        case.configure(square, output, forward, backward, rounding=rounding, picture_id=0x92 + rounding)
+        for mvf, mvb in CHROMA_PAIRS:
+            case.macroblock(BIDIRECTIONAL, rng.randint(1, 31), mvf, mvb, coded=False)
+        chroma_samples(case, square, output, [forward, backward], CHROMA_PAIRS, rounding)
+
+    # A picture of one vector throughout
+    block = Geometry(3, 2, 64, 64)
+    forward = case.reference(block)
+    output = case.output(block)
+    case.configure(block, output, forward, rounding=0, picture_id=0x94)
+    for _ in block.macroblocks:
+        case.macroblock(PREDICTED, rng.randint(1, 31), (184, 40), coded=False)
+    chroma_samples(case, block, output, [forward], [[(184, 40)]] * 6, 0)
+    return case
+
+
+# =============================================================================
 # Strong filter cases
 # =============================================================================
 
@@ -878,7 +1036,7 @@ def strong_coverage(counts):
 CASES = {builder.__name__: builder
          for builder in (workload, bidir, warp, edges, errors, pictures, small, resample,
                          strong, strong_edges, strong_base, workload_strong, strong_wide,
-                         strong_qcif, strong_intra)}
+                         strong_qcif, strong_intra, intra_strip, mixed_strip, chroma)}
 
 # Final-revision cases designed to reach every outcome of the strong filter
 DESIGNED_STRONG = ("strong", "strong_edges")
