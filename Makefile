@@ -16,20 +16,39 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 all: place
 
 # ============================================================================
+# Sources
+# ============================================================================
+
+# The base's RTL and bench stay as frozen, and their repairs are patches
+# that make applies to copies. A copy replaces the last one only where its
+# content differs, and later stages look at its content, not its dates.
+BASE_SOURCE      := $(BUILD)/base
+BASE_RTL_PATCH   := eco/repair_base_rtl.patch
+BASE_BENCH_PATCH := eco/repair_base_bench.patch
+
+.PHONY: base-rtl base-tb
+
+base-rtl:
+	$(call patched_copy,rtl,rtl,$(BASE_RTL_PATCH),$(BASE_SOURCE))
+
+base-tb:
+	$(call patched_copy,tb,tb,$(BASE_BENCH_PATCH),$(BASE_SOURCE))
+
+# ============================================================================
 # Checks run on every landing
 # ============================================================================
 
 test: ci
 
-ci: lint model-test bench reset-split place layout-check equivalence early check-floorplan eco1-lint eco1-bench eco2-lint eco2-bench eco3-lint eco3-bench
+ci: lint model-test bench reset-split place layout-check equivalence early check-floorplan final-lint final-bench
 
-lint:
+lint: base-rtl
 	verilator --lint-only -Wall -DFUNCTIONAL --top-module $(TOP) tb/models/lint.vlt $(RTL) $(SIM_MODELS)
 
-model-test:
+model-test: base-rtl
 	$(PYTHON) -m pytest -q tests
 
-bench:
+bench: base-rtl base-tb
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 early: $(BUILD)/$(TOP)/4_place.def
@@ -58,8 +77,12 @@ include flow/eco2.mk
 include flow/eco3.mk
 include flow/fill.mk
 include flow/density.mk
+include flow/repair.mk
 include scripts/checks.mk
 -include model/model.mk
+
+# Synthesis and the four-state run read the base's copy
+$(MCR_BUILD)/1_synth.v xprop: base-rtl
 
 # ============================================================================
 # Own simulation of the bench on the RTL
@@ -73,19 +96,19 @@ SIM_MODELS  := tb/models/sg13g2_slgcp_1.sv \
                $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-# Runs are named as the sign-off names them, test=strong,revision=final for
-# the plusargs +test=strong +revision=final
+# Runs are named as the sign-off names them, test=strong,revision=eco3 for
+# the plusargs +test=strong +revision=eco3
 bench_runs   = $(shell $(PYTHON) -c "import json; print(' '.join(','.join(word.lstrip('+') for word in entry.split()) for entry in json.load(open('$(1)'))['bench']['plusargs']))")
 BENCH_RUNS  := $(call bench_runs,design.json)
 
 # Replaces the list of the final revision's make include, which keeps only
-# the test name of each run and so would lose +revision=final
+# the test name of each run and so would lose +revision=eco3
 FINAL_BENCH_RUNS := $(call bench_runs,$(FINAL_DESIGN))
 
 SIM_BUILD   := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module mcr_tb
 
 .PHONY: sim
-sim:
+sim: base-rtl base-tb
 	mkdir -p $(BUILD)/sim
 	$(SIM_BUILD) -Mdir $(BUILD)/sim/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) > $(BUILD)/sim/build.log 2>&1
 	@test -n "$(strip $(BENCH_RUNS))" || { echo "no bench runs named"; exit 1; }
@@ -106,7 +129,7 @@ SPLIT_DIR      ?= $(BUILD)/reset_split
 SPLIT_PLUSARGS ?= +test=reset_split
 
 .PHONY: reset-split
-reset-split:
+reset-split: base-rtl base-tb
 	mkdir -p $(SPLIT_DIR)
 	$(SIM_BUILD) -Mdir $(SPLIT_DIR)/obj $(RTL) $(SIM_MODELS) $(BENCH_FILES) $(SPLIT_PROBE) \
 	  > $(SPLIT_DIR)/build.log 2>&1 || { echo "FAIL reset_split: the simulator build failed, see $(SPLIT_DIR)/build.log"; exit 1; }
@@ -138,9 +161,9 @@ STRONG_RUNS  := backpressure:backpressure:small=strong_wide: \
                 intra:workload:workload_strong=strong_intra:
 
 .PHONY: final-strong-check
-final-strong-check: final-rtl
+final-strong-check: final-sources
 	mkdir -p $(STRONG_DIR)
-	$(SIM_BUILD) -Mdir $(STRONG_DIR)/obj $(FINAL_RTL) $(SIM_MODELS) $(BENCH_FILES) $(STRONG_PROBE) \
+	$(SIM_BUILD) -Mdir $(STRONG_DIR)/obj $(FINAL_RTL) $(SIM_MODELS) $(FINAL_BENCH) $(STRONG_PROBE) \
 	  > $(STRONG_DIR)/build.log 2>&1 || { echo "FAIL strong check: the simulator build failed, see $(STRONG_DIR)/build.log"; exit 1; }
 	@pass=0; fail=0; for run in $(STRONG_RUNS); do \
 	  IFS=: read -r name test swap extra <<< "$$run"; \
@@ -149,7 +172,7 @@ final-strong-check: final-rtl
 	  if [ -n "$$swap" ] && [ ! -d $(STRONG_CASES)/$${swap#*=} ]; then \
 	    fail=$$((fail+1)); echo "FAIL $$name: no case $${swap#*=} in $(STRONG_CASES)"; continue; fi; \
 	  if [ -n "$$swap" ]; then ln -sfn $(abspath $(STRONG_CASES))/$${swap#*=} $$folder/tests/cases/$${swap%=*}; fi; \
-	  plusargs="+test=$$test +revision=final +period_ns=7.518"; \
+	  plusargs="+test=$$test +revision=eco3 +period_ns=7.518"; \
 	  if [ -n "$$extra" ]; then plusargs="$$plusargs +$${extra//,/ +}"; fi; \
 	  ( cd $$folder && timeout 900 $(abspath $(STRONG_DIR))/obj/Vmcr_tb $$plusargs > run.log 2>&1 ); status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$folder/run.log && ! grep -q "BENCH FAIL" $$folder/run.log \

@@ -1,32 +1,33 @@
 {
   "top": "mcr",
   "files": [
-    "rtl/mcr_pkg.sv",
-    "rtl/mcr_sync.sv",
-    "rtl/mcr_reset_sync.sv",
-    "rtl/mcr_clock_gate.sv",
-    "rtl/mcr_sram_sp256x64.sv",
-    "rtl/mcr_sram_tp256x32.sv",
-    "rtl/mcr_async_fifo.sv",
-    "rtl/mcr_reg_slice.sv",
-    "rtl/mcr_cmd_front.sv",
-    "rtl/mcr_ref_tags.sv",
-    "rtl/mcr_warp_gen.sv",
-    "rtl/mcr_issue.sv",
-    "rtl/mcr_ref_banks.sv",
-    "rtl/mcr_xbar.sv",
-    "rtl/mcr_lane.sv",
-    "rtl/mcr_lane_ctrl.sv",
-    "rtl/mcr_residual.sv",
-    "rtl/mcr_first_pass.sv",
-    "rtl/mcr_mb_buf.sv",
-    "rtl/mcr_deblock_edge.sv",
-    "rtl/mcr_deblock.sv",
-    "rtl/mcr_fill.sv",
-    "rtl/mcr_cfg_link.sv",
-    "rtl/mcr_writer.sv",
-    "rtl/mcr_status.sv",
-    "rtl/mcr.sv"
+    "build/base/rtl/mcr_pkg.sv",
+    "build/base/rtl/mcr_sync.sv",
+    "build/base/rtl/mcr_reset_sync.sv",
+    "build/base/rtl/mcr_reset_align.sv",
+    "build/base/rtl/mcr_clock_gate.sv",
+    "build/base/rtl/mcr_sram_sp256x64.sv",
+    "build/base/rtl/mcr_sram_tp256x32.sv",
+    "build/base/rtl/mcr_async_fifo.sv",
+    "build/base/rtl/mcr_reg_slice.sv",
+    "build/base/rtl/mcr_cmd_front.sv",
+    "build/base/rtl/mcr_ref_tags.sv",
+    "build/base/rtl/mcr_warp_gen.sv",
+    "build/base/rtl/mcr_issue.sv",
+    "build/base/rtl/mcr_ref_banks.sv",
+    "build/base/rtl/mcr_xbar.sv",
+    "build/base/rtl/mcr_lane.sv",
+    "build/base/rtl/mcr_lane_ctrl.sv",
+    "build/base/rtl/mcr_residual.sv",
+    "build/base/rtl/mcr_first_pass.sv",
+    "build/base/rtl/mcr_mb_buf.sv",
+    "build/base/rtl/mcr_deblock_edge.sv",
+    "build/base/rtl/mcr_deblock.sv",
+    "build/base/rtl/mcr_fill.sv",
+    "build/base/rtl/mcr_cfg_link.sv",
+    "build/base/rtl/mcr_writer.sv",
+    "build/base/rtl/mcr_status.sv",
+    "build/base/rtl/mcr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,9 +57,9 @@
   "bench": {
     "top": "mcr_tb",
     "files": [
-      "tb/mcr_tb_axi_check.sv",
-      "tb/mcr_tb_axi_mem.sv",
-      "tb/mcr_tb.sv"
+      "build/base/tb/mcr_tb_axi_check.sv",
+      "build/base/tb/mcr_tb_axi_mem.sv",
+      "build/base/tb/mcr_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -77,7 +78,10 @@
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=backpressure",
-      "+test=strong"
+      "+test=strong",
+      "+test=reset_strobes",
+      "+test=reset_lost",
+      "+test=chroma"
     ]
   },
   "spec": "doc/interface.rst",

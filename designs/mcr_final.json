@@ -1,33 +1,34 @@
 {
   "top": "mcr",
   "files": [
-    "build/final/rtl/mcr_pkg.sv",
-    "build/final/rtl/mcr_sync.sv",
-    "build/final/rtl/mcr_reset_sync.sv",
-    "build/final/rtl/mcr_clock_gate.sv",
-    "build/final/rtl/mcr_sram_sp256x64.sv",
-    "build/final/rtl/mcr_sram_tp256x32.sv",
-    "build/final/rtl/mcr_async_fifo.sv",
-    "build/final/rtl/mcr_reg_slice.sv",
-    "build/final/rtl/mcr_cmd_front.sv",
-    "build/final/rtl/mcr_ref_tags.sv",
-    "build/final/rtl/mcr_warp_gen.sv",
-    "build/final/rtl/mcr_issue.sv",
-    "build/final/rtl/mcr_ref_banks.sv",
-    "build/final/rtl/mcr_xbar.sv",
-    "build/final/rtl/mcr_lane.sv",
-    "build/final/rtl/mcr_lane_ctrl.sv",
-    "build/final/rtl/mcr_residual.sv",
-    "build/final/rtl/mcr_first_pass.sv",
-    "build/final/rtl/mcr_mb_buf.sv",
-    "build/final/rtl/mcr_deblock_edge.sv",
-    "build/final/rtl/mcr_strong_filter.sv",
-    "build/final/rtl/mcr_deblock.sv",
-    "build/final/rtl/mcr_fill.sv",
-    "build/final/rtl/mcr_cfg_link.sv",
-    "build/final/rtl/mcr_writer.sv",
-    "build/final/rtl/mcr_status.sv",
-    "build/final/rtl/mcr.sv"
+    "build/production/rtl/mcr_pkg.sv",
+    "build/production/rtl/mcr_sync.sv",
+    "build/production/rtl/mcr_reset_sync.sv",
+    "build/production/rtl/mcr_reset_align.sv",
+    "build/production/rtl/mcr_clock_gate.sv",
+    "build/production/rtl/mcr_sram_sp256x64.sv",
+    "build/production/rtl/mcr_sram_tp256x32.sv",
+    "build/production/rtl/mcr_async_fifo.sv",
+    "build/production/rtl/mcr_reg_slice.sv",
+    "build/production/rtl/mcr_cmd_front.sv",
+    "build/production/rtl/mcr_ref_tags.sv",
+    "build/production/rtl/mcr_warp_gen.sv",
+    "build/production/rtl/mcr_issue.sv",
+    "build/production/rtl/mcr_ref_banks.sv",
+    "build/production/rtl/mcr_xbar.sv",
+    "build/production/rtl/mcr_lane.sv",
+    "build/production/rtl/mcr_lane_ctrl.sv",
+    "build/production/rtl/mcr_residual.sv",
+    "build/production/rtl/mcr_first_pass.sv",
+    "build/production/rtl/mcr_mb_buf.sv",
+    "build/production/rtl/mcr_deblock_edge.sv",
+    "build/production/rtl/mcr_strong_filter.sv",
+    "build/production/rtl/mcr_deblock.sv",
+    "build/production/rtl/mcr_fill.sv",
+    "build/production/rtl/mcr_cfg_link.sv",
+    "build/production/rtl/mcr_writer.sv",
+    "build/production/rtl/mcr_status.sv",
+    "build/production/rtl/mcr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,9 +58,9 @@
   "bench": {
     "top": "mcr_tb",
     "files": [
-      "tb/mcr_tb_axi_check.sv",
-      "tb/mcr_tb_axi_mem.sv",
-      "tb/mcr_tb.sv"
+      "build/production/tb/mcr_tb_axi_check.sv",
+      "build/production/tb/mcr_tb_axi_mem.sv",
+      "build/production/tb/mcr_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -67,18 +68,21 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=final",
-      "+test=bidir +revision=final",
-      "+test=warp +revision=final",
-      "+test=edges +revision=final",
-      "+test=errors +revision=final",
-      "+test=pictures +revision=final",
-      "+test=reset_mem +revision=final",
-      "+test=reset_core +revision=final",
-      "+test=reset_both +revision=final",
-      "+test=reset_sweep +revision=final",
-      "+test=backpressure +revision=final",
-      "+test=strong +revision=final"
+      "+test=workload +revision=eco3",
+      "+test=bidir +revision=eco3",
+      "+test=warp +revision=eco3",
+      "+test=edges +revision=eco3",
+      "+test=errors +revision=eco3",
+      "+test=pictures +revision=eco3",
+      "+test=reset_mem +revision=eco3",
+      "+test=reset_core +revision=eco3",
+      "+test=reset_both +revision=eco3",
+      "+test=reset_sweep +revision=eco3",
+      "+test=backpressure +revision=eco3",
+      "+test=strong +revision=eco3",
+      "+test=reset_strobes +revision=eco3",
+      "+test=reset_lost +revision=eco3",
+      "+test=chroma +revision=eco3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -181,12 +181,12 @@ eco3-bench-unpatched: eco2-rtl eco3-tb
 # state of the status unit, its inputs free. ECO3_FLAGS_STATUS can name
 # another copy of the unit, for example one with a fault, to see the proof fail.
 ECO3_FORMAL       := $(BUILD)/eco3_formal
-ECO3_FLAGS_STATUS ?= $(ECO3_SOURCE)/rtl/mcr_status.sv
+ECO3_FLAGS_STATUS ?= $(FINAL_RELEASE)/rtl/mcr_status.sv
 
 .PHONY: eco3-flags-proof
-eco3-flags-proof: eco3-rtl
+eco3-flags-proof: final-sources
 	mkdir -p $(ECO3_FORMAL)
-	@FLAGS_PACKAGE=$(ECO3_SOURCE)/rtl/mcr_pkg.sv FLAGS_STATUS=$(ECO3_FLAGS_STATUS) \
+	@FLAGS_PACKAGE=$(FINAL_RELEASE)/rtl/mcr_pkg.sv FLAGS_STATUS=$(ECO3_FLAGS_STATUS) \
 	  sby -f -j 2 --prefix $(ECO3_FORMAL)/flags tests/formal/eco3_flags.sby > $(ECO3_FORMAL)/flags.log 2>&1; \
 	  code=$$?; failed=""; \
 	  for task in prove cover; do \

@@ -2,6 +2,10 @@
 # final.mk : final revision, patched RTL and layout in the base floorplan
 # ============================================================================
 
+# The final revision as it ships is the final drop with the RTL changes of
+# ECO 1 to ECO 3 and its repairs, laid out anew in the base's floorplan.
+# Its RTL and bench are the ECO 3 copies with the repair patches on top.
+
 FINAL_DESIGN  := designs/mcr_final.json
 FINAL_CONFIG  := signoff/mcr_final.toml
 FINAL_BUILD   := $(BUILD)/$(TOP)_final
@@ -9,6 +13,10 @@ FINAL_SOURCE  := $(BUILD)/final
 FINAL_PATCH   := rtl/final/base.patch
 FINAL_NEW     := $(wildcard rtl/final/*.sv)
 FINAL_RTL     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FINAL_DESIGN)'))['files']))")
+FINAL_BENCH   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FINAL_DESIGN)'))['bench']['files']))")
+FINAL_RELEASE := $(BUILD)/production
+FINAL_RTL_REPAIR   := eco/repair_final_rtl.patch
+FINAL_BENCH_REPAIR := eco/repair_final_bench.patch
 FINAL_HANDOFF := $(BUILD)/handoff_final
 
 # Everything the base's own layout makes is read, never made again. Its
@@ -26,7 +34,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory MCR_BUILD=$(FINAL_BUILD) RTL="$(FINAL_
              CHECKS_DIR=$(BUILD)/checks_final XPROP_DIR=$(BUILD)/checks_final/xprop \
              UTIL_TARGET=$(FINAL_UTIL) UTIL_TOLERANCE=$(FINAL_UTIL_TOLERANCE)
 
-.PHONY: final-rtl final-synth final-place final-cts final-route final-gds final-picture final-lint final-sim final-reset-split final-bench \
+.PHONY: final-rtl final-sources final-synth final-place final-cts final-route final-gds final-picture final-lint final-sim final-reset-split final-bench \
         final-handoff final-checks final-signoff
 
 # ============================================================================
@@ -49,6 +57,11 @@ final-rtl:
 	  rm -rf $(FINAL_SOURCE) && mv $(FINAL_SOURCE).new $(FINAL_SOURCE); \
 	fi
 
+# The copies that the final revision is built and tested from
+final-sources: eco3-rtl eco3-tb
+	$(call patched_copy,$(ECO3_SOURCE)/rtl,rtl,$(FINAL_RTL_REPAIR),$(FINAL_RELEASE))
+	$(call patched_copy,$(ECO3_SOURCE)/tb,tb,$(FINAL_BENCH_REPAIR),$(FINAL_RELEASE))
+
 # ============================================================================
 # Layout
 # ============================================================================
@@ -60,19 +73,19 @@ $(BASE_FRAME_DEF): $(BASE_FLOORPLAN_DEF) flow/frame_def.py
 	mkdir -p $(@D)
 	$(PYTHON) flow/frame_def.py $< $@
 
-final-synth: final-rtl
+final-synth: final-sources
 	$(FINAL_MAKE) synth
 
-final-place: final-rtl $(BASE_FRAME_DEF)
+final-place: final-sources $(BASE_FRAME_DEF)
 	$(FINAL_MAKE) place
 
-final-cts: final-rtl $(BASE_FRAME_DEF)
+final-cts: final-sources $(BASE_FRAME_DEF)
 	$(FINAL_MAKE) cts
 
-final-route: final-rtl $(BASE_FRAME_DEF)
+final-route: final-sources $(BASE_FRAME_DEF)
 	$(FINAL_MAKE) route
 
-final-gds: final-rtl $(BASE_FRAME_DEF)
+final-gds: final-sources $(BASE_FRAME_DEF)
 	$(FINAL_MAKE) gds
 
 final-handoff: final-gds
@@ -86,18 +99,18 @@ final-picture: final-gds
 # Bench and checks
 # ============================================================================
 
-final-lint: final-rtl
+final-lint: final-sources
 	$(MAKE) --no-print-directory lint RTL="$(FINAL_RTL)"
 
-final-sim: final-rtl
+final-sim: final-sources
 	$(MAKE) --no-print-directory sim RTL="$(FINAL_RTL)" BUILD=$(BUILD)/final_sim \
-	  BENCH_RUNS="$(FINAL_BENCH_RUNS)"
+	  BENCH_FILES="$(FINAL_BENCH)" BENCH_RUNS="$(FINAL_BENCH_RUNS)"
 
-final-reset-split: final-rtl
+final-reset-split: final-sources
 	$(MAKE) --no-print-directory reset-split RTL="$(FINAL_RTL)" SPLIT_DIR=$(BUILD)/final_reset_split \
-	  SPLIT_PLUSARGS="+test=reset_split +revision=final"
+	  BENCH_FILES="$(FINAL_BENCH)" SPLIT_PLUSARGS="+test=reset_split +revision=eco3"
 
-final-bench: final-rtl
+final-bench: final-sources
 	$(SIGNOFF) run $(FINAL_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-final-function
 
 final-checks: final-gds

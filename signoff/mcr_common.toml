@@ -69,7 +69,7 @@ reason = "Gray-coded FIFO pointers; the core's release as the memory side sees i
 scheme = "qualified"
 from   = ["u_fill.u_request_fifo.storage", "u_fill.u_beat_fifo.storage",
           "u_writer.u_output_fifo.storage", "u_writer.u_token_fifo.storage"]
-reason = "FIFO entries are read only once the synchronized write pointer shows them written"
+reason = "FIFO entries are written only at write-clock edges, since every write control and the writing unit's valid run on the domain's reset with clocked assertion, and are read only once the synchronized write pointer shows them written; the reading side closes on the writer's reset level by its third edge, before a pointer moved after that reset falls can reach its compare (at the sixth edge at the earliest)"
 
 [[crossing]]
 scheme = "reset"
@@ -82,8 +82,8 @@ reason = "core reset port into its own reset synchronizer"
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_mem_n"]
-to     = ["u_mem_reset_sync.stage1", "u_mem_reset_sync.stage2", "u_mem_up_sync.stage1"]
-reason = "memory reset port into its own reset synchronizer, and its level into the core's synchronizer of it"
+to     = ["u_mem_reset_sync.stage1", "u_mem_reset_sync.stage2", "u_mem_reset_align.stage1", "u_mem_up_sync.stage1"]
+reason = "memory reset port into its own two reset synchronizers, and its level into the core's synchronizer of it"
 
 [[crossing]]
 scheme = "other"
