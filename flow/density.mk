@@ -12,10 +12,11 @@ FILL_RUN    ?= klayout -b -zz
 # that an ECO does not rewire keeps its fill. The level's make call names
 # its revision, so every target that needs the fill gets the same lists.
 PRODUCTION_LEVEL := $(filter spares eco2 eco3,$(REVISION))
-FILL_NETS   ?= flow/fill_nets/$(if $(PRODUCTION_LEVEL),mcr_final_eco3,mcr).txt
-FILL_GUARD  ?= flow/fill_nets/$(if $(PRODUCTION_LEVEL),mcr_final_eco3,mcr)_guarded.txt
+FILL_LEVEL  := $(if $(PRODUCTION_LEVEL),mcr_final_eco3,$(notdir $(MCR_BUILD)))
+FILL_NETS   ?= flow/fill_nets/$(FILL_LEVEL).txt
+FILL_GUARD  ?= flow/fill_nets/$(FILL_LEVEL)_guarded.txt
 
-.PHONY: fill eco3-fill spares-fill eco2-fill fill-compare
+.PHONY: fill fill-nets final-nets final-fill eco3-fill spares-fill eco2-fill fill-compare
 
 fill: $(MCR_BUILD)/7_fill.gds $(MCR_BUILD)/6_final_density.txt $(MCR_BUILD)/7_fill_density.txt
 
@@ -45,6 +46,24 @@ $(MCR_BUILD)/7_fill_density.txt: $(MCR_BUILD)/7_fill.gds FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/7_fill_density.stamp --log $(MCR_BUILD)/logs/7_fill_density.log \
 	  --inputs $< scripts/density_table.py --outputs $@ -- \
 	  $(FILL_RUN) -rd gds=$< -rd top=$(TOP) -rd out=$@ -r scripts/density_table.py
+
+# Nets of the worst setup paths, which the fill keeps its distance from.
+# The lists are written once for each routed level and committed, so that
+# the fill is rebuilt from them and not from the timing of each run. The
+# guarded list reads the slow-corner extraction without fill.
+fill-nets: private FLOW_THREADS := $(FILL_THREADS)
+fill-nets: $(MCR_BUILD)/6_final.def
+	mkdir -p $(MCR_BUILD)/logs
+	$(LAYOUT_ENV) FILL_NETS_SLACK=1.0 FILL_NETS_OUT=$(FILL_NETS) $(LAYOUT) flow/fill_nets.tcl
+	$(LAYOUT_ENV) FILL_CORNER=slow $(LAYOUT) flow/fill_timing.tcl > $(MCR_BUILD)/logs/7_nofill_timing_slow.log
+	$(LAYOUT_ENV) FILL_NETS_SLACK=0.7 FILL_NETS_SPEF=$(MCR_BUILD)/7_nofill_slow.spef \
+	  FILL_NETS_OUT=$(FILL_GUARD) $(LAYOUT) flow/fill_nets.tcl
+
+final-nets: final-gds
+	$(FINAL_MAKE) fill-nets
+
+final-fill: final-gds
+	$(FINAL_MAKE) fill
 
 eco3-fill: eco3-layout
 	$(ECO3_MAKE) fill

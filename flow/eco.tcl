@@ -195,7 +195,7 @@ proc speed_late_branches {} {
     set resized [dict create]
     foreach clock {clk_core clk_mem} {
         lassign [clock_spread $clock] earliest latest late
-        if {$latest <= $::clock_insertion_max_ns && $latest - $earliest <= $::clock_skew_max_ns} continue
+        if {$latest <= $::clock_insertion_max_ns && $latest - $earliest <= $::eco_clock_skew_ns} continue
         puts [format "ECO: %s reaches %.3f to %.3f ns, past its limits" $clock $earliest $latest]
         foreach pin $late {
             set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
@@ -233,7 +233,7 @@ proc speed_late_branches {} {
 proc clocks_within_limits {} {
     foreach clock {clk_core clk_mem} {
         lassign [clock_spread $clock] earliest latest late
-        if {$latest > $::clock_insertion_max_ns || $latest - $earliest > $::clock_skew_max_ns} {
+        if {$latest > $::clock_insertion_max_ns || $latest - $earliest > $::eco_clock_skew_ns} {
             return 0
         }
     }
@@ -296,12 +296,9 @@ proc unroute_touched {places_before pins_before} {
 read_extraction $build/6_3_eco
 set clean [report_eco_state $reports/6_3_eco_round0.txt]
 
-# The final revision is laid out again in the base's floorplan, whose
-# channels route some of its clock branches round the macros. Its ECO
-# therefore also repairs late branches. The base's clocks met their limits
-# without this step, and it is left out there, so that the base's database
-# stays as it was signed off.
-set clock_repair [expr {$::env(FLOW_REVISION) eq "final"}]
+# The floorplan's channels route some clock branches round the macros, so
+# the ECO also repairs late branches, in both revisions
+set clock_repair 1
 
 for {set round 1} {(!$clean || ($clock_repair && ![clocks_within_limits])) && $round <= $eco_rounds} {incr round} {
     set places_before [instance_places]

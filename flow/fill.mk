@@ -19,9 +19,9 @@ FILL_PROBE_BUILD    ?= $(ECO3_BUILD)
 FILL_PROBE_REVISION ?= eco3
 FILL_PROBE_NET      ?= net4616
 
-.PHONY: fill-timing eco3-fill-timing fill-probe
+.PHONY: fill-timing final-fill-timing eco3-fill-timing fill-probe
 
-fill-timing eco3-fill-timing fill-probe: private FLOW_THREADS := $(FILL_THREADS)
+fill-timing final-fill-timing eco3-fill-timing fill-probe: private FLOW_THREADS := $(FILL_THREADS)
 
 # ============================================================================
 # Timing with and without fill
@@ -51,6 +51,9 @@ endef
 
 fill-timing: $(MCR_BUILD)/6_final.def $(FILL_FILE)
 	$(call fill_timing_runs,$(MCR_BUILD),$(REVISION),$(FILL_FILE))
+
+final-fill-timing: final-fill
+	$(call fill_timing_runs,$(FINAL_BUILD),final,$(FINAL_BUILD)/7_fill.txt)
 
 eco3-fill-timing: $(if $(filter $(ECO3_BUILD)/7_fill.txt,$(ECO3_FILL_FILE)),eco3-fill) $(ECO3_BUILD)/6_final.def $(ECO3_FILL_FILE)
 	$(call fill_timing_runs,$(ECO3_BUILD),eco3,$(ECO3_FILL_FILE))

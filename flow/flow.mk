@@ -62,7 +62,7 @@ $(MCR_BUILD)/3_scan.odb: $(MCR_BUILD)/2_floorplan.odb FORCE
 
 $(MCR_BUILD)/4_1_gpl.odb: $(MCR_BUILD)/3_scan.odb FORCE
 	$(STAMP) --stamp $(MCR_BUILD)/4_1_gpl.stamp --log $(MCR_BUILD)/logs/4_1_gpl.log \
-	  --inputs $< flow/global_place.tcl flow/scan_stitch.tcl flow/strong_region.tcl $(FLOW_COMMON) \
+	  --inputs $< flow/global_place.tcl flow/sram_tie_split.tcl flow/scan_stitch.tcl flow/strong_region.tcl $(FLOW_COMMON) \
 	  --outputs $@ $(MCR_BUILD)/4_1_gpl.def -- \
 	  $(LAYOUT_ENV) $(LAYOUT) flow/global_place.tcl
 

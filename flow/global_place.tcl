@@ -12,6 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$::env(FLOW_REVISION) eq "final"} {
     source flow/strong_region.tcl
 }
+source flow/sram_tie_split.tcl
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

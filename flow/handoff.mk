@@ -20,10 +20,9 @@ handoff: $(HANDOFF_VIEWS) handoff-check
 # Views
 # ============================================================================
 
-# The levels that tape out hand off their filled GDS, and their parasitics
-# and Liberty views take the fill in as extracted (flow/density.mk). The base
-# is filled here; ECO 3 names its fill in eco3-handoff.
-HANDOFF_FILL ?= $(if $(filter base,$(REVISION)),$(MCR_BUILD)/7_fill.txt)
+# Both revisions tape out and hand off their filled GDS, and their
+# parasitics and Liberty views take the fill in as extracted (flow/density.mk)
+HANDOFF_FILL ?= $(if $(filter base final,$(REVISION)),$(MCR_BUILD)/7_fill.txt)
 HANDOFF_GDS  := $(if $(HANDOFF_FILL),$(MCR_BUILD)/7_fill.gds,$(MCR_BUILD)/6_final.gds)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
@@ -74,26 +73,17 @@ handoff-check: $(HANDOFF_VIEWS)
 # Full sign-off
 # ============================================================================
 
-# Every level is rebuilt from the sources, then the sign-off command and the
-# own checks run on each. All of them run even after a failure, and the
-# target fails if any of them did. The final revision reads the base's
-# floorplan and is compared with the base's routed layout, ECO 1 starts
-# from the final revision's routed database, the spare level from ECO 1's,
-# ECO 2 from the spare level's and ECO 3 from ECO 2's, so they come in that
-# order. The base
-# and ECO 3 are filled before their sign-off reads the filled GDS, and their
-# timing with the fill runs among the own checks. Each sign-off records its
+# Both revisions are rebuilt from the sources and filled, then the sign-off
+# command and the own checks run on each. All of them run even after a
+# failure, and the target fails if any of them did. The final revision
+# reads the base's floorplan and is compared with the base's routed layout,
+# so it comes second. Each sign-off reads the filled GDS and records its
 # figures in runs/signoff.csv.
 signoff-all:
-	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_HANDOFF) \
-	  $(ECO1_BUILD) $(ECO1_SOURCE) $(ECO1_HANDOFF) $(SPARES_BUILD) $(SPARES_HANDOFF) \
-	  $(ECO2_BUILD) $(ECO2_SOURCE) $(ECO2_HANDOFF) $(ECO3_BUILD) $(ECO3_SOURCE) $(ECO3_HANDOFF)
-	$(MAKE) fill
-	$(MAKE) final-gds
-	$(MAKE) eco1-layout eco1-tb
-	$(MAKE) spares-layout
-	$(MAKE) eco2-layout eco2-tb
-	$(MAKE) eco3-fill eco3-tb
+	rm -rf $(MCR_BUILD) $(HANDOFF_DIR) $(BASE_SOURCE) $(FINAL_BUILD) $(FINAL_SOURCE) $(FINAL_RELEASE) \
+	  $(FINAL_HANDOFF) $(ECO1_SOURCE) $(ECO2_SOURCE) $(ECO3_SOURCE)
+	$(MAKE) fill base-tb
+	$(MAKE) final-fill
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run signoff         $(SIGNOFF) run $(CONFIG) --record --out $(BUILD)/signoff/$(TOP); \
@@ -109,19 +99,7 @@ signoff-all:
 	run signoff-final   $(SIGNOFF) run $(FINAL_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final; \
 	run handoff-final   $(MAKE) final-handoff; \
 	run checks-final    $(MAKE) final-checks; \
-	run signoff-eco1    $(SIGNOFF) run $(ECO1_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco1; \
-	run handoff-eco1    $(MAKE) eco1-handoff; \
-	run checks-eco1     $(MAKE) eco1-checks; \
-	run signoff-spares  $(SIGNOFF) run $(SPARES_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco1_spares; \
-	run handoff-spares  $(MAKE) spares-handoff; \
-	run checks-spares   $(MAKE) spares-checks; \
-	run signoff-eco2    $(SIGNOFF) run $(ECO2_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco2; \
-	run handoff-eco2    $(MAKE) eco2-handoff; \
-	run checks-eco2     $(MAKE) eco2-checks; \
-	run signoff-eco3    $(SIGNOFF) run $(ECO3_CONFIG) --record --out $(BUILD)/signoff/$(TOP)_final_eco3; \
-	run handoff-eco3    $(MAKE) eco3-handoff; \
-	run checks-eco3     $(MAKE) eco3-checks; \
-	run flags-eco3      $(MAKE) eco3-flags-proof; \
-	run fill-timing-eco3 $(MAKE) eco3-fill-timing; \
+	run fill-timing-final $(MAKE) final-fill-timing; \
+	run flags-proof     $(MAKE) eco3-flags-proof; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "sign-off and own checks passed for every level"
+	echo "sign-off and own checks passed for both revisions"

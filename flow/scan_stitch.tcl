@@ -35,10 +35,13 @@ proc clock_port {net} {
 }
 
 # Driver of a net, looking back through buffers and inverters that placement
-# inserted. Repair can put an inverter pair on a constant, which must still
-# count as the constant.
+# inserted, or "port" when the net comes from an input port. Repair can put
+# an inverter pair on a constant, which must still count as the constant.
 proc driver_of {net} {
     while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return port
+        }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -62,15 +65,29 @@ foreach inst [$block getInsts] {
     dict lappend flops $port $inst
 }
 
-# A first synchronizer stage takes its D from the other clock, or a constant
-# when it sits in a reset synchronizer. No chain may end on one.
-proc first_stage {inst own_clock} {
-    set source [driver_of [[$inst findITerm D] getNet]]
+# Whether a source starts a crossing into a flop of the given clock: an input
+# port, a constant or a flop of the other clock
+proc crossing_source {source own_clock} {
+    if {$source eq "port"} { return 1 }
     if {$source eq ""} { return 0 }
     set master [[$source getMaster] getName]
     if {[string match sg13g2_tie* $master]} { return 1 }
     if {[string match sg13g2_*df* $master]} {
         return [expr {[clock_port [[$source findITerm CLK] getNet]] ne $own_clock}]
+    }
+    return 0
+}
+
+# A first synchronizer stage takes its D from the other clock, a reset port,
+# or a constant when it sits in a reset synchronizer, directly or through
+# the test-mode select in front of it. No chain may end on one.
+proc first_stage {inst own_clock} {
+    set source [driver_of [[$inst findITerm D] getNet]]
+    if {[crossing_source $source $own_clock]} { return 1 }
+    if {$source ne "port" && $source ne "" && [string match sg13g2_mux2* [[$source getMaster] getName]]} {
+        foreach pin {A0 A1} {
+            if {[crossing_source [driver_of [[$source findITerm $pin] getNet]] $own_clock]} { return 1 }
+        }
     }
     return 0
 }
@@ -116,6 +133,7 @@ proc output_net {inst} {
 
 set chain_plan [list clk_core $scan_chains_core clk_mem $scan_chains_mem]
 set index 0
+set released {}
 set lengths {}
 foreach {clock count} $chain_plan {
     foreach chain [order_chains [dict get $flops $clock] $count] {
@@ -141,11 +159,39 @@ foreach {clock count} $chain_plan {
         }
 
         set scan_out [$block findBTerm "scan_out\[$index\]"]
+        set old_net  [$scan_out getNet]
+        if {$old_net ne "NULL"} {
+            lappend released [$old_net getName]
+        }
         $scan_out disconnect
         $scan_out connect $net
 
         lappend lengths [list $index $clock [llength $chain]]
         incr index
+    }
+}
+
+# Buffers and ties that drove only the scan outputs. Left in place, a later
+# repair can take such a buffer as a source of its constant, and its net then
+# keeps the name of the scan output port beside the port's own net.
+foreach name [lsort -unique $released] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads  0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq "" || ![regexp {^sg13g2_(buf|inv|tie)} [[$driver getMaster] getName]]} break
+        set input [$driver findITerm A]
+        set next  [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
     }
 }
 

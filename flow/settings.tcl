@@ -191,6 +191,11 @@ set eco_cap_margin_pct      10
 set eco_setup_margin        0.05
 set eco_rounds              3
 
+# The ECO holds the clock skew of its own extraction 0.1 ns inside the
+# limit, since the slow corner's extraction and the metal fill add up to
+# 0.07 ns to it (run 51)
+set eco_clock_skew_ns       0.5
+
 # ============================================================================
 # Routing and fill
 # ============================================================================
