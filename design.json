@@ -69,19 +69,16 @@
     "plusargs": [
       "+test=workload",
       "+test=bidir",
-      "+test=warp",
+      "+test=warp +then=chroma",
       "+test=edges",
       "+test=errors",
       "+test=pictures",
-      "+test=reset_mem",
-      "+test=reset_core",
-      "+test=reset_both",
+      "+test=reset_mem +then=reset_lost",
+      "+test=reset_core +then=reset_strobes",
+      "+test=reset_both +then=test_reset",
       "+test=reset_sweep",
       "+test=backpressure",
-      "+test=strong",
-      "+test=reset_strobes",
-      "+test=reset_lost",
-      "+test=chroma"
+      "+test=strong"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,19 +70,16 @@
     "plusargs": [
       "+test=workload +revision=eco3",
       "+test=bidir +revision=eco3",
-      "+test=warp +revision=eco3",
+      "+test=warp +then=chroma +revision=eco3",
       "+test=edges +revision=eco3",
       "+test=errors +revision=eco3",
       "+test=pictures +revision=eco3",
-      "+test=reset_mem +revision=eco3",
-      "+test=reset_core +revision=eco3",
-      "+test=reset_both +revision=eco3",
+      "+test=reset_mem +then=reset_lost +revision=eco3",
+      "+test=reset_core +then=reset_strobes +revision=eco3",
+      "+test=reset_both +then=test_reset +revision=eco3",
       "+test=reset_sweep +revision=eco3",
       "+test=backpressure +revision=eco3",
-      "+test=strong +revision=eco3",
-      "+test=reset_strobes +revision=eco3",
-      "+test=reset_lost +revision=eco3",
-      "+test=chroma +revision=eco3"
+      "+test=strong +revision=eco3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,41 @@
 
 --- a/tb/mcr_tb.sv
 +++ b/tb/mcr_tb.sv
-@@ -2001,6 +2001,79 @@
+@@ -250,19 +250,30 @@
+   // Clocks
+   // ==========================================================================
+ 
+-  real period_ns = 7.518;
++  real period_ns   = 7.518;
++  bit  clocks_held = 1'b0;
+ 
++  // A held clock skips its edges rather than delaying them, so it comes back
++  // on its own grid
+   initial begin
+     void'($value$plusargs("period_ns=%f", period_ns));
+     clk_core = 1'b0;
+-    forever #(period_ns / 2.0) clk_core = ~clk_core;
++    forever begin
++      #(period_ns / 2.0);
++      if (!clocks_held)
++        clk_core = ~clk_core;
++    end
+   end
+ 
+   // Memory clock starts 3.1 ns late so that its edges drift against the core clock
+   initial begin
+     clk_mem = 1'b0;
+     #3.1;
+-    forever #(MEM_PERIOD / 2.0) clk_mem = ~clk_mem;
++    forever begin
++      #(MEM_PERIOD / 2.0);
++      if (!clocks_held)
++        clk_mem = ~clk_mem;
++    end
+   end
+ 
+   longint core_cycle = 0;
+@@ -2001,6 +2012,79 @@
    endtask
  
    // ==========================================================================
@@ -84,7 +118,7 @@
    // Split-unit probe
    // ==========================================================================
  
-@@ -2703,6 +2776,215 @@
+@@ -2703,6 +2787,296 @@
      check_end(final_pictures, 1'b1);
    endtask
  
@@ -297,40 +331,332 @@
 +    check_end(case_pictures, 1'b0);
 +  endtask
 +
++  // Status and AXI4 valid outputs at their reset values
++  task automatic check_reset_values(string moment);
++    if (sts_busy !== 1'b0)
++      fail($sformatf("sts_busy %b %s", sts_busy, moment));
++    if (sts_pic_id !== 8'd0)
++      fail($sformatf("sts_pic_id 0x%02x %s", sts_pic_id, moment));
++    if (sts_lost_bursts !== 16'd0)
++      fail($sformatf("sts_lost_bursts %0d %s", sts_lost_bursts, moment));
++    if (sts_err_code !== 4'd0)
++      fail($sformatf("sts_err_code %0d %s", sts_err_code, moment));
++    if (sts_pic_done !== 1'b0 || sts_pic_damaged !== 1'b0 || sts_err_valid !== 1'b0 || res_credit !== 1'b0)
++      fail($sformatf("sts_pic_done %b, sts_pic_damaged %b, sts_err_valid %b, res_credit %b %s", sts_pic_done,
++                     sts_pic_damaged, sts_err_valid, res_credit, moment));
++    if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)
++      fail($sformatf("ARVALID %b, AWVALID %b, WVALID %b %s", axi_arvalid, axi_awvalid, axi_wvalid, moment));
++  endtask
++
++  // Reset ports in test mode with both clocks held. A picture is left in
++  // progress with an AXI4 valid output high, so that the state of both
++  // domains differs from its reset values when the clocks stop.
++  task automatic run_test_reset();
++    longint core_edges;
++    longint mem_edges;
++
++    add_pass();
++    wait_pictures(case_pictures);
++    add_pass();
++    do begin
++      @(posedge clk_mem);
++      #1.1;
++    end while ((sts_busy !== 1'b1 || (axi_arvalid !== 1'b1 && axi_awvalid !== 1'b1 && axi_wvalid !== 1'b1)) &&
++               pictures_done < 2 * case_pictures);
++    if (pictures_done >= 2 * case_pictures || sts_pic_id === 8'd0) begin
++      fail("no picture in progress with an AXI4 valid output high and a nonzero picture id");
++      finish_run();
++    end
++
++    clocks_held = 1'b1;
++    core_edges  = core_cycle;
++    mem_edges   = mem_cycle;
++    #2.0;
++    test_mode = 1'b1;
++    #2.0;
++    $display("clocks held at %0.3f ns: sts_pic_id 0x%02x, sts_busy %b, ARVALID %b, AWVALID %b, WVALID %b",
++             $realtime, sts_pic_id, sts_busy, axi_arvalid, axi_awvalid, axi_wvalid);
++
++    // Reset pulse with no clock edge
++    rst_core_n = 1'b0;
++    rst_mem_n  = 1'b0;
++    #0.5;
++    check_reset_values("with the reset ports low in test mode");
++    if (cmd_ready !== 1'b0 || res_ready !== 1'b0 || axi_rready !== 1'b0 || axi_bready !== 1'b0)
++      fail($sformatf("cmd_ready %b, res_ready %b, RREADY %b, BREADY %b with the reset ports low in test mode",
++                     cmd_ready, res_ready, axi_rready, axi_bready));
++    #20.0;
++    rst_core_n = 1'b1;
++    rst_mem_n  = 1'b1;
++    #0.5;
++    check_reset_values("after the reset ports rose in test mode");
++    if (core_cycle != core_edges || mem_cycle != mem_edges)
++      fail("clock edge while the clocks were held");
++
++    // Back to functional mode through a reset of both domains
++    #2.0;
++    rst_core_n = 1'b0;
++    rst_mem_n  = 1'b0;
++    #1.0;
++    test_mode = 1'b0;
++    #1.0;
++    clocks_held = 1'b0;
++    restart_streams();
++    hold_reset();
++    rst_core_n = 1'b1;
++    rst_mem_n  = 1'b1;
++    last_progress = $realtime;
++
++    add_pass();
++    wait_pictures(case_pictures);
++    check_end(case_pictures, 1'b0);
++  endtask
++
    // Targets of the resets of reset_split, taken in turn
    localparam int SPLIT_NEXT_ROW   = 0;
    localparam int SPLIT_NEXT_GROUP = 1;
-@@ -2863,6 +3145,12 @@
-         case_list = '{"small"};
-       "reset_split":
-         case_list = '{"resample"};
-+      "reset_strobes":
-+        case_list = '{"mixed_strip"};
-+      "reset_lost":
-+        case_list = '{"intra_strip"};
-+      "chroma":
-+        case_list = '{"chroma"};
-       default: begin
-         fail($sformatf("unknown test %s", test_name));
-         finish_run();
-@@ -2889,6 +3177,13 @@
-         u_mem.read_error_every   = 61;
-         u_mem.write_error_every  = 97;
-       end
-+      "reset_strobes": begin
-+        cmd_idle_percent     = 30;
-+        res_idle_percent     = 30;
-+        u_mem.ready_percent  = 100;
-+        u_mem.rvalid_percent = 75;
-+        u_mem.bdelay_max     = 2;
-+      end
-       "backpressure": begin
-         cmd_idle_percent     = 70;
-         res_idle_percent     = 70;
-@@ -2934,13 +3229,16 @@
-       place_storms();
+@@ -2812,12 +3186,71 @@
+     check_end(2 * case_pictures, 1'b1);
+   endtask
  
-     case (test_name)
++  // Settings that a test leaves behind, put back before the next test of the run
++  task automatic clear_test();
++    u_mem.hold_write        = 1'b0;
++    u_mem.read_error_every  = 0;
++    u_mem.write_error_every = 0;
++    record_errors  = 1'b1;
++    damage_exact   = 1'b0;
++    resets_judged  = 0;
++    late_beats     = 0;
++    late_writes    = 0;
++    late_reads     = 0;
++    late_resets    = 0;
++    late_shown     = 0;
++    resets_watched = 0;
++
++    // Cases placed by the last test
++    cases_wanted.delete();
++    case_hits.delete();
++    last_write_picture = -1;
++    last_fill_picture  = -1;
++    fill_learned_from  = -1;
++    tile_picture       = -1;
++    tile_learned_from  = -1;
++    then_good_kept     = -1;
++    write_rule_done    = -1;
++    storm_picture      = -1;
++    bound_picture      = -1;
++    bound_start        = 1'b0;
++    bound_done         = 1'b0;
++    placed_reads       = 0;
++    placed_from        = -1;
++    storm_reads        = 0;
++    storm_packets      = 0;
++    waiting_peak       = 0;
++    due_peak           = 0;
++    wait_misses        = 0;
++    port_misses        = 0;
++    order_misses       = 0;
++    exact_misses       = 0;
++
++    // Fabric answers placed by the last test
++    u_mem.hold_responses  = 1'b0;
++    u_mem.prompt          = 1'b0;
++    u_mem.bad_drain       = 1'b0;
++    u_mem.bad_reads_next  = 0;
++    u_mem.bad_writes_next = 0;
++    u_mem.bad_burst_at    = 0;
++    u_mem.bad_fill_armed  = 1'b0;
++    u_mem.log_fills       = 1'b0;
++    u_mem.reads_at_rate   = 1'b0;
++    u_mem.bad_reads_all   = 1'b0;
++    u_mem.bad_writes_all  = 1'b0;
++    u_mem.hold_writes     = 1'b0;
++    u_mem.pair_state      = 0;
++  endtask
++
+   // ==========================================================================
+   // Main
+   // ==========================================================================
+ 
+   initial begin
+-    int seed;
++    int    seed;
++    string then_names;
++    string test_list [$];
++    int    name_start;
+ 
+     scan_en    = 1'b0;
+     test_mode  = 1'b0;
+@@ -2849,112 +3282,149 @@
+     eco1_revision  = revision_name == "eco1" || eco2_revision;
+     final_revision = revision_name == "final" || eco1_revision;
+ 
+-    // Case folders, run in turn
+-    case (test_name)
+-      "workload":
+-        case_list = final_revision ? '{"workload_strong"} : '{"workload"};
+-      "strong":
+-        case_list = final_revision ? '{"strong", "strong_edges"} : '{"strong_base"};
+-      "warp":
+-        case_list = '{"warp", "resample"};
+-      "bidir", "edges", "errors", "pictures":
+-        case_list = '{test_name};
+-      "reset_mem", "reset_core", "reset_both", "reset_sweep", "backpressure":
+-        case_list = '{"small"};
+-      "reset_split":
+-        case_list = '{"resample"};
+-      default: begin
+-        fail($sformatf("unknown test %s", test_name));
+-        finish_run();
+-      end
+-    endcase
+-    case_name = case_list[0];
+-    load_case();
++    // Tests of the run, the one of +test and then those of +then in turn
++    test_list = '{test_name};
++    if ($value$plusargs("then=%s", then_names)) begin
++      name_start = 0;
++      for (int i = 0; i <= then_names.len(); i++)
++        if (i == then_names.len() || then_names[i] == ",") begin
++          test_list.push_back(then_names.substr(name_start, i - 1));
++          name_start = i + 1;
++        end
++    end
+ 
+-    // Traffic settings
+-    case (test_name)
+-      "workload": begin
+-        cmd_idle_percent     = 5;
+-        res_idle_percent     = 5;
+-        u_mem.ready_percent  = 90;
+-        u_mem.rvalid_percent = 95;
+-        u_mem.bdelay_max     = 6;
+-      end
+-      "errors": begin
+-        cmd_idle_percent         = 30;
+-        res_idle_percent         = 30;
+-        u_mem.ready_percent      = 70;
+-        u_mem.rvalid_percent     = 75;
+-        u_mem.bdelay_max         = 12;
+-        u_mem.read_error_every   = 61;
+-        u_mem.write_error_every  = 97;
+-      end
+-      "backpressure": begin
+-        cmd_idle_percent     = 70;
+-        res_idle_percent     = 70;
+-        u_mem.ready_percent  = 20;
+-        u_mem.rvalid_percent = 25;
+-        u_mem.bdelay_max     = 60;
+-      end
+-      default: begin
+-        cmd_idle_percent     = 30;
+-        res_idle_percent     = 30;
+-        u_mem.ready_percent  = 70;
+-        u_mem.rvalid_percent = 75;
+-        u_mem.bdelay_max     = 12;
+-      end
+-    endcase
++    for (int t = 0; t < test_list.size(); t++) begin
++      test_name = test_list[t];
++      if (t > 0)
++        clear_test();
+ 
+-    // Cases of the damage rule that each run must show
+-    if (eco1_revision) begin
++      // Case folders, run in turn
+       case (test_name)
+-        "pictures": begin
+-          last_write_picture = 0;
+-          last_fill_picture  = case_pictures;
+-          fill_learned_from  = 0;
+-          tile_picture       = 2 * case_pictures - 1;
+-          tile_learned_from  = case_pictures - 1;
+-          cases_wanted       = '{"last_write", "hit_then_clean", "last_fill", "tile_reuse"};
++        "workload":
++          case_list = final_revision ? '{"workload_strong"} : '{"workload"};
++        "strong":
++          case_list = final_revision ? '{"strong", "strong_edges"} : '{"strong_base"};
++        "warp":
++          case_list = '{"warp", "resample"};
++        "bidir", "edges", "errors", "pictures":
++          case_list = '{test_name};
++        "reset_mem", "reset_core", "reset_both", "reset_sweep", "backpressure":
++          case_list = '{"small"};
++        "reset_split":
++          case_list = '{"resample"};
++        "reset_strobes":
++          case_list = '{"mixed_strip"};
++        "reset_lost":
++          case_list = '{"intra_strip"};
++        "chroma":
++          case_list = '{"chroma"};
++        "test_reset":
++          case_list = '{"small"};
++        default: begin
++          fail($sformatf("unknown test %s", test_name));
++          finish_run();
+         end
+-        "reset_mem":
+-          cases_wanted = '{"after_memory_reset", "write_and_reset"};
+-        "reset_core":
+-          cases_wanted = '{"after_core_reset", "drain"};
+-        "reset_both":
+-          cases_wanted = '{"after_both_resets"};
+-        "reset_sweep":
+-          cases_wanted = '{"after_core_reset", "after_memory_reset"};
+-        default: ;
+       endcase
+-    end
++      case_name = case_list[0];
++      load_case();
+ 
+-    power_on();
+-    place_selects();
+-    if (eco3_revision)
+-      place_storms();
++      // Traffic settings
++      case (test_name)
++        "workload": begin
++          cmd_idle_percent     = 5;
++          res_idle_percent     = 5;
++          u_mem.ready_percent  = 90;
++          u_mem.rvalid_percent = 95;
++          u_mem.bdelay_max     = 6;
++        end
++        "errors": begin
++          cmd_idle_percent         = 30;
++          res_idle_percent         = 30;
++          u_mem.ready_percent      = 70;
++          u_mem.rvalid_percent     = 75;
++          u_mem.bdelay_max         = 12;
++          u_mem.read_error_every   = 61;
++          u_mem.write_error_every  = 97;
++        end
++        "reset_strobes": begin
++          cmd_idle_percent     = 30;
++          res_idle_percent     = 30;
++          u_mem.ready_percent  = 100;
++          u_mem.rvalid_percent = 75;
++          u_mem.bdelay_max     = 2;
++        end
++        "backpressure": begin
++          cmd_idle_percent     = 70;
++          res_idle_percent     = 70;
++          u_mem.ready_percent  = 20;
++          u_mem.rvalid_percent = 25;
++          u_mem.bdelay_max     = 60;
++        end
++        default: begin
++          cmd_idle_percent     = 30;
++          res_idle_percent     = 30;
++          u_mem.ready_percent  = 70;
++          u_mem.rvalid_percent = 75;
++          u_mem.bdelay_max     = 12;
++        end
++      endcase
+ 
+-    case (test_name)
 -      "pictures":    if (eco1_revision) run_passes(2); else run_plain();
 -      "reset_mem":   run_reset_mem();
 -      "reset_core":  run_reset_core();
@@ -338,19 +664,75 @@
 -      "reset_sweep": run_reset_sweep();
 -      "reset_split": run_reset_split();
 -      default:       run_plain();
-+      "pictures":      if (eco1_revision) run_passes(2); else run_plain();
-+      "reset_mem":     run_reset_mem();
-+      "reset_core":    run_reset_core();
-+      "reset_both":    run_reset_both();
-+      "reset_sweep":   run_reset_sweep();
-+      "reset_split":   run_reset_split();
-+      "reset_strobes": run_reset_strobes();
-+      "reset_lost":    run_reset_lost();
-+      "chroma":        run_chroma();
-+      default:         run_plain();
-     endcase
+-    endcase
++      // Cases of the damage rule that each run must show
++      if (eco1_revision) begin
++        case (test_name)
++          "pictures": begin
++            last_write_picture = 0;
++            last_fill_picture  = case_pictures;
++            fill_learned_from  = 0;
++            tile_picture       = 2 * case_pictures - 1;
++            tile_learned_from  = case_pictures - 1;
++            cases_wanted       = '{"last_write", "hit_then_clean", "last_fill", "tile_reuse"};
++          end
++          "reset_mem":
++            cases_wanted = '{"after_memory_reset", "write_and_reset"};
++          "reset_core":
++            cases_wanted = '{"after_core_reset", "drain"};
++          "reset_both":
++            cases_wanted = '{"after_both_resets"};
++          "reset_sweep":
++            cases_wanted = '{"after_core_reset", "after_memory_reset"};
++          default: ;
++        endcase
++      end
  
-     // Each further case starts from a reset of both domains, as its results do
+-    // Each further case starts from a reset of both domains, as its results do
+-    for (int i = 1; i < case_list.size(); i++) begin
+-      case_name = case_list[i];
+-      load_case();
+       power_on();
+-      run_plain();
++      place_selects();
++      if (eco3_revision)
++        place_storms();
++
++      case (test_name)
++        "pictures":      if (eco1_revision) run_passes(2); else run_plain();
++        "reset_mem":     run_reset_mem();
++        "reset_core":    run_reset_core();
++        "reset_both":    run_reset_both();
++        "reset_sweep":   run_reset_sweep();
++        "reset_split":   run_reset_split();
++        "reset_strobes": run_reset_strobes();
++        "reset_lost":    run_reset_lost();
++        "chroma":        run_chroma();
++        "test_reset":    run_test_reset();
++        default:         run_plain();
++      endcase
++
++      // Each further case starts from a reset of both domains, as its results do
++      for (int i = 1; i < case_list.size(); i++) begin
++        case_name = case_list[i];
++        load_case();
++        power_on();
++        run_plain();
++      end
++
++      if (test_name == "workload")
++        report_figure();
++      if (eco1_revision || cases_wanted.size() > 0)
++        check_cases();
+     end
+ 
+-    if (test_name == "workload")
+-      report_figure();
+-    if (eco1_revision || cases_wanted.size() > 0)
+-      check_cases();
+     finish_run();
+   end
+ 
 --- a/tb/mcr_tb_axi_mem.sv
 +++ b/tb/mcr_tb_axi_mem.sv
 @@ -161,10 +161,12 @@
