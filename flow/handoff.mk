@@ -101,5 +101,7 @@ signoff-all:
 	run checks-final    $(MAKE) final-checks; \
 	run fill-timing-final $(MAKE) final-fill-timing; \
 	run flags-proof     $(MAKE) eco3-flags-proof; \
+	run crossings-proof $(MAKE) crossings-proof; \
+	run crossings-proof-final $(MAKE) final-crossings-proof; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and own checks passed for both revisions"
