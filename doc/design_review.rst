@@ -1048,3 +1048,71 @@ nets of ECO 3's worst setup path are in the committed list, with their
 names as the GDS reader gives them. The review did not cover the effect of
 fill on timing, which the fill runs then found: grounded fill took ECO 3's
 slow corner to -0.316 ns (run 45d), which the guarded class mends (run 45m).
+
+14 Repairs
+==========
+
+Four faults of the base RTL, which every later level kept, were mended in
+both revisions (design plan, Sections 2.3, 6 and 9). The changed reset
+scheme was then reviewed as the other changes were, by a reviewer with no
+part in it, against the requirements, the plan and the patched base RTL.
+Cases were worked edge by edge at the nominal clocks and at the widest
+allowed clock ratio: a reset port falling on either side of an edge, resets
+of the minimum length, both resets together, a reset during a FIFO push and
+while a write beat waits for WREADY, test mode, and power-on from random
+flop values. The table gives the four faults, the faults that the review
+and the layout runs found in the mended design, and what covers each.
+
+====== ======== ============================================ ============================================ ===========================
+No.    Severity Failing case                                 Fix                                          Test or run
+====== ======== ============================================ ============================================ ===========================
+R-1    High     A predicted macroblock with vector (8, 0)    Fixed. A chroma unit takes a vector whose    test chroma (run warp);
+                over a forward reference with Cb(0,0) 0 and  bits 3:0 are 8 with bits 4:3 set to 2'b10,   the regenerated cases
+                Cb(1,0) 160 gives Cb(0,0) 40, at the chroma  so halving it gives the chroma half pel
+                quarter pel, where H.263 gives 80 at the     (interface specification, Section 5.2).
+                half pel.                                    The warp generator and the tag unit both
+                                                             take it from the command front.
+R-2    High     A core reset that falls while a write        Fixed. No crossing FIFO is popped and no     test reset_strobes (run
+                picture is written: the memory side starts   AXI4 valid rises from the fourth clk_mem     reset_core)
+                a new write burst at the third clk_mem edge  edge, and every write beat presented from
+                and sends its two beats with axi_wstrb       the edge at which the memory side sees the
+                0xFF at the fourth and fifth.                reset has zero strobes.
+R-3    High     A reset port that falls a few hundred ps     Fixed. Every flop of a domain takes its      formal check of the
+                before a write-clock edge while the writer   reset from a synchronizer with clocked       crossing FIFOs (make
+                pushes clears the write index and the push   assertion, and its early level closes the    crossings-proof); run 51
+                at different times, so the word can land in  FIFO writes one edge before the clears
+                an entry that is written but not yet read,   start.
+                which the reader takes.
+R-4    Medium   A memory reset of 3.8 us while no write is   Fixed. The writer raises error 8 once for    test reset_lost (run
+                outstanding loses the 6 segments that the    each memory reset, at its first lost write   reset_mem)
+                core produces meanwhile and gives no error   of either kind.
+                8.
+R-5    High     With the clocked reset driving the flops'    Fixed. The early level of the synchronizer   run 51 (clear arcs timed
+                clears, the clears reach the outputs of the  closes the write side of every crossing      in a one-off run)
+                core's FIFO write controls up to 2.3 ns      FIFO one edge before the clears start, over
+                after the next clk_core edge (run 51), so    a path that the sign-off times.
+                a write at that edge could again be cut.
+R-6    Medium   The design plan, Section 9.3, gave           Fixed. The text gives the drained level as   documents only
+                drained_m as the inverse of the drain flag.  the RTL builds it.
+                The flag clears only after the core's
+                release, which needs drained_m high, so a
+                model built to the text hangs after a core
+                reset with nothing outstanding.
+R-7    Low      The design plan, Section 6.1, left out that  Fixed in the text.                           documents only
+                the port reset also clears the core's
+                synchronizer of the drained level, and
+                Section 9.1 the flop that joins the two
+                drained levels.
+====== ======== ============================================ ============================================ ===========================
+
+The review found the rest sound: the early level and the third or fourth
+edge of assertion in both domains, the reading side closed before any
+pointer moved after a reset can reach its compare at every allowed clock
+ratio, handshake outputs that show nothing while their logic is in reset,
+AXI4 payloads held stable, the release after a drain within the interface's
+bound, and error 8 raised once for each memory reset that loses writes. The
+SRAM write enables and the warp generator's clock-gate enables can change
+between edges during a core reset, which does not matter because every
+state behind them restarts. The review did not cover the reset trees'
+recovery and removal, which the sign-off times, gate-level or four-state
+simulation, or the chroma change.

@@ -10,36 +10,21 @@ Biscuit-MCR integration notes
 =======
 
 Biscuit-MCR is delivered as one hard block, top module ``mcr``, in IHP
-SG13G2, in two revisions: the base, for first samples, and the final
-revision, which adds the RealVideo 8 strong filter, for production. The
-outline is a rectangle of 1.4:1, a die of 1,870.08 x 1,341.90 um with a core
-of 1,849.92 x 1,319.22 um, and both revisions share it with every pin
-position, macro place and the power grid. The
-block routes on Metal1 to Metal5 and uses TopMetal1 for its power grid.
-TopMetal2 is free over the whole block for the chip grid and top-level
+SG13G2, in two revisions that both tape out: the base, for first samples,
+and the final revision, for production. The outline is a rectangle of 1.4:1,
+a die of 1,870.08 x 1,341.90 um with a core of 1,849.92 x 1,319.22 um, and
+both revisions share it with every pin position, macro place and the power
+grid. The block routes on Metal1 to Metal5 and uses TopMetal1 for its power
+grid. TopMetal2 is free over the whole block for the chip grid and top-level
 routing. The ports and their behaviour are given in the interface
 specification, and the internal organisation in the design specification.
 
-The ECO revision (ECO 1) is a late functional change of the final revision.
-It is built by make from the released final revision's routed database
-(revision ``eco1`` in make targets and plusargs), changes only what
-``sts_pic_damaged`` reports (Section 10) and adds no pin. Its sign-off
-configuration, ``signoff/mcr_final_eco1.toml``, holds its ports, pins,
-outline, placement and clock tree equal to the final revision's.
-
-The second ECO revision (ECO 2) is ECO 1 with one more error report. A BASE
-packet that selects no plane, which the earlier revisions ignore without an
-error, is dropped with error 10 (Section 11). Its RTL is built by make from
-ECO 1's patched RTL (revision ``eco2`` in make targets and plusargs). It
-adds no pin and changes nothing else at the ports.
-
-The third ECO revision (ECO 3) is ECO 2 with every failed memory response
-reported. Errors 6, 7 and 8 are reported once for each failed read beat,
-failed write response and memory reset that lost writes, where the earlier
-revisions merge a report with a waiting one of its code, and the command port
-is closed while such an error waits (Section 12). Its RTL is built by make
-from ECO 2's patched RTL (revision ``eco3`` in make targets and plusargs). It
-is a metal-only change on the spare cells and adds no pin.
+The final revision adds the RealVideo 8 strong filter (Section 9), a wider
+rule for damaged pictures (Section 10), error 10 for a BASE packet that
+selects no plane (Section 11) and a report of every failed memory response
+(Section 12). The last three are the changes first made as ECO 1 to ECO 3
+(design specification, Sections 15 to 18). The final revision is laid out
+anew from its own RTL in the base's floorplan and adds no pin.
 
 2 Pins
 ======
@@ -61,7 +46,9 @@ Pins                                      Edge   Count Faces
 ``clk_mem``, ``rst_mem_n``                East   2     Middle band
 ========================================= ====== ===== =====================================
 
-Every port except the clocks and resets is registered at the block boundary.
+Every port except the clocks and resets is registered at the block boundary,
+and the ready and valid outputs then pass one AND gate with their domain's
+reset (Section 4).
 
 3 Clocks
 ========
@@ -80,16 +67,17 @@ clk_mem    100 MHz      25 MHz      Asynchronous to ``clk_core``
 The insertion delay from each clock pin to every flop and SRAM clock pin is
 at most 2.7 ns, with at most 0.6 ns of skew in each domain. The measured
 figures of the routed layouts at the slow corner, with their extracted
-parasitics (``make clock-check`` and ``make final-checks``, runs 18 and 22),
-are given below. The SRAM clock pins are tapped 0.15 to 0.32 ns ahead of the
-mean register leaf, and set the early end of ``clk_core``.
+parasitics (``make clock-check`` and ``make final-checks``, run 52), are
+given below. The SRAM clock pins are tapped 0.13 to 0.33 ns (base) and
+0.01 to 0.34 ns (final revision) ahead of the mean register leaf, and set
+the early end of ``clk_core``.
 
-=========== =============================== ===============================
-Clock       Base: min / mean / max (ns)     Final: min / mean / max (ns)
-=========== =============================== ===============================
-clk_core    1.302 / 1.618 / 1.775           1.618 / 1.823 / 1.992
-clk_mem     1.111 / 1.151 / 1.170           1.065 / 1.081 / 1.111
-=========== =============================== ===============================
+=========== ============================ ============================
+Clock       Base: min / mean / max (ns)  Final: min / mean / max (ns)
+=========== ============================ ============================
+clk_core    1.234 / 1.562 / 1.699        1.419 / 1.759 / 1.895
+clk_mem     1.094 / 1.129 / 1.382        1.088 / 1.104 / 1.129
+=========== ============================ ============================
 
 The top balances the block against its neighbours with these figures, or
 with the clock latency of the timing views of the revision that it builds.
@@ -100,12 +88,23 @@ FIFOs, so the top needs no exception for them.
 4 Resets
 ========
 
-Each domain has its own reset port with asynchronous assertion, and release
-is synchronized inside the block. The rules that the top must keep are the
-following.
+Each domain has its own reset port. When a port falls, the handshake
+outputs of its domain go low at once (``cmd_ready`` and ``res_ready`` for
+``rst_core_n``, every AXI4 valid and ready output for ``rst_mem_n``). The
+flops of the domain take the reset through a clocked synchronizer, at the
+third or fourth rising edge of their own clock after the fall, and release
+is synchronized as well. The other domain sees the reset by the third edge
+of its own clock (interface specification, Sections 7.2 and 7.3). After a
+core reset the memory side starts no burst from the fourth ``clk_mem``
+edge, and every write beat that it presents from the edge at which it sees
+the reset has ``axi_wstrb`` zero. A beat presented earlier keeps its strobes
+until WREADY takes it, as AXI4 requires.
+
+The rules that the top must keep are the following.
 
 * Each reset is held low for at least 8 cycles of ``clk_mem`` and 8 cycles
-  of ``clk_core`` (80 ns at the nominal clocks), with both clocks running.
+  of ``clk_core`` (80 ns at the nominal clocks). Both clocks must run while
+  a reset is low, because the flops take it only at clock edges.
 * ``rst_mem_n`` also resets the memory fabric, so that no transfer of the
   block survives a memory reset.
 * ``rst_core_n`` is shared with the decoder and the inverse-transform block,
@@ -140,36 +139,24 @@ region. The block relies on the points below.
 The power pins are the ``VDD`` and ``VSS`` straps on TopMetal1, which the
 chip's TopMetal2 straps cross. The feed points lie where the two cross.
 ``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block. The block
-holds its static IR drop to 3% of each rail, measured from these pins: the
-sign-off read 0.053% on the base and 0.043% (0.51 mV) on the final
-revision, on the workload's power (57.4 mW and 59.0 mW, runs 18 and 22).
+holds its static IR drop to 3% of each rail, measured from these pins. The
+sign-off reads 0.053% (0.63 mV) on the base and 0.067% (0.80 mV) on the
+final revision, on the workload's power (56.8 mW and 59.8 mW, run 52).
 The drops of the levels add, so the chip grid must hold its own drop to the
-chip's budget less the block's share, which the block keeps far below its
-3%.
+chip's budget less the block's share.
 
 7 Timing views and hand-off
 ===========================
 
-The block is handed off with the views below, for every level.
-``make handoff`` writes the base's into ``build/handoff/``,
-``make final-handoff`` the final revision's into ``build/handoff_final/``,
-``make eco1-handoff`` ECO 1's into ``build/handoff_final_eco1/``,
-``make spares-handoff`` the spare level's into
-``build/handoff_final_eco1_spares/``, ``make eco2-handoff`` ECO 2's into
-``build/handoff_final_eco2/`` and ``make eco3-handoff`` ECO 3's into
-``build/handoff_final_eco3/``. The pin files of all six are identical, which
-the ECO levels' targets check byte for byte against the base's. The spare
-level, ECO 2 and ECO 3 also carry ``mcr_spares.csv``, the list of spare cells
-with their type, place, group and state (free, tie or used), which the next
-metal-only change starts from. ECO 3's list marks as used the spares that
-ECO 2 and ECO 3 take. Production masks are those of the spare level, or of
-ECO 2 or ECO 3 on the same base layers.
+The block is handed off with the views below, for each revision.
+``make handoff`` writes the base's into ``build/handoff/`` and
+``make final-handoff`` the final revision's into ``build/handoff_final/``.
 
 ============== ===============================================================
 View           Content
 ============== ===============================================================
-GDS            Merged layout, with the density fill on the base and ECO 3
-               (``mcr.gds``, Section 13)
+GDS            Merged layout with metal and front-end fill (``mcr.gds``,
+               Section 13)
 LEF            Outline, pins, blockages on Metal1 to TopMetal1 (``mcr.lef``)
 Liberty        Block timing at the slow (1.08 V, 125 C), typical (1.20 V,
                25 C) and fast (1.32 V, -40 C) corners, each written with only
@@ -179,11 +166,10 @@ Netlists       Synthesized netlist before scan (``mcr_synth.v``), and the
                routed Verilog netlist with scan chains, without fill cells
                (``mcr.v``) and with every cell and the supplies (``mcr_pg.v``)
 SPEF           Extracted parasitics for each corner (``mcr_slow.spef``,
-               ``mcr_typical.spef``, ``mcr_fast.spef``), on the base and
-               ECO 3 with the fill as grounded metal (Section 13)
+               ``mcr_typical.spef``, ``mcr_fast.spef``), with the fill as
+               grounded metal (Section 13)
 SDC            Constraints for the functional and scan-shift modes
-Pin file       Pin positions, identical for every revision (``mcr.pins``)
-Spare list     Spare level, ECO 2 and ECO 3 only (``mcr_spares.csv``)
+Pin file       Pin positions, identical for both revisions (``mcr.pins``)
 ============== ===============================================================
 
 The port budgets below are assumed in the block constraints. They are counted
@@ -207,20 +193,16 @@ with 5% OCV and setup uncertainties of 225 ps on ``clk_core`` and 300 ps on
 
 The block has eight scan chains. They never mix clocks, and are shared
 between the clocks in proportion to their flops, six on ``clk_core`` and two
-on ``clk_mem``, each balanced within 10% inside its clock. The chain lengths
-are the following (the own scan-shift check, which flushes every chain of
-the routed netlist).
+on ``clk_mem``, each balanced within 10% inside its clock. The chain
+lengths, from the scan-shift check that flushes every chain of the routed
+netlist, are the following.
 
-=========== ============================= =============================
-Chains      Base (flops)                  Final and ECO levels (flops)
-=========== ============================= =============================
-0 to 5      1,105 to 1,106, ``clk_core``  1,190 to 1,191, ``clk_core``
-6 and 7     591, ``clk_mem``              591, ``clk_mem``
-=========== ============================= =============================
-
-The spare level's and ECO 2's 101 unused spare flops are on no chain: their
-clock is stopped and their reset held, so they keep 0 in every mode (design
-plan, Section 16.6).
+=========== ============================ ============================
+Chains      Base (flops)                 Final (flops)
+=========== ============================ ============================
+0 to 5      1,108 to 1,109, ``clk_core`` 1,195 to 1,196, ``clk_core``
+6 and 7     591 and 592, ``clk_mem``     591 and 592, ``clk_mem``
+=========== ============================ ============================
 
 Both clocks shift at 25 MHz with ``scan_en`` high, and ``test_mode`` high
 makes the reset ports drive every flop's reset directly. Clock gates take
@@ -234,13 +216,13 @@ steady for the 40 ns shift period around each change.
 
 The final revision's strong filter is enabled by the ``strong`` bit (bit 14)
 of the PICTURE packet, together with ``deblock`` (interface specification,
-Section 4.2 and 6). The base revision ignores the bit. No pin is added, and
-the command stream of the base works unchanged on the final revision.
+Sections 4.2 and 6.2). The base revision ignores the bit. No pin is added,
+and the command stream of the base works unchanged on the final revision.
 
 10 Picture status
 =================
 
-Every revision ends each picture with ``sts_pic_done``, and
+Both revisions end each picture with ``sts_pic_done``, and
 ``sts_pic_damaged``, valid with it, marks a picture whose content in memory
 can differ from the one decoded. The revisions differ in the events that
 mark a picture, as given below (interface specification, Section 8).
@@ -248,87 +230,87 @@ mark a picture, as given below (interface specification, Section 8).
 =============== ===============================================================
 Revision        Events of the picture that set ``sts_pic_damaged``
 =============== ===============================================================
-Base, final     Write bursts lost to a memory-domain reset
-ECO 1 to ECO 3  Write bursts lost to a memory-domain reset, and write or read
+Base            Write bursts lost to a memory-domain reset
+Final           Write bursts lost to a memory-domain reset, and write or read
                 responses not OKAY (errors 7 and 6)
 =============== ===============================================================
 
-The error codes and ``sts_lost_bursts`` are the same in every revision,
-except error 10 (Section 11) and the number of reports of errors 6, 7 and 8
-(Section 12). On the base and final revisions a picture that
-had error 6 or 7 ends unmarked, so the top must also watch the errors
-(``sts_err_valid`` and ``sts_err_code``) to know whether the picture can be
-used as a reference. Note that error 7 of a picture's last write response
-can be reported after that picture's ``sts_pic_done`` when command errors
-arrive in the same cycles, so a top that judges pictures by the errors must
-allow for it (interface specification, Section 8). On ECO 1 to ECO 3
-``sts_pic_damaged`` alone tells it.
+The error codes and ``sts_lost_bursts`` are the same in both revisions, except
+error 10 (Section 11) and the number of reports of errors 6, 7 and 8 (Section
+12). On the base a picture that had error 6 or 7 ends unmarked, so the top must
+also watch the errors (``sts_err_valid`` and ``sts_err_code``) to know whether
+the picture can be used as a reference. Note that error 7 of a picture's last
+write response can be reported after that picture's ``sts_pic_done`` when
+command errors arrive in the same cycles, so a top that judges pictures by the
+errors must allow for it (interface specification, Section 8). On the final
+revision ``sts_pic_damaged`` alone tells it.
 
 11 Configuration errors
 =======================
 
 A BASE packet whose picture select (bits 57:56) or plane select (bits 55:54)
-is 3 names no plane, and no revision applies it. The revisions differ in
+is 3 names no plane, and neither revision applies it. The revisions differ in
 whether the status port shows it, as given below (interface specification,
 Sections 4.2 and 8).
 
-=================== ===========================================================
-Revision            BASE packet with a select of 3
-=================== ===========================================================
-Base, final, ECO 1  Ignored without an error
-ECO 2, ECO 3        Dropped with error 10
-=================== ===========================================================
+=============== ===============================================================
+Revision        BASE packet with a select of 3
+=============== ===============================================================
+Base            Ignored without an error
+Final           Dropped with error 10
+=============== ===============================================================
 
-In every revision the plane that the decoder meant keeps its old base until
-a BASE packet with valid selects for it is taken, and a packet that is also
-misaligned reports error 4 alone. On the base, final and ECO 1 revisions
-such a packet is invisible at the ports, so the top must make sure that the
-decoder never sends one. On ECO 2 and ECO 3 error 10 tells the top that the next
-picture will use the old base unless a corrected BASE packet follows before
-that picture's first MB. Error 10 belongs to no picture and marks none. A
-packet that waited behind a picture is reported after that picture's
-``sts_pic_done`` (interface specification, Section 8).
+In both revisions the plane that the decoder meant keeps its old base until a
+BASE packet with valid selects for it is taken, and a packet that is also
+misaligned reports error 4 alone. On the base such a packet is invisible at the
+ports, so the top must make sure that the decoder never sends one. On the final
+revision error 10 tells the top that the next picture will use the old base
+unless a corrected BASE packet follows before that picture's first MB. Error 10
+belongs to no picture and marks none. A packet that waited behind a picture is
+reported after that picture's ``sts_pic_done`` (interface specification,
+Section 8).
 
 12 Memory error reports
 =======================
 
 Errors are reported one a cycle, a command error first and then errors 8, 7
 and 6 (interface specification, Section 8). A memory error that meets
-another error waits. The revisions differ in how the waiting errors are
-counted, as given below (interface specification, Sections 8 and 8.1).
+another error waits. Error 8 is raised for every memory reset that loses
+writes, whether they were outstanding when it fell or produced while it
+lasted (interface specification, Section 7.3). The revisions differ in how
+the waiting errors are counted, as given below (interface specification,
+Sections 8 and 8.1).
 
 =============== ===============================================================
 Revision        Reports of errors 6, 7 and 8
 =============== ===============================================================
-Base to ECO 2   One flag a code. An error that arrives while one of its code
+Base            One flag a code. An error that arrives while one of its code
                 waits is merged with it, so the reports are a lower bound of
                 the failed read beats, write responses and lossy resets
-ECO 3           Exactly one report for each, in the same order
+Final           Exactly one report for each, in the same order
 =============== ===============================================================
 
-On ECO 3 the command port takes part in the rule, and ``cmd_ready`` is low
-while a memory error waits for its report. If a memory error is left
-waiting behind the error reported at edge e of ``clk_core``, no packet is
-accepted at any edge from e + 1 up to and including the edge of the last
-waiting report, and a packet taken earlier is still reported as on the
-other revisions.
-At most 15 errors wait, and the port opens again within 270 cycles. A
+On the final revision the command port takes part in the rule, and
+``cmd_ready`` is low while a memory error waits for its report. If a memory
+error is left waiting behind the error reported at edge e of ``clk_core``, no
+packet is accepted at any edge from e + 1 up to and including the edge of the
+last waiting report, and a packet taken earlier is still reported as on the
+base. At most 15 errors wait, and the port opens again within 270 cycles. A
 decoder that keeps the valid/ready rules of the command port needs no change
-for it. A top that counts the failures must use ECO 3, because the earlier
-revisions can report two failures once. On every revision a core reset
-clears the waiting errors without a report, and the damage mark and
-``sts_lost_bursts`` do not depend on the reports.
+for it. A top that counts the failures must use the final revision, because the
+base can report two failures once. On both revisions a core reset clears the
+waiting errors without a report, and the damage mark and ``sts_lost_bursts`` do
+not depend on the reports.
 
 13 Fill
 =======
 
-The two levels that tape out, the base and ECO 3, carry metal and
-front-end fill in their GDS. The final revision, ECO 1, the spare level and
-ECO 2 are not filled. The fill is drawn on the kit's filler datatype of
-Activ, Metal1 to Metal5 and TopMetal1, as plain rectangles in the top cell,
-and meets every density rule of the kit that the block can meet, globally
-and in every 800 um window. GatPoly needs no fill. The routed database and
-its DEF carry no fill, and a later metal-only change fills again.
+Both revisions carry metal and front-end fill in their GDS (``make fill`` and
+``make final-fill``). The fill is drawn on the kit's filler datatype of Activ,
+Metal1 to Metal5 and TopMetal1, as plain rectangles in the top cell, to meet
+every density rule of the kit that the block can meet, globally and in every
+800 um window. GatPoly needs no fill. The routed database and its
+DEF carry no fill.
 
 The block keeps fill out of a band inside its edge, 2.0 um wide on Activ and
 Metal1 to Metal5 and 4.0 um on TopMetal1, and out of a box 4 um deep and
@@ -343,10 +325,10 @@ own fill, which may cover the whole outline, since the block has no
 TopMetal2 shape and its TopMetal1 pins are reached only by TopVia2 under
 the chip's straps.
 
-The hand-off SPEF and Liberty views of the base and ECO 3 are extracted
+The hand-off SPEF and Liberty views of both revisions are extracted
 with every metal fill rectangle taken as a wire of ``VSS``, the pessimistic
 case for floating fill, because the kit's extraction of the layout does not
-see fill objects (design plan, Section 19.5). The timing with fill meets
-every limit in both modes at the three corners (``make fill-timing``,
-``make eco3-fill-timing``).
+see fill objects (design specification, Section 19.5). The timing with fill
+must meet every limit in both modes at the three corners, and is checked by
+``make fill-timing`` and ``make final-fill-timing``.
 

@@ -17,16 +17,17 @@ deblocked pictures over an AXI4 write master. This document gives everything
 that is visible at the ports, to the level needed to verify the block from
 outside. The internal organisation is in the design plan.
 
-The block has five revisions. The base revision was built for first
-samples, and the final revision adds the strong filter of Section 6.2. The
-first ECO revision (ECO 1) behaves as the final revision except for a wider
-rule for damaged pictures (Section 8). The second (ECO 2) behaves as ECO 1
-and also reports a BASE packet that selects no plane (Section 4.2). The
-third (ECO 3) behaves as ECO 2 and reports every failed memory response
-once, where the earlier revisions merge a report with a waiting one of its
-code (Section 8.1). A rule given with no revision holds for all five.
+The block has two revisions. The base revision was built for first
+samples. The final revision, which goes to production, adds the strong
+filter of Section 6.2, a wider rule for damaged pictures (Section 8), error
+10 for a BASE packet that selects no plane (Section 4.2), and a report of
+every failed memory response, where the base merges a report with a waiting
+one of its code (Section 8.1). A rule given with no revision holds for
+both.
 
 Every port except the clocks and resets is registered at the block boundary.
+The ready and valid outputs of each domain then pass one AND gate with the
+domain's reset, so that they fall with the reset port (Section 7.1).
 All signals are active high unless the name ends in ``_n``.
 
 2 Ports
@@ -93,11 +94,11 @@ sts_busy          out   1       A picture is in progress (first macroblock to co
 sts_pic_done      out   1       One-cycle pulse: a picture is complete in memory
 sts_pic_id        out   8       Picture id of the last picture started, held
 sts_pic_damaged   out   1       Valid with ``sts_pic_done``: writes of the picture were lost.
-                                ECO 1 to ECO 3 also mark a picture that had a response
-                                not OKAY (Section 8)
+                                The final revision also marks a picture that had a
+                                response not OKAY (Section 8)
 sts_err_valid     out   1       One-cycle pulse: an error was detected
 sts_err_code      out   4       Code of the last error, held until the next one. Code 10
-                                is reported by ECO 2 and ECO 3 only (Section 8)
+                                is reported by the final revision only (Section 8)
 sts_lost_bursts   out   16      Write bursts lost to memory-domain resets, saturating
 ================= ===== ======= ========================================================
 
@@ -216,9 +217,9 @@ The BASE packet sets one plane base. Bits 57:56 select the picture (0 output,
 dropped with error 4.
 
 A BASE packet whose picture select or plane select is 3 sets no base in any
-revision. The base, final and ECO 1 revisions ignore it without an error, so
-the plane that the decoder meant keeps its old base and the status port does
-not show it. ECO 2 and ECO 3 drop it with error 10. A packet with a select of 3 and a
+revision. The base revision ignores it without an error, so the plane that
+the decoder meant keeps its old base and the status port does not show it.
+The final revision drops it with error 10. A packet with a select of 3 and a
 base whose bits 5:0 are not zero is dropped with error 4 alone, in every
 revision.
 
@@ -342,9 +343,12 @@ added.
 
 The reference coordinate of a sample is ``(X16, Y16)`` in 1/16 pel of the
 plane. For a predicted macroblock and a luma sample at (x, y),
-``X16 = 16·x + mv_x`` and ``Y16 = 16·y + mv_y``. For a chroma sample the
-vector is halved with an arithmetic shift, ``X16 = 16·x + (mv_x >>> 1)`` and
-likewise for y. The integer and fractional parts are ``xi = X16 >>> 4``,
+``X16 = 16·x + mv_x`` and ``Y16 = 16·y + mv_y``. A chroma sample takes the
+chroma vector of H.263. A luma vector component that is an odd number of
+luma half-pels (``mv_x & 15`` equal to 8) gives the chroma half pel,
+``X16 = 16·x + ((mv_x >>> 1) & ~15) + 8``, and every other component is
+halved with an arithmetic shift, ``X16 = 16·x + (mv_x >>> 1)``. Likewise for
+y, and for both vectors of a bidirectional macroblock. The integer and fractional parts are ``xi = X16 >>> 4``,
 ``fx = X16 & 15``, ``yi = Y16 >>> 4`` and ``fy = Y16 & 15``. The four taps
 are A = (xi, yi), B = (xi+1, yi), C = (xi, yi+1) and D = (xi+1, yi+1), and
 each tap's coordinates are clamped to the plane (0 to width-1, 0 to
@@ -496,21 +500,27 @@ of bursts within a picture is free. A segment is at most 16 bytes at a
 -------------------------------
 
 Each reset must be held low for at least 8 cycles of ``clk_mem`` and 8
-cycles of ``clk_core`` (80 ns). Assertion is asynchronous, and release is
-synchronized inside the block. While a domain
-is in reset its ports accept nothing: ``cmd_ready`` and ``res_ready`` are low
-during a core reset, and every AXI4 valid and ready output is low during a
-memory reset. A transfer may be offered in the first cycle after a reset
+cycles of ``clk_core`` (80 ns), and both clocks must run while it is low.
+Release is synchronized inside the block. While a domain is in reset its
+ports accept nothing: ``cmd_ready`` and ``res_ready`` are low from the fall
+of ``rst_core_n``, and every AXI4 valid and ready output is low from the fall
+of ``rst_mem_n``. The state of the domain is cleared at the third or fourth
+rising edge of its own clock after the fall. A transfer may be offered in the first cycle after a reset
 ends and is accepted when the ready output rises.
 
 7.2 Core-domain reset alone
 ---------------------------
 
 A core reset clears the command queue, configuration, cache tags, residual
-buffer, macroblock buffer state and status. The memory side completes every
-AXI4 transfer that it has started: the remaining beats of a started write
-burst are sent with ``axi_wstrb`` zero, and every outstanding read beat and
-write response is taken and dropped. It then idles. The core leaves reset
+buffer, macroblock buffer state and status. The memory side sees it at the
+latest at the third rising edge of ``clk_mem`` after ``rst_core_n`` falls.
+From the fourth edge on it starts no burst (no AWVALID or ARVALID rises), and
+every write beat that it presents from the edge at which it sees the reset
+has ``axi_wstrb`` zero. A beat presented earlier keeps its strobes until
+WREADY takes it, as AXI4 requires. The memory side completes every AXI4
+transfer that it has started: the remaining beats of a started write burst
+are sent with ``axi_wstrb`` zero, and every outstanding read beat and write
+response is taken and dropped. It then idles. The core leaves reset
 only when the memory side reports that drain as complete, so ``cmd_ready``
 and ``res_ready`` stay low until then. The drain takes at most the fabric's
 longest response time for the transfers outstanding, plus 8 cycles of each
@@ -522,7 +532,10 @@ sides start again with two residual credits.
 
 A memory reset clears the AXI4 masters and both sides of every FIFO between
 the domains. The fabric is reset with the block, so transfers in flight are
-lost. The core side sees the reset through a synchronizer and then:
+lost. The core side sees the reset at the latest at the third rising edge of
+``clk_core`` after ``rst_mem_n`` falls, takes nothing from the crossing from
+the fourth edge on, and never takes an entry written after the fall. It
+then:
 
 * takes every fill in flight as lost, and requests those tiles again once the
   memory domain is out of reset;
@@ -530,7 +543,9 @@ lost. The core side sees the reset through a synchronizer and then:
   reports error 8 and marks the picture in progress as damaged. Write bursts
   that the core produces while it sees the memory domain in reset are
   dropped, counted on ``sts_lost_bursts`` and mark the picture damaged as
-  well;
+  well. Error 8 is raised once for each memory reset that loses writes, in
+  the cycle after its first lost burst, whichever of the two kinds it is, and
+  a reset that loses no write raises none;
 * keeps accepting commands and residuals while its queues have room, and
   continues the picture, so the next picture starts normally.
 
@@ -538,8 +553,8 @@ The damaged picture ends with ``sts_pic_done`` and ``sts_pic_damaged``, once
 its remaining writes have been answered. Its content in memory is undefined
 for the lost bursts.
 
-In the base and final revisions the lost writes of a memory reset are the
-only cause of ``sts_pic_damaged``. ECO 1 to ECO 3 also mark a picture for a
+In the base revision the lost writes of a memory reset are the only cause
+of ``sts_pic_damaged``. The final revision also marks a picture for a
 response that is not OKAY (Section 8).
 
 A read beat or write response is taken at the rising edge of ``clk_core``
@@ -576,9 +591,9 @@ Code Cause
 5    WARP1 terms that the lanes cannot execute (Section 4.2), dropped
 6    AXI4 read response not OKAY (data still used)
 7    AXI4 write response not OKAY
-8    Memory-domain reset while writes were outstanding
+8    Memory-domain reset that lost writes (Section 7.3)
 9    MB quantizer 0, used as 1
-10   BASE picture or plane select 3, packet dropped (ECO 2 and ECO 3 only)
+10   BASE picture or plane select 3, packet dropped (final revision only)
 ==== ==================================================================
 
 Errors 6 and 7 leave a picture in memory that differs from the one decoded.
@@ -591,8 +606,8 @@ mark the picture depends on the revision. A picture is reported with
 =============== =================================================================
 Revision        Events of the picture that mark it damaged
 =============== =================================================================
-Base, final     A write burst lost to a memory-domain reset (Section 7.3)
-ECO 1 to ECO 3  A write burst lost to a memory-domain reset, a write response
+Base            A write burst lost to a memory-domain reset (Section 7.3)
+Final           A write burst lost to a memory-domain reset, a write response
                 not OKAY (error 7) or a read beat not OKAY (error 6)
 =============== =================================================================
 
@@ -607,8 +622,8 @@ picture that it completes. Read beats and write responses drained after a
 core reset (Section 7.2) are taken and dropped by the memory side and never
 reach the core. They mark no picture, and the first picture after the reset
 starts unmarked. The error codes, the order in which they are reported and
-``sts_lost_bursts`` are the same in every revision, except that only ECO 2
-and ECO 3 report error 10, and that ECO 3 reports every memory error
+``sts_lost_bursts`` are the same in both revisions, except that only the
+final revision reports error 10 and reports every memory error
 (Section 8.1). Error 10 marks no picture.
 
 Errors are reported one a cycle. A command error goes first, and memory
@@ -618,8 +633,8 @@ dropped as they arrive, even while a picture is in progress, so their
 errors can meet the errors of a picture's last responses. Error 7 of a
 picture's last write response is reported one cycle before that picture's
 ``sts_pic_done``, or one cycle later for each command error that meets it,
-so it can come with ``sts_pic_done`` or after it. The mark of ECO 1 to
-ECO 3 does not wait for the report, and always comes with the picture's own
+so it can come with ``sts_pic_done`` or after it. The final revision's mark
+does not wait for the report, and always comes with the picture's own
 ``sts_pic_done``.
 
 A memory error that waits is held as one flag for its code. An error 6, 7
@@ -632,9 +647,9 @@ beats and write responses, not their count, and the number of errors 8 is a
 lower bound of the memory resets that lost writes. Responses that fail in
 consecutive cycles are reported one for each while none of them waits.
 ``sts_pic_damaged`` and ``sts_lost_bursts`` take the events before they
-reach the wait, so they are not affected. This holds in the base, final,
-ECO 1 and ECO 2 revisions, which are released with it. ECO 3 reports each
-one (Section 8.1).
+reach the wait, so they are not affected. This holds in the base revision,
+which is released with it. The final revision reports each one
+(Section 8.1).
 
 In a stream that keeps Section 4.4, a packet dropped for its opcode, or a
 configuration packet dropped with error 2, 3, 4, 5 or 10, is reported three
@@ -658,22 +673,21 @@ stream that keeps Section 4.4 a configuration packet is accepted only while
 no picture is in progress, when no read or write of the block is
 outstanding, so errors 2 to 5 and 10 never meet a memory error.
 
-8.1 Every memory error reported (ECO 3)
----------------------------------------
+8.1 Every memory error reported (final revision)
+------------------------------------------------
 
-ECO 3 reports every failed read beat (error 6) and every failed write
+The final revision reports every failed read beat (error 6) and every failed write
 response (error 7) that the core takes, and every memory reset that lost
 writes (error 8), exactly once on ``sts_err_valid`` and ``sts_err_code``, in
 every stream that this specification allows. Responses lost with the
 crossing (Section 7.3) or dropped by a drain (Section 7.2) are not taken, and
 a core reset clears the errors that wait (below). The order of Section 8 is
 kept: one report a cycle, a command error first, then error 8, error 7 and
-error 6. A memory error that
-meets no other error is reported in the same cycle as in the earlier
-revisions. One that meets another error waits, and the errors of one code
-that wait are reported one in each later cycle that no error ahead of them
+error 6. A memory error that meets no other error is reported in the same
+cycle as in the base revision. One that meets another error waits, and the
+errors of one code that wait are reported one in each later cycle that no error ahead of them
 takes. ``sts_pic_damaged``, ``sts_lost_bursts``, the command errors with
-their edges and error 10 are as in ECO 2.
+their edges and error 10 are as in Section 8.
 
 While a memory error waits, the command port takes no packet. If a memory
 error is left waiting at rising edge e of ``clk_core`` (another error is
@@ -764,13 +778,13 @@ The last write response of a picture, not    The response counts for the picture
 OKAY, and that picture's completion          completes (Section 8).
 A BASE packet with a select of 3 and a later The later packet sets the base. The first sets
 BASE packet for the plane that it meant      none, so the plane keeps its old base until the
-                                             later packet is taken. ECO 2 and ECO 3
-                                             report error 10 for the first (Section 4.2).
+                                             later packet is taken. The final revision
+                                             reports error 10 for the first (Section 4.2).
 Error 10 and a memory error in one cycle     Error 10 is reported first and the memory error
                                              in the next cycle. Cannot occur in a stream
                                              that keeps Section 4.4 (Section 8).
-A memory error and a waiting error of the    Base to ECO 2: the two are reported once.
-same code                                    ECO 3: each is reported (Section 8.1). The
+A memory error and a waiting error of the    Base: the two are reported once. Final:
+same code                                    each is reported (Section 8.1). The
                                              damage mark and ``sts_lost_bursts`` are not
                                              affected (Section 8).
 ============================================ ================================================

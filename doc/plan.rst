@@ -125,7 +125,9 @@ ref              1       0 forward, 1 backward reference
 plane            2       0 Y, 1 Cb, 2 Cr
 band             1       Luma rows 0 to 7 (0) or 8 to 15 (1)
 mb_x, mb_y       6+6     Macroblock position
-mv_x, mv_y       12+12   Vector in 1/16 luma pel (kind 1)
+mv_x, mv_y       12+12   Vector in 1/16 luma pel (kind 1). For Cb and Cr, a vector
+                         whose bits 3:0 are 8 comes with bits 4:3 set to 2'b10,
+                         so that halving it gives the H.263 chroma half pel
 coded            1       Residuals present
 half             1       Macroblock-buffer half
 first            1       First part of the macroblock's first unit
@@ -556,29 +558,56 @@ changes the last two of them, and the strong filter changes the last three.
 6.1 Reset synchronizers
 -----------------------
 
-Each domain has a reset synchronizer with asynchronous assertion and
-synchronous release. ``test_mode`` bypasses it. The core domain's internal
-reset is also held until the memory side reports its drain as complete
-(interface specification, Section 7.2).
+Each domain has two reset synchronizers. The first
+(``mcr_reset_sync``) asserts asynchronously and releases after two edges.
+It only closes the domain's handshake outputs (``cmd_ready``,
+``res_ready`` and the five AXI4 valid and ready outputs are ANDed with it)
+and clears the core release flop and the core's synchronizer of the drained
+level, so that the release waits for a fresh sample of it. The second
+(``mcr_reset_align``) is three
+flops without a clear, so its outputs change only at clock edges, in
+assertion as in release. Its last flop resets every other flop of its
+domain, at the third or fourth edge after the port falls, so the clocks must
+run while a reset is low. The second flop gives an early level one edge
+ahead, which closes the writes into the crossing FIFOs (Section 6.2).
+``test_mode`` bypasses both synchronizers, and the reset ports then drive
+the flops directly. The core domain's internal reset is also held until the
+memory side reports its drain as complete (interface specification,
+Section 7.2), and it releases three ``clk_core`` edges after the release
+flop.
 
 6.2 FIFO resets
 ---------------
 
-Each side of an asynchronous FIFO is reset only by the reset of its own
-domain. A side learns of the other domain's reset through a two-flop
-synchronizer of that reset's level (``mem_down`` in the core domain,
-``core_in_reset_m`` in the memory domain). While this input is high, the side
-clears and holds its pointers and the last two stages of its pointer
-synchronizer, and shows neither ready nor valid. Storage has no reset, because
-the other side may still be taking an entry when a reset arrives.
+Each side of an asynchronous FIFO is reset only by the clocked reset of its
+own domain (Section 6.1). Its write index, full flag and peer level, and the
+valid of the unit that writes it, therefore change only at its own clock
+edges, whenever the reset port falls. The early level of Section 6.1 takes
+the write side's ready down one edge before the reset, over a path that is
+timed like any other, so no write is enabled while the clears spread
+through the reset tree, whose arrival at the flops' outputs is not timed
+and can take more than a cycle in the core domain. Every storage write is
+therefore whole.
+Storage has no reset, because the other side may still be taking an entry
+when a reset arrives.
 
-The other side's pointer passes four flops, two more than the reset
-indication. A pointer cleared by the other reset therefore reaches the compare
-only after the side is closed, so no stale entry is ever taken. The indication
-asserts within three receiving cycles, and the side is clear one cycle later.
-This is well inside the 8-cycle minimum reset (interface specification,
-Section 7.1), so a domain never leaves reset before its peer side is clear.
-Nothing in one domain is reset asynchronously by the other domain's reset.
+A side learns of the other domain's reset through a two-flop synchronizer of
+that reset's level (``mem_down`` samples ``rst_mem_n`` in the core domain,
+``core_in_reset_m`` samples the core release in the memory domain). While
+this input is high, the side clears and holds its pointers and the last two
+stages of its pointer synchronizer, and shows neither ready nor valid. The
+input is high by the third edge of the receiving clock after the port falls,
+so the side takes nothing from the fourth.
+
+The writing side goes on for up to three of its own edges after its port
+falls, until its early level closes it. A pointer that it moves in that
+time passes four flops and the not-empty flop of the reading side, so it can
+reach the compare at the sixth reading edge at the earliest, when the side
+has been closed for two cycles. No entry written after the port falls is
+ever taken. The indications lie well inside the 8-cycle minimum reset
+(interface specification, Section 7.1), so a domain never leaves reset
+before its peer side is clear. Nothing in one domain is reset by the other
+domain's reset.
 
 6.3 Crossings
 -------------
@@ -738,23 +767,27 @@ macros' timing models (Section 11).
 A reset port must be low for at least 8 cycles of ``clk_mem`` and 8 cycles of
 ``clk_core`` (80 ns at the nominal clocks), with both clocks running. The
 longest chain that a reset must complete before the core can sample it is
-the drain handshake of Section 9.3. ``rst_core_n`` reaches the memory domain
-through an asynchronously asserted reset synchronizer, the drain flag is set
-at the next ``clk_mem`` edge, and its inverse reaches the core through two
-``clk_core`` flops. The core reset synchronizer only releases two
-``clk_core`` edges after the port rises. The port must therefore stay low for
+the drain handshake of Section 9.3. ``rst_core_n`` clears the core release
+flop at once, the memory side's two-flop synchronizer sees it by the third
+``clk_mem`` edge, the drain flag is set at the next edge, the drained level
+follows in the joining flop ``drained_m`` an edge later, and it reaches the
+core through two ``clk_core`` flops. The core reset
+synchronizer only releases two ``clk_core`` edges after the port rises. The port must therefore stay low for
 about one ``clk_mem`` and one ``clk_core`` cycle, or two of each with
 metastability allowed for (about 35 ns). The rule of eight cycles of each
-clock covers this more than twice and also covers the FIFO reset
-synchronizers, which assert asynchronously.
+clock covers this more than twice and also covers the clocked reset
+synchronizers, which need the port low for one edge of their clock, or two
+with metastability allowed for.
 
 9.2 Memory-domain reset alone
 -----------------------------
 
 The memory domain and the fabric are reset together, so every transfer in
-flight is lost. Both sides of every FIFO between the domains are cleared at
-the same instant, and the write-response count is cleared on both sides like
-a FIFO pointer. The core sees ``mem_down`` at once and then does the
+flight is lost. The AXI4 valid and ready outputs fall with the port, and the
+memory side, its FIFO sides among it, is cleared at the third or fourth
+``clk_mem`` edge. ``mem_down`` is high by the third ``clk_core`` edge after
+the port falls. It closes and clears the core's FIFO sides, and the
+write-response count is cleared while it is high. The core then does the
 following.
 
 * Every pending slot becomes invalid and the row requests not yet sent are
@@ -763,13 +796,16 @@ following.
   again, so its queued parts stay as they are and the parts not yet queued
   follow as before. Resolution and fill requests wait while ``mem_down`` is
   high.
-* Every write burst not yet answered is counted on ``sts_lost_bursts``, error
-  8 is reported and the picture is marked damaged. Its responses are retired,
-  so the picture can still end. ECO 1 also marks a picture for a failed
-  response (Section 15).
+* Every write burst not yet answered when ``mem_down`` rises, and every
+  segment that the writer drops while ``mem_down`` is high, is counted on
+  ``sts_lost_bursts`` and marks the picture damaged. Error 8 is reported
+  once for the reset, in the cycle after its first lost write, and a reset
+  that loses no write reports none. The responses of the lost bursts are
+  retired, so the picture can still end. The final revision also marks a
+  picture for a failed response (Section 15).
 * The command and residual ports keep accepting while their queues have room.
 
-``mem_down`` falls two ``clk_core`` edges after the port rises, and the lost
+``mem_down`` falls two or three ``clk_core`` edges after the port rises, and the lost
 tiles are then requested again. The running part goes on with its slots,
 which are valid and pinned. A part whose first group waits in S loses
 ``unit_valid`` and is not taken, and its group waits there until the part is
@@ -778,17 +814,26 @@ presented again with its new slot table.
 9.3 Core-domain reset alone
 ---------------------------
 
-A core reset clears the core domain at once. The memory side drains every
-transfer that it has started. It sends the remaining beats of a started write
-burst with ``axi_wstrb`` zero, and takes and drops every outstanding read
-beat and write response without counting it. Draining is held in a flag of
+A core reset closes ``cmd_ready`` and ``res_ready`` at once and clears the
+core domain at the third or fourth ``clk_core`` edge. The memory side sees
+it by the third ``clk_mem`` edge and from the fourth pops no crossing FIFO
+and raises no AWVALID or ARVALID. It drains every transfer that it has
+started. Every write beat that it shows from the edge at which it sees the
+reset has ``axi_wstrb`` zero, and a beat already shown with its strobes
+keeps them until WREADY takes it, because AXI4 holds a waiting payload
+stable. The remaining beats of a started write burst are therefore sent
+with ``axi_wstrb`` zero, and every outstanding read beat and write response
+is taken and dropped without being counted. Draining is held in a flag of
 each memory-side unit (``mcr_fill`` and ``mcr_writer``). The flag is set when
 the memory side sees the core reset, and it is cleared only when the memory
-side has seen the core reset end and nothing is outstanding. ``drained_m`` is
-the inverse of this flag, and it is high while the memory domain is itself in
-reset, because the fabric then holds nothing. The core leaves reset when its
-synchronized ``rst_core_n`` and the synchronized AND of both ``drained_m``
-are high.
+side has seen the core reset end and nothing is outstanding. While the unit
+sees the core reset or drains, its drained level follows whether nothing is
+outstanding, and it keeps its value otherwise. The two levels are joined in
+the flop ``drained_m``, which is high while the memory domain is itself in
+reset, because the fabric then holds nothing. The core release flop is set
+when the synchronized ``rst_core_n`` and the synchronized AND of both
+``drained_m`` are high, and the core leaves reset three ``clk_core`` edges
+later, through the clocked synchronizer.
 
 The drain must outlast the reset pulse, because a minimum-length pulse is
 shorter than one read round trip. A flag that followed the synchronized reset
@@ -1213,10 +1258,22 @@ Section 6).
 ----------
 
 The final revision adds the strong filter of the interface specification,
-Section 6.2, to ``mcr_deblock``. The outline, pins, macros, clocks and every
-other unit stay as in the base. The filter is used only in pictures with both
-``deblock`` and ``strong`` set. A picture with ``strong`` clear gives the
-same output in both revisions.
+Section 6.2, to ``mcr_deblock``. The filter is used only in pictures with
+both ``deblock`` and ``strong`` set. A picture with ``strong`` clear gives
+the same output in both revisions. The final revision also holds the RTL
+changes of Sections 15, 17 and 18, which were first made as ECOs on its
+routed layout, in the status unit, the writer and the command front. The
+outline, pins, macros and clocks stay as in the base.
+
+Its RTL is built by make as a copy of the base's RTL with four patches
+applied in order: the final drop (``rtl/final/``), the RTL patches of ECO 1,
+ECO 2 and ECO 3 (``eco/``), and the final revision's repair patch
+(``eco/repair_final_rtl.patch``), which carries the H.263 chroma vectors,
+the clocked reset assertion and the error 8 rule (Sections 2.3, 6 and 9).
+The base's RTL is its frozen RTL with the base's repair patch
+(``eco/repair_base_rtl.patch``), which carries the same three repairs. Both
+revisions are laid out from their RTL in the base's floorplan, with no
+spare cells.
 
 14.2 Schedule
 -------------
@@ -1440,7 +1497,8 @@ hold register, and the inverters and adders of the strong line unit) at
 about 14 um2 a cell against the estimate's 24. The estimate is therefore
 corrected to 520 registers, 4,500 cells and 64,000 um2: about 1,100 cells
 for the strong line unit and 3,200 cells with 400 registers for the
-deblocker's own logic. This RTL is the one laid out in run 21.
+deblocker's own logic. This RTL is the one laid out in run 21, without the
+later changes.
 
 15 ECO 1
 ========
@@ -1462,9 +1520,11 @@ bench's is ``eco/eco1_bench.patch``.
 15.2 Layout
 -----------
 
-The ECO is made on the final revision's routed database, which make
-rebuilds byte for byte. The released layouts hold no spare cells, so the
-ECO changes the base layers. Its stages are the following.
+The ECO was made on the final revision's routed database of release 1.5,
+and its stages stay in the tree and run at that release (commit
+``ca7e9b4``). The final revision is now laid out with the change in its RTL
+(Section 14.1). The released layouts held no spare cells, so the ECO
+changed the base layers. Its stages are the following.
 
 ===== ================================ ===========================================
 Stage Script                           Work
@@ -1499,10 +1559,12 @@ bounds the cells and nets by the synthesized difference.
 16.1 Purpose
 ------------
 
-ECO 1 changes base layers, so the production masks are made anew for it.
-The spare-cell level places groups of unused cells into the free sites of
-ECO 1's routed layout in that same respin, so that a later change can be
-made in metal alone. No cell of ECO 1 moves or changes size, its netlist is
+This section describes the spare-cell level of release 1.5 (commit
+``ca7e9b4``), where its stage runs. The final revision is now laid out from
+its RTL and carries no spare cells. ECO 1 changed base layers, so the
+production masks were made anew for it. The spare-cell level placed groups
+of unused cells into the free sites of ECO 1's routed layout in that same
+respin, so that a later change could be made in metal alone. No cell of ECO 1 moves or changes size, its netlist is
 kept, and the only new wires are the spares' tie nets. The level's function,
 RTL and bench are ECO 1's.
 
@@ -1709,8 +1771,9 @@ builds for the enable of ``cmd_err_code``. No register is added. The change is
 17.2 Metal-only stage
 ---------------------
 
-The ECO is made on the spare level's routed database with spare cells and
-metal alone. No cell is added, removed, moved or resized, and the gates of
+The ECO was made on the spare level's routed database of release 1.5 with
+spare cells and metal alone, and the stage runs at that release (commit
+``ca7e9b4``). No cell is added, removed, moved or resized, and the gates of
 the old cones stay in place, driving nothing.
 
 ===== ================================ ===========================================
@@ -1773,8 +1836,9 @@ keep their logic. The eight count bits are new registers.
 18.2 Metal-only stage with spare flops
 --------------------------------------
 
-The stage runs on ECO 2's routed database with ECO 2's scripts, extended by
-parameter, and adds, moves, removes and resizes no cell.
+The stage ran on ECO 2's routed database of release 1.5 with ECO 2's
+scripts, extended by parameter, and runs at that release (commit
+``ca7e9b4``). It adds, moves, removes and resizes no cell.
 
 ===== ================================ ===========================================
 Step  Script                           Work
@@ -1848,15 +1912,16 @@ checks count the used flops on their chain.
 19.1 Layers and rules
 ---------------------
 
-The two levels that tape out, the base and ECO 3, are filled to the kit's
-density rules after their last routed stage. The block owns every layer up to
+Both revisions tape out and are filled to the kit's density rules after
+their last routed stage. The block owns every layer up to
 TopMetal1 and fills the layers in the table below. TopMetal2 belongs to the
 chip grid, and the block draws nothing on it, fill included. Its two global
 rules (25% to 70%) are therefore left to the chip, which fills TopMetal2
 above the block with its own grid and fill (integration notes).
 
 The table gives the kit's rules and each layer's density in the routed GDS
-before fill (``scripts/density_table.py`` on the base and on ECO 3, run 44).
+before fill (``scripts/density_table.py`` on the base and on ECO 3 of
+release 1.5, run 44).
 The global figure is taken over the die, and the windows are the kit's
 twelve 800 x 800 um windows at a step of 400 um, with one more row and column
 that end on the die's top and right edges.
@@ -1911,14 +1976,13 @@ SRAM pin edges     No fill within 2 um of a macro's pin edge, where the  Metal2 
                    router reaches the SRAM pins on Metal2 and Metal3
 ================== ===================================================== ===================
 
-The rows keep their filler cells. Swapping a filler cell for one with
-Activ would change the base layers that ECO 3 keeps, so front-end fill can
-go only where there is no row: the core ring between the die edge and the
+The rows keep their filler cells, so that a later metal-only change keeps
+the base layers, and front-end fill can go only where there is no row: the core ring between the die edge and the
 core, the 6 um macro halos and the gaps beside the macros. That area is
 about 153,600 um2 (69,000 um2 of ring and 84,600 um2 of halo). After the
 edge band and the clearances to rows and macros, 102,800 um2 is free, and
 its tiles give 59,500 um2 of Activ, 2.37 points of the die, which meets the
-global minimum on both levels (run 45).
+global minimum on both revisions (runs 45 and 51).
 
 Metal fill keeps a spacing beyond the kit's 0.42 um to every shape of its
 layer, chosen by the shape's class. The classes come from the routed DEF
@@ -1945,17 +2009,18 @@ TopMetal1 supply    The TopMetal1 straps                            4.0 um
 =================== ============================================== ==================
 
 Metal2 and Metal3 take the smallest spacing, because they miss the global
-minimum by the most and Metal2 of ECO 3 meets it with little to spare.
+minimum by the most, and Metal2 met it with little to spare in the ECO 3
+layout of release 1.5.
 Metal1, Metal4 and Metal5 have room, so they keep 1.0 um and carry less
 capacitance onto the signal wires.
 
 The listed nets are those of every setup path of the functional mode at the
 slow corner with less than 1.0 ns of slack on the routed layout's nominal
-extraction, one path an endpoint (2,607 nets on the base, 4,018 on ECO 3).
-The guarded nets are those of every such path with less than 0.7 ns on the
-slow corner's extraction without fill (2,112 and 3,682 nets). Both lists
-are written by ``flow/fill_nets.tcl`` and committed. The spare level and
-ECO 2, which are filled only to compare masks, take ECO 3's lists. Fill above or below a
+extraction, one path an endpoint (2,373 nets on the base, 3,553 on the final
+revision). The guarded nets are those of every such path with less than
+0.7 ns on the slow corner's extraction without fill (1,845 and 3,090 nets).
+Both lists are written by ``make fill-nets`` and ``make final-nets``
+(``flow/fill_nets.tcl``) and committed. Fill above or below a
 wire adds more to its capacitance than fill beside it, so a guarded net
 keeps the metal layers just above and below its wires clear (run 45).
 
@@ -1982,28 +2047,22 @@ TopMetal1   5 x 10                           3.0          width 5 to 10 um, spac
 
 No tile reaches 35 um, so no fill needs slits.
 
-19.4 Fill and metal-only ECOs
------------------------------
+19.4 Fill and metal-only changes
+--------------------------------
 
-The routed databases keep their digests, since later levels and ECOs start
-from them. Fill lives in the filled GDS alone, ``7_fill.gds`` beside the
-routed layout, with a list of its rectangles (``7_fill.txt``) for the timing
-and the hand-off. A later metal-only ECO starts from the unfilled database
-and fills again.
+The routed databases keep their digests, since a later metal-only change
+starts from them. Fill lives in the filled GDS alone, ``7_fill.gds`` beside
+the routed layout, with a list of its rectangles (``7_fill.txt``) for the
+timing and the hand-off. A later metal-only change starts from the unfilled
+database and fills again.
 
 Fill on each layer is drawn from that layer's own shapes, the net classes,
 the rows, the macros and the pins, and on Metal1 to Metal5 also from the
 guarded nets' wires on the metal layers just above and below. Front-end
-fill then depends on the cell placement only, which the spare level, ECO 2
-and ECO 3 share, so the production base masks stay those of the spare
-level. TopMetal1 fill depends on TopMetal1 alone. ECO 3's filled GDS
-therefore differs from ECO 2's, filled the same way with ECO 3's lists, only
-on Metal1 to Metal5 and Via1 to Via4, the layers that ECO 3 rewired. An ECO
+fill then depends on the cell placement only, and TopMetal1 fill on
+TopMetal1 alone, so a change in metal alone keeps the base masks. A change
 that rewires a guarded net on one metal layer can change the fill of the
-metal layers beside it, so ECO 2's filled GDS may differ from the spare
-level's on Metal5 fill as well as on Metal1 to Metal4 and Via1 to Via3. One
-run fills the spare level and ECO 2 as well, without taping them out, and
-compares the filled GDSs layer by layer.
+metal layers beside it.
 
 19.5 Timing with fill
 ---------------------
@@ -2019,8 +2078,8 @@ session. It also measures the insertion delay and skew of both clocks.
 Setup and hold slack must stay at or above zero in every mode and corner,
 insertion delay at most 2.7 ns and skew at most 0.6 ns. A miss is mended at
 its cause, by the spacing or keep-out of the nets that lose, never by
-margin. The hand-off SPEF and Liberty views of the two taped-out levels
-are extracted with the fill in the same way.
+margin. The hand-off SPEF and Liberty views of both revisions are
+extracted with the fill in the same way.
 
 19.6 Stage
 ----------
@@ -2038,5 +2097,5 @@ Step  Script                           Work
                                        window, before and after fill
 ===== ================================ ===========================================
 
-Both levels' sign-off configurations read the filled GDS, with
+Both revisions' sign-off configurations read the filled GDS, with
 ``[decks] density = true``, and keep the routed DEF.
