@@ -89,6 +89,18 @@ six levels
 48 ECO 3 sign-off, 45n fill SIGNOFF OPEN +0.243    0         +0.096    0                1      949,563
 49 Clean make signoff,      SIGNOFF OPEN +0.243    0         +0.096    0                1      949,563
 release 1.5, ECO 3
+51 Trial, ECO 3's RTL in    Sign-off     +0.435    0         +0.097    0                0      943,240
+the final flow, no fill
+51 Base, repairs, first     Sign-off,    +0.317    0         +0.092    0                1      861,850
+clocked reset               fill
+51 Base, early close,       Fill timing  +0.043    0         +0.066    not run          n/a    not read
+clock repair
+51 Final, early close,      Fill timing  +0.0003   0         +0.079    not run          n/a    not read
+clock repair
+52 Clean make signoff,      SIGNOFF OPEN +0.317    0         +0.091    0                1      861,918
+release 2.0, base
+52 Clean make signoff,      SIGNOFF OPEN +0.240    0         +0.109    0                1      945,890
+release 2.0, final
 =========================== ============ ========= ========= ========= ================ ====== ==========
 
 2 Records
@@ -147,4 +159,6 @@ File                           Subject
                                comparison of the filled production levels
 ``49_clean_signoff.rst``       make signoff from a clean checkout of release 1.5
 ``50_reset_release.rst``       Recovery and removal behind synthesis's SV-265 warnings
+``51_repair_layouts.rst``      Both revisions laid out anew with the repairs
+``52_clean_signoff.rst``       make signoff from a clean checkout of release 2.0
 ============================== ===================================================

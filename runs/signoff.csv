@@ -1,32 +1,32 @@
 name,figure,value
 mcr,bench_cycles_per_mb,310
-mcr,cell_area_um2,858841
+mcr,cell_area_um2,861918
 mcr,core_area_um2,2.44045e+06
 mcr,die_area_um2,2.50946e+06
-mcr,excepted_endpoints,43580
+mcr,excepted_endpoints,46712
 mcr,exceptions,19
-mcr,hold_slack_ns,0.088797
+mcr,hold_slack_ns,0.09062
 mcr,max_delays_ns,72.518
 mcr,period_ns,7.518
-mcr,power_mw,57.4252
-mcr,setup_slack_ns,0.27985
-mcr,synth_cells,36608
-mcr,timed_endpoints,48558
-mcr,wire_length_um,3.05188e+06
+mcr,power_mw,56.8028
+mcr,setup_slack_ns,0.317418
+mcr,synth_cells,36779
+mcr,timed_endpoints,48630
+mcr,wire_length_um,3.12097e+06
 mcr_final,bench_cycles_per_mb,333
-mcr_final,cell_area_um2,930038
+mcr_final,cell_area_um2,945890
 mcr_final,core_area_um2,2.44045e+06
 mcr_final,die_area_um2,2.50946e+06
-mcr_final,excepted_endpoints,46994
+mcr_final,excepted_endpoints,50232
 mcr_final,exceptions,19
-mcr_final,hold_slack_ns,0.095969
+mcr_final,hold_slack_ns,0.108952
 mcr_final,max_delays_ns,72.518
 mcr_final,period_ns,7.518
-mcr_final,power_mw,58.9994
-mcr_final,setup_slack_ns,0.264819
-mcr_final,synth_cells,41127
-mcr_final,timed_endpoints,52402
-mcr_final,wire_length_um,3.8012e+06
+mcr_final,power_mw,59.8371
+mcr_final,setup_slack_ns,0.239745
+mcr_final,synth_cells,41181
+mcr_final,timed_endpoints,52565
+mcr_final,wire_length_um,3.79116e+06
 mcr_final_eco1,bench_cycles_per_mb,333
 mcr_final_eco1,cell_area_um2,930041
 mcr_final_eco1,core_area_um2,2.44045e+06
