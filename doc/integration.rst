@@ -46,10 +46,10 @@ Pins                                      Edge   Count Faces
 ``clk_mem``, ``rst_mem_n``                East   2     Middle band
 ========================================= ====== ===== =====================================
 
-Every port except the clocks, the resets and ``axi_wstrb`` (a gate of three
-``clk_mem`` flops, interface specification, Section 7.2) is registered at
-the block boundary, and the ready and valid outputs then pass one AND gate
-with their domain's reset (Section 4).
+Every port except the clocks, the resets, ``scan_en``, ``test_mode`` and
+``axi_wstrb`` (a gate of three ``clk_mem`` flops, interface specification,
+Section 7.2) is registered at the block boundary, and the ready and valid
+outputs then pass one AND gate with their domain's reset (Section 4).
 
 3 Clocks
 ========

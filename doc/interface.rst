@@ -25,9 +25,9 @@ every failed memory response, where the base merges a report with a waiting
 one of its code (Section 8.1). A rule given with no revision holds for
 both.
 
-Every port except the clocks, the resets and ``axi_wstrb`` is registered at
-the block boundary, and ``axi_wstrb`` is a gate of three ``clk_mem`` flops
-(Section 7.2).
+Every port except the clocks, the resets, ``scan_en``, ``test_mode`` and
+``axi_wstrb`` is registered at the block boundary, and ``axi_wstrb`` is a
+gate of three ``clk_mem`` flops (Section 7.2).
 The ready and valid outputs of each domain then pass one AND gate with the
 domain's reset, so that they fall with the reset port (Section 7.1).
 All signals are active high unless the name ends in ``_n``.

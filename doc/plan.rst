@@ -1023,13 +1023,16 @@ Test ports                      3.0 ns     4.29 ns    ``clk_core``, 7.518 ns
 =============================== ========== ========== ===========================
 
 The internal figure is the period less the external delay and the setup
-uncertainty. Every such port has a register at the boundary, so only the pin
-buffer and the wire from the edge use it. Timing is signed off with 5% OCV at
-the slow corner (1.08 V, 125 C), and hold also at the fast corner. Placed
-timing at the slow corner, with scan flops, clock gates, OCV and uncertainty
-in, must be within 5% of the period before routing starts (0.376 ns on
-``clk_core`` and 0.5 ns on ``clk_mem``). Long paths found then are fixed in
-the RTL.
+uncertainty. Every such port except ``scan_en`` and ``test_mode`` has a
+register at the boundary. An output passes at most one gate after its
+register (the reset AND gate of a ready or valid output, or the strobe gate
+of ``axi_wstrb``), so only that gate, the pin buffer and the wire from the
+edge use the internal figure. ``scan_en`` is timed as in Section 11.4.
+Timing is signed off with 5% OCV at the slow corner (1.08 V, 125 C), and
+hold also at the fast corner. Placed timing at the slow corner, with scan
+flops, clock gates, OCV and uncertainty in, must be within 5% of the period
+before routing starts (0.376 ns on ``clk_core`` and 0.5 ns on ``clk_mem``).
+Long paths found then are fixed in the RTL.
 
 11.4 Scan enable
 ----------------
